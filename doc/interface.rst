@@ -1,0 +1,664 @@
+.. ======================================================================
+.. interface.rst
+.. Ports, formats, registers and behaviour at the pins
+.. ======================================================================
+
+=======================================
+Otley-RSR interface specification
+=======================================
+
+Otley-RSR takes finished results from eight engine clusters and writes them
+as cache stashes into the SoC mesh. This document defines everything that is
+seen at the block's ports and registers, fully enough to verify the block from
+it. Where two requests can meet on one address or resource, the outcome is
+given, or the order is stated to be free.
+
+1 Conventions
+=============
+
+1.1 Clocks and cycles
+---------------------
+
+The main clock ``clk`` runs at 1.45 GHz (689.66 ps). The fabric clock
+``fab_clk`` runs at 800 MHz (1,250 ps) and is asynchronous to ``clk``. A
+transfer on a valid/ready interface happens in a cycle in which both are high
+at the rising edge. Every output of the block is driven from a register.
+
+1.2 Bit order
+-------------
+
+All fields are little-endian: bit 0 of a field is its least significant bit,
+and byte ``n`` of a 256-bit data word is bits ``[8n+7:8n]``. Byte 0 of a beat
+is the first byte of the stream.
+
+2 Top-level ports
+=================
+
+The ports of ``otley_rsr`` are listed below. Widths are in bits.
+
++----------------------+-----+-----+---------+-------------------------------------------+
+| port                 | dir | w   | clock   | function                                  |
++======================+=====+=====+=========+===========================================+
+| ``clk``              | in  | 1   |         | main clock                                |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``rst_n``            | in  | 1   | async   | main reset, active low                    |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``fab_clk``          | in  | 1   |         | fabric clock                              |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``fab_rst_n``        | in  | 1   | fab_clk | fabric reset, active low, synchronous     |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``engN_tvalid``      | in  | 1   | clk     | engine channel N (0 to 7), AXI4-Stream    |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``engN_tready``      | out | 1   | clk     |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``engN_tdata``       | in  | 256 | clk     |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``engN_tkeep``       | in  | 32  | clk     | one bit per byte of ``tdata``             |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``engN_tid``         | in  | 8   | clk     | job tag                                   |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``engN_tlast``       | in  | 1   | clk     | last beat of a job                        |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``dsp_valid``        | in  | 1   | clk     | job open from the dispatcher              |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``dsp_ready``        | out | 1   | clk     |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``dsp_data``         | in  | 96  | clk     | job open word (section 4.1)               |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``mshP_link_up``     | out | 1   | clk     | mesh port P (0 to 3) is out of reset      |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``mshP_req_valid``   | out | 1   | clk     | REQ flit valid                            |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``mshP_req_flit``    | out | 80  | clk     | REQ flit (section 4.3)                    |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``mshP_req_crd``     | in  | 1   | clk     | one REQ credit per cycle high             |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``mshP_dat_valid``   | out | 1   | clk     | DAT flit valid                            |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``mshP_dat_flit``    | out | 300 | clk     | DAT flit (section 4.4)                    |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``mshP_dat_crd``     | in  | 1   | clk     | one DAT credit per cycle high             |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hsel``         | in  | 1   | fab_clk | AHB-Lite subordinate select               |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_haddr``        | in  | 16  | fab_clk | byte address                              |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_htrans``       | in  | 2   | fab_clk |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hwrite``       | in  | 1   | fab_clk |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hsize``        | in  | 3   | fab_clk |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hburst``       | in  | 3   | fab_clk | not used, every beat is a single access   |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hprot``        | in  | 4   | fab_clk | not used                                  |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hwdata``       | in  | 32  | fab_clk |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hready``       | in  | 1   | fab_clk |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hreadyout``    | out | 1   | fab_clk |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hresp``        | out | 1   | fab_clk | 0 OKAY, 1 ERROR                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``ahb_hrdata``       | out | 32  | fab_clk |                                           |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``fab_irq``          | out | 1   | fab_clk | level interrupt, active high              |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``test_mode``        | in  | 1   | static  | 1 in scan shift and capture               |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``scan_en``          | in  | 1   | static  | 1 while shifting                          |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``scan_in``          | in  | 33  |         | scan chain inputs                         |
++----------------------+-----+-----+---------+-------------------------------------------+
+| ``scan_out``         | out | 33  |         | scan chain outputs                        |
++----------------------+-----+-----+---------+-------------------------------------------+
+
+In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
+ignored. ``scan_out`` is 0 in the RTL, since the chains are stitched in the
+layout.
+
+3 Engine channels
+=================
+
+3.1 Normal operation
+--------------------
+
+Each engine channel carries the results of jobs as AXI4-Stream beats. A job is
+the sequence of beats with one ``tid`` up to and including the beat with
+``tlast``. Beats of different jobs may interleave beat by beat. The first beat
+of a job is a beat whose ``tid`` is not held by a job in progress on that
+channel.
+
+The kept bytes of a job (those whose ``tkeep`` bit is 1), in stream order, are
+the job's data. ``tkeep`` may have any pattern, including all zeros, on any
+beat. A job of zero kept bytes is legal and produces a completion record only.
+
+The block packs a job's data into 64-byte lines. Line ``k`` of a job holds
+data bytes ``64k`` to ``64k+63`` and is written to byte address
+``(frame + k) * 64``, where ``frame`` is the buffer frame of the job's open
+(section 4.2), modulo 2^32 in the frame. The last line is padded with zero
+bytes, whose byte enables are 0.
+
+A channel accepts one beat per cycle (``tready`` high) while its staging
+buffer has a free line slot and no hold of section 3.2 applies. Over a burst
+of mixed jobs that fits the staging buffer (256 lines), at least 990 beats in
+1,000 cycles are accepted while the engine offers one in every cycle.
+
+3.2 Holds and discards
+----------------------
+
+The cases below are the only ones in which a channel holds ``tready`` low
+while its staging buffer has room, or drops data.
+
++------------------------------+----------------------------------------------------+
+| case                         | outcome                                            |
++==============================+====================================================+
+| first beat, tag not opened   | ``tready`` is low for up to 16 cycles while the    |
+|                              | block waits for the open. An open accepted at the  |
+|                              | ``dsp_`` pins no later than the beat is always     |
+|                              | found, unless opens ahead of it on that channel    |
+|                              | are held (section 5.2). Without an open the job is |
+|                              | discarded up to its ``tlast``, no record is        |
+|                              | written, and ``CH_STATUS.UNOPENED`` is set.        |
++------------------------------+----------------------------------------------------+
+| first beat while             | the beat is accepted, its job is discarded up to   |
+| ``STREAM_CONTEXTS`` jobs are | its ``tlast``, and its record carries status       |
+| in progress on the channel   | ``LIMIT`` with byte count and CRC 0.               |
+|                              | ``CH_STATUS.LIMIT`` is set. The channel never      |
+|                              | stalls on this case.                               |
++------------------------------+----------------------------------------------------+
+| job-table word with one bit  | the bit is corrected and the job proceeds.         |
+| in error                     | ``CH_STATUS.JT_CORR`` is set. If the bit is in a   |
+|                              | field that the first REQ uses, that REQ leaves one |
+|                              | cycle later.                                       |
++------------------------------+----------------------------------------------------+
+| job-table word with two bits | the job is discarded up to its ``tlast``, no       |
+| in error                     | record is written, and ``CH_STATUS.JT_FATAL`` is   |
+|                              | set. Its queue can then stall, and the block must  |
+|                              | be reset.                                          |
++------------------------------+----------------------------------------------------+
+
+The interleave limit ``STREAM_CONTEXTS`` is part of the engine interface and is
+readable in ``CH_ID``.
+
+4 Formats
+=========
+
+4.1 Job open word (``dsp_data``)
+--------------------------------
+
++-----------+--------+----------------------------------------+
+| bits      | field  | meaning                                |
++===========+========+========================================+
+| [2:0]     | chan   | engine channel                         |
++-----------+--------+----------------------------------------+
+| [10:3]    | tag    | job tag, matched with ``tid``          |
++-----------+--------+----------------------------------------+
+| [67:11]   | entry  | job-table entry (section 4.2)          |
++-----------+--------+----------------------------------------+
+| [95:68]   |        | reserved, ignored                      |
++-----------+--------+----------------------------------------+
+
+4.2 Job-table entry
+-------------------
+
++-----------+--------+------------------------------------------------------+
+| bits      | field  | meaning                                              |
++===========+========+======================================================+
+| [5:0]     | core   | destination core                                     |
++-----------+--------+------------------------------------------------------+
+| [7:6]     | level  | stash level                                          |
++-----------+--------+------------------------------------------------------+
+| [10:8]    | queue  | completion queue of the channel                      |
++-----------+--------+------------------------------------------------------+
+| [18:11]   | seq    | sequence number within the channel queue             |
++-----------+--------+------------------------------------------------------+
+| [50:19]   | frame  | buffer frame, the job's first line address / 64      |
++-----------+--------+------------------------------------------------------+
+| [56:51]   | flags  | bit 0 requests an interrupt on completion, the rest  |
+|           |        | are returned in the record only                      |
++-----------+--------+------------------------------------------------------+
+
+The job table stores the entry with seven SEC-DED check bits (Hsiao code) in
+a 64-bit word.
+
+4.3 REQ flit
+------------
+
++-----------+--------+--------------------------------------------------+
+| bits      | field  | meaning                                          |
++===========+========+==================================================+
+| [47:0]    | addr   | byte address of the line, bits [5:0] zero        |
++-----------+--------+--------------------------------------------------+
+| [55:48]   |        | reserved, 0                                      |
++-----------+--------+--------------------------------------------------+
+| [57:56]   | level  | stash level of the job                           |
++-----------+--------+--------------------------------------------------+
+| [63:58]   | core   | target core of the job                           |
++-----------+--------+--------------------------------------------------+
+| [75:64]   | txnid  | transaction identifier (section 4.5)             |
++-----------+--------+--------------------------------------------------+
+| [79:76]   | opcode | 1 stash line, 2 completion write                 |
++-----------+--------+--------------------------------------------------+
+
+The address is ``{10'b0, line_frame, 6'b0}`` where ``line_frame`` is 32 bits.
+
+4.4 DAT flit
+------------
+
++-----------+--------+--------------------------------------------------+
+| bits      | field  | meaning                                          |
++===========+========+==================================================+
+| [255:0]   | data   | 32 bytes                                         |
++-----------+--------+--------------------------------------------------+
+| [287:256] | be     | byte enables                                     |
++-----------+--------+--------------------------------------------------+
+| [299:288] | txnid  | transaction identifier                           |
++-----------+--------+--------------------------------------------------+
+
+Every transaction is one REQ flit and exactly two DAT flits. The first DAT flit
+carries bytes 0 to 31 of the line and the second bytes 32 to 63. Bytes whose
+enable is 0 are sent as 0.
+
+4.5 Transaction identifier
+--------------------------
+
++-----------+--------+--------------------------------------------------+
+| bits      | field  | meaning                                          |
++===========+========+==================================================+
+| [7:0]     | index  | staging slot (line) or reorder entry (completion)|
++-----------+--------+--------------------------------------------------+
+| [8]       | cmpl   | 1 for a completion write                         |
++-----------+--------+--------------------------------------------------+
+| [11:9]    | chan   | engine channel                                   |
++-----------+--------+--------------------------------------------------+
+
+For a completion write the index is ``{queue, seq[4:0]}``.
+
+4.6 Completion record
+---------------------
+
+Each job that is not discarded for a missing open or a job-table fatal error
+gets one 16-byte completion record.
+
++-----------+--------+------------------------------------------------------+
+| bits      | field  | meaning                                              |
++===========+========+======================================================+
+| [31:0]    | crc    | CRC-32 (IEEE 802.3, as zlib's ``crc32``) of the job's|
+|           |        | kept bytes; 0 for no bytes                           |
++-----------+--------+------------------------------------------------------+
+| [63:32]   | bytes  | number of kept bytes, modulo 2^32                    |
++-----------+--------+------------------------------------------------------+
+| [71:64]   | tag    | job tag                                              |
++-----------+--------+------------------------------------------------------+
+| [79:72]   | seq    | sequence number                                      |
++-----------+--------+------------------------------------------------------+
+| [82:80]   | queue  | completion queue                                     |
++-----------+--------+------------------------------------------------------+
+| [86:83]   | status | 0 ``OK``, 1 ``LIMIT``, 2 ``DATA_ERROR``              |
++-----------+--------+------------------------------------------------------+
+| [92:87]   | flags  | flags of the job-table entry                         |
++-----------+--------+------------------------------------------------------+
+| [94:93]   |        | reserved, 0                                          |
++-----------+--------+------------------------------------------------------+
+| [95]      | phase  | bit ``Q_SIZE`` of the ring index written             |
++-----------+--------+------------------------------------------------------+
+| [127:96]  | frame  | buffer frame of the job                              |
++-----------+--------+------------------------------------------------------+
+
+``DATA_ERROR`` means that a staged line of the job had an uncorrectable error.
+Such a line is sent with all byte enables 0 and zero data.
+
+The record of queue ``q`` with ring index ``i`` is written by a completion
+write to line address ``(Q_BASE + (i mod 2^Q_SIZE) / 4) * 64``, in bytes
+``16 * (i mod 4)`` to ``16 * (i mod 4) + 15`` of that line. Only those 16 byte
+enables are 1. The REQ of a completion write carries the job's core and level.
+
+5 Job opens
+===========
+
+5.1 Normal operation
+--------------------
+
+The dispatcher opens a job by a transfer on ``dsp_``. The block queues up to
+four opens per channel. ``dsp_ready`` is registered and falls while any
+channel's queue has fewer than two free entries, so one full channel stalls
+opens for every channel. An open makes its tag usable on its channel for one
+job. The job's first beat reads the entry, and the tag is free again once the
+job's ``tlast`` beat is accepted.
+
+5.2 Holds
+---------
+
++----------------------------------+----------------------------------------------+
+| case                             | outcome                                      |
++==================================+==============================================+
+| open for a tag whose job is      | the open is held until that job's ``tlast``  |
+| still in progress or still open  | beat is accepted; later opens of the channel |
+| without a first beat             | wait behind it. A second open of a tag that  |
+|                                  | has seen no first beat replaces nothing: it  |
+|                                  | waits for the first job to end.              |
++----------------------------------+----------------------------------------------+
+| open whose reorder entry         | the open is held until the job that holds    |
+| ``{queue, seq[4:0]}`` is still   | the entry has had its record released.       |
+| reserved                         | The dispatcher keeps at most 32 jobs         |
+|                                  | outstanding per channel queue, so this is a  |
+|                                  | safety net.                                  |
++----------------------------------+----------------------------------------------+
+
+6 Mesh ports
+============
+
+6.1 Normal operation
+--------------------
+
+Each mesh port P has a REQ lane and a DAT lane. A flit is sent on a lane only
+while the block holds a credit for it, and each flit uses one. The mesh grants
+one credit for each cycle in which ``mshP_req_crd`` or ``mshP_dat_crd`` is high.
+The block counts at most 31 credits per lane, and the mesh must not grant more.
+
+A job's port is ``PORT_MAP[core]``, read once when the job's first beat reads
+the job table. All lines and the completion write of the job use that port.
+
+Arbitration between channels on a port is round-robin, separately for REQ and
+DAT. Transactions of different channels, and lines of different jobs, may
+reach a port in any order. The block keeps these rules:
+
+1. On every port a transaction's REQ flit leaves no later than its first DAT
+   flit.
+2. A transaction identifier is used again only after the second DAT flit of
+   its previous transaction has left.
+3. All transactions of a job use one port.
+4. A completion write is sent only after the second DAT flit of the job's last
+   line has left, and the completion writes of one channel queue are sent in
+   sequence order.
+5. A completion write never overtakes the ring's free space (section 7.4).
+
+The two DAT flits of a transaction leave in order, first half first, but DAT
+flits of other transactions may come between them. Lines of one job may leave
+in any order. With two channels sharing each port and credits always returned,
+the block sends at least 3,900 DAT flits in 1,000 cycles over its four ports.
+
+From the first beat of a job accepted at an ``eng`` pin to the REQ of its first
+line at a mesh pin, at most 10 cycles pass without contention.
+
+6.2 Link state
+--------------
+
+``mshP_link_up`` is 0 while the main domain is in reset and rises 4 cycles
+after it leaves reset. Credit counters are 0 while ``link_up`` is 0, and credit
+pulses are ignored then. When ``link_up`` falls the mesh takes back every
+credit and drops any transaction that has not sent both DAT flits.
+
+7 Registers
+===========
+
+7.1 AHB-Lite access
+-------------------
+
+Only 32-bit accesses (``hsize`` = 2) to word-aligned addresses are defined. Any
+other size gets an ERROR response and changes nothing. Bursts are taken as
+single accesses. A read of an unmapped address returns 0, and a write to it is
+ignored, both with OKAY. Registers of the main domain take several wait states
+(``hreadyout`` low) for the crossing to ``clk``.
+
+While the main domain is in reset, every access to a main-domain register ends
+with an ERROR response, and so does one that was in flight when that reset was
+asserted. Fabric-domain registers answer normally.
+
+7.2 Register map
+----------------
+
+Channel ``c`` has its registers at ``0x1000 + c * 0x100``.
+
++-------------------+----------------+--------+--------+-------------------------------------+
+| address           | name           | domain | access | content                             |
++===================+================+========+========+=====================================+
+| 0x0000            | ``ID``         | fabric | RO     | [31:16] 0x5253, [15:8] 8 channels   |
++-------------------+----------------+--------+--------+-------------------------------------+
+| 0x0004            | ``STATUS``     | fabric | RO     | [0] main domain in reset,           |
+|                   |                |        |        | [1] ``fab_irq``                     |
++-------------------+----------------+--------+--------+-------------------------------------+
+| 0x0100 to 0x010C  | ``PORT_MAP0``  | main   | RW     | two bits per core: core ``n`` is in |
+|                   | to 3           |        |        | ``PORT_MAP[n/16]`` bits             |
+|                   |                |        |        | ``[2(n%16)+1:2(n%16)]``; reset 0    |
++-------------------+----------------+--------+--------+-------------------------------------+
+| 0x0110            | ``IRQ_SUMMARY``| main   | RO     | [7:0] interrupt pending, by channel |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x00             | ``CH_STATUS``  | main   | RW1C   | section 7.3                         |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x04             | ``CH_IRQ_EN``  | main   | RW     | enables, bit for bit with CH_STATUS |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x08             | ``CH_JOBS``    | main   | RO     | records written, modulo 2^32        |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x0C             | ``CH_INJECT``  | main   | RW     | error injection (section 7.5)       |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x10             | ``CH_ID``      | main   | RO     | [31:16] 0x5253, [7:0]               |
+|                   |                |        |        | ``STREAM_CONTEXTS``                 |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x40 + 0x10 q    | ``Q_BASE``     | main   | RW     | ring line address / 64, 32 bits     |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x44 + 0x10 q    | ``Q_SIZE``     | main   | RW     | [3:0] log2 of the ring entries, 2   |
+|                   |                |        |        | to 15; reset 4                      |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x48 + 0x10 q    | ``Q_HEAD``     | main   | RW     | [15:0] next entry software reads    |
++-------------------+----------------+--------+--------+-------------------------------------+
+| +0x4C + 0x10 q    | ``Q_TAIL``     | main   | RO     | [15:0] next entry the block writes  |
++-------------------+----------------+--------+--------+-------------------------------------+
+
+Registers reset to 0 unless stated. ``Q_SIZE`` values below 2 are taken as 2.
+
+7.3 Channel status
+------------------
+
++-------+---------------+-------------------------------------------------------+
+| bit   | name          | set when                                              |
++=======+===============+=======================================================+
+| [7:0] | ``DONE``      | a record with flags bit 0 is written to queue q       |
++-------+---------------+-------------------------------------------------------+
+| 8     | ``UNOPENED``  | a job is discarded for a missing open                 |
++-------+---------------+-------------------------------------------------------+
+| 9     | ``LIMIT``     | a job is discarded for the interleave limit           |
++-------+---------------+-------------------------------------------------------+
+| 10    | ``JT_CORR``   | a job-table single-bit error is corrected             |
++-------+---------------+-------------------------------------------------------+
+| 11    | ``JT_FATAL``  | a job-table double-bit error is detected              |
++-------+---------------+-------------------------------------------------------+
+| 12    | ``ST_CORR``   | a staging single-bit error is corrected               |
++-------+---------------+-------------------------------------------------------+
+| 13    | ``ST_FATAL``  | a staging double-bit error is detected                |
++-------+---------------+-------------------------------------------------------+
+
+A status bit stays set until software writes 1 to it. A set event in the same
+cycle as the clearing write wins. ``fab_irq`` is high while any channel has a
+status bit set whose enable is set.
+
+7.4 Completion rings
+--------------------
+
+Queue ``q`` of a channel owns a ring of ``2^Q_SIZE`` entries of 16 bytes at
+line address ``Q_BASE``. The block writes entry ``Q_TAIL`` and then increments
+``Q_TAIL``. Software reads entries from ``Q_HEAD`` and writes ``Q_HEAD`` to free
+them. The ring is full when ``(Q_TAIL - Q_HEAD) mod 2^16`` equals
+``2^Q_SIZE``. While it is full, the records of that queue wait in the reorder
+table, and other queues go on. Software must not write ``Q_BASE`` or ``Q_SIZE``
+while records of that queue are outstanding.
+
+Records of one channel queue are written in sequence order, starting at
+sequence 0 after reset. A record is written once every line of its job has
+left, so the record of sequence ``s`` waits for every job of a lower sequence
+in that queue.
+
+7.5 Error injection
+-------------------
+
+``CH_INJECT`` arms one error for the next write of the job table or of staging
+bank 0, and clears its arming bit when the write is made.
+
++--------+-------------------------------------------------------------+
+| bits   | meaning                                                     |
++========+=============================================================+
+| [7:0]  | bit index: job-table entry bit [5:0], or bank-0 data bit    |
++--------+-------------------------------------------------------------+
+| 8      | flip the indexed bit of the next job-table word             |
++--------+-------------------------------------------------------------+
+| 9      | flip the indexed bit and the one above it (job table)       |
++--------+-------------------------------------------------------------+
+| 10     | flip the indexed data bit of the next bank-0 staging write  |
++--------+-------------------------------------------------------------+
+| 11     | flip the indexed data bit and the one above it (bank 0)     |
++--------+-------------------------------------------------------------+
+
+8 Resets and test mode
+======================
+
+Each reset acts on its own domain only. No port accepts a transfer while the
+logic behind it is in reset.
+
++--------------------+-----------------------------------------------+-----------------------------------------+
+| event              | main domain                                   | fabric domain                           |
++====================+===============================================+=========================================+
+| ``rst_n`` low      | within 3 cycles: every channel, the crossbar  | an access to a main-domain register,    |
+|                    | and the main-domain registers are cleared;    | in flight or new, ends with ERROR.      |
+|                    | ``tready``, ``dsp_ready``, mesh valids and    | ``STATUS[0]`` reads 1.                  |
+|                    | ``link_up`` are 0; credits are 0              |                                         |
++--------------------+-----------------------------------------------+-----------------------------------------+
+| ``rst_n`` rises    | ``rst_n`` is sampled through a synchronizer;  | ``STATUS[0]`` returns to 0              |
+|                    | ``tready`` and ``dsp_ready`` rise once the    |                                         |
+|                    | channels are ready; ``link_up`` rises 4       |                                         |
+|                    | cycles after the main domain leaves reset     |                                         |
++--------------------+-----------------------------------------------+-----------------------------------------+
+| ``fab_rst_n`` low  | traffic goes on; status bits stay set; a      | the AHB subordinate and ``fab_irq`` are |
+|                    | register access in flight is applied whole    | cleared; ``hreadyout`` is 1             |
+|                    | or not at all                                 |                                         |
++--------------------+-----------------------------------------------+-----------------------------------------+
+| ``fab_rst_n``      |                                               | an address phase in the first cycle     |
+| rises              |                                               | after release is taken                  |
++--------------------+-----------------------------------------------+-----------------------------------------+
+| ``test_mode`` high | the synchronized resets are held inactive and | the same                                |
+|                    | the clock gates are open                      |                                         |
++--------------------+-----------------------------------------------+-----------------------------------------+
+
+``rst_n`` is asserted and released through the synchronizer, both edges taken
+as data, so every main-domain flip-flop sees the reset from the same edge.
+The clocks must run while a reset is asserted.
+
+9 Channel partition boundary
+============================
+
+Each channel is the hardened partition ``rsr_channel``. Its ports are listed
+here for integration and for the partition's own bench.
+
++------------------------+-----+-----+--------------------------------------------------+
+| port                   | dir | w   | function                                         |
++========================+=====+=====+==================================================+
+| ``clk``                | in  | 1   | main clock, south edge centre                    |
++------------------------+-----+-----+--------------------------------------------------+
+| ``rst_n``              | in  | 1   | synchronous reset from the top, active low       |
++------------------------+-----+-----+--------------------------------------------------+
+| ``test_mode``          | in  | 1   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``scan_en``            | in  | 1   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``scan_in``            | in  | 4   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``scan_out``           | out | 4   | 0 in the RTL                                     |
++------------------------+-----+-----+--------------------------------------------------+
+| ``eng_tvalid`` etc.    |     |     | engine channel, as the top's ``engN_``           |
++------------------------+-----+-----+--------------------------------------------------+
+| ``job_valid``          | in  | 1   | open from the dispatcher                         |
++------------------------+-----+-----+--------------------------------------------------+
+| ``job_tag``            | in  | 8   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``job_entry``          | in  | 57  | job-table entry                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``job_ready``          | out | 1   | registered                                       |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_req_valid``      | out | 1   | REQ to the crossbar                              |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_req_port``       | out | 2   | mesh port of the REQ                             |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_req_flit``       | out | 77  | REQ flit without ``txnid[11:9]``                 |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_req_crd``        | in  | 1   | credit from the crossbar                         |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_dat_valid``      | out | 1   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_dat_port``       | out | 2   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_dat_flit``       | out | 297 | DAT flit without ``txnid[11:9]``                 |
++------------------------+-----+-----+--------------------------------------------------+
+| ``out_dat_crd``        | in  | 1   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``thru_fwd_in``        | in  | 380 | feedthrough, west edge lower half                |
++------------------------+-----+-----+--------------------------------------------------+
+| ``thru_fwd_out``       | out | 380 | equal to ``thru_fwd_in``, east edge upper half   |
++------------------------+-----+-----+--------------------------------------------------+
+| ``thru_bwd_in``        | in  | 2   | east edge upper half                             |
++------------------------+-----+-----+--------------------------------------------------+
+| ``thru_bwd_out``       | out | 2   | equal to ``thru_bwd_in``, west edge lower half   |
++------------------------+-----+-----+--------------------------------------------------+
+| ``cfg_valid``          | in  | 1   | one-cycle register request                       |
++------------------------+-----+-----+--------------------------------------------------+
+| ``cfg_write``          | in  | 1   |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``cfg_addr``           | in  | 8   | byte address within the channel's registers      |
++------------------------+-----+-----+--------------------------------------------------+
+| ``cfg_wdata``          | in  | 32  |                                                  |
++------------------------+-----+-----+--------------------------------------------------+
+| ``cfg_ack``            | out | 1   | one-cycle answer, 2 to 8 cycles after the request|
++------------------------+-----+-----+--------------------------------------------------+
+| ``cfg_rdata``          | out | 32  | read data, valid with ``cfg_ack``                |
++------------------------+-----+-----+--------------------------------------------------+
+| ``cfg_irq``            | out | 1   | any enabled ``CH_STATUS`` bit set                |
++------------------------+-----+-----+--------------------------------------------------+
+
+The partition's ``rst_n`` is synchronous and is registered inside the
+partition before use. The crossbar holds four flits per input lane, so the
+partition starts with four credits on each lane after reset. The crossbar
+returns a lane credit when a flit leaves its input queue for a port. The
+partition's copy of the core-to-port map is written through ``cfg_`` at
+addresses 0xF0 to 0xFC, which the top broadcasts to every channel when software
+writes ``PORT_MAP0`` to 3. Only one ``cfg_`` request is outstanding at a time.
+
+The feedthrough carries the neighbour's bundles in the bit order below, so that
+each feedthrough bit stands at the height of the matching own port.
+
++---------------+--------------------------------+-------------------------------------+
+| bundle bits   | own inputs (column A carries   | own outputs (column B carries       |
+|               | column B's)                    | column A's)                         |
++===============+================================+=====================================+
+| [0]           | ``eng_tvalid``                 | ``out_req_valid``                   |
++---------------+--------------------------------+-------------------------------------+
+| [256:1]       | ``eng_tdata``                  |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [2:1]         |                                | ``out_req_port``                    |
++---------------+--------------------------------+-------------------------------------+
+| [79:3]        |                                | ``out_req_flit``                    |
++---------------+--------------------------------+-------------------------------------+
+| [80]          |                                | ``out_dat_valid``                   |
++---------------+--------------------------------+-------------------------------------+
+| [82:81]       |                                | ``out_dat_port``                    |
++---------------+--------------------------------+-------------------------------------+
+| [379:83]      |                                | ``out_dat_flit``                    |
++---------------+--------------------------------+-------------------------------------+
+| [288:257]     | ``eng_tkeep``                  |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [296:289]     | ``eng_tid``                    |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [297]         | ``eng_tlast``                  |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [298]         | ``job_valid``                  |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [306:299]     | ``job_tag``                    |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [363:307]     | ``job_entry``                  |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [379:364]     | 0                              |                                     |
++---------------+--------------------------------+-------------------------------------+
+| backward [0]  | ``eng_tready``                 | ``out_req_crd``                     |
++---------------+--------------------------------+-------------------------------------+
+| backward [1]  | ``job_ready``                  | ``out_dat_crd``                     |
++---------------+--------------------------------+-------------------------------------+
+
