@@ -1,0 +1,20 @@
+// ============================================================================
+// rsr_clock_gate.v
+// Clock gate wrapper around the kit's ICG cell
+// ============================================================================
+
+module rsr_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_mode,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_mode),
+        .GCLK (gated_clk)
+    );
+
+endmodule
