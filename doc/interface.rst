@@ -149,7 +149,9 @@ of mixed jobs that fits the staging buffer (256 lines), at least 990 beats in
 ----------------------
 
 The cases below are the only ones in which a channel holds ``tready`` low
-while its staging buffer has room, or drops data.
+while its staging buffer has room, or drops data. Besides them, ``tready`` is
+low for one cycle when the partition's four-entry open queue is full and its
+oldest open takes the job table.
 
 +------------------------------+----------------------------------------------------+
 | case                         | outcome                                            |
@@ -197,7 +199,7 @@ readable in ``CH_ID``.
 +-----------+--------+----------------------------------------+
 | [67:11]   | entry  | job-table entry (section 4.2)          |
 +-----------+--------+----------------------------------------+
-| [95:68]   |        | reserved, ignored                      |
+| [95:68]   |        | reserved, must be 0, ignored           |
 +-----------+--------+----------------------------------------+
 
 4.2 Job-table entry
@@ -217,7 +219,7 @@ readable in ``CH_ID``.
 | [50:19]   | frame  | buffer frame, the job's first line address / 64      |
 +-----------+--------+------------------------------------------------------+
 | [56:51]   | flags  | bit 0 requests an interrupt on completion, the rest  |
-|           |        | are returned in the record only                      |
+|           |        | are reserved and ignored                             |
 +-----------+--------+------------------------------------------------------+
 
 The job table stores the entry with seven SEC-DED check bits (Hsiao code) in
@@ -280,7 +282,8 @@ For a completion write the index is ``{queue, seq[4:0]}``.
 ---------------------
 
 Each job that is not discarded for a missing open or a job-table fatal error
-gets one 16-byte completion record.
+gets one 16-byte completion record. The record is parked in the 64-bit word of
+the reorder table until its release, so it holds only what that word can carry.
 
 +-----------+--------+------------------------------------------------------+
 | bits      | field  | meaning                                              |
@@ -288,32 +291,29 @@ gets one 16-byte completion record.
 | [31:0]    | crc    | CRC-32 (IEEE 802.3, as zlib's ``crc32``) of the job's|
 |           |        | kept bytes; 0 for no bytes                           |
 +-----------+--------+------------------------------------------------------+
-| [63:32]   | bytes  | number of kept bytes, modulo 2^32                    |
+| [55:32]   | bytes  | number of kept bytes, modulo 2^24                    |
 +-----------+--------+------------------------------------------------------+
-| [71:64]   | tag    | job tag                                              |
+| [63:56]   | seq    | sequence number                                      |
 +-----------+--------+------------------------------------------------------+
-| [79:72]   | seq    | sequence number                                      |
+| [66:64]   | queue  | completion queue                                     |
 +-----------+--------+------------------------------------------------------+
-| [82:80]   | queue  | completion queue                                     |
+| [68:67]   | status | 0 ``OK``, 1 ``LIMIT``, 2 ``DATA_ERROR``              |
 +-----------+--------+------------------------------------------------------+
-| [86:83]   | status | 0 ``OK``, 1 ``LIMIT``, 2 ``DATA_ERROR``              |
+| [69]      | irq    | flags bit 0 of the job-table entry                   |
 +-----------+--------+------------------------------------------------------+
-| [92:87]   | flags  | flags of the job-table entry                         |
+| [70]      | phase  | bit ``Q_SIZE`` of the ring index written             |
 +-----------+--------+------------------------------------------------------+
-| [94:93]   |        | reserved, 0                                          |
-+-----------+--------+------------------------------------------------------+
-| [95]      | phase  | bit ``Q_SIZE`` of the ring index written             |
-+-----------+--------+------------------------------------------------------+
-| [127:96]  | frame  | buffer frame of the job                              |
+| [127:71]  |        | reserved, 0                                          |
 +-----------+--------+------------------------------------------------------+
 
 ``DATA_ERROR`` means that a staged line of the job had an uncorrectable error.
 Such a line is sent with all byte enables 0 and zero data.
 
 The record of queue ``q`` with ring index ``i`` is written by a completion
-write to line address ``(Q_BASE + (i mod 2^Q_SIZE) / 4) * 64``, in bytes
-``16 * (i mod 4)`` to ``16 * (i mod 4) + 15`` of that line. Only those 16 byte
-enables are 1. The REQ of a completion write carries the job's core and level.
+write to line address ``(Q_BASE + (i mod 2^Q_SIZE) / 4) * 64``, modulo 2^32 in
+the line address, in bytes ``16 * (i mod 4)`` to ``16 * (i mod 4) + 15`` of
+that line. Only those 16 byte enables are 1. The REQ of a completion write
+carries core 0 and level 0, so it stashes nothing.
 
 5 Job opens
 ===========
@@ -380,8 +380,9 @@ flits of other transactions may come between them. Lines of one job may leave
 in any order. With two channels sharing each port and credits always returned,
 the block sends at least 3,900 DAT flits in 1,000 cycles over its four ports.
 
-From the first beat of a job accepted at an ``eng`` pin to the REQ of its first
-line at a mesh pin, at most 10 cycles pass without contention.
+From the first beat of a job that carries a kept byte, accepted at an ``eng``
+pin, to the REQ of its first line at a mesh pin, at most 10 cycles pass
+without contention.
 
 6.2 Link state
 --------------
@@ -483,7 +484,9 @@ line address ``Q_BASE``. The block writes entry ``Q_TAIL`` and then increments
 them. The ring is full when ``(Q_TAIL - Q_HEAD) mod 2^16`` equals
 ``2^Q_SIZE``. While it is full, the records of that queue wait in the reorder
 table, and other queues go on. Software must not write ``Q_BASE`` or ``Q_SIZE``
-while records of that queue are outstanding.
+while records of that queue are outstanding, and must move ``Q_HEAD`` only
+forward and never past ``Q_TAIL``. Any other write is taken as written, and the
+full test then uses the new value.
 
 Records of one channel queue are written in sequence order, starting at
 sequence 0 after reset. A record is written once every line of its job has
@@ -499,15 +502,17 @@ bank 0, and clears its arming bit when the write is made.
 +--------+-------------------------------------------------------------+
 | bits   | meaning                                                     |
 +========+=============================================================+
-| [7:0]  | bit index: job-table entry bit [5:0], or bank-0 data bit    |
+| [7:0]  | bit index: bits [5:0] select a bit of the 64-bit job-table  |
+|        | word (entry bits 0 to 56, check bits 57 to 63), bits [7:0]  |
+|        | a data bit of the 256-bit bank-0 word                       |
 +--------+-------------------------------------------------------------+
 | 8      | flip the indexed bit of the next job-table word             |
 +--------+-------------------------------------------------------------+
-| 9      | flip the indexed bit and the one above it (job table)       |
+| 9      | flip the indexed bit and the one above it, modulo 64        |
 +--------+-------------------------------------------------------------+
 | 10     | flip the indexed data bit of the next bank-0 staging write  |
 +--------+-------------------------------------------------------------+
-| 11     | flip the indexed data bit and the one above it (bank 0)     |
+| 11     | flip the indexed data bit and the one above it, modulo 256  |
 +--------+-------------------------------------------------------------+
 
 8 Resets and test mode
@@ -542,7 +547,8 @@ logic behind it is in reset.
 
 ``rst_n`` is asserted and released through the synchronizer, both edges taken
 as data, so every main-domain flip-flop sees the reset from the same edge.
-The clocks must run while a reset is asserted.
+The clocks must run while a reset is asserted, and ``rst_n`` must stay low for
+at least 4 cycles of ``clk``.
 
 9 Channel partition boundary
 ============================
@@ -615,7 +621,9 @@ here for integration and for the partition's own bench.
 +------------------------+-----+-----+--------------------------------------------------+
 
 The partition's ``rst_n`` is synchronous and is registered inside the
-partition before use. The crossbar holds four flits per input lane, so the
+partition before use. ``job_ready`` is registered and is high when the
+partition can take an open in the next cycle, so a word is accepted in every
+cycle in which ``job_valid`` and ``job_ready`` are both high. The crossbar holds four flits per input lane, so the
 partition starts with four credits on each lane after reset. The crossbar
 returns a lane credit when a flit leaves its input queue for a port. The
 partition's copy of the core-to-port map is written through ``cfg_`` at
