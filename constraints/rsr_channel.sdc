@@ -1,0 +1,139 @@
+# ============================================================================
+# rsr_channel.sdc
+# Channel partition constraints, functional and shift modes
+# ============================================================================
+#
+# Times in ps, loads in fF. The mode is sdc_mode (func or shift), else
+# SIGNOFF_MODE, else func. rsr_channel_shift.sdc sets shift and reads this
+# file. A session that writes the partition's timing views sets
+# sdc_views to 1, which leaves out the input drivers.
+#
+# Boundary budget split (689.66 ps, 20 ps setup uncertainty)
+#
+#   own inputs, eng_ and job_ (column B is the worst case)
+#     top pin budget                          310
+#     column A feedthrough (thru_fwd bound)   200
+#     west strip and channel wire              20
+#     input delay at the partition pin        530
+#     left inside to the ingress register     139.66
+#   eng_tready and job_ready back to the west pins take the same 530.
+#
+#   own outputs, cycle 4 output register to cycle 5 crossbar input register
+#     clock to output and the path to the pin, inside      249.66
+#     output delay: channel, column B feedthrough (200),
+#       crossbar strip wire and the input register setup   420
+#   out_req_crd and out_dat_crd come back the same way, input delay 420.
+#
+#   cfg_ bus, cfg_ack, cfg_rdata, cfg_irq and rst_n run between the
+#   partition's south edge and the registers at the top, 400 each way.
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+if {![info exists sdc_mode]} {
+    if {[info exists SIGNOFF_MODE]} {
+        set sdc_mode $SIGNOFF_MODE
+    } elseif {[info exists ::env(SIGNOFF_MODE)]} {
+        set sdc_mode $::env(SIGNOFF_MODE)
+    } else {
+        set sdc_mode func
+    }
+}
+if {$sdc_mode ni {func shift}} {
+    error "rsr_channel.sdc: unknown mode $sdc_mode"
+}
+set sdc_dir [file dirname [file normalize [info script]]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+if {$sdc_mode eq "func"} {
+    set clk_period 689.66
+} else {
+    set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Scan shift holds both test controls high, functional use holds them low.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+if {![info exists sdc_views] || !$sdc_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Long-life derates and transition limits
+# ----------------------------------------------------------------------------
+
+source [file join $sdc_dir .. build longlife longlife.sdc]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set own_inputs  [get_ports {eng_tvalid eng_tdata eng_tkeep eng_tid eng_tlast
+                            job_valid job_tag job_entry}]
+set own_ready   [get_ports {eng_tready job_ready}]
+set lane_outputs [get_ports {out_req_valid out_req_port out_req_flit
+                             out_dat_valid out_dat_port out_dat_flit}]
+set lane_credits [get_ports {out_req_crd out_dat_crd}]
+set cfg_inputs  [get_ports {rst_n cfg_valid cfg_write cfg_addr cfg_wdata}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata cfg_irq}]
+
+# engine channel and job opens
+set_input_delay  {*}$outside -max 530 $own_inputs
+set_input_delay  {*}$outside -min 0   $own_inputs
+set_output_delay {*}$outside -max 530 $own_ready
+set_output_delay {*}$outside -min 0   $own_ready
+
+# crossbar lanes
+set_output_delay {*}$outside -max 420 $lane_outputs
+set_output_delay {*}$outside -min 0   $lane_outputs
+set_input_delay  {*}$outside -max 420 $lane_credits
+set_input_delay  {*}$outside -min 0   $lane_credits
+
+# configuration bus and reset
+set_input_delay  {*}$outside -max 400 $cfg_inputs
+set_input_delay  {*}$outside -min 0   $cfg_inputs
+set_output_delay {*}$outside -max 400 $cfg_outputs
+set_output_delay {*}$outside -min 0   $cfg_outputs
+
+# scan ports
+set scan_budget [expr {$clk_period / 2.0}]
+set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in]
+set_input_delay  {*}$outside -min 0            [get_ports scan_in]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0            [get_ports scan_out]
+
+# ----------------------------------------------------------------------------
+# Feedthrough
+# ----------------------------------------------------------------------------
+
+# The feedthrough carries the neighbour's bundles through this partition
+# without a register, so its pin-to-pin delay is bounded instead of clocked.
+# The 200 ps are the share of the neighbour's budgets above.
+set_max_delay 200 -from [get_ports thru_fwd_in] -to [get_ports thru_fwd_out]
+# The backward bits are bounded like the forward ones.
+set_max_delay 200 -from [get_ports thru_bwd_in] -to [get_ports thru_bwd_out]
