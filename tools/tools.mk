@@ -1,0 +1,92 @@
+# ============================================================================
+# tools.mk
+# Synthesis and equivalence rules for gatesyn and eqcheck
+# ============================================================================
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
+EQUIV_WALL_S  ?= 1800
+
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+            $(foreach flavour,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x34,$(PLATFORM_LEF_DIR)/$(macro).lef)
+
+rsr_channel_BLACKBOXES :=
+otley_rsr_BLACKBOXES   := rsr_channel
+rsr_channel_PLANNED    := 37000 74000
+otley_rsr_PLANNED      := 30000 60000
+rsr_channel_CLOCKS     := 'clk'
+otley_rsr_CLOCKS       := 'clk', 'fab_clk'
+rsr_channel_CONTROL    := on
+otley_rsr_CONTROL      := off
+rsr_channel_STAGE_LEFS := $(KIT_LEFS)
+otley_rsr_STAGE_LEFS   := $(KIT_LEFS) build/rsr_channel/views/rsr_channel.lef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The netlist is copied out of the run only when its content changes, so the
+# layout stages see a new date only for a new netlist.
+define synth_level
+build/$(1)/synth/inputs.hash: $$($(1)_RTL) constraints/$(1).sdc tools/synth.tcl \
+        scripts/cell_counts.tcl $$(LONGLIFE_FILES) FORCE
+	$$(call content_hash,$$(SYNTH_VERSION) $$($(1)_BLACKBOXES) $$($(1)_PLANNED))
+
+build/$(1)/synth/synth.stamp: build/$(1)/synth/inputs.hash
+	@mkdir -p build/$(1)/synth/run
+	gatesyn tools/synth.tcl $(1) build/$(1)/synth/run constraints/$(1).sdc $$(THREADS) \
+	    "$$($(1)_BLACKBOXES)" $$($(1)_RTL) > build/$(1)/synth/synth.log 2>&1 \
+	    || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
+	cmp -s build/$(1)/synth/run/netlist.v build/$(1)/synth/netlist.v \
+	    || cp build/$(1)/synth/run/netlist.v build/$(1)/synth/netlist.v
+	grep -E 'FLOW-04[0-2]|SDC-00' build/$(1)/synth/synth.log || true
+	tclsh scripts/cell_counts.tcl build/$(1)/synth/netlist.v $$($(1)_PLANNED) \
+	    build/$(1)/synth/cell_counts.txt
+	touch $$@
+
+build/$(1)/synth/netlist.v: build/$(1)/synth/synth.stamp ;
+
+$(1)-synth: build/$(1)/synth/synth.stamp
+
+.PHONY: $(1)-synth
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses a path through the build link and inputs in its working
+# folder, so it runs in the real folder with its inputs one level down. The
+# candidate is the netlist of LEVEL_LAST_DEF, or the synthesized one while
+# that is empty.
+define equiv_level
+$(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
+	$$(eval $(1)_EQ := $$(realpath build)/$(1)/eqcheck)
+	rm -rf $$($(1)_EQ)
+	mkdir -p $$($(1)_EQ)/in
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(SLOW_CELL_LIBS) $$(MACRO_LIBS)) \
+	    $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) --remove-port scan_out \
+	    -o $$($(1)_EQ)/in/ref.v --findings $$($(1)_EQ)/findings.txt $$($(1)_RTL) \
+	    > $$($(1)_EQ)/ref.log 2>&1 || { tail -n 30 $$($(1)_EQ)/ref.log; exit 1; }
+	$$(if $$($(1)_LAST_DEF),STAGE_DEF=$$($(1)_LAST_DEF) NETLIST_OUT=$$($(1)_EQ)/stage.v \
+	    LEF_FILES="$$($(1)_STAGE_LEFS)" laypnr -no_init -no_splash -exit tools/stage_netlist.tcl \
+	    > $$($(1)_EQ)/stage.log 2>&1 || { tail -n 30 $$($(1)_EQ)/stage.log; exit 1; }, \
+	    cp build/$(1)/synth/netlist.v $$($(1)_EQ)/stage.v)
+	tclsh scripts/remove_outputs.tcl $$($(1)_EQ)/stage.v $$($(1)_EQ)/in/net.v $(1) scan_out
+	cp -r build/$(1)/synth/run/stages $$($(1)_EQ)/in/stages
+	sed -e "s|@TOP@|$(1)|" \
+	    -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(SLOW_CELL_LIBS) $$(MACRO_LIBS),'$$(lib)'))|" \
+	    -e "s|@CLOCKS@|$$($(1)_CLOCKS)|" -e "s|@CONTROL_RULE@|$$($(1)_CONTROL)|" \
+	    -e "s|@WALL@|$$(EQUIV_WALL_S)|" -e "s|@THREADS@|$$(THREADS)|" \
+	    tools/eqcheck.yaml > $$($(1)_EQ)/job.yaml
+	cd $$($(1)_EQ) && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; \
+	    tail -n 15 run.log; echo "eqcheck $(1): exit $$$$status"; exit $$$$status
+
+.PHONY: $(1)-eqcheck
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
