@@ -322,9 +322,9 @@ carries core 0 and level 0, so it stashes nothing.
 --------------------
 
 The dispatcher opens a job by a transfer on ``dsp_``. The block queues up to
-four opens per channel. ``dsp_ready`` is registered and falls while any
-channel's queue has fewer than two free entries, so one full channel stalls
-opens for every channel. An open makes its tag usable on its channel for one
+four opens per channel. ``dsp_ready`` is registered: it falls in the cycle
+after any channel's queue is left with fewer than two free entries, so one full
+channel stalls opens for every channel. An open makes its tag usable on its channel for one
 job. The job's first beat reads the entry, and the tag is free again once the
 job's ``tlast`` beat is accepted.
 
@@ -388,8 +388,9 @@ without contention.
 --------------
 
 ``mshP_link_up`` is 0 while the main domain is in reset and rises 4 cycles
-after it leaves reset. Credit counters are 0 while ``link_up`` is 0, and credit
-pulses are ignored then. When ``link_up`` falls the mesh takes back every
+after the crossbar leaves reset. Credit counters are 0 while ``link_up`` is 0
+at the pins, and credit pulses are ignored then. A pulse in a cycle in which
+``link_up`` is 1 at the pins is counted. When ``link_up`` falls the mesh takes back every
 credit and drops any transaction that has not sent both DAT flits.
 
 7 Registers
@@ -406,7 +407,11 @@ ignored, both with OKAY. Registers of the main domain take several wait states
 
 While the main domain is in reset, every access to a main-domain register ends
 with an ERROR response, and so does one that was in flight when that reset was
-asserted. Fabric-domain registers answer normally.
+asserted. Fabric-domain registers answer normally. The fabric side sees the main domain out
+of reset about 2 ``clk`` and 3 ``fab_clk`` cycles after ``rst_n`` rises, and
+until then main-domain accesses still end with ERROR. At power-up both resets
+must be asserted together for at least 3 ``fab_clk`` cycles. A read of a
+channel offset that the register map does not list returns 0.
 
 7.2 Register map
 ----------------
@@ -524,15 +529,14 @@ logic behind it is in reset.
 +--------------------+-----------------------------------------------+-----------------------------------------+
 | event              | main domain                                   | fabric domain                           |
 +====================+===============================================+=========================================+
-| ``rst_n`` low      | within 3 cycles: every channel, the crossbar  | an access to a main-domain register,    |
+| ``rst_n`` low      | within 6 cycles: every channel, the crossbar  | an access to a main-domain register,    |
 |                    | and the main-domain registers are cleared;    | in flight or new, ends with ERROR.      |
 |                    | ``tready``, ``dsp_ready``, mesh valids and    | ``STATUS[0]`` reads 1.                  |
 |                    | ``link_up`` are 0; credits are 0              |                                         |
 +--------------------+-----------------------------------------------+-----------------------------------------+
 | ``rst_n`` rises    | ``rst_n`` is sampled through a synchronizer;  | ``STATUS[0]`` returns to 0              |
-|                    | ``tready`` and ``dsp_ready`` rise once the    |                                         |
-|                    | channels are ready; ``link_up`` rises 4       |                                         |
-|                    | cycles after the main domain leaves reset     |                                         |
+|                    | ``tready`` and ``dsp_ready`` rise within 8    |                                         |
+|                    | cycles, and ``link_up`` within 10 cycles      |                                         |
 +--------------------+-----------------------------------------------+-----------------------------------------+
 | ``fab_rst_n`` low  | traffic goes on; status bits stay set; a      | the AHB subordinate and ``fab_irq`` are |
 |                    | register access in flight is applied whole    | cleared; ``hreadyout`` is 1             |
@@ -621,7 +625,9 @@ here for integration and for the partition's own bench.
 +------------------------+-----+-----+--------------------------------------------------+
 
 The partition's ``rst_n`` is synchronous and is registered inside the
-partition before use. ``job_ready`` is registered and is high when the
+partition before use. The 77 bits of ``out_req_flit`` are REQ flit bits
+[79:76] and [72:0], and the 297 bits of ``out_dat_flit`` are DAT flit bits
+[296:0]. ``job_ready`` is registered and is high when the
 partition can take an open in the next cycle, so a word is accepted in every
 cycle in which ``job_valid`` and ``job_ready`` are both high. The crossbar holds four flits per input lane, so the
 partition starts with four credits on each lane after reset. The crossbar
