@@ -1,0 +1,699 @@
+// ============================================================================
+// otley_rsr.v
+// Otley-RSR top level
+// ============================================================================
+
+module otley_rsr (
+    input  wire           clk,
+    input  wire           rst_n,
+    input  wire           fab_clk,
+    input  wire           fab_rst_n,
+
+    input  wire           eng0_tvalid,
+    output wire           eng0_tready,
+    input  wire [255:0]   eng0_tdata,
+    input  wire [31:0]    eng0_tkeep,
+    input  wire [7:0]     eng0_tid,
+    input  wire           eng0_tlast,
+
+    input  wire           eng1_tvalid,
+    output wire           eng1_tready,
+    input  wire [255:0]   eng1_tdata,
+    input  wire [31:0]    eng1_tkeep,
+    input  wire [7:0]     eng1_tid,
+    input  wire           eng1_tlast,
+
+    input  wire           eng2_tvalid,
+    output wire           eng2_tready,
+    input  wire [255:0]   eng2_tdata,
+    input  wire [31:0]    eng2_tkeep,
+    input  wire [7:0]     eng2_tid,
+    input  wire           eng2_tlast,
+
+    input  wire           eng3_tvalid,
+    output wire           eng3_tready,
+    input  wire [255:0]   eng3_tdata,
+    input  wire [31:0]    eng3_tkeep,
+    input  wire [7:0]     eng3_tid,
+    input  wire           eng3_tlast,
+
+    input  wire           eng4_tvalid,
+    output wire           eng4_tready,
+    input  wire [255:0]   eng4_tdata,
+    input  wire [31:0]    eng4_tkeep,
+    input  wire [7:0]     eng4_tid,
+    input  wire           eng4_tlast,
+
+    input  wire           eng5_tvalid,
+    output wire           eng5_tready,
+    input  wire [255:0]   eng5_tdata,
+    input  wire [31:0]    eng5_tkeep,
+    input  wire [7:0]     eng5_tid,
+    input  wire           eng5_tlast,
+
+    input  wire           eng6_tvalid,
+    output wire           eng6_tready,
+    input  wire [255:0]   eng6_tdata,
+    input  wire [31:0]    eng6_tkeep,
+    input  wire [7:0]     eng6_tid,
+    input  wire           eng6_tlast,
+
+    input  wire           eng7_tvalid,
+    output wire           eng7_tready,
+    input  wire [255:0]   eng7_tdata,
+    input  wire [31:0]    eng7_tkeep,
+    input  wire [7:0]     eng7_tid,
+    input  wire           eng7_tlast,
+
+    input  wire           dsp_valid,
+    output wire           dsp_ready,
+    input  wire [95:0]    dsp_data,
+
+    output wire           msh0_link_up,
+    output wire           msh0_req_valid,
+    output wire [79:0]    msh0_req_flit,
+    input  wire           msh0_req_crd,
+    output wire           msh0_dat_valid,
+    output wire [299:0]   msh0_dat_flit,
+    input  wire           msh0_dat_crd,
+
+    output wire           msh1_link_up,
+    output wire           msh1_req_valid,
+    output wire [79:0]    msh1_req_flit,
+    input  wire           msh1_req_crd,
+    output wire           msh1_dat_valid,
+    output wire [299:0]   msh1_dat_flit,
+    input  wire           msh1_dat_crd,
+
+    output wire           msh2_link_up,
+    output wire           msh2_req_valid,
+    output wire [79:0]    msh2_req_flit,
+    input  wire           msh2_req_crd,
+    output wire           msh2_dat_valid,
+    output wire [299:0]   msh2_dat_flit,
+    input  wire           msh2_dat_crd,
+
+    output wire           msh3_link_up,
+    output wire           msh3_req_valid,
+    output wire [79:0]    msh3_req_flit,
+    input  wire           msh3_req_crd,
+    output wire           msh3_dat_valid,
+    output wire [299:0]   msh3_dat_flit,
+    input  wire           msh3_dat_crd,
+
+    input  wire           ahb_hsel,
+    input  wire [15:0]    ahb_haddr,
+    input  wire [1:0]     ahb_htrans,
+    input  wire           ahb_hwrite,
+    input  wire [2:0]     ahb_hsize,
+    input  wire [2:0]     ahb_hburst,
+    input  wire [3:0]     ahb_hprot,
+    input  wire [31:0]    ahb_hwdata,
+    input  wire           ahb_hready,
+    output wire           ahb_hreadyout,
+    output wire           ahb_hresp,
+    output wire [31:0]    ahb_hrdata,
+
+    output wire           fab_irq,
+
+    input  wire           test_mode,
+    input  wire           scan_en,
+    input  wire [32:0]    scan_in,
+    output wire [32:0]    scan_out
+);
+
+    // ------------------------------------------------------------------------
+    // Main reset
+    // ------------------------------------------------------------------------
+
+    // The top's units take the synchronized reset without a further stage,
+    // so that their outputs are low from the third edge after rst_n falls.
+    // The partitions register it once more inside.
+    wire rst_sync_n;
+
+    rsr_reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_sync_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Unit and partition connections
+    // ------------------------------------------------------------------------
+
+    wire [7:0]    job_valid;
+    wire [63:0]   job_tag;
+    wire [455:0]  job_entry;
+    wire [7:0]    job_ready;
+
+    wire [7:0]    xbar_req_valid;
+    wire [15:0]   xbar_req_port;
+    wire [615:0]  xbar_req_flit;
+    wire [7:0]    xbar_req_credit;
+    wire [7:0]    xbar_dat_valid;
+    wire [15:0]   xbar_dat_port;
+    wire [2375:0] xbar_dat_flit;
+    wire [7:0]    xbar_dat_credit;
+
+    wire [3:0]    mesh_link_up;
+    wire [3:0]    mesh_req_valid;
+    wire [319:0]  mesh_req_flit;
+    wire [3:0]    mesh_req_crd;
+    wire [3:0]    mesh_dat_valid;
+    wire [1199:0] mesh_dat_flit;
+    wire [3:0]    mesh_dat_crd;
+
+    wire [7:0]    cfg_valid;
+    wire          cfg_write;
+    wire [7:0]    cfg_addr;
+    wire [31:0]   cfg_wdata;
+    wire [7:0]    cfg_ack;
+    wire [255:0]  cfg_rdata;
+    wire [7:0]    cfg_irq;
+
+    wire [31:0]   chan_scan_out;
+
+    // ------------------------------------------------------------------------
+    // Row 0, channels 0 and 1
+    // ------------------------------------------------------------------------
+
+    // Channel 1's inputs cross channel 0, and channel 0's outputs cross
+    // channel 1, as plain wires in the feedthrough bit order.
+    wire          row0_a_req_valid;
+    wire [1:0]    row0_a_req_port;
+    wire [76:0]   row0_a_req_flit;
+    wire          row0_a_dat_valid;
+    wire [1:0]    row0_a_dat_port;
+    wire [296:0]  row0_a_dat_flit;
+    wire [379:0]  row0_a_thru_fwd;
+    wire [1:0]    row0_a_thru_bwd;
+    wire          row0_b_eng_tready;
+    wire          row0_b_job_ready;
+    wire [379:0]  row0_b_thru_fwd;
+    wire [1:0]    row0_b_thru_bwd;
+
+    assign eng1_tready          = row0_a_thru_bwd[0];
+    assign job_ready[1]         = row0_a_thru_bwd[1];
+    assign xbar_req_valid[0]    = row0_b_thru_fwd[0];
+    assign xbar_req_port[1:0]   = row0_b_thru_fwd[2:1];
+    assign xbar_req_flit[76:0]  = row0_b_thru_fwd[79:3];
+    assign xbar_dat_valid[0]    = row0_b_thru_fwd[80];
+    assign xbar_dat_port[1:0]   = row0_b_thru_fwd[82:81];
+    assign xbar_dat_flit[296:0] = row0_b_thru_fwd[379:83];
+
+    rsr_channel u_chan0 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[3:0]),
+        .scan_out      (chan_scan_out[3:0]),
+        .eng_tvalid    (eng0_tvalid),
+        .eng_tready    (eng0_tready),
+        .eng_tdata     (eng0_tdata),
+        .eng_tkeep     (eng0_tkeep),
+        .eng_tid       (eng0_tid),
+        .eng_tlast     (eng0_tlast),
+        .job_valid     (job_valid[0]),
+        .job_tag       (job_tag[7:0]),
+        .job_entry     (job_entry[56:0]),
+        .job_ready     (job_ready[0]),
+        .out_req_valid (row0_a_req_valid),
+        .out_req_port  (row0_a_req_port),
+        .out_req_flit  (row0_a_req_flit),
+        .out_req_crd   (row0_b_thru_bwd[0]),
+        .out_dat_valid (row0_a_dat_valid),
+        .out_dat_port  (row0_a_dat_port),
+        .out_dat_flit  (row0_a_dat_flit),
+        .out_dat_crd   (row0_b_thru_bwd[1]),
+        .thru_fwd_in   ({16'd0, job_entry[113:57], job_tag[15:8], job_valid[1], eng1_tlast, eng1_tid, eng1_tkeep, eng1_tdata, eng1_tvalid}),
+        .thru_fwd_out  (row0_a_thru_fwd),
+        .thru_bwd_in   ({row0_b_job_ready, row0_b_eng_tready}),
+        .thru_bwd_out  (row0_a_thru_bwd),
+        .cfg_valid     (cfg_valid[0]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[0]),
+        .cfg_rdata     (cfg_rdata[31:0]),
+        .cfg_irq       (cfg_irq[0])
+    );
+
+    rsr_channel u_chan1 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[7:4]),
+        .scan_out      (chan_scan_out[7:4]),
+        .eng_tvalid    (row0_a_thru_fwd[0]),
+        .eng_tready    (row0_b_eng_tready),
+        .eng_tdata     (row0_a_thru_fwd[256:1]),
+        .eng_tkeep     (row0_a_thru_fwd[288:257]),
+        .eng_tid       (row0_a_thru_fwd[296:289]),
+        .eng_tlast     (row0_a_thru_fwd[297]),
+        .job_valid     (row0_a_thru_fwd[298]),
+        .job_tag       (row0_a_thru_fwd[306:299]),
+        .job_entry     (row0_a_thru_fwd[363:307]),
+        .job_ready     (row0_b_job_ready),
+        .out_req_valid (xbar_req_valid[1]),
+        .out_req_port  (xbar_req_port[3:2]),
+        .out_req_flit  (xbar_req_flit[153:77]),
+        .out_req_crd   (xbar_req_credit[1]),
+        .out_dat_valid (xbar_dat_valid[1]),
+        .out_dat_port  (xbar_dat_port[3:2]),
+        .out_dat_flit  (xbar_dat_flit[593:297]),
+        .out_dat_crd   (xbar_dat_credit[1]),
+        .thru_fwd_in   ({row0_a_dat_flit, row0_a_dat_port, row0_a_dat_valid, row0_a_req_flit, row0_a_req_port, row0_a_req_valid}),
+        .thru_fwd_out  (row0_b_thru_fwd),
+        .thru_bwd_in   ({xbar_dat_credit[0], xbar_req_credit[0]}),
+        .thru_bwd_out  (row0_b_thru_bwd),
+        .cfg_valid     (cfg_valid[1]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[1]),
+        .cfg_rdata     (cfg_rdata[63:32]),
+        .cfg_irq       (cfg_irq[1])
+    );
+
+    // ------------------------------------------------------------------------
+    // Row 1, channels 2 and 3
+    // ------------------------------------------------------------------------
+
+    // Channel 3's inputs cross channel 2, and channel 2's outputs cross
+    // channel 3, as plain wires in the feedthrough bit order.
+    wire          row1_a_req_valid;
+    wire [1:0]    row1_a_req_port;
+    wire [76:0]   row1_a_req_flit;
+    wire          row1_a_dat_valid;
+    wire [1:0]    row1_a_dat_port;
+    wire [296:0]  row1_a_dat_flit;
+    wire [379:0]  row1_a_thru_fwd;
+    wire [1:0]    row1_a_thru_bwd;
+    wire          row1_b_eng_tready;
+    wire          row1_b_job_ready;
+    wire [379:0]  row1_b_thru_fwd;
+    wire [1:0]    row1_b_thru_bwd;
+
+    assign eng3_tready            = row1_a_thru_bwd[0];
+    assign job_ready[3]           = row1_a_thru_bwd[1];
+    assign xbar_req_valid[2]      = row1_b_thru_fwd[0];
+    assign xbar_req_port[5:4]     = row1_b_thru_fwd[2:1];
+    assign xbar_req_flit[230:154] = row1_b_thru_fwd[79:3];
+    assign xbar_dat_valid[2]      = row1_b_thru_fwd[80];
+    assign xbar_dat_port[5:4]     = row1_b_thru_fwd[82:81];
+    assign xbar_dat_flit[890:594] = row1_b_thru_fwd[379:83];
+
+    rsr_channel u_chan2 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[11:8]),
+        .scan_out      (chan_scan_out[11:8]),
+        .eng_tvalid    (eng2_tvalid),
+        .eng_tready    (eng2_tready),
+        .eng_tdata     (eng2_tdata),
+        .eng_tkeep     (eng2_tkeep),
+        .eng_tid       (eng2_tid),
+        .eng_tlast     (eng2_tlast),
+        .job_valid     (job_valid[2]),
+        .job_tag       (job_tag[23:16]),
+        .job_entry     (job_entry[170:114]),
+        .job_ready     (job_ready[2]),
+        .out_req_valid (row1_a_req_valid),
+        .out_req_port  (row1_a_req_port),
+        .out_req_flit  (row1_a_req_flit),
+        .out_req_crd   (row1_b_thru_bwd[0]),
+        .out_dat_valid (row1_a_dat_valid),
+        .out_dat_port  (row1_a_dat_port),
+        .out_dat_flit  (row1_a_dat_flit),
+        .out_dat_crd   (row1_b_thru_bwd[1]),
+        .thru_fwd_in   ({16'd0, job_entry[227:171], job_tag[31:24], job_valid[3], eng3_tlast, eng3_tid, eng3_tkeep, eng3_tdata, eng3_tvalid}),
+        .thru_fwd_out  (row1_a_thru_fwd),
+        .thru_bwd_in   ({row1_b_job_ready, row1_b_eng_tready}),
+        .thru_bwd_out  (row1_a_thru_bwd),
+        .cfg_valid     (cfg_valid[2]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[2]),
+        .cfg_rdata     (cfg_rdata[95:64]),
+        .cfg_irq       (cfg_irq[2])
+    );
+
+    rsr_channel u_chan3 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[15:12]),
+        .scan_out      (chan_scan_out[15:12]),
+        .eng_tvalid    (row1_a_thru_fwd[0]),
+        .eng_tready    (row1_b_eng_tready),
+        .eng_tdata     (row1_a_thru_fwd[256:1]),
+        .eng_tkeep     (row1_a_thru_fwd[288:257]),
+        .eng_tid       (row1_a_thru_fwd[296:289]),
+        .eng_tlast     (row1_a_thru_fwd[297]),
+        .job_valid     (row1_a_thru_fwd[298]),
+        .job_tag       (row1_a_thru_fwd[306:299]),
+        .job_entry     (row1_a_thru_fwd[363:307]),
+        .job_ready     (row1_b_job_ready),
+        .out_req_valid (xbar_req_valid[3]),
+        .out_req_port  (xbar_req_port[7:6]),
+        .out_req_flit  (xbar_req_flit[307:231]),
+        .out_req_crd   (xbar_req_credit[3]),
+        .out_dat_valid (xbar_dat_valid[3]),
+        .out_dat_port  (xbar_dat_port[7:6]),
+        .out_dat_flit  (xbar_dat_flit[1187:891]),
+        .out_dat_crd   (xbar_dat_credit[3]),
+        .thru_fwd_in   ({row1_a_dat_flit, row1_a_dat_port, row1_a_dat_valid, row1_a_req_flit, row1_a_req_port, row1_a_req_valid}),
+        .thru_fwd_out  (row1_b_thru_fwd),
+        .thru_bwd_in   ({xbar_dat_credit[2], xbar_req_credit[2]}),
+        .thru_bwd_out  (row1_b_thru_bwd),
+        .cfg_valid     (cfg_valid[3]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[3]),
+        .cfg_rdata     (cfg_rdata[127:96]),
+        .cfg_irq       (cfg_irq[3])
+    );
+
+    // ------------------------------------------------------------------------
+    // Row 2, channels 4 and 5
+    // ------------------------------------------------------------------------
+
+    // Channel 5's inputs cross channel 4, and channel 4's outputs cross
+    // channel 5, as plain wires in the feedthrough bit order.
+    wire          row2_a_req_valid;
+    wire [1:0]    row2_a_req_port;
+    wire [76:0]   row2_a_req_flit;
+    wire          row2_a_dat_valid;
+    wire [1:0]    row2_a_dat_port;
+    wire [296:0]  row2_a_dat_flit;
+    wire [379:0]  row2_a_thru_fwd;
+    wire [1:0]    row2_a_thru_bwd;
+    wire          row2_b_eng_tready;
+    wire          row2_b_job_ready;
+    wire [379:0]  row2_b_thru_fwd;
+    wire [1:0]    row2_b_thru_bwd;
+
+    assign eng5_tready              = row2_a_thru_bwd[0];
+    assign job_ready[5]             = row2_a_thru_bwd[1];
+    assign xbar_req_valid[4]        = row2_b_thru_fwd[0];
+    assign xbar_req_port[9:8]       = row2_b_thru_fwd[2:1];
+    assign xbar_req_flit[384:308]   = row2_b_thru_fwd[79:3];
+    assign xbar_dat_valid[4]        = row2_b_thru_fwd[80];
+    assign xbar_dat_port[9:8]       = row2_b_thru_fwd[82:81];
+    assign xbar_dat_flit[1484:1188] = row2_b_thru_fwd[379:83];
+
+    rsr_channel u_chan4 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[19:16]),
+        .scan_out      (chan_scan_out[19:16]),
+        .eng_tvalid    (eng4_tvalid),
+        .eng_tready    (eng4_tready),
+        .eng_tdata     (eng4_tdata),
+        .eng_tkeep     (eng4_tkeep),
+        .eng_tid       (eng4_tid),
+        .eng_tlast     (eng4_tlast),
+        .job_valid     (job_valid[4]),
+        .job_tag       (job_tag[39:32]),
+        .job_entry     (job_entry[284:228]),
+        .job_ready     (job_ready[4]),
+        .out_req_valid (row2_a_req_valid),
+        .out_req_port  (row2_a_req_port),
+        .out_req_flit  (row2_a_req_flit),
+        .out_req_crd   (row2_b_thru_bwd[0]),
+        .out_dat_valid (row2_a_dat_valid),
+        .out_dat_port  (row2_a_dat_port),
+        .out_dat_flit  (row2_a_dat_flit),
+        .out_dat_crd   (row2_b_thru_bwd[1]),
+        .thru_fwd_in   ({16'd0, job_entry[341:285], job_tag[47:40], job_valid[5], eng5_tlast, eng5_tid, eng5_tkeep, eng5_tdata, eng5_tvalid}),
+        .thru_fwd_out  (row2_a_thru_fwd),
+        .thru_bwd_in   ({row2_b_job_ready, row2_b_eng_tready}),
+        .thru_bwd_out  (row2_a_thru_bwd),
+        .cfg_valid     (cfg_valid[4]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[4]),
+        .cfg_rdata     (cfg_rdata[159:128]),
+        .cfg_irq       (cfg_irq[4])
+    );
+
+    rsr_channel u_chan5 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[23:20]),
+        .scan_out      (chan_scan_out[23:20]),
+        .eng_tvalid    (row2_a_thru_fwd[0]),
+        .eng_tready    (row2_b_eng_tready),
+        .eng_tdata     (row2_a_thru_fwd[256:1]),
+        .eng_tkeep     (row2_a_thru_fwd[288:257]),
+        .eng_tid       (row2_a_thru_fwd[296:289]),
+        .eng_tlast     (row2_a_thru_fwd[297]),
+        .job_valid     (row2_a_thru_fwd[298]),
+        .job_tag       (row2_a_thru_fwd[306:299]),
+        .job_entry     (row2_a_thru_fwd[363:307]),
+        .job_ready     (row2_b_job_ready),
+        .out_req_valid (xbar_req_valid[5]),
+        .out_req_port  (xbar_req_port[11:10]),
+        .out_req_flit  (xbar_req_flit[461:385]),
+        .out_req_crd   (xbar_req_credit[5]),
+        .out_dat_valid (xbar_dat_valid[5]),
+        .out_dat_port  (xbar_dat_port[11:10]),
+        .out_dat_flit  (xbar_dat_flit[1781:1485]),
+        .out_dat_crd   (xbar_dat_credit[5]),
+        .thru_fwd_in   ({row2_a_dat_flit, row2_a_dat_port, row2_a_dat_valid, row2_a_req_flit, row2_a_req_port, row2_a_req_valid}),
+        .thru_fwd_out  (row2_b_thru_fwd),
+        .thru_bwd_in   ({xbar_dat_credit[4], xbar_req_credit[4]}),
+        .thru_bwd_out  (row2_b_thru_bwd),
+        .cfg_valid     (cfg_valid[5]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[5]),
+        .cfg_rdata     (cfg_rdata[191:160]),
+        .cfg_irq       (cfg_irq[5])
+    );
+
+    // ------------------------------------------------------------------------
+    // Row 3, channels 6 and 7
+    // ------------------------------------------------------------------------
+
+    // Channel 7's inputs cross channel 6, and channel 6's outputs cross
+    // channel 7, as plain wires in the feedthrough bit order.
+    wire          row3_a_req_valid;
+    wire [1:0]    row3_a_req_port;
+    wire [76:0]   row3_a_req_flit;
+    wire          row3_a_dat_valid;
+    wire [1:0]    row3_a_dat_port;
+    wire [296:0]  row3_a_dat_flit;
+    wire [379:0]  row3_a_thru_fwd;
+    wire [1:0]    row3_a_thru_bwd;
+    wire          row3_b_eng_tready;
+    wire          row3_b_job_ready;
+    wire [379:0]  row3_b_thru_fwd;
+    wire [1:0]    row3_b_thru_bwd;
+
+    assign eng7_tready              = row3_a_thru_bwd[0];
+    assign job_ready[7]             = row3_a_thru_bwd[1];
+    assign xbar_req_valid[6]        = row3_b_thru_fwd[0];
+    assign xbar_req_port[13:12]     = row3_b_thru_fwd[2:1];
+    assign xbar_req_flit[538:462]   = row3_b_thru_fwd[79:3];
+    assign xbar_dat_valid[6]        = row3_b_thru_fwd[80];
+    assign xbar_dat_port[13:12]     = row3_b_thru_fwd[82:81];
+    assign xbar_dat_flit[2078:1782] = row3_b_thru_fwd[379:83];
+
+    rsr_channel u_chan6 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[27:24]),
+        .scan_out      (chan_scan_out[27:24]),
+        .eng_tvalid    (eng6_tvalid),
+        .eng_tready    (eng6_tready),
+        .eng_tdata     (eng6_tdata),
+        .eng_tkeep     (eng6_tkeep),
+        .eng_tid       (eng6_tid),
+        .eng_tlast     (eng6_tlast),
+        .job_valid     (job_valid[6]),
+        .job_tag       (job_tag[55:48]),
+        .job_entry     (job_entry[398:342]),
+        .job_ready     (job_ready[6]),
+        .out_req_valid (row3_a_req_valid),
+        .out_req_port  (row3_a_req_port),
+        .out_req_flit  (row3_a_req_flit),
+        .out_req_crd   (row3_b_thru_bwd[0]),
+        .out_dat_valid (row3_a_dat_valid),
+        .out_dat_port  (row3_a_dat_port),
+        .out_dat_flit  (row3_a_dat_flit),
+        .out_dat_crd   (row3_b_thru_bwd[1]),
+        .thru_fwd_in   ({16'd0, job_entry[455:399], job_tag[63:56], job_valid[7], eng7_tlast, eng7_tid, eng7_tkeep, eng7_tdata, eng7_tvalid}),
+        .thru_fwd_out  (row3_a_thru_fwd),
+        .thru_bwd_in   ({row3_b_job_ready, row3_b_eng_tready}),
+        .thru_bwd_out  (row3_a_thru_bwd),
+        .cfg_valid     (cfg_valid[6]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[6]),
+        .cfg_rdata     (cfg_rdata[223:192]),
+        .cfg_irq       (cfg_irq[6])
+    );
+
+    rsr_channel u_chan7 (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in[31:28]),
+        .scan_out      (chan_scan_out[31:28]),
+        .eng_tvalid    (row3_a_thru_fwd[0]),
+        .eng_tready    (row3_b_eng_tready),
+        .eng_tdata     (row3_a_thru_fwd[256:1]),
+        .eng_tkeep     (row3_a_thru_fwd[288:257]),
+        .eng_tid       (row3_a_thru_fwd[296:289]),
+        .eng_tlast     (row3_a_thru_fwd[297]),
+        .job_valid     (row3_a_thru_fwd[298]),
+        .job_tag       (row3_a_thru_fwd[306:299]),
+        .job_entry     (row3_a_thru_fwd[363:307]),
+        .job_ready     (row3_b_job_ready),
+        .out_req_valid (xbar_req_valid[7]),
+        .out_req_port  (xbar_req_port[15:14]),
+        .out_req_flit  (xbar_req_flit[615:539]),
+        .out_req_crd   (xbar_req_credit[7]),
+        .out_dat_valid (xbar_dat_valid[7]),
+        .out_dat_port  (xbar_dat_port[15:14]),
+        .out_dat_flit  (xbar_dat_flit[2375:2079]),
+        .out_dat_crd   (xbar_dat_credit[7]),
+        .thru_fwd_in   ({row3_a_dat_flit, row3_a_dat_port, row3_a_dat_valid, row3_a_req_flit, row3_a_req_port, row3_a_req_valid}),
+        .thru_fwd_out  (row3_b_thru_fwd),
+        .thru_bwd_in   ({xbar_dat_credit[6], xbar_req_credit[6]}),
+        .thru_bwd_out  (row3_b_thru_bwd),
+        .cfg_valid     (cfg_valid[7]),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack[7]),
+        .cfg_rdata     (cfg_rdata[255:224]),
+        .cfg_irq       (cfg_irq[7])
+    );
+
+    // ------------------------------------------------------------------------
+    // Dispatcher
+    // ------------------------------------------------------------------------
+
+    rsr_dispatch u_dispatch (
+        .clk       (clk),
+        .rst_n     (rst_sync_n),
+        .test_mode (test_mode),
+        .dsp_valid (dsp_valid),
+        .dsp_ready (dsp_ready),
+        .dsp_data  (dsp_data),
+        .job_valid (job_valid),
+        .job_tag   (job_tag),
+        .job_entry (job_entry),
+        .job_ready (job_ready)
+    );
+
+    // ------------------------------------------------------------------------
+    // Crossbar
+    // ------------------------------------------------------------------------
+
+    rsr_xbar u_xbar (
+        .clk            (clk),
+        .rst_n          (rst_sync_n),
+        .test_mode      (test_mode),
+        .req_valid      (xbar_req_valid),
+        .req_port       (xbar_req_port),
+        .req_flit       (xbar_req_flit),
+        .req_credit     (xbar_req_credit),
+        .dat_valid      (xbar_dat_valid),
+        .dat_port       (xbar_dat_port),
+        .dat_flit       (xbar_dat_flit),
+        .dat_credit     (xbar_dat_credit),
+        .mesh_link_up   (mesh_link_up),
+        .mesh_req_valid (mesh_req_valid),
+        .mesh_req_flit  (mesh_req_flit),
+        .mesh_req_crd   (mesh_req_crd),
+        .mesh_dat_valid (mesh_dat_valid),
+        .mesh_dat_flit  (mesh_dat_flit),
+        .mesh_dat_crd   (mesh_dat_crd)
+    );
+
+    assign msh0_link_up   = mesh_link_up[0];
+    assign msh0_req_valid = mesh_req_valid[0];
+    assign msh0_req_flit  = mesh_req_flit[79:0];
+    assign msh0_dat_valid = mesh_dat_valid[0];
+    assign msh0_dat_flit  = mesh_dat_flit[299:0];
+
+    assign msh1_link_up   = mesh_link_up[1];
+    assign msh1_req_valid = mesh_req_valid[1];
+    assign msh1_req_flit  = mesh_req_flit[159:80];
+    assign msh1_dat_valid = mesh_dat_valid[1];
+    assign msh1_dat_flit  = mesh_dat_flit[599:300];
+
+    assign msh2_link_up   = mesh_link_up[2];
+    assign msh2_req_valid = mesh_req_valid[2];
+    assign msh2_req_flit  = mesh_req_flit[239:160];
+    assign msh2_dat_valid = mesh_dat_valid[2];
+    assign msh2_dat_flit  = mesh_dat_flit[899:600];
+
+    assign msh3_link_up   = mesh_link_up[3];
+    assign msh3_req_valid = mesh_req_valid[3];
+    assign msh3_req_flit  = mesh_req_flit[319:240];
+    assign msh3_dat_valid = mesh_dat_valid[3];
+    assign msh3_dat_flit  = mesh_dat_flit[1199:900];
+
+    assign mesh_req_crd = {msh3_req_crd, msh2_req_crd, msh1_req_crd, msh0_req_crd};
+    assign mesh_dat_crd = {msh3_dat_crd, msh2_dat_crd, msh1_dat_crd, msh0_dat_crd};
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    rsr_regs u_regs (
+        .clk           (clk),
+        .rst_n         (rst_sync_n),
+        .fab_clk       (fab_clk),
+        .fab_rst_n     (fab_rst_n),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .ahb_hrdata    (ahb_hrdata),
+        .fab_irq       (fab_irq),
+        .cfg_valid     (cfg_valid),
+        .cfg_write     (cfg_write),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_ack       (cfg_ack),
+        .cfg_rdata     (cfg_rdata),
+        .cfg_irq       (cfg_irq)
+    );
+
+    // ------------------------------------------------------------------------
+    // Scan
+    // ------------------------------------------------------------------------
+
+    // The chains are stitched in the layout, where the top's own segments
+    // and the fabric chain on scan_in[32] are added.
+    assign scan_out = 33'd0;
+
+endmodule

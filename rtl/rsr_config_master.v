@@ -1,0 +1,214 @@
+// ============================================================================
+// rsr_config_master.v
+// Main-domain registers and the channel configuration bus
+// ============================================================================
+
+module rsr_config_master (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         cross_request,
+    input  wire [9:0]   cross_address,
+    input  wire         cross_write,
+    input  wire [31:0]  cross_wdata,
+    output wire         cross_ack,
+    output wire         cross_error,
+    output wire [31:0]  cross_rdata,
+    output wire         main_running,
+    output wire         irq_any,
+
+    output wire [7:0]   cfg_valid,
+    output wire         cfg_write,
+    output wire [7:0]   cfg_addr,
+    output wire [31:0]  cfg_wdata,
+    input  wire [7:0]   cfg_ack,
+    input  wire [255:0] cfg_rdata,
+    input  wire [7:0]   cfg_irq
+);
+
+    localparam IDLE    = 2'd0;
+    localparam CAPTURE = 2'd1;
+    localparam WAIT    = 2'd2;
+    localparam DONE    = 2'd3;
+
+    // ------------------------------------------------------------------------
+    // Reset state for the fabric side
+    // ------------------------------------------------------------------------
+
+    reg running_q;
+
+    always @(posedge clk) begin
+        running_q <= rst_n;
+    end
+
+    assign main_running = running_q;
+
+    // ------------------------------------------------------------------------
+    // Request synchronizer
+    // ------------------------------------------------------------------------
+
+    // Kept out of reset so that a request left standing across a main
+    // reset is seen at once after release.
+    wire request_sync;
+
+    rsr_sync #(
+        .RESET_VALUE (1'b0)
+    ) u_sync_request (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .data_in  (cross_request),
+        .data_out (request_sync)
+    );
+
+    // ------------------------------------------------------------------------
+    // Interrupt summary
+    // ------------------------------------------------------------------------
+
+    reg [7:0] irq_q;
+    reg       irq_any_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            irq_q     <= 8'h00;
+            irq_any_q <= 1'b0;
+        end else begin
+            irq_q     <= cfg_irq;
+            irq_any_q <= |irq_q;
+        end
+    end
+
+    assign irq_any = irq_any_q;
+
+    // ------------------------------------------------------------------------
+    // Channel read data
+    // ------------------------------------------------------------------------
+
+    reg [31:0] channel_rdata;
+    integer    c;
+
+    always @(*) begin
+        channel_rdata = 32'd0;
+        for (c = 0; c < 8; c = c + 1) begin
+            channel_rdata = channel_rdata | ({32{cfg_ack[c]}} & cfg_rdata[32*c +: 32]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Access state
+    // ------------------------------------------------------------------------
+
+    // A request seen before the first idle level after reset was in flight
+    // when the reset came. It is answered with ERROR and not applied.
+    reg [1:0]   state;
+    reg         armed;
+    reg         ack_q;
+    reg         error_q;
+    reg [31:0]  rdata_q;
+    reg [9:0]   address_q;
+    reg         write_q;
+    reg [31:0]  wdata_q;
+    reg [127:0] port_map;
+    reg [7:0]   pending;
+    reg [7:0]   valid_q;
+    reg         cfg_write_q;
+    reg [7:0]   cfg_addr_q;
+    reg [31:0]  cfg_wdata_q;
+
+    wire [1:0] map_index   = address_q[1:0];
+    wire [7:0] channel_bit = 8'h01 << address_q[8:6];
+    wire [7:0] outstanding = pending & ~cfg_ack;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            state       <= IDLE;
+            armed       <= 1'b0;
+            ack_q       <= 1'b0;
+            error_q     <= 1'b0;
+            rdata_q     <= 32'd0;
+            port_map    <= 128'd0;
+            pending     <= 8'h00;
+            valid_q     <= 8'h00;
+            cfg_write_q <= 1'b0;
+            cfg_addr_q  <= 8'h00;
+            cfg_wdata_q <= 32'd0;
+        end else begin
+            valid_q <= 8'h00;
+            case (state)
+                IDLE: begin
+                    if (!request_sync) begin
+                        armed <= 1'b1;
+                    end else if (!armed) begin
+                        ack_q   <= 1'b1;
+                        error_q <= 1'b1;
+                        state   <= DONE;
+                    end else begin
+                        state <= CAPTURE;
+                    end
+                end
+                CAPTURE: begin
+                    error_q <= 1'b0;
+                    if (address_q[9]) begin
+                        valid_q     <= channel_bit;
+                        pending     <= channel_bit;
+                        cfg_write_q <= write_q;
+                        cfg_addr_q  <= {address_q[5:0], 2'b00};
+                        cfg_wdata_q <= wdata_q;
+                        state       <= WAIT;
+                    end else if (!address_q[2] && write_q) begin
+                        port_map[32*map_index +: 32] <= wdata_q;
+                        valid_q     <= 8'hFF;
+                        pending     <= 8'hFF;
+                        cfg_write_q <= 1'b1;
+                        cfg_addr_q  <= {4'hF, map_index, 2'b00};
+                        cfg_wdata_q <= wdata_q;
+                        state       <= WAIT;
+                    end else if (!address_q[2]) begin
+                        rdata_q <= port_map[32*map_index +: 32];
+                        ack_q   <= 1'b1;
+                        state   <= DONE;
+                    end else begin
+                        rdata_q <= {24'd0, irq_q};
+                        ack_q   <= 1'b1;
+                        state   <= DONE;
+                    end
+                end
+                WAIT: begin
+                    pending <= outstanding;
+                    if (|cfg_ack) begin
+                        rdata_q <= channel_rdata;
+                    end
+                    if (outstanding == 8'h00) begin
+                        ack_q <= 1'b1;
+                        state <= DONE;
+                    end
+                end
+                default: begin
+                    if (!request_sync) begin
+                        ack_q <= 1'b0;
+                        state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // The fabric side holds these stable from its request until the
+    // acknowledge has fallen again.
+    always @(posedge clk) begin
+        if ((state == IDLE) && request_sync && armed) begin
+            address_q <= cross_address;
+            write_q   <= cross_write;
+            wdata_q   <= cross_wdata;
+        end
+    end
+
+    assign cross_ack   = ack_q;
+    assign cross_error = error_q;
+    assign cross_rdata = rdata_q;
+
+    assign cfg_valid = valid_q;
+    assign cfg_write = cfg_write_q;
+    assign cfg_addr  = cfg_addr_q;
+    assign cfg_wdata = cfg_wdata_q;
+
+endmodule

@@ -1,0 +1,110 @@
+// ============================================================================
+// rsr_dispatch_queue.v
+// Four-entry job open queue of one channel
+// ============================================================================
+
+module rsr_dispatch_queue (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+
+    input  wire        push,
+    input  wire [64:0] push_word,
+
+    output wire        job_valid,
+    output wire [7:0]  job_tag,
+    output wire [56:0] job_entry,
+    input  wire        job_ready,
+
+    output wire        nearly_full
+);
+
+    // ------------------------------------------------------------------------
+    // Pointers and occupancy
+    // ------------------------------------------------------------------------
+
+    // Three storage entries and the output register make the four entries
+    // of the queue.
+    reg [1:0] write_pointer;
+    reg [1:0] read_pointer;
+    reg [1:0] count;
+    reg       output_valid;
+
+    wire take      = output_valid && job_ready;
+    wire load_out  = (count != 2'd0) && (!output_valid || job_ready);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 2'd0;
+            read_pointer  <= 2'd0;
+            count         <= 2'd0;
+            output_valid  <= 1'b0;
+        end else begin
+            if (push) begin
+                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+            end
+            if (load_out) begin
+                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+            end
+            count        <= count + {1'b0, push} - {1'b0, load_out};
+            output_valid <= load_out || (output_valid && !take);
+        end
+    end
+
+    // Three or more opens held, counting the one in the input register.
+    assign nearly_full = (count == 2'd3) ||
+                         ((count == 2'd2) && (output_valid || push)) ||
+                         ((count == 2'd1) && output_valid && push);
+
+    // ------------------------------------------------------------------------
+    // Storage entries
+    // ------------------------------------------------------------------------
+
+    wire [64:0] stored_word [0:2];
+
+    genvar i;
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : g_entry
+            wire       entry_clk;
+            reg [64:0] word;
+
+            rsr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (push && (write_pointer == i)),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= push_word;
+            end
+
+            assign stored_word[i] = word;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    wire       output_clk;
+    reg [64:0] output_word;
+
+    rsr_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (load_out),
+        .test_mode (test_mode),
+        .gated_clk (output_clk)
+    );
+
+    wire [64:0] head_word = read_pointer[1] ? stored_word[2] : (read_pointer[0] ? stored_word[1] : stored_word[0]);
+
+    always @(posedge output_clk) begin
+        output_word <= head_word;
+    end
+
+    assign job_valid = output_valid;
+    assign job_tag   = output_word[7:0];
+    assign job_entry = output_word[64:8];
+
+endmodule

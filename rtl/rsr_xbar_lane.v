@@ -1,0 +1,209 @@
+// ============================================================================
+// rsr_xbar_lane.v
+// One crossbar lane, eight channels to four ports
+// ============================================================================
+
+module rsr_xbar_lane #(
+    parameter WIDTH    = 77,
+    parameter CHAN_LSB = 73
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+    input  wire                   test_mode,
+    input  wire [3:0]             link_up,
+
+    input  wire [7:0]             in_valid,
+    input  wire [15:0]            in_port,
+    input  wire [8*WIDTH-1:0]     in_flit,
+    output wire [7:0]             in_credit,
+
+    input  wire [3:0]             mesh_credit,
+    output wire [3:0]             out_valid,
+    output wire [4*(WIDTH+3)-1:0] out_flit
+);
+
+    localparam FLIT = WIDTH + 3;
+
+    integer c;
+    integer p;
+
+    // ------------------------------------------------------------------------
+    // Input queues
+    // ------------------------------------------------------------------------
+
+    wire [31:0]          head_request;
+    wire [8*WIDTH-1:0]   read_flit;
+    reg  [7:0]           pop;
+    wire [7:0]           popped;
+
+    genvar q;
+    generate
+        for (q = 0; q < 8; q = q + 1) begin : g_queue
+            rsr_xbar_queue #(
+                .WIDTH (WIDTH)
+            ) u_queue (
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .test_mode    (test_mode),
+                .push         (in_valid[q]),
+                .push_port    (in_port[2*q +: 2]),
+                .push_flit    (in_flit[WIDTH*q +: WIDTH]),
+                .pop          (pop[q]),
+                .popped       (popped[q]),
+                .head_request (head_request[4*q +: 4]),
+                .read_flit    (read_flit[WIDTH*q +: WIDTH])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Mesh credits
+    // ------------------------------------------------------------------------
+
+    // The late send only selects among prepared counts.
+    reg  [3:0]  credit_pulse;
+    reg  [19:0] credit_count;
+    reg  [3:0]  available;
+    wire [3:0]  send;
+    reg  [19:0] count_up;
+    reg  [19:0] count_down;
+    reg  [19:0] count_sent;
+    reg  [19:0] count_held;
+
+    always @(*) begin
+        for (p = 0; p < 4; p = p + 1) begin
+            count_up[5*p +: 5]   = credit_count[5*p +: 5] + 5'd1;
+            count_down[5*p +: 5] = credit_count[5*p +: 5] - 5'd1;
+            count_sent[5*p +: 5] = credit_pulse[p] ? credit_count[5*p +: 5] : count_down[5*p +: 5];
+            count_held[5*p +: 5] = credit_pulse[p] ? count_up[5*p +: 5] : credit_count[5*p +: 5];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_pulse <= 4'b0000;
+            credit_count <= 20'd0;
+            available    <= 4'b0000;
+        end else begin
+            credit_pulse <= mesh_credit & link_up;
+            for (p = 0; p < 4; p = p + 1) begin
+                if (!link_up[p]) begin
+                    credit_count[5*p +: 5] <= 5'd0;
+                    available[p]           <= 1'b0;
+                end else begin
+                    credit_count[5*p +: 5] <= send[p] ? count_sent[5*p +: 5] : count_held[5*p +: 5];
+                    available[p]           <= credit_pulse[p] || (|credit_count[5*p+1 +: 4]) || (credit_count[5*p] && !send[p]);
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Port arbitration
+    // ------------------------------------------------------------------------
+
+    wire [31:0] port_grant;
+
+    genvar a;
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_port
+            wire [7:0] request;
+
+            genvar r;
+            for (r = 0; r < 8; r = r + 1) begin : g_request
+                assign request[r] = head_request[4*r + a] && available[a];
+            end
+
+            rsr_rr_arbiter u_arbiter (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .request (request),
+                .grant   (port_grant[8*a +: 8])
+            );
+
+            assign send[a] = |request;
+        end
+    endgenerate
+
+    always @(*) begin
+        pop = 8'h00;
+        for (p = 0; p < 4; p = p + 1) begin
+            pop = pop | port_grant[8*p +: 8];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Grant register
+    // ------------------------------------------------------------------------
+
+    reg [31:0] grant_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_q <= 32'd0;
+        end else begin
+            grant_q <= port_grant;
+        end
+    end
+
+    // A lane credit goes back as the flit leaves its queue for the port
+    // register. The partition orders a line's DAT behind its REQ on this.
+    assign in_credit = popped;
+
+    // ------------------------------------------------------------------------
+    // Port registers
+    // ------------------------------------------------------------------------
+
+    // The flit is an AND-OR of the granted queue reads, so it is 0 in any
+    // cycle without a grant.
+    reg [4*WIDTH-1:0] selected_flit;
+    reg [11:0]        selected_channel;
+
+    always @(*) begin
+        selected_flit    = {4*WIDTH{1'b0}};
+        selected_channel = 12'd0;
+        for (p = 0; p < 4; p = p + 1) begin
+            for (c = 0; c < 8; c = c + 1) begin
+                selected_flit[WIDTH*p +: WIDTH] = selected_flit[WIDTH*p +: WIDTH] | ({WIDTH{grant_q[8*p + c]}} & read_flit[WIDTH*c +: WIDTH]);
+                selected_channel[3*p +: 3]      = selected_channel[3*p +: 3] | ({3{grant_q[8*p + c]}} & c[2:0]);
+            end
+        end
+    end
+
+    reg [3:0] valid_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_q <= 4'b0000;
+        end else begin
+            valid_q <= {|grant_q[31:24], |grant_q[23:16], |grant_q[15:8], |grant_q[7:0]};
+        end
+    end
+
+    // The channel number fills txnid[11:9] at CHAN_LSB of the mesh flit.
+    genvar o;
+    generate
+        for (o = 0; o < 4; o = o + 1) begin : g_output
+            wire [FLIT-1:0] port_flit;
+            reg  [FLIT-1:0] flit_q;
+
+            if (CHAN_LSB < WIDTH) begin : g_middle
+                assign port_flit = {selected_flit[WIDTH*o + CHAN_LSB +: WIDTH - CHAN_LSB],
+                                    selected_channel[3*o +: 3],
+                                    selected_flit[WIDTH*o +: CHAN_LSB]};
+            end else begin : g_top
+                assign port_flit = {selected_channel[3*o +: 3],
+                                    selected_flit[WIDTH*o +: WIDTH]};
+            end
+
+            always @(posedge clk) begin
+                flit_q <= port_flit;
+            end
+
+            assign out_flit[FLIT*o +: FLIT] = flit_q;
+        end
+    endgenerate
+
+    assign out_valid = valid_q;
+
+endmodule
