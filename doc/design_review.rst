@@ -1,0 +1,321 @@
+.. ======================================================================
+.. design_review.rst
+.. Review findings of the plan and their cover
+.. ======================================================================
+
+==============================
+Otley-RSR design review record
+==============================
+
+The plan of Otley-RSR was reviewed before design work by reviewers who had
+taken no part in it and who had only the requirements and the plan. Each
+finding below was shown with a concrete failing case, and the plan was fixed
+as stated. Later changes to the architecture were reviewed in the same way and
+are entered after the first review.
+
+1 Severity and cover
+====================
+
+Every finding carries one of the severities below.
+
++-----------+------------------------------------------------------------------+
+| severity  | meaning                                                          |
++===========+==================================================================+
+| critical  | data is lost, corrupted or sent to the wrong place, or the block |
+|           | deadlocks                                                        |
++-----------+------------------------------------------------------------------+
+| major     | a target of the specification (throughput, timing, IR drop,      |
+|           | size) is missed, or sign-off cannot pass                         |
++-----------+------------------------------------------------------------------+
+| minor     | a field or flag has no function, and nothing is lost             |
++-----------+------------------------------------------------------------------+
+
+The cover column names the test or run that shows the fix at work. Its kind is
+one of the following:
+
+- bench: a run of the self-checking testbench, at the top level unless
+  the partition bench is named.
+- model: a check of the protocol models or a counterexample replay, both
+  run by ``make model`` (ordering rules, sections 2 and 6).
+- sign-off: a check of the sign-off command at the named level.
+- constraints: a budget in the constraints, checked by the timing run.
+- run: a flow run whose record in runs/ carries the figure.
+
+The names given are the intended test names. Final names are entered when the
+tests land.
+
+2 First review of the plan
+==========================
+
+The thirteen findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 8 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - kind
+     - covered by
+   * - DR-01
+     - Two jobs interleaved beat by beat with full keep write the staging
+       banks in the order 0, 0, 1, 1 while the injector reads 0, 1, 0, 1.
+       Every second read meets a write, and a full channel settles at about
+       0.57 beats per cycle.
+     - major
+     - Two-entry write queue per bank. Reads take the bank first and search
+       the queues. A padded upper half is not written.
+     - bench
+     - ``throughput_interleave`` with two and three jobs and with one-beat
+       jobs, checking 990 beats in 1,000 cycles and 3,900 DAT flits in 1,000
+       cycles
+   * - DR-02
+     - An open accepted in cycle t and its first beat in cycle t+1. The beat
+       reads the job table before the open is written and stashes into the
+       previous job's frame and core. Back-to-back one-beat jobs never let
+       the write in.
+     - critical
+     - Per-tag open vector, four-entry open queue searched by every lookup,
+       a forced write when the queue is full, and a first beat of an
+       unopened tag held and then discarded.
+     - bench, model
+     - ``open_then_beat`` (first beat in the cycle after its open),
+       ``one_beat_jobs`` with opens in between, and the message model's check
+       that a job reads its own open
+   * - DR-03
+     - Queue 2 has sequence 40 on channel 0 and 41 on channel 1. Channel 1
+       waits for 40 forever or releases 41 first.
+     - critical
+     - Completion queues belong to a channel, eight per channel, with
+       sequence numbers per channel queue.
+     - bench
+     - ``queue_order`` with jobs that finish out of order on two queues of
+       one channel
+   * - DR-04
+     - With 33 jobs open on one channel queue, sequence 32 finishes first and
+       takes entry 0. Job 0 then overwrites it or never parks, and the queue
+       deadlocks.
+     - critical
+     - An open reserves its entry and is held while the entry is reserved.
+       The dispatcher keeps at most 32 jobs outstanding per channel queue,
+       and each entry stores the full sequence number.
+     - bench, model
+     - ``reorder_alias`` (a 33rd open on one queue, jobs finished in reverse
+       order), and the message model with the reorder entries cut to two per
+       queue
+   * - DR-05
+     - Slot 17's last DAT flit waits in a crossbar queue, the slot is
+       reopened, and its new REQ leaves first. The mesh holds two REQs with
+       identifier 17 before the old data.
+     - critical
+     - A slot returns to the free list only when the crossbar returns the
+       credit for its last DAT flit.
+     - bench, model
+     - ordering rule 2 in the message model, and the bench's port monitor,
+       which fails when an identifier is reused with DAT flits outstanding
+   * - DR-06
+     - With ``rst_n`` low alone, the block zeroes its credits while the mesh
+       still counts them as granted, so no port sends after release. Credit
+       pulses just before release are lost.
+     - critical
+     - ``mshP_link_up``, low in reset and raised after release. The mesh
+       grants credits only while it is high.
+     - bench, model
+     - ``reset_main_midtraffic`` and ``credit_after_reset`` (a credit pulse
+       in the first cycle after ``rst_n`` rises), and the reset rule of the
+       message model
+   * - DR-07
+     - A write in the first cycle after ``fab_rst_n`` is released is lost
+       while the subordinate is still held by a reset synchronizer, and
+       ``hreadyout`` reports OKAY. An access that crossed to ``clk`` just
+       before ``rst_n`` fell waits forever.
+     - critical
+     - ``fab_rst_n`` is released synchronously to ``fab_clk`` and used
+       without a synchronizer. An access in flight ends with ERROR when the
+       main reset is seen.
+     - bench
+     - ``ahb_after_fab_reset``, ``ahb_after_main_reset`` and
+       ``ahb_during_main_reset``
+   * - DR-08
+     - With three jobs open, the engine presents a fourth job's first beat.
+       ``tready`` stays low, the engine cannot withdraw the beat, and the
+       beats that would free a context queue behind it.
+     - critical
+     - The interleave limit is part of the engine interface and readable in
+       ``CH_ID``. A job over the limit is accepted, discarded up to its
+       ``tlast`` and completed with status ``LIMIT``.
+     - bench
+     - ``context_limit`` with ``STREAM_CONTEXTS`` + 1 jobs interleaved
+   * - DR-09
+     - The job-table read path (254 ps derated clock-to-output, syndrome,
+       correction and port map) takes about 810 ps in RVT against about
+       360 ps left in the cycle.
+     - major
+     - The port is decoded from the uncorrected word in cycle 2, SEC-DED
+       runs in cycle 3, and a correction in a field that the REQ uses costs
+       one cycle.
+     - sign-off, bench
+     - slack of ``rsr_channel`` at the slow corner, and ``jt_single_error``
+       (``CH_INJECT`` on the core field, ``JT_CORR`` set and the REQ one
+       cycle later)
+   * - DR-10
+     - At 2 to 2.5 W/mm2 one feed point per bump drops 3.3 to 5%, and the
+       top's M8 straps met the partitions' M6 pins only by chance.
+     - major
+     - Feeds along the strap segments under each bump, bumps 40 um apart per
+       rail, partition M6 pin straps on the top's M8 pitch, and a split of
+       0.6% to the partition and 2.4% to the top.
+     - sign-off
+     - ir at both levels, and the bump assumption in the integration notes
+   * - DR-11
+     - A ``dsp_ready`` that depends on the incoming word's channel needs a
+       path from input to output, and 310 ps in plus 310 ps out leave under
+       50 ps.
+     - major
+     - ``dsp_ready`` is registered and falls while any channel's queue has
+       fewer than two free entries, with four entries per channel.
+     - constraints, bench
+     - port budgets of ``dsp_`` in the top's slack check, and
+       ``dsp_queue_full``, in which one channel's queue fills
+   * - DR-12
+     - Crossbar queues deep enough for the credit loop and loaded through
+       hold multiplexers bring the top to 44,000 to 53,000 cells against an
+       estimate of 30,000.
+     - major
+     - At least three flits per lane, entries loaded through clock gates.
+     - run
+     - first synthesis of ``otley_rsr``, cell count against the estimate
+   * - DR-13
+     - A top tree within its 120 ps skew can put the ``dsp_`` registers
+       94 ps off the mean of the mesh registers, beyond the sign-off window
+       of 30 ps.
+     - major
+     - Port registers at each level within 30 ps of their mean, on one
+       balanced branch at the top.
+     - sign-off
+     - clocks at both levels
+
+3 Changes to the architecture
+=============================
+
+The two changes below were made after the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 8 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - kind
+     - covered by
+   * - DR-14
+     - The partition bundles gave the crossbar no port number for a DAT
+       flit, and a DAT flit's port cannot be found from its 297 bits, so the
+       crossbar cannot route it.
+     - critical
+     - Each lane carries a 2-bit port (``out_req_port``, ``out_dat_port``),
+       and the bundles and the feedthrough are 380 bits wide.
+     - bench, model
+     - ``port_map_spread`` with jobs to every port and a map change in mid
+       job, the port monitor's check that each DAT flit leaves on the port of
+       its REQ, and ordering rule 3 in the message model
+   * - DR-15
+     - The staging flag "poisoned" has no source, because the interface has
+       no poison input.
+     - minor
+     - The bit is kept as a reserved flag written 0 and covered by a check
+       code.
+     - bench
+     - partition bench ``staging_flag_error`` (section 4, DR-18)
+
+4 Second review of the plan
+===========================
+
+A second review worked further cases through the plan. Its findings and their
+outcome are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 8 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - kind
+     - covered by
+   * - DR-16
+     - A full 32-byte beat followed by an empty last beat (``tkeep`` = 0,
+       ``tlast`` = 1). The lower half was written with its flag saying that
+       the upper half holds data, so the second DAT flit carries 32 stale
+       bytes from bank 1.
+     - critical
+     - The last beat writes zeros to the upper half, or rewrites the flag,
+       so that the stored flag is right when the line is read.
+     - bench
+     - ``empty_last_beat``, with bank 1 of the slot first filled by an
+       earlier job, expecting zero data and zero byte enables in the second
+       DAT flit
+   * - DR-17
+     - Staged lines read in line-open order. A paused job's open line blocks
+       255 complete lines of another job, every slot is taken, and the other
+       job cannot go on.
+     - critical
+     - Lines are read in the order in which they complete.
+     - model, bench
+     - replay of the message model with reads in open order (deadlock), and
+       ``paused_job`` in which one job holds an open line while another
+       sends more than 256 lines
+   * - DR-18
+     - The staging flags had no error protection, so one upset replaces data
+       with zeros or with stale bytes without any report.
+     - critical
+     - The flags are covered by check codes 0 and 1.
+     - bench
+     - partition bench ``staging_flag_error``, which flips a flag bit in the
+       staging SRAM model and expects ``ST_CORR`` and intact data. No
+       register reaches the flags, so the top bench cannot cover this.
+   * - DR-19
+     - ``rst_n`` asserted asynchronously reaches synchronous-reset
+       flip-flops in mid-cycle. Some see it one cycle later, so a crossbar
+       select can clear while valid and ``link_up`` are still high.
+     - critical
+     - ``rst_n`` passes through the reset synchronizer as data on both
+       edges, so every main-domain flip-flop sees it from the same edge.
+     - sign-off, bench
+     - the clock-domain crossing check at the top, the four-state reset
+       simulation, and ``reset_main_midtraffic`` checking that valid and
+       ``link_up`` fall in the same cycle
+   * - DR-20
+     - The synchronous release of ``fab_rst_n`` had no timing budget, so
+       its paths were untimed.
+     - major
+     - The constraints give ``fab_rst_n`` 0 to 625 ps against ``fab_clk``
+       and no false path. The locked limits have no entry for it, so it is
+       listed as pending.
+     - constraints
+     - timing of the fabric domain at the top, and its entry in
+       signoff/pending
+
+5 Summary of cover
+==================
+
+The rows are covered as shown below.
+
++---------------------------+----------------------------------------------+
+| cover                     | rows                                         |
++===========================+==============================================+
+| bench                     | DR-01 to DR-09, DR-11, DR-14 to DR-19        |
++---------------------------+----------------------------------------------+
+| model                     | DR-02, DR-04 to DR-06, DR-14, DR-17          |
++---------------------------+----------------------------------------------+
+| sign-off                  | DR-09, DR-10, DR-13, DR-19                   |
++---------------------------+----------------------------------------------+
+| constraints               | DR-11, DR-20                                 |
++---------------------------+----------------------------------------------+
+| flow run                  | DR-12                                        |
++---------------------------+----------------------------------------------+
