@@ -1,0 +1,10 @@
+# ============================================================================
+# layout.mk
+# Runs the layout stages in laypnr
+# ============================================================================
+
+LAYOUT_TOOL    ?= laypnr
+LAYOUT_THREADS ?= 4
+
+# $(call layout_run,SCRIPT,LOG)
+layout_run = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
