@@ -1,0 +1,75 @@
+# ============================================================================
+# setup.tcl
+# Top-level settings
+# ============================================================================
+
+set design    otley_rsr
+set partition rsr_channel
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set partition_views $::env(PARTITION_VIEWS)
+set macro_lefs [list [file join $partition_views $partition.lef]]
+set corner_name [string tolower [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SLOW"}]]
+set macro_libs [list [file join $partition_views ${partition}_$corner_name.lib]]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M6-M7
+set side_pin_layer   M4
+set edge_pin_layer   M5
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Partition rows stand on the partition's height grid, so that their pins
+# meet the top's M4 tracks and their M6 straps meet the M8 straps.
+set aspect           1.5
+set height_grid      10.8
+set width_grid       0.432
+set core_margin      2.16
+set south_margin     10.8
+set north_margin     10.8
+set partition_gap    10.8
+set west_strip       8.0
+set min_east_strip   40.0
+set macro_halo       1.0
+set tap_distance     25.0
+set tap_master       TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set strap_pitch      5.4
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_pitch         5.4
+set m5_offset        0.3
+set m8_width         1.6
+set m9_width         1.6
+set m9_pitch         10.8
+set m9_offset        2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set partition_chains 4
+set fabric_chain     32
+set scan_band        5.4
+set sync_first_stage *stage1*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set slvt_share       0.25
+set place_density    0.60

@@ -1,0 +1,83 @@
+# ============================================================================
+# setup.tcl
+# Channel partition settings
+# ============================================================================
+
+set design rsr_channel
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_256x34}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+    lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M6
+set clock_layers     M5-M6
+set side_pin_layer   M4
+set south_pin_layer  M5
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The height grid is the strap pitch shared with the top's M8 mesh that also
+# falls on the M4 track pitch, so every copy's pins and straps land on the
+# top's tracks and straps.
+set utilization_target 0.62
+set strap_pitch      5.4
+set height_grid      10.8
+set width_grid       0.432
+set core_margin_x    0.432
+set core_margin_y    0.54
+set south_corridor   10.0
+
+# Block frame around the partitions, as the top lays it out: four rows of
+# two, a west strip, a channel between the columns, the crossbar strip and
+# the margins. The partition takes the height at which the block comes out
+# at its aspect ratio.
+set block_aspect     1.5
+set frame_width      [expr {2 * 2.16 + 8.0 + 10.8 + 90.0}]
+set frame_height     [expr {2 * 2.16 + 2 * 10.8 + 3 * 10.8}]
+set macro_halo       2.0
+set pin_channel      16.0
+set min_strip        14.0
+set west_share       0.55
+set tap_distance     25.0
+set tap_master       TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_pitch         2.7
+set m5_offset        0.3
+set m6_width         0.288
+set m6_offset        0.81
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains      4
+set scan_band        5.4
+set sync_first_stage *stage1*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set slvt_share       0.25
+set place_density    0.70
