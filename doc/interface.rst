@@ -322,9 +322,10 @@ carries core 0 and level 0, so it stashes nothing.
 --------------------
 
 The dispatcher opens a job by a transfer on ``dsp_``. The block queues up to
-four opens per channel. ``dsp_ready`` is registered: it falls in the cycle
+five opens per channel. ``dsp_ready`` is registered: it falls in the cycle
 after any channel's queue is left with fewer than two free entries, so one full
-channel stalls opens for every channel. An open makes its tag usable on its channel for one
+channel stalls opens for every channel. An open holds its entry from the cycle
+after its transfer until two cycles after the channel takes it. An open makes its tag usable on its channel for one
 job. The job's first beat reads the entry, and the tag is free again once the
 job's ``tlast`` beat is accepted.
 

@@ -126,9 +126,6 @@ module otley_rsr (
     // Main reset
     // ------------------------------------------------------------------------
 
-    // The top's units take the synchronized reset without a further stage,
-    // so that their outputs are low from the third edge after rst_n falls.
-    // The partitions register it once more inside.
     wire rst_sync_n;
 
     rsr_reset_sync u_reset_sync (
@@ -137,6 +134,18 @@ module otley_rsr (
         .test_mode (test_mode),
         .rst_out_n (rst_sync_n)
     );
+
+    // One register per row carries the synchronized reset from the south
+    // centre to its row. Every user registers it once more beside its own
+    // logic (the partitions inside), so all main-domain registers see the
+    // reset at the same edge, two cycles after the synchronizer. These are
+    // plain pipeline stages, not synchronizer stages, and each user holds
+    // its reset inactive in test mode.
+    reg [3:0] row_reset_q;
+
+    always @(posedge clk) begin
+        row_reset_q <= {4{rst_sync_n}};
+    end
 
     // ------------------------------------------------------------------------
     // Unit and partition connections
@@ -165,12 +174,34 @@ module otley_rsr (
     wire [3:0]    mesh_dat_crd;
 
     wire [7:0]    cfg_valid;
-    wire          cfg_write;
-    wire [7:0]    cfg_addr;
-    wire [31:0]   cfg_wdata;
     wire [7:0]    cfg_ack;
     wire [255:0]  cfg_rdata;
     wire [7:0]    cfg_irq;
+
+    reg  [7:0]    row3_cfg_valid;
+    reg  [5:0]    row2_cfg_valid;
+    reg  [3:0]    row1_cfg_valid;
+    reg  [1:0]    row0_cfg_valid;
+    reg           row3_cfg_write;
+    reg           row2_cfg_write;
+    reg           row1_cfg_write;
+    reg           row0_cfg_write;
+    reg  [7:0]    row3_cfg_addr;
+    reg  [7:0]    row2_cfg_addr;
+    reg  [7:0]    row1_cfg_addr;
+    reg  [7:0]    row0_cfg_addr;
+    reg  [31:0]   row3_cfg_wdata;
+    reg  [31:0]   row2_cfg_wdata;
+    reg  [31:0]   row1_cfg_wdata;
+    reg  [31:0]   row0_cfg_wdata;
+
+    wire [7:0]    regs_cfg_valid;
+    wire          regs_cfg_write;
+    wire [7:0]    regs_cfg_addr;
+    wire [31:0]   regs_cfg_wdata;
+    wire [7:0]    regs_cfg_ack;
+    wire [31:0]   regs_cfg_rdata;
+    wire [7:0]    regs_cfg_irq;
 
     wire [31:0]   chan_scan_out;
 
@@ -204,7 +235,7 @@ module otley_rsr (
 
     rsr_channel u_chan0 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[0]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[3:0]),
@@ -232,9 +263,9 @@ module otley_rsr (
         .thru_bwd_in   ({row0_b_job_ready, row0_b_eng_tready}),
         .thru_bwd_out  (row0_a_thru_bwd),
         .cfg_valid     (cfg_valid[0]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row0_cfg_write),
+        .cfg_addr      (row0_cfg_addr),
+        .cfg_wdata     (row0_cfg_wdata),
         .cfg_ack       (cfg_ack[0]),
         .cfg_rdata     (cfg_rdata[31:0]),
         .cfg_irq       (cfg_irq[0])
@@ -242,7 +273,7 @@ module otley_rsr (
 
     rsr_channel u_chan1 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[0]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[7:4]),
@@ -270,9 +301,9 @@ module otley_rsr (
         .thru_bwd_in   ({xbar_dat_credit[0], xbar_req_credit[0]}),
         .thru_bwd_out  (row0_b_thru_bwd),
         .cfg_valid     (cfg_valid[1]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row0_cfg_write),
+        .cfg_addr      (row0_cfg_addr),
+        .cfg_wdata     (row0_cfg_wdata),
         .cfg_ack       (cfg_ack[1]),
         .cfg_rdata     (cfg_rdata[63:32]),
         .cfg_irq       (cfg_irq[1])
@@ -308,7 +339,7 @@ module otley_rsr (
 
     rsr_channel u_chan2 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[1]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[11:8]),
@@ -336,9 +367,9 @@ module otley_rsr (
         .thru_bwd_in   ({row1_b_job_ready, row1_b_eng_tready}),
         .thru_bwd_out  (row1_a_thru_bwd),
         .cfg_valid     (cfg_valid[2]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row1_cfg_write),
+        .cfg_addr      (row1_cfg_addr),
+        .cfg_wdata     (row1_cfg_wdata),
         .cfg_ack       (cfg_ack[2]),
         .cfg_rdata     (cfg_rdata[95:64]),
         .cfg_irq       (cfg_irq[2])
@@ -346,7 +377,7 @@ module otley_rsr (
 
     rsr_channel u_chan3 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[1]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[15:12]),
@@ -374,9 +405,9 @@ module otley_rsr (
         .thru_bwd_in   ({xbar_dat_credit[2], xbar_req_credit[2]}),
         .thru_bwd_out  (row1_b_thru_bwd),
         .cfg_valid     (cfg_valid[3]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row1_cfg_write),
+        .cfg_addr      (row1_cfg_addr),
+        .cfg_wdata     (row1_cfg_wdata),
         .cfg_ack       (cfg_ack[3]),
         .cfg_rdata     (cfg_rdata[127:96]),
         .cfg_irq       (cfg_irq[3])
@@ -412,7 +443,7 @@ module otley_rsr (
 
     rsr_channel u_chan4 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[2]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[19:16]),
@@ -440,9 +471,9 @@ module otley_rsr (
         .thru_bwd_in   ({row2_b_job_ready, row2_b_eng_tready}),
         .thru_bwd_out  (row2_a_thru_bwd),
         .cfg_valid     (cfg_valid[4]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row2_cfg_write),
+        .cfg_addr      (row2_cfg_addr),
+        .cfg_wdata     (row2_cfg_wdata),
         .cfg_ack       (cfg_ack[4]),
         .cfg_rdata     (cfg_rdata[159:128]),
         .cfg_irq       (cfg_irq[4])
@@ -450,7 +481,7 @@ module otley_rsr (
 
     rsr_channel u_chan5 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[2]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[23:20]),
@@ -478,9 +509,9 @@ module otley_rsr (
         .thru_bwd_in   ({xbar_dat_credit[4], xbar_req_credit[4]}),
         .thru_bwd_out  (row2_b_thru_bwd),
         .cfg_valid     (cfg_valid[5]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row2_cfg_write),
+        .cfg_addr      (row2_cfg_addr),
+        .cfg_wdata     (row2_cfg_wdata),
         .cfg_ack       (cfg_ack[5]),
         .cfg_rdata     (cfg_rdata[191:160]),
         .cfg_irq       (cfg_irq[5])
@@ -516,7 +547,7 @@ module otley_rsr (
 
     rsr_channel u_chan6 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[3]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[27:24]),
@@ -544,9 +575,9 @@ module otley_rsr (
         .thru_bwd_in   ({row3_b_job_ready, row3_b_eng_tready}),
         .thru_bwd_out  (row3_a_thru_bwd),
         .cfg_valid     (cfg_valid[6]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row3_cfg_write),
+        .cfg_addr      (row3_cfg_addr),
+        .cfg_wdata     (row3_cfg_wdata),
         .cfg_ack       (cfg_ack[6]),
         .cfg_rdata     (cfg_rdata[223:192]),
         .cfg_irq       (cfg_irq[6])
@@ -554,7 +585,7 @@ module otley_rsr (
 
     rsr_channel u_chan7 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[3]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in[31:28]),
@@ -582,9 +613,9 @@ module otley_rsr (
         .thru_bwd_in   ({xbar_dat_credit[6], xbar_req_credit[6]}),
         .thru_bwd_out  (row3_b_thru_bwd),
         .cfg_valid     (cfg_valid[7]),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
+        .cfg_write     (row3_cfg_write),
+        .cfg_addr      (row3_cfg_addr),
+        .cfg_wdata     (row3_cfg_wdata),
         .cfg_ack       (cfg_ack[7]),
         .cfg_rdata     (cfg_rdata[255:224]),
         .cfg_irq       (cfg_irq[7])
@@ -596,7 +627,7 @@ module otley_rsr (
 
     rsr_dispatch u_dispatch (
         .clk       (clk),
-        .rst_n     (rst_sync_n),
+        .row_rst_n (row_reset_q),
         .test_mode (test_mode),
         .dsp_valid (dsp_valid),
         .dsp_ready (dsp_ready),
@@ -613,7 +644,7 @@ module otley_rsr (
 
     rsr_xbar u_xbar (
         .clk            (clk),
-        .rst_n          (rst_sync_n),
+        .row_rst_n      (row_reset_q),
         .test_mode      (test_mode),
         .req_valid      (xbar_req_valid),
         .req_port       (xbar_req_port),
@@ -660,14 +691,133 @@ module otley_rsr (
     assign mesh_dat_crd = {msh3_dat_crd, msh2_dat_crd, msh1_dat_crd, msh0_dat_crd};
 
     // ------------------------------------------------------------------------
+    // Configuration row stages
+    // ------------------------------------------------------------------------
+
+    // The configuration bus runs from the registers at the north end of the
+    // crossbar strip down through one register stage per row, between the
+    // row's two partitions, and the answers come back up the same way. Each
+    // stage carries the requests of its own row and the rows below it. AHB
+    // waits for the answer, so the extra cycles are free.
+    reg [3:0] stage_reset_q;
+
+    always @(posedge clk) begin
+        stage_reset_q <= row_reset_q;
+    end
+
+    wire [3:0] stage_reset_n = stage_reset_q | {4{test_mode}};
+
+    always @(posedge clk) begin
+        if (!stage_reset_n[3]) begin
+            row3_cfg_valid <= 8'h00;
+        end else begin
+            row3_cfg_valid <= regs_cfg_valid;
+        end
+        if (!stage_reset_n[2]) begin
+            row2_cfg_valid <= 6'h00;
+        end else begin
+            row2_cfg_valid <= row3_cfg_valid[5:0];
+        end
+        if (!stage_reset_n[1]) begin
+            row1_cfg_valid <= 4'h0;
+        end else begin
+            row1_cfg_valid <= row2_cfg_valid[3:0];
+        end
+        if (!stage_reset_n[0]) begin
+            row0_cfg_valid <= 2'b00;
+        end else begin
+            row0_cfg_valid <= row1_cfg_valid[1:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        row3_cfg_write <= regs_cfg_write;
+        row3_cfg_addr  <= regs_cfg_addr;
+        row3_cfg_wdata <= regs_cfg_wdata;
+        row2_cfg_write <= row3_cfg_write;
+        row2_cfg_addr  <= row3_cfg_addr;
+        row2_cfg_wdata <= row3_cfg_wdata;
+        row1_cfg_write <= row2_cfg_write;
+        row1_cfg_addr  <= row2_cfg_addr;
+        row1_cfg_wdata <= row2_cfg_wdata;
+        row0_cfg_write <= row1_cfg_write;
+        row0_cfg_addr  <= row1_cfg_addr;
+        row0_cfg_wdata <= row1_cfg_wdata;
+    end
+
+    assign cfg_valid = {row3_cfg_valid[7:6], row2_cfg_valid[5:4], row1_cfg_valid[3:2], row0_cfg_valid[1:0]};
+
+    // Answers, merged on the way up
+    reg  [1:0]  row0_cfg_ack;
+    reg  [3:0]  row1_cfg_ack;
+    reg  [5:0]  row2_cfg_ack;
+    reg  [7:0]  row3_cfg_ack;
+    reg  [1:0]  row0_cfg_irq;
+    reg  [3:0]  row1_cfg_irq;
+    reg  [5:0]  row2_cfg_irq;
+    reg  [7:0]  row3_cfg_irq;
+    reg  [31:0] row0_cfg_rdata;
+    reg  [31:0] row1_cfg_rdata;
+    reg  [31:0] row2_cfg_rdata;
+    reg  [31:0] row3_cfg_rdata;
+
+    wire [31:0] row0_answer = ({32{cfg_ack[0]}} & cfg_rdata[31:0]) | ({32{cfg_ack[1]}} & cfg_rdata[63:32]);
+    wire [31:0] row1_answer = ({32{cfg_ack[2]}} & cfg_rdata[95:64]) | ({32{cfg_ack[3]}} & cfg_rdata[127:96]);
+    wire [31:0] row2_answer = ({32{cfg_ack[4]}} & cfg_rdata[159:128]) | ({32{cfg_ack[5]}} & cfg_rdata[191:160]);
+    wire [31:0] row3_answer = ({32{cfg_ack[6]}} & cfg_rdata[223:192]) | ({32{cfg_ack[7]}} & cfg_rdata[255:224]);
+
+    always @(posedge clk) begin
+        if (!stage_reset_n[0]) begin
+            row0_cfg_ack <= 2'b00;
+            row0_cfg_irq <= 2'b00;
+        end else begin
+            row0_cfg_ack <= cfg_ack[1:0];
+            row0_cfg_irq <= cfg_irq[1:0];
+        end
+        if (!stage_reset_n[1]) begin
+            row1_cfg_ack <= 4'h0;
+            row1_cfg_irq <= 4'h0;
+        end else begin
+            row1_cfg_ack <= {cfg_ack[3:2], row0_cfg_ack};
+            row1_cfg_irq <= {cfg_irq[3:2], row0_cfg_irq};
+        end
+        if (!stage_reset_n[2]) begin
+            row2_cfg_ack <= 6'h00;
+            row2_cfg_irq <= 6'h00;
+        end else begin
+            row2_cfg_ack <= {cfg_ack[5:4], row1_cfg_ack};
+            row2_cfg_irq <= {cfg_irq[5:4], row1_cfg_irq};
+        end
+        if (!stage_reset_n[3]) begin
+            row3_cfg_ack <= 8'h00;
+            row3_cfg_irq <= 8'h00;
+        end else begin
+            row3_cfg_ack <= {cfg_ack[7:6], row2_cfg_ack};
+            row3_cfg_irq <= {cfg_irq[7:6], row2_cfg_irq};
+        end
+    end
+
+    always @(posedge clk) begin
+        row0_cfg_rdata <= row0_answer;
+        row1_cfg_rdata <= row0_cfg_rdata | row1_answer;
+        row2_cfg_rdata <= row1_cfg_rdata | row2_answer;
+        row3_cfg_rdata <= row2_cfg_rdata | row3_answer;
+    end
+
+    assign regs_cfg_ack   = row3_cfg_ack;
+    assign regs_cfg_rdata = row3_cfg_rdata;
+    assign regs_cfg_irq   = row3_cfg_irq;
+
+    // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
 
     rsr_regs u_regs (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (row_reset_q[3]),
         .fab_clk       (fab_clk),
         .fab_rst_n     (fab_rst_n),
+        .test_mode     (test_mode),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),
@@ -679,13 +829,13 @@ module otley_rsr (
         .ahb_hresp     (ahb_hresp),
         .ahb_hrdata    (ahb_hrdata),
         .fab_irq       (fab_irq),
-        .cfg_valid     (cfg_valid),
-        .cfg_write     (cfg_write),
-        .cfg_addr      (cfg_addr),
-        .cfg_wdata     (cfg_wdata),
-        .cfg_ack       (cfg_ack),
-        .cfg_rdata     (cfg_rdata),
-        .cfg_irq       (cfg_irq)
+        .cfg_valid     (regs_cfg_valid),
+        .cfg_write     (regs_cfg_write),
+        .cfg_addr      (regs_cfg_addr),
+        .cfg_wdata     (regs_cfg_wdata),
+        .cfg_ack       (regs_cfg_ack),
+        .cfg_rdata     (regs_cfg_rdata),
+        .cfg_irq       (regs_cfg_irq)
     );
 
     // ------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 module rsr_config_master (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     input  wire         cross_request,
     input  wire [9:0]   cross_address,
@@ -22,7 +23,7 @@ module rsr_config_master (
     output wire [7:0]   cfg_addr,
     output wire [31:0]  cfg_wdata,
     input  wire [7:0]   cfg_ack,
-    input  wire [255:0] cfg_rdata,
+    input  wire [31:0]  cfg_rdata,
     input  wire [7:0]   cfg_irq
 );
 
@@ -32,13 +33,27 @@ module rsr_config_master (
     localparam DONE    = 2'd3;
 
     // ------------------------------------------------------------------------
+    // Reset
+    // ------------------------------------------------------------------------
+
+    // The row reset is registered once more here, at the north end of the
+    // crossbar strip, so that these registers leave reset with the rest.
+    reg reset_q;
+
+    always @(posedge clk) begin
+        reset_q <= rst_n;
+    end
+
+    wire reset_n = reset_q | test_mode;
+
+    // ------------------------------------------------------------------------
     // Reset state for the fabric side
     // ------------------------------------------------------------------------
 
     reg running_q;
 
     always @(posedge clk) begin
-        running_q <= rst_n;
+        running_q <= reset_n;
     end
 
     assign main_running = running_q;
@@ -68,7 +83,7 @@ module rsr_config_master (
     reg       irq_any_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             irq_q     <= 8'h00;
             irq_any_q <= 1'b0;
         end else begin
@@ -80,17 +95,25 @@ module rsr_config_master (
     assign irq_any = irq_any_q;
 
     // ------------------------------------------------------------------------
-    // Channel read data
+    // Channel answers
     // ------------------------------------------------------------------------
 
+    // The answers come up the row stages, which merge the read data of the
+    // channels that answer. They are registered on arrival because the last
+    // row stage stands a row away.
+    reg [7:0]  channel_ack;
     reg [31:0] channel_rdata;
-    integer    c;
 
-    always @(*) begin
-        channel_rdata = 32'd0;
-        for (c = 0; c < 8; c = c + 1) begin
-            channel_rdata = channel_rdata | ({32{cfg_ack[c]}} & cfg_rdata[32*c +: 32]);
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            channel_ack <= 8'h00;
+        end else begin
+            channel_ack <= cfg_ack;
         end
+    end
+
+    always @(posedge clk) begin
+        channel_rdata <= cfg_rdata;
     end
 
     // ------------------------------------------------------------------------
@@ -116,10 +139,10 @@ module rsr_config_master (
 
     wire [1:0] map_index   = address_q[1:0];
     wire [7:0] channel_bit = 8'h01 << address_q[8:6];
-    wire [7:0] outstanding = pending & ~cfg_ack;
+    wire [7:0] outstanding = pending & ~channel_ack;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             state       <= IDLE;
             armed       <= 1'b0;
             ack_q       <= 1'b0;
@@ -174,7 +197,7 @@ module rsr_config_master (
                 end
                 WAIT: begin
                     pending <= outstanding;
-                    if (|cfg_ack) begin
+                    if (|channel_ack) begin
                         rdata_q <= channel_rdata;
                     end
                     if (outstanding == 8'h00) begin

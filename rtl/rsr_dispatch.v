@@ -5,7 +5,7 @@
 
 module rsr_dispatch (
     input  wire         clk,
-    input  wire         rst_n,
+    input  wire [3:0]   row_rst_n,
     input  wire         test_mode,
 
     input  wire         dsp_valid,
@@ -19,6 +19,27 @@ module rsr_dispatch (
 );
 
     // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    // Registered once more beside the logic that each one serves: the pins
+    // between rows 1 and 2, one pair register per two rows, and each row's
+    // queues. Every register leaves reset at the same edge as the partitions.
+    reg       pin_reset_q;
+    reg [1:0] pair_reset_q;
+    reg [3:0] row_reset_q;
+
+    always @(posedge clk) begin
+        pin_reset_q  <= row_rst_n[1];
+        pair_reset_q <= {row_rst_n[2], row_rst_n[1]};
+        row_reset_q  <= row_rst_n;
+    end
+
+    wire       pin_reset_n  = pin_reset_q | test_mode;
+    wire [1:0] pair_reset_n = pair_reset_q | {2{test_mode}};
+    wire [3:0] row_reset_n  = row_reset_q | {4{test_mode}};
+
+    // ------------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------------
 
@@ -30,7 +51,7 @@ module rsr_dispatch (
     reg [64:0] input_word;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!pin_reset_n) begin
             input_push <= 8'h00;
         end else begin
             input_push <= (dsp_valid && ready_q) ? (8'h01 << dsp_data[2:0]) : 8'h00;
@@ -42,26 +63,82 @@ module rsr_dispatch (
     end
 
     // ------------------------------------------------------------------------
+    // Pair registers
+    // ------------------------------------------------------------------------
+
+    // One stage for rows 0 and 1 and one for rows 2 and 3, half-way between
+    // the pins and the queues that they feed.
+    reg [3:0]  pair_push [0:1];
+    reg [64:0] pair_word [0:1];
+
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_pair
+            always @(posedge clk) begin
+                if (!pair_reset_n[h]) begin
+                    pair_push[h] <= 4'h0;
+                end else begin
+                    pair_push[h] <= input_push[4*h +: 4];
+                end
+            end
+
+            always @(posedge clk) begin
+                pair_word[h] <= input_word;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Open queues
     // ------------------------------------------------------------------------
 
-    wire [7:0] nearly_full;
+    wire [7:0] taken;
 
     genvar c;
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_queue
             rsr_dispatch_queue u_queue (
-                .clk         (clk),
-                .rst_n       (rst_n),
-                .test_mode   (test_mode),
-                .push        (input_push[c]),
-                .push_word   (input_word),
-                .job_valid   (job_valid[c]),
-                .job_tag     (job_tag[8*c +: 8]),
-                .job_entry   (job_entry[57*c +: 57]),
-                .job_ready   (job_ready[c]),
-                .nearly_full (nearly_full[c])
+                .clk       (clk),
+                .rst_n     (row_reset_n[c/2]),
+                .test_mode (test_mode),
+                .push      (pair_push[c/4][c%4]),
+                .push_word (pair_word[c/4]),
+                .job_valid (job_valid[c]),
+                .job_tag   (job_tag[8*c +: 8]),
+                .job_entry (job_entry[57*c +: 57]),
+                .job_ready (job_ready[c]),
+                .taken     (taken[c])
             );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+
+    // Each channel's opens are counted at the pins from the input register
+    // until the queue reports them taken, so the count covers the pair stage
+    // and both wires. Ready needs two free entries of five after this cycle:
+    // one for a word now in flight at the pins and one for the next cycle.
+    reg  [2:0]  occupancy [0:7];
+    reg  [7:0]  room;
+    wire [23:0] occupancy_next;
+
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_count
+            assign occupancy_next[3*c +: 3] = occupancy[c] + {2'b00, input_push[c]} - {2'b00, taken[c]};
+
+            always @(posedge clk) begin
+                if (!pin_reset_n) begin
+                    occupancy[c] <= 3'd0;
+                end else begin
+                    occupancy[c] <= occupancy_next[3*c +: 3];
+                end
+            end
+
+            always @(*) begin
+                room[c] = (occupancy_next[3*c +: 3] <= 3'd3);
+            end
         end
     endgenerate
 
@@ -69,19 +146,17 @@ module rsr_dispatch (
     // Link ready
     // ------------------------------------------------------------------------
 
-    // Ready is taken from the registered occupancy alone. One more open can
-    // arrive before the register falls, which the spare entry absorbs. It
-    // rises one cycle after reset, when the partitions, which register their
-    // reset once more, have left it too.
+    // Ready rises one cycle after reset, when the partitions, which register
+    // their reset inside, have left it too.
     reg started;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!pin_reset_n) begin
             started <= 1'b0;
             ready_q <= 1'b0;
         end else begin
             started <= 1'b1;
-            ready_q <= started && ~|nearly_full;
+            ready_q <= started && &room;
         end
     end
 

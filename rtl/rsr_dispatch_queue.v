@@ -1,6 +1,6 @@
 // ============================================================================
 // rsr_dispatch_queue.v
-// Four-entry job open queue of one channel
+// Five-entry job open queue of one channel
 // ============================================================================
 
 module rsr_dispatch_queue (
@@ -16,55 +16,57 @@ module rsr_dispatch_queue (
     output wire [56:0] job_entry,
     input  wire        job_ready,
 
-    output wire        nearly_full
+    output wire        taken
 );
 
     // ------------------------------------------------------------------------
     // Pointers and occupancy
     // ------------------------------------------------------------------------
 
-    // Three storage entries and the output register make the four entries
-    // of the queue.
+    // Four storage entries and the output register make the five entries
+    // of the queue. The dispatcher counts the entries and never pushes into
+    // a full queue.
     reg [1:0] write_pointer;
     reg [1:0] read_pointer;
-    reg [1:0] count;
+    reg [2:0] count;
     reg       output_valid;
+    reg       taken_q;
 
     wire take      = output_valid && job_ready;
-    wire load_out  = (count != 2'd0) && (!output_valid || job_ready);
+    wire load_out  = (count != 3'd0) && (!output_valid || job_ready);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 2'd0;
             read_pointer  <= 2'd0;
-            count         <= 2'd0;
+            count         <= 3'd0;
             output_valid  <= 1'b0;
+            taken_q       <= 1'b0;
         end else begin
             if (push) begin
-                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+                write_pointer <= write_pointer + 2'd1;
             end
             if (load_out) begin
-                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+                read_pointer <= read_pointer + 2'd1;
             end
-            count        <= count + {1'b0, push} - {1'b0, load_out};
+            count        <= count + {2'b00, push} - {2'b00, load_out};
             output_valid <= load_out || (output_valid && !take);
+            taken_q      <= take;
         end
     end
 
-    // Three or more opens held, counting the one in the input register.
-    assign nearly_full = (count == 2'd3) ||
-                         ((count == 2'd2) && (output_valid || push)) ||
-                         ((count == 2'd1) && output_valid && push);
+    // Registered here and counted off at the dsp_ pins a cycle later.
+    assign taken = taken_q;
 
     // ------------------------------------------------------------------------
     // Storage entries
     // ------------------------------------------------------------------------
 
-    wire [64:0] stored_word [0:2];
+    wire [64:0] stored_word [0:3];
 
     genvar i;
     generate
-        for (i = 0; i < 3; i = i + 1) begin : g_entry
+        for (i = 0; i < 4; i = i + 1) begin : g_entry
             wire       entry_clk;
             reg [64:0] word;
 
@@ -97,7 +99,7 @@ module rsr_dispatch_queue (
         .gated_clk (output_clk)
     );
 
-    wire [64:0] head_word = read_pointer[1] ? stored_word[2] : (read_pointer[0] ? stored_word[1] : stored_word[0]);
+    wire [64:0] head_word = stored_word[read_pointer];
 
     always @(posedge output_clk) begin
         output_word <= head_word;

@@ -8,6 +8,7 @@ module rsr_regs (
     input  wire         rst_n,
     input  wire         fab_clk,
     input  wire         fab_rst_n,
+    input  wire         test_mode,
 
     input  wire         ahb_hsel,
     input  wire [15:0]  ahb_haddr,
@@ -26,7 +27,7 @@ module rsr_regs (
     output wire [7:0]   cfg_addr,
     output wire [31:0]  cfg_wdata,
     input  wire [7:0]   cfg_ack,
-    input  wire [255:0] cfg_rdata,
+    input  wire [31:0]  cfg_rdata,
     input  wire [7:0]   cfg_irq
 );
 
@@ -80,6 +81,7 @@ module rsr_regs (
     rsr_config_master u_config (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
         .cross_request (cross_request),
         .cross_address (cross_address),
         .cross_write   (cross_write),

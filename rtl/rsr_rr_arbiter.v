@@ -1,6 +1,6 @@
 // ============================================================================
 // rsr_rr_arbiter.v
-// Eight-way round-robin arbiter
+// Eight-way round-robin arbiter in matrix form
 // ============================================================================
 
 module rsr_rr_arbiter (
@@ -11,43 +11,61 @@ module rsr_rr_arbiter (
 );
 
     // ------------------------------------------------------------------------
-    // Priority pick
+    // Priority matrix
     // ------------------------------------------------------------------------
 
-    // Requesters above the last grant go first. The masked and the full
-    // request are searched as one 16-bit vector, masked half first.
-    reg  [7:0]  above_last;
-    wire [15:0] search = {request, request & above_last};
+    // For each pair j below i one register is set while requester j goes
+    // before i. The round-robin order is kept as this matrix rather than a
+    // pointer, so that a grant is a single AND-OR behind the request. After
+    // a grant to g the order restarts at g + 1, so j goes before i unless
+    // j <= g < i. Reset gives requester 0 the first turn.
+    wire [63:0] precedes;
+    wire [7:0]  blocked;
 
-    reg [15:0] below;
-    reg [15:0] first;
-    integer    k;
+    genvar j;
+    genvar i;
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : g_row
+            for (i = 0; i < 8; i = i + 1) begin : g_column
+                if (j < i) begin : g_pair
+                    reg first_q;
 
-    always @(*) begin
-        below[0] = 1'b0;
-        for (k = 1; k < 16; k = k + 1) begin
-            below[k] = below[k-1] || search[k-1];
+                    wire passed = |grant[i-1:j];
+
+                    always @(posedge clk) begin
+                        if (!rst_n) begin
+                            first_q <= 1'b1;
+                        end else if (|request) begin
+                            first_q <= !passed;
+                        end
+                    end
+
+                    assign precedes[8*j + i] = first_q;
+                    assign precedes[8*i + j] = !first_q;
+                end else if (j == i) begin : g_self
+                    assign precedes[8*j + i] = 1'b0;
+                end
+            end
         end
-        first = search & ~below;
-    end
-
-    assign grant = first[15:8] | first[7:0];
+    endgenerate
 
     // ------------------------------------------------------------------------
-    // Pointer update
+    // Grant
     // ------------------------------------------------------------------------
 
-    // The bits above the grant are the prefix OR of the half that it was
-    // picked from, which avoids waiting for the one-hot grant.
-    wire       masked_hit  = below[8];
-    wire [7:0] above_grant = masked_hit ? below[7:0] : below[15:8];
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_grant
+            wire [7:0] ahead;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            above_last <= 8'h00;
-        end else if (|request) begin
-            above_last <= above_grant;
+            for (i = 0; i < 8; i = i + 1) begin : g_ahead
+                assign ahead[i] = request[i] & precedes[8*i + k];
+            end
+
+            assign blocked[k] = |ahead;
         end
-    end
+    endgenerate
+
+    assign grant = request & ~blocked;
 
 endmodule

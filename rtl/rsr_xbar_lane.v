@@ -5,10 +5,12 @@
 
 module rsr_xbar_lane #(
     parameter WIDTH    = 77,
-    parameter CHAN_LSB = 73
+    parameter CHAN_LSB = 73,
+    parameter DEPTH    = 4
 ) (
     input  wire                   clk,
-    input  wire                   rst_n,
+    input  wire [3:0]             row_rst_n,
+    input  wire                   middle_rst_n,
     input  wire                   test_mode,
     input  wire [3:0]             link_up,
 
@@ -31,37 +33,59 @@ module rsr_xbar_lane #(
     // Input queues
     // ------------------------------------------------------------------------
 
-    wire [31:0]          head_request;
-    wire [8*WIDTH-1:0]   read_flit;
-    reg  [7:0]           pop;
-    wire [7:0]           popped;
+    // Queues 2r and 2r+1 stand at row r, beside the partitions' pins.
+    wire [31:0]        head_request;
+    wire [31:0]        second_request;
+    wire [8*WIDTH-1:0] read_flit;
+    reg  [7:0]         pop_q;
 
     genvar q;
     generate
         for (q = 0; q < 8; q = q + 1) begin : g_queue
             rsr_xbar_queue #(
-                .WIDTH (WIDTH)
+                .WIDTH (WIDTH),
+                .DEPTH (DEPTH)
             ) u_queue (
-                .clk          (clk),
-                .rst_n        (rst_n),
-                .test_mode    (test_mode),
-                .push         (in_valid[q]),
-                .push_port    (in_port[2*q +: 2]),
-                .push_flit    (in_flit[WIDTH*q +: WIDTH]),
-                .pop          (pop[q]),
-                .popped       (popped[q]),
-                .head_request (head_request[4*q +: 4]),
-                .read_flit    (read_flit[WIDTH*q +: WIDTH])
+                .clk            (clk),
+                .rst_n          (row_rst_n[q/2]),
+                .test_mode      (test_mode),
+                .push           (in_valid[q]),
+                .push_port      (in_port[2*q +: 2]),
+                .push_flit      (in_flit[WIDTH*q +: WIDTH]),
+                .pop            (pop_q[q]),
+                .credit         (in_credit[q]),
+                .head_request   (head_request[4*q +: 4]),
+                .second_request (second_request[4*q +: 4]),
+                .read_flit      (read_flit[WIDTH*q +: WIDTH])
             );
         end
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Mesh credits
+    // Mesh credit pulses
+    // ------------------------------------------------------------------------
+
+    // Sampled at the port's own row, beside its pins.
+    reg [3:0] credit_pulse;
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_pulse
+            always @(posedge clk) begin
+                if (!row_rst_n[e]) begin
+                    credit_pulse[e] <= 1'b0;
+                end else begin
+                    credit_pulse[e] <= mesh_credit[e] & link_up[e];
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Mesh credit counters
     // ------------------------------------------------------------------------
 
     // The late send only selects among prepared counts.
-    reg  [3:0]  credit_pulse;
     reg  [19:0] credit_count;
     reg  [3:0]  available;
     wire [3:0]  send;
@@ -80,12 +104,10 @@ module rsr_xbar_lane #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            credit_pulse <= 4'b0000;
+        if (!middle_rst_n) begin
             credit_count <= 20'd0;
             available    <= 4'b0000;
         end else begin
-            credit_pulse <= mesh_credit & link_up;
             for (p = 0; p < 4; p = p + 1) begin
                 if (!link_up[p]) begin
                     credit_count[5*p +: 5] <= 5'd0;
@@ -102,6 +124,10 @@ module rsr_xbar_lane #(
     // Port arbitration
     // ------------------------------------------------------------------------
 
+    // The arbiters stand in the middle of the strip, at most a row and a
+    // half from any queue, and see each queue's requests one cycle late. A
+    // queue granted at the last edge has not yet removed its head, so its
+    // second entry requests in its place.
     wire [31:0] port_grant;
 
     genvar a;
@@ -111,12 +137,12 @@ module rsr_xbar_lane #(
 
             genvar r;
             for (r = 0; r < 8; r = r + 1) begin : g_request
-                assign request[r] = head_request[4*r + a] && available[a];
+                assign request[r] = (pop_q[r] ? second_request[4*r + a] : head_request[4*r + a]) && available[a];
             end
 
             rsr_rr_arbiter u_arbiter (
                 .clk     (clk),
-                .rst_n   (rst_n),
+                .rst_n   (middle_rst_n),
                 .request (request),
                 .grant   (port_grant[8*a +: 8])
             );
@@ -125,37 +151,37 @@ module rsr_xbar_lane #(
         end
     endgenerate
 
-    always @(*) begin
-        pop = 8'h00;
-        for (p = 0; p < 4; p = p + 1) begin
-            pop = pop | port_grant[8*p +: 8];
-        end
-    end
-
     // ------------------------------------------------------------------------
-    // Grant register
+    // Grant registers
     // ------------------------------------------------------------------------
 
     reg [31:0] grant_q;
+    reg [7:0]  pop_next;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            grant_q <= 32'd0;
-        end else begin
-            grant_q <= port_grant;
+    always @(*) begin
+        pop_next = 8'h00;
+        for (p = 0; p < 4; p = p + 1) begin
+            pop_next = pop_next | port_grant[8*p +: 8];
         end
     end
 
-    // A lane credit goes back as the flit leaves its queue for the port
-    // register. The partition orders a line's DAT behind its REQ on this.
-    assign in_credit = popped;
+    always @(posedge clk) begin
+        if (!middle_rst_n) begin
+            grant_q <= 32'd0;
+            pop_q   <= 8'h00;
+        end else begin
+            grant_q <= port_grant;
+            pop_q   <= pop_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
-    // Port registers
+    // Gather registers
     // ------------------------------------------------------------------------
 
-    // The flit is an AND-OR of the granted queue reads, so it is 0 in any
-    // cycle without a grant.
+    // The flit is an AND-OR of the granted queue heads, so it is 0 in any
+    // cycle without a grant. It is registered in the middle of the strip and
+    // again at the port's row, which keeps each wire under two rows.
     reg [4*WIDTH-1:0] selected_flit;
     reg [11:0]        selected_channel;
 
@@ -170,15 +196,26 @@ module rsr_xbar_lane #(
         end
     end
 
-    reg [3:0] valid_q;
+    reg [3:0]         gather_valid;
+    reg [4*WIDTH-1:0] gather_flit;
+    reg [11:0]        gather_channel;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            valid_q <= 4'b0000;
+        if (!middle_rst_n) begin
+            gather_valid <= 4'b0000;
         end else begin
-            valid_q <= {|grant_q[31:24], |grant_q[23:16], |grant_q[15:8], |grant_q[7:0]};
+            gather_valid <= {|grant_q[31:24], |grant_q[23:16], |grant_q[15:8], |grant_q[7:0]};
         end
     end
+
+    always @(posedge clk) begin
+        gather_flit    <= selected_flit;
+        gather_channel <= selected_channel;
+    end
+
+    // ------------------------------------------------------------------------
+    // Port registers
+    // ------------------------------------------------------------------------
 
     // The channel number fills txnid[11:9] at CHAN_LSB of the mesh flit.
     genvar o;
@@ -186,24 +223,32 @@ module rsr_xbar_lane #(
         for (o = 0; o < 4; o = o + 1) begin : g_output
             wire [FLIT-1:0] port_flit;
             reg  [FLIT-1:0] flit_q;
+            reg             valid_q;
 
             if (CHAN_LSB < WIDTH) begin : g_middle
-                assign port_flit = {selected_flit[WIDTH*o + CHAN_LSB +: WIDTH - CHAN_LSB],
-                                    selected_channel[3*o +: 3],
-                                    selected_flit[WIDTH*o +: CHAN_LSB]};
+                assign port_flit = {gather_flit[WIDTH*o + CHAN_LSB +: WIDTH - CHAN_LSB],
+                                    gather_channel[3*o +: 3],
+                                    gather_flit[WIDTH*o +: CHAN_LSB]};
             end else begin : g_top
-                assign port_flit = {selected_channel[3*o +: 3],
-                                    selected_flit[WIDTH*o +: WIDTH]};
+                assign port_flit = {gather_channel[3*o +: 3],
+                                    gather_flit[WIDTH*o +: WIDTH]};
+            end
+
+            always @(posedge clk) begin
+                if (!row_rst_n[o]) begin
+                    valid_q <= 1'b0;
+                end else begin
+                    valid_q <= gather_valid[o];
+                end
             end
 
             always @(posedge clk) begin
                 flit_q <= port_flit;
             end
 
+            assign out_valid[o]             = valid_q;
             assign out_flit[FLIT*o +: FLIT] = flit_q;
         end
     endgenerate
-
-    assign out_valid = valid_q;
 
 endmodule

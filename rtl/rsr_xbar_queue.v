@@ -1,10 +1,11 @@
 // ============================================================================
 // rsr_xbar_queue.v
-// Four-flit crossbar input queue of one lane
+// Crossbar input queue of one lane
 // ============================================================================
 
 module rsr_xbar_queue #(
-    parameter WIDTH = 77
+    parameter WIDTH = 77,
+    parameter DEPTH = 4
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -15,8 +16,9 @@ module rsr_xbar_queue #(
     input  wire [WIDTH-1:0] push_flit,
 
     input  wire             pop,
-    output wire             popped,
+    output wire             credit,
     output wire [3:0]       head_request,
+    output wire [3:0]       second_request,
     output wire [WIDTH-1:0] read_flit
 );
 
@@ -25,16 +27,16 @@ module rsr_xbar_queue #(
     // ------------------------------------------------------------------------
 
     // Pointers are one-hot, so that every entry read is a plain AND-OR.
-    reg [3:0] write_select;
-    reg [3:0] read_select;
+    reg [DEPTH-1:0] write_select;
+    reg [DEPTH-1:0] read_select;
 
-    wire [WIDTH+1:0] stored_word [0:3];
+    wire [WIDTH+1:0] stored_word [0:DEPTH-1];
 
     genvar i;
     generate
-        for (i = 0; i < 4; i = i + 1) begin : g_entry
-            wire             entry_clk;
-            reg [WIDTH+1:0]  word;
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+            wire            entry_clk;
+            reg [WIDTH+1:0] word;
 
             rsr_clock_gate u_gate (
                 .clk       (clk),
@@ -55,39 +57,37 @@ module rsr_xbar_queue #(
     // Pointers
     // ------------------------------------------------------------------------
 
-    // A pop is registered and applied one cycle after its grant, which
-    // keeps the arbitration off the pointer logic. Until then the request
-    // of the entry behind the head stands for the queue. Occupancy is a
-    // thermometer code, bit n set while more than n flits are held.
-    reg       pop_q;
-    reg [3:0] filled;
-    reg [3:0] read_last;
+    // The pop is the grant register of the arbitration, one cycle of wire
+    // away, and is applied at the next edge. Occupancy is a thermometer
+    // code, bit n set while more than n flits are held.
+    reg [DEPTH-1:0] filled;
+    reg             credit_q;
 
-    wire [3:0] second_select = {read_select[2:0], read_select[3]};
-    wire [3:0] third_select  = {read_select[1:0], read_select[3:2]};
-    wire [3:0] left_after    = pop_q ? {1'b0, filled[3:1]} : filled;
+    wire [DEPTH-1:0] second_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    wire [DEPTH-1:0] third_select  = {read_select[DEPTH-3:0], read_select[DEPTH-1:DEPTH-2]};
+    wire [DEPTH-1:0] left_after    = pop ? {1'b0, filled[DEPTH-1:1]} : filled;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pop_q        <= 1'b0;
-            write_select <= 4'b0001;
-            read_select  <= 4'b0001;
-            filled       <= 4'b0000;
-            read_last    <= 4'b0000;
+            write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+            read_select  <= {{(DEPTH-1){1'b0}}, 1'b1};
+            filled       <= {DEPTH{1'b0}};
+            credit_q     <= 1'b0;
         end else begin
-            pop_q <= pop;
             if (push) begin
-                write_select <= {write_select[2:0], write_select[3]};
+                write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
             end
-            if (pop_q) begin
+            if (pop) begin
                 read_select <= second_select;
             end
-            filled    <= push ? {left_after[2:0], 1'b1} : left_after;
-            read_last <= pop_q ? second_select : read_select;
+            filled   <= push ? {left_after[DEPTH-2:0], 1'b1} : left_after;
+            credit_q <= pop;
         end
     end
 
-    assign popped = pop_q;
+    // The credit is registered here, beside the partition's pins, because
+    // the grant comes from the middle of the crossbar strip.
+    assign credit = credit_q;
 
     // ------------------------------------------------------------------------
     // Head requests
@@ -104,18 +104,18 @@ module rsr_xbar_queue #(
         second_port = 2'b00;
         third_port  = 2'b00;
         read_word   = {WIDTH{1'b0}};
-        for (k = 0; k < 4; k = k + 1) begin
+        for (k = 0; k < DEPTH; k = k + 1) begin
             head_port   = head_port | ({2{read_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
             second_port = second_port | ({2{second_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
             third_port  = third_port | ({2{third_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
-            read_word   = read_word | ({WIDTH{read_last[k]}} & stored_word[k][WIDTH-1:0]);
+            read_word   = read_word | ({WIDTH{read_select[k]}} & stored_word[k][WIDTH-1:0]);
         end
     end
 
     // Ports of the first two entries after this edge. A flit pushed now
     // lands behind the entries that are left.
-    wire [1:0] first_stored  = pop_q ? second_port : head_port;
-    wire [1:0] second_stored = pop_q ? third_port : second_port;
+    wire [1:0] first_stored  = pop ? second_port : head_port;
+    wire [1:0] second_stored = pop ? third_port : second_port;
 
     wire       first_valid   = left_after[0] || push;
     wire [1:0] first_port    = left_after[0] ? first_stored : push_port;
@@ -135,16 +135,18 @@ module rsr_xbar_queue #(
         end
     end
 
-    // A head granted in the last cycle is still in the queue, so the entry
-    // behind it requests in its place.
-    assign head_request = pop_q ? second_request_q : head_request_q;
+    // The arbitration takes the second request in place of the head while
+    // its own grant of the last edge has not reached this queue.
+    assign head_request   = head_request_q;
+    assign second_request = second_request_q;
 
     // ------------------------------------------------------------------------
     // Read port
     // ------------------------------------------------------------------------
 
-    // The entry granted at the last edge. Its slot cannot be written again
-    // before this read, because its credit reaches the partition only now.
+    // The head after every pop that has arrived, which is the entry that
+    // the grant register now holds. Its slot cannot be written again before
+    // this read, because its credit leaves only at the next edge.
     assign read_flit = read_word;
 
 endmodule
