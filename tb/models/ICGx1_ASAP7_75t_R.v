@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.v
+// Behavioural model of the latch-based clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latch;
+
+    // Latch is transparent while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
