@@ -182,7 +182,13 @@ oldest open takes the job table.
 +------------------------------+----------------------------------------------------+
 
 The interleave limit ``STREAM_CONTEXTS`` is part of the engine interface and is
-readable in ``CH_ID``.
+readable in ``CH_ID``. Only jobs that hold a stream context count against it,
+so a job that is being discarded for a missing open or for the limit does not.
+
+Under bursts of many short jobs, ``tready`` can also be low for a few cycles
+while the partition's internal queues of line requests, CRC results or
+records are nearly full, or while fewer than 16 line slots are free. The
+acceptance rate of section 3.1 holds over the mixed burst stated there.
 
 4 Formats
 =========
@@ -219,7 +225,7 @@ readable in ``CH_ID``.
 | [50:19]   | frame  | buffer frame, the job's first line address / 64      |
 +-----------+--------+------------------------------------------------------+
 | [56:51]   | flags  | bit 0 requests an interrupt on completion, the rest  |
-|           |        | are reserved and ignored                             |
+|           |        | are returned in the record only                      |
 +-----------+--------+------------------------------------------------------+
 
 The job table stores the entry with seven SEC-DED check bits (Hsiao code) in
@@ -282,8 +288,9 @@ For a completion write the index is ``{queue, seq[4:0]}``.
 ---------------------
 
 Each job that is not discarded for a missing open or a job-table fatal error
-gets one 16-byte completion record. The record is parked in the 64-bit word of
-the reorder table until its release, so it holds only what that word can carry.
+gets one 16-byte completion record. Until its release the record is parked in
+a staging line slot, and the reorder-table word of its entry holds the full
+sequence number, the slot, and the core, level and port of the job.
 
 +-----------+--------+------------------------------------------------------+
 | bits      | field  | meaning                                              |
@@ -291,19 +298,23 @@ the reorder table until its release, so it holds only what that word can carry.
 | [31:0]    | crc    | CRC-32 (IEEE 802.3, as zlib's ``crc32``) of the job's|
 |           |        | kept bytes; 0 for no bytes                           |
 +-----------+--------+------------------------------------------------------+
-| [55:32]   | bytes  | number of kept bytes, modulo 2^24                    |
+| [63:32]   | bytes  | number of kept bytes, modulo 2^32                    |
 +-----------+--------+------------------------------------------------------+
-| [63:56]   | seq    | sequence number                                      |
+| [71:64]   | tag    | job tag                                              |
 +-----------+--------+------------------------------------------------------+
-| [66:64]   | queue  | completion queue                                     |
+| [79:72]   | seq    | sequence number                                      |
 +-----------+--------+------------------------------------------------------+
-| [68:67]   | status | 0 ``OK``, 1 ``LIMIT``, 2 ``DATA_ERROR``              |
+| [82:80]   | queue  | completion queue                                     |
 +-----------+--------+------------------------------------------------------+
-| [69]      | irq    | flags bit 0 of the job-table entry                   |
+| [86:83]   | status | 0 ``OK``, 1 ``LIMIT``, 2 ``DATA_ERROR``              |
 +-----------+--------+------------------------------------------------------+
-| [70]      | phase  | bit ``Q_SIZE`` of the ring index written             |
+| [92:87]   | flags  | flags of the job-table entry                         |
 +-----------+--------+------------------------------------------------------+
-| [127:71]  |        | reserved, 0                                          |
+| [94:93]   |        | reserved, 0                                          |
++-----------+--------+------------------------------------------------------+
+| [95]      | phase  | bit ``Q_SIZE`` of the ring index written             |
++-----------+--------+------------------------------------------------------+
+| [127:96]  | frame  | buffer frame of the job                              |
 +-----------+--------+------------------------------------------------------+
 
 ``DATA_ERROR`` means that a staged line of the job had an uncorrectable error.
@@ -311,9 +322,9 @@ Such a line is sent with all byte enables 0 and zero data.
 
 The record of queue ``q`` with ring index ``i`` is written by a completion
 write to line address ``(Q_BASE + (i mod 2^Q_SIZE) / 4) * 64``, modulo 2^32 in
-the line address, in bytes ``16 * (i mod 4)`` to ``16 * (i mod 4) + 15`` of
-that line. Only those 16 byte enables are 1. The REQ of a completion write
-carries core 0 and level 0, so it stashes nothing.
+the line address, in bytes
+``16 * (i mod 4)`` to ``16 * (i mod 4) + 15`` of that line. Only those 16 byte
+enables are 1. The REQ of a completion write carries the job's core and level.
 
 5 Job opens
 ===========
@@ -347,6 +358,15 @@ job's ``tlast`` beat is accepted.
 |                                  | outstanding per channel queue, so this is a  |
 |                                  | safety net.                                  |
 +----------------------------------+----------------------------------------------+
+
+5.3 Outstanding jobs
+--------------------
+
+A job is outstanding from its open until its record is written. The
+dispatcher keeps at most 32 jobs outstanding per channel queue and at most
+192 per channel. Each finished job parks its record in a line slot until its
+turn, so with more outstanding jobs the parked records can take the slots
+that the oldest job still needs, and the channel stops.
 
 6 Mesh ports
 ============
@@ -495,7 +515,10 @@ forward and never past ``Q_TAIL``. Any other write is taken as written, and the
 full test then uses the new value.
 
 Records of one channel queue are written in sequence order, starting at
-sequence 0 after reset. A record is written once every line of its job has
+sequence 0 after reset. ``Q_TAIL`` advances a few cycles after the second DAT
+flit of the completion write has left. If the reorder word read at release
+does not hold the expected sequence number, which only a memory fault can
+cause, the record is dropped and ``CH_STATUS.ST_FATAL`` is set. A record is written once every line of its job has
 left, so the record of sequence ``s`` waits for every job of a lower sequence
 in that queue.
 

@@ -97,12 +97,12 @@ staging bank holds 32 bytes of a line per word in its two 256x128 macros. Its
 flags. The first flag marks an empty upper half and is covered by code 0. The
 second is the plan's poisoned flag, which has no source at the ports, so it is
 written 0 and covered by code 1. The reorder table is addressed by the
-completion queue and the low five bits of the sequence number. Its 64-bit word
-holds the parked record (CRC 32 bits, byte count 24, status 2, interrupt flag
-1), the port of the job (2 bits) and the upper three bits of the sequence
-number, which with the index give the full sequence number compared at
-release. A 256-bit vector of flip-flops marks the entries that hold a parked
-record, since the macro's contents are unknown after power-up.
+completion queue and the low five bits of the sequence number. A 16-byte
+record does not fit its 64-bit word, so a finished job parks its record in a
+staging line slot, and the reorder word holds the full sequence number, the
+slot, and the core, level and port of the job. A 256-bit vector of flip-flops
+marks the entries that hold a parked record, since the macro's contents are
+unknown after power-up.
 
 2.3 Access rules
 ----------------

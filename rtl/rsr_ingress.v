@@ -1,0 +1,562 @@
+// ============================================================================
+// rsr_ingress.v
+// Beat ingress, tag lookup and job table
+// ============================================================================
+
+module rsr_ingress #(
+    parameter STREAM_CONTEXTS = 3,
+    parameter CONTEXT_BITS    = 2
+) (
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire                     test_mode,
+
+    // Engine channel
+    input  wire                     eng_tvalid,
+    output reg                      eng_tready,
+    input  wire [255:0]             eng_tdata,
+    input  wire [31:0]              eng_tkeep,
+    input  wire [7:0]               eng_tid,
+    input  wire                     eng_tlast,
+
+    // Job opens
+    input  wire                     job_valid,
+    input  wire [7:0]               job_tag,
+    input  wire [56:0]              job_entry,
+    output reg                      job_ready,
+
+    // Downstream room
+    input  wire                     hold,
+
+    // Reorder reservations
+    input  wire [255:0]             reserved,
+    output reg                      reserve_valid,
+    output reg  [7:0]               reserve_index,
+
+    // Core-to-port map and error injection
+    input  wire [127:0]             port_map,
+    input  wire                     inject_single,
+    input  wire                     inject_double,
+    input  wire [5:0]               inject_index,
+    output wire                     inject_done,
+
+    // Beat to the line assembly
+    output reg                      beat_valid,
+    output reg  [255:0]             beat_data,
+    output reg  [31:0]              beat_keep,
+    output reg  [5:0]               beat_count,
+    output reg                      beat_last,
+    output reg                      beat_first,
+    output reg  [CONTEXT_BITS-1:0]  beat_context,
+
+    // Uncorrected descriptor, one cycle after the beat
+    output wire [7:0]               desc_route,
+    output wire [31:0]              desc_frame,
+    output reg  [1:0]               desc_port,
+
+    // Corrected descriptor, two cycles after the beat
+    output wire                     check_valid,
+    output wire                     check_limit,
+    output wire [CONTEXT_BITS-1:0]  check_context,
+    output wire [7:0]               check_tag,
+    output wire [56:0]              check_entry,
+    output wire [1:0]               check_port,
+    output wire                     check_request_hit,
+    output wire                     check_fatal,
+
+    // Status events
+    output reg                      event_unopened,
+    output reg                      event_limit,
+    output wire                     event_corrected,
+    output wire                     event_fatal
+);
+
+    // ------------------------------------------------------------------------
+    // Ingress queue of two beats, written only from the pins so that the
+    // lookup decision moves pointers and no data
+    // ------------------------------------------------------------------------
+
+    reg  [1:0]   queue_count;
+    reg          queue_read;
+    reg          queue_write;
+    wire [255:0] entry_data [0:1];
+    wire [31:0]  entry_keep [0:1];
+    wire [7:0]   entry_tid  [0:1];
+    wire         entry_last [0:1];
+
+    wire accept = eng_tvalid & eng_tready;
+    wire pop;
+
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_entry
+            wire         entry_clk;
+            reg  [255:0] data_q;
+            reg  [31:0]  keep_q;
+            reg  [7:0]   tid_q;
+            reg          last_q;
+
+            rsr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (accept & (queue_write == e)),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data_q <= eng_tdata;
+                keep_q <= eng_tkeep;
+                tid_q  <= eng_tid;
+                last_q <= eng_tlast;
+            end
+
+            assign entry_data[e] = data_q;
+            assign entry_keep[e] = keep_q;
+            assign entry_tid[e]  = tid_q;
+            assign entry_last[e] = last_q;
+        end
+    endgenerate
+
+    wire [255:0] head_data  = entry_data[queue_read];
+    wire [31:0]  head_keep  = entry_keep[queue_read];
+    wire [7:0]   head_tid   = entry_tid[queue_read];
+    wire         head_last  = entry_last[queue_read];
+    wire         head_valid = (queue_count != 2'd0);
+
+    wire [1:0] queue_count_next = queue_count + {1'b0, accept} - {1'b0, pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+            queue_read  <= 1'b0;
+            queue_write <= 1'b0;
+            eng_tready  <= 1'b0;
+        end else begin
+            queue_count <= queue_count_next;
+            queue_read  <= queue_read ^ pop;
+            queue_write <= queue_write ^ accept;
+            eng_tready  <= (queue_count_next != 2'd2) & ~hold;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Open capture and open queue
+    // ------------------------------------------------------------------------
+
+    reg         open_captured;
+    reg  [7:0]  open_tag;
+    reg  [56:0] open_entry;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_captured <= 1'b0;
+        end else begin
+            open_captured <= job_valid & job_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        open_tag   <= job_tag;
+        open_entry <= job_entry;
+    end
+
+    reg  [7:0]  open_queue_tag   [0:3];
+    reg  [56:0] open_queue_entry [0:3];
+    reg  [1:0]  open_read;
+    reg  [1:0]  open_write;
+    reg  [2:0]  open_count;
+    reg         open_eligible;
+
+    wire [7:0]  first_tag   = open_queue_tag[open_read];
+    wire [56:0] first_entry = open_queue_entry[open_read];
+    wire        open_full   = (open_count == 3'd4);
+    wire        table_write;
+
+    wire [2:0] open_count_next = open_count + {2'b00, open_captured} - {2'b00, table_write};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_read  <= 2'd0;
+            open_write <= 2'd0;
+            open_count <= 3'd0;
+            job_ready  <= 1'b0;
+        end else begin
+            if (open_captured) begin
+                open_write <= open_write + 2'd1;
+            end
+            if (table_write) begin
+                open_read <= open_read + 2'd1;
+            end
+            open_count <= open_count_next;
+            job_ready  <= (open_count_next + {2'b00, job_valid & job_ready}) <= 3'd3;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (open_captured) begin
+            open_queue_tag[open_write]   <= open_tag;
+            open_queue_entry[open_write] <= open_entry;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tag state
+    // ------------------------------------------------------------------------
+
+    // opened: the tag has a table entry or a job that has not ended
+    // started: the tag has a job past its first beat
+    // Updates are registered first and written one cycle later; lookups
+    // see them through a bypass.
+    reg  [255:0] opened;
+    reg  [255:0] started;
+
+    reg          beat_update;
+    reg  [7:0]   beat_update_tid;
+    reg          beat_update_started;
+    reg          beat_update_close;
+    reg          open_update;
+    reg  [7:0]   open_update_tag;
+
+    wire [255:0] started_now;
+    wire [255:0] opened_now;
+
+    genvar t;
+    generate
+        for (t = 0; t < 256; t = t + 1) begin : g_tag
+            wire beat_hit = beat_update & (beat_update_tid == t);
+            wire open_hit = open_update & (open_update_tag == t);
+
+            assign started_now[t] = beat_hit ? beat_update_started : started[t];
+            assign opened_now[t]  = (beat_hit & beat_update_close) ? 1'b0 :
+                                    (open_hit | opened[t]);
+        end
+    endgenerate
+
+    reg  [STREAM_CONTEXTS-1:0] context_busy;
+    reg  [7:0]                 context_tag [0:STREAM_CONTEXTS-1];
+
+    wire head_started = started_now[head_tid];
+    wire head_opened  = opened_now[head_tid];
+
+    reg  [STREAM_CONTEXTS-1:0] head_match;
+    reg  [CONTEXT_BITS-1:0]    match_index;
+    reg                        free_found;
+    reg  [CONTEXT_BITS-1:0]    free_index;
+    integer c;
+
+    always @(*) begin
+        match_index = {CONTEXT_BITS{1'b0}};
+        free_found  = 1'b0;
+        free_index  = {CONTEXT_BITS{1'b0}};
+        for (c = 0; c < STREAM_CONTEXTS; c = c + 1) begin
+            head_match[c] = context_busy[c] & (context_tag[c] == head_tid);
+            if (head_match[c]) begin
+                match_index = c[CONTEXT_BITS-1:0];
+            end
+        end
+        for (c = STREAM_CONTEXTS - 1; c >= 0; c = c - 1) begin
+            if (!context_busy[c]) begin
+                free_found = 1'b1;
+                free_index = c[CONTEXT_BITS-1:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lookup decision
+    // ------------------------------------------------------------------------
+
+    reg  [3:0] wait_cycles;
+    reg        head_waiting;
+
+    wire case_running  = head_valid & head_started;
+    wire case_first    = head_valid & ~head_started & head_opened;
+    wire case_unopened = head_valid & ~head_started & ~head_opened;
+
+    // The open queue writes the table in a cycle without a first-beat read,
+    // or at once when it is full or a beat is waiting for its open
+    assign table_write = open_eligible &
+                         (open_full | ~head_valid | head_waiting | head_started);
+
+    wire timeout = case_unopened & (wait_cycles == 4'd15) &
+                   ~(table_write & (first_tag == head_tid));
+
+    wire take_first = case_first & ~table_write;
+    assign pop = case_running | take_first | timeout;
+
+    wire with_context = take_first & free_found;
+    wire limit_first  = take_first & ~free_found;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wait_cycles  <= 4'd0;
+            head_waiting <= 1'b0;
+        end else if (case_unopened && !timeout) begin
+            wait_cycles  <= wait_cycles + 4'd1;
+            head_waiting <= 1'b1;
+        end else begin
+            wait_cycles  <= 4'd0;
+            head_waiting <= 1'b0;
+        end
+    end
+
+    // Tag and context state updates
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_update <= 1'b0;
+            open_update <= 1'b0;
+        end else begin
+            beat_update <= pop;
+            open_update <= table_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        beat_update_tid     <= head_tid;
+        beat_update_started <= ~head_last;
+        beat_update_close   <= head_last & ~case_unopened;
+        open_update_tag     <= first_tag;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            opened       <= 256'd0;
+            started      <= 256'd0;
+            context_busy <= {STREAM_CONTEXTS{1'b0}};
+        end else begin
+            if (open_update) begin
+                opened[open_update_tag] <= 1'b1;
+            end
+            if (beat_update) begin
+                started[beat_update_tid] <= beat_update_started;
+                if (beat_update_close) begin
+                    opened[beat_update_tid] <= 1'b0;
+                end
+            end
+            for (c = 0; c < STREAM_CONTEXTS; c = c + 1) begin
+                if (case_running && head_last && head_match[c]) begin
+                    context_busy[c] <= 1'b0;
+                end
+                if (with_context && !head_last && free_index == c[CONTEXT_BITS-1:0]) begin
+                    context_busy[c] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (c = 0; c < STREAM_CONTEXTS; c = c + 1) begin
+            if (with_context && free_index == c[CONTEXT_BITS-1:0]) begin
+                context_tag[c] <= head_tid;
+            end
+        end
+    end
+
+    // Eligibility of the oldest open, one cycle ahead of its write
+    wire [7:0] first_reorder = {first_entry[10:8], first_entry[15:11]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_eligible <= 1'b0;
+        end else begin
+            open_eligible <= (open_count != 3'd0) & ~table_write &
+                             ~opened_now[first_tag] & ~started_now[first_tag] &
+                             ~reserved[first_reorder] &
+                             ~(timeout & (head_tid == first_tag));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reserve_valid <= 1'b0;
+        end else begin
+            reserve_valid <= table_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        reserve_index <= first_reorder;
+    end
+
+    // ------------------------------------------------------------------------
+    // Job table
+    // ------------------------------------------------------------------------
+
+    wire [6:0]  write_check;
+    wire [63:0] write_clean = {write_check, first_entry};
+    wire [63:0] inject_single_mask = 64'd1 << inject_index;
+    wire [63:0] inject_double_mask = inject_single_mask | (inject_single_mask << 1) |
+                                     {63'd0, inject_index == 6'd63};
+    wire [63:0] inject_mask = inject_double ? inject_double_mask :
+                              (inject_single ? inject_single_mask : 64'd0);
+
+    assign inject_done = table_write & (inject_single | inject_double);
+
+    rsr_secded_encode #(
+        .DATA_BITS  (57),
+        .CHECK_BITS (7)
+    ) u_table_encode (
+        .data  (first_entry),
+        .check (write_check)
+    );
+
+    wire [63:0] table_read;
+
+    rsr_sram_256x64 u_table (
+        .clk        (clk),
+        .enable     (table_write | head_valid),
+        .write      (table_write),
+        .address    (table_write ? first_tag : head_tid),
+        .write_data (write_clean ^ inject_mask),
+        .read_data  (table_read)
+    );
+
+    // ------------------------------------------------------------------------
+    // Beat register, cycle 1
+    // ------------------------------------------------------------------------
+
+    reg  [5:0] keep_count;
+    integer b;
+
+    always @(*) begin
+        keep_count = 6'd0;
+        for (b = 0; b < 32; b = b + 1) begin
+            keep_count = keep_count + {5'd0, head_keep[b]};
+        end
+    end
+
+    reg                    lookup_valid;
+    reg                    lookup_limit;
+    reg [7:0]              lookup_tag;
+    reg [CONTEXT_BITS-1:0] lookup_context;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid     <= 1'b0;
+            lookup_valid   <= 1'b0;
+            event_unopened <= 1'b0;
+            event_limit    <= 1'b0;
+        end else begin
+            beat_valid     <= with_context | (case_running & (|head_match));
+            lookup_valid   <= take_first;
+            event_unopened <= timeout;
+            event_limit    <= limit_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        beat_data      <= head_data;
+        beat_keep      <= head_keep;
+        beat_count     <= keep_count;
+        beat_last      <= head_last;
+        beat_first     <= take_first;
+        beat_context   <= take_first ? free_index : match_index;
+        lookup_limit   <= limit_first;
+        lookup_tag     <= head_tid;
+        lookup_context <= free_index;
+    end
+
+    // ------------------------------------------------------------------------
+    // Descriptor register, cycle 2: port from the uncorrected core
+    // ------------------------------------------------------------------------
+
+    reg                    desc_valid;
+    reg [63:0]             desc_word;
+    reg                    desc_limit;
+    reg [7:0]              desc_tag;
+    reg [CONTEXT_BITS-1:0] desc_context;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            desc_valid <= 1'b0;
+        end else begin
+            desc_valid <= lookup_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        desc_word    <= table_read;
+        desc_port    <= port_map[{table_read[5:0], 1'b0} +: 2];
+        desc_limit   <= lookup_limit;
+        desc_tag     <= lookup_tag;
+        desc_context <= lookup_context;
+    end
+
+    assign desc_route = desc_word[7:0];
+    assign desc_frame = desc_word[50:19];
+
+    // ------------------------------------------------------------------------
+    // Check and correction, cycle 3
+    // ------------------------------------------------------------------------
+
+    wire [6:0]  syndrome;
+    wire [56:0] corrected;
+    wire        single_error;
+    wire        double_error;
+
+    rsr_secded_syndrome #(
+        .DATA_BITS  (57),
+        .CHECK_BITS (7)
+    ) u_table_syndrome (
+        .data     (desc_word[56:0]),
+        .check    (desc_word[63:57]),
+        .syndrome (syndrome)
+    );
+
+    rsr_secded_correct #(
+        .DATA_BITS  (57),
+        .CHECK_BITS (7)
+    ) u_table_correct (
+        .data         (desc_word[56:0]),
+        .syndrome     (syndrome),
+        .corrected    (corrected),
+        .single_error (single_error),
+        .double_error (double_error)
+    );
+
+    // Core, level and frame are the fields that a REQ carries
+    localparam [56:0] REQUEST_FIELDS = {6'd0, 32'hFFFF_FFFF, 8'd0, 3'd0, 2'b11, 6'h3F};
+
+    reg                    check_valid_q;
+    reg                    check_limit_q;
+    reg [7:0]              check_tag_q;
+    reg [CONTEXT_BITS-1:0] check_context_q;
+    reg [56:0]             check_entry_q;
+    reg                    check_hit_q;
+    reg                    check_single_q;
+    reg                    check_double_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_valid_q <= 1'b0;
+        end else begin
+            check_valid_q <= desc_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        check_limit_q   <= desc_limit;
+        check_tag_q     <= desc_tag;
+        check_context_q <= desc_context;
+        check_entry_q   <= corrected;
+        check_hit_q     <= |((corrected ^ desc_word[56:0]) & REQUEST_FIELDS);
+        check_single_q  <= single_error;
+        check_double_q  <= double_error;
+    end
+
+    // ------------------------------------------------------------------------
+    // Corrected descriptor, cycle 4
+    // ------------------------------------------------------------------------
+
+    assign check_valid       = check_valid_q;
+    assign check_limit       = check_limit_q;
+    assign check_context     = check_context_q;
+    assign check_tag         = check_tag_q;
+    assign check_entry       = check_entry_q;
+    assign check_port        = port_map[{check_entry_q[5:0], 1'b0} +: 2];
+    assign check_request_hit = check_hit_q;
+    assign check_fatal       = check_double_q;
+    assign event_corrected   = check_valid_q & check_single_q;
+    assign event_fatal       = check_valid_q & check_double_q;
+
+endmodule

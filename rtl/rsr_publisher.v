@@ -1,0 +1,341 @@
+// ============================================================================
+// rsr_publisher.v
+// Reorder table and in-order release of completion records
+// ============================================================================
+
+module rsr_publisher (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    // Finished records
+    input  wire          record_valid,
+    input  wire [127:0]  record_data,
+    input  wire [5:0]    record_core,
+    input  wire [1:0]    record_level,
+    input  wire [1:0]    record_port,
+    input  wire [7:0]    record_job,
+    output wire          record_take,
+
+    // Staging slot and write for the record
+    input  wire          slot_available,
+    input  wire [7:0]    slot_offer,
+    output wire          slot_take,
+    output wire          staging_valid,
+    output wire [7:0]    staging_slot,
+    output wire [255:0]  staging_data,
+    input  wire          staging_ready,
+
+    // Marker behind the job's lines
+    output reg           marker_valid,
+    output reg  [7:0]    marker_slot,
+    output reg  [7:0]    marker_job,
+
+    // Reservations, drained records, lost lines
+    input  wire          reserve_valid,
+    input  wire [7:0]    reserve_index,
+    output reg  [255:0]  reserved,
+    input  wire          drained_valid,
+    input  wire [7:0]    drained_job,
+    input  wire          job_error_valid,
+    input  wire [7:0]    job_error_job,
+
+    // Rings
+    input  wire [255:0]  queue_base,
+    input  wire [31:0]   queue_size,
+    input  wire [127:0]  queue_head,
+    output wire [127:0]  queue_tail,
+    output reg  [31:0]   jobs_written,
+    output reg  [7:0]    event_done,
+
+    // Completion writes
+    output reg           completion_valid,
+    output reg  [76:0]   completion_flit,
+    output reg  [1:0]    completion_port,
+    output reg  [7:0]    completion_slot,
+    output reg  [1:0]    completion_lane,
+    output reg           completion_phase,
+    output reg           completion_error,
+    output reg  [2:0]    completion_queue,
+    input  wire          completion_taken,
+    input  wire          completion_done_valid,
+    input  wire [2:0]    completion_done_queue,
+    input  wire          completion_done_interrupt,
+
+    output reg           event_mismatch
+);
+
+    integer q;
+
+    // ------------------------------------------------------------------------
+    // Record intake: slot, staging write, reorder word, marker
+    // ------------------------------------------------------------------------
+
+    wire release_read;
+
+    assign record_take   = record_valid & slot_available & staging_ready & ~release_read;
+    assign slot_take     = record_take;
+    assign staging_valid = record_take;
+    assign staging_slot  = slot_offer;
+    assign staging_data  = {128'd0, record_data};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            marker_valid <= 1'b0;
+        end else begin
+            marker_valid <= record_take;
+        end
+    end
+
+    always @(posedge clk) begin
+        marker_slot <= slot_offer;
+        marker_job  <= record_job;
+    end
+
+    // Reorder word: sequence, slot, core, level, port
+    wire [63:0] intake_word = {38'd0, record_data[79:72], slot_offer, record_core, record_level, record_port};
+
+    // ------------------------------------------------------------------------
+    // Entry state
+    // ------------------------------------------------------------------------
+
+    reg [255:0] parked;
+    reg [255:0] failed;
+    wire [63:0] table_word;
+
+    reg        pick_valid;
+    reg [7:0]  pick_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reserved <= 256'd0;
+            parked   <= 256'd0;
+            failed   <= 256'd0;
+        end else begin
+            if (reserve_valid) begin
+                reserved[reserve_index] <= 1'b1;
+            end
+            if (drained_valid) begin
+                parked[drained_job] <= 1'b1;
+            end
+            if (job_error_valid) begin
+                failed[job_error_job] <= 1'b1;
+            end
+            if (pick_valid) begin
+                reserved[pick_index] <= 1'b0;
+                parked[pick_index]   <= 1'b0;
+                failed[pick_index]   <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Release candidates, one cycle ahead of the pick
+    // ------------------------------------------------------------------------
+
+    reg  [7:0]  expected [0:7];
+    reg  [15:0] tail_next [0:7];
+    reg  [15:0] tail_shown [0:7];
+    reg  [7:0]  candidate;
+    reg  [7:0]  ring_full;
+    reg  [7:0]  last_pick;
+    reg  [7:0]  earlier_pick;
+    reg  [7:0]  earliest_pick;
+    reg  [2:0]  pointer;
+    reg  [7:0]  pick_onehot;
+    reg         found;
+    reg  [2:0]  chosen;
+
+    wire [3:0]  size_of [0:7];
+    wire [31:0] base_of [0:7];
+
+    // The pick is registered and acted on one cycle later; fullness and
+    // candidates are registered too, so a queue waits three cycles after a
+    // pick before the next one
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_queue
+            wire [3:0]  size_raw = queue_size[4*g +: 4];
+            wire [15:0] used     = tail_next[g] - queue_head[16*g +: 16];
+
+            assign size_of[g] = (size_raw < 4'd2) ? 4'd2 : size_raw;
+            assign base_of[g] = queue_base[32*g +: 32];
+            assign queue_tail[16*g +: 16] = tail_shown[g];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    ring_full[g]    <= 1'b0;
+                    candidate[g]    <= 1'b0;
+                    expected[g]     <= 8'd0;
+                    tail_next[g]    <= 16'd0;
+                end else begin
+                    ring_full[g]    <= (used == (16'd1 << size_of[g]));
+                    candidate[g]    <= parked[{g[2:0], expected[g][4:0]}] & ~ring_full[g];
+                    if (last_pick[g]) begin
+                        expected[g]  <= expected[g] + 8'd1;
+                        tail_next[g] <= tail_next[g] + 16'd1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Room in the injector's completion queue, counted from the pick on
+    reg  [2:0] completion_room;
+
+    // Round robin from the queue after the last one picked
+    wire [7:0] eligible = candidate & ~last_pick & ~earlier_pick & ~earliest_pick &
+                          {8{completion_room != 3'd0}};
+    reg  [2:0] probe;
+
+    always @(*) begin
+        found       = 1'b0;
+        chosen      = 3'd0;
+        pick_onehot = 8'd0;
+        for (q = 7; q >= 0; q = q - 1) begin
+            probe = pointer + q[2:0];
+            if (eligible[probe]) begin
+                found  = 1'b1;
+                chosen = probe;
+            end
+        end
+        if (found) begin
+            pick_onehot[chosen] = 1'b1;
+        end
+    end
+
+    reg  [2:0] pick_queue_q;
+
+    // The registered pick takes the reorder table in a cycle without a
+    // record intake
+    assign release_read = |last_pick;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pick_valid      <= 1'b0;
+            last_pick       <= 8'd0;
+            earlier_pick    <= 8'd0;
+            earliest_pick   <= 8'd0;
+            pointer         <= 3'd0;
+            completion_room <= 3'd4;
+        end else begin
+            pick_valid      <= |last_pick;
+            last_pick       <= pick_onehot;
+            earlier_pick    <= last_pick;
+            earliest_pick   <= earlier_pick;
+            completion_room <= completion_room + {2'b00, completion_taken} + {2'b00, event_mismatch}
+                                               - {2'b00, found};
+            if (found) begin
+                pointer <= chosen + 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        pick_queue_q <= chosen;
+    end
+
+    reg  [7:0]  pick_sequence;
+    reg  [15:0] pick_ring;
+
+    wire [7:0] release_index = {pick_queue_q, expected[pick_queue_q][4:0]};
+
+    always @(posedge clk) begin
+        pick_index    <= release_index;
+        pick_sequence <= expected[pick_queue_q];
+        pick_ring     <= tail_next[pick_queue_q];
+    end
+
+    // Ring line and lane, one cycle after the pick
+    wire [2:0]  pick_queue = pick_index[7:5];
+    wire [3:0]  ring_size  = size_of[pick_queue];
+    wire [13:0] line_mask  = (14'd1 << (ring_size - 4'd2)) - 14'd1;
+    wire [13:0] ring_line  = pick_ring[15:2] & line_mask;
+
+    reg         build_valid;
+    reg  [7:0]  build_index;
+    reg  [31:0] build_line;
+    reg  [1:0]  build_lane;
+    reg         build_phase;
+    reg         build_failed;
+    reg  [17:0] build_word;
+
+    wire [7:0] stored_sequence = table_word[25:18];
+    wire       sequence_match  = (stored_sequence == pick_sequence);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            build_valid    <= 1'b0;
+            event_mismatch <= 1'b0;
+        end else begin
+            build_valid    <= pick_valid & sequence_match;
+            event_mismatch <= pick_valid & ~sequence_match;
+        end
+    end
+
+    always @(posedge clk) begin
+        build_index  <= pick_index;
+        build_line   <= base_of[pick_queue] + {18'd0, ring_line};
+        build_lane   <= pick_ring[1:0];
+        build_phase  <= pick_ring[ring_size];
+        build_failed <= failed[pick_index];
+        build_word   <= table_word[17:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Reorder table
+    // ------------------------------------------------------------------------
+
+    rsr_sram_256x64 u_reorder (
+        .clk        (clk),
+        .enable     (record_take | release_read),
+        .write      (record_take),
+        .address    (record_take ? record_job : release_index),
+        .write_data (intake_word),
+        .read_data  (table_word)
+    );
+
+    // ------------------------------------------------------------------------
+    // Completion write, two cycles after the pick
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            completion_valid <= 1'b0;
+        end else begin
+            completion_valid <= build_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        completion_flit  <= {4'd2, 1'b1, build_index, build_word[9:4], build_word[3:2], 8'd0,
+                             10'd0, build_line, 6'd0};
+        completion_port  <= build_word[1:0];
+        completion_slot  <= build_word[17:10];
+        completion_lane  <= build_lane;
+        completion_phase <= build_phase;
+        completion_error <= build_failed;
+        completion_queue <= build_index[7:5];
+    end
+
+    // ------------------------------------------------------------------------
+    // Written records
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            jobs_written <= 32'd0;
+            event_done   <= 8'd0;
+            for (q = 0; q < 8; q = q + 1) begin
+                tail_shown[q] <= 16'd0;
+            end
+        end else begin
+            event_done <= 8'd0;
+            if (completion_done_valid) begin
+                jobs_written <= jobs_written + 32'd1;
+                tail_shown[completion_done_queue] <= tail_shown[completion_done_queue] + 16'd1;
+                event_done[completion_done_queue] <= completion_done_interrupt;
+            end
+        end
+    end
+
+endmodule

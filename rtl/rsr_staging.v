@@ -1,0 +1,144 @@
+// ============================================================================
+// rsr_staging.v
+// Staging buffer of 256 line slots in two banks
+// ============================================================================
+
+module rsr_staging (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          test_mode,
+
+    // Line writes
+    input  wire          write0_valid,
+    input  wire [7:0]    write0_slot,
+    input  wire [255:0]  write0_data,
+    input  wire          write0_empty,
+    input  wire          write1_valid,
+    input  wire [7:0]    write1_slot,
+    input  wire [255:0]  write1_data,
+
+    // Record writes into bank 0
+    input  wire          record_valid,
+    input  wire [7:0]    record_slot,
+    input  wire [255:0]  record_data,
+    output wire          record_ready,
+
+    // Error injection into bank 0
+    input  wire          inject_single,
+    input  wire          inject_double,
+    input  wire [7:0]    inject_index,
+    output wire          inject_done,
+
+    // Reads
+    output wire          read_allowed,
+    input  wire          read0_valid,
+    input  wire [7:0]    read0_slot,
+    input  wire          read1_valid,
+    input  wire [7:0]    read1_slot,
+
+    // Corrected read data, two cycles after the read
+    output wire [255:0]  read0_data,
+    output wire          read0_empty,
+    output wire          read0_single,
+    output wire          read0_double,
+    output wire [255:0]  read1_data,
+    output wire          read1_single,
+    output wire          read1_double
+);
+
+    // ------------------------------------------------------------------------
+    // Encode
+    // ------------------------------------------------------------------------
+
+    wire [1:0] count0;
+    wire [1:0] count1;
+
+    // With at most one read of a bank in two cycles, a queue that holds one
+    // entry when a line read starts never overflows
+    assign record_ready = ~write0_valid & (count0 == 2'd0);
+    assign read_allowed = (count0 <= 2'd1) & (count1 <= 2'd1);
+
+    wire         bank0_valid = write0_valid | (record_valid & record_ready);
+    wire [7:0]   bank0_slot  = write0_valid ? write0_slot : record_slot;
+    wire [255:0] bank0_data  = write0_valid ? write0_data : record_data;
+    wire         bank0_empty = write0_valid & write0_empty;
+
+    wire [289:0] bank0_word;
+    wire [289:0] bank1_word;
+
+    rsr_staging_encode u_encode0 (
+        .data  (bank0_data),
+        .empty (bank0_empty),
+        .word  (bank0_word)
+    );
+
+    rsr_staging_encode u_encode1 (
+        .data  (write1_data),
+        .empty (1'b0),
+        .word  (bank1_word)
+    );
+
+    wire [255:0] inject_single_mask = 256'd1 << inject_index;
+    wire [255:0] inject_double_mask = inject_single_mask | (inject_single_mask << 1) |
+                                      {255'd0, inject_index == 8'd255};
+    wire [255:0] inject_mask = inject_double ? inject_double_mask :
+                               (inject_single ? inject_single_mask : 256'd0);
+
+    assign inject_done = bank0_valid & (inject_single | inject_double);
+
+    // ------------------------------------------------------------------------
+    // Banks
+    // ------------------------------------------------------------------------
+
+    wire [289:0] read0_word;
+    wire [289:0] read1_word;
+
+    rsr_staging_bank u_bank0 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .write_valid (bank0_valid),
+        .write_slot  (bank0_slot),
+        .write_word  (bank0_word ^ {34'd0, inject_mask}),
+        .write_count (count0),
+        .read_valid  (read0_valid),
+        .read_slot   (read0_slot),
+        .read_word   (read0_word)
+    );
+
+    rsr_staging_bank u_bank1 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .write_valid (write1_valid),
+        .write_slot  (write1_slot),
+        .write_word  (bank1_word),
+        .write_count (count1),
+        .read_valid  (read1_valid),
+        .read_slot   (read1_slot),
+        .read_word   (read1_word)
+    );
+
+    // ------------------------------------------------------------------------
+    // Check
+    // ------------------------------------------------------------------------
+
+    rsr_staging_check u_check0 (
+        .clk          (clk),
+        .word         (read0_word),
+        .data         (read0_data),
+        .empty        (read0_empty),
+        .single_error (read0_single),
+        .double_error (read0_double)
+    );
+
+    rsr_staging_check u_check1 (
+        .clk          (clk),
+        .word         (read1_word),
+        .data         (read1_data),
+        .empty        (),
+        .single_error (read1_single),
+        .double_error (read1_double)
+    );
+
+endmodule

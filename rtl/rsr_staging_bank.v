@@ -1,0 +1,157 @@
+// ============================================================================
+// rsr_staging_bank.v
+// One staging bank with its write queue
+// ============================================================================
+
+module rsr_staging_bank (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          test_mode,
+
+    // Encoded writes
+    input  wire          write_valid,
+    input  wire [7:0]    write_slot,
+    input  wire [289:0]  write_word,
+    output wire [1:0]    write_count,
+
+    // Reads, data one cycle later
+    input  wire          read_valid,
+    input  wire [7:0]    read_slot,
+    output wire [289:0]  read_word
+);
+
+    // ------------------------------------------------------------------------
+    // Write queue, two entries, each loaded through its own clock gate
+    // ------------------------------------------------------------------------
+
+    wire [7:0]   queue_slot  [0:1];
+    wire [289:0] queue_word  [0:1];
+    reg  [1:0]   queue_valid;
+    reg          queue_read;
+    reg          queue_write;
+    reg  [1:0]   queue_count;
+
+    wire drain = (queue_count != 2'd0) & ~read_valid;
+
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_entry
+            wire         entry_clk;
+            reg  [7:0]   entry_slot;
+            reg  [289:0] entry_word;
+
+            rsr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (write_valid & (queue_write == e)),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_slot <= write_slot;
+                entry_word <= write_word;
+            end
+
+            assign queue_slot[e] = entry_slot;
+            assign queue_word[e] = entry_word;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_read  <= 1'b0;
+            queue_write <= 1'b0;
+            queue_count <= 2'd0;
+            queue_valid <= 2'd0;
+        end else begin
+            if (write_valid) begin
+                queue_write <= ~queue_write;
+            end
+            if (drain) begin
+                queue_read <= ~queue_read;
+            end
+            queue_count <= queue_count + {1'b0, write_valid} - {1'b0, drain};
+            if (drain) begin
+                queue_valid[queue_read] <= 1'b0;
+            end
+            if (write_valid) begin
+                queue_valid[queue_write] <= 1'b1;
+            end
+        end
+    end
+
+    assign write_count = queue_count;
+
+    // ------------------------------------------------------------------------
+    // Macros
+    // ------------------------------------------------------------------------
+
+    wire [7:0]   address   = read_valid ? read_slot : queue_slot[queue_read];
+    wire [289:0] drain_word = queue_word[queue_read];
+    wire [289:0] macro_word;
+
+    rsr_sram_256x128 u_lower (
+        .clk        (clk),
+        .enable     (read_valid | drain),
+        .write      (drain),
+        .address    (address),
+        .write_data (drain_word[127:0]),
+        .read_data  (macro_word[127:0])
+    );
+
+    rsr_sram_256x128 u_upper (
+        .clk        (clk),
+        .enable     (read_valid | drain),
+        .write      (drain),
+        .address    (address),
+        .write_data (drain_word[255:128]),
+        .read_data  (macro_word[255:128])
+    );
+
+    rsr_sram_256x34 u_check (
+        .clk        (clk),
+        .enable     (read_valid | drain),
+        .write      (drain),
+        .address    (address),
+        .write_data (drain_word[289:256]),
+        .read_data  (macro_word[289:256])
+    );
+
+    // ------------------------------------------------------------------------
+    // Read search of the write queue, youngest entry first
+    // ------------------------------------------------------------------------
+
+    reg          forward_hit;
+    reg  [289:0] forward_word;
+    reg          search_hit;
+    reg  [289:0] search_word;
+    reg          age;
+    integer i;
+
+    always @(*) begin
+        search_hit  = 1'b0;
+        search_word = queue_word[queue_read];
+        for (i = 0; i < 2; i = i + 1) begin
+            age = queue_read ^ i[0];
+            if (queue_valid[age] && queue_slot[age] == read_slot) begin
+                search_hit  = 1'b1;
+                search_word = queue_word[age];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            forward_hit <= 1'b0;
+        end else begin
+            forward_hit <= read_valid & search_hit;
+        end
+    end
+
+    always @(posedge clk) begin
+        forward_word <= search_word;
+    end
+
+    assign read_word = forward_hit ? forward_word : macro_word;
+
+endmodule

@@ -1,0 +1,106 @@
+// ============================================================================
+// rsr_staging_check.v
+// Syndrome register and correction of a staging read
+// ============================================================================
+
+module rsr_staging_check (
+    input  wire         clk,
+    input  wire [289:0] word,
+    output wire [255:0] data,
+    output wire         empty,
+    output wire         single_error,
+    output wire         double_error
+);
+
+    // ------------------------------------------------------------------------
+    // Syndromes, registered
+    // ------------------------------------------------------------------------
+
+    wire [7:0] syndrome0;
+    wire [7:0] syndrome1;
+    wire [7:0] syndrome2;
+    wire [7:0] syndrome3;
+
+    rsr_secded_syndrome #(.DATA_BITS(65), .CHECK_BITS(8)) u_syndrome0 (
+        .data     ({word[288], word[63:0]}),
+        .check    (word[263:256]),
+        .syndrome (syndrome0)
+    );
+
+    rsr_secded_syndrome #(.DATA_BITS(65), .CHECK_BITS(8)) u_syndrome1 (
+        .data     ({word[289], word[127:64]}),
+        .check    (word[271:264]),
+        .syndrome (syndrome1)
+    );
+
+    rsr_secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) u_syndrome2 (
+        .data     (word[191:128]),
+        .check    (word[279:272]),
+        .syndrome (syndrome2)
+    );
+
+    rsr_secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) u_syndrome3 (
+        .data     (word[255:192]),
+        .check    (word[287:280]),
+        .syndrome (syndrome3)
+    );
+
+    reg [255:0] data_q;
+    reg [1:0]   flags_q;
+    reg [31:0]  syndrome_q;
+
+    always @(posedge clk) begin
+        data_q     <= word[255:0];
+        flags_q    <= word[289:288];
+        syndrome_q <= {syndrome3, syndrome2, syndrome1, syndrome0};
+    end
+
+    // ------------------------------------------------------------------------
+    // Correction
+    // ------------------------------------------------------------------------
+
+    wire [64:0] corrected0;
+    wire [64:0] corrected1;
+    wire [3:0]  single;
+    wire [3:0]  double;
+
+    rsr_secded_correct #(.DATA_BITS(65), .CHECK_BITS(8)) u_correct0 (
+        .data         ({flags_q[0], data_q[63:0]}),
+        .syndrome     (syndrome_q[7:0]),
+        .corrected    (corrected0),
+        .single_error (single[0]),
+        .double_error (double[0])
+    );
+
+    rsr_secded_correct #(.DATA_BITS(65), .CHECK_BITS(8)) u_correct1 (
+        .data         ({flags_q[1], data_q[127:64]}),
+        .syndrome     (syndrome_q[15:8]),
+        .corrected    (corrected1),
+        .single_error (single[1]),
+        .double_error (double[1])
+    );
+
+    rsr_secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) u_correct2 (
+        .data         (data_q[191:128]),
+        .syndrome     (syndrome_q[23:16]),
+        .corrected    (data[191:128]),
+        .single_error (single[2]),
+        .double_error (double[2])
+    );
+
+    rsr_secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) u_correct3 (
+        .data         (data_q[255:192]),
+        .syndrome     (syndrome_q[31:24]),
+        .corrected    (data[255:192]),
+        .single_error (single[3]),
+        .double_error (double[3])
+    );
+
+    assign data[63:0]   = corrected0[63:0];
+    assign data[127:64] = corrected1[63:0];
+    assign empty        = corrected0[64];
+    // A poisoned half counts as uncorrectable
+    assign single_error = |single;
+    assign double_error = (|double) | corrected1[64];
+
+endmodule
