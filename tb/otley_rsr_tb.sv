@@ -1,0 +1,1768 @@
+// ============================================================================
+// otley_rsr_tb.sv
+// Self-checking testbench of the Otley-RSR top level
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module otley_rsr_tb;
+
+  import rsr_model::*;
+  import rsr_scoreboard::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  clk_period_ns;
+  logic clk       = 1'b0;
+  logic fab_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.68966;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // 800 MHz with an odd phase, so the two domains drift against each other
+  initial begin
+    #0.211;
+    forever #0.625 fab_clk = ~fab_clk;
+  end
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  logic         eng_tvalid [8];
+  logic         eng_tready [8];
+  logic [255:0] eng_tdata  [8];
+  logic [31:0]  eng_tkeep  [8];
+  logic [7:0]   eng_tid    [8];
+  logic         eng_tlast  [8];
+
+  logic         dsp_valid;
+  logic         dsp_ready;
+  logic [95:0]  dsp_data;
+
+  logic         msh_link_up   [4];
+  logic         msh_req_valid [4];
+  logic [79:0]  msh_req_flit  [4];
+  logic         msh_req_crd   [4];
+  logic         msh_dat_valid [4];
+  logic [299:0] msh_dat_flit  [4];
+  logic         msh_dat_crd   [4];
+
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         fab_irq;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [32:0]  scan_in   = '0;
+  logic [32:0]  scan_out;
+
+  // ==========================================================================
+  // Pin timing
+  // ==========================================================================
+
+  // Inputs change a quarter period after the edge that decided them. Driving
+  // them at the edge itself races gated clocks and zero-delay clock trees.
+  logic         eng_tvalid_pin  [8];
+  logic [255:0] eng_tdata_pin   [8];
+  logic [31:0]  eng_tkeep_pin   [8];
+  logic [7:0]   eng_tid_pin     [8];
+  logic         eng_tlast_pin   [8];
+  logic         dsp_valid_pin;
+  logic [95:0]  dsp_data_pin;
+  logic         msh_req_crd_pin [4];
+  logic         msh_dat_crd_pin [4];
+  logic         fab_rst_n_pin;
+  logic         ahb_hsel_pin;
+  logic [15:0]  ahb_haddr_pin;
+  logic [1:0]   ahb_htrans_pin;
+  logic         ahb_hwrite_pin;
+  logic [2:0]   ahb_hsize_pin;
+  logic [2:0]   ahb_hburst_pin;
+  logic [3:0]   ahb_hprot_pin;
+  logic [31:0]  ahb_hwdata_pin;
+  logic         ahb_hready_pin;
+
+  always @(posedge clk) begin
+    #(clk_period_ns / 4.0);
+    for (int chan = 0; chan < 8; chan++) begin
+      eng_tvalid_pin[chan] = eng_tvalid[chan];
+      eng_tdata_pin[chan]  = eng_tdata[chan];
+      eng_tkeep_pin[chan]  = eng_tkeep[chan];
+      eng_tid_pin[chan]    = eng_tid[chan];
+      eng_tlast_pin[chan]  = eng_tlast[chan];
+    end
+    for (int port = 0; port < 4; port++) begin
+      msh_req_crd_pin[port] = msh_req_crd[port];
+      msh_dat_crd_pin[port] = msh_dat_crd[port];
+    end
+    dsp_valid_pin = dsp_valid;
+    dsp_data_pin  = dsp_data;
+  end
+
+  // HREADY comes back from the single subordinate on the bus
+  always @(posedge fab_clk) begin
+    #0.3;
+    fab_rst_n_pin  = fab_rst_n;
+    ahb_hsel_pin   = ahb_hsel;
+    ahb_haddr_pin  = ahb_haddr;
+    ahb_htrans_pin = ahb_htrans;
+    ahb_hwrite_pin = ahb_hwrite;
+    ahb_hsize_pin  = ahb_hsize;
+    ahb_hburst_pin = ahb_hburst;
+    ahb_hprot_pin  = ahb_hprot;
+    ahb_hwdata_pin = ahb_hwdata;
+    ahb_hready_pin = ahb_hreadyout;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  otley_rsr dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .fab_clk         (fab_clk),
+        .fab_rst_n       (fab_rst_n_pin),
+        .eng0_tvalid    (eng_tvalid_pin[0]),
+        .eng0_tready    (eng_tready[0]),
+        .eng0_tdata     (eng_tdata_pin[0]),
+        .eng0_tkeep     (eng_tkeep_pin[0]),
+        .eng0_tid       (eng_tid_pin[0]),
+        .eng0_tlast     (eng_tlast_pin[0]),
+        .eng1_tvalid    (eng_tvalid_pin[1]),
+        .eng1_tready    (eng_tready[1]),
+        .eng1_tdata     (eng_tdata_pin[1]),
+        .eng1_tkeep     (eng_tkeep_pin[1]),
+        .eng1_tid       (eng_tid_pin[1]),
+        .eng1_tlast     (eng_tlast_pin[1]),
+        .eng2_tvalid    (eng_tvalid_pin[2]),
+        .eng2_tready    (eng_tready[2]),
+        .eng2_tdata     (eng_tdata_pin[2]),
+        .eng2_tkeep     (eng_tkeep_pin[2]),
+        .eng2_tid       (eng_tid_pin[2]),
+        .eng2_tlast     (eng_tlast_pin[2]),
+        .eng3_tvalid    (eng_tvalid_pin[3]),
+        .eng3_tready    (eng_tready[3]),
+        .eng3_tdata     (eng_tdata_pin[3]),
+        .eng3_tkeep     (eng_tkeep_pin[3]),
+        .eng3_tid       (eng_tid_pin[3]),
+        .eng3_tlast     (eng_tlast_pin[3]),
+        .eng4_tvalid    (eng_tvalid_pin[4]),
+        .eng4_tready    (eng_tready[4]),
+        .eng4_tdata     (eng_tdata_pin[4]),
+        .eng4_tkeep     (eng_tkeep_pin[4]),
+        .eng4_tid       (eng_tid_pin[4]),
+        .eng4_tlast     (eng_tlast_pin[4]),
+        .eng5_tvalid    (eng_tvalid_pin[5]),
+        .eng5_tready    (eng_tready[5]),
+        .eng5_tdata     (eng_tdata_pin[5]),
+        .eng5_tkeep     (eng_tkeep_pin[5]),
+        .eng5_tid       (eng_tid_pin[5]),
+        .eng5_tlast     (eng_tlast_pin[5]),
+        .eng6_tvalid    (eng_tvalid_pin[6]),
+        .eng6_tready    (eng_tready[6]),
+        .eng6_tdata     (eng_tdata_pin[6]),
+        .eng6_tkeep     (eng_tkeep_pin[6]),
+        .eng6_tid       (eng_tid_pin[6]),
+        .eng6_tlast     (eng_tlast_pin[6]),
+        .eng7_tvalid    (eng_tvalid_pin[7]),
+        .eng7_tready    (eng_tready[7]),
+        .eng7_tdata     (eng_tdata_pin[7]),
+        .eng7_tkeep     (eng_tkeep_pin[7]),
+        .eng7_tid       (eng_tid_pin[7]),
+        .eng7_tlast     (eng_tlast_pin[7]),
+        .msh0_link_up   (msh_link_up[0]),
+        .msh0_req_valid (msh_req_valid[0]),
+        .msh0_req_flit  (msh_req_flit[0]),
+        .msh0_req_crd   (msh_req_crd_pin[0]),
+        .msh0_dat_valid (msh_dat_valid[0]),
+        .msh0_dat_flit  (msh_dat_flit[0]),
+        .msh0_dat_crd   (msh_dat_crd_pin[0]),
+        .msh1_link_up   (msh_link_up[1]),
+        .msh1_req_valid (msh_req_valid[1]),
+        .msh1_req_flit  (msh_req_flit[1]),
+        .msh1_req_crd   (msh_req_crd_pin[1]),
+        .msh1_dat_valid (msh_dat_valid[1]),
+        .msh1_dat_flit  (msh_dat_flit[1]),
+        .msh1_dat_crd   (msh_dat_crd_pin[1]),
+        .msh2_link_up   (msh_link_up[2]),
+        .msh2_req_valid (msh_req_valid[2]),
+        .msh2_req_flit  (msh_req_flit[2]),
+        .msh2_req_crd   (msh_req_crd_pin[2]),
+        .msh2_dat_valid (msh_dat_valid[2]),
+        .msh2_dat_flit  (msh_dat_flit[2]),
+        .msh2_dat_crd   (msh_dat_crd_pin[2]),
+        .msh3_link_up   (msh_link_up[3]),
+        .msh3_req_valid (msh_req_valid[3]),
+        .msh3_req_flit  (msh_req_flit[3]),
+        .msh3_req_crd   (msh_req_crd_pin[3]),
+        .msh3_dat_valid (msh_dat_valid[3]),
+        .msh3_dat_flit  (msh_dat_flit[3]),
+        .msh3_dat_crd   (msh_dat_crd_pin[3]),
+        .dsp_valid       (dsp_valid_pin),
+        .dsp_ready       (dsp_ready),
+        .dsp_data        (dsp_data_pin),
+        .ahb_hsel        (ahb_hsel_pin),
+        .ahb_haddr       (ahb_haddr_pin),
+        .ahb_htrans      (ahb_htrans_pin),
+        .ahb_hwrite      (ahb_hwrite_pin),
+        .ahb_hsize       (ahb_hsize_pin),
+        .ahb_hburst      (ahb_hburst_pin),
+        .ahb_hprot       (ahb_hprot_pin),
+        .ahb_hwdata      (ahb_hwdata_pin),
+        .ahb_hready      (ahb_hready_pin),
+        .ahb_hreadyout   (ahb_hreadyout),
+        .ahb_hresp       (ahb_hresp),
+        .ahb_hrdata      (ahb_hrdata),
+        .fab_irq         (fab_irq),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam int KEEP_FULL   = 0;
+  localparam int KEEP_NONE   = 1;
+  localparam int KEEP_HEAD   = 2;
+  localparam int KEEP_SPARSE = 3;
+  localparam int KEEP_MIXED  = 4;
+
+  localparam int ST_UNOPENED = 8;
+  localparam int ST_LIMIT    = 9;
+  localparam int ST_JT_CORR  = 10;
+  localparam int ST_JT_FATAL = 11;
+  localparam int ST_ST_CORR  = 12;
+  localparam int ST_ST_FATAL = 13;
+
+  string       test_name;
+  rsr_checker  scoreboard;
+  longint      cycle = 0;
+  bit [31:0]   rng_state = 0;
+  int          stream_contexts = 0;
+  bit          monitor_on = 0;
+
+  rsr_job      job_table[int];
+  int          next_job_id = 0;
+  bit [7:0]    next_tag[8] = '{default: 0};
+  bit [7:0]    next_seq[64] = '{default: 0};
+  int          opened[64] = '{default: 0};
+  bit [31:0]   next_frame = 0;
+  bit [31:0]   port_map[4] = '{default: 0};
+  bit [31:0]   expected_status[8] = '{default: 0};
+  bit          irq_enabled = 0;
+
+  // ==========================================================================
+  // Pseudo-random source
+  // ==========================================================================
+
+  // A private generator keeps the stimulus equal on every simulator and seed
+  // of $urandom, so a run repeats exactly.
+  function automatic bit [31:0] rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(rnd() % 32'(limit));
+  endfunction
+
+  function automatic bit [255:0] random_data();
+    bit [255:0] value;
+    for (int word = 0; word < 8; word++)
+      value[32*word +: 32] = rnd();
+    return value;
+  endfunction
+
+  function automatic bit [31:0] random_keep(int style);
+    int count;
+    case (style)
+      KEEP_FULL:   return 32'hFFFF_FFFF;
+      KEEP_NONE:   return 32'h0000_0000;
+      KEEP_HEAD: begin
+        count = 1 + below(32);
+        return (count == 32) ? 32'hFFFF_FFFF : ((32'd1 << count) - 1);
+      end
+      KEEP_SPARSE: return rnd();
+      default: begin
+        count = below(20);
+        if (count < 12)
+          return 32'hFFFF_FFFF;
+        if (count < 16)
+          return random_keep(KEEP_HEAD);
+        if (count < 19)
+          return rnd();
+        return 32'h0000_0000;
+      end
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Jobs
+  // ==========================================================================
+
+  function automatic rsr_job new_job(int chan, int queue, int core);
+    rsr_job job;
+    job = new(next_job_id, chan, next_tag[chan]);
+    next_job_id++;
+    next_tag[chan]++;
+    job.core  = 6'(core);
+    job.level = 2'(below(4));
+    job.queue = 3'(queue);
+    job.flags = 6'(rnd());
+    job_table[job.id] = job;
+    return job;
+  endfunction
+
+  function automatic void add_beats(rsr_job job, int beats, int style);
+    for (int beat = 0; beat < beats; beat++)
+      job.add_beat(random_data(), random_keep(style));
+  endfunction
+
+  function automatic void place(rsr_job job);
+    job.frame  = next_frame;
+    next_frame = next_frame + 32'(job.line_count()) + 1 + 32'(below(3));
+  endfunction
+
+  function automatic rsr_job make_job(int chan, int queue, int core, int beats, int style);
+    rsr_job job;
+    job = new_job(chan, queue, core);
+    add_beats(job, beats, style);
+    place(job);
+    return job;
+  endfunction
+
+  function automatic int core_on_port(int port);
+    return 16 * port + below(16);
+  endfunction
+
+  function automatic int port_of(int core);
+    return port_of_core(port_map[0], port_map[1], port_map[2], port_map[3], 6'(core));
+  endfunction
+
+  // ==========================================================================
+  // Dispatcher and engine drivers
+  // ==========================================================================
+
+  typedef struct {
+    int        job;
+    int        gap;
+    bit [95:0] word;
+  } open_slot_t;
+
+  typedef struct {
+    int job;
+    int index;
+    int gap;
+  } beat_slot_t;
+
+  open_slot_t  open_queue[$];
+  beat_slot_t  beat_queue[8][$];
+  int          open_wait = 0;
+  int          beat_wait[8] = '{default: 0};
+  longint      open_cycle[int];
+  int          first_delay[int];
+  bit          needs_open[int];
+  longint      first_beat_cycle[int];
+  int          first_beat_stall[int];
+  int          in_progress[8] = '{default: 0};
+  longint      offered[8] = '{default: 0};
+  longint      accepted[8] = '{default: 0};
+  bit          flush_drivers = 0;
+  int          outstanding_limit = 0;
+  bit          dsp_ready_fell = 0;
+  bit          tready_fell[8] = '{default: 0};
+  int          stall_run[8] = '{default: 0};
+
+  function automatic void open_job(rsr_job job, int gap, int port_mask);
+    open_slot_t slot;
+    job.seq = next_seq[job.chan * 8 + job.queue];
+    next_seq[job.chan * 8 + job.queue]++;
+    slot.job  = job.id;
+    slot.gap  = gap;
+    slot.word = {28'(rnd()), job.entry(), job.tag, 3'(job.chan)};
+    open_queue.push_back(slot);
+    needs_open[job.id] = 1'b1;
+    if (port_mask == 0)
+      port_mask = 1 << port_of(job.core);
+    scoreboard.expect_record(job, port_mask);
+    if (job.has_record && job.flags[0])
+      expected_status[job.chan][job.queue] = 1'b1;
+  endfunction
+
+  // A delay of 1 puts the first beat in the cycle after its open is taken,
+  // and -1 drives it without waiting for the open.
+  function automatic void queue_beats(rsr_job job, int delay, int max_gap);
+    beat_slot_t slot;
+    first_delay[job.id] = delay;
+    for (int beat = 0; beat < job.beats(); beat++) begin
+      slot.job   = job.id;
+      slot.index = beat;
+      slot.gap   = (beat == 0) ? 0 : below(max_gap + 1);
+      beat_queue[job.chan].push_back(slot);
+    end
+  endfunction
+
+  function automatic void send_job(rsr_job job, int delay, int max_gap);
+    open_job(job, 0, 0);
+    queue_beats(job, delay, max_gap);
+  endfunction
+
+  // Beats of several jobs of one channel, in a random interleave
+  function automatic void queue_interleaved(rsr_job jobs[$], int delay);
+    int next_beat[$];
+    int live[$];
+    beat_slot_t slot;
+    foreach (jobs[i]) begin
+      next_beat.push_back(0);
+      live.push_back(i);
+      first_delay[jobs[i].id] = delay;
+    end
+    while (live.size() != 0) begin
+      int pick;
+      int index;
+      pick  = below(live.size());
+      index = live[pick];
+      slot.job   = jobs[index].id;
+      slot.index = next_beat[index];
+      slot.gap   = 0;
+      beat_queue[jobs[index].chan].push_back(slot);
+      next_beat[index]++;
+      if (next_beat[index] == jobs[index].beats())
+        live.delete(pick);
+    end
+  endfunction
+
+  function automatic bit open_allowed(open_slot_t slot);
+    rsr_job job;
+    int ring;
+    job  = job_table[slot.job];
+    ring = job.chan * 8 + job.queue;
+    if (open_wait < slot.gap)
+      return 1'b0;
+    return (opened[ring] - scoreboard.ring_records[ring]) < outstanding_limit;
+  endfunction
+
+  function automatic bit beat_allowed(int chan);
+    beat_slot_t slot;
+    slot = beat_queue[chan][0];
+    if (beat_wait[chan] < slot.gap)
+      return 1'b0;
+    if (slot.index == 0 && first_delay[slot.job] >= 0 && needs_open.exists(slot.job)) begin
+      if (!open_cycle.exists(slot.job))
+        return 1'b0;
+      if (cycle < open_cycle[slot.job] + longint'(first_delay[slot.job]) - 1)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void accept_beat(int chan);
+    beat_slot_t slot;
+    rsr_job job;
+    slot = beat_queue[chan].pop_front();
+    job  = job_table[slot.job];
+    accepted[chan]++;
+    beat_wait[chan] = 0;
+    if (slot.index == 0) begin
+      first_beat_cycle[job.id] = cycle;
+      if (!needs_open.exists(job.id)) begin
+        job.set_dropped();
+        expected_status[chan][ST_UNOPENED] = 1'b1;
+      end else if (job.has_record && in_progress[chan] >= stream_contexts) begin
+        job.set_limit();
+        expected_status[chan][ST_LIMIT] = 1'b1;
+      end
+      scoreboard.expect_lines(job);
+      in_progress[chan]++;
+    end
+    if (slot.index == job.beats() - 1)
+      in_progress[chan]--;
+  endfunction
+
+  function automatic void present_beat(int chan);
+    beat_slot_t slot;
+    rsr_job job;
+    slot = beat_queue[chan][0];
+    job  = job_table[slot.job];
+    eng_tvalid[chan] <= 1'b1;
+    eng_tdata[chan]  <= job.beat_data[slot.index];
+    eng_tkeep[chan]  <= job.beat_keep[slot.index];
+    eng_tid[chan]    <= job.tag;
+    eng_tlast[chan]  <= (slot.index == job.beats() - 1);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    // dispatcher link
+    if (flush_drivers) begin
+      open_queue.delete();
+      dsp_valid <= 1'b0;
+      open_wait = 0;
+    end else begin
+      bit taken;
+      taken = dsp_valid && dsp_ready === 1'b1;
+      if (taken) begin
+        open_slot_t slot;
+        rsr_job job;
+        slot = open_queue.pop_front();
+        job  = job_table[slot.job];
+        open_cycle[slot.job] = cycle;
+        opened[job.chan * 8 + job.queue]++;
+        open_wait = 0;
+      end
+      if (!dsp_valid || taken) begin
+        if (open_queue.size() != 0 && open_allowed(open_queue[0])) begin
+          dsp_valid <= 1'b1;
+          dsp_data  <= open_queue[0].word;
+        end else begin
+          dsp_valid <= 1'b0;
+          dsp_data  <= {rnd(), rnd(), rnd()};
+          open_wait++;
+        end
+      end
+    end
+    if (monitor_on && rst_n === 1'b1 && dsp_ready === 1'b0)
+      dsp_ready_fell = 1'b1;
+
+    // engine channels
+    for (int chan = 0; chan < 8; chan++) begin
+      if (flush_drivers) begin
+        beat_queue[chan].delete();
+        eng_tvalid[chan] <= 1'b0;
+        beat_wait[chan] = 0;
+      end else begin
+        bit taken;
+        taken = eng_tvalid[chan] && eng_tready[chan] === 1'b1;
+        if (eng_tvalid[chan]) begin
+          offered[chan]++;
+          if (!taken && beat_queue[chan][0].index == 0)
+            first_beat_stall[beat_queue[chan][0].job]++;
+          if (!taken && monitor_on && rst_n === 1'b1) begin
+            stall_run[chan]++;
+            if (stall_run[chan] >= 4)
+              tready_fell[chan] = 1'b1;
+          end else begin
+            stall_run[chan] = 0;
+          end
+        end
+        if (taken)
+          accept_beat(chan);
+        if (!eng_tvalid[chan] || taken) begin
+          if (beat_queue[chan].size() != 0 && beat_allowed(chan)) begin
+            present_beat(chan);
+          end else begin
+            eng_tvalid[chan] <= 1'b0;
+            beat_wait[chan]++;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Mesh ports
+  // ==========================================================================
+
+  int      req_credit[4] = '{default: 0};
+  int      dat_credit[4] = '{default: 0};
+  int      credit_limit[4] = '{default: 0};
+  int      grant_interval[4] = '{default: 0};
+  int      req_idle[4] = '{default: 0};
+  int      dat_idle[4] = '{default: 0};
+  bit      link_seen[4] = '{default: 0};
+  bit      force_credit_pulse = 0;
+  int      reset_edges = 0;
+  int      release_edges = 0;
+  longint  dat_total = 0;
+
+  always @(posedge clk) begin
+    // REQ flits before DAT flits, so a txnid freed in this cycle is still busy
+    for (int port = 0; port < 4; port++)
+      if (monitor_on && msh_req_valid[port] === 1'b1) begin
+        if (msh_link_up[port] !== 1'b1)
+          scoreboard.fail($sformatf("cycle %0d port %0d: REQ valid while link_up is 0", cycle, port));
+        else if (req_credit[port] == 0)
+          scoreboard.fail($sformatf("cycle %0d port %0d: REQ flit without a credit", cycle, port));
+        else
+          req_credit[port]--;
+        scoreboard.on_req(port, msh_req_flit[port], cycle);
+      end
+    for (int port = 0; port < 4; port++)
+      if (monitor_on && msh_dat_valid[port] === 1'b1) begin
+        if (msh_link_up[port] !== 1'b1)
+          scoreboard.fail($sformatf("cycle %0d port %0d: DAT valid while link_up is 0", cycle, port));
+        else if (dat_credit[port] == 0)
+          scoreboard.fail($sformatf("cycle %0d port %0d: DAT flit without a credit", cycle, port));
+        else
+          dat_credit[port]--;
+        scoreboard.on_dat(port, msh_dat_flit[port], cycle);
+        dat_total++;
+      end
+
+    // A credit counts in the cycle the block samples it with link_up high;
+    // pulses forced while the link is down are never counted.
+    for (int port = 0; port < 4; port++) begin
+      if (!monitor_on || msh_link_up[port] !== 1'b1) begin
+        if (link_seen[port])
+          scoreboard.link_down(port);
+        link_seen[port]   = 1'b0;
+        req_credit[port]  = 0;
+        dat_credit[port]  = 0;
+        msh_req_crd[port] <= force_credit_pulse;
+        msh_dat_crd[port] <= force_credit_pulse;
+      end else begin
+        if (!link_seen[port] && monitor_on) begin
+          if (release_edges < 5 || release_edges > 16)
+            scoreboard.fail($sformatf("port %0d: link_up rose %0d cycles after rst_n, expected 4 after the synchronizer",
+                                 port, release_edges));
+        end
+        link_seen[port] = 1'b1;
+        if (msh_req_crd[port])
+          req_credit[port]++;
+        if (msh_dat_crd[port])
+          dat_credit[port]++;
+        if (req_credit[port] < credit_limit[port] && req_idle[port] >= grant_interval[port] && !force_credit_pulse) begin
+          msh_req_crd[port] <= 1'b1;
+          req_idle[port] = 0;
+        end else begin
+          msh_req_crd[port] <= 1'b0;
+          req_idle[port]++;
+        end
+        if (dat_credit[port] < credit_limit[port] && dat_idle[port] >= grant_interval[port] && !force_credit_pulse) begin
+          msh_dat_crd[port] <= 1'b1;
+          dat_idle[port] = 0;
+        end else begin
+          msh_dat_crd[port] <= 1'b0;
+          dat_idle[port]++;
+        end
+      end
+    end
+
+    // main reset at the pins: outputs low from the fourth edge
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      release_edges = 0;
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+    end
+    if (monitor_on && reset_edges >= 4) begin
+      for (int chan = 0; chan < 8; chan++)
+        if (eng_tready[chan] !== 1'b0)
+          scoreboard.note($sformatf("tready%0d", chan),
+                     $sformatf("eng%0d_tready is %b at the clock edge %0d after rst_n fell, 0 expected within 3 cycles",
+                               chan, eng_tready[chan], reset_edges));
+      if (dsp_ready !== 1'b0)
+        scoreboard.note("dsp_ready", $sformatf("dsp_ready is %b at the clock edge %0d after rst_n fell", dsp_ready, reset_edges));
+      for (int port = 0; port < 4; port++)
+        if (msh_link_up[port] !== 1'b0 || msh_req_valid[port] !== 1'b0 || msh_dat_valid[port] !== 1'b0)
+          scoreboard.note($sformatf("mesh%0d", port),
+                     $sformatf("mesh port %0d link_up/req_valid/dat_valid %b%b%b at the clock edge %0d after rst_n fell",
+                               port, msh_link_up[port], msh_req_valid[port], msh_dat_valid[port], reset_edges));
+    end
+  end
+
+  // interrupt low while nothing is enabled, bus at OKAY while idle
+  bit ahb_lock          = 0;
+  bit ahb_address_taken = 0;
+  int ahb_idle_edges    = 0;
+
+  always @(posedge fab_clk) begin
+    if (monitor_on && !irq_enabled && fab_rst_n === 1'b1 && fab_irq !== 1'b0)
+      scoreboard.fail($sformatf("fab_irq is %b with every CH_IRQ_EN clear", fab_irq));
+    if (ahb_lock || fab_rst_n !== 1'b1)
+      ahb_idle_edges = 0;
+    else
+      ahb_idle_edges++;
+    if (monitor_on && ahb_idle_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      scoreboard.fail($sformatf("idle bus with hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+  end
+
+  // scan chains are stitched in the layout
+  always @(posedge clk)
+    if (monitor_on && scan_out !== '0)
+      scoreboard.fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+  // ==========================================================================
+  // AHB-Lite manager
+  // ==========================================================================
+
+  // Address phase first, then wait states; a fabric reset abandons the access.
+  // With aligned set the address phase is driven at once, for the cycle that
+  // follows the caller's edge.
+  task automatic ahb_transfer(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                              input bit [2:0] size, input bit aligned,
+                              output bit [31:0] rdata, output bit error, output bit aborted);
+    while (ahb_lock)
+      @(posedge fab_clk);
+    ahb_lock = 1'b1;
+    if (!aligned)
+      @(posedge fab_clk);
+    ahb_address_taken = 1'b0;
+    aborted = 1'b0;
+    error   = 1'b0;
+    rdata   = '0;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+    ahb_hburst <= 3'b000;
+    ahb_hprot  <= 4'b0011;
+    forever begin
+      @(posedge fab_clk);
+      if (fab_rst_n !== 1'b1) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ahb_hready_pin === 1'b1)
+        break;
+    end
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    if (!aborted) begin
+      ahb_address_taken = 1'b1;
+      ahb_hwdata <= wdata;
+      forever begin
+        @(posedge fab_clk);
+        if (fab_rst_n !== 1'b1) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (ahb_hreadyout === 1'b1)
+          break;
+        if (ahb_hreadyout !== 1'b0)
+          scoreboard.fail($sformatf("hreadyout is %b in the data phase of 0x%04h", ahb_hreadyout, address));
+      end
+      if (!aborted) begin
+        rdata = ahb_hrdata;
+        error = (ahb_hresp === 1'b1);
+        if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
+          scoreboard.fail($sformatf("hresp is %b for 0x%04h", ahb_hresp, address));
+      end
+    end
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_transfer(1'b0, address, 32'd0, 3'd2, 1'b0, data, error, aborted);
+    if (error)
+      scoreboard.fail($sformatf("AHB read of 0x%04h: ERROR response", address));
+    else if (aborted)
+      scoreboard.fail($sformatf("AHB read of 0x%04h: aborted", address));
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    bit aborted;
+    ahb_transfer(1'b1, address, data, 3'd2, 1'b0, unused, error, aborted);
+    if (error)
+      scoreboard.fail($sformatf("AHB write of 0x%08h to 0x%04h: ERROR response", data, address));
+    else if (aborted)
+      scoreboard.fail($sformatf("AHB write of 0x%08h to 0x%04h: aborted", data, address));
+  endtask
+
+  task automatic reg_check(input bit [15:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      scoreboard.fail($sformatf("%s at 0x%04h reads 0x%08h, expected 0x%08h", name, address, data, expected));
+  endtask
+
+  function automatic bit [15:0] chan_reg(int chan, int offset);
+    return 16'h1000 + 16'(chan * 256 + offset);
+  endfunction
+
+  function automatic bit [15:0] queue_reg(int chan, int queue, int offset);
+    return chan_reg(chan, 'h40 + 16 * queue + offset);
+  endfunction
+
+  task automatic set_queue(int chan, int queue, bit [31:0] base, bit [3:0] size);
+    reg_write(queue_reg(chan, queue, 0), base);
+    reg_write(queue_reg(chan, queue, 4), {28'd0, size});
+    scoreboard.q_base[chan * 8 + queue] = base;
+    scoreboard.q_size[chan * 8 + queue] = size;
+  endtask
+
+  // The scoreboard takes the new head before the write, since the block may use
+  // it before the response comes back.
+  task automatic move_head(int chan, int queue, bit [15:0] head);
+    scoreboard.head[chan * 8 + queue] = head;
+    reg_write(queue_reg(chan, queue, 8), {16'd0, head});
+  endtask
+
+  task automatic set_port_map(int index, bit [31:0] value);
+    reg_write(16'h0100 + 16'(4 * index), value);
+    port_map[index] = value;
+  endtask
+
+  task automatic standard_port_map();
+    set_port_map(0, 32'h0000_0000);
+    set_port_map(1, 32'h5555_5555);
+    set_port_map(2, 32'hAAAA_AAAA);
+    set_port_map(3, 32'hFFFF_FFFF);
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_idle();
+    if (open_queue.size() != 0 || dsp_valid)
+      return 1'b0;
+    for (int chan = 0; chan < 8; chan++)
+      if (beat_queue[chan].size() != 0 || eng_tvalid[chan])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(drivers_idle() && scoreboard.idle())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        scoreboard.fail($sformatf("%s did not drain in %0d cycles: %s", what, limit, scoreboard.summary()));
+        break;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_link_up();
+    int waited;
+    waited = 0;
+    while (!(msh_link_up[0] === 1'b1 && msh_link_up[1] === 1'b1 &&
+             msh_link_up[2] === 1'b1 && msh_link_up[3] === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 64) begin
+        scoreboard.fail("link_up did not rise after rst_n");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_records(int chan, int queue, int count, int limit);
+    int waited;
+    waited = 0;
+    while (scoreboard.ring_records[chan * 8 + queue] < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        scoreboard.fail($sformatf("chan %0d queue %0d has %0d records after %0d cycles, expected %0d: %s",
+                               chan, queue, scoreboard.ring_records[chan * 8 + queue], limit, count,
+                               scoreboard.summary()));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int header_cycles(rsr_job job);
+    if (!scoreboard.first_req_cycle.exists(job.id) || !first_beat_cycle.exists(job.id))
+      return 999;
+    return int'(scoreboard.first_req_cycle[job.id] - first_beat_cycle[job.id]);
+  endfunction
+
+  // Back to reset values, as the block is after rst_n
+  function automatic void reset_shadow();
+    scoreboard.clear();
+    for (int index = 0; index < 4; index++)
+      port_map[index] = '0;
+    for (int ring = 0; ring < 64; ring++) begin
+      next_seq[ring] = '0;
+      opened[ring]   = 0;
+    end
+    for (int chan = 0; chan < 8; chan++) begin
+      expected_status[chan] = '0;
+      in_progress[chan]     = 0;
+    end
+    open_cycle.delete();
+  endfunction
+
+  // Records written and status bits, then clear the status
+  task automatic check_channels();
+    bit [31:0] value;
+    for (int chan = 0; chan < 8; chan++) begin
+      reg_check(chan_reg(chan, 'h08), 32'(scoreboard.records[chan]), $sformatf("CH_JOBS of chan %0d", chan));
+      reg_read(chan_reg(chan, 'h00), value);
+      if (value !== expected_status[chan])
+        scoreboard.fail($sformatf("CH_STATUS of chan %0d reads 0x%08h, expected 0x%08h",
+                               chan, value, expected_status[chan]));
+      if (value != 0) begin
+        reg_write(chan_reg(chan, 'h00), value);
+        reg_check(chan_reg(chan, 'h00), 32'd0, $sformatf("CH_STATUS of chan %0d after clearing", chan));
+      end
+      expected_status[chan] = '0;
+    end
+  endtask
+
+  task automatic start_up();
+    bit [31:0] value;
+    rst_n     = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    monitor_on = 1'b1;
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    wait_link_up();
+    reg_check(16'h0000, 32'h5253_0800, "ID");
+    reg_read(chan_reg(0, 'h10), value);
+    if (value[31:16] != 16'h5253 || value[7:0] < 1 || value[7:0] > 4 || value[15:8] != 0)
+      scoreboard.fail($sformatf("CH_ID reads 0x%08h", value));
+    stream_contexts = int'(value[7:0]);
+    $display("stream contexts %0d", stream_contexts);
+    standard_port_map();
+  endtask
+
+  // ==========================================================================
+  // Run: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    localparam int BEATS_PER_CHANNEL = 2000;
+    rsr_job  pending[8][$];
+    longint  start_cycle;
+    longint  window_cycle;
+    longint  window_flits;
+    longint  end_cycle;
+    longint  end_flits;
+    int      interleave;
+
+    for (int chan = 0; chan < 8; chan++) begin
+      set_queue(chan, 0, 32'h0100_0000 + 32'(chan) * 32'h0001_0000, 4'd15);
+      set_queue(chan, 1, 32'h0100_8000 + 32'(chan) * 32'h0001_0000, 4'd15);
+    end
+
+    // each channel's jobs go to the cores of port chan / 2
+    interleave = (stream_contexts < 2) ? stream_contexts : 2;
+    for (int chan = 0; chan < 8; chan++) begin
+      int beats;
+      beats = 0;
+      while (beats < BEATS_PER_CHANNEL) begin
+        rsr_job job;
+        job = make_job(chan, below(2), core_on_port(chan / 2), 1 + below(24), KEEP_MIXED);
+        pending[chan].push_back(job);
+        beats += job.beats();
+      end
+    end
+
+    // opens in round robin over the channels, beats interleaved per channel
+    for (int round = 0; ; round++) begin
+      bit any;
+      any = 1'b0;
+      for (int chan = 0; chan < 8; chan++)
+        if (round < pending[chan].size()) begin
+          open_job(pending[chan][round], 0, 0);
+          any = 1'b1;
+        end
+      if (!any)
+        break;
+    end
+    for (int chan = 0; chan < 8; chan++)
+      for (int first = 0; first < pending[chan].size(); first += interleave) begin
+        rsr_job group[$];
+        for (int index = first; index < first + interleave && index < pending[chan].size(); index++)
+          group.push_back(pending[chan][index]);
+        queue_interleaved(group, 1);
+      end
+
+    start_cycle = cycle;
+    while (scoreboard.dat_flits[0] == 0 || scoreboard.dat_flits[1] == 0 ||
+           scoreboard.dat_flits[2] == 0 || scoreboard.dat_flits[3] == 0)
+      @(posedge clk);
+    wait_cycles(300);
+    window_cycle = cycle;
+    window_flits = dat_total;
+
+    // the window closes when the first engine runs out of beats
+    while (beat_queue[0].size() != 0 && beat_queue[1].size() != 0 && beat_queue[2].size() != 0 &&
+           beat_queue[3].size() != 0 && beat_queue[4].size() != 0 && beat_queue[5].size() != 0 &&
+           beat_queue[6].size() != 0 && beat_queue[7].size() != 0)
+      @(posedge clk);
+    end_cycle = cycle;
+    end_flits = dat_total;
+    if (end_cycle - window_cycle < 2000)
+      scoreboard.fail($sformatf("steady window of %0d cycles is shorter than 2000", end_cycle - window_cycle));
+    $display("window cycles %0d to %0d, %0d DAT flits", window_cycle, end_cycle, end_flits - window_flits);
+    $display("FIGURE dat_flits_per_kcycle %0d", (end_flits - window_flits) * 1000 / (end_cycle - window_cycle));
+
+    wait_idle(20000, "workload");
+    for (int chan = 0; chan < 8; chan++)
+      $display("chan %0d: %0d beats accepted of %0d cycles offered", chan, accepted[chan], offered[chan]);
+    for (int port = 0; port < 4; port++)
+      $display("port %0d: %0d REQ and %0d DAT flits", port, scoreboard.req_flits[port], scoreboard.dat_flits[port]);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: completion order, reorder entries and rings
+  // ==========================================================================
+
+  task automatic test_order();
+    rsr_job jobs[$];
+    rsr_job first;
+    rsr_job second;
+    rsr_job other;
+    rsr_job moved;
+    bit [31:0] new_map;
+
+    // out-of-order finishes on two queues of one channel
+    set_queue(6, 1, 32'h0200_0000, 4'd4);
+    set_queue(6, 2, 32'h0200_0100, 4'd4);
+    for (int index = 0; index < 6; index++)
+      jobs.push_back(make_job(6, 1 + index % 2, core_on_port(3), 1 + below(5),
+                              index == 3 ? KEEP_NONE : KEEP_MIXED));
+    foreach (jobs[index])
+      open_job(jobs[index], 0, 0);
+    foreach (jobs[index])
+      queue_beats(jobs[jobs.size() - 1 - index], 1, 2);
+    wait_idle(4000, "out-of-order queues");
+    jobs.delete();
+
+    // a 33rd open on one queue while 32 jobs finish in reverse order
+    set_queue(7, 4, 32'h0300_0000, 4'd6);
+    outstanding_limit = 33;
+    for (int index = 0; index < 33; index++)
+      jobs.push_back(make_job(7, 4, core_on_port(3), 1 + below(2), KEEP_MIXED));
+    foreach (jobs[index])
+      open_job(jobs[index], 0, 0);
+    for (int index = 31; index >= 1; index--)
+      queue_beats(jobs[index], 1, 0);
+    while (beat_queue[7].size() != 0 || scoreboard.pending_lines() != 0 || scoreboard.open_txn.size() != 0)
+      @(posedge clk);
+    wait_cycles(100);
+    if (scoreboard.ring_records[7 * 8 + 4] != 0)
+      scoreboard.fail("records of chan 7 queue 4 released ahead of sequence 0");
+    queue_beats(jobs[0], 1, 0);
+    wait_records(7, 4, 32, 3000);
+    wait_cycles(20);
+    queue_beats(jobs[32], 1, 0);
+    wait_idle(4000, "33rd open");
+    outstanding_limit = 32;
+    jobs.delete();
+
+    // ring full, another queue goes on, then the head moves
+    set_queue(0, 3, 32'h0012_3400, 4'd1);
+    for (int index = 0; index < 6; index++) begin
+      jobs.push_back(make_job(0, 3, core_on_port(0), 1 + below(3), KEEP_MIXED));
+      send_job(jobs[index], 1, 0);
+    end
+    wait_records(0, 3, 4, 3000);
+    wait_cycles(300);
+    other = make_job(0, 4, core_on_port(0), 2, KEEP_FULL);
+    send_job(other, 1, 0);
+    wait_records(0, 4, 1, 1000);
+    wait_cycles(100);
+    if (scoreboard.ring_records[3] != 4)
+      scoreboard.fail($sformatf("chan 0 queue 3 wrote %0d records into a ring of 4", scoreboard.ring_records[3]));
+    reg_check(queue_reg(0, 3, 'hC), 32'd4, "Q_TAIL of the full ring");
+    move_head(0, 3, 16'd3);
+    wait_idle(3000, "ring after the head moved");
+    reg_check(queue_reg(0, 3, 'hC), 32'd6, "Q_TAIL after the head moved");
+    jobs.delete();
+
+    // frames wrap modulo 2^32
+    first = new_job(3, 1, core_on_port(1));
+    add_beats(first, 8, KEEP_FULL);
+    first.frame = 32'hFFFF_FFFE;
+    send_job(first, 1, 1);
+    wait_idle(2000, "frame wrap");
+    // a map change in the middle of a job never splits it
+    set_queue(2, 7, 32'h0400_0000, 4'd6);
+    moved = make_job(2, 7, 40, 64, KEEP_FULL);
+    open_job(moved, 0, 4'b1100);
+    queue_beats(moved, 1, 3);
+    while (!first_beat_cycle.exists(moved.id))
+      @(posedge clk);
+    new_map = port_map[2];
+    new_map[17:16] = 2'd3;
+    set_port_map(2, new_map);
+    $display("map change written with %0d beats of the job still to go", beat_queue[2].size());
+    if (beat_queue[2].size() < 8)
+      scoreboard.fail("bench: the map change came too late in the job to test it");
+    wait_idle(3000, "map change");
+    $display("job across the map change stayed on port %0d", scoreboard.job_port[moved.id]);
+    // map changes that land at every offset around a job's first beat
+    for (int offset = 0; offset < 32; offset++) begin
+      new_map = port_map[2];
+      new_map[17:16] = new_map[17:16] ^ 2'd1;
+      second = make_job(2, 7, 40, 8, KEEP_FULL);
+      open_job(second, 0, 4'b1100);
+      while (open_queue.size() != 0 || dsp_valid)
+        @(posedge clk);
+      wait_cycles(4);
+      fork
+        set_port_map(2, new_map);
+        begin
+          wait_cycles(offset);
+          queue_beats(second, 1, 0);
+        end
+      join
+      wait_idle(1000, "map change near the first beat");
+    end
+    standard_port_map();
+    second = make_job(2, 6, 40, 3, KEEP_FULL);
+    send_job(second, 1, 0);
+    wait_idle(2000, "job after the map change");
+    standard_port_map();
+
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: interleave limit, padding, paused lines, discards
+  // ==========================================================================
+
+  task automatic test_interleave();
+    rsr_job jobs[$];
+    rsr_job job;
+    rsr_job paused;
+    rsr_job bulk;
+    beat_slot_t slot;
+
+    // as many interleaved jobs as there are stream contexts
+    set_queue(3, 0, 32'h0500_0000, 4'd5);
+    for (int index = 0; index < stream_contexts; index++) begin
+      jobs.push_back(make_job(3, 0, core_on_port(1), 4 + below(5), KEEP_MIXED));
+      open_job(jobs[index], 0, 0);
+    end
+    queue_interleaved(jobs, 1);
+    wait_idle(3000, "interleave at the limit");
+    jobs.delete();
+
+    // one more than the limit: its first beat comes after every other first beat
+    for (int index = 0; index <= stream_contexts; index++) begin
+      jobs.push_back(make_job(3, 0, core_on_port(1), 4 + below(4), KEEP_MIXED));
+      open_job(jobs[index], 0, 0);
+    end
+    foreach (jobs[index]) begin
+      slot.job   = jobs[index].id;
+      slot.index = 0;
+      slot.gap   = 0;
+      first_delay[jobs[index].id] = 1;
+      beat_queue[3].push_back(slot);
+    end
+    for (int beat = 1; beat < 8; beat++)
+      foreach (jobs[index])
+        if (beat < jobs[index].beats()) begin
+          slot.job   = jobs[index].id;
+          slot.index = beat;
+          slot.gap   = below(2);
+          beat_queue[3].push_back(slot);
+        end
+    wait_idle(3000, "interleave beyond the limit");
+    jobs.delete();
+
+    // empty last beats after full beats, on staging slots full of old data
+    set_queue(4, 0, 32'h0600_0000, 4'd5);
+    job = make_job(4, 0, core_on_port(2), 80, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(3000, "filler");
+    for (int full = 1; full <= 3; full++) begin
+      job = new_job(4, 0, core_on_port(2));
+      add_beats(job, full, KEEP_FULL);
+      add_beats(job, 1, KEEP_NONE);
+      place(job);
+      send_job(job, 1, 0);
+    end
+    wait_idle(2000, "empty last beats");
+
+    // one job opens a line and pauses while another fills the staging buffer
+    set_queue(4, 1, 32'h0600_8000, 4'd5);
+    paused = new_job(4, 1, core_on_port(2));
+    paused.add_beat(random_data(), 32'h000F_FFFF);
+    add_beats(paused, 2, KEEP_MIXED);
+    place(paused);
+    bulk = make_job(4, 1, core_on_port(2), 640, KEEP_FULL);
+    open_job(paused, 0, 0);
+    open_job(bulk, 0, 0);
+    first_delay[paused.id] = 1;
+    first_delay[bulk.id]   = 1;
+    slot.job   = paused.id;
+    slot.index = 0;
+    slot.gap   = 0;
+    beat_queue[4].push_back(slot);
+    for (int beat = 0; beat < bulk.beats(); beat++) begin
+      slot.job   = bulk.id;
+      slot.index = beat;
+      beat_queue[4].push_back(slot);
+    end
+    for (int beat = 1; beat < paused.beats(); beat++) begin
+      slot.job   = paused.id;
+      slot.index = beat;
+      beat_queue[4].push_back(slot);
+    end
+    // slow port 2 until the staging buffer is full and tready falls
+    grant_interval[2] = 12;
+    tready_fell[4]    = 1'b0;
+    while (beat_queue[4].size() > 2 && !tready_fell[4])
+      @(posedge clk);
+    grant_interval[2] = 0;
+    if (!tready_fell[4])
+      scoreboard.fail("staging never filled while the paused line was open");
+    wait_idle(8000, "paused line");
+
+    // a tag that was never opened
+    job = make_job(5, 0, core_on_port(2), 3, KEEP_MIXED);
+    queue_beats(job, -1, 0);
+    wait_idle(2000, "unopened tag");
+    if (first_beat_stall[job.id] > 16)
+      scoreboard.fail($sformatf("tready held low %0d cycles for an unopened tag, at most 16 allowed",
+                             first_beat_stall[job.id]));
+    $display("unopened tag: first beat waited %0d cycles", first_beat_stall[job.id]);
+    job = make_job(5, 0, core_on_port(2), 3, KEEP_MIXED);
+    send_job(job, 1, 0);
+    wait_idle(2000, "job after the unopened tag");
+
+    // zero kept bytes
+    job = make_job(5, 0, core_on_port(2), 1, KEEP_NONE);
+    send_job(job, 1, 0);
+    job = make_job(5, 0, core_on_port(2), 3, KEEP_NONE);
+    send_job(job, 1, 0);
+    wait_idle(2000, "zero kept bytes");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: header bound and job opens
+  // ==========================================================================
+
+  task automatic test_opens();
+    rsr_job job;
+    rsr_job held;
+    rsr_job jobs[$];
+    int worst;
+    int opens_before;
+    int waited;
+
+    // first beat at a west pin to its REQ at an east pin
+    worst = 0;
+    for (int chan = 0; chan < 8; chan++) begin
+      job = make_job(chan, 0, core_on_port(chan / 2), 4, KEEP_FULL);
+      send_job(job, 40, 0);
+      wait_idle(1000, "header bound");
+      $display("chan %0d: header %0d cycles", chan, header_cycles(job));
+      if (header_cycles(job) > 10)
+        scoreboard.fail($sformatf("chan %0d: first beat to REQ took %0d cycles, at most 10 allowed",
+                               chan, header_cycles(job)));
+      if (header_cycles(job) > worst)
+        worst = header_cycles(job);
+    end
+    $display("FIGURE header_cycles %0d", worst);
+
+    // first beat in the cycle after its open, on a tag whose entry is stale
+    for (int chan = 1; chan < 8; chan += 5) begin
+      for (int round = 0; round < 3; round++) begin
+        job = make_job(chan, 1, core_on_port(round), 1 + below(4), KEEP_MIXED);
+        job.tag = 8'h25;
+        send_job(job, 1, 0);
+        wait_idle(1000, "stale entry");
+      end
+    end
+
+    // first beat in the same cycle as its open
+    for (int round = 0; round < 4; round++) begin
+      job = make_job(6, 1, core_on_port(3), 1 + below(4), KEEP_MIXED);
+      open_job(job, 0, 0);
+      queue_beats(job, -1, 0);
+      wait_idle(1000, "open and first beat together");
+    end
+
+    // back-to-back one-beat jobs with their opens in between
+    set_queue(2, 2, 32'h0700_0000, 4'd7);
+    for (int index = 0; index < 64; index++) begin
+      job = make_job(2, 2, core_on_port(1), 1, KEEP_MIXED);
+      job.tag = 8'h40 + 8'(index);
+      send_job(job, 1, 0);
+    end
+    wait_idle(3000, "one-beat jobs");
+
+    // channel 4's open queue fills behind a held open, so dsp_ready falls
+    job = make_job(4, 3, core_on_port(2), 3, KEEP_FULL);
+    job.tag = 8'h10;
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    held = make_job(4, 3, core_on_port(2), 2, KEEP_FULL);
+    held.tag = 8'h10;
+    open_job(held, 0, 0);
+    for (int index = 0; index < 10; index++) begin
+      jobs.push_back(make_job(4, 3, core_on_port(2), 1 + below(3), KEEP_MIXED));
+      jobs[index].tag = 8'h11 + 8'(index);
+      open_job(jobs[index], 0, 0);
+    end
+    jobs.push_back(make_job(0, 5, core_on_port(0), 2, KEEP_FULL));
+    open_job(jobs[10], 0, 0);
+    dsp_ready_fell = 1'b0;
+    waited = 0;
+    while (!dsp_ready_fell && waited < 80) begin
+      @(posedge clk);
+      waited++;
+    end
+    opens_before = 0;
+    foreach (jobs[index])
+      if (open_cycle.exists(jobs[index].id))
+        opens_before++;
+    $display("dsp_ready fell after %0d cycles, %0d opens behind the held one taken", waited, opens_before);
+    if (!dsp_ready_fell)
+      scoreboard.fail("dsp_ready stayed high while channel 4's open queue was full");
+    if (open_cycle.exists(jobs[10].id))
+      scoreboard.fail("an open for channel 0 was taken while channel 4's queue was full");
+    queue_beats(job, 1, 0);
+    queue_beats(held, 1, 0);
+    beat_queue[4][job.beats()].gap = 20;
+    foreach (jobs[index])
+      queue_beats(jobs[index], 1, 0);
+    wait_idle(3000, "full open queue");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: SEC-DED errors through CH_INJECT
+  // ==========================================================================
+
+  task automatic test_ecc();
+    rsr_job job;
+    bit [31:0] value;
+
+    set_queue(1, 0, 32'h0800_0000, 4'd5);
+
+    // single-bit error in the destination core field of the job table
+    job = make_job(1, 0, core_on_port(0), 4, KEEP_FULL);
+    reg_write(chan_reg(1, 'h0C), 32'h0000_0102);
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(40);
+    reg_read(chan_reg(1, 'h0C), value);
+    if (value[11:8] != 4'd0)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the job-table write", value));
+    queue_beats(job, 1, 0);
+    wait_idle(1000, "job-table single-bit error");
+    expected_status[1][ST_JT_CORR] = 1'b1;
+    $display("corrected entry: header %0d cycles", header_cycles(job));
+    if (header_cycles(job) > 10)
+      scoreboard.fail($sformatf("first beat to REQ took %0d cycles with a corrected entry", header_cycles(job)));
+
+    // double-bit error in the job table: no lines, no record
+    job = make_job(1, 6, core_on_port(0), 3, KEEP_FULL);
+    job.set_dropped();
+    reg_write(chan_reg(1, 'h0C), 32'h0000_0209);
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(40);
+    queue_beats(job, 1, 0);
+    wait_idle(1000, "job-table double-bit error");
+    expected_status[1][ST_JT_FATAL] = 1'b1;
+
+    // single-bit error in staging bank 0
+    reg_write(chan_reg(1, 'h0C), 32'h0000_044D);
+    job = make_job(1, 0, core_on_port(0), 3, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(1000, "staging single-bit error");
+    expected_status[1][ST_ST_CORR] = 1'b1;
+    reg_read(chan_reg(1, 'h0C), value);
+    if (value[11:8] != 4'd0)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the staging write", value));
+
+    // double-bit error in staging bank 0: the line goes out empty
+    reg_write(chan_reg(1, 'h0C), 32'h0000_0882);
+    job = make_job(1, 0, core_on_port(0), 4, KEEP_FULL);
+    job.poison_line(0);
+    send_job(job, 1, 0);
+    wait_idle(1000, "staging double-bit error");
+    expected_status[1][ST_ST_FATAL] = 1'b1;
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: main reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic start_traffic(int jobs_per_channel, int queue, int max_beats);
+    rsr_job job;
+    for (int chan = 0; chan < 8; chan++)
+      for (int index = 0; index < jobs_per_channel; index++) begin
+        job = make_job(chan, queue, core_on_port(chan / 2), 4 + below(max_beats), KEEP_MIXED);
+        send_job(job, 1, 1);
+      end
+  endtask
+
+  task automatic test_main_reset();
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    int        polls;
+    rsr_job    first_job;
+    rsr_job    second_job;
+
+    start_traffic(4, 0, 24);
+    wait_cycles(150);
+
+    // rst_n falls while a main-domain read is in flight
+    ahb_address_taken = 1'b0;
+    fork
+      begin
+        ahb_transfer(1'b0, chan_reg(0, 'h10), 32'd0, 3'd2, 1'b0, value, error, aborted);
+        if (aborted)
+          scoreboard.fail("read in flight at rst_n got no response, ERROR expected");
+        else if (!error)
+          scoreboard.fail("read in flight at rst_n ended OKAY, ERROR expected");
+      end
+      begin
+        wait (ahb_address_taken);
+        #0.05;
+        rst_n = 1'b0;
+        flush_drivers = 1'b1;
+      end
+    join
+
+    // new accesses while the main domain is in reset
+    while (msh_link_up[0] !== 1'b0 || msh_link_up[1] !== 1'b0 ||
+           msh_link_up[2] !== 1'b0 || msh_link_up[3] !== 1'b0)
+      @(posedge clk);
+    wait_cycles(2);
+    reset_shadow();
+    polls = 0;
+    do begin
+      reg_read(16'h0004, value);
+      polls++;
+    end while (value[0] != 1'b1 && polls < 10);
+    if (value[0] != 1'b1)
+      scoreboard.fail($sformatf("STATUS reads 0x%08h while rst_n is low", value));
+    ahb_transfer(1'b0, chan_reg(3, 'h10), 32'd0, 3'd2, 1'b0, value, error, aborted);
+    if (!error)
+      scoreboard.fail("read of CH_ID during rst_n ended OKAY, ERROR expected");
+    ahb_transfer(1'b1, 16'h0100, 32'h1234_5678, 3'd2, 1'b0, value, error, aborted);
+    if (!error)
+      scoreboard.fail("write of PORT_MAP0 during rst_n ended OKAY, ERROR expected");
+    reg_check(16'h0000, 32'h5253_0800, "ID during rst_n");
+    wait_cycles(10);
+
+    // every interface active in the first cycle after release
+    first_job  = make_job(0, 0, 5, 6, KEEP_FULL);
+    second_job = make_job(7, 0, 60, 5, KEEP_MIXED);
+    for (int port = 0; port < 4; port++) begin
+      credit_limit[port]   = 1;
+      grant_interval[port] = 12;
+    end
+    @(negedge clk);
+    flush_drivers      = 1'b0;
+    force_credit_pulse = 1'b1;
+    open_job(first_job, 0, 0);
+    open_job(second_job, 0, 0);
+    queue_beats(first_job, -1, 0);
+    queue_beats(second_job, -1, 0);
+    wait_cycles(2);
+
+    // The AHB address phase is on the pins before release and sampled at the
+    // first fabric edge after it; the engine and open valids are held across.
+    @(posedge fab_clk);
+    fork
+      begin
+        ahb_transfer(1'b0, chan_reg(1, 'h10), 32'd0, 3'd2, 1'b1, value, error, aborted);
+        if (!error && value != {16'h5253, 8'd0, 8'(stream_contexts)})
+          scoreboard.fail($sformatf("CH_ID in the first cycle after rst_n reads 0x%08h", value));
+        if (error)
+          $display("first access after rst_n: ERROR");
+        else
+          $display("first access after rst_n: OKAY");
+      end
+      begin
+        #0.4;
+        rst_n = 1'b1;
+        wait_link_up();
+        force_credit_pulse = 1'b0;
+      end
+    join
+    wait_cycles(400);
+    for (int port = 0; port < 4; port++) begin
+      credit_limit[port]   = 31;
+      grant_interval[port] = 0;
+    end
+    wait_idle(3000, "jobs after rst_n");
+    polls = 0;
+    do begin
+      reg_read(16'h0004, value);
+      polls++;
+    end while (value[0] != 1'b0 && polls < 10);
+    if (value[0] != 1'b0)
+      scoreboard.fail($sformatf("STATUS reads 0x%08h after rst_n", value));
+    reg_check(16'h0100, 32'd0, "PORT_MAP0 after rst_n");
+
+    // normal traffic again
+    standard_port_map();
+    start_traffic(2, 1, 8);
+    wait_idle(4000, "traffic after rst_n");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: fabric reset alone, and the register map
+  // ==========================================================================
+
+  task automatic test_fabric_reset();
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    int        waited;
+    rsr_job    job;
+
+    // an interrupt pending on channel 2
+    reg_write(chan_reg(2, 'h04), 32'h0000_0001);
+    irq_enabled = 1'b1;
+    job = make_job(2, 0, core_on_port(1), 2, KEEP_FULL);
+    job.flags[0] = 1'b1;
+    send_job(job, 1, 0);
+    wait_idle(1000, "interrupt job");
+    waited = 0;
+    while (fab_irq !== 1'b1 && waited < 60) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (fab_irq !== 1'b1)
+      scoreboard.fail("fab_irq did not rise for an enabled DONE bit");
+    reg_check(16'h0110, 32'h0000_0004, "IRQ_SUMMARY");
+    reg_read(16'h0004, value);
+    if (value[1:0] != 2'b10)
+      scoreboard.fail($sformatf("STATUS reads 0x%08h with the interrupt pending", value));
+
+    // traffic keeps going through the fabric reset
+    for (int chan = 3; chan < 6; chan += 2)
+      set_queue(chan, 0, 32'h0900_0000 + 32'(chan) * 32'h100, 4'd8);
+    for (int index = 0; index < 6; index++) begin
+      job = make_job(3, 0, core_on_port(1), 8 + below(16), KEEP_MIXED);
+      send_job(job, 1, 1);
+      job = make_job(5, 0, core_on_port(2), 8 + below(16), KEEP_MIXED);
+      send_job(job, 1, 1);
+    end
+    wait_cycles(100);
+
+    // fab_rst_n falls in the data phase of a main-domain write
+    ahb_address_taken = 1'b0;
+    fork
+      ahb_transfer(1'b1, queue_reg(3, 5, 0), 32'hA5A5_5A5A, 3'd2, 1'b0, value, error, aborted);
+      begin
+        wait (ahb_address_taken);
+        fab_rst_n <= 1'b0;
+      end
+    join
+    repeat (8) begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout !== 1'b1 || fab_irq !== 1'b0)
+        scoreboard.fail($sformatf("in fab_rst_n: hreadyout %b fab_irq %b, expected 1 and 0",
+                               ahb_hreadyout, fab_irq));
+    end
+
+    // an address phase in the first cycle after release
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    ahb_transfer(1'b0, 16'h0000, 32'd0, 3'd2, 1'b1, value, error, aborted);
+    if (error || aborted || value != 32'h5253_0800)
+      scoreboard.fail($sformatf("read of ID in the first cycle after fab_rst_n: error %b value 0x%08h",
+                             error, value));
+    reg_read(queue_reg(3, 5, 0), value);
+    if (value != 32'd0 && value != 32'hA5A5_5A5A)
+      scoreboard.fail($sformatf("write cut by fab_rst_n left Q_BASE at 0x%08h", value));
+    if (value == 0)
+      $display("write cut by fab_rst_n was dropped");
+    else
+      $display("write cut by fab_rst_n was applied");
+    scoreboard.q_base[3 * 8 + 5] = value;
+
+    // the pending interrupt comes back
+    waited = 0;
+    while (fab_irq !== 1'b1 && waited < 60) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (fab_irq !== 1'b1)
+      scoreboard.fail("fab_irq did not return after fab_rst_n with the event still pending");
+
+    // a write in the first cycle after a second release
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b0;
+    repeat (4) @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    ahb_transfer(1'b1, chan_reg(2, 'h04), 32'd0, 3'd2, 1'b1, value, error, aborted);
+    if (error || aborted)
+      scoreboard.fail("write in the first cycle after fab_rst_n was not taken");
+    waited = 0;
+    while (fab_irq !== 1'b0 && waited < 60) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    irq_enabled = 1'b0;
+    reg_check(chan_reg(2, 'h04), 32'd0, "CH_IRQ_EN after the first-cycle write");
+
+    // register map
+    reg_check(16'h0000, 32'h5253_0800, "ID");
+    for (int chan = 0; chan < 8; chan++)
+      reg_check(chan_reg(chan, 'h10), {16'h5253, 8'd0, 8'(stream_contexts)}, "CH_ID");
+    for (int index = 0; index < 4; index++)
+      reg_check(16'h0100 + 16'(4 * index), port_map[index], "PORT_MAP");
+    reg_check(queue_reg(6, 7, 4), 32'd4, "Q_SIZE reset value");
+    reg_check(queue_reg(6, 7, 8), 32'd0, "Q_HEAD reset value");
+    reg_write(queue_reg(6, 7, 0), 32'hDEAD_BEEF);
+    reg_check(queue_reg(6, 7, 0), 32'hDEAD_BEEF, "Q_BASE");
+    scoreboard.q_base[6 * 8 + 7] = 32'hDEAD_BEEF;
+    ahb_transfer(1'b1, chan_reg(5, 'h04), 32'h0000_3FFF, 3'd1, 1'b0, value, error, aborted);
+    if (!error)
+      scoreboard.fail("halfword write ended OKAY, ERROR expected");
+    ahb_transfer(1'b0, 16'h0000, 32'd0, 3'd0, 1'b0, value, error, aborted);
+    if (!error)
+      scoreboard.fail("byte read ended OKAY, ERROR expected");
+    reg_check(chan_reg(5, 'h04), 32'd0, "CH_IRQ_EN after a refused write");
+    reg_check(16'h0200, 32'd0, "unmapped address");
+    reg_write(16'h0204, 32'hFFFF_FFFF);
+    reg_check(16'h0204, 32'd0, "unmapped address after a write");
+    reg_check(chan_reg(0, 'h20), 32'd0, "unmapped channel address");
+
+    // status bits clear only on a one
+    reg_read(chan_reg(2, 'h00), value);
+    if (value[0] != 1'b1)
+      scoreboard.fail($sformatf("CH_STATUS of chan 2 reads 0x%08h, DONE[0] expected", value));
+    reg_write(chan_reg(2, 'h00), 32'h0000_0000);
+    reg_check(chan_reg(2, 'h00), value, "CH_STATUS after writing zeros");
+
+    wait_idle(4000, "traffic through fab_rst_n");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    for (int chan = 0; chan < 8; chan++) begin
+      eng_tvalid[chan] = 1'b0;
+      eng_tdata[chan]  = '0;
+      eng_tkeep[chan]  = '0;
+      eng_tid[chan]    = '0;
+      eng_tlast[chan]  = 1'b0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      msh_req_crd[port]    = 1'b0;
+      msh_dat_crd[port]    = 1'b0;
+      credit_limit[port]   = 31;
+      grant_interval[port] = 0;
+    end
+    dsp_valid  = 1'b0;
+    dsp_data   = '0;
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot  = 4'd0;
+    ahb_hwdata = '0;
+    for (int chan = 0; chan < 8; chan++) begin
+      eng_tvalid_pin[chan] = 1'b0;
+      eng_tdata_pin[chan]  = '0;
+      eng_tkeep_pin[chan]  = '0;
+      eng_tid_pin[chan]    = '0;
+      eng_tlast_pin[chan]  = 1'b0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      msh_req_crd_pin[port] = 1'b0;
+      msh_dat_crd_pin[port] = 1'b0;
+    end
+    dsp_valid_pin  = 1'b0;
+    dsp_data_pin   = '0;
+    fab_rst_n_pin  = 1'b0;
+    ahb_hsel_pin   = 1'b0;
+    ahb_haddr_pin  = '0;
+    ahb_htrans_pin = 2'b00;
+    ahb_hwrite_pin = 1'b0;
+    ahb_hsize_pin  = 3'd2;
+    ahb_hburst_pin = 3'd0;
+    ahb_hprot_pin  = 4'd0;
+    ahb_hwdata_pin = '0;
+    ahb_hready_pin = 1'b1;
+    cycle      = 0;
+    next_frame = 32'h0001_0000;
+    outstanding_limit = 32;
+    scoreboard    = new();
+    rng_state  = 32'h2545_F491;
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
+    if ($value$plusargs("max_failures=%d", seed))
+      scoreboard.max_failures = seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "order":        test_order();
+      "interleave":   test_interleave();
+      "opens":        test_opens();
+      "ecc":          test_ecc();
+      "main_reset":   test_main_reset();
+      "fabric_reset": test_fabric_reset();
+      default:        scoreboard.fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_idle(2000, "end of run");
+    $display("run %s: %0d lines and %0d completion records checked in %0d cycles",
+             test_name, scoreboard.lines_checked, scoreboard.records_checked, cycle);
+    if (scoreboard.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", scoreboard.failures);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #12000;
+    $display("BENCH FAIL watchdog: run %s still going after 12 us (%0d cycles): %s",
+             test_name, cycle, scoreboard.summary());
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1404 @@
+// ============================================================================
+// rsr_channel_tb.sv
+// Self-checking testbench of the channel partition
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rsr_channel_tb;
+
+  import rsr_model::*;
+  import rsr_scoreboard::*;
+
+  // ==========================================================================
+  // Clock and reset
+  // ==========================================================================
+
+  real  clk_period_ns;
+  logic clk   = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.68966;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  // The drivers are shared with the top-level bench, so the engine side keeps
+  // eight lanes, of which lane 0 is the partition's own.
+  logic         eng_tvalid [8];
+  logic         eng_tready [8];
+  logic [255:0] eng_tdata  [8];
+  logic [31:0]  eng_tkeep  [8];
+  logic [7:0]   eng_tid    [8];
+  logic         eng_tlast  [8];
+
+  logic         dsp_valid;
+  logic         dsp_ready;
+  logic [95:0]  dsp_data;
+
+  logic         out_req_valid;
+  logic [1:0]   out_req_port;
+  logic [76:0]  out_req_flit;
+  logic         out_req_crd;
+  logic         out_dat_valid;
+  logic [1:0]   out_dat_port;
+  logic [296:0] out_dat_flit;
+  logic         out_dat_crd;
+
+  logic [379:0] thru_fwd_in;
+  logic [379:0] thru_fwd_out;
+  logic [1:0]   thru_bwd_in;
+  logic [1:0]   thru_bwd_out;
+
+  logic         cfg_valid;
+  logic         cfg_write;
+  logic [7:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         cfg_irq;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [3:0]   scan_in   = '0;
+  logic [3:0]   scan_out;
+
+  // ==========================================================================
+  // Pin timing
+  // ==========================================================================
+
+  // Inputs change a quarter period after the edge that decided them. Driving
+  // them at the edge itself races gated clocks and zero-delay clock trees.
+  logic         rst_n_pin = 1'b0;
+  logic         eng_tvalid_pin = 1'b0;
+  logic [255:0] eng_tdata_pin  = '0;
+  logic [31:0]  eng_tkeep_pin  = '0;
+  logic [7:0]   eng_tid_pin    = '0;
+  logic         eng_tlast_pin  = 1'b0;
+  logic         job_valid_pin  = 1'b0;
+  logic [7:0]   job_tag_pin    = '0;
+  logic [56:0]  job_entry_pin  = '0;
+  logic         out_req_crd_pin = 1'b0;
+  logic         out_dat_crd_pin = 1'b0;
+  logic         cfg_valid_pin  = 1'b0;
+  logic         cfg_write_pin  = 1'b0;
+  logic [7:0]   cfg_addr_pin   = '0;
+  logic [31:0]  cfg_wdata_pin  = '0;
+
+  always @(posedge clk) begin
+    #(clk_period_ns / 4.0);
+    rst_n_pin       = rst_n;
+    eng_tvalid_pin  = eng_tvalid[0];
+    eng_tdata_pin   = eng_tdata[0];
+    eng_tkeep_pin   = eng_tkeep[0];
+    eng_tid_pin     = eng_tid[0];
+    eng_tlast_pin   = eng_tlast[0];
+    job_valid_pin   = dsp_valid;
+    job_tag_pin     = dsp_data[10:3];
+    job_entry_pin   = dsp_data[67:11];
+    out_req_crd_pin = out_req_crd;
+    out_dat_crd_pin = out_dat_crd;
+    cfg_valid_pin   = cfg_valid;
+    cfg_write_pin   = cfg_write;
+    cfg_addr_pin    = cfg_addr;
+    cfg_wdata_pin   = cfg_wdata;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  rsr_channel dut (
+        .clk           (clk),
+        .rst_n         (rst_n_pin),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .eng_tvalid    (eng_tvalid_pin),
+        .eng_tready    (eng_tready[0]),
+        .eng_tdata     (eng_tdata_pin),
+        .eng_tkeep     (eng_tkeep_pin),
+        .eng_tid       (eng_tid_pin),
+        .eng_tlast     (eng_tlast_pin),
+        .job_valid     (job_valid_pin),
+        .job_tag       (job_tag_pin),
+        .job_entry     (job_entry_pin),
+        .job_ready     (dsp_ready),
+        .out_req_valid (out_req_valid),
+        .out_req_port  (out_req_port),
+        .out_req_flit  (out_req_flit),
+        .out_req_crd   (out_req_crd_pin),
+        .out_dat_valid (out_dat_valid),
+        .out_dat_port  (out_dat_port),
+        .out_dat_flit  (out_dat_flit),
+        .out_dat_crd   (out_dat_crd_pin),
+        .thru_fwd_in   (thru_fwd_in),
+        .thru_fwd_out  (thru_fwd_out),
+        .thru_bwd_in   (thru_bwd_in),
+        .thru_bwd_out  (thru_bwd_out),
+        .cfg_valid     (cfg_valid_pin),
+        .cfg_write     (cfg_write_pin),
+        .cfg_addr      (cfg_addr_pin),
+        .cfg_wdata     (cfg_wdata_pin),
+        .cfg_ack       (cfg_ack),
+        .cfg_rdata     (cfg_rdata),
+        .cfg_irq       (cfg_irq)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam int KEEP_FULL   = 0;
+  localparam int KEEP_NONE   = 1;
+  localparam int KEEP_HEAD   = 2;
+  localparam int KEEP_SPARSE = 3;
+  localparam int KEEP_MIXED  = 4;
+
+  localparam int ST_UNOPENED = 8;
+  localparam int ST_LIMIT    = 9;
+  localparam int ST_JT_CORR  = 10;
+  localparam int ST_JT_FATAL = 11;
+  localparam int ST_ST_CORR  = 12;
+  localparam int ST_ST_FATAL = 13;
+
+  string       test_name;
+  rsr_checker  scoreboard;
+  longint      cycle = 0;
+  bit [31:0]   rng_state = 0;
+  int          stream_contexts = 0;
+  bit          monitor_on = 0;
+
+  rsr_job      job_table[int];
+  int          next_job_id = 0;
+  bit [7:0]    next_tag[8] = '{default: 0};
+  bit [7:0]    next_seq[64] = '{default: 0};
+  int          opened[64] = '{default: 0};
+  bit [31:0]   next_frame = 0;
+  bit [31:0]   port_map[4] = '{default: 0};
+  bit [31:0]   expected_status[8] = '{default: 0};
+  bit          irq_enabled = 0;
+
+  // ==========================================================================
+  // Pseudo-random source
+  // ==========================================================================
+
+  // A private generator keeps the stimulus equal on every simulator and seed
+  // of $urandom, so a run repeats exactly.
+  function automatic bit [31:0] rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(rnd() % 32'(limit));
+  endfunction
+
+  function automatic bit [255:0] random_data();
+    bit [255:0] value;
+    for (int word = 0; word < 8; word++)
+      value[32*word +: 32] = rnd();
+    return value;
+  endfunction
+
+  function automatic bit [31:0] random_keep(int style);
+    int count;
+    case (style)
+      KEEP_FULL:   return 32'hFFFF_FFFF;
+      KEEP_NONE:   return 32'h0000_0000;
+      KEEP_HEAD: begin
+        count = 1 + below(32);
+        return (count == 32) ? 32'hFFFF_FFFF : ((32'd1 << count) - 1);
+      end
+      KEEP_SPARSE: return rnd();
+      default: begin
+        count = below(20);
+        if (count < 12)
+          return 32'hFFFF_FFFF;
+        if (count < 16)
+          return random_keep(KEEP_HEAD);
+        if (count < 19)
+          return rnd();
+        return 32'h0000_0000;
+      end
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Jobs
+  // ==========================================================================
+
+  function automatic rsr_job new_job(int chan, int queue, int core);
+    rsr_job job;
+    job = new(next_job_id, chan, next_tag[chan]);
+    next_job_id++;
+    next_tag[chan]++;
+    job.core  = 6'(core);
+    job.level = 2'(below(4));
+    job.queue = 3'(queue);
+    job.flags = 6'(rnd());
+    job_table[job.id] = job;
+    return job;
+  endfunction
+
+  function automatic void add_beats(rsr_job job, int beats, int style);
+    for (int beat = 0; beat < beats; beat++)
+      job.add_beat(random_data(), random_keep(style));
+  endfunction
+
+  function automatic void place(rsr_job job);
+    job.frame  = next_frame;
+    next_frame = next_frame + 32'(job.line_count()) + 1 + 32'(below(3));
+  endfunction
+
+  function automatic rsr_job make_job(int chan, int queue, int core, int beats, int style);
+    rsr_job job;
+    job = new_job(chan, queue, core);
+    add_beats(job, beats, style);
+    place(job);
+    return job;
+  endfunction
+
+  function automatic int core_on_port(int port);
+    return 16 * port + below(16);
+  endfunction
+
+  function automatic int port_of(int core);
+    return port_of_core(port_map[0], port_map[1], port_map[2], port_map[3], 6'(core));
+  endfunction
+
+  // ==========================================================================
+  // Dispatcher and engine drivers
+  // ==========================================================================
+
+  typedef struct {
+    int        job;
+    int        gap;
+    bit [95:0] word;
+  } open_slot_t;
+
+  typedef struct {
+    int job;
+    int index;
+    int gap;
+  } beat_slot_t;
+
+  open_slot_t  open_queue[$];
+  beat_slot_t  beat_queue[8][$];
+  int          open_wait = 0;
+  int          beat_wait[8] = '{default: 0};
+  longint      open_cycle[int];
+  int          first_delay[int];
+  bit          needs_open[int];
+  longint      first_beat_cycle[int];
+  int          first_beat_stall[int];
+  int          in_progress[8] = '{default: 0};
+  longint      offered[8] = '{default: 0};
+  longint      accepted[8] = '{default: 0};
+  bit          flush_drivers = 0;
+  int          outstanding_limit = 0;
+  bit          dsp_ready_fell = 0;
+  bit          tready_fell[8] = '{default: 0};
+
+  function automatic void open_job(rsr_job job, int gap, int port_mask);
+    open_slot_t slot;
+    job.seq = next_seq[job.chan * 8 + job.queue];
+    next_seq[job.chan * 8 + job.queue]++;
+    slot.job  = job.id;
+    slot.gap  = gap;
+    slot.word = {28'(rnd()), job.entry(), job.tag, 3'(job.chan)};
+    open_queue.push_back(slot);
+    needs_open[job.id] = 1'b1;
+    if (port_mask == 0)
+      port_mask = 1 << port_of(job.core);
+    scoreboard.expect_record(job, port_mask);
+    if (job.has_record && job.flags[0])
+      expected_status[job.chan][job.queue] = 1'b1;
+  endfunction
+
+  // A delay of 1 puts the first beat in the cycle after its open is taken,
+  // and -1 drives it without waiting for the open.
+  function automatic void queue_beats(rsr_job job, int delay, int max_gap);
+    beat_slot_t slot;
+    first_delay[job.id] = delay;
+    for (int beat = 0; beat < job.beats(); beat++) begin
+      slot.job   = job.id;
+      slot.index = beat;
+      slot.gap   = (beat == 0) ? 0 : below(max_gap + 1);
+      beat_queue[job.chan].push_back(slot);
+    end
+  endfunction
+
+  function automatic void send_job(rsr_job job, int delay, int max_gap);
+    open_job(job, 0, 0);
+    queue_beats(job, delay, max_gap);
+  endfunction
+
+  // Beats of several jobs of one channel, in a random interleave
+  function automatic void queue_interleaved(rsr_job jobs[$], int delay);
+    int next_beat[$];
+    int live[$];
+    beat_slot_t slot;
+    foreach (jobs[i]) begin
+      next_beat.push_back(0);
+      live.push_back(i);
+      first_delay[jobs[i].id] = delay;
+    end
+    while (live.size() != 0) begin
+      int pick;
+      int index;
+      pick  = below(live.size());
+      index = live[pick];
+      slot.job   = jobs[index].id;
+      slot.index = next_beat[index];
+      slot.gap   = 0;
+      beat_queue[jobs[index].chan].push_back(slot);
+      next_beat[index]++;
+      if (next_beat[index] == jobs[index].beats())
+        live.delete(pick);
+    end
+  endfunction
+
+  function automatic bit open_allowed(open_slot_t slot);
+    rsr_job job;
+    int ring;
+    job  = job_table[slot.job];
+    ring = job.chan * 8 + job.queue;
+    if (open_wait < slot.gap)
+      return 1'b0;
+    return (opened[ring] - scoreboard.ring_records[ring]) < outstanding_limit;
+  endfunction
+
+  function automatic bit beat_allowed(int chan);
+    beat_slot_t slot;
+    slot = beat_queue[chan][0];
+    if (beat_wait[chan] < slot.gap)
+      return 1'b0;
+    if (slot.index == 0 && first_delay[slot.job] >= 0 && needs_open.exists(slot.job)) begin
+      if (!open_cycle.exists(slot.job))
+        return 1'b0;
+      if (cycle < open_cycle[slot.job] + longint'(first_delay[slot.job]) - 1)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void accept_beat(int chan);
+    beat_slot_t slot;
+    rsr_job job;
+    slot = beat_queue[chan].pop_front();
+    job  = job_table[slot.job];
+    accepted[chan]++;
+    beat_wait[chan] = 0;
+    if (slot.index == 0) begin
+      first_beat_cycle[job.id] = cycle;
+      if (!needs_open.exists(job.id)) begin
+        job.set_dropped();
+        expected_status[chan][ST_UNOPENED] = 1'b1;
+      end else if (job.has_record && in_progress[chan] >= stream_contexts) begin
+        job.set_limit();
+        expected_status[chan][ST_LIMIT] = 1'b1;
+      end
+      scoreboard.expect_lines(job);
+      in_progress[chan]++;
+    end
+    if (slot.index == job.beats() - 1)
+      in_progress[chan]--;
+  endfunction
+
+  function automatic void present_beat(int chan);
+    beat_slot_t slot;
+    rsr_job job;
+    slot = beat_queue[chan][0];
+    job  = job_table[slot.job];
+    eng_tvalid[chan] <= 1'b1;
+    eng_tdata[chan]  <= job.beat_data[slot.index];
+    eng_tkeep[chan]  <= job.beat_keep[slot.index];
+    eng_tid[chan]    <= job.tag;
+    eng_tlast[chan]  <= (slot.index == job.beats() - 1);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    // dispatcher link
+    if (flush_drivers) begin
+      open_queue.delete();
+      dsp_valid <= 1'b0;
+      open_wait = 0;
+    end else begin
+      bit taken;
+      taken = dsp_valid && dsp_ready === 1'b1;
+      if (taken) begin
+        open_slot_t slot;
+        rsr_job job;
+        slot = open_queue.pop_front();
+        job  = job_table[slot.job];
+        open_cycle[slot.job] = cycle;
+        opened[job.chan * 8 + job.queue]++;
+        open_wait = 0;
+      end
+      if (!dsp_valid || taken) begin
+        if (open_queue.size() != 0 && open_allowed(open_queue[0])) begin
+          dsp_valid <= 1'b1;
+          dsp_data  <= open_queue[0].word;
+        end else begin
+          dsp_valid <= 1'b0;
+          dsp_data  <= {rnd(), rnd(), rnd()};
+          open_wait++;
+        end
+      end
+    end
+    if (monitor_on && rst_n === 1'b1 && dsp_ready === 1'b0)
+      dsp_ready_fell = 1'b1;
+
+    // engine channels
+    for (int chan = 0; chan < 8; chan++) begin
+      if (flush_drivers) begin
+        beat_queue[chan].delete();
+        eng_tvalid[chan] <= 1'b0;
+        beat_wait[chan] = 0;
+      end else begin
+        bit taken;
+        taken = eng_tvalid[chan] && eng_tready[chan] === 1'b1;
+        if (eng_tvalid[chan]) begin
+          offered[chan]++;
+          if (!taken && beat_queue[chan][0].index == 0)
+            first_beat_stall[beat_queue[chan][0].job]++;
+          if (!taken && monitor_on && rst_n === 1'b1)
+            tready_fell[chan] = 1'b1;
+        end
+        if (taken)
+          accept_beat(chan);
+        if (!eng_tvalid[chan] || taken) begin
+          if (beat_queue[chan].size() != 0 && beat_allowed(chan)) begin
+            present_beat(chan);
+          end else begin
+            eng_tvalid[chan] <= 1'b0;
+            beat_wait[chan]++;
+          end
+        end
+      end
+    end
+  end
+
+
+  // ==========================================================================
+  // Crossbar side
+  // ==========================================================================
+
+  typedef struct {
+    bit [79:0]  req;
+    bit [299:0] dat;
+    int         port;
+    longint     pushed;
+  } lane_entry_t;
+
+  lane_entry_t req_lane[$];
+  lane_entry_t dat_lane[$];
+  int          xbar_delay = 0;
+  int          dat_pop_interval = 0;
+  int          dat_pop_idle = 0;
+  int          reset_edges = 0;
+  longint      dat_total = 0;
+
+  // Channel bits are the crossbar's; the partition's flits carry none
+  function automatic bit [79:0] full_req(bit [76:0] flit);
+    return {flit[76:73], 3'd0, flit[72:0]};
+  endfunction
+
+  function automatic bit [299:0] full_dat(bit [296:0] flit);
+    return {3'd0, flit};
+  endfunction
+
+  function automatic bit req_queued(bit [11:0] txnid);
+    foreach (req_lane[i])
+      if (req_lane[i].req[75:64] == txnid)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A completion leaves only after the last DAT flit of its job has left the
+  // crossbar queue, which the partition learns from the credit.
+  function automatic void check_completion_offer(bit [11:0] txnid);
+    int ring;
+    ring = int'(txnid[7:5]);
+    for (int i = 0; i < scoreboard.record_order[ring].size(); i++) begin
+      int job_id;
+      job_id = scoreboard.record_order[ring][i];
+      if (scoreboard.jobs[job_id].seq[4:0] == txnid[4:0]) begin
+        if (!scoreboard.job_started[job_id] || scoreboard.lines_left[job_id] != 0)
+          scoreboard.fail($sformatf("cycle %0d: completion of %s offered with %0d lines still in the crossbar or unsent",
+                               cycle, scoreboard.jobs[job_id].describe(),
+                               scoreboard.job_started[job_id] ? scoreboard.lines_left[job_id] : -1));
+        return;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    // flits offered by the partition
+    if (monitor_on && rst_n === 1'b1 && reset_edges == 0) begin
+      if (out_req_valid === 1'b1) begin
+        lane_entry_t entry;
+        entry.req    = full_req(out_req_flit);
+        entry.port   = int'(out_req_port);
+        entry.pushed = cycle;
+        if (req_lane.size() >= 4)
+          scoreboard.fail($sformatf("cycle %0d: REQ flit offered with no credit left", cycle));
+        if (scoreboard.open_txn.exists(entry.req[75:64]) || req_queued(entry.req[75:64]))
+          scoreboard.fail($sformatf("cycle %0d: txnid 0x%03h offered again before the credit for its last DAT flit",
+                               cycle, entry.req[75:64]));
+        if (entry.req[79:76] == OPCODE_COMPLETION)
+          check_completion_offer(entry.req[75:64]);
+        req_lane.push_back(entry);
+      end
+      if (out_dat_valid === 1'b1) begin
+        lane_entry_t entry;
+        entry.dat    = full_dat(out_dat_flit);
+        entry.port   = int'(out_dat_port);
+        entry.pushed = cycle;
+        if (dat_lane.size() >= 4)
+          scoreboard.fail($sformatf("cycle %0d: DAT flit offered with no credit left", cycle));
+        if (!scoreboard.open_txn.exists(entry.dat[299:288]))
+          scoreboard.fail($sformatf("cycle %0d: DAT flit of txnid 0x%03h offered before the credit for its REQ",
+                               cycle, entry.dat[299:288]));
+        dat_lane.push_back(entry);
+      end
+    end
+
+    // flits leave for the ports and return their credits
+    out_req_crd <= 1'b0;
+    out_dat_crd <= 1'b0;
+    if (rst_n !== 1'b1) begin
+      req_lane.delete();
+      dat_lane.delete();
+    end else begin
+      if (req_lane.size() != 0 && cycle - req_lane[0].pushed >= longint'(xbar_delay)) begin
+        lane_entry_t entry;
+        entry = req_lane.pop_front();
+        scoreboard.on_req(entry.port, entry.req, cycle);
+        out_req_crd <= 1'b1;
+      end
+      if (dat_lane.size() != 0 && cycle - dat_lane[0].pushed >= longint'(xbar_delay) &&
+          dat_pop_idle >= dat_pop_interval) begin
+        lane_entry_t entry;
+        entry = dat_lane.pop_front();
+        scoreboard.on_dat(entry.port, entry.dat, cycle);
+        out_dat_crd <= 1'b1;
+        dat_pop_idle = 0;
+        dat_total++;
+      end else begin
+        dat_pop_idle++;
+      end
+    end
+
+    // reset at the pins: nothing offered or taken from the fourth edge
+    if (rst_n !== 1'b1)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (monitor_on && reset_edges >= 4) begin
+      if (eng_tready[0] !== 1'b0 || dsp_ready !== 1'b0 || out_req_valid !== 1'b0 || out_dat_valid !== 1'b0)
+        scoreboard.fail($sformatf("tready/job_ready/out_req_valid/out_dat_valid %b%b%b%b %0d cycles into rst_n",
+                             eng_tready[0], dsp_ready, out_req_valid, out_dat_valid, reset_edges));
+    end
+  end
+
+  // scan chains are stitched in the layout
+  always @(posedge clk)
+    if (monitor_on && scan_out !== '0)
+      scoreboard.fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+  // ==========================================================================
+  // Feedthrough
+  // ==========================================================================
+
+  bit thru_started = 0;
+
+  always @(negedge clk) begin
+    bit [383:0] pattern;
+    for (int word = 0; word < 12; word++)
+      pattern[32*word +: 32] = rnd();
+    thru_fwd_in  <= pattern[379:0];
+    thru_bwd_in  <= pattern[383:382];
+    thru_started <= 1'b1;
+  end
+
+  always @(posedge clk)
+    if (thru_started && (thru_fwd_out !== thru_fwd_in || thru_bwd_out !== thru_bwd_in))
+      scoreboard.fail($sformatf("feedthrough differs: fwd in %095h out %095h, bwd in %b out %b",
+                           thru_fwd_in, thru_fwd_out, thru_bwd_in, thru_bwd_out));
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit        cfg_lock = 0;
+  int        cfg_requests = 0;
+  int        cfg_acks = 0;
+  longint    cfg_ack_cycle = 0;
+  bit [31:0] cfg_ack_data = 0;
+
+  always @(posedge clk)
+    if (monitor_on && cfg_ack === 1'b1) begin
+      cfg_acks++;
+      cfg_ack_cycle = cycle;
+      cfg_ack_data  = cfg_rdata;
+      if (cfg_acks > cfg_requests)
+        scoreboard.fail($sformatf("cycle %0d: cfg_ack without a request", cycle));
+    end
+
+  // Requests start at a clock edge; the answer must come 2 to 8 cycles later
+  task automatic cfg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] rdata);
+    longint request_cycle;
+    int     waited;
+    while (cfg_lock)
+      @(posedge clk);
+    cfg_lock = 1'b1;
+    cfg_valid <= 1'b1;
+    cfg_write <= write;
+    cfg_addr  <= address[7:0];
+    cfg_wdata <= data;
+    @(posedge clk);
+    request_cycle = cycle;
+    cfg_requests++;
+    cfg_valid <= 1'b0;
+    waited = 0;
+    while (cfg_acks < cfg_requests && waited < 16) begin
+      @(posedge clk);
+      waited++;
+    end
+    rdata = cfg_ack_data;
+    if (cfg_acks < cfg_requests) begin
+      string kind;
+      kind = write ? "write" : "read";
+      scoreboard.note("cfg_no_ack", $sformatf("no cfg_ack for the %s of 0x%02h", kind, address[7:0]));
+      cfg_acks = cfg_requests;
+    end else if (cfg_ack_cycle - request_cycle < 2 || cfg_ack_cycle - request_cycle > 8) begin
+      scoreboard.note("cfg_latency", $sformatf("cfg_ack for 0x%02h came %0d cycles after the request, 2 to 8 expected",
+                                          address[7:0], cfg_ack_cycle - request_cycle));
+    end
+    @(posedge clk);
+    cfg_lock = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    cfg_access(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    cfg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_check(input bit [15:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      scoreboard.fail($sformatf("%s at 0x%02h reads 0x%08h, expected 0x%08h", name, address[7:0], data, expected));
+  endtask
+
+  function automatic bit [15:0] chan_reg(int chan, int offset);
+    return 16'(offset);
+  endfunction
+
+  function automatic bit [15:0] queue_reg(int chan, int queue, int offset);
+    return chan_reg(chan, 'h40 + 16 * queue + offset);
+  endfunction
+
+  task automatic set_queue(int chan, int queue, bit [31:0] base, bit [3:0] size);
+    reg_write(queue_reg(chan, queue, 0), base);
+    reg_write(queue_reg(chan, queue, 4), {28'd0, size});
+    scoreboard.q_base[chan * 8 + queue] = base;
+    scoreboard.q_size[chan * 8 + queue] = size;
+  endtask
+
+  task automatic move_head(int chan, int queue, bit [15:0] head);
+    scoreboard.head[chan * 8 + queue] = head;
+    reg_write(queue_reg(chan, queue, 8), {16'd0, head});
+  endtask
+
+  // the partition's copy of the core-to-port map
+  task automatic set_port_map(int index, bit [31:0] value);
+    reg_write(16'h00F0 + 16'(4 * index), value);
+    port_map[index] = value;
+  endtask
+
+  task automatic standard_port_map();
+    set_port_map(0, 32'h0000_0000);
+    set_port_map(1, 32'h5555_5555);
+    set_port_map(2, 32'hAAAA_AAAA);
+    set_port_map(3, 32'hFFFF_FFFF);
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_idle();
+    if (open_queue.size() != 0 || dsp_valid)
+      return 1'b0;
+    if (beat_queue[0].size() != 0 || eng_tvalid[0])
+      return 1'b0;
+    return req_lane.size() == 0 && dat_lane.size() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(drivers_idle() && scoreboard.idle())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        scoreboard.fail($sformatf("%s did not drain in %0d cycles: %s", what, limit, scoreboard.summary()));
+        break;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_records(int chan, int queue, int count, int limit);
+    int waited;
+    waited = 0;
+    while (scoreboard.ring_records[chan * 8 + queue] < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        scoreboard.fail($sformatf("queue %0d has %0d records after %0d cycles, expected %0d: %s",
+                             queue, scoreboard.ring_records[chan * 8 + queue], limit, count, scoreboard.summary()));
+        break;
+      end
+    end
+  endtask
+
+  // first beat accepted to its REQ offered at the partition's east edge
+  function automatic int header_cycles(rsr_job job);
+    if (!scoreboard.first_req_cycle.exists(job.id) || !first_beat_cycle.exists(job.id))
+      return 999;
+    return int'(scoreboard.first_req_cycle[job.id] - first_beat_cycle[job.id]) - xbar_delay;
+  endfunction
+
+  function automatic void reset_shadow();
+    scoreboard.clear();
+    for (int index = 0; index < 4; index++)
+      port_map[index] = '0;
+    for (int ring = 0; ring < 64; ring++) begin
+      next_seq[ring] = '0;
+      opened[ring]   = 0;
+    end
+    expected_status[0] = '0;
+    in_progress[0]     = 0;
+    open_cycle.delete();
+  endfunction
+
+  task automatic check_channels();
+    bit [31:0] value;
+    reg_check(chan_reg(0, 'h08), 32'(scoreboard.records[0]), "CH_JOBS");
+    reg_read(chan_reg(0, 'h00), value);
+    if (value !== expected_status[0])
+      scoreboard.fail($sformatf("CH_STATUS reads 0x%08h, expected 0x%08h", value, expected_status[0]));
+    if (value != 0) begin
+      reg_write(chan_reg(0, 'h00), value);
+      reg_check(chan_reg(0, 'h00), 32'd0, "CH_STATUS after clearing");
+    end
+    expected_status[0] = '0;
+  endtask
+
+  task automatic start_up();
+    bit [31:0] value;
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    monitor_on = 1'b1;
+    rst_n <= 1'b1;
+    wait_cycles(4);
+    reg_read(chan_reg(0, 'h10), value);
+    if (value[31:16] != 16'h5253 || value[7:0] < 1 || value[7:0] > 4 || value[15:8] != 0)
+      scoreboard.fail($sformatf("CH_ID reads 0x%08h", value));
+    stream_contexts = int'(value[7:0]);
+    $display("stream contexts %0d", stream_contexts);
+    standard_port_map();
+  endtask
+
+  // ==========================================================================
+  // Run: burst acceptance
+  // ==========================================================================
+
+  task automatic test_burst();
+    rsr_job jobs[$];
+    int     lines;
+    longint offered_start;
+    longint accepted_start;
+
+    for (int queue = 0; queue < 4; queue++)
+      set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h100, 4'd6);
+
+    // mixed jobs, opened ahead, that fit the 256 line slots together
+    lines = 0;
+    while (lines < 220) begin
+      rsr_job job;
+      job = make_job(0, below(4), below(64), 1 + below(16), KEEP_MIXED);
+      jobs.push_back(job);
+      lines += job.line_count();
+    end
+    foreach (jobs[index])
+      open_job(jobs[index], 0, 0);
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(20);
+
+    offered_start  = offered[0];
+    accepted_start = accepted[0];
+    for (int first = 0; first < jobs.size(); first += stream_contexts) begin
+      rsr_job group[$];
+      for (int index = first; index < first + stream_contexts && index < jobs.size(); index++)
+        group.push_back(jobs[index]);
+      queue_interleaved(group, 1);
+    end
+    while (beat_queue[0].size() != 0)
+      @(posedge clk);
+    @(posedge clk);
+    $display("burst: %0d jobs, %0d lines, %0d beats accepted in %0d cycles offered", jobs.size(), lines,
+             accepted[0] - accepted_start, offered[0] - offered_start);
+    $display("FIGURE accept_beats_per_kcycle %0d",
+             (accepted[0] - accepted_start) * 1000 / (offered[0] - offered_start));
+    wait_idle(6000, "burst");
+    $display("FIGURE cycles %0d", cycle);
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: completion order, reorder entries and rings
+  // ==========================================================================
+
+  task automatic test_order();
+    rsr_job jobs[$];
+    rsr_job job;
+    rsr_job other;
+    rsr_job moved;
+    bit [31:0] new_map;
+
+    // out-of-order finishes on two queues
+    set_queue(0, 1, 32'h0200_0000, 4'd4);
+    set_queue(0, 2, 32'h0200_0100, 4'd4);
+    for (int index = 0; index < 6; index++)
+      jobs.push_back(make_job(0, 1 + index % 2, below(64), 1 + below(5),
+                              index == 3 ? KEEP_NONE : KEEP_MIXED));
+    foreach (jobs[index])
+      open_job(jobs[index], 0, 0);
+    foreach (jobs[index])
+      queue_beats(jobs[jobs.size() - 1 - index], 1, 2);
+    wait_idle(4000, "out-of-order queues");
+    jobs.delete();
+
+    // a 33rd open on one queue while 32 jobs finish in reverse order
+    set_queue(0, 4, 32'h0300_0000, 4'd6);
+    outstanding_limit = 33;
+    for (int index = 0; index < 33; index++)
+      jobs.push_back(make_job(0, 4, below(64), 1 + below(2), KEEP_MIXED));
+    foreach (jobs[index])
+      open_job(jobs[index], 0, 0);
+    for (int index = 31; index >= 1; index--)
+      queue_beats(jobs[index], 1, 0);
+    while (beat_queue[0].size() != 0 || scoreboard.pending_lines() != 0 || scoreboard.open_txn.size() != 0)
+      @(posedge clk);
+    wait_cycles(100);
+    if (scoreboard.ring_records[4] != 0)
+      scoreboard.fail("records of queue 4 released ahead of sequence 0");
+    queue_beats(jobs[0], 1, 0);
+    wait_records(0, 4, 32, 3000);
+    wait_cycles(20);
+    queue_beats(jobs[32], 1, 0);
+    wait_idle(4000, "33rd open");
+    outstanding_limit = 32;
+    jobs.delete();
+
+    // ring full, another queue goes on, then the head moves
+    set_queue(0, 3, 32'h0012_3400, 4'd1);
+    for (int index = 0; index < 6; index++) begin
+      jobs.push_back(make_job(0, 3, below(64), 1 + below(3), KEEP_MIXED));
+      send_job(jobs[index], 1, 0);
+    end
+    wait_records(0, 3, 4, 3000);
+    wait_cycles(300);
+    other = make_job(0, 5, below(64), 2, KEEP_FULL);
+    send_job(other, 1, 0);
+    wait_records(0, 5, 1, 1000);
+    wait_cycles(100);
+    if (scoreboard.ring_records[3] != 4)
+      scoreboard.fail($sformatf("queue 3 wrote %0d records into a ring of 4", scoreboard.ring_records[3]));
+    reg_check(queue_reg(0, 3, 'hC), 32'd4, "Q_TAIL of the full ring");
+    move_head(0, 3, 16'd3);
+    wait_idle(3000, "ring after the head moved");
+    reg_check(queue_reg(0, 3, 'hC), 32'd6, "Q_TAIL after the head moved");
+    jobs.delete();
+
+    // frames wrap modulo 2^32
+    job = new_job(0, 1, below(64));
+    add_beats(job, 8, KEEP_FULL);
+    job.frame = 32'hFFFF_FFFE;
+    send_job(job, 1, 1);
+    wait_idle(2000, "frame wrap");
+    // a map change in the middle of a job never splits it
+    set_queue(0, 7, 32'h0400_0000, 4'd6);
+    moved = make_job(0, 7, 40, 24, KEEP_FULL);
+    open_job(moved, 0, 4'b1100);
+    queue_beats(moved, 1, 2);
+    while (!first_beat_cycle.exists(moved.id))
+      @(posedge clk);
+    wait_cycles(3);
+    new_map = port_map[2];
+    new_map[17:16] = 2'd3;
+    set_port_map(2, new_map);
+    $display("map change written with %0d beats of the job still to go", beat_queue[0].size());
+    if (beat_queue[0].size() < 8)
+      scoreboard.fail("bench: the map change came too late in the job to test it");
+    wait_idle(3000, "map change");
+    $display("job across the map change stayed on port %0d", scoreboard.job_port[moved.id]);
+    // map changes that land at every offset after a job's first beat
+    for (int offset = 0; offset < 12; offset++) begin
+      new_map = port_map[2];
+      new_map[17:16] = new_map[17:16] ^ 2'd1;
+      job = make_job(0, 7, 40, 8, KEEP_FULL);
+      open_job(job, 0, 4'b1100);
+      while (open_queue.size() != 0 || dsp_valid)
+        @(posedge clk);
+      wait_cycles(4);
+      queue_beats(job, 1, 0);
+      while (!first_beat_cycle.exists(job.id))
+        @(posedge clk);
+      wait_cycles(offset);
+      set_port_map(2, new_map);
+      wait_idle(1000, "map change near the first beat");
+    end
+    standard_port_map();
+    job = make_job(0, 6, 40, 3, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(2000, "job after the map change");
+    standard_port_map();
+
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: interleave limit, padding, paused lines, discards
+  // ==========================================================================
+
+  task automatic test_interleave();
+    rsr_job jobs[$];
+    rsr_job job;
+    rsr_job paused;
+    rsr_job bulk;
+    beat_slot_t slot;
+
+    set_queue(0, 0, 32'h0500_0000, 4'd5);
+    for (int index = 0; index < stream_contexts; index++) begin
+      jobs.push_back(make_job(0, 0, below(64), 4 + below(5), KEEP_MIXED));
+      open_job(jobs[index], 0, 0);
+    end
+    queue_interleaved(jobs, 1);
+    wait_idle(3000, "interleave at the limit");
+    jobs.delete();
+
+    // one more than the limit: its first beat comes after every other first beat
+    for (int index = 0; index <= stream_contexts; index++) begin
+      jobs.push_back(make_job(0, 0, below(64), 4 + below(4), KEEP_MIXED));
+      open_job(jobs[index], 0, 0);
+    end
+    foreach (jobs[index]) begin
+      slot.job   = jobs[index].id;
+      slot.index = 0;
+      slot.gap   = 0;
+      first_delay[jobs[index].id] = 1;
+      beat_queue[0].push_back(slot);
+    end
+    for (int beat = 1; beat < 8; beat++)
+      foreach (jobs[index])
+        if (beat < jobs[index].beats()) begin
+          slot.job   = jobs[index].id;
+          slot.index = beat;
+          slot.gap   = below(2);
+          beat_queue[0].push_back(slot);
+        end
+    wait_idle(3000, "interleave beyond the limit");
+    jobs.delete();
+
+    // empty last beats after full beats, on staging slots full of old data
+    set_queue(0, 2, 32'h0600_0000, 4'd5);
+    job = make_job(0, 2, below(64), 80, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(3000, "filler");
+    for (int full = 1; full <= 3; full++) begin
+      job = new_job(0, 2, below(64));
+      add_beats(job, full, KEEP_FULL);
+      add_beats(job, 1, KEEP_NONE);
+      place(job);
+      send_job(job, 1, 0);
+    end
+    wait_idle(2000, "empty last beats");
+
+    // one job opens a line and pauses while another fills the staging buffer
+    set_queue(0, 1, 32'h0600_8000, 4'd5);
+    paused = new_job(0, 1, below(64));
+    paused.add_beat(random_data(), 32'h000F_FFFF);
+    add_beats(paused, 2, KEEP_MIXED);
+    place(paused);
+    bulk = make_job(0, 1, below(64), 640, KEEP_FULL);
+    open_job(paused, 0, 0);
+    open_job(bulk, 0, 0);
+    first_delay[paused.id] = 1;
+    first_delay[bulk.id]   = 1;
+    slot.job   = paused.id;
+    slot.index = 0;
+    slot.gap   = 0;
+    beat_queue[0].push_back(slot);
+    for (int beat = 0; beat < bulk.beats(); beat++) begin
+      slot.job   = bulk.id;
+      slot.index = beat;
+      beat_queue[0].push_back(slot);
+    end
+    for (int beat = 1; beat < paused.beats(); beat++) begin
+      slot.job   = paused.id;
+      slot.index = beat;
+      beat_queue[0].push_back(slot);
+    end
+    // slow the DAT lane until the staging buffer is full and tready falls
+    dat_pop_interval = 12;
+    tready_fell[0]   = 1'b0;
+    while (beat_queue[0].size() > 2 && !tready_fell[0])
+      @(posedge clk);
+    dat_pop_interval = 0;
+    if (!tready_fell[0])
+      scoreboard.fail("staging never filled while the paused line was open");
+    wait_idle(8000, "paused line");
+
+    // a tag that was never opened
+    job = make_job(0, 3, below(64), 3, KEEP_MIXED);
+    queue_beats(job, -1, 0);
+    wait_idle(2000, "unopened tag");
+    if (first_beat_stall[job.id] > 16)
+      scoreboard.fail($sformatf("tready held low %0d cycles for an unopened tag, at most 16 allowed",
+                           first_beat_stall[job.id]));
+    $display("unopened tag: first beat waited %0d cycles", first_beat_stall[job.id]);
+    job = make_job(0, 3, below(64), 3, KEEP_MIXED);
+    send_job(job, 1, 0);
+    wait_idle(2000, "job after the unopened tag");
+
+    // zero kept bytes
+    job = make_job(0, 3, below(64), 1, KEEP_NONE);
+    send_job(job, 1, 0);
+    job = make_job(0, 3, below(64), 3, KEEP_NONE);
+    send_job(job, 1, 0);
+    wait_idle(2000, "zero kept bytes");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: job opens
+  // ==========================================================================
+
+  task automatic test_opens();
+    rsr_job job;
+    rsr_job held;
+    rsr_job jobs[$];
+    int waited;
+    int opens_before;
+
+    // first beat to REQ at the partition edge, for the record
+    for (int round = 0; round < 4; round++) begin
+      job = make_job(0, 0, below(64), 4, KEEP_FULL);
+      send_job(job, 40, 0);
+      wait_idle(1000, "header");
+      $display("partition header %0d cycles", header_cycles(job));
+    end
+
+    // first beat in the cycle after its open, on a tag whose entry is stale
+    for (int round = 0; round < 4; round++) begin
+      job = make_job(0, 1, core_on_port(round), 1 + below(4), KEEP_MIXED);
+      job.tag = 8'h25;
+      send_job(job, 1, 0);
+      wait_idle(1000, "stale entry");
+    end
+
+    // first beat in the same cycle as its open
+    for (int round = 0; round < 4; round++) begin
+      job = make_job(0, 1, below(64), 1 + below(4), KEEP_MIXED);
+      open_job(job, 0, 0);
+      queue_beats(job, -1, 0);
+      wait_idle(1000, "open and first beat together");
+    end
+
+    // back-to-back one-beat jobs with their opens in between
+    set_queue(0, 2, 32'h0700_0000, 4'd7);
+    for (int index = 0; index < 64; index++) begin
+      job = make_job(0, 2, below(64), 1, KEEP_MIXED);
+      job.tag = 8'h40 + 8'(index);
+      send_job(job, 1, 0);
+    end
+    wait_idle(3000, "one-beat jobs");
+
+    // the open queue fills behind a held open, so job_ready falls
+    job = make_job(0, 3, below(64), 3, KEEP_FULL);
+    job.tag = 8'h10;
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    held = make_job(0, 3, below(64), 2, KEEP_FULL);
+    held.tag = 8'h10;
+    open_job(held, 0, 0);
+    for (int index = 0; index < 8; index++) begin
+      jobs.push_back(make_job(0, 3, below(64), 1 + below(3), KEEP_MIXED));
+      jobs[index].tag = 8'h11 + 8'(index);
+      open_job(jobs[index], 0, 0);
+    end
+    dsp_ready_fell = 1'b0;
+    waited = 0;
+    while (!dsp_ready_fell && waited < 80) begin
+      @(posedge clk);
+      waited++;
+    end
+    opens_before = 0;
+    foreach (jobs[index])
+      if (open_cycle.exists(jobs[index].id))
+        opens_before++;
+    $display("job_ready fell after %0d cycles, %0d opens behind the held one taken", waited, opens_before);
+    if (!dsp_ready_fell)
+      scoreboard.fail("job_ready stayed high behind a held open");
+    if (opens_before > 4)
+      scoreboard.fail($sformatf("%0d opens taken behind a held one, the open queue holds four", opens_before));
+    queue_beats(job, 1, 0);
+    queue_beats(held, 1, 0);
+    beat_queue[0][job.beats()].gap = 20;
+    foreach (jobs[index])
+      queue_beats(jobs[index], 1, 0);
+    wait_idle(3000, "full open queue");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: SEC-DED errors through CH_INJECT
+  // ==========================================================================
+
+  task automatic test_ecc();
+    rsr_job job;
+    bit [31:0] value;
+
+    set_queue(0, 0, 32'h0800_0000, 4'd5);
+
+    // single-bit error in the destination core field of the job table
+    job = make_job(0, 0, below(64), 4, KEEP_FULL);
+    reg_write(chan_reg(0, 'h0C), 32'h0000_0102);
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(40);
+    reg_read(chan_reg(0, 'h0C), value);
+    if (value[11:8] != 4'd0)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the job-table write", value));
+    queue_beats(job, 1, 0);
+    wait_idle(1000, "job-table single-bit error");
+    expected_status[0][ST_JT_CORR] = 1'b1;
+    $display("corrected entry: partition header %0d cycles", header_cycles(job));
+
+    // double-bit error in the job table: no lines, no record
+    job = make_job(0, 6, below(64), 3, KEEP_FULL);
+    job.set_dropped();
+    reg_write(chan_reg(0, 'h0C), 32'h0000_0209);
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(40);
+    queue_beats(job, 1, 0);
+    wait_idle(1000, "job-table double-bit error");
+    expected_status[0][ST_JT_FATAL] = 1'b1;
+
+    // single-bit error in staging bank 0
+    reg_write(chan_reg(0, 'h0C), 32'h0000_044D);
+    job = make_job(0, 0, below(64), 3, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(1000, "staging single-bit error");
+    expected_status[0][ST_ST_CORR] = 1'b1;
+    reg_read(chan_reg(0, 'h0C), value);
+    if (value[11:8] != 4'd0)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the staging write", value));
+
+    // double-bit error in staging bank 0: the line goes out empty
+    reg_write(chan_reg(0, 'h0C), 32'h0000_0882);
+    job = make_job(0, 0, below(64), 4, KEEP_FULL);
+    job.poison_line(0);
+    send_job(job, 1, 0);
+    wait_idle(1000, "staging double-bit error");
+    expected_status[0][ST_ST_FATAL] = 1'b1;
+
+    // the interrupt follows the enabled status bits
+    if (cfg_irq !== 1'b0)
+      scoreboard.fail($sformatf("cfg_irq is %b with CH_IRQ_EN clear", cfg_irq));
+    reg_write(chan_reg(0, 'h04), 32'h0000_2000);
+    wait_cycles(4);
+    if (cfg_irq !== 1'b1)
+      scoreboard.fail("cfg_irq low with ST_FATAL set and enabled");
+    reg_write(chan_reg(0, 'h00), 32'h0000_2000);
+    expected_status[0][ST_ST_FATAL] = 1'b0;
+    wait_cycles(4);
+    if (cfg_irq !== 1'b0)
+      scoreboard.fail("cfg_irq high after ST_FATAL was cleared");
+    reg_write(chan_reg(0, 'h04), 32'h0000_0000);
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: reset in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset();
+    rsr_job    job;
+    rsr_job    first_job;
+    bit [31:0] value;
+
+    set_queue(0, 0, 32'h0A00_0000, 4'd6);
+    for (int index = 0; index < 8; index++) begin
+      job = make_job(0, 0, below(64), 4 + below(20), KEEP_MIXED);
+      send_job(job, 1, 1);
+    end
+    wait_cycles(120);
+
+    // reset in the middle of the traffic
+    @(posedge clk);
+    rst_n <= 1'b0;
+    flush_drivers = 1'b1;
+    wait_cycles(4);
+    reset_shadow();
+    wait_cycles(12);
+
+    // job link, engine and register port in the first cycle after release
+    first_job = make_job(0, 0, 5, 6, KEEP_FULL);
+    @(negedge clk);
+    flush_drivers = 1'b0;
+    open_job(first_job, 0, 0);
+    queue_beats(first_job, -1, 0);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    reg_read(chan_reg(0, 'h10), value);
+    if (value != {16'h5253, 8'd0, 8'(stream_contexts)})
+      scoreboard.note("first_cfg", $sformatf("CH_ID read in the first cycle after reset returns 0x%08h", value));
+    wait_idle(2000, "job after reset");
+    reg_check(queue_reg(0, 0, 4), 32'd4, "Q_SIZE after reset");
+    reg_check(16'h00F0, 32'd0, "port map after reset");
+
+    // normal traffic again
+    standard_port_map();
+    set_queue(0, 1, 32'h0A00_1000, 4'd6);
+    for (int index = 0; index < 6; index++) begin
+      job = make_job(0, 1, below(64), 1 + below(12), KEEP_MIXED);
+      send_job(job, 1, 1);
+    end
+    wait_idle(4000, "traffic after reset");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: feedthrough under traffic
+  // ==========================================================================
+
+  task automatic test_feedthrough();
+    rsr_job job;
+    set_queue(0, 0, 32'h0B00_0000, 4'd6);
+    for (int index = 0; index < 12; index++) begin
+      job = make_job(0, 0, below(64), 1 + below(10), KEEP_MIXED);
+      send_job(job, 1, 1);
+    end
+    wait_idle(4000, "feedthrough traffic");
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(10);
+    reset_shadow();
+    rst_n <= 1'b1;
+    wait_cycles(10);
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    for (int chan = 0; chan < 8; chan++) begin
+      eng_tvalid[chan] = 1'b0;
+      eng_tdata[chan]  = '0;
+      eng_tkeep[chan]  = '0;
+      eng_tid[chan]    = '0;
+      eng_tlast[chan]  = 1'b0;
+    end
+    dsp_valid   = 1'b0;
+    dsp_data    = '0;
+    out_req_crd = 1'b0;
+    out_dat_crd = 1'b0;
+    cfg_valid   = 1'b0;
+    cfg_write   = 1'b0;
+    cfg_addr    = '0;
+    cfg_wdata   = '0;
+    thru_fwd_in = '0;
+    thru_bwd_in = '0;
+    cycle       = 0;
+    xbar_delay  = 1;
+    next_frame  = 32'h0001_0000;
+    outstanding_limit = 32;
+    scoreboard       = new();
+    rng_state   = 32'h2545_F491;
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
+    if ($value$plusargs("max_failures=%d", seed))
+      scoreboard.max_failures = seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "burst";
+
+    start_up();
+    case (test_name)
+      "burst":       test_burst();
+      "workload":    test_burst();
+      "order":       test_order();
+      "interleave":  test_interleave();
+      "opens":       test_opens();
+      "ecc":         test_ecc();
+      "reset":       test_reset();
+      "feedthrough": test_feedthrough();
+      default:       scoreboard.fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_idle(2000, "end of run");
+    $display("run %s: %0d lines and %0d completion records checked in %0d cycles",
+             test_name, scoreboard.lines_checked, scoreboard.records_checked, cycle);
+    if (scoreboard.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", scoreboard.failures);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #8000;
+    $display("BENCH FAIL watchdog: run %s still going after 8 us (%0d cycles): %s",
+             test_name, cycle, scoreboard.summary());
+    $finish;
+  end
+
+endmodule
