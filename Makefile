@@ -1,0 +1,139 @@
+# ============================================================================
+# Makefile
+# Builds and checks Otley-RSR from RTL to layout
+# ============================================================================
+
+THREADS ?= 4
+LEVELS  := rsr_channel otley_rsr
+
+# Layout stages that the flow reaches today, and the last placed database
+LAST_STAGE          ?= place
+rsr_channel_LAST_DEF ?= build/rsr_channel/layout/2_place.def
+otley_rsr_LAST_DEF   ?= build/otley_rsr/layout/2_place.def
+
+LAYOUT_THREADS := $(THREADS)
+export THREADS
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all longlife bench signoff ci FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call content_hash,EXTRA) in a recipe whose prerequisites are the inputs.
+# The stamp is rewritten only when the inputs' content or EXTRA changes, so
+# a target that depends on it is redone on content, never on dates.
+define content_hash
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.tmp
+@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+rsr_channel_RTL := $(call design_files,designs/rsr_channel.json)
+otley_rsr_RTL   := $(call design_files,designs/otley_rsr.json)
+
+# Until the partition's RTL lands, a port-only stand-in in build/ takes its
+# place, so that the partition can be floorplanned and the top linked.
+ifeq ($(wildcard rtl/rsr_channel.v),)
+rsr_channel_RTL := $(wildcard $(rsr_channel_RTL)) build/rsr_channel/stub/rsr_channel.v
+otley_rsr_RTL   := $(wildcard $(otley_rsr_RTL)) build/rsr_channel/stub/rsr_channel.v
+endif
+
+# ----------------------------------------------------------------------------
+# Long-life set-up
+# ----------------------------------------------------------------------------
+
+KIT_LIBERTY    := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*.lib*))
+LONGLIFE_FILES := build/longlife/longlife.sdc build/longlife/corners.tcl build/longlife/corners.mk
+
+build/longlife/inputs.hash: scripts/longlife.tcl $(KIT_LIBERTY) FORCE
+	$(call content_hash,longlife)
+
+build/longlife/longlife.stamp: build/longlife/inputs.hash
+	tclsh scripts/longlife.tcl build/longlife
+	touch $@
+
+$(LONGLIFE_FILES): build/longlife/longlife.stamp ;
+
+longlife: build/longlife/longlife.stamp
+
+-include build/longlife/corners.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis, layout and equivalence
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include tools/layout.mk
+include flow/flow.mk
+-include model/model.mk
+
+all: longlife $(foreach level,$(LEVELS),$(level)-synth $(level)-$(LAST_STAGE))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Early checks on the placed database, else on the synthesized netlist
+define signoff_level
+$(1)-bench: longlife
+	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff-bench/$(1)
+
+$(1)-early: longlife
+	signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff-early/$(1) \
+	    --early $$(if $$(wildcard $$($(1)_LAST_DEF)),$$($(1)_LAST_DEF),build/$(1)/synth/netlist.v)
+
+.PHONY: $(1)-bench $(1)-early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+bench: $(foreach level,$(LEVELS),$(level)-bench)
+
+# The partition is signed off whole before the top that holds it
+signoff: all
+	signoff run signoff/rsr_channel.toml -j $(THREADS)
+	signoff run signoff/otley_rsr.toml -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_STEPS := longlife rsr_channel-bench otley_rsr-bench \
+            rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views \
+            otley_rsr-synth otley_rsr-floorplan otley_rsr-place \
+            rsr_channel-early otley_rsr-early \
+            rsr_channel-check otley_rsr-check \
+            rsr_channel-eqcheck otley_rsr-eqcheck
+
+# Every step runs, whatever failed before it, and each log is kept
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	        tail -n 25 build/ci/$$step.log; \
+	    fi; \
+	    echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

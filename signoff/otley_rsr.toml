@@ -1,0 +1,201 @@
+# ============================================================================
+# otley_rsr.toml
+# Top-level sign-off configuration
+# ============================================================================
+
+include = "signoff/otley_rsr.limits.toml"
+design  = "designs/otley_rsr.json"
+
+[files]
+synth = "build/otley_rsr/synth/netlist.v"
+def   = "build/otley_rsr/final.def"
+gds   = "build/otley_rsr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/otley_rsr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/otley_rsr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# fabric reset, released synchronously and timed like the bus
+[[timing.port]]
+name      = "fab_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# scan ports, half the faster clock's period
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3448]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.3448]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# scan shift keeps the functional budgets
+[[timing.port]]
+name      = "eng*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.31]
+output_ns = [0.0, 0.31]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "dsp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.31]
+output_ns = [0.0, 0.31]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "msh*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.345]
+output_ns = [0.0, 0.345]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "fab_irq"
+modes     = ["shift"]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "fab_rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# scan ports, half the shift period
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# clocks, resets and test controls
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Hardened partition and macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "rsr_channel"
+lef  = "build/rsr_channel/views/rsr_channel.lef"
+gds  = "build/rsr_channel/final.gds"
+lib  = { slow = "build/rsr_channel/views/rsr_channel_slow.lib", typical = "build/rsr_channel/views/rsr_channel_typical.lib", fast = "build/rsr_channel/views/rsr_channel_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asserted asynchronously and enters the reset synchronizer as data"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds the synchronized reset inactive during shift"
+
+# ----------------------------------------------------------------------------
+# Register handshake between clk and fab_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_subordinate.request_q"]
+reason = "request toggle of a main-domain register access, fabric to main"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_subordinate.address_q", "u_regs.u_subordinate.write_q", "u_regs.u_subordinate.wdata_q"]
+reason = "held from the request toggle until its acknowledge returns, and read after the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_config.ack_q"]
+reason = "acknowledge toggle of a register access, main to fabric"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_config.error_q", "u_regs.u_config.rdata_q"]
+reason = "held from the acknowledge toggle until the next request, and read after the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_config.reset_q"]
+reason = "main domain out of reset, a level read by the fabric side for STATUS and the error responses"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_config.irq_any_q"]
+reason = "interrupt summary, a level that drives fab_irq"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
