@@ -318,7 +318,8 @@ sequence number, the slot, and the core, level and port of the job.
 +-----------+--------+------------------------------------------------------+
 
 ``DATA_ERROR`` means that a staged line of the job had an uncorrectable error.
-Such a line is sent with all byte enables 0 and zero data.
+Such a line is sent with all byte enables 0 and zero data, and the record
+carries the job's CRC and byte count as received.
 
 The record of queue ``q`` with ring index ``i`` is written by a completion
 write to line address ``(Q_BASE + (i mod 2^Q_SIZE) / 4) * 64``, modulo 2^32 in
@@ -364,7 +365,10 @@ job's ``tlast`` beat is accepted.
 
 A job is outstanding from its open until its record is written. The
 dispatcher keeps at most 32 jobs outstanding per channel queue and at most
-192 per channel. Each finished job parks its record in a line slot until its
+192 per channel, and opens a tag again only once the record of the tag's
+previous job has been written. An open held under section 5.2 holds the opens
+behind it, so a reopen of a tag whose job is still in progress could make
+another tag's first beat wait past its 16 cycles and be discarded. Each finished job parks its record in a line slot until its
 turn, so with more outstanding jobs the parked records can take the slots
 that the oldest job still needs, and the channel stops.
 
@@ -392,8 +396,9 @@ reach a port in any order. The block keeps these rules:
    its previous transaction has left.
 3. All transactions of a job use one port.
 4. A completion write is sent only after the second DAT flit of the job's last
-   line has left, and the completion writes of one channel queue are sent in
-   sequence order.
+   line has left, and the completion writes of one channel queue leave the
+   channel in sequence order. At the pins that order holds among the writes
+   that use one port.
 5. A completion write never overtakes the ring's free space (section 7.4).
 
 The two DAT flits of a transaction leave in order, first half first, but DAT
@@ -474,7 +479,8 @@ Channel ``c`` has its registers at ``0x1000 + c * 0x100``.
 | +0x4C + 0x10 q    | ``Q_TAIL``     | main   | RO     | [15:0] next entry the block writes  |
 +-------------------+----------------+--------+--------+-------------------------------------+
 
-Registers reset to 0 unless stated. ``Q_SIZE`` values below 2 are taken as 2.
+Registers reset to 0 unless stated. ``Q_SIZE`` values below 2 are taken as 2
+and read back as written.
 
 7.3 Channel status
 ------------------
@@ -542,6 +548,9 @@ bank 0, and clears its arming bit when the write is made.
 | 10     | flip the indexed data bit of the next bank-0 staging write  |
 +--------+-------------------------------------------------------------+
 | 11     | flip the indexed data bit and the one above it, modulo 256  |
++--------+-------------------------------------------------------------+
+| 12     | flip the stored upper-half-empty flag of the next bank-0    |
+|        | staging write, after its check code is computed             |
 +--------+-------------------------------------------------------------+
 
 8 Resets and test mode
@@ -658,7 +667,9 @@ partition starts with four credits on each lane after reset. The crossbar
 returns a lane credit when a flit leaves its input queue for a port. The
 partition's copy of the core-to-port map is written through ``cfg_`` at
 addresses 0xF0 to 0xFC, which the top broadcasts to every channel when software
-writes ``PORT_MAP0`` to 3. Only one ``cfg_`` request is outstanding at a time.
+writes ``PORT_MAP0`` to 3. Only one ``cfg_`` request is outstanding at a time, and ``cfg_valid`` must
+stay low while ``rst_n`` is low and in the first two cycles after it rises,
+because the port has no ready.
 
 The feedthrough carries the neighbour's bundles in the bit order below, so that
 each feedthrough bit stands at the height of the matching own port.
