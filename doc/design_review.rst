@@ -10,8 +10,10 @@ Otley-RSR design review record
 The plan of Otley-RSR was reviewed before design work by reviewers who had
 taken no part in it and who had only the requirements and the plan. Each
 finding below was shown with a concrete failing case, and the plan was fixed
-as stated. Later changes to the architecture were reviewed in the same way and
-are entered after the first review.
+as stated. The changes that the design later made to the architecture were
+given to a reviewer who had taken no part in them, with the requirements, the
+plan and the interface specification, and its findings are entered after the
+first review's.
 
 1 Severity and cover
 ====================
@@ -301,7 +303,97 @@ outcome are listed below.
      - timing of the fabric domain at the top, and its entry in
        signoff/pending
 
-5 Summary of cover
+5 Review of the architecture changes
+====================================
+
+The changes reviewed were the 380-bit bundles, records parked in staging
+slots with the dispatcher's new limits, the per-row pipelining of the top
+with its extra header cycle and five-entry open queues, the reset tree, and
+the staging flags. The findings and their present state are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 8 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - kind
+     - covered by
+   * - DR-21
+     - An open accepted in the same cycle as its job's first beat reaches the
+       partition two or more cycles later, after the added dispatcher stage,
+       so the REQ reaches the east pin after more than 10 cycles.
+     - major
+     - The header bound is stated for an open that leads its first beat by
+       at least 4 cycles; a later open delays the REQ by the difference.
+     - bench
+     - ``+test=opens`` measures the bound at that lead
+   * - DR-22
+     - Two channels on one port, each with 250 four-beat jobs of one line.
+       Each waiting job holds two slots (its line and its parked record), the
+       16-slot reserve is reached near cycle 960, and acceptance falls to
+       about 980 beats in 1,000 cycles.
+     - major
+     - Open. Keeping records out of the line slots (the requirements park
+       them in the reorder table) removes it. Listed as a weakness.
+     - bench
+     - not yet covered
+   * - DR-23
+     - The reorder word holds a slot pointer with no check code. One flipped
+       slot bit sends another job's line or record to this queue's ring and
+       frees a slot that is still queued.
+     - critical after an upset
+     - Open. SEC-DED over the reorder word, and a stopped queue on an
+       uncorrectable error.
+     - bench
+     - not yet covered
+   * - DR-24
+     - A bank-0 error armed by ``CH_INJECT`` can hit a parked record, whose
+       outcome was not defined.
+     - major
+     - The arming bits act on line writes only.
+     - bench
+     - ``+test=ecc``
+   * - DR-25
+     - The staging word and its flags were not described, so the outcome of
+       a flipped flag could not be predicted.
+     - minor
+     - The interface specification, section 4.7, gives the word and the
+       outcomes.
+     - bench
+     - ``+test=ecc`` with ``CH_INJECT`` bit 12
+   * - DR-26
+     - A configuration request in flight when ``rst_n`` falls keeps
+       ``cfg_valid`` high for up to two cycles while the partition is in
+       reset, against the partition's rule.
+     - minor
+     - ``cfg_valid`` is ignored in reset and must be low in the two cycles
+       after release.
+     - bench
+     - partition ``+test=reset``
+   * - DR-27
+     - An AHB write that reaches the main side as ``rst_n`` falls is applied
+       and ends OKAY before the reset acts, against a rule that allowed no
+       window.
+     - minor
+     - The window of 6 ``clk`` cycles is stated, and the effect is cleared
+       by the reset.
+     - bench
+     - ``+test=main_reset``
+   * - DR-28
+     - The requirements park completion records in the 256x64 reorder table,
+       but a 16-byte record does not fit its word and the design parks it in
+       a staging slot.
+     - major
+     - Open: a departure from the requirements. The record body can be held
+       in the job-table word of its tag, which the tag-reuse rule leaves free
+       until the record is written, with the rest in the reorder word.
+     - --
+     - listed as pending
+
+6 Summary of cover
 ==================
 
 The rows are covered as shown below.

@@ -327,6 +327,35 @@ the line address, in bytes
 ``16 * (i mod 4)`` to ``16 * (i mod 4) + 15`` of that line. Only those 16 byte
 enables are 1. The REQ of a completion write carries the job's core and level.
 
+4.7 Staging word
+----------------
+
+Each staging bank stores 32 bytes of a line in its two 256x128 macros and a
+34-bit check word in its 256x34 macro.
+
++-----------+------------------------------------------------------------------+
+| bits      | content                                                          |
++===========+==================================================================+
+| [7:0]     | SEC-DED code 0 over data bits [63:0] and the empty flag          |
++-----------+------------------------------------------------------------------+
+| [15:8]    | code 1 over data bits [127:64] and the reserved flag             |
++-----------+------------------------------------------------------------------+
+| [23:16]   | code 2 over data bits [191:128]                                  |
++-----------+------------------------------------------------------------------+
+| [31:24]   | code 3 over data bits [255:192]                                  |
++-----------+------------------------------------------------------------------+
+| [32]      | empty flag: in bank 0, the upper half of the line is padding     |
++-----------+------------------------------------------------------------------+
+| [33]      | reserved flag, written 0 (the plan's poisoned flag, which has no |
+|           | source at the ports)                                             |
++-----------+------------------------------------------------------------------+
+
+A single flipped empty flag (``CH_INJECT`` bit 12) is corrected, the line goes
+out unchanged and ``CH_STATUS.ST_CORR`` is set. With bit 10 armed in the same
+write on a data bit of [63:0], code 0 sees two errors, the line goes out with
+byte enables 0 and the record carries ``DATA_ERROR``. The bank-0 arming bits
+act on line writes only, never on a parked record.
+
 5 Job opens
 ===========
 
@@ -408,7 +437,9 @@ the block sends at least 3,900 DAT flits in 1,000 cycles over its four ports.
 
 From the first beat of a job that carries a kept byte, accepted at an ``eng``
 pin, to the REQ of its first line at a mesh pin, at most 10 cycles pass
-without contention.
+without contention, for a job whose open was accepted at the ``dsp_`` pins at
+least 4 cycles before that beat. An open that comes later delays the REQ by
+the difference.
 
 6.2 Link state
 --------------
@@ -433,7 +464,9 @@ ignored, both with OKAY. Registers of the main domain take several wait states
 
 While the main domain is in reset, every access to a main-domain register ends
 with an ERROR response, and so does one that was in flight when that reset was
-asserted. Fabric-domain registers answer normally. The fabric side sees the main domain out
+asserted and had not reached the main domain's registers. An access that
+reaches them in the first 6 ``clk`` cycles after ``rst_n`` falls, before the
+reset acts, can end with OKAY, and its effect is then cleared by the reset. Fabric-domain registers answer normally. The fabric side sees the main domain out
 of reset about 2 ``clk`` and 3 ``fab_clk`` cycles after ``rst_n`` rises, and
 until then main-domain accesses still end with ERROR. At power-up both resets
 must be asserted together for at least 3 ``fab_clk`` cycles. A read of a
@@ -514,8 +547,8 @@ Queue ``q`` of a channel owns a ring of ``2^Q_SIZE`` entries of 16 bytes at
 line address ``Q_BASE``. The block writes entry ``Q_TAIL`` and then increments
 ``Q_TAIL``. Software reads entries from ``Q_HEAD`` and writes ``Q_HEAD`` to free
 them. The ring is full when ``(Q_TAIL - Q_HEAD) mod 2^16`` equals
-``2^Q_SIZE``. While it is full, the records of that queue wait in the reorder
-table, and other queues go on. Software must not write ``Q_BASE`` or ``Q_SIZE``
+``2^Q_SIZE``. While it is full, the records of that queue stay parked, and
+other queues go on. Software must not write ``Q_BASE`` or ``Q_SIZE``
 while records of that queue are outstanding, and must move ``Q_HEAD`` only
 forward and never past ``Q_TAIL``. Any other write is taken as written, and the
 full test then uses the new value.
@@ -667,8 +700,8 @@ partition starts with four credits on each lane after reset. The crossbar
 returns a lane credit when a flit leaves its input queue for a port. The
 partition's copy of the core-to-port map is written through ``cfg_`` at
 addresses 0xF0 to 0xFC, which the top broadcasts to every channel when software
-writes ``PORT_MAP0`` to 3. Only one ``cfg_`` request is outstanding at a time, and ``cfg_valid`` must
-stay low while ``rst_n`` is low and in the first two cycles after it rises,
+writes ``PORT_MAP0`` to 3. Only one ``cfg_`` request is outstanding at a time. ``cfg_valid`` is ignored
+while ``rst_n`` is low and must be low in the first two cycles after it rises,
 because the port has no ready.
 
 The feedthrough carries the neighbour's bundles in the bit order below, so that

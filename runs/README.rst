@@ -1,0 +1,23 @@
+.. ======================================================================
+.. README.rst
+.. Table of layout and sign-off runs
+.. ======================================================================
+
+==============
+Otley-RSR runs
+==============
+
+Each run that decided something is listed below with the stage it reached.
+Slacks are at the slow corner with the long-life derates, hold at the fast
+corner. Overflow is the global router's total, DRC the router's count. A dash
+marks a figure that the stage does not give. Each run has a record in this
+folder that gives its cause, fix and report lines.
+
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| run | commit     | level          | stage     | WNS (ps) | TNS (ns)  | hold   | overflow | DRC | area (um2)  |
++=====+============+================+===========+==========+===========+========+==========+=====+=============+
+| R01 | c94b08a    | ``rsr_channel``| placement | -2,268.6 | -2,170    | --     | 0        | --  | 42,770 die  |
+|     | (before)   |                |           |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R01 | a728392    | ``otley_rsr``  | placement | -1,977.7 | -3,276    | --     | 23,458   | --  | 491,460 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
