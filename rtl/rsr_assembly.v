@@ -80,7 +80,7 @@ module rsr_assembly #(
     output wire [7:0]    record_job,
     input  wire          record_take,
 
-    output reg           hold
+    output wire          hold
 );
 
     localparam CONTEXTS = STREAM_CONTEXTS;
@@ -742,13 +742,20 @@ module rsr_assembly #(
         end
     end
 
+    // The CRC queue holds tready straight from its count, a cycle sooner
+    // than through a register, so it holds at one entry more for the same
+    // room behind the beats still in flight
+    reg info_hold;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            hold <= 1'b0;
+            info_hold <= 1'b0;
         end else begin
-            hold <= (crc_count >= 4'd3) | (info_count >= 5'd6);
+            info_hold <= (info_count >= 5'd6);
         end
     end
+
+    assign hold = (crc_count >= 4'd4) | info_hold;
 
     // ------------------------------------------------------------------------
     // CRC pipeline: two half terms, joined term, fold, trim of the padding

@@ -91,6 +91,7 @@ module rsr_channel #(
     wire         inject_table_double;
     wire         inject_staging_single;
     wire         inject_staging_double;
+    wire         inject_staging_flag;
     wire         inject_table_done;
     wire         inject_staging_done;
 
@@ -319,6 +320,7 @@ module rsr_channel #(
         .record_ready  (staging_record_ready),
         .inject_single (inject_staging_single),
         .inject_double (inject_staging_double),
+        .inject_flag   (inject_staging_flag),
         .inject_index  (inject_index),
         .inject_done   (inject_staging_done),
         .read_allowed  (read_allowed),
@@ -525,6 +527,7 @@ module rsr_channel #(
         .inject_table_double     (inject_table_double),
         .inject_staging_single   (inject_staging_single),
         .inject_staging_double   (inject_staging_double),
+        .inject_staging_flag     (inject_staging_flag),
         .inject_table_done       (inject_table_done),
         .inject_staging_done     (inject_staging_done)
     );

@@ -43,6 +43,7 @@ module rsr_channel_regs #(
     output wire          inject_table_double,
     output wire          inject_staging_single,
     output wire          inject_staging_double,
+    output wire          inject_staging_flag,
     input  wire          inject_table_done,
     input  wire          inject_staging_done
 );
@@ -86,7 +87,7 @@ module rsr_channel_regs #(
 
     reg [13:0] status;
     reg [13:0] enable;
-    reg [11:0] inject;
+    reg [12:0] inject;
     reg [31:0] base   [0:7];
     reg [3:0]  size   [0:7];
     reg [15:0] head   [0:7];
@@ -99,7 +100,7 @@ module rsr_channel_regs #(
         if (!rst_n) begin
             status   <= 14'd0;
             enable   <= 14'd0;
-            inject   <= 12'd0;
+            inject   <= 13'd0;
             port_map <= 128'd0;
             for (q = 0; q < 8; q = q + 1) begin
                 base[q] <= 32'd0;
@@ -119,13 +120,13 @@ module rsr_channel_regs #(
             end
 
             if (write_strobe && request_addr == 8'h0C) begin
-                inject <= request_data[11:0];
+                inject <= request_data[12:0];
             end else begin
                 if (inject_table_done) begin
                     inject[9:8] <= 2'b00;
                 end
                 if (inject_staging_done) begin
-                    inject[11:10] <= 2'b00;
+                    inject[12:10] <= 3'b000;
                 end
             end
 
@@ -158,6 +159,7 @@ module rsr_channel_regs #(
     assign inject_table_double   = inject[9];
     assign inject_staging_single = inject[10];
     assign inject_staging_double = inject[11];
+    assign inject_staging_flag   = inject[12];
 
     // ------------------------------------------------------------------------
     // Read data and answer
@@ -181,7 +183,7 @@ module rsr_channel_regs #(
                 8'h00:   read_value = {18'd0, status};
                 8'h04:   read_value = {18'd0, enable};
                 8'h08:   read_value = jobs_written;
-                8'h0C:   read_value = {20'd0, inject};
+                8'h0C:   read_value = {19'd0, inject};
                 8'h10:   read_value = {IDENTITY, 8'd0, STREAM_CONTEXTS[7:0]};
                 default: read_value = 32'd0;
             endcase

@@ -5,7 +5,8 @@
 
 module rsr_fifo_gated #(
     parameter WIDTH       = 8,
-    parameter DEPTH_BITS  = 2
+    parameter DEPTH_BITS  = 2,
+    parameter DEPTH       = 1 << DEPTH_BITS
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
@@ -18,7 +19,7 @@ module rsr_fifo_gated #(
     output reg  [DEPTH_BITS:0]   count
 );
 
-    localparam DEPTH = 1 << DEPTH_BITS;
+    localparam [DEPTH_BITS-1:0] LAST = DEPTH - 1;
 
     wire [WIDTH-1:0]      entries [0:DEPTH-1];
     reg  [DEPTH_BITS-1:0] read_pointer;
@@ -31,10 +32,10 @@ module rsr_fifo_gated #(
             count         <= {(DEPTH_BITS + 1){1'b0}};
         end else begin
             if (push) begin
-                write_pointer <= write_pointer + 1'b1;
+                write_pointer <= (write_pointer == LAST) ? {DEPTH_BITS{1'b0}} : write_pointer + 1'b1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 1'b1;
+                read_pointer <= (read_pointer == LAST) ? {DEPTH_BITS{1'b0}} : read_pointer + 1'b1;
             end
             count <= count + {{DEPTH_BITS{1'b0}}, push} - {{DEPTH_BITS{1'b0}}, pop};
         end

@@ -79,14 +79,16 @@ module rsr_ingress #(
     reg  [1:0]   queue_count;
     reg          queue_read;
     reg          queue_write;
+    reg  [7:0]   head_tid;
     wire [255:0] entry_data [0:1];
     wire [31:0]  entry_keep [0:1];
     wire [7:0]   entry_tid  [0:1];
     wire         entry_last [0:1];
 
-    wire accept = eng_tvalid & eng_tready;
     wire pop;
 
+    // The free entry is loaded in every cycle in which tready is high, with
+    // or without a beat, which keeps eng_tvalid off the clock gate enables
     genvar e;
     generate
         for (e = 0; e < 2; e = e + 1) begin : g_entry
@@ -98,7 +100,7 @@ module rsr_ingress #(
 
             rsr_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (accept & (queue_write == e)),
+                .enable    (eng_tready & (queue_write == e)),
                 .test_mode (test_mode),
                 .gated_clk (entry_clk)
             );
@@ -119,11 +121,19 @@ module rsr_ingress #(
 
     wire [255:0] head_data  = entry_data[queue_read];
     wire [31:0]  head_keep  = entry_keep[queue_read];
-    wire [7:0]   head_tid   = entry_tid[queue_read];
     wire         head_last  = entry_last[queue_read];
     wire         head_valid = (queue_count != 2'd0);
 
-    wire [1:0] queue_count_next = queue_count + {1'b0, accept} - {1'b0, pop};
+    // eng_tvalid and pop are the last selects of every update, because the
+    // pin arrives late and pop follows the tag lookups. After a pop the
+    // queue holds one beat at most, so tready stays high.
+    wire       read_next   = queue_read ^ pop;
+    wire [1:0] count_idle  = pop ? (queue_count - 2'd1) : queue_count;
+    wire [1:0] count_taken = pop ? queue_count : (queue_count + 2'd1);
+    wire       room_idle   = pop | (queue_count != 2'd2);
+    wire       room_taken  = pop | (queue_count == 2'd0);
+    wire [1:0] count_after = eng_tready ? count_taken : count_idle;
+    wire       room_after  = eng_tready ? room_taken : room_idle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -132,11 +142,21 @@ module rsr_ingress #(
             queue_write <= 1'b0;
             eng_tready  <= 1'b0;
         end else begin
-            queue_count <= queue_count_next;
-            queue_read  <= queue_read ^ pop;
-            queue_write <= queue_write ^ accept;
-            eng_tready  <= (queue_count_next != 2'd2) & ~hold;
+            queue_count <= eng_tvalid ? count_after : count_idle;
+            queue_read  <= read_next;
+            queue_write <= eng_tvalid ? (queue_write ^ eng_tready) : queue_write;
+            eng_tready  <= (eng_tvalid ? room_after : room_idle) & ~hold;
         end
+    end
+
+    // Tag of the next head, kept in a register of its own so that the tag
+    // lookups start from a flip-flop and not from the queue's select. After
+    // a pop the head is the other entry or the beat at the pins.
+    wire [7:0] tid_popped = (queue_count == 2'd2) ? entry_tid[~queue_read] : eng_tid;
+    wire [7:0] tid_kept   = (queue_count == 2'd0) ? eng_tid : head_tid;
+
+    always @(posedge clk) begin
+        head_tid <= pop ? tid_popped : tid_kept;
     end
 
     // ------------------------------------------------------------------------
@@ -167,7 +187,8 @@ module rsr_ingress #(
     reg  [2:0]  open_count;
     reg         open_eligible;
 
-    wire [7:0]  first_tag   = open_queue_tag[open_read];
+    reg  [7:0]  first_tag;
+    reg  [7:0]  first_reorder;
     wire [56:0] first_entry = open_queue_entry[open_read];
     wire        open_full   = (open_count == 3'd4);
     wire        table_write;
@@ -188,7 +209,8 @@ module rsr_ingress #(
                 open_read <= open_read + 2'd1;
             end
             open_count <= open_count_next;
-            job_ready  <= (open_count_next + {2'b00, job_valid & job_ready}) <= 3'd3;
+            job_ready  <= job_valid ? ((open_count_next + {2'b00, job_ready}) <= 3'd3) :
+                                      (open_count_next <= 3'd3);
         end
     end
 
@@ -199,14 +221,31 @@ module rsr_ingress #(
         end
     end
 
+    // Tag and reorder entry of the oldest open in registers of their own,
+    // which keeps the queue's select off the eligibility lookups
+    wire [1:0]  open_second    = open_read + 2'd1;
+    wire [7:0]  open_reorder   = {open_entry[10:8], open_entry[15:11]};
+    wire [7:0]  second_reorder = {open_queue_entry[open_second][10:8],
+                                  open_queue_entry[open_second][15:11]};
+
+    always @(posedge clk) begin
+        if (table_write) begin
+            first_tag     <= (open_count >= 3'd2) ? open_queue_tag[open_second] : open_tag;
+            first_reorder <= (open_count >= 3'd2) ? second_reorder : open_reorder;
+        end else if (open_count == 3'd0) begin
+            first_tag     <= open_tag;
+            first_reorder <= open_reorder;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Tag state
     // ------------------------------------------------------------------------
 
     // opened: the tag has a table entry or a job that has not ended
     // started: the tag has a job past its first beat
-    // Updates are registered first and written one cycle later; lookups
-    // see them through a bypass.
+    // Updates are registered first and written one cycle later. A lookup
+    // reads the vector and then applies the update still in its register.
     reg  [255:0] opened;
     reg  [255:0] started;
 
@@ -217,26 +256,20 @@ module rsr_ingress #(
     reg          open_update;
     reg  [7:0]   open_update_tag;
 
-    wire [255:0] started_now;
-    wire [255:0] opened_now;
+    wire head_beat_hit = beat_update & (beat_update_tid == head_tid);
+    wire head_open_hit = open_update & (open_update_tag == head_tid);
+    wire head_started  = head_beat_hit ? beat_update_started : started[head_tid];
+    wire head_opened   = ~(head_beat_hit & beat_update_close) &
+                         (head_open_hit | opened[head_tid]);
 
-    genvar t;
-    generate
-        for (t = 0; t < 256; t = t + 1) begin : g_tag
-            wire beat_hit = beat_update & (beat_update_tid == t);
-            wire open_hit = open_update & (open_update_tag == t);
-
-            assign started_now[t] = beat_hit ? beat_update_started : started[t];
-            assign opened_now[t]  = (beat_hit & beat_update_close) ? 1'b0 :
-                                    (open_hit | opened[t]);
-        end
-    endgenerate
+    wire first_beat_hit = beat_update & (beat_update_tid == first_tag);
+    wire first_open_hit = open_update & (open_update_tag == first_tag);
+    wire first_started  = first_beat_hit ? beat_update_started : started[first_tag];
+    wire first_opened   = ~(first_beat_hit & beat_update_close) &
+                          (first_open_hit | opened[first_tag]);
 
     reg  [STREAM_CONTEXTS-1:0] context_busy;
     reg  [7:0]                 context_tag [0:STREAM_CONTEXTS-1];
-
-    wire head_started = started_now[head_tid];
-    wire head_opened  = opened_now[head_tid];
 
     reg  [STREAM_CONTEXTS-1:0] head_match;
     reg  [CONTEXT_BITS-1:0]    match_index;
@@ -274,9 +307,13 @@ module rsr_ingress #(
     wire case_unopened = head_valid & ~head_started & ~head_opened;
 
     // The open queue writes the table in a cycle without a first-beat read,
-    // or at once when it is full or a beat is waiting for its open
+    // or at once when it is full or a beat is waiting for its open. Only a
+    // beat that matches a context counts as one without a read, which keeps
+    // the tag lookups off the table address.
+    wire head_in_context = |head_match;
+
     assign table_write = open_eligible &
-                         (open_full | ~head_valid | head_waiting | head_started);
+                         (open_full | ~head_valid | head_waiting | head_in_context);
 
     wire timeout = case_unopened & (wait_cycles == 4'd15) &
                    ~(table_write & (first_tag == head_tid));
@@ -344,25 +381,25 @@ module rsr_ingress #(
         end
     end
 
+    // A free context follows the head's tag, so the one that the head takes
+    // already holds it
     always @(posedge clk) begin
         for (c = 0; c < STREAM_CONTEXTS; c = c + 1) begin
-            if (with_context && free_index == c[CONTEXT_BITS-1:0]) begin
+            if (!context_busy[c]) begin
                 context_tag[c] <= head_tid;
             end
         end
     end
 
     // Eligibility of the oldest open, one cycle ahead of its write
-    wire [7:0] first_reorder = {first_entry[10:8], first_entry[15:11]};
-
     always @(posedge clk) begin
         if (!rst_n) begin
             open_eligible <= 1'b0;
         end else begin
             open_eligible <= (open_count != 3'd0) & ~table_write &
-                             ~opened_now[first_tag] & ~started_now[first_tag] &
+                             ~first_opened & ~first_started &
                              ~reserved[first_reorder] &
-                             ~(timeout & (head_tid == first_tag));
+                             ~(head_valid & (wait_cycles == 4'd15) & (head_tid == first_tag));
         end
     end
 
@@ -415,15 +452,21 @@ module rsr_ingress #(
     // Beat register, cycle 1
     // ------------------------------------------------------------------------
 
-    reg  [5:0] keep_count;
+    // Kept bytes are counted in each entry and then selected, which keeps
+    // the queue's select off the adder tree
+    reg  [5:0] entry_count [0:1];
     integer b;
 
     always @(*) begin
-        keep_count = 6'd0;
+        entry_count[0] = 6'd0;
+        entry_count[1] = 6'd0;
         for (b = 0; b < 32; b = b + 1) begin
-            keep_count = keep_count + {5'd0, head_keep[b]};
+            entry_count[0] = entry_count[0] + {5'd0, entry_keep[0][b]};
+            entry_count[1] = entry_count[1] + {5'd0, entry_keep[1][b]};
         end
     end
+
+    wire [5:0] keep_count = entry_count[queue_read];
 
     reg                    lookup_valid;
     reg                    lookup_limit;
@@ -522,6 +565,8 @@ module rsr_ingress #(
     reg [7:0]              check_tag_q;
     reg [CONTEXT_BITS-1:0] check_context_q;
     reg [56:0]             check_entry_q;
+    reg [1:0]              check_port_q;
+    reg                    check_core_fixed_q;
     reg                    check_hit_q;
     reg                    check_single_q;
     reg                    check_double_q;
@@ -535,13 +580,15 @@ module rsr_ingress #(
     end
 
     always @(posedge clk) begin
-        check_limit_q   <= desc_limit;
-        check_tag_q     <= desc_tag;
-        check_context_q <= desc_context;
-        check_entry_q   <= corrected;
-        check_hit_q     <= |((corrected ^ desc_word[56:0]) & REQUEST_FIELDS);
-        check_single_q  <= single_error;
-        check_double_q  <= double_error;
+        check_limit_q      <= desc_limit;
+        check_tag_q        <= desc_tag;
+        check_context_q    <= desc_context;
+        check_entry_q      <= corrected;
+        check_port_q       <= desc_port;
+        check_core_fixed_q <= |(corrected[5:0] ^ desc_word[5:0]);
+        check_hit_q        <= |((corrected ^ desc_word[56:0]) & REQUEST_FIELDS);
+        check_single_q     <= single_error;
+        check_double_q     <= double_error;
     end
 
     // ------------------------------------------------------------------------
@@ -553,7 +600,11 @@ module rsr_ingress #(
     assign check_context     = check_context_q;
     assign check_tag         = check_tag_q;
     assign check_entry       = check_entry_q;
-    assign check_port        = port_map[{check_entry_q[5:0], 1'b0} +: 2];
+    // The port stays the one read with the table word, so a map change never
+    // splits a job. Only a corrected core reads the map again, before any
+    // REQ of the job has left.
+    assign check_port        = check_core_fixed_q ? port_map[{check_entry_q[5:0], 1'b0} +: 2] :
+                               check_port_q;
     assign check_request_hit = check_hit_q;
     assign check_fatal       = check_double_q;
     assign event_corrected   = check_valid_q & check_single_q;

@@ -665,7 +665,10 @@ module rsr_injector (
         end
     endfunction
 
-    wire line_fatal = lower_double | upper_double;
+    // The upper half of a line whose lower half carries the empty flag was
+    // never written, so its word and check bits are not looked at
+    wire upper_written = ~lower_empty;
+    wire line_fatal    = lower_double | (upper_double & upper_written);
 
     // Record as written: phase and a lost-line status go in here
     wire [127:0] record = {lower_data[127:96], tag4_phase, lower_data[94:87],
@@ -734,9 +737,12 @@ module rsr_injector (
     wire         dat_not_empty;
     wire         dat_send = dat_not_empty & (dat_credits != 3'd0);
 
+    // A read is issued only while at most four flits are pending or queued,
+    // so the queue never holds more than six
     rsr_fifo_gated #(
         .WIDTH      (313),
-        .DEPTH_BITS (3)
+        .DEPTH_BITS (3),
+        .DEPTH      (6)
     ) u_dat_queue (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -812,8 +818,8 @@ module rsr_injector (
             event_fatal     <= 1'b0;
             job_error_valid <= 1'b0;
         end else begin
-            event_corrected <= tag4_valid & (lower_single | (~tag4_completion & upper_single));
-            event_fatal     <= tag4_valid & (lower_double | (~tag4_completion & upper_double));
+            event_corrected <= tag4_valid & (lower_single | (~tag4_completion & upper_written & upper_single));
+            event_fatal     <= tag4_valid & (lower_double | (~tag4_completion & upper_written & upper_double));
             job_error_valid <= tag4_valid & ~tag4_completion & line_fatal;
         end
     end

@@ -26,6 +26,7 @@ module rsr_staging (
     // Error injection into bank 0
     input  wire          inject_single,
     input  wire          inject_double,
+    input  wire          inject_flag,
     input  wire [7:0]    inject_index,
     output wire          inject_done,
 
@@ -53,23 +54,29 @@ module rsr_staging (
     wire [1:0] count0;
     wire [1:0] count1;
 
-    // With at most one read of a bank in two cycles, a queue that holds one
-    // entry when a line read starts never overflows
-    assign record_ready = ~write0_valid & (count0 == 2'd0);
+    // A bank takes at most one write per cycle and is read only while its
+    // queue holds one entry or none, so the queue drains in every cycle in
+    // which it is full. A record may then take any cycle without a line write.
+    assign record_ready = ~write0_valid;
     assign read_allowed = (count0 <= 2'd1) & (count1 <= 2'd1);
 
     wire         bank0_valid = write0_valid | (record_valid & record_ready);
     wire [7:0]   bank0_slot  = write0_valid ? write0_slot : record_slot;
-    wire [255:0] bank0_data  = write0_valid ? write0_data : record_data;
-    wire         bank0_empty = write0_valid & write0_empty;
 
-    wire [289:0] bank0_word;
+    wire [289:0] line0_word;
+    wire [289:0] record_word;
     wire [289:0] bank1_word;
 
     rsr_staging_encode u_encode0 (
-        .data  (bank0_data),
-        .empty (bank0_empty),
-        .word  (bank0_word)
+        .data  (write0_data),
+        .empty (write0_empty),
+        .word  (line0_word)
+    );
+
+    rsr_staging_encode u_encode_record (
+        .data  (record_data),
+        .empty (1'b0),
+        .word  (record_word)
     );
 
     rsr_staging_encode u_encode1 (
@@ -84,7 +91,12 @@ module rsr_staging (
     wire [255:0] inject_mask = inject_double ? inject_double_mask :
                                (inject_single ? inject_single_mask : 256'd0);
 
-    assign inject_done = bank0_valid & (inject_single | inject_double);
+    // Line and record words are encoded apart and chosen last, which keeps
+    // the write select off the check trees. Injection arms line writes only.
+    wire [289:0] bank0_word = write0_valid ? (line0_word ^ {1'b0, inject_flag, 32'd0, inject_mask}) :
+                              record_word;
+
+    assign inject_done = write0_valid & (inject_single | inject_double | inject_flag);
 
     // ------------------------------------------------------------------------
     // Banks
@@ -99,7 +111,7 @@ module rsr_staging (
         .test_mode   (test_mode),
         .write_valid (bank0_valid),
         .write_slot  (bank0_slot),
-        .write_word  (bank0_word ^ {34'd0, inject_mask}),
+        .write_word  (bank0_word),
         .write_count (count0),
         .read_valid  (read0_valid),
         .read_slot   (read0_slot),
