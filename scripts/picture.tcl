@@ -20,16 +20,24 @@ read_def $::env(STAGE_DEF)
 # Picture
 # ----------------------------------------------------------------------------
 
-# The supply mesh would hide the cells, so the picture leaves it out.
+# The supply mesh and the partition's strap pins would hide the cells, so
+# the picture leaves them out.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
         }
+        foreach term [$net getBTerms] {
+            foreach pin [$term getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
     }
 }
 
+# Cells narrower than about two pixels are not drawn, so a large level is
+# drawn at the partition's scale rather than at a fixed width.
 set die [$block getDieArea]
 set width_um [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width_um / 2400.0}] $::env(PICTURE)
+save_image -resolution [expr {min($width_um / 2400.0, 0.14)}] $::env(PICTURE)

@@ -256,7 +256,9 @@ proc release_regions {} {
 
 # SLVT is kept for the timing repair: buffering for slew, load and fanout
 # takes RVT and LVT only, to hold the SLVT share of the cells down.
-proc place_and_repair {density} {
+# A level's own planned buffering, such as repeaters on a feedthrough, goes
+# in as the placed script, after global placement and before any repair.
+proc place_and_repair {density {placed_script ""}} {
     global signal_layers
     set_routing_layers -signal $signal_layers
     set slvt [get_lib_cells *_SL]
@@ -264,6 +266,9 @@ proc place_and_repair {density} {
     set_dont_use $slvt
     global_placement -timing_driven -routability_driven -density $density
     release_regions
+    if {$placed_script ne ""} {
+        uplevel #0 $placed_script
+    }
     estimate_parasitics -placement
 
     repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
@@ -280,6 +285,14 @@ proc place_and_repair {density} {
     estimate_parasitics -placement
 
     limit_slvt $::slvt_share
+
+    # Legalizing after the timing repair stretches a few nets past the
+    # transition limit, so the design repair runs once more.
+    set_dont_use $slvt
+    repair_design
+    detailed_placement
+    unset_dont_use $slvt
+    set_flow_dont_use
     check_placement -verbose
     estimate_parasitics -placement
 }

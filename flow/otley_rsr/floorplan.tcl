@@ -85,59 +85,96 @@ for {set channel 0} {$channel < 8} {incr channel} {
 }
 
 # ----------------------------------------------------------------------------
-# Strips
+# Placement regions
 # ----------------------------------------------------------------------------
 
-# The dispatcher keeps to the west strip, the crossbar and the registers to
-# the east strip. Synthesis leaves module names on the registers only, so
-# each gate joins the strip of the registers that it is wired to, found by
-# spreading the registers' strips over the nets, one logic level a pass.
-# Nets of the clocks, resets and test controls are too wide to say anything.
-proc strip_of_cells {patterns passes} {
+# Synthesis leaves unit names on the registers only. Each register is given
+# a region by its name, and each gate joins the region of the cells that
+# drive it or that it drives, found by spreading the labels over the nets one
+# logic level a pass. The stage registers between units come last and take
+# only the logic that feeds them alone, so that no unit's logic follows them
+# away. Nets of the clocks, resets and test controls are too wide to say
+# anything. The regions steer global placement and are dropped before repair.
+proc region_labels {rules stages passes} {
     set block  [ord::get_db_block]
     set labels [dict create]
     foreach inst [$block getInsts] {
-        dict for {strip pattern_list} $patterns {
-            foreach pattern $pattern_list {
-                if {[string match $pattern [$inst getName]]} {
-                    dict set labels $inst $strip
-                }
+        set name [string map {\\ ""} [$inst getName]]
+        foreach {region pattern} $rules {
+            if {[regexp $pattern $name]} {
+                dict set labels $inst $region
+                break
             }
         }
     }
-    for {set pass 0} {$pass < $passes} {incr pass} {
-        set found [dict create]
-        foreach inst [$block getInsts] {
-            if {[dict exists $labels $inst] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            set votes [dict create]
-            foreach term [$inst getITerms] {
-                set net [$term getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+
+    # The units spread first, and the stages take what is left in front of
+    # their registers.
+    foreach phase {units stages} {
+        for {set pass 0} {$pass < $passes} {incr pass} {
+            set found [dict create]
+            foreach inst [$block getInsts] {
+                if {[dict exists $labels $inst] || [[$inst getMaster] isBlock]} {
                     continue
                 }
-                foreach other [$net getITerms] {
-                    set neighbour [$other getInst]
-                    if {[dict exists $labels $neighbour]} {
-                        dict incr votes [dict get $labels $neighbour]
+
+                # Drivers and loads count, cells that share a driver do not.
+                # In the units' turn a gate that feeds stage registers alone
+                # waits for the stages, and a gate fed by a stage register is
+                # left to the placer, because its loads may lie in several
+                # units.
+                set votes [dict create]
+                set fed_by_stage 0
+                set stage_load   0
+                set unit_load    0
+                foreach term [$inst getITerms] {
+                    set net [$term getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+                        continue
+                    }
+                    set output [$term isOutputSignal]
+                    foreach other [$net getITerms] {
+                        set neighbour [$other getInst]
+                        if {$neighbour eq $inst || ![dict exists $labels $neighbour]} {
+                            continue
+                        }
+                        set region [dict get $labels $neighbour]
+                        set stage  [expr {$region in $stages}]
+                        set load   [expr {$output && [$other isInputSignal]}]
+                        set driver [expr {!$output && [$other isOutputSignal]}]
+                        if {$stage && $driver} {
+                            set fed_by_stage 1
+                        }
+                        if {$load} {
+                            if {$stage} {
+                                set stage_load 1
+                            } else {
+                                set unit_load 1
+                            }
+                        }
+                        if {$phase eq "units" ? (!$stage && ($load || $driver)) : ($stage && $load)} {
+                            dict incr votes $region
+                        }
                     }
                 }
+                if {$phase eq "units" && ($fed_by_stage || ($stage_load && !$unit_load))} {
+                    continue
+                }
+                if {[dict size $votes]} {
+                    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+                    dict set found $inst $best
+                }
             }
-            if {[dict size $votes]} {
-                set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-                dict set found $inst $best
+            if {[dict size $found] == 0} {
+                break
             }
+            set labels [dict merge $labels $found]
         }
-        if {[dict size $found] == 0} {
-            break
-        }
-        set labels [dict merge $labels $found]
     }
     return $labels
 }
 
-proc strip_region {name box members} {
+proc placement_region {name box members} {
     set block  [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -156,28 +193,104 @@ proc strip_region {name box members} {
     if {[llength $members] == 0} {
         error "region $name has no cells"
     }
-    puts "region $name: [llength $members] cells"
+    puts [format "region %-14s %7d cells in %6.1f x %6.1f um at (%.1f, %.1f)" \
+        $name [llength $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
 }
 
-set labels [strip_of_cells {west_strip {u_dispatch*} east_strip {u_xbar* u_regs*}} 16]
-set members [dict create west_strip {} east_strip {}]
-dict for {inst strip} $labels {
-    dict lappend members $strip $inst
+# Rows and columns of the partitions
+proc row_bottom {row} {
+    global south_margin partition_height partition_gap
+    return [expr {$south_margin + $row * ($partition_height + $partition_gap)}]
 }
-strip_region west_strip [list $core_x0 $core_y0 [lindex $column_x 0] $core_y1] [dict get $members west_strip]
-strip_region east_strip [list $east_x $core_y0 $core_x1 $core_y1] [dict get $members east_strip]
+set west_x1    [expr {[lindex $column_x 0] - $macro_halo}]
+set channel_x0 [expr {[lindex $column_x 0] + $partition_width + $macro_halo}]
+set channel_x1 [expr {[lindex $column_x 1] - $macro_halo}]
+set queue_x0   [expr {$east_x + $macro_halo}]
+set queue_x1   [snap_down [expr {$east_x + $queue_share * $east_strip}] $width_grid]
+set port_x0    [snap_down [expr {$core_x1 - $port_share * $east_strip}] $width_grid]
+set dsp_y      [expr {[row_bottom 2] - $partition_gap / 2.0}]
+
+set boxes [dict create]
+set rules {}
 
 # The reset synchronizer stands by the rst_n pin at the south centre, below
 # the partitions, so that rst_n reaches its first stage within a period.
-set reset_sync {}
-foreach inst [$block getInsts] {
-    if {[string match u_reset_sync* [$inst getName]]} {
-        lappend reset_sync $inst
-    }
-}
 set centre [expr {$die_width / 2.0}]
-strip_region reset_sync [list [expr {$centre - 10.0}] $core_y0 [expr {$centre + 10.0}] \
-    [expr {$south_margin - $macro_halo}]] $reset_sync
+dict set boxes reset_sync [list [expr {$centre - 10.0}] $core_y0 [expr {$centre + 10.0}] \
+    [expr {$south_margin - $macro_halo}]]
+lappend rules reset_sync {^u_reset_sync\.}
+
+# Each row's reset and configuration stages stand in the channel between
+# its two partitions, at the row's south edge where the partitions' cfg_
+# and rst_n pins are.
+for {set row 0} {$row < 4} {incr row} {
+    set y0 [expr {max($core_y0, [row_bottom $row] - $partition_gap + $macro_halo)}]
+    dict set boxes row${row}_stage [list $channel_x0 $y0 $channel_x1 [expr {[row_bottom $row] + $stage_height}]]
+    lappend rules row${row}_stage "^(row${row}_cfg_|(row|stage)_reset_q\\\[$row\\\])"
+}
+
+# Dispatcher, west strip: the input stage at the dsp_ pins between rows 1
+# and 2, one pair stage at the boundary of the two rows that it feeds, so
+# that the wire to it and the wires from it to the far ends of both rows
+# are about equal, and each row's open queues beside that row.
+set input_y0 [expr {$dsp_y - $dispatch_band / 2.0}]
+set input_y1 [expr {$dsp_y + $dispatch_band / 2.0}]
+set pair_y {}
+for {set pair 0} {$pair < 2} {incr pair} {
+    lappend pair_y [expr {[row_bottom [expr {2 * $pair + 1}]] - $partition_gap / 2.0}]
+}
+set cuts [list $core_y0 \
+    [expr {[lindex $pair_y 0] - $dispatch_band / 2.0}] [expr {[lindex $pair_y 0] + $dispatch_band / 2.0}] \
+    $input_y0 $input_y1 \
+    [expr {[lindex $pair_y 1] - $dispatch_band / 2.0}] [expr {[lindex $pair_y 1] + $dispatch_band / 2.0}] \
+    $core_y1]
+foreach name {dispatch_row0 dispatch_pair0 dispatch_row1 dispatch_input dispatch_row2 dispatch_pair1 dispatch_row3} \
+        y0 [lrange $cuts 0 end-1] y1 [lrange $cuts 1 end] {
+    dict set boxes $name [list $core_x0 $y0 $west_x1 $y1]
+}
+for {set pair 0} {$pair < 2} {incr pair} {
+    lappend rules dispatch_pair$pair "^u_dispatch\\.(pair_(word|push)\\\[$pair\\\]|pair_reset_q\\\[$pair\\\])"
+}
+for {set channel 0} {$channel < 8} {incr channel} {
+    set row [expr {$channel / 2}]
+    lappend rules dispatch_row$row "^u_dispatch\\.g_queue\\\[$channel\\\]\\."
+}
+for {set row 0} {$row < 4} {incr row} {
+    lappend rules dispatch_row$row "^u_dispatch\\.row_reset_q\\\[$row\\\]"
+}
+lappend rules dispatch_input {^u_dispatch\.}
+
+# Crossbar, east strip: the input queues of channels 2r and 2r+1 at row r
+# beside column B's east edge, each port's output, credit and link
+# registers at row p beside its mesh pins, and the arbiters, grants, gather
+# registers and credit counters in the middle, between rows 1 and 2.
+for {set row 0} {$row < 4} {incr row} {
+    set y0 [expr {$row ? [row_bottom $row] - $partition_gap / 2.0 : $core_y0}]
+    set y1 [expr {$row < 3 ? [row_bottom $row] + $partition_height + $partition_gap / 2.0 : $core_y1}]
+    dict set boxes queue_row$row [list $queue_x0 $y0 $queue_x1 $y1]
+    dict set boxes port_row$row  [list $port_x0 $y0 $core_x1 $y1]
+    lappend rules port_row$row "^u_xbar\\.(u_(req|dat)_lane\\.(g_output\\\[$row\\\]|credit_pulse\\\[$row\\\])|link_up_q\\\[$row\\\])"
+    foreach channel [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+        lappend rules queue_row$row "^u_xbar\\.u_(req|dat)_lane\\.g_queue\\\[$channel\\\]\\."
+    }
+    lappend rules queue_row$row "^u_xbar\\.row_reset_q\\\[$row\\\]"
+}
+dict set boxes crossbar_middle [list $queue_x1 [expr {$dsp_y - $partition_height / 2.0}] \
+    $port_x0 [expr {$dsp_y + $partition_height / 2.0}]]
+lappend rules crossbar_middle {^u_xbar\.}
+
+# Registers at the north end of the east strip, under the AHB-Lite pins
+dict set boxes registers [list $queue_x1 [row_bottom 3] $port_x0 $core_y1]
+lappend rules registers {^u_regs\.}
+
+set labels  [region_labels $rules {row0_stage row1_stage row2_stage row3_stage} 16]
+set members [dict create]
+dict for {inst region} $labels {
+    dict lappend members $region $inst
+}
+dict for {region box} $boxes {
+    placement_region $region $box [expr {[dict exists $members $region] ? [dict get $members $region] : {}}]
+}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -249,15 +362,41 @@ foreach name {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_
 }
 place_edge_pins $north_pins north $edge_pin_layer [expr {$east_x + 2.0}] [expr {$core_x1 - 2.0}]
 
-# South edge: clock and reset at the centre, test controls beside them, and
-# the scan ports under the partition columns.
+# South edge: clock and reset at the centre and test controls beside them.
+# The top has no routing over the partitions to spare, so the scan ports lie
+# where their chains begin and end: under the channel between the columns,
+# up which the upper rows' chains run and where each row's first chain
+# starts, under row 0's partitions for that row's other chains, whose
+# column-B chains start in the crossbar strip, and under the crossbar strip
+# for the fabric chain.
 place_edge_pins clk south $edge_pin_layer [expr {$centre - 0.5}] [expr {$centre + 0.5}]
 place_edge_pins {rst_n test_mode scan_en} south $edge_pin_layer [expr {$centre - 4.0}] [expr {$centre - 1.0}]
-set scan_pins {}
+set scan_groups [dict create]
 foreach in [port_bits scan_in] out [port_bits scan_out] {
-    lappend scan_pins $in $out
+    regexp {\[([0-9]+)\]} $in -> chain
+    if {$chain == 0} {
+        dict lappend scan_groups channel $in
+        dict lappend scan_groups column_a $out
+    } elseif {$chain >= 2 * $partition_chains && $chain != $fabric_chain} {
+        dict lappend scan_groups channel $in $out
+    } elseif {$chain < $partition_chains} {
+        dict lappend scan_groups column_a $in $out
+    } elseif {$chain < 2 * $partition_chains} {
+        dict lappend scan_groups east $in
+        dict lappend scan_groups column_b $out
+    } else {
+        dict lappend scan_groups east $in $out
+    }
 }
-place_edge_pins $scan_pins south $edge_pin_layer [expr {[lindex $column_x 0] + 5.0}] [expr {$centre - 10.0}]
+set channel_middle [expr {($channel_x0 + $channel_x1) / 2.0}]
+place_edge_pins [dict get $scan_groups channel] south $edge_pin_layer \
+    [expr {$channel_middle - $scan_pin_span / 2.0}] [expr {$channel_middle + $scan_pin_span / 2.0}]
+place_edge_pins [dict get $scan_groups column_a] south $edge_pin_layer \
+    [expr {[lindex $column_x 0] + 5.0}] [expr {$channel_x0 - 5.0}]
+place_edge_pins [dict get $scan_groups column_b] south $edge_pin_layer \
+    [expr {$centre + 5.0}] [expr {$east_x - 5.0}]
+place_edge_pins [dict get $scan_groups east] south $edge_pin_layer \
+    [expr {$east_x + 2.0}] [expr {$core_x1 - 2.0}]
 
 # ----------------------------------------------------------------------------
 # Taps

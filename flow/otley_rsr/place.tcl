@@ -18,9 +18,15 @@ read_constraints
 global_placement -skip_io -density $place_density
 
 # Chain 32 holds the fabric-domain flops. Every other top flop is on clk and
-# joins one of the 32 partition chains: the flops are taken in bands from
-# south to north and cut into 32 segments, so that each segment lies near
-# the row of its partition.
+# joins one of the eight chains of the row whose band holds it, which runs
+# from the channel below its partitions to the one above. Scan links are
+# timed in functional mode too, and the top has no routing over the
+# partitions to spare. So the first chain of a row takes the flops of the
+# channel between the columns and then those of the west strip, the chains
+# of column B cut the crossbar strip by x, and each strip is snaked up and
+# back down, so that every segment begins and ends in the channel below its
+# row. The other chains of column A hold only their partition's flops, which
+# lengthens the longest chain by about 15%.
 set main   {}
 set fabric {}
 set other  {}
@@ -35,27 +41,142 @@ if {[llength $other]} {
     error "flops on no known clock: [lrange $other 0 9]"
 }
 
-set main [serpentine $main $scan_band 0]
-set chains [expr {8 * $partition_chains}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * [llength $main] / $chains}]
-    set last  [expr {($chain + 1) * [llength $main] / $chains - 1}]
-    set segment [lrange $main $first $last]
-
-    # The top segment comes first and the partition's chain last, so that
-    # each chain ends at a partition's south edge, near the scan outputs. A
-    # lockup latch ahead of the partition holds the segment's last bit for
-    # half a cycle, because the partition's flops are clocked from the end
-    # of its own tree.
-    set channel [expr {$chain / $partition_chains}]
-    set inner   [expr {$chain % $partition_chains}]
-    set elements {}
-    foreach flop $segment {
-        lappend elements [list flop $flop]
+set block [ord::get_db_block]
+set gap   [expr {round($partition_gap * [$block getDbUnitsPerMicron])}]
+set floors {}
+for {set row 0} {$row < 4} {incr row} {
+    lappend floors [expr {[[[$block findInst u_chan[expr {2 * $row}]] getBBox] yMin] - $gap}]
+}
+set rows [dict create]
+foreach flop $main {
+    set y [lindex [inst_centre $flop] 1]
+    set row 0
+    for {set index 1} {$index < 4} {incr index} {
+        if {$y >= [lindex $floors $index]} {
+            set row $index
+        }
     }
-    lappend elements [list lockup clk] \
-        [list block [[ord::get_db_block] findInst u_chan$channel] "scan_in\[$inner\]" "scan_out\[$inner\]"]
-    stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
+    dict lappend rows $row $flop
+}
+
+# A chain of an upper row reaches its scan ports under the channel between
+# the columns. Scan links are timed in functional mode as well, and the scan
+# ports keep only half a period there, so such a chain climbs the channel
+# through one top flop at the foot of each row below its own, and comes back
+# down the same way. Buffers in the channel at its row's south edge keep the
+# wires off the partitions.
+proc buffer_loads {net group {loads {}}} {
+    set block  [ord::get_db_block]
+    set name   "[$group getName]_buffer[llength [$group getInsts]]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set inner  [odb::dbNet_create $block ${name}_net]
+    if {[llength $loads] == 0} {
+        set loads [$net getITerms]
+    }
+    foreach pin $loads {
+        if {[$pin isInputSignal]} {
+            $pin disconnect
+            $pin connect $inner
+        }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} {
+            $port disconnect
+            $port connect $inner
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $group addInst $buffer
+}
+
+set per_row  [expr {2 * $partition_chains}]
+set column_a [[[$block findInst u_chan0] getBBox] xMin]
+set column_b [[[$block findInst u_chan1] getBBox] xMin]
+set foot_x [expr {([[[$block findInst u_chan0] getBBox] xMax] + $column_b) / 2}]
+set relays [dict create]
+for {set row 0} {$row < 3} {incr row} {
+    set foot_y  [expr {max([lindex $floors $row], [[$block getCoreArea] yMin])}]
+    set nearest {}
+    foreach flop [dict get $rows $row] {
+        lassign [inst_centre $flop] x y
+        lappend nearest [list [expr {abs($x - $foot_x) + abs($y - $foot_y)}] $flop]
+    }
+    set nearest [lsort -integer -index 0 $nearest]
+    set count   [expr {2 * $per_row * (3 - $row)}]
+    dict set relays $row [lmap pair [lrange $nearest 0 [expr {$count - 1}]] {lindex $pair 1}]
+    dict set rows $row [lmap pair [lrange $nearest $count end] {lindex $pair 1}]
+}
+
+for {set row 0} {$row < 4} {incr row} {
+    set west    {}
+    set between {}
+    set east    {}
+    foreach flop [dict get $rows $row] {
+        set x [lindex [inst_centre $flop] 0]
+        if {$x < $column_a} {
+            lappend west $flop
+        } elseif {$x < $column_b} {
+            lappend between $flop
+        } else {
+            lappend east $flop
+        }
+    }
+    set segments [list [concat [serpentine $between $scan_band 1] [serpentine $west $scan_band 1]]]
+    for {set index 1} {$index < $partition_chains} {incr index} {
+        lappend segments {}
+    }
+    foreach group [split_by_x $east $partition_chains] {
+        lappend segments [serpentine $group $scan_band 1]
+    }
+    for {set index 0} {$index < $per_row} {incr index} {
+        set chain   [expr {$row * $per_row + $index}]
+        set segment [lindex $segments $index]
+
+        # The top segment comes first and then the partition's chain, so that
+        # both ends lie at the partition's south edge. A lockup latch ahead of
+        # the partition holds the segment's last bit for half a cycle, because
+        # the partition's flops are clocked from the end of its own tree.
+        set channel   [expr {$chain / $partition_chains}]
+        set inner     [expr {$chain % $partition_chains}]
+        set partition [$block findInst u_chan$channel]
+        set up    {}
+        set down  {}
+        for {set below 0} {$below < $row} {incr below} {
+            set pool [dict get $relays $below]
+            lappend up [lindex $pool 0]
+            set down [linsert $down 0 [lindex $pool 1]]
+            dict set relays $below [lrange $pool 2 end]
+        }
+        set elements {}
+        foreach flop [concat $up $segment] {
+            lappend elements [list flop $flop]
+        }
+        lappend elements [list lockup clk] [list block $partition "scan_in\[$inner\]" "scan_out\[$inner\]"]
+        foreach flop $down {
+            lappend elements [list flop $flop]
+        }
+        stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
+        if {$row > 0} {
+            set group [$block findGroup row${row}_stage]
+            buffer_loads [[[lindex $up end] findITerm QN] getNet] $group
+            buffer_loads [[$partition findITerm "scan_out\[$inner\]"] getNet] $group
+        }
+    }
+    puts "scan: row $row has [llength [dict get $rows $row]] main flops in chains [expr {$row * $per_row}] to [expr {$row * $per_row + $per_row - 1}]"
+}
+
+# The test controls reach the partitions of the upper rows through a buffer
+# in the channel at the row's south edge as well.
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    for {set row 1} {$row < 4} {incr row} {
+        set pins {}
+        foreach channel [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+            lappend pins [[$block findInst u_chan$channel] findITerm $port]
+        }
+        buffer_loads $net [$block findGroup row${row}_stage] $pins
+    }
 }
 
 set fabric [keep_sync_off_end [serpentine $fabric $scan_band 0] $sync_first_stage]
@@ -64,13 +185,32 @@ foreach flop $fabric {
     lappend elements [list flop $flop]
 }
 stitch_chain "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]" $elements
-puts "scan: [llength $main] main flops in $chains chains, [llength $fabric] fabric flops in chain $fabric_chain"
+puts "scan: [llength $main] main flops in [expr {4 * $per_row}] chains, [llength $fabric] fabric flops in chain $fabric_chain"
 
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-place_and_repair $place_density
+# Each lockup latch holds its bit for half a cycle on the way into a
+# partition, so it goes beside that partition's scan input once the other
+# cells are placed, and the long wire lies on the full-cycle side.
+proc place_lockups {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            continue
+        }
+        foreach term [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[[$term getInst] getMaster] isBlock]} {
+                set box [$term getBBox]
+                $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2000}]
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+}
+
+place_and_repair $place_density place_lockups
 
 save_stage 2_place
 report_stage 2_place

@@ -40,6 +40,11 @@ set partition_gap    10.8
 set west_strip       8.0
 set min_east_strip   40.0
 set macro_halo       1.0
+set queue_share      0.4
+set port_share       0.2
+set stage_height     40.0
+set dispatch_band    30.0
+set scan_pin_span    24.0
 set tap_distance     25.0
 set tap_master       TAPCELL_ASAP7_75t_R
 

@@ -81,3 +81,5 @@ set sync_first_stage *stage1*
 
 set slvt_share       0.25
 set place_density    0.70
+set thru_repeater    BUFx16f_ASAP7_75t_SL
+set thru_step        3.0
