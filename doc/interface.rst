@@ -601,7 +601,7 @@ logic behind it is in reset.
 |                    | ``link_up`` are 0; credits are 0              |                                         |
 +--------------------+-----------------------------------------------+-----------------------------------------+
 | ``rst_n`` rises    | ``rst_n`` is sampled through a synchronizer;  | ``STATUS[0]`` returns to 0              |
-|                    | ``tready`` and ``dsp_ready`` rise within 8    |                                         |
+|                    | ``tready`` and ``dsp_ready`` rise within 16   |                                         |
 |                    | cycles, and ``link_up`` within 10 cycles      |                                         |
 +--------------------+-----------------------------------------------+-----------------------------------------+
 | ``fab_rst_n`` low  | traffic goes on; status bits stay set; a      | the AHB subordinate and ``fab_irq`` are |
@@ -691,7 +691,8 @@ here for integration and for the partition's own bench.
 +------------------------+-----+-----+--------------------------------------------------+
 
 The partition's ``rst_n`` is synchronous and is registered inside the
-partition before use. The 77 bits of ``out_req_flit`` are REQ flit bits
+partition before use. ``eng_tready`` rises within 12 cycles after ``rst_n``
+rises, once the injector holds free line slots. The 77 bits of ``out_req_flit`` are REQ flit bits
 [79:76] and [72:0], and the 297 bits of ``out_dat_flit`` are DAT flit bits
 [296:0]. ``job_ready`` is registered and is high when the
 partition can take an open in the next cycle, so a word is accepted in every
