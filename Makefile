@@ -6,6 +6,11 @@
 THREADS ?= 4
 LEVELS  := rsr_channel otley_rsr
 
+# Installed kit and flow platform
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 # Layout stages that the flow reaches today, and the last placed database
 LAST_STAGE          ?= place
 rsr_channel_LAST_DEF ?= build/rsr_channel/layout/2_place.def
