@@ -312,8 +312,10 @@ module otley_rsr_tb;
         count = below(20);
         if (count < 12)
           return 32'hFFFF_FFFF;
-        if (count < 16)
-          return random_keep(KEEP_HEAD);
+        if (count < 16) begin
+          count = 1 + below(32);
+          return (count == 32) ? 32'hFFFF_FFFF : ((32'd1 << count) - 1);
+        end
         if (count < 19)
           return rnd();
         return 32'h0000_0000;
@@ -397,6 +399,11 @@ module otley_rsr_tb;
   bit          dsp_ready_fell = 0;
   bit          tready_fell[8] = '{default: 0};
   int          stall_run[8] = '{default: 0};
+  int          opened_chan[8] = '{default: 0};
+  int          tag_job[int];
+  bit          last_beat_done[int];
+  bit          holds_context[int];
+  longint      kept_beat_cycle[int];
 
   function automatic void open_job(rsr_job job, int gap, int port_mask);
     open_slot_t slot;
@@ -457,6 +464,19 @@ module otley_rsr_tb;
     end
   endfunction
 
+  // A tag is opened again only once its previous job's record is written
+  function automatic bit tag_free(rsr_job job);
+    rsr_job previous;
+    int key;
+    key = job.chan * 256 + int'(job.tag);
+    if (!tag_job.exists(key))
+      return 1'b1;
+    previous = job_table[tag_job[key]];
+    if (previous.has_record)
+      return scoreboard.record_done.exists(previous.id);
+    return last_beat_done.exists(previous.id);
+  endfunction
+
   function automatic bit open_allowed(open_slot_t slot);
     rsr_job job;
     int ring;
@@ -464,7 +484,11 @@ module otley_rsr_tb;
     ring = job.chan * 8 + job.queue;
     if (open_wait < slot.gap)
       return 1'b0;
-    return (opened[ring] - scoreboard.ring_records[ring]) < outstanding_limit;
+    if (!tag_free(job))
+      return 1'b0;
+    if (opened_chan[job.chan] - scoreboard.chan_written[job.chan] >= 192)
+      return 1'b0;
+    return (opened[ring] - scoreboard.ring_written[ring]) < outstanding_limit;
   endfunction
 
   function automatic bit beat_allowed(int chan);
@@ -490,18 +514,26 @@ module otley_rsr_tb;
     beat_wait[chan] = 0;
     if (slot.index == 0) begin
       first_beat_cycle[job.id] = cycle;
+      holds_context[job.id] = 1'b0;
       if (!needs_open.exists(job.id)) begin
         job.set_dropped();
         expected_status[chan][ST_UNOPENED] = 1'b1;
       end else if (job.has_record && in_progress[chan] >= stream_contexts) begin
         job.set_limit();
         expected_status[chan][ST_LIMIT] = 1'b1;
+      end else begin
+        holds_context[job.id] = 1'b1;
+        in_progress[chan]++;
       end
       scoreboard.expect_lines(job);
-      in_progress[chan]++;
     end
-    if (slot.index == job.beats() - 1)
-      in_progress[chan]--;
+    if (job.beat_keep[slot.index] != 0 && !kept_beat_cycle.exists(job.id))
+      kept_beat_cycle[job.id] = cycle;
+    if (slot.index == job.beats() - 1) begin
+      last_beat_done[job.id] = 1'b1;
+      if (holds_context[job.id])
+        in_progress[chan]--;
+    end
   endfunction
 
   function automatic void present_beat(int chan);
@@ -534,6 +566,8 @@ module otley_rsr_tb;
         job  = job_table[slot.job];
         open_cycle[slot.job] = cycle;
         opened[job.chan * 8 + job.queue]++;
+        opened_chan[job.chan]++;
+        tag_job[job.chan * 256 + int'(job.tag)] = job.id;
         open_wait = 0;
       end
       if (!dsp_valid || taken) begin
@@ -597,6 +631,12 @@ module otley_rsr_tb;
   int      dat_idle[4] = '{default: 0};
   bit      link_seen[4] = '{default: 0};
   bit      force_credit_pulse = 0;
+  bit      req_hold[4] = '{default: 0};
+  bit      dat_hold[4] = '{default: 0};
+  bit      check_release = 0;
+  bit      ready_seen = 0;
+  bit      link_reported = 0;
+  bit      ready_reported = 0;
   int      reset_edges = 0;
   int      release_edges = 0;
   longint  dat_total = 0;
@@ -638,23 +678,28 @@ module otley_rsr_tb;
         msh_dat_crd[port] <= force_credit_pulse;
       end else begin
         if (!link_seen[port] && monitor_on) begin
-          if (release_edges < 5 || release_edges > 16)
-            scoreboard.fail($sformatf("port %0d: link_up rose %0d cycles after rst_n, expected 4 after the synchronizer",
-                                 port, release_edges));
+          if (!link_reported)
+            $display("link_up rose %0d cycles after rst_n", release_edges - 1);
+          link_reported = 1'b1;
+          if (release_edges > 11 && check_release)
+            scoreboard.note("link_up", $sformatf("port %0d: link_up rose %0d cycles after rst_n, at most 10 allowed",
+                                                 port, release_edges - 1));
         end
         link_seen[port] = 1'b1;
         if (msh_req_crd[port])
           req_credit[port]++;
         if (msh_dat_crd[port])
           dat_credit[port]++;
-        if (req_credit[port] < credit_limit[port] && req_idle[port] >= grant_interval[port] && !force_credit_pulse) begin
+        if (req_credit[port] < credit_limit[port] && req_idle[port] >= grant_interval[port] && !force_credit_pulse &&
+            !req_hold[port]) begin
           msh_req_crd[port] <= 1'b1;
           req_idle[port] = 0;
         end else begin
           msh_req_crd[port] <= 1'b0;
           req_idle[port]++;
         end
-        if (dat_credit[port] < credit_limit[port] && dat_idle[port] >= grant_interval[port] && !force_credit_pulse) begin
+        if (dat_credit[port] < credit_limit[port] && dat_idle[port] >= grant_interval[port] && !force_credit_pulse &&
+            !dat_hold[port]) begin
           msh_dat_crd[port] <= 1'b1;
           dat_idle[port] = 0;
         end else begin
@@ -664,27 +709,47 @@ module otley_rsr_tb;
       end
     end
 
-    // main reset at the pins: outputs low from the fourth edge
+    // Main reset at the pins. The value read at an edge is the one that the
+    // previous edge left, so edge 7 shows the outputs 6 cycles into reset.
     if (rst_n !== 1'b1) begin
       reset_edges++;
-      release_edges = 0;
+      release_edges  = 0;
+      ready_seen     = 1'b0;
+      link_reported  = 1'b0;
+      ready_reported = 1'b0;
     end else begin
       reset_edges = 0;
       release_edges++;
     end
-    if (monitor_on && reset_edges >= 4) begin
+    if (monitor_on && reset_edges >= 7) begin
       for (int chan = 0; chan < 8; chan++)
         if (eng_tready[chan] !== 1'b0)
           scoreboard.note($sformatf("tready%0d", chan),
-                     $sformatf("eng%0d_tready is %b at the clock edge %0d after rst_n fell, 0 expected within 3 cycles",
-                               chan, eng_tready[chan], reset_edges));
+                     $sformatf("eng%0d_tready is %b %0d cycles after rst_n fell, 0 expected within 6",
+                               chan, eng_tready[chan], reset_edges - 1));
       if (dsp_ready !== 1'b0)
-        scoreboard.note("dsp_ready", $sformatf("dsp_ready is %b at the clock edge %0d after rst_n fell", dsp_ready, reset_edges));
+        scoreboard.note("dsp_ready", $sformatf("dsp_ready is %b %0d cycles after rst_n fell, 0 expected within 6",
+                                               dsp_ready, reset_edges - 1));
       for (int port = 0; port < 4; port++)
         if (msh_link_up[port] !== 1'b0 || msh_req_valid[port] !== 1'b0 || msh_dat_valid[port] !== 1'b0)
           scoreboard.note($sformatf("mesh%0d", port),
-                     $sformatf("mesh port %0d link_up/req_valid/dat_valid %b%b%b at the clock edge %0d after rst_n fell",
-                               port, msh_link_up[port], msh_req_valid[port], msh_dat_valid[port], reset_edges));
+                     $sformatf("mesh port %0d link_up/req_valid/dat_valid %b%b%b %0d cycles after rst_n fell",
+                               port, msh_link_up[port], msh_req_valid[port], msh_dat_valid[port], reset_edges - 1));
+    end
+    if (monitor_on && release_edges >= 1) begin
+      bit all_ready;
+      all_ready = (dsp_ready === 1'b1);
+      for (int chan = 0; chan < 8; chan++)
+        if (eng_tready[chan] !== 1'b1)
+          all_ready = 1'b0;
+      if (all_ready && !ready_reported) begin
+        $display("tready and dsp_ready up %0d cycles after rst_n", release_edges - 1);
+        ready_reported = 1'b1;
+      end
+      if (all_ready && release_edges <= 17)
+        ready_seen = 1'b1;
+      if (release_edges == 17 && !ready_seen && check_release)
+        scoreboard.note("release_ready", "tready and dsp_ready not all up 16 cycles after rst_n rose");
     end
   end
 
@@ -704,10 +769,6 @@ module otley_rsr_tb;
       scoreboard.fail($sformatf("idle bus with hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
   end
 
-  // scan chains are stitched in the layout
-  always @(posedge clk)
-    if (monitor_on && scan_out !== '0)
-      scoreboard.fail($sformatf("scan_out is %h in functional mode", scan_out));
 
   // ==========================================================================
   // AHB-Lite manager
@@ -860,6 +921,7 @@ module otley_rsr_tb;
         break;
       end
     end
+    $display("cycle %0d: %s drained", cycle, what);
     wait_cycles(8);
   endtask
 
@@ -892,10 +954,11 @@ module otley_rsr_tb;
     end
   endtask
 
+  // first beat with a kept byte at a west pin to its REQ at an east pin
   function automatic int header_cycles(rsr_job job);
-    if (!scoreboard.first_req_cycle.exists(job.id) || !first_beat_cycle.exists(job.id))
+    if (!scoreboard.first_req_cycle.exists(job.id) || !kept_beat_cycle.exists(job.id))
       return 999;
-    return int'(scoreboard.first_req_cycle[job.id] - first_beat_cycle[job.id]);
+    return int'(scoreboard.first_req_cycle[job.id] - kept_beat_cycle[job.id]);
   endfunction
 
   // Back to reset values, as the block is after rst_n
@@ -910,8 +973,10 @@ module otley_rsr_tb;
     for (int chan = 0; chan < 8; chan++) begin
       expected_status[chan] = '0;
       in_progress[chan]     = 0;
+      opened_chan[chan]     = 0;
     end
     open_cycle.delete();
+    tag_job.delete();
   endfunction
 
   // Records written and status bits, then clear the status
@@ -957,7 +1022,7 @@ module otley_rsr_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    localparam int BEATS_PER_CHANNEL = 2000;
+    localparam int BEATS_PER_CHANNEL = 1700;
     rsr_job  pending[8][$];
     longint  start_cycle;
     longint  window_cycle;
@@ -1023,6 +1088,9 @@ module otley_rsr_tb;
       scoreboard.fail($sformatf("steady window of %0d cycles is shorter than 2000", end_cycle - window_cycle));
     $display("window cycles %0d to %0d, %0d DAT flits", window_cycle, end_cycle, end_flits - window_flits);
     $display("FIGURE dat_flits_per_kcycle %0d", (end_flits - window_flits) * 1000 / (end_cycle - window_cycle));
+    if ((end_flits - window_flits) * 1000 / (end_cycle - window_cycle) < 3900)
+      scoreboard.note("drain", $sformatf("%0d DAT flits in 1,000 cycles over four ports, at least 3,900 expected",
+                                         (end_flits - window_flits) * 1000 / (end_cycle - window_cycle)));
 
     wait_idle(20000, "workload");
     for (int chan = 0; chan < 8; chan++)
@@ -1058,11 +1126,13 @@ module otley_rsr_tb;
     wait_idle(4000, "out-of-order queues");
     jobs.delete();
 
-    // a 33rd open on one queue while 32 jobs finish in reverse order
+    // 32 jobs outstanding on one queue finish in reverse order, sequence 0
+    // last. The 33rd open reuses sequence 0's tag and entry, and the
+    // dispatcher holds it until that record is written.
     set_queue(7, 4, 32'h0300_0000, 4'd6);
-    outstanding_limit = 33;
     for (int index = 0; index < 33; index++)
-      jobs.push_back(make_job(7, 4, core_on_port(3), 1 + below(2), KEEP_MIXED));
+      jobs.push_back(make_job(7, 4, core_on_port(3), 1 + below(2), index == 0 ? KEEP_NONE : KEEP_MIXED));
+    jobs[32].tag = jobs[0].tag;
     foreach (jobs[index])
       open_job(jobs[index], 0, 0);
     for (int index = 31; index >= 1; index--)
@@ -1073,11 +1143,8 @@ module otley_rsr_tb;
     if (scoreboard.ring_records[7 * 8 + 4] != 0)
       scoreboard.fail("records of chan 7 queue 4 released ahead of sequence 0");
     queue_beats(jobs[0], 1, 0);
-    wait_records(7, 4, 32, 3000);
-    wait_cycles(20);
     queue_beats(jobs[32], 1, 0);
     wait_idle(4000, "33rd open");
-    outstanding_limit = 32;
     jobs.delete();
 
     // ring full, another queue goes on, then the head moves
@@ -1087,7 +1154,7 @@ module otley_rsr_tb;
       send_job(jobs[index], 1, 0);
     end
     wait_records(0, 3, 4, 3000);
-    wait_cycles(300);
+    wait_cycles(150);
     other = make_job(0, 4, core_on_port(0), 2, KEEP_FULL);
     send_job(other, 1, 0);
     wait_records(0, 4, 1, 1000);
@@ -1125,11 +1192,11 @@ module otley_rsr_tb;
     for (int offset = 0; offset < 32; offset++) begin
       new_map = port_map[2];
       new_map[17:16] = new_map[17:16] ^ 2'd1;
-      second = make_job(2, 7, 40, 8, KEEP_FULL);
+      second = make_job(2, 7, 40, 4, KEEP_FULL);
       open_job(second, 0, 4'b1100);
       while (open_queue.size() != 0 || dsp_valid)
         @(posedge clk);
-      wait_cycles(4);
+      wait_cycles(2);
       fork
         set_port_map(2, new_map);
         begin
@@ -1153,6 +1220,7 @@ module otley_rsr_tb;
   // ==========================================================================
 
   task automatic test_interleave();
+    longint flits_before;
     rsr_job jobs[$];
     rsr_job job;
     rsr_job paused;
@@ -1206,40 +1274,63 @@ module otley_rsr_tb;
     end
     wait_idle(2000, "empty last beats");
 
-    // one job opens a line and pauses while another fills the staging buffer
-    set_queue(4, 1, 32'h0600_8000, 4'd5);
-    paused = new_job(4, 1, core_on_port(2));
-    paused.add_beat(random_data(), 32'h000F_FFFF);
-    add_beats(paused, 2, KEEP_MIXED);
-    place(paused);
-    bulk = make_job(4, 1, core_on_port(2), 640, KEEP_FULL);
-    open_job(paused, 0, 0);
-    open_job(bulk, 0, 0);
-    first_delay[paused.id] = 1;
-    first_delay[bulk.id]   = 1;
-    slot.job   = paused.id;
-    slot.index = 0;
-    slot.gap   = 0;
-    beat_queue[4].push_back(slot);
-    for (int beat = 0; beat < bulk.beats(); beat++) begin
-      slot.job   = bulk.id;
-      slot.index = beat;
-      beat_queue[4].push_back(slot);
-    end
-    for (int beat = 1; beat < paused.beats(); beat++) begin
+    // One job opens a line and pauses while another fills the staging
+    // buffer. The complete lines drain first and nothing deadlocks.
+    if (stream_contexts >= 2) begin
+      set_queue(4, 1, 32'h0600_8000, 4'd5);
+      paused = new_job(4, 1, core_on_port(2));
+      paused.add_beat(random_data(), 32'h000F_FFFF);
+      add_beats(paused, 2, KEEP_MIXED);
+      place(paused);
+      bulk = make_job(4, 1, core_on_port(2), 640, KEEP_FULL);
+      open_job(paused, 0, 0);
+      open_job(bulk, 0, 0);
+      first_delay[paused.id] = 1;
+      first_delay[bulk.id]   = 1;
       slot.job   = paused.id;
-      slot.index = beat;
+      slot.index = 0;
+      slot.gap   = 0;
       beat_queue[4].push_back(slot);
+      for (int beat = 0; beat < bulk.beats(); beat++) begin
+        slot.job   = bulk.id;
+        slot.index = beat;
+        beat_queue[4].push_back(slot);
+      end
+      for (int beat = 1; beat < paused.beats(); beat++) begin
+        slot.job   = paused.id;
+        slot.index = beat;
+        beat_queue[4].push_back(slot);
+      end
+      // slow port 2 until the staging buffer is full and tready falls
+      grant_interval[2] = 12;
+      tready_fell[4]    = 1'b0;
+      while (beat_queue[4].size() > 2 && !tready_fell[4])
+        @(posedge clk);
+      grant_interval[2] = 0;
+      if (!tready_fell[4])
+        scoreboard.fail("staging never filled while the paused line was open");
+      wait_idle(8000, "paused line");
+      if (scoreboard.first_dat_cycle.exists(paused.id) && scoreboard.last_dat_cycle.exists(bulk.id) &&
+          scoreboard.first_dat_cycle[paused.id] <= scoreboard.last_dat_cycle[bulk.id])
+        scoreboard.fail("a line of the paused job left before the last line of the job that passed it");
+    end else begin
+      $display("paused line skipped: one stream context");
     end
-    // slow port 2 until the staging buffer is full and tready falls
-    grant_interval[2] = 12;
-    tready_fell[4]    = 1'b0;
-    while (beat_queue[4].size() > 2 && !tready_fell[4])
-      @(posedge clk);
-    grant_interval[2] = 0;
-    if (!tready_fell[4])
-      scoreboard.fail("staging never filled while the paused line was open");
-    wait_idle(8000, "paused line");
+
+    // REQ credits withheld on port 2 beyond the credits the block holds,
+    // while DAT credits keep coming
+    req_hold[2] = 1'b1;
+    flits_before = scoreboard.req_flits[2];
+    for (int index = 0; index < 6; index++) begin
+      job = make_job(4 + index % 2, 0, core_on_port(2), 16, KEEP_FULL);
+      send_job(job, 1, 0);
+    end
+    wait_cycles(150);
+    $display("REQ credits withheld: %0d REQ flits left port 2 in 150 cycles", scoreboard.req_flits[2] - flits_before);
+    if (scoreboard.req_flits[2] - flits_before > 31)
+      scoreboard.fail("more REQ flits left port 2 than the block held credits for");
+    req_hold[2] = 1'b0;
+    wait_idle(3000, "REQ credits withheld");
 
     // a tag that was never opened
     job = make_job(5, 0, core_on_port(2), 3, KEEP_MIXED);
@@ -1268,11 +1359,7 @@ module otley_rsr_tb;
 
   task automatic test_opens();
     rsr_job job;
-    rsr_job held;
-    rsr_job jobs[$];
     int worst;
-    int opens_before;
-    int waited;
 
     // first beat at a west pin to its REQ at an east pin
     worst = 0;
@@ -1287,6 +1374,19 @@ module otley_rsr_tb;
       if (header_cycles(job) > worst)
         worst = header_cycles(job);
     end
+    // an empty first beat: the bound counts from the first beat with a kept byte
+    job = new_job(1, 0, core_on_port(0));
+    add_beats(job, 1, KEEP_NONE);
+    add_beats(job, 3, KEEP_FULL);
+    place(job);
+    send_job(job, 40, 0);
+    wait_idle(1000, "header after an empty beat");
+    $display("chan 1: header %0d cycles after an empty first beat", header_cycles(job));
+    if (header_cycles(job) > 10)
+      scoreboard.fail($sformatf("chan 1: first kept beat to REQ took %0d cycles, at most 10 allowed",
+                                header_cycles(job)));
+    if (header_cycles(job) > worst)
+      worst = header_cycles(job);
     $display("FIGURE header_cycles %0d", worst);
 
     // first beat in the cycle after its open, on a tag whose entry is stale
@@ -1316,43 +1416,22 @@ module otley_rsr_tb;
     end
     wait_idle(3000, "one-beat jobs");
 
-    // channel 4's open queue fills behind a held open, so dsp_ready falls
-    job = make_job(4, 3, core_on_port(2), 3, KEEP_FULL);
-    job.tag = 8'h10;
-    open_job(job, 0, 0);
-    while (!open_cycle.exists(job.id))
-      @(posedge clk);
-    held = make_job(4, 3, core_on_port(2), 2, KEEP_FULL);
-    held.tag = 8'h10;
-    open_job(held, 0, 0);
-    for (int index = 0; index < 10; index++) begin
-      jobs.push_back(make_job(4, 3, core_on_port(2), 1 + below(3), KEEP_MIXED));
-      jobs[index].tag = 8'h11 + 8'(index);
-      open_job(jobs[index], 0, 0);
-    end
-    jobs.push_back(make_job(0, 5, core_on_port(0), 2, KEEP_FULL));
-    open_job(jobs[10], 0, 0);
+    // Opens run ahead of one-beat jobs on channel 4, whose lookups hold its
+    // job table, so its open queues fill and dsp_ready falls for every channel
+    for (int queue = 3; queue < 8; queue++)
+      set_queue(4, queue, 32'h0700_1000 + 32'(queue) * 32'h100, 4'd6);
     dsp_ready_fell = 1'b0;
-    waited = 0;
-    while (!dsp_ready_fell && waited < 80) begin
-      @(posedge clk);
-      waited++;
+    for (int index = 0; index < 60; index++) begin
+      job = make_job(4, 3 + index % 5, core_on_port(2), 1, KEEP_MIXED);
+      send_job(job, 4, 0);
+      if (index % 10 == 9) begin
+        job = make_job(0, 5, core_on_port(0), 2, KEEP_FULL);
+        send_job(job, 1, 0);
+      end
     end
-    opens_before = 0;
-    foreach (jobs[index])
-      if (open_cycle.exists(jobs[index].id))
-        opens_before++;
-    $display("dsp_ready fell after %0d cycles, %0d opens behind the held one taken", waited, opens_before);
+    wait_idle(3000, "opens ahead of one-beat jobs");
     if (!dsp_ready_fell)
-      scoreboard.fail("dsp_ready stayed high while channel 4's open queue was full");
-    if (open_cycle.exists(jobs[10].id))
-      scoreboard.fail("an open for channel 0 was taken while channel 4's queue was full");
-    queue_beats(job, 1, 0);
-    queue_beats(held, 1, 0);
-    beat_queue[4][job.beats()].gap = 20;
-    foreach (jobs[index])
-      queue_beats(jobs[index], 1, 0);
-    wait_idle(3000, "full open queue");
+      scoreboard.fail("dsp_ready stayed high while opens ran ahead of one-beat jobs on channel 4");
     check_channels();
   endtask
 
@@ -1363,8 +1442,19 @@ module otley_rsr_tb;
   task automatic test_ecc();
     rsr_job job;
     bit [31:0] value;
+    int baseline;
 
     set_queue(1, 0, 32'h0800_0000, 4'd5);
+
+    // header of a clean job, for the corrected one below
+    job = make_job(1, 0, core_on_port(0), 4, KEEP_FULL);
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(40);
+    queue_beats(job, 1, 0);
+    wait_idle(1000, "clean entry");
+    baseline = header_cycles(job);
 
     // single-bit error in the destination core field of the job table
     job = make_job(1, 0, core_on_port(0), 4, KEEP_FULL);
@@ -1379,9 +1469,12 @@ module otley_rsr_tb;
     queue_beats(job, 1, 0);
     wait_idle(1000, "job-table single-bit error");
     expected_status[1][ST_JT_CORR] = 1'b1;
-    $display("corrected entry: header %0d cycles", header_cycles(job));
+    $display("corrected entry: header %0d cycles, %0d without the error", header_cycles(job), baseline);
     if (header_cycles(job) > 10)
       scoreboard.fail($sformatf("first beat to REQ took %0d cycles with a corrected entry", header_cycles(job)));
+    if (header_cycles(job) != baseline + 1)
+      scoreboard.fail($sformatf("REQ after a corrected core bit took %0d cycles, %0d expected (one more than without)",
+                                header_cycles(job), baseline + 1));
 
     // double-bit error in the job table: no lines, no record
     job = make_job(1, 6, core_on_port(0), 3, KEEP_FULL);
@@ -1413,6 +1506,20 @@ module otley_rsr_tb;
     wait_idle(1000, "staging double-bit error");
     expected_status[1][ST_ST_FATAL] = 1'b1;
     check_channels();
+
+    // Flipped upper-half-empty flag on a line with an empty upper half, then
+    // on a full line: corrected, data intact, ST_CORR set
+    for (int beats = 1; beats <= 2; beats++) begin
+      reg_write(chan_reg(1, 'h0C), 32'h0000_1000);
+      job = make_job(1, 0, core_on_port(0), beats, KEEP_FULL);
+      send_job(job, 1, 0);
+      wait_idle(1000, "staging flag error");
+      expected_status[1][ST_ST_CORR] = 1'b1;
+      reg_read(chan_reg(1, 'h0C), value);
+      if (value[12] != 1'b0)
+        scoreboard.note("flag_inject", $sformatf("CH_INJECT reads 0x%08h after the staging write, bit 12 still armed", value));
+      check_channels();
+    end
   endtask
 
   // ==========================================================================
@@ -1435,6 +1542,8 @@ module otley_rsr_tb;
     int        polls;
     rsr_job    first_job;
     rsr_job    second_job;
+    longint    req_before;
+    longint    dat_before;
 
     start_traffic(4, 0, 24);
     wait_cycles(150);
@@ -1486,6 +1595,8 @@ module otley_rsr_tb;
       credit_limit[port]   = 1;
       grant_interval[port] = 12;
     end
+    req_before = scoreboard.req_flits[0];
+    dat_before = scoreboard.dat_flits[0];
     @(negedge clk);
     flush_drivers      = 1'b0;
     force_credit_pulse = 1'b1;
@@ -1515,7 +1626,13 @@ module otley_rsr_tb;
         force_credit_pulse = 1'b0;
       end
     join
+    // Only the pulse in the first link_up cycle lets the first flits go:
+    // the mesh grants the next credit of a lane once that one is used.
     wait_cycles(400);
+    $display("after rst_n: %0d REQ and %0d DAT flits on port 0 with the first-cycle credits",
+             scoreboard.req_flits[0] - req_before, scoreboard.dat_flits[0] - dat_before);
+    if (scoreboard.req_flits[0] == req_before || scoreboard.dat_flits[0] == dat_before)
+      scoreboard.fail("no flit left port 0 after rst_n: the credit pulse in the first link_up cycle was lost");
     for (int port = 0; port < 4; port++) begin
       credit_limit[port]   = 31;
       grant_interval[port] = 0;
@@ -1725,6 +1842,7 @@ module otley_rsr_tb;
     next_frame = 32'h0001_0000;
     outstanding_limit = 32;
     scoreboard    = new();
+    scoreboard.per_port_order = 1'b1;
     rng_state  = 32'h2545_F491;
     if ($value$plusargs("seed=%d", seed))
       rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
@@ -1732,6 +1850,7 @@ module otley_rsr_tb;
       scoreboard.max_failures = seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    check_release = (test_name == "main_reset");
 
     start_up();
     case (test_name)

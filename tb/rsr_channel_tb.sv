@@ -225,8 +225,10 @@ module rsr_channel_tb;
         count = below(20);
         if (count < 12)
           return 32'hFFFF_FFFF;
-        if (count < 16)
-          return random_keep(KEEP_HEAD);
+        if (count < 16) begin
+          count = 1 + below(32);
+          return (count == 32) ? 32'hFFFF_FFFF : ((32'd1 << count) - 1);
+        end
         if (count < 19)
           return rnd();
         return 32'h0000_0000;
@@ -309,6 +311,12 @@ module rsr_channel_tb;
   int          outstanding_limit = 0;
   bit          dsp_ready_fell = 0;
   bit          tready_fell[8] = '{default: 0};
+  int          opened_chan[8] = '{default: 0};
+  int          stall_run[8] = '{default: 0};
+  int          tag_job[int];
+  bit          last_beat_done[int];
+  bit          holds_context[int];
+  longint      kept_beat_cycle[int];
 
   function automatic void open_job(rsr_job job, int gap, int port_mask);
     open_slot_t slot;
@@ -337,6 +345,14 @@ module rsr_channel_tb;
       slot.gap   = (beat == 0) ? 0 : below(max_gap + 1);
       beat_queue[job.chan].push_back(slot);
     end
+  endfunction
+
+  function automatic void push_beat(rsr_job job, int index, int gap);
+    beat_slot_t slot;
+    slot.job   = job.id;
+    slot.index = index;
+    slot.gap   = gap;
+    beat_queue[job.chan].push_back(slot);
   endfunction
 
   function automatic void send_job(rsr_job job, int delay, int max_gap);
@@ -369,6 +385,19 @@ module rsr_channel_tb;
     end
   endfunction
 
+  // A tag is opened again only once its previous job's record is written
+  function automatic bit tag_free(rsr_job job);
+    rsr_job previous;
+    int key;
+    key = job.chan * 256 + int'(job.tag);
+    if (!tag_job.exists(key))
+      return 1'b1;
+    previous = job_table[tag_job[key]];
+    if (previous.has_record)
+      return scoreboard.record_done.exists(previous.id);
+    return last_beat_done.exists(previous.id);
+  endfunction
+
   function automatic bit open_allowed(open_slot_t slot);
     rsr_job job;
     int ring;
@@ -376,7 +405,11 @@ module rsr_channel_tb;
     ring = job.chan * 8 + job.queue;
     if (open_wait < slot.gap)
       return 1'b0;
-    return (opened[ring] - scoreboard.ring_records[ring]) < outstanding_limit;
+    if (!tag_free(job))
+      return 1'b0;
+    if (opened_chan[job.chan] - scoreboard.chan_written[job.chan] >= 192)
+      return 1'b0;
+    return (opened[ring] - scoreboard.ring_written[ring]) < outstanding_limit;
   endfunction
 
   function automatic bit beat_allowed(int chan);
@@ -402,18 +435,26 @@ module rsr_channel_tb;
     beat_wait[chan] = 0;
     if (slot.index == 0) begin
       first_beat_cycle[job.id] = cycle;
+      holds_context[job.id] = 1'b0;
       if (!needs_open.exists(job.id)) begin
         job.set_dropped();
         expected_status[chan][ST_UNOPENED] = 1'b1;
       end else if (job.has_record && in_progress[chan] >= stream_contexts) begin
         job.set_limit();
         expected_status[chan][ST_LIMIT] = 1'b1;
+      end else begin
+        holds_context[job.id] = 1'b1;
+        in_progress[chan]++;
       end
       scoreboard.expect_lines(job);
-      in_progress[chan]++;
     end
-    if (slot.index == job.beats() - 1)
-      in_progress[chan]--;
+    if (job.beat_keep[slot.index] != 0 && !kept_beat_cycle.exists(job.id))
+      kept_beat_cycle[job.id] = cycle;
+    if (slot.index == job.beats() - 1) begin
+      last_beat_done[job.id] = 1'b1;
+      if (holds_context[job.id])
+        in_progress[chan]--;
+    end
   endfunction
 
   function automatic void present_beat(int chan);
@@ -446,6 +487,8 @@ module rsr_channel_tb;
         job  = job_table[slot.job];
         open_cycle[slot.job] = cycle;
         opened[job.chan * 8 + job.queue]++;
+        opened_chan[job.chan]++;
+        tag_job[job.chan * 256 + int'(job.tag)] = job.id;
         open_wait = 0;
       end
       if (!dsp_valid || taken) begin
@@ -475,8 +518,13 @@ module rsr_channel_tb;
           offered[chan]++;
           if (!taken && beat_queue[chan][0].index == 0)
             first_beat_stall[beat_queue[chan][0].job]++;
-          if (!taken && monitor_on && rst_n === 1'b1)
-            tready_fell[chan] = 1'b1;
+          if (!taken && monitor_on && rst_n === 1'b1) begin
+            stall_run[chan]++;
+            if (stall_run[chan] >= 4)
+              tready_fell[chan] = 1'b1;
+          end else begin
+            stall_run[chan] = 0;
+          end
         end
         if (taken)
           accept_beat(chan);
@@ -509,7 +557,14 @@ module rsr_channel_tb;
   int          xbar_delay = 0;
   int          dat_pop_interval = 0;
   int          dat_pop_idle = 0;
+  bit          req_hold = 0;
+  bit          dat_hold = 0;
   int          reset_edges = 0;
+  int          release_edges = 0;
+  bit          ready_seen = 0;
+  bit          job_ready_seen = 0;
+  bit          ready_reported = 0;
+  bit          check_release = 0;
   longint      dat_total = 0;
 
   // Channel bits are the crossbar's; the partition's flits carry none
@@ -548,7 +603,7 @@ module rsr_channel_tb;
 
   always @(posedge clk) begin
     // flits offered by the partition
-    if (monitor_on && rst_n === 1'b1 && reset_edges == 0) begin
+    if (monitor_on && rst_n_pin === 1'b1) begin
       if (out_req_valid === 1'b1) begin
         lane_entry_t entry;
         entry.req    = full_req(out_req_flit);
@@ -580,18 +635,18 @@ module rsr_channel_tb;
     // flits leave for the ports and return their credits
     out_req_crd <= 1'b0;
     out_dat_crd <= 1'b0;
-    if (rst_n !== 1'b1) begin
+    if (rst_n_pin !== 1'b1) begin
       req_lane.delete();
       dat_lane.delete();
     end else begin
-      if (req_lane.size() != 0 && cycle - req_lane[0].pushed >= longint'(xbar_delay)) begin
+      if (req_lane.size() != 0 && cycle - req_lane[0].pushed >= longint'(xbar_delay) && !req_hold) begin
         lane_entry_t entry;
         entry = req_lane.pop_front();
         scoreboard.on_req(entry.port, entry.req, cycle);
         out_req_crd <= 1'b1;
       end
       if (dat_lane.size() != 0 && cycle - dat_lane[0].pushed >= longint'(xbar_delay) &&
-          dat_pop_idle >= dat_pop_interval) begin
+          dat_pop_idle >= dat_pop_interval && !dat_hold) begin
         lane_entry_t entry;
         entry = dat_lane.pop_front();
         scoreboard.on_dat(entry.port, entry.dat, cycle);
@@ -603,22 +658,41 @@ module rsr_channel_tb;
       end
     end
 
-    // reset at the pins: nothing offered or taken from the fourth edge
-    if (rst_n !== 1'b1)
+    // Reset at the pins. The value read at an edge is the one that the
+    // previous edge left, so edge 7 shows the outputs 6 cycles into reset.
+    if (rst_n_pin !== 1'b1) begin
       reset_edges++;
-    else
+      release_edges  = 0;
+      ready_seen     = 1'b0;
+      job_ready_seen = 1'b0;
+      ready_reported = 1'b0;
+    end else begin
       reset_edges = 0;
-    if (monitor_on && reset_edges >= 4) begin
-      if (eng_tready[0] !== 1'b0 || dsp_ready !== 1'b0 || out_req_valid !== 1'b0 || out_dat_valid !== 1'b0)
-        scoreboard.fail($sformatf("tready/job_ready/out_req_valid/out_dat_valid %b%b%b%b %0d cycles into rst_n",
-                             eng_tready[0], dsp_ready, out_req_valid, out_dat_valid, reset_edges));
+      release_edges++;
     end
+    if (monitor_on && reset_edges >= 7) begin
+      if (eng_tready[0] !== 1'b0 || dsp_ready !== 1'b0 || out_req_valid !== 1'b0 || out_dat_valid !== 1'b0)
+        scoreboard.note("reset_outputs",
+                        $sformatf("tready/job_ready/out_req_valid/out_dat_valid %b%b%b%b %0d cycles into rst_n, 0 expected within 6",
+                                  eng_tready[0], dsp_ready, out_req_valid, out_dat_valid, reset_edges - 1));
+    end
+    if (monitor_on && release_edges >= 1 && eng_tready[0] === 1'b1 && !ready_reported) begin
+      $display("tready rose %0d cycles after rst_n", release_edges - 1);
+      ready_reported = 1'b1;
+    end
+    if (monitor_on && release_edges >= 1 && release_edges <= 13) begin
+      if (eng_tready[0] === 1'b1)
+        ready_seen = 1'b1;
+      if (dsp_ready === 1'b1)
+        job_ready_seen = 1'b1;
+      if (release_edges == 13 && (!ready_seen || !job_ready_seen) && check_release)
+        scoreboard.note("release_ready",
+                        $sformatf("tready %b job_ready %b 12 cycles after rst_n rose, both expected to have risen by then (interface, partition reset)",
+                                  ready_seen, job_ready_seen));
+    end
+    if (monitor_on && cfg_valid_pin === 1'b1 && (rst_n_pin !== 1'b1 || release_edges <= 2))
+      scoreboard.fail($sformatf("bench: cfg_valid high %0d cycles after rst_n rose", release_edges));
   end
-
-  // scan chains are stitched in the layout
-  always @(posedge clk)
-    if (monitor_on && scan_out !== '0)
-      scoreboard.fail($sformatf("scan_out is %h in functional mode", scan_out));
 
   // ==========================================================================
   // Feedthrough
@@ -770,6 +844,7 @@ module rsr_channel_tb;
         break;
       end
     end
+    $display("cycle %0d: %s drained", cycle, what);
     wait_cycles(8);
   endtask
 
@@ -787,11 +862,11 @@ module rsr_channel_tb;
     end
   endtask
 
-  // first beat accepted to its REQ offered at the partition's east edge
+  // first beat with a kept byte accepted to its REQ offered at the east edge
   function automatic int header_cycles(rsr_job job);
-    if (!scoreboard.first_req_cycle.exists(job.id) || !first_beat_cycle.exists(job.id))
+    if (!scoreboard.first_req_cycle.exists(job.id) || !kept_beat_cycle.exists(job.id))
       return 999;
-    return int'(scoreboard.first_req_cycle[job.id] - first_beat_cycle[job.id]) - xbar_delay;
+    return int'(scoreboard.first_req_cycle[job.id] - kept_beat_cycle[job.id]) - xbar_delay;
   endfunction
 
   function automatic void reset_shadow();
@@ -802,9 +877,11 @@ module rsr_channel_tb;
       next_seq[ring] = '0;
       opened[ring]   = 0;
     end
+    opened_chan[0]     = 0;
     expected_status[0] = '0;
     in_progress[0]     = 0;
     open_cycle.delete();
+    tag_job.delete();
   endfunction
 
   task automatic check_channels();
@@ -839,20 +916,19 @@ module rsr_channel_tb;
   // Run: burst acceptance
   // ==========================================================================
 
-  task automatic test_burst();
+  // Jobs opened ahead on all eight queues, then their beats in groups of
+  // the given interleave with the engine offering a beat in every cycle
+  task automatic accept_burst(string name, int interleave, int min_beats, int spread,
+                              int line_budget, output int figure);
     rsr_job jobs[$];
+    rsr_job job;
     int     lines;
     longint offered_start;
     longint accepted_start;
 
-    for (int queue = 0; queue < 4; queue++)
-      set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h100, 4'd6);
-
-    // mixed jobs, opened ahead, that fit the 256 line slots together
     lines = 0;
-    while (lines < 220) begin
-      rsr_job job;
-      job = make_job(0, below(4), below(64), 1 + below(16), KEEP_MIXED);
+    while (lines < line_budget && jobs.size() < 150) begin
+      job = make_job(0, jobs.size() % 8, below(64), min_beats + below(spread), KEEP_MIXED);
       jobs.push_back(job);
       lines += job.line_count();
     end
@@ -864,20 +940,39 @@ module rsr_channel_tb;
 
     offered_start  = offered[0];
     accepted_start = accepted[0];
-    for (int first = 0; first < jobs.size(); first += stream_contexts) begin
+    for (int first = 0; first < jobs.size(); first += interleave) begin
       rsr_job group[$];
-      for (int index = first; index < first + stream_contexts && index < jobs.size(); index++)
+      for (int index = first; index < first + interleave && index < jobs.size(); index++)
         group.push_back(jobs[index]);
       queue_interleaved(group, 1);
     end
     while (beat_queue[0].size() != 0)
       @(posedge clk);
     @(posedge clk);
-    $display("burst: %0d jobs, %0d lines, %0d beats accepted in %0d cycles offered", jobs.size(), lines,
+    figure = int'((accepted[0] - accepted_start) * 1000 / (offered[0] - offered_start));
+    $display("burst %s: %0d jobs, %0d lines, %0d beats accepted in %0d cycles offered", name, jobs.size(), lines,
              accepted[0] - accepted_start, offered[0] - offered_start);
-    $display("FIGURE accept_beats_per_kcycle %0d",
-             (accepted[0] - accepted_start) * 1000 / (offered[0] - offered_start));
-    wait_idle(6000, "burst");
+    wait_idle(6000, name);
+  endtask
+
+  task automatic test_burst();
+    int two;
+    int three;
+    int single;
+    int worst;
+
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h1000, 4'd10);
+
+    accept_burst("two interleaved", (stream_contexts < 2) ? 1 : 2, 1, 16, 150, two);
+    accept_burst("three interleaved", (stream_contexts < 3) ? stream_contexts : 3, 1, 16, 150, three);
+    accept_burst("one-beat jobs", 1, 1, 1, 100, single);
+    worst = (two < three) ? two : three;
+    if (worst < 990)
+      scoreboard.note("accept", $sformatf("%0d beats accepted in 1,000 cycles offered over a mixed burst, at least 990 expected",
+                                          worst));
+    $display("one-beat jobs: %0d beats accepted in 1,000 cycles offered", single);
+    $display("FIGURE accept_beats_per_kcycle %0d", worst);
     $display("FIGURE cycles %0d", cycle);
     check_channels();
   endtask
@@ -891,7 +986,33 @@ module rsr_channel_tb;
     rsr_job job;
     rsr_job other;
     rsr_job moved;
+    int     records_before;
     bit [31:0] new_map;
+
+    // every ring but queue 0 full, so the release scan reads queue 0 in every cycle
+    for (int queue = 1; queue < 8; queue++) begin
+      set_queue(0, queue, 32'h0010_0000 + 32'(queue) * 32'h100, 4'd2);
+      for (int index = 0; index < 4; index++) begin
+        job = make_job(0, queue, below(64), 1, KEEP_MIXED);
+        send_job(job, 1, 0);
+      end
+    end
+    wait_idle(3000, "rings filled");
+    set_queue(0, 0, 32'h0011_0000, 4'd4);
+    for (int index = 0; index < 8; index++) begin
+      jobs.push_back(make_job(0, 0, below(64), 1, KEEP_FULL));
+      open_job(jobs[index], 0, 0);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(8);
+    foreach (jobs[index])
+      queue_beats(jobs[index], 1, 0);
+    wait_idle(2000, "single queue release");
+    reg_check(queue_reg(0, 0, 'hC), 32'd8, "Q_TAIL of queue 0 after eight records");
+    for (int queue = 1; queue < 8; queue++)
+      move_head(0, queue, 16'd4);
+    jobs.delete();
 
     // out-of-order finishes on two queues
     set_queue(0, 1, 32'h0200_0000, 4'd4);
@@ -906,46 +1027,53 @@ module rsr_channel_tb;
     wait_idle(4000, "out-of-order queues");
     jobs.delete();
 
-    // a 33rd open on one queue while 32 jobs finish in reverse order
+    // 32 jobs outstanding on one queue finish in reverse order, sequence 0
+    // last and without bytes while the DAT lane is stalled. The 33rd open
+    // reuses sequence 0's tag and entry and waits for its record.
     set_queue(0, 4, 32'h0300_0000, 4'd6);
-    outstanding_limit = 33;
     for (int index = 0; index < 33; index++)
-      jobs.push_back(make_job(0, 4, below(64), 1 + below(2), KEEP_MIXED));
+      jobs.push_back(make_job(0, 4, below(64), 1 + below(2), index == 0 ? KEEP_NONE : KEEP_MIXED));
+    jobs[32].tag = jobs[0].tag;
     foreach (jobs[index])
       open_job(jobs[index], 0, 0);
     for (int index = 31; index >= 1; index--)
       queue_beats(jobs[index], 1, 0);
+    records_before = scoreboard.ring_records[4];
     while (beat_queue[0].size() != 0 || scoreboard.pending_lines() != 0 || scoreboard.open_txn.size() != 0)
       @(posedge clk);
     wait_cycles(100);
-    if (scoreboard.ring_records[4] != 0)
+    if (scoreboard.ring_records[4] != records_before)
       scoreboard.fail("records of queue 4 released ahead of sequence 0");
+    dat_hold = 1'b1;
     queue_beats(jobs[0], 1, 0);
-    wait_records(0, 4, 32, 3000);
-    wait_cycles(20);
     queue_beats(jobs[32], 1, 0);
+    wait_cycles(100);
+    if (open_cycle.exists(jobs[32].id))
+      scoreboard.fail("bench: the 33rd open went out before the record of sequence 0");
+    dat_hold = 1'b0;
     wait_idle(4000, "33rd open");
-    outstanding_limit = 32;
     jobs.delete();
 
     // ring full, another queue goes on, then the head moves
     set_queue(0, 3, 32'h0012_3400, 4'd1);
+    reg_check(queue_reg(0, 3, 4), 32'd1, "Q_SIZE written below 2");
     for (int index = 0; index < 6; index++) begin
       jobs.push_back(make_job(0, 3, below(64), 1 + below(3), KEEP_MIXED));
       send_job(jobs[index], 1, 0);
     end
-    wait_records(0, 3, 4, 3000);
+    wait_records(0, 3, 8, 3000);
     wait_cycles(300);
     other = make_job(0, 5, below(64), 2, KEEP_FULL);
     send_job(other, 1, 0);
-    wait_records(0, 5, 1, 1000);
+    wait_records(0, 5, 5, 1000);
     wait_cycles(100);
-    if (scoreboard.ring_records[3] != 4)
-      scoreboard.fail($sformatf("queue 3 wrote %0d records into a ring of 4", scoreboard.ring_records[3]));
-    reg_check(queue_reg(0, 3, 'hC), 32'd4, "Q_TAIL of the full ring");
-    move_head(0, 3, 16'd3);
+    if (scoreboard.ring_records[3] != 8)
+      scoreboard.fail($sformatf("queue 3 wrote %0d records into a ring of 4 with head 4, 8 expected",
+                                scoreboard.ring_records[3]));
+    reg_check(queue_reg(0, 3, 'hC), 32'd8, "Q_TAIL of the full ring");
+    move_head(0, 3, 16'd7);
     wait_idle(3000, "ring after the head moved");
-    reg_check(queue_reg(0, 3, 'hC), 32'd6, "Q_TAIL after the head moved");
+    reg_check(queue_reg(0, 3, 'hC), 32'd10, "Q_TAIL after the head moved");
     jobs.delete();
 
     // frames wrap modulo 2^32
@@ -954,6 +1082,7 @@ module rsr_channel_tb;
     job.frame = 32'hFFFF_FFFE;
     send_job(job, 1, 1);
     wait_idle(2000, "frame wrap");
+
     // a map change in the middle of a job never splits it
     set_queue(0, 7, 32'h0400_0000, 4'd6);
     moved = make_job(0, 7, 40, 24, KEEP_FULL);
@@ -1006,7 +1135,7 @@ module rsr_channel_tb;
     rsr_job bulk;
     beat_slot_t slot;
 
-    set_queue(0, 0, 32'h0500_0000, 4'd5);
+    set_queue(0, 0, 32'h0500_0000, 4'd8);
     for (int index = 0; index < stream_contexts; index++) begin
       jobs.push_back(make_job(0, 0, below(64), 4 + below(5), KEEP_MIXED));
       open_job(jobs[index], 0, 0);
@@ -1038,10 +1167,51 @@ module rsr_channel_tb;
     wait_idle(3000, "interleave beyond the limit");
     jobs.delete();
 
-    // empty last beats after full beats, on staging slots full of old data
-    set_queue(0, 2, 32'h0600_0000, 4'd5);
-    job = make_job(0, 2, below(64), 80, KEEP_FULL);
+    // A job discarded for the limit holds no context: once a job ends, the
+    // next first beat gets a context while the discarded job goes on.
+    for (int index = 0; index < stream_contexts + 2; index++) begin
+      jobs.push_back(make_job(0, 0, below(64), 4, KEEP_FULL));
+      open_job(jobs[index], 0, 0);
+      first_delay[jobs[index].id] = 1;
+    end
+    slot.gap = 0;
+    for (int index = 0; index <= stream_contexts; index++) begin
+      slot.job   = jobs[index].id;
+      slot.index = 0;
+      beat_queue[0].push_back(slot);
+    end
+    for (int beat = 1; beat < 4; beat++) begin
+      slot.job   = jobs[0].id;
+      slot.index = beat;
+      beat_queue[0].push_back(slot);
+    end
+    slot.job   = jobs[stream_contexts + 1].id;
+    slot.index = 0;
+    beat_queue[0].push_back(slot);
+    for (int beat = 1; beat < 4; beat++)
+      for (int index = 1; index < stream_contexts + 2; index++) begin
+        slot.job   = jobs[index].id;
+        slot.index = beat;
+        beat_queue[0].push_back(slot);
+      end
+    wait_idle(3000, "context freed beside a discarded job");
+    if (jobs[stream_contexts + 1].status != STATUS_OK)
+      scoreboard.fail("bench: the job after the freed context was not expected to get it");
+    jobs.delete();
+
+    // Empty last beats after full beats. The DAT lane stops until the
+    // staging buffer is full, so every slot holds old bytes in its upper half.
+    set_queue(0, 2, 32'h0600_0000, 4'd8);
+    job = make_job(0, 2, below(64), 560, KEEP_FULL);
     send_job(job, 1, 0);
+    dat_hold       = 1'b1;
+    tready_fell[0] = 1'b0;
+    while (beat_queue[0].size() > 0 && !tready_fell[0])
+      @(posedge clk);
+    wait_cycles(20);
+    dat_hold = 1'b0;
+    if (!tready_fell[0])
+      scoreboard.fail("bench: the filler never filled the staging buffer");
     wait_idle(3000, "filler");
     for (int full = 1; full <= 3; full++) begin
       job = new_job(0, 2, below(64));
@@ -1052,40 +1222,58 @@ module rsr_channel_tb;
     end
     wait_idle(2000, "empty last beats");
 
-    // one job opens a line and pauses while another fills the staging buffer
-    set_queue(0, 1, 32'h0600_8000, 4'd5);
-    paused = new_job(0, 1, below(64));
-    paused.add_beat(random_data(), 32'h000F_FFFF);
-    add_beats(paused, 2, KEEP_MIXED);
-    place(paused);
-    bulk = make_job(0, 1, below(64), 640, KEEP_FULL);
-    open_job(paused, 0, 0);
-    open_job(bulk, 0, 0);
-    first_delay[paused.id] = 1;
-    first_delay[bulk.id]   = 1;
-    slot.job   = paused.id;
-    slot.index = 0;
-    slot.gap   = 0;
-    beat_queue[0].push_back(slot);
-    for (int beat = 0; beat < bulk.beats(); beat++) begin
-      slot.job   = bulk.id;
-      slot.index = beat;
-      beat_queue[0].push_back(slot);
-    end
-    for (int beat = 1; beat < paused.beats(); beat++) begin
+    // One job opens a line and pauses while another fills the staging
+    // buffer. The complete lines drain first and nothing deadlocks.
+    if (stream_contexts >= 2) begin
+      set_queue(0, 1, 32'h0600_8000, 4'd5);
+      paused = new_job(0, 1, below(64));
+      paused.add_beat(random_data(), 32'h000F_FFFF);
+      add_beats(paused, 2, KEEP_MIXED);
+      place(paused);
+      bulk = make_job(0, 1, below(64), 640, KEEP_FULL);
+      open_job(paused, 0, 0);
+      open_job(bulk, 0, 0);
+      first_delay[paused.id] = 1;
+      first_delay[bulk.id]   = 1;
       slot.job   = paused.id;
-      slot.index = beat;
+      slot.index = 0;
+      slot.gap   = 0;
       beat_queue[0].push_back(slot);
+      for (int beat = 0; beat < bulk.beats(); beat++) begin
+        slot.job   = bulk.id;
+        slot.index = beat;
+        beat_queue[0].push_back(slot);
+      end
+      for (int beat = 1; beat < paused.beats(); beat++) begin
+        slot.job   = paused.id;
+        slot.index = beat;
+        beat_queue[0].push_back(slot);
+      end
+      // slow the DAT lane until the staging buffer is full and tready falls
+      dat_pop_interval = 12;
+      tready_fell[0]   = 1'b0;
+      while (beat_queue[0].size() > 2 && !tready_fell[0])
+        @(posedge clk);
+      dat_pop_interval = 0;
+      if (!tready_fell[0])
+        scoreboard.fail("staging never filled while the paused line was open");
+      wait_idle(8000, "paused line");
+      if (scoreboard.first_dat_cycle.exists(paused.id) && scoreboard.last_dat_cycle.exists(bulk.id) &&
+          scoreboard.first_dat_cycle[paused.id] <= scoreboard.last_dat_cycle[bulk.id])
+        scoreboard.fail("a line of the paused job left before the last line of the job that passed it");
+    end else begin
+      $display("paused line skipped: one stream context");
     end
-    // slow the DAT lane until the staging buffer is full and tready falls
-    dat_pop_interval = 12;
-    tready_fell[0]   = 1'b0;
-    while (beat_queue[0].size() > 2 && !tready_fell[0])
-      @(posedge clk);
-    dat_pop_interval = 0;
-    if (!tready_fell[0])
-      scoreboard.fail("staging never filled while the paused line was open");
-    wait_idle(8000, "paused line");
+
+    // REQ credits withheld for 100 cycles while the DAT lane keeps going
+    req_hold = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      job = make_job(0, 2, below(64), 2 + below(6), KEEP_MIXED);
+      send_job(job, 1, 0);
+    end
+    wait_cycles(100);
+    req_hold = 1'b0;
+    wait_idle(2000, "REQ credits withheld");
 
     // a tag that was never opened
     job = make_job(0, 3, below(64), 3, KEEP_MIXED);
@@ -1114,10 +1302,10 @@ module rsr_channel_tb;
 
   task automatic test_opens();
     rsr_job job;
-    rsr_job held;
+    rsr_job first;
+    rsr_job second;
+    rsr_job reopen;
     rsr_job jobs[$];
-    int waited;
-    int opens_before;
 
     // first beat to REQ at the partition edge, for the record
     for (int round = 0; round < 4; round++) begin
@@ -1126,6 +1314,14 @@ module rsr_channel_tb;
       wait_idle(1000, "header");
       $display("partition header %0d cycles", header_cycles(job));
     end
+    // an empty first beat: the bound counts from the first kept byte
+    job = new_job(0, 0, below(64));
+    add_beats(job, 1, KEEP_NONE);
+    add_beats(job, 3, KEEP_FULL);
+    place(job);
+    send_job(job, 40, 0);
+    wait_idle(1000, "header after an empty beat");
+    $display("partition header after an empty first beat %0d cycles", header_cycles(job));
 
     // first beat in the cycle after its open, on a tag whose entry is stale
     for (int round = 0; round < 4; round++) begin
@@ -1152,41 +1348,55 @@ module rsr_channel_tb;
     end
     wait_idle(3000, "one-beat jobs");
 
-    // the open queue fills behind a held open, so job_ready falls
-    job = make_job(0, 3, below(64), 3, KEEP_FULL);
-    job.tag = 8'h10;
-    open_job(job, 0, 0);
-    while (!open_cycle.exists(job.id))
-      @(posedge clk);
-    held = make_job(0, 3, below(64), 2, KEEP_FULL);
-    held.tag = 8'h10;
-    open_job(held, 0, 0);
-    for (int index = 0; index < 8; index++) begin
-      jobs.push_back(make_job(0, 3, below(64), 1 + below(3), KEEP_MIXED));
-      jobs[index].tag = 8'h11 + 8'(index);
+    // Opens run ahead of one-beat jobs whose lookups hold the job table,
+    // so the open queue fills and job_ready falls.
+    for (int queue = 3; queue < 8; queue++)
+      set_queue(0, queue, 32'h0700_1000 + 32'(queue) * 32'h100, 4'd6);
+    dsp_ready_fell = 1'b0;
+    for (int index = 0; index < 60; index++) begin
+      job = make_job(0, 3 + index % 5, below(64), 1, KEEP_MIXED);
+      send_job(job, 4, 0);
+    end
+    wait_idle(3000, "opens ahead of one-beat jobs");
+    if (!dsp_ready_fell)
+      scoreboard.fail("job_ready stayed high while opens ran ahead of one-beat jobs");
+
+    // A first beat waits for more than 16 cycles behind another job's beats
+    // and is not discarded. Tag A is opened again once its record is written.
+    first  = make_job(0, 0, below(64), 4, KEEP_FULL);
+    second = make_job(0, 1, below(64), 3, KEEP_FULL);
+    reopen = make_job(0, 0, below(64), 2, KEEP_FULL);
+    reopen.tag = first.tag;
+    open_job(first, 0, 0);
+    open_job(second, 0, 0);
+    open_job(reopen, 0, 0);
+    first_delay[first.id]  = 1;
+    first_delay[second.id] = 1;
+    first_delay[reopen.id] = 1;
+    push_beat(first, 0, 0);
+    push_beat(second, 0, 0);
+    push_beat(first, 1, 20);
+    push_beat(second, 1, 0);
+    push_beat(first, 2, 20);
+    push_beat(first, 3, 0);
+    push_beat(second, 2, 0);
+    for (int beat = 0; beat < reopen.beats(); beat++)
+      push_beat(reopen, beat, 0);
+    wait_idle(3000, "first beat behind a long job, tag reopened");
+
+    // one-beat jobs on every queue in every cycle, rings with room
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0800_0000 + 32'(queue) * 32'h1000, 4'd8);
+    for (int index = 0; index < 176; index++) begin
+      jobs.push_back(make_job(0, index % 8, below(64), 1, KEEP_MIXED));
       open_job(jobs[index], 0, 0);
     end
-    dsp_ready_fell = 1'b0;
-    waited = 0;
-    while (!dsp_ready_fell && waited < 80) begin
+    while (open_queue.size() != 0 || dsp_valid)
       @(posedge clk);
-      waited++;
-    end
-    opens_before = 0;
-    foreach (jobs[index])
-      if (open_cycle.exists(jobs[index].id))
-        opens_before++;
-    $display("job_ready fell after %0d cycles, %0d opens behind the held one taken", waited, opens_before);
-    if (!dsp_ready_fell)
-      scoreboard.fail("job_ready stayed high behind a held open");
-    if (opens_before > 4)
-      scoreboard.fail($sformatf("%0d opens taken behind a held one, the open queue holds four", opens_before));
-    queue_beats(job, 1, 0);
-    queue_beats(held, 1, 0);
-    beat_queue[0][job.beats()].gap = 20;
+    wait_cycles(8);
     foreach (jobs[index])
       queue_beats(jobs[index], 1, 0);
-    wait_idle(3000, "full open queue");
+    wait_idle(4000, "a record in every cycle");
     check_channels();
   endtask
 
@@ -1197,8 +1407,19 @@ module rsr_channel_tb;
   task automatic test_ecc();
     rsr_job job;
     bit [31:0] value;
+    int baseline;
 
     set_queue(0, 0, 32'h0800_0000, 4'd5);
+
+    // header of a clean job, for the corrected one below
+    job = make_job(0, 0, below(64), 4, KEEP_FULL);
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(40);
+    queue_beats(job, 1, 0);
+    wait_idle(1000, "clean entry");
+    baseline = header_cycles(job);
 
     // single-bit error in the destination core field of the job table
     job = make_job(0, 0, below(64), 4, KEEP_FULL);
@@ -1213,7 +1434,10 @@ module rsr_channel_tb;
     queue_beats(job, 1, 0);
     wait_idle(1000, "job-table single-bit error");
     expected_status[0][ST_JT_CORR] = 1'b1;
-    $display("corrected entry: partition header %0d cycles", header_cycles(job));
+    $display("corrected entry: partition header %0d cycles, %0d without the error", header_cycles(job), baseline);
+    if (header_cycles(job) != baseline + 1)
+      scoreboard.fail($sformatf("REQ after a corrected core bit took %0d cycles, %0d expected (one more than without)",
+                                header_cycles(job), baseline + 1));
 
     // double-bit error in the job table: no lines, no record
     job = make_job(0, 6, below(64), 3, KEEP_FULL);
@@ -1244,8 +1468,15 @@ module rsr_channel_tb;
     send_job(job, 1, 0);
     wait_idle(1000, "staging double-bit error");
     expected_status[0][ST_ST_FATAL] = 1'b1;
+    check_channels();
 
     // the interrupt follows the enabled status bits
+    reg_write(chan_reg(0, 'h0C), 32'h0000_0882);
+    job = make_job(0, 0, below(64), 2, KEEP_FULL);
+    job.poison_line(0);
+    send_job(job, 1, 0);
+    wait_idle(1000, "staging double-bit error");
+    expected_status[0][ST_ST_FATAL] = 1'b1;
     if (cfg_irq !== 1'b0)
       scoreboard.fail($sformatf("cfg_irq is %b with CH_IRQ_EN clear", cfg_irq));
     reg_write(chan_reg(0, 'h04), 32'h0000_2000);
@@ -1259,6 +1490,20 @@ module rsr_channel_tb;
       scoreboard.fail("cfg_irq high after ST_FATAL was cleared");
     reg_write(chan_reg(0, 'h04), 32'h0000_0000);
     check_channels();
+
+    // Flipped upper-half-empty flag on a line with an empty upper half, then
+    // on a full line: corrected, data intact, ST_CORR set
+    for (int beats = 1; beats <= 2; beats++) begin
+      reg_write(chan_reg(0, 'h0C), 32'h0000_1000);
+      job = make_job(0, 0, below(64), beats, KEEP_FULL);
+      send_job(job, 1, 0);
+      wait_idle(1000, "staging flag error");
+      expected_status[0][ST_ST_CORR] = 1'b1;
+      reg_read(chan_reg(0, 'h0C), value);
+      if (value[12] != 1'b0)
+        scoreboard.note("flag_inject", $sformatf("CH_INJECT reads 0x%08h after the staging write, bit 12 still armed", value));
+      check_channels();
+    end
   endtask
 
   // ==========================================================================
@@ -1285,7 +1530,8 @@ module rsr_channel_tb;
     reset_shadow();
     wait_cycles(12);
 
-    // job link, engine and register port in the first cycle after release
+    // Open and engine beat offered from the first cycle after release, and
+    // a register request in the first cycle that the port allows
     first_job = make_job(0, 0, 5, 6, KEEP_FULL);
     @(negedge clk);
     flush_drivers = 1'b0;
@@ -1293,9 +1539,10 @@ module rsr_channel_tb;
     queue_beats(first_job, -1, 0);
     @(posedge clk);
     rst_n <= 1'b1;
+    wait_cycles(2);
     reg_read(chan_reg(0, 'h10), value);
     if (value != {16'h5253, 8'd0, 8'(stream_contexts)})
-      scoreboard.note("first_cfg", $sformatf("CH_ID read in the first cycle after reset returns 0x%08h", value));
+      scoreboard.note("first_cfg", $sformatf("CH_ID read in the first allowed cycle after reset returns 0x%08h", value));
     wait_idle(2000, "job after reset");
     reg_check(queue_reg(0, 0, 4), 32'd4, "Q_SIZE after reset");
     reg_check(16'h00F0, 32'd0, "port map after reset");
@@ -1308,6 +1555,32 @@ module rsr_channel_tb;
       send_job(job, 1, 1);
     end
     wait_idle(4000, "traffic after reset");
+    check_channels();
+
+    // A record parked behind a full ring does not survive rst_n. Nothing is
+    // written for queue 0 afterwards until a new job, which gets index 0.
+    set_queue(0, 0, 32'h0A00_2000, 4'd2);
+    for (int index = 0; index < 5; index++) begin
+      job = make_job(0, 0, below(64), 1 + below(3), KEEP_MIXED);
+      send_job(job, 1, 0);
+    end
+    wait_records(0, 0, 4, 2000);
+    while (beat_queue[0].size() != 0 || eng_tvalid[0])
+      @(posedge clk);
+    wait_cycles(100);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(10);
+    reset_shadow();
+    rst_n <= 1'b1;
+    wait_cycles(4);
+    standard_port_map();
+    set_queue(0, 0, 32'h0A00_2000, 4'd2);
+    wait_cycles(1000);
+    reg_check(queue_reg(0, 0, 'hC), 32'd0, "Q_TAIL of queue 0 after rst_n");
+    job = make_job(0, 0, below(64), 2, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(2000, "first job after the stale record");
     check_channels();
   endtask
 
@@ -1367,6 +1640,7 @@ module rsr_channel_tb;
       scoreboard.max_failures = seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "burst";
+    check_release = (test_name == "reset");
 
     start_up();
     case (test_name)

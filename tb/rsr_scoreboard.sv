@@ -47,6 +47,13 @@ package rsr_scoreboard;
 
     int           records[8];
     int           ring_records[64];
+    int           ring_written[64];
+    int           chan_written[8];
+    bit [15:0]    next_index[64];
+    bit [15:0]    record_index[int];
+    bit           record_done[int];
+    longint       first_dat_cycle[int];
+    bit           per_port_order;
     longint       dat_flits[4];
     longint       req_flits[4];
     longint       lines_checked;
@@ -56,6 +63,7 @@ package rsr_scoreboard;
 
     function new();
       max_failures    = 1;
+      per_port_order  = 1'b0;
       failures        = 0;
       lines_checked   = 0;
       records_checked = 0;
@@ -98,6 +106,9 @@ package rsr_scoreboard;
       lines_left.delete();
       last_dat_cycle.delete();
       first_req_cycle.delete();
+      first_dat_cycle.delete();
+      record_index.delete();
+      record_done.delete();
       line_job.delete();
       line_number.delete();
       open_txn.delete();
@@ -108,19 +119,39 @@ package rsr_scoreboard;
         q_base[ring] = '0;
         q_size[ring] = 4'd4;
         ring_records[ring] = 0;
+        ring_written[ring] = 0;
+        next_index[ring]   = '0;
       end
-      for (int chan = 0; chan < 8; chan++)
-        records[chan] = 0;
+      for (int chan = 0; chan < 8; chan++) begin
+        records[chan]      = 0;
+        chan_written[chan] = 0;
+      end
     endfunction
 
-    // Called in sequence order per queue, when the job is opened
+    // Called in sequence order per queue, when the job is opened. Records of
+    // one queue take ring indices in sequence order, whatever port they use.
     function void expect_record(rsr_job job, int port_mask);
+      int ring;
+      ring                  = job.chan * 8 + job.queue;
       jobs[job.id]          = job;
       job_port[job.id]      = -1;
       job_port_mask[job.id] = port_mask;
       job_started[job.id]   = 1'b0;
-      if (job.has_record)
-        record_order[job.chan * 8 + job.queue].push_back(job.id);
+      if (job.has_record) begin
+        record_order[ring].push_back(job.id);
+        record_index[job.id] = next_index[ring];
+        next_index[ring]++;
+      end
+    endfunction
+
+    // Port of a job as far as it is known before its first transaction
+    function int known_port(int job_id);
+      if (job_port[job_id] >= 0)
+        return job_port[job_id];
+      for (int port = 0; port < 4; port++)
+        if (job_port_mask[job_id] == (1 << port))
+          return port;
+      return -1;
     endfunction
 
     // Called when the first beat is accepted and the outcome is known
@@ -141,17 +172,6 @@ package rsr_scoreboard;
         line_job[frame]    = job.id;
         line_number[frame] = line;
       end
-    endfunction
-
-    // A job that ends without lines or record (missing open, fatal entry)
-    function void forget_record(rsr_job job);
-      int ring;
-      ring = job.chan * 8 + job.queue;
-      for (int i = 0; i < record_order[ring].size(); i++)
-        if (record_order[ring][i] == job.id) begin
-          record_order[ring].delete(i);
-          break;
-        end
     endfunction
 
     // ========================================================================
@@ -233,22 +253,36 @@ package rsr_scoreboard;
       end else if (opcode == OPCODE_COMPLETION) begin
         int ring;
         int job_id;
+        int position;
         rsr_job job;
         bit [31:0] frame;
+        bit [15:0] index;
         ring = int'(txnid[11:9]) * 8 + int'(txnid[7:5]);
         if (txnid[8] != 1'b1)
           fail($sformatf("cycle %0d port %0d: completion with txnid 0x%03h, cmpl bit clear",
                          cycle, port, txnid));
-        if (record_order[ring].size() == 0) begin
-          fail($sformatf("cycle %0d port %0d: completion for chan %0d queue %0d that expects none (txnid 0x%03h)",
+        position = -1;
+        foreach (record_order[ring][i])
+          if (jobs[record_order[ring][i]].seq[4:0] == txnid[4:0]) begin
+            position = i;
+            break;
+          end
+        if (position < 0) begin
+          fail($sformatf("cycle %0d port %0d: completion for chan %0d queue %0d that expects none with txnid 0x%03h",
                          cycle, port, txnid[11:9], txnid[7:5], txnid));
           return;
         end
-        job_id = record_order[ring][0];
+        job_id = record_order[ring][position];
         job    = jobs[job_id];
-        if (txnid[4:0] != job.seq[4:0])
-          fail($sformatf("cycle %0d port %0d: completion txnid 0x%03h out of order, next is %s",
-                         cycle, port, txnid, job.describe()));
+        // Rule 4: in sequence order per queue, at the pins among the writes of one port
+        for (int i = 0; i < position; i++) begin
+          int earlier;
+          earlier = record_order[ring][i];
+          if (!per_port_order || known_port(earlier) == port ||
+              (known_port(earlier) < 0 && ((job_port_mask[earlier] >> port) & 1) != 0))
+            fail($sformatf("cycle %0d port %0d: completion of %s ahead of %s",
+                           cycle, port, job.describe(), jobs[earlier].describe()));
+        end
         if (!job_started[job_id])
           fail($sformatf("cycle %0d port %0d: completion of %s before its first beat",
                          cycle, port, job.describe()));
@@ -258,23 +292,24 @@ package rsr_scoreboard;
         else if (last_dat_cycle[job_id] >= cycle)
           fail($sformatf("cycle %0d port %0d: completion of %s in the cycle of its last DAT flit",
                          cycle, port, job.describe()));
-        if (ring_full(tail[ring], head[ring], q_size[ring]))
-          fail($sformatf("cycle %0d port %0d: completion of %s overtakes the ring (tail %0d head %0d size %0d)",
-                         cycle, port, job.describe(), tail[ring], head[ring], q_size[ring]));
-        frame = ring_line_frame(q_base[ring], tail[ring], q_size[ring]);
+        index = record_index[job_id];
+        if (32'(16'(index - head[ring])) >= (32'd1 << ring_bits(q_size[ring])))
+          fail($sformatf("cycle %0d port %0d: completion of %s overtakes the ring (index %0d head %0d size %0d)",
+                         cycle, port, job.describe(), index, head[ring], q_size[ring]));
+        frame = ring_line_frame(q_base[ring], index, q_size[ring]);
         if (address[37:6] != frame)
           fail($sformatf("cycle %0d port %0d: completion of %s to line frame 0x%08h, expected 0x%08h (index %0d)",
-                         cycle, port, job.describe(), address[37:6], frame, tail[ring]));
+                         cycle, port, job.describe(), address[37:6], frame, index));
         if (core != job.core || level != job.level)
           fail($sformatf("cycle %0d port %0d: completion of %s has core %0d level %0d",
                          cycle, port, job.describe(), core, level));
         check_port(job, port, "completion");
         txn.completion = 1'b1;
         txn.job        = job_id;
-        txn.line       = int'(tail[ring]);
-        job.completion_contents(tail[ring], q_size[ring], txn.data, txn.enables);
+        txn.line       = int'(index);
+        job.completion_contents(index, q_size[ring], txn.data, txn.enables);
         open_txn[txnid] = txn;
-        record_order[ring].pop_front();
+        record_order[ring].delete(position);
         tail[ring]++;
         ring_records[ring]++;
         records[job.chan]++;
@@ -312,11 +347,18 @@ package rsr_scoreboard;
         fail($sformatf("cycle %0d port %0d: %s half %0d of %s\n  got  be %08h data %064h\n  want be %08h data %064h",
                        cycle, port, what, txn.halves, jobs[txn.job].describe(),
                        enables, data, txn.enables[32*txn.halves +: 32], txn.data[256*txn.halves +: 256]));
+      if (!txn.completion && !first_dat_cycle.exists(txn.job))
+        first_dat_cycle[txn.job] = cycle;
       txn.halves++;
       if (txn.halves == 2) begin
         open_txn.delete(txnid);
         if (txn.completion) begin
+          rsr_job job;
+          job = jobs[txn.job];
           records_checked++;
+          record_done[txn.job] = 1'b1;
+          ring_written[job.chan * 8 + job.queue]++;
+          chan_written[job.chan]++;
         end else begin
           lines_checked++;
           lines_left[txn.job]--;
