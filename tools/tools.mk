@@ -90,3 +90,39 @@ $(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# The simulator runs in four states, so a control output that no reset
+# reaches stays x and fails the run.
+RESET_STATE_MODELS := $(sort $(wildcard tb/models/*.v))
+
+# $(call reset_state_run,RTL,BENCH,TOP,LOG)
+reset_state_run = poppy sim $(RESET_STATE_MODELS) $(1) $(2) --top $(3) --seed 1 > $(4) 2>&1
+
+rsr_channel-reset-state: $(rsr_channel_RTL) tb/reset_state_channel_tb.sv $(RESET_STATE_MODELS)
+	@mkdir -p build/reset_state
+	$(call reset_state_run,$(rsr_channel_RTL),tb/reset_state_channel_tb.sv,reset_state_channel_tb,build/reset_state/rsr_channel.log) \
+	    || { grep -E "ERROR|FATAL|error" build/reset_state/rsr_channel.log | head -n 20; exit 1; }
+	grep "RESET STATE PASS" build/reset_state/rsr_channel.log
+
+otley_rsr-reset-state: $(otley_rsr_RTL) tb/reset_state_top_tb.sv $(RESET_STATE_MODELS)
+	@mkdir -p build/reset_state
+	$(call reset_state_run,$(otley_rsr_RTL),tb/reset_state_top_tb.sv,reset_state_top_tb,build/reset_state/otley_rsr.log) \
+	    || { grep -E "ERROR|FATAL|error" build/reset_state/otley_rsr.log | head -n 20; exit 1; }
+	grep "RESET STATE PASS" build/reset_state/otley_rsr.log
+
+# The check must fail on a copy of the top whose link_up registers lost
+# their reset.
+reset-state-case: $(otley_rsr_RTL) tb/reset_state_top_tb.sv $(RESET_STATE_MODELS)
+	@mkdir -p build/reset_state/case
+	sed 's/link_up_q\[r\] <= 1.b0;/link_up_q[r] <= link_up_q[r];/' rtl/rsr_xbar.v > build/reset_state/case/rsr_xbar.v
+	grep -q 'link_up_q\[r\] <= link_up_q\[r\];' build/reset_state/case/rsr_xbar.v \
+	    || { echo "reset-state-case: the lost reset could not be planted"; exit 1; }
+	if $(call reset_state_run,$(subst rtl/rsr_xbar.v,build/reset_state/case/rsr_xbar.v,$(otley_rsr_RTL)),tb/reset_state_top_tb.sv,reset_state_top_tb,build/reset_state/case.log); \
+	then echo "reset state check passed a lost reset"; exit 1; fi
+	grep "RESET STATE FAIL" build/reset_state/case.log
+
+.PHONY: rsr_channel-reset-state otley_rsr-reset-state reset-state-case
