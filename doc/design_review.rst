@@ -7,13 +7,12 @@
 Otley-RSR design review record
 ==============================
 
-The plan of Otley-RSR was reviewed before design work by reviewers who had
-taken no part in it and who had only the requirements and the plan. Each
-finding below was shown with a concrete failing case, and the plan was fixed
-as stated. The changes that the design later made to the architecture were
-given to a reviewer who had taken no part in them, with the requirements, the
-plan and the interface specification, and its findings are entered after the
-first review's.
+The plan of Otley-RSR was reviewed before design work, from the requirements
+and the plan alone. Each finding below was shown with a concrete failing case,
+and the plan was fixed as stated. The changes that the design later made to
+the architecture were reviewed in the same way, from the requirements, the
+plan and the interface specification, and those findings are entered after
+the plan's.
 
 1 Severity and cover
 ====================
@@ -35,16 +34,16 @@ Every finding carries one of the severities below.
 The cover column names the test or run that shows the fix at work. Its kind is
 one of the following:
 
-- bench: a run of the self-checking testbench, at the top level unless
-  the partition bench is named.
+- bench: a run of a self-checking testbench, named by its level
+  (``otley_rsr`` or ``rsr_channel``) and its ``+test`` value.
 - model: a check of the protocol models or a counterexample replay, both
   run by ``make model`` (ordering rules, sections 2 and 6).
 - sign-off: a check of the sign-off command at the named level.
 - constraints: a budget in the constraints, checked by the timing run.
 - run: a flow run whose record in runs/ carries the figure.
 
-The names given are the intended test names. Final names are entered when the
-tests land.
+The runs named are those of the benches as they stand. Where a row is not yet
+covered, the column says so.
 
 2 First review of the plan
 ==========================
@@ -70,9 +69,9 @@ The thirteen findings of the first review are listed below.
      - Two-entry write queue per bank. Reads take the bank first and search
        the queues. A padded upper half is not written.
      - bench
-     - ``throughput_interleave`` with two and three jobs and with one-beat
-       jobs, checking 990 beats in 1,000 cycles and 3,900 DAT flits in 1,000
-       cycles
+     - ``rsr_channel`` ``workload`` (bursts of two and three interleaved
+       jobs and of one-beat jobs, at least 990 beats in 1,000 cycles) and
+       ``otley_rsr`` ``workload`` (at least 3,900 DAT flits in 1,000 cycles)
    * - DR-02
      - An open accepted in cycle t and its first beat in cycle t+1. The beat
        reads the job table before the open is written and stashes into the
@@ -83,9 +82,9 @@ The thirteen findings of the first review are listed below.
        a forced write when the queue is full, and a first beat of an
        unopened tag held and then discarded.
      - bench, model
-     - ``open_then_beat`` (first beat in the cycle after its open),
-       ``one_beat_jobs`` with opens in between, and the message model's check
-       that a job reads its own open
+     - ``opens`` at both levels (first beat in the cycle after its open and
+       in the same cycle, back-to-back one-beat jobs with their opens in
+       between), and the message model's check that a job reads its own open
    * - DR-03
      - Queue 2 has sequence 40 on channel 0 and 41 on channel 1. Channel 1
        waits for 40 forever or releases 41 first.
@@ -93,8 +92,8 @@ The thirteen findings of the first review are listed below.
      - Completion queues belong to a channel, eight per channel, with
        sequence numbers per channel queue.
      - bench
-     - ``queue_order`` with jobs that finish out of order on two queues of
-       one channel
+     - ``order`` at both levels, with jobs that finish out of order on two
+       queues of one channel
    * - DR-04
      - With 33 jobs open on one channel queue, sequence 32 finishes first and
        takes entry 0. Job 0 then overwrites it or never parks, and the queue
@@ -104,9 +103,9 @@ The thirteen findings of the first review are listed below.
        The dispatcher keeps at most 32 jobs outstanding per channel queue,
        and each entry stores the full sequence number.
      - bench, model
-     - ``reorder_alias`` (a 33rd open on one queue, jobs finished in reverse
-       order), and the message model with the reorder entries cut to two per
-       queue
+     - ``order`` at both levels (32 jobs on one queue finished in reverse
+       order, the 33rd open held until record 0 is written), and the message
+       model with the reorder entries cut to two per queue
    * - DR-05
      - Slot 17's last DAT flit waits in a crossbar queue, the slot is
        reopened, and its new REQ leaves first. The mesh holds two REQs with
@@ -115,8 +114,9 @@ The thirteen findings of the first review are listed below.
      - A slot returns to the free list only when the crossbar returns the
        credit for its last DAT flit.
      - bench, model
-     - ordering rule 2 in the message model, and the bench's port monitor,
-       which fails when an identifier is reused with DAT flits outstanding
+     - ordering rule 2 in the message model, and the scoreboard of both
+       benches, which fails in every run when an identifier is reused with
+       DAT flits outstanding
    * - DR-06
      - With ``rst_n`` low alone, the block zeroes its credits while the mesh
        still counts them as granted, so no port sends after release. Credit
@@ -125,9 +125,9 @@ The thirteen findings of the first review are listed below.
      - ``mshP_link_up``, low in reset and raised after release. The mesh
        grants credits only while it is high.
      - bench, model
-     - ``reset_main_midtraffic`` and ``credit_after_reset`` (a credit pulse
-       in the first cycle after ``rst_n`` rises), and the reset rule of the
-       message model
+     - ``otley_rsr`` ``main_reset`` (``rst_n`` in mid-traffic, credit pulses
+       from the first ``link_up`` cycle) and ``rsr_channel`` ``reset``, and
+       the reset rule of the message model
    * - DR-07
      - A write in the first cycle after ``fab_rst_n`` is released is lost
        while the subordinate is still held by a reset synchronizer, and
@@ -138,8 +138,10 @@ The thirteen findings of the first review are listed below.
        without a synchronizer. An access in flight ends with ERROR when the
        main reset is seen.
      - bench
-     - ``ahb_after_fab_reset``, ``ahb_after_main_reset`` and
-       ``ahb_during_main_reset``
+     - ``otley_rsr`` ``fabric_reset`` (an address phase in the first cycle
+       after each release) and ``main_reset`` (a read in flight as ``rst_n``
+       falls, accesses during the reset, an access in the first cycle after
+       release)
    * - DR-08
      - With three jobs open, the engine presents a fourth job's first beat.
        ``tready`` stays low, the engine cannot withdraw the beat, and the
@@ -149,7 +151,8 @@ The thirteen findings of the first review are listed below.
        ``CH_ID``. A job over the limit is accepted, discarded up to its
        ``tlast`` and completed with status ``LIMIT``.
      - bench
-     - ``context_limit`` with ``STREAM_CONTEXTS`` + 1 jobs interleaved
+     - ``interleave`` at both levels, with ``STREAM_CONTEXTS`` and
+       ``STREAM_CONTEXTS`` + 1 jobs interleaved
    * - DR-09
      - The job-table read path (254 ps derated clock-to-output, syndrome,
        correction and port map) takes about 810 ps in RVT against about
@@ -159,9 +162,9 @@ The thirteen findings of the first review are listed below.
        runs in cycle 3, and a correction in a field that the REQ uses costs
        one cycle.
      - sign-off, bench
-     - slack of ``rsr_channel`` at the slow corner, and ``jt_single_error``
-       (``CH_INJECT`` on the core field, ``JT_CORR`` set and the REQ one
-       cycle later)
+     - slack of ``rsr_channel`` at the slow corner (not yet met, see the run
+       records), and ``ecc`` at both levels (``CH_INJECT`` on the core field,
+       ``JT_CORR`` set and the REQ one cycle later)
    * - DR-10
      - At 2 to 2.5 W/mm2 one feed point per bump drops 3.3 to 5%, and the
        top's M8 straps met the partitions' M6 pins only by chance.
@@ -170,7 +173,8 @@ The thirteen findings of the first review are listed below.
        rail, partition M6 pin straps on the top's M8 pitch, and a split of
        0.6% to the partition and 2.4% to the top.
      - sign-off
-     - ir at both levels, and the bump assumption in the integration notes
+     - ir at both levels, not run yet (the flow stops at placement), and the
+       bump assumption in the integration notes
    * - DR-11
      - A ``dsp_ready`` that depends on the incoming word's channel needs a
        path from input to output, and 310 ps in plus 310 ps out leave under
@@ -179,8 +183,9 @@ The thirteen findings of the first review are listed below.
      - ``dsp_ready`` is registered and falls while any channel's queue has
        fewer than two free entries, with four entries per channel.
      - constraints, bench
-     - port budgets of ``dsp_`` in the top's slack check, and
-       ``dsp_queue_full``, in which one channel's queue fills
+     - port budgets of ``dsp_`` in the top's constraints, and ``otley_rsr``
+       ``opens``, in which one channel's open queues fill and ``dsp_ready``
+       falls for every channel
    * - DR-12
      - Crossbar queues deep enough for the credit loop and loaded through
        hold multiplexers bring the top to 44,000 to 53,000 cells against an
@@ -189,6 +194,7 @@ The thirteen findings of the first review are listed below.
      - At least three flits per lane, entries loaded through clock gates.
      - run
      - first synthesis of ``otley_rsr``, cell count against the estimate
+       (run R01)
    * - DR-13
      - A top tree within its 120 ps skew can put the ``dsp_`` registers
        94 ps off the mean of the mesh registers, beyond the sign-off window
@@ -197,7 +203,7 @@ The thirteen findings of the first review are listed below.
      - Port registers at each level within 30 ps of their mean, on one
        balanced branch at the top.
      - sign-off
-     - clocks at both levels
+     - clocks at both levels, not run yet (no clock tree)
 
 3 Changes to the architecture
 =============================
@@ -222,9 +228,10 @@ The two changes below were made after the first review.
      - Each lane carries a 2-bit port (``out_req_port``, ``out_dat_port``),
        and the bundles and the feedthrough are 380 bits wide.
      - bench, model
-     - ``port_map_spread`` with jobs to every port and a map change in mid
-       job, the port monitor's check that each DAT flit leaves on the port of
-       its REQ, and ordering rule 3 in the message model
+     - ``order`` at both levels (map changes at every offset around a job's
+       first beat), the scoreboard's check in every run that each DAT flit
+       leaves on the port of its REQ, and ordering rule 3 in the message
+       model
    * - DR-15
      - The staging flag "poisoned" has no source, because the interface has
        no poison input.
@@ -232,7 +239,8 @@ The two changes below were made after the first review.
      - The bit is kept as a reserved flag written 0 and covered by a check
        code.
      - bench
-     - partition bench ``staging_flag_error`` (section 4, DR-18)
+     - ``ecc`` at both levels, with a flipped flag through ``CH_INJECT``
+       bit 12 (DR-18)
 
 4 Second review of the plan
 ===========================
@@ -259,9 +267,8 @@ outcome are listed below.
      - The last beat writes zeros to the upper half, or rewrites the flag,
        so that the stored flag is right when the line is read.
      - bench
-     - ``empty_last_beat``, with bank 1 of the slot first filled by an
-       earlier job, expecting zero data and zero byte enables in the second
-       DAT flit
+     - ``interleave`` at both levels (empty last beats after full beats,
+       with every slot's upper half first filled by earlier jobs)
    * - DR-17
      - Staged lines read in line-open order. A paused job's open line blocks
        255 complete lines of another job, every slot is taken, and the other
@@ -270,17 +277,17 @@ outcome are listed below.
      - Lines are read in the order in which they complete.
      - model, bench
      - replay of the message model with reads in open order (deadlock), and
-       ``paused_job`` in which one job holds an open line while another
-       sends more than 256 lines
+       ``interleave`` at both levels, in which one job holds an open line
+       while another fills the staging buffer
    * - DR-18
      - The staging flags had no error protection, so one upset replaces data
        with zeros or with stale bytes without any report.
      - critical
      - The flags are covered by check codes 0 and 1.
      - bench
-     - partition bench ``staging_flag_error``, which flips a flag bit in the
-       staging SRAM model and expects ``ST_CORR`` and intact data. No
-       register reaches the flags, so the top bench cannot cover this.
+     - ``ecc`` at both levels, which flips the upper-half-empty flag through
+       ``CH_INJECT`` bit 12 on an empty and on a full upper half and expects
+       ``ST_CORR`` and intact data
    * - DR-19
      - ``rst_n`` asserted asynchronously reaches synchronous-reset
        flip-flops in mid-cycle. Some see it one cycle later, so a crossbar
@@ -289,9 +296,10 @@ outcome are listed below.
      - ``rst_n`` passes through the reset synchronizer as data on both
        edges, so every main-domain flip-flop sees it from the same edge.
      - sign-off, bench
-     - the clock-domain crossing check at the top, the four-state reset
-       simulation, and ``reset_main_midtraffic`` checking that valid and
-       ``link_up`` fall in the same cycle
+     - the crossing check at the top (not yet run whole), and
+       ``otley_rsr`` ``main_reset``, which checks that ``link_up``, the mesh
+       valids, ``tready`` and ``dsp_ready`` are low within 6 cycles of
+       ``rst_n`` falling
    * - DR-20
      - The synchronous release of ``fab_rst_n`` had no timing budget, so
        its paths were untimed.
@@ -396,18 +404,22 @@ the staging flags. The findings and their present state are listed below.
 6 Summary of cover
 ==================
 
-The rows are covered as shown below.
+The rows are covered as shown below. Sign-off checks that need a routed
+layout have not run yet, so the rows that rest on them are open there.
 
 +---------------------------+----------------------------------------------+
 | cover                     | rows                                         |
 +===========================+==============================================+
-| bench                     | DR-01 to DR-09, DR-11, DR-14 to DR-19        |
+| bench                     | DR-01 to DR-09, DR-11, DR-14 to DR-19,       |
+|                           | DR-21, DR-24 to DR-27                        |
 +---------------------------+----------------------------------------------+
 | model                     | DR-02, DR-04 to DR-06, DR-14, DR-17          |
 +---------------------------+----------------------------------------------+
-| sign-off                  | DR-09, DR-10, DR-13, DR-19                   |
+| sign-off (not yet run)    | DR-09, DR-10, DR-13, DR-19                   |
 +---------------------------+----------------------------------------------+
 | constraints               | DR-11, DR-20                                 |
 +---------------------------+----------------------------------------------+
-| flow run                  | DR-12                                        |
+| run                       | DR-12                                        |
++---------------------------+----------------------------------------------+
+| open                      | DR-22, DR-23, DR-28                          |
 +---------------------------+----------------------------------------------+
