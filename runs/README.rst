@@ -21,3 +21,9 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R01 | a728392    | ``otley_rsr``  | placement | -1,977.7 | -3,276    | --     | 23,458   | --  | 491,460 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R02 | 9c84bef    | ``rsr_channel``| placement | -102.2   | -52.2     | --     | 0        | --  | 38,600 die  |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R02 | 9c84bef    | ``otley_rsr``  | placement | -226.7   | -280.9    | --     | 175      | --  | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R03 | 9c84bef    | ``rsr_channel``| synthesis | --       | --        | --     | --       | --  | --          |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
