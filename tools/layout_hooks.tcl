@@ -1,0 +1,16 @@
+# ============================================================================
+# layout_hooks.tcl
+# laypnr commands behind the flow's hook procedures
+# ============================================================================
+
+# Routing layers of single nets, which the global and detailed routers keep
+# to and the placement estimates take their wire values from
+proc keep_nets_on_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# Area that one percent of period is worth to the timing repair, and whether
+# the repair goes on to close the ends within reach once the worst end stops
+proc set_repair_price {area_per_period close_reachable} {
+    set_opt_config -area_per_period $area_per_period -close_reachable $close_reachable
+}
