@@ -16,7 +16,7 @@ PARTITION_VIEWS        := $(LAYOUT_ROOT)/rsr_channel/views
 PARTITION_VIEW_FILES   := $(PARTITION_VIEWS)/rsr_channel.lef \
                           $(addprefix $(PARTITION_VIEWS)/rsr_channel_,slow.lib typical.lib fast.lib)
 
-FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl
+FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl tools/layout_hooks.tcl
 FLOW_INPUTS  = $(LONGLIFE_DIR)/corners.tcl $(LONGLIFE_DIR)/longlife.sdc $(FLOW_LIB)
 
 # $(call layout_env,LEVEL)

@@ -676,7 +676,8 @@ module rsr_assembly #(
 
     wire [INFO_BITS-1:0] info_queue [0:15];
     wire [31:0]          info_crc   [0:15];
-    reg  [3:0]           info_read;
+    reg  [3:0]           route_read;
+    reg  [3:0]           data_read;
     reg  [3:0]           info_write;
     reg  [3:0]           info_filled;
     reg  [4:0]           info_count;
@@ -726,9 +727,13 @@ module rsr_assembly #(
     wire [1:0] info_pushes = {1'b0, info_push_end} + {1'b0, s5_limit};
     wire       info_pop    = record_take & record_valid;
 
+    // The read pointer is held twice, as route_read for the record fields
+    // that address the reorder table and as data_read for the rest, because
+    // one register could not drive the selects of all 135 bits in time
     always @(posedge clk) begin
         if (!rst_n) begin
-            info_read   <= 4'd0;
+            route_read  <= 4'd0;
+            data_read   <= 4'd0;
             info_write  <= 4'd0;
             info_filled <= 4'd0;
             info_count  <= 5'd0;
@@ -736,7 +741,8 @@ module rsr_assembly #(
         end else begin
             info_write  <= info_write + {2'b00, info_pushes};
             info_filled <= info_filled + {3'd0, crc_done};
-            info_read   <= info_read + {3'd0, info_pop};
+            route_read  <= route_read + {3'd0, info_pop};
+            data_read   <= data_read + {3'd0, info_pop};
             info_count  <= info_count + {3'd0, info_pushes} - {4'd0, info_pop};
             info_ready  <= info_ready + {4'd0, crc_done} - {4'd0, info_pop};
         end
@@ -948,19 +954,25 @@ module rsr_assembly #(
     // Record
     // ------------------------------------------------------------------------
 
-    wire [INFO_BITS-1:0] info_head = info_queue[info_read];
-    wire [7:0]  info_tag    = info_head[INFO_BITS-1 -: 8];
-    wire [56:0] info_entry  = info_head[INFO_BITS-9 -: 57];
-    wire [31:0] info_bytes  = info_head[35:4];
-    wire [3:0]  info_status = info_head[3:0];
+    // A queue word holds the tag (102:95), the entry (94:38), the port
+    // (37:36), the byte count (35:4) and the status (3:0). Entry bits 15 to
+    // 0 and the port go by route_read, entry bits 56 to 8 and the rest by
+    // data_read.
+    wire [56:0] data_upper   = info_queue[data_read][102:46];
+    wire [35:0] data_lower   = info_queue[data_read][35:0];
+    wire [17:0] route_fields = info_queue[route_read][53:36];
+    wire [7:0]  info_tag     = data_upper[56:49];
+    wire [48:0] info_entry   = data_upper[48:0];
+    wire [31:0] info_bytes   = data_lower[35:4];
+    wire [3:0]  info_status  = data_lower[3:0];
 
     assign record_valid = (info_ready != 5'd0);
-    assign record_data  = {info_entry[50:19], 1'b0, 2'b00, info_entry[56:51], info_status,
-                           info_entry[10:8], info_entry[18:11], info_tag, info_bytes,
-                           info_crc[info_read]};
-    assign record_core  = info_entry[5:0];
-    assign record_level = info_entry[7:6];
-    assign record_port  = info_head[37:36];
-    assign record_job   = {info_entry[10:8], info_entry[15:11]};
+    assign record_data  = {info_entry[42:11], 1'b0, 2'b00, info_entry[48:43], info_status,
+                           info_entry[2:0], info_entry[10:3], info_tag, info_bytes,
+                           info_crc[data_read]};
+    assign record_core  = route_fields[7:2];
+    assign record_level = route_fields[9:8];
+    assign record_port  = route_fields[1:0];
+    assign record_job   = {route_fields[12:10], route_fields[17:13]};
 
 endmodule

@@ -79,7 +79,9 @@ module rsr_ingress #(
     reg  [1:0]   queue_count;
     reg          queue_read;
     reg          queue_write;
+    reg          tready_q;
     reg  [7:0]   head_tid;
+    reg  [7:0]   lookup_tid;
     wire [255:0] entry_data [0:1];
     wire [31:0]  entry_keep [0:1];
     wire [7:0]   entry_tid  [0:1];
@@ -100,7 +102,7 @@ module rsr_ingress #(
 
             rsr_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (eng_tready & (queue_write == e)),
+                .enable    (tready_q & (queue_write == e)),
                 .test_mode (test_mode),
                 .gated_clk (entry_clk)
             );
@@ -126,37 +128,46 @@ module rsr_ingress #(
 
     // eng_tvalid and pop are the last selects of every update, because the
     // pin arrives late and pop follows the tag lookups. After a pop the
-    // queue holds one beat at most, so tready stays high.
+    // queue holds one beat at most, so tready stays high. The reset is
+    // folded into both choices of eng_tvalid, which leaves one select
+    // between the pin and each register.
     wire       read_next   = queue_read ^ pop;
     wire [1:0] count_idle  = pop ? (queue_count - 2'd1) : queue_count;
     wire [1:0] count_taken = pop ? queue_count : (queue_count + 2'd1);
     wire       room_idle   = pop | (queue_count != 2'd2);
     wire       room_taken  = pop | (queue_count == 2'd0);
-    wire [1:0] count_after = eng_tready ? count_taken : count_idle;
-    wire       room_after  = eng_tready ? room_taken : room_idle;
+    wire [1:0] count_after = tready_q ? count_taken : count_idle;
+    wire       room_after  = tready_q ? room_taken : room_idle;
 
+    wire [1:0] count_valid   = rst_n ? count_after : 2'd0;
+    wire [1:0] count_invalid = rst_n ? count_idle : 2'd0;
+    wire       write_valid   = rst_n & (queue_write ^ tready_q);
+    wire       write_invalid = rst_n & queue_write;
+    wire       ready_valid   = rst_n & room_after & ~hold;
+    wire       ready_invalid = rst_n & room_idle & ~hold;
+
+    // eng_tready has a register of its own at the pin, and tready_q, which
+    // holds the same value, serves the queue
     always @(posedge clk) begin
-        if (!rst_n) begin
-            queue_count <= 2'd0;
-            queue_read  <= 1'b0;
-            queue_write <= 1'b0;
-            eng_tready  <= 1'b0;
-        end else begin
-            queue_count <= eng_tvalid ? count_after : count_idle;
-            queue_read  <= read_next;
-            queue_write <= eng_tvalid ? (queue_write ^ eng_tready) : queue_write;
-            eng_tready  <= (eng_tvalid ? room_after : room_idle) & ~hold;
-        end
+        queue_count <= eng_tvalid ? count_valid : count_invalid;
+        queue_read  <= rst_n & read_next;
+        queue_write <= eng_tvalid ? write_valid : write_invalid;
+        tready_q    <= eng_tvalid ? ready_valid : ready_invalid;
+        eng_tready  <= eng_tvalid ? ready_valid : ready_invalid;
     end
 
     // Tag of the next head, kept in a register of its own so that the tag
     // lookups start from a flip-flop and not from the queue's select. After
-    // a pop the head is the other entry or the beat at the pins.
-    wire [7:0] tid_popped = (queue_count == 2'd2) ? entry_tid[~queue_read] : eng_tid;
-    wire [7:0] tid_kept   = (queue_count == 2'd0) ? eng_tid : head_tid;
+    // a pop the head is the other entry or the beat at the pins, and an
+    // empty queue takes the pins too. eng_tid is the last select.
+    wire       tid_from_pins = pop ? (queue_count != 2'd2) : (queue_count == 2'd0);
+    wire [7:0] tid_held      = pop ? entry_tid[~queue_read] : head_tid;
 
+    // lookup_tid holds the same tag for the reads of the 256-bit tag state
+    // alone, whose multiplexers load it too heavily for the compares
     always @(posedge clk) begin
-        head_tid <= pop ? tid_popped : tid_kept;
+        head_tid   <= tid_from_pins ? eng_tid : tid_held;
+        lookup_tid <= tid_from_pins ? eng_tid : tid_held;
     end
 
     // ------------------------------------------------------------------------
@@ -164,6 +175,7 @@ module rsr_ingress #(
     // ------------------------------------------------------------------------
 
     reg         open_captured;
+    reg         ready_q;
     reg  [7:0]  open_tag;
     reg  [56:0] open_entry;
 
@@ -171,7 +183,7 @@ module rsr_ingress #(
         if (!rst_n) begin
             open_captured <= 1'b0;
         end else begin
-            open_captured <= job_valid & job_ready;
+            open_captured <= job_valid & ready_q;
         end
     end
 
@@ -195,12 +207,16 @@ module rsr_ingress #(
 
     wire [2:0] open_count_next = open_count + {2'b00, open_captured} - {2'b00, table_write};
 
+    // job_ready has a register of its own at the pin, and ready_q, which
+    // holds the same value, serves the open capture
+    wire open_ready_valid   = rst_n & ((open_count_next + {2'b00, ready_q}) <= 3'd3);
+    wire open_ready_invalid = rst_n & (open_count_next <= 3'd3);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             open_read  <= 2'd0;
             open_write <= 2'd0;
             open_count <= 3'd0;
-            job_ready  <= 1'b0;
         end else begin
             if (open_captured) begin
                 open_write <= open_write + 2'd1;
@@ -209,9 +225,12 @@ module rsr_ingress #(
                 open_read <= open_read + 2'd1;
             end
             open_count <= open_count_next;
-            job_ready  <= job_valid ? ((open_count_next + {2'b00, job_ready}) <= 3'd3) :
-                                      (open_count_next <= 3'd3);
         end
+    end
+
+    always @(posedge clk) begin
+        ready_q   <= job_valid ? open_ready_valid : open_ready_invalid;
+        job_ready <= job_valid ? open_ready_valid : open_ready_invalid;
     end
 
     always @(posedge clk) begin
@@ -258,9 +277,9 @@ module rsr_ingress #(
 
     wire head_beat_hit = beat_update & (beat_update_tid == head_tid);
     wire head_open_hit = open_update & (open_update_tag == head_tid);
-    wire head_started  = head_beat_hit ? beat_update_started : started[head_tid];
+    wire head_started  = head_beat_hit ? beat_update_started : started[lookup_tid];
     wire head_opened   = ~(head_beat_hit & beat_update_close) &
-                         (head_open_hit | opened[head_tid]);
+                         (head_open_hit | opened[lookup_tid]);
 
     wire first_beat_hit = beat_update & (beat_update_tid == first_tag);
     wire first_open_hit = open_update & (open_update_tag == first_tag);
@@ -505,6 +524,8 @@ module rsr_ingress #(
 
     reg                    desc_valid;
     reg [63:0]             desc_word;
+    reg [7:0]              desc_route_q;
+    reg [31:0]             desc_frame_q;
     reg                    desc_limit;
     reg [7:0]              desc_tag;
     reg [CONTEXT_BITS-1:0] desc_context;
@@ -519,14 +540,18 @@ module rsr_ingress #(
 
     always @(posedge clk) begin
         desc_word    <= table_read;
+        desc_route_q <= table_read[7:0];
+        desc_frame_q <= table_read[50:19];
         desc_port    <= port_map[{table_read[5:0], 1'b0} +: 2];
         desc_limit   <= lookup_limit;
         desc_tag     <= lookup_tag;
         desc_context <= lookup_context;
     end
 
-    assign desc_route = desc_word[7:0];
-    assign desc_frame = desc_word[50:19];
+    // The fields that leave the unit have registers of their own, so that
+    // their buffering across the partition stays off the syndrome path
+    assign desc_route = desc_route_q;
+    assign desc_frame = desc_frame_q;
 
     // ------------------------------------------------------------------------
     // Check and correction, cycle 3

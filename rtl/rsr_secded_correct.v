@@ -51,13 +51,26 @@ module rsr_secded_correct #(
         end
     endgenerate
 
-    // A syndrome of weight one is a flipped check bit; any other nonzero
-    // syndrome that names no column is uncorrectable
-    wire check_bit_error = (syndrome != {CHECK_BITS{1'b0}}) &
-                           ((syndrome & (syndrome - 1'b1)) == {CHECK_BITS{1'b0}});
+    // When the data bits take every odd column of weight three or more, each
+    // odd syndrome names a bit, so its parity alone tells single from double
+    // errors and keeps the column decode off the error flags
+    localparam FULL_CODE = (DATA_BITS == (1 << (CHECK_BITS - 1)) - CHECK_BITS);
 
-    assign single_error = (|flip) | check_bit_error;
-    assign double_error = (syndrome != {CHECK_BITS{1'b0}}) & ~single_error;
-    assign corrected    = data ^ flip;
+    generate
+        if (FULL_CODE) begin : g_full
+            assign single_error = ^syndrome;
+            assign double_error = (syndrome != {CHECK_BITS{1'b0}}) & ~(^syndrome);
+        end else begin : g_partial
+            // A syndrome of weight one is a flipped check bit; any other
+            // nonzero syndrome that names no column is uncorrectable
+            wire check_bit_error = (syndrome != {CHECK_BITS{1'b0}}) &
+                                   ((syndrome & (syndrome - 1'b1)) == {CHECK_BITS{1'b0}});
+
+            assign single_error = (|flip) | check_bit_error;
+            assign double_error = (syndrome != {CHECK_BITS{1'b0}}) & ~single_error;
+        end
+    endgenerate
+
+    assign corrected = data ^ flip;
 
 endmodule

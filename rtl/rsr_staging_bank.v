@@ -121,7 +121,7 @@ module rsr_staging_bank (
     // Read search of the write queue, youngest entry first
     // ------------------------------------------------------------------------
 
-    reg          forward_hit;
+    reg  [4:0]   forward_hit;
     reg  [289:0] forward_word;
     reg          search_hit;
     reg  [289:0] search_word;
@@ -140,11 +140,14 @@ module rsr_staging_bank (
         end
     end
 
+    // The hit is held in one register for each 64-bit word and one for the
+    // check bits, because a single register cannot reach the 290 read
+    // multiplexers along the three macros within the cycle
     always @(posedge clk) begin
         if (!rst_n) begin
-            forward_hit <= 1'b0;
+            forward_hit <= 5'd0;
         end else begin
-            forward_hit <= read_valid & search_hit;
+            forward_hit <= {5{read_valid & search_hit}};
         end
     end
 
@@ -152,6 +155,14 @@ module rsr_staging_bank (
         forward_word <= search_word;
     end
 
-    assign read_word = forward_hit ? forward_word : macro_word;
+    genvar w;
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : g_word
+            assign read_word[64*w +: 64] = forward_hit[w] ? forward_word[64*w +: 64] :
+                                                            macro_word[64*w +: 64];
+        end
+    endgenerate
+
+    assign read_word[289:256] = forward_hit[4] ? forward_word[289:256] : macro_word[289:256];
 
 endmodule

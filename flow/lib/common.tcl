@@ -10,6 +10,25 @@ set layout_dir   $::env(LAYOUT_DIR)
 set_thread_count $::env(LAYOUT_THREADS)
 
 # ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+
+# A router that lacks one of these keeps the defaults below, and the layout
+# tool's own commands for them stand in tools/layout_hooks.tcl.
+proc keep_nets_on_layers {nets layers} {
+    puts "hooks: no routing layers of single nets, [llength $nets] nets keep the signal layers"
+}
+
+proc set_repair_price {area_per_period close_reachable} {
+    puts "hooks: no repair price, the repair keeps its default"
+}
+
+set hook_file [file join [file dirname $flow_dir] tools layout_hooks.tcl]
+if {[file exists $hook_file]} {
+    source $hook_file
+}
+
+# ----------------------------------------------------------------------------
 # Kit and views
 # ----------------------------------------------------------------------------
 
@@ -255,7 +274,9 @@ proc release_regions {} {
 }
 
 # SLVT is kept for the timing repair: buffering for slew, load and fanout
-# takes RVT and LVT only, to hold the SLVT share of the cells down.
+# takes RVT and LVT only, to hold the SLVT share of the cells down. The last
+# design repair and the sizing after it may take SLVT, because they touch
+# few cells and the share is reported at the end of the stage.
 # A level's own planned buffering, such as repeaters on a feedthrough, goes
 # in as the placed script, after global placement and before any repair.
 proc place_and_repair {density {placed_script ""}} {
@@ -287,23 +308,38 @@ proc place_and_repair {density {placed_script ""}} {
     limit_slvt $::slvt_share
 
     # Legalizing after the timing repair stretches a few nets past the
-    # transition limit, so the design repair runs once more.
-    set_dont_use $slvt
+    # transition limit, so the design repair runs once more. Its few buffers
+    # know nothing of slack, and one on a failing path cost 55 ps, so a last
+    # repair that only sizes cells follows.
     repair_design
     detailed_placement
-    unset_dont_use $slvt
-    set_flow_dont_use
+    estimate_parasitics -placement
+    repair_timing -setup -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    detailed_placement
     check_placement -verbose
     estimate_parasitics -placement
+}
+
+proc drives_dont_touch {inst} {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # The SLVT cells with the most slack go back to LVT until SLVT is at most
 # the given share of the cells, failing ones too where the share needs it,
 # because the share is a limit and slack is not yet closed. A timing repair
-# without SLVT then mends what the swaps cost.
+# without SLVT then mends what the swaps cost. Planned repeaters, which drive
+# dont_touch nets, count in the share but keep their cells, because the
+# repair cannot mend those nets afterwards.
 proc limit_slvt {share} {
     set db    [ord::get_db]
     set cells 0
+    set kept  0
     set slvt  {}
     foreach cell [get_cells *] {
         set inst   [sta::sta_to_db_inst $cell]
@@ -312,7 +348,12 @@ proc limit_slvt {share} {
             continue
         }
         incr cells
-        if {[string match *_SL [$master getName]]} {
+        if {![string match *_SL [$master getName]]} {
+            continue
+        }
+        if {[drives_dont_touch $inst]} {
+            incr kept
+        } else {
             set slack 1e9
             foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
                 set pin_slack [get_property $pin slack_max]
@@ -323,8 +364,8 @@ proc limit_slvt {share} {
             lappend slvt [list $slack $inst]
         }
     }
-    set excess [expr {[llength $slvt] - int($share * $cells)}]
-    puts "slvt: [llength $slvt] of $cells cells, [expr {max($excess, 0)}] to swap"
+    set excess [expr {[llength $slvt] + $kept - int($share * $cells)}]
+    puts "slvt: [expr {[llength $slvt] + $kept}] of $cells cells, $kept kept, [expr {max($excess, 0)}] to swap"
     if {$excess <= 0} {
         return
     }

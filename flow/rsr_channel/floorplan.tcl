@@ -156,8 +156,16 @@ while {[llength $own_inputs] < $bundle} {
     lappend own_inputs ""
 }
 
-set west_upper [concat $own_inputs eng_tready job_ready]
-set east_upper [concat $thru_out [port_bits thru_bwd_in]]
+# Each ready output stands next to its valid input, because the registers
+# between the two pins have little time on either side. The backward
+# feedthrough bits take the same slots on the east edge.
+set west_upper $own_inputs
+set east_upper $thru_out
+foreach {valid ready bit} {eng_tvalid eng_tready 0 job_valid job_ready 1} {
+    set slot [expr {[lsearch -exact $west_upper $valid] + 1}]
+    set west_upper [linsert $west_upper $slot $ready]
+    set east_upper [linsert $east_upper $slot [lindex [port_bits thru_bwd_in] $bit]]
+}
 set west_lower [concat $thru_in [port_bits thru_bwd_out]]
 set east_lower [concat $own_outputs out_req_crd out_dat_crd]
 

@@ -37,16 +37,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ----------------------------------------------------------------------------
 
 # The repair strings two dozen small buffers along each feedthrough bit,
-# which takes nearly twice the time of a planned chain. Each bit gets one
-# repeater a stop instead, and the repair leaves these nets alone. The first
-# stop takes the input pin's load, the bit climbs from its input height to
-# its output height in the west strip, and the other stops stand at both
-# ends of the macro row and in the logic channels between its groups.
-proc feedthrough_stops {} {
+# which takes nearly twice the time of a planned chain. Each bit gets a few
+# large repeaters instead, and the repair leaves these nets alone. The first
+# stands at the input pin, so that the driver outside sees no long wire, and
+# the others at most a reach apart along the wire, in the strips and logic
+# channels between the macro groups. A repeater costs more time than 40 um
+# of M6 wire at the slow corner, so the stretches are as long as the 60 ps
+# transition limit allows. The first stretch holds the climb from the input
+# height to the output height on M5, whose higher resistance gives it a
+# shorter reach.
+proc free_spans {} {
     global thru_step
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set join  [expr {2 * [$block getDbUnitsPerMicron]}]
+    set step  [expr {round($thru_step * [$block getDbUnitsPerMicron])}]
     set spans {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -63,40 +68,74 @@ proc feedthrough_stops {} {
             lappend groups [list $x0 $x1]
         }
     }
-    set step  [expr {round($thru_step * [$block getDbUnitsPerMicron])}]
-    set west  [lindex $groups 0 0]
-    set climb [expr {([$core xMin] + $west) / 2}]
-    set stops [list [list [expr {[$core xMin] + $step}] in] [list $climb in] [list $climb out] \
-                    [list [expr {$west - $step}] out]]
-    for {set index 1} {$index < [llength $groups]} {incr index} {
-        lappend stops [list [expr {([lindex $groups $index-1 1] + [lindex $groups $index 0]) / 2}] out]
+    set free {}
+    set left [$core xMin]
+    foreach group $groups {
+        lappend free [list [expr {$left + $step}] [expr {[lindex $group 0] - $step}]]
+        set left [lindex $group 1]
     }
-    lappend stops [list [expr {[lindex $groups end 1] + $step}] out]
-    return $stops
+    lappend free [list [expr {$left + $step}] [expr {[$core xMax] - $step}]]
+    return $free
 }
 
-proc port_y {term} {
+# Repeater x positions from the input pin towards the output pin, each as
+# far along as the reach and the free spans allow.
+proc repeater_xs {in_x out_x climb} {
+    global thru_step thru_reach thru_climb_reach
+    set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach     [expr {round($thru_reach * $dbu)}]
+    set direction [expr {$out_x > $in_x ? 1 : -1}]
+    set spans     [free_spans]
+
+    set x  [expr {$in_x + $direction * round($thru_step * $dbu)}]
+    set xs [list $x]
+    set stretch [expr {round($thru_climb_reach * $dbu) - $climb}]
+    while {abs($out_x - $x) > $stretch} {
+        set target [expr {$x + $direction * $stretch}]
+        set best ""
+        foreach span $spans {
+            lassign $span low high
+            if {$direction > 0} {
+                set candidate [expr {min($high, $target)}]
+                if {$candidate >= $low && $candidate > $x && ($best eq "" || $candidate > $best)} {
+                    set best $candidate
+                }
+            } else {
+                set candidate [expr {max($low, $target)}]
+                if {$candidate <= $high && $candidate < $x && ($best eq "" || $candidate < $best)} {
+                    set best $candidate
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no free span within [expr {$stretch / $dbu}] um of x = [expr {$x / $dbu}] um"
+        }
+        set x $best
+        lappend xs $x
+        set stretch $reach
+    }
+    return $xs
+}
+
+proc port_centre {term} {
     set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
-    return [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Whatever synthesis left between the two ports of a bit goes, and the
-# repeaters take its place.
+# repeaters take its place. The repair leaves the repeaters and their nets
+# as planned, the router keeps the bits on the layers that the plan gives
+# the feedthrough, and the estimates take those layers' wire.
 proc plan_feedthrough {in_bus out_bus master_name} {
+    global thru_layers
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set planned {}
+    set repeaters {}
+    set most 0
     foreach in_name [port_bits $in_bus] out_name [port_bits $out_bus] {
         set in_term  [$block findBTerm $in_name]
         set out_term [$block findBTerm $out_name]
-
-        # A bit that runs east to west takes the stops in the other order.
-        set stops [feedthrough_stops]
-        if {[[$in_term getBBox] xMin] > [[$out_term getBBox] xMin]} {
-            set stops [lmap stop [lreverse $stops] {
-                list [lindex $stop 0] [expr {[lindex $stop 1] eq "in" ? "out" : "in"}]
-            }]
-        }
         set net [$in_term getNet]
         set removed {}
         for {set depth 0} {$depth < 64 && [$out_term getNet] ne $net} {incr depth} {
@@ -118,16 +157,21 @@ proc plan_feedthrough {in_bus out_bus master_name} {
                 odb::dbNet_destroy $old
             }
         }
+
+        lassign [port_centre $in_term] in_x in_y
+        lassign [port_centre $out_term] out_x out_y
+        set xs [repeater_xs $in_x $out_x [expr {abs($out_y - $in_y)}]]
+        set most [expr {max($most, [llength $xs])}]
         set net [$in_term getNet]
         set bit [regsub -all {[^0-9]} $in_name {}]
         set index 0
-        foreach stop $stops {
-            lassign $stop x side
-            set term [expr {$side eq "in" ? $in_term : $out_term}]
+        foreach x $xs {
+            set y [expr {$index == 0 ? $in_y : $out_y}]
             set name "[regsub {_in$} $in_bus {}]_repeater${bit}_$index"
             set repeater [odb::dbInst_create $block $master $name]
-            $repeater setLocation [expr {int($x)}] [expr {int([port_y $term])}]
+            $repeater setLocation [expr {int($x)}] [expr {int($y)}]
             $repeater setPlacementStatus PLACED
+            lappend repeaters $name
             [$repeater findITerm A] connect $net
             lappend planned [$net getName]
             set net [odb::dbNet_create $block ${name}_out]
@@ -138,16 +182,24 @@ proc plan_feedthrough {in_bus out_bus master_name} {
         lappend planned [$net getName]
     }
     set_dont_touch [get_nets $planned]
-    puts "feedthrough: [llength [port_bits $in_bus]] bits of $in_bus, [llength $stops] repeaters each"
+    set_dont_touch [get_cells $repeaters]
+    keep_nets_on_layers [get_nets $planned] $thru_layers
+    puts "feedthrough: [llength [port_bits $in_bus]] bits of $in_bus, up to $most repeaters each"
 }
 
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
 
+# The repair stopped with near misses where a gain cost more area than its
+# default price, while a third of the cell area was still free in the rows.
+# The outline is fixed by the block, so area is priced lower. The price is
+# set once the repeaters are planned, because the timed global placement at
+# this price rebuilt the feedthrough nets.
 place_and_repair $place_density {
     plan_feedthrough thru_fwd_in thru_fwd_out $thru_repeater
     plan_feedthrough thru_bwd_in thru_bwd_out $thru_repeater
+    set_repair_price $area_price 1
 }
 
 save_stage 2_place

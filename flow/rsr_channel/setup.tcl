@@ -81,5 +81,9 @@ set sync_first_stage *stage1*
 
 set slvt_share       0.25
 set place_density    0.70
-set thru_repeater    BUFx16f_ASAP7_75t_SL
+set area_price       10
+set thru_repeater    BUFx12f_ASAP7_75t_SL
 set thru_step        3.0
+set thru_reach       120.0
+set thru_climb_reach 100.0
+set thru_layers      M5-M6
