@@ -27,3 +27,5 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R03 | 9c84bef    | ``rsr_channel``| synthesis | --       | --        | --     | --       | --  | --          |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R04 | a0a2e01    | ``rsr_channel``| placement | -61.8    | -1.74     | --     | 0        | --  | 38,600 die  |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
