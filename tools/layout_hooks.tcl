@@ -14,3 +14,9 @@ proc keep_nets_on_layers {nets layers} {
 proc set_repair_price {area_per_period close_reachable} {
     set_opt_config -area_per_period $area_per_period -close_reachable $close_reachable
 }
+
+# Whether the timing repair keeps the synthesized logic rather than
+# rebuilding cones, and whether it goes on past ends out of its reach
+proc keep_repaired_logic {keep_logic close_reachable} {
+    set_opt_config -keep_logic $keep_logic -close_reachable $close_reachable
+}
