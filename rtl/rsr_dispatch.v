@@ -120,24 +120,32 @@ module rsr_dispatch (
     // until the queue reports them taken, so the count covers the pair stage
     // and both wires. Ready needs two free entries of five after this cycle:
     // one for a word now in flight at the pins and one for the next cycle.
+    // The taken bit comes from the far end of the strip, so the count and
+    // the room are prepared for both of its values and it only selects.
     reg  [2:0]  occupancy [0:7];
     reg  [7:0]  room;
-    wire [23:0] occupancy_next;
+    wire [23:0] occupancy_kept;
+    wire [23:0] occupancy_taken;
+    wire [7:0]  room_kept;
+    wire [7:0]  room_taken;
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_count
-            assign occupancy_next[3*c +: 3] = occupancy[c] + {2'b00, input_push[c]} - {2'b00, taken[c]};
+            assign occupancy_kept[3*c +: 3]  = occupancy[c] + {2'b00, input_push[c]};
+            assign occupancy_taken[3*c +: 3] = occupancy_kept[3*c +: 3] - 3'd1;
+            assign room_kept[c]              = (occupancy_kept[3*c +: 3] <= 3'd3);
+            assign room_taken[c]             = (occupancy_taken[3*c +: 3] <= 3'd3);
 
             always @(posedge clk) begin
                 if (!pin_reset_n) begin
                     occupancy[c] <= 3'd0;
                 end else begin
-                    occupancy[c] <= occupancy_next[3*c +: 3];
+                    occupancy[c] <= taken[c] ? occupancy_taken[3*c +: 3] : occupancy_kept[3*c +: 3];
                 end
             end
 
             always @(*) begin
-                room[c] = (occupancy_next[3*c +: 3] <= 3'd3);
+                room[c] = taken[c] ? room_taken[c] : room_kept[c];
             end
         end
     endgenerate

@@ -127,8 +127,11 @@ module rsr_xbar_lane #(
     // The arbiters stand in the middle of the strip, at most a row and a
     // half from any queue, and see each queue's requests one cycle late. A
     // queue granted at the last edge has not yet removed its head, so its
-    // second entry requests in its place.
+    // second entry requests in its place. That choice is made by its own
+    // copy of the pop register, which stays beside the arbiters, while the
+    // pop register itself drives the queue a row or more away.
     wire [31:0] port_grant;
+    reg  [7:0]  popped_q;
 
     genvar a;
     generate
@@ -137,7 +140,7 @@ module rsr_xbar_lane #(
 
             genvar r;
             for (r = 0; r < 8; r = r + 1) begin : g_request
-                assign request[r] = (pop_q[r] ? second_request[4*r + a] : head_request[4*r + a]) && available[a];
+                assign request[r] = (popped_q[r] ? second_request[4*r + a] : head_request[4*r + a]) && available[a];
             end
 
             rsr_rr_arbiter u_arbiter (
@@ -167,11 +170,13 @@ module rsr_xbar_lane #(
 
     always @(posedge clk) begin
         if (!middle_rst_n) begin
-            grant_q <= 32'd0;
-            pop_q   <= 8'h00;
+            grant_q  <= 32'd0;
+            pop_q    <= 8'h00;
+            popped_q <= 8'h00;
         end else begin
-            grant_q <= port_grant;
-            pop_q   <= pop_next;
+            grant_q  <= port_grant;
+            pop_q    <= pop_next;
+            popped_q <= pop_next;
         end
     end
 

@@ -96,43 +96,45 @@ module rsr_xbar_queue #(
     reg [1:0]       head_port;
     reg [1:0]       second_port;
     reg [1:0]       third_port;
-    reg [WIDTH-1:0] read_word;
+    reg [WIDTH-1:0] second_word;
     integer         k;
 
     always @(*) begin
         head_port   = 2'b00;
         second_port = 2'b00;
         third_port  = 2'b00;
-        read_word   = {WIDTH{1'b0}};
+        second_word = {WIDTH{1'b0}};
         for (k = 0; k < DEPTH; k = k + 1) begin
             head_port   = head_port | ({2{read_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
             second_port = second_port | ({2{second_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
             third_port  = third_port | ({2{third_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
-            read_word   = read_word | ({WIDTH{read_select[k]}} & stored_word[k][WIDTH-1:0]);
+            second_word = second_word | ({WIDTH{second_select[k]}} & stored_word[k][WIDTH-1:0]);
         end
     end
 
     // Ports of the first two entries after this edge. A flit pushed now
-    // lands behind the entries that are left.
+    // lands behind the entries that are left. The push comes from the far
+    // side of a partition, so the reset and the choice between a stored
+    // entry and the push are folded into enables ahead of it, and the push
+    // and its port pass a single gate to the register.
     wire [1:0] first_stored  = pop ? second_port : head_port;
     wire [1:0] second_stored = pop ? third_port : second_port;
 
-    wire       first_valid   = left_after[0] || push;
-    wire [1:0] first_port    = left_after[0] ? first_stored : push_port;
-    wire       second_valid  = left_after[1] || (left_after[0] && push);
-    wire [1:0] second_next   = left_after[1] ? second_stored : push_port;
+    wire [3:0] first_kept  = 4'b0001 << first_stored;
+    wire [3:0] second_kept = 4'b0001 << second_stored;
+    wire [3:0] push_decode = 4'b0001 << push_port;
+
+    wire keep_first  = rst_n && left_after[0];
+    wire push_first  = rst_n && !left_after[0];
+    wire keep_second = rst_n && left_after[1];
+    wire push_second = rst_n && !left_after[1] && left_after[0];
 
     reg [3:0] head_request_q;
     reg [3:0] second_request_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            head_request_q   <= 4'b0000;
-            second_request_q <= 4'b0000;
-        end else begin
-            head_request_q   <= first_valid ? (4'b0001 << first_port) : 4'b0000;
-            second_request_q <= second_valid ? (4'b0001 << second_next) : 4'b0000;
-        end
+        head_request_q   <= ({4{keep_first}} & first_kept) | ({4{push_first && push}} & push_decode);
+        second_request_q <= ({4{keep_second}} & second_kept) | ({4{push_second && push}} & push_decode);
     end
 
     // The arbitration takes the second request in place of the head while
@@ -141,12 +143,30 @@ module rsr_xbar_queue #(
     assign second_request = second_request_q;
 
     // ------------------------------------------------------------------------
-    // Read port
+    // Head register
     // ------------------------------------------------------------------------
 
     // The head after every pop that has arrived, which is the entry that
-    // the grant register now holds. Its slot cannot be written again before
-    // this read, because its credit leaves only at the next edge.
-    assign read_flit = read_word;
+    // the grant register now holds, kept in a register of its own. The read
+    // select fans out to every bit of the entries, and the head is gathered
+    // in the middle of the strip, so the two would not fit in one cycle.
+    // The register is loaded on a pop and while the queue is empty. The
+    // second entry is taken when one is held, and otherwise the flit pushed
+    // at this edge, which is the new head when there is one.
+    wire             head_clk;
+    reg  [WIDTH-1:0] head_word;
+
+    rsr_clock_gate u_head_gate (
+        .clk       (clk),
+        .enable    (pop || !filled[0]),
+        .test_mode (test_mode),
+        .gated_clk (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_word <= filled[1] ? second_word : push_flit;
+    end
+
+    assign read_flit = head_word;
 
 endmodule

@@ -23,6 +23,10 @@ proc set_repair_price {area_per_period close_reachable} {
     puts "hooks: no repair price, the repair keeps its default"
 }
 
+proc keep_repaired_logic {keep_logic close_reachable} {
+    puts "hooks: no choice of repair restructuring, the repair keeps its default"
+}
+
 set hook_file [file join [file dirname $flow_dir] tools layout_hooks.tcl]
 if {[file exists $hook_file]} {
     source $hook_file

@@ -107,6 +107,10 @@ proc region_labels {rules stages passes} {
             }
         }
     }
+    set named [dict create]
+    foreach inst [dict keys $labels] {
+        dict set named $inst 1
+    }
 
     # The units spread first, and the stages take what is left in front of
     # their registers.
@@ -170,6 +174,71 @@ proc region_labels {rules stages passes} {
             }
             set labels [dict merge $labels $found]
         }
+    }
+
+    # A gate whose loads all lie in one region goes there, and the cones
+    # behind such gates follow it back to their registers. The votes leave
+    # a gate by its far register wherever the near one drives a net too
+    # wide to count, such as a grant into the gather, and the wire then
+    # runs out to the gate and back, or once for each port. A gate that
+    # drives a partition pin goes to its driver instead, because a row's
+    # pins are reached from that row's own stage, not from the next stage
+    # down the configuration pipeline.
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set moved 0
+        dict for {inst region} $labels {
+            if {[dict exists $named $inst]} {
+                continue
+            }
+            set load_regions   {}
+            set driver_regions {}
+            set unlabelled     0
+            set partition_load 0
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+                    continue
+                }
+                set output [$term isOutputSignal]
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} {
+                        continue
+                    }
+                    if {!$output && [$other isOutputSignal] && [dict exists $labels $neighbour]} {
+                        lappend driver_regions [dict get $labels $neighbour]
+                    }
+                    if {!$output || ![$other isInputSignal]} {
+                        continue
+                    }
+                    if {[[$neighbour getMaster] isBlock]} {
+                        set partition_load 1
+                    } elseif {[dict exists $labels $neighbour]} {
+                        lappend load_regions [dict get $labels $neighbour]
+                    } else {
+                        set unlabelled 1
+                    }
+                }
+            }
+            set load_regions   [lsort -unique $load_regions]
+            set driver_regions [lsort -unique $driver_regions]
+            set target $region
+            if {$partition_load} {
+                if {[llength $driver_regions] == 1} {
+                    set target [lindex $driver_regions 0]
+                }
+            } elseif {!$unlabelled && [llength $load_regions] == 1} {
+                set target [lindex $load_regions 0]
+            }
+            if {$target ne $region} {
+                dict set labels $inst $target
+                incr moved
+            }
+        }
+        if {$moved == 0} {
+            break
+        }
+        puts "regions: $moved gates moved to their loads or drivers"
     }
     return $labels
 }
@@ -449,10 +518,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The M8 and M9 straps run on over the partitions, and each partition's M6
-# pin straps meet the M8 straps above them along their whole overlap.
+# The M8 and M9 straps run on over the partitions. Each partition's M6 pin
+# straps meet the M8 straps above them through vertical M7 straps, not
+# through via stacks along their whole overlap, because each such stack
+# holds an M7 bar that closes every vertical track over the partition to
+# the clock and the signals.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition
-add_pdn_connect -grid partitions -layers {M6 M8}
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width \
+    -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m7_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8}
 pdngen
 
 save_stage 1_floorplan

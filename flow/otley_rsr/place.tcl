@@ -11,6 +11,13 @@ open_stage 1_floorplan
 read_kit_libs $macro_libs
 read_constraints
 
+# Repair keeps the synthesized logic. Cones that it rebuilds are placed
+# between their inputs, and in the crossbar strip those lie rows apart, so
+# the wire then runs out to the new cells and back. The feedthrough inputs
+# miss by what the partition views take, so repair goes on past them to the
+# ends within reach.
+keep_repaired_logic 1 1
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -179,6 +186,39 @@ foreach port {scan_en test_mode} {
     }
 }
 
+# The crossbar strip holds most of the top's scan flops. Their scan enable
+# is buffered once per row inside the strip, because a tree built from the
+# south pin over the whole net stands its buffers in the channels between
+# the rows and fills their horizontal tracks. The buffers are kept from
+# repair, which would otherwise remove them and build that tree again.
+set strip_x [[[$block findInst u_chan1] getBBox] xMax]
+set strip_pins [dict create]
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach pin [$scan_enable getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [inst_centre $inst] x y
+    if {$x < $strip_x} {
+        continue
+    }
+    set row 0
+    for {set index 1} {$index < 4} {incr index} {
+        if {$y >= [lindex $floors $index]} {
+            set row $index
+        }
+    }
+    dict lappend strip_pins $row $pin
+}
+dict for {row pins} $strip_pins {
+    set group  [$block findGroup queue_row$row]
+    set buffer "[$group getName]_buffer[llength [$group getInsts]]"
+    buffer_loads $scan_enable $group $pins
+    set_dont_touch [get_cells $buffer]
+    puts "scan: [llength $pins] scan enables of row $row in the crossbar strip behind one buffer"
+}
+
 set fabric [keep_sync_off_end [serpentine $fabric $scan_band 0] $sync_first_stage]
 set elements {}
 foreach flop $fabric {
@@ -193,18 +233,97 @@ puts "scan: [llength $main] main flops in [expr {4 * $per_row}] chains, [llength
 
 # Each lockup latch holds its bit for half a cycle on the way into a
 # partition, so it goes beside that partition's scan input once the other
-# cells are placed, and the long wire lies on the full-cycle side.
+# cells are placed, and the long wire lies on the full-cycle side. The
+# latch is fixed there on a free row site, so that repair keeps it there.
+proc free_site {row x width taken} {
+    set box   [$row getBBox]
+    set site  [[$row getSite] getWidth]
+    set fixed {}
+    foreach other $taken {
+        lassign $other x0 y0 x1 y1
+        if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
+            lappend fixed [list $x0 $x1]
+        }
+    }
+    set start [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+                continue
+            }
+            set clear 1
+            foreach span $fixed {
+                if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
+# Timing-driven placement may already have buffered the latch output, so
+# the partition pin is searched for through buffers.
+proc scan_block_pins {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set pins {}
+        set next "NULL"
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set master [[$term getInst] getMaster]
+            if {[$master isBlock]} {
+                lappend pins $term
+            } elseif {[string match BUF* [$master getName]]} {
+                set next [[[$term getInst] findITerm Y] getNet]
+            }
+        }
+        if {[llength $pins]} {
+            return $pins
+        }
+        set net $next
+    }
+    return {}
+}
+
 proc place_lockups {} {
     set block [ord::get_db_block]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     foreach inst [$block getInsts] {
         if {![string match scan_lockup_* [$inst getName]]} {
             continue
         }
-        foreach term [[[$inst findITerm Q] getNet] getITerms] {
-            if {[[[$term getInst] getMaster] isBlock]} {
-                set box [$term getBBox]
-                $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2000}]
-                $inst setPlacementStatus PLACED
+        foreach term [scan_block_pins [[$inst findITerm Q] getNet]] {
+            set box [$term getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {[$box yMin] - 2000}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {$y < [$row_box yMin] || $y >= [$row_box yMax] || $x < [$row_box xMin] || $x >= [$row_box xMax]} {
+                    continue
+                }
+                set site_x [free_site $row $x [[$inst getMaster] getWidth] $taken]
+                if {$site_x ne ""} {
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $site_x [$row_box yMin]
+                    $inst setPlacementStatus FIRM
+                    set placed [$inst getBBox]
+                    lappend taken [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]]
+                }
+                break
             }
         }
     }

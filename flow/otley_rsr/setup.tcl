@@ -58,6 +58,10 @@ set rail_pitch       0.54
 set m5_width         0.12
 set m5_pitch         5.4
 set m5_offset        0.3
+set m7_width         0.288
+set m7_pitch         10.8
+set m7_offset        2.7
+set m7_cut_pitch     {0.34 0.08}
 set m8_width         1.6
 set m9_width         1.6
 set m9_pitch         10.8
