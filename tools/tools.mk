@@ -23,6 +23,13 @@ otley_rsr_CONTROL      := off
 rsr_channel_STAGE_LEFS := $(KIT_LEFS)
 otley_rsr_STAGE_LEFS   := $(KIT_LEFS) build/rsr_channel/views/rsr_channel.lef
 
+# The top's scan stitching drives each partition's scan_in from a top
+# segment, where the RTL wires it to the scan_in port. With scan_en held low
+# the partition's own proof shows that scan_in reaches nothing, so both sides
+# tie those black-box pins low: pin, width, instance count.
+rsr_channel_EQ_TIE :=
+otley_rsr_EQ_TIE   := scan_in 4 8
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -77,6 +84,8 @@ $(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
 	    > $$($(1)_EQ)/stage.log 2>&1 || { tail -n 30 $$($(1)_EQ)/stage.log; exit 1; }, \
 	    cp build/$(1)/synth/netlist.v $$($(1)_EQ)/stage.v)
 	tclsh scripts/remove_outputs.tcl $$($(1)_EQ)/stage.v $$($(1)_EQ)/in/net.v $(1) scan_out
+	$$(if $$($(1)_EQ_TIE),tclsh scripts/tie_block_inputs.tcl $$($(1)_EQ)/in/ref.v $$($(1)_EQ)/in/ref.v $$($(1)_EQ_TIE))
+	$$(if $$($(1)_EQ_TIE),tclsh scripts/tie_block_inputs.tcl $$($(1)_EQ)/in/net.v $$($(1)_EQ)/in/net.v $$($(1)_EQ_TIE))
 	cp -r build/$(1)/synth/run/stages $$($(1)_EQ)/in/stages
 	sed -e "s|@TOP@|$(1)|" \
 	    -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(SLOW_CELL_LIBS) $$(MACRO_LIBS),'$$(lib)'))|" \
