@@ -29,3 +29,5 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R04 | a0a2e01    | ``rsr_channel``| placement | -61.8    | -1.74     | --     | 0        | --  | 38,600 die  |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R05 | c403d90    | ``otley_rsr``  | placement | -198.1   | -104.6    | --     | 0        | --  | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
