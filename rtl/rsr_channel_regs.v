@@ -140,7 +140,12 @@ module rsr_channel_regs #(
             end
 
             if (write_strobe && map_region) begin
-                port_map[32*request_addr[3:2] +: 32] <= request_data;
+                case (request_addr[3:2])
+                    2'd0:    port_map[31:0]   <= request_data;
+                    2'd1:    port_map[63:32]  <= request_data;
+                    2'd2:    port_map[95:64]  <= request_data;
+                    default: port_map[127:96] <= request_data;
+                endcase
             end
         end
     end

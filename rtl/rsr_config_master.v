@@ -178,7 +178,12 @@ module rsr_config_master (
                         cfg_wdata_q <= wdata_q;
                         state       <= WAIT;
                     end else if (!address_q[2] && write_q) begin
-                        port_map[32*map_index +: 32] <= wdata_q;
+                        case (map_index)
+                            2'd0:    port_map[31:0]   <= wdata_q;
+                            2'd1:    port_map[63:32]  <= wdata_q;
+                            2'd2:    port_map[95:64]  <= wdata_q;
+                            default: port_map[127:96] <= wdata_q;
+                        endcase
                         valid_q     <= 8'hFF;
                         pending     <= 8'hFF;
                         cfg_write_q <= 1'b1;
