@@ -434,6 +434,14 @@ module otley_rsr_tb;
     end
   endfunction
 
+  function automatic void push_beat(rsr_job job, int index, int gap);
+    beat_slot_t slot;
+    slot.job   = job.id;
+    slot.index = index;
+    slot.gap   = gap;
+    beat_queue[job.chan].push_back(slot);
+  endfunction
+
   function automatic void send_job(rsr_job job, int delay, int max_gap);
     open_job(job, 0, 0);
     queue_beats(job, delay, max_gap);
@@ -627,6 +635,8 @@ module otley_rsr_tb;
   int      dat_credit[4] = '{default: 0};
   int      credit_limit[4] = '{default: 0};
   int      grant_interval[4] = '{default: 0};
+  int      req_interval[4] = '{default: 0};
+  longint  chan_last_dat[4][8];
   int      req_idle[4] = '{default: 0};
   int      dat_idle[4] = '{default: 0};
   bit      link_seen[4] = '{default: 0};
@@ -662,6 +672,7 @@ module otley_rsr_tb;
         else
           dat_credit[port]--;
         scoreboard.on_dat(port, msh_dat_flit[port], cycle);
+        chan_last_dat[port][int'(msh_dat_flit[port][299:297])] = scoreboard.dat_flits[port];
         dat_total++;
       end
 
@@ -690,8 +701,8 @@ module otley_rsr_tb;
           req_credit[port]++;
         if (msh_dat_crd[port])
           dat_credit[port]++;
-        if (req_credit[port] < credit_limit[port] && req_idle[port] >= grant_interval[port] && !force_credit_pulse &&
-            !req_hold[port]) begin
+        if (req_credit[port] < credit_limit[port] && req_idle[port] >= grant_interval[port] &&
+            req_idle[port] >= req_interval[port] && !force_credit_pulse && !req_hold[port]) begin
           msh_req_crd[port] <= 1'b1;
           req_idle[port] = 0;
         end else begin
@@ -805,8 +816,13 @@ module otley_rsr_tb;
       if (ahb_hready_pin === 1'b1)
         break;
     end
+    // An idle bus may carry anything, so address and control change after
+    // the address phase
     ahb_hsel   <= 1'b0;
     ahb_htrans <= 2'b00;
+    ahb_haddr  <= ~address;
+    ahb_hwrite <= ~write;
+    ahb_hsize  <= ~size;
     if (!aborted) begin
       ahb_address_taken = 1'b1;
       ahb_hwdata <= wdata;
@@ -993,6 +1009,20 @@ module otley_rsr_tb;
         reg_check(chan_reg(chan, 'h00), 32'd0, $sformatf("CH_STATUS of chan %0d after clearing", chan));
       end
       expected_status[chan] = '0;
+    end
+  endtask
+
+  // every register of a channel at its reset value
+  task automatic check_reset_values(int chan);
+    reg_check(chan_reg(chan, 'h00), 32'd0, $sformatf("CH_STATUS of chan %0d reset value", chan));
+    reg_check(chan_reg(chan, 'h04), 32'd0, $sformatf("CH_IRQ_EN of chan %0d reset value", chan));
+    reg_check(chan_reg(chan, 'h08), 32'd0, $sformatf("CH_JOBS of chan %0d reset value", chan));
+    reg_check(chan_reg(chan, 'h0C), 32'd0, $sformatf("CH_INJECT of chan %0d reset value", chan));
+    for (int queue = 0; queue < 8; queue++) begin
+      reg_check(queue_reg(chan, queue, 'h0), 32'd0, $sformatf("Q_BASE of chan %0d queue %0d reset value", chan, queue));
+      reg_check(queue_reg(chan, queue, 'h4), 32'd4, $sformatf("Q_SIZE of chan %0d queue %0d reset value", chan, queue));
+      reg_check(queue_reg(chan, queue, 'h8), 32'd0, $sformatf("Q_HEAD of chan %0d queue %0d reset value", chan, queue));
+      reg_check(queue_reg(chan, queue, 'hC), 32'd0, $sformatf("Q_TAIL of chan %0d queue %0d reset value", chan, queue));
     end
   endtask
 
@@ -1221,6 +1251,7 @@ module otley_rsr_tb;
 
   task automatic test_interleave();
     longint flits_before;
+    longint worst_gap;
     rsr_job jobs[$];
     rsr_job job;
     rsr_job paused;
@@ -1329,8 +1360,74 @@ module otley_rsr_tb;
     $display("REQ credits withheld: %0d REQ flits left port 2 in 150 cycles", scoreboard.req_flits[2] - flits_before);
     if (scoreboard.req_flits[2] - flits_before > 31)
       scoreboard.fail("more REQ flits left port 2 than the block held credits for");
-    req_hold[2] = 1'b0;
+    // then one REQ credit in 24 cycles while DAT credits come at once, so
+    // complete lines wait for their REQ credits
+    req_hold[2]     = 1'b0;
+    req_interval[2] = 24;
+    wait_cycles(300);
+    req_interval[2] = 0;
     wait_idle(3000, "REQ credits withheld");
+
+    // Every context is held by a long job while twenty one-beat jobs come,
+    // each discarded for the limit, so their records fill the record queue
+    // in turn
+    set_queue(5, 4, 32'h0600_C000, 4'd5);
+    set_queue(5, 5, 32'h0600_D000, 4'd6);
+    for (int index = 0; index < stream_contexts; index++) begin
+      jobs.push_back(make_job(5, 4, core_on_port(2), 2, KEEP_MIXED));
+      open_job(jobs[index], 0, 0);
+      first_delay[jobs[index].id] = 1;
+      push_beat(jobs[index], 0, 0);
+    end
+    for (int index = 0; index < 20; index++) begin
+      job = make_job(5, 5, core_on_port(2), 1, KEEP_MIXED);
+      open_job(job, 0, 0);
+      first_delay[job.id] = 1;
+      push_beat(job, 0, 0);
+    end
+    foreach (jobs[index])
+      push_beat(jobs[index], 1, 0);
+    wait_idle(3000, "limit records in a row");
+    jobs.delete();
+
+    // Every channel sends to port 3 at once. While all of them still have
+    // lines to send, each gets a DAT flit within 24 flits of the port.
+    for (int chan = 0; chan < 8; chan++) begin
+      set_queue(chan, 6, 32'h0610_0000 + 32'(chan) * 32'h100, 4'd5);
+      jobs.push_back(make_job(chan, 6, core_on_port(3), 48, KEEP_FULL));
+      open_job(jobs[chan], 0, 0);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(8);
+    flits_before = scoreboard.dat_flits[3];
+    worst_gap    = 0;
+    for (int chan = 0; chan < 8; chan++) begin
+      chan_last_dat[3][chan] = flits_before;
+      queue_beats(jobs[chan], 1, 0);
+    end
+    forever begin
+      bit all_busy;
+      @(posedge clk);
+      all_busy = 1'b1;
+      foreach (jobs[chan])
+        if (!scoreboard.job_started.exists(jobs[chan].id) || !scoreboard.job_started[jobs[chan].id] ||
+            scoreboard.lines_left[jobs[chan].id] == 0)
+          all_busy = 1'b0;
+      if (!all_busy && scoreboard.dat_flits[3] - flits_before > 16)
+        break;
+      if (all_busy && scoreboard.dat_flits[3] - flits_before > 16)
+        for (int chan = 0; chan < 8; chan++) begin
+          if (scoreboard.dat_flits[3] - chan_last_dat[3][chan] > worst_gap)
+            worst_gap = scoreboard.dat_flits[3] - chan_last_dat[3][chan];
+          if (scoreboard.dat_flits[3] - chan_last_dat[3][chan] > 24)
+            scoreboard.note("round_robin", $sformatf("cycle %0d: chan %0d sent no DAT flit in the last %0d flits of port 3",
+                                                     cycle, chan, scoreboard.dat_flits[3] - chan_last_dat[3][chan]));
+        end
+    end
+    $display("every channel on port 3: at most %0d DAT flits between two of one channel", worst_gap);
+    wait_idle(4000, "every channel on port 3");
+    jobs.delete();
 
     // a tag that was never opened
     job = make_job(5, 0, core_on_port(2), 3, KEEP_MIXED);
@@ -1441,8 +1538,11 @@ module otley_rsr_tb;
 
   task automatic test_ecc();
     rsr_job job;
+    rsr_job clean;
+    rsr_job doomed[$];
     bit [31:0] value;
     int baseline;
+    int next_beat;
 
     set_queue(1, 0, 32'h0800_0000, 4'd5);
 
@@ -1487,6 +1587,53 @@ module otley_rsr_tb;
     queue_beats(job, 1, 0);
     wait_idle(1000, "job-table double-bit error");
     expected_status[1][ST_JT_FATAL] = 1'b1;
+
+    // a double-bit error on every other channel at once
+    for (int chan = 0; chan < 8; chan++)
+      if (chan != 1)
+        reg_write(chan_reg(chan, 'h0C), 32'h0000_0214);
+    for (int chan = 0; chan < 8; chan++)
+      if (chan != 1) begin
+        job = make_job(chan, 6, core_on_port(chan / 2), 2, KEEP_FULL);
+        job.set_dropped();
+        send_job(job, 1, 0);
+        expected_status[chan][ST_JT_FATAL] = 1'b1;
+      end
+    wait_idle(1000, "job-table double-bit errors on every channel");
+
+    // Double-bit errors on jobs that start while a clean job holds the
+    // first context, so that they land in the other contexts
+    clean = make_job(1, 0, core_on_port(0), 3 + 2 * stream_contexts, KEEP_FULL);
+    open_job(clean, 0, 0);
+    while (!open_cycle.exists(clean.id))
+      @(posedge clk);
+    wait_cycles(20);
+    for (int index = 1; index < stream_contexts; index++) begin
+      job = make_job(1, 6, core_on_port(0), 3, KEEP_FULL);
+      job.set_dropped();
+      reg_write(chan_reg(1, 'h0C), 32'h0000_0200 | 32'(8 * index + 3));
+      open_job(job, 0, 0);
+      while (!open_cycle.exists(job.id))
+        @(posedge clk);
+      wait_cycles(20);
+      doomed.push_back(job);
+    end
+    first_delay[clean.id] = 1;
+    push_beat(clean, 0, 0);
+    foreach (doomed[index]) begin
+      first_delay[doomed[index].id] = 1;
+      push_beat(doomed[index], 0, 0);
+    end
+    next_beat = 1;
+    for (int beat = 1; beat < 3; beat++)
+      foreach (doomed[index]) begin
+        push_beat(clean, next_beat, 0);
+        push_beat(doomed[index], beat, 0);
+        next_beat++;
+      end
+    for (; next_beat < clean.beats(); next_beat++)
+      push_beat(clean, next_beat, 0);
+    wait_idle(1000, "double-bit errors beside a clean job");
 
     // single-bit error in staging bank 0
     reg_write(chan_reg(1, 'h0C), 32'h0000_044D);
@@ -1646,6 +1793,9 @@ module otley_rsr_tb;
     if (value[0] != 1'b0)
       scoreboard.fail($sformatf("STATUS reads 0x%08h after rst_n", value));
     reg_check(16'h0100, 32'd0, "PORT_MAP0 after rst_n");
+    for (int index = 1; index < 4; index++)
+      reg_check(16'h0100 + 16'(4 * index), 32'd0, "PORT_MAP after rst_n");
+    reg_check(16'h0110, 32'd0, "IRQ_SUMMARY after rst_n");
 
     // normal traffic again
     standard_port_map();
@@ -1660,6 +1810,7 @@ module otley_rsr_tb;
 
   task automatic test_fabric_reset();
     bit [31:0] value;
+    bit [31:0] written;
     bit        error;
     bit        aborted;
     int        waited;
@@ -1758,8 +1909,7 @@ module otley_rsr_tb;
       reg_check(chan_reg(chan, 'h10), {16'h5253, 8'd0, 8'(stream_contexts)}, "CH_ID");
     for (int index = 0; index < 4; index++)
       reg_check(16'h0100 + 16'(4 * index), port_map[index], "PORT_MAP");
-    reg_check(queue_reg(6, 7, 4), 32'd4, "Q_SIZE reset value");
-    reg_check(queue_reg(6, 7, 8), 32'd0, "Q_HEAD reset value");
+    check_reset_values(6);
     reg_write(queue_reg(6, 7, 0), 32'hDEAD_BEEF);
     reg_check(queue_reg(6, 7, 0), 32'hDEAD_BEEF, "Q_BASE");
     scoreboard.q_base[6 * 8 + 7] = 32'hDEAD_BEEF;
@@ -1774,6 +1924,31 @@ module otley_rsr_tb;
     reg_write(16'h0204, 32'hFFFF_FFFF);
     reg_check(16'h0204, 32'd0, "unmapped address after a write");
     reg_check(chan_reg(0, 'h20), 32'd0, "unmapped channel address");
+    // Queue 3 untouched by the port map broadcast, and the staging arming
+    // bits, which stay armed while no line is written
+    for (int chan = 0; chan < 8; chan++) begin
+      reg_check(queue_reg(chan, 3, 'h8), 32'd0, $sformatf("Q_HEAD of chan %0d queue 3 after the port map writes", chan));
+      if (chan != 3 && chan != 5) begin
+        reg_write(chan_reg(chan, 'h0C), 32'h0000_1C5A);
+        reg_check(chan_reg(chan, 'h0C), 32'h0000_1C5A, $sformatf("CH_INJECT of chan %0d while armed", chan));
+        reg_write(chan_reg(chan, 'h0C), 32'h0000_0000);
+      end
+    end
+
+    // main-domain accesses back to back, with no to three idle cycles
+    // between them
+    for (int gap = 0; gap < 4; gap++) begin
+      written = 32'h1357_0000 + 32'(gap);
+      repeat (gap) @(posedge fab_clk);
+      ahb_transfer(1'b1, queue_reg(6, 0, 0), written, 3'd2, 1'b1, value, error, aborted);
+      if (error || aborted)
+        scoreboard.fail($sformatf("write %0d idle cycles after the previous access failed", gap));
+      repeat (gap) @(posedge fab_clk);
+      ahb_transfer(1'b0, queue_reg(6, 0, 0), 32'd0, 3'd2, 1'b1, value, error, aborted);
+      if (error || aborted || value != written)
+        scoreboard.fail($sformatf("read %0d idle cycles after a write: error %b value 0x%08h, expected 0x%08h",
+                                  gap, error, value, written));
+    end
 
     // status bits clear only on a one
     reg_read(chan_reg(2, 'h00), value);

@@ -555,6 +555,8 @@ module rsr_channel_tb;
   lane_entry_t req_lane[$];
   lane_entry_t dat_lane[$];
   int          xbar_delay = 0;
+  int          req_pop_interval = 0;
+  int          req_pop_idle = 0;
   int          dat_pop_interval = 0;
   int          dat_pop_idle = 0;
   bit          req_hold = 0;
@@ -639,11 +641,15 @@ module rsr_channel_tb;
       req_lane.delete();
       dat_lane.delete();
     end else begin
-      if (req_lane.size() != 0 && cycle - req_lane[0].pushed >= longint'(xbar_delay) && !req_hold) begin
+      if (req_lane.size() != 0 && cycle - req_lane[0].pushed >= longint'(xbar_delay) &&
+          req_pop_idle >= req_pop_interval && !req_hold) begin
         lane_entry_t entry;
         entry = req_lane.pop_front();
         scoreboard.on_req(entry.port, entry.req, cycle);
         out_req_crd <= 1'b1;
+        req_pop_idle = 0;
+      end else begin
+        req_pop_idle++;
       end
       if (dat_lane.size() != 0 && cycle - dat_lane[0].pushed >= longint'(xbar_delay) &&
           dat_pop_idle >= dat_pop_interval && !dat_hold) begin
@@ -897,6 +903,22 @@ module rsr_channel_tb;
     expected_status[0] = '0;
   endtask
 
+  // every register at its reset value
+  task automatic check_reset_values();
+    reg_check(chan_reg(0, 'h00), 32'd0, "CH_STATUS reset value");
+    reg_check(chan_reg(0, 'h04), 32'd0, "CH_IRQ_EN reset value");
+    reg_check(chan_reg(0, 'h08), 32'd0, "CH_JOBS reset value");
+    reg_check(chan_reg(0, 'h0C), 32'd0, "CH_INJECT reset value");
+    for (int index = 0; index < 4; index++)
+      reg_check(16'h00F0 + 16'(4 * index), 32'd0, "port map reset value");
+    for (int queue = 0; queue < 8; queue++) begin
+      reg_check(queue_reg(0, queue, 'h0), 32'd0, $sformatf("Q_BASE of queue %0d reset value", queue));
+      reg_check(queue_reg(0, queue, 'h4), 32'd4, $sformatf("Q_SIZE of queue %0d reset value", queue));
+      reg_check(queue_reg(0, queue, 'h8), 32'd0, $sformatf("Q_HEAD of queue %0d reset value", queue));
+      reg_check(queue_reg(0, queue, 'hC), 32'd0, $sformatf("Q_TAIL of queue %0d reset value", queue));
+    end
+  endtask
+
   task automatic start_up();
     bit [31:0] value;
     rst_n = 1'b0;
@@ -909,6 +931,10 @@ module rsr_channel_tb;
       scoreboard.fail($sformatf("CH_ID reads 0x%08h", value));
     stream_contexts = int'(value[7:0]);
     $display("stream contexts %0d", stream_contexts);
+    check_reset_values();
+    reg_write(queue_reg(0, 5, 'hC), 32'h0000_FFFF);
+    reg_check(queue_reg(0, 5, 'hC), 32'd0, "Q_TAIL after a write to it");
+    reg_check(chan_reg(0, 'h20), 32'd0, "unlisted channel offset");
     standard_port_map();
   endtask
 
@@ -1275,6 +1301,38 @@ module rsr_channel_tb;
     req_hold = 1'b0;
     wait_idle(2000, "REQ credits withheld");
 
+    // REQ credits come back one in 24 cycles while DAT credits come at once,
+    // so complete lines wait in the ready queue for their REQ credits
+    req_pop_interval = 24;
+    for (int index = 0; index < 3; index++) begin
+      job = make_job(0, 2, below(64), 6 + below(6), KEEP_FULL);
+      send_job(job, 1, 0);
+    end
+    wait_idle(3000, "REQ lane slower than the DAT lane");
+    req_pop_interval = 0;
+
+    // Every context is held by a long job while twenty one-beat jobs come,
+    // each discarded for the limit, so their records fill the record queue
+    // in turn
+    set_queue(0, 4, 32'h0600_C000, 4'd5);
+    set_queue(0, 5, 32'h0600_D000, 4'd6);
+    for (int index = 0; index < stream_contexts; index++) begin
+      jobs.push_back(make_job(0, 4, below(64), 2, KEEP_MIXED));
+      open_job(jobs[index], 0, 0);
+      first_delay[jobs[index].id] = 1;
+      push_beat(jobs[index], 0, 0);
+    end
+    for (int index = 0; index < 20; index++) begin
+      job = make_job(0, 5, below(64), 1, KEEP_MIXED);
+      open_job(job, 0, 0);
+      first_delay[job.id] = 1;
+      push_beat(job, 0, 0);
+    end
+    foreach (jobs[index])
+      push_beat(jobs[index], 1, 0);
+    wait_idle(3000, "limit records in a row");
+    jobs.delete();
+
     // a tag that was never opened
     job = make_job(0, 3, below(64), 3, KEEP_MIXED);
     queue_beats(job, -1, 0);
@@ -1397,6 +1455,21 @@ module rsr_channel_tb;
     foreach (jobs[index])
       queue_beats(jobs[index], 1, 0);
     wait_idle(4000, "a record in every cycle");
+    jobs.delete();
+
+    // The same with a DAT lane that takes one flit in three cycles, so the
+    // free line slots run low while every beat opens a line
+    dat_pop_interval = 2;
+    tready_fell[0]   = 1'b0;
+    for (int index = 0; index < 200; index++) begin
+      jobs.push_back(make_job(0, index % 8, below(64), 1, KEEP_HEAD));
+      open_job(jobs[index], 0, 0);
+      queue_beats(jobs[index], 1, 0);
+    end
+    wait_idle(6000, "one-beat jobs against a slow DAT lane");
+    dat_pop_interval = 0;
+    if (!tready_fell[0])
+      scoreboard.fail("bench: tready never fell while the DAT lane was slow");
     check_channels();
   endtask
 
@@ -1406,8 +1479,11 @@ module rsr_channel_tb;
 
   task automatic test_ecc();
     rsr_job job;
+    rsr_job clean;
+    rsr_job doomed[$];
     bit [31:0] value;
     int baseline;
+    int next_beat;
 
     set_queue(0, 0, 32'h0800_0000, 4'd5);
 
@@ -1439,6 +1515,25 @@ module rsr_channel_tb;
       scoreboard.fail($sformatf("REQ after a corrected core bit took %0d cycles, %0d expected (one more than without)",
                                 header_cycles(job), baseline + 1));
 
+    // A corrected core bit while REQ credits are withheld, so the rebuilt
+    // REQ waits behind the REQs of an earlier job
+    req_hold = 1'b1;
+    clean = make_job(0, 0, below(64), 10, KEEP_FULL);
+    send_job(clean, 1, 0);
+    while (!open_cycle.exists(clean.id))
+      @(posedge clk);
+    wait_cycles(20);
+    job = make_job(0, 0, below(64), 4, KEEP_FULL);
+    reg_write(chan_reg(0, 'h0C), 32'h0000_0103);
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(20);
+    queue_beats(job, 1, 0);
+    wait_cycles(60);
+    req_hold = 1'b0;
+    wait_idle(2000, "corrected entry behind withheld REQ credits");
+
     // double-bit error in the job table: no lines, no record
     job = make_job(0, 6, below(64), 3, KEEP_FULL);
     job.set_dropped();
@@ -1450,6 +1545,40 @@ module rsr_channel_tb;
     queue_beats(job, 1, 0);
     wait_idle(1000, "job-table double-bit error");
     expected_status[0][ST_JT_FATAL] = 1'b1;
+
+    // Double-bit errors on jobs that start while a clean job holds the
+    // first context, so that they land in the other contexts
+    clean = make_job(0, 0, below(64), 3 + 2 * stream_contexts, KEEP_FULL);
+    open_job(clean, 0, 0);
+    while (!open_cycle.exists(clean.id))
+      @(posedge clk);
+    wait_cycles(20);
+    for (int index = 1; index < stream_contexts; index++) begin
+      job = make_job(0, 6, below(64), 3, KEEP_FULL);
+      job.set_dropped();
+      reg_write(chan_reg(0, 'h0C), 32'h0000_0200 | 32'(8 * index + 3));
+      open_job(job, 0, 0);
+      while (!open_cycle.exists(job.id))
+        @(posedge clk);
+      wait_cycles(20);
+      doomed.push_back(job);
+    end
+    first_delay[clean.id] = 1;
+    push_beat(clean, 0, 0);
+    foreach (doomed[index]) begin
+      first_delay[doomed[index].id] = 1;
+      push_beat(doomed[index], 0, 0);
+    end
+    next_beat = 1;
+    for (int beat = 1; beat < 3; beat++)
+      foreach (doomed[index]) begin
+        push_beat(clean, next_beat, 0);
+        push_beat(doomed[index], beat, 0);
+        next_beat++;
+      end
+    for (; next_beat < clean.beats(); next_beat++)
+      push_beat(clean, next_beat, 0);
+    wait_idle(1000, "double-bit errors beside a clean job");
 
     // single-bit error in staging bank 0
     reg_write(chan_reg(0, 'h0C), 32'h0000_044D);
@@ -1513,6 +1642,9 @@ module rsr_channel_tb;
   task automatic test_reset();
     rsr_job    job;
     rsr_job    first_job;
+    rsr_job    waiting;
+    rsr_job    parked;
+    rsr_job    filler;
     bit [31:0] value;
 
     set_queue(0, 0, 32'h0A00_0000, 4'd6);
@@ -1574,13 +1706,37 @@ module rsr_channel_tb;
     reset_shadow();
     rst_n <= 1'b1;
     wait_cycles(4);
+    check_reset_values();
     standard_port_map();
     set_queue(0, 0, 32'h0A00_2000, 4'd2);
     wait_cycles(1000);
     reg_check(queue_reg(0, 0, 'hC), 32'd0, "Q_TAIL of queue 0 after rst_n");
-    job = make_job(0, 0, below(64), 2, KEEP_FULL);
-    send_job(job, 1, 0);
-    wait_idle(2000, "first job after the stale record");
+
+    // The first record after rst_n parks behind an unfinished job of its
+    // queue while a filler takes the free line slots, none of which may be
+    // its own. The unfinished job's record gets index 0.
+    set_queue(0, 2, 32'h0A00_4000, 4'd8);
+    waiting = make_job(0, 0, below(64), 2, KEEP_FULL);
+    parked  = make_job(0, 0, below(64), 1, KEEP_FULL);
+    filler  = make_job(0, 2, below(64), 560, KEEP_FULL);
+    open_job(waiting, 0, 0);
+    open_job(parked, 0, 0);
+    first_delay[waiting.id] = 1;
+    first_delay[parked.id]  = 1;
+    push_beat(waiting, 0, 0);
+    push_beat(parked, 0, 0);
+    wait_cycles(100);
+    send_job(filler, 1, 0);
+    push_beat(waiting, 1, 0);
+    dat_hold       = 1'b1;
+    tready_fell[0] = 1'b0;
+    while (beat_queue[0].size() > 1 && !tready_fell[0])
+      @(posedge clk);
+    wait_cycles(20);
+    dat_hold = 1'b0;
+    if (!tready_fell[0])
+      scoreboard.fail("bench: the filler never filled the staging buffer");
+    wait_idle(3000, "first record after rst_n, parked behind a filler");
     check_channels();
   endtask
 
