@@ -98,11 +98,14 @@ define signoff_level
 $(1)-bench: longlife
 	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff-bench/$(1)
 
+$(1)-mutants: longlife
+	signoff run signoff/$(1).toml --only mutants -j $(THREADS) --out build/signoff-mutants/$(1)
+
 $(1)-early: longlife
 	signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff-early/$(1) \
 	    --early $$(if $$(wildcard $$($(1)_LAST_DEF)),$$($(1)_LAST_DEF),build/$(1)/synth/netlist.v)
 
-.PHONY: $(1)-bench $(1)-early
+.PHONY: $(1)-bench $(1)-mutants $(1)-early
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
@@ -118,7 +121,7 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := longlife rsr_channel-bench otley_rsr-bench \
+CI_STEPS := longlife rsr_channel-bench otley_rsr-bench rsr_channel-mutants \
             rsr_channel-reset-state otley_rsr-reset-state reset-state-case \
             rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views \
             otley_rsr-synth otley_rsr-floorplan otley_rsr-place \

@@ -6,6 +6,9 @@
 include = "signoff/otley_rsr.limits.toml"
 design  = "designs/otley_rsr.json"
 
+# Reading the whole top through the mutation front end takes over 15 minutes.
+patience = 4
+
 [files]
 synth = "build/otley_rsr/synth/netlist.v"
 def   = "build/otley_rsr/final.def"
