@@ -353,10 +353,13 @@ the staging flags. The findings and their present state are listed below.
        slot bit sends another job's line or record to this queue's ring and
        frees a slot that is still queued.
      - critical after an upset
-     - Open. SEC-DED over the reorder word, and a stopped queue on an
-       uncorrectable error.
+     - Seven SEC-DED check bits over the whole reorder word, checked at the
+       release with no added cycle. A single-bit error is corrected and sets
+       ``RO_CORR``. A double-bit error or a sequence mismatch writes no
+       record, frees no slot, stops the queue until ``rst_n`` and sets
+       ``RO_FATAL``. ``CH_INJECT`` bits 13 and 14 arm the errors.
      - bench
-     - not yet covered
+     - partition and top ecc runs, to be added
    * - DR-24
      - A bank-0 error armed by ``CH_INJECT`` can hit a parked record, whose
        outcome was not defined.
@@ -421,5 +424,5 @@ layout have not run yet, so the rows that rest on them are open there.
 +---------------------------+----------------------------------------------+
 | run                       | DR-12                                        |
 +---------------------------+----------------------------------------------+
-| open                      | DR-22, DR-23, DR-28                          |
+| open                      | DR-22, DR-28, and DR-23's bench test         |
 +---------------------------+----------------------------------------------+

@@ -288,9 +288,10 @@ For a completion write the index is ``{queue, seq[4:0]}``.
 ---------------------
 
 Each job that is not discarded for a missing open or a job-table fatal error
-gets one 16-byte completion record. Until its release the record is parked in
-a staging line slot, and the reorder-table word of its entry holds the full
-sequence number, the slot, and the core, level and port of the job.
+gets one 16-byte completion record, unless its queue has been stopped by a
+reorder-word error (section 7.4). Until its release the record is parked in a
+staging line slot, and the reorder-table word of its entry (section 4.8) holds
+the full sequence number, the slot, and the core, level and port of the job.
 
 +-----------+--------+------------------------------------------------------+
 | bits      | field  | meaning                                              |
@@ -355,6 +356,34 @@ out unchanged and ``CH_STATUS.ST_CORR`` is set. With bit 10 armed in the same
 write on a data bit of [63:0], code 0 sees two errors, the line goes out with
 byte enables 0 and the record carries ``DATA_ERROR``. The bank-0 arming bits
 act on line writes only, never on a parked record.
+
+4.8 Reorder word
+----------------
+
+The reorder table holds one 64-bit word for each entry ``{queue, seq[4:0]}``.
+The word is written once for each record, when the finished job's record is
+parked, and read once when the record is released. Its layout is given below.
+
++-----------+--------+------------------------------------------------------+
+| bits      | field  | meaning                                              |
++===========+========+======================================================+
+| [1:0]     | port   | mesh port of the job                                 |
++-----------+--------+------------------------------------------------------+
+| [3:2]     | level  | stash level of the job                               |
++-----------+--------+------------------------------------------------------+
+| [9:4]     | core   | destination core of the job                          |
++-----------+--------+------------------------------------------------------+
+| [17:10]   | slot   | staging line slot that holds the parked record       |
++-----------+--------+------------------------------------------------------+
+| [25:18]   | seq    | full sequence number                                 |
++-----------+--------+------------------------------------------------------+
+| [56:26]   |        | reserved, written 0                                  |
++-----------+--------+------------------------------------------------------+
+| [63:57]   | check  | seven SEC-DED check bits over bits [56:0], the same  |
+|           |        | Hsiao code as the job-table word (section 4.2)       |
++-----------+--------+------------------------------------------------------+
+
+Every bit of the word is covered by the code, the reserved bits included.
 
 5 Job opens
 ===========
@@ -535,6 +564,12 @@ and read back as written.
 +-------+---------------+-------------------------------------------------------+
 | 13    | ``ST_FATAL``  | a staging double-bit error is detected                |
 +-------+---------------+-------------------------------------------------------+
+| 14    | ``RO_CORR``   | a reorder-word single-bit error is corrected at a     |
+|       |               | release                                               |
++-------+---------------+-------------------------------------------------------+
+| 15    | ``RO_FATAL``  | a reorder word fails its check at a release and its   |
+|       |               | queue stops (section 7.4)                             |
++-------+---------------+-------------------------------------------------------+
 
 A status bit stays set until software writes 1 to it. A set event in the same
 cycle as the clearing write wins. ``fab_irq`` is high while any channel has a
@@ -555,24 +590,54 @@ full test then uses the new value.
 
 Records of one channel queue are written in sequence order, starting at
 sequence 0 after reset. ``Q_TAIL`` advances a few cycles after the second DAT
-flit of the completion write has left. If the reorder word read at release
-does not hold the expected sequence number, which only a memory fault can
-cause, the record is dropped and ``CH_STATUS.ST_FATAL`` is set. A record is written once every line of its job has
-left, so the record of sequence ``s`` waits for every job of a lower sequence
-in that queue.
+flit of the completion write has left. A record is written once every line of
+its job has left, so the record of sequence ``s`` waits for every job of a
+lower sequence in that queue.
+
+The reorder word of a record (section 4.8) is checked when the record is
+released. The check adds no cycle to the release. Its outcomes are listed
+below.
+
++------------------------------+----------------------------------------------------+
+| read word                    | outcome                                            |
++==============================+====================================================+
+| no error                     | the record is written                              |
++------------------------------+----------------------------------------------------+
+| one bit in error, in any of  | the bit is corrected and the record is written     |
+| the 64 bits                  | from the corrected word, to the same ring entry    |
+|                              | and with the same slot, core, level and port as    |
+|                              | without the error. ``CH_STATUS.RO_CORR`` is set.   |
++------------------------------+----------------------------------------------------+
+| two bits in error, or a      | the record is not written and its slot is not      |
+| sequence number other than   | freed. The queue stops at that sequence number:    |
+| the expected one after the   | no later record of the queue is written until      |
+| correction                   | ``rst_n``. ``CH_STATUS.RO_FATAL`` is set.          |
++------------------------------+----------------------------------------------------+
+
+A wrong sequence number after the correction needs three or more flipped bits.
+While a queue is stopped, ``Q_TAIL`` of that queue and the count in
+``CH_JOBS`` do not advance for its records, and no ``DONE`` bit is set for
+them. Jobs of the stopped queue still send their lines, their records stay
+parked in their line slots, and the jobs stay outstanding (section 5.3). The
+other queues of the channel go on.
 
 7.5 Error injection
 -------------------
 
-``CH_INJECT`` arms one error for the next write of the job table or of staging
-bank 0, and clears its arming bit when the write is made.
+``CH_INJECT`` arms one error for the next write of the job table, of staging
+bank 0 or of the reorder table. Bits 8 and 9 clear at the next job-table
+write, bits 10 to 12 at the next bank-0 line write, and bits 13 and 14 at the
+next reorder-table write, which is made when the next record is parked on the
+channel (section 4.8). A bit stays set until its write is made. When both bits
+of a pair are set, the double error is made.
 
 +--------+-------------------------------------------------------------+
 | bits   | meaning                                                     |
 +========+=============================================================+
 | [7:0]  | bit index: bits [5:0] select a bit of the 64-bit job-table  |
-|        | word (entry bits 0 to 56, check bits 57 to 63), bits [7:0]  |
-|        | a data bit of the 256-bit bank-0 word                       |
+|        | word (entry bits 0 to 56, check bits 57 to 63) or of the    |
+|        | 64-bit reorder word (section 4.8), bits [7:0] a data bit of |
+|        | the 256-bit bank-0 word                                     |
 +--------+-------------------------------------------------------------+
 | 8      | flip the indexed bit of the next job-table word             |
 +--------+-------------------------------------------------------------+
@@ -584,6 +649,11 @@ bank 0, and clears its arming bit when the write is made.
 +--------+-------------------------------------------------------------+
 | 12     | flip the stored upper-half-empty flag of the next bank-0    |
 |        | staging write, after its check code is computed             |
++--------+-------------------------------------------------------------+
+| 13     | flip the indexed bit of the next reorder word               |
++--------+-------------------------------------------------------------+
+| 14     | flip the indexed bit of the next reorder word and the one   |
+|        | above it, modulo 64                                         |
 +--------+-------------------------------------------------------------+
 
 8 Resets and test mode

@@ -365,8 +365,9 @@ D-3 Completion identifiers
   picked, at least 28 completions have therefore been read after s, and
   their 56 DAT flits have pushed the second DAT flit of s through the
   crossbar queue to the port. This holds with or without the dispatcher
-  limit. The one exception is a record dropped on a reorder-word mismatch,
-  which gives back completion room without a read and needs a memory fault.
+  limit. The one exception is a record held back on a reorder-word
+  mismatch or double-bit error, which gives back completion room without a
+  read, needs a memory fault, and stops its queue.
   The argument rests on the lines listed below.
 
   +-----------------------+-------------+---------------------------------------------+
@@ -513,8 +514,10 @@ D-9 Compare at read data
   table. A queue is a candidate when the flag of ``{queue, expected[4:0]}``
   is set and its ring has room. The table is read only for the picked entry,
   and the stored sequence number is compared with the number registered at
-  the read. A mismatch drops the record and sets ``CH_STATUS.ST_FATAL``
-  (interface specification, section 7.4). The hazard of CE-7 moves to the
+  the read, one cycle after the read data, once the word's check bits have
+  corrected it. A mismatch or a double-bit error writes no record, frees no
+  slot, stops the queue until ``rst_n`` and sets ``CH_STATUS.RO_FATAL``
+  (interface specification, sections 4.8 and 7.4). The hazard of CE-7 moves to the
   candidate and flag registers, which lag a pick by up to two cycles. A
   queue is kept out of the pick for three cycles after its own pick, so
   that a stale candidate is never taken.

@@ -94,6 +94,9 @@ module rsr_channel #(
     wire         inject_staging_flag;
     wire         inject_table_done;
     wire         inject_staging_done;
+    wire         inject_reorder_single;
+    wire         inject_reorder_double;
+    wire         inject_reorder_done;
 
     wire         assembly_hold;
     wire         injector_hold;
@@ -443,7 +446,8 @@ module rsr_channel #(
     // Publisher
     // ------------------------------------------------------------------------
 
-    wire event_mismatch;
+    wire event_reorder_corrected;
+    wire event_reorder_fatal;
 
     rsr_publisher u_publisher (
         .clk                       (clk),
@@ -490,7 +494,12 @@ module rsr_channel #(
         .completion_done_valid     (completion_done_valid),
         .completion_done_queue     (completion_done_queue),
         .completion_done_interrupt (completion_done_interrupt),
-        .event_mismatch            (event_mismatch)
+        .inject_single             (inject_reorder_single),
+        .inject_double             (inject_reorder_double),
+        .inject_index              (inject_index[5:0]),
+        .inject_done               (inject_reorder_done),
+        .event_corrected           (event_reorder_corrected),
+        .event_fatal               (event_reorder_fatal)
     );
 
     // ------------------------------------------------------------------------
@@ -515,7 +524,9 @@ module rsr_channel #(
         .event_table_corrected   (event_table_corrected),
         .event_table_fatal       (event_table_fatal),
         .event_staging_corrected (event_staging_corrected),
-        .event_staging_fatal     (event_staging_fatal | event_mismatch),
+        .event_staging_fatal     (event_staging_fatal),
+        .event_reorder_corrected (event_reorder_corrected),
+        .event_reorder_fatal     (event_reorder_fatal),
         .jobs_written            (jobs_written),
         .queue_tail              (queue_tail),
         .port_map                (port_map),
@@ -528,8 +539,11 @@ module rsr_channel #(
         .inject_staging_single   (inject_staging_single),
         .inject_staging_double   (inject_staging_double),
         .inject_staging_flag     (inject_staging_flag),
+        .inject_reorder_single   (inject_reorder_single),
+        .inject_reorder_double   (inject_reorder_double),
         .inject_table_done       (inject_table_done),
-        .inject_staging_done     (inject_staging_done)
+        .inject_staging_done     (inject_staging_done),
+        .inject_reorder_done     (inject_reorder_done)
     );
 
 endmodule

@@ -26,6 +26,8 @@ module rsr_channel_regs #(
     input  wire          event_table_fatal,
     input  wire          event_staging_corrected,
     input  wire          event_staging_fatal,
+    input  wire          event_reorder_corrected,
+    input  wire          event_reorder_fatal,
 
     // Counters and tails
     input  wire [31:0]   jobs_written,
@@ -44,8 +46,11 @@ module rsr_channel_regs #(
     output wire          inject_staging_single,
     output wire          inject_staging_double,
     output wire          inject_staging_flag,
+    output wire          inject_reorder_single,
+    output wire          inject_reorder_double,
     input  wire          inject_table_done,
-    input  wire          inject_staging_done
+    input  wire          inject_staging_done,
+    input  wire          inject_reorder_done
 );
 
     localparam [15:0] IDENTITY = 16'h5253;
@@ -85,22 +90,23 @@ module rsr_channel_regs #(
     // Registers
     // ------------------------------------------------------------------------
 
-    reg [13:0] status;
-    reg [13:0] enable;
-    reg [12:0] inject;
+    reg [15:0] status;
+    reg [15:0] enable;
+    reg [14:0] inject;
     reg [31:0] base   [0:7];
     reg [3:0]  size   [0:7];
     reg [15:0] head   [0:7];
 
-    wire [13:0] status_events = {event_staging_fatal, event_staging_corrected,
+    wire [15:0] status_events = {event_reorder_fatal, event_reorder_corrected,
+                                 event_staging_fatal, event_staging_corrected,
                                  event_table_fatal, event_table_corrected,
                                  event_limit, event_unopened, event_done};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            status   <= 14'd0;
-            enable   <= 14'd0;
-            inject   <= 13'd0;
+            status   <= 16'd0;
+            enable   <= 16'd0;
+            inject   <= 15'd0;
             port_map <= 128'd0;
             for (q = 0; q < 8; q = q + 1) begin
                 base[q] <= 32'd0;
@@ -110,23 +116,26 @@ module rsr_channel_regs #(
         end else begin
             // A set event wins over a clearing write in the same cycle
             if (write_strobe && request_addr == 8'h00) begin
-                status <= (status & ~request_data[13:0]) | status_events;
+                status <= (status & ~request_data[15:0]) | status_events;
             end else begin
                 status <= status | status_events;
             end
 
             if (write_strobe && request_addr == 8'h04) begin
-                enable <= request_data[13:0];
+                enable <= request_data[15:0];
             end
 
             if (write_strobe && request_addr == 8'h0C) begin
-                inject <= request_data[12:0];
+                inject <= request_data[14:0];
             end else begin
                 if (inject_table_done) begin
                     inject[9:8] <= 2'b00;
                 end
                 if (inject_staging_done) begin
                     inject[12:10] <= 3'b000;
+                end
+                if (inject_reorder_done) begin
+                    inject[14:13] <= 2'b00;
                 end
             end
 
@@ -165,6 +174,8 @@ module rsr_channel_regs #(
     assign inject_staging_single = inject[10];
     assign inject_staging_double = inject[11];
     assign inject_staging_flag   = inject[12];
+    assign inject_reorder_single = inject[13];
+    assign inject_reorder_double = inject[14];
 
     // ------------------------------------------------------------------------
     // Read data and answer
@@ -185,10 +196,10 @@ module rsr_channel_regs #(
             read_value = port_map[32*request_addr[3:2] +: 32];
         end else begin
             case (request_addr)
-                8'h00:   read_value = {18'd0, status};
-                8'h04:   read_value = {18'd0, enable};
+                8'h00:   read_value = {16'd0, status};
+                8'h04:   read_value = {16'd0, enable};
                 8'h08:   read_value = jobs_written;
-                8'h0C:   read_value = {19'd0, inject};
+                8'h0C:   read_value = {17'd0, inject};
                 8'h10:   read_value = {IDENTITY, 8'd0, STREAM_CONTEXTS[7:0]};
                 default: read_value = 32'd0;
             endcase

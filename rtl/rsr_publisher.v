@@ -61,7 +61,13 @@ module rsr_publisher (
     input  wire [2:0]    completion_done_queue,
     input  wire          completion_done_interrupt,
 
-    output reg           event_mismatch
+    // Error injection and reorder-word errors
+    input  wire          inject_single,
+    input  wire          inject_double,
+    input  wire [5:0]    inject_index,
+    output wire          inject_done,
+    output reg           event_corrected,
+    output reg           event_fatal
 );
 
     integer q;
@@ -91,8 +97,72 @@ module rsr_publisher (
         marker_job  <= record_job;
     end
 
-    // Reorder word: sequence, slot, core, level, port
-    wire [63:0] intake_word = {38'd0, record_data[79:72], slot_offer, record_core, record_level, record_port};
+    // The reorder word is coded from registers and written in the first
+    // cycle after the intake without a release read. While a read holds it
+    // back, its entry is kept out of the pick, so it is never read before it
+    // is written.
+    reg         intake_held;
+    reg  [7:0]  held_job;
+    reg  [25:0] intake_fields;
+
+    wire        intake_pending = marker_valid | intake_held;
+    wire        intake_write   = intake_pending & ~release_read;
+    wire [7:0]  intake_job     = intake_held ? held_job : marker_job;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            intake_held <= 1'b0;
+        end else begin
+            intake_held <= intake_pending & release_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        held_job <= intake_job;
+        if (record_take) begin
+            intake_fields <= {record_data[79:72], slot_offer, record_core, record_level, record_port};
+        end
+    end
+
+    // Reorder word: check bits, reserved zeros, sequence, slot, core, level, port
+    wire [6:0]  intake_check;
+
+    rsr_secded_encode #(
+        .DATA_BITS  (57),
+        .CHECK_BITS (7)
+    ) u_intake_encode (
+        .data  ({31'd0, intake_fields}),
+        .check (intake_check)
+    );
+
+    // The arming bits are registered here, away from the register block.
+    // An armed error is cleared at its write, so a write in the next cycle,
+    // before the register block has cleared, is left clean.
+    reg        inject_armed;
+    reg        inject_pair;
+    reg  [5:0] inject_bit;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            inject_armed <= 1'b0;
+        end else begin
+            inject_armed <= (inject_single | inject_double) & ~inject_done;
+        end
+    end
+
+    always @(posedge clk) begin
+        inject_pair <= inject_double;
+        inject_bit  <= inject_index;
+    end
+
+    wire [63:0] inject_single_mask = 64'd1 << inject_bit;
+    wire [63:0] inject_double_mask = inject_single_mask | (inject_single_mask << 1) |
+                                     {63'd0, inject_bit == 6'd63};
+    wire [63:0] inject_mask = inject_pair ? inject_double_mask : inject_single_mask;
+
+    wire [63:0] intake_word = {intake_check, 31'd0, intake_fields} ^ (inject_armed ? inject_mask : 64'd0);
+
+    assign inject_done = intake_write & inject_armed;
 
     // ------------------------------------------------------------------------
     // Entry state
@@ -144,6 +214,7 @@ module rsr_publisher (
     reg  [7:0]  pick_onehot;
     reg         found;
     reg  [2:0]  chosen;
+    reg  [7:0]  stopped;
 
     wire [3:0]  size_of [0:7];
     wire [31:0] base_of [0:7];
@@ -169,7 +240,9 @@ module rsr_publisher (
                     tail_next[g]    <= 16'd0;
                 end else begin
                     ring_full[g]    <= (used == (16'd1 << size_of[g]));
-                    candidate[g]    <= parked[{g[2:0], expected[g][4:0]}] & ~ring_full[g];
+                    candidate[g]    <= parked[{g[2:0], expected[g][4:0]}] & ~ring_full[g] & ~stopped[g] &
+                                       ~(intake_pending & release_read &
+                                         (intake_job == {g[2:0], expected[g][4:0]}));
                     if (last_pick[g]) begin
                         expected[g]  <= expected[g] + 8'd1;
                         tail_next[g] <= tail_next[g] + 16'd1;
@@ -181,6 +254,7 @@ module rsr_publisher (
 
     // Room in the injector's completion queue, counted from the pick on
     reg  [2:0] completion_room;
+    reg        release_dropped;
 
     // Round robin from the queue after the last one picked
     wire [7:0] eligible = candidate & ~last_pick & ~earlier_pick & ~earliest_pick &
@@ -205,8 +279,6 @@ module rsr_publisher (
 
     reg  [2:0] pick_queue_q;
 
-    // The registered pick takes the reorder table in a cycle without a
-    // record intake
     assign release_read = |last_pick;
 
     always @(posedge clk) begin
@@ -222,7 +294,7 @@ module rsr_publisher (
             last_pick       <= pick_onehot;
             earlier_pick    <= last_pick;
             earliest_pick   <= earlier_pick;
-            completion_room <= completion_room + {2'b00, completion_taken} + {2'b00, event_mismatch}
+            completion_room <= completion_room + {2'b00, completion_taken} + {2'b00, release_dropped}
                                                - {2'b00, found};
             if (found) begin
                 pointer <= chosen + 3'd1;
@@ -251,34 +323,95 @@ module rsr_publisher (
     wire [13:0] line_mask  = (14'd1 << (ring_size - 4'd2)) - 14'd1;
     wire [13:0] ring_line  = pick_ring[15:2] & line_mask;
 
-    reg         build_valid;
-    reg  [7:0]  build_index;
-    reg  [31:0] build_line;
-    reg  [1:0]  build_lane;
-    reg         build_phase;
-    reg         build_failed;
-    reg  [17:0] build_word;
+    // ------------------------------------------------------------------------
+    // Syndrome of the read word, one cycle after the pick
+    // ------------------------------------------------------------------------
 
-    wire [7:0] stored_sequence = table_word[25:18];
-    wire       sequence_match  = (stored_sequence == pick_sequence);
+    // Only the syndrome is taken from the read data, so the macro's output
+    // meets no compare in this cycle. The sequence is compared after the
+    // correction in the next cycle.
+    wire [6:0] read_syndrome;
+
+    rsr_secded_syndrome #(
+        .DATA_BITS  (57),
+        .CHECK_BITS (7)
+    ) u_read_syndrome (
+        .data     (table_word[56:0]),
+        .check    (table_word[63:57]),
+        .syndrome (read_syndrome)
+    );
+
+    reg         check_valid;
+    reg  [25:0] check_fields;
+    reg  [6:0]  check_syndrome;
+    reg  [7:0]  check_index;
+    reg  [7:0]  check_sequence;
+    reg  [31:0] check_line;
+    reg  [1:0]  check_lane;
+    reg         check_phase;
+    reg         check_failed;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            build_valid    <= 1'b0;
-            event_mismatch <= 1'b0;
+            check_valid <= 1'b0;
         end else begin
-            build_valid    <= pick_valid & sequence_match;
-            event_mismatch <= pick_valid & ~sequence_match;
+            check_valid <= pick_valid;
         end
     end
 
     always @(posedge clk) begin
-        build_index  <= pick_index;
-        build_line   <= base_of[pick_queue] + {18'd0, ring_line};
-        build_lane   <= pick_ring[1:0];
-        build_phase  <= pick_ring[ring_size];
-        build_failed <= failed[pick_index];
-        build_word   <= table_word[17:0];
+        check_fields   <= table_word[25:0];
+        check_syndrome <= read_syndrome;
+        check_index    <= pick_index;
+        check_sequence <= pick_sequence;
+        check_line     <= base_of[pick_queue] + {18'd0, ring_line};
+        check_lane     <= pick_ring[1:0];
+        check_phase    <= pick_ring[ring_size];
+        check_failed   <= failed[pick_index];
+    end
+
+    // ------------------------------------------------------------------------
+    // Correction and sequence compare, two cycles after the pick
+    // ------------------------------------------------------------------------
+
+    wire [56:0] fixed_fields;
+    wire        fixed_single;
+    wire        fixed_double;
+
+    rsr_secded_correct #(
+        .DATA_BITS  (57),
+        .CHECK_BITS (7)
+    ) u_check_correct (
+        .data         ({31'd0, check_fields}),
+        .syndrome     (check_syndrome),
+        .corrected    (fixed_fields),
+        .single_error (fixed_single),
+        .double_error (fixed_double)
+    );
+
+    wire [2:0] check_queue    = check_index[7:5];
+    wire       check_live     = check_valid & ~stopped[check_queue];
+    wire       sequence_match = (fixed_fields[25:18] == check_sequence);
+    wire       release_ok     = check_live & sequence_match & ~fixed_double;
+    wire       release_stop   = check_live & ~release_ok;
+
+    // A word that fails its check stops its queue until reset, because its
+    // slot cannot be trusted. A later pick of that queue already in flight
+    // is dropped here. A dropped pick gives its completion room back.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stopped         <= 8'd0;
+            release_dropped <= 1'b0;
+            event_corrected <= 1'b0;
+            event_fatal     <= 1'b0;
+        end else begin
+            release_dropped <= check_valid & ~release_ok;
+            event_corrected <= check_live & fixed_single;
+            event_fatal     <= release_stop;
+            if (release_stop) begin
+                stopped[check_queue] <= 1'b1;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -287,9 +420,9 @@ module rsr_publisher (
 
     rsr_sram_256x64 u_reorder (
         .clk        (clk),
-        .enable     (record_take | release_read),
-        .write      (record_take),
-        .address    (record_take ? record_job : release_index),
+        .enable     (intake_write | release_read),
+        .write      (intake_write),
+        .address    (intake_write ? intake_job : release_index),
         .write_data (intake_word),
         .read_data  (table_word)
     );
@@ -302,19 +435,19 @@ module rsr_publisher (
         if (!rst_n) begin
             completion_valid <= 1'b0;
         end else begin
-            completion_valid <= build_valid;
+            completion_valid <= release_ok;
         end
     end
 
     always @(posedge clk) begin
-        completion_flit  <= {4'd2, 1'b1, build_index, build_word[9:4], build_word[3:2], 8'd0,
-                             10'd0, build_line, 6'd0};
-        completion_port  <= build_word[1:0];
-        completion_slot  <= build_word[17:10];
-        completion_lane  <= build_lane;
-        completion_phase <= build_phase;
-        completion_error <= build_failed;
-        completion_queue <= build_index[7:5];
+        completion_flit  <= {4'd2, 1'b1, check_index, fixed_fields[9:4], fixed_fields[3:2], 8'd0,
+                             10'd0, check_line, 6'd0};
+        completion_port  <= fixed_fields[1:0];
+        completion_slot  <= fixed_fields[17:10];
+        completion_lane  <= check_lane;
+        completion_phase <= check_phase;
+        completion_error <= check_failed;
+        completion_queue <= check_queue;
     end
 
     // ------------------------------------------------------------------------
