@@ -100,7 +100,9 @@ written 0 and covered by code 1. The reorder table is addressed by the
 completion queue and the low five bits of the sequence number. A 16-byte
 record does not fit its 64-bit word, so a finished job parks its record in a
 staging line slot, and the reorder word holds the full sequence number, the
-slot, and the core, level and port of the job. A 256-bit vector of flip-flops
+slot, and the core, level and port of the job, with seven SEC-DED check bits
+of the job table's code over the whole word (interface specification,
+section 4.8). A 256-bit vector of flip-flops
 marks the entries that hold a parked record, since the macro's contents are
 unknown after power-up.
 
