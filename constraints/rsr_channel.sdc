@@ -12,15 +12,17 @@
 #
 #   own inputs, eng_ and job_ (column B is the worst case)
 #     top pin budget                          310
-#     column A feedthrough (thru_fwd bound)   200
+#     column A feedthrough (thru bound)       185
 #     west strip and channel wire              20
-#     input delay at the partition pin        530
-#     left inside to the ingress register     139.66
-#   eng_tready and job_ready back to the west pins take the same 530.
+#     input delay at the partition pin        515
+#     left inside to the ingress register     154.66
+#   eng_tready and job_ready back to the west pins take the same 515.
+#   The placed feedthrough has taken 167 to 183 ps, as its repeaters fall
+#   between the macro groups.
 #
 #   own outputs, cycle 4 output register to cycle 5 crossbar input register
 #     clock to output and the path to the pin, inside      249.66
-#     output delay: channel, column B feedthrough (200),
+#     output delay: channel, column B feedthrough,
 #       crossbar strip wire and the input register setup   420
 #   out_req_crd and out_dat_crd come back the same way, input delay 420.
 #
@@ -103,9 +105,9 @@ set cfg_inputs  [get_ports {rst_n cfg_valid cfg_write cfg_addr cfg_wdata}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata cfg_irq}]
 
 # engine channel and job opens
-set_input_delay  {*}$outside -max 530 $own_inputs
+set_input_delay  {*}$outside -max 515 $own_inputs
 set_input_delay  {*}$outside -min 0   $own_inputs
-set_output_delay {*}$outside -max 530 $own_ready
+set_output_delay {*}$outside -max 515 $own_ready
 set_output_delay {*}$outside -min 0   $own_ready
 
 # crossbar lanes
@@ -133,7 +135,7 @@ set_output_delay {*}$outside -min 0            [get_ports scan_out]
 
 # The feedthrough carries the neighbour's bundles through this partition
 # without a register, so its pin-to-pin delay is bounded instead of clocked.
-# The 200 ps are the share of the neighbour's budgets above.
-set_max_delay 200 -from [get_ports thru_fwd_in] -to [get_ports thru_fwd_out]
+# The 185 ps are the share of the neighbour's budgets above.
+set_max_delay 185 -from [get_ports thru_fwd_in] -to [get_ports thru_fwd_out]
 # The backward bits are bounded like the forward ones.
-set_max_delay 200 -from [get_ports thru_bwd_in] -to [get_ports thru_bwd_out]
+set_max_delay 185 -from [get_ports thru_bwd_in] -to [get_ports thru_bwd_out]

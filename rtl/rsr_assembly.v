@@ -676,8 +676,8 @@ module rsr_assembly #(
 
     wire [INFO_BITS-1:0] info_queue [0:15];
     wire [31:0]          info_crc   [0:15];
-    reg  [3:0]           route_read;
-    reg  [3:0]           data_read;
+    reg  [3:0]           head_read;
+    reg  [3:0]           next_read;
     reg  [3:0]           info_write;
     reg  [3:0]           info_filled;
     reg  [4:0]           info_count;
@@ -727,13 +727,10 @@ module rsr_assembly #(
     wire [1:0] info_pushes = {1'b0, info_push_end} + {1'b0, s5_limit};
     wire       info_pop    = record_take & record_valid;
 
-    // The read pointer is held twice, as route_read for the record fields
-    // that address the reorder table and as data_read for the rest, because
-    // one register could not drive the selects of all 135 bits in time
     always @(posedge clk) begin
         if (!rst_n) begin
-            route_read  <= 4'd0;
-            data_read   <= 4'd0;
+            head_read   <= 4'd0;
+            next_read   <= 4'd1;
             info_write  <= 4'd0;
             info_filled <= 4'd0;
             info_count  <= 5'd0;
@@ -741,10 +738,32 @@ module rsr_assembly #(
         end else begin
             info_write  <= info_write + {2'b00, info_pushes};
             info_filled <= info_filled + {3'd0, crc_done};
-            route_read  <= route_read + {3'd0, info_pop};
-            data_read   <= data_read + {3'd0, info_pop};
+            head_read   <= head_read + {3'd0, info_pop};
+            next_read   <= next_read + {3'd0, info_pop};
             info_count  <= info_count + {3'd0, info_pushes} - {4'd0, info_pop};
             info_ready  <= info_ready + {4'd0, crc_done} - {4'd0, info_pop};
+        end
+    end
+
+    // Head copy, from the entry after the head when the head leaves. The
+    // 16-way selects then end at a register instead of running on into the
+    // staging check bits. A CRC written in the same cycle is taken as it
+    // arrives, so a record is offered in the cycle after its CRC is written.
+    // The other fields are written with the job's CRC queue entry, at least
+    // six cycles earlier.
+    reg [INFO_BITS-1:0] head_info;
+    reg [31:0]          head_crc;
+
+    wire crc_to_head = crc_done & (info_filled == head_read);
+    wire crc_to_next = crc_done & (info_filled == next_read);
+
+    always @(posedge clk) begin
+        if (info_pop) begin
+            head_info <= info_queue[next_read];
+            head_crc  <= crc_to_next ? job_crc : info_crc[next_read];
+        end else begin
+            head_info <= info_queue[head_read];
+            head_crc  <= crc_to_head ? job_crc : info_crc[head_read];
         end
     end
 
@@ -955,12 +974,10 @@ module rsr_assembly #(
     // ------------------------------------------------------------------------
 
     // A queue word holds the tag (102:95), the entry (94:38), the port
-    // (37:36), the byte count (35:4) and the status (3:0). Entry bits 15 to
-    // 0 and the port go by route_read, entry bits 56 to 8 and the rest by
-    // data_read.
-    wire [56:0] data_upper   = info_queue[data_read][102:46];
-    wire [35:0] data_lower   = info_queue[data_read][35:0];
-    wire [17:0] route_fields = info_queue[route_read][53:36];
+    // (37:36), the byte count (35:4) and the status (3:0)
+    wire [56:0] data_upper   = head_info[102:46];
+    wire [35:0] data_lower   = head_info[35:0];
+    wire [17:0] route_fields = head_info[53:36];
     wire [7:0]  info_tag     = data_upper[56:49];
     wire [48:0] info_entry   = data_upper[48:0];
     wire [31:0] info_bytes   = data_lower[35:4];
@@ -969,7 +986,7 @@ module rsr_assembly #(
     assign record_valid = (info_ready != 5'd0);
     assign record_data  = {info_entry[42:11], 1'b0, 2'b00, info_entry[48:43], info_status,
                            info_entry[2:0], info_entry[10:3], info_tag, info_bytes,
-                           info_crc[data_read]};
+                           head_crc};
     assign record_core  = route_fields[7:2];
     assign record_level = route_fields[9:8];
     assign record_port  = route_fields[1:0];

@@ -23,6 +23,11 @@ module rsr_fifo #(
     reg [DEPTH_BITS-1:0] read_pointer;
     reg [DEPTH_BITS-1:0] write_pointer;
 
+    // Both neighbours of the count are formed ahead, so that a late push or
+    // pop only selects one of them
+    wire [DEPTH_BITS:0] count_up   = count + 1'b1;
+    wire [DEPTH_BITS:0] count_down = count - 1'b1;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             read_pointer  <= {DEPTH_BITS{1'b0}};
@@ -35,7 +40,11 @@ module rsr_fifo #(
             if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
-            count <= count + {{DEPTH_BITS{1'b0}}, push} - {{DEPTH_BITS{1'b0}}, pop};
+            case ({push, pop})
+                2'b10:   count <= count_up;
+                2'b01:   count <= count_down;
+                default: count <= count;
+            endcase
         end
     end
 

@@ -373,7 +373,6 @@ module rsr_injector (
 
     // Every entry holds its own slot, so 256 entries never overflow
     wire [19:0] ready_entry [0:255];
-    reg  [7:0]  ready_read;
     reg  [7:0]  ready_write;
     reg  [8:0]  ready_count;
     wire        ready_pop;
@@ -401,12 +400,10 @@ module rsr_injector (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            ready_read  <= 8'd0;
             ready_write <= 8'd0;
             ready_count <= 9'd0;
         end else begin
             ready_write <= ready_write + {7'd0, ready_push};
-            ready_read  <= ready_read + {7'd0, ready_pop};
             ready_count <= ready_count + {8'd0, ready_push} - {8'd0, ready_pop};
         end
     end
@@ -434,9 +431,30 @@ module rsr_injector (
     wire [1:0] head_port    = head_entry[2:1];
     wire       head_partial = head_entry[0];
 
+    // The read pointer is held once for every five bits of the head,
+    // because one register could not reach the 256-way selects of all 20
+    // bits in time
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_head
+            reg [7:0] ready_read;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    ready_read <= 8'd0;
+                end else begin
+                    ready_read <= ready_read + {7'd0, ready_pop};
+                end
+            end
+
+            always @(posedge clk) begin
+                head_entry[5*part +: 5] <= ready_entry[ready_read][5*part +: 5];
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        head_entry <= ready_entry[ready_read];
-        head_done  <= request_done[head_slot];
+        head_done <= request_done[head_slot];
     end
 
     // ------------------------------------------------------------------------
@@ -622,14 +640,16 @@ module rsr_injector (
     reg          upper_double;
     reg          upper_single;
 
+    // The lower half's error flags come from the staging buffer one cycle
+    // after its data, with the upper half
     always @(posedge clk) begin
         if (tag2_valid) begin
-            lower_data   <= read0_data;
-            lower_empty  <= read0_empty;
-            lower_double <= read0_double;
-            lower_single <= read0_single;
+            lower_data  <= read0_data;
+            lower_empty <= read0_empty;
         end
         if (tag3_valid) begin
+            lower_double <= read0_double;
+            lower_single <= read0_single;
             upper_data   <= read1_data;
             upper_double <= read1_double;
             upper_single <= read1_single;

@@ -37,7 +37,8 @@ module rsr_staging (
     input  wire          read1_valid,
     input  wire [7:0]    read1_slot,
 
-    // Corrected read data, two cycles after the read
+    // Corrected read data, two cycles after the read, and the bank 0 error
+    // flags three cycles after it
     output wire [255:0]  read0_data,
     output wire          read0_empty,
     output wire          read0_single,
@@ -135,7 +136,10 @@ module rsr_staging (
     // Check
     // ------------------------------------------------------------------------
 
-    rsr_staging_check u_check0 (
+    // Bank 0's flags take one more cycle, because the injector uses the
+    // lower half's flags only with the upper half, which is read a cycle
+    // later
+    rsr_staging_check #(.FLAG_STAGE(1)) u_check0 (
         .clk          (clk),
         .word         (read0_word),
         .data         (read0_data),

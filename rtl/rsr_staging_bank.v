@@ -121,28 +121,32 @@ module rsr_staging_bank (
     // Read search of the write queue, youngest entry first
     // ------------------------------------------------------------------------
 
-    reg  [4:0]   forward_hit;
-    reg  [289:0] forward_word;
-    reg          search_hit;
-    reg  [289:0] search_word;
-    reg          age;
+    reg  [4:0] forward_hit;
+    reg  [4:0] forward_entry;
+    reg        search_hit;
+    reg        search_entry;
+    reg        age;
     integer i;
 
     always @(*) begin
-        search_hit  = 1'b0;
-        search_word = queue_word[queue_read];
+        search_hit   = 1'b0;
+        search_entry = queue_read;
         for (i = 0; i < 2; i = i + 1) begin
             age = queue_read ^ i[0];
             if (queue_valid[age] && queue_slot[age] == read_slot) begin
-                search_hit  = 1'b1;
-                search_word = queue_word[age];
+                search_hit   = 1'b1;
+                search_entry = age;
             end
         end
     end
 
-    // The hit is held in one register for each 64-bit word and one for the
+    // Only the hit and the entry that holds it are registered, and the word
+    // is taken from the entry a cycle later. A read is issued only while the
+    // queue holds one entry or none, so no write lands on the valid entry
+    // at that edge and it still holds the word that was searched. The hit
+    // and the entry are held once for each 64-bit word and once for the
     // check bits, because a single register cannot reach the 290 read
-    // multiplexers along the three macros within the cycle
+    // multiplexers along the three macros within the cycle.
     always @(posedge clk) begin
         if (!rst_n) begin
             forward_hit <= 5'd0;
@@ -152,17 +156,21 @@ module rsr_staging_bank (
     end
 
     always @(posedge clk) begin
-        forward_word <= search_word;
+        forward_entry <= {5{search_entry}};
     end
 
     genvar w;
     generate
         for (w = 0; w < 4; w = w + 1) begin : g_word
-            assign read_word[64*w +: 64] = forward_hit[w] ? forward_word[64*w +: 64] :
-                                                            macro_word[64*w +: 64];
+            wire [63:0] forward_word = forward_entry[w] ? queue_word[1][64*w +: 64] :
+                                                          queue_word[0][64*w +: 64];
+
+            assign read_word[64*w +: 64] = forward_hit[w] ? forward_word : macro_word[64*w +: 64];
         end
     endgenerate
 
-    assign read_word[289:256] = forward_hit[4] ? forward_word[289:256] : macro_word[289:256];
+    wire [33:0] forward_check = forward_entry[4] ? queue_word[1][289:256] : queue_word[0][289:256];
+
+    assign read_word[289:256] = forward_hit[4] ? forward_check : macro_word[289:256];
 
 endmodule

@@ -31,16 +31,16 @@ sdc  = ["constraints/rsr_channel_shift.sdc"]
 [[timing.port]]
 name      = "eng_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.530]
-output_ns = [0.0, 0.530]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "job_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.530]
-output_ns = [0.0, 0.530]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
@@ -88,16 +88,16 @@ load_ff   = 4
 [[timing.port]]
 name      = "eng_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.53]
-output_ns = [0.0, 0.53]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "job_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.53]
-output_ns = [0.0, 0.53]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
