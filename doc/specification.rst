@@ -589,38 +589,43 @@ therefore driven from registers.
 ----------------------
 
 The partition is one design for both columns, so its budgets cover the worse
-column. The split below is the planned one, made from wire estimates before
-placement. It assumes 10 ps across the west strip, 5 ps across a channel,
-160 ps through a feedthrough (about 290 um of buffered M6 at 0.55 ps/um), and
-110 ps from clock to output for a top register with 50 ps of wire in the
-crossbar strip. Times count from the mean clock arrival at the registers, at
-the slow corner with derates.
+column. The split below is the one in the partition's constraints. Times
+count from the mean clock arrival at the registers, at the slow corner with
+derates, and the period less the 20 ps setup uncertainty leaves 669.66 ps.
 
-+-----------------------------------------+-----------+--------------------------------------+
-| partition pins                          | budget    | derivation                           |
-+=========================================+===========+======================================+
-| ``eng_*``, ``job_*`` in                 | by 490 ps | 310 + 10 + 160 + 5 (column B)        |
-+-----------------------------------------+-----------+--------------------------------------+
-| ``eng_tready``, ``job_ready``           | by 180 ps | 669.66 - 310 - 10 - 160 - 5          |
-+-----------------------------------------+-----------+--------------------------------------+
-| ``out_req_*``, ``out_dat_*``            | by 250 ps | 669.66 - 250 - 5 - 160 = 255 ps left |
-+-----------------------------------------+-----------+--------------------------------------+
-| ``out_req_crd``, ``out_dat_crd`` in     | by 330 ps | 110 + 50 + 160 + 5 (column A)        |
-+-----------------------------------------+-----------+--------------------------------------+
-| ``thru_fwd``, ``thru_bwd``              | 160 ps    | pin to pin, both directions          |
-+-----------------------------------------+-----------+--------------------------------------+
-| ``cfg_*``, ``rst_n`` in                 | by 450 ps | 110 + up to 340 ps of wire           |
-+-----------------------------------------+-----------+--------------------------------------+
-| ``cfg_ack``, ``cfg_rdata``, ``cfg_irq`` | by 250 ps | leaves 420 ps to the top register    |
-+-----------------------------------------+-----------+--------------------------------------+
++-----------------------------------------+-----------+------------------------------------------+
+| partition pins                          | budget    | derivation                               |
++=========================================+===========+==========================================+
+| ``eng_*``, ``job_*`` in                 | by 515 ps | 310 at the top pin, 20 across the west   |
+|                                         |           | strip and channel, 185 through the       |
+|                                         |           | column-A feedthrough (column B)          |
++-----------------------------------------+-----------+------------------------------------------+
+| ``eng_tready``, ``job_ready`` out       | 515 ps    | the same path back to the west pins      |
+|                                         | outside   |                                          |
++-----------------------------------------+-----------+------------------------------------------+
+| ``out_req_*``, ``out_dat_*`` out        | 420 ps    | channel, column-B feedthrough, crossbar  |
+|                                         | outside   | strip wire and input register setup      |
++-----------------------------------------+-----------+------------------------------------------+
+| ``out_req_crd``, ``out_dat_crd`` in     | by 420 ps | the same path from the crossbar          |
++-----------------------------------------+-----------+------------------------------------------+
+| ``thru_fwd``, ``thru_bwd``              | 185 ps    | pin to pin, both directions              |
++-----------------------------------------+-----------+------------------------------------------+
+| ``cfg_*``, ``rst_n`` in                 | by 400 ps | row register at the top and the wire to  |
+|                                         |           | the south edge                           |
++-----------------------------------------+-----------+------------------------------------------+
+| ``cfg_ack``, ``cfg_rdata``, ``cfg_irq`` | 400 ps    | the same path back                       |
+|                                         | outside   |                                          |
++-----------------------------------------+-----------+------------------------------------------+
 
-An own input then has about 180 ps to reach the ingress register, and the
-registers of ``eng_tready`` and ``job_ready`` sit at the west edge to make
-180 ps. The synchronized reset travels at most about 480 um from the south
-pin, which fits. The path from ``rsr_regs`` to the farthest partition is about
-800 um, or about 440 ps with repeaters, which does not. The configuration bus is
-therefore registered again in the crossbar strip at the row that it serves, in
-both directions.
+An own input then has 154.66 ps to reach the ingress register, and an own
+output 249.66 ps from its register to the pin. The ingress registers of the
+valid, tag and ready bits sit beside their pins to make this. The feedthrough
+is a chain of repeaters at each input pin and then every 120 um or less, on
+M5 and M6, and took 166 to 183 ps in the placements of runs R04 and later,
+as its repeaters fall between the macro groups. The configuration bus is
+registered again in the crossbar strip at the row that it serves, in both
+directions, because the path from ``rsr_regs`` to the farthest partition is
+about 800 um.
 
 9.6 Threshold voltages
 ----------------------
