@@ -31,5 +31,5 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R05 | c403d90    | ``otley_rsr``  | placement | -198.1   | -104.6    | --     | 0        | --  | 420,079 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
-| R06 | 93c7b63    | ``rsr_channel``| placement | +10.0    | 0         | --     | 0        | --  | 37,785 core |
+| R06 | 93c7b63    | ``rsr_channel``| placement | +10.0    | 0         | --     | 0        | --  | 38,600 die  |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
