@@ -359,7 +359,10 @@ the staging flags. The findings and their present state are listed below.
        record, frees no slot, stops the queue until ``rst_n`` and sets
        ``RO_FATAL``. ``CH_INJECT`` bits 13 and 14 arm the errors.
      - bench
-     - partition and top ecc runs, to be added
+     - ``ecc`` at both levels (single-bit errors in the port, core, slot,
+       sequence, reserved and check bits; a double-bit error across bits 63
+       and 0 that stops one queue while others complete; ``RO_CORR``,
+       ``RO_FATAL`` and their interrupts)
    * - DR-24
      - A bank-0 error armed by ``CH_INJECT`` can hit a parked record, whose
        outcome was not defined.
@@ -414,7 +417,7 @@ layout have not run yet, so the rows that rest on them are open there.
 | cover                     | rows                                         |
 +===========================+==============================================+
 | bench                     | DR-01 to DR-09, DR-11, DR-14 to DR-19,       |
-|                           | DR-21, DR-24 to DR-27                        |
+|                           | DR-21, DR-23 to DR-27                        |
 +---------------------------+----------------------------------------------+
 | model                     | DR-02, DR-04 to DR-06, DR-14, DR-17          |
 +---------------------------+----------------------------------------------+
@@ -424,5 +427,5 @@ layout have not run yet, so the rows that rest on them are open there.
 +---------------------------+----------------------------------------------+
 | run                       | DR-12                                        |
 +---------------------------+----------------------------------------------+
-| open                      | DR-22, DR-28, and DR-23's bench test         |
+| open                      | DR-22, DR-28                                 |
 +---------------------------+----------------------------------------------+

@@ -146,6 +146,12 @@ package rsr_model;
       has_lines  = 1'b0;
     endfunction
 
+    // Lines sent, record never written: its queue was stopped by a reorder
+    // word that failed its check.
+    function void set_unrecorded();
+      has_record = 1'b0;
+    endfunction
+
     function void poison_line(int line);
       poisoned[line] = 1'b1;
       status         = STATUS_DATA_ERROR;

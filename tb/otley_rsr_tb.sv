@@ -254,6 +254,8 @@ module otley_rsr_tb;
   localparam int ST_JT_FATAL = 11;
   localparam int ST_ST_CORR  = 12;
   localparam int ST_ST_FATAL = 13;
+  localparam int ST_RO_CORR  = 14;
+  localparam int ST_RO_FATAL = 15;
 
   string       test_name;
   rsr_checker  scoreboard;
@@ -526,7 +528,7 @@ module otley_rsr_tb;
       if (!needs_open.exists(job.id)) begin
         job.set_dropped();
         expected_status[chan][ST_UNOPENED] = 1'b1;
-      end else if (job.has_record && in_progress[chan] >= stream_contexts) begin
+      end else if (job.has_lines && in_progress[chan] >= stream_contexts) begin
         job.set_limit();
         expected_status[chan][ST_LIMIT] = 1'b1;
       end else begin
@@ -1543,6 +1545,8 @@ module otley_rsr_tb;
     bit [31:0] value;
     int baseline;
     int next_beat;
+    int waited;
+    int reorder_bits[5] = '{1, 12, 21, 44, 60};
 
     set_queue(1, 0, 32'h0800_0000, 4'd5);
 
@@ -1667,6 +1671,80 @@ module otley_rsr_tb;
         scoreboard.note("flag_inject", $sformatf("CH_INJECT reads 0x%08h after the staging write, bit 12 still armed", value));
       check_channels();
     end
+
+    // Single-bit reorder errors in the port, slot, sequence, reserved and
+    // check fields. Cores on port 2 make a flipped bit 1 send the completion
+    // to port 0.
+    set_queue(1, 3, 32'h0900_0000, 4'd4);
+    set_queue(1, 4, 32'h0900_1000, 4'd4);
+    set_queue(2, 3, 32'h0900_2000, 4'd4);
+    foreach (reorder_bits[index]) begin
+      reg_write(chan_reg(1, 'h0C), 32'h0000_2000 | 32'(reorder_bits[index]));
+      job = make_job(1, 3, core_on_port(2), 1 + below(4), KEEP_MIXED);
+      send_job(job, 1, 0);
+      wait_idle(1000, $sformatf("reorder single-bit error at bit %0d", reorder_bits[index]));
+      expected_status[1][ST_RO_CORR] = 1'b1;
+      reg_read(chan_reg(1, 'h0C), value);
+      if (value[14:13] != 2'd0)
+        scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the reorder-table write", value));
+      reg_check(queue_reg(1, 3, 'hC), 32'(scoreboard.tail[1 * 8 + 3]), "Q_TAIL of chan 1 queue 3 after a corrected reorder word");
+      check_channels();
+    end
+
+    // A double error across the bit 63/0 wrap loses the record and stops
+    // queue 3 of channel 1 until rst_n. Its queue 4 and queue 3 of channel 2
+    // go on.
+    reg_write(chan_reg(1, 'h0C), 32'h0000_4000 | 32'd63);
+    scoreboard.stop_queue(1, 3);
+    job = make_job(1, 3, core_on_port(2), 3, KEEP_FULL);
+    job.flags[0] = 1'b1;
+    send_job(job, 1, 0);
+    wait_idle(1000, "reorder double-bit error");
+    expected_status[1][ST_RO_FATAL] = 1'b1;
+    reg_read(chan_reg(1, 'h0C), value);
+    if (value[14:13] != 2'd0)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the reorder-table write", value));
+    irq_enabled = 1'b1;
+    reg_write(chan_reg(1, 'h04), 32'h0000_8000);
+    waited = 0;
+    while (fab_irq !== 1'b1 && waited < 60) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (fab_irq !== 1'b1)
+      scoreboard.fail("fab_irq did not rise for an enabled RO_FATAL");
+    reg_check(16'h0110, 32'h0000_0002, "IRQ_SUMMARY with RO_FATAL of chan 1");
+    for (int index = 0; index < 2; index++) begin
+      job = make_job(1, 3, core_on_port(2), 1 + below(5), KEEP_MIXED);
+      job.flags[0] = 1'b1;
+      send_job(job, 1, 0);
+      job = make_job(1, 4, core_on_port(1), 1 + below(5), KEEP_MIXED);
+      job.flags[0] = 1'b1;
+      send_job(job, 1, 0);
+      job = make_job(2, 3, core_on_port(2), 1 + below(5), KEEP_MIXED);
+      job.flags[0] = 1'b1;
+      send_job(job, 1, 0);
+    end
+    wait_idle(2000, "other queues beside the stopped queue");
+    reg_check(queue_reg(1, 3, 'hC), 32'(scoreboard.tail[1 * 8 + 3]), "Q_TAIL of the stopped chan 1 queue 3");
+    reg_check(queue_reg(1, 4, 'hC), 32'(scoreboard.tail[1 * 8 + 4]), "Q_TAIL of chan 1 queue 4");
+    reg_check(queue_reg(2, 3, 'hC), 32'(scoreboard.tail[2 * 8 + 3]), "Q_TAIL of chan 2 queue 3");
+    check_channels();
+    waited = 0;
+    while (fab_irq !== 1'b0 && waited < 60) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (fab_irq !== 1'b0)
+      scoreboard.fail("fab_irq still high after RO_FATAL was cleared");
+
+    // later records of the stopped queue raise no second RO_FATAL
+    job = make_job(1, 3, core_on_port(2), 2, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(1000, "stopped queue after RO_FATAL was cleared");
+    check_channels();
+    reg_write(chan_reg(1, 'h04), 32'h0000_0000);
+    irq_enabled = 1'b0;
   endtask
 
   // ==========================================================================

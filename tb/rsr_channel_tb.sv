@@ -167,6 +167,8 @@ module rsr_channel_tb;
   localparam int ST_JT_FATAL = 11;
   localparam int ST_ST_CORR  = 12;
   localparam int ST_ST_FATAL = 13;
+  localparam int ST_RO_CORR  = 14;
+  localparam int ST_RO_FATAL = 15;
 
   string       test_name;
   rsr_checker  scoreboard;
@@ -439,7 +441,7 @@ module rsr_channel_tb;
       if (!needs_open.exists(job.id)) begin
         job.set_dropped();
         expected_status[chan][ST_UNOPENED] = 1'b1;
-      end else if (job.has_record && in_progress[chan] >= stream_contexts) begin
+      end else if (job.has_lines && in_progress[chan] >= stream_contexts) begin
         job.set_limit();
         expected_status[chan][ST_LIMIT] = 1'b1;
       end else begin
@@ -1484,6 +1486,7 @@ module rsr_channel_tb;
     bit [31:0] value;
     int baseline;
     int next_beat;
+    int reorder_bits[7] = '{1, 6, 12, 21, 44, 60, 63};
 
     set_queue(0, 0, 32'h0800_0000, 4'd5);
 
@@ -1633,6 +1636,123 @@ module rsr_channel_tb;
         scoreboard.note("flag_inject", $sformatf("CH_INJECT reads 0x%08h after the staging write, bit 12 still armed", value));
       check_channels();
     end
+
+    // Single-bit reorder errors in the port, core, slot, sequence, reserved
+    // and check fields. Cores on port 2 make a flipped bit 1 send the
+    // completion to port 0.
+    set_queue(0, 3, 32'h0900_0000, 4'd4);
+    set_queue(0, 4, 32'h0900_1000, 4'd4);
+    foreach (reorder_bits[index]) begin
+      reg_write(chan_reg(0, 'h0C), 32'h0000_2000 | 32'(reorder_bits[index]));
+      job = make_job(0, 3, core_on_port(2), 1 + below(4), KEEP_MIXED);
+      send_job(job, 1, 0);
+      wait_idle(1000, $sformatf("reorder single-bit error at bit %0d", reorder_bits[index]));
+      expected_status[0][ST_RO_CORR] = 1'b1;
+      reg_read(chan_reg(0, 'h0C), value);
+      if (value[14:13] != 2'd0)
+        scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the reorder-table write", value));
+      reg_check(queue_reg(0, 3, 'hC), 32'(scoreboard.tail[3]), "Q_TAIL of queue 3 after a corrected reorder word");
+      if (index == 0) begin
+        if (cfg_irq !== 1'b0)
+          scoreboard.fail($sformatf("cfg_irq is %b with CH_IRQ_EN clear", cfg_irq));
+        reg_write(chan_reg(0, 'h04), 32'h0000_4000);
+        wait_cycles(4);
+        if (cfg_irq !== 1'b1)
+          scoreboard.fail("cfg_irq low with RO_CORR set and enabled");
+      end
+      check_channels();
+      if (index == 0) begin
+        wait_cycles(4);
+        if (cfg_irq !== 1'b0)
+          scoreboard.fail("cfg_irq high after RO_CORR was cleared");
+        reg_write(chan_reg(0, 'h04), 32'h0000_0000);
+      end
+    end
+
+    // An armed reorder error waits through jobs that park no record: one
+    // lost to a job-table double error, armed with the same index, and one
+    // never opened
+    reg_write(chan_reg(0, 'h0C), 32'h0000_2200 | 32'd14);
+    job = make_job(0, 6, below(64), 2, KEEP_FULL);
+    job.set_dropped();
+    open_job(job, 0, 0);
+    while (!open_cycle.exists(job.id))
+      @(posedge clk);
+    wait_cycles(40);
+    queue_beats(job, 1, 0);
+    wait_idle(1000, "job-table double-bit error with a reorder error armed");
+    expected_status[0][ST_JT_FATAL] = 1'b1;
+    job = make_job(0, 3, core_on_port(1), 2, KEEP_FULL);
+    queue_beats(job, -1, 0);
+    wait_idle(1000, "unopened job with a reorder error armed");
+    expected_status[0][ST_UNOPENED] = 1'b1;
+    reg_read(chan_reg(0, 'h0C), value);
+    if (value[14:8] != 7'b010_0000)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after two jobs without a record, bit 13 alone expected", value));
+    job = make_job(0, 3, core_on_port(1), 2, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(1000, "reorder single-bit error after two discarded jobs");
+    expected_status[0][ST_RO_CORR] = 1'b1;
+    reg_read(chan_reg(0, 'h0C), value);
+    if (value[14:13] != 2'd0)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the reorder-table write", value));
+    check_channels();
+
+    // A double error across the bit 63/0 wrap loses the record and stops
+    // queue 3 until rst_n, while queue 4 goes on
+    reg_write(chan_reg(0, 'h0C), 32'h0000_4000 | 32'd63);
+    scoreboard.stop_queue(0, 3);
+    job = make_job(0, 3, core_on_port(2), 3, KEEP_FULL);
+    job.flags[0] = 1'b1;
+    send_job(job, 1, 0);
+    wait_idle(1000, "reorder double-bit error");
+    expected_status[0][ST_RO_FATAL] = 1'b1;
+    reg_read(chan_reg(0, 'h0C), value);
+    if (value[14:13] != 2'd0)
+      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the reorder-table write", value));
+    if (cfg_irq !== 1'b0)
+      scoreboard.fail($sformatf("cfg_irq is %b with CH_IRQ_EN clear", cfg_irq));
+    reg_write(chan_reg(0, 'h04), 32'h0000_8000);
+    wait_cycles(4);
+    if (cfg_irq !== 1'b1)
+      scoreboard.fail("cfg_irq low with RO_FATAL set and enabled");
+    for (int index = 0; index < 2; index++) begin
+      job = make_job(0, 3, core_on_port(2), 1 + below(5), KEEP_MIXED);
+      job.flags[0] = 1'b1;
+      send_job(job, 1, 0);
+      job = make_job(0, 4, core_on_port(1), 1 + below(5), KEEP_MIXED);
+      job.flags[0] = 1'b1;
+      send_job(job, 1, 0);
+    end
+    wait_idle(2000, "queue 4 beside the stopped queue 3");
+    reg_check(queue_reg(0, 3, 'hC), 32'(scoreboard.tail[3]), "Q_TAIL of the stopped queue 3");
+    reg_check(queue_reg(0, 4, 'hC), 32'(scoreboard.tail[4]), "Q_TAIL of queue 4");
+    check_channels();
+    wait_cycles(4);
+    if (cfg_irq !== 1'b0)
+      scoreboard.fail("cfg_irq high after RO_FATAL was cleared");
+
+    // later records of the stopped queue raise no second RO_FATAL
+    job = make_job(0, 3, core_on_port(2), 2, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(1000, "stopped queue 3 after RO_FATAL was cleared");
+    check_channels();
+    reg_write(chan_reg(0, 'h04), 32'h0000_0000);
+
+    // rst_n restarts queue 3 at sequence 0 and ring index 0
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(10);
+    reset_shadow();
+    rst_n <= 1'b1;
+    wait_cycles(4);
+    standard_port_map();
+    set_queue(0, 3, 32'h0900_2000, 4'd4);
+    job = make_job(0, 3, core_on_port(2), 2, KEEP_FULL);
+    send_job(job, 1, 0);
+    wait_idle(1000, "queue 3 after rst_n");
+    reg_check(queue_reg(0, 3, 'hC), 32'd1, "Q_TAIL of queue 3 after rst_n and one record");
+    check_channels();
   endtask
 
   // ==========================================================================

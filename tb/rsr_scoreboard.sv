@@ -44,6 +44,7 @@ package rsr_scoreboard;
     bit [15:0]    head[64];
     bit [31:0]    q_base[64];
     bit [3:0]     q_size[64];
+    bit           stopped[64];
 
     int           records[8];
     int           ring_records[64];
@@ -121,6 +122,7 @@ package rsr_scoreboard;
         ring_records[ring] = 0;
         ring_written[ring] = 0;
         next_index[ring]   = '0;
+        stopped[ring]      = 1'b0;
       end
       for (int chan = 0; chan < 8; chan++) begin
         records[chan]      = 0;
@@ -137,11 +139,25 @@ package rsr_scoreboard;
       job_port[job.id]      = -1;
       job_port_mask[job.id] = port_mask;
       job_started[job.id]   = 1'b0;
+      if (stopped[ring])
+        job.set_unrecorded();
       if (job.has_record) begin
         record_order[ring].push_back(job.id);
         record_index[job.id] = next_index[ring];
         next_index[ring]++;
       end
+    endfunction
+
+    // A reorder word that fails its check stops its queue until rst_n. Called
+    // before that record is released: it and every later record of the
+    // queue are never written, while their lines still go out.
+    function void stop_queue(int chan, int queue);
+      int ring;
+      ring = chan * 8 + queue;
+      stopped[ring] = 1'b1;
+      foreach (record_order[ring][i])
+        jobs[record_order[ring][i]].set_unrecorded();
+      record_order[ring].delete();
     endfunction
 
     // Port of a job as far as it is known before its first transaction
@@ -267,6 +283,11 @@ package rsr_scoreboard;
             position = i;
             break;
           end
+        if (position < 0 && stopped[ring]) begin
+          fail($sformatf("cycle %0d port %0d: completion with txnid 0x%03h for chan %0d queue %0d, which is stopped",
+                         cycle, port, txnid, txnid[11:9], txnid[7:5]));
+          return;
+        end
         if (position < 0) begin
           fail($sformatf("cycle %0d port %0d: completion for chan %0d queue %0d that expects none with txnid 0x%03h",
                          cycle, port, txnid[11:9], txnid[7:5], txnid));
