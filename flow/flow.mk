@@ -51,6 +51,8 @@ $(1)-picture: $$($(1)_LAYOUT)/2_place.def
 	LEVEL=$(1) STAGE_DEF=$$< PICTURE=$$($(1)_LAYOUT)/2_place.png PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl > $$($(1)_LAYOUT)/picture.log 2>&1
+	mkdir -p doc/images
+	magick $$($(1)_LAYOUT)/2_place.png -resize 900x -colors 64 -strip doc/images/$(1)_place.png
 
 $(1)-check: $$($(1)_LAYOUT)/1_floorplan.def $$($(1)_LAYOUT)/2_place.def
 	for stage in 1_floorplan 2_place; do \
