@@ -33,3 +33,7 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R06 | 93c7b63    | ``rsr_channel``| placement | +10.0    | 0         | --     | 0        | --  | 38,600 die  |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R07 | 2f78523    | ``rsr_channel``| placement | -113.1   | -1.64     | --     | 0        | --  | 38,388 die  |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R07 | 2f78523    | ``otley_rsr``  | placement | -66.8    | -0.60     | --     | 0        | --  | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -30,6 +30,15 @@ dispatcher, the crossbar and the registers.
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
 
+The placed levels of run R07 are shown below: the partition with its eight
+SRAMs (job table west, staging pairs in the middle, reorder table east), and
+the top with its two columns of four partitions, the west strip and the
+crossbar strip.
+
+![rsr_channel placed](doc/images/rsr_channel_place.png)
+
+![otley_rsr placed](doc/images/otley_rsr_place.png)
+
 ## Required tools
 
 The build needs the synthesis, layout, simulation and equivalence tools named
@@ -52,37 +61,59 @@ build/ci/, and fails if any step fails.
 |---|---|
 | `longlife` | writes the long-life derates and limits from the installed kit's Liberty |
 | `rsr_channel-bench`, `otley_rsr-bench` | sign-off's lock, design and bench checks at each level |
+| `rsr_channel-mutants` | sign-off's mutants check of the partition |
+| `LEVEL-reset-state`, `reset-state-case` | the four-state reset check of each level, and its failure on a planted lost reset |
 | `LEVEL-synth` | synthesis, with the cell counts checked against the size setting and SLVT share |
 | `LEVEL-floorplan`, `LEVEL-place` | floorplan, scan swap, placement with timing repair and scan stitching |
 | `rsr_channel-views` | the partition's LEF and one timing view per corner, for the top |
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
-| `LEVEL-eqcheck` | equivalence of the placed netlist to the RTL |
 
 `make` alone builds every result through placement from the committed files,
-and `make signoff` runs the whole sign-off at both levels. The build folder is
+and `make signoff` runs the whole sign-off at both levels. Outside CI,
+`make LEVEL-eqcheck` runs the equivalence proof of a level,
+`make otley_rsr-mutants` the top's mutants check, `make LEVEL-picture` the
+pictures, and `make model` the protocol models. The build folder is
 `build/`; a stage is redone when the content of its inputs changes.
 
 ## Targets and results
 
 The table below sets each target against the latest measured figure. Layout
-figures are from run R02 (commit 9c84bef), the context sweep from R03, bench
-figures from the sign-off bench runs at commit 9c84bef. Slacks are at the slow
-corner with the long-life derates and the scan flip-flops in, at placement.
+figures are from run R07, which is CI's run from a clean checkout of commit
+2f78523 with 4 threads, at placement, at the slow corner with the long-life
+derates and the scan flip-flops in. Bench figures are from the same run.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -102.2 ps, TNS -52.2 ns | WNS -226.7 ps, TNS -280.9 ns | open |
-| global-route overflow | 0 | 0 | 175 (M7) | open at the top |
-| SLVT share | at most 25% of cells | 15.4% | 24.4% | met |
-| partition utilization | 62% at the floorplan | 62% floorplan, 78.2% placed | -- | met |
-| outline | 1.5 : 1 | 324.9 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
-| cells, first synthesis | estimate 37,000 and 30,000; size bar 1.5 x 74,000 and 1.5 x 60,000 | 87,110 | 46,931 | bar met, estimate missed |
-| placed cells (requirements: about 325,000 for the block) | -- | 153,629 | 128,915 | missed (1.36 million in all) |
-| burst acceptance | at least 990 beats per 1,000 cycles | 996 | -- | met |
+| main clock | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -113.1 ps, TNS -1.64 ns | WNS -66.8 ps, TNS -0.60 ns | open |
+| global-route overflow | 0 | 0 | 0 | met |
+| SLVT share | at most 25% of cells | 12.5% | 22.3% | met |
+| partition utilization | 62% at the floorplan | 76.2% placed | -- | met at the floorplan |
+| outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
+| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 84,916 | 52,058 | bars met, estimates missed |
+| placed cells, block | about 325,000 | 151,190 each | 138,726 | missed: about 1.35 million |
+| burst acceptance | at least 990 beats per 1,000 cycles | 993 at the committed seed; 965 to 1,000 over seeds 1 to 40, 13 below 990 | -- | met at the committed seed only |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
-| header bound | at most 10 cycles | 5 (partition) | 9 | met |
+| header bound | at most 10 cycles | 5 (partition share) | 9 | met |
 | benches | every run passes | 7 of 7 | 7 of 7 | met |
+| mutants | 26 of 30 and 14 of 20 | passed, about 14 minutes (in CI) | 24 of 30 and 18 of 20, about 44 minutes (not in CI) | open at the top |
+
+## Verification
+
+- Both benches are self-checking against a reference model and a scoreboard
+  of the ordering rules, seven runs each, about 17 s of simulation in all.
+- The partition's mutants check runs in CI. The top's takes about 44 minutes
+  and ran by hand at commit 2f78523: 24 of 30 caught, against a bar of 26.
+- Coverage was last measured before the reorder-word check: partition 100% of
+  lines and branches, top 99.5% of lines and 99.1% of branches.
+- A four-state reset check at each level keeps every control output known
+  from the seventh cycle of reset on, and fails on a planted lost reset.
+- The protocol models (`make model`, outside CI, needs the apt package rumur)
+  pass their three runs and find all eight counterexamples on replay.
+- The equivalence proofs of the partition ended without an answer, on the
+  synthesized netlist after 23 minutes and on the placed one after 20, so
+  they are not in CI. The top's synthesized netlist was proved equal to its
+  RTL at commit c403d90.
 
 ## Sizing parameter
 
@@ -91,7 +122,7 @@ counted 87,110 cells in the partition and 46,931 at the top. The partition at
 1, 2, 3 and 4 contexts counted 80,827, 83,970, 87,110 and 89,075 cells (run
 R03), so one context costs about 3,000 cells and no setting comes near the
 estimate of 37,000. The value stays at 3, because 1 would save only 7% and
-allow one job at a time on a channel. The partition is 2.4 times the
+allow one job at a time on a channel. The partition is 2.3 times the
 estimate, mostly in register tables of 256 entries (the injector's ready
 queue of completed lines, the assembly's CRC and line tables) and in wide
 pipeline registers.
@@ -99,25 +130,30 @@ pipeline registers.
 ## Closed and open
 
 Closed: the specification, interface specification, ordering rules and
-design review; the protocol models (`make model`, outside CI); the full RTL at
-size with its SRAM, clock-gate and synchronizer wrappers; both benches with
-the review and model cases; the constraints of both modes and the long-life
-set-up; the flow through placement at both levels with scan swap and
-stitching; the floorplan check and the four-state reset check, each with a
+design review; the protocol models; the full RTL at size with its SRAM,
+clock-gate and synchronizer wrappers; both benches with the review and model
+cases and the partition's mutants; the constraints of both modes and the
+long-life set-up; the flow through placement at both levels with scan swap
+and stitching and no overflow; sign-off's early checks on the placed
+partition; the floorplan check and the four-state reset check, each with a
 case that must fail.
 
 Open:
 
-- Placed timing misses the period by 102 ps in the partition and 227 ps at
-  the top, and the top overflows by 175 on M7 (run R02).
-- The design is 2.4 times its cell estimate, and 4 times the placed count of
-  the requirements, once the buffers are counted.
-- Review findings DR-22 (parked records take staging slots), DR-23 (no check
-  code on the reorder word) and DR-28 (records are parked in staging slots,
-  not in the reorder table that the requirements name) are open.
+- Placed timing misses the period by 113 ps in the partition and 67 ps at
+  the top (run R07). The partition met it alone in R06c (+10 ps), and the
+  reservation read of the merged RTL is now its worst path.
+- The burst acceptance goal is met at the committed seed only.
+- The top's mutants check catches 24 of 30 against 26.
+- The equivalence proofs do not finish.
+- The design is 2.3 times its cell estimate in the partition, and places
+  about four times the cells that the requirements give for the block.
+- Review findings DR-22 (parked records take staging slots) and DR-28
+  (records are parked in staging slots, not in the reorder table that the
+  requirements name) are open.
 - Clock trees, routing, GDS and the whole sign-off have not been run. RTL
   freeze is not declared.
 - The locked limits give `fab_rst_n` no budget; the constraints and the
   sign-off configuration give it 0 to 625 ps against `fab_clk`.
 
-Every open item with a check is listed in signoff/pending.
+Every open item is listed in signoff/pending.
