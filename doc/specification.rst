@@ -214,12 +214,17 @@ cycle  step
 7      REQ flit at the east pin
 =====  ====================================================================
 
-This leaves three of the ten cycles in reserve. Cycle 2 holds the job-table
+As built, the partition puts the REQ at its east pin in cycle 5, as
+planned. The crossbar, pipelined per row because its queues, arbiters and
+gather span all four rows, takes four cycles from the partition pin to the
+east pin where the plan had two, so the REQ reaches the east pin in cycle 9
+and one cycle of the ten is left in reserve. The top bench measures 9 cycles
+on every channel. Cycle 2 holds the job-table
 read path of section 9.3. The port is decoded from the uncorrected word in that
 cycle, because the SEC-DED syndrome, the correction and the six-level map
 lookup together need about 810 ps in RVT. The check runs in cycle 3. When it
 corrects a bit that the REQ uses (core, level or frame), the REQ is dropped and
-built again one cycle later, and the REQ reaches the pin in cycle 8.
+built again one cycle later, and the REQ reaches the pin one cycle later.
 
 5 Throughput and buffer sizes
 =============================
