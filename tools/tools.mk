@@ -30,6 +30,12 @@ otley_rsr_STAGE_LEFS   := $(KIT_LEFS) build/rsr_channel/views/rsr_channel.lef
 rsr_channel_EQ_TIE :=
 otley_rsr_EQ_TIE   := scan_in 4 8
 
+# A level that lists the x findings of its reference here is proved with
+# golden_x: dont_care, and only while the findings stay exactly these, in
+# sorted order. The job file gives the reason for each.
+rsr_channel_EQ_X := x Const in rsr_channel;x Index in rsr_channel;x u_injector.u_dat_queue.head;
+otley_rsr_EQ_X   :=
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -79,6 +85,9 @@ $(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
 	    $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) --remove-port scan_out \
 	    -o $$($(1)_EQ)/in/ref.v --findings $$($(1)_EQ)/findings.txt $$($(1)_RTL) \
 	    > $$($(1)_EQ)/ref.log 2>&1 || { tail -n 30 $$($(1)_EQ)/ref.log; exit 1; }
+	$$(if $$($(1)_EQ_X),test "$$$$(grep '^x ' $$($(1)_EQ)/findings.txt | LC_ALL=C sort | tr '\n' ';')" = "$$($(1)_EQ_X)" \
+	    || { echo "$(1)-eqcheck: golden_x needs a review because the x findings of the reference changed"; \
+	         grep '^x ' $$($(1)_EQ)/findings.txt; exit 1; })
 	$$(if $$($(1)_LAST_DEF),STAGE_DEF=$$($(1)_LAST_DEF) NETLIST_OUT=$$($(1)_EQ)/stage.v \
 	    LEF_FILES="$$($(1)_STAGE_LEFS)" laypnr -no_init -no_splash -exit tools/stage_netlist.tcl \
 	    > $$($(1)_EQ)/stage.log 2>&1 || { tail -n 30 $$($(1)_EQ)/stage.log; exit 1; }, \
@@ -90,6 +99,7 @@ $(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
 	sed -e "s|@TOP@|$(1)|" \
 	    -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(SLOW_CELL_LIBS) $$(MACRO_LIBS),'$$(lib)'))|" \
 	    -e "s|@CLOCKS@|$$($(1)_CLOCKS)|" -e "s|@CONTROL_RULE@|$$($(1)_CONTROL)|" \
+	    -e "s|@GOLDEN_X@|$$(if $$($(1)_EQ_X),dont_care,free)|" \
 	    -e "s|@WALL@|$$(EQUIV_WALL_S)|" -e "s|@THREADS@|$$(THREADS)|" \
 	    tools/eqcheck.yaml > $$($(1)_EQ)/job.yaml
 	cd $$($(1)_EQ) && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; \
