@@ -68,11 +68,11 @@ build/ci/, and fails if any step fails.
 | `rsr_channel-views` | the partition's LEF and one timing view per corner, for the top |
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
+| `LEVEL-eqcheck` | equivalence of each placed netlist to its RTL |
 
 `make` alone builds every result through placement from the committed files,
 and `make signoff` runs the whole sign-off at both levels. Outside CI,
-`make LEVEL-eqcheck` runs the equivalence proof of a level,
-`make otley_rsr-mutants` the top's mutants check, `make LEVEL-picture` the
+`make otley_rsr-mutants` runs the top's mutants check, `make LEVEL-picture` the
 pictures, and `make model` the protocol models. The build folder is
 `build/`; a stage is redone when the content of its inputs changes.
 
@@ -110,10 +110,11 @@ derates and the scan flip-flops in. Bench figures are from the same run.
   from the seventh cycle of reset on, and fails on a planted lost reset.
 - The protocol models (`make model`, outside CI, needs the apt package rumur)
   pass their three runs and find all eight counterexamples on replay.
-- The equivalence proofs of the partition ended without an answer, on the
-  synthesized netlist after 23 minutes and on the placed one after 20, so
-  they are not in CI. The top's synthesized netlist was proved equal to its
-  RTL at commit c403d90.
+- CI proves the placed netlist of each level equal to its RTL, with scan
+  held off, in about a minute each (the placements of run R07, commit
+  62056d0). The partition's proof takes three x values of its reference,
+  on paths that the RTL never takes, as don't-care; tools/README.rst says
+  what a pass claims.
 
 ## Sizing parameter
 
@@ -134,9 +135,9 @@ design review; the protocol models; the full RTL at size with its SRAM,
 clock-gate and synchronizer wrappers; both benches with the review and model
 cases and the partition's mutants; the constraints of both modes and the
 long-life set-up; the flow through placement at both levels with scan swap
-and stitching and no overflow; sign-off's early checks on the placed
-partition; the floorplan check and the four-state reset check, each with a
-case that must fail.
+and stitching and no overflow; sign-off's early checks on both placed
+levels; the equivalence of both placed netlists to their RTL; the floorplan
+check and the four-state reset check, each with a case that must fail.
 
 Open:
 
@@ -145,7 +146,6 @@ Open:
   reservation read of the merged RTL is now its worst path.
 - The burst acceptance goal is met at the committed seed only.
 - The top's mutants check catches 24 of 30 against 26.
-- The equivalence proofs do not finish.
 - The design is 2.3 times its cell estimate in the partition, and places
   about four times the cells that the requirements give for the block.
 - Review findings DR-22 (parked records take staging slots) and DR-28
