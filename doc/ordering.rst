@@ -342,13 +342,14 @@ D-3 Completion identifiers
   for the completion's second DAT flit is back, as a staging slot does.
 
   The RTL keeps the identifier and the slot rule, but clears the entry's
-  reservation at the release, in the cycle after the pick (the choice of
-  CE-4). The interface specification (section 5.2) describes this. An open
-  for the entry of sequence s + 32 can then be written while the completion
-  write of sequence s still waits in the injector or the crossbar. That open
-  does not reuse the identifier. Only the completion write of s + 32 does,
-  and it cannot reach the port while a DAT flit of s is outstanding, for the
-  reasons below.
+  reservation at the release, two cycles after the pick (the choice of
+  CE-4). The reservations are held in the ingress, which registers the pick
+  before it clears the entry. The interface specification (section 5.2)
+  describes this. An open for the entry of sequence s + 32 can then be
+  written while the completion write of sequence s still waits in the
+  injector or the crossbar. That open does not reuse the identifier. Only
+  the completion write of s + 32 does, and it cannot reach the port while a
+  DAT flit of s is outstanding, for the reasons below.
 
   - The publisher picks the sequence numbers of a queue strictly in order, so
     31 picks of the same queue come between those of s and s + 32.
@@ -373,9 +374,9 @@ D-3 Completion identifiers
   +-----------------------+-------------+---------------------------------------------+
   | file                  | lines       | content                                     |
   +=======================+=============+=============================================+
-  | ``rsr_publisher.v``   | 108-129     | reservation set by the open's table write,  |
-  |                       |             | cleared with the parked and failed flags by |
-  |                       |             | the pick                                    |
+  | ``rsr_publisher.v``   | 174-196     | the pick clears the parked and failed flags |
+  |                       |             | and is passed to the ingress as the freed   |
+  |                       |             | entry                                       |
   +-----------------------+-------------+---------------------------------------------+
   | ``rsr_publisher.v``   | 164-187,    | expected sequence advances once per pick,   |
   |                       | 240-246     | the picked entry is ``{queue,               |
@@ -397,8 +398,9 @@ D-3 Completion identifiers
   | ``rsr_injector.v``    | 777-804     | the second DAT credit frees the record's    |
   |                       |             | slot and counts the record written          |
   +-----------------------+-------------+---------------------------------------------+
-  | ``rsr_ingress.v``     | 394-416     | open eligibility reads the reservation, and |
-  |                       |             | the reservation follows the table write     |
+  | ``rsr_ingress.v``     | 412-470     | reservation set by the open's table write,  |
+  |                       |             | cleared by the registered pick, and read by |
+  |                       |             | the open eligibility                        |
   +-----------------------+-------------+---------------------------------------------+
   | ``rsr_xbar_queue.v``  | 70-90       | input queue pops in order, credit           |
   |                       |             | registered from the pop                     |

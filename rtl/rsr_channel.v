@@ -100,9 +100,8 @@ module rsr_channel #(
 
     wire         assembly_hold;
     wire         injector_hold;
-    wire [255:0] reserved;
-    wire         reserve_valid;
-    wire [7:0]   reserve_index;
+    wire         entry_free_valid;
+    wire [7:0]   entry_free_index;
 
     wire         beat_valid;
     wire [255:0] beat_data;
@@ -149,9 +148,8 @@ module rsr_channel #(
         .job_entry         (job_entry),
         .job_ready         (job_ready),
         .hold              (assembly_hold | injector_hold),
-        .reserved          (reserved),
-        .reserve_valid     (reserve_valid),
-        .reserve_index     (reserve_index),
+        .entry_free_valid  (entry_free_valid),
+        .entry_free_index  (entry_free_index),
         .port_map          (port_map),
         .inject_single     (inject_table_single),
         .inject_double     (inject_table_double),
@@ -469,9 +467,8 @@ module rsr_channel #(
         .marker_valid              (marker_valid),
         .marker_slot               (marker_slot),
         .marker_job                (marker_job),
-        .reserve_valid             (reserve_valid),
-        .reserve_index             (reserve_index),
-        .reserved                  (reserved),
+        .entry_free_valid          (entry_free_valid),
+        .entry_free_index          (entry_free_index),
         .drained_valid             (drained_valid),
         .drained_job               (drained_job),
         .job_error_valid           (job_error_valid),

@@ -28,10 +28,9 @@ module rsr_ingress #(
     // Downstream room
     input  wire                     hold,
 
-    // Reorder reservations
-    input  wire [255:0]             reserved,
-    output reg                      reserve_valid,
-    output reg  [7:0]               reserve_index,
+    // Reorder entries freed by the publisher
+    input  wire                     entry_free_valid,
+    input  wire [7:0]               entry_free_index,
 
     // Core-to-port map and error injection
     input  wire [127:0]             port_map,
@@ -410,6 +409,54 @@ module rsr_ingress #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Reorder reservations
+    // ------------------------------------------------------------------------
+
+    // The reservations are kept here rather than beside the reorder table,
+    // because the eligibility lookup cannot cross the partition and back in
+    // one cycle. A release is registered at the west end first, so an entry
+    // is seen free one cycle after the publisher has let it go, and an open
+    // waits longer but never less. A reservation still in its register is
+    // matched against the oldest open, so two opens of one entry in a row
+    // are held apart.
+    reg          reserve_valid;
+    reg  [7:0]   reserve_index;
+    reg          free_valid_q;
+    reg  [7:0]   free_index_q;
+    reg  [255:0] reserved;
+
+    wire first_reserved = reserved[first_reorder] |
+                          (reserve_valid & (reserve_index == first_reorder));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reserve_valid   <= 1'b0;
+            free_valid_q    <= 1'b0;
+        end else begin
+            reserve_valid   <= table_write;
+            free_valid_q    <= entry_free_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        reserve_index   <= first_reorder;
+        free_index_q    <= entry_free_index;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reserved <= 256'd0;
+        end else begin
+            if (reserve_valid) begin
+                reserved[reserve_index] <= 1'b1;
+            end
+            if (free_valid_q) begin
+                reserved[free_index_q] <= 1'b0;
+            end
+        end
+    end
+
     // Eligibility of the oldest open, one cycle ahead of its write
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -417,21 +464,9 @@ module rsr_ingress #(
         end else begin
             open_eligible <= (open_count != 3'd0) & ~table_write &
                              ~first_opened & ~first_started &
-                             ~reserved[first_reorder] &
+                             ~first_reserved &
                              ~(head_valid & (wait_cycles == 4'd15) & (head_tid == first_tag));
         end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            reserve_valid <= 1'b0;
-        end else begin
-            reserve_valid <= table_write;
-        end
-    end
-
-    always @(posedge clk) begin
-        reserve_index <= first_reorder;
     end
 
     // ------------------------------------------------------------------------
@@ -492,16 +527,22 @@ module rsr_ingress #(
     reg [7:0]              lookup_tag;
     reg [CONTEXT_BITS-1:0] lookup_context;
 
+    // The timeout event passes a second register on its way to the status
+    // register, so that the first can stay beside the tag lookups
+    reg                    timeout_q;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             beat_valid     <= 1'b0;
             lookup_valid   <= 1'b0;
+            timeout_q      <= 1'b0;
             event_unopened <= 1'b0;
             event_limit    <= 1'b0;
         end else begin
             beat_valid     <= with_context | (case_running & (|head_match));
             lookup_valid   <= take_first;
-            event_unopened <= timeout;
+            timeout_q      <= timeout;
+            event_unopened <= timeout_q;
             event_limit    <= limit_first;
         end
     end

@@ -168,19 +168,41 @@ module rsr_injector (
     assign record_slot_available = record_slot_valid;
     assign record_slot           = record_slot_q;
 
-    wire [63:0] quarter_map = free_map[64*pick_quarter +: 64];
+    // The quarter to be searched is copied out of the bitmap one cycle
+    // ahead, which takes its select off the search. A slot freed in that
+    // cycle waits for the next visit, and every pick taken out of the
+    // bitmap before it is already gone from the copy.
+    reg  [63:0] quarter_map;
+    wire [1:0]  next_quarter = pick_quarter + 2'd1;
     reg         quarter_found;
     reg  [5:0]  quarter_index;
 
+    // Lowest free slot of the quarter, searched within every octet and
+    // across the octets side by side, because synthesis built a search over
+    // all 64 bits as one long chain
+    reg  [7:0]  octet_found;
+    reg  [23:0] octet_lowest;
+    reg  [2:0]  octet_pick;
+    integer     position;
+
     always @(*) begin
-        quarter_found = 1'b0;
-        quarter_index = 6'd0;
-        for (i = 63; i >= 0; i = i - 1) begin
-            if (quarter_map[i]) begin
-                quarter_found = 1'b1;
-                quarter_index = i[5:0];
+        octet_pick = 3'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            octet_found[i] = |quarter_map[8*i +: 8];
+            octet_lowest[3*i +: 3] = 3'd0;
+            for (position = 7; position >= 0; position = position - 1) begin
+                if (quarter_map[8*i + position]) begin
+                    octet_lowest[3*i +: 3] = position[2:0];
+                end
             end
         end
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (octet_found[i]) begin
+                octet_pick = i[2:0];
+            end
+        end
+        quarter_found = |octet_found;
+        quarter_index = {octet_pick, octet_lowest[3*octet_pick +: 3]};
     end
 
     wire       free_line_slot;
@@ -189,13 +211,15 @@ module rsr_injector (
     always @(posedge clk) begin
         if (!rst_n) begin
             free_map        <= {256{1'b1}};
+            quarter_map     <= {64{1'b1}};
             pick_quarter    <= 2'd0;
             candidate_valid <= 1'b0;
             free_total      <= 9'd256;
             taken_line      <= 1'b0;
             taken_record    <= 1'b0;
         end else begin
-            pick_quarter    <= pick_quarter + 2'd1;
+            quarter_map     <= free_map[64*next_quarter +: 64];
+            pick_quarter    <= next_quarter;
             candidate_valid <= quarter_found;
             if (offer_push) begin
                 free_map[candidate_slot] <= 1'b0;

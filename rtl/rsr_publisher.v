@@ -30,10 +30,9 @@ module rsr_publisher (
     output reg  [7:0]    marker_slot,
     output reg  [7:0]    marker_job,
 
-    // Reservations, drained records, lost lines
-    input  wire          reserve_valid,
-    input  wire [7:0]    reserve_index,
-    output reg  [255:0]  reserved,
+    // Freed entries, drained records, lost lines
+    output wire          entry_free_valid,
+    output wire [7:0]    entry_free_index,
     input  wire          drained_valid,
     input  wire [7:0]    drained_job,
     input  wire          job_error_valid,
@@ -175,15 +174,14 @@ module rsr_publisher (
     reg        pick_valid;
     reg [7:0]  pick_index;
 
+    assign entry_free_valid = pick_valid;
+    assign entry_free_index = pick_index;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            reserved <= 256'd0;
             parked   <= 256'd0;
             failed   <= 256'd0;
         end else begin
-            if (reserve_valid) begin
-                reserved[reserve_index] <= 1'b1;
-            end
             if (drained_valid) begin
                 parked[drained_job] <= 1'b1;
             end
@@ -191,7 +189,6 @@ module rsr_publisher (
                 failed[job_error_job] <= 1'b1;
             end
             if (pick_valid) begin
-                reserved[pick_index] <= 1'b0;
                 parked[pick_index]   <= 1'b0;
                 failed[pick_index]   <= 1'b0;
             end
@@ -225,8 +222,15 @@ module rsr_publisher (
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_queue
-            wire [3:0]  size_raw = queue_size[4*g +: 4];
-            wire [15:0] used     = tail_next[g] - queue_head[16*g +: 16];
+            wire [3:0]  size_raw  = queue_size[4*g +: 4];
+            wire [15:0] ring_head = queue_head[16*g +: 16];
+            wire [15:0] ring_span = 16'd1 << size_of[g];
+
+            // The ring is full when ring_head + ring_span equals tail_next.
+            // Each bit of the sum is checked against the carry that it would
+            // need, which takes the 16-bit carry chain off the path.
+            wire [15:0] carry_in  = ring_head ^ ring_span ^ tail_next[g];
+            wire [15:0] carry_out = (ring_head & ring_span) | ((ring_head | ring_span) & ~tail_next[g]);
 
             assign size_of[g] = (size_raw < 4'd2) ? 4'd2 : size_raw;
             assign base_of[g] = queue_base[32*g +: 32];
@@ -239,7 +243,7 @@ module rsr_publisher (
                     expected[g]     <= 8'd0;
                     tail_next[g]    <= 16'd0;
                 end else begin
-                    ring_full[g]    <= (used == (16'd1 << size_of[g]));
+                    ring_full[g]    <= (carry_in == {carry_out[14:0], 1'b0});
                     candidate[g]    <= parked[{g[2:0], expected[g][4:0]}] & ~ring_full[g] & ~stopped[g] &
                                        ~(intake_pending & release_read &
                                          (intake_job == {g[2:0], expected[g][4:0]}));

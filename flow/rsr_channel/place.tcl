@@ -122,10 +122,11 @@ proc port_centre {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Whatever synthesis left between the two ports of a bit goes, and the
-# repeaters take its place. The repair leaves the repeaters and their nets
-# as planned, the router keeps the bits on the layers that the plan gives
-# the feedthrough, and the estimates take those layers' wire.
+# Whatever synthesis and the timed global placement left between the two
+# ports of a bit goes, and the repeaters take its place. The placement may
+# buffer a bit with clock inverters too. The repair leaves the repeaters and
+# their nets as planned, the router keeps the bits on the layers that the
+# plan gives the feedthrough, and the estimates take those layers' wire.
 proc plan_feedthrough {in_bus out_bus master_name} {
     global thru_layers
     set block  [ord::get_db_block]
@@ -142,7 +143,7 @@ proc plan_feedthrough {in_bus out_bus master_name} {
             set next "NULL"
             foreach term [$net getITerms] {
                 set inst [$term getInst]
-                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                     error "$in_name meets [$inst getName] on its way to $out_name"
                 }
                 set next [[$inst findITerm Y] getNet]
@@ -185,6 +186,67 @@ proc plan_feedthrough {in_bus out_bus master_name} {
     set_dont_touch [get_cells $repeaters]
     keep_nets_on_layers [get_nets $planned] $thru_layers
     puts "feedthrough: [llength [port_bits $in_bus]] bits of $in_bus, up to $most repeaters each"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The registers at the lane outputs and behind the valid inputs have a
+# third of the cycle or less on the pin side, yet the placer drew them
+# towards their logic and left 10 to 14 stages of wire to the pin. Regions
+# hold them at their pins for global placement, and the logic that feeds
+# them follows. The output strip is wider than the pins need, because a
+# narrow one drew the injector east, away from the staging reads that it
+# addresses.
+proc port_region {name x0 y0 x1 y1 pattern} {
+    set block   [ord::get_db_block]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend members $inst
+        }
+    }
+    if {[llength $members] == 0} {
+        error "region $name has no cells"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "region %-12s %4d cells in %5.1f x %5.1f um" $name [llength $members] \
+        [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+}
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set macro_west [$core xMax]
+set macro_east [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}]
+        set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
+    }
+}
+set halo   [expr {round($macro_halo * $dbu)}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set reach  [expr {round($port_reach * $dbu)}]
+
+set lane_x0 [expr {max($macro_east + $halo, [$core xMax] - round($lane_strip * $dbu))}]
+port_region lane_outputs $lane_x0 [$core yMin] [$core xMax] $middle {^u_injector\.out_(req|dat)_}
+
+foreach {name pin pattern} {
+    engine_valid eng_tvalid {^u_ingress\.(queue_count|queue_write|tready_q|eng_tready)}
+    job_valid    job_valid  {^u_ingress\.(ready_q|job_ready|open_captured)}
+} {
+    set pin_y [lindex [port_centre [$block findBTerm $pin]] 1]
+    port_region $name [$core xMin] [expr {max($middle, $pin_y - $reach)}] \
+        [expr {min($macro_west - $halo, [$core xMin] + 2 * $reach)}] [expr {min([$core yMax], $pin_y + $reach)}] \
+        $pattern
 }
 
 # ----------------------------------------------------------------------------

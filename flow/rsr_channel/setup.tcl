@@ -87,3 +87,5 @@ set thru_step        3.0
 set thru_reach       120.0
 set thru_climb_reach 100.0
 set thru_layers      M5-M6
+set port_reach       5.0
+set lane_strip       25.0
