@@ -14,8 +14,7 @@ The CI entry point ran from a clean clone of commit 2f78523, with an empty
 home folder and 4 threads. This commit is the first to hold together the
 partition retiming of R06, the reorder-word check (review finding DR-23),
 the top changes of R05 and the benches' new checks. The figures below are
-from the placement reports of that run. The pictures in doc/images are of
-this run.
+from the placement reports of that run.
 
 2 Results
 =========

@@ -37,3 +37,7 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R07 | 2f78523    | ``otley_rsr``  | placement | -66.8    | -0.60     | --     | 0        | --  | 420,079 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R08 | 971c52a    | ``rsr_channel``| placement | -53.6    | -1.58     | --     | 0        | --  | 38,388 die  |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R08 | 971c52a    | ``otley_rsr``  | placement | -114.4   | -2.87     | --     | 0        | --  | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -30,7 +30,7 @@ dispatcher, the crossbar and the registers.
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
 
-The placed levels of run R07 are shown below: the partition with its eight
+The placed levels of run R08 (commit 971c52a) are shown below: the partition with its eight
 SRAMs (job table west, staging pairs in the middle, reorder table east), and
 the top with its two columns of four partitions, the west strip and the
 crossbar strip.
@@ -79,24 +79,31 @@ pictures, and `make model` the protocol models. The build folder is
 ## Targets and results
 
 The table below sets each target against the latest measured figure. Layout
-figures are from run R07, which is CI's run from a clean checkout of commit
-2f78523 with 4 threads, at placement, at the slow corner with the long-life
-derates and the scan flip-flops in. Bench figures are from the same run.
+figures are from run R08, commit 971c52a placed from a clean clone with 4
+threads, at the slow corner with the long-life derates and the scan
+flip-flops in. Bench figures are from the same commit.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -113.1 ps, TNS -1.64 ns | WNS -66.8 ps, TNS -0.60 ns | open |
+| main clock | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -53.6 ps, TNS -1.58 ns | WNS -114.4 ps, TNS -2.87 ns | open |
 | global-route overflow | 0 | 0 | 0 | met |
-| SLVT share | at most 25% of cells | 12.5% | 22.3% | met |
-| partition utilization | 62% at the floorplan | 76.2% placed | -- | met at the floorplan |
+| SLVT share | at most 25% of cells | 13.4% | 19.0% | met |
+| partition utilization | 62% at the floorplan | 76.5% placed | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
-| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 84,916 | 52,058 | bars met, estimates missed |
-| placed cells, block | about 325,000 | 151,190 each | 138,726 | missed: about 1.35 million |
-| burst acceptance | at least 990 beats per 1,000 cycles | 993 at the committed seed; 965 to 1,000 over seeds 1 to 40, 13 below 990 | -- | met at the committed seed only |
+| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | about 85,000 | 52,058 | bars met, estimates missed |
+| placed cells, block | about 325,000 | 148,453 each | 140,684 | missed: about 1.33 million |
+| burst acceptance | at least 990 beats per 1,000 cycles | 993 at the committed seed; 965 to 1,000 over seeds 1 to 40, 13 below 990 (at 2f78523) | -- | met at the committed seed only |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
 | benches | every run passes | 7 of 7 | 7 of 7 | met |
-| mutants | 26 of 30 and 14 of 20 | passed, about 14 minutes (in CI) | 24 of 30 and 18 of 20, about 44 minutes (not in CI) | open at the top |
+| mutants | 26 of 30 and 14 of 20 | passed (in CI) | 24 of 30 and 18 of 20 at 2f78523 (not in CI) | open at the top |
+
+Run R07 (commit 2f78523) gave -113.1 ps in the partition and -66.8 ps at the
+top. R08 moved the reservation read and the lane registers in the
+partition, and the top, whose RTL and flow did not change, lost 48 ps on
+configuration paths whose row registers were placed far from the
+partitions' pins. Results move by about 30 ps between placements of nearly
+the same design.
 
 ## Verification
 
@@ -111,8 +118,7 @@ derates and the scan flip-flops in. Bench figures are from the same run.
 - The protocol models (`make model`, outside CI, needs the apt package rumur)
   pass their three runs and find all eight counterexamples on replay.
 - CI proves the placed netlist of each level equal to its RTL, with scan
-  held off, in about a minute each (the placements of run R07, commit
-  62056d0). The partition's proof takes three x values of its reference,
+  held off, in about a minute each (the placements of runs R07 and R08). The partition's proof takes three x values of its reference,
   on paths that the RTL never takes, as don't-care; tools/README.rst says
   what a pass claims.
 
@@ -141,9 +147,9 @@ check and the four-state reset check, each with a case that must fail.
 
 Open:
 
-- Placed timing misses the period by 113 ps in the partition and 67 ps at
-  the top (run R07). The partition met it alone in R06c (+10 ps), and the
-  reservation read of the merged RTL is now its worst path.
+- Placed timing misses the period by 54 ps in the partition and 114 ps at
+  the top (run R08). The partition met it alone in R06c (+10 ps), and
+  results move by about 30 ps between placements.
 - The burst acceptance goal is met at the committed seed only.
 - The top's mutants check catches 24 of 30 against 26.
 - The design is 2.3 times its cell estimate in the partition, and places
