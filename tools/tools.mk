@@ -77,7 +77,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # candidate is the netlist of LEVEL_LAST_DEF, or the synthesized one while
 # that is empty.
 define equiv_level
-$(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
+$(1)-equiv: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
 	$$(eval $(1)_EQ := $$(realpath build)/$(1)/eqcheck)
 	rm -rf $$($(1)_EQ)
 	mkdir -p $$($(1)_EQ)/in
@@ -86,7 +86,7 @@ $(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
 	    -o $$($(1)_EQ)/in/ref.v --findings $$($(1)_EQ)/findings.txt $$($(1)_RTL) \
 	    > $$($(1)_EQ)/ref.log 2>&1 || { tail -n 30 $$($(1)_EQ)/ref.log; exit 1; }
 	$$(if $$($(1)_EQ_X),test "$$$$(grep '^x ' $$($(1)_EQ)/findings.txt | LC_ALL=C sort | tr '\n' ';')" = "$$($(1)_EQ_X)" \
-	    || { echo "$(1)-eqcheck: golden_x needs a review because the x findings of the reference changed"; \
+	    || { echo "$(1)-equiv: golden_x needs a review because the x findings of the reference changed"; \
 	         grep '^x ' $$($(1)_EQ)/findings.txt; exit 1; })
 	$$(if $$($(1)_LAST_DEF),STAGE_DEF=$$($(1)_LAST_DEF) NETLIST_OUT=$$($(1)_EQ)/stage.v \
 	    LEF_FILES="$$($(1)_STAGE_LEFS)" laypnr -no_init -no_splash -exit tools/stage_netlist.tcl \
@@ -105,7 +105,7 @@ $(1)-eqcheck: build/$(1)/synth/synth.stamp $$($(1)_LAST_DEF)
 	cd $$($(1)_EQ) && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; \
 	    tail -n 15 run.log; echo "eqcheck $(1): exit $$$$status"; exit $$$$status
 
-.PHONY: $(1)-eqcheck
+.PHONY: $(1)-equiv
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
@@ -145,3 +145,18 @@ reset-state-case: $(otley_rsr_RTL) tb/reset_state_top_tb.sv $(RESET_STATE_MODELS
 	grep "RESET STATE FAIL" build/reset_state/case.log
 
 .PHONY: rsr_channel-reset-state otley_rsr-reset-state reset-state-case
+
+# ----------------------------------------------------------------------------
+# Tools on the machine
+# ----------------------------------------------------------------------------
+
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+tools-present:
+	@missing=""; \
+	for command in $(TOOL_COMMANDS); do \
+	    command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "not installed on this machine:$$missing"; exit 1; fi
+
+.PHONY: tools-present
