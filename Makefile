@@ -127,7 +127,7 @@ CI_STEPS := longlife rsr_channel-bench otley_rsr-bench rsr_channel-mutants \
             otley_rsr-synth otley_rsr-floorplan otley_rsr-place \
             rsr_channel-early otley_rsr-early \
             rsr_channel-check otley_rsr-check check-floorplan-case \
-            rsr_channel-eqcheck otley_rsr-eqcheck
+            rsr_channel-equiv otley_rsr-equiv
 
 # Every step runs, whatever failed before it, and each log is kept
 ci:

@@ -68,7 +68,7 @@ build/ci/, and fails if any step fails.
 | `rsr_channel-views` | the partition's LEF and one timing view per corner, for the top |
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
-| `LEVEL-eqcheck` | equivalence of each placed netlist to its RTL |
+| `LEVEL-equiv` | equivalence of each placed netlist to its RTL |
 
 `make` alone builds every result through placement from the committed files,
 and `make signoff` runs the whole sign-off at both levels. Outside CI,
