@@ -29,13 +29,9 @@ dispatcher, the crossbar and the registers.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-
-The placed levels of run R08 (commit 971c52a) are shown below: the partition with its eight
-SRAMs (job table west, staging pairs in the middle, reorder table east), and
-the top with its two columns of four partitions, the west strip and the
-crossbar strip.
-
-![rsr_channel placed](doc/images/rsr_channel_place.png)
+The top placed in run R08 (commit 971c52a) is shown below, with its two
+columns of four partitions, the west strip and the crossbar strip. The
+partition's own picture is doc/images/rsr_channel_place.png.
 
 ![otley_rsr placed](doc/images/otley_rsr_place.png)
 
