@@ -38,7 +38,7 @@ partition's own picture is doc/images/rsr_channel_place.png.
 ## Required tools
 
 The build needs the synthesis, layout, simulation and equivalence tools named
-in tools/README.rst, OpenROAD (pictures and layout checks), Verilator (through
+in the tools README (tools/, section 1), OpenROAD (pictures and layout checks), Verilator (through
 the sign-off command), `tclsh`, `python3` and GNU make. The machine's
 `signoff` command is the project's sign-off and is required: only its verdict
 SIGNOFF PASS counts as signed off. The kit is ASAP7 from the installed
@@ -115,7 +115,7 @@ the same design.
   pass their three runs and find all eight counterexamples on replay.
 - CI proves the placed netlist of each level equal to its RTL, with scan
   held off, in about a minute each (the placements of runs R07 and R08). The partition's proof takes three x values of its reference,
-  on paths that the RTL never takes, as don't-care; tools/README.rst says
+  on paths that the RTL never takes, as don't-care; the tools README (section 5) says
   what a pass claims.
 
 ## Sizing parameter
