@@ -34,10 +34,12 @@ space := $(empty) $(empty)
 # $(call content_hash,EXTRA) in a recipe whose prerequisites are the inputs.
 # The stamp is rewritten only when the inputs' content or EXTRA changes, so
 # a target that depends on it is redone on content, never on dates.
+# Each make writes its own temporary file, so that makes running side by
+# side never take each other's.
 define content_hash
-@mkdir -p $(@D)
-@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.tmp
-@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; fi
+@mkdir -p $(@D); temporary=$@.$$$$.tmp; \
+{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $$temporary; \
+if cmp -s $$temporary $@; then rm -f $$temporary; else mv -f $$temporary $@; fi
 endef
 
 FORCE:
@@ -121,28 +123,16 @@ signoff: all
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := longlife rsr_channel-bench otley_rsr-bench rsr_channel-mutants \
-            rsr_channel-reset-state otley_rsr-reset-state reset-state-case \
-            rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views \
-            otley_rsr-synth otley_rsr-floorplan otley_rsr-place \
-            rsr_channel-early otley_rsr-early \
-            rsr_channel-check otley_rsr-check check-floorplan-case \
-            rsr_channel-equiv otley_rsr-equiv
+# Three streams run side by side after the long-life set-up: the benches
+# and simulations, the partition's layout and checks, and the top's layout,
+# which starts once the partition's views are written.
+CI_FIRST     := longlife
+CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
+                otley_rsr-reset-state reset-state-case rsr_channel-mutants
+CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views
+CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-equiv rsr_channel-early
+CI_TOP       := otley_rsr-synth otley_rsr-floorplan otley_rsr-place \
+                otley_rsr-check otley_rsr-equiv otley_rsr-early
 
-# Every step runs, whatever failed before it, and each log is kept
 ci:
-	@mkdir -p build/ci
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	        result=PASS; passed=$$((passed + 1)); \
-	    else \
-	        result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; \
-	        tail -n 25 build/ci/$$step.log; \
-	    fi; \
-	    echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	MAKE="$(MAKE)" scripts/ci.sh $(CI_FIRST) -- $(CI_VERIFY) -- $(CI_PARTITION) -- $(CI_HANDOFF) -- $(CI_TOP)
