@@ -350,9 +350,19 @@ lappend rules crossbar_middle {^u_xbar\.}
 
 # Registers at the north end of the east strip, under the AHB-Lite pins
 dict set boxes registers [list $queue_x1 [row_bottom 3] $port_x0 $core_y1]
+
+# The configuration bus runs about 380 um from the registers to row 3's
+# stage in the channel between the columns, both ways, and a single wire of
+# that length missed the period after repair. The bus registers of the
+# registers unit therefore stand halfway, under row 3's south edge, which
+# splits the run in two.
+set bus_x [expr {($channel_x0 + $channel_x1 + 2 * $queue_x1) / 4.0}]
+dict set boxes config_bus [list [expr {$bus_x - $config_span / 2.0}] [expr {[row_bottom 3] - $partition_gap + $macro_halo}] \
+    [expr {$bus_x + $config_span / 2.0}] [expr {[row_bottom 3] - $macro_halo}]]
+lappend rules config_bus {^u_regs\.u_config\.(valid_q|cfg_write_q|cfg_addr_q|cfg_wdata_q|channel_ack|channel_rdata|irq_q)}
 lappend rules registers {^u_regs\.}
 
-set labels  [region_labels $rules {row0_stage row1_stage row2_stage row3_stage} 16]
+set labels  [region_labels $rules {row0_stage row1_stage row2_stage row3_stage config_bus} 16]
 set members [dict create]
 dict for {inst region} $labels {
     dict lappend members $region $inst

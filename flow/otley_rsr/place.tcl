@@ -97,6 +97,23 @@ proc buffer_loads {net group {loads {}}} {
     $group addInst $buffer
 }
 
+# Scan inputs on a net: flop and partition scan inputs and lockup latches
+proc scan_loads {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set name [[$pin getMTerm] getName]
+        if {$name eq "SI" || [string match scan_in* $name]
+            || ([string match scan_lockup_* [$inst getName]] && $name eq "D")} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
 set per_row  [expr {2 * $partition_chains}]
 set column_a [[[$block findInst u_chan0] getBBox] xMin]
 set column_b [[[$block findInst u_chan1] getBBox] xMin]
@@ -115,9 +132,16 @@ for {set row 0} {$row < 3} {incr row} {
     dict set rows $row [lmap pair [lrange $nearest $count end] {lindex $pair 1}]
 }
 
+# Flops under column B, west of the crossbar strip, stand in the channel at
+# a row's south edge, such as the configuration bus registers of row 3.
+# They close the first column-B segment from east to west, so that their
+# links stay short and the last reaches that chain's lockup latch.
+set strip_x [[[$block findInst u_chan1] getBBox] xMax]
+
 for {set row 0} {$row < 4} {incr row} {
     set west    {}
     set between {}
+    set under   {}
     set east    {}
     foreach flop [dict get $rows $row] {
         set x [lindex [inst_centre $flop] 0]
@@ -125,10 +149,13 @@ for {set row 0} {$row < 4} {incr row} {
             lappend west $flop
         } elseif {$x < $column_b} {
             lappend between $flop
+        } elseif {$x < $strip_x} {
+            lappend under [list $x $flop]
         } else {
             lappend east $flop
         }
     }
+    set under [lmap pair [lsort -integer -decreasing -index 0 $under] {lindex $pair 1}]
     set segments [list [concat [serpentine $between $scan_band 1] [serpentine $west $scan_band 1]]]
     for {set index 1} {$index < $partition_chains} {incr index} {
         lappend segments {}
@@ -136,6 +163,7 @@ for {set row 0} {$row < 4} {incr row} {
     foreach group [split_by_x $east $partition_chains] {
         lappend segments [serpentine $group $scan_band 1]
     }
+    lset segments $partition_chains [concat [lindex $segments $partition_chains] $under]
     for {set index 0} {$index < $per_row} {incr index} {
         set chain   [expr {$row * $per_row + $index}]
         set segment [lindex $segments $index]
@@ -166,7 +194,8 @@ for {set row 0} {$row < 4} {incr row} {
         stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
         if {$row > 0} {
             set group [$block findGroup row${row}_stage]
-            buffer_loads [[[lindex $up end] findITerm QN] getNet] $group
+            set relay_net [[[lindex $up end] findITerm QN] getNet]
+            buffer_loads $relay_net $group [scan_loads $relay_net]
             buffer_loads [[$partition findITerm "scan_out\[$inner\]"] getNet] $group
         }
     }
@@ -191,7 +220,6 @@ foreach port {scan_en test_mode} {
 # south pin over the whole net stands its buffers in the channels between
 # the rows and fills their horizontal tracks. The buffers are kept from
 # repair, which would otherwise remove them and build that tree again.
-set strip_x [[[$block findInst u_chan1] getBBox] xMax]
 set strip_pins [dict create]
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach pin [$scan_enable getITerms] {
@@ -232,9 +260,11 @@ puts "scan: [llength $main] main flops in [expr {4 * $per_row}] chains, [llength
 # ----------------------------------------------------------------------------
 
 # Each lockup latch holds its bit for half a cycle on the way into a
-# partition, so it goes beside that partition's scan input once the other
-# cells are placed, and the long wire lies on the full-cycle side. The
-# latch is fixed there on a free row site, so that repair keeps it there.
+# partition, so it goes beside that partition's scan input and the long
+# wire lies on the full-cycle side. The latch is fixed there on a free row
+# site before timed global placement, so that placement and repair keep it
+# there. Placed afterwards, a latch that the first placement had left rows
+# away was found behind more buffers than the search follows, and stayed.
 proc free_site {row x width taken} {
     set box   [$row getBBox]
     set site  [[$row getSite] getWidth]
@@ -266,8 +296,8 @@ proc free_site {row x width taken} {
     return ""
 }
 
-# Timing-driven placement may already have buffered the latch output, so
-# the partition pin is searched for through buffers.
+# The partition pin is searched for through buffers, in case the latch
+# output has been buffered already.
 proc scan_block_pins {net} {
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set pins {}
@@ -329,7 +359,54 @@ proc place_lockups {} {
     }
 }
 
-place_and_repair $place_density place_lockups
+place_lockups
+
+# A flop output that feeds its own logic and a far scan input gets one
+# buffer for the scan input. The buffer stands with the flop, so that the
+# repair buffers the scan wire on its own. Otherwise a wire shared by both
+# loads ran the functional path out along the scan link and back.
+set isolated 0
+foreach flop [concat $main $fabric] {
+    set net [[$flop findITerm QN] getNet]
+    set loads [scan_loads $net]
+    if {[llength $loads] == 0 || [llength [$net getITerms]] - 1 == [llength $loads]} {
+        continue
+    }
+    lassign [inst_centre $flop] x y
+    set far 0
+    foreach pin $loads {
+        lassign [inst_centre [$pin getInst]] load_x load_y
+        if {[microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] > $scan_link_reach} {
+            set far 1
+        }
+    }
+    if {!$far} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_link_buffer$isolated]
+    set inner  [odb::dbNet_create $block scan_link_net$isolated]
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $buffer setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    if {[$flop getGroup] ne "NULL"} {
+        [$flop getGroup] addInst $buffer
+    }
+    set_dont_touch [get_cells scan_link_buffer$isolated]
+    incr isolated
+}
+puts "scan: $isolated scan links behind a buffer of their own"
+
+# The repair stopped with near misses where a gain cost more area than its
+# default price, while the rows held three times the cell area free. The
+# price is set after the timed global placement, as in the partition.
+place_and_repair $place_density {
+    set_repair_price $area_price 1
+}
 
 save_stage 2_place
 report_stage 2_place

@@ -43,6 +43,7 @@ set macro_halo       1.0
 set queue_share      0.4
 set port_share       0.2
 set stage_height     40.0
+set config_span      40.0
 set dispatch_band    30.0
 set scan_pin_span    24.0
 set tap_distance     25.0
@@ -74,6 +75,7 @@ set m9_offset        2.0
 set partition_chains 4
 set fabric_chain     32
 set scan_band        5.4
+set scan_link_reach  20.0
 set sync_first_stage *stage1*
 
 # ----------------------------------------------------------------------------
@@ -82,3 +84,4 @@ set sync_first_stage *stage1*
 
 set slvt_share       0.25
 set place_density    0.60
+set area_price       10
