@@ -625,11 +625,12 @@ other queues of the channel go on.
 -------------------
 
 ``CH_INJECT`` arms one error for the next write of the job table, of staging
-bank 0 or of the reorder table. Bits 8 and 9 clear at the next job-table
-write, bits 10 to 12 at the next bank-0 line write, and bits 13 and 14 at the
-next reorder-table write, which is made when the next record is parked on the
-channel (section 4.8). A bit stays set until its write is made. When both bits
-of a pair are set, the double error is made.
+bank 0 or of the reorder table. Bits 8 and 9 clear one cycle after the next
+job-table write, bits 10 to 12 at the next bank-0 line write, and bits 13 and
+14 at the next reorder-table write, which is made when the next record is
+parked on the channel (section 4.8). A bit stays set until its write is made,
+and an armed error is made once. When both bits of a pair are set, the double
+error is made.
 
 +--------+-------------------------------------------------------------+
 | bits   | meaning                                                     |

@@ -78,7 +78,8 @@ module rsr_assembly #(
     output wire [1:0]    record_level,
     output wire [1:0]    record_port,
     output wire [7:0]    record_job,
-    input  wire          record_take,
+    input  wire          record_slot_ready,
+    input  wire          record_release_busy,
 
     output wire          hold
 );
@@ -114,6 +115,7 @@ module rsr_assembly #(
     reg  [511:0] s5_window;
     reg  [31:0]  s5_mask;
     reg          s5_complete;
+    reg  [3:0]   s5_complete_word;
     reg          fold_valid;
     reg  [1:0]   fold_context;
     reg          fold_first;
@@ -142,7 +144,7 @@ module rsr_assembly #(
                 .rst_n           (rst_n),
                 .test_mode       (test_mode),
                 .line_select     (line_select),
-                .line_first      (line_select & beat_first),
+                .line_first      (beat_valid & beat_first),
                 .line_count      (beat_count),
                 .line_open       (line_open),
                 .line_new_slot   (slot_offer),
@@ -204,20 +206,34 @@ module rsr_assembly #(
     wire [7:0]  slot_before  = context_slot[beat_context];
     wire [31:0] lines_before = context_lines[beat_context];
 
-    // A fatal job-table error of the job's first beat in cycle 4 kills the
-    // beats of the same job that follow it
-    assign line_kill = beat_valid & ~beat_first &
-                       (context_dead[beat_context] |
-                        (check_valid & ~check_limit & check_fatal & (check_context == beat_context) &
-                         ~(s3_valid & s3_first & (s3_context == beat_context))));
+    // The kill and the need for a new line are worked out for every context
+    // side by side, and beat_context selects between the results last,
+    // because the slot take runs on from here to the injector at the east
+    // end. A fatal job-table error of the job's first beat in cycle 4 kills
+    // the beats of the same job that follow it.
+    wire [3:0] kill_by_context;
+    wire [3:0] open_by_context;
 
-    wire [6:0] fill_sum      = {1'b0, fill_in} + {1'b0, beat_count};
-    wire [5:0] fill_out      = fill_sum[5:0];
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_line_control
+            wire [6:0] sum = {1'b0, context_fill[g]} + {1'b0, beat_count};
+
+            assign kill_by_context[g] = context_dead[g] |
+                                        (check_valid & ~check_limit & check_fatal & (check_context == g) &
+                                         ~(s3_valid & s3_first & (s3_context == g)));
+            assign open_by_context[g] = (context_fill[g] == 6'd0) | (sum > 7'd64);
+        end
+    endgenerate
+
     wire       count_nonzero = (beat_count != 6'd0);
+    wire       beat_opens    = beat_valid & count_nonzero & slot_available;
 
-    assign line_open = beat_valid & ~line_kill & count_nonzero & slot_available &
-                       ((fill_in == 6'd0) | (fill_sum > 7'd64));
+    assign line_kill = beat_valid & ~beat_first & kill_by_context[beat_context];
+    assign line_open = beat_opens & ~line_kill & open_by_context[beat_context];
     assign slot_take = line_open;
+
+    wire [6:0] fill_sum = {1'b0, fill_in} + {1'b0, beat_count};
+    wire [5:0] fill_out = fill_sum[5:0];
 
     wire upper_complete = (fill_in != 6'd0) & (fill_sum >= 7'd64);
     wire lower_complete = (fill_in < 6'd32) & (fill_sum >= 7'd32);
@@ -527,6 +543,7 @@ module rsr_assembly #(
         s5_window         <= window;
         s5_mask           <= mask;
         s5_complete       <= s4_upper_complete | s4_lower_complete;
+        s5_complete_word  <= {4{s4_upper_complete | s4_lower_complete}};
         s5_last           <= s4_last;
         s5_kill           <= kill4;
         s5_fill_out       <= s4_fill_out;
@@ -548,8 +565,19 @@ module rsr_assembly #(
     // Cycle 5: merge, staging writes, complete lines
     // ------------------------------------------------------------------------
 
-    wire [255:0] merged     = context_merged[s5_context];
-    wire [255:0] final_half = s5_complete ? s5_window[511:256] : merged;
+    // The final half takes its select from a copy of s5_complete for each
+    // 64-bit word, because the one register that also serves every context
+    // could not reach all those selects and the write data in time
+    wire [255:0] merged = context_merged[s5_context];
+    wire [255:0] final_half;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_final_word
+            assign final_half[64*g +: 64] = s5_complete_word[g] ? s5_window[256 + 64*g +: 64] :
+                                                                  merged[64*g +: 64];
+        end
+    endgenerate
+
     wire [255:0] final_data = {3'b000, s5_fill_out[4:0], final_half[247:0]};
     wire [56:0]  job_entry  = context_entry[s5_context];
     wire [7:0]   job_index  = {job_entry[10:8], job_entry[15:11]};
@@ -725,7 +753,12 @@ module rsr_assembly #(
     endgenerate
 
     wire [1:0] info_pushes = {1'b0, info_push_end} + {1'b0, s5_limit};
-    wire       info_pop    = record_take & record_valid;
+
+    // The publisher takes a record when it has a slot, bank 0 has no line
+    // write and no release read is made. The same test is made here from
+    // the registers that it reads, because the round trip through the
+    // publisher at the east end could not reach the head copy in time.
+    wire       info_pop    = record_valid & record_slot_ready & ~write0_valid & ~record_release_busy;
 
     always @(posedge clk) begin
         if (!rst_n) begin

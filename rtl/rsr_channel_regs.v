@@ -96,6 +96,7 @@ module rsr_channel_regs #(
     reg [31:0] base   [0:7];
     reg [3:0]  size   [0:7];
     reg [15:0] head   [0:7];
+    reg        inject_written;
 
     wire [15:0] status_events = {event_reorder_fatal, event_reorder_corrected,
                                  event_staging_fatal, event_staging_corrected,
@@ -104,10 +105,11 @@ module rsr_channel_regs #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            status   <= 16'd0;
-            enable   <= 16'd0;
-            inject   <= 15'd0;
-            port_map <= 128'd0;
+            status         <= 16'd0;
+            enable         <= 16'd0;
+            inject         <= 15'd0;
+            inject_written <= 1'b0;
+            port_map       <= 128'd0;
             for (q = 0; q < 8; q = q + 1) begin
                 base[q] <= 32'd0;
                 size[q] <= 4'd4;
@@ -125,10 +127,15 @@ module rsr_channel_regs #(
                 enable <= request_data[15:0];
             end
 
+            // The job table reports its injection a cycle late, so a report
+            // in the cycle after a write of the register belongs to the old
+            // value and leaves the new one armed
+            inject_written <= write_strobe && request_addr == 8'h0C;
+
             if (write_strobe && request_addr == 8'h0C) begin
                 inject <= request_data[14:0];
             end else begin
-                if (inject_table_done) begin
+                if (inject_table_done && !inject_written) begin
                     inject[9:8] <= 2'b00;
                 end
                 if (inject_staging_done) begin

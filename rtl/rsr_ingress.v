@@ -127,32 +127,37 @@ module rsr_ingress #(
 
     // eng_tvalid and pop are the last selects of every update, because the
     // pin arrives late and pop follows the tag lookups. After a pop the
-    // queue holds one beat at most, so tready stays high. The reset is
-    // folded into both choices of eng_tvalid, which leaves one select
-    // between the pin and each register.
+    // queue holds one beat at most, so tready stays high.
     wire       read_next   = queue_read ^ pop;
-    wire [1:0] count_idle  = pop ? (queue_count - 2'd1) : queue_count;
-    wire [1:0] count_taken = pop ? queue_count : (queue_count + 2'd1);
+    wire [1:0] count_idle  = queue_count - {1'b0, pop};
+    wire [1:0] count_taken = queue_count + {1'b0, ~pop};
     wire       room_idle   = pop | (queue_count != 2'd2);
     wire       room_taken  = pop | (queue_count == 2'd0);
     wire [1:0] count_after = tready_q ? count_taken : count_idle;
     wire       room_after  = tready_q ? room_taken : room_idle;
 
-    wire [1:0] count_valid   = rst_n ? count_after : 2'd0;
-    wire [1:0] count_invalid = rst_n ? count_idle : 2'd0;
-    wire       write_valid   = rst_n & (queue_write ^ tready_q);
-    wire       write_invalid = rst_n & queue_write;
     wire       ready_valid   = rst_n & room_after & ~hold;
     wire       ready_invalid = rst_n & room_idle & ~hold;
+
+    // The count and the write pointer are written without a choice that
+    // returns the register itself. Synthesis had turned such a choice into
+    // a hold multiplexer whose enable took eng_tvalid through five gates.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+            queue_write <= 1'b0;
+        end else begin
+            queue_count <= eng_tvalid ? count_after : count_idle;
+            queue_write <= queue_write ^ (eng_tvalid & tready_q);
+        end
+    end
 
     // eng_tready has a register of its own at the pin, and tready_q, which
     // holds the same value, serves the queue
     always @(posedge clk) begin
-        queue_count <= eng_tvalid ? count_valid : count_invalid;
-        queue_read  <= rst_n & read_next;
-        queue_write <= eng_tvalid ? write_valid : write_invalid;
-        tready_q    <= eng_tvalid ? ready_valid : ready_invalid;
-        eng_tready  <= eng_tvalid ? ready_valid : ready_invalid;
+        queue_read <= rst_n & read_next;
+        tready_q   <= eng_tvalid ? ready_valid : ready_invalid;
+        eng_tready <= eng_tvalid ? ready_valid : ready_invalid;
     end
 
     // Tag of the next head, kept in a register of its own so that the tag
@@ -473,15 +478,31 @@ module rsr_ingress #(
     // Job table
     // ------------------------------------------------------------------------
 
+    // An injection is reported to the register slice a cycle after the
+    // table write that made it, because the tag lookups that decide the
+    // write leave no time for the wire to the slice. The slice still holds
+    // the bits in that cycle, so they are masked here.
+    reg  inject_taken;
+    wire single_armed = inject_single & ~inject_taken;
+    wire double_armed = inject_double & ~inject_taken;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            inject_taken <= 1'b0;
+        end else begin
+            inject_taken <= table_write & (single_armed | double_armed);
+        end
+    end
+
+    assign inject_done = inject_taken;
+
     wire [6:0]  write_check;
     wire [63:0] write_clean = {write_check, first_entry};
     wire [63:0] inject_single_mask = 64'd1 << inject_index;
     wire [63:0] inject_double_mask = inject_single_mask | (inject_single_mask << 1) |
                                      {63'd0, inject_index == 6'd63};
-    wire [63:0] inject_mask = inject_double ? inject_double_mask :
-                              (inject_single ? inject_single_mask : 64'd0);
-
-    assign inject_done = table_write & (inject_single | inject_double);
+    wire [63:0] inject_mask = double_armed ? inject_double_mask :
+                              (single_armed ? inject_single_mask : 64'd0);
 
     rsr_secded_encode #(
         .DATA_BITS  (57),

@@ -63,7 +63,9 @@ module rsr_injector (
     // Staging reads
     input  wire          read_allowed,
     output wire          read0_valid,
-    output wire [7:0]    read0_slot,
+    output wire [7:0]    read0_line_slot,
+    output wire [7:0]    read0_record_slot,
+    output wire          read0_record,
     output reg           read1_valid,
     output reg  [7:0]    read1_slot,
     input  wire [255:0]  read0_data,
@@ -588,7 +590,12 @@ module rsr_injector (
 
     assign ready_pop   = line_issue | marker_pop;
     assign read0_valid = line_issue | completion_issue;
-    assign read0_slot  = completion_issue ? oldest_entry[14:7] : head_slot;
+
+    // The staging bank chooses between the two slots itself, after it has
+    // searched its write queue for both
+    assign read0_line_slot   = head_slot;
+    assign read0_record_slot = oldest_entry[14:7];
+    assign read0_record      = completion_issue;
 
     always @(posedge clk) begin
         if (!rst_n) begin

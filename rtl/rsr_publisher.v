@@ -14,7 +14,7 @@ module rsr_publisher (
     input  wire [1:0]    record_level,
     input  wire [1:0]    record_port,
     input  wire [7:0]    record_job,
-    output wire          record_take,
+    output reg           release_busy,
 
     // Staging slot and write for the record
     input  wire          slot_available,
@@ -76,8 +76,8 @@ module rsr_publisher (
     // ------------------------------------------------------------------------
 
     wire release_read;
+    wire record_take = record_valid & slot_available & staging_ready & ~release_read;
 
-    assign record_take   = record_valid & slot_available & staging_ready & ~release_read;
     assign slot_take     = record_take;
     assign staging_valid = record_take;
     assign staging_slot  = slot_offer;
@@ -283,11 +283,15 @@ module rsr_publisher (
 
     reg  [2:0] pick_queue_q;
 
-    assign release_read = |last_pick;
+    // release_busy is the release read of the cycle, held in a register of
+    // its own so that the assembly can decide the record intake beside its
+    // queue without waiting for this unit
+    assign release_read = release_busy;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             pick_valid      <= 1'b0;
+            release_busy    <= 1'b0;
             last_pick       <= 8'd0;
             earlier_pick    <= 8'd0;
             earliest_pick   <= 8'd0;
@@ -295,6 +299,7 @@ module rsr_publisher (
             completion_room <= 3'd4;
         end else begin
             pick_valid      <= |last_pick;
+            release_busy    <= |pick_onehot;
             last_pick       <= pick_onehot;
             earlier_pick    <= last_pick;
             earliest_pick   <= earlier_pick;

@@ -33,7 +33,9 @@ module rsr_staging (
     // Reads
     output wire          read_allowed,
     input  wire          read0_valid,
-    input  wire [7:0]    read0_slot,
+    input  wire [7:0]    read0_line_slot,
+    input  wire [7:0]    read0_record_slot,
+    input  wire          read0_record,
     input  wire          read1_valid,
     input  wire [7:0]    read1_slot,
 
@@ -107,29 +109,33 @@ module rsr_staging (
     wire [289:0] read1_word;
 
     rsr_staging_bank u_bank0 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_mode   (test_mode),
-        .write_valid (bank0_valid),
-        .write_slot  (bank0_slot),
-        .write_word  (bank0_word),
-        .write_count (count0),
-        .read_valid  (read0_valid),
-        .read_slot   (read0_slot),
-        .read_word   (read0_word)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .write_valid      (bank0_valid),
+        .write_slot       (bank0_slot),
+        .write_word       (bank0_word),
+        .write_count      (count0),
+        .read_valid       (read0_valid),
+        .read_line_slot   (read0_line_slot),
+        .read_record_slot (read0_record_slot),
+        .read_record      (read0_record),
+        .read_word        (read0_word)
     );
 
     rsr_staging_bank u_bank1 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_mode   (test_mode),
-        .write_valid (write1_valid),
-        .write_slot  (write1_slot),
-        .write_word  (bank1_word),
-        .write_count (count1),
-        .read_valid  (read1_valid),
-        .read_slot   (read1_slot),
-        .read_word   (read1_word)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .write_valid      (write1_valid),
+        .write_slot       (write1_slot),
+        .write_word       (bank1_word),
+        .write_count      (count1),
+        .read_valid       (read1_valid),
+        .read_line_slot   (read1_slot),
+        .read_record_slot (8'd0),
+        .read_record      (1'b0),
+        .read_word        (read1_word)
     );
 
     // ------------------------------------------------------------------------

@@ -14,9 +14,11 @@ module rsr_staging_bank (
     input  wire [289:0]  write_word,
     output wire [1:0]    write_count,
 
-    // Reads, data one cycle later
+    // Reads, data one cycle later, of a line slot or a record slot
     input  wire          read_valid,
-    input  wire [7:0]    read_slot,
+    input  wire [7:0]    read_line_slot,
+    input  wire [7:0]    read_record_slot,
+    input  wire          read_record,
     output wire [289:0]  read_word
 );
 
@@ -86,6 +88,7 @@ module rsr_staging_bank (
     // Macros
     // ------------------------------------------------------------------------
 
+    wire [7:0]   read_slot = read_record ? read_record_slot : read_line_slot;
     wire [7:0]   address   = read_valid ? read_slot : queue_slot[queue_read];
     wire [289:0] drain_word = queue_word[queue_read];
     wire [289:0] macro_word;
@@ -121,24 +124,37 @@ module rsr_staging_bank (
     // Read search of the write queue, youngest entry first
     // ------------------------------------------------------------------------
 
+    // Both slots that a read may take are searched side by side, and the
+    // choice between them comes last, because it is decided late at the
+    // far end of the partition
+    wire [7:0] candidate_slot [0:1];
+    reg  [1:0] candidate_hit;
+    reg  [1:0] candidate_entry;
     reg  [4:0] forward_hit;
     reg  [4:0] forward_entry;
-    reg        search_hit;
-    reg        search_entry;
     reg        age;
+    integer c;
     integer i;
 
+    assign candidate_slot[0] = read_line_slot;
+    assign candidate_slot[1] = read_record_slot;
+
     always @(*) begin
-        search_hit   = 1'b0;
-        search_entry = queue_read;
-        for (i = 0; i < 2; i = i + 1) begin
-            age = queue_read ^ i[0];
-            if (queue_valid[age] && queue_slot[age] == read_slot) begin
-                search_hit   = 1'b1;
-                search_entry = age;
+        for (c = 0; c < 2; c = c + 1) begin
+            candidate_hit[c]   = 1'b0;
+            candidate_entry[c] = queue_read;
+            for (i = 0; i < 2; i = i + 1) begin
+                age = queue_read ^ i[0];
+                if (queue_valid[age] && queue_slot[age] == candidate_slot[c]) begin
+                    candidate_hit[c]   = 1'b1;
+                    candidate_entry[c] = age;
+                end
             end
         end
     end
+
+    wire search_hit   = candidate_hit[read_record];
+    wire search_entry = candidate_entry[read_record];
 
     // Only the hit and the entry that holds it are registered, and the word
     // is taken from the entry a cycle later. A read is issued only while the

@@ -199,13 +199,16 @@ proc plan_feedthrough {in_bus out_bus master_name} {
 # them follows. The output strip is wider than the pins need, because a
 # narrow one drew the injector east, away from the staging reads that it
 # addresses.
-proc port_region {name x0 y0 x1 y1 pattern} {
+proc port_region {name x0 y0 x1 y1 pattern {pin ""}} {
     set block   [ord::get_db_block]
     set members {}
     foreach inst [$block getInsts] {
         if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
             lappend members $inst
         }
+    }
+    if {$pin ne ""} {
+        set members [concat $members [pin_cone $pin $members]]
     }
     if {[llength $members] == 0} {
         error "region $name has no cells"
@@ -219,6 +222,53 @@ proc port_region {name x0 y0 x1 y1 pattern} {
     }
     puts [format "region %-12s %4d cells in %5.1f x %5.1f um" $name [llength $members] \
         [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+}
+
+# With the valid registers held at the pin, the gates between the pin and
+# them were still placed towards the lookup logic that drives their other
+# inputs, so the valid crossed that wire twice. The gates that the pin
+# reaches on its way to the region's registers join the region, so that
+# the valid is the last select beside the pin and the earlier lookup
+# results take the wire instead.
+proc pin_cone {pin registers} {
+    set block   [ord::get_db_block]
+    set targets [dict create]
+    foreach inst $registers {
+        dict set targets [$inst getName] 1
+    }
+    set cone  {}
+    set seen  [dict create]
+    set nets  [list [[$block findBTerm $pin] getNet]]
+    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                set inst_name [$inst getName]
+                if {[dict exists $seen $inst_name] || [dict exists $targets $inst_name]} {
+                    continue
+                }
+                dict set seen $inst_name 1
+                if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+                    error "$pin reaches [$inst getName] outside its region"
+                }
+                lappend cone $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $nets]} {
+        error "$pin still reaches logic after 8 levels"
+    }
+    return $cone
 }
 
 set block [ord::get_db_block]
@@ -246,7 +296,7 @@ foreach {name pin pattern} {
     set pin_y [lindex [port_centre [$block findBTerm $pin]] 1]
     port_region $name [$core xMin] [expr {max($middle, $pin_y - $reach)}] \
         [expr {min($macro_west - $halo, [$core xMin] + 2 * $reach)}] [expr {min([$core yMax], $pin_y + $reach)}] \
-        $pattern
+        $pattern $pin
 }
 
 # ----------------------------------------------------------------------------
