@@ -1258,6 +1258,9 @@ module otley_rsr_tb;
     rsr_job job;
     rsr_job paused;
     rsr_job bulk;
+    rsr_job trailing;
+    rsr_job ahead[8][$];
+    longint stalls_before[8];
     beat_slot_t slot;
 
     // as many interleaved jobs as there are stream contexts
@@ -1431,17 +1434,65 @@ module otley_rsr_tb;
     wait_idle(4000, "every channel on port 3");
     jobs.delete();
 
-    // a tag that was never opened
-    job = make_job(5, 0, core_on_port(2), 3, KEEP_MIXED);
-    queue_beats(job, -1, 0);
-    wait_idle(2000, "unopened tag");
-    if (first_beat_stall[job.id] > 16)
-      scoreboard.fail($sformatf("tready held low %0d cycles for an unopened tag, at most 16 allowed",
-                             first_beat_stall[job.id]));
-    $display("unopened tag: first beat waited %0d cycles", first_beat_stall[job.id]);
-    job = make_job(5, 0, core_on_port(2), 3, KEEP_MIXED);
-    send_job(job, 1, 0);
-    wait_idle(2000, "job after the unopened tag");
+    // a tag that was never opened, on every channel
+    for (int chan = 0; chan < 8; chan++) begin
+      job = make_job(chan, 0, core_on_port(chan / 2), 3, KEEP_MIXED);
+      queue_beats(job, -1, 0);
+      jobs.push_back(job);
+    end
+    wait_idle(2000, "unopened tags");
+    foreach (jobs[chan])
+      if (first_beat_stall[jobs[chan].id] > 16)
+        scoreboard.fail($sformatf("chan %0d: tready held low %0d cycles for an unopened tag, at most 16 allowed",
+                                  chan, first_beat_stall[jobs[chan].id]));
+    $display("unopened tag: first beat waited %0d cycles", first_beat_stall[jobs[5].id]);
+    jobs.delete();
+
+    // The tag of a job closes with its last beat, so an unopened job of the
+    // same tag right behind it waits for an open and is discarded
+    for (int chan = 0; chan < 8; chan++) begin
+      job = make_job(chan, 0, core_on_port(chan / 2), 3, KEEP_MIXED);
+      send_job(job, 1, 0);
+      trailing = make_job(chan, 0, core_on_port(chan / 2), 2, KEEP_MIXED);
+      trailing.tag = job.tag;
+      queue_beats(trailing, -1, 0);
+      jobs.push_back(trailing);
+    end
+    wait_idle(2000, "unopened jobs behind a job of their tag");
+    foreach (jobs[chan])
+      if (first_beat_stall[jobs[chan].id] > 16)
+        scoreboard.fail($sformatf("chan %0d: tready held low %0d cycles for a closed tag, at most 16 allowed",
+                                  chan, first_beat_stall[jobs[chan].id]));
+    jobs.delete();
+
+    // Jobs opened well ahead and sent back to back, one line each, meet no
+    // hold, so every beat is taken in the cycle in which it is offered
+    for (int chan = 0; chan < 8; chan++) begin
+      for (int index = 0; index < 4; index++) begin
+        job = new_job(chan, 0, core_on_port(chan / 2));
+        for (int beat = 0; beat < 4; beat++)
+          job.add_beat(random_data(), 32'h0000_FFFF);
+        place(job);
+        open_job(job, 0, 0);
+        first_delay[job.id] = 1;
+        ahead[chan].push_back(job);
+      end
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(20);
+    for (int chan = 0; chan < 8; chan++) begin
+      stalls_before[chan] = offered[chan] - accepted[chan];
+      foreach (ahead[chan][index])
+        for (int beat = 0; beat < 4; beat++)
+          push_beat(ahead[chan][index], beat, 0);
+      ahead[chan].delete();
+    end
+    wait_idle(2000, "jobs back to back");
+    for (int chan = 0; chan < 8; chan++)
+      if (offered[chan] - accepted[chan] != stalls_before[chan])
+        scoreboard.fail($sformatf("chan %0d: tready low for %0d cycles between jobs opened ahead",
+                                  chan, offered[chan] - accepted[chan] - stalls_before[chan]));
 
     // zero kept bytes
     job = make_job(5, 0, core_on_port(2), 1, KEEP_NONE);
@@ -1531,6 +1582,19 @@ module otley_rsr_tb;
     wait_idle(3000, "opens ahead of one-beat jobs");
     if (!dsp_ready_fell)
       scoreboard.fail("dsp_ready stayed high while opens ran ahead of one-beat jobs on channel 4");
+
+    // The same on each channel alone, since every channel queue must stall
+    // the link by itself
+    for (int chan = 0; chan < 8; chan++) begin
+      dsp_ready_fell = 1'b0;
+      for (int index = 0; index < 12; index++) begin
+        job = make_job(chan, 3 + index % 4, core_on_port(chan / 2), 1, KEEP_MIXED);
+        send_job(job, 6, 0);
+      end
+      wait_idle(2000, $sformatf("opens ahead of one-beat jobs on channel %0d", chan));
+      if (!dsp_ready_fell)
+        scoreboard.fail($sformatf("dsp_ready stayed high while opens ran ahead of one-beat jobs on channel %0d", chan));
+    end
     check_channels();
   endtask
 
@@ -1538,47 +1602,65 @@ module otley_rsr_tb;
   // Run: SEC-DED errors through CH_INJECT
   // ==========================================================================
 
+  // The same error armed on every channel, since each channel has its own
+  // check logic
+  task automatic arm_all(bit [31:0] value);
+    for (int chan = 0; chan < 8; chan++)
+      reg_write(chan_reg(chan, 'h0C), value);
+  endtask
+
   task automatic test_ecc();
     rsr_job job;
     rsr_job clean;
     rsr_job doomed[$];
+    rsr_job jobs[8];
     bit [31:0] value;
-    int baseline;
+    int baseline[8];
     int next_beat;
     int waited;
     int reorder_bits[5] = '{1, 12, 21, 44, 60};
 
     set_queue(1, 0, 32'h0800_0000, 4'd5);
 
-    // header of a clean job, for the corrected one below
-    job = make_job(1, 0, core_on_port(0), 4, KEEP_FULL);
-    open_job(job, 0, 0);
-    while (!open_cycle.exists(job.id))
-      @(posedge clk);
-    wait_cycles(40);
-    queue_beats(job, 1, 0);
-    wait_idle(1000, "clean entry");
-    baseline = header_cycles(job);
-
-    // single-bit error in the destination core field of the job table
-    job = make_job(1, 0, core_on_port(0), 4, KEEP_FULL);
-    reg_write(chan_reg(1, 'h0C), 32'h0000_0102);
-    open_job(job, 0, 0);
-    while (!open_cycle.exists(job.id))
-      @(posedge clk);
-    wait_cycles(40);
-    reg_read(chan_reg(1, 'h0C), value);
-    if (value[11:8] != 4'd0)
-      scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the job-table write", value));
-    queue_beats(job, 1, 0);
-    wait_idle(1000, "job-table single-bit error");
-    expected_status[1][ST_JT_CORR] = 1'b1;
-    $display("corrected entry: header %0d cycles, %0d without the error", header_cycles(job), baseline);
-    if (header_cycles(job) > 10)
-      scoreboard.fail($sformatf("first beat to REQ took %0d cycles with a corrected entry", header_cycles(job)));
-    if (header_cycles(job) != baseline + 1)
-      scoreboard.fail($sformatf("REQ after a corrected core bit took %0d cycles, %0d expected (one more than without)",
-                                header_cycles(job), baseline + 1));
+    // Headers of clean jobs on every channel, then of jobs with a
+    // single-bit error in the destination core field of the job table. The
+    // channels start 40 cycles apart, so that no two meet at a port.
+    for (int armed = 0; armed < 2; armed++) begin
+      if (armed)
+        arm_all(32'h0000_0102);
+      for (int chan = 0; chan < 8; chan++) begin
+        jobs[chan] = make_job(chan, 0, core_on_port(chan / 2), 4, KEEP_FULL);
+        open_job(jobs[chan], 0, 0);
+      end
+      while (open_queue.size() != 0 || dsp_valid)
+        @(posedge clk);
+      wait_cycles(40);
+      if (armed) begin
+        reg_read(chan_reg(1, 'h0C), value);
+        if (value[11:8] != 4'd0)
+          scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the job-table write", value));
+      end
+      for (int chan = 0; chan < 8; chan++) begin
+        queue_beats(jobs[chan], 1, 0);
+        wait_cycles(40);
+      end
+      wait_idle(1000, armed ? "job-table single-bit errors" : "clean entries");
+      for (int chan = 0; chan < 8; chan++) begin
+        if (!armed) begin
+          baseline[chan] = header_cycles(jobs[chan]);
+          continue;
+        end
+        expected_status[chan][ST_JT_CORR] = 1'b1;
+        $display("chan %0d corrected entry: header %0d cycles, %0d without the error",
+                 chan, header_cycles(jobs[chan]), baseline[chan]);
+        if (header_cycles(jobs[chan]) > 10)
+          scoreboard.fail($sformatf("chan %0d: first beat to REQ took %0d cycles with a corrected entry",
+                                    chan, header_cycles(jobs[chan])));
+        if (header_cycles(jobs[chan]) != baseline[chan] + 1)
+          scoreboard.fail($sformatf("chan %0d: REQ after a corrected core bit took %0d cycles, %0d expected",
+                                    chan, header_cycles(jobs[chan]), baseline[chan] + 1));
+      end
+    end
 
     // double-bit error in the job table: no lines, no record
     job = make_job(1, 6, core_on_port(0), 3, KEEP_FULL);
@@ -1639,33 +1721,40 @@ module otley_rsr_tb;
       push_beat(clean, next_beat, 0);
     wait_idle(1000, "double-bit errors beside a clean job");
 
-    // single-bit error in staging bank 0
-    reg_write(chan_reg(1, 'h0C), 32'h0000_044D);
-    job = make_job(1, 0, core_on_port(0), 3, KEEP_FULL);
-    send_job(job, 1, 0);
-    wait_idle(1000, "staging single-bit error");
-    expected_status[1][ST_ST_CORR] = 1'b1;
+    // single-bit error in staging bank 0 of every channel
+    arm_all(32'h0000_044D);
+    for (int chan = 0; chan < 8; chan++) begin
+      job = make_job(chan, 0, core_on_port(chan / 2), 3, KEEP_FULL);
+      send_job(job, 1, 0);
+      expected_status[chan][ST_ST_CORR] = 1'b1;
+    end
+    wait_idle(1000, "staging single-bit errors");
     reg_read(chan_reg(1, 'h0C), value);
     if (value[11:8] != 4'd0)
       scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the staging write", value));
 
     // double-bit error in staging bank 0: the line goes out empty
-    reg_write(chan_reg(1, 'h0C), 32'h0000_0882);
-    job = make_job(1, 0, core_on_port(0), 4, KEEP_FULL);
-    job.poison_line(0);
-    send_job(job, 1, 0);
-    wait_idle(1000, "staging double-bit error");
-    expected_status[1][ST_ST_FATAL] = 1'b1;
+    arm_all(32'h0000_0882);
+    for (int chan = 0; chan < 8; chan++) begin
+      job = make_job(chan, 0, core_on_port(chan / 2), 4, KEEP_FULL);
+      job.poison_line(0);
+      send_job(job, 1, 0);
+      expected_status[chan][ST_ST_FATAL] = 1'b1;
+    end
+    wait_idle(1000, "staging double-bit errors");
     check_channels();
 
-    // Flipped upper-half-empty flag on a line with an empty upper half, then
-    // on a full line: corrected, data intact, ST_CORR set
+    // Flipped upper-half-empty flag on a line with an empty upper half on
+    // every channel, then on a full line: corrected, data intact, ST_CORR set
     for (int beats = 1; beats <= 2; beats++) begin
-      reg_write(chan_reg(1, 'h0C), 32'h0000_1000);
-      job = make_job(1, 0, core_on_port(0), beats, KEEP_FULL);
-      send_job(job, 1, 0);
-      wait_idle(1000, "staging flag error");
-      expected_status[1][ST_ST_CORR] = 1'b1;
+      for (int chan = 0; chan < 8; chan++)
+        if (chan == 1 || beats == 1) begin
+          reg_write(chan_reg(chan, 'h0C), 32'h0000_1000);
+          job = make_job(chan, 0, core_on_port(chan / 2), beats, KEEP_FULL);
+          send_job(job, 1, 0);
+          expected_status[chan][ST_ST_CORR] = 1'b1;
+        end
+      wait_idle(1000, "staging flag errors");
       reg_read(chan_reg(1, 'h0C), value);
       if (value[12] != 1'b0)
         scoreboard.note("flag_inject", $sformatf("CH_INJECT reads 0x%08h after the staging write, bit 12 still armed", value));
@@ -1673,17 +1762,20 @@ module otley_rsr_tb;
     end
 
     // Single-bit reorder errors in the port, slot, sequence, reserved and
-    // check fields. Cores on port 2 make a flipped bit 1 send the completion
-    // to port 0.
+    // check fields, the port on every channel. Cores on port 2 make a
+    // flipped bit 1 send the completion to port 0.
     set_queue(1, 3, 32'h0900_0000, 4'd4);
     set_queue(1, 4, 32'h0900_1000, 4'd4);
     set_queue(2, 3, 32'h0900_2000, 4'd4);
     foreach (reorder_bits[index]) begin
-      reg_write(chan_reg(1, 'h0C), 32'h0000_2000 | 32'(reorder_bits[index]));
-      job = make_job(1, 3, core_on_port(2), 1 + below(4), KEEP_MIXED);
-      send_job(job, 1, 0);
-      wait_idle(1000, $sformatf("reorder single-bit error at bit %0d", reorder_bits[index]));
-      expected_status[1][ST_RO_CORR] = 1'b1;
+      for (int chan = 0; chan < 8; chan++)
+        if (chan == 1 || index == 0) begin
+          reg_write(chan_reg(chan, 'h0C), 32'h0000_2000 | 32'(reorder_bits[index]));
+          job = make_job(chan, 3, core_on_port(2), 1 + below(4), KEEP_MIXED);
+          send_job(job, 1, 0);
+          expected_status[chan][ST_RO_CORR] = 1'b1;
+        end
+      wait_idle(1000, $sformatf("reorder single-bit errors at bit %0d", reorder_bits[index]));
       reg_read(chan_reg(1, 'h0C), value);
       if (value[14:13] != 2'd0)
         scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the reorder-table write", value));
@@ -1692,15 +1784,16 @@ module otley_rsr_tb;
     end
 
     // A double error across the bit 63/0 wrap loses the record and stops
-    // queue 3 of channel 1 until rst_n. Its queue 4 and queue 3 of channel 2
-    // go on.
-    reg_write(chan_reg(1, 'h0C), 32'h0000_4000 | 32'd63);
-    scoreboard.stop_queue(1, 3);
-    job = make_job(1, 3, core_on_port(2), 3, KEEP_FULL);
-    job.flags[0] = 1'b1;
-    send_job(job, 1, 0);
-    wait_idle(1000, "reorder double-bit error");
-    expected_status[1][ST_RO_FATAL] = 1'b1;
+    // queue 3 of every channel until rst_n. Queue 4 goes on.
+    arm_all(32'h0000_4000 | 32'd63);
+    for (int chan = 0; chan < 8; chan++) begin
+      scoreboard.stop_queue(chan, 3);
+      job = make_job(chan, 3, core_on_port(2), 3, KEEP_FULL);
+      job.flags[0] = 1'b1;
+      send_job(job, 1, 0);
+      expected_status[chan][ST_RO_FATAL] = 1'b1;
+    end
+    wait_idle(1000, "reorder double-bit errors");
     reg_read(chan_reg(1, 'h0C), value);
     if (value[14:13] != 2'd0)
       scoreboard.fail($sformatf("CH_INJECT reads 0x%08h after the reorder-table write", value));
@@ -1714,21 +1807,18 @@ module otley_rsr_tb;
     if (fab_irq !== 1'b1)
       scoreboard.fail("fab_irq did not rise for an enabled RO_FATAL");
     reg_check(16'h0110, 32'h0000_0002, "IRQ_SUMMARY with RO_FATAL of chan 1");
-    for (int index = 0; index < 2; index++) begin
-      job = make_job(1, 3, core_on_port(2), 1 + below(5), KEEP_MIXED);
-      job.flags[0] = 1'b1;
-      send_job(job, 1, 0);
-      job = make_job(1, 4, core_on_port(1), 1 + below(5), KEEP_MIXED);
-      job.flags[0] = 1'b1;
-      send_job(job, 1, 0);
-      job = make_job(2, 3, core_on_port(2), 1 + below(5), KEEP_MIXED);
-      job.flags[0] = 1'b1;
-      send_job(job, 1, 0);
-    end
-    wait_idle(2000, "other queues beside the stopped queue");
+    for (int index = 0; index < 2; index++)
+      for (int chan = 0; chan < 8; chan++) begin
+        job = make_job(chan, 3, core_on_port(2), 1 + below(5), KEEP_MIXED);
+        job.flags[0] = 1'b1;
+        send_job(job, 1, 0);
+        job = make_job(chan, 4, core_on_port(chan / 2), 1 + below(5), KEEP_MIXED);
+        job.flags[0] = 1'b1;
+        send_job(job, 1, 0);
+      end
+    wait_idle(2000, "other queues beside the stopped queues");
     reg_check(queue_reg(1, 3, 'hC), 32'(scoreboard.tail[1 * 8 + 3]), "Q_TAIL of the stopped chan 1 queue 3");
     reg_check(queue_reg(1, 4, 'hC), 32'(scoreboard.tail[1 * 8 + 4]), "Q_TAIL of chan 1 queue 4");
-    reg_check(queue_reg(2, 3, 'hC), 32'(scoreboard.tail[2 * 8 + 3]), "Q_TAIL of chan 2 queue 3");
     check_channels();
     waited = 0;
     while (fab_irq !== 1'b0 && waited < 60) begin
@@ -1738,10 +1828,12 @@ module otley_rsr_tb;
     if (fab_irq !== 1'b0)
       scoreboard.fail("fab_irq still high after RO_FATAL was cleared");
 
-    // later records of the stopped queue raise no second RO_FATAL
-    job = make_job(1, 3, core_on_port(2), 2, KEEP_FULL);
-    send_job(job, 1, 0);
-    wait_idle(1000, "stopped queue after RO_FATAL was cleared");
+    // later records of the stopped queues raise no second RO_FATAL
+    for (int chan = 0; chan < 8; chan++) begin
+      job = make_job(chan, 3, core_on_port(2), 2, KEEP_FULL);
+      send_job(job, 1, 0);
+    end
+    wait_idle(1000, "stopped queues after RO_FATAL was cleared");
     check_channels();
     reg_write(chan_reg(1, 'h04), 32'h0000_0000);
     irq_enabled = 1'b0;
