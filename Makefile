@@ -128,7 +128,7 @@ signoff: all
 # which starts once the partition's views are written.
 CI_FIRST     := longlife
 CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
-                otley_rsr-reset-state reset-state-case rsr_channel-mutants
+                otley_rsr-reset-state reset-state-case rsr_channel-mutants otley_rsr-mutants
 CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views
 CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-equiv rsr_channel-early
 CI_TOP       := otley_rsr-synth otley_rsr-floorplan otley_rsr-place \

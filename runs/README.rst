@@ -41,3 +41,7 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R08 | 971c52a    | ``otley_rsr``  | placement | -114.4   | -2.87     | --     | 0        | --  | 420,079 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R09 | 3963006    | ``rsr_channel``| placement | +3.0     | 0         | --     | 0        | --  | 38,388 die  |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R09 | 3963006    | ``otley_rsr``  | placement | -59.5    | -0.57     | --     | 0        | --  | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -50,8 +50,11 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
 
     make ci
 
-It runs each step below whatever failed before it, keeps each log in
-build/ci/, and fails if any step fails.
+After the long-life set-up it runs three streams side by side: the benches
+and simulations, the partition's layout and checks, and the top's layout,
+which starts once the partition's views are written. Every step runs
+whatever failed before it, each log is kept in build/ci/, and CI fails if
+any step fails.
 
 | step | what it does |
 |---|---|
