@@ -86,7 +86,9 @@ longlife: build/longlife/longlife.stamp
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/sim.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 all: longlife $(foreach level,$(LEVELS),$(level)-synth $(level)-$(LAST_STAGE))

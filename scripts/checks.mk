@@ -1,0 +1,172 @@
+# ============================================================================
+# checks.mk
+# Scan shift, coverage and design report checks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so the simulation reads renamed copies kept in build/.
+KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+CELL_MODELS     := $(foreach flavour,R L SL,build/cell_models/cells_$(flavour).v)
+
+build/cell_models/cells_%.v: $(KIT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in the kit"; exit 1; }
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# The kit's models hold the clock gate, so the testbench's own model of it
+# stays out.
+SCAN_MACRO_MODELS := $(filter-out tb/models/ICG%,$(sort $(wildcard tb/models/*.v)))
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+rsr_channel_SCAN_CHAINS := 4
+otley_rsr_SCAN_CHAINS   := 33
+rsr_channel_SCAN_BENCH  := scan_shift_channel_tb
+otley_rsr_SCAN_BENCH    := scan_shift_top_tb
+rsr_channel_SCAN_BLOCK  :=
+otley_rsr_SCAN_BLOCK    := build/rsr_channel/scan/netlist.v
+
+# $(call scan_shift_run,DIR,NETLIST,BLOCK_NETLIST,CHAINS,BENCH)
+# The chains are traced in the netlist first. The simulation runs even when
+# a chain is broken, so that every other chain is still judged.
+define scan_shift_run
+status=0; \
+tclsh scripts/scan_chains.tcl $(2) $(4) $(1) $(3) > $(1)/chains.log 2>&1 || status=1; \
+grep -E "^(FAIL|info)" $(1)/chains.log; \
+test -f $(1)/scan_lengths.svh || exit 1; \
+start=$$(date +%s); \
+$(call gate_sim,$(CELL_MODELS) $(SCAN_MACRO_MODELS) $(3) $(2) tb/scan/scan_shift_check.sv tb/scan/$(5).sv,$(5),$(1),$(1)/shift.log) \
+    || status=1; \
+grep -E "^(PASS|FAIL)|SCAN SHIFT" $(1)/shift.log || tail -n 20 $(1)/shift.log; \
+echo "simulation $$(( $$(date +%s) - start )) s"; \
+grep -q "^SCAN SHIFT PASS" $(1)/shift.log || status=1; \
+exit $$status
+endef
+
+define scan_shift_level
+$(1)-scan-shift: build/$(1)/scan/netlist.v $$($(1)_SCAN_BLOCK) $$(CELL_MODELS) $$(SCAN_MACRO_MODELS) \
+        scripts/scan_chains.tcl tb/scan/scan_shift_check.sv tb/scan/$$($(1)_SCAN_BENCH).sv
+	$$(call scan_shift_run,build/$(1)/scan,build/$(1)/scan/netlist.v,$$($(1)_SCAN_BLOCK),$$($(1)_SCAN_CHAINS),$$($(1)_SCAN_BENCH))
+
+.PHONY: $(1)-scan-shift
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
+
+# The check must fail the partition's chain 1, cut in the middle, and its
+# chain 2, inverted in the middle, and pass chains 0 and 3. The cut chain
+# is also simulated with the lengths of the intact netlist, to show that
+# the simulation finds it without the trace.
+scan-shift-case: build/rsr_channel/scan/netlist.v $(CELL_MODELS) $(SCAN_MACRO_MODELS) \
+        scripts/scan_chains.tcl tests/cases/scan_chain_faults.tcl \
+        tb/scan/scan_shift_check.sv tb/scan/scan_shift_channel_tb.sv
+	rm -rf build/scan_case
+	mkdir -p build/scan_case/intact
+	tclsh scripts/scan_chains.tcl $< 4 build/scan_case/intact > /dev/null
+	tclsh tests/cases/scan_chain_faults.tcl $< build/scan_case/intact/scan_chains.txt build/scan_case/netlist.v
+	if $(call gate_sim,$(CELL_MODELS) $(SCAN_MACRO_MODELS) build/scan_case/netlist.v tb/scan/scan_shift_check.sv tb/scan/scan_shift_channel_tb.sv,scan_shift_channel_tb,build/scan_case/intact,build/scan_case/intact/shift.log); \
+	then echo "scan shift simulation passed a broken chain"; exit 1; fi
+	grep -E "^FAIL chain 1:" build/scan_case/intact/shift.log
+	if ( $(call scan_shift_run,build/scan_case,build/scan_case/netlist.v,,4,scan_shift_channel_tb) ) \
+	    > build/scan_case/case.log 2>&1; \
+	then cat build/scan_case/case.log; echo "scan shift check passed a broken chain"; exit 1; fi
+	grep -E "^(FAIL|PASS)" build/scan_case/case.log
+	grep -q "^FAIL chain 1:" build/scan_case/shift.log
+	grep -q "^FAIL chain 2:" build/scan_case/shift.log
+	grep -q "^PASS chain 0:" build/scan_case/shift.log
+	grep -q "^PASS chain 3:" build/scan_case/shift.log
+
+.PHONY: scan-shift-case
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Sign-off judges the whole RTL of a level. The file figures come from the
+# same runs, with the simulator's own line and branch points.
+define coverage_level
+$(1)-coverage: longlife
+	@mkdir -p build/signoff-coverage
+	status=0; \
+	signoff run signoff/$(1).toml --only coverage -j $$(THREADS) --out build/signoff-coverage/$(1) \
+	    > build/signoff-coverage/$(1).log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)|SIGNOFF" build/signoff-coverage/$(1).log; \
+	tclsh scripts/coverage_files.tcl build/signoff-coverage/$(1)/coverage 90 || status=1; \
+	exit $$$$status
+
+.PHONY: $(1)-coverage
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call coverage_level,$(level))))
+
+# The file figures must fail a copy of the partition's coverage data in
+# which no point of the ingress was reached. It reads the data of the last
+# rsr_channel-coverage.
+coverage-files-case:
+	test -d build/signoff-coverage/rsr_channel/coverage/line0 \
+	    || { echo "no coverage data: run make rsr_channel-coverage"; exit 1; }
+	rm -rf build/coverage_case
+	mkdir -p build/coverage_case/line0
+	for run in build/signoff-coverage/rsr_channel/coverage/line0/*.dat; do \
+	    sed -E "/rtl\/rsr_ingress\.v/s/' [0-9]+$$/' 0/" "$$run" > "build/coverage_case/line0/$$(basename "$$run")"; \
+	done
+	if tclsh scripts/coverage_files.tcl build/coverage_case 90 > build/coverage_case/case.log; \
+	then cat build/coverage_case/case.log; echo "coverage figures passed an unreached file"; exit 1; fi
+	grep "^FAIL" build/coverage_case/case.log
+	grep -q "^FAIL rtl/rsr_ingress.v" build/coverage_case/case.log
+
+.PHONY: coverage-files-case
+
+# ----------------------------------------------------------------------------
+# Design report
+# ----------------------------------------------------------------------------
+
+REPORT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_finish
+
+# $(call design_report,LEVEL,STAGE,DEF,LOG,CASE)
+design_report = LEVEL=$(1) STAGE=$(2) STAGE_DEF=$(3) CHECK_CASE=$(5) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+    openroad -no_init -no_splash -exit scripts/design_report.tcl > $(4) 2>&1
+
+# Every stage database of the level is reported. LEVEL_REPORT_LAYOUT may
+# name another build's layout folder, which is only read.
+define design_report_level
+$(1)_REPORT_LAYOUT ?= $$($(1)_LAYOUT)
+
+$(1)-design-report: longlife $$(if $$(filter $$($(1)_LAYOUT),$$($(1)_REPORT_LAYOUT)),$$($(1)_LAST_DEF))
+	@mkdir -p build/$(1)/report
+	@status=0; found=0; \
+	for stage in $$(REPORT_STAGES); do \
+	    def=$$($(1)_REPORT_LAYOUT)/$$$$stage.def; \
+	    [ -f $$$$def ] || continue; \
+	    found=1; \
+	    echo "$(1) $$$$stage"; \
+	    $$(call design_report,$(1),$$$$stage,$$$$def,build/$(1)/report/$$$$stage.log) || status=1; \
+	    grep -E "^(PASS|FAIL|info)|^[0-9]+ checks" build/$(1)/report/$$$$stage.log \
+	        || { tail -n 5 build/$(1)/report/$$$$stage.log; status=1; }; \
+	    grep -E "^Error" build/$(1)/report/$$$$stage.log && status=1; \
+	done; \
+	[ $$$$found = 1 ] || { echo "FAIL no stage database in $$($(1)_REPORT_LAYOUT)"; status=1; }; \
+	exit $$$$status
+
+.PHONY: $(1)-design-report
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call design_report_level,$(level))))
+
+# The report must fail a placed partition with two in five cells in SLVT and
+# a clock trunk wire on M3.
+design-report-case: longlife $(rsr_channel_LAYOUT)/2_place.def
+	@mkdir -p build/rsr_channel/report
+	if $(call design_report,rsr_channel,2_place,$(rsr_channel_LAYOUT)/2_place.def,build/rsr_channel/report/case.log,tests/cases/design_report_faults.tcl); \
+	then echo "design report passed a broken layout"; exit 1; fi
+	grep -E "^(PASS|FAIL)" build/rsr_channel/report/case.log
+	grep -q "^FAIL SLVT share" build/rsr_channel/report/case.log
+	grep -q "^FAIL clock trunk M3" build/rsr_channel/report/case.log
+
+.PHONY: design-report-case

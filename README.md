@@ -72,7 +72,14 @@ any step fails.
 `make` alone builds every result through placement from the committed files,
 and `make signoff` runs the whole sign-off at both levels. Outside CI,
 `make otley_rsr-mutants` runs the top's mutants check, `make LEVEL-picture` the
-pictures, and `make model` the protocol models. The build folder is
+pictures, and `make model` the protocol models. `make LEVEL-scan-shift`
+simulates a scan shift through every chain of the placed netlist,
+`make LEVEL-coverage` runs sign-off's coverage check and lists each RTL file's
+figures, and `make LEVEL-design-report` reports utilization, the SLVT share,
+the outline, the channels between partitions and, once the database has a
+clock tree, skew and trunk wire length by layer. `scan-shift-case`,
+`coverage-files-case` and `design-report-case` run these checks on a broken
+input and pass only when the checks fail. The build folder is
 `build/`; a stage is redone when the content of its inputs changes.
 
 ## Targets and results
