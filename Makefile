@@ -131,10 +131,14 @@ signoff: all
 CI_FIRST     := longlife
 CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
                 otley_rsr-reset-state reset-state-case rsr_channel-mutants otley_rsr-mutants
-CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views
-CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-equiv rsr_channel-early
+CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views \
+                rsr_channel-scan-netlist
+CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-equiv \
+                rsr_channel-scan-shift scan-shift-case rsr_channel-design-report design-report-case \
+                rsr_channel-early rsr_channel-coverage coverage-files-case otley_rsr-coverage
 CI_TOP       := otley_rsr-synth otley_rsr-floorplan otley_rsr-place \
-                otley_rsr-check otley_rsr-equiv otley_rsr-early
+                otley_rsr-check otley_rsr-equiv otley_rsr-scan-shift otley_rsr-design-report \
+                otley_rsr-early
 
 ci:
 	MAKE="$(MAKE)" scripts/ci.sh $(CI_FIRST) -- $(CI_VERIFY) -- $(CI_PARTITION) -- $(CI_HANDOFF) -- $(CI_TOP)

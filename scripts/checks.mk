@@ -59,6 +59,12 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
 
+# The top's check reads the partition's netlist too, so CI writes it once
+# before both levels' checks start.
+rsr_channel-scan-netlist: build/rsr_channel/scan/netlist.v
+
+.PHONY: rsr_channel-scan-netlist
+
 # The check must fail the partition's chain 1, cut in the middle, and its
 # chain 2, inverted in the middle, and pass chains 0 and 3. The cut chain
 # is also simulated with the lengths of the intact netlist, to show that

@@ -60,7 +60,7 @@ any step fails.
 |---|---|
 | `longlife` | writes the long-life derates and limits from the installed kit's Liberty |
 | `rsr_channel-bench`, `otley_rsr-bench` | sign-off's lock, design and bench checks at each level |
-| `rsr_channel-mutants` | sign-off's mutants check of the partition |
+| `LEVEL-mutants` | sign-off's mutants check of each level |
 | `LEVEL-reset-state`, `reset-state-case` | the four-state reset check of each level, and its failure on a planted lost reset |
 | `LEVEL-synth` | synthesis, with the cell counts checked against the size setting and SLVT share |
 | `LEVEL-floorplan`, `LEVEL-place` | floorplan, scan swap, placement with timing repair and scan stitching |
@@ -68,6 +68,9 @@ any step fails.
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
 | `LEVEL-equiv` | equivalence of each placed netlist to its RTL |
+| `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
+| `LEVEL-design-report`, `design-report-case` | utilization, SLVT share, outline, channels, and skew and trunk layers where there is a tree, and the report's failure on a broken layout |
+| `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
 
 `make` alone builds every result through placement from the committed files,
 and `make signoff` runs the whole sign-off at both levels. Outside CI,
