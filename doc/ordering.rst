@@ -405,7 +405,7 @@ D-3 Completion identifiers
   | ``rsr_xbar_queue.v``  | 70-90       | input queue pops in order, credit           |
   |                       |             | registered from the pop                     |
   +-----------------------+-------------+---------------------------------------------+
-  | ``rsr_xbar_lane.v``   | 140         | a queue requests a port only while that     |
+  | ``rsr_xbar_lane.v``   | 154         | a queue requests a port only while that     |
   |                       |             | port has a mesh credit                      |
   +-----------------------+-------------+---------------------------------------------+
 

@@ -182,6 +182,15 @@ multiplexers. The crossbar replaces the 2-bit port number of each flit by the
 counter per lane and port, which counts up to 31 and is zero while ``link_up``
 is low.
 
+The arbiters, the grant registers and the credit counters stand in the middle
+of the crossbar strip, between rows 1 and 2, and each queue's request
+registers face them from the nearest edge of its row. The queue heads are
+gathered in two halves. The four queues of rows 0 and 1 are gathered near the
+boundary between those rows, the four of rows 2 and 3 near the boundary
+between rows 2 and 3, and each port register joins the two halves. A head
+thus crosses at most about one row before it is registered, in the same cycle
+as a single gather in the middle.
+
 3.4 Registers
 -------------
 
@@ -387,9 +396,9 @@ The width of the crossbar strip is set by its vertical wiring. Each of the
 eight input lanes presents a 380-bit queue head that any of the four ports may
 take. Carried the whole height of the strip, these heads put 3,040 wires across
 its middle. M3, M5 and M7 give 64 vertical tracks per micrometre, and at half of
-them in use the wires need about 95 um. Selecting among the inputs of the far
-rows before the wires cross the middle halves that to about 50 um. The strip is
-92 um wide.
+them in use the wires need about 95 um. Each half of the strip selects among
+its own four heads before the wires cross the middle (section 3.3), which halves
+that to about 50 um. The strip is 92 um wide.
 
 The west strip holds the dispatcher, whose eight queues of four 65-bit entries
 take about 2,100 flip-flops, and a buffer for each west pin. These fill about

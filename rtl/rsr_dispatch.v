@@ -121,26 +121,28 @@ module rsr_dispatch (
     // and both wires. Ready needs two free entries of five after this cycle:
     // one for a word now in flight at the pins and one for the next cycle.
     // The taken bit comes from the far end of the strip, so the count and
-    // the room are prepared for both of its values and it only selects.
-    reg  [2:0]  occupancy [0:7];
+    // the room are prepared for both of its values and it only selects. The
+    // count is a thermometer code, bit n set while more than n opens are
+    // counted, so that no adder carries the taken bit.
+    reg  [6:0]  occupancy [0:7];
     reg  [7:0]  room;
-    wire [23:0] occupancy_kept;
-    wire [23:0] occupancy_taken;
+    wire [55:0] occupancy_kept;
+    wire [55:0] occupancy_taken;
     wire [7:0]  room_kept;
     wire [7:0]  room_taken;
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_count
-            assign occupancy_kept[3*c +: 3]  = occupancy[c] + {2'b00, input_push[c]};
-            assign occupancy_taken[3*c +: 3] = occupancy_kept[3*c +: 3] - 3'd1;
-            assign room_kept[c]              = (occupancy_kept[3*c +: 3] <= 3'd3);
-            assign room_taken[c]             = (occupancy_taken[3*c +: 3] <= 3'd3);
+            assign occupancy_kept[7*c +: 7]  = input_push[c] ? {occupancy[c][5:0], 1'b1} : occupancy[c];
+            assign occupancy_taken[7*c +: 7] = {1'b0, occupancy_kept[7*c+1 +: 6]};
+            assign room_kept[c]              = !occupancy_kept[7*c + 3];
+            assign room_taken[c]             = !occupancy_kept[7*c + 4];
 
             always @(posedge clk) begin
                 if (!pin_reset_n) begin
-                    occupancy[c] <= 3'd0;
+                    occupancy[c] <= 7'd0;
                 end else begin
-                    occupancy[c] <= taken[c] ? occupancy_taken[3*c +: 3] : occupancy_kept[3*c +: 3];
+                    occupancy[c] <= taken[c] ? occupancy_taken[7*c +: 7] : occupancy_kept[7*c +: 7];
                 end
             end
 

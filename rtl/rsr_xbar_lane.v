@@ -85,36 +85,47 @@ module rsr_xbar_lane #(
     // Mesh credit counters
     // ------------------------------------------------------------------------
 
-    // The late send only selects among prepared counts.
-    reg  [19:0] credit_count;
+    // A flit sent at an edge is taken off the count one cycle later, from
+    // its own register, so the count never waits for the requests of the
+    // far rows. The mesh pulse comes from the port's row, so the count and
+    // the room are prepared for both of its values and it only selects.
+    // Only the available bit sees this cycle's send, in its last gate.
+    // While it lags, the count can reach 32.
+    reg  [23:0] credit_count;
+    reg  [3:0]  sent_q;
     reg  [3:0]  available;
     wire [3:0]  send;
-    reg  [19:0] count_up;
-    reg  [19:0] count_down;
-    reg  [19:0] count_sent;
-    reg  [19:0] count_held;
+    reg  [23:0] count_held;
+    reg  [23:0] count_raised;
+    reg  [23:0] count_next;
+    reg  [3:0]  two_left;
+    reg  [3:0]  one_left;
 
     always @(*) begin
         for (p = 0; p < 4; p = p + 1) begin
-            count_up[5*p +: 5]   = credit_count[5*p +: 5] + 5'd1;
-            count_down[5*p +: 5] = credit_count[5*p +: 5] - 5'd1;
-            count_sent[5*p +: 5] = credit_pulse[p] ? credit_count[5*p +: 5] : count_down[5*p +: 5];
-            count_held[5*p +: 5] = credit_pulse[p] ? count_up[5*p +: 5] : credit_count[5*p +: 5];
+            count_held[6*p +: 6]   = credit_count[6*p +: 6] - {5'd0, sent_q[p]};
+            count_raised[6*p +: 6] = count_held[6*p +: 6] + 6'd1;
+            count_next[6*p +: 6]   = credit_pulse[p] ? count_raised[6*p +: 6] : count_held[6*p +: 6];
+            two_left[p]            = credit_pulse[p] ? (count_held[6*p +: 6] != 6'd0) : (count_held[6*p +: 6] >= 6'd2);
+            one_left[p]            = credit_pulse[p] ? (count_held[6*p +: 6] == 6'd0) : (count_held[6*p +: 6] == 6'd1);
         end
     end
 
     always @(posedge clk) begin
         if (!middle_rst_n) begin
-            credit_count <= 20'd0;
+            credit_count <= 24'd0;
+            sent_q       <= 4'b0000;
             available    <= 4'b0000;
         end else begin
             for (p = 0; p < 4; p = p + 1) begin
                 if (!link_up[p]) begin
-                    credit_count[5*p +: 5] <= 5'd0;
+                    credit_count[6*p +: 6] <= 6'd0;
+                    sent_q[p]              <= 1'b0;
                     available[p]           <= 1'b0;
                 end else begin
-                    credit_count[5*p +: 5] <= send[p] ? count_sent[5*p +: 5] : count_held[5*p +: 5];
-                    available[p]           <= credit_pulse[p] || (|credit_count[5*p+1 +: 4]) || (credit_count[5*p] && !send[p]);
+                    credit_count[6*p +: 6] <= count_next[6*p +: 6];
+                    sent_q[p]              <= send[p];
+                    available[p]           <= two_left[p] || (one_left[p] && !send[p]);
                 end
             end
         end
@@ -185,24 +196,32 @@ module rsr_xbar_lane #(
     // ------------------------------------------------------------------------
 
     // The flit is an AND-OR of the granted queue heads, so it is 0 in any
-    // cycle without a grant. It is registered in the middle of the strip and
-    // again at the port's row, which keeps each wire under two rows.
-    reg [4*WIDTH-1:0] selected_flit;
+    // cycle without a grant. Each half of the strip gathers its own four
+    // queues at the boundary between its two rows, and the port register
+    // joins the two halves. A head then crosses one row at most before its
+    // register, where a single gather in the middle was up to two rows away.
+    reg [4*WIDTH-1:0] south_select;
+    reg [4*WIDTH-1:0] north_select;
     reg [11:0]        selected_channel;
 
     always @(*) begin
-        selected_flit    = {4*WIDTH{1'b0}};
+        south_select     = {4*WIDTH{1'b0}};
+        north_select     = {4*WIDTH{1'b0}};
         selected_channel = 12'd0;
         for (p = 0; p < 4; p = p + 1) begin
+            for (c = 0; c < 4; c = c + 1) begin
+                south_select[WIDTH*p +: WIDTH] = south_select[WIDTH*p +: WIDTH] | ({WIDTH{grant_q[8*p + c]}} & read_flit[WIDTH*c +: WIDTH]);
+                north_select[WIDTH*p +: WIDTH] = north_select[WIDTH*p +: WIDTH] | ({WIDTH{grant_q[8*p + c + 4]}} & read_flit[WIDTH*(c + 4) +: WIDTH]);
+            end
             for (c = 0; c < 8; c = c + 1) begin
-                selected_flit[WIDTH*p +: WIDTH] = selected_flit[WIDTH*p +: WIDTH] | ({WIDTH{grant_q[8*p + c]}} & read_flit[WIDTH*c +: WIDTH]);
-                selected_channel[3*p +: 3]      = selected_channel[3*p +: 3] | ({3{grant_q[8*p + c]}} & c[2:0]);
+                selected_channel[3*p +: 3] = selected_channel[3*p +: 3] | ({3{grant_q[8*p + c]}} & c[2:0]);
             end
         end
     end
 
     reg [3:0]         gather_valid;
-    reg [4*WIDTH-1:0] gather_flit;
+    reg [4*WIDTH-1:0] south_flit;
+    reg [4*WIDTH-1:0] north_flit;
     reg [11:0]        gather_channel;
 
     always @(posedge clk) begin
@@ -214,9 +233,12 @@ module rsr_xbar_lane #(
     end
 
     always @(posedge clk) begin
-        gather_flit    <= selected_flit;
+        south_flit     <= south_select;
+        north_flit     <= north_select;
         gather_channel <= selected_channel;
     end
+
+    wire [4*WIDTH-1:0] gather_flit = south_flit | north_flit;
 
     // ------------------------------------------------------------------------
     // Port registers

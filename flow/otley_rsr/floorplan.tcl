@@ -183,13 +183,17 @@ proc region_labels {rules stages passes} {
     # runs out to the gate and back, or once for each port. A gate that
     # drives a partition pin goes to its driver instead, because a row's
     # pins are reached from that row's own stage, not from the next stage
-    # down the configuration pipeline.
+    # down the configuration pipeline. A gate that the votes left to the
+    # placer and that a stage register drives is taken in the same way,
+    # because a mux between a stage register and its unit was otherwise
+    # placed by the stage, and its select ran out to it and back.
     for {set pass 0} {$pass < $passes} {incr pass} {
         set moved 0
-        dict for {inst region} $labels {
-            if {[dict exists $named $inst]} {
+        foreach inst [$block getInsts] {
+            if {[dict exists $named $inst] || [[$inst getMaster] isBlock]} {
                 continue
             }
+            set region [expr {[dict exists $labels $inst] ? [dict get $labels $inst] : ""}]
             set load_regions   {}
             set driver_regions {}
             set unlabelled     0
@@ -222,6 +226,17 @@ proc region_labels {rules stages passes} {
             }
             set load_regions   [lsort -unique $load_regions]
             set driver_regions [lsort -unique $driver_regions]
+            if {$region eq ""} {
+                set staged 0
+                foreach driver $driver_regions {
+                    if {$driver in $stages} {
+                        set staged 1
+                    }
+                }
+                if {!$staged || $partition_load} {
+                    continue
+                }
+            }
             set target $region
             if {$partition_load} {
                 if {[llength $driver_regions] == 1} {
@@ -331,18 +346,41 @@ lappend rules dispatch_input {^u_dispatch\.}
 
 # Crossbar, east strip: the input queues of channels 2r and 2r+1 at row r
 # beside column B's east edge, each port's output, credit and link
-# registers at row p beside its mesh pins, and the arbiters, grants, gather
-# registers and credit counters in the middle, between rows 1 and 2.
+# registers at row p beside its mesh pins, the gather registers of each half
+# at the boundary between its two rows, and the arbiters, grants and credit
+# counters in the middle, between rows 1 and 2.
 for {set row 0} {$row < 4} {incr row} {
     set y0 [expr {$row ? [row_bottom $row] - $partition_gap / 2.0 : $core_y0}]
     set y1 [expr {$row < 3 ? [row_bottom $row] + $partition_height + $partition_gap / 2.0 : $core_y1}]
-    dict set boxes queue_row$row [list $queue_x0 $y0 $queue_x1 $y1]
     dict set boxes port_row$row  [list $port_x0 $y0 $core_x1 $y1]
+
+    # A queue's request registers take the band of its row that faces the
+    # middle, because the arbitration, which is their whole load, stands
+    # there with about seven levels of logic behind their wires. Its
+    # occupancy goes with them, because the pop from the middle feeds both.
+    if {$row < 2} {
+        dict set boxes request_row$row [list $queue_x0 [expr {$y1 - $request_band}] $queue_x1 $y1]
+        set y1 [expr {$y1 - $request_band}]
+    } else {
+        dict set boxes request_row$row [list $queue_x0 $y0 $queue_x1 [expr {$y0 + $request_band}]]
+        set y0 [expr {$y0 + $request_band}]
+    }
+    dict set boxes queue_row$row [list $queue_x0 $y0 $queue_x1 $y1]
     lappend rules port_row$row "^u_xbar\\.(u_(req|dat)_lane\\.(g_output\\\[$row\\\]|credit_pulse\\\[$row\\\])|link_up_q\\\[$row\\\])"
     foreach channel [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+        lappend rules request_row$row "^u_xbar\\.u_(req|dat)_lane\\.g_queue\\\[$channel\\\]\\.u_queue\\.((head|second)_request_q|filled)"
         lappend rules queue_row$row "^u_xbar\\.u_(req|dat)_lane\\.g_queue\\\[$channel\\\]\\."
     }
     lappend rules queue_row$row "^u_xbar\\.row_reset_q\\\[$row\\\]"
+}
+# The north half's gather stands under the registers, at the south edge of
+# row 3, and the south half's at the mirror position.
+set gather_north [expr {[row_bottom 3] - $gather_height}]
+set gather_south [expr {2 * $dsp_y - [row_bottom 3]}]
+foreach half {south north} {
+    set y0 [set gather_$half]
+    dict set boxes gather_$half [list $queue_x1 $y0 $port_x0 [expr {$y0 + $gather_height}]]
+    lappend rules gather_$half "^u_xbar\\.u_(req|dat)_lane\\.${half}_flit"
 }
 dict set boxes crossbar_middle [list $queue_x1 [expr {$dsp_y - $partition_height / 2.0}] \
     $port_x0 [expr {$dsp_y + $partition_height / 2.0}]]

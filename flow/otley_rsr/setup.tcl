@@ -43,6 +43,8 @@ set macro_halo       1.0
 set queue_share      0.4
 set port_share       0.2
 set stage_height     40.0
+set gather_height    50.0
+set request_band     20.0
 set config_span      40.0
 set dispatch_band    30.0
 set scan_pin_span    24.0
