@@ -45,3 +45,5 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R09 | 3963006    | ``otley_rsr``  | placement | -59.5    | -0.57     | --     | 0        | --  | 420,079 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R10 | b8795b1    | ``otley_rsr``  | placement | -21.4    | -0.04     | --     | 0        | --  | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
