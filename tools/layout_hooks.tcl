@@ -20,3 +20,15 @@ proc set_repair_price {area_per_period close_reachable} {
 proc keep_repaired_logic {keep_logic close_reachable} {
     set_opt_config -keep_logic $keep_logic -close_reachable $close_reachable
 }
+
+# Setup, hold and limit repair on extracted parasitics, with routing and
+# extraction again after each round
+proc repair_extracted_timing {rules setup_margin hold_margin rounds} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
+
+# Opens, dead ends and rings in the routed metal
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
