@@ -11,13 +11,31 @@ rsr_channel_SDC     ?= constraints/rsr_channel.sdc
 otley_rsr_SDC       ?= constraints/otley_rsr.sdc
 
 # The partition's views come from its latest finished stage.
-rsr_channel_VIEWS_FROM ?= 2_place
+rsr_channel_VIEWS_FROM ?= 5_finish
 PARTITION_VIEWS        := $(LAYOUT_ROOT)/rsr_channel/views
 PARTITION_VIEW_FILES   := $(PARTITION_VIEWS)/rsr_channel.lef \
                           $(addprefix $(PARTITION_VIEWS)/rsr_channel_,slow.lib typical.lib fast.lib)
 
 FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl tools/layout_hooks.tcl
 FLOW_INPUTS  = $(LONGLIFE_DIR)/corners.tcl $(LONGLIFE_DIR)/longlife.sdc $(FLOW_LIB)
+BACK_INPUTS  = $(FLOW_INPUTS) flow/lib/backend.tcl
+
+# Kit views for the GDS merge
+PYTHON_EXE      ?= python3
+KIT_DIR         := $(FLOW_HOME)/platforms/asap7
+KIT_CELL_GDS    := $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LAYOUT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x34,$(KIT_DIR)/lef/$(macro).lef)
+
+# The kit ships its SRAMs without a layout. Their cells stay empty in the
+# GDS, and sign-off takes them as black boxes. Any other empty cell fails.
+EMPTY_CELLS := fakeram.*
+
+rsr_channel_GDS_LEFS  := $(KIT_LAYOUT_LEFS)
+otley_rsr_GDS_LEFS    := $(KIT_LAYOUT_LEFS) $(PARTITION_VIEWS)/rsr_channel.lef
+rsr_channel_GDS_CELLS := $(KIT_CELL_GDS)
+otley_rsr_GDS_CELLS   := $(KIT_CELL_GDS) $(LAYOUT_ROOT)/rsr_channel/final.gds
 
 # $(call layout_env,LEVEL)
 layout_env = LEVEL=$(1) LAYOUT_DIR=$($(1)_LAYOUT) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
@@ -41,11 +59,38 @@ $$($(1)_LAYOUT)/2_place.odb: $$($(1)_LAYOUT)/1_floorplan.odb $$($(1)_SDC) $$(FLO
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/place.tcl,$$(@D)/2_place.log)
 	sed -n '/GRT-0096/,/^Total/p' $$(@D)/2_place.log >> $$(@D)/2_place.rpt
 
+$$($(1)_LAYOUT)/3_cts.odb: $$($(1)_LAYOUT)/2_place.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/cts.tcl
+	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/cts.tcl,$$(@D)/3_cts.log)
+
+$$($(1)_LAYOUT)/4_route.odb: $$($(1)_LAYOUT)/3_cts.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/route.tcl
+	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/route.tcl,$$(@D)/4_route.log)
+	sed -n '/GRT-0096/,/^Total/p' $$(@D)/4_route.log >> $$(@D)/4_route.rpt
+
+$$($(1)_LAYOUT)/5_finish.odb: $$($(1)_LAYOUT)/4_route.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/finish.tcl
+	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/finish.tcl,$$(@D)/5_finish.log)
+
 $$($(1)_LAYOUT)/1_floorplan.def: $$($(1)_LAYOUT)/1_floorplan.odb ;
 $$($(1)_LAYOUT)/2_place.def: $$($(1)_LAYOUT)/2_place.odb ;
+$$($(1)_LAYOUT)/3_cts.def: $$($(1)_LAYOUT)/3_cts.odb ;
+$$($(1)_LAYOUT)/4_route.def: $$($(1)_LAYOUT)/4_route.odb ;
+$$($(1)_LAYOUT)/5_finish.def: $$($(1)_LAYOUT)/5_finish.odb ;
+$(LAYOUT_ROOT)/$(1)/final.def: $$($(1)_LAYOUT)/5_finish.odb ;
+
+$(LAYOUT_ROOT)/$(1)/final.gds: $(LAYOUT_ROOT)/$(1)/final.def scripts/merge_gds.py $$($(1)_GDS_CELLS)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $$< --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --lefs "$$($(1)_GDS_LEFS)" --cells "$$($(1)_GDS_CELLS)" --allow-empty '$(EMPTY_CELLS)' \
+	    --out $$@ > $$(@D)/final_gds.log 2>&1 || { tail -n 20 $$(@D)/final_gds.log; rm -f $$@; exit 1; }
+	tail -n 3 $$(@D)/final_gds.log
 
 $(1)-floorplan: $$($(1)_LAYOUT)/1_floorplan.odb
 $(1)-place: $$($(1)_LAYOUT)/2_place.odb
+$(1)-cts: $$($(1)_LAYOUT)/3_cts.odb
+$(1)-route: $$($(1)_LAYOUT)/4_route.odb
+$(1)-finish: $$($(1)_LAYOUT)/5_finish.odb
+$(1)-gds: $(LAYOUT_ROOT)/$(1)/final.gds
 
 $(1)-picture: $$($(1)_LAYOUT)/2_place.def
 	LEVEL=$(1) STAGE_DEF=$$< PICTURE=$$($(1)_LAYOUT)/2_place.png PARTITION_VIEWS=$(PARTITION_VIEWS) \
@@ -62,7 +107,7 @@ $(1)-check: $$($(1)_LAYOUT)/1_floorplan.def $$($(1)_LAYOUT)/2_place.def
 	    tail -1 $$($(1)_LAYOUT)/check_$$$$stage.log; \
 	done
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-picture $(1)-check
 endef
 
 $(eval $(call layout_level,rsr_channel))

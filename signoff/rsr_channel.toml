@@ -6,6 +6,12 @@
 include = "signoff/rsr_channel.limits.toml"
 design  = "designs/rsr_channel.json"
 
+# The partition places about 150,000 cells, where the checks' own time-outs
+# are set for far smaller blocks.
+patience = 3
+
+# The router's database cannot be read by the open tools, so the layout is
+# given as its final DEF.
 [files]
 synth = "build/rsr_channel/synth/netlist.v"
 def   = "build/rsr_channel/final.def"

@@ -89,3 +89,46 @@ set thru_climb_reach 100.0
 set thru_layers      M5-M6
 set port_reach       5.0
 set lane_strip       25.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree takes large SLVT buffers. Every stage of it is derated apart on
+# the two sides of a path, so insertion delay costs slack one for six. SLVT
+# took the tree from about 430 to 370 ps, at under 2% of the cells.
+set clock_port        clk
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_cluster     48
+set clock_wire_layer  M5
+set clock_max_skew    60.0
+set port_clock_window 30.0
+set macro_clock_pin   clk
+set test_controls     {scan_en test_mode}
+set hold_modes        {func shift}
+set hold_margin       6.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0}
+set extraction_rules  $platform_dir/rcx_patterns.rules
+
+# Each round of repair on extracted wires routes the changed nets again,
+# which took the detailed router half an hour to settle at this size, so
+# none is run until the placed timing is closer.
+set extracted_rounds  0
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill goes in after routing, so plain fillers are used. Decap cells carry
+# M1 that can break spacing to the wires already in place. Every flavour is
+# listed, because a gap takes the filler of its neighbours' implant.
+set fill_cells        {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -8,14 +8,24 @@ source [file join $flow_dir rsr_channel setup.tcl]
 
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
+set stage  $::env(VIEWS_FROM)
 
-open_stage $::env(VIEWS_FROM)
+open_stage $stage
 read_kit_libs $macro_libs $corner
 
 # The views leave out the input drivers, whose delay the top counts itself.
+# A stage behind the tree counts the port budgets from its mean arrival.
 set ::sdc_views 1
-read_constraints
-estimate_parasitics -placement
+set spef [file join $layout_dir $stage.spef]
+if {[file exists $spef]} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} else {
+    read_constraints
+    estimate_parasitics -placement
+}
 
 if {$corner eq "SLOW"} {
     write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]

@@ -1,0 +1,420 @@
+# ============================================================================
+# backend.tcl
+# Clock tree, routing and finishing procedures
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+
+# A router that lacks one of these keeps the defaults below, and the layout
+# tool's own commands for them stand in tools/layout_hooks.tcl.
+proc repair_extracted_timing {rules setup_margin hold_margin rounds} {
+    puts "hooks: no timing repair on extracted parasitics, the routed design is kept as it is"
+}
+
+proc count_wiring_faults {} {
+    puts "hooks: no wiring check, the count of unrouted nets stands alone"
+    return 0
+}
+
+if {[file exists $hook_file]} {
+    source $hook_file
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one, in one
+# session. The macros have only a typical view, which serves both.
+proc read_corner_libs {macro_libs} {
+    source [file join $::env(LONGLIFE_DIR) corners.tcl]
+    define_corners slow fast
+    foreach lib [concat $SLOW_CELL_LIBS $macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $FAST_CELL_LIBS $macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# The port budgets count from the mean clock arrival once the tree stands,
+# so the constraints are read again with the tree marked as built.
+proc read_clocked_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+proc set_clock_wire {layer} {
+    set_wire_rc -clock -layer $layer
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Macro clock pins are taken off their nets before the tree is built, so the
+# tree builder does not put them on a tree of their own. The list of
+# instance and net names is returned for hang_macro_clocks.
+proc detach_macro_clocks {pin_name} {
+    set block    [ord::get_db_block]
+    set detached {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set term [$inst findITerm $pin_name]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            continue
+        }
+        lappend detached [list [$inst getName] [[$term getNet] getName]]
+        $term disconnect
+    }
+    puts "clock: [llength $detached] macro clock pins detached"
+    return $detached
+}
+
+proc is_register_clock {term} {
+    set master [[$term getInst] getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    set name [$master getName]
+    return [expr {[regexp {^(SDF|DFF)} $name] && [[$term getMTerm] getName] eq "CLK"}]
+}
+
+# Nets of the tree under a root net, found through buffers and inverters,
+# and through clock gates only if asked, so that a macro of the free tree
+# never lands on a gated branch.
+proc tree_nets {root {through_gates 0}} {
+    set pattern [expr {$through_gates ? {^(BUF|CKINV|INV|ICG)} : {^(BUF|CKINV|INV)}}]
+    set nets  [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isOutputSignal] || ![regexp $pattern [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $nets} {
+                    lappend nets  [$out getNet]
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc term_centre {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro clock pin joins the nearest leaf net under its old net, so it
+# is clocked with the registers around it rather than ahead of them.
+proc hang_macro_clocks {detached pin_name} {
+    set block [ord::get_db_block]
+    foreach pair $detached {
+        lassign $pair inst_name net_name
+        set term [[$block findInst $inst_name] findITerm $pin_name]
+        lassign [term_centre $term] x y
+        set best     "NULL"
+        set distance 0
+        foreach net [tree_nets [$block findNet $net_name]] {
+            set driver "NULL"
+            set leaf   0
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    set driver $load
+                } elseif {[is_register_clock $load]} {
+                    set leaf 1
+                }
+            }
+            if {!$leaf || $driver eq "NULL"} {
+                continue
+            }
+            lassign [term_centre $driver] driver_x driver_y
+            set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "NULL" || $span < $distance} {
+                set best     $net
+                set distance $span
+            }
+        }
+        if {$best eq "NULL"} {
+            error "no register leaf under $net_name for $inst_name"
+        }
+        $term connect $best
+        puts [format "clock: %s on %s, driver %.1f um away" $inst_name [$best getName] [microns $distance]]
+    }
+}
+
+# Trunk nets are those of the tree that drive no register or macro clock
+# pin directly. The leaf nets keep the signal layers.
+proc trunk_nets {clock_port} {
+    set block [ord::get_db_block]
+    set trunk {}
+    foreach net [tree_nets [[$block findBTerm $clock_port] getNet] 1] {
+        set leaf 0
+        foreach term [$net getITerms] {
+            if {[is_register_clock $term] || [[[$term getInst] getMaster] isBlock]} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            lappend trunk [$net getName]
+        }
+    }
+    return $trunk
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Both modes hold the test controls by case analysis, so no repair ever sees
+# their nets. The analysis is lifted for one design repair, which builds
+# their buffer trees, and the constraints are read again afterwards.
+proc buffer_test_controls {ports} {
+    foreach port $ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design
+    foreach port $ports {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        puts "test: $port drives [llength [$net getITerms]] pins after the repair"
+    }
+}
+
+# The constraints hold one mode at a time. Each read starts from the
+# environment's mode, because a mode left in the session would win.
+proc read_mode_constraints {mode} {
+    unset -nocomplain ::sdc_mode
+    set ::env(SIGNOFF_MODE) $mode
+    read_clocked_constraints
+    unset ::env(SIGNOFF_MODE)
+    unset -nocomplain ::sdc_mode
+}
+
+# Hold is repaired in each mode, so that the shift paths into the scan
+# inputs get their delay as well as the functional ones. The session ends
+# in the first mode.
+proc repair_hold_by_mode {modes margin} {
+    foreach mode $modes {
+        read_mode_constraints $mode
+        repair_timing -hold -hold_margin $margin
+    }
+    read_mode_constraints [lindex $modes 0]
+}
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+proc register_clock_pins {} {
+    return [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+}
+
+proc macro_clock_pins {pin_name} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [$inst getName]/$pin_name]
+        }
+    }
+    return $pins
+}
+
+proc arrival_figures {pins} {
+    set low   1e9
+    set high  -1e9
+    set sum   0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        set low  [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        set sum  [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        return [list 0 0.0 0.0 0.0]
+    }
+    return [list $count $low [expr {$sum / $count}] $high]
+}
+
+proc is_register_cell {cell} {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    return [expr {![$master isBlock] && [regexp {^(SDF|DFF)} [$master getName]]}]
+}
+
+# Clock pins of the registers that capture from an input or launch to an
+# output, the clock and test ports aside
+proc port_register_pins {skip_ports} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $skip_ports} {
+            lappend inputs $port
+        }
+    }
+    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                      [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set pins  {}
+    set names {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name eq "" || $name in $names || ![is_register_cell $cell]} {
+            continue
+        }
+        lappend names $name
+        lappend pins [get_pins -of_objects $cell -filter "is_clock"]
+    }
+    return $pins
+}
+
+# Insertion delay at the registers and macros, the spread of the registers,
+# and the port registers that lie outside the window around the mean of
+# all registers or around their own mean
+proc report_clock_figures {path macro_pin skip_ports window} {
+    set channel [open $path w]
+    puts $channel [format "%-16s %8s %10s %10s %10s" pins count min_ps mean_ps max_ps]
+    lassign [arrival_figures [register_clock_pins]] count low mean high
+    puts $channel [format "%-16s %8d %10.1f %10.1f %10.1f" registers $count $low $mean $high]
+    set macro_figures [arrival_figures [macro_clock_pins $macro_pin]]
+    puts $channel [format "%-16s %8d %10.1f %10.1f %10.1f" macros {*}$macro_figures]
+    set port_pins [port_register_pins $skip_ports]
+    lassign [arrival_figures $port_pins] port_count port_low port_mean port_high
+    puts $channel [format "%-16s %8d %10.1f %10.1f %10.1f" "port registers" $port_count $port_low $port_mean $port_high]
+
+    set off_own 0
+    set off_all 0
+    foreach pin $port_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival - $port_mean) > $window} {
+            incr off_own
+        }
+        if {abs($arrival - $mean) > $window} {
+            incr off_all
+        }
+    }
+    puts $channel ""
+    puts $channel [format "%-44s %8.1f" "register spread (ps)" [expr {$high - $low}]]
+    puts $channel [format "%-44s %8d" "port registers over $window ps from their mean" $off_own]
+    puts $channel [format "%-44s %8d" "port registers over $window ps from the mean" $off_all]
+    close $channel
+    report_clock_skew -digits 1 >> $path
+    puts "clock: registers $low / [format %.1f $mean] / $high ps, port registers $port_low / [format %.1f $port_mean] / $port_high ps"
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signal nets that placement planned by hand carry dont_touch
+proc planned_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Wire length of the trunk nets by layer, from the routed wires. A segment
+# ends half a width past its end points, so its length is the long side of
+# its rectangle less the short one.
+proc trunk_length_by_layer {nets} {
+    set block   [ord::get_db_block]
+    set lengths [dict create]
+    set shapes  [odb::dbWireShapeItr]
+    set shape   [odb::dbShape]
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            set box   [$shape getBox]
+            set long  [expr {abs([$box dx] - [$box dy])}]
+            if {![dict exists $lengths $layer]} {
+                dict set lengths $layer 0.0
+            }
+            dict set lengths $layer [expr {[dict get $lengths $layer] + [microns $long]}]
+        }
+    }
+    return $lengths
+}
+
+proc report_trunk_layers {path clock_port} {
+    set nets [trunk_nets $clock_port]
+    set channel [open $path w]
+    puts $channel [format "%-8s %12s" layer trunk_um]
+    dict for {layer length} [trunk_length_by_layer $nets] {
+        puts $channel [format "%-8s %12.1f" $layer $length]
+    }
+    puts $channel [format "%-8s %12d" nets [llength $nets]]
+    close $channel
+}
+
+proc report_global_timing {path title} {
+    set channel [open $path w]
+    puts $channel "$title"
+    close $channel
+    report_worst_slack -max -digits 1 >> $path
+    report_tns -digits 1 >> $path
+    report_worst_slack -min -digits 1 >> $path
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+}
+
+proc drc_count {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path r]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc report_route_figures {path drc_report} {
+    set channel [open $path a]
+    if {$drc_report ne ""} {
+        puts $channel [format "%-18s %s" router_drc [drc_count $drc_report]]
+    }
+    puts $channel [format "%-18s %s" unrouted_nets [unrouted_nets]]
+    puts $channel [format "%-18s %s" wiring_faults [count_wiring_faults]]
+    close $channel
+    report_worst_slack -min -digits 1 >> $path
+}
