@@ -140,5 +140,9 @@ CI_TOP       := otley_rsr-synth otley_rsr-floorplan otley_rsr-place \
                 otley_rsr-check otley_rsr-equiv otley_rsr-scan-shift otley_rsr-design-report \
                 otley_rsr-early
 
+# CI places the top on the partition's views from placement, because the
+# partition's clock tree and routing take about an hour.
+CI_SETTINGS  := rsr_channel_VIEWS_FROM=2_place
+
 ci:
-	MAKE="$(MAKE)" scripts/ci.sh $(CI_FIRST) -- $(CI_VERIFY) -- $(CI_PARTITION) -- $(CI_HANDOFF) -- $(CI_TOP)
+	MAKE="$(MAKE) $(CI_SETTINGS)" scripts/ci.sh $(CI_FIRST) -- $(CI_VERIFY) -- $(CI_PARTITION) -- $(CI_HANDOFF) -- $(CI_TOP)
