@@ -116,10 +116,20 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
 bench: $(foreach level,$(LEVELS),$(level)-bench)
 
-# The partition is signed off whole before the top that holds it
-signoff: all
-	signoff run signoff/rsr_channel.toml -j $(THREADS)
-	signoff run signoff/otley_rsr.toml -j $(THREADS)
+# The partition is signed off whole before the top that holds it. Both
+# levels are built to GDS first, and the project's own checks follow on the
+# final layouts. Every part runs whatever failed before it.
+signoff: longlife rsr_channel-gds otley_rsr-gds
+	@status=0; \
+	signoff run signoff/rsr_channel.toml -j $(THREADS) --out build/signoff/rsr_channel || status=1; \
+	signoff run signoff/otley_rsr.toml -j $(THREADS) --out build/signoff/otley_rsr || status=1; \
+	for check in flat-timing rsr_channel-scan-shift otley_rsr-scan-shift \
+	             rsr_channel-design-report otley_rsr-design-report; do \
+	    $(MAKE) --no-print-directory $$check LAST_STAGE=finish \
+	        rsr_channel_LAST_DEF=build/rsr_channel/final.def otley_rsr_LAST_DEF=build/otley_rsr/final.def \
+	        || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

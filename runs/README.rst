@@ -47,3 +47,7 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R10 | b8795b1    | ``otley_rsr``  | placement | -21.4    | -0.04     | --     | 0        | --  | 420,079 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R11 | 603c769,   | ``rsr_channel``| finished  | -252.1   | -145.9    | -1.9   | 14       | 4   | 38,388 die  |
+|     | stages of  |                | and GDS   |          |           |        |          |     |             |
+|     | e45f0c0    |                |           |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

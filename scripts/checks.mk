@@ -176,3 +176,32 @@ design-report-case: longlife $(rsr_channel_LAYOUT)/2_place.def
 	grep -q "^FAIL clock trunk M3" build/rsr_channel/report/case.log
 
 .PHONY: design-report-case
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top's netlist with each partition's netlist and parasitics, from both
+# levels' whole sign-off runs, at both corners in both modes. A miss fails
+# unless signoff/pending lists its key.
+FLAT_TOP_OUT       ?= build/signoff/otley_rsr
+FLAT_PARTITION_OUT ?= build/signoff/rsr_channel
+
+flat-timing: longlife scripts/flat_timing.tcl
+	@mkdir -p build/flat_timing
+	@status=0; \
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        TOP_OUT=$(FLAT_TOP_OUT) PARTITION_OUT=$(FLAT_PARTITION_OUT) CORNER=$$corner MODE=$$mode \
+	        REPORT=build/flat_timing/$$corner-$$mode.txt LONGLIFE_DIR=$(LONGLIFE_DIR) \
+	            $(call layout_run,scripts/flat_timing.tcl,build/flat_timing/$$corner-$$mode.log) \
+	            || { tail -n 5 build/flat_timing/$$corner-$$mode.log; status=1; continue; }; \
+	        cat build/flat_timing/$$corner-$$mode.txt; \
+	    done; \
+	done; \
+	for key in $$(grep -h "^FAIL" build/flat_timing/*.txt 2>/dev/null | awk '{print $$2}'); do \
+	    grep -q "^$$key " signoff/pending || { echo "FAIL $$key is not in signoff/pending"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: flat-timing
