@@ -113,6 +113,10 @@ endef
 $(eval $(call layout_level,rsr_channel))
 $(eval $(call layout_level,otley_rsr,$(PARTITION_VIEW_FILES)))
 
+# The top's back-end stages also read its own procedures.
+$(otley_rsr_LAYOUT)/3_cts.odb $(otley_rsr_LAYOUT)/4_route.odb $(otley_rsr_LAYOUT)/5_finish.odb: \
+        flow/otley_rsr/backend.tcl
+
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------

@@ -9,6 +9,8 @@ design  = "designs/otley_rsr.json"
 # Reading the whole top through the mutation front end takes over 15 minutes.
 patience = 4
 
+# The router's database cannot be read by the open tools, so the layout is
+# given as its final DEF, written before extraction.
 [files]
 synth = "build/otley_rsr/synth/netlist.v"
 def   = "build/otley_rsr/final.def"

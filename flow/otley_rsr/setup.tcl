@@ -87,3 +87,48 @@ set sync_first_stage *stage1*
 set slvt_share       0.25
 set place_density    0.60
 set area_price       10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder adds the max_clock_tree_path of the partition's timing
+# view to the arrival at each clk pin, so the top's registers are balanced
+# to the partition's own registers. Clusters of 48 sinks left 64 ps at the
+# registers against the 40 ps clock limit, and clusters of 16 left 24 ps.
+# The skew limit is set well under the 120 ps across the block, because the
+# scan ends count as port registers and lie all over the top. At 60 ps, 12
+# of them were more than 30 ps from the mean of the port registers.
+set clock_ports       {clk fab_clk}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_cluster     16
+set clock_diameter    30.0
+set clock_wire_layer  M6
+set clock_max_skew    40.0
+set port_clock_window 30.0
+set partition_clock   clk
+set partition_pin     clk
+set test_controls     {scan_en test_mode}
+set hold_modes        {func shift}
+set hold_margin       6.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0 M7 0.0}
+set extraction_rules  $platform_dir/rcx_patterns.rules
+set extracted_rounds  0
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Gaps between cells of one threshold flavour take fill of that flavour, so
+# fill from the R cells alone stops at the first gap among LVT cells
+# (DPL-0050).
+set fill_cells        {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

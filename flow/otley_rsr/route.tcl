@@ -1,0 +1,52 @@
+# ============================================================================
+# route.tcl
+# Top-level global and detailed routing
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. lib common.tcl]
+source [file join $flow_dir lib backend.tcl]
+source [file join $flow_dir otley_rsr setup.tcl]
+source [file join $flow_dir otley_rsr backend.tcl]
+
+open_stage 3_cts
+read_top_corner_libs $partition_views $partition
+read_clocked_constraints
+set_clock_wire $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers
+foreach port $clock_ports {
+    keep_nets_on_layers [get_nets [trunk_nets $port]] $clock_layers
+}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_report_file [file join $layout_dir 4_route.congestion.rpt]
+estimate_parasitics -global_routing
+report_global_timing [file join $layout_dir 4_route.global.rpt] "global route"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF has no antenna rules and its library no diode,
+# so the check is kept for the record and nothing can be repaired.
+set antenna_nets [check_antennas]
+puts "antennas: $antenna_nets nets in violation"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set drc_report [file join $layout_dir 4_route.drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+
+save_stage 4_route
+report_stage 4_route
+report_route_figures [file join $layout_dir 4_route.rpt] $drc_report
+foreach port $clock_ports {
+    report_trunk_layers [file join $layout_dir 4_route.trunk_$port.rpt] $port
+}
