@@ -51,3 +51,7 @@ folder that gives its cause, fix and report lines.
 |     | stages of  |                | and GDS   |          |           |        |          |     |             |
 |     | e45f0c0    |                |           |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R12 | 2cb2ee9,   | ``otley_rsr``  | finished  | -368.3   | -331.4    | -3.0   | 0        | 0   | 420,079 die |
+|     | stages of  |                |           |          |           |        |          |     |             |
+|     | d86ea97    |                |           |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
