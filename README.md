@@ -29,9 +29,10 @@ dispatcher, the crossbar and the registers.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-The top placed in run R08 (commit 971c52a) is shown below, with its two
-columns of four partitions, the west strip and the crossbar strip. The
-partition's own picture is doc/images/rsr_channel_place.png.
+The top placed at commit 9551592 (run R10's layout) is shown below, with its
+two columns of four partitions, the west strip and the crossbar strip. The
+partition's routed layout of run R11 is doc/images/rsr_channel_route.png, and
+its placement of run R08 doc/images/rsr_channel_place.png.
 
 ![otley_rsr placed](doc/images/otley_rsr_place.png)
 
@@ -72,64 +73,76 @@ any step fails.
 | `LEVEL-design-report`, `design-report-case` | utilization, SLVT share, outline, channels, and skew and trunk layers where there is a tree, and the report's failure on a broken layout |
 | `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
 
-`make` alone builds every result through placement from the committed files,
-and `make signoff` runs the whole sign-off at both levels. Outside CI,
-`make otley_rsr-mutants` runs the top's mutants check, `make LEVEL-picture` the
-pictures, and `make model` the protocol models. `make LEVEL-scan-shift`
-simulates a scan shift through every chain of the placed netlist,
-`make LEVEL-coverage` runs sign-off's coverage check and lists each RTL file's
-figures, and `make LEVEL-design-report` reports utilization, the SLVT share,
-the outline, the channels between partitions and, once the database has a
-clock tree, skew and trunk wire length by layer. `scan-shift-case`,
-`coverage-files-case` and `design-report-case` run these checks on a broken
-input and pass only when the checks fail. The build folder is
-`build/`; a stage is redone when the content of its inputs changes.
+`make` alone builds every result through placement from the committed
+files. `make LEVEL-cts`, `LEVEL-route`, `LEVEL-finish` and `LEVEL-gds` take a
+level through its clock tree, routing, fill and GDS; the top's stages read
+the partition's views from its finished layout. `make signoff` builds both
+levels to GDS, runs the whole sign-off of each, and then the flat timing,
+scan shift and design report checks on the final layouts. `make model` runs
+the protocol models and `make LEVEL-picture` the pictures. The build folder is
+`build/`. Synthesis is redone when the content of its inputs changes, and a
+layout stage when an input is newer than its database.
 
 ## Targets and results
 
 The table below sets each target against the latest measured figure. Layout
-figures are from run R08, commit 971c52a placed from a clean clone with 4
-threads, at the slow corner with the long-life derates and the scan
-flip-flops in. Bench figures are from the same commit.
+figures at placement are from commit 9551592, placed by CI's steps from a
+clean clone with 4 threads (runs R09 and R10 give the changes), at the slow
+corner with the long-life derates and the scan flip-flops in. Bench
+figures are from the same run. The figures after the clock tree and routing
+are from the partition's first back-end pass (run R11, the RTL of 603c769),
+since the current RTL has not yet been routed.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -53.6 ps, TNS -1.58 ns | WNS -114.4 ps, TNS -2.87 ns | open |
-| global-route overflow | 0 | 0 | 0 | met |
-| SLVT share | at most 25% of cells | 13.4% | 19.0% | met |
-| partition utilization | 62% at the floorplan | 76.5% placed | -- | met at the floorplan |
+| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS +3.0 ps, TNS 0 | WNS -21.4 ps, TNS -0.04 ns | met |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -236.6 ps at the slow corner (R11) | not routed | open |
+| global-route overflow | 0 | 0 placed; 14 routed (R11) | 0 placed | open when routed |
+| router DRC | 0 | 4 (R11, M4 spacing between abutting SRAMs) | -- | open |
+| clock skew | 60 ps in a partition, 120 ps across the block | 78.8 ps (R11) | -- | open |
+| SLVT share | at most 25% of cells | 15.6% | 23.1% | met |
+| partition utilization | 62% at the floorplan | 62.0% at the floorplan, 76.7% placed | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
-| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | about 85,000 | 52,058 | bars met, estimates missed |
-| placed cells, block | about 325,000 | 148,453 each | 140,684 | missed: about 1.33 million |
-| burst acceptance | at least 990 beats per 1,000 cycles | 993 at the committed seed; 965 to 1,000 over seeds 1 to 40, 13 below 990 (at 2f78523) | -- | met at the committed seed only |
+| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 85,344 | 56,721 | bars met, estimates missed |
+| placed cells, block | about 325,000 | 154,798 each | 146,550 | missed: about 1.38 million |
+| burst acceptance | at least 990 beats per 1,000 cycles | 993 at the committed seed; 965 to 1,000 over seeds 1 to 40, 13 below 990 | -- | met at the committed seed only |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
 | benches | every run passes | 7 of 7 | 7 of 7 | met |
-| mutants | 26 of 30 and 14 of 20 | passed (in CI) | 24 of 30 and 18 of 20 at 2f78523 (not in CI) | open at the top |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | 27 of 30 and 18 of 20 (at 603c769) | met |
+| coverage | 90% of lines and branches | 100% and 99.6% | 99.5% and 99.0% (at 603c769) | met |
 
-Run R07 (commit 2f78523) gave -113.1 ps in the partition and -66.8 ps at the
-top. R08 moved the reservation read and the lane registers in the
-partition, and the top, whose RTL and flow did not change, lost 48 ps on
-configuration paths whose row registers were placed far from the
-partitions' pins. Results move by about 30 ps between placements of nearly
-the same design.
+The partition's placed figure is one sample of a placement that moves by
+about 30 ps between runs of nearly the same design, and two variants of the
+same RTL work placed at -112 and -116 ps on a path that the final change
+removed (run R09). The top's worst path is the DAT valid of `u_chan0` into
+its crossbar queue (run R10).
 
 ## Verification
 
 - Both benches are self-checking against a reference model and a scoreboard
-  of the ordering rules, seven runs each, about 17 s of simulation in all.
-- The partition's mutants check runs in CI. The top's takes about 44 minutes
-  and ran by hand at commit 2f78523: 24 of 30 caught, against a bar of 26.
-- Coverage was last measured before the reorder-word check: partition 100% of
-  lines and branches, top 99.5% of lines and 99.1% of branches.
+  of the ordering rules, seven runs each. The top's error, open and
+  interleave runs reach all eight channels.
+- Both levels' mutants checks run in CI. The partition caught 28 of 30 and
+  18 of 20, and the top 27 of 30 and 18 of 20 at commit 603c769, against
+  bars of 26 and 14.
+- Coverage runs in CI with each RTL file's figures. At commit 603c769 the
+  partition reached 100% of lines and 99.6% of branches and the top 99.5%
+  and 99.0%, with no exclusion.
 - A four-state reset check at each level keeps every control output known
   from the seventh cycle of reset on, and fails on a planted lost reset.
+- A scan shift through every chain of each placed netlist (4 chains in the
+  partition, 33 at the top with each partition's netlist) returns each
+  pattern after exactly the chain's length, in zero-delay simulation. No
+  netlist after the clock tree has been simulated.
 - The protocol models (`make model`, outside CI, needs the apt package rumur)
   pass their three runs and find all eight counterexamples on replay.
 - CI proves the placed netlist of each level equal to its RTL, with scan
-  held off, in about a minute each (the placements of runs R07 and R08). The partition's proof takes three x values of its reference,
-  on paths that the RTL never takes, as don't-care; the tools README (section 5) says
-  what a pass claims.
+  held off, in about a minute each. The partition's proof takes three x
+  values of its reference, on paths that the RTL never takes, as
+  don't-care; the tools README (section 5) says what a pass claims.
+- The flat timing check across the hierarchy (`make flat-timing`) needs both
+  levels' whole sign-off runs and has not run.
 
 ## Sizing parameter
 
@@ -145,29 +158,39 @@ pipeline registers.
 
 ## Closed and open
 
-Closed: the specification, interface specification, ordering rules and
-design review; the protocol models; the full RTL at size with its SRAM,
-clock-gate and synchronizer wrappers; both benches with the review and model
-cases and the partition's mutants; the constraints of both modes and the
+This state is that of the README's commit. Closed: the specification,
+interface specification, ordering rules and design review; the protocol
+models; the full RTL at size with its SRAM, clock-gate and synchronizer
+wrappers; both benches with the review and model cases, and both levels'
+mutants checks and coverage; the constraints of both modes and the
 long-life set-up; the flow through placement at both levels with scan swap
-and stitching and no overflow; sign-off's early checks on both placed
-levels; the equivalence of both placed netlists to their RTL; the floorplan
-check and the four-state reset check, each with a case that must fail.
+and stitching, no overflow, and placed timing within about 5% of the period
+(+3.0 ps and -21.4 ps); sign-off's early checks on both placed levels; the
+equivalence of both placed netlists to their RTL; the floorplan, scan shift,
+design report and four-state reset checks, each with a case that must fail.
 
 Open:
 
-- Placed timing misses the period by 54 ps in the partition and 114 ps at
-  the top (run R08). The partition met it alone in R06c (+10 ps), and
-  results move by about 30 ps between placements.
+- The back end has had one pass at each level (runs R11 and R12), on
+  earlier RTL. The partition routes with 4 DRC markers and an overflow of
+  14 and misses setup by 237 ps in sign-off, on a tree of about 390 ps
+  whose hold repair added 14,261 buffers. Its skew is 78.8 ps against 60,
+  664 um of its trunk lies off M5 and M6, and 2,297 pins miss the
+  transition limit. The top routes clean but misses setup by 368 ps, as its
+  port paths carry the derates on 640 to 735 ps of latency.
+- The partition's whole sign-off ran on run R11's layout: lock, size,
+  structure, design, placement, grid, LVS, equivalence, crossings,
+  parasitics, corners, coverage, power and bench pass, and slack and
+  electrical fail. The top has no whole sign-off run, its GDS is not merged,
+  and the flat timing check has not run.
+- CI stops at placement at both levels.
 - The burst acceptance goal is met at the committed seed only.
-- The top's mutants check catches 24 of 30 against 26.
 - The design is 2.3 times its cell estimate in the partition, and places
   about four times the cells that the requirements give for the block.
 - Review findings DR-22 (parked records take staging slots) and DR-28
   (records are parked in staging slots, not in the reorder table that the
   requirements name) are open.
-- Clock trees, routing, GDS and the whole sign-off have not been run. RTL
-  freeze is not declared.
+- RTL freeze is not declared.
 - The locked limits give `fab_rst_n` no budget; the constraints and the
   sign-off configuration give it 0 to 625 ps against `fab_clk`.
 
