@@ -31,8 +31,8 @@ proc need_file {path} {
 
 source [need_file [file join $::env(LONGLIFE_DIR) corners.tcl]]
 switch $corner {
-    slow    { set cell_libs $SLOW_CELL_LIBS }
-    fast    { set cell_libs $FAST_CELL_LIBS }
+    slow    { set cell_libs $SLOW_CELL_LIBS; set spef_corner SS }
+    fast    { set cell_libs $FAST_CELL_LIBS; set spef_corner FF }
     default { error "flat timing: unknown corner $corner" }
 }
 foreach lib [concat $cell_libs $MACRO_LIBS] {
@@ -51,13 +51,13 @@ set sdc_mode $mode
 read_sdc [need_file constraints/otley_rsr.sdc]
 set_propagated_clock [all_clocks]
 
-read_spef [need_file [file join $top_out parasitics $corner.spef]]
+read_spef [need_file [file join $top_out parasitics $spef_corner.spef]]
 set partitions [get_cells -filter "ref_name == rsr_channel" *]
 if {[llength $partitions] != 8} {
     error "flat timing: [llength $partitions] partition instances, expected 8"
 }
 foreach partition $partitions {
-    read_spef -path [get_full_name $partition] [file join $part_out parasitics $corner.spef]
+    read_spef -path [get_full_name $partition] [need_file [file join $part_out parasitics $spef_corner.spef]]
 }
 
 # ----------------------------------------------------------------------------

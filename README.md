@@ -110,7 +110,7 @@ since the current RTL has not yet been routed.
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
 | benches | every run passes | 7 of 7 | 7 of 7 | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | 27 of 30 and 18 of 20 (at 603c769) | met |
-| coverage | 90% of lines and branches | 100% and 99.6% | 99.5% and 99.0% (at 603c769) | met |
+| coverage | 90% of lines and branches | 100% and 99.6% | 99.5% and 99.0% | met |
 
 The partition's placed figure is one sample of a placement that moves by
 about 30 ps between runs of nearly the same design, and two variants of the
@@ -126,7 +126,7 @@ its crossbar queue (run R10).
 - Both levels' mutants checks run in CI. The partition caught 28 of 30 and
   18 of 20, and the top 27 of 30 and 18 of 20 at commit 603c769, against
   bars of 26 and 14.
-- Coverage runs in CI with each RTL file's figures. At commit 603c769 the
+- Coverage runs in CI with each RTL file's figures. At commit 9551592 the
   partition reached 100% of lines and 99.6% of branches and the top 99.5%
   and 99.0%, with no exclusion.
 - A four-state reset check at each level keeps every control output known
