@@ -21,6 +21,12 @@ proc keep_repaired_logic {keep_logic close_reachable} {
     set_opt_config -keep_logic $keep_logic -close_reachable $close_reachable
 }
 
+# Upper bound on the wire length of one net, held by global and detailed
+# routing alike
+proc limit_net_length {net length} {
+    set_net_routing -max_length $length [get_nets $net]
+}
+
 # Setup, hold and limit repair on extracted parasitics, with routing and
 # extraction again after each round
 proc repair_extracted_timing {rules setup_margin hold_margin rounds} {
