@@ -18,6 +18,10 @@ proc count_wiring_faults {} {
     return 0
 }
 
+proc limit_net_length {net length} {
+    puts "hooks: no length limit on single nets, $net may take any detour"
+}
+
 if {[file exists $hook_file]} {
     source $hook_file
 }
@@ -54,6 +58,104 @@ proc set_clock_wire {layer} {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+
+# Sinks are halved across the longer side of their spread until each group
+# holds at most the given count.
+proc sink_groups {terms most} {
+    if {[llength $terms] <= $most} {
+        return [list $terms]
+    }
+    set points {}
+    foreach term $terms {
+        lassign [[$term getInst] getLocation] x y
+        lappend points [list $x $y $term]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+    set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    return [concat [sink_groups $low $most] [sink_groups $high $most]]
+}
+
+# A clock gate whose registers spread over most of the partition got a
+# subtree of its own seven levels deep, and the tree builder then padded
+# every free branch to match. Such a gate is copied, one copy for each
+# group of nearby sinks, so that every copy drives a short local tree. The
+# copies share the enable and test enable nets of the gate.
+proc split_clock_gates {most} {
+    set block  [ord::get_db_block]
+    set gates  0
+    set copies 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match ICG* [$master getName]]} {
+            continue
+        }
+        set net   [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend sinks $term
+            }
+        }
+        if {[llength $sinks] <= $most} {
+            continue
+        }
+        incr gates
+        set index 0
+        foreach group [sink_groups $sinks $most] {
+            set sum_x 0
+            set sum_y 0
+            foreach term $group {
+                lassign [[$term getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            if {$index == 0} {
+                $inst setLocation $x $y
+                incr index
+                continue
+            }
+            set copy [odb::dbInst_create $block $master "[$inst getName]_part$index"]
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                    [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+                }
+            }
+            set part [odb::dbNet_create $block "[$net getName]_part$index"]
+            [$copy findITerm GCLK] connect $part
+            foreach term $group {
+                $term disconnect
+                $term connect $part
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr index
+            incr copies
+        }
+    }
+    puts "clock: $gates clock gates over $most sinks, $copies copies added"
+}
+
+# Every clock gate of a smaller size takes the given master, which has the
+# same pins.
+proc size_clock_gates {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set count  0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name] && $name ne $master_name} {
+            $inst swapMaster $master
+            incr count
+        }
+    }
+    puts "clock: $count clock gates sized to $master_name"
+}
 
 # Macro clock pins are taken off their nets before the tree is built, so the
 # tree builder does not put them on a tree of their own. The list of
@@ -204,10 +306,14 @@ proc read_mode_constraints {mode} {
 
 # Hold is repaired in each mode, so that the shift paths into the scan
 # inputs get their delay as well as the functional ones. The session ends
-# in the first mode.
-proc repair_hold_by_mode {modes margin} {
+# in the first mode. Delay cells that the other repairs may not use can be
+# freed for hold alone. Each read of the constraints bars them again.
+proc repair_hold_by_mode {modes margin {hold_cells {}}} {
     foreach mode $modes {
         read_mode_constraints $mode
+        if {[llength $hold_cells]} {
+            unset_dont_use $hold_cells
+        }
         repair_timing -hold -hold_margin $margin
     }
     read_mode_constraints [lindex $modes 0]
@@ -330,6 +436,25 @@ proc planned_nets {} {
     return $nets
 }
 
+# Each planned net may take its pins' span times the allowance, plus a fixed
+# length for the via stacks at its ends, so that the router cannot move it
+# off its path.
+proc limit_planned_lengths {nets allowance extra} {
+    set block [ord::get_db_block]
+    foreach name $nets {
+        set net    [$block findNet $name]
+        set points {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            lappend points [term_centre $term]
+        }
+        set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+        set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+        limit_net_length $name [format %.1f [expr {$span * $allowance + $extra}]]
+    }
+    puts "route: [llength $nets] planned nets held to $allowance times their span"
+}
+
 # Signal nets with two or more pins and no wire
 proc unrouted_nets {} {
     set count 0
@@ -349,16 +474,25 @@ proc unrouted_nets {} {
 
 # Wire length of the trunk nets by layer, from the routed wires. A segment
 # ends half a width past its end points, so its length is the long side of
-# its rectangle less the short one.
-proc trunk_length_by_layer {nets} {
+# its rectangle less the short one. Each layer gets two sums, the wire that
+# comes within the access distance of one of the net's pins and the rest.
+proc trunk_length_by_layer {nets {access 0.0}} {
     set block   [ord::get_db_block]
+    set reach   [expr {round($access * [$block getDbUnitsPerMicron])}]
     set lengths [dict create]
     set shapes  [odb::dbWireShapeItr]
     set shape   [odb::dbShape]
     foreach name $nets {
-        set wire [[$block findNet $name] getWire]
+        set net  [$block findNet $name]
+        set wire [$net getWire]
         if {$wire eq "NULL"} {
             continue
+        }
+        set pins {}
+        foreach term [$net getITerms] {
+            set box [$term getBBox]
+            lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                               [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
         }
         $shapes begin $wire
         while {[$shapes next $shape]} {
@@ -367,24 +501,41 @@ proc trunk_length_by_layer {nets} {
             }
             set layer [[$shape getTechLayer] getName]
             set box   [$shape getBox]
-            set long  [expr {abs([$box dx] - [$box dy])}]
-            if {![dict exists $lengths $layer]} {
-                dict set lengths $layer 0.0
+            set long  [microns [expr {abs([$box dx] - [$box dy])}]]
+            set near  0
+            foreach pin $pins {
+                lassign $pin x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                    set near 1
+                    break
+                }
             }
-            dict set lengths $layer [expr {[dict get $lengths $layer] + [microns $long]}]
+            if {![dict exists $lengths $layer]} {
+                dict set lengths $layer {0.0 0.0}
+            }
+            lassign [dict get $lengths $layer] at_pins elsewhere
+            if {$near} {
+                set at_pins [expr {$at_pins + $long}]
+            } else {
+                set elsewhere [expr {$elsewhere + $long}]
+            }
+            dict set lengths $layer [list $at_pins $elsewhere]
         }
     }
     return $lengths
 }
 
-proc report_trunk_layers {path clock_port} {
+proc report_trunk_layers {path clock_port {access 0.5}} {
     set nets [trunk_nets $clock_port]
     set channel [open $path w]
-    puts $channel [format "%-8s %12s" layer trunk_um]
-    dict for {layer length} [trunk_length_by_layer $nets] {
-        puts $channel [format "%-8s %12.1f" $layer $length]
+    puts $channel [format "%-8s %12s %12s %12s" layer trunk_um at_pins_um elsewhere_um]
+    foreach layer [lsort -dictionary [dict keys [set lengths [trunk_length_by_layer $nets $access]]]] {
+        lassign [dict get $lengths $layer] at_pins elsewhere
+        puts $channel [format "%-8s %12.1f %12.1f %12.1f" $layer [expr {$at_pins + $elsewhere}] $at_pins $elsewhere]
     }
-    puts $channel [format "%-8s %12d" nets [llength $nets]]
+    puts $channel ""
+    puts $channel [format "%-28s %8d" nets [llength $nets]]
+    puts $channel [format "%-28s %8.2f" "pin access distance (um)" $access]
     close $channel
 }
 

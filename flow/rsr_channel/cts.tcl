@@ -15,9 +15,19 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+split_clock_gates $gate_sinks
+size_clock_gates $clock_gate_master
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
 
+# The design repair here also buffers the enables of the gate copies.
 buffer_test_controls $test_controls
 read_constraints
 detailed_placement
@@ -54,7 +64,7 @@ detailed_placement
 estimate_parasitics -placement
 limit_slvt $slvt_share
 
-repair_hold_by_mode $hold_modes $hold_margin
+repair_hold_by_mode $hold_modes $hold_margin $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

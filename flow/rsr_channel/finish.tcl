@@ -51,4 +51,4 @@ report_global_timing [file join $layout_dir 5_finish.shift.rpt] "shift mode"
 read_mode_constraints func
 report_clock_figures [file join $layout_dir 5_finish.clock.rpt] $macro_clock_pin \
     [concat $clock_port $test_controls] $port_clock_window
-report_trunk_layers [file join $layout_dir 5_finish.trunk.rpt] $clock_port
+report_trunk_layers [file join $layout_dir 5_finish.trunk.rpt] $clock_port $pin_access

@@ -20,6 +20,7 @@ set_clock_wire $clock_wire_layer
 set_routing_layers -signal $signal_layers
 keep_nets_on_layers [get_nets [trunk_nets $clock_port]] $clock_layers
 keep_nets_on_layers [get_nets [planned_nets]] $thru_layers
+limit_planned_lengths [planned_nets] $planned_allowance $planned_extra
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -46,4 +47,4 @@ detailed_route -output_drc $drc_report -verbose 1
 save_stage 4_route
 report_stage 4_route
 report_route_figures [file join $layout_dir 4_route.rpt] $drc_report
-report_trunk_layers [file join $layout_dir 4_route.trunk.rpt] $clock_port
+report_trunk_layers [file join $layout_dir 4_route.trunk.rpt] $clock_port $pin_access

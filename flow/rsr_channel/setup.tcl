@@ -101,6 +101,16 @@ set clock_port        clk
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster     48
+
+# A gate over more registers than this is copied by location before the tree
+# is built. Each stream-context gate clocks 435 registers spread over about
+# 225 x 102 um, and its subtree had set the whole tree 12 to 16 levels deep.
+set gate_sinks        64
+
+# ICGx1 slewed 44 to 59 ps into the root of its subtree, against the 40 ps
+# clock limit. ICGx3 met it and took about 20 ps off the tree.
+set clock_gate_master ICGx3_ASAP7_75t_R
+
 set clock_wire_layer  M5
 set clock_max_skew    60.0
 set port_clock_window 30.0
@@ -109,11 +119,27 @@ set test_controls     {scan_en test_mode}
 set hold_modes        {func shift}
 set hold_margin       6.0
 
+# The kit's delay cells are barred from every other repair and freed for
+# hold alone, where one of them stands in for a chain of buffers.
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0}
+
+# The global router sent feedthrough stretches round crowded M6 gcells, up
+# to 270 um of wire for an 82 um stretch, which then carried 56 fF and
+# slewed 430 ps. Each planned net is held to a tenth over its pins' span,
+# plus the via stacks at its ends.
+set planned_allowance 1.1
+set planned_extra     5.0
+
+# Wire of a trunk net on a signal layer this close to one of its pins is
+# counted as the way into that pin.
+set pin_access        0.5
+
 set extraction_rules  $platform_dir/rcx_patterns.rules
 
 # Each round of repair on extracted wires routes the changed nets again,
