@@ -55,3 +55,6 @@ folder that gives its cause, fix and report lines.
 |     | stages of  |                |           |          |           |        |          |     |             |
 |     | d86ea97    |                |           |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R13 | 4465788    | ``rsr_channel``| finished  | -210.7   | -75.3     | +4.4   | 1        | 4   | 38,388 die  |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
