@@ -90,16 +90,16 @@ figures at placement are from commit 9551592, placed by CI's steps from a
 clean clone with 4 threads (runs R09 and R10 give the changes), at the slow
 corner with the long-life derates and the scan flip-flops in. Bench
 figures are from the same run. The figures after the clock tree and routing
-are from the partition's first back-end pass (run R11, the RTL of 603c769),
-since the current RTL has not yet been routed.
+are from the partition's second back-end pass (run R13, commit 4465788, the
+current RTL) and the top's first (run R12, the placement of 2cb2ee9).
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
 | main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS +3.0 ps, TNS 0 | WNS -21.4 ps, TNS -0.04 ns | met |
-| main clock, routed | WNS 0 at every corner in sign-off | setup -236.6 ps at the slow corner (R11) | not routed | open |
-| global-route overflow | 0 | 0 placed; 14 routed (R11) | 0 placed | open when routed |
-| router DRC | 0 | 4 (R11, M4 spacing between abutting SRAMs) | -- | open |
-| clock skew | 60 ps in a partition, 120 ps across the block | 78.8 ps (R11) | -- | open |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -216.2 ps at the slow corner, hold met (R13) | WNS -368.3 ps, hold -3.0 ps in the flow (R12) | open |
+| global-route overflow | 0 | 0 placed; 1 routed (R13) | 0 placed and routed (R12) | open in the partition |
+| router DRC | 0 | 4 (R13, M4 spacing between abutting SRAMs) | 0 (R12) | open in the partition |
+| clock skew | 60 ps in a partition, 120 ps across the block | 45.3 ps (R13) | 81.5 ps (R12) | met in the flows; sign-off's clocks check not run |
 | SLVT share | at most 25% of cells | 15.6% | 23.1% | met |
 | partition utilization | 62% at the floorplan | 62.0% at the floorplan, 76.7% placed | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
@@ -171,18 +171,20 @@ design report and four-state reset checks, each with a case that must fail.
 
 Open:
 
-- The back end has had one pass at each level (runs R11 and R12), on
-  earlier RTL. The partition routes with 4 DRC markers and an overflow of
-  14 and misses setup by 237 ps in sign-off, on a tree of about 390 ps
-  whose hold repair added 14,261 buffers. Its skew is 78.8 ps against 60,
-  664 um of its trunk lies off M5 and M6, and 2,297 pins miss the
-  transition limit. The top routes clean but misses setup by 368 ps, as its
-  port paths carry the derates on 640 to 735 ps of latency.
+- The back end has run at both levels. The partition (run R13, current
+  RTL) routes with 4 DRC markers from abutting SRAMs and an overflow of 1,
+  meets hold at every corner with a register spread of 45.3 ps, and misses
+  setup by 216 ps in sign-off, set by input-port paths that carry hold
+  delay under the derates. 1,630 pins miss the transition limit, most on
+  the copied clock gates' test enables. The top (run R12, earlier
+  placement) routes clean but misses setup by 368 ps, as its port paths
+  carry the derates on 640 to 735 ps of latency.
 - The partition's whole sign-off ran on run R11's layout: lock, size,
   structure, design, placement, grid, LVS, equivalence, crossings,
-  parasitics, corners, coverage, power and bench pass, and slack and
-  electrical fail. The top has no whole sign-off run, its GDS is not merged,
-  and the flat timing check has not run.
+  parasitics, corners, coverage, power, bench, IR, routing, macros and
+  gate-level simulation pass, and slack and electrical fail. The top has no
+  whole sign-off run, its GDS is not merged, and the flat timing check has
+  not run.
 - CI stops at placement at both levels.
 - The burst acceptance goal is met at the committed seed only.
 - The design is 2.3 times its cell estimate in the partition, and places
