@@ -179,7 +179,7 @@ Open:
   the copied clock gates' test enables. The top (run R12, earlier
   placement) routes clean but misses setup by 368 ps, as its port paths
   carry the derates on 640 to 735 ps of latency.
-- The partition's whole sign-off ran on run R11's layout: lock, size,
+- The partition's whole sign-off on run R11's layout had not ended at this commit: lock, size,
   structure, design, placement, grid, LVS, equivalence, crossings,
   parasitics, corners, coverage, power, bench, IR, routing, macros and
   gate-level simulation pass, and slack and electrical fail. The top has no
