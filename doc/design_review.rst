@@ -162,8 +162,8 @@ The thirteen findings of the first review are listed below.
        runs in cycle 3, and a correction in a field that the REQ uses costs
        one cycle.
      - sign-off, bench
-     - slack of ``rsr_channel`` at the slow corner (not yet met, see the run
-       records), and ``ecc`` at both levels (``CH_INJECT`` on the core field,
+     - slack of ``rsr_channel`` at the slow corner (not met in run R13, see
+       the run records), and ``ecc`` at both levels (``CH_INJECT`` on the core field,
        ``JT_CORR`` set and the REQ one cycle later)
    * - DR-10
      - At 2 to 2.5 W/mm2 one feed point per bump drops 3.3 to 5%, and the
@@ -173,8 +173,8 @@ The thirteen findings of the first review are listed below.
        rail, partition M6 pin straps on the top's M8 pitch, and a split of
        0.6% to the partition and 2.4% to the top.
      - sign-off
-     - ir at both levels, not run yet (the flow stops at placement), and the
-       bump assumption in the integration notes
+     - ir at both levels, passed in the partition on run R11's layout and
+       not run at the top, and the bump assumption in the integration notes
    * - DR-11
      - A ``dsp_ready`` that depends on the incoming word's channel needs a
        path from input to output, and 310 ps in plus 310 ps out leave under
@@ -203,7 +203,8 @@ The thirteen findings of the first review are listed below.
      - Port registers at each level within 30 ps of their mean, on one
        balanced branch at the top.
      - sign-off
-     - clocks at both levels, not run yet (no clock tree)
+     - clocks at both levels, not run yet; the clock reports of runs R12
+       and R13 put no port register more than 30 ps from its level's mean
 
 3 Changes to the architecture
 =============================
@@ -296,7 +297,8 @@ outcome are listed below.
      - ``rst_n`` passes through the reset synchronizer as data on both
        edges, so every main-domain flip-flop sees it from the same edge.
      - sign-off, bench
-     - the crossing check at the top (not yet run whole), and
+     - the crossing check, passed in the partition on run R11's layout and
+       not run at the top, and
        ``otley_rsr`` ``main_reset``, which checks that ``link_up``, the mesh
        valids, ``tready`` and ``dsp_ready`` are low within 6 cycles of
        ``rst_n`` falling
@@ -410,8 +412,9 @@ the staging flags. The findings and their present state are listed below.
 6 Summary of cover
 ==================
 
-The rows are covered as shown below. Sign-off checks that need a routed
-layout have not run yet, so the rows that rest on them are open there.
+The rows are covered as shown below. Sign-off has run whole on the
+partition's first routed layout only, so the rows that rest on the top's
+checks, or on slack, are open there.
 
 +---------------------------+----------------------------------------------+
 | cover                     | rows                                         |
@@ -421,7 +424,7 @@ layout have not run yet, so the rows that rest on them are open there.
 +---------------------------+----------------------------------------------+
 | model                     | DR-02, DR-04 to DR-06, DR-14, DR-17          |
 +---------------------------+----------------------------------------------+
-| sign-off (not yet run)    | DR-09, DR-10, DR-13, DR-19                   |
+| sign-off (partly run)     | DR-09, DR-10, DR-13, DR-19                   |
 +---------------------------+----------------------------------------------+
 | constraints               | DR-11, DR-20                                 |
 +---------------------------+----------------------------------------------+

@@ -80,3 +80,20 @@ slack at placement, and after detailed routing its last stretch carries
 58 fF and slews 0.43 ns. The late pass of the router is thought to have
 moved it off its planned path, which was not confirmed. No repair ran on
 the extracted wires.
+
+4 Whole sign-off
+================
+
+The whole sign-off of this layout (4 jobs, beside other runs) took about
+two hours and ended as below. The DRC deck ran on 80 of the die's 396
+windows, and 76,522 markers in 12 rules that stock blocks break too were
+not judged. LVS traced metal and vias to the cells' pins, since the kit has
+no LVS deck, and took the SRAMs as black boxes.
+
+::
+
+    FAIL  clocks       slew/func/TT: 81.342 ps (at most 40), 92 of 25101 pins over
+    ERROR record       runs/signoff.csv has no row for rsr_channel
+    SIGNOFF FAIL rsr_channel (not signed off): 25 passed; failed: slack,
+    clocks, electrical, record; not applicable: frozen, antenna, rebuilt,
+    levels, faults

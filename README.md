@@ -179,12 +179,12 @@ Open:
   the copied clock gates' test enables. The top (run R12, earlier
   placement) routes clean but misses setup by 368 ps, as its port paths
   carry the derates on 640 to 735 ps of latency.
-- The partition's whole sign-off on run R11's layout had not ended at this commit: lock, size,
-  structure, design, placement, grid, LVS, equivalence, crossings,
-  parasitics, corners, coverage, power, bench, IR, routing, macros and
-  gate-level simulation pass, and slack and electrical fail. The top has no
-  whole sign-off run, its GDS is not merged, and the flat timing check has
-  not run.
+- The partition's whole sign-off ran on run R11's layout (earlier RTL) and
+  ended SIGNOFF FAIL: 25 checks pass (among them structure, design, LVS,
+  DRC, equivalence, crossings, IR, power, gate-level simulation, coverage,
+  mutants and bench), and slack, clocks (clock slew 81 ps against 40 on 92
+  pins), electrical and record fail. The top has no whole sign-off run, its
+  GDS is not merged, and the flat timing check has not run.
 - CI stops at placement at both levels.
 - The burst acceptance goal is met at the committed seed only.
 - The design is 2.3 times its cell estimate in the partition, and places
