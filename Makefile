@@ -123,7 +123,7 @@ signoff: longlife rsr_channel-gds otley_rsr-gds
 	@status=0; \
 	signoff run signoff/rsr_channel.toml -j $(THREADS) --out build/signoff/rsr_channel || status=1; \
 	signoff run signoff/otley_rsr.toml -j $(THREADS) --out build/signoff/otley_rsr || status=1; \
-	for check in flat-timing rsr_channel-scan-shift otley_rsr-scan-shift \
+	for check in flat-timing flat-timing-case rsr_channel-scan-shift otley_rsr-scan-shift \
 	             rsr_channel-design-report otley_rsr-design-report; do \
 	    $(MAKE) --no-print-directory $$check LAST_STAGE=finish \
 	        rsr_channel_LAST_DEF=build/rsr_channel/final.def otley_rsr_LAST_DEF=build/otley_rsr/final.def \

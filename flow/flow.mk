@@ -99,6 +99,13 @@ $(1)-picture: $$($(1)_LAYOUT)/2_place.def
 	mkdir -p doc/images
 	magick $$($(1)_LAYOUT)/2_place.png -resize 900x -colors 64 -strip doc/images/$(1)_place.png
 
+$(1)-picture-route: $$($(1)_LAYOUT)/5_finish.def
+	LEVEL=$(1) STAGE_DEF=$$< PICTURE=$$($(1)_LAYOUT)/5_finish.png PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl > $$($(1)_LAYOUT)/picture_route.log 2>&1
+	mkdir -p doc/images
+	magick $$($(1)_LAYOUT)/5_finish.png -resize 900x -colors 64 -strip doc/images/$(1)_route.png
+
 $(1)-check: $$($(1)_LAYOUT)/1_floorplan.def $$($(1)_LAYOUT)/2_place.def
 	for stage in 1_floorplan 2_place; do \
 	    LEVEL=$(1) STAGE=$$$$stage STAGE_DEF=$$($(1)_LAYOUT)/$$$$stage.def PARTITION_VIEWS=$(PARTITION_VIEWS) \
@@ -107,7 +114,7 @@ $(1)-check: $$($(1)_LAYOUT)/1_floorplan.def $$($(1)_LAYOUT)/2_place.def
 	    tail -1 $$($(1)_LAYOUT)/check_$$$$stage.log; \
 	done
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-picture $(1)-check
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-picture $(1)-picture-route $(1)-check
 endef
 
 $(eval $(call layout_level,rsr_channel))

@@ -59,6 +59,9 @@ if {[llength $partitions] != 8} {
 foreach partition $partitions {
     read_spef -path [get_full_name $partition] [need_file [file join $part_out parasitics $spef_corner.spef]]
 }
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
 
 # ----------------------------------------------------------------------------
 # Result lines

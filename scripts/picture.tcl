@@ -36,6 +36,13 @@ foreach net [$block getNets] {
     }
 }
 
+# Fill cells cover the routed stages, so they are left out as well.
+foreach inst [$block getInsts] {
+    if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 # Cells narrower than about two pixels are not drawn, so a large level is
 # drawn at the partition's scale rather than at a fixed width.
 set die [$block getDieArea]
