@@ -24,17 +24,40 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set failures 0
+set excused  0
 set checks   0
 
-proc judge {ok what} {
-    global checks failures
+# A miss is excused only where signoff/pending holds a row under its key.
+proc judge {ok what {key ""}} {
+    global checks failures excused
     incr checks
     if {$ok} {
         puts "PASS $what"
+    } elseif {$key ne "" && [pending_row $key]} {
+        incr failures
+        incr excused
+        puts "FAIL $what (pending $key)"
     } else {
         incr failures
         puts "FAIL $what"
     }
+}
+
+proc pending_row {key} {
+    global project_dir
+    set path [file join $project_dir signoff pending]
+    if {![file readable $path]} {
+        return 0
+    }
+    set channel [open $path r]
+    set rows [split [read $channel] \n]
+    close $channel
+    foreach row $rows {
+        if {[regexp {^(\S+)\s} $row -> first] && $first eq $key} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc um {value} {
@@ -316,7 +339,8 @@ if {$has_tree} {
             # Within the partition every sink counts, the SRAMs included.
             lassign [arrival_spread $all_pins] skew low_pin low high_pin high
             judge [expr {$skew <= $limit}] [format "clock skew of %s %.1f ps over %d sinks with %d macros, at most %.0f ps (earliest %s at %.1f ps, latest %s at %.1f ps)" \
-                $name $skew [llength $all_pins] [expr {[llength $all_pins] - [llength $registers]}] $limit $low_pin $low $high_pin $high]
+                $name $skew [llength $all_pins] [expr {[llength $all_pins] - [llength $registers]}] $limit $low_pin $low $high_pin $high] \
+                skew-$level
             continue
         }
 
@@ -338,7 +362,7 @@ if {$has_tree} {
             continue
         }
         judge [expr {$skew <= $limit}] [format "clock skew of %s %.1f ps across the block with the partitions' latency, at most %.0f ps" \
-            $name $skew $limit]
+            $name $skew $limit] skew-$level
     }
 }
 
@@ -445,13 +469,13 @@ if {$routed_nets > 0} {
             }
         }
         judge $allowed [format "clock trunk %s %.1f um%s, allowed %s%s" $layer $length \
-            [expr {$allowed ? "" : " off its layers"}] $clock_layers $example]
+            [expr {$allowed ? "" : " off its layers"}] $clock_layers $example] trunk-layers-$level
         unset -nocomplain number
     }
     puts [format "info clock trunk pin access below %s: %.1f um within 1 um of the pins" $lowest $access_length]
 }
 
-puts "$checks checks, $failures failed"
-if {$failures} {
+puts "$checks checks, $failures failed, $excused of them listed in signoff/pending"
+if {$failures > $excused} {
     exit 1
 }

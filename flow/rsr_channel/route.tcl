@@ -13,6 +13,14 @@ read_clocked_constraints
 set_clock_wire $clock_wire_layer
 
 # ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# The floorplan's supply rules reached only the cells of that time, so the
+# repeaters, clock gate copies and scan cells added since are joined here.
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

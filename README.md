@@ -53,9 +53,18 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
 
 After the long-life set-up it runs three streams side by side: the benches
 and simulations, the partition's layout and checks, and the top's layout,
-which starts once the partition's views are written. Every step runs
+which starts once the partition's views are written. Both levels are taken
+through their clock tree and detailed routing, and each routed database is
+checked. The top is built on the partition's placement views, so that its
+stream does not wait for the partition's tree and route. Every step runs
 whatever failed before it, each log is kept in build/ci/, and CI fails if
 any step fails.
+
+From the stage logs of runs R12 and R13 and the step times of the last CI
+run, CI is estimated at about 65 minutes with 4 threads. The partition's
+stream sets it, with its clock tree (21 to 25 minutes) and detailed route
+(9 minutes), and the top's stream takes about 60. The top's clock tree has
+not been timed on the partition's placement views.
 
 | step | what it does |
 |---|---|
@@ -68,10 +77,17 @@ any step fails.
 | `rsr_channel-views` | the partition's LEF and one timing view per corner, for the top |
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
+| `LEVEL-cts`, `LEVEL-route` | clock tree with hold repair, then global and detailed routing |
+| `LEVEL-check-route`, `check-route-case` | the routed database's constraints, unconstrained endpoints, macros, supply pins, unrouted nets and router DRC, and setup and hold slack at both corners in both modes on extracted wires, and the check's failure on a broken layout |
 | `LEVEL-equiv` | equivalence of each placed netlist to its RTL |
 | `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
 | `LEVEL-design-report`, `design-report-case` | utilization, SLVT share, outline, channels, and skew and trunk layers where there is a tree, and the report's failure on a broken layout |
 | `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
+
+The route check fails on a router DRC marker or a negative slack unless
+signoff/pending lists it under `route-drc-LEVEL` or `route-slack-LEVEL`. CI
+proves equivalence on the placed netlists only, because the proof on run
+R13's routed partition ran for 21 minutes and ended without an answer.
 
 `make` alone builds every result through placement from the committed
 files. `make LEVEL-cts`, `LEVEL-route`, `LEVEL-finish` and `LEVEL-gds` take a
@@ -185,7 +201,12 @@ Open:
   mutants and bench), and slack, clocks (clock slew 81 ps against 40 on 92
   pins), electrical and record fail. The top has no whole sign-off run, its
   GDS is not merged, and the flat timing check has not run.
-- CI stops at placement at both levels.
+- CI routes both levels and checks each routed database, but takes about
+  65 minutes against the aim of 30, and its route checks fail on run R12's
+  and R13's databases: 3,410 and 328 supply pins of cells added after the
+  floorplan were off VDD and VSS (the route stage now joins them, not yet
+  rerun). The router DRC markers and negative slack of both levels are
+  listed as pending. Equivalence is proved on the placed netlists only.
 - The burst acceptance goal is met at the committed seed only.
 - The design is 2.3 times its cell estimate in the partition, and places
   about four times the cells that the requirements give for the block.
