@@ -186,7 +186,7 @@ readable in ``CH_ID``. Only jobs that hold a stream context count against it,
 so a job that is being discarded for a missing open or for the limit does not.
 
 Under bursts of many short jobs, ``tready`` can also be low for a few cycles
-while the partition's internal queues of line requests, CRC results or
+while the partition's internal queues of line requests, complete lines or
 records are nearly full, or while fewer than 16 line slots are free. The
 acceptance rate of section 3.1 holds over the mixed burst stated there.
 

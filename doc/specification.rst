@@ -306,7 +306,44 @@ the table is free in at least every second cycle, which writes opens as fast as
 jobs can use them. Only a run of one-beat jobs fills the queue and costs a cycle
 of ``eng_tready`` for a forced write.
 
-5.6 Tables
+5.6 Assembly and injector queues
+--------------------------------
+
+Three queues in the partition can take more than one entry in a cycle and
+give out one. A queue that can fill holds ``eng_tready`` low from a threshold
+count. The hold is registered, and ``eng_tready`` is registered after it, so
+beats are still taken for two cycles after the count reaches the threshold.
+Up to eight slots, each a beat or a limit token, can then still reach the
+queues: the four in the assembly's beat registers (cycles 2 to 5 of its
+pipeline) and at most four through the two-entry ingress queue.
+
+The CRC queue takes the halves of each job's lines, its end token and the
+limit tokens, in job order, and passes one entry to the CRC pipeline in
+every cycle in which it holds one. A job writes one entry for each half
+that its data fills and one for the part left at its end, so it writes no
+more entries than it has beats. Only its last beat can write two. In a run of
+busy cycles that starts with the queue empty, only the jobs already in
+progress, at most one for each stream context, can write one entry more than
+they have beats in the run. A limit token takes the place of its job's first
+beat, which does not enter the pipeline. At most ``STREAM_CONTEXTS`` + 1 of
+the eight entries are therefore in use, and the CRC queue does not hold
+``eng_tready``. An assertion in the RTL checks this bound in every
+simulation.
+
+The record queue takes at most one record per cycle, at a job's last beat or
+as a limit token, and a record leaves once its CRC is done and the publisher
+has a slot for it. It holds ``eng_tready`` at 8 of its 16 entries, so the
+eight slots still arriving can fill it but never overflow it. An assertion in
+the RTL checks that it never overflows.
+
+The injector's queue of complete lines and record markers can take two lines
+and a marker in one cycle and passes one on in every cycle. It holds
+``eng_tready`` at 11 of its 16 entries, which leaves five entries for the
+lines and markers still in flight. That room is not derived from the slots in
+flight. The bench runs of run R14 used at most four entries, and an assertion
+in the RTL checks that the queue never overflows.
+
+5.7 Tables
 ----------
 
 The job table has one entry for each of the 256 values of ``tid``. The reorder
@@ -330,6 +367,12 @@ The sizes derived above are collected below.
 | dispatcher open queue          | 4 per channel           | registered ``dsp_ready``           |
 +--------------------------------+-------------------------+------------------------------------+
 | partition open queue           | 4                       | one dispatcher queue               |
++--------------------------------+-------------------------+------------------------------------+
+| CRC queue                      | 8 entries, no hold      | ``STREAM_CONTEXTS`` + 1 in use     |
++--------------------------------+-------------------------+------------------------------------+
+| record queue                   | 16 entries, hold at 8   | eight slots in flight              |
++--------------------------------+-------------------------+------------------------------------+
+| complete-line queue            | 16 entries, hold at 11  | five entries of room, not derived  |
 +--------------------------------+-------------------------+------------------------------------+
 | job table                      | 256 entries             | 8-bit tag                          |
 +--------------------------------+-------------------------+------------------------------------+

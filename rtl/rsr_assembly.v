@@ -694,6 +694,17 @@ module rsr_assembly #(
         end
     end
 
+    // The queue is not held. It passes on an entry in every cycle, a job
+    // writes no more entries than it has beats, and only the jobs in
+    // progress when a busy run starts, one to a context, can write one more
+    // at their last beat. A limit token takes the cycle of its job's first
+    // beat. At most STREAM_CONTEXTS + 1 of the eight entries are in use.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (crc_count <= STREAM_CONTEXTS + 1);
+        end
+    end
+
     // Records wait in job-end order, first for their CRC, then for the
     // publisher
     localparam INFO_BITS = 8 + 57 + 2 + 32 + 4;
@@ -800,20 +811,27 @@ module rsr_assembly #(
         end
     end
 
-    // The CRC queue holds tready straight from its count, a cycle sooner
-    // than through a register, so it holds at one entry more for the same
-    // room behind the beats still in flight
+    // Up to eight slots follow the count past the threshold, four in the
+    // beat registers and four through the ingress queue while this register
+    // and tready's pass the hold on. Each writes at most one record, so a
+    // hold at eight of the sixteen entries never lets the queue overflow.
     reg info_hold;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             info_hold <= 1'b0;
         end else begin
-            info_hold <= (info_count >= 5'd6);
+            info_hold <= (info_count >= 5'd8);
         end
     end
 
-    assign hold = (crc_count >= 4'd4) | info_hold;
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (info_count <= 5'd16);
+        end
+    end
+
+    assign hold = info_hold;
 
     // ------------------------------------------------------------------------
     // CRC pipeline: two half terms, joined term, fold, trim of the padding

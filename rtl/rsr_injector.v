@@ -356,11 +356,13 @@ module rsr_injector (
     // Ready queue of complete lines and record markers, in completion order
     // ------------------------------------------------------------------------
 
-    // Entry: kind (1 record), slot, job, port, partial
-    reg  [19:0] arrival [0:7];
-    reg  [2:0]  arrival_read;
-    reg  [2:0]  arrival_write;
-    reg  [3:0]  arrival_count;
+    // Entry: kind (1 record), slot, job, port, partial. tready is held at
+    // eleven of the sixteen entries, which leaves five for the lines and
+    // markers of the beats still in flight.
+    reg  [19:0] arrival [0:15];
+    reg  [3:0]  arrival_read;
+    reg  [3:0]  arrival_write;
+    reg  [4:0]  arrival_count;
 
     wire [19:0] entry0 = {1'b0, done0_slot, done0_job, done0_port, done0_partial};
     wire [19:0] entry1 = {1'b0, done1_slot, done1_job, done1_port, done1_partial};
@@ -370,7 +372,7 @@ module rsr_injector (
     wire [1:0] arrivals_second = arrivals_first + {1'b0, done1_valid};
     wire [1:0] arrivals_total  = arrivals_second + {1'b0, marker_valid};
 
-    wire        ready_push = (arrival_count != 4'd0);
+    wire        ready_push = (arrival_count != 5'd0);
     wire [19:0] ready_in   = arrival[arrival_read];
 
     always @(posedge clk) begin
@@ -378,22 +380,28 @@ module rsr_injector (
             arrival[arrival_write] <= entry0;
         end
         if (done1_valid) begin
-            arrival[arrival_write + {2'b00, arrivals_first[0]}] <= entry1;
+            arrival[arrival_write + {3'b000, arrivals_first[0]}] <= entry1;
         end
         if (marker_valid) begin
-            arrival[arrival_write + {1'b0, arrivals_second}] <= entry2;
+            arrival[arrival_write + {2'b00, arrivals_second}] <= entry2;
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            arrival_read  <= 3'd0;
-            arrival_write <= 3'd0;
-            arrival_count <= 4'd0;
+            arrival_read  <= 4'd0;
+            arrival_write <= 4'd0;
+            arrival_count <= 5'd0;
         end else begin
-            arrival_write <= arrival_write + {1'b0, arrivals_total};
-            arrival_read  <= arrival_read + {2'b00, ready_push};
-            arrival_count <= arrival_count + {2'b00, arrivals_total} - {3'd0, ready_push};
+            arrival_write <= arrival_write + {2'b00, arrivals_total};
+            arrival_read  <= arrival_read + {3'b000, ready_push};
+            arrival_count <= arrival_count + {3'b000, arrivals_total} - {4'd0, ready_push};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (arrival_count <= 5'd16);
         end
     end
 
@@ -884,7 +892,7 @@ module rsr_injector (
             hold <= 1'b1;
         end else begin
             hold <= (free_total < 9'd16) | (offer_count < 4'd4) |
-                    (request_count >= 4'd3) | (arrival_count >= 4'd3);
+                    (request_count >= 4'd3) | (arrival_count >= 5'd11);
         end
     end
 

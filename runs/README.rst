@@ -58,3 +58,6 @@ folder that gives its cause, fix and report lines.
 | R13 | 4465788    | ``rsr_channel``| finished  | -210.7   | -75.3     | +4.4   | 1        | 4   | 38,388 die  |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R14 | after      | ``rsr_channel``| placement | -22.7    | -0.35     | --     | 0        | --  | 38,388 die  |
+|     | 58151c2    |                |           |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

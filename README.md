@@ -104,24 +104,26 @@ layout stage when an input is newer than its database.
 The table below sets each target against the latest measured figure. Layout
 figures at placement are from commit 9551592, placed by CI's steps from a
 clean clone with 4 threads (runs R09 and R10 give the changes), at the slow
-corner with the long-life derates and the scan flip-flops in. Bench
-figures are from the same run. The figures after the clock tree and routing
-are from the partition's second back-end pass (run R13, commit 4465788, the
-current RTL) and the top's first (run R12, the placement of 2cb2ee9).
+corner with the long-life derates and the scan flip-flops in. The
+partition's placement and acceptance figures are from run R14, which changed
+its queue holds. Other bench figures are from the same run as the layout.
+The figures after the clock tree and routing are from the partition's second
+back-end pass (run R13, commit 4465788, the RTL before R14) and the top's
+first (run R12, the placement of 2cb2ee9).
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS +3.0 ps, TNS 0 | WNS -21.4 ps, TNS -0.04 ns | met |
+| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | WNS -21.4 ps, TNS -0.04 ns | met |
 | main clock, routed | WNS 0 at every corner in sign-off | setup -216.2 ps at the slow corner, hold met (R13) | WNS -368.3 ps, hold -3.0 ps in the flow (R12) | open |
 | global-route overflow | 0 | 0 placed; 1 routed (R13) | 0 placed and routed (R12) | open in the partition |
 | router DRC | 0 | 4 (R13, M4 spacing between abutting SRAMs) | 0 (R12) | open in the partition |
 | clock skew | 60 ps in a partition, 120 ps across the block | 45.3 ps (R13) | 81.5 ps (R12) | met in the flows; sign-off's clocks check not run |
-| SLVT share | at most 25% of cells | 15.6% | 23.1% | met |
-| partition utilization | 62% at the floorplan | 62.0% at the floorplan, 76.7% placed | -- | met at the floorplan |
+| SLVT share | at most 25% of cells | 14.5% | 23.1% | met |
+| partition utilization | 62% at the floorplan | 62.0% at the floorplan, 76.5% placed | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
-| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 85,344 | 56,721 | bars met, estimates missed |
-| placed cells, block | about 325,000 | 154,798 each | 146,550 | missed: about 1.38 million |
-| burst acceptance | at least 990 beats per 1,000 cycles | 993 at the committed seed; 965 to 1,000 over seeds 1 to 40, 13 below 990 | -- | met at the committed seed only |
+| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,244 | 56,721 | bars met, estimates missed |
+| placed cells, block | about 325,000 | 150,173 each | 146,550 | missed: about 1.35 million |
+| burst acceptance | at least 990 beats per 1,000 cycles | 1,000 at the committed seed and at seeds 1 to 40 and 200 to 240 (R14) | -- | met |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
 | benches | every run passes | 7 of 7 | 7 of 7 | met |
@@ -129,9 +131,9 @@ current RTL) and the top's first (run R12, the placement of 2cb2ee9).
 | coverage | 90% of lines and branches | 100% and 99.6% | 99.5% and 99.0% | met |
 
 The partition's placed figure is one sample of a placement that moves by
-about 30 ps between runs of nearly the same design, and two variants of the
-same RTL work placed at -112 and -116 ps on a path that the final change
-removed (run R09). The top's worst path is the DAT valid of `u_chan0` into
+about 30 ps between runs of nearly the same design. The RTL before run R14
+placed at +3.0 ps, and R14's worst paths (the job-table read and the tag
+inputs) lie outside the queue logic that it changed. The top's worst path is the DAT valid of `u_chan0` into
 its crossbar queue (run R10).
 
 ## Verification
@@ -207,7 +209,6 @@ Open:
   floorplan were off VDD and VSS (the route stage now joins them, not yet
   rerun). The router DRC markers and negative slack of both levels are
   listed as pending. Equivalence is proved on the placed netlists only.
-- The burst acceptance goal is met at the committed seed only.
 - The design is 2.3 times its cell estimate in the partition, and places
   about four times the cells that the requirements give for the block.
 - Review findings DR-22 (parked records take staging slots) and DR-28
