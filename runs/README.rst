@@ -7,6 +7,10 @@
 Otley-RSR runs
 ==============
 
+runs/signoff.csv holds the main figures of the last whole sign-off run of
+each level, as written by the sign-off command with --record; its record
+check compares later runs with them.
+
 Each run that decided something is listed below with the stage it reached.
 Slacks are at the slow corner with the long-life derates, hold at the fast
 corner. Overflow is the global router's total, DRC the router's count. A dash
@@ -58,6 +62,5 @@ folder that gives its cause, fix and report lines.
 | R13 | 4465788    | ``rsr_channel``| finished  | -210.7   | -75.3     | +4.4   | 1        | 4   | 38,388 die  |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
-| R14 | after      | ``rsr_channel``| placement | -22.7    | -0.35     | --     | 0        | --  | 38,388 die  |
-|     | 58151c2    |                |           |          |           |        |          |     |             |
+| R14 | 38aa6e7    | ``rsr_channel``| placement | -22.7    | -0.35     | --     | 0        | --  | 38,388 die  |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
