@@ -4,6 +4,17 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+
+# A router that cannot foretell extraction keeps its own wire values.
+if {[info procs predict_extraction] eq ""} {
+    proc predict_extraction {rules} {
+        puts "hooks: no estimates from extraction rules, the wire values stand"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
 
@@ -18,6 +29,156 @@ proc read_top_corner_libs {views partition} {
     foreach lib [concat $FAST_CELL_LIBS [file join $views ${partition}_fast.lib]] {
         read_liberty -corner fast $lib
     }
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Nets held constant by case analysis get no wire in the estimates, so a
+# repair right after the analysis is lifted saw scan_en, test_mode and the
+# nets behind them as bare pins and left them unbuffered across the die.
+# The wires are estimated again before the repair.
+proc buffer_top_test_controls {ports} {
+    foreach port $ports {
+        unset_case_analysis [get_ports $port]
+    }
+    estimate_parasitics -placement
+    repair_design
+    foreach port $ports {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        puts "test: $port drives [llength [$net getITerms]] pins after the repair"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Feedthrough nets
+# ----------------------------------------------------------------------------
+
+# Nets driven by the partitions' feedthrough outputs
+proc feedthrough_nets {pattern} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"
+                && [string match $pattern [[$term getMTerm] getName]]} {
+                lappend nets [[$term getNet] getName]
+            }
+        }
+    }
+    return $nets
+}
+
+# Each buffer on a feedthrough net that drives partition pins alone takes
+# the given master. Buffers that drive the top's own logic keep their size.
+proc size_feedthrough_buffers {pattern master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set count  0
+    foreach name [feedthrough_nets $pattern] {
+        foreach term [[$block findNet $name] getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set partition_loads 1
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    set partition_loads 0
+                }
+            }
+            if {$partition_loads && [[$inst getMaster] getName] ne $master_name} {
+                $inst swapMaster $master
+                incr count
+            }
+        }
+    }
+    puts "feedthrough: $count buffers between partitions sized to $master_name"
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock trunk
+# ----------------------------------------------------------------------------
+
+# The partitions' clock pins get a trunk of their own ahead of the tree.
+# Each pin is driven from a buffer where its row's gap meets the channel
+# between the columns, two rows share a buffer in that channel halfway
+# between their gaps, and a centre buffer between the two pairs feeds both.
+# The tree builder then sees the centre buffer as one sink, with the trunk
+# and the views' insertion behind it. Left in the tree of the registers, the
+# pins shared its long branches across the rows, and the builder eased its
+# slew aim to 1.6 times the limit (CTS-0914), which left about 150 clock
+# nets over 40 ps.
+proc insert_clock_buffer {master loads x y} {
+    return [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+        -buffer_name partition_clock_buffer -net_name partition_clock_net]
+}
+
+proc input_pins {buffers} {
+    return [lmap buffer $buffers {get_pins [get_full_name $buffer]/A}]
+}
+
+proc build_partition_trunk {pin_name master} {
+    set block [ord::get_db_block]
+    set rows  [dict create]
+    set west  {}
+    set east  {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] $inst
+        lappend west [$box xMin]
+        lappend east [$box xMax]
+    }
+    set floors [lsort -integer [dict keys $rows]]
+    if {[llength $floors] != 4} {
+        error "expected 4 rows of partitions, found [llength $floors]"
+    }
+
+    # The channel lies between the east edge of the west column and the
+    # west edge of the east column. The gap under row 0 is the south
+    # margin, which is as high as the gaps between rows.
+    set column_east [tcl::mathfunc::min {*}$east]
+    set column_west [tcl::mathfunc::max {*}$west]
+    set channel_x   [microns [expr {($column_east + $column_west) / 2}]]
+    set height      [[[lindex [dict get $rows [lindex $floors 0]] 0] getMaster] getHeight]
+    set gap         [expr {[lindex $floors 1] - [lindex $floors 0] - $height}]
+
+    set gap_y   {}
+    set drivers {}
+    foreach floor $floors {
+        set y [microns [expr {$floor - $gap / 2}]]
+        lappend gap_y $y
+        set row_drivers {}
+        foreach inst [dict get $rows $floor] {
+            lappend row_drivers [insert_clock_buffer $master [get_pins [$inst getName]/$pin_name] $channel_x $y]
+        }
+        lappend drivers $row_drivers
+    }
+
+    set pairs {}
+    foreach {low high} {0 1 2 3} {
+        set y [expr {([lindex $gap_y $low] + [lindex $gap_y $high]) / 2}]
+        set loads [input_pins [concat [lindex $drivers $low] [lindex $drivers $high]]]
+        lappend pairs [insert_clock_buffer $master $loads $channel_x $y]
+    }
+    set y [expr {([lindex $gap_y 1] + [lindex $gap_y 2]) / 2}]
+    set centre [insert_clock_buffer $master [input_pins $pairs] $channel_x $y]
+
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match partition_clock_buffer* [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+            incr count
+        }
+    }
+    puts [format "clock: partition trunk of %d buffers, centre %s at (%.1f, %.1f)" \
+        $count [get_full_name $centre] $channel_x $y]
 }
 
 # ----------------------------------------------------------------------------
