@@ -38,3 +38,11 @@ proc repair_extracted_timing {rules setup_margin hold_margin rounds} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# Estimates of the top that foretell extraction from the kit's rules. The
+# rules stay in force when the platform's RC script, found by PLATFORM_DIR,
+# is sourced again, but any other set_wire_rc ends them.
+proc predict_extraction {rules} {
+    set ::env(PLATFORM_DIR) [file dirname $rules]
+    set_extraction_rules_file -flow $rules
+}
