@@ -64,3 +64,9 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R14 | 38aa6e7    | ``rsr_channel``| placement | -22.7    | -0.35     | --     | 0        | --  | 38,388 die  |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R15 | 58151c2    | ``otley_rsr``  | finished  | -275.3   | -284.5    | +4.7   | 4        | 0   | 420,079 die |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R17 | 386814b    | ``otley_rsr``  | finished  | -240.3   | -342.2    | +9.7   | 0        | 0   | 420,079 die |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
