@@ -70,3 +70,6 @@ folder that gives its cause, fix and report lines.
 | R17 | 386814b    | ``otley_rsr``  | finished  | -240.3   | -342.2    | +9.7   | 0        | 0   | 420,079 die |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R18 | dacecaf    | ``rsr_channel``| finished  | -118.9   | -66.6     | -1.6   | 3        | 0   | 38,388 die  |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
