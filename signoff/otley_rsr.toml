@@ -155,12 +155,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asserted asynchronously and enters the reset synchronizer as data"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode holds the synchronized reset inactive during shift"
-
 # ----------------------------------------------------------------------------
 # Register handshake between clk and fab_clk
 # ----------------------------------------------------------------------------
@@ -187,7 +181,7 @@ reason = "held from the acknowledge toggle until the next request, and read afte
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.u_config.reset_q"]
+from   = ["u_regs.u_config.running_q"]
 reason = "main domain out of reset, a level read by the fabric side for STATUS and the error responses"
 
 [[crossing]]
@@ -201,6 +195,25 @@ reason = "interrupt summary, a level that drives fab_irq"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between a top segment and a partition, added with the stitching"
+
+# ----------------------------------------------------------------------------
+# Unused inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every register access is a single word-aligned transfer, so the byte address, burst, protection and the sequential bit of htrans are not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dsp_data[68]", "dsp_data[69]", "dsp_data[70]", "dsp_data[71]", "dsp_data[72]", "dsp_data[73]", "dsp_data[74]", "dsp_data[75]", "dsp_data[76]", "dsp_data[77]", "dsp_data[78]", "dsp_data[79]", "dsp_data[80]", "dsp_data[81]", "dsp_data[82]", "dsp_data[83]", "dsp_data[84]", "dsp_data[85]", "dsp_data[86]", "dsp_data[87]", "dsp_data[88]", "dsp_data[89]", "dsp_data[90]", "dsp_data[91]", "dsp_data[92]", "dsp_data[93]", "dsp_data[94]", "dsp_data[95]"]
+reason = "reserved bits of the job open word, which are ignored"
