@@ -251,13 +251,14 @@ flat-timing: longlife scripts/flat_timing.tcl
 
 .PHONY: flat-timing
 
-# Flat timing must fail with one partition net slowed past the period.
+# Flat timing must fail in shift mode, where it passes, with one register
+# path's net slowed past the period.
 flat-timing-case: longlife scripts/flat_timing.tcl tests/cases/flat_timing_faults.tcl
 	@mkdir -p build/flat_timing
-	TOP_OUT=$(FLAT_TOP_OUT) PARTITION_OUT=$(FLAT_PARTITION_OUT) CORNER=slow MODE=func \
+	TOP_OUT=$(FLAT_TOP_OUT) PARTITION_OUT=$(FLAT_PARTITION_OUT) CORNER=slow MODE=shift \
 	REPORT=build/flat_timing/case.txt LONGLIFE_DIR=$(LONGLIFE_DIR) CHECK_CASE=tests/cases/flat_timing_faults.tcl \
 	    $(call layout_run,scripts/flat_timing.tcl,build/flat_timing/case.log)
 	grep -E "^(PASS|FAIL)|^case:" build/flat_timing/case.log
-	grep -q "^FAIL flat-slow-func-setup" build/flat_timing/case.txt || { echo "flat timing passed a slowed path"; exit 1; }
+	grep -q "^FAIL flat-slow-shift-setup" build/flat_timing/case.txt || { echo "flat timing passed a slowed path"; exit 1; }
 
 .PHONY: flat-timing-case

@@ -47,10 +47,6 @@ read_verilog [need_file [file join $part_out layout final.v]]
 read_verilog [need_file [file join $top_out layout final.v]]
 link_design otley_rsr
 
-set sdc_mode $mode
-read_sdc [need_file constraints/otley_rsr.sdc]
-set_propagated_clock [all_clocks]
-
 read_spef [need_file [file join $top_out parasitics $spef_corner.spef]]
 set partitions [get_cells -filter "ref_name == rsr_channel" *]
 if {[llength $partitions] != 8} {
@@ -59,6 +55,14 @@ if {[llength $partitions] != 8} {
 foreach partition $partitions {
     read_spef -path [get_full_name $partition] [need_file [file join $part_out parasitics $spef_corner.spef]]
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find only once the tree is marked as built and the wires are
+# read, so they come last.
+set ::clock_tree_built 1
+set sdc_mode $mode
+read_sdc [need_file constraints/otley_rsr.sdc]
+set_propagated_clock [all_clocks]
+
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
 }

@@ -194,10 +194,10 @@ reason = "interrupt summary, a level that drives fab_irq"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
+hold   = { scan_en = 0, "u_chan*/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, which joins the partitions' scan inputs, tied low in the RTL, to the chains"
 
 [[allow]]
 what   = "latch"

@@ -29,12 +29,15 @@ dispatcher, the crossbar and the registers.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-The top placed at commit 9551592 (run R10's layout) is shown below, with its
-two columns of four partitions, the west strip and the crossbar strip. The
-partition's routed layout of run R11 is doc/images/rsr_channel_route.png, and
-its placement of run R08 doc/images/rsr_channel_place.png.
+The top routed in run R15 (commit 58151c2, on the views of the partition
+routed in run R13) is shown below, with its two columns of four
+partitions, the west strip on the left and the crossbar strip on the right.
+The partition's routed layout of run R13 is doc/images/rsr_channel_route.png,
+and the placements of runs R10 and R08 are doc/images/otley_rsr_place.png
+and doc/images/rsr_channel_place.png. Fill cells are left out of the routed
+pictures.
 
-![otley_rsr placed](doc/images/otley_rsr_place.png)
+![otley_rsr routed](doc/images/otley_rsr_route.png)
 
 ## Required tools
 
@@ -52,19 +55,18 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
     make ci
 
 After the long-life set-up it runs three streams side by side: the benches
-and simulations, the partition's layout and checks, and the top's layout,
-which starts once the partition's views are written. Both levels are taken
-through their clock tree and detailed routing, and each routed database is
-checked. The top is built on the partition's placement views, so that its
-stream does not wait for the partition's tree and route. Every step runs
-whatever failed before it, each log is kept in build/ci/, and CI fails if
-any step fails.
+and simulations, the partition's layout and checks, and the top's layout.
+The partition is taken through its clock tree, routing and finishing
+stage first, and the top starts once the partition's views are written
+from that finished database. Both levels are routed and each routed
+database is checked. Every step runs whatever failed before it, each log
+is kept in build/ci/, and CI fails if any step fails.
 
-From the stage logs of runs R12 and R13 and the step times of the last CI
-run, CI is estimated at about 65 minutes with 4 threads. The partition's
-stream sets it, with its clock tree (21 to 25 minutes) and detailed route
-(9 minutes), and the top's stream takes about 60. The top's clock tree has
-not been timed on the partition's placement views.
+CI took 71 minutes with 4 threads on a clean clone of commit 7557b58, with
+all 39 steps passing, when the top was still built on the partition's
+placement views. Those views gave the top a tree and repair that filled the
+west strip with buffers, so CI now waits for the routed partition, and its
+time is given under Closed and open.
 
 | step | what it does |
 |---|---|
@@ -74,10 +76,10 @@ not been timed on the partition's placement views.
 | `LEVEL-reset-state`, `reset-state-case` | the four-state reset check of each level, and its failure on a planted lost reset |
 | `LEVEL-synth` | synthesis, with the cell counts checked against the size setting and SLVT share |
 | `LEVEL-floorplan`, `LEVEL-place` | floorplan, scan swap, placement with timing repair and scan stitching |
-| `rsr_channel-views` | the partition's LEF and one timing view per corner, for the top |
+| `rsr_channel-views` | the partition's LEF and one timing view per corner from its finished database, for the top |
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
-| `LEVEL-cts`, `LEVEL-route` | clock tree with hold repair, then global and detailed routing |
+| `LEVEL-cts`, `LEVEL-route`, `rsr_channel-finish` | clock tree with hold repair, global and detailed routing, and the partition's fill |
 | `LEVEL-check-route`, `check-route-case` | the routed database's constraints, unconstrained endpoints, macros, supply pins, unrouted nets and router DRC, and setup and hold slack at both corners in both modes on extracted wires, and the check's failure on a broken layout |
 | `LEVEL-equiv` | equivalence of each placed netlist to its RTL |
 | `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
@@ -94,8 +96,10 @@ files. `make LEVEL-cts`, `LEVEL-route`, `LEVEL-finish` and `LEVEL-gds` take a
 level through its clock tree, routing, fill and GDS; the top's stages read
 the partition's views from its finished layout. `make signoff` builds both
 levels to GDS, runs the whole sign-off of each, and then the flat timing,
-scan shift and design report checks on the final layouts. `make model` runs
-the protocol models and `make LEVEL-picture` the pictures. The build folder is
+scan shift and design report checks on the final layouts, and the flat
+timing's case that must fail. `make model` runs the protocol models, and
+`make LEVEL-picture` and `LEVEL-picture-route` the placed and routed
+pictures. The build folder is
 `build/`. Synthesis is redone when the content of its inputs changes, and a
 layout stage when an input is newer than its database.
 
@@ -174,6 +178,16 @@ estimate, mostly in register tables of 256 entries (the injector's ready
 queue of completed lines, the assembly's CRC and line tables) and in wide
 pipeline registers.
 
+## RTL freeze
+
+The RTL is frozen at commit 38aa6e7, the queue holds of run R14. From
+then on a change under rtl/ needs a reason from a report, a review finding
+or a failing test, given in its commit message. The routed layouts of runs
+R13, R15, R17 and R18 and the whole sign-off runs of run R16 are of the RTL
+before the freeze (commit 4465788), which differs from it only in the
+assembly's and the injector's queue holds. The next pass at both levels
+takes the frozen RTL.
+
 ## Closed and open
 
 This state is that of the README's commit. Closed: the specification,
@@ -214,7 +228,6 @@ Open:
 - Review findings DR-22 (parked records take staging slots) and DR-28
   (records are parked in staging slots, not in the reorder table that the
   requirements name) are open.
-- RTL freeze is not declared.
 - The locked limits give `fab_rst_n` no budget; the constraints and the
   sign-off configuration give it 0 to 625 ps against `fab_clk`.
 
