@@ -13,7 +13,6 @@ read_top_corner_libs $partition_views $partition
 read_constraints
 set_clock_wire $clock_wire_layer
 set_routing_layers -signal $signal_layers
-predict_extraction $extraction_rules
 estimate_parasitics -placement
 
 # Repair keeps the synthesized logic and its price, as in placement.
@@ -24,7 +23,7 @@ set_repair_price $area_price 1
 # Test controls
 # ----------------------------------------------------------------------------
 
-buffer_top_test_controls $test_controls
+buffer_test_controls $test_controls
 read_constraints
 detailed_placement
 estimate_parasitics -placement
@@ -32,11 +31,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-
-size_clock_gates $clock_gate_master
-build_partition_trunk $partition_pin $clock_root_buffer
-detailed_placement
-estimate_parasitics -placement
 
 set insertion [view_insertion [file join $partition_views ${partition}_slow.lib] $partition_pin]
 puts [format "clock: partition insertion %.1f ps from its slow view" $insertion]
@@ -70,10 +64,8 @@ estimate_parasitics -placement
 limit_slvt $slvt_share
 
 # The setup repair and the SLVT swap left about 6,700 pins over the
-# transition limit, so the design repair runs again ahead of hold. It also
-# puts back the buffers between partitions that the setup repair took out.
+# transition limit, so the design repair runs again ahead of hold.
 repair_design
-size_feedthrough_buffers $feedthrough_pins $feedthrough_buffer
 detailed_placement
 estimate_parasitics -placement
 

@@ -17,12 +17,7 @@ set_routing_layers -signal $signal_layers
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# The feedthrough nets are held, because the repair strung buffers behind
-# their outputs for a slew that it cannot reach, and the round was undone.
-set held [get_nets [feedthrough_nets $feedthrough_pins]]
-set_dont_touch $held
 repair_extracted_timing $extraction_rules 0.0 $hold_margin $extracted_rounds
-unset_dont_touch $held
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -12,7 +12,6 @@ open_stage 3_cts
 read_top_corner_libs $partition_views $partition
 read_clocked_constraints
 set_clock_wire $clock_wire_layer
-predict_extraction $extraction_rules
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -34,19 +33,6 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose -congestion_report_file [file join $layout_dir 4_route.congestion.rpt]
-estimate_parasitics -global_routing
-
-# ----------------------------------------------------------------------------
-# Hold on global routes
-# ----------------------------------------------------------------------------
-
-# Hold that met its margin on the placement's estimates came out 5.5 ps short
-# on the scan inputs' lockup latches after extraction, so each mode's hold
-# is repaired again on the global routes, which are then updated.
-global_route -start_incremental
-repair_hold_by_mode $hold_modes $hold_margin
-detailed_placement
-global_route -end_incremental
 estimate_parasitics -global_routing
 report_global_timing [file join $layout_dir 4_route.global.rpt] "global route"
 

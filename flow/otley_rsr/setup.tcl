@@ -113,27 +113,13 @@ set test_controls     {scan_en test_mode}
 set hold_modes        {func shift}
 set hold_margin       6.0
 
-# ICGx1 slewed up to 67 ps into the root of its subtree after extraction,
-# against the 40 ps clock limit.
-set clock_gate_master ICGx3_ASAP7_75t_R
-
-# A feedthrough output slews 62 ps or more in the partition's view, and the
-# RVT x8 to x12f buffer that repair puts behind it took about 60 ps to pass
-# that edge to the next partition. An LVT x6f takes about 35.
-set feedthrough_pins   thru_fwd_out*
-set feedthrough_buffer BUFx6f_ASAP7_75t_L
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0 M7 0.0}
 set extraction_rules  $platform_dir/rcx_patterns.rules
-
-# One round of repair on extracted wires, with the feedthrough nets held,
-# took the nets over the transition limit outside the feedthrough from 40 to
-# 2 and hold from 4.9 to 9.7 ps, at the same setup slack.
-set extracted_rounds  1
+set extracted_rounds  0
 
 # ----------------------------------------------------------------------------
 # Fill
