@@ -34,20 +34,7 @@ proc repair_extracted_timing {rules setup_margin hold_margin rounds} {
         -extract_args [list -ext_model_file $rules]
 }
 
-# Hold repair that may break setup checks where hold cannot be met otherwise
-proc repair_hold_over_setup {margin} {
-    repair_timing -hold -hold_margin $margin -allow_setup_violations
-}
-
 # Opens, dead ends and rings in the routed metal
 proc count_wiring_faults {} {
     return [check_wiring]
-}
-
-# Estimates of the top that foretell extraction from the kit's rules. The
-# rules stay in force when the platform's RC script, found by PLATFORM_DIR,
-# is sourced again, but any other set_wire_rc ends them.
-proc predict_extraction {rules} {
-    set ::env(PLATFORM_DIR) [file dirname $rules]
-    set_extraction_rules_file -flow $rules
 }
