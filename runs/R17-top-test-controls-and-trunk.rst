@@ -93,3 +93,13 @@ verdict. At the corners that finished, setup held at +394.7 ps (fast) and
 fabric path from ``pending_address[0]`` to ``scan_out[32]`` fell to
 -0.5 ps in the flow. Equivalence of the new netlist was not run, and the
 layout was built on partition views of the RTL before run R14.
+
+5 Taken back
+============
+
+In CI at commit 8683c93 this flow built the top on the partition's
+placement views, and global routing failed in the west strip (3,965 nets
+across a strip with 2,281 tracks). CI at 263255d, which built the top on
+the routed partition instead, failed in the partition's route (run R18,
+section 5). The changes were taken back in commit 1dfba36 with those of
+run R18 and stay in 386814b.

@@ -97,3 +97,22 @@ checks and the whole sign-off. It was built on the RTL before run R14.
 A first variant of this pass, which repaired every net on the global
 routes, lost about 100 ps at global route and doubled 5 feedthrough
 stretches, and was dropped.
+
+5 Taken back
+============
+
+CI at commit 263255d ran this flow on the frozen RTL (commit 38aa6e7)
+from a clean clone. The clock tree stage ended at 80.5% utilization with
+23.7% SLVT (78.5% and 13.7% here), global route overflowed by 224 and
+detailed routing ended with 820 markers, 160 of them shorts:
+
+::
+
+    Total          4548559       2026430           44.55%    1 /  2 / 224
+    [INFO DRT-0199]   Number of violations = 820.
+    [ERROR RCX-0577] 272 faults of the layout; no parasitics are kept.
+
+The flow changes of this run and of run R17 were therefore taken back in
+commit 1dfba36, and stay in dacecaf and 386814b until they route the
+frozen RTL in CI. Why the frozen RTL took so much more repair here was not
+traced.

@@ -55,18 +55,23 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
     make ci
 
 After the long-life set-up it runs three streams side by side: the benches
-and simulations, the partition's layout and checks, and the top's layout.
-The partition is taken through its clock tree, routing and finishing
-stage first, and the top starts once the partition's views are written
-from that finished database. Both levels are routed and each routed
-database is checked. Every step runs whatever failed before it, each log
-is kept in build/ci/, and CI fails if any step fails.
+and simulations, the partition's layout and checks, and the top's layout,
+which starts once the partition's views are written. Both levels are taken
+through their clock tree and detailed routing, and each routed database is
+checked. The top is built on the partition's placement views, so that its
+stream does not wait for the partition's tree and route; its routed timing
+in CI is therefore far from that on the routed partition's views (setup
+-1,262 ps and hold -690 ps in CI against -275.3 ps and +4.7 ps in run
+R15). Every step runs whatever failed before it, each log is kept in
+build/ci/, and CI fails if any step fails.
 
 CI took 71 minutes with 4 threads on a clean clone of commit 7557b58, with
-all 39 steps passing, when the top was still built on the partition's
-placement views. Those views gave the top a tree and repair that filled the
-west strip with buffers, so CI now waits for the routed partition, and its
-time is given under Closed and open.
+all 39 steps passing. The partition's stream sets it, with its clock tree
+(about 25 minutes) and detailed route (about 17 minutes). A CI that waited
+for the routed partition and used the flow changes of runs R17 and R18
+(commit 263255d) failed: on the frozen RTL the partition's global route
+overflowed by 224 and detailed routing ended with 820 markers. Those
+changes were taken back in commit 1dfba36.
 
 | step | what it does |
 |---|---|
@@ -76,10 +81,10 @@ time is given under Closed and open.
 | `LEVEL-reset-state`, `reset-state-case` | the four-state reset check of each level, and its failure on a planted lost reset |
 | `LEVEL-synth` | synthesis, with the cell counts checked against the size setting and SLVT share |
 | `LEVEL-floorplan`, `LEVEL-place` | floorplan, scan swap, placement with timing repair and scan stitching |
-| `rsr_channel-views` | the partition's LEF and one timing view per corner from its finished database, for the top |
+| `rsr_channel-views` | the partition's LEF and one timing view per corner, for the top |
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
-| `LEVEL-cts`, `LEVEL-route`, `rsr_channel-finish` | clock tree with hold repair, global and detailed routing, and the partition's fill |
+| `LEVEL-cts`, `LEVEL-route` | clock tree with hold repair, then global and detailed routing |
 | `LEVEL-check-route`, `check-route-case` | the routed database's constraints, unconstrained endpoints, macros, supply pins, unrouted nets and router DRC, and setup and hold slack at both corners in both modes on extracted wires, and the check's failure on a broken layout |
 | `LEVEL-equiv` | equivalence of each placed netlist to its RTL |
 | `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
@@ -105,28 +110,35 @@ layout stage when an input is newer than its database.
 
 ## Targets and results
 
-The table below sets each target against the latest measured figure. Layout
-figures at placement are from commit 9551592, placed by CI's steps from a
-clean clone with 4 threads (runs R09 and R10 give the changes), at the slow
-corner with the long-life derates and the scan flip-flops in. The
-partition's placement and acceptance figures are from run R14, which changed
-its queue holds. Other bench figures are from the same run as the layout.
-The figures after the clock tree and routing are from the partition's second
-back-end pass (run R13, commit 4465788, the RTL before R14) and the top's
-first (run R12, the placement of 2cb2ee9).
+The table below sets each target against the latest measured figure, at
+the slow corner with the long-life derates and the scan flip-flops in,
+hold at the fast corner. The RTL is that of the freeze (commit 38aa6e7)
+at placement and in the benches. The routed figures are of the RTL before
+it (commit 4465788): the partition of runs R13 and R18 and the top of runs
+R15 and R17, built on the views of run R13's finished partition. The flow
+changes of runs R17 and R18 are in commits 386814b and dacecaf and were
+taken back in 1dfba36 (see Building and testing), so the committed flow is
+that of runs R13 and R15. Sign-off's
+figures come from its whole runs on runs R13 and R15 (run R16) and its
+slack, electrical and clocks checks on run R18. The run records in runs/
+give the commit of each figure.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | WNS -21.4 ps, TNS -0.04 ns | met |
-| main clock, routed | WNS 0 at every corner in sign-off | setup -216.2 ps at the slow corner, hold met (R13) | WNS -368.3 ps, hold -3.0 ps in the flow (R12) | open |
-| global-route overflow | 0 | 0 placed; 1 routed (R13) | 0 placed and routed (R12) | open in the partition |
-| router DRC | 0 | 4 (R13, M4 spacing between abutting SRAMs) | 0 (R12) | open in the partition |
-| clock skew | 60 ps in a partition, 120 ps across the block | 45.3 ps (R13) | 81.5 ps (R12) | met in the flows; sign-off's clocks check not run |
-| SLVT share | at most 25% of cells | 14.5% | 23.1% | met |
+| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | -21.4 ps on placement views (R10); -160.5 ps on the routed partition's views (R15) | met on the plan's views |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -216.2 ps (R13, whole run), -121.7 ps (R18); hold met | TOP_SETUP_FIGURE | open |
+| flat timing | WNS 0 across the hierarchy | -- | setup -290.8 ps slow, -43.8 ps fast; hold +10.8 ps slow, -9.6 ps fast (R15 with R13) | open |
+| global-route overflow | 0 | 3 (R18) | 0 (R17) | open in the partition |
+| router DRC | 0 | 0 (R18) | 0 (R15, R17) | met |
+| clock skew | 60 ps in a partition, 120 ps across the block | 38.7 ps in sign-off (R18) | spread 37.0 ps in the flow (R17) | met |
+| clock slew | 40 ps | 27.7 ps in sign-off (R18); 65.5 ps (R13) | 0 clock pins over 40 ps in the flow (R17) | met in the partition |
+| transition | 60 ps | 850 pins over in sign-off (R18), 785 on the feedthrough | 3,065 report lines in the flow (R17), nearly all behind the feedthrough | open |
+| port registers (DR-13) | within 30 ps of their mean | 13.7 ps spread (R18) | 29.1 ps spread, 0 outside (R17) | met |
+| SLVT share | at most 25% of cells | 14.5% (R14) | 15.7% (R17) | met |
 | partition utilization | 62% at the floorplan | 62.0% at the floorplan, 76.5% placed | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,244 | 56,721 | bars met, estimates missed |
-| placed cells, block | about 325,000 | 150,173 each | 146,550 | missed: about 1.35 million |
+| placed cells, block | about 325,000 | 150,173 each (R14) | 150,918 (R15) | missed: about 1.35 million |
 | burst acceptance | at least 990 beats per 1,000 cycles | 1,000 at the committed seed and at seeds 1 to 40 and 200 to 240 (R14) | -- | met |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
@@ -134,11 +146,14 @@ first (run R12, the placement of 2cb2ee9).
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | 27 of 30 and 18 of 20 (at 603c769) | met |
 | coverage | 90% of lines and branches | 100% and 99.6% | 99.5% and 99.0% | met |
 
-The partition's placed figure is one sample of a placement that moves by
-about 30 ps between runs of nearly the same design. The RTL before run R14
-placed at +3.0 ps, and R14's worst paths (the job-table read and the tag
-inputs) lie outside the queue logic that it changed. The top's worst path is the DAT valid of `u_chan0` into
-its crossbar queue (run R10).
+The routed misses share one cause. Port budgets count from the registers'
+mean clock arrival, and with the long-life derates a path from a port
+loses about a sixth of the clock latency, about 50 ps in the partition
+(tree of about 300 ps) and 100 ps at the top (about 620 ps). The
+partition's input minimum of 0 ps then needs about 63 ps of hold delay at
+the fast corner on inputs whose setup room at the slow corner is 4 to 65
+ps (run R18), and the top's engine ports pass the feedthrough (188 ps)
+into those inputs (runs R15 and R17).
 
 ## Verification
 
@@ -163,8 +178,16 @@ its crossbar queue (run R10).
   held off, in about a minute each. The partition's proof takes three x
   values of its reference, on paths that the RTL never takes, as
   don't-care; the tools README (section 5) says what a pass claims.
-- The flat timing check across the hierarchy (`make flat-timing`) needs both
-  levels' whole sign-off runs and has not run.
+- Flat timing (`make flat-timing`) reads the top's netlist with each
+  partition's netlist and parasitics from the whole sign-off runs of run
+  R16, at both corners in both modes, in about two minutes and 6 GB a
+  session. Its figures are in the table above and its misses in
+  signoff/pending. Its case, one register path slowed by 20 ns in shift
+  mode, is seen to fail. The budgets of the top's ports count there from
+  the mean over every register of the block, the partitions' included.
+- An equivalence proof of the routed partition against its RTL ran 21
+  minutes and ended undecided (1,926 registers without a partner), so CI
+  proves the placed netlists only.
 
 ## Sizing parameter
 
@@ -192,37 +215,32 @@ takes the frozen RTL.
 
 This state is that of the README's commit. Closed: the specification,
 interface specification, ordering rules and design review; the protocol
-models; the full RTL at size with its SRAM, clock-gate and synchronizer
-wrappers; both benches with the review and model cases, and both levels'
-mutants checks and coverage; the constraints of both modes and the
-long-life set-up; the flow through placement at both levels with scan swap
-and stitching, no overflow, and placed timing within about 5% of the period
-(+3.0 ps and -21.4 ps); sign-off's early checks on both placed levels; the
-equivalence of both placed netlists to their RTL; the floorplan, scan shift,
-design report and four-state reset checks, each with a case that must fail.
+models; the full RTL at size, frozen at 38aa6e7; both benches with the
+review and model cases, the burst acceptance goal at every seed swept,
+and both levels' mutants checks and coverage; the constraints of both
+modes and the long-life set-up; the flow at both levels through scan,
+clock trees, routing, fill and GDS, with placed timing within about 5% of
+the period on the plan's views; the whole sign-off of the partition (run
+R16: 25 checks pass, DRC, LVS, equivalence, crossings, IR, power,
+gate-level simulation, coverage and mutants among them) and of the top
+(TOP_SIGNOFF_CLOSED); the flat timing, floorplan, routed-database, scan
+shift, design report and four-state reset checks, each with a case that
+must fail; CI through detailed routing at both levels.
 
 Open:
 
-- The back end has run at both levels. The partition (run R13, current
-  RTL) routes with 4 DRC markers from abutting SRAMs and an overflow of 1,
-  meets hold at every corner with a register spread of 45.3 ps, and misses
-  setup by 216 ps in sign-off, set by input-port paths that carry hold
-  delay under the derates. 1,630 pins miss the transition limit, most on
-  the copied clock gates' test enables. The top (run R12, earlier
-  placement) routes clean but misses setup by 368 ps, as its port paths
-  carry the derates on 640 to 735 ps of latency.
-- The partition's whole sign-off ran on run R11's layout (earlier RTL) and
-  ended SIGNOFF FAIL: 25 checks pass (among them structure, design, LVS,
-  DRC, equivalence, crossings, IR, power, gate-level simulation, coverage,
-  mutants and bench), and slack, clocks (clock slew 81 ps against 40 on 92
-  pins), electrical and record fail. The top has no whole sign-off run, its
-  GDS is not merged, and the flat timing check has not run.
-- CI routes both levels and checks each routed database, but takes about
-  65 minutes against the aim of 30, and its route checks fail on run R12's
-  and R13's databases: 3,410 and 328 supply pins of cells added after the
-  floorplan were off VDD and VSS (the route stage now joins them, not yet
-  rerun). The router DRC markers and negative slack of both levels are
-  listed as pending. Equivalence is proved on the placed netlists only.
+- Setup at both levels (see Targets and results): -216.2 ps in the
+  partition's whole sign-off (run R13's layout), -121.7 ps after run R18,
+  TOP_SIGNOFF_OPEN, and -290.8 ps flat. The partition's input minimum of
+  0 ps against a tree of about 300 ps under the derates, and the
+  feedthrough's delay on the coupled M6 bus (-31.7 ps against its 185 ps
+  bound, 785 slew misses), are the causes. A shorter tree or a budget that
+  the hierarchy can meet is the next decision.
+- The routed layouts and sign-off runs are of the RTL before the freeze.
+- CI's time (71 minutes against the aim of about 30), its top on the
+  partition's placement views, and equivalence of the routed netlists.
+- The flow changes of runs R17 and R18 did not route the frozen RTL's
+  partition in CI (overflow 224, 820 markers) and were taken back.
 - The design is 2.3 times its cell estimate in the partition, and places
   about four times the cells that the requirements give for the block.
 - Review findings DR-22 (parked records take staging slots) and DR-28
@@ -230,5 +248,7 @@ Open:
   requirements name) are open.
 - The locked limits give `fab_rst_n` no budget; the constraints and the
   sign-off configuration give it 0 to 625 ps against `fab_clk`.
+- The design report and the flow read the top's skew differently (218.7
+  ps against a spread of 84.5 ps on run R15), which is not reconciled.
 
 Every open item is listed in signoff/pending.
