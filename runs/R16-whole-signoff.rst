@@ -51,7 +51,41 @@ Run R18 later addressed the clocks and electrical misses.
 3 Top
 =====
 
-TOP_SECTION
+The whole run was stopped after 2 hours 17 minutes in DRC, whose cutting
+of the top's GDS into windows held 39 GB of the machine's 47 and left 3 GB
+while CI ran beside it. The checks that had ended:
+
+::
+
+    PASS lock, size, design, bench, coverage, gatesim, mutants, grid, macros
+    FAIL structure  32 scan lockup latches and 38 unread inputs not listed
+    FAIL equiv      32 of 6384 macro inputs differ: u_chan7/scan_in[0] ...
+    FAIL crossings  running_q to u_sync_running.stage1 unlisted; entries for
+                    reset_q and for rst_n in shift mode match nothing
+    FAIL rtl        the same 32 partition scan_in pins
+
+These were gaps in the sign-off configuration, not in the design. With
+the latches and unread inputs listed with their reasons, the status
+crossing named by ``running_q``, the shift-mode reset entry removed and the
+partitions' scan inputs held low, structure (7 of 7), crossings (9 of 9)
+and equiv (6 of 6) passed in runs of their own on the same layout. The
+rtl check was not run again.
+
+The placement, routing, power, IR, timing and constraint checks then ran
+alone with 2 threads. Power passed (4 of 4). Its timing sessions in
+function mode read:
+
+::
+
+    func/SS  setup -258.2 ps  eng3_tid[6] to u_chan3     hold +28.7 ps
+    func/TT  setup -105.2 ps                             hold +14.4 ps
+    func/FF  setup  -25.1 ps                             hold  +6.0 ps
+
+with 3,549 lines of transition misses at the slow corner, nearly all
+behind the partitions' feedthrough outputs. Placement passed (4 of 4); its clocks, electrical, routing, IR and
+constraint checks had not ended when these records were written. DRC, LVS and
+record were not run at the top. The levels check needs the partition's
+whole run to pass, which it does not.
 
 4 Flat timing
 =============

@@ -67,6 +67,13 @@ folder that gives its cause, fix and report lines.
 | R15 | 58151c2    | ``otley_rsr``  | finished  | -275.3   | -284.5    | +4.7   | 4        | 0   | 420,079 die |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R16 | 58151c2    | ``rsr_channel``| whole     | -216.2   | -73.6     | +4.6   | --       | --  | 38,388 die  |
+|     | (R13)      |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R16 | 342c853    | ``otley_rsr``  | sign-off  | -258.2   | --        | +6.0   | --       | --  | 420,079 die |
+|     | (R15)      |                | without   |          |           |        |          |     |             |
+|     |            |                | DRC       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R17 | 386814b    | ``otley_rsr``  | finished  | -240.3   | -342.2    | +9.7   | 0        | 0   | 420,079 die |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

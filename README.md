@@ -112,29 +112,30 @@ layout stage when an input is newer than its database.
 
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
-hold at the fast corner. The RTL is that of the freeze (commit 38aa6e7)
+hold at the fast corner. "With the flow of R17" and "R18" name figures of flow
+changes that were taken back. The RTL is that of the freeze (commit 38aa6e7)
 at placement and in the benches. The routed figures are of the RTL before
 it (commit 4465788): the partition of runs R13 and R18 and the top of runs
 R15 and R17, built on the views of run R13's finished partition. The flow
 changes of runs R17 and R18 are in commits 386814b and dacecaf and were
 taken back in 1dfba36 (see Building and testing), so the committed flow is
 that of runs R13 and R15. Sign-off's
-figures come from its whole runs on runs R13 and R15 (run R16) and its
+figures come from its runs on runs R13 and R15 (run R16) and its
 slack, electrical and clocks checks on run R18. The run records in runs/
 give the commit of each figure.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
 | main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | -21.4 ps on placement views (R10); -160.5 ps on the routed partition's views (R15) | met on the plan's views |
-| main clock, routed | WNS 0 at every corner in sign-off | setup -216.2 ps (R13, whole run), -121.7 ps (R18); hold met | TOP_SETUP_FIGURE | open |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -216.2 ps (R13, whole run), -121.7 ps (R18); hold met | setup -258.2 ps slow, -105.2 ps typical, -25.1 ps fast in sign-off (R15); -240.3 ps in the flow of R17; hold met | open |
 | flat timing | WNS 0 across the hierarchy | -- | setup -290.8 ps slow, -43.8 ps fast; hold +10.8 ps slow, -9.6 ps fast (R15 with R13) | open |
-| global-route overflow | 0 | 3 (R18) | 0 (R17) | open in the partition |
-| router DRC | 0 | 0 (R18) | 0 (R15, R17) | met |
-| clock skew | 60 ps in a partition, 120 ps across the block | 38.7 ps in sign-off (R18) | spread 37.0 ps in the flow (R17) | met |
-| clock slew | 40 ps | 27.7 ps in sign-off (R18); 65.5 ps (R13) | 0 clock pins over 40 ps in the flow (R17) | met in the partition |
-| transition | 60 ps | 850 pins over in sign-off (R18), 785 on the feedthrough | 3,065 report lines in the flow (R17), nearly all behind the feedthrough | open |
-| port registers (DR-13) | within 30 ps of their mean | 13.7 ps spread (R18) | 29.1 ps spread, 0 outside (R17) | met |
-| SLVT share | at most 25% of cells | 14.5% (R14) | 15.7% (R17) | met |
+| global-route overflow | 0 | 1 (R13); 3 with the flow of R18 | 4 (R15); 0 with the flow of R17 | open |
+| router DRC | 0 | 4 (R13, abutting SRAMs); 0 with the flow of R18 | 0 (R15) | open in the partition |
+| clock skew | 60 ps in a partition, 120 ps across the block | 45.3 ps spread (R13), passing sign-off's skew items (R16) | spread 84.5 ps in the flow (R15), 37.0 ps with the flow of R17 | met |
+| clock slew | 40 ps | 65.5 ps on 107 pins in sign-off (R13); 27.7 ps with the flow of R18 | 304 clock-path lines up to 66.7 ps in the flow (R15); none with the flow of R17 | open |
+| transition | 60 ps | 1,630 pins over in sign-off (R13); 850 with the flow of R18, 785 on the feedthrough | 3,733 report lines in the flow (R15); 3,065 with the flow of R17, nearly all behind the feedthrough | open |
+| port registers (DR-13) | within 30 ps of their mean | none outside (R13) | 28 outside (R15); none with the flow of R17 | open at the top |
+| SLVT share | at most 25% of cells | 14.5% (R14) | 17.3% (R15) | met |
 | partition utilization | 62% at the floorplan | 62.0% at the floorplan, 76.5% placed | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,244 | 56,721 | bars met, estimates missed |
@@ -179,7 +180,7 @@ into those inputs (runs R15 and R17).
   values of its reference, on paths that the RTL never takes, as
   don't-care; the tools README (section 5) says what a pass claims.
 - Flat timing (`make flat-timing`) reads the top's netlist with each
-  partition's netlist and parasitics from the whole sign-off runs of run
+  partition's netlist and parasitics from the sign-off runs of run
   R16, at both corners in both modes, in about two minutes and 6 GB a
   session. Its figures are in the table above and its misses in
   signoff/pending. Its case, one register path slowed by 20 ns in shift
@@ -222,21 +223,27 @@ modes and the long-life set-up; the flow at both levels through scan,
 clock trees, routing, fill and GDS, with placed timing within about 5% of
 the period on the plan's views; the whole sign-off of the partition (run
 R16: 25 checks pass, DRC, LVS, equivalence, crossings, IR, power,
-gate-level simulation, coverage and mutants among them) and of the top
-(TOP_SIGNOFF_CLOSED); the flat timing, floorplan, routed-database, scan
+gate-level simulation, coverage and mutants among them), and the top's
+sign-off short of DRC, LVS and a second rtl check (run R16: lock, size,
+design, bench, coverage, gate-level simulation, mutants, grid, macros and
+power pass, and structure, crossings and equivalence pass once the
+configuration was completed); the flat timing, floorplan, routed-database, scan
 shift, design report and four-state reset checks, each with a case that
 must fail; CI through detailed routing at both levels.
 
 Open:
 
 - Setup at both levels (see Targets and results): -216.2 ps in the
-  partition's whole sign-off (run R13's layout), -121.7 ps after run R18,
-  TOP_SIGNOFF_OPEN, and -290.8 ps flat. The partition's input minimum of
+  partition's whole sign-off (run R13's layout), -121.7 ps with the flow of
+  run R18, which was taken back,
+  -258.2 ps in the top's sign-off (run R15's layout), and -290.8 ps flat. The partition's input minimum of
   0 ps against a tree of about 300 ps under the derates, and the
   feedthrough's delay on the coupled M6 bus (-31.7 ps against its 185 ps
   bound, 785 slew misses), are the causes. A shorter tree or a budget that
   the hierarchy can meet is the next decision.
 - The routed layouts and sign-off runs are of the RTL before the freeze.
+- The top's DRC and LVS have not run: its whole run was stopped in DRC at
+  39 GB of the machine's 47.
 - CI's time (71 minutes against the aim of about 30), its top on the
   partition's placement views, and equivalence of the routed netlists.
 - The flow changes of runs R17 and R18 did not route the frozen RTL's
