@@ -207,7 +207,7 @@ pipeline registers.
 The RTL is frozen at commit 38aa6e7, the queue holds of run R14. From
 then on a change under rtl/ needs a reason from a report, a review finding
 or a failing test, given in its commit message. The routed layouts of runs
-R13, R15, R17 and R18 and the whole sign-off runs of run R16 are of the RTL
+R13, R15, R17 and R18 and the sign-off runs of run R16 are of the RTL
 before the freeze (commit 4465788), which differs from it only in the
 assembly's and the injector's queue holds. The next pass at both levels
 takes the frozen RTL.
