@@ -65,8 +65,9 @@ in CI is therefore far from that on the routed partition's views (setup
 R15). Every step runs whatever failed before it, each log is kept in
 build/ci/, and CI fails if any step fails.
 
-CI took 71 minutes with 4 threads on a clean clone of commit 7557b58, with
-all 39 steps passing. The partition's stream sets it, with its clock tree
+CI took 71 minutes with 4 threads on a clean clone of commit 7557b58, and
+65 minutes on one of e69ec5e, with all 39 steps passing both times. After
+e69ec5e only documents and signoff/pending rows changed. The partition's stream sets it, with its clock tree
 (about 25 minutes) and detailed route (about 17 minutes). A CI that waited
 for the routed partition and used the flow changes of runs R17 and R18
 (commit 263255d) failed: on the frozen RTL the partition's global route
@@ -244,7 +245,7 @@ Open:
 - The routed layouts and sign-off runs are of the RTL before the freeze.
 - The top's DRC and LVS have not run: its whole run was stopped in DRC at
   39 GB of the machine's 47.
-- CI's time (71 minutes against the aim of about 30), its top on the
+- CI's time (65 to 71 minutes against the aim of about 30), its top on the
   partition's placement views, and equivalence of the routed netlists.
 - The flow changes of runs R17 and R18 did not route the frozen RTL's
   partition in CI (overflow 224, 820 markers) and were taken back.
