@@ -34,6 +34,11 @@ proc repair_extracted_timing {rules setup_margin hold_margin rounds} {
         -extract_args [list -ext_model_file $rules]
 }
 
+# Hold repair that may break setup checks where hold cannot be met otherwise
+proc repair_hold_over_setup {margin} {
+    repair_timing -hold -hold_margin $margin -allow_setup_violations
+}
+
 # Opens, dead ends and rings in the routed metal
 proc count_wiring_faults {} {
     return [check_wiring]
