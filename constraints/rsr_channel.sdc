@@ -16,6 +16,7 @@
 #     west strip and channel wire              20
 #     input delay at the partition pin        515
 #     left inside to the ingress register     154.66
+#   and 50 at the earliest, which the top gives (see Port budgets).
 #   eng_tready and job_ready back to the west pins take the same 515.
 #   The placed feedthrough has taken 167 to 183 ps, as its repeaters fall
 #   between the macro groups.
@@ -104,9 +105,17 @@ set lane_credits [get_ports {out_req_crd out_dat_crd}]
 set cfg_inputs  [get_ports {rst_n cfg_valid cfg_write cfg_addr cfg_wdata}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata cfg_irq}]
 
-# engine channel and job opens
+# engine channel and job opens. The inputs change 50 ps after the mean
+# arrival at the earliest, so that the partition needs no hold delay on
+# them: 50 ps covers the derates' spread on the tree at the fast corner
+# (about 30 ps), the hold uncertainty and the flip-flops' hold time, less
+# the input buffer and one gate. The top gives the 50 ps, for column B by
+# the column A feedthrough and for column A by delay in the west strip,
+# where the 185 ps share of the feedthrough is unused. With 0 ps, the hold
+# delay inside took up to 160 ps of the 155 ps that the slow corner leaves
+# to these paths (run R19).
 set_input_delay  {*}$outside -max 515 $own_inputs
-set_input_delay  {*}$outside -min 0   $own_inputs
+set_input_delay  {*}$outside -min 50  $own_inputs
 set_output_delay {*}$outside -max 515 $own_ready
 set_output_delay {*}$outside -min 0   $own_ready
 

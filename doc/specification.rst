@@ -675,7 +675,19 @@ derates, and the period less the 20 ps setup uncertainty leaves 669.66 ps.
 +-----------------------------------------+-----------+------------------------------------------+
 
 An own input then has 154.66 ps to reach the ingress register, and an own
-output 249.66 ps from its register to the pin. The ingress registers of the
+output 249.66 ps from its register to the pin.
+
+Every partition budget has a minimum delay of 0 ps but one: the own inputs
+(``eng_*``, ``job_*``) change 50 ps after the mean clock arrival at the
+earliest. With 0 ps, the fast corner needs about 50 ps of hold delay on each
+of them, for the derates' spread on a tree of about 185 ps, the hold
+uncertainty and the flip-flops' hold time, and that delay takes up to 160 ps
+at the slow corner, more than the 154.66 ps above (run R19). The top gives
+these 50 ps instead: for column B the column A feedthrough delays the
+inputs, and for column A the west strip adds delay on a path that leaves
+the feedthrough's 185 ps share unused. The top's own ports keep their
+minimum of 0 ps, so the block still closes hold without credit from the
+outside. The ingress registers of the
 valid, tag and ready bits sit beside their pins to make this. The feedthrough
 is a chain of repeaters at each input pin and then every 120 um or less, on
 M5 and M6, and took 166 to 183 ps in the placements of runs R04 and later,

@@ -33,11 +33,15 @@ sdc  = ["constraints/rsr_channel_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# engine channel and job opens, through the column A feedthrough
+# engine channel and job opens, through the column A feedthrough. The
+# inputs may change 50 ps after the mean clock arrival at the earliest: the
+# top holds them so long, on the column A feedthrough's delay for column B
+# and with its own delay for column A, whose path leaves the feedthrough's
+# 185 ps unused.
 [[timing.port]]
 name      = "eng_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.515]
+input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
@@ -45,7 +49,7 @@ load_ff   = 4
 [[timing.port]]
 name      = "job_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.515]
+input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
@@ -94,7 +98,7 @@ load_ff   = 4
 [[timing.port]]
 name      = "eng_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.515]
+input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
@@ -102,7 +106,7 @@ load_ff   = 4
 [[timing.port]]
 name      = "job_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.515]
+input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4

@@ -22,6 +22,11 @@ proc limit_net_length {net length} {
     puts "hooks: no length limit on single nets, $net may take any detour"
 }
 
+proc repair_hold_over_setup {margin} {
+    puts "hooks: hold repair keeps setup slack, any hold left is repaired in the next mode"
+    repair_timing -hold -hold_margin $margin
+}
+
 if {[file exists $hook_file]} {
     source $hook_file
 }
@@ -218,10 +223,14 @@ proc term_centre {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each macro clock pin joins the nearest leaf net under its old net, so it
-# is clocked with the registers around it rather than ahead of them.
+# Each macro clock pin gets a buffer of its own, placed beside the nearest
+# leaf buffer under its old net and driven from that buffer's input, so it
+# is clocked with the registers around it rather than ahead of them. Hung on
+# the leaf net itself, a macro pin slowed the edges of the leaf's registers
+# to 50 to 86 ps against the 40 ps clock limit.
 proc hang_macro_clocks {detached pin_name} {
     set block [ord::get_db_block]
+    set index 0
     foreach pair $detached {
         lassign $pair inst_name net_name
         set term [[$block findInst $inst_name] findITerm $pin_name]
@@ -244,15 +253,28 @@ proc hang_macro_clocks {detached pin_name} {
             lassign [term_centre $driver] driver_x driver_y
             set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
             if {$best eq "NULL" || $span < $distance} {
-                set best     $net
+                set best     $driver
                 set distance $span
             }
         }
         if {$best eq "NULL"} {
             error "no register leaf under $net_name for $inst_name"
         }
-        $term connect $best
-        puts [format "clock: %s on %s, driver %.1f um away" $inst_name [$best getName] [microns $distance]]
+
+        set leaf_buffer [$best getInst]
+        set input [[$leaf_buffer findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
+        set net [odb::dbNet_create $block "clknet_macro_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        $term connect $net
+        lassign [$leaf_buffer getLocation] buffer_x buffer_y
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        puts [format "clock: %s on %s beside %s, %.1f um away" $inst_name [$buffer getName] \
+            [$leaf_buffer getName] [microns $distance]]
+        incr index
     }
 }
 
@@ -283,14 +305,63 @@ proc trunk_nets {clock_port} {
 # Both modes hold the test controls by case analysis, so no repair ever sees
 # their nets. The analysis is lifted for one design repair, which builds
 # their buffer trees, and the constraints are read again afterwards.
-proc buffer_test_controls {ports} {
+proc buffer_test_controls {ports {slew_margin 0}} {
     foreach port $ports {
         unset_case_analysis [get_ports $port]
     }
-    repair_design
+    repair_design -slew_margin $slew_margin
     foreach port $ports {
         set net [[[ord::get_db_block] findBTerm $port] getNet]
         puts "test: $port drives [llength [$net getITerms]] pins after the repair"
+    }
+}
+
+# Nets of the test controls' buffer trees, from each port through buffers
+proc test_control_nets {ports} {
+    set block [ord::get_db_block]
+    set nets  {}
+    foreach port $ports {
+        set queue [list [[$block findBTerm $port] getNet]]
+        while {[llength $queue]} {
+            set net   [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            lappend nets $net
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {[$term isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Once timing is repaired, only the test control trees get new buffers.
+# Every other net is held for the one design repair, which may still size
+# their drivers. A design repair of all nets on global routes put buffers
+# on failing paths and cost 100 ps of setup.
+proc repair_test_control_trees {ports {slew_margin 0}} {
+    set tree [dict create]
+    foreach net [test_control_nets $ports] {
+        dict set tree [$net getName] 1
+    }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] || [$net isSpecial] || [dict exists $tree [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "test: [dict size $tree] nets of the test control trees, [llength $held] other nets held"
+    buffer_test_controls $ports $slew_margin
+    foreach net $held {
+        $net setDoNotTouch 0
     }
 }
 
@@ -308,13 +379,20 @@ proc read_mode_constraints {mode} {
 # inputs get their delay as well as the functional ones. The session ends
 # in the first mode. Delay cells that the other repairs may not use can be
 # freed for hold alone. Each read of the constraints bars them again.
-proc repair_hold_by_mode {modes margin {hold_cells {}}} {
+# The hold that a repair leaves to spare setup is otherwise repaired in
+# shift mode, whose long period shows no setup cost, so the functional
+# paths pay for it blind. With over_setup, a second repair in the first
+# mode takes that setup slack instead, where it can see what it costs.
+proc repair_hold_by_mode {modes margin {hold_cells {}} {over_setup 0}} {
     foreach mode $modes {
         read_mode_constraints $mode
         if {[llength $hold_cells]} {
             unset_dont_use $hold_cells
         }
         repair_timing -hold -hold_margin $margin
+        if {$over_setup && $mode eq [lindex $modes 0]} {
+            repair_hold_over_setup $margin
+        }
     }
     read_mode_constraints [lindex $modes 0]
 }

@@ -64,7 +64,19 @@ detailed_placement
 estimate_parasitics -placement
 limit_slvt $slvt_share
 
-repair_hold_by_mode $hold_modes $hold_margin $hold_cells
+repair_hold_by_mode $hold_modes $hold_margin $hold_cells $hold_over_setup
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Test control trees
+# ----------------------------------------------------------------------------
+
+# The timing repair takes the test controls for constants and takes out the
+# buffers of their trees, which left the gate copies' test enables at up to
+# 443 ps. The trees are built again once the repair is done.
+repair_test_control_trees $test_controls
+read_clocked_constraints
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

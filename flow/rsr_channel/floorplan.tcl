@@ -116,12 +116,18 @@ if {$west_strip < $min_strip || $east_strip < $min_strip} {
     error [format "macro row of %.1f um leaves strips of %.1f and %.1f um" $row_width $west_strip $east_strip]
 }
 
+# The macros' M4 obstructions count as wide metal, which needs 0.072 um to
+# other M4. Back to back macros snapped to the placement grid stood 0.032
+# um apart, and the router marked each such seam, so they stand at least
+# that spacing apart.
+set macro_spacing 0.072
+
 set core_top [expr {$die_height - $core_margin_y}]
 set x [expr {$core_margin_x + $west_strip}]
 foreach item $row {
     lassign $item inst orientation gap
     set master [$inst getMaster]
-    set x [snap_up [expr {$x + $gap}] 0.048]
+    set x [snap_up [expr {$x + max($gap, $macro_spacing)}] 0.048]
     set y [snap_down [expr {$core_top - [microns [$master getHeight]]}] 0.048]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation $orientation -exact

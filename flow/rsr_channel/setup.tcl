@@ -123,11 +123,20 @@ set hold_margin       6.0
 # hold alone, where one of them stands in for a chain of buffers.
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Functional hold is repaired even where it takes setup slack, because the
+# shift mode repair would otherwise mend the same ends without seeing it.
+set hold_over_setup   1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0}
+
+# Global routes are longer than the placement estimates, and the test
+# enables came out over the transition limit once routed. Their repair on
+# global routes keeps this share of the limit in hand.
+set route_slew_margin 10
 
 # The global router sent feedthrough stretches round crowded M6 gcells, up
 # to 270 um of wire for an 82 um stretch, which then carried 56 fF and
