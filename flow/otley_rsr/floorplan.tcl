@@ -563,7 +563,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
     -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stack from M5 to M8 passes V6 and V7, whose cuts need 45 nm of
+# spacing where the default arrays leave 34.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The M8 and M9 straps run on over the partitions. Each partition's M6 pin

@@ -65,6 +65,7 @@ set m7_width         0.288
 set m7_pitch         10.8
 set m7_offset        2.7
 set m7_cut_pitch     {0.34 0.08}
+set stack_cut_pitch  {0.08 0.08}
 set m8_width         1.6
 set m9_width         1.6
 set m9_pitch         10.8
