@@ -69,7 +69,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-repair_hold_by_mode $hold_modes $hold_margin
+repair_hold_by_mode $hold_modes $hold_margin $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -114,6 +114,11 @@ set test_controls     {scan_en test_mode}
 set hold_modes        {func shift}
 set hold_margin       6.0
 
+# Hold on the column A inputs takes about 100 ps at the fast corner, which
+# buffers gave as chains of seven and crowded the 8 um west strip to a
+# global-route overflow of 99. One hold cell stands in for such a chain.
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
