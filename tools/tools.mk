@@ -110,6 +110,61 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
 
+# The routed netlist against the placed one, which LEVEL-equiv proves equal
+# to the RTL. LEVEL_ROUTE_DEF names the routed stage; the top's partitions
+# are boxes compared at their pins, read from the partition's view.
+rsr_channel_ROUTE_DEF  ?= build/rsr_channel/layout/4_route.def
+otley_rsr_ROUTE_DEF    ?= build/otley_rsr/layout/4_route.def
+rsr_channel_STAGE_LIBS :=
+otley_rsr_STAGE_LIBS   := build/rsr_channel/views/rsr_channel_slow.lib
+
+# $(call equiv_route_run,LEVEL,FOLDER,ROUTED_NETLIST_EDIT)
+define equiv_route_run
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	STAGE_DEF=build/$(1)/layout/2_place.def NETLIST_OUT=$(2)/in/place.v \
+	    LEF_FILES="$($(1)_STAGE_LEFS)" laypnr -no_init -no_splash -exit tools/stage_netlist.tcl \
+	    > $(2)/place.log 2>&1 || { tail -n 30 $(2)/place.log; exit 1; }
+	STAGE_DEF=$($(1)_ROUTE_DEF) NETLIST_OUT=$(2)/route.v \
+	    LEF_FILES="$($(1)_STAGE_LEFS)" laypnr -no_init -no_splash -exit tools/stage_netlist.tcl \
+	    > $(2)/route.log 2>&1 || { tail -n 30 $(2)/route.log; exit 1; }
+	$(if $(3),$(3) $(2)/route.v > $(2)/in/route.v,cp $(2)/route.v $(2)/in/route.v)
+	sed -e "s|@TOP@|$(1)|" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(abspath $($(1)_STAGE_LIBS)),'$(lib)'))|" \
+	    -e "s|@CLOCKS@|$($(1)_CLOCKS)|" -e "s|@CONTROL_RULE@|$($(1)_CONTROL)|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
+	    tools/eqcheck_stages.yaml > $(2)/job.yaml
+endef
+
+define equiv_route_level
+$(1)-equiv-route: build/$(1)/layout/2_place.def $$($(1)_ROUTE_DEF) $$($(1)_STAGE_LIBS)
+	$$(call equiv_route_run,$(1),$$(realpath build)/$(1)/eqcheck_route,)
+	cd $$(realpath build)/$(1)/eqcheck_route && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; \
+	    tail -n 3 run.log; echo "eqcheck $(1) placed against routed: exit $$$$status"; exit $$$$status
+
+.PHONY: $(1)-equiv-route
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_route_level,$(level))))
+
+# The routed proof must fail on a routed netlist with one AND gate drawn as
+# an OR gate.
+EQUIV_ROUTE_FAULT := sed -e '0,/^ *AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /'
+
+equiv-route-case: build/rsr_channel/layout/2_place.def $(rsr_channel_ROUTE_DEF)
+	$(call equiv_route_run,rsr_channel,$(realpath build)/rsr_channel/eqcheck_route_case,$(EQUIV_ROUTE_FAULT))
+	cmp -s $(realpath build)/rsr_channel/eqcheck_route_case/route.v \
+	    $(realpath build)/rsr_channel/eqcheck_route_case/in/route.v \
+	    && { echo "equiv-route-case: the fault was not planted"; exit 1; } || true
+	cd $(realpath build)/rsr_channel/eqcheck_route_case && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -n 2 run.log; \
+	    if [ $$status -eq 0 ]; then echo "equiv-route-case: a faulty routed netlist passed"; exit 1; fi; \
+	    grep -q "differs\|NOT EQUIVALENT" run.log \
+	        || { echo "equiv-route-case: exit $$status without a difference"; exit 1; }; \
+	    echo "equiv-route-case: the faulty netlist failed (exit $$status)"
+
+.PHONY: equiv-route-case
+
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
