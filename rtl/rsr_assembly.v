@@ -699,11 +699,26 @@ module rsr_assembly #(
     // progress when a busy run starts, one to a context, can write one more
     // at their last beat. A limit token takes the cycle of its job's first
     // beat. At most STREAM_CONTEXTS + 1 of the eight entries are in use.
+`ifndef SYNTHESIS
+    // Simulation only: the bounds below are judged once reset has acted, so
+    // that a run from a random start state does not read the counters
+    // before their first reset.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (crc_count <= STREAM_CONTEXTS + 1);
         end
     end
+`endif
 
     // Records wait in job-end order, first for their CRC, then for the
     // publisher
@@ -825,11 +840,13 @@ module rsr_assembly #(
         end
     end
 
+`ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (info_count <= 5'd16);
         end
     end
+`endif
 
     assign hold = info_hold;
 

@@ -399,11 +399,26 @@ module rsr_injector (
         end
     end
 
+`ifndef SYNTHESIS
+    // Simulation only: the bounds below are judged once reset has acted, so
+    // that a run from a random start state does not read the counters
+    // before their first reset.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (arrival_count <= 5'd16);
         end
     end
+`endif
 
     // Every entry holds its own slot, so 256 entries never overflow
     wire [19:0] ready_entry [0:255];
