@@ -317,6 +317,9 @@ proc buffer_test_controls {ports {slew_margin 0}} {
 }
 
 # Nets of the test controls' buffer trees, from each port through buffers
+# and inverters. Synthesis and repair put inverters on these nets, and a net
+# behind one that the rebuild leaves out keeps its slew (300 ps at clock
+# gates' test enables in run R19).
 proc test_control_nets {ports} {
     set block [ord::get_db_block]
     set nets  {}
@@ -328,7 +331,7 @@ proc test_control_nets {ports} {
             lappend nets $net
             foreach term [$net getITerms] {
                 set inst [$term getInst]
-                if {[$term isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                if {[$term isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                     continue
                 }
                 set output [[$inst findITerm Y] getNet]
