@@ -97,16 +97,19 @@ set area_price       10
 # view to the arrival at each clk pin, so the top's registers are balanced
 # to the partition's own registers. Clusters of 48 sinks left 64 ps at the
 # registers against the 40 ps clock limit, and clusters of 16 left 24 ps.
-# The skew limit is set well under the 120 ps across the block, because the
-# scan ends count as port registers and lie all over the top. At 60 ps, 12
-# of them were more than 30 ps from the mean of the port registers.
+# The skew limit is set under the 120 ps across the block, because the
+# scan ends count as port registers and lie all over the top. At 40 ps the
+# tree builder kept back 68 ps for legalizing and routing and said that
+# about 81 ps leaves room; it then padded every branch with delay chains,
+# and the registers sat at 813 ps as built (run R20). At 80 ps they sat at
+# 710 ps, with no port register more than 30 ps from the mean.
 set clock_ports       {clk fab_clk}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster     16
 set clock_diameter    30.0
 set clock_wire_layer  M6
-set clock_max_skew    40.0
+set clock_max_skew    80.0
 set port_clock_window 30.0
 set partition_clock   clk
 set partition_pin     clk
@@ -125,7 +128,10 @@ set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0 M7 0.0}
 set extraction_rules  $platform_dir/rcx_patterns.rules
-set extracted_rounds  0
+# After routing, the registers of the tree built at 80 ps came 37 ps ahead
+# of the partitions' and hold missed by 14 ps (run R20). One round of
+# repair on extracted wires mends that, with the changed nets routed again.
+set extracted_rounds  1
 
 # ----------------------------------------------------------------------------
 # Fill
