@@ -80,3 +80,24 @@ folder that gives its cause, fix and report lines.
 | R18 | dacecaf    | ``rsr_channel``| finished  | -118.9   | -66.6     | -1.6   | 3        | 0   | 38,388 die  |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R19 | e7d9b9c    | ``rsr_channel``| finished  | -64.6    | -18.8     | -0.3   | 0        | 0   | 38,645 die  |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R19 | e7d9b9c    | ``rsr_channel``| whole     | -68.8    | --        | -2.0   | --       | --  | 38,645 die  |
+|     |            |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R19 | e7d9b9c    | ``otley_rsr``  | finished  | -285.6   | -220.6    | +1.6   | 1        | 0   | 420,079 die |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R20 | cb53419    | ``rsr_channel``| finished  | -61.3    | -15.6     | -0.3   | 0        | 0   | 38,645 die  |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R20 | cb53419    | ``otley_rsr``  | finished  | -314.7   | -362.3    | -0.6   | 5        | 0   | 420,079 die |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R20 | cb53419    | ``rsr_channel``| whole     | -58.8    | --        | -1.7   | --       | --  | 38,645 die  |
+|     |            |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R21 | 15dc662    | ``otley_rsr``  | finished  | -227.0   | -337.4    | -0.1   | 14       | 0   | 420,079 die |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -29,11 +29,11 @@ dispatcher, the crossbar and the registers.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-The top routed in run R15 (commit 58151c2, on the views of the partition
-routed in run R13) is shown below, with its two columns of four
-partitions, the west strip on the left and the crossbar strip on the right.
-The partition's routed layout of run R13 is doc/images/rsr_channel_route.png,
-and the placements of runs R10 and R08 are doc/images/otley_rsr_place.png
+The top routed in run R21 (commit 15dc662, on the views of the partition
+routed in run R20 at commit cb53419) is shown below, with its two columns
+of four partitions, the west strip on the left and the crossbar strip on
+the right. The partition's routed layout of run R20 is
+doc/images/rsr_channel_route.png, and the placements of runs R10 and R08 are doc/images/otley_rsr_place.png
 and doc/images/rsr_channel_place.png. Fill cells are left out of the routed
 pictures.
 
@@ -58,21 +58,17 @@ After the long-life set-up it runs three streams side by side: the benches
 and simulations, the partition's layout and checks, and the top's layout,
 which starts once the partition's views are written. Both levels are taken
 through their clock tree and detailed routing, and each routed database is
-checked. The top is built on the partition's placement views, so that its
-stream does not wait for the partition's tree and route; its routed timing
-in CI is therefore far from that on the routed partition's views (setup
--1,262 ps and hold -690 ps in CI against -275.3 ps and +4.7 ps in run
-R15). Every step runs whatever failed before it, each log is kept in
-build/ci/, and CI fails if any step fails.
+checked and proved equal to its placed netlist. The top is built on the
+partition's placement views, so that its stream does not wait for the
+partition's tree and route; its routed timing in CI is therefore far from
+that on the routed partition's views. Every step runs whatever failed
+before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI took 71 minutes with 4 threads on a clean clone of commit 7557b58, and
-65 minutes on one of e69ec5e, with all 39 steps passing both times. After
-e69ec5e only documents and signoff/pending rows changed. The partition's stream sets it, with its clock tree
-(about 25 minutes) and detailed route (about 17 minutes). A CI that waited
-for the routed partition and used the flow changes of runs R17 and R18
-(commit 263255d) failed: on the frozen RTL the partition's global route
-overflowed by 224 and detailed routing ended with 820 markers. Those
-changes were taken back in commit 1dfba36.
+CI took 34 minutes with 4 threads on a clean clone of commit cb53419, with
+all 42 steps passing, and 37 minutes on one of commit 6e939cb (42 of 42),
+with a sign-off run beside it. After 6e939cb only documents and
+signoff/pending rows changed. The top's mutants check (about
+17 minutes) and the partition's detailed route (about 13) set it.
 
 | step | what it does |
 |---|---|
@@ -88,14 +84,16 @@ changes were taken back in commit 1dfba36.
 | `LEVEL-cts`, `LEVEL-route` | clock tree with hold repair, then global and detailed routing |
 | `LEVEL-check-route`, `check-route-case` | the routed database's constraints, unconstrained endpoints, macros, supply pins, unrouted nets and router DRC, and setup and hold slack at both corners in both modes on extracted wires, and the check's failure on a broken layout |
 | `LEVEL-equiv` | equivalence of each placed netlist to its RTL |
+| `LEVEL-equiv-route`, `equiv-route-case` | equivalence of each routed netlist to the placed one of the same build, and its failure on a planted gate fault |
 | `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
 | `LEVEL-design-report`, `design-report-case` | utilization, SLVT share, outline, channels, and skew and trunk layers where there is a tree, and the report's failure on a broken layout |
 | `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
 
 The route check fails on a router DRC marker or a negative slack unless
-signoff/pending lists it under `route-drc-LEVEL` or `route-slack-LEVEL`. CI
-proves equivalence on the placed netlists only, because the proof on run
-R13's routed partition ran for 21 minutes and ended without an answer.
+signoff/pending lists it under `route-drc-LEVEL` or `route-slack-LEVEL`.
+A routed netlist is proved against the placed one, whose own proof carries
+the RTL over; a proof of the routed partition straight against its RTL
+ended without an answer (tools README, section 5).
 
 `make` alone builds every result through placement from the committed
 files. `make LEVEL-cts`, `LEVEL-route`, `LEVEL-finish` and `LEVEL-gds` take a
@@ -107,89 +105,95 @@ timing's case that must fail. `make model` runs the protocol models, and
 `make LEVEL-picture` and `LEVEL-picture-route` the placed and routed
 pictures. The build folder is
 `build/`. Synthesis is redone when the content of its inputs changes, and a
-layout stage when an input is newer than its database.
+layout stage when an input is newer than its database. With 8 threads the
+partition takes about 25 minutes from synthesis to GDS and the top about
+12; the partition's routed database was the same at 4 and 8 threads.
 
 ## Targets and results
 
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
-hold at the fast corner. "With the flow of R17" and "R18" name figures of flow
-changes that were taken back. The RTL is that of the freeze (commit 38aa6e7)
-at placement and in the benches. The routed figures are of the RTL before
-it (commit 4465788): the partition of runs R13 and R18 and the top of runs
-R15 and R17, built on the views of run R13's finished partition. The flow
-changes of runs R17 and R18 are in commits 386814b and dacecaf and were
-taken back in 1dfba36 (see Building and testing), so the committed flow is
-that of runs R13 and R15. Sign-off's
-figures come from its runs on runs R13 and R15 (run R16) and its
-slack, electrical and clocks checks on run R18. The run records in runs/
-give the commit of each figure.
+hold at the fast corner. The layouts are those of runs R20 (partition,
+commit cb53419) and R21 (top, commit 15dc662, on R20's partition views),
+both of the RTL at commit d253543, which differs from the freeze only in
+simulation-only code. Sign-off's figures come from the partition's whole
+run of run R20 and the top's run of run R21; the run records in runs/
+give the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | -21.4 ps on placement views (R10); -160.5 ps on the routed partition's views (R15) | met on the plan's views |
-| main clock, routed | WNS 0 at every corner in sign-off | setup -216.2 ps (R13, whole run), -121.7 ps (R18); hold met | setup -258.2 ps slow, -105.2 ps typical, -25.1 ps fast in sign-off (R15); -240.3 ps in the flow of R17; hold met | open |
-| flat timing | WNS 0 across the hierarchy | -- | setup -290.8 ps slow, -43.8 ps fast; hold +10.8 ps slow, -9.6 ps fast (R15 with R13) | open |
-| global-route overflow | 0 | 1 (R13); 3 with the flow of R18 | 4 (R15); 0 with the flow of R17 | open |
-| router DRC | 0 | 4 (R13, abutting SRAMs); 0 with the flow of R18 | 0 (R15) | open in the partition |
-| clock skew | 60 ps in a partition, 120 ps across the block | 45.3 ps spread (R13), passing sign-off's skew items (R16) | spread 84.5 ps in the flow (R15), 37.0 ps with the flow of R17 | met |
-| clock slew | 40 ps | 65.5 ps on 107 pins in sign-off (R13); 27.7 ps with the flow of R18 | 304 clock-path lines up to 66.7 ps in the flow (R15); none with the flow of R17 | open |
-| transition | 60 ps | 1,630 pins over in sign-off (R13); 850 with the flow of R18, 785 on the feedthrough | 3,733 report lines in the flow (R15); 3,065 with the flow of R17, nearly all behind the feedthrough | open |
-| port registers (DR-13) | within 30 ps of their mean | none outside (R13) | 28 outside (R15); none with the flow of R17 | open at the top |
-| SLVT share | at most 25% of cells | 14.5% (R14) | 17.3% (R15) | met |
-| partition utilization | 62% at the floorplan | 62.0% at the floorplan, 76.5% placed | -- | met at the floorplan |
+| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | -67.8 ps on the routed partition's views (R21) | open at the top |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -54.5 ps, feedthrough bound -58.8 ps slow, -24.9 ps typical, -6.4 ps fast; hold -1.7 ps on 2 scan inputs (R20, whole run) | setup -234.5 ps slow, -69.9 ps typical, -4.2 ps fast; minimum period -45.1 ps at the partitions' clock pins; hold met (R21, sign-off); -227.0 ps in the flow | open |
+| flat timing | WNS 0 across the hierarchy | -- | setup -267.0 ps slow, -29.1 ps fast; hold -5.6 ps slow, -17.2 ps fast (R21 with R20) | open |
+| global-route overflow | 0 | 0 (R20) | 14 (R21), left to detailed routing | open at the top |
+| router DRC | 0 | 0 (R20) | 0 (R21) | met |
+| DRC and LVS | clean | DRC and LVS pass (R20, whole run) | LVS passed on R19's top; DRC never run | open at the top |
+| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps spread (R20), sign-off's clocks items pass | 89.1 ps between the top's and the partitions' registers in the flow (R21); 243.1 ps in the design report; sign-off's clocks check did not finish in the session | open at the top |
+| clock slew | 40 ps | within the limit in sign-off (R20) | not judged: sign-off's clocks check did not finish | open at the top |
+| transition | 60 ps | 1,346 pins over in sign-off, most on the feedthrough (R20) | 3,417 pins over in sign-off, worst 360 ps (R21) | open |
+| port registers (DR-13) | within 30 ps of their mean | none outside (R20) | none outside in the flow (R21) | met in the flow |
+| SLVT share | at most 25% of cells | 14.2% (R20) | 15.1% (R21) | met |
+| partition utilization | 62% at the floorplan | 62.0% at the floorplan, 78.7% finished | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
-| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,244 | 56,721 | bars met, estimates missed |
-| placed cells, block | about 325,000 | 150,173 each (R14) | 150,918 (R15) | missed: about 1.35 million |
-| burst acceptance | at least 990 beats per 1,000 cycles | 1,000 at the committed seed and at seeds 1 to 40 and 200 to 240 (R14) | -- | met |
+| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,236 | 56,721 | bars met, estimates missed |
+| finished cells, block | about 325,000 | 161,700 each (R20) | 170,589 (R21) | missed: about 1.46 million |
+| burst acceptance | at least 990 beats per 1,000 cycles | 1,000 in sign-off's bench (R20) and at seeds 1 to 40 and 200 to 240 (R14) | -- | met |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
-| benches | every run passes | 7 of 7 | 7 of 7 | met |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | 27 of 30 and 18 of 20 (at 603c769) | met |
-| coverage | 90% of lines and branches | 100% and 99.6% | 99.5% and 99.0% | met |
+| benches | every run passes | 10 of 10 items (R20) | 11 of 11 items (R21) | met |
+| gate-level simulation | every run passes | 14 of 14 (R20) | 14 of 14 (R21) | met |
+| mutants | 26 of 30 and 14 of 20 | passes (R20, whole run) | passes (R21) | met |
+| coverage | 90% of lines and branches | passes (R20, whole run) | passes (R21) | met |
+| power | -- | 93.1 mW (R20) | not measured: power did not finish | -- |
 
 The routed misses share one cause. Port budgets count from the registers'
 mean clock arrival, and with the long-life derates a path from a port
-loses about a sixth of the clock latency, about 50 ps in the partition
-(tree of about 300 ps) and 100 ps at the top (about 620 ps). The
-partition's input minimum of 0 ps then needs about 63 ps of hold delay at
-the fast corner on inputs whose setup room at the slow corner is 4 to 65
-ps (run R18), and the top's engine ports pass the feedthrough (188 ps)
-into those inputs (runs R15 and R17).
+loses about a sixth of the clock latency: about 50 ps in the partition
+(tree of about 300 ps) and 100 ps at the top (about 615 ps). The top's
+tree is deep because its registers are balanced to the partitions' pins
+plus the 287 ps inside them, and the tree builder pads its branches with
+delay chains (run R20). The feedthrough's bound of 185 ps across the
+partition is missed on the coupled M6 bus, whose repeaters also carry
+most of the transition misses.
 
 ## Verification
 
 - Both benches are self-checking against a reference model and a scoreboard
   of the ordering rules, seven runs each. The top's error, open and
   interleave runs reach all eight channels.
-- Both levels' mutants checks run in CI. The partition caught 28 of 30 and
-  18 of 20, and the top 27 of 30 and 18 of 20 at commit 603c769, against
-  bars of 26 and 14.
+- Both levels' mutants checks run in CI and in the whole sign-off runs. At
+  commit 603c769 the partition caught 28 of 30 and 18 of 20, and the top
+  27 of 30 and 18 of 20, against bars of 26 and 14.
 - Coverage runs in CI with each RTL file's figures. At commit 9551592 the
   partition reached 100% of lines and 99.6% of branches and the top 99.5%
   and 99.0%, with no exclusion.
+- Gate-level simulation (sign-off's gatesim) passes on the partition's
+  synthesized and final netlists (run R20) and on the top's (run R21),
+  where the partitions run as RTL. Three queue bounds in the partition's
+  RTL are judged only once reset has acted, by a simulation-only flag
+  (commit d253543).
 - A four-state reset check at each level keeps every control output known
   from the seventh cycle of reset on, and fails on a planted lost reset.
-- A scan shift through every chain of each placed netlist (4 chains in the
-  partition, 33 at the top with each partition's netlist) returns each
-  pattern after exactly the chain's length, in zero-delay simulation. No
-  netlist after the clock tree has been simulated.
+- A scan shift through every chain returns each pattern after exactly the
+  chain's length, in zero-delay simulation: in CI on the placed netlists,
+  and on the final netlists of runs R20 and R21 (4 chains of 6,317 to
+  6,318 flip-flops in the partition, 33 at the top with each partition's
+  netlist, 98 to 7,799 cycles).
 - The protocol models (`make model`, outside CI, needs the apt package rumur)
   pass their three runs and find all eight counterexamples on replay.
 - CI proves the placed netlist of each level equal to its RTL, with scan
-  held off, in about a minute each. The partition's proof takes three x
-  values of its reference, on paths that the RTL never takes, as
-  don't-care; the tools README (section 5) says what a pass claims.
+  held off, in about a minute each, and the routed netlist equal to the
+  placed one in seconds. The partition's proof takes three x values of its
+  reference, on paths that the RTL never takes, as don't-care; the tools
+  README (section 5) says what a pass claims. A proof of the routed
+  partition straight against its RTL ended undecided.
 - Flat timing (`make flat-timing`) reads the top's netlist with each
-  partition's netlist and parasitics from the sign-off runs of run
-  R16, at both corners in both modes, in about two minutes and 6 GB a
-  session. Its figures are in the table above and its misses in
-  signoff/pending. Its case, one register path slowed by 20 ns in shift
-  mode, is seen to fail. The budgets of the top's ports count there from
-  the mean over every register of the block, the partitions' included.
-- An equivalence proof of the routed partition against its RTL ran 21
-  minutes and ended undecided (1,926 registers without a partner), so CI
-  proves the placed netlists only.
+  partition's netlist and parasitics from the sign-off runs, at both
+  corners in both modes, on the outputs of the sign-off runs of runs R20
+and R21, in about a minute a session. Its misses are in signoff/pending.
+  Its case, one register path slowed by 20 ns in shift mode, is seen to
+  fail. The budgets of the top's ports count there from the mean over
+  every register of the block, the partitions' included.
 
 ## Sizing parameter
 
@@ -207,56 +211,56 @@ pipeline registers.
 
 The RTL is frozen at commit 38aa6e7, the queue holds of run R14. From
 then on a change under rtl/ needs a reason from a report, a review finding
-or a failing test, given in its commit message. The routed layouts of runs
-R13, R15, R17 and R18 and the sign-off runs of run R16 are of the RTL
-before the freeze (commit 4465788), which differs from it only in the
-assembly's and the injector's queue holds. The next pass at both levels
-takes the frozen RTL.
+or a failing test, given in its commit message. One such change followed:
+commit d253543 judges three queue bounds only once reset has acted, after
+the top's gate-level simulation failed on them (run R20). It is
+simulation-only code, and the synthesized netlists are unchanged. The
+layouts of runs R19 to R21 are of the frozen RTL.
 
 ## Closed and open
 
-This state is that of the README's commit. Closed: the specification,
-interface specification, ordering rules and design review; the protocol
-models; the full RTL at size, frozen at 38aa6e7; both benches with the
-review and model cases, the burst acceptance goal at every seed swept,
-and both levels' mutants checks and coverage; the constraints of both
-modes and the long-life set-up; the flow at both levels through scan,
-clock trees, routing, fill and GDS, with placed timing within about 5% of
-the period on the plan's views; the whole sign-off of the partition (run
-R16: 25 checks pass, DRC, LVS, equivalence, crossings, IR, power,
-gate-level simulation, coverage and mutants among them), and the top's
-sign-off short of DRC, LVS and a second rtl check (run R16: lock, size,
-design, bench, coverage, gate-level simulation, mutants, grid, macros and
-power pass, and structure, crossings and equivalence pass once the
-configuration was completed); the flat timing, floorplan, routed-database, scan
-shift, design report and four-state reset checks, each with a case that
-must fail; CI through detailed routing at both levels.
+This state is that of the README's commit; its figures come from runs R20
+(partition, commit cb53419) and R21 (top, commit 15dc662) and CI at
+commits cb53419 and 6e939cb. Closed: the specification, interface
+specification, ordering rules and design review; the protocol models; the
+full RTL at size, frozen at 38aa6e7; both benches with the review and
+model cases, the burst acceptance goal at every seed swept, and both
+levels' mutants checks and coverage; the constraints of both modes and the
+long-life set-up; the flow at both levels through scan, clock trees,
+routing, repair on extracted wires at the top, fill and GDS, with no
+router marker at either level; the partition's whole sign-off (run R20:
+25 checks pass, DRC and LVS among them, with slack and electrical open);
+of the top's sign-off on run R21, lock, size, structure, design, equivalence, bench, coverage, rtl, placement, crossings, gate-level simulation, mutants, parasitics and corners pass, and slack and electrical are open; the flat timing, floorplan, routed-database, scan shift,
+design report, routed equivalence and four-state reset checks, each with
+a case that must fail; CI through detailed routing at both levels in
+about 35 minutes.
 
 Open:
 
-- Setup at both levels (see Targets and results): -216.2 ps in the
-  partition's whole sign-off (run R13's layout), -121.7 ps with the flow of
-  run R18, which was taken back,
-  -258.2 ps in the top's sign-off (run R15's layout), and -290.8 ps flat. The partition's input minimum of
-  0 ps against a tree of about 300 ps under the derates, and the
-  feedthrough's delay on the coupled M6 bus (-31.7 ps against its 185 ps
-  bound, 785 slew misses), are the causes. A shorter tree or a budget that
-  the hierarchy can meet is the next decision.
-- The routed layouts and sign-off runs are of the RTL before the freeze.
-- The top's DRC and LVS have not run: its whole run was stopped in DRC at
-  39 GB of the machine's 47.
-- CI's time (65 to 71 minutes against the aim of about 30), its top on the
-  partition's placement views, and equivalence of the routed netlists.
-- The flow changes of runs R17 and R18 did not route the frozen RTL's
-  partition in CI (overflow 224, 820 markers) and were taken back.
+- Setup at both levels (see Targets and results): the partition misses by
+  54.5 ps on its input ports and by 58.8 ps on the feedthrough's bound in
+  sign-off, the top by 227.0 ps in the flow (234.5 ps in sign-off), and flat timing
+  by 267.0 ps. Hold misses by 1.7 ps on two scan inputs in the partition
+  and by 17.2 ps flat on the mesh flit outputs. The port budgets count
+  from the mean arrival of deep trees under the derates, the top's tree is
+  padded with delay chains, and the feedthrough's M6 bus is slow. A
+  shorter top tree and a faster or registered feedthrough are the next
+  decisions.
+- Transition: 1,346 pins over the limit in the partition, most on the
+  feedthrough, and more at the top behind the partitions' feedthrough
+  outputs.
+- The top's DRC has never run; its sign-off ran in two parts after the first was stopped by the machine's memory (28.6 GB in the sign-off command beside CI), and clocks, sdc, constrained, exceptions, power, IR, LVS, grid, routing, macros and levels had not reported when this state was written, so they count as not run for run R21 (LVS passed on run R19's top).
+- The top's global route leaves an overflow of 14 to the detailed router,
+  which ends clean.
+- The clock trunks have a few um off their layers at both levels, and the
+  design report's skew across the block (243.1 ps) is not reconciled with
+  the flow's spread (89.1 ps).
 - The design is 2.3 times its cell estimate in the partition, and places
-  about four times the cells that the requirements give for the block.
+  about 4.5 times the cells that the requirements give for the block.
 - Review findings DR-22 (parked records take staging slots) and DR-28
   (records are parked in staging slots, not in the reorder table that the
   requirements name) are open.
 - The locked limits give `fab_rst_n` no budget; the constraints and the
   sign-off configuration give it 0 to 625 ps against `fab_clk`.
-- The design report and the flow read the top's skew differently (218.7
-  ps against a spread of 84.5 ps on run R15), which is not reconciled.
 
 Every open item is listed in signoff/pending.
