@@ -144,8 +144,8 @@ structure (7 of 7), equivalence (6 of 6), design, rtl (6 of 6), power (4
 of 4), placement (4 of 4) and, for the first time, LVS (7 of 7). Its
 gate-level simulation failed every test on both netlists at every seed:
 ``rsr_assembly.v:704: Assertion failed in otley_rsr_tb.dut.u_u_chan1.u_assembly``.
-Run R20 gives the cause and the fix. The rest of that run did not finish
-within the session; its results are not used. The top's DRC was not
+Run R20 gives the cause and the fix. The rest of that run was stopped
+unfinished; its results are not used. The top's DRC was not
 started (run R16's had been stopped after 13 of its windows, at 39 GB).
 
 4 What is left

@@ -128,7 +128,7 @@ give the report lines.
 | global-route overflow | 0 | 0 (R20) | 14 (R21), left to detailed routing | open at the top |
 | router DRC | 0 | 0 (R20) | 0 (R21) | met |
 | DRC and LVS | clean | DRC and LVS pass (R20, whole run) | LVS passed on R19's top; DRC never run | open at the top |
-| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps spread (R20), sign-off's clocks items pass | 89.1 ps between the top's and the partitions' registers in the flow (R21); 243.1 ps in the design report; sign-off's clocks check did not finish in the session | open at the top |
+| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps spread (R20), sign-off's clocks items pass | 89.1 ps between the top's and the partitions' registers in the flow (R21); 243.1 ps in the design report; sign-off's clocks check had not reported when this state was written | open at the top |
 | clock slew | 40 ps | within the limit in sign-off (R20) | not judged: sign-off's clocks check did not finish | open at the top |
 | transition | 60 ps | 1,346 pins over in sign-off, most on the feedthrough (R20) | 3,417 pins over in sign-off, worst 360 ps (R21) | open |
 | port registers (DR-13) | within 30 ps of their mean | none outside (R20) | none outside in the flow (R21) | met in the flow |
