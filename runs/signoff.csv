@@ -1,4 +1,20 @@
 name,figure,value
+otley_rsr,bench_cycles,3606
+otley_rsr,bench_dat_flits_per_kcycle,4000
+otley_rsr,bench_header_cycles,9
+otley_rsr,cell_area_um2,23629.2
+otley_rsr,core_area_um2,414382
+otley_rsr,die_area_um2,420079
+otley_rsr,excepted_endpoints,336
+otley_rsr,exceptions,10
+otley_rsr,hold_slack_ns,0.005245
+otley_rsr,max_delays_ns,0.68966
+otley_rsr,period_ns,0.68966
+otley_rsr,power_mw,817.633
+otley_rsr,setup_slack_ns,-0.234523
+otley_rsr,synth_cells,56721
+otley_rsr,timed_endpoints,106544
+otley_rsr,wire_length_um,1.88455e+06
 rsr_channel,bench_accept_beats_per_kcycle,1000
 rsr_channel,bench_cycles,2949
 rsr_channel,cell_area_um2,22291.4
