@@ -101,3 +101,9 @@ folder that gives its cause, fix and report lines.
 | R21 | 15dc662    | ``otley_rsr``  | finished  | -227.0   | -337.4    | -0.1   | 14       | 0   | 420,079 die |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R22 | 8fc574c    | ``rsr_channel``| whole     | -58.8    | --        | -1.7   | --       | --  | 38,645 die  |
+|     | (rebuilt)  |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R22 | 8fc574c    | ``otley_rsr``  | whole     | -234.5   | --        | +5.2   | --       | --  | 420,079 die |
+|     | (rebuilt)  |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -64,10 +64,10 @@ partition's tree and route; its routed timing in CI is therefore far from
 that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI took 34 minutes with 4 threads on a clean clone of commit cb53419, with
-all 42 steps passing, and 37 minutes on one of commit 6e939cb (42 of 42),
-with a sign-off run beside it. After 6e939cb only documents and
-signoff/pending rows changed. The top's mutants check (about
+CI took 34 minutes with 4 threads on clean clones of commits cb53419 and
+8fc574c, with all 42 steps passing, and 37 minutes on one of commit
+6e939cb (42 of 42), with a sign-off run beside it. After 6e939cb only
+documents, run records and signoff/pending rows changed. The top's mutants check (about
 17 minutes) and the partition's detailed route (about 13) set it.
 
 | step | what it does |
@@ -116,35 +116,36 @@ the slow corner with the long-life derates and the scan flip-flops in,
 hold at the fast corner. The layouts are those of runs R20 (partition,
 commit cb53419) and R21 (top, commit 15dc662, on R20's partition views),
 both of the RTL at commit d253543, which differs from the freeze only in
-simulation-only code. Sign-off's figures come from the partition's whole
-run of run R20 and the top's run of run R21; the run records in runs/
-give the report lines.
+simulation-only code; run R22 rebuilt them from commit 8fc574c with the
+same figures. Sign-off's figures come from the whole runs of both levels
+in run R22; the run records in runs/ give the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
 | main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | -67.8 ps on the routed partition's views (R21) | open at the top |
-| main clock, routed | WNS 0 at every corner in sign-off | setup -54.5 ps, feedthrough bound -58.8 ps slow, -24.9 ps typical, -6.4 ps fast; hold -1.7 ps on 2 scan inputs (R20, whole run) | setup -234.5 ps slow, -69.9 ps typical, -4.2 ps fast; minimum period -45.1 ps at the partitions' clock pins; hold met (R21, sign-off); -227.0 ps in the flow | open |
-| flat timing | WNS 0 across the hierarchy | -- | setup -267.0 ps slow, -29.1 ps fast; hold -5.6 ps slow, -17.2 ps fast (R21 with R20) | open |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -54.5 ps, feedthrough bound -58.8 ps slow, -24.9 ps typical, -6.4 ps fast; hold -1.7 ps on 2 scan inputs (R22, whole run) | setup -234.5 ps slow, -69.9 ps typical, -4.2 ps fast; minimum period -45.1 ps at the partitions' clock pins; hold +5.2 ps (R22, whole run); -227.0 ps in the flow | open |
+| flat timing | WNS 0 across the hierarchy | -- | setup -267.0 ps slow, -29.1 ps fast; hold -5.6 ps slow, -17.2 ps fast (R22) | open |
 | global-route overflow | 0 | 0 (R20) | 14 (R21), left to detailed routing | open at the top |
 | router DRC | 0 | 0 (R20) | 0 (R21) | met |
-| DRC and LVS | clean | DRC and LVS pass (R20, whole run) | LVS passed on R19's top; DRC never run | open at the top |
-| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps spread (R20), sign-off's clocks items pass | 89.1 ps between the top's and the partitions' registers in the flow (R21); 243.1 ps in the design report; sign-off's clocks check had not reported when this state was written | open at the top |
-| clock slew | 40 ps | within the limit in sign-off (R20) | not judged: sign-off's clocks check did not finish | open at the top |
-| transition | 60 ps | 1,346 pins over in sign-off, most on the feedthrough (R20) | 3,417 pins over in sign-off, worst 360 ps (R21) | open |
+| DRC and LVS | clean | DRC and LVS pass (R22, whole run) | LVS passes; DRC fails on 3,898 markers of M6.W.2 at the grid's M5-to-M8 via stacks, in 848 of 4,240 windows (R22) | open at the top |
+| IR drop | 2.4% static | passes (R22) | 2.99% (20.9 mV) inside partition 0 (R22) | open at the top |
+| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps spread (R20), sign-off's clocks items pass | about 135 ps over flip-flops and 168 ps with the lockup latches, with the flow's parasitics (R22, runs/ R22 section 5); the flow's 89.1 ps and the design report's 243.1 ps measure otherwise; sign-off's clocks check passes | open at the top |
+| clock slew | 40 ps | within the limit in sign-off (R20) | 20.6 ps, sign-off's clocks check passes (R22) | met |
+| transition | 60 ps | 1,346 pins over in sign-off, most on the feedthrough (R22) | 3,417 pins over in sign-off, worst 360 ps (R22) | open |
 | port registers (DR-13) | within 30 ps of their mean | none outside (R20) | none outside in the flow (R21) | met in the flow |
 | SLVT share | at most 25% of cells | 14.2% (R20) | 15.1% (R21) | met |
 | partition utilization | 62% at the floorplan | 62.0% at the floorplan, 78.7% finished | -- | met at the floorplan |
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,236 | 56,721 | bars met, estimates missed |
-| finished cells, block | about 325,000 | 161,700 each (R20) | 170,589 (R21) | missed: about 1.46 million |
+| finished cells, block | about 325,000 | 161,700 each (R20) | 170,589 (R21); sign-off's all_levels_cells (synthesized logic cells) 734,242 (R22) | missed: about 1.46 million placed |
 | burst acceptance | at least 990 beats per 1,000 cycles | 1,000 in sign-off's bench (R20) and at seeds 1 to 40 and 200 to 240 (R14) | -- | met |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
-| benches | every run passes | 10 of 10 items (R20) | 11 of 11 items (R21) | met |
-| gate-level simulation | every run passes | 14 of 14 (R20) | 14 of 14 (R21) | met |
-| mutants | 26 of 30 and 14 of 20 | passes (R20, whole run) | passes (R21) | met |
-| coverage | 90% of lines and branches | passes (R20, whole run) | passes (R21) | met |
-| power | -- | 93.1 mW (R20) | not measured: power did not finish | -- |
+| benches | every run passes | 10 of 10 items (R22) | 11 of 11 items (R22) | met |
+| gate-level simulation | every run passes | 14 of 14 (R22) | 14 of 14 (R22) | met |
+| mutants | 26 of 30 and 14 of 20 | passes (R22, whole run) | passes (R22, whole run) | met |
+| coverage | 90% of lines and branches | passes (R22, whole run) | passes (R22, whole run) | met |
+| power | -- | 93.1 mW (R22) | 817.6 mW, 745.2 mW of it in the partitions (R22) | -- |
 
 The routed misses share one cause. Port budgets count from the registers'
 mean clock arrival, and with the long-life derates a path from a port
@@ -189,8 +190,8 @@ most of the transition misses.
   partition straight against its RTL ended undecided.
 - Flat timing (`make flat-timing`) reads the top's netlist with each
   partition's netlist and parasitics from the sign-off runs, at both
-  corners in both modes, on the outputs of the sign-off runs of runs R20
-and R21, in about a minute a session. Its misses are in signoff/pending.
+  corners in both modes, on the outputs of the whole sign-off runs of run
+R22, in about a minute a session. Its misses are in signoff/pending.
   Its case, one register path slowed by 20 ns in shift mode, is seen to
   fail. The budgets of the top's ports count there from the mean over
   every register of the block, the partitions' included.
@@ -220,17 +221,20 @@ layouts of runs R19 to R21 are of the frozen RTL.
 ## Closed and open
 
 This state is that of the README's commit; its figures come from runs R20
-(partition, commit cb53419) and R21 (top, commit 15dc662) and CI at
-commits cb53419 and 6e939cb. Closed: the specification, interface
+(partition, commit cb53419), R21 (top, commit 15dc662) and R22 (both
+levels rebuilt from commit 8fc574c, whole sign-off of each) and CI at
+commits cb53419, 6e939cb and 8fc574c. Closed: the specification, interface
 specification, ordering rules and design review; the protocol models; the
 full RTL at size, frozen at 38aa6e7; both benches with the review and
 model cases, the burst acceptance goal at every seed swept, and both
 levels' mutants checks and coverage; the constraints of both modes and the
 long-life set-up; the flow at both levels through scan, clock trees,
 routing, repair on extracted wires at the top, fill and GDS, with no
-router marker at either level; the partition's whole sign-off (run R20:
-25 checks pass, DRC and LVS among them, with slack and electrical open);
-of the top's sign-off on run R21, lock, size, structure, design, equivalence, bench, coverage, rtl, placement, crossings, gate-level simulation, mutants, parasitics and corners pass, and slack and electrical are open; the flat timing, floorplan, routed-database, scan shift,
+router marker at either level; the partition's whole sign-off (run R22:
+SIGNOFF OPEN, 26 checks pass, DRC and LVS among them, with slack and
+electrical open); the top's whole sign-off (run R22: SIGNOFF FAIL, 24
+checks pass, LVS, clocks, power and routing among them; DRC and IR fail,
+slack, electrical and levels are open); the flat timing, floorplan, routed-database, scan shift,
 design report, routed equivalence and four-state reset checks, each with
 a case that must fail; CI through detailed routing at both levels in
 about 35 minutes.
@@ -249,12 +253,25 @@ Open:
 - Transition: 1,346 pins over the limit in the partition, most on the
   feedthrough, and more at the top behind the partitions' feedthrough
   outputs.
-- The top's DRC has never run; its sign-off ran in two parts after the first was stopped by the machine's memory (28.6 GB in the sign-off command beside CI), and clocks, sdc, constrained, exceptions, power, IR, LVS, grid, routing, macros and levels had not reported when this state was written, so they count as not run for run R21 (LVS passed on run R19's top).
+- The top's DRC fails on 3,898 markers of M6.W.2 (M6 at most 640 nm
+  across) in the 848 windows that sign-off checks: the core grid's via
+  stacks from M5 to M8 land on M6 as tall as the 1.6 um M8 strap. A
+  trial floorplan with at most 7 cut rows a stack drew the landing
+  0.534 um tall; it has not been routed or checked, and the flow is
+  unchanged.
+- The top's static IR drop is 2.99% (20.9 mV) against 2.4%, inside
+  partition 0, fed through the partition grid's M7 straps.
+- The top's whole sign-off takes 3 hours 17 minutes with 8 cores and up
+  to 41.3 GB as DRC gathers its markers, so it cannot run beside CI.
 - The top's global route leaves an overflow of 14 to the detailed router,
   which ends clean.
-- The clock trunks have a few um off their layers at both levels, and the
-  design report's skew across the block (243.1 ps) is not reconciled with
-  the flow's spread (89.1 ps).
+- The clock trunks have a few um off their layers at both levels. The
+  skew across the block is about 135 ps over flip-flops (168 ps with the
+  lockup latches) against 120 ps. The flow's clock report (89.1 ps) counts
+  every partition register at the view's late clock-tree path, which is
+  the earliest register's, and the design report (243.1 ps) extracts its
+  own wires and takes early against late arrivals; neither yet counts as
+  run R22 section 5 does.
 - The design is 2.3 times its cell estimate in the partition, and places
   about 4.5 times the cells that the requirements give for the block.
 - Review findings DR-22 (parked records take staging slots) and DR-28
