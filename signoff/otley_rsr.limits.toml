@@ -71,6 +71,14 @@ output_ns = [0.0, 0.625]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
+# fabric reset, released synchronously to fab_clk
+[[timing.port]]
+name      = "fab_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
 # interrupt
 [[timing.port]]
 name      = "fab_irq"
@@ -87,3 +95,13 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_dat_flits_per_kcycle"
 min    = 3900
+
+# header bound, largest over the eight channels
+[[goal]]
+figure = "bench_header_cycles"
+max    = 10
+
+# outline at the partitions' 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 433000

@@ -32,14 +32,6 @@ sdc  = ["constraints/otley_rsr_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# fabric reset, released synchronously and timed like the bus
-[[timing.port]]
-name      = "fab_rst_n"
-modes     = ["func"]
-input_ns  = [0.0, 0.625]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
-
 # scan ports, half the faster clock's period
 [[timing.port]]
 name      = "scan_in*"

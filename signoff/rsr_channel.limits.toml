@@ -36,3 +36,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_accept_beats_per_kcycle"
 min    = 990
+
+# outline at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 39500
