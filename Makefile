@@ -94,6 +94,28 @@ include scripts/checks.mk
 all: longlife $(foreach level,$(LEVELS),$(level)-synth $(level)-$(LAST_STAGE))
 
 # ----------------------------------------------------------------------------
+# Partition output loads
+# ----------------------------------------------------------------------------
+
+# The partition's constraints read each output's load from a file written
+# from the top's routed nets. The file is committed and rewritten only on
+# request, because the top is built on the partition.
+PARTITION_LOADS  := constraints/rsr_channel_loads.sdc
+LOADS_TOP_LAYOUT ?= $(otley_rsr_LAYOUT)
+
+$(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish,$(rsr_channel_LAYOUT)/$(stage).odb): \
+        $(PARTITION_LOADS)
+
+rsr_channel-loads: longlife scripts/partition_loads.tcl
+	@mkdir -p build/otley_rsr
+	$(call layout_env,otley_rsr) LAYOUT_DIR=$(LOADS_TOP_LAYOUT) LOADS_SDC=$(PARTITION_LOADS) \
+	    $(call layout_run,scripts/partition_loads.tcl,build/otley_rsr/loads.log) \
+	    || { tail -n 20 build/otley_rsr/loads.log; exit 1; }
+	grep "^loads:" build/otley_rsr/loads.log
+
+.PHONY: rsr_channel-loads
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
