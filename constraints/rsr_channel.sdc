@@ -81,7 +81,10 @@ if {$sdc_mode eq "func"} {
 if {![info exists sdc_views] || !$sdc_views} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+
+# Each output drives the largest load that the top's routed nets give its
+# pin over the eight instances, from a file written by partition_loads.tcl.
+source [file join $sdc_dir rsr_channel_loads.sdc]
 
 # ----------------------------------------------------------------------------
 # Long-life derates and transition limits

@@ -33,6 +33,9 @@ sdc  = ["constraints/rsr_channel_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
+# Loads are the least that the generated loads file gives each group's
+# outputs (constraints/rsr_channel_loads.sdc), rounded down to 0.1 fF.
+
 # engine channel and job opens, through the column A feedthrough. The
 # inputs may change 50 ps after the mean clock arrival at the earliest: the
 # top holds them so long, on the column A feedthrough's delay for column B
@@ -44,7 +47,7 @@ modes     = ["func"]
 input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 4.2
 
 [[timing.port]]
 name      = "job_*"
@@ -52,7 +55,7 @@ modes     = ["func"]
 input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 5.8
 
 # crossbar lanes, through the column B feedthrough
 [[timing.port]]
@@ -61,7 +64,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.420]
 output_ns = [0.0, 0.420]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 2.0
 
 # configuration bus and reset from the top
 [[timing.port]]
@@ -70,7 +73,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 2.9
 
 [[timing.port]]
 name      = "rst_n"
@@ -92,7 +95,7 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.3448]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 2.1
 
 # scan shift keeps the functional budgets
 [[timing.port]]
@@ -101,7 +104,7 @@ modes     = ["shift"]
 input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 4.2
 
 [[timing.port]]
 name      = "job_*"
@@ -109,7 +112,7 @@ modes     = ["shift"]
 input_ns  = [0.050, 0.515]
 output_ns = [0.0, 0.515]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 5.8
 
 [[timing.port]]
 name      = "out_*"
@@ -117,7 +120,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 0.42]
 output_ns = [0.0, 0.42]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 2.0
 
 [[timing.port]]
 name      = "cfg_*"
@@ -125,7 +128,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 2.9
 
 [[timing.port]]
 name      = "rst_n"
@@ -147,13 +150,13 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
+load_ff   = 2.1
 
 # every other port, feedthrough, clock and test ports included
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 0.9
 
 # ----------------------------------------------------------------------------
 # Macros
