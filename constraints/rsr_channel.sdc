@@ -7,28 +7,6 @@
 # SIGNOFF_MODE, else func. rsr_channel_shift.sdc sets shift and reads this
 # file. A session that writes the partition's timing views sets
 # sdc_views to 1, which leaves out the input drivers.
-#
-# Boundary budget split (689.66 ps, 20 ps setup uncertainty)
-#
-#   own inputs, eng_ and job_ (column B is the worst case)
-#     top pin budget                          310
-#     column A feedthrough (thru bound)       185
-#     west strip and channel wire              20
-#     input delay at the partition pin        515
-#     left inside to the ingress register     154.66
-#   and 50 at the earliest, which the top gives (see Port budgets).
-#   eng_tready and job_ready back to the west pins take the same 515.
-#   The placed feedthrough has taken 167 to 183 ps, as its repeaters fall
-#   between the macro groups.
-#
-#   own outputs, cycle 4 output register to cycle 5 crossbar input register
-#     clock to output and the path to the pin, inside      249.66
-#     output delay: channel, column B feedthrough,
-#       crossbar strip wire and the input register setup   420
-#   out_req_crd and out_dat_crd come back the same way, input delay 420.
-#
-#   cfg_ bus, cfg_ack, cfg_rdata, cfg_irq and rst_n run between the
-#   partition's south edge and the registers at the top, 400 each way.
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -108,22 +86,19 @@ set lane_credits [get_ports {out_req_crd out_dat_crd}]
 set cfg_inputs  [get_ports {rst_n cfg_valid cfg_write cfg_addr cfg_wdata}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata cfg_irq}]
 
-# engine channel and job opens. The inputs change 50 ps after the mean
-# arrival at the earliest, so that the partition needs no hold delay on
-# them: 50 ps covers the derates' spread on the tree at the fast corner
-# (about 30 ps), the hold uncertainty and the flip-flops' hold time, less
-# the input buffer and one gate. The top gives the 50 ps, for column B by
-# the column A feedthrough and for column A by delay in the west strip,
-# where the 185 ps share of the feedthrough is unused. With 0 ps, the hold
-# delay inside took up to 160 ps of the 155 ps that the slow corner leaves
-# to these paths (run R19).
-set_input_delay  {*}$outside -max 515 $own_inputs
-set_input_delay  {*}$outside -min 50  $own_inputs
-set_output_delay {*}$outside -max 515 $own_ready
+# The partition's own timing launches a port path at the late mean arrival
+# and captures it at an early one, so it charges the clock term of every
+# boundary path itself. No budget below holds that term.
+
+# engine channel and job opens, from the slice and dispatcher registers
+# through the column A feedthrough
+set_input_delay  {*}$outside -max 370 $own_inputs
+set_input_delay  {*}$outside -min 0   $own_inputs
+set_output_delay {*}$outside -max 440 $own_ready
 set_output_delay {*}$outside -min 0   $own_ready
 
-# crossbar lanes
-set_output_delay {*}$outside -max 420 $lane_outputs
+# crossbar lanes, through the column B feedthrough
+set_output_delay {*}$outside -max 450 $lane_outputs
 set_output_delay {*}$outside -min 0   $lane_outputs
 set_input_delay  {*}$outside -max 420 $lane_credits
 set_input_delay  {*}$outside -min 0   $lane_credits
@@ -147,7 +122,7 @@ set_output_delay {*}$outside -min 0            [get_ports scan_out]
 
 # The feedthrough carries the neighbour's bundles through this partition
 # without a register, so its pin-to-pin delay is bounded instead of clocked.
-# The 185 ps are the share of the neighbour's budgets above.
-set_max_delay 185 -from [get_ports thru_fwd_in] -to [get_ports thru_fwd_out]
+# The 250 ps are its share of the neighbour's boundary paths.
+set_max_delay 250 -from [get_ports thru_fwd_in] -to [get_ports thru_fwd_out]
 # The backward bits are bounded like the forward ones.
-set_max_delay 185 -from [get_ports thru_bwd_in] -to [get_ports thru_bwd_out]
+set_max_delay 250 -from [get_ports thru_bwd_in] -to [get_ports thru_bwd_out]

@@ -645,56 +645,92 @@ therefore driven from registers.
 9.5 Partition boundary
 ----------------------
 
-The partition is one design for both columns, so its budgets cover the worse
-column. The split below is the one in the partition's constraints. Times
-count from the mean clock arrival at the registers, at the slow corner with
-derates, and the period less the 20 ps setup uncertainty leaves 669.66 ps.
+Every path into, out of or across a partition runs from a register to a
+register within one cycle. The slices in the west strip register the engine
+channels, the job opens leave the dispatcher from registers, the partition
+drives each output from a register, and the crossbar and the configuration
+rows launch and capture at registers in the crossbar strip. The partition is
+one design for both columns, so each budget is set by the worse column. That
+is column B for the own inputs and the ready outputs, which cross the
+column-A feedthrough, and column A for the lanes and credits, which cross the
+column-B feedthrough.
 
-+-----------------------------------------+-----------+------------------------------------------+
-| partition pins                          | budget    | derivation                               |
-+=========================================+===========+==========================================+
-| ``eng_*``, ``job_*`` in                 | by 515 ps | 310 at the top pin, 20 across the west   |
-|                                         |           | strip and channel, 185 through the       |
-|                                         |           | column-A feedthrough (column B)          |
-+-----------------------------------------+-----------+------------------------------------------+
-| ``eng_tready``, ``job_ready`` out       | 515 ps    | the same path back to the west pins      |
-|                                         | outside   |                                          |
-+-----------------------------------------+-----------+------------------------------------------+
-| ``out_req_*``, ``out_dat_*`` out        | 420 ps    | channel, column-B feedthrough, crossbar  |
-|                                         | outside   | strip wire and input register setup      |
-+-----------------------------------------+-----------+------------------------------------------+
-| ``out_req_crd``, ``out_dat_crd`` in     | by 420 ps | the same path from the crossbar          |
-+-----------------------------------------+-----------+------------------------------------------+
-| ``thru_fwd``, ``thru_bwd``              | 185 ps    | pin to pin, both directions              |
-+-----------------------------------------+-----------+------------------------------------------+
-| ``cfg_*``, ``rst_n`` in                 | by 400 ps | row register at the top and the wire to  |
-|                                         |           | the south edge                           |
-+-----------------------------------------+-----------+------------------------------------------+
-| ``cfg_ack``, ``cfg_rdata``, ``cfg_irq`` | 400 ps    | the same path back                       |
-|                                         | outside   |                                          |
-+-----------------------------------------+-----------+------------------------------------------+
+Each boundary path is shared out as in the table below, at the slow corner
+with the long-life derates. A register at the top takes 100 ps from clock to
+output and 40 ps of setup. The clock term is the part of the clock path that
+launch and capture do not share, which loses about 15% of the capture tree
+to the derates (1 - 0.95/1.113), so 33 ps for a partition tree of 220 ps.
+With the 20 ps setup uncertainty every row sums to the period of 689.66 ps.
+The budget is the delay that the partition's constraints give the pin,
+counted from the mean clock arrival at its registers.
 
-An own input then has 154.66 ps to reach the ingress register, and an own
-output 249.66 ps from its register to the pin.
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
+| partition pins                       | budget | outside the partition (ps)            | clock  | unc.  | inside |
+|                                      | (ps)   |                                       | term   |       | (ps)   |
++======================================+========+=======================================+========+=======+========+
+| ``eng_*``, ``job_*`` in, column B    | 370    | 100 slice or dispatcher register, 20  | 33     | 20    | 266.66 |
+|                                      |        | west strip and channel, 250 column-A  |        |       |        |
+|                                      |        | feedthrough                           |        |       |        |
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
+| ``eng_tready``, ``job_ready`` out,   | 440    | 250 column-A feedthrough, 20 channel  | 33     | 20    | 196.66 |
+| column B                             |        | and west strip, 130 logic ahead of    |        |       |        |
+|                                      |        | the slice or dispatcher register, 40  |        |       |        |
+|                                      |        | setup                                 |        |       |        |
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
+| ``out_req_*``, ``out_dat_*`` out,    | 450    | 10 channel, 250 column-B feedthrough, | 33     | 20    | 186.66 |
+| column A                             |        | 150 crossbar strip wire and queue     |        |       |        |
+|                                      |        | select, 40 setup                      |        |       |        |
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
+| ``out_req_crd``, ``out_dat_crd`` in, | 420    | 100 crossbar credit register, 60      | 33     | 20    | 216.66 |
+| column A                             |        | crossbar strip wire, 250 column-B     |        |       |        |
+|                                      |        | feedthrough, 10 channel               |        |       |        |
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
+| ``cfg_*``, ``rst_n`` in              | 400    | 100 row register, 300 wire along the  | 33     | 20    | 236.66 |
+|                                      |        | row channel to the south edge         |        |       |        |
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
+| ``cfg_ack``, ``cfg_rdata``,          | 400    | 300 wire back to the row register, 60 | 33     | 20    | 236.66 |
+| ``cfg_irq`` out                      |        | its select, 40 setup                  |        |       |        |
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
+| ``thru_fwd``, ``thru_bwd``           | 250    | pin to pin, both directions, bounded  | --     | --    | --     |
+|                                      |        | without a clock                       |        |       |        |
++--------------------------------------+--------+---------------------------------------+--------+-------+--------+
 
-Every partition budget has a minimum delay of 0 ps but one: the own inputs
-(``eng_*``, ``job_*``) change 50 ps after the mean clock arrival at the
-earliest. With 0 ps, the fast corner needs about 50 ps of hold delay on each
-of them, for the derates' spread on a tree of about 185 ps, the hold
-uncertainty and the flip-flops' hold time, and that delay takes up to 160 ps
-at the slow corner, more than the 154.66 ps above (run R19). The top gives
-these 50 ps instead: for column B the column A feedthrough delays the
-inputs, and for column A the west strip adds delay on a path that leaves
-the feedthrough's 185 ps share unused. The top's own ports keep their
-minimum of 0 ps, so the block still closes hold without credit from the
-outside. The ingress registers of the
-valid, tag and ready bits sit beside their pins to make this. The feedthrough
-is a chain of repeaters at each input pin and then every 120 um or less, on
-M5 and M6, and took 166 to 183 ps in the placements of runs R04 and later,
-as its repeaters fall between the macro groups. The configuration bus is
-registered again in the crossbar strip at the row that it serves, in both
+The partition's own timing launches a port path at the late mean arrival
+and captures it at an early register arrival, so it charges the clock term
+of its own tree by itself. The budgets therefore hold the outside share
+alone. Counted with the term, a column-B engine beat reaches the partition
+pin 403 ps after the mean clock arrival. An input has the inside figure for
+its input buffer, logic and register setup, and an output for its register's
+clock-to-output and the driver to the pin. The other column has more room on
+every row. A column-A engine beat, for example, reaches its pin 120 ps after
+the clock.
+
+The feedthrough is a chain of repeaters at each input pin and then every
+120 um or less, on M5 and M6. Its 250 ps are the share that the paths above
+leave it. It took 166 to 183 ps in the placements of runs R04 and later, as
+its repeaters fall between the macro groups, and 243.8 ps routed, with the
+coupled M6 bus, in the partition's sign-off of run R22. The configuration bus
+is registered again in the crossbar strip at the row that it serves, in both
 directions, because the path from ``rsr_regs`` to the farthest partition is
 about 800 um.
+
+Every partition budget has a minimum delay of 0 ps, so the partition closes
+hold without credit from the top. The top's own ports keep the budgets of
+section 9.4, and the hold delay of the west inputs sits in the west strip in
+front of the slice registers, beside the pins.
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R``. Each output drives the largest
+load that the top's routed nets give its pin over the eight instances, which
+is the extracted wire and the pins that it drives. A script writes these
+loads into the partition's constraints from the top's finished database
+(``make rsr_channel-loads``). From the top of run R22 the 802 output pins
+see 0.95 to 6.01 fF, and the feedthrough outputs into column B see the
+least.
+
+In the routed top of run R22, which has no slices, two top-level shares were
+exceeded on their worst paths. A column-B east pin reached a lane register
+in 223 ps against 150, and column B's ``job_ready`` took 215 ps from the
+column-A west pin to the dispatcher's queue count register against 150.
 
 9.6 Threshold voltages
 ----------------------

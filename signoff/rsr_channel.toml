@@ -36,24 +36,20 @@ sdc  = ["constraints/rsr_channel_shift.sdc"]
 # Loads are the least that the generated loads file gives each group's
 # outputs (constraints/rsr_channel_loads.sdc), rounded down to 0.1 fF.
 
-# engine channel and job opens, through the column A feedthrough. The
-# inputs may change 50 ps after the mean clock arrival at the earliest: the
-# top holds them so long, on the column A feedthrough's delay for column B
-# and with its own delay for column A, whose path leaves the feedthrough's
-# 185 ps unused.
+# engine channel and job opens, through the column A feedthrough
 [[timing.port]]
 name      = "eng_*"
 modes     = ["func"]
-input_ns  = [0.050, 0.515]
-output_ns = [0.0, 0.515]
+input_ns  = [0.0, 0.370]
+output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.2
 
 [[timing.port]]
 name      = "job_*"
 modes     = ["func"]
-input_ns  = [0.050, 0.515]
-output_ns = [0.0, 0.515]
+input_ns  = [0.0, 0.370]
+output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.8
 
@@ -62,7 +58,7 @@ load_ff   = 5.8
 name      = "out_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 2.0
 
@@ -101,39 +97,39 @@ load_ff   = 2.1
 [[timing.port]]
 name      = "eng_*"
 modes     = ["shift"]
-input_ns  = [0.050, 0.515]
-output_ns = [0.0, 0.515]
+input_ns  = [0.0, 0.370]
+output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.2
 
 [[timing.port]]
 name      = "job_*"
 modes     = ["shift"]
-input_ns  = [0.050, 0.515]
-output_ns = [0.0, 0.515]
+input_ns  = [0.0, 0.370]
+output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.8
 
 [[timing.port]]
 name      = "out_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.42]
-output_ns = [0.0, 0.42]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 2.0
 
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 2.9
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift"]
-input_ns  = [0.0, 0.4]
+input_ns  = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
