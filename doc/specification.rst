@@ -698,7 +698,8 @@ counted from the mean clock arrival at its registers.
 The partition's own timing launches a port path at the late mean arrival
 and captures it at an early register arrival, so it charges the clock term
 of its own tree by itself. The budgets therefore hold the outside share
-alone. Counted with the term, a column-B engine beat reaches the partition
+alone, and a tree deeper than 220 ps costs every boundary path about 15% of
+the extra latency inside the partition. Counted with the term, a column-B engine beat reaches the partition
 pin 403 ps after the mean clock arrival. An input has the inside figure for
 its input buffer, logic and register setup, and an output for its register's
 clock-to-output and the driver to the pin. The other column has more room on
