@@ -14,6 +14,7 @@
     "rtl/rsr_crc_zero.v",
     "rtl/rsr_dispatch.v",
     "rtl/rsr_dispatch_queue.v",
+    "rtl/rsr_engine_slice.v",
     "rtl/rsr_fifo.v",
     "rtl/rsr_fifo_gated.v",
     "rtl/rsr_ingress.v",

@@ -206,6 +206,63 @@ module otley_rsr (
     wire [31:0]   chan_scan_out;
 
     // ------------------------------------------------------------------------
+    // Engine input slices
+    // ------------------------------------------------------------------------
+
+    // One slice per channel in the west strip, beside its pins. Each drives
+    // its own partition's inputs, or for column B the column-A feedthrough.
+    wire [7:0]    pin_tvalid = {eng7_tvalid, eng6_tvalid, eng5_tvalid, eng4_tvalid,
+                                eng3_tvalid, eng2_tvalid, eng1_tvalid, eng0_tvalid};
+    wire [7:0]    pin_tlast  = {eng7_tlast, eng6_tlast, eng5_tlast, eng4_tlast,
+                                eng3_tlast, eng2_tlast, eng1_tlast, eng0_tlast};
+    wire [63:0]   pin_tid    = {eng7_tid, eng6_tid, eng5_tid, eng4_tid,
+                                eng3_tid, eng2_tid, eng1_tid, eng0_tid};
+    wire [255:0]  pin_tkeep  = {eng7_tkeep, eng6_tkeep, eng5_tkeep, eng4_tkeep,
+                                eng3_tkeep, eng2_tkeep, eng1_tkeep, eng0_tkeep};
+    wire [2047:0] pin_tdata  = {eng7_tdata, eng6_tdata, eng5_tdata, eng4_tdata,
+                                eng3_tdata, eng2_tdata, eng1_tdata, eng0_tdata};
+    wire [7:0]    pin_tready;
+
+    wire [7:0]    slice_tvalid;
+    wire [7:0]    slice_tlast;
+    wire [63:0]   slice_tid;
+    wire [255:0]  slice_tkeep;
+    wire [2047:0] slice_tdata;
+    wire [7:0]    chan_tready;
+
+    genvar s;
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_slice
+            rsr_engine_slice u_slice (
+                .clk         (clk),
+                .rst_n       (row_reset_q[s/2]),
+                .test_mode   (test_mode),
+                .eng_tvalid  (pin_tvalid[s]),
+                .eng_tready  (pin_tready[s]),
+                .eng_tdata   (pin_tdata[256*s +: 256]),
+                .eng_tkeep   (pin_tkeep[32*s +: 32]),
+                .eng_tid     (pin_tid[8*s +: 8]),
+                .eng_tlast   (pin_tlast[s]),
+                .chan_tvalid (slice_tvalid[s]),
+                .chan_tready (chan_tready[s]),
+                .chan_tdata  (slice_tdata[256*s +: 256]),
+                .chan_tkeep  (slice_tkeep[32*s +: 32]),
+                .chan_tid    (slice_tid[8*s +: 8]),
+                .chan_tlast  (slice_tlast[s])
+            );
+        end
+    endgenerate
+
+    assign eng0_tready = pin_tready[0];
+    assign eng1_tready = pin_tready[1];
+    assign eng2_tready = pin_tready[2];
+    assign eng3_tready = pin_tready[3];
+    assign eng4_tready = pin_tready[4];
+    assign eng5_tready = pin_tready[5];
+    assign eng6_tready = pin_tready[6];
+    assign eng7_tready = pin_tready[7];
+
+    // ------------------------------------------------------------------------
     // Row 0, channels 0 and 1
     // ------------------------------------------------------------------------
 
@@ -224,7 +281,7 @@ module otley_rsr (
     wire [379:0]  row0_b_thru_fwd;
     wire [1:0]    row0_b_thru_bwd;
 
-    assign eng1_tready          = row0_a_thru_bwd[0];
+    assign chan_tready[1]       = row0_a_thru_bwd[0];
     assign job_ready[1]         = row0_a_thru_bwd[1];
     assign xbar_req_valid[0]    = row0_b_thru_fwd[0];
     assign xbar_req_port[1:0]   = row0_b_thru_fwd[2:1];
@@ -240,12 +297,12 @@ module otley_rsr (
         .scan_en       (scan_en),
         .scan_in       (scan_in[3:0]),
         .scan_out      (chan_scan_out[3:0]),
-        .eng_tvalid    (eng0_tvalid),
-        .eng_tready    (eng0_tready),
-        .eng_tdata     (eng0_tdata),
-        .eng_tkeep     (eng0_tkeep),
-        .eng_tid       (eng0_tid),
-        .eng_tlast     (eng0_tlast),
+        .eng_tvalid    (slice_tvalid[0]),
+        .eng_tready    (chan_tready[0]),
+        .eng_tdata     (slice_tdata[255:0]),
+        .eng_tkeep     (slice_tkeep[31:0]),
+        .eng_tid       (slice_tid[7:0]),
+        .eng_tlast     (slice_tlast[0]),
         .job_valid     (job_valid[0]),
         .job_tag       (job_tag[7:0]),
         .job_entry     (job_entry[56:0]),
@@ -258,7 +315,7 @@ module otley_rsr (
         .out_dat_port  (row0_a_dat_port),
         .out_dat_flit  (row0_a_dat_flit),
         .out_dat_crd   (row0_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[113:57], job_tag[15:8], job_valid[1], eng1_tlast, eng1_tid, eng1_tkeep, eng1_tdata, eng1_tvalid}),
+        .thru_fwd_in   ({16'd0, job_entry[113:57], job_tag[15:8], job_valid[1], slice_tlast[1], slice_tid[15:8], slice_tkeep[63:32], slice_tdata[511:256], slice_tvalid[1]}),
         .thru_fwd_out  (row0_a_thru_fwd),
         .thru_bwd_in   ({row0_b_job_ready, row0_b_eng_tready}),
         .thru_bwd_out  (row0_a_thru_bwd),
@@ -328,7 +385,7 @@ module otley_rsr (
     wire [379:0]  row1_b_thru_fwd;
     wire [1:0]    row1_b_thru_bwd;
 
-    assign eng3_tready            = row1_a_thru_bwd[0];
+    assign chan_tready[3]         = row1_a_thru_bwd[0];
     assign job_ready[3]           = row1_a_thru_bwd[1];
     assign xbar_req_valid[2]      = row1_b_thru_fwd[0];
     assign xbar_req_port[5:4]     = row1_b_thru_fwd[2:1];
@@ -344,12 +401,12 @@ module otley_rsr (
         .scan_en       (scan_en),
         .scan_in       (scan_in[11:8]),
         .scan_out      (chan_scan_out[11:8]),
-        .eng_tvalid    (eng2_tvalid),
-        .eng_tready    (eng2_tready),
-        .eng_tdata     (eng2_tdata),
-        .eng_tkeep     (eng2_tkeep),
-        .eng_tid       (eng2_tid),
-        .eng_tlast     (eng2_tlast),
+        .eng_tvalid    (slice_tvalid[2]),
+        .eng_tready    (chan_tready[2]),
+        .eng_tdata     (slice_tdata[767:512]),
+        .eng_tkeep     (slice_tkeep[95:64]),
+        .eng_tid       (slice_tid[23:16]),
+        .eng_tlast     (slice_tlast[2]),
         .job_valid     (job_valid[2]),
         .job_tag       (job_tag[23:16]),
         .job_entry     (job_entry[170:114]),
@@ -362,7 +419,7 @@ module otley_rsr (
         .out_dat_port  (row1_a_dat_port),
         .out_dat_flit  (row1_a_dat_flit),
         .out_dat_crd   (row1_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[227:171], job_tag[31:24], job_valid[3], eng3_tlast, eng3_tid, eng3_tkeep, eng3_tdata, eng3_tvalid}),
+        .thru_fwd_in   ({16'd0, job_entry[227:171], job_tag[31:24], job_valid[3], slice_tlast[3], slice_tid[31:24], slice_tkeep[127:96], slice_tdata[1023:768], slice_tvalid[3]}),
         .thru_fwd_out  (row1_a_thru_fwd),
         .thru_bwd_in   ({row1_b_job_ready, row1_b_eng_tready}),
         .thru_bwd_out  (row1_a_thru_bwd),
@@ -432,7 +489,7 @@ module otley_rsr (
     wire [379:0]  row2_b_thru_fwd;
     wire [1:0]    row2_b_thru_bwd;
 
-    assign eng5_tready              = row2_a_thru_bwd[0];
+    assign chan_tready[5]           = row2_a_thru_bwd[0];
     assign job_ready[5]             = row2_a_thru_bwd[1];
     assign xbar_req_valid[4]        = row2_b_thru_fwd[0];
     assign xbar_req_port[9:8]       = row2_b_thru_fwd[2:1];
@@ -448,12 +505,12 @@ module otley_rsr (
         .scan_en       (scan_en),
         .scan_in       (scan_in[19:16]),
         .scan_out      (chan_scan_out[19:16]),
-        .eng_tvalid    (eng4_tvalid),
-        .eng_tready    (eng4_tready),
-        .eng_tdata     (eng4_tdata),
-        .eng_tkeep     (eng4_tkeep),
-        .eng_tid       (eng4_tid),
-        .eng_tlast     (eng4_tlast),
+        .eng_tvalid    (slice_tvalid[4]),
+        .eng_tready    (chan_tready[4]),
+        .eng_tdata     (slice_tdata[1279:1024]),
+        .eng_tkeep     (slice_tkeep[159:128]),
+        .eng_tid       (slice_tid[39:32]),
+        .eng_tlast     (slice_tlast[4]),
         .job_valid     (job_valid[4]),
         .job_tag       (job_tag[39:32]),
         .job_entry     (job_entry[284:228]),
@@ -466,7 +523,7 @@ module otley_rsr (
         .out_dat_port  (row2_a_dat_port),
         .out_dat_flit  (row2_a_dat_flit),
         .out_dat_crd   (row2_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[341:285], job_tag[47:40], job_valid[5], eng5_tlast, eng5_tid, eng5_tkeep, eng5_tdata, eng5_tvalid}),
+        .thru_fwd_in   ({16'd0, job_entry[341:285], job_tag[47:40], job_valid[5], slice_tlast[5], slice_tid[47:40], slice_tkeep[191:160], slice_tdata[1535:1280], slice_tvalid[5]}),
         .thru_fwd_out  (row2_a_thru_fwd),
         .thru_bwd_in   ({row2_b_job_ready, row2_b_eng_tready}),
         .thru_bwd_out  (row2_a_thru_bwd),
@@ -536,7 +593,7 @@ module otley_rsr (
     wire [379:0]  row3_b_thru_fwd;
     wire [1:0]    row3_b_thru_bwd;
 
-    assign eng7_tready              = row3_a_thru_bwd[0];
+    assign chan_tready[7]           = row3_a_thru_bwd[0];
     assign job_ready[7]             = row3_a_thru_bwd[1];
     assign xbar_req_valid[6]        = row3_b_thru_fwd[0];
     assign xbar_req_port[13:12]     = row3_b_thru_fwd[2:1];
@@ -552,12 +609,12 @@ module otley_rsr (
         .scan_en       (scan_en),
         .scan_in       (scan_in[27:24]),
         .scan_out      (chan_scan_out[27:24]),
-        .eng_tvalid    (eng6_tvalid),
-        .eng_tready    (eng6_tready),
-        .eng_tdata     (eng6_tdata),
-        .eng_tkeep     (eng6_tkeep),
-        .eng_tid       (eng6_tid),
-        .eng_tlast     (eng6_tlast),
+        .eng_tvalid    (slice_tvalid[6]),
+        .eng_tready    (chan_tready[6]),
+        .eng_tdata     (slice_tdata[1791:1536]),
+        .eng_tkeep     (slice_tkeep[223:192]),
+        .eng_tid       (slice_tid[55:48]),
+        .eng_tlast     (slice_tlast[6]),
         .job_valid     (job_valid[6]),
         .job_tag       (job_tag[55:48]),
         .job_entry     (job_entry[398:342]),
@@ -570,7 +627,7 @@ module otley_rsr (
         .out_dat_port  (row3_a_dat_port),
         .out_dat_flit  (row3_a_dat_flit),
         .out_dat_crd   (row3_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[455:399], job_tag[63:56], job_valid[7], eng7_tlast, eng7_tid, eng7_tkeep, eng7_tdata, eng7_tvalid}),
+        .thru_fwd_in   ({16'd0, job_entry[455:399], job_tag[63:56], job_valid[7], slice_tlast[7], slice_tid[63:56], slice_tkeep[255:224], slice_tdata[2047:1792], slice_tvalid[7]}),
         .thru_fwd_out  (row3_a_thru_fwd),
         .thru_bwd_in   ({row3_b_job_ready, row3_b_eng_tready}),
         .thru_bwd_out  (row3_a_thru_bwd),

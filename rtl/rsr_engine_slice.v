@@ -1,0 +1,111 @@
+// ============================================================================
+// rsr_engine_slice.v
+// Engine channel register slice in the west strip
+// ============================================================================
+
+module rsr_engine_slice (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          test_mode,
+
+    // Engine pins
+    input  wire          eng_tvalid,
+    output reg           eng_tready,
+    input  wire [255:0]  eng_tdata,
+    input  wire [31:0]   eng_tkeep,
+    input  wire [7:0]    eng_tid,
+    input  wire          eng_tlast,
+
+    // Partition ingress
+    output reg           chan_tvalid,
+    input  wire          chan_tready,
+    output wire [255:0]  chan_tdata,
+    output wire [31:0]   chan_tkeep,
+    output wire [7:0]    chan_tid,
+    output wire          chan_tlast
+);
+
+    // ------------------------------------------------------------------------
+    // Reset, registered once and held off in test mode
+    // ------------------------------------------------------------------------
+
+    reg  reset_q;
+
+    always @(posedge clk) begin
+        reset_q <= rst_n;
+    end
+
+    wire reset_n = reset_q | test_mode;
+
+    // ------------------------------------------------------------------------
+    // Beat registers
+    // ------------------------------------------------------------------------
+
+    // The output register drives the partition. The spare register takes the
+    // beat that the engine sends in the cycle in which the partition stalls
+    // the output register, because eng_tready is registered and cannot fall
+    // in that cycle. Both are loaded from the pins.
+    reg          accept_q;
+    reg          spare_valid;
+    reg  [296:0] spare_beat;
+    reg  [296:0] output_beat;
+
+    wire [296:0] pin_beat = {eng_tlast, eng_tid, eng_tkeep, eng_tdata};
+    wire         advance  = ~chan_tvalid | chan_tready;
+    wire         spare_clk;
+    wire         output_clk;
+
+    // The spare register is loaded in every cycle in which tready is high,
+    // with or without a beat, which keeps eng_tvalid off its clock gate.
+    rsr_clock_gate u_spare_gate (
+        .clk       (clk),
+        .enable    (accept_q),
+        .test_mode (test_mode),
+        .gated_clk (spare_clk)
+    );
+
+    always @(posedge spare_clk) begin
+        spare_beat <= pin_beat;
+    end
+
+    rsr_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (advance),
+        .test_mode (test_mode),
+        .gated_clk (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        output_beat <= spare_valid ? spare_beat : pin_beat;
+    end
+
+    assign chan_tdata = output_beat[255:0];
+    assign chan_tkeep = output_beat[287:256];
+    assign chan_tid   = output_beat[295:288];
+    assign chan_tlast = output_beat[296];
+
+    // ------------------------------------------------------------------------
+    // Handshake
+    // ------------------------------------------------------------------------
+
+    // chan_tready is the last select of every update, because column B's
+    // ready arrives late in the cycle through the column-A feedthrough. A
+    // held beat is one in the spare register or one taken at the pins now.
+    wire beat_held   = spare_valid | (eng_tvalid & accept_q);
+    wire spare_after = chan_tvalid & beat_held;
+
+    wire tvalid_ready   = reset_n & beat_held;
+    wire tvalid_stalled = reset_n & (chan_tvalid | beat_held);
+    wire spare_stalled  = reset_n & spare_after;
+    wire accept_stalled = reset_n & ~spare_after;
+
+    // eng_tready has a register of its own at the pin, and accept_q, which
+    // holds the same value, serves the slice
+    always @(posedge clk) begin
+        chan_tvalid <= chan_tready ? tvalid_ready : tvalid_stalled;
+        spare_valid <= chan_tready ? 1'b0 : spare_stalled;
+        accept_q    <= chan_tready ? reset_n : accept_stalled;
+        eng_tready  <= chan_tready ? reset_n : accept_stalled;
+    end
+
+endmodule
