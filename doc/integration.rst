@@ -113,16 +113,15 @@ feedthrough is given in the Otley-RSR interface specification, section 9.
 +----------------------------------------+-------------------------------------------+
 | from                                   | to                                        |
 +========================================+===========================================+
-| west pins of channel 2r, dispatcher    | own inputs of column A                    |
-| queue 2r                               |                                           |
+| engine slice 2r, dispatcher queue 2r   | own inputs of column A                    |
 +----------------------------------------+-------------------------------------------+
-| west pins of channel 2r+1, dispatcher  | ``thru_fwd_in`` of column A, whose        |
-| queue 2r+1                             | ``thru_fwd_out`` feeds the own inputs of  |
+| engine slice 2r+1, dispatcher queue    | ``thru_fwd_in`` of column A, whose        |
+| 2r+1                                   | ``thru_fwd_out`` feeds the own inputs of  |
 |                                        | column B                                  |
 +----------------------------------------+-------------------------------------------+
 | ``eng_tready`` and ``job_ready`` of    | ``thru_bwd_in`` of column A, whose        |
-| column B                               | ``thru_bwd_out`` feeds the west pin and   |
-|                                        | the dispatcher                            |
+| column B                               | ``thru_bwd_out`` feeds engine slice 2r+1  |
+|                                        | and the dispatcher                        |
 +----------------------------------------+-------------------------------------------+
 | own outputs of column A                | ``thru_fwd_in`` of column B, whose        |
 |                                        | ``thru_fwd_out`` feeds crossbar lane 2r   |

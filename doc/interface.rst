@@ -145,6 +145,21 @@ buffer has a free line slot and no hold of section 3.2 applies. Over a burst
 of mixed jobs that fits the staging buffer (256 lines), at least 990 beats in
 1,000 cycles are accepted while the engine offers one in every cycle.
 
+Each channel is registered at its pins by a slice that holds up to two beats
+ahead of the channel's ingress, and ``tready`` is driven from a register of
+that slice. A beat is taken in every cycle in which ``tvalid`` and ``tready``
+are both high, and beats taken are passed to the ingress in order, without
+loss, and in every cycle in which the ingress can take one. When the ingress
+refuses the beat that the slice offers, a beat taken at the pins in that cycle
+waits in the slice and ``tready`` falls in the next cycle. ``tready`` rises in
+the cycle after the ingress takes the beat offered. A first beat reaches the
+ingress one cycle after it is taken at the pins.
+
+After ``rst_n`` rises, ``tready`` rises one cycle before ``dsp_ready`` and
+before the ingress is ready (section 8). The slice then takes two beats and
+holds ``tready`` low until the ingress takes them. Beats held in the slice
+when ``rst_n`` falls are discarded with the rest of the channel's state.
+
 3.2 Holds and discards
 ----------------------
 

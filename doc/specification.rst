@@ -145,11 +145,14 @@ Stream contexts
 3.1 Units
 ---------
 
-The top holds three units, and the test controls are spread among them.
+The top holds four units, and the test controls are spread among them.
 
 +------------+------------------+------------------+---------------------------------------------------+
 | unit       | module           | place            | function                                          |
 +============+==================+==================+===================================================+
+| engine     | ``rsr_engine_    | west strip,      | registers each engine channel at its pins, holds  |
+| slices     | slice`` (x 8)    | beside the pins  | two beats, drives ``engN_tready`` from a register |
++------------+------------------+------------------+---------------------------------------------------+
 | dispatcher | ``rsr_dispatch`` | west strip       | decodes the channel of each open and queues up to |
 |            |                  |                  | four opens per channel                            |
 +------------+------------------+------------------+---------------------------------------------------+
@@ -201,6 +204,53 @@ reset. Channel registers are reached over the configuration bus (``cfg_``),
 which carries one request at a time. A write to ``PORT_MAP0`` to 3 is broadcast
 to all partitions, and each keeps a copy of the core-to-port map.
 
+3.5 Engine input slices
+-----------------------
+
+Each engine channel enters the block through a slice, ``g_slice[N].u_slice``
+in the west strip. The slice registers ``tvalid``, ``tdata``, ``tkeep``, ``tid``
+and ``tlast`` at the pins and drives ``engN_tready`` from a register. Its output
+register drives the partition's ``eng_`` inputs in column A, and the column-A
+feedthrough for column B, so every partition input path starts at a register.
+The pins' hold delay sits in front of the slice registers, where the 310 ps
+budget leaves room for it.
+
+The partition's ``eng_tready`` is registered and tells whether its ingress can
+take the beat offered in the same cycle. The engine sees that ready through the
+slice's tready register one cycle later. In the cycle in which the partition
+stalls the output register, the engine can therefore still send a beat, and that
+beat waits in a spare register. The slice holds these two beats and keeps one
+beat per cycle through back-pressure, with no bubble when the partition's ready
+rises again. A single register would do only if the partition's ready fell one
+beat before its ingress was full, which it does not.
+
+The partition's ready reaches the slice late in the cycle, through the column-A
+feedthrough for column B. It is the last select of the four control registers
+and the enable of the output register's clock gate, and no data multiplexer
+depends on it. The output register loads from the spare register while that
+holds a beat and from the pins otherwise. The spare register is loaded through
+a second clock gate in every cycle in which ``engN_tready`` is high, so that
+``tvalid`` reaches no gate enable.
+
+The slice registers the row's synchronized reset once more, like the
+dispatcher and the partitions, and leaves reset at the same edge as its
+partition. Beats held in the slice at ``rst_n`` are discarded with the rest of
+the channel state. The registers per slice are listed below.
+
+=====================  ====  ==========================================================
+register               bits  function
+=====================  ====  ==========================================================
+``output_beat``        297   beat offered to the partition, through its clock gate
+``spare_beat``         297   beat taken while the output register is stalled
+``chan_tvalid``        1     ``eng_tvalid`` of the partition
+``spare_valid``        1     the spare register holds a beat
+``eng_tready``         1     ``engN_tready`` at the pin
+``accept_q``           1     the same value, for the slice's own logic
+``reset_q``            1     row reset, registered once more
+=====================  ====  ==========================================================
+
+The eight slices hold 4,792 flip-flops and 16 clock gates.
+
 4 Pipeline and header bound
 ===========================
 
@@ -212,28 +262,31 @@ the pin.
 =====  ====================================================================
 cycle  step
 =====  ====================================================================
-0      beat captured in the ingress register
-1      tag match, job-table address into the SRAM
-2      SRAM read, core-to-port decode of the uncorrected word, descriptor
+0      beat captured in the engine slice (section 3.5)
+1      beat captured in the ingress register
+2      tag match, job-table address into the SRAM
+3      SRAM read, core-to-port decode of the uncorrected word, descriptor
        register
-3      SEC-DED check and correction, REQ flit build, REQ register
-4      partition output register
-5      crossbar input register (column A through the column-B feedthrough)
-6      port arbitration into the east-edge register
-7      REQ flit at the east pin
+4      SEC-DED check and correction, REQ flit build, REQ register
+5      partition output register
+6      crossbar input register (column A through the column-B feedthrough)
+7      port arbitration into the east-edge register
+8      REQ flit at the east pin
 =====  ====================================================================
 
-As built, the partition puts the REQ at its east pin in cycle 5, as
-planned. The crossbar, pipelined per row because its queues, arbiters and
+The engine slice adds cycle 0, so the beat reaches the partition one cycle
+later than at the pins. As built, the partition puts the REQ at its east pin
+in cycle 6. The crossbar, pipelined per row because its queues, arbiters and
 gather span all four rows, takes four cycles from the partition pin to the
-east pin where the plan had two, so the REQ reaches the east pin in cycle 9
-and one cycle of the ten is left in reserve. The top bench measures 9 cycles
-on every channel. Cycle 2 holds the job-table
-read path of section 9.3. The port is decoded from the uncorrected word in that
-cycle, because the SEC-DED syndrome, the correction and the six-level map
-lookup together need about 810 ps in RVT. The check runs in cycle 3. When it
-corrects a bit that the REQ uses (core, level or frame), the REQ is dropped and
-built again one cycle later, and the REQ reaches the pin one cycle later.
+east pin where the plan had two, so the REQ reaches the east pin in cycle 10,
+the bound itself. The top bench measures 10 cycles on every channel. Cycle 3
+holds the job-table read path of section 9.3. The port is decoded from the
+uncorrected word in that cycle, because the SEC-DED syndrome, the correction
+and the six-level map lookup together need about 810 ps in RVT. The check runs
+in cycle 4. When it corrects a bit that the REQ uses (core, level or frame),
+the REQ is dropped and built again one cycle later, and reaches the pin in
+cycle 11, one cycle over the bound. The top bench fails on that case on every
+channel.
 
 5 Throughput and buffer sizes
 =============================
@@ -445,7 +498,10 @@ that to about 50 um. The strip is 92 um wide.
 
 The west strip holds the dispatcher, whose eight queues of four 65-bit entries
 take about 2,100 flip-flops, and a buffer for each west pin. These fill about
-40% of its 3,200 um2.
+40% of its 3,200 um2. The engine slices of section 3.5 add 4,792 flip-flops,
+which take 1,919 um2 of cells in synthesis. At the same fill the strip then
+needs about 8,000 um2, about 20 um of width over the 400 um height above,
+so the 8 um of the outline above no longer hold the strip.
 
 7.2 Partition
 -------------
@@ -566,15 +622,17 @@ leaf buffers counts as trunk. Skew is at most 60 ps within a partition and
 Registers on port paths are held within 30 ps of their mean clock arrival at
 each level, because the port budgets count from that mean and sign-off holds
 those registers to 30 ps of it on ASAP7. A top tree within 120 ps could put the
-``dsp_`` registers 94 ps from the mesh registers. The dispatcher input registers
-and the east-edge registers of the top therefore hang on one balanced branch.
+``dsp_`` registers 94 ps from the mesh registers. The dispatcher input registers,
+the registers of the engine slices and the east-edge registers of the top therefore
+hang on one balanced branch.
 The ``fab_clk`` tree serves ``rsr_regs`` alone.
 
 8.3 Clock gates
 ---------------
 
 Clock gates cover each stream context, the staging write path, the crossbar
-queue entries and the dispatcher queues. Their test enable is driven by
+queue entries, the dispatcher queues and the two beat registers of each engine
+slice. Their test enable is driven by
 ``test_mode``, which opens all gates in ``shift``.
 
 9 Timing
