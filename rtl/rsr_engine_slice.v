@@ -94,18 +94,20 @@ module rsr_engine_slice (
     wire beat_held   = spare_valid | (eng_tvalid & accept_q);
     wire spare_after = chan_tvalid & beat_held;
 
-    wire tvalid_ready   = reset_n & beat_held;
-    wire tvalid_stalled = reset_n & (chan_tvalid | beat_held);
-    wire spare_stalled  = reset_n & spare_after;
-    wire accept_stalled = reset_n & ~spare_after;
-
     // eng_tready has a register of its own at the pin, and accept_q, which
     // holds the same value, serves the slice
     always @(posedge clk) begin
-        chan_tvalid <= chan_tready ? tvalid_ready : tvalid_stalled;
-        spare_valid <= chan_tready ? 1'b0 : spare_stalled;
-        accept_q    <= chan_tready ? reset_n : accept_stalled;
-        eng_tready  <= chan_tready ? reset_n : accept_stalled;
+        if (!reset_n) begin
+            chan_tvalid <= 1'b0;
+            spare_valid <= 1'b0;
+            accept_q    <= 1'b0;
+            eng_tready  <= 1'b0;
+        end else begin
+            chan_tvalid <= chan_tready ? beat_held : (chan_tvalid | beat_held);
+            spare_valid <= chan_tready ? 1'b0 : spare_after;
+            accept_q    <= chan_tready ? 1'b1 : ~spare_after;
+            eng_tready  <= chan_tready ? 1'b1 : ~spare_after;
+        end
     end
 
 endmodule
