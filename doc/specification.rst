@@ -499,7 +499,7 @@ that to about 50 um. The strip is 92 um wide.
 The west strip holds the dispatcher, whose eight queues of four 65-bit entries
 take about 2,100 flip-flops, and a buffer for each west pin. These fill about
 40% of its 3,200 um2. The engine slices of section 3.5 add 4,792 flip-flops,
-which take 1,919 um2 of cells in synthesis. At the same fill the strip then
+which take about 1,920 um2 of cells in synthesis. At the same fill the strip then
 needs about 8,000 um2, about 20 um of width over the 400 um height above,
 so the 8 um of the outline above no longer hold the strip.
 
