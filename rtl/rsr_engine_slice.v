@@ -110,4 +110,27 @@ module rsr_engine_slice (
         end
     end
 
+`ifndef SYNTHESIS
+    // Simulation only: judged once reset has acted, so that a run from a
+    // random start state does not read the registers before their reset
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // The spare register is never loaded over the beat that it holds, and
+    // holds one only while the output register is stalled
+    always @(posedge clk) begin
+        if (reset_n && reset_seen) begin
+            assert (!(spare_valid && accept_q));
+            assert (!spare_valid || chan_tvalid);
+        end
+    end
+`endif
+
 endmodule
