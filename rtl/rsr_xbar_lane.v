@@ -36,7 +36,8 @@ module rsr_xbar_lane #(
     // Queues 2r and 2r+1 stand at row r, beside the partitions' pins.
     wire [31:0]        head_request;
     wire [31:0]        second_request;
-    wire [8*WIDTH-1:0] read_flit;
+    wire [8*WIDTH-1:0] head_flit;
+    wire [8*WIDTH-1:0] second_flit;
     reg  [7:0]         pop_q;
 
     genvar q;
@@ -56,7 +57,8 @@ module rsr_xbar_lane #(
                 .credit         (in_credit[q]),
                 .head_request   (head_request[4*q +: 4]),
                 .second_request (second_request[4*q +: 4]),
-                .read_flit      (read_flit[WIDTH*q +: WIDTH])
+                .head_flit      (head_flit[WIDTH*q +: WIDTH]),
+                .second_flit    (second_flit[WIDTH*q +: WIDTH])
             );
         end
     endgenerate
@@ -169,8 +171,11 @@ module rsr_xbar_lane #(
     // Grant registers
     // ------------------------------------------------------------------------
 
+    // A third copy of the pop chooses the candidate flits, so that their
+    // wide select does not load the requests.
     reg [31:0] grant_q;
     reg [7:0]  pop_next;
+    reg [7:0]  take_second_q;
 
     always @(*) begin
         pop_next = 8'h00;
@@ -181,64 +186,56 @@ module rsr_xbar_lane #(
 
     always @(posedge clk) begin
         if (!middle_rst_n) begin
-            grant_q  <= 32'd0;
-            pop_q    <= 8'h00;
-            popped_q <= 8'h00;
+            grant_q       <= 32'd0;
+            pop_q         <= 8'h00;
+            popped_q      <= 8'h00;
+            take_second_q <= 8'h00;
         end else begin
-            grant_q  <= port_grant;
-            pop_q    <= pop_next;
-            popped_q <= pop_next;
+            grant_q       <= port_grant;
+            pop_q         <= pop_next;
+            popped_q      <= pop_next;
+            take_second_q <= pop_next;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Gather registers
+    // Candidate registers
     // ------------------------------------------------------------------------
 
-    // The flit is an AND-OR of the granted queue heads, so it is 0 in any
-    // cycle without a grant. Each half of the strip gathers its own four
-    // queues at the boundary between its two rows, and the port register
-    // joins the two halves. A head then crosses one row at most before its
-    // register, where a single gather in the middle was up to two rows away.
-    reg [4*WIDTH-1:0] south_select;
-    reg [4*WIDTH-1:0] north_select;
+    // While the arbitration runs, each queue's candidate flit is copied into
+    // a register in the middle of the strip, beside the grants. It is the
+    // flit that a grant at this edge takes: the head, or the second flit
+    // when the queue's grant of the last edge has not yet reached it. The
+    // port register then selects among eight registers that stand next to
+    // its grants, and the long wire to the row of the port follows the
+    // select.
+    reg [8*WIDTH-1:0] candidate_flit;
+
+    always @(posedge clk) begin
+        for (c = 0; c < 8; c = c + 1) begin
+            candidate_flit[WIDTH*c +: WIDTH] <= take_second_q[c] ? second_flit[WIDTH*c +: WIDTH] : head_flit[WIDTH*c +: WIDTH];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Port select
+    // ------------------------------------------------------------------------
+
+    // The flit is an AND-OR of the granted candidates, so it is 0 in any
+    // cycle without a grant.
+    reg [4*WIDTH-1:0] selected_flit;
     reg [11:0]        selected_channel;
 
     always @(*) begin
-        south_select     = {4*WIDTH{1'b0}};
-        north_select     = {4*WIDTH{1'b0}};
+        selected_flit    = {4*WIDTH{1'b0}};
         selected_channel = 12'd0;
         for (p = 0; p < 4; p = p + 1) begin
-            for (c = 0; c < 4; c = c + 1) begin
-                south_select[WIDTH*p +: WIDTH] = south_select[WIDTH*p +: WIDTH] | ({WIDTH{grant_q[8*p + c]}} & read_flit[WIDTH*c +: WIDTH]);
-                north_select[WIDTH*p +: WIDTH] = north_select[WIDTH*p +: WIDTH] | ({WIDTH{grant_q[8*p + c + 4]}} & read_flit[WIDTH*(c + 4) +: WIDTH]);
-            end
             for (c = 0; c < 8; c = c + 1) begin
-                selected_channel[3*p +: 3] = selected_channel[3*p +: 3] | ({3{grant_q[8*p + c]}} & c[2:0]);
+                selected_flit[WIDTH*p +: WIDTH] = selected_flit[WIDTH*p +: WIDTH] | ({WIDTH{grant_q[8*p + c]}} & candidate_flit[WIDTH*c +: WIDTH]);
+                selected_channel[3*p +: 3]      = selected_channel[3*p +: 3] | ({3{grant_q[8*p + c]}} & c[2:0]);
             end
         end
     end
-
-    reg [3:0]         gather_valid;
-    reg [4*WIDTH-1:0] south_flit;
-    reg [4*WIDTH-1:0] north_flit;
-    reg [11:0]        gather_channel;
-
-    always @(posedge clk) begin
-        if (!middle_rst_n) begin
-            gather_valid <= 4'b0000;
-        end else begin
-            gather_valid <= {|grant_q[31:24], |grant_q[23:16], |grant_q[15:8], |grant_q[7:0]};
-        end
-    end
-
-    always @(posedge clk) begin
-        south_flit     <= south_select;
-        north_flit     <= north_select;
-        gather_channel <= selected_channel;
-    end
-
-    wire [4*WIDTH-1:0] gather_flit = south_flit | north_flit;
 
     // ------------------------------------------------------------------------
     // Port registers
@@ -253,19 +250,19 @@ module rsr_xbar_lane #(
             reg             valid_q;
 
             if (CHAN_LSB < WIDTH) begin : g_middle
-                assign port_flit = {gather_flit[WIDTH*o + CHAN_LSB +: WIDTH - CHAN_LSB],
-                                    gather_channel[3*o +: 3],
-                                    gather_flit[WIDTH*o +: CHAN_LSB]};
+                assign port_flit = {selected_flit[WIDTH*o + CHAN_LSB +: WIDTH - CHAN_LSB],
+                                    selected_channel[3*o +: 3],
+                                    selected_flit[WIDTH*o +: CHAN_LSB]};
             end else begin : g_top
-                assign port_flit = {gather_channel[3*o +: 3],
-                                    gather_flit[WIDTH*o +: WIDTH]};
+                assign port_flit = {selected_channel[3*o +: 3],
+                                    selected_flit[WIDTH*o +: WIDTH]};
             end
 
             always @(posedge clk) begin
                 if (!row_rst_n[o]) begin
                     valid_q <= 1'b0;
                 end else begin
-                    valid_q <= gather_valid[o];
+                    valid_q <= |grant_q[8*o +: 8];
                 end
             end
 

@@ -19,67 +19,32 @@ module rsr_xbar_queue #(
     output wire             credit,
     output wire [3:0]       head_request,
     output wire [3:0]       second_request,
-    output wire [WIDTH-1:0] read_flit
+    output wire [WIDTH-1:0] head_flit,
+    output wire [WIDTH-1:0] second_flit
 );
 
-    // ------------------------------------------------------------------------
-    // Storage entries
-    // ------------------------------------------------------------------------
-
-    // Pointers are one-hot, so that every entry read is a plain AND-OR.
-    reg [DEPTH-1:0] write_select;
-    reg [DEPTH-1:0] read_select;
-
-    wire [WIDTH+1:0] stored_word [0:DEPTH-1];
-
-    genvar i;
-    generate
-        for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
-            wire            entry_clk;
-            reg [WIDTH+1:0] word;
-
-            rsr_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (push && write_select[i]),
-                .test_mode (test_mode),
-                .gated_clk (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                word <= {push_port, push_flit};
-            end
-
-            assign stored_word[i] = word;
-        end
-    endgenerate
+    localparam BACK = DEPTH - 2;
 
     // ------------------------------------------------------------------------
-    // Pointers
+    // Occupancy
     // ------------------------------------------------------------------------
 
     // The pop is the grant register of the arbitration, one cycle of wire
     // away, and is applied at the next edge. Occupancy is a thermometer
-    // code, bit n set while more than n flits are held.
-    reg [DEPTH-1:0] filled;
-    reg             credit_q;
+    // code, bit n set while more than n flits are held. The first two flits
+    // stand in registers of their own and the rest in the back entries.
+    reg  [DEPTH-1:0] filled;
+    reg              credit_q;
 
-    wire [DEPTH-1:0] second_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-    wire [DEPTH-1:0] third_select  = {read_select[DEPTH-3:0], read_select[DEPTH-1:DEPTH-2]};
-    wire [DEPTH-1:0] left_after    = pop ? {1'b0, filled[DEPTH-1:1]} : filled;
+    wire [DEPTH-1:0] left_after = pop ? {1'b0, filled[DEPTH-1:1]} : filled;
+    wire             push_back  = push && left_after[1];
+    wire             pop_back   = pop && filled[2];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
-            read_select  <= {{(DEPTH-1){1'b0}}, 1'b1};
-            filled       <= {DEPTH{1'b0}};
-            credit_q     <= 1'b0;
+            filled   <= {DEPTH{1'b0}};
+            credit_q <= 1'b0;
         end else begin
-            if (push) begin
-                write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-            end
-            if (pop) begin
-                read_select <= second_select;
-            end
             filled   <= push ? {left_after[DEPTH-2:0], 1'b1} : left_after;
             credit_q <= pop;
         end
@@ -90,33 +55,113 @@ module rsr_xbar_queue #(
     assign credit = credit_q;
 
     // ------------------------------------------------------------------------
-    // Head requests
+    // Back entries
     // ------------------------------------------------------------------------
 
-    reg [1:0]       head_port;
-    reg [1:0]       second_port;
-    reg [1:0]       third_port;
-    reg [WIDTH-1:0] second_word;
-    integer         k;
+    // Pointers are one-hot, so that the entry read is a plain AND-OR.
+    reg [BACK-1:0] write_select;
+    reg [BACK-1:0] read_select;
 
-    always @(*) begin
-        head_port   = 2'b00;
-        second_port = 2'b00;
-        third_port  = 2'b00;
-        second_word = {WIDTH{1'b0}};
-        for (k = 0; k < DEPTH; k = k + 1) begin
-            head_port   = head_port | ({2{read_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
-            second_port = second_port | ({2{second_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
-            third_port  = third_port | ({2{third_select[k]}} & stored_word[k][WIDTH+1:WIDTH]);
-            second_word = second_word | ({WIDTH{second_select[k]}} & stored_word[k][WIDTH-1:0]);
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_select <= {{(BACK-1){1'b0}}, 1'b1};
+            read_select  <= {{(BACK-1){1'b0}}, 1'b1};
+        end else begin
+            if (push_back) begin
+                write_select <= {write_select[BACK-2:0], write_select[BACK-1]};
+            end
+            if (pop_back) begin
+                read_select <= {read_select[BACK-2:0], read_select[BACK-1]};
+            end
         end
     end
 
-    // Ports of the first two entries after this edge. A flit pushed now
-    // lands behind the entries that are left. The push comes from the far
+    wire [WIDTH+1:0] back_word [0:BACK-1];
+
+    genvar i;
+    generate
+        for (i = 0; i < BACK; i = i + 1) begin : g_entry
+            wire            entry_clk;
+            reg [WIDTH+1:0] word;
+
+            rsr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (push_back && write_select[i]),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= {push_port, push_flit};
+            end
+
+            assign back_word[i] = word;
+        end
+    endgenerate
+
+    reg [WIDTH+1:0] third_word;
+    integer         k;
+
+    always @(*) begin
+        third_word = {(WIDTH+2){1'b0}};
+        for (k = 0; k < BACK; k = k + 1) begin
+            third_word = third_word | ({(WIDTH+2){read_select[k]}} & back_word[k]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head and second registers
+    // ------------------------------------------------------------------------
+
+    // Both are loaded through clock gates on a pop and while they are empty.
+    // The head takes the second flit when one is held and otherwise the
+    // flit pushed at this edge. The second takes the first back entry in
+    // the same way. The crossbar copies one of the two towards the ports
+    // while the arbitration runs, so neither may wait for a gather of the
+    // entries.
+    wire            head_clk;
+    wire            second_clk;
+    reg [WIDTH+1:0] head_word;
+    reg [WIDTH+1:0] second_word;
+
+    rsr_clock_gate u_head_gate (
+        .clk       (clk),
+        .enable    (pop || !filled[0]),
+        .test_mode (test_mode),
+        .gated_clk (head_clk)
+    );
+
+    rsr_clock_gate u_second_gate (
+        .clk       (clk),
+        .enable    (pop || !filled[1]),
+        .test_mode (test_mode),
+        .gated_clk (second_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_word <= filled[1] ? second_word : {push_port, push_flit};
+    end
+
+    always @(posedge second_clk) begin
+        second_word <= filled[2] ? third_word : {push_port, push_flit};
+    end
+
+    assign head_flit   = head_word[WIDTH-1:0];
+    assign second_flit = second_word[WIDTH-1:0];
+
+    // ------------------------------------------------------------------------
+    // Head requests
+    // ------------------------------------------------------------------------
+
+    // Ports of the first two flits after this edge. A flit pushed now
+    // lands behind the flits that are left. The push comes from the far
     // side of a partition, so the reset and the choice between a stored
-    // entry and the push are folded into enables ahead of it, and the push
+    // flit and the push are folded into enables ahead of it, and the push
     // and its port pass a single gate to the register.
+    wire [1:0] head_port   = head_word[WIDTH+1:WIDTH];
+    wire [1:0] second_port = second_word[WIDTH+1:WIDTH];
+    wire [1:0] third_port  = third_word[WIDTH+1:WIDTH];
+
     wire [1:0] first_stored  = pop ? second_port : head_port;
     wire [1:0] second_stored = pop ? third_port : second_port;
 
@@ -141,32 +186,5 @@ module rsr_xbar_queue #(
     // its own grant of the last edge has not reached this queue.
     assign head_request   = head_request_q;
     assign second_request = second_request_q;
-
-    // ------------------------------------------------------------------------
-    // Head register
-    // ------------------------------------------------------------------------
-
-    // The head after every pop that has arrived, which is the entry that
-    // the grant register now holds, kept in a register of its own. The read
-    // select fans out to every bit of the entries, and the head is gathered
-    // in the middle of the strip, so the two would not fit in one cycle.
-    // The register is loaded on a pop and while the queue is empty. The
-    // second entry is taken when one is held, and otherwise the flit pushed
-    // at this edge, which is the new head when there is one.
-    wire             head_clk;
-    reg  [WIDTH-1:0] head_word;
-
-    rsr_clock_gate u_head_gate (
-        .clk       (clk),
-        .enable    (pop || !filled[0]),
-        .test_mode (test_mode),
-        .gated_clk (head_clk)
-    );
-
-    always @(posedge head_clk) begin
-        head_word <= filled[1] ? second_word : push_flit;
-    end
-
-    assign read_flit = head_word;
 
 endmodule
