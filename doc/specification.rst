@@ -184,12 +184,14 @@ is low.
 
 The arbiters, the grant registers and the credit counters stand in the middle
 of the crossbar strip, between rows 1 and 2, and each queue's request
-registers face them from the nearest edge of its row. The queue heads are
-gathered in two halves. The four queues of rows 0 and 1 are gathered near the
-boundary between those rows, the four of rows 2 and 3 near the boundary
-between rows 2 and 3, and each port register joins the two halves. A head
-thus crosses at most about one row before it is registered, in the same cycle
-as a single gather in the middle.
+registers face them from the nearest edge of its row. Each queue keeps its
+first two flits in registers of its own. While the arbiters decide, each
+queue's candidate flit is copied into a register in the middle of the strip,
+beside the grants. The candidate is the head, or the second flit when the
+queue's grant of the last cycle has not yet reached the queue, so it is
+always the flit that the new grant takes. In the next cycle each port
+register selects among the eight candidates. A flit therefore crosses at most
+a row and a half in each of the two cycles after its queue.
 
 3.4 Registers
 -------------
@@ -206,7 +208,7 @@ to all partitions, and each keeps a copy of the core-to-port map.
 
 The first beat of a job at a west pin must lead to the REQ flit of its first
 line at an east pin within ten cycles when there is no contention. The path is
-planned as shown below, counting from the cycle in which the beat is valid at
+shown below as built, counting from the cycle in which the beat is valid at
 the pin.
 
 =====  ====================================================================
@@ -218,17 +220,19 @@ cycle  step
        register
 3      SEC-DED check and correction, REQ flit build, REQ register
 4      partition output register
-5      crossbar input register (column A through the column-B feedthrough)
-6      port arbitration into the east-edge register
-7      REQ flit at the east pin
+5      crossbar queue registers beside the partition (column A through the
+       column-B feedthrough)
+6      port arbitration into the grant registers, candidate flit copied to
+       the middle of the crossbar strip
+7      candidate selected into the east-edge register
+8      REQ flit at the east pin
 =====  ====================================================================
 
-As built, the partition puts the REQ at its east pin in cycle 5, as
-planned. The crossbar, pipelined per row because its queues, arbiters and
-gather span all four rows, takes four cycles from the partition pin to the
-east pin where the plan had two, so the REQ reaches the east pin in cycle 9
-and one cycle of the ten is left in reserve. The top bench measures 9 cycles
-on every channel. Cycle 2 holds the job-table
+The partition puts the REQ at its east pin in cycle 5, as planned. The plan
+gave the crossbar two cycles, but its queues, arbiters and port registers
+span all four rows, so it takes three. The REQ reaches the east pin in cycle
+8, which leaves two of the ten cycles in reserve, and the top bench measures
+8 cycles on every channel. Cycle 2 holds the job-table
 read path of section 9.3. The port is decoded from the uncorrected word in that
 cycle, because the SEC-DED syndrome, the correction and the six-level map
 lookup together need about 810 ps in RVT. The check runs in cycle 3. When it
@@ -280,14 +284,30 @@ per cycle with two entries and a full beat per cycle with three. With
 5.4 Crossbar input queues
 -------------------------
 
-A lane sends a flit from the partition output register (cycle 0). The flit is
-captured in the crossbar queue (cycle 1) and leaves for the port register, which
-also registers the returned credit (cycle 2). The partition counts the credit
-(cycle 3) and can load the next flit into its output register (cycle 4). The
-credit loop is therefore about four cycles, and a lane needs four credits to
-send in each cycle. Each input queue holds four flits per lane. Three would give
-0.75 flits per cycle, which still keeps a port busy when two channels share it,
-but four let one channel alone use its port fully.
+The credit loop of a lane is counted below from the cycle in which the
+partition takes a credit to send a flit.
+
+=====  ====================================================================
+cycle  step
+=====  ====================================================================
+0      credit taken, flit loaded into the partition output register
+1      flit captured in the crossbar queue
+2      port arbitration, grant and pop registers in the middle of the strip
+3      pop applied at the queue, credit registered beside the partition
+4      credit registered at the partition edge
+5      credit counted
+6      credit can be taken again
+=====  ====================================================================
+
+The loop is therefore six cycles long. The candidate copy and the port
+register come after the pop, outside the loop. A partition starts with four
+credits per lane and each input queue holds four flits, so a lane sends at
+most four flits in six cycles. Two channels that share a port keep it busy in
+every cycle, which is the case that the drain figure of section 5.1 counts. A
+channel alone on its port sends two thirds of a flit per cycle, and its
+staging buffer absorbs the rest of a burst (section 5.2). To use its port
+fully, such a channel would need six credits per lane and six entries in each
+queue.
 
 5.5 Open queues
 ---------------
