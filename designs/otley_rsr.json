@@ -79,6 +79,7 @@
       "+test=interleave",
       "+test=opens",
       "+test=ecc",
+      "+test=accept",
       "+test=main_reset",
       "+test=fabric_reset"
     ],

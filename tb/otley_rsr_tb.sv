@@ -1838,6 +1838,75 @@ module otley_rsr_tb;
   endtask
 
   // ==========================================================================
+  // Run: acceptance with two channels on one port
+  // ==========================================================================
+
+  // Channels 2r and 2r+1 send to the cores of port r, with every job opened
+  // ahead, then every engine offers a beat in every cycle. Each job of one
+  // or two beats holds a line slot and a record slot, so 110 of them take
+  // 220 of a channel's 256 slots even if none drains. Four queues keep the
+  // 28 jobs of each within the 32 that may be outstanding.
+  task automatic accept_pairs(string name, int beats, int style, output int figure);
+    rsr_job jobs[8][$];
+    longint offered_start[8];
+    longint accepted_start[8];
+    int     rate;
+
+    for (int chan = 0; chan < 8; chan++)
+      for (int index = 0; index < 110; index++)
+        jobs[chan].push_back(make_job(chan, index % 4, core_on_port(chan / 2), beats, style));
+    for (int index = 0; index < 110; index++)
+      for (int chan = 0; chan < 8; chan++)
+        open_job(jobs[chan][index], 0, 0);
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(20);
+
+    for (int chan = 0; chan < 8; chan++) begin
+      offered_start[chan]  = offered[chan];
+      accepted_start[chan] = accepted[chan];
+      foreach (jobs[chan][index])
+        queue_beats(jobs[chan][index], 1, 0);
+    end
+    while (!drivers_idle())
+      @(posedge clk);
+
+    figure = 1000;
+    for (int chan = 0; chan < 8; chan++) begin
+      rate = int'((accepted[chan] - accepted_start[chan]) * 1000 / (offered[chan] - offered_start[chan]));
+      $display("%s, chan %0d on port %0d: %0d beats accepted in %0d cycles offered, %0d per 1,000", name, chan,
+               chan / 2, accepted[chan] - accepted_start[chan], offered[chan] - offered_start[chan], rate);
+      if (rate < 990)
+        scoreboard.note($sformatf("accept %s %0d", name, chan),
+                        $sformatf("%s, chan %0d sharing port %0d: %0d beats accepted in 1,000 cycles offered, at least 990 expected",
+                                  name, chan, chan / 2, rate));
+      if (rate < figure)
+        figure = rate;
+    end
+    wait_idle(6000, name);
+  endtask
+
+  task automatic test_accept();
+    int    figure;
+    int    worst;
+    int    styles[2]      = '{KEEP_FULL, KEEP_MIXED};
+    string style_names[2] = '{"full", "mixed"};
+
+    for (int chan = 0; chan < 8; chan++)
+      for (int queue = 0; queue < 4; queue++)
+        set_queue(chan, queue, 32'h0A00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd10);
+
+    worst = 1000;
+    for (int beats = 1; beats <= 2; beats++)
+      foreach (styles[index]) begin
+        accept_pairs($sformatf("%0d-beat jobs, %s keep", beats, style_names[index]), beats, styles[index], figure);
+        worst = (figure < worst) ? figure : worst;
+      end
+    $display("two channels on each port: at least %0d beats accepted in 1,000 cycles offered", worst);
+    check_channels();
+  endtask
+
+  // ==========================================================================
   // Run: main reset alone in mid-traffic
   // ==========================================================================
 
@@ -2202,6 +2271,7 @@ module otley_rsr_tb;
       "interleave":   test_interleave();
       "opens":        test_opens();
       "ecc":          test_ecc();
+      "accept":       test_accept();
       "main_reset":   test_main_reset();
       "fabric_reset": test_fabric_reset();
       default:        scoreboard.fail($sformatf("unknown run %s", test_name));

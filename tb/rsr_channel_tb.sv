@@ -945,9 +945,11 @@ module rsr_channel_tb;
   // ==========================================================================
 
   // Jobs opened ahead on all eight queues, then their beats in groups of
-  // the given interleave with the engine offering a beat in every cycle
-  task automatic accept_burst(string name, int interleave, int min_beats, int spread,
-                              int line_budget, output int figure);
+  // the given interleave with the engine offering a beat in every cycle.
+  // The bench's crossbar drains one flit of each lane per cycle, as a port
+  // that carries this channel alone.
+  task automatic accept_burst(string name, int interleave, int min_beats, int spread, int style,
+                              int line_budget, int job_budget, output int figure);
     rsr_job jobs[$];
     rsr_job job;
     int     lines;
@@ -955,8 +957,8 @@ module rsr_channel_tb;
     longint accepted_start;
 
     lines = 0;
-    while (lines < line_budget && jobs.size() < 150) begin
-      job = make_job(0, jobs.size() % 8, below(64), min_beats + below(spread), KEEP_MIXED);
+    while (lines < line_budget && jobs.size() < job_budget) begin
+      job = make_job(0, jobs.size() % 8, below(64), min_beats + below(spread), style);
       jobs.push_back(job);
       lines += job.line_count();
     end
@@ -978,28 +980,36 @@ module rsr_channel_tb;
       @(posedge clk);
     @(posedge clk);
     figure = int'((accepted[0] - accepted_start) * 1000 / (offered[0] - offered_start));
-    $display("burst %s: %0d jobs, %0d lines, %0d beats accepted in %0d cycles offered", name, jobs.size(), lines,
-             accepted[0] - accepted_start, offered[0] - offered_start);
+    $display("burst %s: %0d jobs, %0d lines, %0d beats accepted in %0d cycles offered, %0d per 1,000",
+             name, jobs.size(), lines, accepted[0] - accepted_start, offered[0] - offered_start, figure);
+    if (figure < 990)
+      scoreboard.note({"accept ", name}, $sformatf("burst %s: %0d beats accepted in 1,000 cycles offered, at least 990 expected",
+                                                   name, figure));
     wait_idle(6000, name);
   endtask
 
+  // Each job of one or two beats holds a line slot and a record slot, so 110
+  // of them take 220 of the 256 slots even if none drains, and stay clear of
+  // the 16-slot reserve.
   task automatic test_burst();
-    int two;
-    int three;
-    int single;
-    int worst;
+    int    figure;
+    int    worst;
+    int    styles[2]      = '{KEEP_FULL, KEEP_MIXED};
+    string style_names[2] = '{"full", "mixed"};
 
     for (int queue = 0; queue < 8; queue++)
       set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h1000, 4'd10);
 
-    accept_burst("two interleaved", (stream_contexts < 2) ? 1 : 2, 1, 16, 150, two);
-    accept_burst("three interleaved", (stream_contexts < 3) ? stream_contexts : 3, 1, 16, 150, three);
-    accept_burst("one-beat jobs", 1, 1, 1, 100, single);
-    worst = (two < three) ? two : three;
-    if (worst < 990)
-      scoreboard.note("accept", $sformatf("%0d beats accepted in 1,000 cycles offered over a mixed burst, at least 990 expected",
-                                          worst));
-    $display("one-beat jobs: %0d beats accepted in 1,000 cycles offered", single);
+    accept_burst("two interleaved", (stream_contexts < 2) ? 1 : 2, 1, 16, KEEP_MIXED, 150, 150, figure);
+    worst = figure;
+    accept_burst("three interleaved", (stream_contexts < 3) ? stream_contexts : 3, 1, 16, KEEP_MIXED, 150, 150, figure);
+    worst = (figure < worst) ? figure : worst;
+    for (int beats = 1; beats <= 2; beats++)
+      foreach (styles[index]) begin
+        accept_burst($sformatf("%0d-beat jobs, %s keep", beats, style_names[index]),
+                     1, beats, 1, styles[index], 256, 110, figure);
+        worst = (figure < worst) ? figure : worst;
+      end
     $display("FIGURE accept_beats_per_kcycle %0d", worst);
     $display("FIGURE cycles %0d", cycle);
     check_channels();
