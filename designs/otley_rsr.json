@@ -80,6 +80,7 @@
       "+test=opens",
       "+test=ecc",
       "+test=accept",
+      "+test=backpressure",
       "+test=main_reset",
       "+test=fabric_reset"
     ],

@@ -401,6 +401,8 @@ module otley_rsr_tb;
   bit          dsp_ready_fell = 0;
   bit          tready_fell[8] = '{default: 0};
   int          stall_run[8] = '{default: 0};
+  int          stall_starts[8] = '{default: 0};
+  bit [7:0]    last_tag[8] = '{default: 0};
   int          opened_chan[8] = '{default: 0};
   int          tag_job[int];
   bit          last_beat_done[int];
@@ -521,6 +523,7 @@ module otley_rsr_tb;
     slot = beat_queue[chan].pop_front();
     job  = job_table[slot.job];
     accepted[chan]++;
+    last_tag[chan]  = job.tag;
     beat_wait[chan] = 0;
     if (slot.index == 0) begin
       first_beat_cycle[job.id] = cycle;
@@ -608,6 +611,8 @@ module otley_rsr_tb;
           if (!taken && beat_queue[chan][0].index == 0)
             first_beat_stall[beat_queue[chan][0].job]++;
           if (!taken && monitor_on && rst_n === 1'b1) begin
+            if (stall_run[chan] == 0)
+              stall_starts[chan]++;
             stall_run[chan]++;
             if (stall_run[chan] >= 4)
               tready_fell[chan] = 1'b1;
@@ -651,6 +656,7 @@ module otley_rsr_tb;
   bit      ready_reported = 0;
   int      reset_edges = 0;
   int      release_edges = 0;
+  longint  first_ready_cycle[8] = '{default: -1};
   longint  dat_total = 0;
 
   always @(posedge clk) begin
@@ -727,6 +733,8 @@ module otley_rsr_tb;
     if (rst_n !== 1'b1) begin
       reset_edges++;
       release_edges  = 0;
+      for (int chan = 0; chan < 8; chan++)
+        first_ready_cycle[chan] = -1;
       ready_seen     = 1'b0;
       link_reported  = 1'b0;
       ready_reported = 1'b0;
@@ -751,6 +759,9 @@ module otley_rsr_tb;
     end
     if (monitor_on && release_edges >= 1) begin
       bit all_ready;
+      for (int chan = 0; chan < 8; chan++)
+        if (eng_tready[chan] === 1'b1 && first_ready_cycle[chan] < 0)
+          first_ready_cycle[chan] = cycle;
       all_ready = (dsp_ready === 1'b1);
       for (int chan = 0; chan < 8; chan++)
         if (eng_tready[chan] !== 1'b1)
@@ -1907,6 +1918,141 @@ module otley_rsr_tb;
   endtask
 
   // ==========================================================================
+  // Run: back-pressure through the engine input slices
+  // ==========================================================================
+
+  // An opened job, a job whose tag is never opened, and another opened job,
+  // back to back on every channel. The unopened first beat holds the
+  // partition's ready low while it waits for an open, so the slice fills and
+  // engN_tready falls. An idle gap of 0 to 2 cycles is put at one of six
+  // places around the unopened job, so that the stall starts and ends with
+  // the slice in every state. Each channel must stall exactly once, for at
+  // most the 16 cycles of an unopened tag, and take every other beat in the
+  // cycle in which it is offered.
+  task automatic unopened_stalls(int round);
+    rsr_job    ahead[8];
+    rsr_job    unopened[8];
+    rsr_job    behind[8];
+    longint    stalls_before[8];
+    int        starts_before[8];
+    int        position[8];
+    int        gap[8];
+
+    for (int chan = 0; chan < 8; chan++) begin
+      ahead[chan]    = make_job(chan, 0, core_on_port(chan / 2), 6, KEEP_FULL);
+      unopened[chan] = make_job(chan, 0, core_on_port(chan / 2), 2, KEEP_MIXED);
+      behind[chan]   = make_job(chan, 0, core_on_port(chan / 2), 6, KEEP_MIXED);
+      open_job(ahead[chan], 0, 0);
+      open_job(behind[chan], 0, 0);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(8);
+
+    for (int chan = 0; chan < 8; chan++) begin
+      rsr_job order[$];
+      int     index[$];
+      position[chan] = (round * 8 + chan) % 6 - 2;
+      gap[chan]      = ((round * 8 + chan) / 6) % 3;
+      stalls_before[chan] = offered[chan] - accepted[chan];
+      starts_before[chan] = stall_starts[chan];
+      first_delay[ahead[chan].id]    = 1;
+      first_delay[unopened[chan].id] = -1;
+      first_delay[behind[chan].id]   = 1;
+      for (int beat = 0; beat < 6; beat++) begin
+        order.push_back(ahead[chan]);
+        index.push_back(beat);
+      end
+      for (int beat = 0; beat < 2; beat++) begin
+        order.push_back(unopened[chan]);
+        index.push_back(beat);
+      end
+      for (int beat = 0; beat < 6; beat++) begin
+        order.push_back(behind[chan]);
+        index.push_back(beat);
+      end
+      foreach (order[beat])
+        push_beat(order[beat], index[beat], (beat == 6 + position[chan]) ? gap[chan] : 0);
+    end
+    wait_idle(2000, $sformatf("unopened stalls, round %0d", round));
+
+    for (int chan = 0; chan < 8; chan++) begin
+      longint stalled;
+      int     starts;
+      stalled = offered[chan] - accepted[chan] - stalls_before[chan];
+      starts  = stall_starts[chan] - starts_before[chan];
+      $display("round %0d chan %0d, gap %0d before beat %0d: %0d cycles stalled in %0d runs",
+               round, chan, gap[chan], 6 + position[chan], stalled, starts);
+      if (stalled == 0)
+        scoreboard.fail($sformatf("chan %0d: eng%0d_tready never fell behind an unopened tag", chan, chan));
+      if (stalled > 16)
+        scoreboard.note($sformatf("stall length %0d", chan),
+                        $sformatf("chan %0d: eng%0d_tready low %0d cycles for an unopened tag, at most 16 allowed",
+                                  chan, chan, stalled));
+      if (starts > 1)
+        scoreboard.note($sformatf("stall runs %0d", chan),
+                        $sformatf("chan %0d: eng%0d_tready fell %0d times around one unopened tag, once expected",
+                                  chan, chan, starts));
+    end
+  endtask
+
+  // Long jobs on every channel while both lanes of every port get no new
+  // credits, until every engN_tready has been low for four cycles. Credits
+  // then come one in a few cycles, so the partition's ready rises and falls
+  // against beats offered with and without gaps, and at last at full rate.
+  task automatic credit_stalls(int round);
+    rsr_job job;
+    int     waited;
+
+    for (int port = 0; port < 4; port++) begin
+      req_hold[port] = 1'b1;
+      dat_hold[port] = 1'b1;
+    end
+    for (int chan = 0; chan < 8; chan++) begin
+      tready_fell[chan] = 1'b0;
+      for (int index = 0; index < 14; index++) begin
+        job = make_job(chan, 1 + index % 2, core_on_port(chan / 2), 40, KEEP_FULL);
+        send_job(job, 1, round % 2);
+      end
+    end
+    waited = 0;
+    while (!(tready_fell[0] && tready_fell[1] && tready_fell[2] && tready_fell[3] &&
+             tready_fell[4] && tready_fell[5] && tready_fell[6] && tready_fell[7]) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int chan = 0; chan < 8; chan++)
+      if (!tready_fell[chan])
+        scoreboard.fail($sformatf("chan %0d: eng%0d_tready did not fall with every credit withheld", chan, chan));
+    $display("round %0d: every engine held %0d cycles after the credits stopped", round, waited);
+
+    wait_cycles(round);
+    for (int port = 0; port < 4; port++) begin
+      req_hold[port]       = 1'b0;
+      dat_hold[port]       = 1'b0;
+      grant_interval[port] = 3 + round;
+    end
+    wait_cycles(300);
+    for (int port = 0; port < 4; port++)
+      grant_interval[port] = 0;
+    wait_idle(6000, $sformatf("credit stalls, round %0d", round));
+  endtask
+
+  task automatic test_backpressure();
+    for (int chan = 0; chan < 8; chan++)
+      for (int queue = 0; queue < 3; queue++)
+        set_queue(chan, queue, 32'h0B00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd8);
+    for (int round = 0; round < 3; round++)
+      unopened_stalls(round);
+    for (int chan = 0; chan < 8; chan++)
+      expected_status[chan][ST_UNOPENED] = 1'b1;
+    check_channels();
+    for (int round = 0; round < 2; round++)
+      credit_stalls(round);
+    check_channels();
+  endtask
+
+  // ==========================================================================
   // Run: main reset alone in mid-traffic
   // ==========================================================================
 
@@ -1928,6 +2074,8 @@ module otley_rsr_tb;
     rsr_job    second_job;
     longint    req_before;
     longint    dat_before;
+    rsr_job    first_unopened[8];
+    longint    release_cycle;
 
     start_traffic(4, 0, 24);
     wait_cycles(150);
@@ -2038,6 +2186,73 @@ module otley_rsr_tb;
     standard_port_map();
     start_traffic(2, 1, 8);
     wait_idle(4000, "traffic after rst_n");
+    check_channels();
+
+    // rst_n alone again, with beats held in every engine slice: no credits
+    // are granted until every engN_tready has been low for four cycles with
+    // a beat offered. The beats that the block took are lost with its state,
+    // and none of them may reach a mesh port after the release.
+    for (int port = 0; port < 4; port++) begin
+      req_hold[port] = 1'b1;
+      dat_hold[port] = 1'b1;
+    end
+    for (int chan = 0; chan < 8; chan++)
+      tready_fell[chan] = 1'b0;
+    start_traffic(4, 2, 40);
+    polls = 0;
+    while (!(tready_fell[0] && tready_fell[1] && tready_fell[2] && tready_fell[3] &&
+             tready_fell[4] && tready_fell[5] && tready_fell[6] && tready_fell[7]) && polls < 2000) begin
+      @(posedge clk);
+      polls++;
+    end
+    for (int chan = 0; chan < 8; chan++)
+      if (!tready_fell[chan])
+        scoreboard.fail($sformatf("chan %0d: eng%0d_tready did not fall with every credit withheld", chan, chan));
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b0;
+    flush_drivers = 1'b1;
+    while (msh_link_up[0] !== 1'b0 || msh_link_up[1] !== 1'b0 ||
+           msh_link_up[2] !== 1'b0 || msh_link_up[3] !== 1'b0)
+      @(posedge clk);
+    wait_cycles(8);
+    reset_shadow();
+    for (int port = 0; port < 4; port++) begin
+      req_hold[port] = 1'b0;
+      dat_hold[port] = 1'b0;
+    end
+
+    // Every engine offers a beat in the first cycle in which its tready is
+    // 1. It is the first beat of a job whose tag is never opened, so that
+    // its outcome does not depend on whether tready or dsp_ready rises
+    // first. An opened job follows right behind it with the tag of the last
+    // beat taken before the reset, which a beat left over from before the
+    // reset would join.
+    @(negedge clk);
+    flush_drivers = 1'b0;
+    for (int chan = 0; chan < 8; chan++) begin
+      rsr_job job;
+      first_unopened[chan] = make_job(chan, 0, core_on_port(chan / 2), 2, KEEP_MIXED);
+      if (first_unopened[chan].tag == last_tag[chan])
+        first_unopened[chan].tag++;
+      queue_beats(first_unopened[chan], -1, 0);
+      job = make_job(chan, 0, core_on_port(chan / 2), 4, KEEP_MIXED);
+      job.tag = last_tag[chan];
+      send_job(job, 1, 0);
+      expected_status[chan][ST_UNOPENED] = 1'b1;
+    end
+    wait_cycles(2);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_link_up();
+    wait_idle(3000, "first beats after rst_n with beats held");
+    for (int chan = 0; chan < 8; chan++) begin
+      if (!first_beat_cycle.exists(first_unopened[chan].id) ||
+          first_beat_cycle[first_unopened[chan].id] != first_ready_cycle[chan])
+        scoreboard.fail($sformatf("chan %0d: the beat offered across rst_n was not taken in the first cycle of eng%0d_tready",
+                                  chan, chan));
+    end
+    $display("first beats after rst_n taken %0d cycles after the release", first_ready_cycle[0] - release_cycle);
     check_channels();
   endtask
 
@@ -2272,6 +2487,7 @@ module otley_rsr_tb;
       "opens":        test_opens();
       "ecc":          test_ecc();
       "accept":       test_accept();
+      "backpressure": test_backpressure();
       "main_reset":   test_main_reset();
       "fabric_reset": test_fabric_reset();
       default:        scoreboard.fail($sformatf("unknown run %s", test_name));
