@@ -1857,7 +1857,7 @@ module otley_rsr_tb;
   // or two beats holds a line slot and a record slot, so 110 of them take
   // 220 of a channel's 256 slots even if none drains. Four queues keep the
   // 28 jobs of each within the 32 that may be outstanding.
-  task automatic accept_pairs(string name, int beats, int style, output int figure);
+  task automatic accept_pairs(string name, int min_beats, int spread, int style, output int figure);
     rsr_job jobs[8][$];
     longint offered_start[8];
     longint accepted_start[8];
@@ -1865,7 +1865,7 @@ module otley_rsr_tb;
 
     for (int chan = 0; chan < 8; chan++)
       for (int index = 0; index < 110; index++)
-        jobs[chan].push_back(make_job(chan, index % 4, core_on_port(chan / 2), beats, style));
+        jobs[chan].push_back(make_job(chan, index % 4, core_on_port(chan / 2), min_beats + below(spread), style));
     for (int index = 0; index < 110; index++)
       for (int chan = 0; chan < 8; chan++)
         open_job(jobs[chan][index], 0, 0);
@@ -1902,15 +1902,19 @@ module otley_rsr_tb;
     int    worst;
     int    styles[2]      = '{KEEP_FULL, KEEP_MIXED};
     string style_names[2] = '{"full", "mixed"};
+    int    shortest[3]     = '{1, 2, 1};
+    int    spread[3]       = '{1, 1, 2};
+    string length_names[3] = '{"1-beat", "2-beat", "1- or 2-beat"};
 
     for (int chan = 0; chan < 8; chan++)
       for (int queue = 0; queue < 4; queue++)
         set_queue(chan, queue, 32'h0A00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd10);
 
     worst = 1000;
-    for (int beats = 1; beats <= 2; beats++)
+    foreach (shortest[length])
       foreach (styles[index]) begin
-        accept_pairs($sformatf("%0d-beat jobs, %s keep", beats, style_names[index]), beats, styles[index], figure);
+        accept_pairs($sformatf("%s jobs, %s keep", length_names[length], style_names[index]),
+                     shortest[length], spread[length], styles[index], figure);
         worst = (figure < worst) ? figure : worst;
       end
     $display("two channels on each port: at least %0d beats accepted in 1,000 cycles offered", worst);
@@ -2507,8 +2511,8 @@ module otley_rsr_tb;
   // ==========================================================================
 
   initial begin
-    #12000;
-    $display("BENCH FAIL watchdog: run %s still going after 12 us (%0d cycles): %s",
+    #16000;
+    $display("BENCH FAIL watchdog: run %s still going after 16 us (%0d cycles): %s",
              test_name, cycle, scoreboard.summary());
     $finish;
   end

@@ -996,6 +996,9 @@ module rsr_channel_tb;
     int    worst;
     int    styles[2]      = '{KEEP_FULL, KEEP_MIXED};
     string style_names[2] = '{"full", "mixed"};
+    int    shortest[3]     = '{1, 2, 1};
+    int    spread[3]       = '{1, 1, 2};
+    string length_names[3] = '{"1-beat", "2-beat", "1- or 2-beat"};
 
     for (int queue = 0; queue < 8; queue++)
       set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h1000, 4'd10);
@@ -1004,10 +1007,10 @@ module rsr_channel_tb;
     worst = figure;
     accept_burst("three interleaved", (stream_contexts < 3) ? stream_contexts : 3, 1, 16, KEEP_MIXED, 150, 150, figure);
     worst = (figure < worst) ? figure : worst;
-    for (int beats = 1; beats <= 2; beats++)
+    foreach (shortest[length])
       foreach (styles[index]) begin
-        accept_burst($sformatf("%0d-beat jobs, %s keep", beats, style_names[index]),
-                     1, beats, 1, styles[index], 256, 110, figure);
+        accept_burst($sformatf("%s jobs, %s keep", length_names[length], style_names[index]),
+                     1, shortest[length], spread[length], styles[index], 256, 110, figure);
         worst = (figure < worst) ? figure : worst;
       end
     $display("FIGURE accept_beats_per_kcycle %0d", worst);
