@@ -80,6 +80,7 @@ module rsr_assembly #(
     output wire [7:0]    record_job,
     input  wire          record_slot_ready,
     input  wire          record_release_busy,
+    input  wire [1:0]    record_bank_closed,
 
     output wire          hold
 );
@@ -780,11 +781,13 @@ module rsr_assembly #(
 
     wire [1:0] info_pushes = {1'b0, info_push_end} + {1'b0, s5_limit};
 
-    // The publisher takes a record when it has a slot, bank 0 has no line
-    // write and no release read is made. The same test is made here from
-    // the registers that it reads, because the round trip through the
-    // publisher at the east end could not reach the head copy in time.
-    wire       info_pop    = record_valid & record_slot_ready & ~write0_valid & ~record_release_busy;
+    // The publisher takes a record when it has a slot, a staging bank is
+    // open to its body and no release read is made. The same test is made
+    // here from the registers that it reads, because the round trip through
+    // the publisher at the east end could not reach the head copy in time.
+    wire       body_open   = (~write0_valid & ~record_bank_closed[0]) |
+                             (~write1_valid & ~record_bank_closed[1]);
+    wire       info_pop    = record_valid & record_slot_ready & body_open & ~record_release_busy;
 
     always @(posedge clk) begin
         if (!rst_n) begin

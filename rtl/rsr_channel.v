@@ -220,6 +220,7 @@ module rsr_channel #(
     wire [7:0]   record_job;
     wire         record_slot_available;
     wire         release_busy;
+    wire [1:0]   staging_record_closed;
 
     rsr_assembly #(
         .STREAM_CONTEXTS (STREAM_CONTEXTS)
@@ -282,6 +283,7 @@ module rsr_channel #(
         .record_job          (record_job),
         .record_slot_ready   (record_slot_available),
         .record_release_busy (release_busy),
+        .record_bank_closed  (staging_record_closed),
         .hold                (assembly_hold)
     );
 
@@ -293,6 +295,7 @@ module rsr_channel #(
     wire [7:0]   staging_record_slot;
     wire [255:0] staging_record_data;
     wire         staging_record_ready;
+    wire         staging_record_bank;
     wire         read_allowed;
     wire         read0_valid;
     wire [7:0]   read0_line_slot;
@@ -323,6 +326,8 @@ module rsr_channel #(
         .record_slot       (staging_record_slot),
         .record_data       (staging_record_data),
         .record_ready      (staging_record_ready),
+        .record_bank       (staging_record_bank),
+        .record_bank_closed (staging_record_closed),
         .inject_single     (inject_staging_single),
         .inject_double     (inject_staging_double),
         .inject_flag       (inject_staging_flag),
@@ -359,6 +364,7 @@ module rsr_channel #(
     wire [76:0]  completion_flit;
     wire [1:0]   completion_port;
     wire [7:0]   completion_slot;
+    wire         completion_bank;
     wire [1:0]   completion_lane;
     wire         completion_phase;
     wire         completion_error;
@@ -410,6 +416,7 @@ module rsr_channel #(
         .completion_flit           (completion_flit),
         .completion_port           (completion_port),
         .completion_slot           (completion_slot),
+        .completion_bank           (completion_bank),
         .completion_lane           (completion_lane),
         .completion_phase          (completion_phase),
         .completion_error          (completion_error),
@@ -471,6 +478,7 @@ module rsr_channel #(
         .staging_slot              (staging_record_slot),
         .staging_data              (staging_record_data),
         .staging_ready             (staging_record_ready),
+        .staging_bank              (staging_record_bank),
         .marker_valid              (marker_valid),
         .marker_slot               (marker_slot),
         .marker_job                (marker_job),
@@ -490,6 +498,7 @@ module rsr_channel #(
         .completion_flit           (completion_flit),
         .completion_port           (completion_port),
         .completion_slot           (completion_slot),
+        .completion_bank           (completion_bank),
         .completion_lane           (completion_lane),
         .completion_phase          (completion_phase),
         .completion_error          (completion_error),

@@ -51,6 +51,7 @@ module rsr_injector (
     input  wire [76:0]   completion_flit,
     input  wire [1:0]    completion_port,
     input  wire [7:0]    completion_slot,
+    input  wire          completion_bank,
     input  wire [1:0]    completion_lane,
     input  wire          completion_phase,
     input  wire          completion_error,
@@ -542,10 +543,10 @@ module rsr_injector (
     // Completion queue
     // ------------------------------------------------------------------------
 
-    // Request part: port and flit; issue part: port, transaction index,
-    // slot, lane, phase, error, queue
+    // Request part: port and flit; issue part: body bank, port, transaction
+    // index, slot, lane, phase, error, queue
     reg  [78:0] completion_request [0:3];
-    reg  [25:0] completion_issue_entry [0:3];
+    reg  [26:0] completion_issue_entry [0:3];
     reg  [1:0]  completion_read;
     reg  [1:0]  completion_write;
     reg  [2:0]  completion_count;
@@ -559,7 +560,7 @@ module rsr_injector (
     always @(posedge clk) begin
         if (completion_push) begin
             completion_request[completion_write]     <= {completion_port, completion_flit};
-            completion_issue_entry[completion_write] <= {completion_port, completion_flit[72:64],
+            completion_issue_entry[completion_write] <= {completion_bank, completion_port, completion_flit[72:64],
                                                          completion_slot, completion_lane,
                                                          completion_phase, completion_error,
                                                          completion_queue};
@@ -567,7 +568,8 @@ module rsr_injector (
     end
 
     wire [78:0] unsent_request = completion_request[completion_read + completion_sent[1:0]];
-    wire [25:0] oldest_entry   = completion_issue_entry[completion_read];
+    wire [26:0] oldest_entry   = completion_issue_entry[completion_read];
+    wire        oldest_upper   = oldest_entry[26];
 
     assign completion_request_ready = (completion_sent < completion_count);
     assign completion_request_flit  = unsent_request[76:0];
@@ -611,8 +613,13 @@ module rsr_injector (
     wire line_issue = issue_room & ~completion_issue & head_valid & ~head_marker &
                       head_done_valid & head_done;
 
+    // A body in bank 1 is read in the cycle after the issue, where a line
+    // reads its upper half, and bank 0 is left idle
+    wire upper_completion = completion_issue & oldest_upper;
+    wire read_issue       = line_issue | completion_issue;
+
     assign ready_pop   = line_issue | marker_pop;
-    assign read0_valid = line_issue | completion_issue;
+    assign read0_valid = line_issue | (completion_issue & ~oldest_upper);
 
     // The staging bank chooses between the two slots itself, after it has
     // searched its write queue for both
@@ -628,27 +635,27 @@ module rsr_injector (
             dat_issued   <= 16'd0;
             dat_returned <= 16'd0;
         end else begin
-            dat_pending  <= dat_pending + {1'b0, read0_valid, 1'b0} - {2'b00, flit_ready};
-            issue_gap    <= read0_valid;
-            read1_valid  <= line_issue;
-            dat_issued   <= dat_issued + {14'd0, read0_valid, 1'b0};
+            dat_pending  <= dat_pending + {1'b0, read_issue, 1'b0} - {2'b00, flit_ready};
+            issue_gap    <= read_issue;
+            read1_valid  <= line_issue | upper_completion;
+            dat_issued   <= dat_issued + {14'd0, read_issue, 1'b0};
             dat_returned <= dat_returned + {15'd0, data_credit_in};
         end
     end
 
     always @(posedge clk) begin
-        read1_slot <= head_slot;
+        read1_slot <= upper_completion ? oldest_entry[14:7] : head_slot;
     end
 
-    // Tag of an issued read: completion, slot, job, port, partial, lane,
-    // phase, error, queue, transaction index
-    localparam TAG_BITS = 1 + 8 + 8 + 2 + 1 + 2 + 1 + 1 + 3 + 9;
+    // Tag of an issued read: completion, slot, job, port, partial, body
+    // bank, lane, phase, error, queue, transaction index
+    localparam TAG_BITS = 1 + 8 + 8 + 2 + 1 + 1 + 2 + 1 + 1 + 3 + 9;
 
     wire [TAG_BITS-1:0] issue_tag = completion_issue ?
-        {1'b1, oldest_entry[14:7], 8'd0, oldest_entry[25:24], 1'b0,
+        {1'b1, oldest_entry[14:7], 8'd0, oldest_entry[25:24], 1'b0, oldest_upper,
          oldest_entry[6:5], oldest_entry[4], oldest_entry[3], oldest_entry[2:0],
          oldest_entry[23:15]} :
-        {1'b0, head_slot, head_job, head_port, head_partial, 2'd0, 1'b0, 1'b0, 3'd0,
+        {1'b0, head_slot, head_job, head_port, head_partial, 1'b0, 2'd0, 1'b0, 1'b0, 3'd0,
          1'b0, head_slot};
 
     reg                 tag1_valid;
@@ -667,7 +674,7 @@ module rsr_injector (
             tag3_valid <= 1'b0;
             tag4_valid <= 1'b0;
         end else begin
-            tag1_valid <= read0_valid;
+            tag1_valid <= read_issue;
             tag2_valid <= tag1_valid;
             tag3_valid <= tag2_valid;
             tag4_valid <= tag3_valid;
@@ -695,15 +702,22 @@ module rsr_injector (
     reg          upper_single;
 
     // The lower half's error flags come from the staging buffer one cycle
-    // after its data, with the upper half
+    // after its data, with the upper half. A body read from bank 1 arrives
+    // with the upper half and takes the lower half's place, of which the
+    // record uses only the low 128 bits.
+    wire tag3_upper = tag3_valid & tag3[16];
+
     always @(posedge clk) begin
         if (tag2_valid) begin
-            lower_data  <= read0_data;
-            lower_empty <= read0_empty;
+            lower_data[255:128] <= read0_data[255:128];
+            lower_empty         <= read0_empty;
+        end
+        if (tag2_valid | tag3_upper) begin
+            lower_data[127:0] <= tag3_upper ? read1_data[127:0] : read0_data[127:0];
         end
         if (tag3_valid) begin
-            lower_double <= read0_double;
-            lower_single <= read0_single;
+            lower_double <= tag3[16] ? read1_double : read0_double;
+            lower_single <= tag3[16] ? read1_single : read0_single;
             upper_data   <= read1_data;
             upper_double <= read1_double;
             upper_single <= read1_single;

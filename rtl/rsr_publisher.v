@@ -24,6 +24,7 @@ module rsr_publisher (
     output wire [7:0]    staging_slot,
     output wire [255:0]  staging_data,
     input  wire          staging_ready,
+    input  wire          staging_bank,
 
     // Marker behind the job's lines
     output reg           marker_valid,
@@ -51,6 +52,7 @@ module rsr_publisher (
     output reg  [76:0]   completion_flit,
     output reg  [1:0]    completion_port,
     output reg  [7:0]    completion_slot,
+    output reg           completion_bank,
     output reg  [1:0]    completion_lane,
     output reg           completion_phase,
     output reg           completion_error,
@@ -102,7 +104,7 @@ module rsr_publisher (
     // is written.
     reg         intake_held;
     reg  [7:0]  held_job;
-    reg  [25:0] intake_fields;
+    reg  [26:0] intake_fields;
 
     wire        intake_pending = marker_valid | intake_held;
     wire        intake_write   = intake_pending & ~release_read;
@@ -119,18 +121,20 @@ module rsr_publisher (
     always @(posedge clk) begin
         held_job <= intake_job;
         if (record_take) begin
-            intake_fields <= {record_data[79:72], slot_offer, record_core, record_level, record_port};
+            intake_fields <= {staging_bank, record_data[79:72], slot_offer, record_core, record_level,
+                              record_port};
         end
     end
 
-    // Reorder word: check bits, reserved zeros, sequence, slot, core, level, port
+    // Reorder word: check bits, reserved zeros, body bank, sequence, slot,
+    // core, level, port
     wire [6:0]  intake_check;
 
     rsr_secded_encode #(
         .DATA_BITS  (57),
         .CHECK_BITS (7)
     ) u_intake_encode (
-        .data  ({31'd0, intake_fields}),
+        .data  ({30'd0, intake_fields}),
         .check (intake_check)
     );
 
@@ -159,7 +163,7 @@ module rsr_publisher (
                                      {63'd0, inject_bit == 6'd63};
     wire [63:0] inject_mask = inject_pair ? inject_double_mask : inject_single_mask;
 
-    wire [63:0] intake_word = {intake_check, 31'd0, intake_fields} ^ (inject_armed ? inject_mask : 64'd0);
+    wire [63:0] intake_word = {intake_check, 30'd0, intake_fields} ^ (inject_armed ? inject_mask : 64'd0);
 
     assign inject_done = intake_write & inject_armed;
 
@@ -351,7 +355,7 @@ module rsr_publisher (
     );
 
     reg         check_valid;
-    reg  [25:0] check_fields;
+    reg  [26:0] check_fields;
     reg  [6:0]  check_syndrome;
     reg  [7:0]  check_index;
     reg  [7:0]  check_sequence;
@@ -369,7 +373,7 @@ module rsr_publisher (
     end
 
     always @(posedge clk) begin
-        check_fields   <= table_word[25:0];
+        check_fields   <= table_word[26:0];
         check_syndrome <= read_syndrome;
         check_index    <= pick_index;
         check_sequence <= pick_sequence;
@@ -391,7 +395,7 @@ module rsr_publisher (
         .DATA_BITS  (57),
         .CHECK_BITS (7)
     ) u_check_correct (
-        .data         ({31'd0, check_fields}),
+        .data         ({30'd0, check_fields}),
         .syndrome     (check_syndrome),
         .corrected    (fixed_fields),
         .single_error (fixed_single),
@@ -453,6 +457,7 @@ module rsr_publisher (
                              10'd0, check_line, 6'd0};
         completion_port  <= fixed_fields[1:0];
         completion_slot  <= fixed_fields[17:10];
+        completion_bank  <= fixed_fields[26];
         completion_lane  <= check_lane;
         completion_phase <= check_phase;
         completion_error <= check_failed;

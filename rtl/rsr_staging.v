@@ -17,11 +17,13 @@ module rsr_staging (
     input  wire [7:0]    write1_slot,
     input  wire [255:0]  write1_data,
 
-    // Record writes into bank 0
+    // Record body writes into either bank
     input  wire          record_valid,
     input  wire [7:0]    record_slot,
     input  wire [255:0]  record_data,
     output wire          record_ready,
+    output wire          record_bank,
+    output reg  [1:0]    record_bank_closed,
 
     // Error injection into bank 0
     input  wire          inject_single,
@@ -59,16 +61,43 @@ module rsr_staging (
 
     // A bank takes at most one write per cycle and is read only while its
     // queue holds one entry or none, so the queue drains in every cycle in
-    // which it is full. A record may then take any cycle without a line write.
-    assign record_ready = ~write0_valid;
+    // which it is full
     assign read_allowed = (count0 <= 2'd1) & (count1 <= 2'd1);
 
-    wire         bank0_valid = write0_valid | (record_valid & record_ready);
-    wire [7:0]   bank0_slot  = write0_valid ? write0_slot : record_slot;
+    // Bodies take the banks in turn. A body whose turn falls on a bank with
+    // a line write waits one cycle for it when that bank had no line write
+    // in the cycle before, because the line halves of two-beat jobs would
+    // otherwise lock every body onto one bank. Otherwise it takes the other
+    // bank, which keeps one-beat jobs at a body per cycle. The closed flags
+    // are registers, since the assembly makes the same test for its queue.
+    reg  body_turn;
+    wire bank0_open = ~write0_valid & ~record_bank_closed[0];
+    wire bank1_open = ~write1_valid & ~record_bank_closed[1];
+
+    assign record_ready = bank0_open | bank1_open;
+    assign record_bank  = bank1_open & (~bank0_open | body_turn);
+
+    wire record_write = record_valid & record_ready;
+    wire next_turn    = record_write ? ~record_bank : body_turn;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            body_turn          <= 1'b0;
+            record_bank_closed <= 2'b00;
+        end else begin
+            body_turn          <= next_turn;
+            record_bank_closed <= {~next_turn & ~write0_valid, next_turn & ~write1_valid};
+        end
+    end
+
+    wire         bank0_valid  = write0_valid | (record_write & ~record_bank);
+    wire [7:0]   bank0_slot   = write0_valid ? write0_slot : record_slot;
+    wire         bank1_valid  = write1_valid | (record_write & record_bank);
+    wire [7:0]   bank1_slot   = write1_valid ? write1_slot : record_slot;
 
     wire [289:0] line0_word;
     wire [289:0] record_word;
-    wire [289:0] bank1_word;
+    wire [289:0] line1_word;
 
     rsr_staging_encode u_encode0 (
         .data  (write0_data),
@@ -85,7 +114,7 @@ module rsr_staging (
     rsr_staging_encode u_encode1 (
         .data  (write1_data),
         .empty (1'b0),
-        .word  (bank1_word)
+        .word  (line1_word)
     );
 
     wire [255:0] inject_single_mask = 256'd1 << inject_index;
@@ -98,6 +127,7 @@ module rsr_staging (
     // the write select off the check trees. Injection arms line writes only.
     wire [289:0] bank0_word = write0_valid ? (line0_word ^ {1'b0, inject_flag, 32'd0, inject_mask}) :
                               record_word;
+    wire [289:0] bank1_word = write1_valid ? line1_word : record_word;
 
     assign inject_done = write0_valid & (inject_single | inject_double | inject_flag);
 
@@ -127,8 +157,8 @@ module rsr_staging (
         .clk              (clk),
         .rst_n            (rst_n),
         .test_mode        (test_mode),
-        .write_valid      (write1_valid),
-        .write_slot       (write1_slot),
+        .write_valid      (bank1_valid),
+        .write_slot       (bank1_slot),
         .write_word       (bank1_word),
         .write_count      (count1),
         .read_valid       (read1_valid),
