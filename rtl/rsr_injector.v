@@ -114,16 +114,22 @@ module rsr_injector (
     end
 
     // ------------------------------------------------------------------------
-    // Free slots: bitmap, a picker that visits the four quarters in turn,
-    // and a short queue of picked slots
+    // Free slots: bitmap, two pickers that visit the four quarters in turn,
+    // a short queue of line slots and a register of one body slot
     // ------------------------------------------------------------------------
 
-    // A quarter is searched again only after its last pick has been taken
-    // out of the bitmap, so a slot is never picked twice
+    // The line picker and the body picker visit opposite quarters, so that
+    // lines and bodies can each take a slot in every cycle. A quarter is
+    // searched again by the same picker only after its last pick has been
+    // taken out of the bitmap. The other picker reaches it two cycles after
+    // a pick, in the same edge that takes the pick out, so each copy masks
+    // the other picker's candidate and a slot is never picked twice.
     reg  [255:0] free_map;
     reg  [1:0]   pick_quarter;
     reg          candidate_valid;
     reg  [7:0]   candidate_slot;
+    reg          body_candidate_valid;
+    reg  [7:0]   body_candidate_slot;
     reg  [8:0]   free_total;
     reg          taken_line;
     reg          taken_record;
@@ -132,13 +138,9 @@ module rsr_injector (
     wire       offer_push = candidate_valid & (offer_count <= 4'd6);
     wire       record_take = record_slot_take & record_slot_available;
 
-    // Records get their own slot register, filled in a cycle in which line
-    // control takes no slot, so that a steady stream of beats cannot starve
-    // them
     reg        record_slot_valid;
     reg  [7:0] record_slot_q;
-    wire       record_refill = (~record_slot_valid | record_take) & slot_available &
-                               ~slot_take & (offer_count >= 4'd2);
+    wire       record_refill = (~record_slot_valid | record_take) & body_candidate_valid;
 
     rsr_fifo #(
         .WIDTH      (8),
@@ -148,7 +150,7 @@ module rsr_injector (
         .rst_n     (rst_n),
         .push      (offer_push),
         .push_data (candidate_slot),
-        .pop       (slot_take | record_refill),
+        .pop       (slot_take),
         .head      (slot_offer),
         .not_empty (slot_available),
         .count     (offer_count)
@@ -164,7 +166,7 @@ module rsr_injector (
 
     always @(posedge clk) begin
         if (record_refill) begin
-            record_slot_q <= slot_offer;
+            record_slot_q <= body_candidate_slot;
         end
     end
 
@@ -173,59 +175,75 @@ module rsr_injector (
 
     // The quarter to be searched is copied out of the bitmap one cycle
     // ahead, which takes its select off the search. A slot freed in that
-    // cycle waits for the next visit, and every pick taken out of the
-    // bitmap before it is already gone from the copy.
+    // cycle waits for the next visit.
     reg  [63:0] quarter_map;
-    wire [1:0]  next_quarter = pick_quarter + 2'd1;
-    reg         quarter_found;
-    reg  [5:0]  quarter_index;
+    reg  [63:0] body_quarter_map;
+    wire [1:0]  next_quarter      = pick_quarter + 2'd1;
+    wire [1:0]  next_body_quarter = pick_quarter + 2'd3;
+    wire [6:0]  quarter_pick;
+    wire [6:0]  body_quarter_pick;
 
-    // Lowest free slot of the quarter, searched within every octet and
-    // across the octets side by side, because synthesis built a search over
-    // all 64 bits as one long chain
-    reg  [7:0]  octet_found;
-    reg  [23:0] octet_lowest;
-    reg  [2:0]  octet_pick;
-    integer     position;
-
-    always @(*) begin
-        octet_pick = 3'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            octet_found[i] = |quarter_map[8*i +: 8];
-            octet_lowest[3*i +: 3] = 3'd0;
-            for (position = 7; position >= 0; position = position - 1) begin
-                if (quarter_map[8*i + position]) begin
-                    octet_lowest[3*i +: 3] = position[2:0];
+    // Lowest free slot of a quarter, searched within every octet and across
+    // the octets side by side, because synthesis built a search over all 64
+    // bits as one long chain
+    function [6:0] lowest_free;
+        input [63:0] map;
+        reg   [7:0]  octet_found;
+        reg   [23:0] octet_lowest;
+        reg   [2:0]  octet_pick;
+        integer      octet;
+        integer      position;
+        begin
+            octet_pick = 3'd0;
+            for (octet = 0; octet < 8; octet = octet + 1) begin
+                octet_found[octet] = |map[8*octet +: 8];
+                octet_lowest[3*octet +: 3] = 3'd0;
+                for (position = 7; position >= 0; position = position - 1) begin
+                    if (map[8*octet + position]) begin
+                        octet_lowest[3*octet +: 3] = position[2:0];
+                    end
                 end
             end
-        end
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (octet_found[i]) begin
-                octet_pick = i[2:0];
+            for (octet = 7; octet >= 0; octet = octet - 1) begin
+                if (octet_found[octet]) begin
+                    octet_pick = octet[2:0];
+                end
             end
+            lowest_free = {|octet_found, octet_pick, octet_lowest[3*octet_pick +: 3]};
         end
-        quarter_found = |octet_found;
-        quarter_index = {octet_pick, octet_lowest[3*octet_pick +: 3]};
-    end
+    endfunction
+
+    assign quarter_pick      = lowest_free(quarter_map);
+    assign body_quarter_pick = lowest_free(body_quarter_map);
+
+    wire [63:0] line_mask = candidate_valid ? (64'd1 << candidate_slot[5:0]) : 64'd0;
+    wire [63:0] body_mask = body_candidate_valid ? (64'd1 << body_candidate_slot[5:0]) : 64'd0;
 
     wire       free_line_slot;
     wire [7:0] freed_slot;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            free_map        <= {256{1'b1}};
-            quarter_map     <= {64{1'b1}};
-            pick_quarter    <= 2'd0;
-            candidate_valid <= 1'b0;
-            free_total      <= 9'd256;
-            taken_line      <= 1'b0;
-            taken_record    <= 1'b0;
+            free_map             <= {256{1'b1}};
+            quarter_map          <= {64{1'b1}};
+            body_quarter_map     <= {64{1'b1}};
+            pick_quarter         <= 2'd0;
+            candidate_valid      <= 1'b0;
+            body_candidate_valid <= 1'b0;
+            free_total           <= 9'd256;
+            taken_line           <= 1'b0;
+            taken_record         <= 1'b0;
         end else begin
-            quarter_map     <= free_map[64*next_quarter +: 64];
-            pick_quarter    <= next_quarter;
-            candidate_valid <= quarter_found;
+            quarter_map          <= free_map[64*next_quarter +: 64] & ~body_mask;
+            body_quarter_map     <= free_map[64*next_body_quarter +: 64] & ~line_mask;
+            pick_quarter         <= next_quarter;
+            candidate_valid      <= quarter_pick[6];
+            body_candidate_valid <= body_quarter_pick[6];
             if (offer_push) begin
                 free_map[candidate_slot] <= 1'b0;
+            end
+            if (record_refill) begin
+                free_map[body_candidate_slot] <= 1'b0;
             end
             if (slot_release_valid) begin
                 free_map[slot_release] <= 1'b1;
@@ -241,7 +259,8 @@ module rsr_injector (
     end
 
     always @(posedge clk) begin
-        candidate_slot <= {pick_quarter, quarter_index};
+        candidate_slot      <= {pick_quarter, quarter_pick[5:0]};
+        body_candidate_slot <= {pick_quarter + 2'd2, body_quarter_pick[5:0]};
     end
 
     // ------------------------------------------------------------------------
