@@ -378,7 +378,8 @@ module rsr_injector (
 
     // Entry: kind (1 record), slot, job, port, partial. tready is held at
     // eleven of the sixteen entries, which leaves five for the lines and
-    // markers of the beats still in flight.
+    // markers of the beats still in flight. Two entries move on in a cycle,
+    // because a one-beat job brings a line and a marker in every cycle.
     reg  [19:0] arrival [0:15];
     reg  [3:0]  arrival_read;
     reg  [3:0]  arrival_write;
@@ -392,8 +393,11 @@ module rsr_injector (
     wire [1:0] arrivals_second = arrivals_first + {1'b0, done1_valid};
     wire [1:0] arrivals_total  = arrivals_second + {1'b0, marker_valid};
 
-    wire        ready_push = (arrival_count != 5'd0);
-    wire [19:0] ready_in   = arrival[arrival_read];
+    wire        ready_push        = (arrival_count != 5'd0);
+    wire        ready_push_second = (arrival_count >= 5'd2);
+    wire [1:0]  ready_pushes      = {1'b0, ready_push} + {1'b0, ready_push_second};
+    wire [19:0] ready_in_first    = arrival[arrival_read];
+    wire [19:0] ready_in_second   = arrival[arrival_read + 4'd1];
 
     always @(posedge clk) begin
         if (done0_valid) begin
@@ -414,8 +418,8 @@ module rsr_injector (
             arrival_count <= 5'd0;
         end else begin
             arrival_write <= arrival_write + {2'b00, arrivals_total};
-            arrival_read  <= arrival_read + {3'b000, ready_push};
-            arrival_count <= arrival_count + {3'b000, arrivals_total} - {4'd0, ready_push};
+            arrival_read  <= arrival_read + {2'b00, ready_pushes};
+            arrival_count <= arrival_count + {3'b000, arrivals_total} - {3'd0, ready_pushes};
         end
     end
 
@@ -440,11 +444,18 @@ module rsr_injector (
     end
 `endif
 
-    // Every entry holds its own slot, so 256 entries never overflow
-    wire [19:0] ready_entry [0:255];
-    reg  [7:0]  ready_write;
-    reg  [8:0]  ready_count;
-    wire        ready_pop;
+    // Every entry holds its own slot, so 256 entries never overflow. The
+    // first of two pushes lands on the write pointer and the second on the
+    // entry after it, so each entry takes its word by the parity of the
+    // pointer rather than through a selection of its own.
+    wire [19:0]  ready_entry [0:255];
+    reg  [7:0]   ready_write;
+    reg  [8:0]   ready_count;
+    wire         ready_pop;
+    wire [255:0] ready_match;
+
+    wire [19:0] ready_in_even = ready_write[0] ? ready_in_second : ready_in_first;
+    wire [19:0] ready_in_odd  = ready_write[0] ? ready_in_first : ready_in_second;
 
     genvar e;
     generate
@@ -452,15 +463,18 @@ module rsr_injector (
             wire        entry_clk;
             reg  [19:0] entry_q;
 
+            assign ready_match[e] = (ready_write == e);
+
             rsr_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (ready_push & (ready_write == e)),
+                .enable    ((ready_push & ready_match[e]) |
+                            (ready_push_second & ready_match[(e + 255) % 256])),
                 .test_mode (test_mode),
                 .gated_clk (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                entry_q <= ready_in;
+                entry_q <= (e % 2 == 0) ? ready_in_even : ready_in_odd;
             end
 
             assign ready_entry[e] = entry_q;
@@ -472,8 +486,8 @@ module rsr_injector (
             ready_write <= 8'd0;
             ready_count <= 9'd0;
         end else begin
-            ready_write <= ready_write + {7'd0, ready_push};
-            ready_count <= ready_count + {8'd0, ready_push} - {8'd0, ready_pop};
+            ready_write <= ready_write + {6'd0, ready_pushes};
+            ready_count <= ready_count + {7'd0, ready_pushes} - {8'd0, ready_pop};
         end
     end
 
