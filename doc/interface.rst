@@ -141,9 +141,21 @@ data bytes ``64k`` to ``64k+63`` and is written to byte address
 bytes, whose byte enables are 0.
 
 A channel accepts one beat per cycle (``tready`` high) while its staging
-buffer has a free line slot and no hold of section 3.2 applies. Over a burst
-of mixed jobs that fits the staging buffer (256 lines), at least 990 beats in
-1,000 cycles are accepted while the engine offers one in every cycle.
+buffer has a free line slot and no hold of section 3.2 applies. While the
+engine offers a beat in every cycle, at least 990 beats in 1,000 cycles are
+accepted over a burst that fits the staging buffer, in each of the cases
+below.
+
+- Mixed jobs, with the channel alone on its port.
+- Jobs of one beat, of two beats, and of one or two beats, each with the
+  channel alone on its port, and again with its port shared with one other
+  busy channel, so that the port takes the channel's DAT and REQ flits in
+  every second cycle.
+
+A job holds one line slot for each of its lines and one for its record from
+its last beat until its completion write has left (section 4.6). A burst
+fits the staging buffer when these slots, counted as if no job had left,
+come to at most 240 of the 256.
 
 3.2 Holds and discards
 ----------------------
@@ -289,9 +301,10 @@ For a completion write the index is ``{queue, seq[4:0]}``.
 
 Each job that is not discarded for a missing open or a job-table fatal error
 gets one 16-byte completion record, unless its queue has been stopped by a
-reorder-word error (section 7.4). Until its release the record is parked in a
-staging line slot, and the reorder-table word of its entry (section 4.8) holds
-the full sequence number, the slot, and the core, level and port of the job.
+reorder-word error (section 7.4). Until its release the record is parked in one
+bank of a staging line slot, and the reorder-table word of its entry
+(section 4.8) holds the full sequence number, the slot and bank, and the
+core, level and port of the job.
 
 +-----------+--------+------------------------------------------------------+
 | bits      | field  | meaning                                              |
@@ -377,7 +390,9 @@ parked, and read once when the record is released. Its layout is given below.
 +-----------+--------+------------------------------------------------------+
 | [25:18]   | seq    | full sequence number                                 |
 +-----------+--------+------------------------------------------------------+
-| [56:26]   |        | reserved, written 0                                  |
+| [26]      | bank   | staging bank that holds the parked record            |
++-----------+--------+------------------------------------------------------+
+| [56:27]   |        | reserved, written 0                                  |
 +-----------+--------+------------------------------------------------------+
 | [63:57]   | check  | seven SEC-DED check bits over bits [56:0], the same  |
 |           |        | Hsiao code as the job-table word (section 4.2)       |

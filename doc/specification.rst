@@ -79,8 +79,9 @@ from west to east.
 |                        |                   | two DAT flits when it is complete, and the         |                          |
 |                        |                   | completion writes                                  |                          |
 +------------------------+-------------------+----------------------------------------------------+--------------------------+
-| publisher              | ``rsr_publisher`` | parks records in the reorder table and releases    | 1 x ``fakeram_256x64``   |
-|                        |                   | them per queue in sequence order                   |                          |
+| publisher              | ``rsr_publisher`` | keeps the entry of each record in the reorder      | 1 x ``fakeram_256x64``   |
+|                        |                   | table, parks its body in a staging slot, and       |                          |
+|                        |                   | releases the records per queue in sequence order   |                          |
 +------------------------+-------------------+----------------------------------------------------+--------------------------+
 
 Each SRAM is instantiated through a wrapper (``rsr_sram_256x64``,
@@ -97,12 +98,17 @@ staging bank holds 32 bytes of a line per word in its two 256x128 macros. Its
 flags. The first flag marks an empty upper half and is covered by code 0. The
 second is the plan's poisoned flag, which has no source at the ports, so it is
 written 0 and covered by code 1. The reorder table is addressed by the
-completion queue and the low five bits of the sequence number. A 16-byte
-record does not fit its 64-bit word, so a finished job parks its record in a
-staging line slot, and the reorder word holds the full sequence number, the
-slot, and the core, level and port of the job, with seven SEC-DED check bits
-of the job table's code over the whole word (interface specification,
-section 4.8). A 256-bit vector of flip-flops
+completion queue and the low five bits of the sequence number.
+
+A 16-byte completion record does not fit the 64-bit reorder word. The reorder
+table therefore holds the entry of each record, and it alone orders the
+releases, while the body of the record is parked in a staging line slot. This
+is the plan's reading of the requirement that the publisher parks completion
+records in the reorder table. The entry holds the full sequence number, the
+slot and bank of the body, and the core, level and port of the job, with seven
+SEC-DED check bits of the job table's code over the whole word (interface
+specification, section 4.8). A body is written with the SEC-DED codes of a
+line half and is read and corrected like one. A 256-bit vector of flip-flops
 marks the entries that hold a parked record, since the macro's contents are
 unknown after power-up.
 
@@ -125,9 +131,11 @@ Reorder table
 
 Staging banks
    Each bank has a write queue of two entries. Reads take the bank first, in
-   line order and lower half first, and search the write queues. Writes use the
-   cycles in which their bank is not read. A padded upper half is not written,
-   because the flag in its lower half marks it.
+   line order and lower half first, and search the write queues, but only
+   while neither queue is full (section 5.3). Writes use the cycles in which
+   their bank is not read. A padded upper half is not written, because the
+   flag in its lower half marks it. A record body takes a bank that has no
+   line write in its cycle.
 
 Line slots
    A slot is taken from the free list when a line opens. It returns when the
@@ -261,6 +269,43 @@ full rate. Without contention a slot is held about 12 cycles from line open to
 the return of its last credit. At half a line per cycle a channel alone on its
 port therefore keeps about six slots in use.
 
+Each job also parks its record body in a slot of its own from its last beat
+until the second DAT flit of its completion write is credited (section 2.2).
+A job of ``L`` lines therefore holds ``L + 1`` slots. The injector holds
+``eng_tready`` while fewer than 16 slots are free, which leaves 240 slots to
+a burst.
+
+Each bank does one access per cycle. The table below counts the accesses of
+a job of ``b`` beats with full keep and ``L`` lines.
+
+==========  ====================  =====================================
+access      per job               bank
+==========  ====================  =====================================
+line write  ``b``                 by half, a padded upper half unwritten
+line read   ``2L``                bank 0, then bank 1 a cycle later
+body write  1                     either (section 5.3)
+body read   1                     the bank that holds the body
+==========  ====================  =====================================
+
+At one beat per cycle the writes alone take ``(b + 1) / b`` of the two bank
+accesses in a cycle: 1.5 with two-beat jobs and all of them with one-beat
+jobs. The reads get the rest, and the port needs ``2L + 2`` DAT flits a job,
+so short jobs arrive faster than they drain and the buffer absorbs the
+difference. A burst fits the staging buffer when its lines and bodies,
+counted as if none had left, take at most 240 slots, for example 120 jobs
+of one or two beats. Over such a burst the banks hold the channel only if a
+write can, which the rules of section 5.3 prevent. Longer jobs leave the
+reads more room: with four-beat jobs the writes take 1.25 of the two
+accesses.
+
+Two other queues, not the banks, limit the shortest jobs. A record waits
+about eight cycles for its CRC, so at one record per cycle the record queue
+of section 5.6 reaches its hold at eight entries. The REQ of each line is
+sent at the line's open, and a port shared with another busy channel passes
+a REQ of the channel only in every second cycle, so jobs of one beat fill
+the injector's REQ queue, which holds ``eng_tready`` at three of its eight
+entries. Run R23 gives the figures.
+
 5.3 Staging write queues
 ------------------------
 
@@ -276,6 +321,26 @@ Four interleaved jobs put four writes on one bank in four cycles, of which the
 bank is free for two. Counted cycle by cycle, this pattern gives 0.89 beats
 per cycle with two entries and a full beat per cycle with three. With
 ``STREAM_CONTEXTS`` at 4 the write queues must therefore hold three entries.
+
+With record bodies the writes can take more than half of a bank's cycles,
+and writes then win. The injector issues a read, which takes bank 0 in its
+cycle and bank 1 in the next, only while each bank's write queue holds at
+most one entry. Writes thus win at two entries: a full queue drains in the
+next cycle, because no read is issued that could take it. A bank takes at
+most one write per cycle, so its queue never holds more than two entries,
+and a write never holds the channel.
+
+A body is written in a cycle in which at least one bank has no line write,
+and it takes such a bank. The bodies take the banks in turn. The record of a
+two-beat job becomes ready in step with the beats, which write bank 0 and
+bank 1 in alternate cycles, so a body that always took the free bank would
+always meet the same half, and all bodies would fall on one bank. A body
+whose turn falls on a bank with a line write therefore waits one cycle for
+that bank if the bank had no line write in the cycle before. Otherwise it
+takes the other bank, so that one-beat jobs, which write bank 0 in every
+cycle, still park a body in bank 1 in every cycle. With two-beat jobs each
+bank then takes three writes in four cycles. A body in bank 1 is read in the
+cycle after its issue, where a line reads its upper half.
 
 5.4 Crossbar input queues
 -------------------------
@@ -337,7 +402,8 @@ eight slots still arriving can fill it but never overflow it. An assertion in
 the RTL checks that it never overflows.
 
 The injector's queue of complete lines and record markers can take two lines
-and a marker in one cycle and passes one on in every cycle. It holds
+and a marker in one cycle and passes up to two on in every cycle, since a
+one-beat job brings a line and a marker in the same cycle. It holds
 ``eng_tready`` at 11 of its 16 entries, which leaves five entries for the
 lines and markers still in flight. That room is not derived from the slots in
 flight. The bench runs of run R14 used at most four entries, and an assertion
