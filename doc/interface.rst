@@ -155,7 +155,9 @@ below.
 A job holds one line slot for each of its lines and one for its record from
 its last beat until its completion write has left (section 4.6). A burst
 fits the staging buffer when these slots, counted as if no job had left,
-come to at most 240 of the 256.
+come to at most 240 of the 256. A longer burst is accepted at the full rate
+for as long as the port and the staging banks drain it (specification,
+section 5.2).
 
 3.2 Holds and discards
 ----------------------
