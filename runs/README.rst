@@ -107,3 +107,6 @@ folder that gives its cause, fix and report lines.
 | R22 | 8fc574c    | ``otley_rsr``  | whole     | -234.5   | --        | +5.2   | --       | --  | 420,079 die |
 |     | (rebuilt)  |                | sign-off  |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R23 | 665c550    | ``rsr_channel``| synthesis | -5.1     | --        | --     | --       | --  | 21,910      |
+|     |            |                | estimate  |          |           |        |          |     | cell area   |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

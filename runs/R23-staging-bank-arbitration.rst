@@ -1,0 +1,129 @@
+.. ======================================================================
+.. R23-staging-bank-arbitration.rst
+.. Record bodies over both staging banks, short-job acceptance
+.. ======================================================================
+
+=================================================
+R23 Record bodies over both banks and short jobs
+=================================================
+
+1 Cause
+=======
+
+A finished job parks its 16-byte record body in a staging slot, which costs
+one bank write at the job's end and one read at its release. Before commit
+68e40e0 every body went to bank 0, in a cycle without a bank-0 line write.
+With two-beat jobs the line halves write bank 0 and bank 1 in alternate
+cycles, so the bodies filled the remaining bank-0 cycles and bank 0 was
+written in every cycle. A line read needs bank 0, so no line left during the
+burst, the slots ran out and the injector held ``eng_tready``. The bursts
+below were run in a copy of the partition bench with one added run, which
+offers jobs of a given length with full keep and can take the port's DAT
+and REQ lanes in every second cycle only. Counts of held cycles by cause
+were printed by the same copy. At commit 0504497, 150 two-beat jobs alone
+on the port gave:
+
+::
+
+   burst bodies beats 2 share 0: 150 jobs, 150 lines, 300 beats accepted in 426 cycles offered
+   MON bodies beats 2 share 0 cycles 428 stall 126 info 0 free 126 offer 12 request 0 arrival 0 readsblocked 265
+
+Short jobs met three more limits, each in the injector: one free-slot
+picker gave at most one slot per cycle to lines and bodies together, the
+body slot was refilled only in a cycle in which no line took one, and the
+queue of complete lines and record markers passed one entry per cycle on,
+while a one-beat job brings a line and a marker in the same cycle.
+
+2 Fix
+=====
+
+Three commits changed the partition's RTL.
+
+- 68e40e0: a body takes a bank that has no line write in its cycle, the
+  bodies take the banks in turn, and a body waits one cycle for its turn
+  when that bank was idle in the cycle before. Without the wait the records
+  of two-beat jobs came in step with the line halves, and 137 of 144 bodies
+  fell on bank 1. The reorder word keeps the bank in bit 26. A bank-1 body
+  is read in the cycle of a line's upper half, and the assembly's record
+  intake makes the same bank test from its own registers and two closed
+  flags registered in the staging buffer.
+- e27d3a1: a second picker searches the quarter opposite the line picker's
+  and refills the body slot. Each quarter copy masks the other picker's
+  candidate, which leaves the bitmap at the same edge.
+- 665c550: the ready queue takes two entries per cycle from the arrival
+  queue, each entry choosing its word by the parity of the write pointer.
+
+The rule that writes win over reads was kept: a read is issued only while
+each write queue holds at most one of its two entries.
+
+3 Results
+=========
+
+The figures are beats accepted per 1,000 cycles offered, at seed 1, over
+bursts of jobs opened ahead on all eight queues. "Half" takes the port's
+DAT and REQ lanes in every second cycle, "half DAT" the DAT lane only.
+
+=================================  ==========  ==========
+burst                              0504497     665c550
+=================================  ==========  ==========
+150 two-beat jobs, alone           704         1,000
+150 two-beat jobs, half            626         1,000
+150 two-beat jobs, half DAT        626         1,000
+120 two-beat jobs, alone or half   1,000       1,000
+110 jobs of one or two, alone      672         976
+110 jobs of one or two, half       666         748
+110 jobs of one or two, half DAT   669         987
+100 one-beat jobs, alone           471         653
+100 one-beat jobs, half            471         490
+100 one-beat jobs, half DAT        471         649
+bench workload, one-beat burst     479         631
+bench workload, figure             1,000       1,000
+=================================  ==========  ==========
+
+At seeds 2 to 6 the two-beat bursts gave 1,000 in every case, and the jobs
+of one or two beats 981 to 994 alone and 964 to 1,000 with half the DAT
+lane. Two-beat bursts of 170 and 190 jobs gave 949 and 777 alone, 739 and
+612 with half the port, when their lines and bodies no longer fit the 240
+slots.
+
+The shortest jobs are now held outside the banks. With one or two beats
+alone the remaining held cycles all come from the assembly's record queue,
+whose hold at 8 entries is reached because a record waits about eight
+cycles for its CRC. In a scratch copy with that hold at 14, the bursts of
+110 jobs of one or two beats gave 1,000 at seeds 1 to 6, and the 100
+one-beat jobs 757, then held by the injector's REQ queue (hold at three of
+eight entries) because each line's REQ leaves at its open. With half the
+REQ lane the REQ queue holds every short-job burst.
+
+The partition's bench passed its seven runs at seeds 1 to 9 in the
+simulator, and sign-off's lock, design and bench checks passed at both
+levels (partition 10 of 10 bench items, figure 1,000, 2,825 cycles; top 11
+of 11, 4,000 DAT flits per 1,000 cycles, header 9 cycles, 3,606 cycles).
+The four-state reset check of the partition passed.
+
+Synthesis of the partition, with the project's script at the slow corner:
+
+================================  ==========  ==========
+figure                            0504497     665c550
+================================  ==========  ==========
+kit cells                         86,236      88,029
+flip-flops                        25,271      25,357
+buffers                           1,465       1,576
+SLVT share                        5.5%        6.4%
+estimate, worst path (ps)         -5.1        -5.1
+estimate, worst register path     +10.0       +9.4
+================================  ==========  ==========
+
+The worst path is ``eng_tready`` to its pin in both, and none of the
+estimate's listed paths runs through the changed logic.
+
+4 Not checked
+=============
+
+No placement, routing or equivalence proof was run on the new RTL, so its
+timing is judged from the synthesis estimate only. The acceptance runs are
+those of a copy of the bench, not of the committed bench. The case of
+review finding DR-22 (two busy channels on one port, 250 four-beat jobs)
+needs more opens ahead than the partition bench allows (192), and was not
+run. One-beat jobs, and jobs of one or two beats on a shared port, stay
+below 990.
