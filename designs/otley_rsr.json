@@ -79,6 +79,8 @@
       "+test=interleave",
       "+test=opens",
       "+test=ecc",
+      "+test=accept",
+      "+test=backpressure",
       "+test=main_reset",
       "+test=fabric_reset"
     ],
