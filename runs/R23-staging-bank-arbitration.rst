@@ -101,6 +101,46 @@ levels (partition 10 of 10 bench items, figure 1,000, 2,825 cycles; top 11
 of 11, 4,000 DAT flits per 1,000 cycles, header 9 cycles, 3,606 cycles).
 The four-state reset check of the partition passed.
 
+The testbench's own acceptance cases (commits e90f8a2 and b65dbf5, merged
+at bfd18d1) were run in the simulator at seed 1 on both RTL versions. The
+partition's workload run offers bursts of 110 jobs alone on the port, and
+its figure is the least of them.
+
+=================================  ==========  ==========
+workload run, 110 jobs             0504497     665c550
+=================================  ==========  ==========
+one beat, full keep                454         643
+one beat, mixed keep               460         650
+two beats, full keep               1,000       1,000
+two beats, mixed keep              924         1,000
+one or two beats, full keep        569         942
+one or two beats, mixed keep       646         876
+=================================  ==========  ==========
+
+The top's accept run puts channels 2r and 2r+1 on port r, all eight busy.
+The table gives the least and the most of the eight channels.
+
+=================================  ============  ============
+accept run, two to a port          0504497       665c550
+=================================  ============  ============
+one beat, full keep                456 to 458    484
+one beat, mixed keep               454 to 468    488 to 526
+two beats, full keep               1,000         1,000
+two beats, mixed keep              905 to 1,000  1,000
+one or two beats, full keep        621 to 712    697 to 773
+one or two beats, mixed keep       613 to 685    714 to 783
+=================================  ============  ============
+
+Both runs still end in BENCH FAIL on the short jobs. Two scratch copies of
+the RTL located what is left. With the injector's REQ queue at 64 entries
+and its hold at 52, the top's run gave 643 to 658 for one-beat jobs and
+880 to 1,000 for jobs of one or two beats, and the partition's was
+unchanged. With the assembly's record-queue hold at 14 as well, both
+benches passed with 1,000 in every case. Neither copy is a design: the
+hold at 14 leaves the record queue too little room for the beats in flight
+(specification, section 5.6), and 64 REQ entries cost about 5,000
+flip-flops.
+
 Synthesis of the partition, with the project's script at the slow corner:
 
 ================================  ==========  ==========
@@ -125,5 +165,5 @@ timing is judged from the synthesis estimate only. The acceptance runs are
 those of a copy of the bench, not of the committed bench. The case of
 review finding DR-22 (two busy channels on one port, 250 four-beat jobs)
 needs more opens ahead than the partition bench allows (192), and was not
-run. One-beat jobs, and jobs of one or two beats on a shared port, stay
-below 990.
+run. One-beat jobs, and jobs of one or two beats with mixed keep or on a
+shared port, stay below 990.

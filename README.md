@@ -138,7 +138,7 @@ in run R22; the run records in runs/ give the report lines.
 | outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,236 | 56,721 | bars met, estimates missed |
 | finished cells, block | about 325,000 | 161,700 each (R20) | 170,589 (R21); sign-off's all_levels_cells (synthesized logic cells) 734,242 (R22) | missed: about 1.46 million placed |
-| burst acceptance | at least 990 beats per 1,000 cycles | mixed jobs: 1,000 in sign-off's bench (R20) and at seeds 1 to 40 and 200 to 240 (R14); two-beat jobs 1,000 alone and sharing the port; jobs of one or two beats 976 alone; one-beat jobs 653 alone (R23) | -- | met for mixed and two-beat jobs, missed for one-beat jobs |
+| burst acceptance | at least 990 beats per 1,000 cycles | mixed jobs: 1,000 in sign-off's bench (R20) and at seeds 1 to 40 and 200 to 240 (R14); two-beat jobs 1,000 alone and two to a port; jobs of one or two beats 876 to 942 alone and 697 to 783 two to a port; one-beat jobs 643 alone and 484 to 526 two to a port (R23) | -- | met for mixed and two-beat jobs, missed for one-beat jobs |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 9 | met |
 | benches | every run passes | 10 of 10 items (R22) | 11 of 11 items (R22) | met |
@@ -277,11 +277,12 @@ Open:
 - Review findings DR-22 (parked records take staging slots) and DR-28
   (records are parked in staging slots, not in the reorder table that the
   requirements name) are open.
-- Bursts of short jobs miss 990 beats per 1,000 cycles (run R23): jobs of
-  one or two beats reach 976 alone and 748 on a shared port, one-beat jobs
-  653 alone. The assembly's record queue holds at 8 entries, which a record
-  stream of one per cycle reaches while its CRCs are computed, and each
-  line's REQ fills the injector's REQ queue on a shared port.
+- Bursts of short jobs miss 990 beats per 1,000 cycles in both benches
+  (run R23): jobs of one or two beats reach 876 to 942 alone and 697 to 783
+  two to a port, one-beat jobs 643 and 484. The assembly's record queue
+  holds at 8 entries, which a record stream of one per cycle reaches while
+  its CRCs are computed, and each line's REQ fills the injector's REQ queue
+  when two channels share a port.
 - The locked limits give `fab_rst_n` no budget; the constraints and the
   sign-off configuration give it 0 to 625 ps against `fab_clk`.
 
