@@ -51,6 +51,7 @@ module rsr_injector (
     input  wire [76:0]   completion_flit,
     input  wire [1:0]    completion_port,
     input  wire [7:0]    completion_slot,
+    input  wire          completion_bank,
     input  wire [1:0]    completion_lane,
     input  wire          completion_phase,
     input  wire          completion_error,
@@ -113,16 +114,22 @@ module rsr_injector (
     end
 
     // ------------------------------------------------------------------------
-    // Free slots: bitmap, a picker that visits the four quarters in turn,
-    // and a short queue of picked slots
+    // Free slots: bitmap, two pickers that visit the four quarters in turn,
+    // a short queue of line slots and a register of one body slot
     // ------------------------------------------------------------------------
 
-    // A quarter is searched again only after its last pick has been taken
-    // out of the bitmap, so a slot is never picked twice
+    // The line picker and the body picker visit opposite quarters, so that
+    // lines and bodies can each take a slot in every cycle. A quarter is
+    // searched again by the same picker only after its last pick has been
+    // taken out of the bitmap. The other picker reaches it two cycles after
+    // a pick, in the same edge that takes the pick out, so each copy masks
+    // the other picker's candidate and a slot is never picked twice.
     reg  [255:0] free_map;
     reg  [1:0]   pick_quarter;
     reg          candidate_valid;
     reg  [7:0]   candidate_slot;
+    reg          body_candidate_valid;
+    reg  [7:0]   body_candidate_slot;
     reg  [8:0]   free_total;
     reg          taken_line;
     reg          taken_record;
@@ -131,13 +138,9 @@ module rsr_injector (
     wire       offer_push = candidate_valid & (offer_count <= 4'd6);
     wire       record_take = record_slot_take & record_slot_available;
 
-    // Records get their own slot register, filled in a cycle in which line
-    // control takes no slot, so that a steady stream of beats cannot starve
-    // them
     reg        record_slot_valid;
     reg  [7:0] record_slot_q;
-    wire       record_refill = (~record_slot_valid | record_take) & slot_available &
-                               ~slot_take & (offer_count >= 4'd2);
+    wire       record_refill = (~record_slot_valid | record_take) & body_candidate_valid;
 
     rsr_fifo #(
         .WIDTH      (8),
@@ -147,7 +150,7 @@ module rsr_injector (
         .rst_n     (rst_n),
         .push      (offer_push),
         .push_data (candidate_slot),
-        .pop       (slot_take | record_refill),
+        .pop       (slot_take),
         .head      (slot_offer),
         .not_empty (slot_available),
         .count     (offer_count)
@@ -163,7 +166,7 @@ module rsr_injector (
 
     always @(posedge clk) begin
         if (record_refill) begin
-            record_slot_q <= slot_offer;
+            record_slot_q <= body_candidate_slot;
         end
     end
 
@@ -172,59 +175,75 @@ module rsr_injector (
 
     // The quarter to be searched is copied out of the bitmap one cycle
     // ahead, which takes its select off the search. A slot freed in that
-    // cycle waits for the next visit, and every pick taken out of the
-    // bitmap before it is already gone from the copy.
+    // cycle waits for the next visit.
     reg  [63:0] quarter_map;
-    wire [1:0]  next_quarter = pick_quarter + 2'd1;
-    reg         quarter_found;
-    reg  [5:0]  quarter_index;
+    reg  [63:0] body_quarter_map;
+    wire [1:0]  next_quarter      = pick_quarter + 2'd1;
+    wire [1:0]  next_body_quarter = pick_quarter + 2'd3;
+    wire [6:0]  quarter_pick;
+    wire [6:0]  body_quarter_pick;
 
-    // Lowest free slot of the quarter, searched within every octet and
-    // across the octets side by side, because synthesis built a search over
-    // all 64 bits as one long chain
-    reg  [7:0]  octet_found;
-    reg  [23:0] octet_lowest;
-    reg  [2:0]  octet_pick;
-    integer     position;
-
-    always @(*) begin
-        octet_pick = 3'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            octet_found[i] = |quarter_map[8*i +: 8];
-            octet_lowest[3*i +: 3] = 3'd0;
-            for (position = 7; position >= 0; position = position - 1) begin
-                if (quarter_map[8*i + position]) begin
-                    octet_lowest[3*i +: 3] = position[2:0];
+    // Lowest free slot of a quarter, searched within every octet and across
+    // the octets side by side, because synthesis built a search over all 64
+    // bits as one long chain
+    function [6:0] lowest_free;
+        input [63:0] map;
+        reg   [7:0]  octet_found;
+        reg   [23:0] octet_lowest;
+        reg   [2:0]  octet_pick;
+        integer      octet;
+        integer      position;
+        begin
+            octet_pick = 3'd0;
+            for (octet = 0; octet < 8; octet = octet + 1) begin
+                octet_found[octet] = |map[8*octet +: 8];
+                octet_lowest[3*octet +: 3] = 3'd0;
+                for (position = 7; position >= 0; position = position - 1) begin
+                    if (map[8*octet + position]) begin
+                        octet_lowest[3*octet +: 3] = position[2:0];
+                    end
                 end
             end
-        end
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (octet_found[i]) begin
-                octet_pick = i[2:0];
+            for (octet = 7; octet >= 0; octet = octet - 1) begin
+                if (octet_found[octet]) begin
+                    octet_pick = octet[2:0];
+                end
             end
+            lowest_free = {|octet_found, octet_pick, octet_lowest[3*octet_pick +: 3]};
         end
-        quarter_found = |octet_found;
-        quarter_index = {octet_pick, octet_lowest[3*octet_pick +: 3]};
-    end
+    endfunction
+
+    assign quarter_pick      = lowest_free(quarter_map);
+    assign body_quarter_pick = lowest_free(body_quarter_map);
+
+    wire [63:0] line_mask = candidate_valid ? (64'd1 << candidate_slot[5:0]) : 64'd0;
+    wire [63:0] body_mask = body_candidate_valid ? (64'd1 << body_candidate_slot[5:0]) : 64'd0;
 
     wire       free_line_slot;
     wire [7:0] freed_slot;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            free_map        <= {256{1'b1}};
-            quarter_map     <= {64{1'b1}};
-            pick_quarter    <= 2'd0;
-            candidate_valid <= 1'b0;
-            free_total      <= 9'd256;
-            taken_line      <= 1'b0;
-            taken_record    <= 1'b0;
+            free_map             <= {256{1'b1}};
+            quarter_map          <= {64{1'b1}};
+            body_quarter_map     <= {64{1'b1}};
+            pick_quarter         <= 2'd0;
+            candidate_valid      <= 1'b0;
+            body_candidate_valid <= 1'b0;
+            free_total           <= 9'd256;
+            taken_line           <= 1'b0;
+            taken_record         <= 1'b0;
         end else begin
-            quarter_map     <= free_map[64*next_quarter +: 64];
-            pick_quarter    <= next_quarter;
-            candidate_valid <= quarter_found;
+            quarter_map          <= free_map[64*next_quarter +: 64] & ~body_mask;
+            body_quarter_map     <= free_map[64*next_body_quarter +: 64] & ~line_mask;
+            pick_quarter         <= next_quarter;
+            candidate_valid      <= quarter_pick[6];
+            body_candidate_valid <= body_quarter_pick[6];
             if (offer_push) begin
                 free_map[candidate_slot] <= 1'b0;
+            end
+            if (record_refill) begin
+                free_map[body_candidate_slot] <= 1'b0;
             end
             if (slot_release_valid) begin
                 free_map[slot_release] <= 1'b1;
@@ -240,7 +259,8 @@ module rsr_injector (
     end
 
     always @(posedge clk) begin
-        candidate_slot <= {pick_quarter, quarter_index};
+        candidate_slot      <= {pick_quarter, quarter_pick[5:0]};
+        body_candidate_slot <= {pick_quarter + 2'd2, body_quarter_pick[5:0]};
     end
 
     // ------------------------------------------------------------------------
@@ -358,7 +378,8 @@ module rsr_injector (
 
     // Entry: kind (1 record), slot, job, port, partial. tready is held at
     // eleven of the sixteen entries, which leaves five for the lines and
-    // markers of the beats still in flight.
+    // markers of the beats still in flight. Two entries move on in a cycle,
+    // because a one-beat job brings a line and a marker in every cycle.
     reg  [19:0] arrival [0:15];
     reg  [3:0]  arrival_read;
     reg  [3:0]  arrival_write;
@@ -372,8 +393,11 @@ module rsr_injector (
     wire [1:0] arrivals_second = arrivals_first + {1'b0, done1_valid};
     wire [1:0] arrivals_total  = arrivals_second + {1'b0, marker_valid};
 
-    wire        ready_push = (arrival_count != 5'd0);
-    wire [19:0] ready_in   = arrival[arrival_read];
+    wire        ready_push        = (arrival_count != 5'd0);
+    wire        ready_push_second = (arrival_count >= 5'd2);
+    wire [1:0]  ready_pushes      = {1'b0, ready_push} + {1'b0, ready_push_second};
+    wire [19:0] ready_in_first    = arrival[arrival_read];
+    wire [19:0] ready_in_second   = arrival[arrival_read + 4'd1];
 
     always @(posedge clk) begin
         if (done0_valid) begin
@@ -394,8 +418,8 @@ module rsr_injector (
             arrival_count <= 5'd0;
         end else begin
             arrival_write <= arrival_write + {2'b00, arrivals_total};
-            arrival_read  <= arrival_read + {3'b000, ready_push};
-            arrival_count <= arrival_count + {3'b000, arrivals_total} - {4'd0, ready_push};
+            arrival_read  <= arrival_read + {2'b00, ready_pushes};
+            arrival_count <= arrival_count + {3'b000, arrivals_total} - {3'd0, ready_pushes};
         end
     end
 
@@ -420,11 +444,18 @@ module rsr_injector (
     end
 `endif
 
-    // Every entry holds its own slot, so 256 entries never overflow
-    wire [19:0] ready_entry [0:255];
-    reg  [7:0]  ready_write;
-    reg  [8:0]  ready_count;
-    wire        ready_pop;
+    // Every entry holds its own slot, so 256 entries never overflow. The
+    // first of two pushes lands on the write pointer and the second on the
+    // entry after it, so each entry takes its word by the parity of the
+    // pointer rather than through a selection of its own.
+    wire [19:0]  ready_entry [0:255];
+    reg  [7:0]   ready_write;
+    reg  [8:0]   ready_count;
+    wire         ready_pop;
+    wire [255:0] ready_match;
+
+    wire [19:0] ready_in_even = ready_write[0] ? ready_in_second : ready_in_first;
+    wire [19:0] ready_in_odd  = ready_write[0] ? ready_in_first : ready_in_second;
 
     genvar e;
     generate
@@ -432,15 +463,18 @@ module rsr_injector (
             wire        entry_clk;
             reg  [19:0] entry_q;
 
+            assign ready_match[e] = (ready_write == e);
+
             rsr_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (ready_push & (ready_write == e)),
+                .enable    ((ready_push & ready_match[e]) |
+                            (ready_push_second & ready_match[(e + 255) % 256])),
                 .test_mode (test_mode),
                 .gated_clk (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                entry_q <= ready_in;
+                entry_q <= (e % 2 == 0) ? ready_in_even : ready_in_odd;
             end
 
             assign ready_entry[e] = entry_q;
@@ -452,8 +486,8 @@ module rsr_injector (
             ready_write <= 8'd0;
             ready_count <= 9'd0;
         end else begin
-            ready_write <= ready_write + {7'd0, ready_push};
-            ready_count <= ready_count + {8'd0, ready_push} - {8'd0, ready_pop};
+            ready_write <= ready_write + {6'd0, ready_pushes};
+            ready_count <= ready_count + {7'd0, ready_pushes} - {8'd0, ready_pop};
         end
     end
 
@@ -542,10 +576,10 @@ module rsr_injector (
     // Completion queue
     // ------------------------------------------------------------------------
 
-    // Request part: port and flit; issue part: port, transaction index,
-    // slot, lane, phase, error, queue
+    // Request part: port and flit; issue part: body bank, port, transaction
+    // index, slot, lane, phase, error, queue
     reg  [78:0] completion_request [0:3];
-    reg  [25:0] completion_issue_entry [0:3];
+    reg  [26:0] completion_issue_entry [0:3];
     reg  [1:0]  completion_read;
     reg  [1:0]  completion_write;
     reg  [2:0]  completion_count;
@@ -559,7 +593,7 @@ module rsr_injector (
     always @(posedge clk) begin
         if (completion_push) begin
             completion_request[completion_write]     <= {completion_port, completion_flit};
-            completion_issue_entry[completion_write] <= {completion_port, completion_flit[72:64],
+            completion_issue_entry[completion_write] <= {completion_bank, completion_port, completion_flit[72:64],
                                                          completion_slot, completion_lane,
                                                          completion_phase, completion_error,
                                                          completion_queue};
@@ -567,7 +601,8 @@ module rsr_injector (
     end
 
     wire [78:0] unsent_request = completion_request[completion_read + completion_sent[1:0]];
-    wire [25:0] oldest_entry   = completion_issue_entry[completion_read];
+    wire [26:0] oldest_entry   = completion_issue_entry[completion_read];
+    wire        oldest_upper   = oldest_entry[26];
 
     assign completion_request_ready = (completion_sent < completion_count);
     assign completion_request_flit  = unsent_request[76:0];
@@ -611,8 +646,13 @@ module rsr_injector (
     wire line_issue = issue_room & ~completion_issue & head_valid & ~head_marker &
                       head_done_valid & head_done;
 
+    // A body in bank 1 is read in the cycle after the issue, where a line
+    // reads its upper half, and bank 0 is left idle
+    wire upper_completion = completion_issue & oldest_upper;
+    wire read_issue       = line_issue | completion_issue;
+
     assign ready_pop   = line_issue | marker_pop;
-    assign read0_valid = line_issue | completion_issue;
+    assign read0_valid = line_issue | (completion_issue & ~oldest_upper);
 
     // The staging bank chooses between the two slots itself, after it has
     // searched its write queue for both
@@ -628,27 +668,27 @@ module rsr_injector (
             dat_issued   <= 16'd0;
             dat_returned <= 16'd0;
         end else begin
-            dat_pending  <= dat_pending + {1'b0, read0_valid, 1'b0} - {2'b00, flit_ready};
-            issue_gap    <= read0_valid;
-            read1_valid  <= line_issue;
-            dat_issued   <= dat_issued + {14'd0, read0_valid, 1'b0};
+            dat_pending  <= dat_pending + {1'b0, read_issue, 1'b0} - {2'b00, flit_ready};
+            issue_gap    <= read_issue;
+            read1_valid  <= line_issue | upper_completion;
+            dat_issued   <= dat_issued + {14'd0, read_issue, 1'b0};
             dat_returned <= dat_returned + {15'd0, data_credit_in};
         end
     end
 
     always @(posedge clk) begin
-        read1_slot <= head_slot;
+        read1_slot <= upper_completion ? oldest_entry[14:7] : head_slot;
     end
 
-    // Tag of an issued read: completion, slot, job, port, partial, lane,
-    // phase, error, queue, transaction index
-    localparam TAG_BITS = 1 + 8 + 8 + 2 + 1 + 2 + 1 + 1 + 3 + 9;
+    // Tag of an issued read: completion, slot, job, port, partial, body
+    // bank, lane, phase, error, queue, transaction index
+    localparam TAG_BITS = 1 + 8 + 8 + 2 + 1 + 1 + 2 + 1 + 1 + 3 + 9;
 
     wire [TAG_BITS-1:0] issue_tag = completion_issue ?
-        {1'b1, oldest_entry[14:7], 8'd0, oldest_entry[25:24], 1'b0,
+        {1'b1, oldest_entry[14:7], 8'd0, oldest_entry[25:24], 1'b0, oldest_upper,
          oldest_entry[6:5], oldest_entry[4], oldest_entry[3], oldest_entry[2:0],
          oldest_entry[23:15]} :
-        {1'b0, head_slot, head_job, head_port, head_partial, 2'd0, 1'b0, 1'b0, 3'd0,
+        {1'b0, head_slot, head_job, head_port, head_partial, 1'b0, 2'd0, 1'b0, 1'b0, 3'd0,
          1'b0, head_slot};
 
     reg                 tag1_valid;
@@ -667,7 +707,7 @@ module rsr_injector (
             tag3_valid <= 1'b0;
             tag4_valid <= 1'b0;
         end else begin
-            tag1_valid <= read0_valid;
+            tag1_valid <= read_issue;
             tag2_valid <= tag1_valid;
             tag3_valid <= tag2_valid;
             tag4_valid <= tag3_valid;
@@ -695,15 +735,22 @@ module rsr_injector (
     reg          upper_single;
 
     // The lower half's error flags come from the staging buffer one cycle
-    // after its data, with the upper half
+    // after its data, with the upper half. A body read from bank 1 arrives
+    // with the upper half and takes the lower half's place, of which the
+    // record uses only the low 128 bits.
+    wire tag3_upper = tag3_valid & tag3[16];
+
     always @(posedge clk) begin
         if (tag2_valid) begin
-            lower_data  <= read0_data;
-            lower_empty <= read0_empty;
+            lower_data[255:128] <= read0_data[255:128];
+            lower_empty         <= read0_empty;
+        end
+        if (tag2_valid | tag3_upper) begin
+            lower_data[127:0] <= tag3_upper ? read1_data[127:0] : read0_data[127:0];
         end
         if (tag3_valid) begin
-            lower_double <= read0_double;
-            lower_single <= read0_single;
+            lower_double <= tag3[16] ? read1_double : read0_double;
+            lower_single <= tag3[16] ? read1_single : read0_single;
             upper_data   <= read1_data;
             upper_double <= read1_double;
             upper_single <= read1_single;
