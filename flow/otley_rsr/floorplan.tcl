@@ -313,6 +313,18 @@ for {set row 0} {$row < 4} {incr row} {
     lappend rules row${row}_stage "^(row${row}_cfg_|(row|stage)_reset_q\\\[$row\\\])"
 }
 
+# Engine slices, west strip: channels 2r and 2r+1 along the west edge of
+# row r, between their pins and the partitions' west pins. The dispatcher
+# takes the inner part of the strip.
+set slice_x1 [snap_down [expr {$core_x0 + $slice_strip}] $width_grid]
+for {set row 0} {$row < 4} {incr row} {
+    dict set boxes slice_row$row [list $core_x0 [row_bottom $row] $slice_x1 \
+        [expr {[row_bottom $row] + $partition_height}]]
+    foreach channel [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+        lappend rules slice_row$row "^g_slice\\\[$channel\\\]\\."
+    }
+}
+
 # Dispatcher, west strip: the input stage at the dsp_ pins between rows 1
 # and 2, one pair stage at the boundary of the two rows that it feeds, so
 # that the wire to it and the wires from it to the far ends of both rows
@@ -330,7 +342,7 @@ set cuts [list $core_y0 \
     $core_y1]
 foreach name {dispatch_row0 dispatch_pair0 dispatch_row1 dispatch_input dispatch_row2 dispatch_pair1 dispatch_row3} \
         y0 [lrange $cuts 0 end-1] y1 [lrange $cuts 1 end] {
-    dict set boxes $name [list $core_x0 $y0 $west_x1 $y1]
+    dict set boxes $name [list $slice_x1 $y0 $west_x1 $y1]
 }
 for {set pair 0} {$pair < 2} {incr pair} {
     lappend rules dispatch_pair$pair "^u_dispatch\\.(pair_(word|push)\\\[$pair\\\]|pair_reset_q\\\[$pair\\\])"
@@ -346,9 +358,8 @@ lappend rules dispatch_input {^u_dispatch\.}
 
 # Crossbar, east strip: the input queues of channels 2r and 2r+1 at row r
 # beside column B's east edge, each port's output, credit and link
-# registers at row p beside its mesh pins, the gather registers of each half
-# at the boundary between its two rows, and the arbiters, grants and credit
-# counters in the middle, between rows 1 and 2.
+# registers at row p beside its mesh pins, and the arbiters, grants,
+# candidate flits and credit counters in the middle, between rows 1 and 2.
 for {set row 0} {$row < 4} {incr row} {
     set y0 [expr {$row ? [row_bottom $row] - $partition_gap / 2.0 : $core_y0}]
     set y1 [expr {$row < 3 ? [row_bottom $row] + $partition_height + $partition_gap / 2.0 : $core_y1}]
@@ -372,15 +383,6 @@ for {set row 0} {$row < 4} {incr row} {
         lappend rules queue_row$row "^u_xbar\\.u_(req|dat)_lane\\.g_queue\\\[$channel\\\]\\."
     }
     lappend rules queue_row$row "^u_xbar\\.row_reset_q\\\[$row\\\]"
-}
-# The north half's gather stands under the registers, at the south edge of
-# row 3, and the south half's at the mirror position.
-set gather_north [expr {[row_bottom 3] - $gather_height}]
-set gather_south [expr {2 * $dsp_y - [row_bottom 3]}]
-foreach half {south north} {
-    set y0 [set gather_$half]
-    dict set boxes gather_$half [list $queue_x1 $y0 $port_x0 [expr {$y0 + $gather_height}]]
-    lappend rules gather_$half "^u_xbar\\.u_(req|dat)_lane\\.${half}_flit"
 }
 dict set boxes crossbar_middle [list $queue_x1 [expr {$dsp_y - $partition_height / 2.0}] \
     $port_x0 [expr {$dsp_y + $partition_height / 2.0}]]
@@ -414,26 +416,41 @@ dict for {region box} $boxes {
 # ----------------------------------------------------------------------------
 
 # An engine port meets a partition pin on the west edge of column A, either
-# an own input or the feedthrough to column B, and is placed at its height.
-# The search follows the port's net through port buffers.
+# an own pin or the feedthrough to or from column B, through its slice, and
+# is placed at the height of that pin. The search follows the port's net
+# through the slice's registers and gates, nearest cells first: forward
+# from an input, backward from engN_tready.
 proc partition_pin_y {port} {
     global partition
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        set next "NULL"
-        foreach term [$net getITerms] {
-            set inst   [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {$master eq $partition} {
-                set box [$term getBBox]
-                return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
-            if {[regexp {^(BUF|HB)} $master]} {
-                set other [expr {[$term isOutputSignal] ? "A" : "Y"}]
-                set next [[$inst findITerm $other] getNet]
+    set term [[ord::get_db_block] findBTerm $port]
+    set forward [expr {[$term getIoType] eq "INPUT"}]
+    set front [list [$term getNet]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal] == $forward} {
+                    continue
+                }
+                set inst [$pin getInst]
+                if {[[$inst getMaster] getName] eq $partition} {
+                    set box [$pin getBBox]
+                    return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
+                if {[dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] == $forward && ![$other isClocked] &&
+                            [$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                        lappend next [$other getNet]
+                    }
+                }
             }
         }
-        set net $next
+        set front $next
     }
     return ""
 }

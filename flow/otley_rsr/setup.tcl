@@ -37,13 +37,13 @@ set core_margin      2.16
 set south_margin     10.8
 set north_margin     10.8
 set partition_gap    10.8
-set west_strip       8.0
+set west_strip       20.0
+set slice_strip      10.0
 set min_east_strip   40.0
 set macro_halo       1.0
 set queue_share      0.4
 set port_share       0.2
 set stage_height     40.0
-set gather_height    50.0
 set request_band     20.0
 set config_span      40.0
 set dispatch_band    30.0
