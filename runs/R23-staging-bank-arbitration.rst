@@ -157,7 +157,51 @@ estimate, worst register path     +10.0       +9.4
 The worst path is ``eng_tready`` to its pin in both, and none of the
 estimate's listed paths runs through the changed logic.
 
-4 Not checked
+At seeds 2 and 3 the workload run gave 643 and 632 to 643 for one-beat
+jobs (454 to 466 before), 1,000 for two-beat jobs (969 to 1,000 before),
+and 895 to 976 for jobs of one or two beats (646 to 669 before). The other
+runs of both benches pass on the new RTL, the top's workload with 4,000 DAT
+flits per 1,000 cycles and its opens run with a header figure of 10.
+
+4 Mutants
+=========
+
+Sign-off's mutants check cannot run with the merged bench, because its
+workload run fails on the unmutated RTL:
+
+::
+
+   ERROR mutants      0 of 1 items passed, 152 s
+           error run: with no mutant on, run test=workload of rsr_channel_tb does not pass on the RTL as Yosys reads it: BENCH FAIL burst 1-beat jobs, full keep: 643 beats accepted in 1,000 cycles offered, at least 990 expected
+
+With the bench as it was before the merge (tb/ and designs/ of commit
+9f86a47 in the work tree, not committed) on the new RTL, the check drew
+another set of mutants than before and failed the full draw by one:
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 492 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The control draw caught 19 of 20. The survivors were:
+
+- ``rsr_staging_bank.v:181``, bank 1's ``forward_entry[0]`` stuck at 1,
+- ``rsr_secded_correct.v:70``, the single-error flag of bank 1's code 1
+  inverted in the double-error term,
+- ``rsr_staging.v:81``, ``~record_bank`` stuck at 1 in ``next_turn``, which
+  puts every free-choice body after the first on bank 1,
+- ``rsr_channel.v:150``, the assembly's hold stuck at 0,
+- ``rsr_injector.v:471``, the second push's enable of ready entry 244
+  stuck at 0,
+- ``rsr_fifo.v:58`` (control draw), the offer queue's ``not_empty`` stuck
+  at 1.
+
+The third changes only where bodies go, which no bench measures: every
+acceptance burst fits the staging buffer without any drain. A two-beat
+burst longer than that (150 jobs gave 704 before and 1,000 after) would
+catch it. The fifth needs a double push onto that entry.
+
+5 Not checked
 =============
 
 No placement, routing or equivalence proof was run on the new RTL, so its
