@@ -62,6 +62,8 @@ each write queue holds at most one of its two entries.
 The figures are beats accepted per 1,000 cycles offered, at seed 1, over
 bursts of jobs opened ahead on all eight queues. "Half" takes the port's
 DAT and REQ lanes in every second cycle, "half DAT" the DAT lane only.
+"Earlier workload" is the workload run of the bench before the acceptance
+runs below were merged.
 
 =================================  ==========  ==========
 burst                              0504497     665c550
@@ -76,8 +78,8 @@ burst                              0504497     665c550
 100 one-beat jobs, alone           471         653
 100 one-beat jobs, half            471         490
 100 one-beat jobs, half DAT        471         649
-bench workload, one-beat burst     479         631
-bench workload, figure             1,000       1,000
+earlier workload, one-beat burst   479         631
+earlier workload, figure           1,000       1,000
 =================================  ==========  ==========
 
 At seeds 2 to 6 the two-beat bursts gave 1,000 in every case, and the jobs
