@@ -209,3 +209,13 @@ reason = "every register access is a single word-aligned transfer, so the byte a
 what   = "unread_input"
 names  = ["dsp_data[68]", "dsp_data[69]", "dsp_data[70]", "dsp_data[71]", "dsp_data[72]", "dsp_data[73]", "dsp_data[74]", "dsp_data[75]", "dsp_data[76]", "dsp_data[77]", "dsp_data[78]", "dsp_data[79]", "dsp_data[80]", "dsp_data[81]", "dsp_data[82]", "dsp_data[83]", "dsp_data[84]", "dsp_data[85]", "dsp_data[86]", "dsp_data[87]", "dsp_data[88]", "dsp_data[89]", "dsp_data[90]", "dsp_data[91]", "dsp_data[92]", "dsp_data[93]", "dsp_data[94]", "dsp_data[95]"]
 reason = "reserved bits of the job open word, which are ignored"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# burst acceptance with two channels on each port, as the partition's own
+# goal asks of a channel alone on its port
+[[goal]]
+figure = "bench_accept_beats_per_kcycle"
+min    = 990
