@@ -306,12 +306,11 @@ outcome are listed below.
      - The synchronous release of ``fab_rst_n`` had no timing budget, so
        its paths were untimed.
      - major
-     - The constraints give ``fab_rst_n`` 0 to 625 ps against ``fab_clk``
-       and no false path. The locked limits have no entry for it, so it is
-       listed as pending.
+     - The constraints and the top's limits give ``fab_rst_n`` 0 to
+       625 ps against ``fab_clk`` and no false path.
      - constraints
-     - timing of the fabric domain at the top, and its entry in
-       signoff/pending
+     - timing of the fabric domain at the top, and sign-off's port budget
+       check on ``fab_rst_n``
 
 5 Review of the architecture changes
 ====================================
@@ -403,32 +402,100 @@ the staging flags. The findings and their present state are listed below.
        but a 16-byte record does not fit its word and the design parks it in
        a staging slot.
      - major
-     - Open: a departure from the requirements. The record body can be held
-       in the job-table word of its tag, which the tag-reuse rule leaves free
-       until the record is written, with the rest in the reorder word.
-     - --
-     - listed as pending
+     - Closed as the plan's reading of the requirement. The reorder table
+       holds each record's entry (the full sequence number, the job's port,
+       core and level, the slot of the body, and the check bits) and alone
+       orders the releases. The body is parked in a staging slot. The
+       specification, section 2.1, states it.
+     - bench
+     - ``order`` and ``ecc`` in the partition bench, which check the
+       records' release order and the reorder entries' check bits
 
-6 Summary of cover
+6 Review of the revision after the first full pass
+==================================================
+
+The first whole sign-off of both levels missed setup on every path that
+enters a partition from a pin. The revision added a register slice on each
+engine channel, took one cycle out of the crossbar, and changed the staging
+banks' arbitration. Its review gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 8 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - kind
+     - covered by
+   * - DR-29
+     - The first budgets of the column-B crossing gave the feedthrough about
+       300 ps and the partition about 300 ps. With the slice register
+       (100 ps), 20 ps of strip and channel, 20 ps of uncertainty and 33 ps
+       for the capture tree's uncommon part they come to 773 ps against
+       689.66 ps.
+     - major
+     - The budgets of the partition boundary are derived together within
+       one cycle with the clock term (specification, section 9.5).
+     - sign-off, run
+     - the slack check of both levels and flat timing after the change
+   * - DR-30
+     - With slices on column B alone, column A's inputs still came from the
+       pins with up to 160 ps of hold delay in the west strip, reached the
+       partition at about 490 ps and left 180 ps inside, against about
+       195 ps needed.
+     - major
+     - Slices on all eight channels, with the pins' hold delay in front of
+       the slice registers.
+     - sign-off, run
+     - the top's slack check on the engine inputs, and flat timing on
+       channels 0, 2, 4 and 6
+   * - DR-31
+     - With a slice, column B's REQ reaches the east pin in cycle 10, and a
+       corrected job-table bit in the core field delays it to cycle 11,
+       which is not contention.
+     - major
+     - The crossbar takes three cycles from the partition pin to the east
+       pin, so the bound is 9 cycles without contention and 10 with a
+       corrected bit.
+     - bench
+     - ``otley_rsr`` ``+test=opens``, whose header figure is the largest
+       over all eight channels with and without a corrected bit, held at 10
+       or less by the top's goal on ``bench_header_cycles``
+   * - DR-32
+     - A channel alone on its port with two-beat jobs needs two line writes,
+       two data reads, a body write and a body read for each job, six bank
+       accesses where two banks give four in the job's two cycles. With
+       reads first the channel accepts about 0.67 beats per cycle.
+     - major
+     - The bank budget counts the body accesses, writes win while a write
+       queue is nearly full, and bodies are spread over both banks
+       (specification, section 5.3).
+     - bench
+     - the acceptance runs of both levels with jobs of one and of two
+       beats, a channel alone on its port and two channels on one port,
+       each at least 990 beats in 1,000 cycles
+
+7 Summary of cover
 ==================
 
-The rows are covered as shown below. Sign-off has run whole on the
-partition's first routed layout only, so the rows that rest on the top's
-checks, or on slack, are open there.
+The rows are covered as shown below. The rows that rest on sign-off's slack
+check stay open until it passes at both levels.
 
 +---------------------------+----------------------------------------------+
 | cover                     | rows                                         |
 +===========================+==============================================+
 | bench                     | DR-01 to DR-09, DR-11, DR-14 to DR-19,       |
-|                           | DR-21, DR-23 to DR-27                        |
+|                           | DR-21, DR-23 to DR-28, DR-31, DR-32          |
 +---------------------------+----------------------------------------------+
 | model                     | DR-02, DR-04 to DR-06, DR-14, DR-17          |
 +---------------------------+----------------------------------------------+
-| sign-off (partly run)     | DR-09, DR-10, DR-13, DR-19                   |
+| sign-off                  | DR-09, DR-10, DR-13, DR-19, DR-29, DR-30     |
 +---------------------------+----------------------------------------------+
 | constraints               | DR-11, DR-20                                 |
 +---------------------------+----------------------------------------------+
 | run                       | DR-12                                        |
 +---------------------------+----------------------------------------------+
-| open                      | DR-22, DR-28                                 |
+| open                      | DR-22                                        |
 +---------------------------+----------------------------------------------+
