@@ -403,6 +403,34 @@ lappend rules config_bus {^u_regs\.u_config\.(valid_q|cfg_write_q|cfg_addr_q|cfg
 lappend rules registers {^u_regs\.}
 
 set labels  [region_labels $rules {row0_stage row1_stage row2_stage row3_stage config_bus} 16]
+
+# A port register selects among the eight candidate flits by an AND-OR,
+# which the labels would pull out to the port's row. Kept in the middle
+# beside the candidates, it sends one wire a bit to each port instead of
+# eight.
+set kept 0
+dict for {inst region} $labels {
+    if {![string match port_row* $region]} {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_xbar\.(u_(req|dat)_lane\.(g_output|credit_pulse)|link_up_q)} $name]} {
+        continue
+    }
+    set at_pin 0
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            set at_pin 1
+        }
+    }
+    if {!$at_pin} {
+        dict set labels $inst crossbar_middle
+        incr kept
+    }
+}
+puts "regions: $kept port select gates kept in the middle"
+
 set members [dict create]
 dict for {inst region} $labels {
     dict lappend members $region $inst
