@@ -79,8 +79,9 @@ from west to east.
 |                        |                   | two DAT flits when it is complete, and the         |                          |
 |                        |                   | completion writes                                  |                          |
 +------------------------+-------------------+----------------------------------------------------+--------------------------+
-| publisher              | ``rsr_publisher`` | parks records in the reorder table and releases    | 1 x ``fakeram_256x64``   |
-|                        |                   | them per queue in sequence order                   |                          |
+| publisher              | ``rsr_publisher`` | keeps the entry of each record in the reorder      | 1 x ``fakeram_256x64``   |
+|                        |                   | table, parks its body in a staging slot, and       |                          |
+|                        |                   | releases the records per queue in sequence order   |                          |
 +------------------------+-------------------+----------------------------------------------------+--------------------------+
 
 Each SRAM is instantiated through a wrapper (``rsr_sram_256x64``,
@@ -97,12 +98,17 @@ staging bank holds 32 bytes of a line per word in its two 256x128 macros. Its
 flags. The first flag marks an empty upper half and is covered by code 0. The
 second is the plan's poisoned flag, which has no source at the ports, so it is
 written 0 and covered by code 1. The reorder table is addressed by the
-completion queue and the low five bits of the sequence number. A 16-byte
-record does not fit its 64-bit word, so a finished job parks its record in a
-staging line slot, and the reorder word holds the full sequence number, the
-slot, and the core, level and port of the job, with seven SEC-DED check bits
-of the job table's code over the whole word (interface specification,
-section 4.8). A 256-bit vector of flip-flops
+completion queue and the low five bits of the sequence number.
+
+A 16-byte completion record does not fit the 64-bit reorder word. The reorder
+table therefore holds the entry of each record, and it alone orders the
+releases, while the body of the record is parked in a staging line slot. This
+is the plan's reading of the requirement that the publisher parks completion
+records in the reorder table. The entry holds the full sequence number, the
+slot and bank of the body, and the core, level and port of the job, with seven
+SEC-DED check bits of the job table's code over the whole word (interface
+specification, section 4.8). A body is written with the SEC-DED codes of a
+line half and is read and corrected like one. A 256-bit vector of flip-flops
 marks the entries that hold a parked record, since the macro's contents are
 unknown after power-up.
 
@@ -125,9 +131,11 @@ Reorder table
 
 Staging banks
    Each bank has a write queue of two entries. Reads take the bank first, in
-   line order and lower half first, and search the write queues. Writes use the
-   cycles in which their bank is not read. A padded upper half is not written,
-   because the flag in its lower half marks it.
+   line order and lower half first, and search the write queues, but only
+   while neither queue is full (section 5.3). Writes use the cycles in which
+   their bank is not read. A padded upper half is not written, because the
+   flag in its lower half marks it. A record body takes a bank that has no
+   line write in its cycle.
 
 Line slots
    A slot is taken from the free list when a line opens. It returns when the
@@ -145,11 +153,14 @@ Stream contexts
 3.1 Units
 ---------
 
-The top holds three units, and the test controls are spread among them.
+The top holds four units, and the test controls are spread among them.
 
 +------------+------------------+------------------+---------------------------------------------------+
 | unit       | module           | place            | function                                          |
 +============+==================+==================+===================================================+
+| engine     | ``rsr_engine_    | west strip,      | registers each engine channel at its pins, holds  |
+| slices     | slice`` (x 8)    | beside the pins  | two beats, drives ``engN_tready`` from a register |
++------------+------------------+------------------+---------------------------------------------------+
 | dispatcher | ``rsr_dispatch`` | west strip       | decodes the channel of each open and queues up to |
 |            |                  |                  | four opens per channel                            |
 +------------+------------------+------------------+---------------------------------------------------+
@@ -184,12 +195,14 @@ is low.
 
 The arbiters, the grant registers and the credit counters stand in the middle
 of the crossbar strip, between rows 1 and 2, and each queue's request
-registers face them from the nearest edge of its row. The queue heads are
-gathered in two halves. The four queues of rows 0 and 1 are gathered near the
-boundary between those rows, the four of rows 2 and 3 near the boundary
-between rows 2 and 3, and each port register joins the two halves. A head
-thus crosses at most about one row before it is registered, in the same cycle
-as a single gather in the middle.
+registers face them from the nearest edge of its row. Each queue keeps its
+first two flits in registers of its own. While the arbiters decide, each
+queue's candidate flit is copied into a register in the middle of the strip,
+beside the grants. The candidate is the head, or the second flit when the
+queue's grant of the last cycle has not yet reached the queue, so it is
+always the flit that the new grant takes. In the next cycle each port
+register selects among the eight candidates. A flit therefore crosses at most
+a row and a half in each of the two cycles after its queue.
 
 3.4 Registers
 -------------
@@ -201,39 +214,91 @@ reset. Channel registers are reached over the configuration bus (``cfg_``),
 which carries one request at a time. A write to ``PORT_MAP0`` to 3 is broadcast
 to all partitions, and each keeps a copy of the core-to-port map.
 
+3.5 Engine input slices
+-----------------------
+
+Each engine channel enters the block through a slice, ``g_slice[N].u_slice``
+in the west strip. The slice registers ``tvalid``, ``tdata``, ``tkeep``, ``tid``
+and ``tlast`` at the pins and drives ``engN_tready`` from a register. Its output
+register drives the partition's ``eng_`` inputs in column A, and the column-A
+feedthrough for column B, so every partition input path starts at a register.
+The pins' hold delay sits in front of the slice registers, where the 310 ps
+budget leaves room for it.
+
+The partition's ``eng_tready`` is registered and tells whether its ingress can
+take the beat offered in the same cycle. The engine sees that ready through the
+slice's tready register one cycle later. In the cycle in which the partition
+stalls the output register, the engine can therefore still send a beat, and that
+beat waits in a spare register. The slice holds these two beats and keeps one
+beat per cycle through back-pressure, with no bubble when the partition's ready
+rises again. A single register would do only if the partition's ready fell one
+beat before its ingress was full, which it does not.
+
+The partition's ready reaches the slice late in the cycle, through the column-A
+feedthrough for column B. It is the last select of the four control registers
+and the enable of the output register's clock gate, and no data multiplexer
+depends on it. The output register loads from the spare register while that
+holds a beat and from the pins otherwise. The spare register is loaded through
+a second clock gate in every cycle in which ``engN_tready`` is high, so that
+``tvalid`` reaches no gate enable.
+
+The slice registers the row's synchronized reset once more, like the
+dispatcher and the partitions, and leaves reset at the same edge as its
+partition. Beats held in the slice at ``rst_n`` are discarded with the rest of
+the channel state. The registers per slice are listed below.
+
+=====================  ====  ==========================================================
+register               bits  function
+=====================  ====  ==========================================================
+``output_beat``        297   beat offered to the partition, through its clock gate
+``spare_beat``         297   beat taken while the output register is stalled
+``chan_tvalid``        1     ``eng_tvalid`` of the partition
+``spare_valid``        1     the spare register holds a beat
+``eng_tready``         1     ``engN_tready`` at the pin
+``accept_q``           1     the same value, for the slice's own logic
+``reset_q``            1     row reset, registered once more
+=====================  ====  ==========================================================
+
+The eight slices hold 4,792 flip-flops and 16 clock gates.
+
 4 Pipeline and header bound
 ===========================
 
 The first beat of a job at a west pin must lead to the REQ flit of its first
 line at an east pin within ten cycles when there is no contention. The path is
-planned as shown below, counting from the cycle in which the beat is valid at
+shown below as built, counting from the cycle in which the beat is valid at
 the pin.
 
 =====  ====================================================================
 cycle  step
 =====  ====================================================================
-0      beat captured in the ingress register
-1      tag match, job-table address into the SRAM
-2      SRAM read, core-to-port decode of the uncorrected word, descriptor
+0      beat captured in the engine slice (section 3.5)
+1      beat captured in the ingress register
+2      tag match, job-table address into the SRAM
+3      SRAM read, core-to-port decode of the uncorrected word, descriptor
        register
-3      SEC-DED check and correction, REQ flit build, REQ register
-4      partition output register
-5      crossbar input register (column A through the column-B feedthrough)
-6      port arbitration into the east-edge register
-7      REQ flit at the east pin
+4      SEC-DED check and correction, REQ flit build, REQ register
+5      partition output register
+6      crossbar queue registers beside the partition (column A through the
+       column-B feedthrough)
+7      port arbitration into the grant registers, candidate flit copied to
+       the middle of the crossbar strip
+8      candidate selected into the east-edge register
+9      REQ flit at the east pin
 =====  ====================================================================
 
-As built, the partition puts the REQ at its east pin in cycle 5, as
-planned. The crossbar, pipelined per row because its queues, arbiters and
-gather span all four rows, takes four cycles from the partition pin to the
-east pin where the plan had two, so the REQ reaches the east pin in cycle 9
-and one cycle of the ten is left in reserve. The top bench measures 9 cycles
-on every channel. Cycle 2 holds the job-table
-read path of section 9.3. The port is decoded from the uncorrected word in that
-cycle, because the SEC-DED syndrome, the correction and the six-level map
-lookup together need about 810 ps in RVT. The check runs in cycle 3. When it
-corrects a bit that the REQ uses (core, level or frame), the REQ is dropped and
-built again one cycle later, and the REQ reaches the pin one cycle later.
+The engine slice adds cycle 0, so the beat reaches the partition one cycle
+later than at the pins. The partition puts the REQ at its east pin in cycle
+6. The plan gave the crossbar two cycles, but its queues, arbiters and port
+registers span all four rows, so it takes three. The REQ reaches the east pin
+in cycle 9, which leaves one of the ten cycles in reserve, and the top bench
+measures 9 cycles on every channel. Cycle 3 holds the job-table read path of
+section 9.3. The port is decoded from the uncorrected word in that cycle,
+because the SEC-DED syndrome, the correction and the six-level map lookup
+together need about 810 ps in RVT. The check runs in cycle 4. When it
+corrects a bit that the REQ uses (core, level or frame), the REQ is dropped
+and built again one cycle later, and reaches the pin in cycle 10, within the
+bound. The top bench measures that case on every channel.
 
 5 Throughput and buffer sizes
 =============================
@@ -261,6 +326,43 @@ full rate. Without contention a slot is held about 12 cycles from line open to
 the return of its last credit. At half a line per cycle a channel alone on its
 port therefore keeps about six slots in use.
 
+Each job also parks its record body in a slot of its own from its last beat
+until the second DAT flit of its completion write is credited (section 2.2).
+A job of ``L`` lines therefore holds ``L + 1`` slots. The injector holds
+``eng_tready`` while fewer than 16 slots are free, which leaves 240 slots to
+a burst.
+
+Each bank does one access per cycle. The table below counts the accesses of
+a job of ``b`` beats with full keep and ``L`` lines.
+
+==========  ====================  =====================================
+access      per job               bank
+==========  ====================  =====================================
+line write  ``b``                 by half, a padded upper half unwritten
+line read   ``2L``                bank 0, then bank 1 a cycle later
+body write  1                     either (section 5.3)
+body read   1                     the bank that holds the body
+==========  ====================  =====================================
+
+At one beat per cycle the writes alone take ``(b + 1) / b`` of the two bank
+accesses in a cycle: 1.5 with two-beat jobs and all of them with one-beat
+jobs. The reads get the rest, and the port needs ``2L + 2`` DAT flits a job,
+so short jobs arrive faster than they drain and the buffer absorbs the
+difference. A burst fits the staging buffer when its lines and bodies,
+counted as if none had left, take at most 240 slots, for example 120 jobs
+of one or two beats. Over such a burst the banks hold the channel only if a
+write can, which the rules of section 5.3 prevent. Longer jobs leave the
+reads more room: with four-beat jobs the writes take 1.25 of the two
+accesses.
+
+Two other queues, not the banks, limit the shortest jobs. A record waits
+about eight cycles for its CRC, so at one record per cycle the record queue
+of section 5.6 reaches its hold at eight entries. The REQ of each line is
+sent at the line's open, and a port shared with another busy channel passes
+a REQ of the channel only in every second cycle, so jobs of one beat fill
+the injector's REQ queue, which holds ``eng_tready`` at three of its eight
+entries. Run R23 gives the figures.
+
 5.3 Staging write queues
 ------------------------
 
@@ -277,17 +379,53 @@ bank is free for two. Counted cycle by cycle, this pattern gives 0.89 beats
 per cycle with two entries and a full beat per cycle with three. With
 ``STREAM_CONTEXTS`` at 4 the write queues must therefore hold three entries.
 
+With record bodies the writes can take more than half of a bank's cycles,
+and writes then win. The injector issues a read, which takes bank 0 in its
+cycle and bank 1 in the next, only while each bank's write queue holds at
+most one entry. Writes thus win at two entries: a full queue drains in the
+next cycle, because no read is issued that could take it. A bank takes at
+most one write per cycle, so its queue never holds more than two entries,
+and a write never holds the channel.
+
+A body is written in a cycle in which at least one bank has no line write,
+and it takes such a bank. The bodies take the banks in turn. The record of a
+two-beat job becomes ready in step with the beats, which write bank 0 and
+bank 1 in alternate cycles, so a body that always took the free bank would
+always meet the same half, and all bodies would fall on one bank. A body
+whose turn falls on a bank with a line write therefore waits one cycle for
+that bank if the bank had no line write in the cycle before. Otherwise it
+takes the other bank, so that one-beat jobs, which write bank 0 in every
+cycle, still park a body in bank 1 in every cycle. With two-beat jobs each
+bank then takes three writes in four cycles. A body in bank 1 is read in the
+cycle after its issue, where a line reads its upper half.
+
 5.4 Crossbar input queues
 -------------------------
 
-A lane sends a flit from the partition output register (cycle 0). The flit is
-captured in the crossbar queue (cycle 1) and leaves for the port register, which
-also registers the returned credit (cycle 2). The partition counts the credit
-(cycle 3) and can load the next flit into its output register (cycle 4). The
-credit loop is therefore about four cycles, and a lane needs four credits to
-send in each cycle. Each input queue holds four flits per lane. Three would give
-0.75 flits per cycle, which still keeps a port busy when two channels share it,
-but four let one channel alone use its port fully.
+The credit loop of a lane is counted below from the cycle in which the
+partition takes a credit to send a flit.
+
+=====  ====================================================================
+cycle  step
+=====  ====================================================================
+0      credit taken, flit loaded into the partition output register
+1      flit captured in the crossbar queue
+2      port arbitration, grant and pop registers in the middle of the strip
+3      pop applied at the queue, credit registered beside the partition
+4      credit registered at the partition edge
+5      credit counted
+6      credit can be taken again
+=====  ====================================================================
+
+The loop is therefore six cycles long. The candidate copy and the port
+register come after the pop, outside the loop. A partition starts with four
+credits per lane and each input queue holds four flits, so a lane sends at
+most four flits in six cycles. Two channels that share a port keep it busy in
+every cycle, which is the case that the drain figure of section 5.1 counts. A
+channel alone on its port sends two thirds of a flit per cycle, and its
+staging buffer absorbs the rest of a burst (section 5.2). To use its port
+fully, such a channel would need six credits per lane and six entries in each
+queue.
 
 5.5 Open queues
 ---------------
@@ -337,7 +475,8 @@ eight slots still arriving can fill it but never overflow it. An assertion in
 the RTL checks that it never overflows.
 
 The injector's queue of complete lines and record markers can take two lines
-and a marker in one cycle and passes one on in every cycle. It holds
+and a marker in one cycle and passes up to two on in every cycle, since a
+one-beat job brings a line and a marker in the same cycle. It holds
 ``eng_tready`` at 11 of its 16 entries, which leaves five entries for the
 lines and markers still in flight. That room is not derived from the slots in
 flight. The bench runs of run R14 used at most four entries, and an assertion
@@ -381,26 +520,73 @@ The sizes derived above are collected below.
 | mesh credit counter            | 0 to 31 per lane        | mesh grants at most 31             |
 +--------------------------------+-------------------------+------------------------------------+
 
-6 Sizing parameter
-==================
+6 Size
+======
+
+6.1 Sizing parameter
+--------------------
 
 ``STREAM_CONTEXTS`` sets how many jobs may interleave on one engine channel. It
-is planned at 3 and accepted from 1 to 4 after trial synthesis. The first
-estimates are 37,000 cells per partition at 3 and 30,000 at the top, about
-326,000 cells and 64 SRAMs for the block. Setting it to 1 takes about a third
-off the partition, which puts one context at about 6,000 cells. The estimates
-for each value follow from that.
+is planned at 3 and accepted from 1 to 4. The first estimates were 37,000
+cells per partition at 3 and 30,000 at the top, about 326,000 cells and 64
+SRAMs for the block, with a third off the partition at 1.
 
-===================  =================  ==================
-``STREAM_CONTEXTS``  partition cells    block cells
-===================  =================  ==================
-1                    about 25,000       about 230,000
-2                    about 31,000       about 278,000
-3                    about 37,000       about 326,000
-4                    about 43,000       about 374,000
-===================  =================  ==================
+6.2 Planned size
+----------------
 
-The README gives the counts measured by synthesis.
+Synthesis gives far more than the first estimates, and the measured sizes
+are the planned size. Most of the difference lies in register tables of 256
+entries and in the wide queues of the crossbar, which the estimates did not
+count. No setting of ``STREAM_CONTEXTS`` comes near the estimate (80,827
+partition cells at 1). The outline follows from the measured sizes at 62%
+utilization (section 7.5). Recovering area from the tables, for example by
+moving them into SRAMs, is later work.
+
+The table below gives the synthesized cells of each level by unit, with
+``STREAM_CONTEXTS`` at 3. A logic cell is counted in the units whose
+registers, SRAMs or outputs it feeds, shared evenly where it feeds several,
+and the SRAMs are counted apart. Output logic and partition inputs are the
+cells that feed only output ports or only partition pins.
+The figures are generated by ``scripts/unit_sizes.py`` from the synthesized
+netlists.
+
+==============  ===================  =========  ==========  ===========  ======
+level           unit                 cells      flip-flops  clock gates  SRAMs
+==============  ===================  =========  ==========  ===========  ======
+partition       ``u_assembly``       31,338     8,412       43           0
+partition       ``u_injector``       28,424     10,880      262          0
+partition       ``u_staging``        8,392      1,872       4            6
+partition       ``u_ingress``        8,226      2,314       2            1
+partition       ``u_publisher``      6,463      1,210       0            1
+partition       ``u_regs``           2,480      668         0            0
+partition       output logic         2,705      1           0            0
+partition       total                88,029     25,357      311          8
+top             ``u_xbar``           48,711     17,307      64           0
+top             engine slices        9,776      4,792       16           0
+top             ``u_dispatch``       5,295      2,948       40           0
+top             ``u_regs``           1,449      416         0            0
+top             partition inputs     3,035      0           0            0
+top             other logic          2,325      362         0            0
+top             total                70,591     25,825      120          0
+block           eight partitions     774,823    228,681     2,608        64
+                and the top
+==============  ===================  =========  ==========  ===========  ======
+
+The largest register tables are listed below.
+
+=====================================================  ==========
+register table                                         flip-flops
+=====================================================  ==========
+injector ready queues (``g_ready``), per partition     5,120
+assembly CRC entries (``g_crc_entry``), per partition  2,136
+injector DAT queue, per partition                      1,878
+assembly record information, per partition             1,648
+crossbar DAT queue back entries, top                   4,784
+crossbar DAT queue head and second words, top          4,784
+crossbar DAT candidate flits, top                      2,376
+engine slice output and spare beats, top               4,752
+dispatcher open queues, top                            2,080
+=====================================================  ==========
 
 7 Floorplan
 ===========
@@ -445,7 +631,10 @@ that to about 50 um. The strip is 92 um wide.
 
 The west strip holds the dispatcher, whose eight queues of four 65-bit entries
 take about 2,100 flip-flops, and a buffer for each west pin. These fill about
-40% of its 3,200 um2.
+40% of its 3,200 um2. The engine slices of section 3.5 add 4,792 flip-flops,
+which take about 1,920 um2 of cells in synthesis. At the same fill the strip then
+needs about 8,000 um2, about 20 um of width over the 400 um height above,
+so the 8 um of the outline above no longer hold the strip.
 
 7.2 Partition
 -------------
@@ -504,18 +693,23 @@ half of them are used, which leaves room for the M6 power straps.
 
 Utilization is the placed standard cells (taps and fill excluded) plus the
 macros, over the core area, on the scan-inserted netlist at global placement.
-The partition outline is sized for 62% of its core. The areas below are first
-estimates, to be replaced by the results of synthesis.
+The partition outline is sized for 62% of its core from the synthesized
+cells, and the block's outline follows from four rows of partitions at the
+aspect ratio of 1.5. The first estimates and the outlines that follow from
+the sizes of section 6.2 are listed below.
 
-==========================  ===============================================================
-item                        estimate
-==========================  ===============================================================
-partition standard cells    37,000 cells, about 5,900 um2 after scan
-partition macros            2 x 702 + 4 x 1,405 + 2 x 375 = 7,772 um2
-partition core at 62%       (5,900 + 7,772) / 0.62 = 22,050 um2, 245 x 90 um
-top standard cells          30,000 cells, about 4,800 um2
-block                       600 x 400 um
-==========================  ===============================================================
+==========================  =====================================  ============================================
+item                        first estimate                         from the synthesized sizes
+==========================  =====================================  ============================================
+partition standard cells    37,000 cells, about 5,900 um2          88,029 cells, about 16,100 um2 after scan
+partition macros            2 x 702 + 4 x 1,405 + 2 x 375 um2      the same, 7,772 um2
+partition core at 62%       22,050 um2, 245 x 90 um                about 38,600 um2, about 328 x 119 um
+top standard cells          30,000 cells, about 4,800 um2          70,591 cells, about 13,500 um2 after scan
+block                       600 x 400 um                           793.8 x 529.2 um
+==========================  =====================================  ============================================
+
+The limits hold the partition's outline to at most 39,500 um2 and the
+block's to at most 433,000 um2.
 
 7.6 Layers
 ----------
@@ -566,15 +760,17 @@ leaf buffers counts as trunk. Skew is at most 60 ps within a partition and
 Registers on port paths are held within 30 ps of their mean clock arrival at
 each level, because the port budgets count from that mean and sign-off holds
 those registers to 30 ps of it on ASAP7. A top tree within 120 ps could put the
-``dsp_`` registers 94 ps from the mesh registers. The dispatcher input registers
-and the east-edge registers of the top therefore hang on one balanced branch.
+``dsp_`` registers 94 ps from the mesh registers. The dispatcher input registers,
+the registers of the engine slices and the east-edge registers of the top therefore
+hang on one balanced branch.
 The ``fab_clk`` tree serves ``rsr_regs`` alone.
 
 8.3 Clock gates
 ---------------
 
 Clock gates cover each stream context, the staging write path, the crossbar
-queue entries and the dispatcher queues. Their test enable is driven by
+queue entries, the dispatcher queues and the two beat registers of each engine
+slice. Their test enable is driven by
 ``test_mode``, which opens all gates in ``shift``.
 
 9 Timing
