@@ -564,8 +564,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stack from M5 to M8 passes V6 and V7, whose cuts need 45 nm of
-# spacing where the default arrays leave 34.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# spacing where the default arrays leave 34. Its cut rows are limited,
+# because a full array under the 1.6 um M8 strap lands M6 as tall as the
+# strap, and M6 may be at most 0.64 um across.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The M8 and M9 straps run on over the partitions. Each partition's M6 pin
@@ -573,12 +575,90 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # through via stacks along their whole overlap, because each such stack
 # holds an M7 bar that closes every vertical track over the partition to
 # the clock and the signals.
+# The drop analysis draws a partition's current at the middle of each of
+# its pin straps, and 3.4 um of pin strap to the nearest M7 strap dropped
+# 20.9 mV there (run R22). The M7 straps therefore stand in pairs, one of
+# each rail, close together and with a pair over the middle of the
+# partition. The offset places the first strap's centre.
+set m7_offset [expr {fmod(($partition_width - $m7_width - $m7_gap) / 2, $m7_pitch)}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition
-add_pdn_stripe -grid partitions -layer M7 -width $m7_width \
-    -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_gap \
+    -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m7_cut_pitch
 add_pdn_connect -grid partitions -layers {M7 M8}
 pdngen
+
+# ----------------------------------------------------------------------------
+# Grid widths
+# ----------------------------------------------------------------------------
+
+# Touching shapes of one net merge in the layout, so each layer's shapes
+# are joined into groups by a sweep along x, and a group is measured
+# across the layer's direction. M8 and M9 hold only straps and the
+# landings inside them, so their shapes are measured alone.
+set tech        [ord::get_db_tech]
+set grid_report [file join $layout_dir 1_floorplan.grid.rpt]
+set grid_faults 0
+set report [open $grid_report w]
+puts $report [format "%-6s %-4s %8s %10s %10s %8s" layer net groups widest_um limit_um over]
+foreach net {VDD VSS} {
+    set shapes [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            foreach piece [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+                set layer [[$piece getTechLayer] getName]
+                if {[dict exists $grid_max_widths $layer]} {
+                    dict lappend shapes $layer [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
+                }
+            }
+        }
+    }
+    dict for {layer limit} $grid_max_widths {
+        set boxes  [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}]
+        set across [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"}]
+        set groups {}
+        if {$layer in {M8 M9}} {
+            set groups $boxes
+        } else {
+            set open {}
+            foreach box [lsort -integer -index 0 $boxes] {
+                lassign $box x0 y0 x1 y1
+                set still {}
+                foreach group $open {
+                    lassign $group gx0 gy0 gx1 gy1
+                    if {$gx1 < $x0} {
+                        lappend groups $group
+                    } elseif {$gy0 <= $y1 && $gy1 >= $y0} {
+                        set x0 [expr {min($x0, $gx0)}]
+                        set y0 [expr {min($y0, $gy0)}]
+                        set x1 [expr {max($x1, $gx1)}]
+                        set y1 [expr {max($y1, $gy1)}]
+                    } else {
+                        lappend still $group
+                    }
+                }
+                set open [linsert $still end [list $x0 $y0 $x1 $y1]]
+            }
+            set groups [concat $groups $open]
+        }
+        set widest 0.0
+        set over   0
+        foreach group $groups {
+            lassign $group x0 y0 x1 y1
+            set width  [microns [expr {$across ? $y1 - $y0 : $x1 - $x0}]]
+            set widest [expr {max($widest, $width)}]
+            if {$width > $limit + 1e-6} {
+                incr over
+            }
+        }
+        puts $report [format "%-6s %-4s %8d %10.3f %10.3f %8d" $layer $net [llength $groups] $widest $limit $over]
+        incr grid_faults $over
+    }
+}
+close $report
+if {$grid_faults} {
+    error "grid: $grid_faults shapes wider than their layer allows, see $grid_report"
+}
 
 save_stage 1_floorplan
 puts [design_figures]

@@ -63,13 +63,18 @@ set m5_pitch         5.4
 set m5_offset        0.3
 set m7_width         0.288
 set m7_pitch         10.8
-set m7_offset        2.7
+set m7_gap           0.08
 set m7_cut_pitch     {0.34 0.08}
 set stack_cut_pitch  {0.08 0.08}
+set stack_max_rows   7
 set m8_width         1.6
 set m9_width         1.6
 set m9_pitch         10.8
 set m9_offset        2.0
+
+# Maximum width of each grid layer across its direction, from the kit's
+# design rules. The floorplan fails on a grid shape that is wider.
+set grid_max_widths  {M4 0.48 M5 0.48 M6 0.64 M7 0.64 M8 2.0 M9 2.0}
 
 # ----------------------------------------------------------------------------
 # Scan
