@@ -43,3 +43,18 @@ proc repair_hold_over_setup {margin} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# Runs a measure inside a trial that is then taken back, so that the
+# design keeps its wiring, the router's patches among it
+proc measure_and_undo {script} {
+    begin_trial
+    set result [uplevel 1 $script]
+    end_trial -undo
+    return $result
+}
+
+# The detailed router's rule check of the wiring as it stands, without
+# routing
+proc check_routed_rules {report} {
+    detailed_route -check_only -output_drc $report
+}
