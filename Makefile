@@ -140,7 +140,7 @@ signoff: longlife rsr_channel-gds otley_rsr-gds
 # Three streams run side by side after the long-life set-up: the benches
 # and simulations, the partition's layout and checks, and the top's layout,
 # which starts once the partition's views are written. Both levels are
-# routed and their routed databases checked. The partition's early sign-off
+# routed and their routed databases checked, the top's after its ECO stage. The partition's early sign-off
 # runs in the top's stream, which is the shorter once the partition routes.
 CI_FIRST     := longlife
 CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
@@ -153,14 +153,16 @@ CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-cts rsr_chann
                 rsr_channel-scan-shift scan-shift-case rsr_channel-design-report design-report-case \
                 rsr_channel-coverage coverage-files-case otley_rsr-coverage
 CI_TOP       := otley_rsr-synth otley_rsr-floorplan otley_rsr-place otley_rsr-check \
-                otley_rsr-cts otley_rsr-route otley_rsr-check-route \
+                otley_rsr-cts otley_rsr-route otley_rsr-eco otley_rsr-check-route \
                 otley_rsr-equiv otley_rsr-equiv-route otley_rsr-scan-shift otley_rsr-design-report otley_rsr-early \
                 rsr_channel-early
 
 # CI builds the top on the partition's views from placement, so that the
 # top's stream does not wait for the partition's clock tree and routing,
-# which take about half an hour.
-CI_SETTINGS  := rsr_channel_VIEWS_FROM=2_place
+# which take about half an hour. The partition's checks read its routed
+# database, because its ECO stage takes about a quarter of an hour more.
+CI_SETTINGS  := rsr_channel_VIEWS_FROM=2_place rsr_channel_ROUTE_STAGE=4_route \
+                rsr_channel_ROUTE_DEF=build/rsr_channel/layout/4_route.def
 
 ci:
 	MAKE="$(MAKE) $(CI_SETTINGS)" scripts/ci.sh $(CI_FIRST) -- $(CI_VERIFY) -- $(CI_PARTITION) -- $(CI_HANDOFF) -- $(CI_TOP)

@@ -68,14 +68,21 @@ $$($(1)_LAYOUT)/4_route.odb: $$($(1)_LAYOUT)/3_cts.odb $$($(1)_SDC) $$(BACK_INPU
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/route.tcl,$$(@D)/4_route.log)
 	sed -n '/GRT-0096/,/^Total/p' $$(@D)/4_route.log >> $$(@D)/4_route.rpt
 
-$$($(1)_LAYOUT)/5_finish.odb: $$($(1)_LAYOUT)/4_route.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+$$($(1)_LAYOUT)/4_eco.odb: $$($(1)_LAYOUT)/4_route.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/eco.tcl,$$(@D)/4_eco.log)
+	cat $$(@D)/4_eco.summary.rpt
+
+# The finish stage reads the ECO stage's database.
+$$($(1)_LAYOUT)/5_finish.odb: $$($(1)_LAYOUT)/4_eco.odb $$($(1)_SDC) $$(BACK_INPUTS) \
         flow/$(1)/setup.tcl flow/$(1)/finish.tcl
-	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/finish.tcl,$$(@D)/5_finish.log)
+	$$(call layout_env,$(1)) ROUTED_STAGE=4_eco $$(call layout_run,flow/$(1)/finish.tcl,$$(@D)/5_finish.log)
 
 $$($(1)_LAYOUT)/1_floorplan.def: $$($(1)_LAYOUT)/1_floorplan.odb ;
 $$($(1)_LAYOUT)/2_place.def: $$($(1)_LAYOUT)/2_place.odb ;
 $$($(1)_LAYOUT)/3_cts.def: $$($(1)_LAYOUT)/3_cts.odb ;
 $$($(1)_LAYOUT)/4_route.def: $$($(1)_LAYOUT)/4_route.odb ;
+$$($(1)_LAYOUT)/4_eco.def: $$($(1)_LAYOUT)/4_eco.odb ;
 $$($(1)_LAYOUT)/5_finish.def: $$($(1)_LAYOUT)/5_finish.odb ;
 $(LAYOUT_ROOT)/$(1)/final.def: $$($(1)_LAYOUT)/5_finish.odb ;
 
@@ -89,6 +96,7 @@ $(1)-floorplan: $$($(1)_LAYOUT)/1_floorplan.odb
 $(1)-place: $$($(1)_LAYOUT)/2_place.odb
 $(1)-cts: $$($(1)_LAYOUT)/3_cts.odb
 $(1)-route: $$($(1)_LAYOUT)/4_route.odb
+$(1)-eco: $$($(1)_LAYOUT)/4_eco.odb
 $(1)-finish: $$($(1)_LAYOUT)/5_finish.odb
 $(1)-gds: $(LAYOUT_ROOT)/$(1)/final.gds
 
@@ -114,15 +122,15 @@ $(1)-check: $$($(1)_LAYOUT)/1_floorplan.def $$($(1)_LAYOUT)/2_place.def
 	    tail -1 $$($(1)_LAYOUT)/check_$$$$stage.log; \
 	done
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-picture $(1)-picture-route $(1)-check
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-finish $(1)-gds $(1)-picture $(1)-picture-route $(1)-check
 endef
 
 $(eval $(call layout_level,rsr_channel))
 $(eval $(call layout_level,otley_rsr,$(PARTITION_VIEW_FILES)))
 
 # The top's back-end stages also read its own procedures.
-$(otley_rsr_LAYOUT)/3_cts.odb $(otley_rsr_LAYOUT)/4_route.odb $(otley_rsr_LAYOUT)/5_finish.odb: \
-        flow/otley_rsr/backend.tcl
+$(otley_rsr_LAYOUT)/3_cts.odb $(otley_rsr_LAYOUT)/4_route.odb $(otley_rsr_LAYOUT)/4_eco.odb \
+        $(otley_rsr_LAYOUT)/5_finish.odb: flow/otley_rsr/backend.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views

@@ -181,21 +181,23 @@ design-report-case: longlife $(rsr_channel_LAYOUT)/2_place.def
 # Routed database
 # ----------------------------------------------------------------------------
 
-# $(call route_check,LEVEL,LAYOUT,OUT,CASE)
-route_check = $(call layout_env,$(1)) LAYOUT_DIR=$(2) CHECK_DIR=$(3) CHECK_CASE=$(4) \
+# $(call route_check,LEVEL,LAYOUT,OUT,CASE,STAGE)
+route_check = $(call layout_env,$(1)) LAYOUT_DIR=$(2) CHECK_DIR=$(3) CHECK_CASE=$(4) ROUTE_STAGE=$(5) \
     $(call layout_run,scripts/check_route.tcl,$(3)/check.log)
 
 # A slack or router DRC miss passes only while signoff/pending lists it under
 # route-slack-LEVEL or route-drc-LEVEL. LEVEL_ROUTE_LAYOUT may name another
-# build's layout folder, which is only read.
+# build's layout folder, which is only read. The routed database checked is
+# the ECO stage's, LEVEL_ROUTE_STAGE.
 define route_check_level
 $(1)_ROUTE_LAYOUT ?= $$($(1)_LAYOUT)
+$(1)_ROUTE_STAGE  ?= 4_eco
 
 $(1)-check-route: longlife scripts/check_route.tcl \
-        $$(if $$(filter $$($(1)_LAYOUT),$$($(1)_ROUTE_LAYOUT)),$$($(1)_LAYOUT)/4_route.odb)
+        $$(if $$(filter $$($(1)_LAYOUT),$$($(1)_ROUTE_LAYOUT)),$$($(1)_LAYOUT)/$$($(1)_ROUTE_STAGE).odb)
 	@mkdir -p build/$(1)/route_check
 	@status=0; \
-	$$(call route_check,$(1),$$($(1)_ROUTE_LAYOUT),build/$(1)/route_check,) || status=1; \
+	$$(call route_check,$(1),$$($(1)_ROUTE_LAYOUT),build/$(1)/route_check,,$$($(1)_ROUTE_STAGE)) || status=1; \
 	grep -E "^(PASS|FAIL|info)|^[0-9]+ checks" build/$(1)/route_check/check.log \
 	    || { tail -n 20 build/$(1)/route_check/check.log; status=1; }; \
 	exit $$$$status
@@ -211,7 +213,7 @@ $(foreach level,$(LEVELS),$(eval $(call route_check_level,$(level))))
 check-route-case: longlife scripts/check_route.tcl tests/cases/route_faults.tcl \
         $(if $(filter $(rsr_channel_LAYOUT),$(rsr_channel_ROUTE_LAYOUT)),$(rsr_channel_LAYOUT)/4_route.odb)
 	@mkdir -p build/rsr_channel/route_case
-	if $(call route_check,rsr_channel,$(rsr_channel_ROUTE_LAYOUT),build/rsr_channel/route_case,tests/cases/route_faults.tcl); \
+	if $(call route_check,rsr_channel,$(rsr_channel_ROUTE_LAYOUT),build/rsr_channel/route_case,tests/cases/route_faults.tcl,4_route); \
 	then echo "route check passed a broken layout"; exit 1; fi
 	grep -E "^(PASS|FAIL)|^[0-9]+ checks" build/rsr_channel/route_case/check.log
 	grep -q "^FAIL constraints that match nothing: [1-9]" build/rsr_channel/route_case/check.log

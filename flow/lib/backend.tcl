@@ -27,6 +27,15 @@ proc repair_hold_over_setup {margin} {
     repair_timing -hold -hold_margin $margin
 }
 
+proc measure_and_undo {script} {
+    puts "hooks: no trial to take back, the measure's extraction stays in the design"
+    return [uplevel 1 $script]
+}
+
+proc check_routed_rules {report} {
+    puts "hooks: no check of the routed rules, $report is not written"
+}
+
 if {[file exists $hook_file]} {
     source $hook_file
 }
@@ -649,4 +658,60 @@ proc report_route_figures {path drc_report} {
     puts $channel [format "%-18s %s" wiring_faults [count_wiring_faults]]
     close $channel
     report_worst_slack -min -digits 1 >> $path
+}
+
+# ----------------------------------------------------------------------------
+# ECO figures
+# ----------------------------------------------------------------------------
+
+# Worst and total negative setup and hold slack of each corner in each mode,
+# and the pins over their transition limit, on wires extracted afresh. The
+# kit has one set of extraction rules, so both corners read one SPEF. The
+# session ends in the first mode.
+proc extracted_figures {rules modes spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    set figures [dict create]
+    foreach mode $modes {
+        read_mode_constraints $mode
+        foreach corner {slow fast} {
+            set scene [sta::find_scene $corner]
+            dict set figures $mode $corner [list \
+                [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+                [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+                [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+                [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+        }
+        dict set figures $mode slew [sta::max_slew_violation_count]
+    }
+    read_mode_constraints [lindex $modes 0]
+    return $figures
+}
+
+proc write_eco_summary {path title before after before_cells after_cells} {
+    set channel [open $path w]
+    puts $channel $title
+    puts $channel ""
+    puts $channel [format "%-6s %-6s %-7s %10s %10s %10s %10s" mode corner figures \
+        setup_ps setup_tns_ns hold_ps hold_tns_ns]
+    dict for {mode corners} $before {
+        foreach corner {slow fast} {
+            foreach name {before after} figures [list $before $after] {
+                lassign [dict get $figures $mode $corner] setup setup_total hold hold_total
+                puts $channel [format "%-6s %-6s %-7s %10.1f %10.3f %10.1f %10.3f" $mode $corner $name \
+                    $setup $setup_total $hold $hold_total]
+            }
+        }
+    }
+    puts $channel ""
+    puts $channel [format "%-6s %-24s %8s %8s" mode "" before after]
+    foreach mode [dict keys $before] {
+        puts $channel [format "%-6s %-24s %8d %8d" $mode "pins over slew limit" \
+            [dict get $before $mode slew] [dict get $after $mode slew]]
+    }
+    puts $channel [format "%-6s %-24s %8d %8d" "" "cells" $before_cells $after_cells]
+    close $channel
 }

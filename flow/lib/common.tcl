@@ -71,8 +71,13 @@ proc read_constraints {} {
 # Stage databases
 # ----------------------------------------------------------------------------
 
+# A stage that follows routing opens the database that ROUTED_STAGE names in
+# place of the routed one, so that the finish stage reads the ECO stage's.
 proc open_stage {name} {
     global layout_dir
+    if {$name eq "4_route" && [info exists ::env(ROUTED_STAGE)]} {
+        set name $::env(ROUTED_STAGE)
+    }
     read_db [file join $layout_dir $name.odb]
 }
 

@@ -133,10 +133,9 @@ set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0 M7 0.0}
 set extraction_rules  $platform_dir/rcx_patterns.rules
-# After routing, the registers of the tree built at 80 ps came 37 ps ahead
-# of the partitions' and hold missed by 14 ps (run R20). One round of
-# repair on extracted wires mends that, with the changed nets routed again.
-set extracted_rounds  1
+# Repair on extracted wires is the ECO stage's, so the finish stage makes
+# none.
+set extracted_rounds  0
 
 # ----------------------------------------------------------------------------
 # Fill

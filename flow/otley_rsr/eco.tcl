@@ -1,0 +1,57 @@
+# ============================================================================
+# eco.tcl
+# Top-level closure on the routed database
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. lib common.tcl]
+source [file join $flow_dir lib backend.tcl]
+source [file join $flow_dir otley_rsr setup.tcl]
+source [file join $flow_dir otley_rsr backend.tcl]
+
+open_stage 4_route
+read_top_corner_libs $partition_views $partition
+read_clocked_constraints
+set_routing_layers -signal $signal_layers
+
+# The clock trunks keep their layers when their nets are routed again.
+foreach port $clock_ports {
+    keep_nets_on_layers [get_nets [trunk_nets $port]] $clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Figures before
+# ----------------------------------------------------------------------------
+
+set spef         [file join $layout_dir 4_eco.spef]
+set before       [measure_and_undo {extracted_figures $extraction_rules $hold_modes $spef}]
+set before_cells [dict get [design_figures] cells]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Sizing, buffers and hold cells on extracted wires, with the changed nets
+# routed again after each round. Hold takes the hold cells, as at the clock
+# tree. After routing, the top's registers came 37 ps ahead of the
+# partitions' and hold missed by 14 ps (run R20), which one round mended.
+set eco_rounds 3
+unset_dont_use $hold_cells
+repair_extracted_timing $extraction_rules 0.0 $hold_margin $eco_rounds
+set_flow_dont_use
+global_connect
+
+# The database is written, and the wiring checked, before extraction,
+# which drops the router's patches.
+save_stage 4_eco
+check_routed_rules [file join $layout_dir 4_eco.drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Figures after
+# ----------------------------------------------------------------------------
+
+set after [extracted_figures $extraction_rules $hold_modes $spef]
+write_eco_summary [file join $layout_dir 4_eco.summary.rpt] \
+    "otley_rsr ECO on the routed database, $eco_rounds rounds at most" \
+    $before $after $before_cells [dict get [design_figures] cells]
+report_stage 4_eco
+report_route_figures [file join $layout_dir 4_eco.rpt] [file join $layout_dir 4_eco.drc.rpt]

@@ -81,8 +81,8 @@ documents, run records and signoff/pending rows changed. The top's mutants check
 | `rsr_channel-views` | the partition's LEF and one timing view per corner, for the top |
 | `LEVEL-early` | sign-off's early checks (constraints and taps) on the placed DEF |
 | `LEVEL-check`, `check-floorplan-case` | the floorplan and scan check on each placed level, and its failure on a broken layout |
-| `LEVEL-cts`, `LEVEL-route` | clock tree with hold repair, then global and detailed routing |
-| `LEVEL-check-route`, `check-route-case` | the routed database's constraints, unconstrained endpoints, macros, supply pins, unrouted nets and router DRC, and setup and hold slack at both corners in both modes on extracted wires, and the check's failure on a broken layout |
+| `LEVEL-cts`, `LEVEL-route`, `otley_rsr-eco` | clock tree with hold repair, global and detailed routing, and the top's ECO stage, its repair on extracted wires |
+| `LEVEL-check-route`, `check-route-case` | the routed database of the partition and the ECO stage's database of the top: constraints, unconstrained endpoints, macros, supply pins, unrouted nets and router DRC, and setup and hold slack at both corners in both modes on extracted wires, and the check's failure on a broken layout |
 | `LEVEL-equiv` | equivalence of each placed netlist to its RTL |
 | `LEVEL-equiv-route`, `equiv-route-case` | equivalence of each routed netlist to the placed one of the same build, and its failure on a planted gate fault |
 | `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
@@ -96,9 +96,14 @@ the RTL over; a proof of the routed partition straight against its RTL
 ended without an answer (tools README, section 5).
 
 `make` alone builds every result through placement from the committed
-files. `make LEVEL-cts`, `LEVEL-route`, `LEVEL-finish` and `LEVEL-gds` take a
-level through its clock tree, routing, fill and GDS; the top's stages read
-the partition's views from its finished layout. `make signoff` builds both
+files. `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-finish` and
+`LEVEL-gds` take a level through its clock tree, routing, the ECO stage,
+fill and GDS; the top's stages read the partition's views from its
+finished layout. The ECO stage (flow/LEVEL/eco.tcl) closes the routed
+database by sizing, buffers and hold cells on extracted wires, with the
+changed nets routed again, and writes the setup and hold slack of each
+corner and mode and the transition misses before and after it to
+`4_eco.summary.rpt` in the layout folder. `make signoff` builds both
 levels to GDS, runs the whole sign-off of each, and then the flat timing,
 scan shift and design report checks on the final layouts, and the flat
 timing's case that must fail. `make model` runs the protocol models, and
