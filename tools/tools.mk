@@ -111,10 +111,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
 
 # The routed netlist against the placed one, which LEVEL-equiv proves equal
-# to the RTL. LEVEL_ROUTE_DEF names the routed stage; the top's partitions
-# are boxes compared at their pins, read from the partition's view.
-rsr_channel_ROUTE_DEF  ?= build/rsr_channel/layout/4_route.def
-otley_rsr_ROUTE_DEF    ?= build/otley_rsr/layout/4_route.def
+# to the RTL. LEVEL_ROUTE_DEF names the routed stage, by default the ECO
+# stage's; the top's partitions are boxes compared at their pins, read from
+# the partition's view.
+rsr_channel_ROUTE_DEF  ?= build/rsr_channel/layout/4_eco.def
+otley_rsr_ROUTE_DEF    ?= build/otley_rsr/layout/4_eco.def
 rsr_channel_STAGE_LIBS :=
 otley_rsr_STAGE_LIBS   := build/rsr_channel/views/rsr_channel_slow.lib
 
