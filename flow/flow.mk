@@ -46,36 +46,57 @@ layout_env = LEVEL=$(1) LAYOUT_DIR=$($(1)_LAYOUT) NETLIST=$($(1)_NETLIST) SDC=$(
 # Stages of each level
 # ----------------------------------------------------------------------------
 
+# Each stage's database depends on a stamp of its inputs' content, which is
+# rewritten only when that content changes, so a touched file or a fresh
+# checkout redoes nothing. A stage's inputs include the database of the
+# stage before it, so a stage that is redone with the same result stops
+# there. The finish stage reads the ECO stage's database.
 define layout_level
 $(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
 
-$$($(1)_LAYOUT)/1_floorplan.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$(FLOW_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(2)
-	mkdir -p $$(@D)
+$$($(1)_LAYOUT)/1_floorplan.inputs.hash: $$($(1)_NETLIST) $$($(1)_SDC) $$(FLOW_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(2) FORCE
+	$$(call content_hash,$$(LAYOUT_VERSION))
+
+$$($(1)_LAYOUT)/1_floorplan.odb: $$($(1)_LAYOUT)/1_floorplan.inputs.hash
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/floorplan.tcl,$$(@D)/1_floorplan.log)
 
-$$($(1)_LAYOUT)/2_place.odb: $$($(1)_LAYOUT)/1_floorplan.odb $$($(1)_SDC) $$(FLOW_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/place.tcl
+$$($(1)_LAYOUT)/2_place.inputs.hash: $$($(1)_LAYOUT)/1_floorplan.odb $$($(1)_SDC) $$(FLOW_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/place.tcl FORCE
+	$$(call content_hash,$$(LAYOUT_VERSION))
+
+$$($(1)_LAYOUT)/2_place.odb: $$($(1)_LAYOUT)/2_place.inputs.hash
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/place.tcl,$$(@D)/2_place.log)
 	sed -n '/GRT-0096/,/^Total/p' $$(@D)/2_place.log >> $$(@D)/2_place.rpt
 
-$$($(1)_LAYOUT)/3_cts.odb: $$($(1)_LAYOUT)/2_place.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/cts.tcl
+$$($(1)_LAYOUT)/3_cts.inputs.hash: $$($(1)_LAYOUT)/2_place.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/cts.tcl $(3) FORCE
+	$$(call content_hash,$$(LAYOUT_VERSION))
+
+$$($(1)_LAYOUT)/3_cts.odb: $$($(1)_LAYOUT)/3_cts.inputs.hash
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/cts.tcl,$$(@D)/3_cts.log)
 
-$$($(1)_LAYOUT)/4_route.odb: $$($(1)_LAYOUT)/3_cts.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/route.tcl
+$$($(1)_LAYOUT)/4_route.inputs.hash: $$($(1)_LAYOUT)/3_cts.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/route.tcl $(3) FORCE
+	$$(call content_hash,$$(LAYOUT_VERSION))
+
+$$($(1)_LAYOUT)/4_route.odb: $$($(1)_LAYOUT)/4_route.inputs.hash
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/route.tcl,$$(@D)/4_route.log)
 	sed -n '/GRT-0096/,/^Total/p' $$(@D)/4_route.log >> $$(@D)/4_route.rpt
 
-$$($(1)_LAYOUT)/4_eco.odb: $$($(1)_LAYOUT)/4_route.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+$$($(1)_LAYOUT)/4_eco.inputs.hash: $$($(1)_LAYOUT)/4_route.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(3) FORCE
+	$$(call content_hash,$$(LAYOUT_VERSION))
+
+$$($(1)_LAYOUT)/4_eco.odb: $$($(1)_LAYOUT)/4_eco.inputs.hash
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/eco.tcl,$$(@D)/4_eco.log)
 	cat $$(@D)/4_eco.summary.rpt
 
-# The finish stage reads the ECO stage's database.
-$$($(1)_LAYOUT)/5_finish.odb: $$($(1)_LAYOUT)/4_eco.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/finish.tcl
+$$($(1)_LAYOUT)/5_finish.inputs.hash: $$($(1)_LAYOUT)/4_eco.odb $$($(1)_SDC) $$(BACK_INPUTS) \
+        flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(3) FORCE
+	$$(call content_hash,$$(LAYOUT_VERSION))
+
+$$($(1)_LAYOUT)/5_finish.odb: $$($(1)_LAYOUT)/5_finish.inputs.hash
 	$$(call layout_env,$(1)) ROUTED_STAGE=4_eco $$(call layout_run,flow/$(1)/finish.tcl,$$(@D)/5_finish.log)
 
 $$($(1)_LAYOUT)/1_floorplan.def: $$($(1)_LAYOUT)/1_floorplan.odb ;
@@ -86,8 +107,12 @@ $$($(1)_LAYOUT)/4_eco.def: $$($(1)_LAYOUT)/4_eco.odb ;
 $$($(1)_LAYOUT)/5_finish.def: $$($(1)_LAYOUT)/5_finish.odb ;
 $(LAYOUT_ROOT)/$(1)/final.def: $$($(1)_LAYOUT)/5_finish.odb ;
 
-$(LAYOUT_ROOT)/$(1)/final.gds: $(LAYOUT_ROOT)/$(1)/final.def scripts/merge_gds.py $$($(1)_GDS_CELLS)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $$< --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+$(LAYOUT_ROOT)/$(1)/final_gds.inputs.hash: $(LAYOUT_ROOT)/$(1)/final.def scripts/merge_gds.py \
+        $$($(1)_GDS_CELLS) $$($(1)_GDS_LEFS) FORCE
+	$$(call content_hash,$(EMPTY_CELLS))
+
+$(LAYOUT_ROOT)/$(1)/final.gds: $(LAYOUT_ROOT)/$(1)/final_gds.inputs.hash
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT_ROOT)/$(1)/final.def --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    --lefs "$$($(1)_GDS_LEFS)" --cells "$$($(1)_GDS_CELLS)" --allow-empty '$(EMPTY_CELLS)' \
 	    --out $$@ > $$(@D)/final_gds.log 2>&1 || { tail -n 20 $$(@D)/final_gds.log; rm -f $$@; exit 1; }
 	tail -n 3 $$(@D)/final_gds.log
@@ -125,12 +150,10 @@ $(1)-check: $$($(1)_LAYOUT)/1_floorplan.def $$($(1)_LAYOUT)/2_place.def
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-finish $(1)-gds $(1)-picture $(1)-picture-route $(1)-check
 endef
 
+# The top's floorplan reads the partition's views, and its back-end stages
+# its own procedures.
 $(eval $(call layout_level,rsr_channel))
-$(eval $(call layout_level,otley_rsr,$(PARTITION_VIEW_FILES)))
-
-# The top's back-end stages also read its own procedures.
-$(otley_rsr_LAYOUT)/3_cts.odb $(otley_rsr_LAYOUT)/4_route.odb $(otley_rsr_LAYOUT)/4_eco.odb \
-        $(otley_rsr_LAYOUT)/5_finish.odb: flow/otley_rsr/backend.tcl
+$(eval $(call layout_level,otley_rsr,$(PARTITION_VIEW_FILES),flow/otley_rsr/backend.tcl))
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -138,8 +161,11 @@ $(otley_rsr_LAYOUT)/3_cts.odb $(otley_rsr_LAYOUT)/4_route.odb $(otley_rsr_LAYOUT
 
 # One session per corner, because a session with several corners loaded
 # gives every view the slow clock-to-output.
-$(PARTITION_VIEWS)/rsr_channel.lef: $(rsr_channel_LAYOUT)/$(rsr_channel_VIEWS_FROM).odb flow/rsr_channel/views.tcl
-	mkdir -p $(@D)
+$(PARTITION_VIEWS)/views.inputs.hash: $(rsr_channel_LAYOUT)/$(rsr_channel_VIEWS_FROM).odb flow/rsr_channel/views.tcl \
+        $(FLOW_INPUTS) flow/rsr_channel/setup.tcl FORCE
+	$(call content_hash,$(LAYOUT_VERSION) $(rsr_channel_VIEWS_FROM))
+
+$(PARTITION_VIEWS)/rsr_channel.lef: $(PARTITION_VIEWS)/views.inputs.hash
 	$(call layout_env,rsr_channel) VIEWS_FROM=$(rsr_channel_VIEWS_FROM) VIEW_CORNER=SLOW VIEWS_DIR=$(@D) \
 	    $(call layout_run,flow/rsr_channel/views.tcl,$(@D)/views_slow.log)
 

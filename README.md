@@ -109,8 +109,11 @@ scan shift and design report checks on the final layouts, and the flat
 timing's case that must fail. `make model` runs the protocol models, and
 `make LEVEL-picture` and `LEVEL-picture-route` the placed and routed
 pictures. The build folder is
-`build/`. Synthesis is redone when the content of its inputs changes, and a
-layout stage when an input is newer than its database. With 8 threads the
+`build/`. Synthesis, every layout stage, the partition's views and the GDS
+are redone when the content of their inputs changes, not their dates, so a
+fresh checkout or a touched file redoes nothing. A stage's inputs include
+the database of the stage before it, so a stage that is redone with the
+same result stops the chain there. With 8 threads the
 partition takes about 25 minutes from synthesis to GDS and the top about
 12; the partition's routed database was the same at 4 and 8 threads.
 
