@@ -103,8 +103,8 @@ all: longlife $(foreach level,$(LEVELS),$(level)-synth $(level)-$(LAST_STAGE))
 PARTITION_LOADS  := constraints/rsr_channel_loads.sdc
 LOADS_TOP_LAYOUT ?= $(otley_rsr_LAYOUT)
 
-$(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish,$(rsr_channel_LAYOUT)/$(stage).odb): \
-        $(PARTITION_LOADS)
+$(foreach stage,1_floorplan 2_place 3_cts 4_route 4_eco 5_finish,$(rsr_channel_LAYOUT)/$(stage).inputs.hash) \
+        $(PARTITION_VIEWS)/views.inputs.hash: $(PARTITION_LOADS)
 
 rsr_channel-loads: longlife scripts/partition_loads.tcl
 	@mkdir -p build/otley_rsr
