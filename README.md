@@ -135,8 +135,8 @@ in run R22; the run records in runs/ give the report lines.
 | flat timing | WNS 0 across the hierarchy | -- | setup -267.0 ps slow, -29.1 ps fast; hold -5.6 ps slow, -17.2 ps fast (R22) | open |
 | global-route overflow | 0 | 0 (R20) | 14 (R21), left to detailed routing | open at the top |
 | router DRC | 0 | 0 (R20) | 0 (R21) | met |
-| DRC and LVS | clean | DRC and LVS pass (R22, whole run) | LVS passes; DRC fails on 3,898 markers of M6.W.2 at the grid's M5-to-M8 via stacks, in 848 of 4,240 windows (R22) | open at the top |
-| IR drop | 2.4% static | passes (R22) | 2.99% (20.9 mV) inside partition 0 (R22) | open at the top |
+| DRC and LVS | clean | DRC and LVS pass (R22, whole run) | LVS passes; DRC fails on 3,898 markers of M6.W.2 at the grid's M5-to-M8 via stacks, in 848 of 4,240 windows (R22); the stacks are limited to 7 cut rows and the floorplan's width query passes (R23), DRC not run since | open at the top |
+| IR drop | 2.4% static | passes, 0.55% (R22, R23) | sign-off's ir passes with 1.04% on the top's cells, the partitions taken at 0 W in that run; 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R23); 2.99% in R22 | met at the top's cells, partitions by analysis only |
 | clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps spread (R20), sign-off's clocks items pass | about 135 ps over flip-flops and 168 ps with the lockup latches, with the flow's parasitics (R22, runs/ R22 section 5); the flow's 89.1 ps and the design report's 243.1 ps measure otherwise; sign-off's clocks check passes | open at the top |
 | clock slew | 40 ps | within the limit in sign-off (R20) | 20.6 ps, sign-off's clocks check passes (R22) | met |
 | transition | 60 ps | 1,346 pins over in sign-off, most on the feedthrough (R22) | 3,417 pins over in sign-off, worst 360 ps (R22) | open |
@@ -261,14 +261,18 @@ Open:
 - Transition: 1,346 pins over the limit in the partition, most on the
   feedthrough, and more at the top behind the partitions' feedthrough
   outputs.
-- The top's DRC fails on 3,898 markers of M6.W.2 (M6 at most 640 nm
-  across) in the 848 windows that sign-off checks: the core grid's via
-  stacks from M5 to M8 land on M6 as tall as the 1.6 um M8 strap. A
-  trial floorplan with at most 7 cut rows a stack drew the landing
-  0.534 um tall; it has not been routed or checked, and the flow is
-  unchanged.
-- The top's static IR drop is 2.99% (20.9 mV) against 2.4%, inside
-  partition 0, fed through the partition grid's M7 straps.
+- The top's DRC failed in run R22 on 3,898 markers of M6.W.2 (M6 at
+  most 640 nm across): the core grid's via stacks from M5 to M8 landed on
+  M6 as tall as the 1.6 um M8 strap. The stacks now take at most 7 rows
+  of cuts (landing 0.534 um), and the floorplan fails on any grid shape
+  wider than its layer allows (run R23). Sign-off's DRC has not run on
+  the top since.
+- The top's static drop, 2.99% in run R22, sat at the middle of each
+  partition's pin straps, where the drop analysis draws the partition's
+  current. The partition grid's M7 straps now stand in pairs over each
+  partition's middle (run R23). Sign-off's ir check passes on the top's
+  cells (1.04%), but took the partitions at 0 W, whose share (0.70% and
+  0.78%) rests on OpenROAD's analysis.
 - The top's whole sign-off takes 3 hours 17 minutes with 8 cores and up
   to 41.3 GB as DRC gathers its markers, so it cannot run beside CI.
 - The top's global route leaves an overflow of 14 to the detailed router,
