@@ -33,8 +33,11 @@ set before_cells [dict get [design_figures] cells]
 # Sizing, buffers and hold cells on extracted wires, with the changed nets
 # routed again after each round. Hold takes the hold cells, as at the clock
 # tree. After routing, the top's registers came 37 ps ahead of the
-# partitions' and hold missed by 14 ps (run R20), which one round mended.
-set eco_rounds 3
+# partitions' and hold missed by 14 ps (run R20), which one round mends.
+# Two more rounds buffered the channel wires behind the partitions'
+# feedthrough outputs and missed setup at the fast corner by 43.5 ps
+# (run R23), so the top takes one.
+set eco_rounds 1
 unset_dont_use $hold_cells
 repair_extracted_timing $extraction_rules 0.0 $hold_margin $eco_rounds
 set_flow_dont_use
@@ -51,7 +54,7 @@ check_routed_rules [file join $layout_dir 4_eco.drc.rpt]
 
 set after [extracted_figures $extraction_rules $hold_modes $spef]
 write_eco_summary [file join $layout_dir 4_eco.summary.rpt] \
-    "otley_rsr ECO on the routed database, $eco_rounds rounds at most" \
+    "otley_rsr ECO on the routed database, rounds of repair at most: $eco_rounds" \
     $before $after $before_cells [dict get [design_figures] cells]
 report_stage 4_eco
 report_route_figures [file join $layout_dir 4_eco.rpt] [file join $layout_dir 4_eco.drc.rpt]

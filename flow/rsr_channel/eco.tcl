@@ -48,7 +48,7 @@ check_routed_rules [file join $layout_dir 4_eco.drc.rpt]
 
 set after [extracted_figures $extraction_rules $hold_modes $spef]
 write_eco_summary [file join $layout_dir 4_eco.summary.rpt] \
-    "rsr_channel ECO on the routed database, $eco_rounds rounds at most" \
+    "rsr_channel ECO on the routed database, rounds of repair at most: $eco_rounds" \
     $before $after $before_cells [dict get [design_figures] cells]
 report_stage 4_eco
 report_route_figures [file join $layout_dir 4_eco.rpt] [file join $layout_dir 4_eco.drc.rpt]
