@@ -53,8 +53,9 @@ the GDS were redone by date.
   (0.368 um between centres), with a pair centred on each partition's
   middle, at the same 10.8 um pitch.
 - An ECO stage, flow/LEVEL/eco.tcl, between routing and finish: sizing,
-  buffers and hold cells on extracted wires in up to three rounds, each
-  routed again, with a summary of both corners and modes before and after.
+  buffers and hold cells on extracted wires in rounds, each routed again
+  (one at the top, up to three in the partition), with a summary of both
+  corners and modes before and after.
 - Every layout stage, the partition's views and the GDS depend on a stamp
   of their inputs' content, as synthesis does.
 
@@ -141,7 +142,7 @@ and hold at the fast one, in function mode. Shift mode reads the same
 hold and has no setup miss.
 
 ==============================  =================  =================  =================
-figure                          top, this run      top, R22 route     partition, base
+figure, three rounds            top, this run      top, R22 route     partition, base
 ==============================  =================  =================  =================
 setup WNS before / after (ps)   -292.6 / -293.2    -231.9 / -232.1    -54.9 / -54.7
 setup TNS before / after (ns)   -218.4 / -329.5    -239.1 / -400.2    -14.0 / -13.7
@@ -152,22 +153,32 @@ cells before / after            158,655 / 168,334  161,962 / 171,139  161,700 / 
 run time                        3 min              3 min              15 min
 ==============================  =================  =================  =================
 
-Hold is met at both levels after the stage. The top's repair buys hold
-with setup on the paths between the blocks, as in run R21, and its slew
-repair puts up to five buffers into the 10 um channel behind column A's
-feedthrough outputs, which costs setup at the fast corner (eng5_tdata[52]
-into u_chan5, -38.2 ps). The partition's first detailed route inside the
+Hold is met at both levels after the stage. With three rounds the top's
+repair bought hold with setup on the paths between the blocks, as in run
+R21, and its slew repair put up to five buffers into the 10 um channel
+behind column A's feedthrough outputs, which cost setup at the fast
+corner (eng5_tdata[52] into u_chan5, -38.2 ps). With one round on the
+same routed top, the top's stage now ends with slow setup -293.2 ps, TNS
+-288.8 ns, fast hold +5.0 ps, fast setup met and 3,995 pins over the slew
+limit, in 77 seconds. The partition's first detailed route inside the
 repair takes about 6 minutes before any change, and the rounds then gain
 little, because its wires are crowded (RCX-0936). A second run without
 the planned feedthrough's layer and length limits, which are dont_touch
 nets that the repair leaves alone, gave the same figures and the same
 6 minutes, so the stage keeps only the clock trunks' layers.
 
+The ECO stage's netlists of both levels were proved equal to the placed
+ones (make LEVEL-equiv-route, exit 0, 7 seconds each), and the top's
+route check on its ECO database passed 16 of 17 checks, the slow-corner
+setup being pending, with no router marker in 4_eco.drc.rpt.
+
 6 This run's top
 ================
 
 The top was built on this branch from the floorplan to GDS on the
-baseline partition's views (byte-equal to those of run R22).
+baseline partition's views (byte-equal to those of run R22), finished
+after the ECO stage's one round. The drop figures of section 4 were taken
+on the same top finished after three rounds, whose grid is the same.
 
 ========================================  ===============  ===============
 figure                                    R22              this run
@@ -175,10 +186,10 @@ figure                                    R22              this run
 WNS placed (ps)                           -67.8            -80.8
 WNS after the tree (ps)                   -265.1           -287.5
 WNS / TNS routed (ps / ns)                -234.4 / -260.4  -291.6 / -243.4
-WNS / TNS finished (ps / ns)              -227.0 / -337.4  -289.0 / -319.2
+WNS / TNS finished (ps / ns)              -227.0 / -337.4  -289.0 / -278.5
 global-route overflow / router DRC        14 / 0           2 / 0
 top registers, clk (ps)                   585.9 to 643.1   536.3 to 609.4
-cells finished                            170,589          168,334
+cells finished                            170,589          167,207
 ========================================  ===============  ===============
 
 The grid changed the routing resources that placement sees, and the

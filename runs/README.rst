@@ -107,10 +107,10 @@ folder that gives its cause, fix and report lines.
 | R22 | 8fc574c    | ``otley_rsr``  | whole     | -234.5   | --        | +5.2   | --       | --  | 420,079 die |
 |     | (rebuilt)  |                | sign-off  |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
-| R23 | 4c4e8e0    | ``otley_rsr``  | finished  | -289.0   | -319.2    | +1.7   | 2        | 0   | 420,079 die |
+| R23 | c741ff7    | ``otley_rsr``  | finished  | -289.0   | -278.5    | +1.7   | 2        | 0   | 420,079 die |
 |     |            |                | and GDS   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
-| R23 | 4c4e8e0,   | ``rsr_channel``| ECO       | -54.7    | -13.7     | +6.0   | --       | 0   | 38,645 die  |
+| R23 | c741ff7,   | ``rsr_channel``| ECO       | -54.7    | -13.7     | +6.0   | --       | 0   | 38,645 die  |
 |     | stages of  |                |           |          |           |        |          |     |             |
 |     | 0504497    |                |           |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
