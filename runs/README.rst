@@ -110,3 +110,10 @@ folder that gives its cause, fix and report lines.
 | R23 | 665c550    | ``rsr_channel``| synthesis | -5.1     | --        | --     | --       | --  | 21,910      |
 |     |            |                | estimate  |          |           |        |          |     | cell area   |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R24 | c741ff7    | ``otley_rsr``  | finished  | -289.0   | -278.5    | +1.7   | 2        | 0   | 420,079 die |
+|     |            |                | and GDS   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R24 | c741ff7,   | ``rsr_channel``| ECO       | -54.7    | -13.7     | +6.0   | --       | 0   | 38,645 die  |
+|     | stages of  |                |           |          |           |        |          |     |             |
+|     | 0504497    |                |           |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
