@@ -39,6 +39,12 @@ proc repair_hold_over_setup {margin} {
     repair_timing -hold -hold_margin $margin -allow_setup_violations
 }
 
+# Hold repair of the ends that miss the margin, leaving the ends that meet
+# it without the router's own padding for coupling and variation
+proc repair_hold_misses {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Opens, dead ends and rings in the routed metal
 proc count_wiring_faults {} {
     return [check_wiring]
