@@ -27,6 +27,11 @@ proc repair_hold_over_setup {margin} {
     repair_timing -hold -hold_margin $margin
 }
 
+proc repair_hold_misses {margin} {
+    puts "hooks: hold repair pads every end within the margin, not only those that miss it"
+    repair_timing -hold -hold_margin $margin
+}
+
 if {[file exists $hook_file]} {
     source $hook_file
 }

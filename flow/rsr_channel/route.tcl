@@ -44,6 +44,20 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_test_control_trees $test_controls $route_slew_margin
 read_clocked_constraints
+
+# Scan paths between flip-flops on different clock-gate branches met hold
+# on the placement estimates and missed it by 1.7 ps at the fast corner
+# once routed, because the routed clock wires moved the two branches apart
+# by up to 47 ps. The ends that miss the margin on the global routes are
+# repaired in both modes. Padding every end near the margin as well took
+# 2,477 buffers on a trial layout, against 180 for the misses alone.
+estimate_parasitics -global_routing
+foreach mode $hold_modes {
+    read_mode_constraints $mode
+    unset_dont_use $hold_cells
+    repair_hold_misses $hold_margin
+}
+read_mode_constraints [lindex $hold_modes 0]
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $layout_dir 4_route.congestion.rpt]
 estimate_parasitics -global_routing
