@@ -314,6 +314,57 @@ place_and_repair $place_density {
     set_repair_price $area_price 1
 }
 
+# ----------------------------------------------------------------------------
+# Output drivers
+# ----------------------------------------------------------------------------
+
+# The repairs leave the buffers that stand at the ports, so each output's
+# buffer is sized here for the load that the constraints give its port. It
+# takes the smallest buffer of its own threshold voltage whose edge at the
+# pin stays within the share of the limit, which leaves room for the routed
+# wire. The feedthrough's planned repeaters keep their size.
+proc size_output_drivers {sizes share limit} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set sized 0
+    set over  0
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUFx[0-9a-z]+_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> flavour]} {
+            continue
+        }
+        set pin [get_ports [$port getName]]
+        set original [$driver getMaster]
+        foreach size $sizes {
+            set master [$db findMaster ${size}_ASAP7_75t_$flavour]
+            $driver swapMaster $master
+            if {[get_property $pin slew_max] <= $share * $limit} {
+                break
+            }
+        }
+        if {[get_property $pin slew_max] > $share * $limit} {
+            incr over
+        }
+        if {[$driver getMaster] ne $original} {
+            incr sized
+        }
+    }
+    puts "ports: $sized output buffers sized, $over still over [expr {$share * $limit}] ps"
+}
+
+size_output_drivers $output_buffers $output_slew_share $max_data_slew
+detailed_placement
+estimate_parasitics -placement
+
 save_stage 2_place
 report_stage 2_place
 estimate_congestion 2_place

@@ -90,6 +90,12 @@ set thru_layers      M5-M6
 set port_reach       5.0
 set lane_strip       25.0
 
+# Output buffers from the smallest up, and the share of the 60 ps limit
+# that their edge may take at the pin before routing
+set output_buffers    {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set output_slew_share 0.75
+set max_data_slew     60.0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
