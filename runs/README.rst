@@ -107,3 +107,6 @@ folder that gives its cause, fix and report lines.
 | R22 | 8fc574c    | ``otley_rsr``  | whole     | -234.5   | --        | +5.2   | --       | --  | 420,079 die |
 |     | (rebuilt)  |                | sign-off  |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R23 | e38254c    | ``rsr_channel``| routed    | -132.7   | -38.6     | +2.0   | 41       | 56  | 38,645 die  |
+|     | (trial)    |                | trial     |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
