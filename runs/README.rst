@@ -117,3 +117,6 @@ folder that gives its cause, fix and report lines.
 |     | stages of  |                |           |          |           |        |          |     |             |
 |     | 0504497    |                |           |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R25 | e38254c    | ``rsr_channel``| routed    | -132.7   | -38.6     | +2.0   | 41       | 56  | 38,645 die  |
+|     | (trial)    |                | trial     |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

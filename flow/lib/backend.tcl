@@ -36,6 +36,11 @@ proc check_routed_rules {report} {
     puts "hooks: no check of the routed rules, $report is not written"
 }
 
+proc repair_hold_misses {margin} {
+    puts "hooks: hold repair pads every end within the margin, not only those that miss it"
+    repair_timing -hold -hold_margin $margin
+}
+
 if {[file exists $hook_file]} {
     source $hook_file
 }
