@@ -1162,6 +1162,35 @@ module rsr_channel_tb;
     wait_idle(2000, "job after the map change");
     standard_port_map();
 
+    // The last beat of a job of 16, 32 and 32 kept bytes completes one line
+    // and ends the next, so the injector's ready queue takes both lines in
+    // one cycle and the record marker later. Each job moves the queue by
+    // three entries. Three idle cycles before each job let the port keep up,
+    // so the markers keep their distance and 264 jobs write a pair starting
+    // at every entry of the queue.
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0020_0000 + 32'(queue) * 32'h1000, 4'd10);
+    for (int batch = 0; batch < 2; batch++) begin
+      for (int index = 0; index < 132; index++) begin
+        job = new_job(0, index % 8, below(64));
+        job.add_beat(random_data(), 32'h0000_FFFF);
+        add_beats(job, 2, KEEP_FULL);
+        place(job);
+        jobs.push_back(job);
+        open_job(job, 0, 0);
+      end
+      while (open_queue.size() != 0 || dsp_valid)
+        @(posedge clk);
+      wait_cycles(8);
+      foreach (jobs[index]) begin
+        first_delay[jobs[index].id] = 1;
+        for (int beat = 0; beat < 3; beat++)
+          push_beat(jobs[index], beat, (beat == 0) ? 3 : 0);
+      end
+      wait_idle(4000, $sformatf("line pairs through the ready queue, batch %0d", batch));
+      jobs.delete();
+    end
+
     check_channels();
   endtask
 
