@@ -124,7 +124,7 @@ signoff: longlife rsr_channel-gds otley_rsr-gds
 	signoff run signoff/rsr_channel.toml -j $(THREADS) --out build/signoff/rsr_channel || status=1; \
 	signoff run signoff/otley_rsr.toml -j $(THREADS) --out build/signoff/otley_rsr || status=1; \
 	for check in flat-timing flat-timing-case rsr_channel-scan-shift otley_rsr-scan-shift \
-	             rsr_channel-design-report otley_rsr-design-report \
+	             rsr_channel-design-report otley_rsr-design-report rsr_channel-trunk-report otley_rsr-trunk-report \
 	             rsr_channel-equiv-route otley_rsr-equiv-route; do \
 	    $(MAKE) --no-print-directory $$check LAST_STAGE=finish \
 	        rsr_channel_LAST_DEF=build/rsr_channel/final.def otley_rsr_LAST_DEF=build/otley_rsr/final.def \
@@ -148,7 +148,7 @@ CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
 CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views \
                 rsr_channel-scan-netlist
 CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-cts rsr_channel-route \
-                rsr_channel-check-route check-route-case rsr_channel-equiv \
+                rsr_channel-check-route check-route-case trunk-report-case rsr_channel-equiv \
                 rsr_channel-equiv-route equiv-route-case \
                 rsr_channel-scan-shift scan-shift-case rsr_channel-design-report design-report-case \
                 rsr_channel-coverage coverage-files-case otley_rsr-coverage

@@ -135,9 +135,17 @@ coverage-files-case:
 
 REPORT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_finish
 
+# The report runs in the layout tool, so that a routed stage is extracted
+# as the flow extracts it.
 # $(call design_report,LEVEL,STAGE,DEF,LOG,CASE)
-design_report = LEVEL=$(1) STAGE=$(2) STAGE_DEF=$(3) CHECK_CASE=$(5) PARTITION_VIEWS=$(PARTITION_VIEWS) \
-    openroad -no_init -no_splash -exit scripts/design_report.tcl > $(4) 2>&1
+design_report = LEVEL=$(1) STAGE=$(2) STAGE_DEF=$(3) CHECK_CASE=$(5) PARTITION_VIEWS=$(PARTITION_VIEWS) REPORT_LOG=$(4) \
+    ARRIVALS_OUT=$(if $(filter rsr_channel,$(1)),$(dir $(4))$(2).arrivals) PARTITION_ARRIVALS=$(PARTITION_ARRIVALS) \
+    $(call layout_run,scripts/design_report.tcl,$(4))
+
+# The top's skew across the block takes the partition's registers from the
+# partition's own report on its latest routed stage.
+PARTITION_ARRIVALS ?= $(lastword $(wildcard build/rsr_channel/report/4_route.arrivals \
+                                            build/rsr_channel/report/5_finish.arrivals))
 
 # Every stage database of the level is reported. LEVEL_REPORT_LAYOUT may
 # name another build's layout folder, which is only read.
@@ -168,14 +176,53 @@ $(foreach level,$(LEVELS),$(eval $(call design_report_level,$(level))))
 # The report must fail a placed partition with two in five cells in SLVT and
 # a clock trunk wire on M3.
 design-report-case: longlife $(rsr_channel_LAYOUT)/2_place.def
-	@mkdir -p build/rsr_channel/report
-	if $(call design_report,rsr_channel,2_place,$(rsr_channel_LAYOUT)/2_place.def,build/rsr_channel/report/case.log,tests/cases/design_report_faults.tcl); \
+	@mkdir -p build/rsr_channel/report/case
+	if $(call design_report,rsr_channel,2_place,$(rsr_channel_LAYOUT)/2_place.def,build/rsr_channel/report/case/case.log,tests/cases/design_report_faults.tcl); \
 	then echo "design report passed a broken layout"; exit 1; fi
-	grep -E "^(PASS|FAIL)" build/rsr_channel/report/case.log
-	grep -q "^FAIL SLVT share" build/rsr_channel/report/case.log
-	grep -q "^FAIL clock trunk M3" build/rsr_channel/report/case.log
+	grep -E "^(PASS|FAIL)" build/rsr_channel/report/case/case.log
+	grep -q "^FAIL SLVT share" build/rsr_channel/report/case/case.log
+	grep -q "^FAIL clock trunk wire off M5-M6 .*(M3 " build/rsr_channel/report/case/case.log
 
 .PHONY: design-report-case
+
+# ----------------------------------------------------------------------------
+# Clock trunk report
+# ----------------------------------------------------------------------------
+
+# $(call trunk_report,LEVEL,DATABASE,REPORT,LOG,CASE)
+trunk_report = LEVEL=$(1) TRUNK_DB=$(2) REPORT=$(3) CHECK_CASE=$(5) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+    $(call layout_run,scripts/clock_trunk_report.tcl,$(4))
+
+# Trunk wire by layer over the level's latest routed database. It fails on
+# any trunk wire off the level's clock layers beyond the via landings.
+define trunk_report_level
+$(1)_TRUNK_DB ?= $$(lastword $$(wildcard $$($(1)_LAYOUT)/4_route.odb $$($(1)_LAYOUT)/5_finish.odb))
+
+$(1)-trunk-report: longlife
+	@mkdir -p build/$(1)/report
+	@test -n "$$($(1)_TRUNK_DB)" || { echo "FAIL trunk-layers-$(1) no routed database in $$($(1)_LAYOUT)"; exit 1; }
+	@status=0; \
+	$$(call trunk_report,$(1),$$($(1)_TRUNK_DB),build/$(1)/report/trunk.rpt,build/$(1)/report/trunk.log,) || status=1; \
+	grep -E "^(PASS|FAIL)" build/$(1)/report/trunk.log || { tail -n 5 build/$(1)/report/trunk.log; status=1; }; \
+	exit $$$$status
+
+.PHONY: $(1)-trunk-report
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call trunk_report_level,$(level))))
+
+# The report must fail a routed partition in which one clean trunk net
+# gets 10 um of M3 away from its pins, and name that net.
+trunk-report-case: longlife scripts/clock_trunk_report.tcl scripts/clock_trunk.tcl tests/cases/trunk_faults.tcl \
+        $(rsr_channel_LAYOUT)/4_route.odb
+	@mkdir -p build/rsr_channel/report/case
+	if $(call trunk_report,rsr_channel,$(rsr_channel_LAYOUT)/4_route.odb,build/rsr_channel/report/case/trunk.rpt,build/rsr_channel/report/case/trunk.log,tests/cases/trunk_faults.tcl); \
+	then echo "trunk report passed a trunk wire off its layers"; exit 1; fi
+	grep -E "^(PASS|FAIL)|^case:" build/rsr_channel/report/case/trunk.log
+	net=$$(sed -n 's/^case: 10 um of M3 on \([^ ]*\) .*/\1/p' build/rsr_channel/report/case/trunk.log); \
+	test -n "$$net" && grep -F "  $$net " build/rsr_channel/report/case/trunk.rpt | grep -q "M3 1[0-9]\."
+
+.PHONY: trunk-report-case
 
 # ----------------------------------------------------------------------------
 # Routed database

@@ -185,72 +185,22 @@ if {$level eq "otley_rsr"} {
 # Clock tree
 # ----------------------------------------------------------------------------
 
-proc is_sink {iterm} {
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    set pin    [[$iterm getMTerm] getName]
-    if {[$master isBlock]} {
-        return [expr {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
-    }
-    return [expr {[regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [$master getName]] && $pin eq "CLK"}]
+# Trunk and leaf nets as the trunk report finds them. At the top the
+# partitions' clock pins end the trunk.
+source [file join $project_dir scripts clock_trunk.tcl]
+if {$level eq "otley_rsr"} {
+    set clock_ports       {clk fab_clk}
+    set partition_masters [list $partition]
+} else {
+    set clock_ports       {clk}
+    set partition_masters {}
 }
-
-proc clock_cell_output {iterm} {
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin    [[$iterm getMTerm] getName]
-    if {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
-        return [[$inst findITerm Y] getNet]
-    }
-    if {[string match ICG* $master] && $pin eq "CLK"} {
-        return [[$inst findITerm GCLK] getNet]
-    }
-    return ""
-}
-
-# Clock nets from each clock port down to the sinks. A net that reaches a
-# sink pin is a leaf net, and every other net is trunk.
-set clock_ports [expr {$level eq "otley_rsr" ? {clk fab_clk} : {clk}}]
-set trunk_nets {}
-set leaf_nets  {}
+lassign [clock_tree_nets $clock_ports $partition_masters] trunk_nets leaf_nets
 set tree_cells 0
-foreach port $clock_ports {
-    set term [$block findBTerm $port]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        judge 0 "clock port $port connected"
-        continue
-    }
-    set queue [list [$term getNet]]
-    set seen [dict create]
-    while {[llength $queue]} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net eq "" || $net eq "NULL" || [dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[is_sink $iterm]} {
-                set leaf 1
-            } else {
-                set next [clock_cell_output $iterm]
-                if {$next ne ""} {
-                    lappend queue $next
-                    if {[regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-                        incr tree_cells
-                    }
-                }
-            }
-        }
-        if {$leaf} {
-            lappend leaf_nets $net
-        } else {
-            lappend trunk_nets $net
-        }
+foreach net [concat $trunk_nets $leaf_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+        incr tree_cells
     }
 }
 set has_tree [expr {$tree_cells > 0}]
@@ -263,8 +213,9 @@ if {$stage_number >= 3} {
 # Clock skew
 # ----------------------------------------------------------------------------
 
-# One timing session at the slow corner. Wire parasitics are extracted from
-# a routed database and estimated from placement before routing.
+# One timing session at the slow corner with the long-life derates, as the
+# flow times. A routed database is extracted as the flow extracts it, with
+# its rules and the kit's via resistances, and placement is estimated.
 proc skew_session {} {
     global level platform_dir macro_libs project_dir stage_number
     source [file join $project_dir build longlife corners.tcl]
@@ -279,42 +230,46 @@ proc skew_session {} {
     }
     source $platform_dir/setRC.tcl
     set_propagated_clock [all_clocks]
-
-    # Skew is judged without the derates, so that the spread lies between
-    # registers and not between the early and late view of one path.
-    unset_timing_derate
+    # The extracted wires reach the timer through a SPEF, as in the flow's
+    # final timing. Extraction alone left the timer on about two thirds of
+    # the clock delay.
     if {$stage_number >= 4} {
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        set spef [file join [file dirname $::env(REPORT_LOG)] $::env(STAGE).spef]
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
     } else {
         estimate_parasitics -placement
     }
 }
 
-# Spread of the latest rising-edge arrival over register clock pins, as
-# {spread earliest_pin earliest latest_pin latest}
-proc arrival_spread {pins} {
-    set low  ""
-    set high ""
+# Latest rising clock arrival at each pin, as a list of {pin arrival}
+proc arrivals {pins} {
+    set pairs {}
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-            continue
-        }
-        if {$low eq "" || $arrival < $low} {
-            set low $arrival
-            set low_pin [get_full_name $pin]
-        }
-        if {$high eq "" || $arrival > $high} {
-            set high $arrival
-            set high_pin [get_full_name $pin]
+        if {[string is double -strict $arrival]} {
+            lappend pairs [list [get_full_name $pin] $arrival]
         }
     }
-    if {$low eq ""} {
-        return {}
-    }
-    return [list [expr {$high - $low}] $low_pin $low $high_pin $high]
+    return [lsort -real -index 1 $pairs]
 }
 
+proc is_block_pin {pin} {
+    return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+proc range_text {pairs} {
+    return [format "%.1f to %.1f ps" [lindex $pairs 0 1] [lindex $pairs end 1]]
+}
+
+# Every register counts: flip-flops and latches, the scan lockup latches
+# among them. Within the partition the SRAMs count as well. Across the
+# block the partitions' registers count at the arrival of their partition's
+# clock pin plus their own arrival after that pin, which the partition's
+# routed database gives (PARTITION_ARRIVALS, written by this report on
+# that database with ARRIVALS_OUT).
 if {$has_tree} {
     skew_session
     set limit [expr {$level eq "otley_rsr" ? 120.0 : 60.0}]
@@ -322,47 +277,90 @@ if {$has_tree} {
         set name      [get_name $clock]
         set all_pins  [all_registers -clock $clock -clock_pins]
         set registers {}
+        set blocks    {}
         foreach pin $all_pins {
-            if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            if {[is_block_pin $pin]} {
+                lappend blocks $pin
+            } else {
                 lappend registers $pin
             }
         }
-        set spread [arrival_spread $registers]
-        if {[llength $spread] == 0} {
+        set register_pairs [arrivals $registers]
+        if {[llength $register_pairs] == 0} {
             judge 0 "clock latency of $name: no register is clocked"
             continue
         }
-        puts [format "info clock latency of %s at %d flip-flops and latches %.1f to %.1f ps, spread %.1f ps" \
-            $name [llength $registers] [lindex $spread 2] [lindex $spread 4] [lindex $spread 0]]
+        puts [format "info clock latency of %s at %d flip-flops and latches %s, derated, extracted as the flow extracts" \
+            $name [llength $register_pairs] [range_text $register_pairs]]
 
         if {$level eq "rsr_channel"} {
-            # Within the partition every sink counts, the SRAMs included.
-            lassign [arrival_spread $all_pins] skew low_pin low high_pin high
+            set pin_arrival [get_property [get_ports clk] arrival_max_rise]
+            if {![string is double -strict $pin_arrival]} {
+                set pin_arrival 0.0
+            }
+            if {[info exists ::env(ARRIVALS_OUT)] && $::env(ARRIVALS_OUT) ne "" && $name eq "clk" && $stage_number >= 4} {
+                set channel [open $::env(ARRIVALS_OUT) w]
+                puts $channel "# register clock pins of $level at $stage, latest rising arrival after the clk pin (ps)"
+                foreach pair $register_pairs {
+                    puts $channel [format "%s %.2f" [lindex $pair 0] [expr {[lindex $pair 1] - $pin_arrival}]]
+                }
+                close $channel
+            }
+            set all_pairs [arrivals $all_pins]
+            set skew [expr {[lindex $all_pairs end 1] - [lindex $all_pairs 0 1]}]
             judge [expr {$skew <= $limit}] [format "clock skew of %s %.1f ps over %d sinks with %d macros, at most %.0f ps (earliest %s at %.1f ps, latest %s at %.1f ps)" \
-                $name $skew [llength $all_pins] [expr {[llength $all_pins] - [llength $registers]}] $limit $low_pin $low $high_pin $high] \
+                $name $skew [llength $all_pairs] [llength $blocks] $limit \
+                [lindex $all_pairs 0 0] [lindex $all_pairs 0 1] [lindex $all_pairs end 0] [lindex $all_pairs end 1]] \
                 skew-$level
             continue
         }
 
-        # Across the block the partitions' views add the latency inside them.
-        # The timer gives that spread only between its early and late
-        # analysis, which is the wider figure.
-        sta::with_output_to_variable report_text [list report_clock_latency -clock $clock -include_internal_latency -digits 2]
-        set edge ""
-        set skew ""
-        foreach line [split $report_text "\n"] {
-            regexp {^(rise|fall) -> (rise|fall)} $line edge
-            if {$edge eq "rise -> rise" && $skew eq "" && [regexp {^\s*([-0-9.]+)\s+skew} $line -> skew]} {
-                break
+        # Across the block
+        set low_name  [lindex $register_pairs 0 0]
+        set low       [lindex $register_pairs 0 1]
+        set high_name [lindex $register_pairs end 0]
+        set high      [lindex $register_pairs end 1]
+        set count     [llength $register_pairs]
+        if {[llength $blocks]} {
+            if {![info exists ::env(PARTITION_ARRIVALS)] || ![file readable $::env(PARTITION_ARRIVALS)]} {
+                judge 0 "clock skew of $name across the block: no arrivals of the partition's registers" skew-$level
+                continue
+            }
+            set channel [open $::env(PARTITION_ARRIVALS) r]
+            set offsets {}
+            foreach line [split [read $channel] \n] {
+                if {[regexp {^(\S+)\s+([-0-9.]+)$} $line -> register offset]} {
+                    lappend offsets [list $register $offset]
+                }
+            }
+            close $channel
+            set offsets [lsort -real -index 1 $offsets]
+            if {[llength $offsets] == 0} {
+                judge 0 "clock skew of $name across the block: the partition's arrival file is empty" skew-$level
+                continue
+            }
+            set pin_pairs [arrivals $blocks]
+            puts [format "info partition clock pins %s, partition registers %s after the pin (%d each)" \
+                [range_text $pin_pairs] [range_text $offsets] [llength $offsets]]
+            foreach pair $pin_pairs {
+                lassign $pair pin arrival
+                set instance [lindex [split $pin /] 0]
+                set first [expr {$arrival + [lindex $offsets 0 1]}]
+                set last  [expr {$arrival + [lindex $offsets end 1]}]
+                if {$first < $low} {
+                    set low $first
+                    set low_name $instance/[lindex $offsets 0 0]
+                }
+                if {$last > $high} {
+                    set high $last
+                    set high_name $instance/[lindex $offsets end 0]
+                }
+                incr count [llength $offsets]
             }
         }
-        if {$skew eq ""} {
-            judge 0 "clock skew of $name across the block: no figure in the timer's report"
-            puts $report_text
-            continue
-        }
-        judge [expr {$skew <= $limit}] [format "clock skew of %s %.1f ps across the block with the partitions' latency, at most %.0f ps" \
-            $name $skew $limit] skew-$level
+        set skew [expr {$high - $low}]
+        judge [expr {$skew <= $limit}] [format "clock skew of %s %.1f ps across the block over %d registers, at most %.0f ps (earliest %s at %.1f ps, latest %s at %.1f ps)" \
+            $name $skew $count $limit $low_name $low $high_name $high] skew-$level
     }
 }
 
@@ -370,109 +368,40 @@ if {$has_tree} {
 # Clock trunk layers
 # ----------------------------------------------------------------------------
 
-# A trunk wire below its layers counts as pin access when it lies within
-# 1 um of a pin of its own net, because the via stack from an M1 pin may
-# take a short jog on the way up. Square landing patches have no length.
+# Judged as the trunk report judges it, wherever the trunk has wire, and
+# every trunk net must have wire once routed.
 lassign [split $clock_layers -] lowest highest
-set lowest_number  [string range $lowest 1 end]
-set highest_number [string range $highest 1 end]
-
-proc pin_boxes {net} {
-    set boxes {}
-    set reach [expr {round($::dbu * 1.0)}]
-    set shapes {}
-    foreach iterm [$net getITerms] {
-        lappend shapes [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend shapes [$bterm getBBox]
-    }
-    foreach box $shapes {
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    return $boxes
-}
-
-proc inside_any {x0 y0 x1 y1 boxes} {
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set layer_length [dict create]
-set access_length 0.0
-set routed_nets 0
-set off_nets {}
-foreach net $trunk_nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    incr routed_nets
-    set boxes [pin_boxes $net]
-    set iterator [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $shape]} {
-            set box [odb::dbWirePathShape_shape_get $shape]
-            if {[$box isVia]} {
-                continue
-            }
-            set layer [[odb::dbWirePathShape_layer_get $shape] getName]
-            set dx [expr {[$box xMax] - [$box xMin]}]
-            set dy [expr {[$box yMax] - [$box yMin]}]
-            set length [um [expr {max($dx, $dy) - min($dx, $dy)}]]
-            if {$length <= 0.0} {
-                continue
-            }
-            regexp {^M([0-9]+)$} $layer -> number
-            if {[info exists number] && $number < $lowest_number
-                && [inside_any [$box xMin] [$box yMin] [$box xMax] [$box yMax] $boxes]} {
-                set access_length [expr {$access_length + $length}]
-            } else {
-                if {![dict exists $layer_length $layer]} {
-                    dict set layer_length $layer 0.0
-                }
-                dict set layer_length $layer [expr {[dict get $layer_length $layer] + $length}]
-                if {![info exists number] || $number < $lowest_number || $number > $highest_number} {
-                    dict set off_nets [$net getName] $layer
-                }
-            }
-            unset -nocomplain number
-        }
-    }
-}
-
+set wire [trunk_wire $trunk_nets [layer_number $lowest] [layer_number $highest] $trunk_via_landing]
+set unrouted [dict get $wire unrouted]
+set routed [expr {[llength $trunk_nets] - [llength $unrouted]}]
 if {$stage_number >= 4} {
-    judge [expr {$routed_nets > 0 && $routed_nets == [llength $trunk_nets]}] \
-        "clock trunk routed: $routed_nets of [llength $trunk_nets] trunk nets have wires"
+    judge [expr {[llength $trunk_nets] > 0 && [llength $unrouted] == 0}] \
+        "clock trunk routed: $routed of [llength $trunk_nets] trunk nets have wires"
 }
-if {$routed_nets > 0} {
-    foreach layer [lsort -dictionary [dict keys $layer_length]] {
-        set length [dict get $layer_length $layer]
-        regexp {^M([0-9]+)$} $layer -> number
-        set allowed [expr {[info exists number] && $number >= $lowest_number && $number <= $highest_number}]
-        set example ""
-        if {!$allowed} {
-            dict for {name on} $off_nets {
-                if {$on eq $layer} {
-                    set example ", for example $name"
-                    break
-                }
-            }
+if {$routed > 0} {
+    set off 0.0
+    set landed 0.0
+    set parts {}
+    dict for {layer lengths} [dict get $wire layers] {
+        lassign $lengths total at_landing
+        set number [layer_number $layer]
+        if {$number >= [layer_number $lowest] && $number <= [layer_number $highest]} {
+            continue
         }
-        judge $allowed [format "clock trunk %s %.1f um%s, allowed %s%s" $layer $length \
-            [expr {$allowed ? "" : " off its layers"}] $clock_layers $example] trunk-layers-$level
-        unset -nocomplain number
+        set landed [expr {$landed + $at_landing}]
+        if {$total - $at_landing > 0.0} {
+            set off [expr {$off + $total - $at_landing}]
+            lappend parts [format "%s %.2f" $layer [expr {$total - $at_landing}]]
+        }
     }
-    puts [format "info clock trunk pin access below %s: %.1f um within 1 um of the pins" $lowest $access_length]
+    set example ""
+    if {[dict size [dict get $wire off]]} {
+        set example ", for example [lindex [dict keys [dict get $wire off]] 0]"
+    }
+    judge [expr {$off == 0.0}] [format "clock trunk wire off %s %.2f um beyond the via landings within %.2f um of a pin%s%s" \
+        $clock_layers $off $trunk_via_landing [expr {[llength $parts] ? " ([join $parts {, }])" : ""}] $example] \
+        trunk-layers-$level
+    puts [format "info clock trunk via landings below %s: %.2f um" $lowest $landed]
 }
 
 puts "$checks checks, $failures failed, $excused of them listed in signoff/pending"
