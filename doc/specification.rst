@@ -560,8 +560,23 @@ inactive and the clock gates are open.
 The partition tree starts at its ``clk`` pin with trunks on M5 and M6. The top
 tree starts at the south pin with trunks on M6 and M7 and is balanced to the
 insertion delay that the partition timing views give. Everything above the
-leaf buffers counts as trunk. Skew is at most 60 ps within a partition and
-120 ps across the block.
+leaf buffers counts as trunk, and at the top the trunk ends at the partitions'
+``clk`` pins. Skew is at most 60 ps within a partition and 120 ps across the
+block, counted over every register of the block, lockup latches included.
+
+The top's trunk is laid by script from the floorplan. The ``clk`` pin stands
+at the foot of the channel between the columns, and a run of inverters climbs
+the channel on M7. The run folds into an H, so that the gap under every row
+lies the same length of trunk from the foot. Each gap carries a run on M6 to
+the west and to the east. The inverter under each partition's ``clk`` pin
+drives that pin, and the run goes on into the strip beyond, where it turns up
+to the middle of the row and ends in the leaf root of that part of the strip.
+The channel's registers lie beside the trunk's early part, so their root in
+each gap is fed back from the first inverter of column A's strip run. Trunk
+inverters (INVx13) stand at most 80 um apart, which keeps their edges near the
+40 ps clock limit. The tree builder grows only the leaf trees below the roots,
+and large clock gates are first copied by location, so that every copy drives
+at most 16 registers.
 
 Registers on port paths are held within 30 ps of their mean clock arrival at
 each level, because the port budgets count from that mean and sign-off holds

@@ -120,9 +120,11 @@ endef
 $(eval $(call layout_level,rsr_channel))
 $(eval $(call layout_level,otley_rsr,$(PARTITION_VIEW_FILES)))
 
-# The top's back-end stages also read its own procedures.
+# The top's back-end stages also read its own procedures, and its clock
+# tree stage the trunk script.
 $(otley_rsr_LAYOUT)/3_cts.odb $(otley_rsr_LAYOUT)/4_route.odb $(otley_rsr_LAYOUT)/5_finish.odb: \
         flow/otley_rsr/backend.tcl
+$(otley_rsr_LAYOUT)/3_cts.odb: flow/otley_rsr/trunk.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views

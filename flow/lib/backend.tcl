@@ -189,7 +189,7 @@ proc is_register_clock {term} {
         return 0
     }
     set name [$master getName]
-    return [expr {[regexp {^(SDF|DFF)} $name] && [[$term getMTerm] getName] eq "CLK"}]
+    return [expr {[regexp {^(SDF|DFF|DHL|DLL)} $name] && [[$term getMTerm] getName] eq "CLK"}]
 }
 
 # Nets of the tree under a root net, found through buffers and inverters,
@@ -279,14 +279,16 @@ proc hang_macro_clocks {detached pin_name} {
 }
 
 # Trunk nets are those of the tree that drive no register or macro clock
-# pin directly. The leaf nets keep the signal layers.
-proc trunk_nets {clock_port} {
+# pin directly. The leaf nets keep the signal layers. The clock pins of the
+# hardened blocks named in trunk_blocks end the trunk and make no leaf.
+proc trunk_nets {clock_port {trunk_blocks {}}} {
     set block [ord::get_db_block]
     set trunk {}
     foreach net [tree_nets [[$block findBTerm $clock_port] getNet] 1] {
         set leaf 0
         foreach term [$net getITerms] {
-            if {[is_register_clock $term] || [[[$term getInst] getMaster] isBlock]} {
+            set master [[$term getInst] getMaster]
+            if {[is_register_clock $term] || ([$master isBlock] && [$master getName] ni $trunk_blocks)} {
                 set leaf 1
                 break
             }

@@ -35,13 +35,32 @@ estimate_parasitics -placement
 set insertion [view_insertion [file join $partition_views ${partition}_slow.lib] $partition_pin]
 puts [format "clock: partition insertion %.1f ps from its slow view" $insertion]
 
+# Large clock gates are copied by location first, so that each copy drives
+# a short subtree and the gated registers come out near the others.
+split_clock_gates $gate_sinks
+size_clock_gates $clock_gate_master
+detailed_placement
+
+source [file join $flow_dir otley_rsr trunk.tcl]
+detailed_placement
+
+# The tree builder grows only the leaf trees under the trunk's leaf roots.
+# It would otherwise pad every leaf tree with delay chains to the latest
+# of them, so the trunk's own delay is left out of its balance.
+set skipped [list [$port_net getName]]
+foreach net $trunk_wires {
+    if {[$net getName] ni $trunk_leaf_nets} {
+        lappend skipped [$net getName]
+    }
+}
+set_cts_config -skip_nets $skipped
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster -sink_clustering_max_diameter $clock_diameter \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew -no_insertion_delay
 
 set trunk {}
 foreach port $clock_ports {
-    set trunk [concat $trunk [trunk_nets $port]]
+    set trunk [concat $trunk [trunk_nets $port $partition]]
 }
 keep_nets_on_layers [get_nets $trunk] $clock_layers
 puts "clock: [llength $trunk] trunk nets on $clock_layers"

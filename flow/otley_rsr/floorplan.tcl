@@ -479,14 +479,16 @@ foreach name {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_
 }
 place_edge_pins $north_pins north $edge_pin_layer [expr {$east_x + 2.0}] [expr {$core_x1 - 2.0}]
 
-# South edge: clock and reset at the centre and test controls beside them.
+# South edge: clk at the foot of the channel between the columns, where the
+# trunk starts up the channel, and reset and test controls at the centre.
 # The top has no routing over the partitions to spare, so the scan ports lie
-# where their chains begin and end: under the channel between the columns,
+# where their chains begin and end: under the channel on both sides of clk,
 # up which the upper rows' chains run and where each row's first chain
 # starts, under row 0's partitions for that row's other chains, whose
 # column-B chains start in the crossbar strip, and under the crossbar strip
 # for the fabric chain.
-place_edge_pins clk south $edge_pin_layer [expr {$centre - 0.5}] [expr {$centre + 0.5}]
+set channel_middle [expr {($channel_x0 + $channel_x1) / 2.0}]
+place_edge_pins clk south $edge_pin_layer [expr {$channel_middle - 0.5}] [expr {$channel_middle + 0.5}]
 place_edge_pins {rst_n test_mode scan_en} south $edge_pin_layer [expr {$centre - 4.0}] [expr {$centre - 1.0}]
 set scan_groups [dict create]
 foreach in [port_bits scan_in] out [port_bits scan_out] {
@@ -505,9 +507,12 @@ foreach in [port_bits scan_in] out [port_bits scan_out] {
         dict lappend scan_groups east $in $out
     }
 }
-set channel_middle [expr {($channel_x0 + $channel_x1) / 2.0}]
-place_edge_pins [dict get $scan_groups channel] south $edge_pin_layer \
-    [expr {$channel_middle - $scan_pin_span / 2.0}] [expr {$channel_middle + $scan_pin_span / 2.0}]
+set channel_pins [dict get $scan_groups channel]
+set half [expr {[llength $channel_pins] / 2}]
+place_edge_pins [lrange $channel_pins 0 [expr {$half - 1}]] south $edge_pin_layer \
+    [expr {$channel_middle - $scan_pin_span / 2.0}] [expr {$channel_middle - $clock_pin_gap}]
+place_edge_pins [lrange $channel_pins $half end] south $edge_pin_layer \
+    [expr {$channel_middle + $clock_pin_gap}] [expr {$channel_middle + $scan_pin_span / 2.0}]
 place_edge_pins [dict get $scan_groups column_a] south $edge_pin_layer \
     [expr {[lindex $column_x 0] + 5.0}] [expr {$channel_x0 - 5.0}]
 place_edge_pins [dict get $scan_groups column_b] south $edge_pin_layer \

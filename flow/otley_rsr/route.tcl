@@ -27,7 +27,7 @@ global_connect
 
 set_routing_layers -signal $signal_layers
 foreach port $clock_ports {
-    keep_nets_on_layers [get_nets [trunk_nets $port]] $clock_layers
+    keep_nets_on_layers [get_nets [trunk_nets $port $partition]] $clock_layers
 }
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

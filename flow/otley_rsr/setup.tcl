@@ -48,6 +48,7 @@ set request_band     20.0
 set config_span      40.0
 set dispatch_band    30.0
 set scan_pin_span    24.0
+set clock_pin_gap    1.0
 set tap_distance     25.0
 set tap_master       TAPCELL_ASAP7_75t_R
 
@@ -93,23 +94,27 @@ set area_price       10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree builder adds the max_clock_tree_path of the partition's timing
-# view to the arrival at each clk pin, so the top's registers are balanced
-# to the partition's own registers. Clusters of 48 sinks left 64 ps at the
-# registers against the 40 ps clock limit, and clusters of 16 left 24 ps.
-# The skew limit is set under the 120 ps across the block, because the
-# scan ends count as port registers and lie all over the top. At 40 ps the
-# tree builder kept back 68 ps for legalizing and routing and said that
-# about 81 ps leaves room; it then padded every branch with delay chains,
-# and the registers sat at 813 ps as built (run R20). At 80 ps they sat at
-# 710 ps, with no port register more than 30 ps from the mean.
+# The trunk is laid by script from the clk pin to the partitions' clk pins
+# and the leaf roots (trunk.tcl), and the tree builder grows only the leaf
+# trees. A trunk inverter stands at most the reach from the next, because
+# INVx13 over 80 um of M6 or M7 keeps the edge near the 40 ps clock limit.
+# Clusters of 48 sinks left 64 ps at the registers against the 40 ps clock
+# limit, and clusters of 16 left 24 ps. The skew limit is that of each leaf
+# tree. At 40 ps the tree builder kept back 68 ps for legalizing and
+# routing and said that about 81 ps leaves room (run R20).
 set clock_ports       {clk fab_clk}
+set trunk_port        clk
+set trunk_buffer      BUFx24_ASAP7_75t_SL
+set trunk_inverter    INVx13_ASAP7_75t_SL
+set trunk_reach       80.0
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster     16
 set clock_diameter    30.0
 set clock_wire_layer  M6
 set clock_max_skew    80.0
+set gate_sinks        16
+set clock_gate_master ICGx3_ASAP7_75t_R
 set port_clock_window 30.0
 set partition_clock   clk
 set partition_pin     clk
