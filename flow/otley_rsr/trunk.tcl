@@ -180,7 +180,7 @@ foreach term $partition_pins {
 set leaf_roots {}
 foreach {row row_net} $row_nets {
     set row_y    [lindex $gap_y $row]
-    set middle_y [microns [expr {([lindex $row_bottoms $row] + [lindex $row_tops $row]) / 2}]]
+    set row_middle [microns [expr {([lindex $row_bottoms $row] + [lindex $row_tops $row]) / 2}]]
     foreach side {west east} strip_x [list $west_x $east_x] {
         if {![dict exists $pins $row,$side]} {
             error "trunk: no partition clock pin $side of the channel in row $row"
@@ -194,8 +194,8 @@ foreach {row row_net} $row_nets {
         set strip_net [trunk_run clk_trunk_row${row}_${side}_strip $tap_net \
             [list $pin_x $row_y] [list $strip_x $row_y]]
         set root_net [trunk_run clk_trunk_row${row}_${side}_root $strip_net \
-            [list $strip_x $row_y] [list $strip_x $middle_y] 1]
-        lappend leaf_roots [list $root_net $strip_x $middle_y]
+            [list $strip_x $row_y] [list $strip_x $row_middle] 1]
+        lappend leaf_roots [list $root_net $strip_x $row_middle]
 
         if {$side eq "west"} {
             lassign [lindex [dict get $run_nets clk_trunk_row${row}_${side}_strip] 0] back_net back_x
@@ -204,7 +204,7 @@ foreach {row row_net} $row_nets {
             lappend leaf_roots [list $root_net $channel_x $row_y]
         }
         puts [format "trunk: row %d %s, %s at x %.2f um, strip root at (%.2f, %.2f) um" \
-            $row $side [[$pin getInst] getName] $pin_x $strip_x $middle_y]
+            $row $side [[$pin getInst] getName] $pin_x $strip_x $row_middle]
     }
 }
 
