@@ -107,3 +107,5 @@ folder that gives its cause, fix and report lines.
 | R22 | 8fc574c    | ``otley_rsr``  | whole     | -234.5   | --        | +5.2   | --       | --  | 420,079 die |
 |     | (rebuilt)  |                | sign-off  |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R23 | 9cfc3e0    | ``otley_rsr``  | finished  | -249.5   | -329.4    | -32.1  | 3        | 0   | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -87,6 +87,7 @@ documents, run records and signoff/pending rows changed. The top's mutants check
 | `LEVEL-equiv-route`, `equiv-route-case` | equivalence of each routed netlist to the placed one of the same build, and its failure on a planted gate fault |
 | `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
 | `LEVEL-design-report`, `design-report-case` | utilization, SLVT share, outline, channels, and skew and trunk layers where there is a tree, and the report's failure on a broken layout |
+| `trunk-report-case` | the clock trunk report's failure on a routed partition with 10 um of one trunk net moved to M3 |
 | `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
 
 The route check fails on a router DRC marker or a negative slack unless
@@ -100,8 +101,16 @@ files. `make LEVEL-cts`, `LEVEL-route`, `LEVEL-finish` and `LEVEL-gds` take a
 level through its clock tree, routing, fill and GDS; the top's stages read
 the partition's views from its finished layout. `make signoff` builds both
 levels to GDS, runs the whole sign-off of each, and then the flat timing,
-scan shift and design report checks on the final layouts, and the flat
-timing's case that must fail. `make model` runs the protocol models, and
+scan shift, design report and clock trunk report checks on the final
+layouts, and the flat timing's case that must fail. `make LEVEL-trunk-report`
+reports the clock trunk's wire length by layer over the level's latest
+routed database, and fails on any trunk wire off the level's clock layers
+beyond the via landing at a pin (0.3 um). The design report measures the
+skew across the block over every register, the lockup latches and each
+partition's registers included. A partition register counts at its
+partition's pin arrival plus its own arrival after the pin, which the
+partition's report writes from its routed database. Both levels' routed
+stages are timed with the flow's extraction, read back through a SPEF. `make model` runs the protocol models, and
 `make LEVEL-picture` and `LEVEL-picture-route` the placed and routed
 pictures. The build folder is
 `build/`. Synthesis is redone when the content of its inputs changes, and a
@@ -129,7 +138,8 @@ in run R22; the run records in runs/ give the report lines.
 | router DRC | 0 | 0 (R20) | 0 (R21) | met |
 | DRC and LVS | clean | DRC and LVS pass (R22, whole run) | LVS passes; DRC fails on 3,898 markers of M6.W.2 at the grid's M5-to-M8 via stacks, in 848 of 4,240 windows (R22) | open at the top |
 | IR drop | 2.4% static | passes (R22) | 2.99% (20.9 mV) inside partition 0 (R22) | open at the top |
-| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps spread (R20), sign-off's clocks items pass | about 135 ps over flip-flops and 168 ps with the lockup latches, with the flow's parasitics (R22, runs/ R22 section 5); the flow's 89.1 ps and the design report's 243.1 ps measure otherwise; sign-off's clocks check passes | open at the top |
+| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps over all sinks in the design report of R22's layout, sign-off's clocks items pass (R22) | 161.2 ps over every register of the block in the design report (R23; 168.4 ps on R22's layout) | open at the top |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 10.04 um off beyond the via landings (trunk report of R22's layout) | 4.01 um off, all on leaf-tree nets at their pins (R23; 21.55 um on R22's layout) | open |
 | clock slew | 40 ps | within the limit in sign-off (R20) | 20.6 ps, sign-off's clocks check passes (R22) | met |
 | transition | 60 ps | 1,346 pins over in sign-off, most on the feedthrough (R22) | 3,417 pins over in sign-off, worst 360 ps (R22) | open |
 | port registers (DR-13) | within 30 ps of their mean | none outside (R20) | none outside in the flow (R21) | met in the flow |
@@ -265,13 +275,13 @@ Open:
   to 41.3 GB as DRC gathers its markers, so it cannot run beside CI.
 - The top's global route leaves an overflow of 14 to the detailed router,
   which ends clean.
-- The clock trunks have a few um off their layers at both levels. The
-  skew across the block is about 135 ps over flip-flops (168 ps with the
-  lockup latches) against 120 ps. The flow's clock report (89.1 ps) counts
-  every partition register at the view's late clock-tree path, which is
-  the earliest register's, and the design report (243.1 ps) extracts its
-  own wires and takes early against late arrivals; neither yet counts as
-  run R22 section 5 does.
+- The top's trunk is laid by script (run R23): the partitions' clock pins
+  come at 275.1 to 281.0 ps, against about 180 ps planned and 343.9 to
+  387.8 ps before. The top's leaf trees differ in depth, so its registers
+  spread from 452.8 to 587.6 ps, the block's skew is 161.2 ps against
+  120 ps, and setup (-249.5 ps) and hold (-32.1 ps) at the top are worse
+  than run R21's. The trunk report still finds 10.04 um off the layers in
+  the partition and 4.01 um at the top, all close to pins.
 - The design is 2.3 times its cell estimate in the partition, and places
   about 4.5 times the cells that the requirements give for the block.
 - Review findings DR-22 (parked records take staging slots) and DR-28
