@@ -153,7 +153,7 @@ endef
 # The top's floorplan reads the partition's views, and its back-end stages
 # its own procedures.
 $(eval $(call layout_level,rsr_channel))
-$(eval $(call layout_level,otley_rsr,$(PARTITION_VIEW_FILES),flow/otley_rsr/backend.tcl))
+$(eval $(call layout_level,otley_rsr,$(PARTITION_VIEW_FILES),flow/otley_rsr/backend.tcl flow/otley_rsr/trunk.tcl))
 
 # ----------------------------------------------------------------------------
 # Partition views

@@ -120,3 +120,5 @@ folder that gives its cause, fix and report lines.
 | R25 | e38254c    | ``rsr_channel``| routed    | -132.7   | -38.6     | +2.0   | 41       | 56  | 38,645 die  |
 |     | (trial)    |                | trial     |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R26 | 9cfc3e0    | ``otley_rsr``  | finished  | -249.5   | -329.4    | -32.1  | 3        | 0   | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
