@@ -89,6 +89,7 @@ include tools/layout.mk
 include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 -include model/model.mk
 
 all: longlife $(foreach level,$(LEVELS),$(level)-synth $(level)-$(LAST_STAGE))
