@@ -262,3 +262,46 @@ flat-timing-case: longlife scripts/flat_timing.tcl tests/cases/flat_timing_fault
 	grep -q "^FAIL flat-slow-shift-setup" build/flat_timing/case.txt || { echo "flat timing passed a slowed path"; exit 1; }
 
 .PHONY: flat-timing-case
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# The folder check must pass a small stand-in of the hand-off under the real
+# view names, and fail a copy without the partition's abstract, one whose
+# manifest gives the top's netlist a wrong checksum, and one with a stray
+# file.
+HANDOFF_CASE := build/handoff_case
+
+handoff-check-case: scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_CASE)
+	for view in $(HANDOFF_VIEWS); do \
+	    mkdir -p $(HANDOFF_CASE)/intact/$$(dirname $$view) $(HANDOFF_CASE)/made/$$(dirname $$view); \
+	    echo "stand-in for $$view" > $(HANDOFF_CASE)/intact/$$view; \
+	    printf 'case\tcase\tstand-in\n' > $(HANDOFF_CASE)/made/$$view; \
+	done
+	python3 scripts/handoff_manifest.py write $(HANDOFF_CASE)/intact $(HANDOFF_CASE)/made case case $(HANDOFF_VIEWS)
+	python3 scripts/handoff_manifest.py check $(HANDOFF_CASE)/intact $(HANDOFF_VIEWS)
+	cp -r $(HANDOFF_CASE)/intact $(HANDOFF_CASE)/missing
+	rm $(HANDOFF_CASE)/missing/rsr_channel/rsr_channel.lef
+	if python3 scripts/handoff_manifest.py check $(HANDOFF_CASE)/missing $(HANDOFF_VIEWS) > $(HANDOFF_CASE)/missing.log; \
+	then echo "hand-off check passed a missing view"; exit 1; fi
+	grep "^FAIL" $(HANDOFF_CASE)/missing.log
+	grep -q "^FAIL handoff view missing: rsr_channel/rsr_channel.lef" $(HANDOFF_CASE)/missing.log
+	cp -r $(HANDOFF_CASE)/intact $(HANDOFF_CASE)/checksum
+	sed -i -E '/^otley_rsr\/otley_rsr\.v /s/[0-9a-f]{64}/$(subst $(space),,$(foreach digit,1 2 3 4 5 6 7 8,00000000))/' \
+	    $(HANDOFF_CASE)/checksum/manifest.txt
+	! cmp -s $(HANDOFF_CASE)/intact/manifest.txt $(HANDOFF_CASE)/checksum/manifest.txt \
+	    || { echo "handoff-check-case: the wrong checksum was not planted"; exit 1; }
+	if python3 scripts/handoff_manifest.py check $(HANDOFF_CASE)/checksum $(HANDOFF_VIEWS) > $(HANDOFF_CASE)/checksum.log; \
+	then echo "hand-off check passed a wrong checksum"; exit 1; fi
+	grep "^FAIL" $(HANDOFF_CASE)/checksum.log
+	grep -q "^FAIL handoff checksum of otley_rsr/otley_rsr.v" $(HANDOFF_CASE)/checksum.log
+	cp -r $(HANDOFF_CASE)/intact $(HANDOFF_CASE)/extra
+	echo "stray" > $(HANDOFF_CASE)/extra/otley_rsr/notes.txt
+	if python3 scripts/handoff_manifest.py check $(HANDOFF_CASE)/extra $(HANDOFF_VIEWS) > $(HANDOFF_CASE)/extra.log; \
+	then echo "hand-off check passed a stray file"; exit 1; fi
+	grep "^FAIL" $(HANDOFF_CASE)/extra.log
+	grep -q "^FAIL handoff extra file: otley_rsr/notes.txt" $(HANDOFF_CASE)/extra.log
+
+.PHONY: handoff-check-case
