@@ -1,6 +1,6 @@
 .. ======================================================================
 .. integration.rst
-.. What chip integration needs to place and connect the block
+.. What chip integration needs to place and time the block
 .. ======================================================================
 
 ===============================
@@ -12,227 +12,410 @@ Otley-RSR integration notes
 
 Otley-RSR is the result stash router of one offload complex, and the SoC holds
 one for each of its two complexes. It is delivered as the hard block
-``otley_rsr``, a rectangle 1.5 times as wide as it is tall and about 600 x
-400 um. Inside it, the partition ``rsr_channel`` is placed eight times. The
-ports, formats, registers and reset behaviour are defined in the Otley-RSR
-interface specification, and the floorplan, clocking and budgets in the
+``otley_rsr``, which holds the partition ``rsr_channel`` eight times. The
+ports, formats, registers and the rules that the dispatcher, the engines, the
+mesh and software must keep are defined in the Otley-RSR interface
+specification. The floorplan, clocking and budgets are derived in the
 Otley-RSR specification.
+
+The physical data of the block are listed below. The outlines are those of
+run R22, whose layouts predate the engine input slices. The block's outline
+follows from the partitions at 62% utilization, so it changes with each
+build.
+
+===========================  ======================================================
+item                         value
+===========================  ======================================================
+outline ``otley_rsr``        793.8 x 529.2 um (run R22), placed as drawn (``R0``)
+outline ``rsr_channel``      323.1 x 118.8 um (run R22)
+signal layers                M1 to M7 at the top, M1 to M6 in the partitions
+power layers                 M8 and M9, with ``VDD`` and ``VSS`` pins on M9
+pin layers                   M4 on the west and east edges, M5 on the north and south
+SRAMs                        64, of 256x64, 256x128 and 256x34 words
+===========================  ======================================================
+
+No SoC wire may cross the block, because its M8 and M9 carry its power mesh
+and M7 its clock trunks and the partitions' supply straps.
 
 2 Hand-off views
 ================
 
-Each level is handed over with the views below. The Makefile builds them from a
-clean checkout, and none of the generated files is kept in the repository.
-
-+-------------------+------------------------------------+------------------------------------+
-| view              | ``otley_rsr``                      | ``rsr_channel``                    |
-+===================+====================================+====================================+
-| GDS               | merged layout with the partitions  | layout with its SRAMs              |
-|                   | and SRAMs                          |                                    |
-+-------------------+------------------------------------+------------------------------------+
-| netlist           | synthesized and routed Verilog,    | synthesized and routed Verilog,    |
-|                   | with scan                          | with scan                          |
-+-------------------+------------------------------------+------------------------------------+
-| SDC               | one file per mode (``func``,       | one file per mode (``func``,       |
-|                   | ``shift``)                         | ``shift``)                         |
-+-------------------+------------------------------------+------------------------------------+
-| long-life set-up  | derates and limits generated from  | the same set                       |
-|                   | the installed kit                  |                                    |
-+-------------------+------------------------------------+------------------------------------+
-| LEF               | abstract of the block              | abstract read by the top           |
-+-------------------+------------------------------------+------------------------------------+
-| Liberty           | slow, typical and fast views       | slow, typical and fast views read  |
-|                   |                                    | by the top                         |
-+-------------------+------------------------------------+------------------------------------+
-| SPEF              | routed parasitics                  | routed parasitics                  |
-+-------------------+------------------------------------+------------------------------------+
-
-The SDC must be read with the long-life set-up, which holds the aging derate,
-the derates of the typical-only SRAM views and the transition limits. Without it
-the block is timed as a standard-grade part. Each level has one SPEF, because
-the kit has one set of extraction rules. Each Liberty view is written in a
-session of its own corner, from constraints without a driving cell on the clock
-port, so that no view carries another corner's delays or the driver's.
-
-3 Placement
-===========
-
-3.1 Block
+2.1 Views
 ---------
 
-The block is placed as drawn (``R0``), so that its pin sides face the engine
-clusters in the west and the mesh in the east. It uses M1 to M7 for signals and
-M8 and M9 for power. No SoC wire can cross it.
+``make handoff`` builds the views of both levels from their final layout
+databases into ``build/handoff/``. Each file is named after its level, and the
+views are listed below.
 
-3.2 Partitions
---------------
++----------------------------+-----------+-------------+--------------------------------------------+
+| file                       | corner    | mode        | content                                    |
++============================+===========+=============+============================================+
+| ``LEVEL.gds``              | --        | --          | layout merged with the cells' and the      |
+|                            |           |             | partitions' layouts, as sign-off reads it  |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL.lef``              | --        | --          | abstract with pins, power pins and         |
+|                            |           |             | blockages                                  |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL_slow.lib``         | SS, 0.63  | ``func``    | timing view for setup and hold             |
+|                            | V, 100 C  |             |                                            |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL_fast.lib``         | FF, 0.77  | ``func``    | timing view for hold                       |
+|                            | V, 0 C    |             |                                            |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL.v``                | --        | every mode  | final netlist without taps, fill and       |
+|                            |           |             | decaps                                     |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL_physical.v``       | --        | every mode  | final netlist with taps, fill and decaps   |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL_slow.spef``,       | SS, FF    | every mode  | parasitics of the level's own nets         |
+| ``LEVEL_fast.spef``        |           |             |                                            |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL_func.sdc``,        | SS, FF    | ``func``,   | constraints of each mode with the          |
+| ``LEVEL_shift.sdc``        |           | ``shift``   | long-life set-up                           |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``LEVEL_clock_trunk.rpt``  | --        | --          | clock trunk wire by layer on the final     |
+|                            |           |             | database                                   |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``longlife/``              | SS, FF    | every mode  | the long-life set-up (section 5)           |
++----------------------------+-----------+-------------+--------------------------------------------+
+| ``manifest.txt``           | --        | --          | size, checksum, commit, run and source of  |
+|                            |           |             | every view                                 |
++----------------------------+-----------+-------------+--------------------------------------------+
 
-The partitions stand in two columns of four at the positions given in the
-Otley-RSR specification, section 7.1. They are placed as drawn (``R0``) and
-never mirrored or rotated, because the wires between the columns rely on equal
-pin heights on the west and east edges. No partition abuts another. A 10 um
-channel lies between the columns and between the rows. Each lower left corner
-lies on the pitch of the top's M8 straps, so that the M6 pin straps of each
-partition meet an M8 strap along their whole length.
+The top's netlist instantiates ``rsr_channel`` as a block, and the
+partition's netlist defines it, so the two netlists together make the whole
+design. Each SPEF holds its own level's nets only, and the partition's is read
+once for each of the eight instances. The kit has one set of extraction rules,
+so the slow and fast SPEF of a level hold the same extraction.
 
-4 Pins
+The partition's abstract and timing views are those that the top was built
+and signed off on, copied from ``build/rsr_channel/views``, and the manifest
+says so. The top's timing views are written one corner a session, from its
+functional constraints without input drivers, because a driver on the clock
+port would be counted into every arc. The typical views that sign-off also
+reads are not handed over.
+
+The SDC files are written from the final database with both corners loaded,
+as the flow reads them. They hold the clocks, budgets, exceptions, derates and
+transition limits as plain commands. Port delays refer to the register nearest
+the mean clock arrival (``-reference_pin``), so that every budget counts from
+that mean.
+
+The kit ships its SRAMs as abstracts without a layout. Their cells in both
+GDS files are empty, and a tape-out GDS must place real layouts there.
+
+2.2 Manifest and folder check
+-----------------------------
+
+``manifest.txt`` lists every view with its size in bytes, its SHA-256, the
+commit (``git describe --always --dirty``), the run that wrote it (the make
+variable ``RUN``, by default the commit) and its source. Each view keeps the
+commit and run of the make call that last wrote it. ``make handoff`` ends with
+a check of the folder, which fails when a view is not listed or missing, when
+a size or checksum differs from the manifest, and when any other file is
+present. ``make handoff-check-case`` shows the check failing on a missing
+view, a wrong checksum and a stray file.
+
+The clock trunk report is written by ``scripts/clock_trunk_report.tcl``, which
+the make variable ``CLOCK_TRUNK_REPORT`` names. A report that finds trunk wire
+off its layers stops the hand-off unless ``signoff/pending`` lists its key
+(``trunk-layers-LEVEL``).
+
+2.3 Hand-off run
+----------------
+
+``make handoff`` was run with 4 threads on the final layouts of run R22, from
+commit 1312de8. The clock trunk report script was not yet in the repository,
+and the run named a copy of it through ``CLOCK_TRUNK_REPORT``. It took 1 minute 20 seconds and wrote 26 views of 1,965,837,505
+bytes in all, with a manifest of 5,229 bytes, and the folder check passed. Both
+trunk reports failed and are listed (section 8): 10.04 um of the partition's
+trunk lies off M5 and M6 beyond the via landings, in 54 of 1,072 nets, and
+21.55 um of the top's off M6 and M7, in 17 of 775 nets.
+
+A session of the layout tool then read both abstracts, both slow timing views,
+and the top's netlist, slow SPEF and functional SDC without error, and gave a
+worst setup slack of -232.5 ps at the slow corner, where sign-off of run R22
+reads -234.5 ps. The fast views were not read back, and no DRC or LVS was run
+on the handed-over GDS files, whose layouts sign-off judged in run R22.
+
+3 Pins
 ======
 
-The sides of the block pins are listed below. Each engine channel and mesh
-port stands at the height of the row that serves it.
+The block's pins are listed below by edge. A budget is the delay outside the
+block, counted from the mean clock arrival at the block's port registers. Every
+budget has a minimum of 0 ps, so hold closes without credit from the outside.
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
+loaded with 4 fF.
 
-+-------+--------------------------------------------------------------------+
-| edge  | ports                                                              |
-+=======+====================================================================+
-| west  | ``engN_*`` at the height of row N div 2, ``dsp_*``                 |
-+-------+--------------------------------------------------------------------+
-| east  | ``mshP_*`` at the height of row P                                  |
-+-------+--------------------------------------------------------------------+
-| north | ``ahb_*``, ``fab_irq``, ``fab_clk``, ``fab_rst_n``, above the      |
-|       | north end of the crossbar strip                                    |
-+-------+--------------------------------------------------------------------+
-| south | ``clk`` and ``rst_n`` at the centre, ``test_mode``, ``scan_en``,   |
-|       | ``scan_in[32:0]``, ``scan_out[32:0]``                              |
-+-------+--------------------------------------------------------------------+
++-------+----------------------------------------+-------------+----------+----------+
+| edge  | ports                                  | clock       | in (ps)  | out (ps) |
++=======+========================================+=============+==========+==========+
+| west  | ``engN_tvalid``, ``tdata``, ``tkeep``, | ``clk``     | 310      | 310      |
+|       | ``tid``, ``tlast``, ``engN_tready``,   |             |          |          |
+|       | at the height of row N div 2           |             |          |          |
++-------+----------------------------------------+-------------+----------+----------+
+| west  | ``dsp_valid``, ``dsp_data``,           | ``clk``     | 310      | 310      |
+|       | ``dsp_ready``, between rows 1 and 2    |             |          |          |
++-------+----------------------------------------+-------------+----------+----------+
+| east  | ``mshP_*`` at the height of row P      | ``clk``     | 345      | 345      |
++-------+----------------------------------------+-------------+----------+----------+
+| north | ``ahb_*``, ``fab_irq``, over the east  | ``fab_clk`` | 625      | 625      |
+|       | end of the block                       |             |          |          |
++-------+----------------------------------------+-------------+----------+----------+
+| north | ``fab_rst_n``                          | ``fab_clk`` | 625      | --       |
++-------+----------------------------------------+-------------+----------+----------+
+| north | ``fab_clk``                            | --          | --       | --       |
++-------+----------------------------------------+-------------+----------+----------+
+| south | ``clk`` at the centre, ``rst_n``,      | --          | --       | --       |
+|       | ``test_mode`` and ``scan_en`` beside   |             |          |          |
+|       | it                                     |             |          |          |
++-------+----------------------------------------+-------------+----------+----------+
+| south | ``scan_in[31:0]``, ``scan_out[31:0]``  | ``clk``     | 344.83   | 344.83   |
++-------+----------------------------------------+-------------+----------+----------+
+| south | ``scan_in[32]``, ``scan_out[32]``      | ``fab_clk`` | 625      | 625      |
++-------+----------------------------------------+-------------+----------+----------+
 
-A partition takes its own inputs on the upper half of its west edge and sends
-its own outputs from the lower half of its east edge. The feedthrough enters
-the lower half of the west edge and leaves the upper half of the east edge. The
-clock, reset, configuration bus and scan ports are on its south edge, with
-``clk`` at the centre.
+Each engine channel meets a two-beat register slice in the west strip beside
+its pins (Otley-RSR specification, section 3.5). The slice registers
+``tvalid``, ``tdata``, ``tkeep``, ``tid`` and ``tlast`` at the pins and drives
+``engN_tready`` from a register, so the hold delay of these pins lies in front
+of the slice registers. ``dsp_ready`` is registered as well, and no path runs
+from an input pin to an output pin.
 
-5 Wiring between the columns
-============================
+The scan ports take half the period of their clock in ``func`` and 5 ns in
+``shift``. ``rst_n`` has no input delay, because it enters the reset
+synchronizer as data. Its wire to the first stage is bounded to one main clock
+period, and it has no hold relation. The partition's own boundary budgets,
+which apply where its views are read, are derived in the Otley-RSR
+specification, section 9.5.
 
-Each row r joins the partition of channel 2r in column A and that of channel
-2r+1 in column B. All connections between them are straight horizontal wires
-across the channel, from a pin on one edge to the pin at the same height on the
-other. The connections of one row are listed below. The bit order of the
-feedthrough is given in the Otley-RSR interface specification, section 9.
-
-+----------------------------------------+-------------------------------------------+
-| from                                   | to                                        |
-+========================================+===========================================+
-| engine slice 2r, dispatcher queue 2r   | own inputs of column A                    |
-+----------------------------------------+-------------------------------------------+
-| engine slice 2r+1, dispatcher queue    | ``thru_fwd_in`` of column A, whose        |
-| 2r+1                                   | ``thru_fwd_out`` feeds the own inputs of  |
-|                                        | column B                                  |
-+----------------------------------------+-------------------------------------------+
-| ``eng_tready`` and ``job_ready`` of    | ``thru_bwd_in`` of column A, whose        |
-| column B                               | ``thru_bwd_out`` feeds engine slice 2r+1  |
-|                                        | and the dispatcher                        |
-+----------------------------------------+-------------------------------------------+
-| own outputs of column A                | ``thru_fwd_in`` of column B, whose        |
-|                                        | ``thru_fwd_out`` feeds crossbar lane 2r   |
-+----------------------------------------+-------------------------------------------+
-| own outputs of column B                | crossbar lane 2r+1                        |
-+----------------------------------------+-------------------------------------------+
-| lane credits of crossbar lane 2r       | ``thru_bwd_in`` of column B, whose        |
-|                                        | ``thru_bwd_out`` feeds the credit inputs  |
-|                                        | of column A                               |
-+----------------------------------------+-------------------------------------------+
-| lane credits of crossbar lane 2r+1     | credit inputs of column B                 |
-+----------------------------------------+-------------------------------------------+
-
-Bits 379 to 364 of ``thru_fwd_in`` in column A are tied to zero. The
-configuration bus, the synchronized reset, the clock and the scan chains reach
-each partition through the channel below its row.
-
-6 Power
-=======
-
-The block estimates 0.47 to 0.56 W at the slow corner, about 2.0 to 2.3 W/mm2,
-as the Otley-RSR specification, section 11, derives. Its static IR drop limit of
-3% per rail is measured from the bumps and is shared as 0.6% in the partitions
-and 2.4% at the top. The SoC's own drop up to the bumps comes on top of it.
-
-The 2.4% at the top assumes a bump plan in which the bumps of each rail stand
-40 um apart over the block. The top feeds each rail along the M9 strap segment
-under each of its bumps, so the bumps of a rail must stand over M9 straps of
-that rail. A wider bump pitch, or bumps off the straps, voids the IR figure of
-the block.
-
-7 Clocks and resets
+4 Clocks and resets
 ===================
 
-The block needs the clocks and resets below from the SoC.
+4.1 Clocks
+----------
 
-+----------------------------+----------------------------------------------------------+
-| signal                     | requirement                                              |
-+============================+==========================================================+
-| ``clk``                    | 1.45 GHz, 100 MHz in scan shift, running while any reset |
-|                            | is asserted                                              |
-+----------------------------+----------------------------------------------------------+
-| ``fab_clk``                | 800 MHz, asynchronous to ``clk``, 100 MHz in scan shift, |
-|                            | running while any reset is asserted                      |
-+----------------------------+----------------------------------------------------------+
-| ``rst_n``                  | asynchronous to ``clk``, asserted and released at any    |
-|                            | time, low for at least two cycles of ``clk``             |
-+----------------------------+----------------------------------------------------------+
-| ``fab_rst_n``              | asserted at any time and released synchronously to       |
-|                            | ``fab_clk``                                              |
-+----------------------------+----------------------------------------------------------+
-| ``test_mode``, ``scan_en`` | 0 in functional use                                      |
-+----------------------------+----------------------------------------------------------+
+The block takes the two clocks below, which are asynchronous to each other.
+Both must run while any reset is asserted.
 
-``rst_n`` passes through a synchronizer that takes both of its edges as data.
-A low pulse must therefore last long enough to be sampled, and its effect
-appears a few cycles later, as the Otley-RSR interface specification, section
-8, states. ``fab_rst_n`` is used without a synchronizer, because the AHB
-subordinate must take an address phase in the first cycle after release. The
-SoC must therefore time its release like any other ``fab_clk`` input. The
-port budgets count from the mean clock arrival at the port registers, which the
-Liberty view of the block includes.
+=============  ===========  ===========  ================  =========================
+clock          ``func``     ``shift``    uncertainty       tree
+=============  ===========  ===========  ================  =========================
+``clk``        689.66 ps    10 ns        20 ps setup,      trunks on M6 and M7,
+                                         8 ps hold         balanced with the
+                                                           partitions' registers
+``fab_clk``    1,250 ps     10 ns        20 ps setup,      serves the registers
+                                         8 ps hold         unit alone
+=============  ===========  ===========  ================  =========================
 
-8 Obligations of the neighbours
-===============================
+The SoC tree balances to the insertion delay that the block's timing view gives
+its clock pins (``max_clock_tree_path``). Sign-off's clocks check of run R22
+gave a latency of 567.6 ps for ``clk``.
 
-8.1 Mesh
---------
+4.2 Resets
+----------
 
-The mesh must keep the rules below on each port.
+Each reset acts on its own domain only, and no port accepts a transfer while
+the logic behind it is in reset. The effect of each reset asserted alone, and
+what the block does in the cycles after its release, are listed below.
 
-- It grants credits only while ``mshP_link_up`` is high.
-- It keeps at most 31 credits outstanding per lane.
-- When ``link_up`` falls it takes back every credit and drops each transaction
-  that has not sent both DAT flits.
-- It accepts DAT flits of other transactions between the two DAT flits of one
-  transaction.
++--------------------+-----------------------------------------+-----------------------------------------+
+| event              | main domain (``clk``)                   | fabric domain (``fab_clk``)             |
++====================+=========================================+=========================================+
+| ``rst_n`` low      | within 6 cycles every channel, slice,   | once the reset acts, every access to a  |
+|                    | the crossbar and the main-domain        | main-domain register, in flight or new, |
+|                    | registers are cleared. ``engN_tready``, | ends with an AHB ERROR response, and    |
+|                    | ``dsp_ready``, the mesh valids and      | ``STATUS[0]`` reads 1                   |
+|                    | ``link_up`` are 0 and the credits are 0 |                                         |
++--------------------+-----------------------------------------+-----------------------------------------+
+| ``rst_n`` rises    | ``link_up`` rises within 10 cycles, and | main-domain accesses end with ERROR     |
+|                    | ``engN_tready`` and ``dsp_ready``       | until the main domain is seen out of    |
+|                    | within 16                               | reset, about 2 ``clk`` and 3            |
+|                    |                                         | ``fab_clk`` cycles after the release    |
++--------------------+-----------------------------------------+-----------------------------------------+
+| ``fab_rst_n`` low  | traffic goes on, status bits stay set,  | the AHB subordinate and ``fab_irq`` are |
+|                    | and a register access in flight is      | cleared, and ``hreadyout`` is 1         |
+|                    | applied whole or not at all             |                                         |
++--------------------+-----------------------------------------+-----------------------------------------+
+| ``fab_rst_n``      | --                                      | an address phase in the first cycle     |
+| rises              |                                         | after the release is taken              |
++--------------------+-----------------------------------------+-----------------------------------------+
 
-The link is described in the Otley-RSR interface specification, section 6.
+``rst_n`` is asynchronous to ``clk`` and must stay low for at least 4 cycles of
+``clk``. It passes a synchronizer that takes both edges as data, so every
+main-domain flip-flop enters and leaves reset on the same edge. ``fab_rst_n``
+may be asserted at any time but must be released synchronously to ``fab_clk``,
+because the AHB subordinate uses it without a synchronizer. At power-up both
+resets must be asserted together for at least 3 ``fab_clk`` cycles.
 
-8.2 Dispatcher and engine clusters
-----------------------------------
+4.3 Mesh link state
+-------------------
 
-The dispatcher and the engine clusters must keep the rules below.
+``mshP_link_up`` tells the mesh that port P is out of reset. It is 0 while the
+main domain is in reset and rises 4 cycles after the crossbar leaves reset.
+The mesh must grant credits only while ``link_up`` is 1, and at most 31 per
+lane. A credit pulse in a cycle in which ``link_up`` is 1 at the pins is
+counted, and one while it is 0 is ignored. When ``link_up`` falls, the mesh
+takes back every credit and drops each transaction that has not sent both of
+its DAT flits.
 
-- Each job is opened on ``dsp_`` no later than its first beat on the engine
-  channel. A later open makes the beat wait and can get the job discarded.
-- At most 32 jobs are outstanding in each channel queue, from their open until
-  their record is written.
-- The jobs of a channel queue carry consecutive sequence numbers, modulo 256,
-  starting at 0 after each ``rst_n``. A missing number stops the queue.
-- At most ``STREAM_CONTEXTS`` jobs are in progress on each engine channel at
-  once. The value is read from ``CH_ID``.
-- A tag is opened again only after the last beat of its previous job, because
-  a held open also holds all later opens of the channel.
-- Bits 95 to 68 of ``dsp_data`` are driven to zero.
+5 Long-life set-up
+==================
 
-8.3 Software
-------------
+The block is closed for a ten-year life. Its set-up tightens the kit's corners
+by the derates and limits below, which ``scripts/longlife.tcl`` generates from
+the installed kit and which never loosen what the kit gives.
 
-Software must keep the rules below.
+===============================  ======  ====================
+object                           early   late
+===============================  ======  ====================
+standard cells                   0.95    1.05 x 1.06 = 1.113
+nets                             0.95    1.05
+SRAMs (typical view only)        0.90    1.10 x 1.06 = 1.166
+transition, data nets                    60 ps
+transition, clock nets                   40 ps
+===============================  ======  ====================
 
-- It sets up the ring of each queue (``Q_BASE``, ``Q_SIZE``, ``Q_HEAD``) before
-  the first job of that queue is opened, and again after each ``rst_n``, which
-  clears the main-domain registers.
-- It writes ``PORT_MAP0`` to 3 before it opens jobs for the cores that they
-  map.
-- It moves ``Q_HEAD`` forward over the entries that it has read, never past
-  ``Q_TAIL``.
-- It never writes ``Q_BASE`` or ``Q_SIZE`` while records of that queue are
-  outstanding.
+The set-up is handed over in ``longlife/``: ``longlife.sdc`` holds the derates
+and limits, ``corners.tcl`` and ``corners.mk`` list the kit's Liberty files of
+each corner, and ``kit.txt`` reports the kit's views that were read. It is
+applied as follows.
 
-The rings and registers are described in the Otley-RSR interface
-specification, section 7.
+- The hand-off SDC files already hold the derates and limits, and are read as
+  they are, with the Liberty files of the corner.
+- The timing views hold the corner's delays without derates, because the
+  timing model leaves derates out. A session that reads them must derate the
+  block's instance as a cell (0.95 early and 1.113 late), as the top's own
+  flow does with the partition's views.
+- Flat timing from the netlists and SPEF reads the top's SDC and then
+  ``longlife.sdc``, because the top's SDC holds no SRAM derate (the SRAMs lie
+  inside the partitions). A chip-level session must give the same derates to
+  every cell and net inside the block.
+
+6 Power and bumps
+=================
+
+The block's power and static IR drop are listed below, with the estimates of
+the Otley-RSR specification, section 11, and sign-off's figures of run R22.
+
+========================================  ===================  ======================
+figure                                    limit or estimate    run R22
+========================================  ===================  ======================
+power, block                              0.47 to 0.56 W       817.6 mW
+power, in the eight partitions             --                  745.2 mW
+power, one partition alone                56 to 66 mW          93.1 mW
+IR drop, partition                        0.6%                 0.55% (3.8 mV)
+IR drop, top                              2.4%                 2.99% (20.9 mV)
+IR drop, sum of the levels                3%                   3.53%
+========================================  ===================  ======================
+
+The limit of 3% per rail is shared between the levels, because their drops
+add: 0.6% inside a partition and 2.4% at the top. The SoC's own drop up to the
+bumps comes on top of it.
+
+The top's share assumes a bump plan in which the bumps of each rail stand
+40 um apart over the whole block, each over an M9 strap of its rail. The M9
+straps run north to south, 1.6 um wide, with ``VDD`` and ``VSS`` alternating
+every 5.4 um. The top's share was planned with each rail fed along the strap
+segments under its bumps. A wider bump pitch, or bumps off the straps, voids the
+IR figure of the block. Sign-off of run R22 fed the 73 M9 straps of each rail
+along their whole length, and a drop fed from the bump plan itself has not
+been computed.
+
+7 Scan and test modes
+=====================
+
+The block has the two modes below. The views and constraints cover these two
+modes only, so capture (``test_mode`` 1, ``scan_en`` 0) is not timed.
+
+==========  =============  ===========  ==========================================
+mode        ``test_mode``  ``scan_en``  clocks and resets
+==========  =============  ===========  ==========================================
+``func``    0              0            ``clk`` 1.45 GHz, ``fab_clk`` 800 MHz
+``shift``   1              1            both at 100 MHz, the synchronized resets
+                                        held inactive and every clock gate open
+==========  =============  ===========  ==========================================
+
+The block has 33 scan chains. Chain k, for k from 0 to 31, runs through a
+segment of top flip-flops and then through chain k mod 4 of partition k div 4
+(``u_chan0`` closes chains 0 to 3). Chain 32 holds the flip-flops on
+``fab_clk``. A lockup latch (``DLLx1``) stands where each chain enters a
+partition. The scan flip-flop ``SDFHx1`` has only an inverted output, so a
+chain of n flip-flops returns its input inverted when n is odd. In the final
+netlists of runs R20 and R21 the partition's four chains held 6,317 to 6,318
+flip-flops and the top's chains 98 to 7,799. The engine slices have added
+flip-flops since, and the hand-off netlists give the chains of the build. No
+test patterns are handed over.
+
+8 Open items
+============
+
+The block is not signed off. The items below are open at the hand-off, each
+as ``signoff/pending`` lists it, with its figure and the run that gave it.
+
++------------------------------+-----------------------------------------------------+------------+
+| item                         | figure                                              | run        |
++==============================+=====================================================+============+
+| ``rsr_channel:slack``        | feedthrough bound -58.8 ps slow, -24.9 ps typical,  | R20, R22   |
+|                              | -6.4 ps fast; input setup -54.5 ps; hold -1.7 ps on |            |
+|                              | 2 scan inputs                                       |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``rsr_channel:electrical``   | 1,346 pins over the 60 ps transition limit at the   | R20, R22   |
+|                              | slow corner, worst 140 ps                           |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``otley_rsr:slack``          | setup -234.5 ps slow, -69.9 ps typical, -4.2 ps     | R21, R22   |
+|                              | fast; ``scan_out`` -45.3 ps; minimum period -45.1   |            |
+|                              | ps at the partitions' clock pins; hold +5.2 ps      |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``otley_rsr:electrical``     | 3,417 pins over the 60 ps transition limit at the   | R21, R22   |
+|                              | slow corner, worst 360 ps                           |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``otley_rsr:levels``         | the partition's sign-off is open, so the top's      | R22        |
+|                              | levels check cannot pass                            |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``otley_rsr:drc``            | 3,898 markers of M6.W.2 at the core grid's via      | R22        |
+|                              | stacks from M5 to M8                                |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``otley_rsr:ir``             | 2.99% (20.9 mV) against 2.4%, inside ``u_chan0``    | R22        |
++------------------------------+-----------------------------------------------------+------------+
+| ``skew-otley_rsr``           | about 135 ps over flip-flops and 168 ps with the    | R22        |
+|                              | lockup latches, against 120 ps                      |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``trunk-layers-rsr_channel`` | 0.2 um on M2, 2.0 um on M3 and 5.2 um on M4         | R20        |
++------------------------------+-----------------------------------------------------+------------+
+| ``trunk-layers-otley_rsr``   | 2.3 um on M4 and 0.2 um on M5                       | R21        |
++------------------------------+-----------------------------------------------------+------------+
+| ``flat-slow-func-setup``     | -267.0 ps, TNS -744.2 ns                            | R22        |
++------------------------------+-----------------------------------------------------+------------+
+| ``flat-slow-func-hold``,     | -5.6 ps on the mesh flit outputs                    | R22        |
+| ``flat-slow-shift-hold``     |                                                     |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``flat-fast-func-setup``     | -29.1 ps, TNS -1.42 ns                              | R22        |
++------------------------------+-----------------------------------------------------+------------+
+| ``flat-fast-func-hold``,     | -17.2 ps on the mesh flit outputs                   | R22        |
+| ``flat-fast-shift-hold``     |                                                     |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``route-slack-rsr_channel``  | -61.3 ps, TNS -15.6 ns in the flow; hold -0.3 ps    | R20        |
++------------------------------+-----------------------------------------------------+------------+
+| ``route-slack-otley_rsr``    | -227.0 ps in the flow; hold -0.1 ps                 | R21        |
++------------------------------+-----------------------------------------------------+------------+
+| ``accept-short-jobs``        | 643 beats per 1,000 cycles for one-beat jobs alone  | R23        |
+|                              | on a port, 484 to 526 two channels to a port,       |            |
+|                              | against 990                                         |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels  | --         |
+|                              | on one port                                         |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``review-DR-28``             | completion records parked in staging slots, not in  | --         |
+|                              | the reorder table                                   |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``size-estimate``            | 86,236 cells in the partition against 37,000;       | R21, R22   |
+|                              | about 1.46 million placed in the block against      |            |
+|                              | 325,000                                             |            |
++------------------------------+-----------------------------------------------------+------------+
+| ``ci-time``                  | 34 minutes against the aim of about 30              | CI, R22    |
++------------------------------+-----------------------------------------------------+------------+
+
+Three further points concern the hand-off itself. The timing views carry no
+derates (section 5), the slow and fast SPEF of a level are one extraction, and
+the SRAM cells of the GDS are empty (section 2.1).
