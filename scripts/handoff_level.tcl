@@ -63,22 +63,34 @@ read_spef -corner fast $spef_fast
 # Mode constraints
 # ----------------------------------------------------------------------------
 
+# With both corners loaded the writer names the slow library in every
+# driving cell, which a session of the fast corner alone cannot read, so the
+# library is taken out again as the constraints give it.
+proc write_mode_sdc {path} {
+    write_sdc $path
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+    return $text
+}
+
 # Both corners are loaded, as in the flow, so the port budgets count from
 # the register nearest the mean clock arrival at both.
-read_mode_constraints func
-write_sdc [file join $out ${design}_func.sdc]
 read_mode_constraints shift
-write_sdc [file join $out ${design}_shift.sdc]
+write_mode_sdc [file join $out ${design}_shift.sdc]
+read_mode_constraints func
+set text [write_mode_sdc [file join $out ${design}_func.sdc]]
 
 # The timing views are written from the functional constraints without the
 # input drivers, because a driver on the clock port would be counted into
 # every arc of the view.
-set channel [open [file join $out ${design}_func.sdc] r]
-set lines [split [read $channel] \n]
-close $channel
+set lines [split $text \n]
 set kept [lsearch -all -inline -not -regexp $lines {^set_driving_cell }]
-set dropped [expr {[llength $lines] - [llength $kept]}]
 set channel [open [file join $work ${design}_views.sdc] w]
 puts -nonewline $channel [join $kept \n]
 close $channel
-puts "handoff: $dropped driving cell lines left out of ${design}_views.sdc"
+puts "handoff: [expr {[llength $lines] - [llength $kept]}] driving cell lines left out of ${design}_views.sdc"
