@@ -97,7 +97,8 @@ reads are not handed over.
 
 The SDC files are written from the final database with both corners loaded,
 as the flow reads them. They hold the clocks, budgets, exceptions, derates and
-transition limits as plain commands. Port delays refer to the register nearest
+transition limits as plain commands, and their driving cells name no library,
+so a session of either corner reads them. Port delays refer to the register nearest
 the mean clock arrival (``-reference_pin``), so that every budget counts from
 that mean.
 
@@ -125,18 +126,28 @@ off its layers stops the hand-off unless ``signoff/pending`` lists its key
 ----------------
 
 ``make handoff`` was run with 4 threads on the final layouts of run R22, from
-commit 1312de8. The clock trunk report script was not yet in the repository,
-and the run named a copy of it through ``CLOCK_TRUNK_REPORT``. It took 1 minute 20 seconds and wrote 26 views of 1,965,837,505
-bytes in all, with a manifest of 5,229 bytes, and the folder check passed. Both
-trunk reports failed and are listed (section 8): 10.04 um of the partition's
-trunk lies off M5 and M6 beyond the via landings, in 54 of 1,072 nets, and
-21.55 um of the top's off M6 and M7, in 17 of 775 nets.
+commit 77f593d into an empty folder. The clock trunk report script was not yet
+in the repository, and the run named a copy of it through
+``CLOCK_TRUNK_REPORT``. It took 1 minute 34 seconds and wrote 26 views of
+1,965,518,939 bytes in all, with a manifest of 5,229 bytes, and the folder check
+passed. A second call found every view up to date and ran the check alone, in
+3 seconds. Both trunk reports failed and are listed (section 8): 10.04 um of
+the partition's trunk lies off M5 and M6 beyond the via landings, in 54 of
+1,072 nets, and 21.55 um of the top's off M6 and M7, in 17 of 775 nets.
 
-A session of the layout tool then read both abstracts, both slow timing views,
-and the top's netlist, slow SPEF and functional SDC without error, and gave a
-worst setup slack of -232.5 ps at the slow corner, where sign-off of run R22
-reads -234.5 ps. The fast views were not read back, and no DRC or LVS was run
-on the handed-over GDS files, whose layouts sign-off judged in run R22.
+Two sessions of the layout tool then read both abstracts, the timing views of
+one corner each, and the top's netlist, SPEF and functional SDC without error.
+The worst slacks below compare them with sign-off of run R22.
+
+======  ===============  ===============  ================  ================
+corner  setup, views     setup, sign-off  hold, views       hold, sign-off
+======  ===============  ===============  ================  ================
+slow    -232.5 ps        -234.5 ps        +22.8 ps          --
+fast    -3.5 ps          -4.2 ps          +2.7 ps           +5.2 ps
+======  ===============  ===============  ================  ================
+
+No DRC or LVS was run on the handed-over GDS files, whose layouts sign-off
+judged in run R22.
 
 3 Pins
 ======
