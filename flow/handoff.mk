@@ -62,7 +62,8 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(LAYOUT_ROOT)/$(1)/final.gds
 
 # The report's FAIL passes only while signoff/pending lists its key, as the
 # other misses of a routed database do.
-$(HANDOFF_DIR)/$(1)/$(1)_clock_trunk.rpt: $$($(1)_LAYOUT)/5_finish.odb $(wildcard $(CLOCK_TRUNK_REPORT)) signoff/pending
+$(HANDOFF_DIR)/$(1)/$(1)_clock_trunk.rpt: $$($(1)_LAYOUT)/5_finish.odb flow/$(1)/setup.tcl signoff/pending \
+        $(wildcard $(CLOCK_TRUNK_REPORT) $(dir $(CLOCK_TRUNK_REPORT))clock_trunk.tcl)
 	@test -f $(CLOCK_TRUNK_REPORT) || { echo "FAIL no clock trunk report: $(CLOCK_TRUNK_REPORT) is missing"; exit 1; }
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	@rm -f $(HANDOFF_WORK)/$(1)/trunk.rpt
@@ -123,7 +124,11 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py write $(HANDOFF_DIR) $(HANDOFF_WORK)/made \
 	    '$(HANDOFF_COMMIT)' '$(RUN)' $(HANDOFF_VIEWS)
 
+# CI builds the top on the partition's placement views, which are never
+# handed over.
 handoff: $(HANDOFF_DIR)/manifest.txt
+	@test "$(rsr_channel_VIEWS_FROM)" = 5_finish \
+	    || { echo "FAIL the partition's views come from $(rsr_channel_VIEWS_FROM), not from its final database"; exit 1; }
 	python3 scripts/handoff_manifest.py check $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 .PHONY: handoff
