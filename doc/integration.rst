@@ -320,7 +320,7 @@ IR drop, top                              2.4%                 2.99% (20.9 mV)
 IR drop, sum of the levels                3%                   3.53%
 ========================================  ===================  ======================
 
-The limit of 3% per rail is shared between the levels, because their drops
+The limit of 3% per rail is split between the levels, because their drops
 add: 0.6% inside a partition and 2.4% at the top. The SoC's own drop up to the
 bumps comes on top of it.
 
