@@ -414,6 +414,10 @@ as ``signoff/pending`` lists it, with its figure and the run that gave it.
 |                              | on a port, 484 to 526 two channels to a port,       |            |
 |                              | against 990                                         |            |
 +------------------------------+-----------------------------------------------------+------------+
+| ``rsr_channel:mutants``      | the check cannot run, because the workload run      | R23        |
+|                              | fails on the unmutated RTL (643 beats per 1,000     |            |
+|                              | cycles); before the merge it caught 25 of 30        |            |
++------------------------------+-----------------------------------------------------+------------+
 | ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels  | --         |
 |                              | on one port                                         |            |
 +------------------------------+-----------------------------------------------------+------------+
