@@ -126,9 +126,9 @@ off its layers stops the hand-off unless ``signoff/pending`` lists its key
 ----------------
 
 ``make handoff`` was run with 4 threads on the final layouts of run R22, from
-commit 08838d9 into an empty folder. The clock trunk report script was not yet
+commit 74e9f93 into an empty folder. The clock trunk report script was not yet
 in the repository, and the run named a copy of it through
-``CLOCK_TRUNK_REPORT``. It took 1 minute 38 seconds and wrote 26 views of
+``CLOCK_TRUNK_REPORT``. It took 1 minute 17 seconds and wrote 26 views of
 1,965,518,939 bytes in all, with a manifest of 5,229 bytes, and the folder check
 passed. A second call found every view up to date and ran the check alone, in
 3 seconds. Both trunk reports failed and are listed (section 8): 10.04 um of
