@@ -313,7 +313,7 @@ the Otley-RSR specification, section 11, and sign-off's figures of run R22.
 figure                                    limit or estimate    run R22
 ========================================  ===================  ======================
 power, block                              0.47 to 0.56 W       817.6 mW
-power, in the eight partitions             --                  745.2 mW
+power, in the eight partitions            --                   745.2 mW
 power, one partition alone                56 to 66 mW          93.1 mW
 IR drop, partition                        0.6%                 0.55% (3.8 mV)
 IR drop, top                              2.4%                 2.99% (20.9 mV)
@@ -325,11 +325,10 @@ add: 0.6% inside a partition and 2.4% at the top. The SoC's own drop up to the
 bumps comes on top of it.
 
 The top's share assumes a bump plan in which the bumps of each rail stand
-40 um apart over the whole block, each over an M9 strap of its rail. The M9
-straps run north to south, 1.6 um wide, with ``VDD`` and ``VSS`` alternating
-every 5.4 um. The top's share was planned with each rail fed along the strap
-segments under its bumps. A wider bump pitch, or bumps off the straps, voids the
-IR figure of the block. Sign-off of run R22 fed the 73 M9 straps of each rail
+40 um apart over the whole block, each over an M9 strap of its rail, and each
+rail is fed along the strap segments under its bumps. The M9 straps run north
+to south, 1.6 um wide, with ``VDD`` and ``VSS`` alternating every 5.4 um. A
+wider bump pitch, or bumps off the straps, voids the IR figure of the block. Sign-off of run R22 fed the 73 M9 straps of each rail
 along their whole length, and a drop fed from the bump plan itself has not
 been computed.
 
