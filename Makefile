@@ -167,7 +167,7 @@ signoff: longlife rsr_channel-gds otley_rsr-gds
 # runs in the top's stream, which is the shorter once the partition routes.
 CI_FIRST     := longlife
 CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
-                otley_rsr-reset-state reset-state-case rsr_channel-mutants otley_rsr-mutants
+                otley_rsr-reset-state reset-state-case handoff-check-case rsr_channel-mutants otley_rsr-mutants
 CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views \
                 rsr_channel-scan-netlist
 CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-cts rsr_channel-route \
