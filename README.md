@@ -88,6 +88,7 @@ documents, run records and signoff/pending rows changed. The top's mutants check
 | `LEVEL-scan-shift`, `scan-shift-case` | a scan shift through every chain of each placed netlist, and its failure on a cut and an inverted chain |
 | `LEVEL-design-report`, `design-report-case` | utilization, SLVT share, outline, channels, and skew and trunk layers where there is a tree, and the report's failure on a broken layout |
 | `trunk-report-case` | the clock trunk report's failure on a routed partition with 10 um of one trunk net moved to M3 |
+| `handoff-check-case` | the hand-off folder check's failure on a missing view, a wrong checksum and a stray file |
 | `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
 
 The route check fails on a router DRC marker or a negative slack unless
@@ -115,7 +116,9 @@ skew across the block over every register, the lockup latches and each
 partition's registers included. A partition register counts at its
 partition's pin arrival plus its own arrival after the pin, which the
 partition's report writes from its routed database. Both levels' routed
-stages are timed with the flow's extraction, read back through a SPEF. `make model` runs the protocol models, and
+stages are timed with the flow's extraction, read back through a SPEF. `make handoff` writes the hand-off views of both levels from their final
+databases into build/handoff/ with a manifest of checksums, and checks the
+folder against it (Otley-RSR integration notes, section 2). `make model` runs the protocol models, and
 `make LEVEL-picture` and `LEVEL-picture-route` the placed and routed
 pictures. The build folder is
 `build/`. Synthesis, every layout stage, the partition's views and the GDS
