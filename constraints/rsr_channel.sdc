@@ -91,9 +91,15 @@ set cfg_outputs [get_ports {cfg_ack cfg_rdata cfg_irq}]
 # boundary path itself. No budget below holds that term.
 
 # engine channel and job opens, from the slice and dispatcher registers
-# through the column A feedthrough
+# through the column A feedthrough. The inputs change 50 ps after the mean
+# arrival at the earliest, which the slice and dispatcher registers give by
+# their clock-to-output and wire, for column B with the feedthrough and
+# where short with hold cells in the west strip. With 0 ps the partition
+# needed 2,748 hold cells at the ingress, which crowded the channel beside
+# the first staging pair until global routing failed (run R27), and the
+# same delay took up to 160 ps of the slow corner's input path (run R19).
 set_input_delay  {*}$outside -max 370 $own_inputs
-set_input_delay  {*}$outside -min 0   $own_inputs
+set_input_delay  {*}$outside -min 50  $own_inputs
 set_output_delay {*}$outside -max 440 $own_ready
 set_output_delay {*}$outside -min 0   $own_ready
 

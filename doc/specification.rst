@@ -926,10 +926,16 @@ is registered again in the crossbar strip at the row that it serves, in both
 directions, because the path from ``rsr_regs`` to the farthest partition is
 about 800 um.
 
-Every partition budget has a minimum delay of 0 ps, so the partition closes
-hold without credit from the top. The top's own ports keep the budgets of
-section 9.4, and the hold delay of the west inputs sits in the west strip in
-front of the slice registers, beside the pins.
+Every partition budget has a minimum delay of 0 ps but one: the own inputs
+(``eng_*``, ``job_*``) change 50 ps after the mean clock arrival at the
+earliest. They come from the slice and dispatcher registers, whose
+clock-to-output and wire give most of it, column B's through the column-A
+feedthrough, and the top adds hold cells in the west strip where they fall
+short. With 0 ps the partition needed 2,748 hold cells at the ingress, which
+crowded the channel beside the first staging pair until its global route
+failed (run R27). The top's own ports keep the budgets of section 9.4, and
+the hold delay of the west inputs sits in the west strip in front of the
+slice registers, beside the pins.
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R``. Each output drives the largest
 load that the top's routed nets give its pin over the eight instances, which

@@ -40,7 +40,7 @@ sdc  = ["constraints/rsr_channel_shift.sdc"]
 [[timing.port]]
 name      = "eng_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.370]
+input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.2
@@ -48,7 +48,7 @@ load_ff   = 4.2
 [[timing.port]]
 name      = "job_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.370]
+input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.8
@@ -97,7 +97,7 @@ load_ff   = 2.1
 [[timing.port]]
 name      = "eng_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.370]
+input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.2
@@ -105,7 +105,7 @@ load_ff   = 4.2
 [[timing.port]]
 name      = "job_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.370]
+input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.8

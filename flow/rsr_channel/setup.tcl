@@ -49,7 +49,7 @@ set block_aspect     1.5
 set frame_width      [expr {2 * 2.16 + 8.0 + 10.8 + 90.0}]
 set frame_height     [expr {2 * 2.16 + 2 * 10.8 + 3 * 10.8}]
 set macro_halo       2.0
-set pin_channel      16.0
+set pin_channel      20.0
 set min_strip        14.0
 set west_share       0.55
 set tap_distance     25.0
