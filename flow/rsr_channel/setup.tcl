@@ -49,7 +49,7 @@ set block_aspect     1.5
 set frame_width      [expr {2 * 2.16 + 8.0 + 10.8 + 90.0}]
 set frame_height     [expr {2 * 2.16 + 2 * 10.8 + 3 * 10.8}]
 set macro_halo       2.0
-set pin_channel      20.0
+set pin_channel      24.0
 set min_strip        14.0
 set west_share       0.55
 set tap_distance     25.0
@@ -80,7 +80,7 @@ set sync_first_stage *stage1*
 # ----------------------------------------------------------------------------
 
 set slvt_share       0.25
-set place_density    0.70
+set place_density    0.66
 set area_price       10
 set thru_repeater    BUFx12f_ASAP7_75t_SL
 set thru_step        3.0
