@@ -51,7 +51,7 @@ slow corner with the long-life derates, hold at the fast corner. Latencies
 after routing are the design report's, extracted as the flow extracts.
 
 ===============================================  ===============  ===============
-figure                                           R22              R23
+figure                                           R22              R26
 ===============================================  ===============  ===============
 partition clock pins after the tree (ps)         396.7 to 459.9   322.7 to 324.1
 top flip-flops after the tree (ps)               691.3 to 741.6   550.0 to 691.5

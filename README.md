@@ -181,11 +181,21 @@ most of the transition misses.
 ## Verification
 
 - Both benches are self-checking against a reference model and a scoreboard
-  of the ordering rules, seven runs each. The top's error, open and
-  interleave runs reach all eight channels.
-- Both levels' mutants checks run in CI and in the whole sign-off runs. At
-  commit 603c769 the partition caught 28 of 30 and 18 of 20, and the top
-  27 of 30 and 18 of 20, against bars of 26 and 14.
+  of the ordering rules, with seven runs in the partition and nine at the
+  top. The top's error, open, interleave, acceptance and back-pressure runs
+  reach all eight channels. The header figure is the largest over all
+  eight channels, with and without a corrected job-table bit, and the
+  acceptance figure the least over bursts of one- and two-beat jobs; both
+  are judged as sign-off goals.
+- Both levels' mutants checks run in CI and in the whole sign-off runs.
+  On the present RTL the partition caught 26 of 30 and 19 of 20 and the
+  top 27 of 30 and 18 of 20, against bars of 26 and 14. The partition's
+  survivors are the second staging bank's write-queue forwarding, which no
+  run reaches, its flags' double-error detect, which the error injection
+  cannot reach, the record bodies' bank turn, which only the missed
+  acceptance goal would show, the assembly's record-queue hold, and the
+  offer queue's empty flag, which the 16-slot reserve keeps from falling.
+  They stand as weaknesses of the benches.
 - Coverage runs in CI with each RTL file's figures. At commit 9551592 the
   partition reached 100% of lines and 99.6% of branches and the top 99.5%
   and 99.0%, with no exclusion.
@@ -217,27 +227,44 @@ R22, in about a minute a session. Its misses are in signoff/pending.
   fail. The budgets of the top's ports count there from the mean over
   every register of the block, the partitions' included.
 
-## Sizing parameter
+## Size
 
-`STREAM_CONTEXTS` is 3. The first synthesis of each level at commit 9c84bef
-counted 87,110 cells in the partition and 46,931 at the top. The partition at
-1, 2, 3 and 4 contexts counted 80,827, 83,970, 87,110 and 89,075 cells (run
-R03), so one context costs about 3,000 cells and no setting comes near the
-estimate of 37,000. The value stays at 3, because 1 would save only 7% and
-allow one job at a time on a channel. The partition is 2.3 times the
-estimate, mostly in register tables of 256 entries (the injector's ready
-queue of completed lines, the assembly's CRC and line tables) and in wide
-pipeline registers.
+`STREAM_CONTEXTS` is 3. The first estimates were 37,000 cells a partition
+and 30,000 at the top, about 325,000 for the block. Synthesis of the
+present RTL gives 88,029 cells in the partition and 70,591 at the top,
+774,823 for the block, and the specification takes these as the planned
+size (Otley-RSR specification, section 6.2, with the counts by unit and
+the largest register tables). This is a departure from the estimate: most
+of the cells are register tables of 256 entries in the partition (the
+injector's ready queue of completed lines, the assembly's CRC and line
+tables) and the crossbar's queues and candidate flits at the top, which
+the estimate did not count. No setting of `STREAM_CONTEXTS` comes near it
+(80,827 partition cells at 1, run R03). The outlines follow from the
+measured sizes at 62% utilization and stay within the goals of 39,500 and
+433,000 um2.
 
-## RTL freeze
+## RTL changes after the freeze
 
-The RTL is frozen at commit 38aa6e7, the queue holds of run R14. From
-then on a change under rtl/ needs a reason from a report, a review finding
-or a failing test, given in its commit message. One such change followed:
-commit d253543 judges three queue bounds only once reset has acted, after
-the top's gate-level simulation failed on them (run R20). It is
-simulation-only code, and the synthesized netlists are unchanged. The
-layouts of runs R19 to R21 are of the frozen RTL.
+The RTL was frozen at commit 38aa6e7, and a change under rtl/ needs a
+reason from a report, a review finding or a failing test, given in its
+commit message. Four changes followed:
+
+- commit d253543 judges three queue bounds only once reset has acted,
+  after the top's gate-level simulation failed on them (run R20). It is
+  simulation-only code.
+- commit d647338 adds a register slice on each engine channel in the west
+  strip (review findings DR-29 and DR-30, from run R22's slack report), so
+  that every path into or across a partition starts at a register.
+- commit 56025ca takes the crossbar from four cycles to three (DR-31), so
+  that the header bound keeps 10 cycles with the slice and a corrected
+  job-table bit.
+- commits 68e40e0, e27d3a1 and 665c550 count the parked record bodies in
+  the staging banks' budget, place bodies in both banks and move two
+  entries a cycle into the injector's ready queue (DR-32, run R23).
+
+Each change came with the tests that show its fault: the header figure
+over all eight channels with a corrected bit, the back-pressure and reset
+runs through the slices, and the acceptance bursts of short jobs.
 
 ## Closed and open
 
