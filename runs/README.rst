@@ -122,3 +122,9 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R26 | 9cfc3e0    | ``otley_rsr``  | finished  | -249.5   | -329.4    | -32.1  | 3        | 0   | 420,079 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R27 | 5957b8c    | ``rsr_channel``| ECO and   | -85.5    | -19.6     | +6.1   | 7        | 0   | 39,056 die  |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R27 | 5957b8c    | ``otley_rsr``  | ECO and   | -338.4   | -1,378    | -2.0   | 61       | 0   | 420,079 die |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
