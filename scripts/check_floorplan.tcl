@@ -326,7 +326,12 @@ if {$level eq "rsr_channel"} {
         judge_pins [bits msh${port}_*] east $low $high "mesh port $port at the height of row $port"
     }
     judge_pins [concat [bits ahb_*] [bits fab_*]] north $die_x0 $die_x1 "AHB-Lite and fabric ports"
-    judge_pins [concat [bits clk] [bits rst_n]] south [expr {$centre - 5.0}] [expr {$centre + 5.0}] "clk and rst_n at the south centre"
+    # The clock trunk starts at the foot of the channel between the columns.
+    set column_x [lsort -unique -real [lmap inst $macros {um [[$inst getBBox] xMin]}]]
+    set channel_x0 [expr {[lindex $column_x 0] + [um [[[lindex $macros 0] getMaster] getWidth]]}]
+    set channel_x1 [lindex $column_x end]
+    judge_pins [bits clk] south $channel_x0 $channel_x1 "clk at the foot of the channel between the columns"
+    judge_pins [bits rst_n] south [expr {$centre - 5.0}] [expr {$centre + 5.0}] "rst_n at the south centre"
     judge_pins [concat [bits test_mode] [bits scan_en] [bits scan_in*] [bits scan_out*]] south $die_x0 $die_x1 "test ports"
 }
 

@@ -16,8 +16,11 @@ fabric clock domain.
 
 The block is built for ASAP7 at 1.45 GHz (689.66 ps) and closed for a
 ten-year life at the slow corner. It has two levels: the hardened partition
-`rsr_channel`, placed eight times, and the top `otley_rsr` with the
-dispatcher, the crossbar and the registers.
+`rsr_channel`, placed eight times, and the top `otley_rsr` with the engine
+input slices, the dispatcher, the crossbar and the registers. Neither level
+is signed off: both route without a router marker, but setup misses at
+both levels (by 85.5 ps in the partition and 338.4 ps at the top in run
+R27), and the open items are listed in signoff/pending and below.
 
 | document | content |
 |---|---|
@@ -29,12 +32,12 @@ dispatcher, the crossbar and the registers.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-The top routed in run R21 (commit 15dc662, on the views of the partition
-routed in run R20 at commit cb53419) is shown below, with its two columns
-of four partitions, the west strip on the left and the crossbar strip on
-the right. The partition's routed layout of run R20 is
-doc/images/rsr_channel_route.png, and the placements of runs R10 and R08 are doc/images/otley_rsr_place.png
-and doc/images/rsr_channel_place.png. Fill cells are left out of the routed
+The top routed in run R27 (commit 5957b8c) is shown below, with its two
+columns of four partitions, the west strip with the engine slices on the
+left and the crossbar strip on the right. The partition's routed layout
+of the same run is doc/images/rsr_channel_route.png, and the placements of
+runs R10 and R08 are doc/images/otley_rsr_place.png and
+doc/images/rsr_channel_place.png. Fill cells are left out of the routed
 pictures.
 
 ![otley_rsr routed](doc/images/otley_rsr_route.png)
