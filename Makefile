@@ -163,28 +163,29 @@ signoff: longlife rsr_channel-gds otley_rsr-gds
 # Three streams run side by side after the long-life set-up: the benches
 # and simulations, the partition's layout and checks, and the top's layout,
 # which starts once the partition's views are written. Both levels are
-# routed and their routed databases checked, the top's after its ECO stage. The partition's early sign-off
-# runs in the top's stream, which is the shorter once the partition routes.
+# routed and their routed databases checked, the top's after its ECO stage.
+# The partition's early sign-off ends the partition's stream.
 CI_FIRST     := longlife
 CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
                 otley_rsr-reset-state reset-state-case handoff-check-case rsr_channel-mutants otley_rsr-mutants
-CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-views \
-                rsr_channel-scan-netlist
-CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-cts rsr_channel-route \
+CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-cts \
+                rsr_channel-views rsr_channel-scan-netlist
+CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-route \
                 rsr_channel-check-route check-route-case trunk-report-case rsr_channel-equiv \
                 rsr_channel-equiv-route equiv-route-case \
                 rsr_channel-scan-shift scan-shift-case rsr_channel-design-report design-report-case \
-                rsr_channel-coverage coverage-files-case otley_rsr-coverage
+                rsr_channel-coverage coverage-files-case otley_rsr-coverage rsr_channel-early
 CI_TOP       := otley_rsr-synth otley_rsr-floorplan otley_rsr-place otley_rsr-check \
                 otley_rsr-cts otley_rsr-route otley_rsr-eco otley_rsr-check-route \
-                otley_rsr-equiv otley_rsr-equiv-route otley_rsr-scan-shift otley_rsr-design-report otley_rsr-early \
-                rsr_channel-early
+                otley_rsr-equiv otley_rsr-equiv-route otley_rsr-scan-shift otley_rsr-design-report otley_rsr-early
 
-# CI builds the top on the partition's views from placement, so that the
-# top's stream does not wait for the partition's clock tree and routing,
-# which take about half an hour. The partition's checks read its routed
-# database, because its ECO stage takes about a quarter of an hour more.
-CI_SETTINGS  := rsr_channel_VIEWS_FROM=2_place rsr_channel_ROUTE_STAGE=4_route \
+# CI builds the top on the partition's views from its clock tree stage, so
+# that the top's stream does not wait for the partition's routing. Views
+# from placement gave the partition's clk pin the load of every register,
+# about 5.6 pF, which the top's scripted trunk cannot drive. The
+# partition's checks read its routed database, because its ECO stage takes
+# about a quarter of an hour more.
+CI_SETTINGS  := rsr_channel_VIEWS_FROM=3_cts rsr_channel_ROUTE_STAGE=4_route \
                 rsr_channel_ROUTE_DEF=build/rsr_channel/layout/4_route.def
 
 ci:

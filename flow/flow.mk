@@ -50,7 +50,9 @@ layout_env = LEVEL=$(1) LAYOUT_DIR=$($(1)_LAYOUT) NETLIST=$($(1)_NETLIST) SDC=$(
 # rewritten only when that content changes, so a touched file or a fresh
 # checkout redoes nothing. A stage's inputs include the database of the
 # stage before it, so a stage that is redone with the same result stops
-# there. The finish stage reads the ECO stage's database.
+# there. The finish stage reads the ECO stage's database. The top's stages
+# all read the partition's views, which the floorplan's database does not
+# hold, so every stage hashes them.
 define layout_level
 $(1)_LAYOUT := $(LAYOUT_ROOT)/$(1)/layout
 
@@ -62,7 +64,7 @@ $$($(1)_LAYOUT)/1_floorplan.odb: $$($(1)_LAYOUT)/1_floorplan.inputs.hash
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/floorplan.tcl,$$(@D)/1_floorplan.log)
 
 $$($(1)_LAYOUT)/2_place.inputs.hash: $$($(1)_LAYOUT)/1_floorplan.odb $$($(1)_SDC) $$(FLOW_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/place.tcl FORCE
+        flow/$(1)/setup.tcl flow/$(1)/place.tcl $(2) FORCE
 	$$(call content_hash,$$(LAYOUT_VERSION))
 
 $$($(1)_LAYOUT)/2_place.odb: $$($(1)_LAYOUT)/2_place.inputs.hash
@@ -70,14 +72,14 @@ $$($(1)_LAYOUT)/2_place.odb: $$($(1)_LAYOUT)/2_place.inputs.hash
 	sed -n '/GRT-0096/,/^Total/p' $$(@D)/2_place.log >> $$(@D)/2_place.rpt
 
 $$($(1)_LAYOUT)/3_cts.inputs.hash: $$($(1)_LAYOUT)/2_place.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/cts.tcl $(3) FORCE
+        flow/$(1)/setup.tcl flow/$(1)/cts.tcl $(2) $(3) FORCE
 	$$(call content_hash,$$(LAYOUT_VERSION))
 
 $$($(1)_LAYOUT)/3_cts.odb: $$($(1)_LAYOUT)/3_cts.inputs.hash
 	$$(call layout_env,$(1)) $$(call layout_run,flow/$(1)/cts.tcl,$$(@D)/3_cts.log)
 
 $$($(1)_LAYOUT)/4_route.inputs.hash: $$($(1)_LAYOUT)/3_cts.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/route.tcl $(3) FORCE
+        flow/$(1)/setup.tcl flow/$(1)/route.tcl $(2) $(3) FORCE
 	$$(call content_hash,$$(LAYOUT_VERSION))
 
 $$($(1)_LAYOUT)/4_route.odb: $$($(1)_LAYOUT)/4_route.inputs.hash
@@ -85,7 +87,7 @@ $$($(1)_LAYOUT)/4_route.odb: $$($(1)_LAYOUT)/4_route.inputs.hash
 	sed -n '/GRT-0096/,/^Total/p' $$(@D)/4_route.log >> $$(@D)/4_route.rpt
 
 $$($(1)_LAYOUT)/4_eco.inputs.hash: $$($(1)_LAYOUT)/4_route.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(3) FORCE
+        flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(2) $(3) FORCE
 	$$(call content_hash,$$(LAYOUT_VERSION))
 
 $$($(1)_LAYOUT)/4_eco.odb: $$($(1)_LAYOUT)/4_eco.inputs.hash
@@ -93,7 +95,7 @@ $$($(1)_LAYOUT)/4_eco.odb: $$($(1)_LAYOUT)/4_eco.inputs.hash
 	cat $$(@D)/4_eco.summary.rpt
 
 $$($(1)_LAYOUT)/5_finish.inputs.hash: $$($(1)_LAYOUT)/4_eco.odb $$($(1)_SDC) $$(BACK_INPUTS) \
-        flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(3) FORCE
+        flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(2) $(3) FORCE
 	$$(call content_hash,$$(LAYOUT_VERSION))
 
 $$($(1)_LAYOUT)/5_finish.odb: $$($(1)_LAYOUT)/5_finish.inputs.hash

@@ -25,6 +25,19 @@ if {[file exists $spef]} {
 } else {
     read_constraints
     estimate_parasitics -placement
+
+    # Without routed parasitics the clock stays ideal, and a view without
+    # insertion delay puts the registers at the clock pin, where the top
+    # then balances and budgets against them. The routed tree's insertion
+    # of run R27, early and late in ps, stands in.
+    set placement_insertion {
+        SLOW    {247 297}
+        TYPICAL {193 231}
+        FAST    {164 197}
+    }
+    lassign [dict get $placement_insertion $corner] early late
+    set_clock_latency -min $early [all_clocks]
+    set_clock_latency -max $late  [all_clocks]
 }
 
 if {$corner eq "SLOW"} {
