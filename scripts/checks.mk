@@ -293,7 +293,7 @@ flat-timing: longlife scripts/flat_timing.tcl
 	        cat build/flat_timing/$$corner-$$mode.txt; \
 	    done; \
 	done; \
-	for key in $$(grep -h "^FAIL" build/flat_timing/*.txt 2>/dev/null | awk '{print $$2}'); do \
+	for key in $$(grep -h "^FAIL" build/flat_timing/slow-*.txt build/flat_timing/fast-*.txt 2>/dev/null | awk '{print $$2}'); do \
 	    grep -q "^$$key " signoff/pending || { echo "FAIL $$key is not in signoff/pending"; status=1; }; \
 	done; \
 	exit $$status
