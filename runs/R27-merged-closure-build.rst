@@ -113,7 +113,57 @@ to the partition pins and the top's registers with the partitions'), and
 the scripted trunk reaches the partition pins at about 277 ps and the top
 registers at 456 to 610 ps.
 
-4 What was not run
+4 Sign-off
+==========
+
+The partition's whole sign-off ended as below, with 25 checks passing,
+DRC, LVS, IR (0.59% on VDD), power (94.1 mW), gate-level simulation,
+mutants (26 of 30 and 19 of 20) and coverage among them.
+
+::
+
+    OPEN  slack   setup/func/SS -0.080386 ns, u_staging.u_bank0.u_lower.u_macro/rd_out[93]
+                  to u_staging.u_check0.syndrome_q[11]; 812 of 51840 endpoints miss
+                  output_setup/func/SS -0.013173 ns, thru_fwd_in[50] to thru_fwd_out[50]
+    OPEN  electrical  slew/func/SS: 1483 pins over
+    OPEN  goals   bench_accept_beats_per_kcycle: 635 (at least 990)
+    SIGNOFF OPEN rsr_channel (not signed off): 25 passed; open: slack, electrical, goals
+
+The top's parasitics, slack and electrical checks ran alone (with
+--only). Its goals check, asked for in the same run, could not judge
+figures that only the bench and the layout checks measure, and is not a
+result.
+
+::
+
+    setup/func/SS -0.33662 ns, eng3_tkeep[25] to g_slice[3].u_slice.output_beat[281]; 5716 of 56978
+    output_setup/func/SS -0.079246 ns, flit_q[8] to msh3_req_flit[8]; 730 of 1609
+    min_period/func/SS -0.085533 ns, u_chan0/clk; 8 of 8
+    hold/func/FF -0.006009 ns, eng4_tdata[172] to g_slice[4].u_slice.output_beat[172]; 10
+    slew/func/SS 12674 pins over; worst u_dispatch.g_queue[7]...u_icg_part3/SE 0.443 ns
+
+Flat timing on these outputs gives setup -368.1 ps at the slow corner and
+-32.8 ps at the fast corner, and hold -27.7 ps at the slow corner and
+-52.5 ps at the fast corner on the mesh flit outputs. Its check counted a
+leftover report of its failing case as a miss, and now reads the reports of
+the four corners and modes alone.
+
+5 CI on placement views
+=======================
+
+CI builds the top on partition views that it writes before the partition
+routes. Views from placement gave the partition's clk pin the load of
+every register, about 5.6 pF, which the scripted trunk cannot drive: the
+top's registers spread by 1,629 ps after its clock tree stage, it added
+82,000 hold cells, and its global route failed. An insertion delay written
+into those views did not help, since the load stayed. CI now writes the
+views from the partition's clock tree stage, with the routed tree's
+insertion standing in for the ideal clock, and the top's clock tree then
+spreads by 129 ps. The top's stages also hash the partition's views now,
+since a floorplan redone with new views came out byte-equal and stopped
+the chain before placement.
+
+6 What was not run
 ==================
 
 The top's whole sign-off was not run (3 h 17 min and 41 GB in run R22),

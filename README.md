@@ -136,50 +136,49 @@ partition takes about 25 minutes from synthesis to GDS and the top about
 
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
-hold at the fast corner. The layouts are those of runs R20 (partition,
-commit cb53419) and R21 (top, commit 15dc662, on R20's partition views),
-both of the RTL at commit d253543, which differs from the freeze only in
-simulation-only code; run R22 rebuilt them from commit 8fc574c with the
-same figures. Sign-off's figures come from the whole runs of both levels
-in run R22; the run records in runs/ give the report lines.
+hold at the fast corner. The layouts are those of run R27 (commit 5957b8c,
+the RTL with the engine slices, the three-cycle crossbar and the staging
+bank arbitration); the commits after it change documents, records and
+signoff/pending only, apart from the top's floorplan check (commit
+b443b1f). The partition's figures come from its whole sign-off of run R27
+and the top's from the flow, the design report and sign-off's slack and
+electrical checks of run R27; the top's whole sign-off has not run on this
+layout. The run records in runs/ give the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, placed | 689.66 ps, WNS no worse than about -35 ps at placement | WNS -22.7 ps, TNS -0.35 ns (R14) | -67.8 ps on the routed partition's views (R21) | open at the top |
-| main clock, routed | WNS 0 at every corner in sign-off | setup -54.5 ps, feedthrough bound -58.8 ps slow, -24.9 ps typical, -6.4 ps fast; hold -1.7 ps on 2 scan inputs (R22, whole run) | setup -234.5 ps slow, -69.9 ps typical, -4.2 ps fast; minimum period -45.1 ps at the partitions' clock pins; hold +5.2 ps (R22, whole run); -227.0 ps in the flow | open |
-| flat timing | WNS 0 across the hierarchy | -- | setup -267.0 ps slow, -29.1 ps fast; hold -5.6 ps slow, -17.2 ps fast (R22) | open |
-| global-route overflow | 0 | 0 (R20) | 14 (R21), left to detailed routing | open at the top |
-| router DRC | 0 | 0 (R20) | 0 (R21) | met |
-| DRC and LVS | clean | DRC and LVS pass (R22, whole run) | LVS passes; DRC fails on 3,898 markers of M6.W.2 at the grid's M5-to-M8 via stacks, in 848 of 4,240 windows (R22); the stacks are limited to 7 cut rows and the floorplan's width query passes (R24), DRC not run since | open at the top |
-| IR drop | 2.4% static | passes, 0.55% (R22, R24) | sign-off's ir passes with 1.04% on the top's cells, the partitions taken at 0 W in that run; 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R24); 2.99% in R22 | met at the top's cells, partitions by analysis only |
-| clock skew | 60 ps in a partition, 120 ps across the block | 45.5 ps over all sinks in the design report of R22's layout, sign-off's clocks items pass (R22) | 161.2 ps over every register of the block in the design report (R26; 168.4 ps on R22's layout) | open at the top |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 10.04 um off beyond the via landings (trunk report of R22's layout) | 4.01 um off, all on leaf-tree nets at their pins (R26; 21.55 um on R22's layout) | open |
-| clock slew | 40 ps | within the limit in sign-off (R20) | 20.6 ps, sign-off's clocks check passes (R22) | met |
-| transition | 60 ps | 1,346 pins over in sign-off, most on the feedthrough (R22) | 3,417 pins over in sign-off, worst 360 ps (R22) | open |
-| port registers (DR-13) | within 30 ps of their mean | none outside (R20) | none outside in the flow (R21) | met in the flow |
-| SLVT share | at most 25% of cells | 14.2% (R20) | 15.1% (R21) | met |
-| partition utilization | 62% at the floorplan | 62.0% at the floorplan, 78.7% finished | -- | met at the floorplan |
-| outline | 1.5 : 1 | 323.1 x 118.8 um | 793.8 x 529.2 um (1.50) | met |
-| cells, synthesis | estimates 37,000 and 30,000; size bars 111,000 and 90,000 | 86,236 | 56,721 | bars met, estimates missed |
-| finished cells, block | about 325,000 | 161,700 each (R20) | 170,589 (R21); sign-off's all_levels_cells (synthesized logic cells) 734,242 (R22) | missed: about 1.46 million placed |
-| burst acceptance | at least 990 beats per 1,000 cycles | mixed jobs: 1,000 in sign-off's bench (R20) and at seeds 1 to 40 and 200 to 240 (R14); two-beat jobs 1,000 alone and two to a port; jobs of one or two beats 876 to 942 alone and 697 to 783 two to a port; one-beat jobs 643 alone and 484 to 526 two to a port (R23) | -- | met for mixed and two-beat jobs, missed for one-beat jobs |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -80.4 ps on 812 endpoints (staging bank 0 reads into the check), feedthrough bound -13.2 ps on 11 of 802 against 250 ps; hold met (R27, whole run) | setup -336.6 ps slow on 5,716 endpoints (engine pins into the slices), -121.6 ps typical, -24.4 ps fast; mesh outputs -79.2 ps; minimum period -85.5 ps at the partitions' clock pins; hold -6.0 ps on 10 engine pins (R27, sign-off's slack check); -338.4 ps in the flow | open |
+| flat timing | WNS 0 across the hierarchy | -- | setup -368.1 ps slow, -32.8 ps fast; hold -27.7 ps slow, -52.5 ps fast on the mesh flit outputs (R27) | open |
+| global-route overflow | 0 | 7, left to detailed routing (R27) | 61, left to detailed routing (R27) | open |
+| router DRC | 0 | 0 (R27) | 0 (R27) | met |
+| DRC and LVS | clean | DRC and LVS pass (R27, whole run) | LVS passed in R22; DRC failed in R22 on 3,898 M6.W.2 markers, which the grid's width query now rules out (R24, R27); sign-off's DRC not run since | open at the top |
+| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.59% (R27, whole run) | 1.04% on the top's cells in sign-off (R24, the partitions taken at 0 W); 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R24) | met in the partition; the top's share rests on an analysis |
+| clock skew | 60 ps in a partition, 120 ps across the block | 37.5 ps in sign-off, 43.2 ps in the design report (R27) | 167.6 ps over every register of the block in the design report (R27) | open at the top |
+| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | 289.6 ps in sign-off (R27) | partition pins 273.7 to 279.4 ps, top registers 456.5 to 609.6 ps (R27) | missed |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 37.35 um off beyond the via landings (R27) | 0.59 um off (R27) | open |
+| clock slew | 40 ps | 33.2 ps in sign-off (R27) | 20.6 ps in sign-off (R22) | met |
+| transition | 60 ps | 1,483 pins over in sign-off (R27) | 12,674 pins over in sign-off, worst 443 ps on clock gate test enables (R27); 907 in the flow | open |
+| SLVT share | at most 25% of cells | 14.6% (R27) | 22.3% (R27) | met |
+| outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R27) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
+| cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,029 | 70,591 | bars met; a departure from the estimates (see Size) |
+| burst acceptance | at least 990 beats per 1,000 cycles | 635 at the least, on one-beat jobs alone on a port; two-beat and mixed jobs 1,000 (R27, whole run) | 484 at the least, on one-beat jobs two to a port (R27 bench) | missed for jobs of one beat |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
-| header bound | at most 10 cycles | 5 (partition share) | 9 | met |
-| benches | every run passes | 10 of 10 items (R22) | 11 of 11 items (R22) | met |
-| gate-level simulation | every run passes | 14 of 14 (R22) | 14 of 14 (R22) | met |
-| mutants | 26 of 30 and 14 of 20 | passes (R22, whole run) | passes (R22, whole run) | met |
-| coverage | 90% of lines and branches | passes (R22, whole run) | passes (R22, whole run) | met |
-| power | -- | 93.1 mW (R22) | 817.6 mW, 745.2 mW of it in the partitions (R22) | -- |
+| header bound | at most 10 cycles | 5 (partition share) | 10, with a corrected job-table bit; 9 without | met |
+| benches | every run passes | 10 of 10 items (R27, whole run) | 13 of 13 items (bench of commit 105657f) | met |
+| gate-level simulation | every run passes | 14 of 14 (R27, whole run) | 14 of 14 (R22) | met in the partition |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (R27, whole run) | 27 of 30 and 18 of 20 (commit 105657f) | met |
+| coverage | 90% of lines and branches | 100% and 99.6% (R27, whole run) | passes in CI | met |
+| power | -- | 94.1 mW (R27) | 817.6 mW (R22) | -- |
 
-The routed misses share one cause. Port budgets count from the registers'
-mean clock arrival, and with the long-life derates a path from a port
-loses about a sixth of the clock latency: about 50 ps in the partition
-(tree of about 300 ps) and 100 ps at the top (about 615 ps). The top's
-tree is deep because its registers are balanced to the partitions' pins
-plus the 287 ps inside them, and the tree builder pads its branches with
-delay chains (run R20). The feedthrough's bound of 185 ps across the
-partition is missed on the coupled M6 bus, whose repeaters also carry
-most of the transition misses.
+The top's misses have one cause. Port budgets count from the registers'
+mean clock arrival, and with the long-life derates a path between a pin
+and a register loses about 15% of the clock latency, on setup and on hold
+alike. The top's registers are clocked at about 560 ps, so the engine
+pins' paths into the slice registers need about 175 ps of hold delay at
+the fast corner, which costs about 490 ps at the slow corner (run R27).
+The plan's latency (about 180 ps to the partition pins, and the top's
+registers with the partitions') is what the slices need, and the scripted
+trunk reaches the partition pins at about 277 ps.
 
 ## Verification
 
@@ -271,74 +270,65 @@ runs through the slices, and the acceptance bursts of short jobs.
 
 ## Closed and open
 
-This state is that of the README's commit; its figures come from runs R20
-(partition, commit cb53419), R21 (top, commit 15dc662) and R22 (both
-levels rebuilt from commit 8fc574c, whole sign-off of each) and CI at
-commits cb53419, 6e939cb and 8fc574c. Closed: the specification, interface
-specification, ordering rules and design review; the protocol models; the
-full RTL at size, frozen at 38aa6e7; both benches with the review and
-model cases, the burst acceptance goal at every seed swept, and both
-levels' mutants checks and coverage; the constraints of both modes and the
-long-life set-up; the flow at both levels through scan, clock trees,
-routing, repair on extracted wires at the top, fill and GDS, with no
-router marker at either level; the partition's whole sign-off (run R22:
-SIGNOFF OPEN, 26 checks pass, DRC and LVS among them, with slack and
-electrical open); the top's whole sign-off (run R22: SIGNOFF FAIL, 24
-checks pass, LVS, clocks, power and routing among them; DRC and IR fail,
-slack, electrical and levels are open); the flat timing, floorplan, routed-database, scan shift,
-design report, routed equivalence and four-state reset checks, each with
-a case that must fail; CI through detailed routing at both levels in
-about 35 minutes.
+This state is that of the README's commit. Its figures come from run R27
+(both levels built from commit 5957b8c, the partition's whole sign-off,
+the top's slack and electrical checks, and flat timing) and from the runs named in the
+tables, and CI passed on a clean clone of commit CI_COMMIT.
 
-Open:
+Closed:
 
-- Setup at both levels (see Targets and results): the partition misses by
-  54.5 ps on its input ports and by 58.8 ps on the feedthrough's bound in
-  sign-off, the top by 227.0 ps in the flow (234.5 ps in sign-off), and flat timing
-  by 267.0 ps. Hold misses by 1.7 ps on two scan inputs in the partition
-  and by 17.2 ps flat on the mesh flit outputs. The port budgets count
-  from the mean arrival of deep trees under the derates, the top's tree is
-  padded with delay chains, and the feedthrough's M6 bus is slow. A
-  shorter top tree and a faster or registered feedthrough are the next
-  decisions.
-- Transition: 1,346 pins over the limit in the partition, most on the
-  feedthrough, and more at the top behind the partitions' feedthrough
-  outputs.
-- The top's DRC failed in run R22 on 3,898 markers of M6.W.2 (M6 at
-  most 640 nm across): the core grid's via stacks from M5 to M8 landed on
-  M6 as tall as the 1.6 um M8 strap. The stacks now take at most 7 rows
-  of cuts (landing 0.534 um), and the floorplan fails on any grid shape
-  wider than its layer allows (run R24). Sign-off's DRC has not run on
-  the top since.
-- The top's static drop, 2.99% in run R22, sat at the middle of each
-  partition's pin straps, where the drop analysis draws the partition's
-  current. The partition grid's M7 straps now stand in pairs over each
-  partition's middle (run R24). Sign-off's ir check passes on the top's
-  cells (1.04%), but took the partitions at 0 W, whose share (0.70% and
-  0.78%) rests on OpenROAD's analysis.
-- The top's whole sign-off takes 3 hours 17 minutes with 8 cores and up
-  to 41.3 GB as DRC gathers its markers, so it cannot run beside CI.
-- The top's global route leaves an overflow of 14 to the detailed router,
-  which ends clean.
-- The top's trunk is laid by script (run R26): the partitions' clock pins
-  come at 275.1 to 281.0 ps, against about 180 ps planned and 343.9 to
-  387.8 ps before. The top's leaf trees differ in depth, so its registers
-  spread from 452.8 to 587.6 ps, the block's skew is 161.2 ps against
-  120 ps, and setup (-249.5 ps) and hold (-32.1 ps) at the top are worse
-  than run R21's. The trunk report still finds 10.04 um off the layers in
-  the partition and 4.01 um at the top, all close to pins.
-- The design is 2.3 times its cell estimate in the partition, and places
-  about 4.5 times the cells that the requirements give for the block.
-- Review findings DR-22 (parked records take staging slots) and DR-28
-  (records are parked in staging slots, not in the reorder table that the
-  requirements name) are open.
-- Bursts of short jobs miss 990 beats per 1,000 cycles in both benches
-  (run R23): jobs of one or two beats reach 876 to 942 alone and 697 to 783
-  two to a port, one-beat jobs 643 and 484. The assembly's record queue
-  holds at 8 entries, which a record stream of one per cycle reaches while
-  its CRCs are computed, and each line's REQ fills the injector's REQ queue
-  when two channels share a port.
-- The locked limits give `fab_rst_n` no budget; the constraints and the
-  sign-off configuration give it 0 to 625 ps against `fab_clk`.
+- The specification, interface specification, ordering rules and design
+  review, with the revision of the first full pass: DR-29 to DR-32 entered,
+  DR-20 closed by the fabric reset's budget in the limits, DR-28 closed as
+  the plan's reading (the reorder table holds each record's entry, the
+  body is parked in a staging slot).
+- The RTL changes after the freeze, each with its test seen to fail first:
+  the engine input slices, the three-cycle crossbar (header bound 9, and 10
+  with a corrected job-table bit, on all eight channels) and the staging
+  bank arbitration (two-beat jobs at 1,000 beats per 1,000 cycles alone and
+  two to a port).
+- The partition boundary's budgets derived within one cycle with the clock
+  term, the partition's output loads from the top's routed nets, the top
+  grid's via stacks sized to the width rules, the ECO stage at both
+  levels, layout stages redone by content, the top's trunk laid by script,
+  the design report's skew over every register, the trunk report and the
+  hand-off views with their check, each check with a case that fails.
+- The partition's whole sign-off (run R27): SIGNOFF OPEN, 25 checks pass,
+  DRC, LVS, IR (0.59%), power, gate-level simulation, mutants and coverage
+  among them.
 
-Every open item is listed in signoff/pending.
+Open (every item is listed in signoff/pending):
+
+- Setup at both levels. The partition misses by 80.4 ps in sign-off, on
+  reads of the first staging bank into its check across the widened pin
+  channel, and the feedthrough bound by 13.2 ps. The top misses by
+  336.6 ps in sign-off (338.4 ps in the flow), on the engine pins' paths into the slice registers, padded
+  with hold delay against a mean clock arrival of about 560 ps.
+- Clock latency and skew: the partition's tree reaches its registers at
+  about 290 ps against about 220 ps planned, the top's trunk the partition
+  pins at about 277 ps against about 180 ps, and the block spreads by
+  167.6 ps against 120 ps. A planned spine in the partition was tried and
+  came out later than the tree builder's own tree (run R25).
+- Transition: 1,483 pins over the limit in the partition and 12,674
+  at the top.
+- The clock trunks leave 37.35 um of wire off their layers in the
+  partition and 0.59 um at the top.
+- The top's whole sign-off has not run on run R27's layout; its DRC last
+  ran in run R22, before the grid's via stacks were sized, and its IR in
+  run R24 took the partitions at 0 W. The whole run takes over three hours
+  and up to 41 GB, so it cannot run beside other work on this machine.
+- Burst acceptance of one-beat jobs: 635 beats per 1,000 cycles alone on a
+  port and 484 two to a port, against 990. Each one-beat job needs two REQ
+  flits where the lane sends one a cycle, so the REQ and record queues fill
+  within the burst. Two-beat and mixed jobs reach 1,000.
+- Review finding DR-22 (parked records take staging slots) stays a
+  weakness.
+- A channel alone on its port drains two thirds of a DAT flit per cycle,
+  because the lane's credit loop is six cycles against four credits
+  (specification, section 5.4); the drain target, with every port shared,
+  is met.
+- The partition's output loads come from run R22's top, which had no
+  slices; they are to be taken again from a routed top with slices.
+- Flat timing on run R27's layouts misses setup by 368.1 ps and hold by
+  52.5 ps at the fast corner on the mesh flit outputs.
+- Release 1.0 has not been made: neither level is signed off.
