@@ -18,16 +18,15 @@ mesh and software must keep are defined in the Otley-RSR interface
 specification. The floorplan, clocking and budgets are derived in the
 Otley-RSR specification.
 
-The physical data of the block are listed below. The outlines are those of
-run R22, whose layouts predate the engine input slices. The block's outline
-follows from the partitions at 62% utilization, so it changes with each
-build.
+The physical data of the block are listed below, from the layouts of run
+R27. The block's outline follows from the partitions at 62% utilization,
+so it changes with each build.
 
 ===========================  ======================================================
 item                         value
 ===========================  ======================================================
-outline ``otley_rsr``        793.8 x 529.2 um (run R22), placed as drawn (``R0``)
-outline ``rsr_channel``      323.1 x 118.8 um (run R22)
+outline ``otley_rsr``        793.8 x 529.2 um, placed as drawn (``R0``)
+outline ``rsr_channel``      328.8 x 118.8 um
 signal layers                M1 to M7 at the top, M1 to M6 in the partitions
 power layers                 M8 and M9, with ``VDD`` and ``VSS`` pins on M9
 pin layers                   M4 on the west and east edges, M5 on the north and south
@@ -221,7 +220,8 @@ clock          ``func``     ``shift``    uncertainty       tree
 
 The SoC tree balances to the insertion delay that the block's timing view gives
 its clock pins (``max_clock_tree_path``). Sign-off's clocks check of run R22
-gave a latency of 567.6 ps for ``clk``.
+gave a latency of 567.6 ps for ``clk``; in run R27 the top's registers are
+clocked 456.5 to 609.6 ps after the pin, in the flow's extraction.
 
 4.2 Resets
 ----------
@@ -366,74 +366,57 @@ test patterns are handed over.
 ============
 
 The block is not signed off. The items below are open at the hand-off, each
-as ``signoff/pending`` lists it, with its figure and the run that gave it.
+as ``signoff/pending`` lists it with its full figure, with the run that gave
+it. The top's whole sign-off has not run on the layouts of run R27.
 
-+------------------------------+-----------------------------------------------------+------------+
-| item                         | figure                                              | run        |
-+==============================+=====================================================+============+
-| ``rsr_channel:slack``        | feedthrough bound -58.8 ps slow, -24.9 ps typical,  | R20, R22   |
-|                              | -6.4 ps fast; input setup -54.5 ps; hold -1.7 ps on |            |
-|                              | 2 scan inputs                                       |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``rsr_channel:electrical``   | 1,346 pins over the 60 ps transition limit at the   | R20, R22   |
-|                              | slow corner, worst 140 ps                           |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``otley_rsr:slack``          | setup -234.5 ps slow, -69.9 ps typical, -4.2 ps     | R21, R22   |
-|                              | fast; ``scan_out`` -45.3 ps; minimum period -45.1   |            |
-|                              | ps at the partitions' clock pins; hold +5.2 ps      |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``otley_rsr:electrical``     | 3,417 pins over the 60 ps transition limit at the   | R21, R22   |
-|                              | slow corner, worst 360 ps                           |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``otley_rsr:levels``         | the partition's sign-off is open, so the top's      | R22        |
-|                              | levels check cannot pass                            |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``otley_rsr:drc``            | 3,898 markers of M6.W.2 at the core grid's via      | R22        |
-|                              | stacks from M5 to M8                                |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``otley_rsr:ir``             | 2.99% (20.9 mV) against 2.4%, inside ``u_chan0``    | R22        |
-+------------------------------+-----------------------------------------------------+------------+
-| ``skew-otley_rsr``           | about 135 ps over flip-flops and 168 ps with the    | R22        |
-|                              | lockup latches, against 120 ps                      |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``trunk-layers-rsr_channel`` | 0.2 um on M2, 2.0 um on M3 and 5.2 um on M4         | R20        |
-+------------------------------+-----------------------------------------------------+------------+
-| ``trunk-layers-otley_rsr``   | 2.3 um on M4 and 0.2 um on M5                       | R21        |
-+------------------------------+-----------------------------------------------------+------------+
-| ``flat-slow-func-setup``     | -267.0 ps, TNS -744.2 ns                            | R22        |
-+------------------------------+-----------------------------------------------------+------------+
-| ``flat-slow-func-hold``,     | -5.6 ps on the mesh flit outputs                    | R22        |
-| ``flat-slow-shift-hold``     |                                                     |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``flat-fast-func-setup``     | -29.1 ps, TNS -1.42 ns                              | R22        |
-+------------------------------+-----------------------------------------------------+------------+
-| ``flat-fast-func-hold``,     | -17.2 ps on the mesh flit outputs                   | R22        |
-| ``flat-fast-shift-hold``     |                                                     |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``route-slack-rsr_channel``  | -61.3 ps, TNS -15.6 ns in the flow; hold -0.3 ps    | R20        |
-+------------------------------+-----------------------------------------------------+------------+
-| ``route-slack-otley_rsr``    | -227.0 ps in the flow; hold -0.1 ps                 | R21        |
-+------------------------------+-----------------------------------------------------+------------+
-| ``accept-short-jobs``        | 643 beats per 1,000 cycles for one-beat jobs alone  | R23        |
-|                              | on a port, 484 to 526 two channels to a port,       |            |
-|                              | against 990                                         |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``rsr_channel:mutants``      | the check cannot run, because the workload run      | R23        |
-|                              | fails on the unmutated RTL (643 beats per 1,000     |            |
-|                              | cycles); before the merge it caught 25 of 30        |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels  | --         |
-|                              | on one port                                         |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``review-DR-28``             | completion records parked in staging slots, not in  | --         |
-|                              | the reorder table                                   |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``size-estimate``            | 86,236 cells in the partition against 37,000;       | R21, R22   |
-|                              | about 1.46 million placed in the block against      |            |
-|                              | 325,000                                             |            |
-+------------------------------+-----------------------------------------------------+------------+
-| ``ci-time``                  | 34 minutes against the aim of about 30              | CI, R22    |
-+------------------------------+-----------------------------------------------------+------------+
++------------------------------+-------------------------------------------------------+------------+
+| item                         | figure                                                | run        |
++==============================+=======================================================+============+
+| ``rsr_channel:slack``        | setup -80.4 ps at the slow corner on 812 endpoints    | R27        |
+|                              | (staging bank 0 reads into the check); feedthrough    |            |
+|                              | bound -13.2 ps on 11 of 802; hold met                 |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``rsr_channel:electrical``   | 1,483 pins over the 60 ps transition limit at the     | R27        |
+|                              | slow corner                                           |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``rsr_channel:goals``        | burst acceptance 635 beats per 1,000 cycles on one-   | R27        |
+|                              | beat jobs, against 990                                |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``otley_rsr:slack``          | setup -336.6 ps at the slow corner on the engine pins | R27        |
+|                              | into the slices; mesh outputs -79.2 ps; minimum       |            |
+|                              | period -85.5 ps at the partitions' clock pins; hold   |            |
+|                              | -6.0 ps on 10 engine pins                             |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``otley_rsr:electrical``     | 12,674 pins over the transition limit at the slow     | R27        |
+|                              | corner; 5 AHB-Lite inputs without a port buffer       |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``otley_rsr:goals``          | burst acceptance 484 beats per 1,000 cycles on one-   | R27        |
+|                              | beat jobs two to a port                               |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``otley_rsr:levels``         | the partition's sign-off is open                      | R27        |
++------------------------------+-------------------------------------------------------+------------+
+| ``otley_rsr:drc``            | 3,898 markers of M6.W.2 at the grid's via stacks,     | R22, R24   |
+|                              | since sized to the width rules; not run again         |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``skew-otley_rsr``           | 167.6 ps across the block over every register,        | R27        |
+|                              | against 120 ps                                        |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``trunk-layers-rsr_channel`` | 37.35 um of trunk wire off M5 and M6                  | R27        |
++------------------------------+-------------------------------------------------------+------------+
+| ``trunk-layers-otley_rsr``   | 0.59 um of trunk wire off M6 and M7                   | R27        |
++------------------------------+-------------------------------------------------------+------------+
+| ``route-slack-rsr_channel``  | -85.5 ps in the flow                                  | R27        |
++------------------------------+-------------------------------------------------------+------------+
+| ``route-slack-otley_rsr``    | -338.4 ps in the flow; hold -2.0 ps                   | R27        |
++------------------------------+-------------------------------------------------------+------------+
+| ``flat-*``                   | setup -368.1 ps slow and -32.8 ps fast; hold -27.7 ps | R27        |
+|                              | slow and -52.5 ps fast on the mesh flit outputs       |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels on | --         |
+|                              | one port                                              |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``ci-time``                  | CI takes longer than the aim of about 30 minutes      | CI         |
++------------------------------+-------------------------------------------------------+------------+
 
 Three further points concern the hand-off itself. The timing views carry no
 derates (section 5), the slow and fast SPEF of a level are one extraction, and
