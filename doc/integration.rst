@@ -415,8 +415,6 @@ it. The top's whole sign-off has not run on the layouts of run R27.
 | ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels on | --         |
 |                              | one port                                              |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``ci-time``                  | CI takes longer than the aim of about 30 minutes      | CI         |
-+------------------------------+-------------------------------------------------------+------------+
 
 Three further points concern the hand-off itself. The timing views carry no
 derates (section 5), the slow and fast SPEF of a level are one extraction, and

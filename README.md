@@ -62,16 +62,15 @@ and simulations, the partition's layout and checks, and the top's layout,
 which starts once the partition's views are written. Both levels are taken
 through their clock tree and detailed routing, and each routed database is
 checked and proved equal to its placed netlist. The top is built on the
-partition's placement views, so that its stream does not wait for the
-partition's tree and route; its routed timing in CI is therefore far from
-that on the routed partition's views. Every step runs whatever failed
+partition's views from its clock tree stage, so that its stream does not
+wait for the partition's route; its routed timing in CI therefore differs
+from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI took 34 minutes with 4 threads on clean clones of commits cb53419 and
-8fc574c, with all 42 steps passing, and 37 minutes on one of commit
-6e939cb (42 of 42), with a sign-off run beside it. After 6e939cb only
-documents, run records and signoff/pending rows changed. The top's mutants check (about
-17 minutes) and the partition's detailed route (about 13) set it.
+CI took 30 minutes with 4 threads on a clean clone of commit 7e09f7d,
+with all 45 steps passing. After 7e09f7d only documents changed. The top's
+mutants check (about 19 minutes) and the top's stream, which waits for the
+partition's clock tree views, set it.
 
 | step | what it does |
 |---|---|
@@ -273,7 +272,7 @@ runs through the slices, and the acceptance bursts of short jobs.
 This state is that of the README's commit. Its figures come from run R27
 (both levels built from commit 5957b8c, the partition's whole sign-off,
 the top's slack and electrical checks, and flat timing) and from the runs named in the
-tables, and CI passed on a clean clone of commit CI_COMMIT.
+tables, and CI passed on a clean clone of commit 7e09f7d (45 of 45 steps, 30 minutes).
 
 Closed:
 
