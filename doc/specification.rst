@@ -941,9 +941,9 @@ Inputs are driven by ``BUFx2_ASAP7_75t_R``. Each output drives the largest
 load that the top's routed nets give its pin over the eight instances, which
 is the extracted wire and the pins that it drives. A script writes these
 loads into the partition's constraints from the top's finished database
-(``make rsr_channel-loads``). From the top of run R22 the 802 output pins
-see 0.95 to 6.01 fF, and the feedthrough outputs into column B see the
-least.
+(``make rsr_channel-loads``). From the top of run R27, which has the
+slices, the 802 output pins see 0.96 to 9.34 fF, and the feedthrough
+outputs into column B see the least.
 
 In the routed top of run R22, which has no slices, two top-level shares were
 exceeded on their worst paths. A column-B east pin reached a lane register

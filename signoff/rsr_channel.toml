@@ -43,7 +43,7 @@ modes     = ["func"]
 input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.2
+load_ff   = 4.1
 
 [[timing.port]]
 name      = "job_*"
@@ -51,7 +51,7 @@ modes     = ["func"]
 input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.8
+load_ff   = 4.2
 
 # crossbar lanes, through the column B feedthrough
 [[timing.port]]
@@ -60,7 +60,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.420]
 output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
+load_ff   = 2.3
 
 # configuration bus and reset from the top
 [[timing.port]]
@@ -69,7 +69,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.9
+load_ff   = 1.9
 
 [[timing.port]]
 name      = "rst_n"
@@ -91,7 +91,7 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.3448]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.1
+load_ff   = 1.4
 
 # scan shift keeps the functional budgets
 [[timing.port]]
@@ -100,7 +100,7 @@ modes     = ["shift"]
 input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.2
+load_ff   = 4.1
 
 [[timing.port]]
 name      = "job_*"
@@ -108,7 +108,7 @@ modes     = ["shift"]
 input_ns  = [0.050, 0.370]
 output_ns = [0.0, 0.440]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.8
+load_ff   = 4.2
 
 [[timing.port]]
 name      = "out_*"
@@ -116,7 +116,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 0.420]
 output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
+load_ff   = 2.3
 
 [[timing.port]]
 name      = "cfg_*"
@@ -124,7 +124,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.9
+load_ff   = 1.9
 
 [[timing.port]]
 name      = "rst_n"
@@ -146,7 +146,7 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.1
+load_ff   = 1.4
 
 # every other port, feedthrough, clock and test ports included
 [[timing.port]]
