@@ -46,7 +46,9 @@ detailed_placement
 
 # The tree builder grows only the leaf trees under the trunk's leaf roots.
 # It would otherwise pad every leaf tree with delay chains to the latest
-# of them, so the trunk's own delay is left out of its balance.
+# of them, so the trunk's own delay is left out of its balance. The clock
+# gates' own delay stays in it: left out, the gated registers came up to
+# 120 ps after the free ones on the placement estimates (run R27).
 set skipped [list [$port_net getName]]
 foreach net $trunk_wires {
     if {[$net getName] ni $trunk_leaf_nets} {
@@ -56,7 +58,7 @@ foreach net $trunk_wires {
 set_cts_config -skip_nets $skipped
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster -sink_clustering_max_diameter $clock_diameter \
-    -max_skew $clock_max_skew -no_insertion_delay
+    -max_skew $clock_max_skew
 
 set trunk {}
 foreach port $clock_ports {
@@ -89,6 +91,19 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_hold_by_mode $hold_modes $hold_margin $hold_cells
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Test control trees
+# ----------------------------------------------------------------------------
+
+# The tree stage copies clock gates onto the test enable nets after their
+# trees are built, and timing repair takes the test controls for constants.
+# The gate copies' test enables reached 443 ps at sign-off (run R27), so the
+# trees are built again once the repair is done.
+repair_test_control_trees $test_controls
+read_clocked_constraints
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

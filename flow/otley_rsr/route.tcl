@@ -34,6 +34,19 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -verbose -congestion_report_file [file join $layout_dir 4_route.congestion.rpt]
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# Global routes are longer than the placement estimates, so the test
+# control trees are repaired again on them with a share of the limit kept.
+global_route -start_incremental
+repair_test_control_trees $test_controls $route_slew_margin
+read_clocked_constraints
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $layout_dir 4_route.congestion.rpt]
+estimate_parasitics -global_routing
 report_global_timing [file join $layout_dir 4_route.global.rpt] "global route"
 
 # ----------------------------------------------------------------------------

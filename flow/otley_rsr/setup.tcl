@@ -105,8 +105,9 @@ set area_price       10
 # INVx13 over 80 um of M6 or M7 keeps the edge near the 40 ps clock limit.
 # Clusters of 48 sinks left 64 ps at the registers against the 40 ps clock
 # limit, and clusters of 16 left 24 ps. The skew limit is that of each leaf
-# tree. At 40 ps the tree builder kept back 68 ps for legalizing and
-# routing and said that about 81 ps leaves room (run R20).
+# tree. With the clock gates' delay in the balance, a limit of 40 ps left
+# the port registers 34.5 ps apart on the placement estimates, against
+# 47.0 ps at 80 ps (run R28).
 set clock_ports       {clk fab_clk}
 set trunk_port        clk
 set trunk_buffer      BUFx24_ASAP7_75t_SL
@@ -117,7 +118,7 @@ set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75
 set clock_cluster     16
 set clock_diameter    30.0
 set clock_wire_layer  M6
-set clock_max_skew    80.0
+set clock_max_skew    40.0
 set gate_sinks        16
 set clock_gate_master ICGx3_ASAP7_75t_R
 set port_clock_window 30.0
@@ -137,6 +138,7 @@ set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # ----------------------------------------------------------------------------
 
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.0 M6 0.0 M7 0.0}
+set route_slew_margin 10
 set extraction_rules  $platform_dir/rcx_patterns.rules
 # Repair on extracted wires is the ECO stage's, so the finish stage makes
 # none.
