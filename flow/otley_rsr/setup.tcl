@@ -113,6 +113,14 @@ set trunk_port        clk
 set trunk_buffer      BUFx24_ASAP7_75t_SL
 set trunk_inverter    INVx13_ASAP7_75t_SL
 set trunk_reach       80.0
+set trunk_width       3
+set trunk_spacing     2
+
+# A trunk inverter that drives two runs sees twice the load, and the first
+# inverters after such a branch point slewed 44 to 51 ps against the 40 ps
+# clock limit. Each run from a branch point starts with half a reach.
+set trunk_branch_lead 0.5
+
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster     16

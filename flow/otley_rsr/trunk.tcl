@@ -99,22 +99,37 @@ proc trunk_cell {name cell point input} {
 # Inverters spread evenly along a straight run, so that no wire between two
 # of them exceeds the reach. The last one stands at the end point. A run
 # that must end in the clock's own phase takes one inverter more where its
-# count would leave it inverted.
-proc trunk_run {name input from to {true_phase 0}} {
+# count would leave it inverted. A run from a branch point, whose driver
+# also drives another run, puts its first inverter at the lead.
+proc trunk_run {name input from to {true_phase 0} {lead 0.0}} {
     global trunk_reach trunk_inverter inversions run_nets
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set steps  [expr {max(1, int(ceil($length / $trunk_reach)))}]
+    set start  0.0
+    if {$lead > 0.0 && $length > $lead} {
+        set start $lead
+    }
+    set steps [expr {max(1, int(ceil(($length - $start) / $trunk_reach)))}]
+    set total [expr {$steps + ($start > 0.0)}]
     set before [expr {[dict exists $inversions [$input getName]] ? [dict get $inversions [$input getName]] : 0}]
-    if {$true_phase && ($before + $steps) % 2} {
+    if {$true_phase && ($before + $total) % 2} {
         incr steps
     }
-    set net $input
+    set fractions {}
+    if {$start > 0.0} {
+        lappend fractions [expr {$start / $length}]
+    }
     for {set step 1} {$step <= $steps} {incr step} {
-        set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
-        set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
-        set net [trunk_cell ${name}_$step $trunk_inverter [list $x $y] $net]
+        lappend fractions [expr {($start + ($length - $start) * $step / double($steps)) / $length}]
+    }
+    set net $input
+    set index 0
+    foreach fraction $fractions {
+        incr index
+        set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+        set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        set net [trunk_cell ${name}_$index $trunk_inverter [list $x $y] $net]
         dict lappend run_nets $name [list $net $x $y]
     }
     return $net
@@ -148,15 +163,16 @@ set net [trunk_cell clk_trunk_foot $trunk_buffer $foot $port_net]
 
 set middle_y [expr {([lindex $gap_y 0] + [lindex $gap_y 3]) / 2.0}]
 set net [trunk_run clk_trunk_middle $net $foot [list $channel_x $middle_y]]
+set lead [expr {$trunk_reach * $trunk_branch_lead}]
 
 set row_nets {}
 foreach half {low high} rows {{0 1} {2 3}} {
     lassign $rows first second
     set half_y [expr {([lindex $gap_y $first] + [lindex $gap_y $second]) / 2.0}]
-    set half_net [trunk_run clk_trunk_$half $net [list $channel_x $middle_y] [list $channel_x $half_y]]
+    set half_net [trunk_run clk_trunk_$half $net [list $channel_x $middle_y] [list $channel_x $half_y] 0 $lead]
     foreach row $rows {
         set row_y [lindex $gap_y $row]
-        lappend row_nets $row [trunk_run clk_trunk_row$row $half_net [list $channel_x $half_y] [list $channel_x $row_y]]
+        lappend row_nets $row [trunk_run clk_trunk_row$row $half_net [list $channel_x $half_y] [list $channel_x $row_y] 0 $lead]
     }
 }
 
@@ -188,21 +204,25 @@ foreach {row row_net} $row_nets {
         set pin [dict get $pins $row,$side]
         set pin_x [microns [lindex [term_centre $pin] 0]]
         set tap_net [trunk_run clk_trunk_row${row}_$side $row_net \
-            [list $channel_x $row_y] [list $pin_x $row_y] 1]
+            [list $channel_x $row_y] [list $pin_x $row_y] 1 $lead]
         $pin connect $tap_net
 
-        set strip_net [trunk_run clk_trunk_row${row}_${side}_strip $tap_net \
-            [list $pin_x $row_y] [list $strip_x $row_y]]
+        if {$side eq "west"} {
+            set back_x  [expr {$pin_x + ($strip_x - $pin_x) / ceil(abs($strip_x - $pin_x) / $trunk_reach)}]
+            set back_net [trunk_run clk_trunk_row${row}_${side}_head $tap_net \
+                [list $pin_x $row_y] [list $back_x $row_y]]
+            set strip_net [trunk_run clk_trunk_row${row}_${side}_strip $back_net \
+                [list $back_x $row_y] [list $strip_x $row_y] 0 $lead]
+            set root_net [trunk_run clk_trunk_row${row}_channel $back_net \
+                [list $back_x $row_y] [list $channel_x $row_y] 1 $lead]
+            lappend leaf_roots [list $root_net $channel_x $row_y]
+        } else {
+            set strip_net [trunk_run clk_trunk_row${row}_${side}_strip $tap_net \
+                [list $pin_x $row_y] [list $strip_x $row_y]]
+        }
         set root_net [trunk_run clk_trunk_row${row}_${side}_root $strip_net \
             [list $strip_x $row_y] [list $strip_x $row_middle] 1]
         lappend leaf_roots [list $root_net $strip_x $row_middle]
-
-        if {$side eq "west"} {
-            lassign [lindex [dict get $run_nets clk_trunk_row${row}_${side}_strip] 0] back_net back_x
-            set root_net [trunk_run clk_trunk_row${row}_channel $back_net \
-                [list $back_x $row_y] [list $channel_x $row_y] 1]
-            lappend leaf_roots [list $root_net $channel_x $row_y]
-        }
         puts [format "trunk: row %d %s, %s at x %.2f um, strip root at (%.2f, %.2f) um" \
             $row $side [[$pin getInst] getName] $pin_x $strip_x $row_middle]
     }
@@ -242,6 +262,21 @@ foreach term $leaf_pins {
 }
 dict for {name count} $leaf_nets {
     puts [format "trunk: %s takes %d clock pins, the farthest %.1f um away" $name $count [dict get $reaches $name]]
+}
+
+# ----------------------------------------------------------------------------
+# Wide wires
+# ----------------------------------------------------------------------------
+
+# The trunk's wire sets most of its delay. Three times the width of M6 and
+# M7 took the partitions' clock pins from 324 to 250 ps and the top's
+# registers from 625 to 501 ps at the slow corner on the placement estimates
+# (run R28). The leaf trees keep the tree builder's own rules.
+create_ndr -name trunk_wide -width [list M6:M7 *$trunk_width] -spacing [list M6:M7 *$trunk_spacing]
+foreach net [concat [list $port_net] $trunk_wires] {
+    if {[$net getName] ni [dict keys $leaf_nets]} {
+        assign_ndr -ndr trunk_wide -net [$net getName]
+    }
 }
 
 foreach inst $trunk_cells {
