@@ -90,7 +90,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-repair_hold_by_mode $hold_modes $hold_margin $hold_cells
+repair_hold_by_mode $hold_modes $tree_hold_margin $hold_cells
 detailed_placement
 estimate_parasitics -placement
 

@@ -44,6 +44,16 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_test_control_trees $test_controls $route_slew_margin
 read_clocked_constraints
+
+# Hold is repaired to its margin on the global routes, in both modes, on
+# the ends that miss it.
+estimate_parasitics -global_routing
+foreach mode $hold_modes {
+    read_mode_constraints $mode
+    unset_dont_use $hold_cells
+    repair_hold_misses $hold_margin
+}
+read_mode_constraints [lindex $hold_modes 0]
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $layout_dir 4_route.congestion.rpt]
 estimate_parasitics -global_routing

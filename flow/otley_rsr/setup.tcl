@@ -136,10 +136,22 @@ set test_controls     {scan_en test_mode}
 set hold_modes        {func shift}
 set hold_margin       6.0
 
+# The placement estimates put the registers' clock about 75 ps later at the
+# fast corner than the routed tree does, and every port path's hold gap
+# grows with that latency. Hold repaired there left the engine inputs 57 ps
+# over their margin once routed (run R28), which cost them about three
+# times as much setup. The tree stage repairs hold to this margin, and the
+# global routes take the rest.
+set tree_hold_margin  -40.0
+
 # Hold on the column A inputs takes about 100 ps at the fast corner, which
 # buffers gave as chains of seven and crowded the 8 um west strip to a
 # global-route overflow of 99. One hold cell stands in for such a chain.
-set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The SLVT hold cells take about 2.0 times their fast-corner delay at the
+# slow corner with the derates, against 2.35 for RVT, so the engine inputs
+# pay less setup for the same hold (worst setup -277.9 to -236.4 ps before
+# the ECO stage, run R28).
+set hold_cells        {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Routing
