@@ -156,9 +156,21 @@ for {set row 0} {$row < 4} {incr row} {
         }
     }
     set under [lmap pair [lsort -integer -decreasing -index 0 $under] {lindex $pair 1}]
-    set segments [list [concat [serpentine $between $scan_band 1] [serpentine $west $scan_band 1]]]
+    set first [concat [serpentine $between $scan_band 1] [serpentine $west $scan_band 1]]
+
+    # A chain of row 0 with no top segment ran from its scan input port
+    # through the lockup latch into the partition. In function mode the
+    # port's budget and the latch's half cycle left that path 277 ps short
+    # at the slow corner (run R28), so each such chain takes one of the
+    # channel's flops ahead of its latch.
+    set spare [expr {$row == 0 ? $partition_chains - 1 : 0}]
+    set segments [list [lrange $first $spare end]]
     for {set index 1} {$index < $partition_chains} {incr index} {
-        lappend segments {}
+        if {$row == 0} {
+            lappend segments [list [lindex $first [expr {$index - 1}]]]
+        } else {
+            lappend segments {}
+        }
     }
     foreach group [split_by_x $east $partition_chains] {
         lappend segments [serpentine $group $scan_band 1]
