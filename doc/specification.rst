@@ -767,10 +767,13 @@ drives that pin, and the run goes on into the strip beyond, where it turns up
 to the middle of the row and ends in the leaf root of that part of the strip.
 The channel's registers lie beside the trunk's early part, so their root in
 each gap is fed back from the first inverter of column A's strip run. Trunk
-inverters (INVx13) stand at most 80 um apart, which keeps their edges near the
-40 ps clock limit. The tree builder grows only the leaf trees below the roots,
-and large clock gates are first copied by location, so that every copy drives
-at most 16 registers.
+inverters (INVx13) stand at most 80 um apart, and the trunk's wires have three
+times the width of M6 and M7 at twice the spacing, which keeps their edges
+under the 40 ps clock limit. A run from a branch point, whose inverter drives
+two runs, starts with half that distance. The tree builder grows only the leaf
+trees below the roots, with the clock gates' own delay in their balance, and
+large clock gates are first copied by location, so that every copy drives at
+most 16 registers.
 
 Registers on port paths are held within 30 ps of their mean clock arrival at
 each level, because the port budgets count from that mean and sign-off holds
@@ -848,7 +851,16 @@ interrupt           ``fab_irq``   north    625 ps       605 ps
 ==================  ============  =======  ===========  =================
 
 Each budget applies to inputs and outputs alike, and the last column is what the
-period less the budget and the setup uncertainty leaves to the block. The west
+period less the budget and the setup uncertainty leaves to the block.
+
+A port path shares no clock path with the register that its budget counts
+from, so the derates of section 9.1 apply to the whole clock latency on both
+sides of it. At a latency of about 545 ps at SS, the capturing register then
+stands about 140 ps ahead of the reference for setup, and with the setup time
+the engine inputs' 360 ps inside come down to about 195 ps. Hold at FF needs
+about 55 ps of delay cells on an input that goes straight to its register,
+which take about 110 ps at SS, and the input buffer and the slice's
+multiplexer take about 90 ps. The west
 outputs (``engN_tready``, ``dsp_ready``) get the same 310 ps as the inputs,
 which leaves no room for a path from an input to an output. All outputs are
 therefore driven from registers.

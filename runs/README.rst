@@ -128,3 +128,5 @@ folder that gives its cause, fix and report lines.
 | R27 | 5957b8c    | ``otley_rsr``  | ECO and   | -338.4   | -1,378    | -2.0   | 61       | 0   | 420,079 die |
 |     |            |                | GDS       |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R28 | a3a94ad    | ``otley_rsr``  | ECO       | -165.8   | -395      | -12.2  | 165      | 0   | 420,079 die |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
