@@ -28,6 +28,18 @@ global_connect
 set_routing_layers -signal $signal_layers
 keep_nets_on_layers [get_nets [trunk_nets $clock_port]] $clock_layers
 keep_nets_on_layers [get_nets [planned_nets]] $thru_layers
+
+# The stretches after the climb run level. On M5 and M6 the router sent
+# some of them up and down by 30 um or more, up to 200 um of wire for a
+# span of 123 um, which cost such a bit 85 ps. Held to M6 they keep their
+# track, and only the ways into the repeater pins leave it.
+set level_stretches {}
+foreach name [planned_nets] {
+    if {[regexp {_repeater[0-9]+_[1-9][0-9]*_out$} $name]} {
+        lappend level_stretches $name
+    }
+}
+keep_nets_on_layers [get_nets $level_stretches] M6
 limit_planned_lengths [planned_nets] $planned_allowance $planned_extra
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -44,6 +56,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_test_control_trees $test_controls $route_slew_margin
 read_clocked_constraints
+
+# The clock tree stage meets setup on the placement estimates within a few
+# ps, and the global routes missed it by 120 ps on the drains and reads of
+# the staging macros, whose wires go round the macros. Setup is repaired
+# on the routes too, ahead of the hold repair.
+estimate_parasitics -global_routing
+repair_timing -setup
 
 # Scan paths between flip-flops on different clock-gate branches met hold
 # on the placement estimates and missed it by 1.7 ps at the fast corner
