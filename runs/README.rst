@@ -130,3 +130,6 @@ folder that gives its cause, fix and report lines.
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
 | R28 | a3a94ad    | ``otley_rsr``  | ECO       | -165.8   | -395      | -12.2  | 165      | 0   | 420,079 die |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R29 | 1311225    | ``rsr_channel``| ECO and   | -6.9     | -0.026    | +6.1   | 11       | 0   | 39,056 die  |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
