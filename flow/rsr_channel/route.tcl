@@ -64,6 +64,11 @@ read_clocked_constraints
 estimate_parasitics -global_routing
 repair_timing -setup
 
+# That repair takes SLVT freely, and one build with 4 threads came out at
+# 25.8% of the cells against the 25% share, so the share is held again.
+limit_slvt $slvt_share
+estimate_parasitics -global_routing
+
 # Scan paths between flip-flops on different clock-gate branches met hold
 # on the placement estimates and missed it by 1.7 ps at the fast corner
 # once routed, because the routed clock wires moved the two branches apart
