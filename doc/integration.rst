@@ -19,7 +19,7 @@ specification. The floorplan, clocking and budgets are derived in the
 Otley-RSR specification.
 
 The physical data of the block are listed below, from the layouts of run
-R27. The block's outline follows from the partitions at 62% utilization,
+R30. The block's outline follows from the partitions at 62% utilization,
 so it changes with each build.
 
 ===========================  ======================================================
@@ -220,8 +220,9 @@ clock          ``func``     ``shift``    uncertainty       tree
 
 The SoC tree balances to the insertion delay that the block's timing view gives
 its clock pins (``max_clock_tree_path``). Sign-off's clocks check of run R22
-gave a latency of 567.6 ps for ``clk``; in run R27 the top's registers are
-clocked 456.5 to 609.6 ps after the pin, in the flow's extraction.
+gave a latency of 567.6 ps for ``clk``; in run R30 the top's registers are
+clocked 484.3 to 587.6 ps after the pin and the partitions' clock pins 285.0
+to 290.4 ps, in the flow's extraction.
 
 4.2 Resets
 ----------
@@ -315,8 +316,8 @@ figure                                    limit or estimate    sign-off
 ========================================  ===================  ================================
 power, block                              0.47 to 0.56 W       817.6 mW (run R22)
 power, in the eight partitions            --                   745.2 mW (run R22)
-power, one partition alone                56 to 66 mW          94.1 mW (run R27)
-IR drop, partition                        0.6%                 0.59%, 4.1 mV (run R27)
+power, one partition alone                56 to 66 mW          95.7 mW (run R30)
+IR drop, partition                        0.6%                 0.53%, 3.7 mV (run R30)
 IR drop, top                              2.4%                 1.04% on the top's cells, the
                                                                partitions taken at 0 W (run R24)
 ========================================  ===================  ================================
@@ -367,50 +368,51 @@ test patterns are handed over.
 
 The block is not signed off. The items below are open at the hand-off, each
 as ``signoff/pending`` lists it with its full figure, with the run that gave
-it. The top's whole sign-off has not run on the layouts of run R27.
+it. The top's whole sign-off has not run on the layouts of run R30.
 
 +------------------------------+-------------------------------------------------------+------------+
 | item                         | figure                                                | run        |
 +==============================+=======================================================+============+
-| ``rsr_channel:slack``        | setup -80.4 ps at the slow corner on 812 endpoints    | R27        |
-|                              | (staging bank 0 reads into the check); feedthrough    |            |
-|                              | bound -13.2 ps on 11 of 802; hold met                 |            |
+| ``rsr_channel:slack``        | feedthrough bound -14.3 ps on 12 of 802 against       | R30        |
+|                              | 250 ps; clock paths -0.36 ps on 3 endpoints; hold     |            |
+|                              | met                                                   |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:electrical``   | 1,483 pins over the 60 ps transition limit at the     | R27        |
-|                              | slow corner                                           |            |
+| ``rsr_channel:electrical``   | 1,491 pins over the 60 ps transition limit at the     | R30        |
+|                              | slow corner; job_valid without a port buffer          |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:goals``        | burst acceptance 635 beats per 1,000 cycles on one-   | R27        |
+| ``rsr_channel:goals``        | burst acceptance 635 beats per 1,000 cycles on one-   | R30        |
 |                              | beat jobs, against 990                                |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:slack``          | setup -336.6 ps at the slow corner on the engine pins | R27        |
-|                              | into the slices; mesh outputs -79.2 ps; minimum       |            |
-|                              | period -85.5 ps at the partitions' clock pins; hold   |            |
-|                              | -6.0 ps on 10 engine pins                             |            |
+| ``otley_rsr:slack``          | setup -150.4 ps at the slow corner on 5,319           | R30        |
+|                              | endpoints, the ports' paths into their first          |            |
+|                              | registers; minimum period -1.3 ps at the              |            |
+|                              | partitions' clock pins; hold -15.2 ps on 1,928        |            |
+|                              | endpoints                                             |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:electrical``     | 12,674 pins over the transition limit at the slow     | R27        |
-|                              | corner; 5 AHB-Lite inputs without a port buffer       |            |
+| ``otley_rsr:electrical``     | 2,630 pins over the transition limit at the slow      | R30        |
+|                              | corner; ahb_haddr[11] without a port buffer           |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:goals``          | burst acceptance 484 beats per 1,000 cycles on one-   | R27        |
 |                              | beat jobs two to a port                               |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:levels``         | the partition's sign-off is open                      | R27        |
+| ``otley_rsr:levels``         | the partition's sign-off is open                      | R30        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:drc``            | 3,898 markers of M6.W.2 at the grid's via stacks,     | R22, R24   |
-|                              | since sized to the width rules; not run again         |            |
+| ``skew-rsr_channel``         | 64.0 ps in the partition's design report, against     | R30        |
+|                              | 60 ps (56.3 ps in sign-off, which passes)             |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``skew-otley_rsr``           | 167.6 ps across the block over every register,        | R27        |
+| ``skew-otley_rsr``           | 156.6 ps across the block over every register,        | R30        |
 |                              | against 120 ps                                        |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``trunk-layers-rsr_channel`` | 37.35 um of trunk wire off M5 and M6                  | R27        |
+| ``trunk-layers-rsr_channel`` | 65.62 um of trunk wire off M5 and M6                  | R30        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``trunk-layers-otley_rsr``   | 0.59 um of trunk wire off M6 and M7                   | R27        |
+| ``trunk-layers-otley_rsr``   | 0.37 um of trunk wire off M6 and M7                   | R30        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``route-slack-rsr_channel``  | -85.5 ps in the flow                                  | R27        |
+| ``route-slack-rsr_channel``  | -6.9 ps in the flow, on the feedthrough bound         | R30        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``route-slack-otley_rsr``    | -338.4 ps in the flow; hold -2.0 ps                   | R27        |
+| ``route-slack-otley_rsr``    | -148.4 ps in the flow; hold -11.7 ps                  | R30        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``flat-*``                   | setup -368.1 ps slow and -32.8 ps fast; hold -27.7 ps | R27        |
-|                              | slow and -52.5 ps fast on the mesh flit outputs       |            |
+| ``flat-*``                   | setup -180.3 ps slow; hold -15.5 ps slow and          | R30        |
+|                              | -19.5 ps fast on the mesh flit outputs                |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels on | --         |
 |                              | one port                                              |            |

@@ -133,3 +133,9 @@ folder that gives its cause, fix and report lines.
 | R29 | 1311225    | ``rsr_channel``| ECO and   | -6.9     | -0.026    | +6.1   | 11       | 0   | 39,056 die  |
 |     |            |                | GDS       |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R30 | 5f7094d    | ``rsr_channel``| whole     | -14.3    | --        | +4.9   | 11       | 0   | 39,056 die  |
+|     | (R29)      |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R30 | 5f7094d    | ``otley_rsr``  | ECO and   | -148.4   | -288      | -11.7  | 89       | 0   | 420,079 die |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -18,9 +18,11 @@ The block is built for ASAP7 at 1.45 GHz (689.66 ps) and closed for a
 ten-year life at the slow corner. It has two levels: the hardened partition
 `rsr_channel`, placed eight times, and the top `otley_rsr` with the engine
 input slices, the dispatcher, the crossbar and the registers. Neither level
-is signed off: both route without a router marker, but setup misses at
-both levels (by 85.5 ps in the partition and 338.4 ps at the top in run
-R27), and the open items are listed in signoff/pending and below.
+is signed off. Both route without a router marker. In run R30 the
+partition misses its feedthrough bound by 14.3 ps, its transition limit and
+one port buffer, and the top misses setup by 150.4 ps, hold by 15.2 ps and
+its transition limit. The open items are listed in signoff/pending and
+below.
 
 | document | content |
 |---|---|
@@ -32,7 +34,7 @@ R27), and the open items are listed in signoff/pending and below.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-The top routed in run R27 (commit 5957b8c) is shown below, with its two
+The top routed in run R30 (layouts of commit 5f7094d) is shown below, with its two
 columns of four partitions, the west strip with the engine slices on the
 left and the crossbar strip on the right. The partition's routed layout
 of the same run is doc/images/rsr_channel_route.png, and the placements of
@@ -67,8 +69,11 @@ wait for the partition's route; its routed timing in CI therefore differs
 from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI took 30 minutes with 4 threads on a clean clone of commit 7e09f7d,
-with all 45 steps passing. After 7e09f7d only documents changed. The top's
+CI took 35 minutes with 4 threads on a clean clone of commit 7894a3b,
+with all 45 steps passing, beside sign-off runs on the same machine. After
+7894a3b only documents and the text of signoff/pending changed, and two
+rows left it whose checks CI does not run (the top's DRC and flat timing's
+fast setup), since nothing fails under them now. The top's
 mutants check (about 19 minutes) and the top's stream, which waits for the
 partition's clock tree views, set it.
 
@@ -135,49 +140,53 @@ partition takes about 25 minutes from synthesis to GDS and the top about
 
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
-hold at the fast corner. The layouts are those of run R27 (commit 5957b8c,
-the RTL with the engine slices, the three-cycle crossbar and the staging
-bank arbitration); the commits after it change documents, records and
-signoff/pending only, apart from the top's floorplan check (commit
-b443b1f). The partition's figures come from its whole sign-off of run R27
-and the top's from the flow, the design report and sign-off's slack and
-electrical checks of run R27; the top's whole sign-off has not run on this
+hold at the fast corner. The layouts are those of run R30 (commit 5f7094d:
+the partition of run R29 and the top with the changes of run R28); the
+commits after it change documents, records and signoff/pending, and hold
+the partition's SLVT share after its setup repair on the global routes
+(commit 7894a3b), which R30's layout met without it (21.9%). The
+partition's figures come from its whole sign-off of run R30 and the top's
+from the flow, the design report and sign-off's parasitics, slack and
+electrical checks of run R30; the top's whole sign-off has not run on this
 layout. The run records in runs/ give the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, routed | WNS 0 at every corner in sign-off | setup -80.4 ps on 812 endpoints (staging bank 0 reads into the check), feedthrough bound -13.2 ps on 11 of 802 against 250 ps; hold met (R27, whole run) | setup -336.6 ps slow on 5,716 endpoints (engine pins into the slices), -121.6 ps typical, -24.4 ps fast; mesh outputs -79.2 ps; minimum period -85.5 ps at the partitions' clock pins; hold -6.0 ps on 10 engine pins (R27, sign-off's slack check); -338.4 ps in the flow | open |
-| flat timing | WNS 0 across the hierarchy | -- | setup -368.1 ps slow, -32.8 ps fast; hold -27.7 ps slow, -52.5 ps fast on the mesh flit outputs (R27) | open |
-| global-route overflow | 0 | 7, left to detailed routing (R27) | 61, left to detailed routing (R27) | open |
-| router DRC | 0 | 0 (R27) | 0 (R27) | met |
-| DRC and LVS | clean | DRC and LVS pass (R27, whole run) | LVS passed in R22; DRC failed in R22 on 3,898 M6.W.2 markers, which the grid's width query now rules out (R24, R27); sign-off's DRC not run since | open at the top |
-| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.59% (R27, whole run) | 1.04% on the top's cells in sign-off (R24, the partitions taken at 0 W); 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R24) | met in the partition; the top's share rests on an analysis |
-| clock skew | 60 ps in a partition, 120 ps across the block | 37.5 ps in sign-off, 43.2 ps in the design report (R27) | 167.6 ps over every register of the block in the design report (R27) | open at the top |
-| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | 289.6 ps in sign-off (R27) | partition pins 273.7 to 279.4 ps, top registers 456.5 to 609.6 ps (R27) | missed |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 37.35 um off beyond the via landings (R27) | 0.59 um off (R27) | open |
-| clock slew | 40 ps | 33.2 ps in sign-off (R27) | 20.6 ps in sign-off (R22) | met |
-| transition | 60 ps | 1,483 pins over in sign-off (R27) | 12,674 pins over in sign-off, worst 443 ps on clock gate test enables (R27); 907 in the flow | open |
-| SLVT share | at most 25% of cells | 14.6% (R27) | 22.3% (R27) | met |
-| outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R27) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
+| main clock, routed | WNS 0 at every corner in sign-off | feedthrough bound -14.3 ps on 12 of 802 against 250 ps; clock paths -0.36 ps on 3 endpoints; hold met, +4.9 ps (R30, whole run) | setup -150.4 ps slow on 5,319 endpoints (the mesh credit inputs and the engine, dispatcher and scan inputs into their first registers), -6.0 ps typical, fast met; minimum period -1.3 ps at the partitions' clock pins; hold -15.2 ps on 1,928 endpoints (R30, sign-off's slack check); -148.4 ps and hold -11.7 ps in the flow | open |
+| flat timing | WNS 0 across the hierarchy | -- | setup -180.3 ps slow, met fast; hold -15.5 ps slow, -19.5 ps fast on the mesh flit outputs (R30) | open |
+| global-route overflow | 0 | 11, left to detailed routing (R30) | 89, left to detailed routing (R30) | open |
+| router DRC | 0 | 0 (R30) | 0 (R30) | met |
+| DRC and LVS | clean | DRC and LVS pass (R30, whole run) | DRC passes on run R28's layout (848 of 4,240 windows, the grid of R30); LVS passed in R22 | DRC not run on R30's top |
+| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.53% (R30, whole run) | 1.04% on the top's cells in sign-off (R24, the partitions taken at 0 W); 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R24) | met in the partition; the top's share rests on an analysis |
+| clock skew | 60 ps in a partition, 120 ps across the block | 56.3 ps in sign-off; 64.0 ps in the design report (R30) | 156.6 ps over every register of the block in the design report (R30) | open |
+| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | 279.4 ps in sign-off (R30) | partition pins 285.0 to 290.4 ps, top registers 484.3 to 587.6 ps (R30) | missed |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 65.62 um off beyond the via landings (R30) | 0.37 um off (R30) | open |
+| clock slew | 40 ps | 34.8 ps in sign-off (R30) | 20.6 ps in sign-off (R22); every trunk input under 40 ps on the estimates (R28) | met |
+| transition | 60 ps | 1,491 pins over in sign-off, 1,099 of them feedthrough repeater inputs; job_valid without a port buffer (R30) | 2,630 pins over in sign-off; ahb_haddr[11] without a port buffer (R30); 12,674 in R27 | open |
+| SLVT share | at most 25% of cells | 21.9% (R30) | 22.1% (R30) | met |
+| outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R30) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,029 | 70,591 | bars met; a departure from the estimates (see Size) |
-| burst acceptance | at least 990 beats per 1,000 cycles | 635 at the least, on one-beat jobs alone on a port; two-beat and mixed jobs 1,000 (R27, whole run) | 484 at the least, on one-beat jobs two to a port (R27 bench) | missed for jobs of one beat |
+| burst acceptance | at least 990 beats per 1,000 cycles | 635 at the least, on one-beat jobs alone on a port; two-beat and mixed jobs 1,000 (R30, whole run) | 484 at the least, on one-beat jobs two to a port (R27 bench) | missed for jobs of one beat |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles | 5 (partition share) | 10, with a corrected job-table bit; 9 without | met |
-| benches | every run passes | 10 of 10 items (R27, whole run) | 13 of 13 items (bench of commit 105657f) | met |
-| gate-level simulation | every run passes | 14 of 14 (R27, whole run) | 14 of 14 (R22) | met in the partition |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (R27, whole run) | 27 of 30 and 18 of 20 (commit 105657f) | met |
-| coverage | 90% of lines and branches | 100% and 99.6% (R27, whole run) | passes in CI | met |
-| power | -- | 94.1 mW (R27) | 817.6 mW (R22) | -- |
+| benches | every run passes | 10 of 10 items (R30, whole run) | 13 of 13 items (bench of commit 105657f, and in CI) | met |
+| gate-level simulation | every run passes | 14 of 14 (R30, whole run) | 14 of 14 (R22) | met in the partition |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (R30, whole run) | 27 of 30 and 18 of 20 (commit 105657f, and in CI) | met |
+| coverage | 90% of lines and branches | 100% and 99.6% (R30, whole run) | passes in CI | met |
+| power | -- | 95.7 mW (R30) | 817.6 mW (R22) | -- |
 
-The top's misses have one cause. Port budgets count from the registers'
-mean clock arrival, and with the long-life derates a path between a pin
-and a register loses about 15% of the clock latency, on setup and on hold
-alike. The top's registers are clocked at about 560 ps, so the engine
-pins' paths into the slice registers need about 175 ps of hold delay at
-the fast corner, which costs about 490 ps at the slow corner (run R27).
-The plan's latency (about 180 ps to the partition pins, and the top's
-registers with the partitions') is what the slices need, and the scripted
-trunk reaches the partition pins at about 277 ps.
+The top's setup misses have one main cause. Port budgets count from the
+register nearest the mean clock arrival, and that register shares no
+clock path with the capturing one, so the long-life derates take about a
+sixth of the clock latency on setup and again on hold (Otley-RSR
+specification, section 9.4). At the top's latency of about 545 ps the
+capturing register stands about 140 ps ahead of the reference for setup,
+and an input that goes straight to its register needs about 50 ps of hold
+delay at the fast corner, which takes about 100 ps at the slow corner.
+Run R28 balanced the leaf trees over their clock gates, widened the trunk
+and split the hold repair, which took the top from -338.4 to about
+-150 ps; the rest needs less clock latency than this floorplan's trunk
+gives (run R28, section 5).
 
 ## Verification
 
@@ -269,10 +278,12 @@ runs through the slices, and the acceptance bursts of short jobs.
 
 ## Closed and open
 
-This state is that of the README's commit. Its figures come from run R27
-(both levels built from commit 5957b8c, the partition's whole sign-off,
-the top's slack and electrical checks, and flat timing) and from the runs named in the
-tables, and CI passed on a clean clone of commit 7e09f7d (45 of 45 steps, 30 minutes).
+This state is that of the README's commit. Its figures come from run R30
+(the layouts of commit 5f7094d, the partition's whole sign-off, the top's
+parasitics, slack and electrical checks, the design reports, the trunk
+reports and flat timing), from run R28's top DRC and from the runs named
+in the tables. CI passed on a clean clone of commit 7894a3b (45 of 45
+steps, 35 minutes).
 
 Closed:
 
@@ -287,35 +298,47 @@ Closed:
   bank arbitration (two-beat jobs at 1,000 beats per 1,000 cycles alone and
   two to a port).
 - The partition boundary's budgets derived within one cycle with the clock
-  term, the partition's output loads from the top's routed nets, the top
-  grid's via stacks sized to the width rules, the ECO stage at both
-  levels, layout stages redone by content, the top's trunk laid by script,
-  the design report's skew over every register, the trunk report and the
-  hand-off views with their check, each check with a case that fails.
-- The partition's whole sign-off (run R27): SIGNOFF OPEN, 25 checks pass,
-  DRC, LVS, IR (0.59%), power, gate-level simulation, mutants and coverage
-  among them.
+  term, the partition's output loads from the routed top with the slices
+  (run R27's), the top grid's via stacks sized to the width rules, the ECO
+  stage at both levels, layout stages redone by content, the top's trunk
+  laid by script, the design report's skew over every register, the trunk
+  report and the hand-off views with their check, each check with a case
+  that fails.
+- The partition's clock-path setup: from -80.4 ps on 812 endpoints to
+  -0.36 ps on 3, by setup repair on the global routes (run R29).
+- The top's leaf trees balanced over their clock gates, its test enable
+  trees built again after repair (sign-off's transition misses from 12,674
+  to 2,630), its trunk on wide wires, and its setup from -336.6 to
+  -150.4 ps in sign-off (run R28, run R30).
+- The top's DRC on the sized via stacks: sign-off's drc passes on run
+  R28's layout, whose grid run R30 keeps.
+- The partition's whole sign-off (run R30): SIGNOFF OPEN, 25 checks pass,
+  DRC, LVS, clocks, IR (0.53%), power, gate-level simulation, mutants and
+  coverage among them.
 
 Open (every item is listed in signoff/pending):
 
-- Setup at both levels. The partition misses by 80.4 ps in sign-off, on
-  reads of the first staging bank into its check across the widened pin
-  channel, and the feedthrough bound by 13.2 ps. The top misses by
-  336.6 ps in sign-off (338.4 ps in the flow), on the engine pins' paths into the slice registers, padded
-  with hold delay against a mean clock arrival of about 560 ps.
-- Clock latency and skew: the partition's tree reaches its registers at
-  about 290 ps against about 220 ps planned, the top's trunk the partition
-  pins at about 277 ps against about 180 ps, and the block spreads by
-  167.6 ps against 120 ps. A planned spine in the partition was tried and
-  came out later than the tree builder's own tree (run R25).
-- Transition: 1,483 pins over the limit in the partition and 12,674
-  at the top.
-- The clock trunks leave 37.35 um of wire off their layers in the
-  partition and 0.59 um at the top.
-- The top's whole sign-off has not run on run R27's layout; its DRC last
-  ran in run R22, before the grid's via stacks were sized, and its IR in
-  run R24 took the partitions at 0 W. The whole run takes over three hours
-  and up to 41 GB, so it cannot run beside other work on this machine.
+- The partition's feedthrough bound, 14.3 ps short of 250 ps on 12 of 802
+  bits, and its 1,491 pins over the transition limit, most of them the
+  feedthrough's repeater inputs. The two pull against each other at the
+  coupling of the dense M6 bus, and every remedy tried overflowed global
+  routing beside the first staging pair (run R29). The port job_valid has
+  no port buffer, which the clock tree stage's repair takes out.
+- The top's setup (-150.4 ps) and hold (-15.2 ps) on the paths between its
+  ports and their first registers, and 2,630 pins over the transition
+  limit, which the ECO round was to repair but undid, since most of its
+  cells did not route. Flat timing misses setup by 180.3 ps and hold by
+  19.5 ps at the fast corner on the mesh flit outputs.
+- Clock latency and skew: the partition's registers at about 280 ps
+  against about 220 ps planned (64.0 ps of skew in the design report,
+  56.3 ps in sign-off), the partition pins at about 288 ps against about
+  180 ps, and the block spread by 156.6 ps against 120 ps.
+- The clock trunks leave 65.62 um of wire off their layers in the
+  partition and 0.37 um at the top.
+- The top's whole sign-off has not run on run R30's layout, nor its DRC,
+  and its IR in run R24 took the partitions at 0 W. The whole run takes
+  over three hours and up to 41 GB, so it cannot run beside other work on
+  this machine.
 - Burst acceptance of one-beat jobs: 635 beats per 1,000 cycles alone on a
   port and 484 two to a port, against 990. Each one-beat job needs two REQ
   flits where the lane sends one a cycle, so the REQ and record queues fill
@@ -326,8 +349,5 @@ Open (every item is listed in signoff/pending):
   because the lane's credit loop is six cycles against four credits
   (specification, section 5.4); the drain target, with every port shared,
   is met.
-- The partition's output loads come from run R22's top, which had no
-  slices; they are to be taken again from a routed top with slices.
-- Flat timing on run R27's layouts misses setup by 368.1 ps and hold by
-  52.5 ps at the fast corner on the mesh flit outputs.
-- Release 1.0 has not been made: neither level is signed off.
+- Release 1.0 has not been made: neither level is signed off, and
+  `make signoff` has not run whole from a clean checkout.
