@@ -124,6 +124,15 @@ off its layers stops the hand-off unless ``signoff/pending`` lists its key
 2.3 Hand-off run
 ----------------
 
+``make handoff`` was run again with 2 threads on the final layouts of run R30,
+from commit 671b1a8 into the build folder of that run. It wrote 26 views of
+2,125,557,927 bytes in all, and the folder check passed. Both trunk reports
+failed and are listed (section 8): 65.62 um of the partition's trunk lies off
+M5 and M6, in 201 of 1,132 nets, and 0.37 um of the top's off M6 and M7, in 2
+of 2,704 nets. The views were not read back into a session, and no DRC or LVS
+was run on the handed-over GDS files of run R30.
+
+The first hand-off run, below, was made on the layouts of run R22.
 ``make handoff`` was run with 4 threads on the final layouts of run R22, from
 commit 74e9f93 into an empty folder. The clock trunk report script was not yet
 in the repository, and the run named a copy of it through

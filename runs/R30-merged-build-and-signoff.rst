@@ -93,6 +93,13 @@ Sign-off's drc ran alone on run R28's top, whose grid R30 keeps, and
 failed only on the pending row otley_rsr:drc, under which nothing failed
 (848 of 4,240 windows, 6,666 s); the row was removed.
 
+The scan shift passed through all 33 chains of the top's final netlist
+(8,515 cycles, row 0's chains with their new flop) and all 4 of the
+partition's. The top's final netlist was proved equal to its placed one.
+The same proof of the partition's final netlist ended INCONCLUSIVE, on 177
+clock gate copies without a partner, where CI's proof of its routed
+(4_route) netlist passed; the cause was not found.
+
 4 What was not run
 ==================
 

@@ -349,5 +349,10 @@ Open (every item is listed in signoff/pending):
   because the lane's credit loop is six cycles against four credits
   (specification, section 5.4); the drain target, with every port shared,
   is met.
+- The proof of run R30's final partition netlist against its placed one
+  ended undecided (177 clock gate copies without a partner), where CI's
+  proof of its routed partition passed; the cause was not found. The
+  top's final netlist was proved equal to its placed one, and the scan
+  shift passed through every chain of both final netlists (33 and 4).
 - Release 1.0 has not been made: neither level is signed off, and
   `make signoff` has not run whole from a clean checkout.
