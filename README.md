@@ -69,11 +69,10 @@ wait for the partition's route; its routed timing in CI therefore differs
 from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI took 35 minutes with 4 threads on a clean clone of commit 7894a3b,
+CI took 33 minutes with 4 threads on a clean clone of commit 671b1a8,
 with all 45 steps passing, beside sign-off runs on the same machine. After
-7894a3b only documents and the text of signoff/pending changed, and two
-rows left it whose checks CI does not run (the top's DRC and flat timing's
-fast setup), since nothing fails under them now. The top's
+671b1a8 only documents and signoff/pending changed, by one row of the
+project's own (equiv-route-rsr_channel) that CI does not read. The top's
 mutants check (about 19 minutes) and the top's stream, which waits for the
 partition's clock tree views, set it.
 
@@ -282,8 +281,8 @@ This state is that of the README's commit. Its figures come from run R30
 (the layouts of commit 5f7094d, the partition's whole sign-off, the top's
 parasitics, slack and electrical checks, the design reports, the trunk
 reports and flat timing), from run R28's top DRC and from the runs named
-in the tables. CI passed on a clean clone of commit 7894a3b (45 of 45
-steps, 35 minutes).
+in the tables. CI passed on a clean clone of commit 671b1a8 (45 of 45
+steps, 33 minutes).
 
 Closed:
 
