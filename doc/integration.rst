@@ -215,7 +215,9 @@ specification, section 9.5.
 ----------
 
 The block takes the two clocks below, which are asynchronous to each other.
-Both must run while any reset is asserted.
+Both must run while any reset is asserted. ``fab_clk`` may run at any
+frequency up to 800 MHz, and may stop while no register access is in flight.
+``fab_irq`` then holds its value.
 
 =============  ===========  ===========  ================  =========================
 clock          ``func``     ``shift``    uncertainty       tree
@@ -265,9 +267,9 @@ what the block does in the cycles after its release, are listed below.
 ``rst_n`` is asynchronous to ``clk`` and must stay low for at least 4 cycles of
 ``clk``. It passes a synchronizer that takes both edges as data, so every
 main-domain flip-flop enters and leaves reset on the same edge. ``fab_rst_n``
-may be asserted at any time but must be released synchronously to ``fab_clk``,
-because the AHB subordinate uses it without a synchronizer. At power-up both
-resets must be asserted together for at least 3 ``fab_clk`` cycles.
+must be asserted and released synchronously to ``fab_clk``, because the AHB
+subordinate uses it without a synchronizer. At power-up both resets must be
+asserted together for at least 3 ``fab_clk`` cycles.
 
 4.3 Mesh link state
 -------------------

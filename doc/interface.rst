@@ -192,6 +192,8 @@ oldest open takes the job table.
 |                              | are held (section 5.2). Without an open the job is |
 |                              | discarded up to its ``tlast``, no record is        |
 |                              | written, and ``CH_STATUS.UNOPENED`` is set.        |
+|                              | The dispatcher must have each open accepted no     |
+|                              | later than its job's first beat.                   |
 +------------------------------+----------------------------------------------------+
 | first beat while             | the beat is accepted, its job is discarded up to   |
 | ``STREAM_CONTEXTS`` jobs are | its ``tlast``, and its record carries status       |
@@ -214,7 +216,7 @@ The interleave limit ``STREAM_CONTEXTS`` is part of the engine interface and is
 readable in ``CH_ID``. Only jobs that hold a stream context count against it,
 so a job that is being discarded for a missing open or for the limit does not.
 
-Under bursts of many short jobs, ``tready`` can also be low for a few cycles
+Under bursts of many short jobs, ``tready`` can also be low
 while the partition's internal queues of line requests, complete lines or
 records are nearly full, or while fewer than 16 line slots are free. The
 acceptance rate of section 3.1 holds over the mixed burst stated there.
@@ -384,7 +386,8 @@ Each staging bank stores 32 bytes of a line in its two 256x128 macros and a
 A single flipped empty flag (``CH_INJECT`` bit 12) is corrected, the line goes
 out unchanged and ``CH_STATUS.ST_CORR`` is set. With bit 10 armed in the same
 write on a data bit of [63:0], code 0 sees two errors, the line goes out with
-byte enables 0 and the record carries ``DATA_ERROR``. The bank-0 arming bits
+byte enables 0 and the record carries ``DATA_ERROR``. Other status bits of
+such a line are free. The bank-0 arming bits
 act on line writes only, never on a parked record.
 
 4.8 Reorder word
@@ -424,7 +427,7 @@ Every bit of the word is covered by the code, the reserved bits included.
 --------------------
 
 The dispatcher opens a job by a transfer on ``dsp_``. The block queues up to
-five opens per channel. ``dsp_ready`` is registered: it falls in the cycle
+nine opens per channel, five at the top and four in the partition. ``dsp_ready`` is registered: it falls in the cycle
 after any channel's queue is left with fewer than two free entries, so one full
 channel stalls opens for every channel. An open holds its entry from the cycle
 after its transfer until two cycles after the channel takes it. An open makes its tag usable on its channel for one
@@ -474,7 +477,8 @@ one credit for each cycle in which ``mshP_req_crd`` or ``mshP_dat_crd`` is high.
 The block counts at most 31 credits per lane, and the mesh must not grant more.
 
 A job's port is ``PORT_MAP[core]``, read once when the job's first beat reads
-the job table. All lines and the completion write of the job use that port.
+the job table, three cycles after the beat is taken at the pins, or later while
+a hold of section 3.2 keeps it waiting. All lines and the completion write of the job use that port.
 
 Arbitration between channels on a port is round-robin, separately for REQ and
 DAT. Transactions of different channels, and lines of different jobs, may
@@ -496,7 +500,7 @@ flits of other transactions may come between them. Lines of one job may leave
 in any order. With two channels sharing each port and credits always returned,
 the block sends at least 3,900 DAT flits in 1,000 cycles over its four ports.
 
-From the first beat of a job that carries a kept byte, accepted at an ``eng``
+From the job's first beat that carries a kept byte, accepted at an ``eng``
 pin, to the REQ of its first line at a mesh pin, at most 10 cycles pass
 without contention, for a job whose open was accepted at the ``dsp_`` pins at
 least 4 cycles before that beat. An open that comes later delays the REQ by
@@ -520,7 +524,8 @@ credit and drops any transaction that has not sent both DAT flits.
 Only 32-bit accesses (``hsize`` = 2) to word-aligned addresses are defined. Any
 other size gets an ERROR response and changes nothing. Bursts are taken as
 single accesses. A read of an unmapped address returns 0, and a write to it is
-ignored, both with OKAY. Registers of the main domain take several wait states
+ignored, both with OKAY. A write to a read-only register is ignored with
+OKAY. Registers of the main domain take several wait states
 (``hreadyout`` low) for the crossing to ``clk``.
 
 While the main domain is in reset, every access to a main-domain register ends

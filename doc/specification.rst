@@ -974,9 +974,9 @@ SLVT cells are kept to 25% of the cells at each level.
 which takes both of its edges as data through two stages. The partitions and the
 top units receive the synchronized reset and register it once more before use.
 All main-domain flip-flops therefore enter and leave reset on the same edge.
-``fab_rst_n`` is released synchronously to ``fab_clk`` and is used without a
-synchronizer, which lets the AHB subordinate take an address phase in the first
-cycle after release. All flip-flops use their reset synchronously, because no
+``fab_rst_n`` is asserted and released synchronously to ``fab_clk`` and is used
+without a synchronizer, which lets the AHB subordinate take an address phase in
+the first cycle after release. All flip-flops use their reset synchronously, because no
 ASAP7 scan flip-flop has an asynchronous reset. The clocks must run while a
 reset is asserted.
 
