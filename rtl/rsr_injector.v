@@ -267,11 +267,21 @@ module rsr_injector (
     // REQ lane
     // ------------------------------------------------------------------------
 
-    reg  [78:0] request_queue [0:7];
-    reg  [2:0]  request_read;
-    reg  [2:0]  request_write;
+    // Entry: port and flit. tready is held at three of the ten entries,
+    // which leaves seven for the line requests still in flight
+    // (specification, section 5.6). The pointers count modulo ten.
+    wire [78:0] request_queue [0:15];
+    reg  [3:0]  request_read;
+    reg  [3:0]  request_write;
     reg  [3:0]  request_count;
     reg  [2:0]  request_credits;
+
+    function [3:0] request_wrap;
+        input [4:0] pointer;
+        begin
+            request_wrap = (pointer >= 5'd10) ? pointer[3:0] - 4'd10 : pointer[3:0];
+        end
+    endfunction
 
     wire        line_request_valid = request_valid & ~request_suppress;
     wire        queue_has_request  = (request_count != 4'd0);
@@ -293,25 +303,47 @@ module rsr_injector (
     wire push_fix  = fix_valid & ~send_fix;
     wire push_line = line_request_valid & ~send_line;
 
-    always @(posedge clk) begin
-        if (push_fix) begin
-            request_queue[request_write] <= {fix_port, fix_flit};
+    // A rebuilt REQ goes ahead of the line request of the same cycle, which
+    // belongs to a later line. Entries load through their own clock gates.
+    wire [3:0] line_write = request_wrap({1'b0, request_write} + {4'd0, push_fix});
+
+    genvar r;
+    generate
+        for (r = 0; r < 10; r = r + 1) begin : g_request
+            wire        take_fix  = push_fix & (request_write == r);
+            wire        take_line = push_line & (line_write == r);
+            wire        entry_clk;
+            reg  [78:0] entry_q;
+
+            rsr_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (take_fix | take_line),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_q <= take_fix ? {fix_port, fix_flit} : {request_port, request_flit};
+            end
+
+            assign request_queue[r] = entry_q;
         end
-        if (push_line) begin
-            request_queue[request_write + {2'b00, push_fix}] <= {request_port, request_flit};
+
+        for (r = 10; r < 16; r = r + 1) begin : g_request_absent
+            assign request_queue[r] = 79'd0;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            request_read    <= 3'd0;
-            request_write   <= 3'd0;
+            request_read    <= 4'd0;
+            request_write   <= 4'd0;
             request_count   <= 4'd0;
             request_credits <= 3'd4;
             out_req_valid   <= 1'b0;
         end else begin
-            request_write   <= request_write + {2'b00, push_fix} + {2'b00, push_line};
-            request_read    <= request_read + {2'b00, send_queued};
+            request_write   <= request_wrap({1'b0, request_write} + {4'd0, push_fix} + {4'd0, push_line});
+            request_read    <= request_wrap({1'b0, request_read} + {4'd0, send_queued});
             request_count   <= request_count + {3'd0, push_fix} + {3'd0, push_line} - {3'd0, send_queued};
             request_credits <= request_credits + {2'b00, request_credit_in} - {2'b00, send_request};
             out_req_valid   <= send_request;
@@ -440,6 +472,7 @@ module rsr_injector (
     always @(posedge clk) begin
         if (rst_n && reset_seen) begin
             assert (arrival_count <= 5'd16);
+            assert (request_count <= 4'd10);
         end
     end
 `endif
