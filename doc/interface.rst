@@ -195,7 +195,9 @@ oldest open takes the job table.
 +------------------------------+----------------------------------------------------+
 | first beat while             | the beat is accepted, its job is discarded up to   |
 | ``STREAM_CONTEXTS`` jobs are | its ``tlast``, and its record carries status       |
-| in progress on the channel   | ``LIMIT`` with byte count and CRC 0.               |
+| in progress on the channel   | ``LIMIT`` with byte count and CRC 0. The job-table |
+|                              | word is read at the ``tlast`` beat, and the record |
+|                              | is written only after that beat is accepted.       |
 |                              | ``CH_STATUS.LIMIT`` is set. The channel never      |
 |                              | stalls on this case.                               |
 +------------------------------+----------------------------------------------------+
@@ -474,7 +476,8 @@ one credit for each cycle in which ``mshP_req_crd`` or ``mshP_dat_crd`` is high.
 The block counts at most 31 credits per lane, and the mesh must not grant more.
 
 A job's port is ``PORT_MAP[core]``, read once when the job's first beat reads
-the job table. All lines and the completion write of the job use that port.
+the job table, or its ``tlast`` beat for a job over the interleave limit
+(section 3.2). All lines and the completion write of the job use that port.
 
 Arbitration between channels on a port is round-robin, separately for REQ and
 DAT. Transactions of different channels, and lines of different jobs, may

@@ -698,7 +698,7 @@ module rsr_assembly #(
     // The queue is not held. It passes on an entry in every cycle, a job
     // writes no more entries than it has beats, and only the jobs in
     // progress when a busy run starts, one to a context, can write one more
-    // at their last beat. A limit token takes the cycle of its job's first
+    // at their last beat. A limit token takes the cycle of its job's last
     // beat. At most STREAM_CONTEXTS + 1 of the eight entries are in use.
 `ifndef SYNTHESIS
     // Simulation only: the bounds below are judged once reset has acted, so

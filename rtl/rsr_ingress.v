@@ -341,11 +341,22 @@ module rsr_ingress #(
     wire timeout = case_unopened & (wait_cycles == 4'd15) &
                    ~(table_write & (first_tag == head_tid));
 
+    // A job over the interleave limit holds no context, and its tag stays
+    // opened up to its last beat. That beat reads the job table for the
+    // record, so that the record is never written, nor the tag opened again,
+    // before the job ends. A last beat outside a context waits a cycle while
+    // a full open queue takes the table. Whether its job was opened, and so
+    // not discarded, is checked one cycle later, which keeps the opened
+    // lookup off the pop.
+    wire running_last = case_running & head_last & ~head_in_context;
+    wire last_held    = head_last & ~head_in_context & open_eligible & open_full;
+
     wire take_first = case_first & ~table_write;
-    assign pop = case_running | take_first | timeout;
+    assign pop = (case_running & ~last_held) | take_first | timeout;
 
     wire with_context = take_first & free_found;
     wire limit_first  = take_first & ~free_found;
+    wire limit_record = (limit_first & head_last) | (running_last & ~last_held);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -545,6 +556,7 @@ module rsr_ingress #(
 
     reg                    lookup_valid;
     reg                    lookup_limit;
+    reg                    lookup_opened;
     reg [7:0]              lookup_tag;
     reg [CONTEXT_BITS-1:0] lookup_context;
 
@@ -561,7 +573,7 @@ module rsr_ingress #(
             event_limit    <= 1'b0;
         end else begin
             beat_valid     <= with_context | (case_running & (|head_match));
-            lookup_valid   <= take_first;
+            lookup_valid   <= with_context | limit_record;
             timeout_q      <= timeout;
             event_unopened <= timeout_q;
             event_limit    <= limit_first;
@@ -575,7 +587,8 @@ module rsr_ingress #(
         beat_last      <= head_last;
         beat_first     <= take_first;
         beat_context   <= take_first ? free_index : match_index;
-        lookup_limit   <= limit_first;
+        lookup_limit   <= limit_record;
+        lookup_opened  <= head_opened;
         lookup_tag     <= head_tid;
         lookup_context <= free_index;
     end
@@ -596,7 +609,7 @@ module rsr_ingress #(
         if (!rst_n) begin
             desc_valid <= 1'b0;
         end else begin
-            desc_valid <= lookup_valid;
+            desc_valid <= lookup_valid & lookup_opened;
         end
     end
 
