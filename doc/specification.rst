@@ -65,8 +65,9 @@ from west to east.
 | unit                   | module            | function                                           | macros                   |
 +========================+===================+====================================================+==========================+
 | ingress and tag lookup | ``rsr_ingress``   | registers each beat, matches its tag to an open    | 1 x ``fakeram_256x64``   |
-|                        |                   | context, reads the job table on a first beat,      |                          |
-|                        |                   | writes job opens                                   |                          |
+|                        |                   | context, reads the job table on a first beat and   |                          |
+|                        |                   | on the last beat of a job over the interleave      |                          |
+|                        |                   | limit, writes job opens                            |                          |
 +------------------------+-------------------+----------------------------------------------------+--------------------------+
 | staging buffer         | ``rsr_staging``   | 256 line slots in two banks, bank 0 holding        | 4 x ``fakeram_256x128``, |
 |                        |                   | bytes 0 to 31 of a line and bank 1 bytes 32 to 63  | 2 x ``fakeram7_256x34``  |
@@ -360,7 +361,7 @@ about eight cycles for its CRC, so at one record per cycle the record queue
 of section 5.6 reaches its hold at eight entries. The REQ of each line is
 sent at the line's open, and a port shared with another busy channel passes
 a REQ of the channel only in every second cycle, so jobs of one beat fill
-the injector's REQ queue, which holds ``eng_tready`` at three of its eight
+the injector's REQ queue, which holds ``eng_tready`` at three of its ten
 entries. Run R23 gives the figures.
 
 5.3 Staging write queues
@@ -439,7 +440,8 @@ one open per cycle while the queues drain.
 
 The open queue in the partition also holds four entries, so that a full
 dispatcher queue can be handed over while lookups hold the job table. A lookup
-uses the table only on the first beat of a job. With jobs of two or more beats
+uses the table only on the first beat of a job, and on the last beat of a job
+over the interleave limit. With jobs of two or more beats
 the table is free in at least every second cycle, which writes opens as fast as
 jobs can use them. Only a run of one-beat jobs fills the queue and costs a cycle
 of ``eng_tready`` for a forced write.
@@ -447,40 +449,63 @@ of ``eng_tready`` for a forced write.
 5.6 Assembly and injector queues
 --------------------------------
 
-Three queues in the partition can take more than one entry in a cycle and
-give out one. A queue that can fill holds ``eng_tready`` low from a threshold
-count. The hold is registered, and ``eng_tready`` is registered after it, so
-beats are still taken for two cycles after the count reaches the threshold.
-Up to eight slots, each a beat or a limit token, can then still reach the
-queues: the four in the assembly's beat registers (cycles 2 to 5 of its
-pipeline) and at most four through the two-entry ingress queue.
+The assembly's CRC and record queues and the injector's REQ and complete-line
+queues take what the beats bring. A queue that can fill holds ``eng_tready``
+low from a threshold count. The hold is registered, and ``eng_tready`` is
+registered after it, so beats are still taken for two cycles after the count
+reaches the threshold. The slots that can then still reach a queue, each a beat
+or a limit token, are those in the registers ahead of its input and at most
+three through the two-entry ingress queue. The ingress queue never holds two
+beats while ``eng_tready`` is high, so it holds and takes at most three beats
+from the cycle in which the count reaches the threshold. Assertions in the RTL
+check in every simulation that no queue overflows and that the CRC queue keeps
+its bound.
 
-The CRC queue takes the halves of each job's lines, its end token and the
-limit tokens, in job order, and passes one entry to the CRC pipeline in
-every cycle in which it holds one. A job writes one entry for each half
-that its data fills and one for the part left at its end, so it writes no
-more entries than it has beats. Only its last beat can write two. In a run of
-busy cycles that starts with the queue empty, only the jobs already in
-progress, at most one for each stream context, can write one entry more than
-they have beats in the run. A limit token takes the place of its job's first
-beat, which does not enter the pipeline. At most ``STREAM_CONTEXTS`` + 1 of
-the eight entries are therefore in use, and the CRC queue does not hold
-``eng_tready``. An assertion in the RTL checks this bound in every
-simulation.
+The injector's REQ queue takes the REQ of each line that a beat opens, from the
+REQ register (cycle 4 of the assembly), and keeps it while the lane has no
+credit. A REQ that is dropped for a corrected job-table bit (section 4) is
+built again from the register after it (cycle 5), in the same cycle as the REQ
+of the next slot. The queue can thus take two REQs in a cycle, but never more
+than one for each slot. It holds ``eng_tready`` at 3 of its 10 entries. When
+the count first reaches 3 it is at most 4, and six slots can still bring a REQ:
+those in the beat register, the cycle-3 register and the REQ register, and
+three through the ingress queue. The slot in the register after the REQ
+register is a seventh only if its REQ is built again, and it then brought
+nothing in the cycle before, so the count is at most 3. All ten entries can
+therefore be in use, but never more.
 
-The record queue takes at most one record per cycle, at a job's last beat or
-as a limit token, and a record leaves once its CRC is done and the publisher
-has a slot for it. It holds ``eng_tready`` at 8 of its 16 entries, so the
-eight slots still arriving can fill it but never overflow it. An assertion in
-the RTL checks that it never overflows.
+The CRC queue takes the halves of each job's lines, its end token and the limit
+tokens, in job order, and passes one entry to the CRC pipeline in every cycle
+in which it holds one. A job writes one entry for each half that its data fills
+and one for the part left at its end, so it writes no more entries than it has
+beats. Only its last beat can write two. In a run of busy cycles that starts
+with the queue empty, only the jobs already in progress, at most one for each
+stream context, can write one entry more than they have beats in the run. A
+limit token takes the place of its job's last beat, which does not enter the
+pipeline. At most ``STREAM_CONTEXTS`` + 1 of the eight entries are therefore in
+use, and the CRC queue does not hold ``eng_tready``.
+
+The record queue takes at most one record per cycle, at a job's last beat or as
+a limit token, and a record leaves once its CRC is done and the publisher has a
+slot for it. It holds ``eng_tready`` at 8 of its 16 entries. When the count
+first reaches 8, seven slots can still bring a record: the four in the beat
+registers (cycles 2 to 5) and three through the ingress queue. At most 15 of
+the 16 entries are therefore in use.
 
 The injector's queue of complete lines and record markers can take two lines
 and a marker in one cycle and passes up to two on in every cycle, since a
-one-beat job brings a line and a marker in the same cycle. It holds
-``eng_tready`` at 11 of its 16 entries, which leaves five entries for the
-lines and markers still in flight. That room is not derived from the slots in
-flight. The bench runs of run R14 used at most four entries, and an assertion
-in the RTL checks that the queue never overflows.
+one-beat job brings a line and a marker in the same cycle. The publisher sends
+at most one marker in a cycle, so once the queue holds two entries its count
+grows by at most one in a cycle, and only when a slot brings two lines. A slot
+brings two lines only at the last beat of a job whose open line already holds
+at least 33 bytes, which takes at least three beats of that job. The queue
+holds ``eng_tready`` at 11 of its 16 entries. When the count first reaches 11,
+eight slots can still bring lines: the five in the registers of cycles 2 to 6
+and three through the ingress queue. A stream context brings two lines in one
+slot at most once for the job that it holds, and once more for each new job,
+which takes three of the eight slots. That gives at most five such slots with
+four contexts, four with two or three, and three with one, so at most 16
+entries are in use.
 
 5.7 Tables
 ----------
@@ -509,9 +534,11 @@ The sizes derived above are collected below.
 +--------------------------------+-------------------------+------------------------------------+
 | CRC queue                      | 8 entries, no hold      | ``STREAM_CONTEXTS`` + 1 in use     |
 +--------------------------------+-------------------------+------------------------------------+
-| record queue                   | 16 entries, hold at 8   | eight slots in flight              |
+| REQ queue                      | 10 entries, hold at 3   | seven slots in flight              |
 +--------------------------------+-------------------------+------------------------------------+
-| complete-line queue            | 16 entries, hold at 11  | five entries of room, not derived  |
+| record queue                   | 16 entries, hold at 8   | seven slots in flight              |
++--------------------------------+-------------------------+------------------------------------+
+| complete-line queue            | 16 entries, hold at 11  | eight slots, five with two lines   |
 +--------------------------------+-------------------------+------------------------------------+
 | job table                      | 256 entries             | 8-bit tag                          |
 +--------------------------------+-------------------------+------------------------------------+
