@@ -79,6 +79,7 @@
       "+test=order",
       "+test=interleave",
       "+test=opens",
+      "+test=header",
       "+test=ecc",
       "+test=accept",
       "+test=backpressure",

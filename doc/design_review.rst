@@ -338,7 +338,10 @@ the staging flags. The findings and their present state are listed below.
      - The header bound is stated for an open that leads its first beat by
        at least 4 cycles; a later open delays the REQ by the difference.
      - bench
-     - ``+test=opens`` measures the bound at that lead
+     - ``+test=header`` measures the bound on every channel with the open
+       0 to 8 cycles ahead of the first beat and 1 to 8 cycles after it,
+       with and without a corrected job-table bit, against 10 cycles plus
+       the cycles by which the open falls short of 4
    * - DR-22
      - Two channels on one port, each with 250 four-beat jobs of one line.
        Each waiting job holds two slots (its line and its parked record), the
@@ -460,9 +463,10 @@ banks' arbitration. Its review gave the findings below.
        pin, so the bound is 9 cycles without contention and 10 with a
        corrected bit.
      - bench
-     - ``otley_rsr`` ``+test=opens``, whose header figure is the largest
-       over all eight channels with and without a corrected bit, held at 10
-       or less by the top's goal on ``bench_header_cycles``
+     - ``otley_rsr`` ``+test=header``, whose header figure is the largest
+       over all eight channels with and without a corrected bit at a lead of
+       4 cycles or more, held at 10 or less by the top's goal on
+       ``bench_header_cycles``
    * - DR-32
      - A channel alone on its port with two-beat jobs needs two line writes,
        two data reads, a body write and a body read for each job, six bank

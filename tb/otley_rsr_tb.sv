@@ -397,6 +397,7 @@ module otley_rsr_tb;
   longint      offered[8] = '{default: 0};
   longint      accepted[8] = '{default: 0};
   bit          flush_drivers = 0;
+  bit          open_hold = 0;
   int          outstanding_limit = 0;
   bit          dsp_ready_fell = 0;
   bit          tready_fell[8] = '{default: 0};
@@ -584,7 +585,7 @@ module otley_rsr_tb;
         open_wait = 0;
       end
       if (!dsp_valid || taken) begin
-        if (open_queue.size() != 0 && open_allowed(open_queue[0])) begin
+        if (open_queue.size() != 0 && !open_hold && open_allowed(open_queue[0])) begin
           dsp_valid <= 1'b1;
           dsp_data  <= open_queue[0].word;
         end else begin
@@ -939,7 +940,7 @@ module otley_rsr_tb;
     return 1'b1;
   endfunction
 
-  task automatic wait_idle(int limit, string what);
+  task automatic wait_idle(int limit, string what, bit quiet = 1'b0);
     int waited;
     waited = 0;
     while (!(drivers_idle() && scoreboard.idle())) begin
@@ -950,7 +951,8 @@ module otley_rsr_tb;
         break;
       end
     end
-    $display("cycle %0d: %s drained", cycle, what);
+    if (!quiet)
+      $display("cycle %0d: %s drained", cycle, what);
     wait_cycles(8);
   endtask
 
@@ -1515,80 +1517,171 @@ module otley_rsr_tb;
   endtask
 
   // ==========================================================================
-  // Run: header bound and job opens
+  // Run: header bound at every open lead
   // ==========================================================================
 
-  // Job-table bits that the REQ uses, one per channel: core bits 2, 4 (the
-  // port) and 0, level bits 6 and 7, frame bits 19, 35 and 50
+  // Job-table bits that the REQ uses: core bits 2, 4 (the port) and 0, level
+  // bits 6 and 7, frame bits 19, 35 and 50
   int header_bits[8] = '{2, 4, 6, 19, 0, 7, 35, 50};
 
-  // One job alone on its channel and port, its first beat 40 cycles after
-  // its open. A miss is noted rather than failed, so that the figure is
-  // still printed.
-  task automatic header_case(int chan, bit [31:0] inject, string what, output int header);
+  // Over the leads each channel meets every port and every bit
+  function automatic int header_port(int chan, int step);
+    return (chan + step) % 4;
+  endfunction
+
+  function automatic int header_bit(int chan, int step);
+    return header_bits[(chan + step) % 8];
+  endfunction
+
+  task automatic arm_table_bit(int chan, int bit_index);
+    reg_write(chan_reg(chan, 'h0C), 32'h0000_0100 | 32'(bit_index));
+    expected_status[chan][ST_JT_CORR] = 1'b1;
+  endtask
+
+  // One job alone in the block, its open accepted at the dsp_ pins `lead`
+  // cycles before its first beat, or -lead cycles after it. Open and beat are
+  // queued at falling edges, so each is on its pins from the next rising edge
+  // and taken at the one after, since dsp_ready and tready stay high in an
+  // idle block. Once the job's REQ has left, the job-table error of the next
+  // case is armed on another channel while this job drains.
+  task automatic header_case(rsr_job job, int lead, int arm_chan, int arm_bit,
+                             output int header, output int kept_lead);
+    int waited;
+    @(negedge clk);
+    if (lead >= 0) begin
+      open_job(job, 0, 0);
+      repeat (lead) @(negedge clk);
+      queue_beats(job, -1, 0);
+    end else begin
+      open_hold = 1'b1;
+      open_job(job, 0, 0);
+      queue_beats(job, -1, 0);
+      repeat (-lead) @(negedge clk);
+      open_hold = 1'b0;
+    end
+    if (arm_chan >= 0) begin
+      waited = 0;
+      while (!scoreboard.first_req_cycle.exists(job.id) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      arm_table_bit(arm_chan, arm_bit);
+    end
+    wait_idle(400, "header case", 1'b1);
+    header    = header_cycles(job);
+    kept_lead = 999;
+    if (open_cycle.exists(job.id) && kept_beat_cycle.exists(job.id))
+      kept_lead = int'(kept_beat_cycle[job.id] - open_cycle[job.id]);
+  endtask
+
+  task automatic test_header();
     rsr_job    job;
+    int        figure;
+    int        kept_lead;
+    int        clean[8];
+    int        corrected[8];
+    int        empty_header;
     bit [31:0] value;
-    if (inject != 0)
-      reg_write(chan_reg(chan, 'h0C), inject);
-    job = make_job(chan, 0, core_on_port(chan / 2), 4, KEEP_FULL);
-    send_job(job, 40, 0);
-    wait_idle(1000, $sformatf("header bound, %s", what));
-    header = header_cycles(job);
-    $display("chan %0d: header %0d cycles, %s", chan, header, what);
-    if (header > 10)
-      scoreboard.note($sformatf("header %0d %s", chan, what),
-                      $sformatf("chan %0d: first beat to REQ took %0d cycles, %s, at most 10 allowed",
-                                chan, header, what));
-    if (inject != 0) begin
-      expected_status[chan][ST_JT_CORR] = 1'b1;
+
+    // First beat at a west pin to its REQ at an east pin, for a job of two
+    // full beats alone in the block. Every lead runs on every channel, first
+    // with a corrected job-table bit that the REQ uses and then with a clean
+    // entry. The figure is the largest at a lead of 4 or more.
+    figure = 0;
+    arm_table_bit(0, header_bit(0, 0));
+    for (int lead = 8; lead >= -8; lead--) begin
+      int    step;
+      int    bound;
+      int    worst;
+      string worst_case;
+      string clean_row;
+      string corrected_row;
+      step       = 8 - lead;
+      bound      = (lead >= 4) ? 10 : 14 - lead;
+      worst      = 0;
+      worst_case = "";
+      for (int chan = 0; chan < 8; chan++) begin
+        int next_chan;
+        int next_step;
+        int arm_chan;
+        next_chan = (chan + 1) % 8;
+        next_step = (chan == 7) ? step + 1 : step;
+        arm_chan  = (next_step <= 16) ? next_chan : -1;
+        for (int pass = 0; pass < 2; pass++) begin
+          int header;
+          job = make_job(chan, step % 8, core_on_port(header_port(chan, step)), 2, KEEP_FULL);
+          if (pass == 0)
+            header_case(job, lead, -1, 0, header, kept_lead);
+          else
+            header_case(job, lead, arm_chan, header_bit(next_chan, next_step), header, kept_lead);
+          if (kept_lead != lead)
+            scoreboard.fail($sformatf("chan %0d: open and first beat %0d cycles apart at the pins, %0d intended",
+                                      chan, kept_lead, lead));
+          if (pass == 0)
+            corrected[chan] = header;
+          else
+            clean[chan] = header;
+          if (header > worst) begin
+            worst      = header;
+            worst_case = $sformatf("chan %0d port %0d, %s", chan, header_port(chan, step),
+                                   (pass == 0) ? $sformatf("corrected entry bit %0d", header_bit(chan, step)) :
+                                                 "clean entry");
+          end
+        end
+        if (corrected[chan] != clean[chan] + 1)
+          scoreboard.note($sformatf("header one more %0d", lead),
+                          $sformatf("lead %0d, chan %0d: REQ after corrected entry bit %0d took %0d cycles, %0d expected",
+                                    lead, chan, header_bit(chan, step), corrected[chan], clean[chan] + 1));
+      end
+      clean_row     = "";
+      corrected_row = "";
+      for (int chan = 0; chan < 8; chan++) begin
+        clean_row     = {clean_row, $sformatf(" %2d", clean[chan])};
+        corrected_row = {corrected_row, $sformatf(" %2d", corrected[chan])};
+      end
+      $display("header lead %2d, at most %2d: clean%s, corrected%s", lead, bound, clean_row, corrected_row);
+      if (worst > bound)
+        scoreboard.note($sformatf("header lead %0d", lead),
+                        $sformatf("open accepted %0d %s the first beat: first beat to REQ took %0d cycles on %s, at most %0d allowed",
+                                  (lead >= 0) ? lead : -lead,
+                                  (lead == 1 || lead == -1) ? ((lead > 0) ? "cycle before" : "cycle after") :
+                                                              ((lead >= 0) ? "cycles before" : "cycles after"),
+                                  worst, worst_case, bound));
+      if (lead >= 4 && worst > figure)
+        figure = worst;
+    end
+    for (int chan = 0; chan < 8; chan++) begin
       reg_read(chan_reg(chan, 'h0C), value);
       if (value[11:8] != 4'd0)
         scoreboard.fail($sformatf("chan %0d: CH_INJECT reads 0x%08h after the job-table write", chan, value));
     end
-  endtask
 
-  task automatic test_opens();
-    rsr_job job;
-    int worst;
-    int clean[8];
-    int corrected;
-
-    // First beat at a west pin to its REQ at an east pin, on every channel,
-    // then with a corrected job-table bit that the REQ uses. The figure is
-    // the largest of every case.
-    worst = 0;
-    for (int chan = 0; chan < 8; chan++) begin
-      header_case(chan, 32'd0, "clean entry", clean[chan]);
-      if (clean[chan] > worst)
-        worst = clean[chan];
-    end
-    for (int chan = 0; chan < 8; chan++) begin
-      header_case(chan, 32'h0000_0100 | 32'(header_bits[chan]),
-                  $sformatf("corrected entry bit %0d", header_bits[chan]), corrected);
-      if (corrected != clean[chan] + 1)
-        scoreboard.note($sformatf("header %0d one more", chan),
-                        $sformatf("chan %0d: REQ after corrected entry bit %0d took %0d cycles, %0d expected",
-                                  chan, header_bits[chan], corrected, clean[chan] + 1));
-      if (corrected > worst)
-        worst = corrected;
-    end
-
-    // an empty first beat: the bound counts from the first beat with a kept byte
+    // An empty first beat: the bound counts from the first beat with a kept
+    // byte, whose open leads it by 4 cycles
     job = new_job(1, 0, core_on_port(0));
     add_beats(job, 1, KEEP_NONE);
     add_beats(job, 3, KEEP_FULL);
     place(job);
-    send_job(job, 40, 0);
-    wait_idle(1000, "header after an empty beat");
-    $display("chan 1: header %0d cycles after an empty first beat", header_cycles(job));
-    if (header_cycles(job) > 10)
+    header_case(job, 3, -1, 0, empty_header, kept_lead);
+    $display("chan 1: header %0d cycles after an empty first beat, open %0d cycles ahead of the kept beat",
+             empty_header, kept_lead);
+    if (kept_lead != 4)
+      scoreboard.fail($sformatf("chan 1: open %0d cycles ahead of the first kept beat, 4 intended", kept_lead));
+    if (empty_header > 10)
       scoreboard.note("header empty beat",
-                      $sformatf("chan 1: first kept beat to REQ took %0d cycles, at most 10 allowed",
-                                header_cycles(job)));
-    if (header_cycles(job) > worst)
-      worst = header_cycles(job);
-    $display("FIGURE header_cycles %0d", worst);
+                      $sformatf("chan 1: first kept beat to REQ took %0d cycles, at most 10 allowed", empty_header));
+    if (empty_header > figure)
+      figure = empty_header;
+    $display("FIGURE header_cycles %0d", figure);
     check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: job opens
+  // ==========================================================================
+
+  task automatic test_opens();
+    rsr_job job;
 
     // first beat in the cycle after its open, on a tag whose entry is stale
     for (int chan = 1; chan < 8; chan += 5) begin
@@ -2489,6 +2582,7 @@ module otley_rsr_tb;
       "order":        test_order();
       "interleave":   test_interleave();
       "opens":        test_opens();
+      "header":       test_header();
       "ecc":          test_ecc();
       "accept":       test_accept();
       "backpressure": test_backpressure();
