@@ -84,7 +84,8 @@
       "+test=accept",
       "+test=backpressure",
       "+test=main_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=unopened_hold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -660,6 +660,14 @@ module otley_rsr_tb;
   longint  first_ready_cycle[8] = '{default: -1};
   longint  dat_total = 0;
 
+  // Line REQs, and the byte enables of each line's first DAT flit, by line
+  // frame, so that a run can tell two faults apart
+  bit          flit_log_on = 0;
+  int          req_count[bit [31:0]];
+  longint      req_first_cycle[bit [31:0]];
+  bit [31:0]   first_enables[bit [31:0]];
+  bit [31:0]   txn_frame[bit [11:0]];
+
   always @(posedge clk) begin
     // REQ flits before DAT flits, so a txnid freed in this cycle is still busy
     for (int port = 0; port < 4; port++)
@@ -671,6 +679,15 @@ module otley_rsr_tb;
         else
           req_credit[port]--;
         scoreboard.on_req(port, msh_req_flit[port], cycle);
+        if (flit_log_on && msh_req_flit[port][79:76] == OPCODE_LINE) begin
+          if (req_count.exists(msh_req_flit[port][37:6]))
+            req_count[msh_req_flit[port][37:6]]++;
+          else begin
+            req_count[msh_req_flit[port][37:6]]       = 1;
+            req_first_cycle[msh_req_flit[port][37:6]] = cycle;
+          end
+          txn_frame[msh_req_flit[port][75:64]] = msh_req_flit[port][37:6];
+        end
       end
     for (int port = 0; port < 4; port++)
       if (monitor_on && msh_dat_valid[port] === 1'b1) begin
@@ -682,6 +699,11 @@ module otley_rsr_tb;
           dat_credit[port]--;
         scoreboard.on_dat(port, msh_dat_flit[port], cycle);
         chan_last_dat[port][int'(msh_dat_flit[port][299:297])] = scoreboard.dat_flits[port];
+        if (flit_log_on && txn_frame.exists(msh_dat_flit[port][299:288])) begin
+          if (!first_enables.exists(txn_frame[msh_dat_flit[port][299:288]]))
+            first_enables[txn_frame[msh_dat_flit[port][299:288]]] = msh_dat_flit[port][287:256];
+          txn_frame.delete(msh_dat_flit[port][299:288]);
+        end
         dat_total++;
       end
 
@@ -2511,6 +2533,153 @@ module otley_rsr_tb;
   endtask
 
   // ==========================================================================
+  // Run: unopened first beat held behind a REQ credit stall
+  // ==========================================================================
+
+  // rst_n pulsed with the drivers flushed and the shadow at reset values
+  task automatic restart_main();
+    @(negedge clk);
+    rst_n = 1'b0;
+    flush_drivers = 1'b1;
+    while (msh_link_up[0] !== 1'b0 || msh_link_up[1] !== 1'b0 ||
+           msh_link_up[2] !== 1'b0 || msh_link_up[3] !== 1'b0)
+      @(posedge clk);
+    wait_cycles(8);
+    reset_shadow();
+    @(negedge clk);
+    flush_drivers = 1'b0;
+    rst_n = 1'b1;
+    wait_link_up();
+    wait_cycles(16);
+  endtask
+
+  // Opened one-beat jobs with full keep on one channel, all opens taken
+  // before the beats go in at one per cycle
+  task automatic one_beat_burst(int chan, int count, output rsr_job jobs[$]);
+    rsr_job job;
+    jobs.delete();
+    for (int index = 0; index < count; index++) begin
+      job = make_job(chan, index % 4, below(64), 1, KEEP_FULL);
+      open_job(job, 0, 0);
+      jobs.push_back(job);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(24);
+    foreach (jobs[index])
+      queue_beats(jobs[index], 1, 0);
+  endtask
+
+  // Port 0 grants no REQ credit from the release on, and PORT_MAP keeps its
+  // reset value, which puts every core on port 0. Twelve one-beat jobs then
+  // fill the crossbar lane and the injector's REQ queue up to its hold, and
+  // the unopened beat that follows is taken at the pins while the partition
+  // holds its ready, so it waits in the engine slice.
+  task automatic test_unopened_hold();
+    localparam int CHAN = 4;
+    rsr_job jobs[$];
+    rsr_job stray;
+    rsr_job fresh;
+    int     waited;
+    int     count;
+    bit     queue_fault;
+
+    // Both faults are reported, so the run goes on past the first failure
+    scoreboard.max_failures = 40;
+    req_hold[0] = 1'b1;
+    restart_main();
+    next_tag[CHAN] = 8'h40;
+    flit_log_on    = 1'b1;
+    one_beat_burst(CHAN, 12, jobs);
+    while (beat_queue[CHAN].size() != 0 || eng_tvalid[CHAN])
+      @(posedge clk);
+    wait_cycles(20);
+
+    // tid 7 was never opened
+    stray = make_job(CHAN, 4, below(64), 1, KEEP_FULL);
+    stray.tag = 8'h07;
+    queue_beats(stray, -1, 0);
+    waited = 0;
+    while (!first_beat_cycle.exists(stray.id) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!first_beat_cycle.exists(stray.id)) begin
+      scoreboard.fail($sformatf("chan %0d: the pins did not take the unopened tid 7 beat", CHAN));
+      return;
+    end
+    $display("chan %0d: 12 opened jobs taken in %0d cycles, then the unopened tid 7 beat in cycle %0d",
+             CHAN, first_beat_cycle[jobs[11].id] - first_beat_cycle[jobs[0].id] + 1, first_beat_cycle[stray.id]);
+
+    // Tag 7 opened 150 cycles later for a job of one byte, then REQ credits,
+    // then that job's beat
+    while (cycle < first_beat_cycle[stray.id] + 150)
+      @(posedge clk);
+    fresh = new_job(CHAN, 5, below(64));
+    fresh.tag = 8'h07;
+    fresh.add_beat(random_data(), 32'h0000_0001);
+    place(fresh);
+    open_job(fresh, 0, 0);
+    waited = 0;
+    while (!open_cycle.exists(fresh.id) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!open_cycle.exists(fresh.id)) begin
+      scoreboard.fail("dsp_ready stayed low for the open of tag 7");
+      return;
+    end
+    $display("tag 7 opened in cycle %0d, %0d cycles after the unopened beat was taken",
+             open_cycle[fresh.id], open_cycle[fresh.id] - first_beat_cycle[stray.id]);
+    req_hold[0] = 1'b0;
+    queue_beats(fresh, 1, 0);
+    wait_idle(2000, "jobs after the REQ credits returned");
+    flit_log_on = 1'b0;
+    if (first_beat_cycle.exists(fresh.id))
+      $display("the beat of the job of tag 7 was taken at the pins in cycle %0d", first_beat_cycle[fresh.id]);
+
+    // REQ queue: every line of the opened jobs leaves port 0 exactly once
+    queue_fault = 1'b0;
+    foreach (jobs[index]) begin
+      count = req_count.exists(jobs[index].frame) ? req_count[jobs[index].frame] : 0;
+      if (count != 1) begin
+        queue_fault = 1'b1;
+        scoreboard.note($sformatf("REQ queue %0d", index),
+                        $sformatf("REQ queue: the REQ of line frame 0x%08h (tag 0x%02h) left port 0 %0d times after the REQ credit stall, once expected",
+                                  jobs[index].frame, jobs[index].tag, count));
+      end
+    end
+
+    // First-beat wait: the unopened beat sends nothing, and the job of tag 7
+    // sends its single byte
+    if (req_count.exists(stray.frame))
+      scoreboard.note("stray line",
+                      $sformatf("first-beat wait: the unopened tid 7 beat sent a line to frame 0x%08h", stray.frame));
+    if (req_count.exists(fresh.frame) &&
+        (!first_beat_cycle.exists(fresh.id) || req_first_cycle[fresh.frame] < first_beat_cycle[fresh.id] + 2))
+      scoreboard.note("stray took the open",
+                      $sformatf("first-beat wait: the REQ of the tag 7 job's line left in cycle %0d, before that job's own beat could reach the ingress, so the unopened beat taken at the pins in cycle %0d took the open of tag 7 accepted in cycle %0d",
+                                req_first_cycle[fresh.frame], first_beat_cycle[stray.id], open_cycle[fresh.id]));
+    if (first_enables.exists(fresh.frame) && first_enables[fresh.frame] != 32'h0000_0001)
+      scoreboard.note("stray data",
+                      $sformatf("first-beat wait: the tag 7 job's line left with byte enables 0x%08h, 0x00000001 expected, so it carried the unopened beat taken at the pins in cycle %0d, %0d cycles before the open of tag 7",
+                                first_enables[fresh.frame], first_beat_cycle[stray.id],
+                                open_cycle[fresh.id] - first_beat_cycle[stray.id]));
+    else if (req_count.exists(fresh.frame) && !first_enables.exists(fresh.frame))
+      scoreboard.note("fresh data lost",
+                      $sformatf("the tag 7 job's line sent its REQ but no DAT flit%s",
+                                queue_fault ? ", which the REQ-queue fault above explains" : ""));
+    else if (!req_count.exists(fresh.frame))
+      scoreboard.note("fresh line lost",
+                      $sformatf("first-beat wait: the job of tag 7 opened in cycle %0d sent no line%s",
+                                open_cycle[fresh.id], queue_fault ? ", which the REQ-queue fault above can also explain" : ""));
+    check_channels();
+
+    // a stuck channel is cleared for the end of the run
+    restart_main();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2588,6 +2757,7 @@ module otley_rsr_tb;
       "backpressure": test_backpressure();
       "main_reset":   test_main_reset();
       "fabric_reset": test_fabric_reset();
+      "unopened_hold": test_unopened_hold();
       default:        scoreboard.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle(2000, "end of run");
