@@ -85,7 +85,8 @@
       "+test=backpressure",
       "+test=main_reset",
       "+test=fabric_reset",
-      "+test=unopened_hold"
+      "+test=unopened_hold",
+      "+test=reset_read"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2680,6 +2680,91 @@ module otley_rsr_tb;
   endtask
 
   // ==========================================================================
+  // Run: register read cut by a main reset
+  // ==========================================================================
+
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // A read of CH_ID with rst_n falling a given number of clk cycles after its
+  // data phase starts, for data phases at four phases of clk. The block is
+  // brought back after each reset, and is given traffic at the end.
+  task automatic test_reset_read();
+    int        lags[13] = '{2, 4, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+    real       phases[4] = '{0.0, 0.25, 0.5, 0.75};
+    bit [31:0] expected;
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    int        okay_reads;
+    int        error_reads;
+    int        polls;
+
+    expected    = {16'h5253, 8'd0, 8'(stream_contexts)};
+    okay_reads  = 0;
+    error_reads = 0;
+    foreach (lags[lag])
+      foreach (phases[index]) begin
+        int  chan;
+        real phase;
+        chan = (4 * lag + index) % 8;
+
+        // The data phase starts at the fabric edge after the one found here
+        do begin
+          @(posedge fab_clk);
+          phase = ($realtime + 1.25 - clk_rise_time) / clk_period_ns;
+          phase = phase - $floor(phase);
+        end while (phase < phases[index] || phase >= phases[index] + 0.25);
+
+        ahb_address_taken = 1'b0;
+        fork
+          ahb_transfer(1'b0, chan_reg(chan, 'h10), 32'd0, 3'd2, 1'b1, value, error, aborted);
+          begin
+            wait (ahb_address_taken);
+            repeat (lags[lag]) @(posedge clk);
+            #(clk_period_ns / 4.0);
+            rst_n = 1'b0;
+            repeat (8) @(posedge clk);
+            #(clk_period_ns / 4.0);
+            rst_n = 1'b1;
+          end
+        join
+        $display("CH_ID of chan %0d, rst_n %2d cycles into the data phase at clk phase %.2f: %s 0x%08h",
+                 chan, lags[lag], phase, aborted ? "aborted" : (error ? "ERROR" : "OKAY"), value);
+        if (aborted)
+          scoreboard.fail($sformatf("read of CH_ID of chan %0d got no response across rst_n", chan));
+        else if (error)
+          error_reads++;
+        else if (value == expected)
+          okay_reads++;
+        else
+          scoreboard.note($sformatf("reset read %0d %0d", lags[lag], index),
+                          $sformatf("read of CH_ID of chan %0d with rst_n falling %0d clk cycles after its data phase started (clk phase %.2f): OKAY with 0x%08h, 0x%08h or ERROR expected",
+                                    chan, lags[lag], phase, value, expected));
+
+        // back to a working block
+        wait_link_up();
+        reset_shadow();
+        polls = 0;
+        do begin
+          reg_read(16'h0004, value);
+          polls++;
+        end while (value[0] != 1'b0 && polls < 10);
+        if (value[0] != 1'b0)
+          scoreboard.fail($sformatf("STATUS reads 0x%08h after rst_n rose", value));
+        reg_check(chan_reg(chan, 'h10), expected, "CH_ID after rst_n");
+      end
+    $display("reads cut by rst_n: %0d OKAY with CH_ID, %0d ERROR", okay_reads, error_reads);
+
+    standard_port_map();
+    start_traffic(2, 1, 8);
+    wait_idle(4000, "traffic after the reads cut by rst_n");
+    check_channels();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2758,6 +2843,7 @@ module otley_rsr_tb;
       "main_reset":   test_main_reset();
       "fabric_reset": test_fabric_reset();
       "unopened_hold": test_unopened_hold();
+      "reset_read":   test_reset_read();
       default:        scoreboard.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle(2000, "end of run");
