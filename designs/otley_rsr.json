@@ -79,11 +79,14 @@
       "+test=order",
       "+test=interleave",
       "+test=opens",
+      "+test=header",
       "+test=ecc",
       "+test=accept",
       "+test=backpressure",
       "+test=main_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=unopened_hold",
+      "+test=reset_read"
     ],
     "timescale": "1ns/1ps"
   },

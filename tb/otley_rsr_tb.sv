@@ -397,6 +397,7 @@ module otley_rsr_tb;
   longint      offered[8] = '{default: 0};
   longint      accepted[8] = '{default: 0};
   bit          flush_drivers = 0;
+  bit          open_hold = 0;
   int          outstanding_limit = 0;
   bit          dsp_ready_fell = 0;
   bit          tready_fell[8] = '{default: 0};
@@ -584,7 +585,7 @@ module otley_rsr_tb;
         open_wait = 0;
       end
       if (!dsp_valid || taken) begin
-        if (open_queue.size() != 0 && open_allowed(open_queue[0])) begin
+        if (open_queue.size() != 0 && !open_hold && open_allowed(open_queue[0])) begin
           dsp_valid <= 1'b1;
           dsp_data  <= open_queue[0].word;
         end else begin
@@ -659,6 +660,14 @@ module otley_rsr_tb;
   longint  first_ready_cycle[8] = '{default: -1};
   longint  dat_total = 0;
 
+  // Line REQs, and the byte enables of each line's first DAT flit, by line
+  // frame, so that a run can tell two faults apart
+  bit          flit_log_on = 0;
+  int          req_count[bit [31:0]];
+  longint      req_first_cycle[bit [31:0]];
+  bit [31:0]   first_enables[bit [31:0]];
+  bit [31:0]   txn_frame[bit [11:0]];
+
   always @(posedge clk) begin
     // REQ flits before DAT flits, so a txnid freed in this cycle is still busy
     for (int port = 0; port < 4; port++)
@@ -670,6 +679,15 @@ module otley_rsr_tb;
         else
           req_credit[port]--;
         scoreboard.on_req(port, msh_req_flit[port], cycle);
+        if (flit_log_on && msh_req_flit[port][79:76] == OPCODE_LINE) begin
+          if (req_count.exists(msh_req_flit[port][37:6]))
+            req_count[msh_req_flit[port][37:6]]++;
+          else begin
+            req_count[msh_req_flit[port][37:6]]       = 1;
+            req_first_cycle[msh_req_flit[port][37:6]] = cycle;
+          end
+          txn_frame[msh_req_flit[port][75:64]] = msh_req_flit[port][37:6];
+        end
       end
     for (int port = 0; port < 4; port++)
       if (monitor_on && msh_dat_valid[port] === 1'b1) begin
@@ -681,6 +699,11 @@ module otley_rsr_tb;
           dat_credit[port]--;
         scoreboard.on_dat(port, msh_dat_flit[port], cycle);
         chan_last_dat[port][int'(msh_dat_flit[port][299:297])] = scoreboard.dat_flits[port];
+        if (flit_log_on && txn_frame.exists(msh_dat_flit[port][299:288])) begin
+          if (!first_enables.exists(txn_frame[msh_dat_flit[port][299:288]]))
+            first_enables[txn_frame[msh_dat_flit[port][299:288]]] = msh_dat_flit[port][287:256];
+          txn_frame.delete(msh_dat_flit[port][299:288]);
+        end
         dat_total++;
       end
 
@@ -939,7 +962,7 @@ module otley_rsr_tb;
     return 1'b1;
   endfunction
 
-  task automatic wait_idle(int limit, string what);
+  task automatic wait_idle(int limit, string what, bit quiet = 1'b0);
     int waited;
     waited = 0;
     while (!(drivers_idle() && scoreboard.idle())) begin
@@ -950,7 +973,8 @@ module otley_rsr_tb;
         break;
       end
     end
-    $display("cycle %0d: %s drained", cycle, what);
+    if (!quiet)
+      $display("cycle %0d: %s drained", cycle, what);
     wait_cycles(8);
   endtask
 
@@ -1515,80 +1539,171 @@ module otley_rsr_tb;
   endtask
 
   // ==========================================================================
-  // Run: header bound and job opens
+  // Run: header bound at every open lead
   // ==========================================================================
 
-  // Job-table bits that the REQ uses, one per channel: core bits 2, 4 (the
-  // port) and 0, level bits 6 and 7, frame bits 19, 35 and 50
+  // Job-table bits that the REQ uses: core bits 2, 4 (the port) and 0, level
+  // bits 6 and 7, frame bits 19, 35 and 50
   int header_bits[8] = '{2, 4, 6, 19, 0, 7, 35, 50};
 
-  // One job alone on its channel and port, its first beat 40 cycles after
-  // its open. A miss is noted rather than failed, so that the figure is
-  // still printed.
-  task automatic header_case(int chan, bit [31:0] inject, string what, output int header);
+  // Over the leads each channel meets every port and every bit
+  function automatic int header_port(int chan, int step);
+    return (chan + step) % 4;
+  endfunction
+
+  function automatic int header_bit(int chan, int step);
+    return header_bits[(chan + step) % 8];
+  endfunction
+
+  task automatic arm_table_bit(int chan, int bit_index);
+    reg_write(chan_reg(chan, 'h0C), 32'h0000_0100 | 32'(bit_index));
+    expected_status[chan][ST_JT_CORR] = 1'b1;
+  endtask
+
+  // One job alone in the block, its open accepted at the dsp_ pins `lead`
+  // cycles before its first beat, or -lead cycles after it. Open and beat are
+  // queued at falling edges, so each is on its pins from the next rising edge
+  // and taken at the one after, since dsp_ready and tready stay high in an
+  // idle block. Once the job's REQ has left, the job-table error of the next
+  // case is armed on another channel while this job drains.
+  task automatic header_case(rsr_job job, int lead, int arm_chan, int arm_bit,
+                             output int header, output int kept_lead);
+    int waited;
+    @(negedge clk);
+    if (lead >= 0) begin
+      open_job(job, 0, 0);
+      repeat (lead) @(negedge clk);
+      queue_beats(job, -1, 0);
+    end else begin
+      open_hold = 1'b1;
+      open_job(job, 0, 0);
+      queue_beats(job, -1, 0);
+      repeat (-lead) @(negedge clk);
+      open_hold = 1'b0;
+    end
+    if (arm_chan >= 0) begin
+      waited = 0;
+      while (!scoreboard.first_req_cycle.exists(job.id) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      arm_table_bit(arm_chan, arm_bit);
+    end
+    wait_idle(400, "header case", 1'b1);
+    header    = header_cycles(job);
+    kept_lead = 999;
+    if (open_cycle.exists(job.id) && kept_beat_cycle.exists(job.id))
+      kept_lead = int'(kept_beat_cycle[job.id] - open_cycle[job.id]);
+  endtask
+
+  task automatic test_header();
     rsr_job    job;
+    int        figure;
+    int        kept_lead;
+    int        clean[8];
+    int        corrected[8];
+    int        empty_header;
     bit [31:0] value;
-    if (inject != 0)
-      reg_write(chan_reg(chan, 'h0C), inject);
-    job = make_job(chan, 0, core_on_port(chan / 2), 4, KEEP_FULL);
-    send_job(job, 40, 0);
-    wait_idle(1000, $sformatf("header bound, %s", what));
-    header = header_cycles(job);
-    $display("chan %0d: header %0d cycles, %s", chan, header, what);
-    if (header > 10)
-      scoreboard.note($sformatf("header %0d %s", chan, what),
-                      $sformatf("chan %0d: first beat to REQ took %0d cycles, %s, at most 10 allowed",
-                                chan, header, what));
-    if (inject != 0) begin
-      expected_status[chan][ST_JT_CORR] = 1'b1;
+
+    // First beat at a west pin to its REQ at an east pin, for a job of two
+    // full beats alone in the block. Every lead runs on every channel, first
+    // with a corrected job-table bit that the REQ uses and then with a clean
+    // entry. The figure is the largest at a lead of 4 or more.
+    figure = 0;
+    arm_table_bit(0, header_bit(0, 0));
+    for (int lead = 8; lead >= -8; lead--) begin
+      int    step;
+      int    bound;
+      int    worst;
+      string worst_case;
+      string clean_row;
+      string corrected_row;
+      step       = 8 - lead;
+      bound      = (lead >= 4) ? 10 : 14 - lead;
+      worst      = 0;
+      worst_case = "";
+      for (int chan = 0; chan < 8; chan++) begin
+        int next_chan;
+        int next_step;
+        int arm_chan;
+        next_chan = (chan + 1) % 8;
+        next_step = (chan == 7) ? step + 1 : step;
+        arm_chan  = (next_step <= 16) ? next_chan : -1;
+        for (int pass = 0; pass < 2; pass++) begin
+          int header;
+          job = make_job(chan, step % 8, core_on_port(header_port(chan, step)), 2, KEEP_FULL);
+          if (pass == 0)
+            header_case(job, lead, -1, 0, header, kept_lead);
+          else
+            header_case(job, lead, arm_chan, header_bit(next_chan, next_step), header, kept_lead);
+          if (kept_lead != lead)
+            scoreboard.fail($sformatf("chan %0d: open and first beat %0d cycles apart at the pins, %0d intended",
+                                      chan, kept_lead, lead));
+          if (pass == 0)
+            corrected[chan] = header;
+          else
+            clean[chan] = header;
+          if (header > worst) begin
+            worst      = header;
+            worst_case = $sformatf("chan %0d port %0d, %s", chan, header_port(chan, step),
+                                   (pass == 0) ? $sformatf("corrected entry bit %0d", header_bit(chan, step)) :
+                                                 "clean entry");
+          end
+        end
+        if (corrected[chan] != clean[chan] + 1)
+          scoreboard.note($sformatf("header one more %0d", lead),
+                          $sformatf("lead %0d, chan %0d: REQ after corrected entry bit %0d took %0d cycles, %0d expected",
+                                    lead, chan, header_bit(chan, step), corrected[chan], clean[chan] + 1));
+      end
+      clean_row     = "";
+      corrected_row = "";
+      for (int chan = 0; chan < 8; chan++) begin
+        clean_row     = {clean_row, $sformatf(" %2d", clean[chan])};
+        corrected_row = {corrected_row, $sformatf(" %2d", corrected[chan])};
+      end
+      $display("header lead %2d, at most %2d: clean%s, corrected%s", lead, bound, clean_row, corrected_row);
+      if (worst > bound)
+        scoreboard.note($sformatf("header lead %0d", lead),
+                        $sformatf("open accepted %0d %s the first beat: first beat to REQ took %0d cycles on %s, at most %0d allowed",
+                                  (lead >= 0) ? lead : -lead,
+                                  (lead == 1 || lead == -1) ? ((lead > 0) ? "cycle before" : "cycle after") :
+                                                              ((lead >= 0) ? "cycles before" : "cycles after"),
+                                  worst, worst_case, bound));
+      if (lead >= 4 && worst > figure)
+        figure = worst;
+    end
+    for (int chan = 0; chan < 8; chan++) begin
       reg_read(chan_reg(chan, 'h0C), value);
       if (value[11:8] != 4'd0)
         scoreboard.fail($sformatf("chan %0d: CH_INJECT reads 0x%08h after the job-table write", chan, value));
     end
-  endtask
 
-  task automatic test_opens();
-    rsr_job job;
-    int worst;
-    int clean[8];
-    int corrected;
-
-    // First beat at a west pin to its REQ at an east pin, on every channel,
-    // then with a corrected job-table bit that the REQ uses. The figure is
-    // the largest of every case.
-    worst = 0;
-    for (int chan = 0; chan < 8; chan++) begin
-      header_case(chan, 32'd0, "clean entry", clean[chan]);
-      if (clean[chan] > worst)
-        worst = clean[chan];
-    end
-    for (int chan = 0; chan < 8; chan++) begin
-      header_case(chan, 32'h0000_0100 | 32'(header_bits[chan]),
-                  $sformatf("corrected entry bit %0d", header_bits[chan]), corrected);
-      if (corrected != clean[chan] + 1)
-        scoreboard.note($sformatf("header %0d one more", chan),
-                        $sformatf("chan %0d: REQ after corrected entry bit %0d took %0d cycles, %0d expected",
-                                  chan, header_bits[chan], corrected, clean[chan] + 1));
-      if (corrected > worst)
-        worst = corrected;
-    end
-
-    // an empty first beat: the bound counts from the first beat with a kept byte
+    // An empty first beat: the bound counts from the first beat with a kept
+    // byte, whose open leads it by 4 cycles
     job = new_job(1, 0, core_on_port(0));
     add_beats(job, 1, KEEP_NONE);
     add_beats(job, 3, KEEP_FULL);
     place(job);
-    send_job(job, 40, 0);
-    wait_idle(1000, "header after an empty beat");
-    $display("chan 1: header %0d cycles after an empty first beat", header_cycles(job));
-    if (header_cycles(job) > 10)
+    header_case(job, 3, -1, 0, empty_header, kept_lead);
+    $display("chan 1: header %0d cycles after an empty first beat, open %0d cycles ahead of the kept beat",
+             empty_header, kept_lead);
+    if (kept_lead != 4)
+      scoreboard.fail($sformatf("chan 1: open %0d cycles ahead of the first kept beat, 4 intended", kept_lead));
+    if (empty_header > 10)
       scoreboard.note("header empty beat",
-                      $sformatf("chan 1: first kept beat to REQ took %0d cycles, at most 10 allowed",
-                                header_cycles(job)));
-    if (header_cycles(job) > worst)
-      worst = header_cycles(job);
-    $display("FIGURE header_cycles %0d", worst);
+                      $sformatf("chan 1: first kept beat to REQ took %0d cycles, at most 10 allowed", empty_header));
+    if (empty_header > figure)
+      figure = empty_header;
+    $display("FIGURE header_cycles %0d", figure);
     check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: job opens
+  // ==========================================================================
+
+  task automatic test_opens();
+    rsr_job job;
 
     // first beat in the cycle after its open, on a tag whose entry is stale
     for (int chan = 1; chan < 8; chan += 5) begin
@@ -2418,6 +2533,238 @@ module otley_rsr_tb;
   endtask
 
   // ==========================================================================
+  // Run: unopened first beat held behind a REQ credit stall
+  // ==========================================================================
+
+  // rst_n pulsed with the drivers flushed and the shadow at reset values
+  task automatic restart_main();
+    @(negedge clk);
+    rst_n = 1'b0;
+    flush_drivers = 1'b1;
+    while (msh_link_up[0] !== 1'b0 || msh_link_up[1] !== 1'b0 ||
+           msh_link_up[2] !== 1'b0 || msh_link_up[3] !== 1'b0)
+      @(posedge clk);
+    wait_cycles(8);
+    reset_shadow();
+    @(negedge clk);
+    flush_drivers = 1'b0;
+    rst_n = 1'b1;
+    wait_link_up();
+    wait_cycles(16);
+  endtask
+
+  // Opened one-beat jobs with full keep on one channel, all opens taken
+  // before the beats go in at one per cycle
+  task automatic one_beat_burst(int chan, int count, output rsr_job jobs[$]);
+    rsr_job job;
+    jobs.delete();
+    for (int index = 0; index < count; index++) begin
+      job = make_job(chan, index % 4, below(64), 1, KEEP_FULL);
+      open_job(job, 0, 0);
+      jobs.push_back(job);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(24);
+    foreach (jobs[index])
+      queue_beats(jobs[index], 1, 0);
+  endtask
+
+  // Port 0 grants no REQ credit from the release on, and PORT_MAP keeps its
+  // reset value, which puts every core on port 0. Twelve one-beat jobs then
+  // fill the crossbar lane and the injector's REQ queue up to its hold, and
+  // the unopened beat that follows is taken at the pins while the partition
+  // holds its ready, so it waits in the engine slice.
+  task automatic test_unopened_hold();
+    localparam int CHAN = 4;
+    rsr_job jobs[$];
+    rsr_job stray;
+    rsr_job fresh;
+    int     waited;
+    int     count;
+    bit     queue_fault;
+
+    // Both faults are reported, so the run goes on past the first failure
+    scoreboard.max_failures = 40;
+    req_hold[0] = 1'b1;
+    restart_main();
+    next_tag[CHAN] = 8'h40;
+    flit_log_on    = 1'b1;
+    one_beat_burst(CHAN, 12, jobs);
+    while (beat_queue[CHAN].size() != 0 || eng_tvalid[CHAN])
+      @(posedge clk);
+    wait_cycles(20);
+
+    // tid 7 was never opened
+    stray = make_job(CHAN, 4, below(64), 1, KEEP_FULL);
+    stray.tag = 8'h07;
+    queue_beats(stray, -1, 0);
+    waited = 0;
+    while (!first_beat_cycle.exists(stray.id) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!first_beat_cycle.exists(stray.id)) begin
+      scoreboard.fail($sformatf("chan %0d: the pins did not take the unopened tid 7 beat", CHAN));
+      return;
+    end
+    $display("chan %0d: 12 opened jobs taken in %0d cycles, then the unopened tid 7 beat in cycle %0d",
+             CHAN, first_beat_cycle[jobs[11].id] - first_beat_cycle[jobs[0].id] + 1, first_beat_cycle[stray.id]);
+
+    // Tag 7 opened 150 cycles later for a job of one byte, then REQ credits,
+    // then that job's beat
+    while (cycle < first_beat_cycle[stray.id] + 150)
+      @(posedge clk);
+    fresh = new_job(CHAN, 5, below(64));
+    fresh.tag = 8'h07;
+    fresh.add_beat(random_data(), 32'h0000_0001);
+    place(fresh);
+    open_job(fresh, 0, 0);
+    waited = 0;
+    while (!open_cycle.exists(fresh.id) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!open_cycle.exists(fresh.id)) begin
+      scoreboard.fail("dsp_ready stayed low for the open of tag 7");
+      return;
+    end
+    $display("tag 7 opened in cycle %0d, %0d cycles after the unopened beat was taken",
+             open_cycle[fresh.id], open_cycle[fresh.id] - first_beat_cycle[stray.id]);
+    req_hold[0] = 1'b0;
+    queue_beats(fresh, 1, 0);
+    wait_idle(2000, "jobs after the REQ credits returned");
+    flit_log_on = 1'b0;
+    if (first_beat_cycle.exists(fresh.id))
+      $display("the beat of the job of tag 7 was taken at the pins in cycle %0d", first_beat_cycle[fresh.id]);
+
+    // REQ queue: every line of the opened jobs leaves port 0 exactly once
+    queue_fault = 1'b0;
+    foreach (jobs[index]) begin
+      count = req_count.exists(jobs[index].frame) ? req_count[jobs[index].frame] : 0;
+      if (count != 1) begin
+        queue_fault = 1'b1;
+        scoreboard.note($sformatf("REQ queue %0d", index),
+                        $sformatf("REQ queue: the REQ of line frame 0x%08h (tag 0x%02h) left port 0 %0d times after the REQ credit stall, once expected",
+                                  jobs[index].frame, jobs[index].tag, count));
+      end
+    end
+
+    // First-beat wait: the unopened beat sends nothing, and the job of tag 7
+    // sends its single byte
+    if (req_count.exists(stray.frame))
+      scoreboard.note("stray line",
+                      $sformatf("first-beat wait: the unopened tid 7 beat sent a line to frame 0x%08h", stray.frame));
+    if (req_count.exists(fresh.frame) &&
+        (!first_beat_cycle.exists(fresh.id) || req_first_cycle[fresh.frame] < first_beat_cycle[fresh.id] + 2))
+      scoreboard.note("stray took the open",
+                      $sformatf("first-beat wait: the REQ of the tag 7 job's line left in cycle %0d, before that job's own beat could reach the ingress, so the unopened beat taken at the pins in cycle %0d took the open of tag 7 accepted in cycle %0d",
+                                req_first_cycle[fresh.frame], first_beat_cycle[stray.id], open_cycle[fresh.id]));
+    if (first_enables.exists(fresh.frame) && first_enables[fresh.frame] != 32'h0000_0001)
+      scoreboard.note("stray data",
+                      $sformatf("first-beat wait: the tag 7 job's line left with byte enables 0x%08h, 0x00000001 expected, so it carried the unopened beat taken at the pins in cycle %0d, %0d cycles before the open of tag 7",
+                                first_enables[fresh.frame], first_beat_cycle[stray.id],
+                                open_cycle[fresh.id] - first_beat_cycle[stray.id]));
+    else if (req_count.exists(fresh.frame) && !first_enables.exists(fresh.frame))
+      scoreboard.note("fresh data lost",
+                      $sformatf("the tag 7 job's line sent its REQ but no DAT flit%s",
+                                queue_fault ? ", which the REQ-queue fault above explains" : ""));
+    else if (!req_count.exists(fresh.frame))
+      scoreboard.note("fresh line lost",
+                      $sformatf("first-beat wait: the job of tag 7 opened in cycle %0d sent no line%s",
+                                open_cycle[fresh.id], queue_fault ? ", which the REQ-queue fault above can also explain" : ""));
+    check_channels();
+
+    // a stuck channel is cleared for the end of the run
+    restart_main();
+  endtask
+
+  // ==========================================================================
+  // Run: register read cut by a main reset
+  // ==========================================================================
+
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // A read of CH_ID with rst_n falling a given number of clk cycles after its
+  // data phase starts, for data phases at four phases of clk. The block is
+  // brought back after each reset, and is given traffic at the end.
+  task automatic test_reset_read();
+    int        lags[13] = '{2, 4, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+    real       phases[4] = '{0.0, 0.25, 0.5, 0.75};
+    bit [31:0] expected;
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    int        okay_reads;
+    int        error_reads;
+    int        polls;
+
+    expected    = {16'h5253, 8'd0, 8'(stream_contexts)};
+    okay_reads  = 0;
+    error_reads = 0;
+    foreach (lags[lag])
+      foreach (phases[index]) begin
+        int  chan;
+        real phase;
+        chan = (4 * lag + index) % 8;
+
+        // The data phase starts at the fabric edge after the one found here
+        do begin
+          @(posedge fab_clk);
+          phase = ($realtime + 1.25 - clk_rise_time) / clk_period_ns;
+          phase = phase - $floor(phase);
+        end while (phase < phases[index] || phase >= phases[index] + 0.25);
+
+        ahb_address_taken = 1'b0;
+        fork
+          ahb_transfer(1'b0, chan_reg(chan, 'h10), 32'd0, 3'd2, 1'b1, value, error, aborted);
+          begin
+            wait (ahb_address_taken);
+            repeat (lags[lag]) @(posedge clk);
+            #(clk_period_ns / 4.0);
+            rst_n = 1'b0;
+            repeat (8) @(posedge clk);
+            #(clk_period_ns / 4.0);
+            rst_n = 1'b1;
+          end
+        join
+        $display("CH_ID of chan %0d, rst_n %2d cycles into the data phase at clk phase %.2f: %s 0x%08h",
+                 chan, lags[lag], phase, aborted ? "aborted" : (error ? "ERROR" : "OKAY"), value);
+        if (aborted)
+          scoreboard.fail($sformatf("read of CH_ID of chan %0d got no response across rst_n", chan));
+        else if (error)
+          error_reads++;
+        else if (value == expected)
+          okay_reads++;
+        else
+          scoreboard.note($sformatf("reset read %0d %0d", lags[lag], index),
+                          $sformatf("read of CH_ID of chan %0d with rst_n falling %0d clk cycles after its data phase started (clk phase %.2f): OKAY with 0x%08h, 0x%08h or ERROR expected",
+                                    chan, lags[lag], phase, value, expected));
+
+        // back to a working block
+        wait_link_up();
+        reset_shadow();
+        polls = 0;
+        do begin
+          reg_read(16'h0004, value);
+          polls++;
+        end while (value[0] != 1'b0 && polls < 10);
+        if (value[0] != 1'b0)
+          scoreboard.fail($sformatf("STATUS reads 0x%08h after rst_n rose", value));
+        reg_check(chan_reg(chan, 'h10), expected, "CH_ID after rst_n");
+      end
+    $display("reads cut by rst_n: %0d OKAY with CH_ID, %0d ERROR", okay_reads, error_reads);
+
+    standard_port_map();
+    start_traffic(2, 1, 8);
+    wait_idle(4000, "traffic after the reads cut by rst_n");
+    check_channels();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2489,11 +2836,14 @@ module otley_rsr_tb;
       "order":        test_order();
       "interleave":   test_interleave();
       "opens":        test_opens();
+      "header":       test_header();
       "ecc":          test_ecc();
       "accept":       test_accept();
       "backpressure": test_backpressure();
       "main_reset":   test_main_reset();
       "fabric_reset": test_fabric_reset();
+      "unopened_hold": test_unopened_hold();
+      "reset_read":   test_reset_read();
       default:        scoreboard.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle(2000, "end of run");
