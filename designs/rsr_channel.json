@@ -58,7 +58,9 @@
       "+test=opens",
       "+test=ecc",
       "+test=reset",
-      "+test=feedthrough"
+      "+test=feedthrough",
+      "+test=req_stall",
+      "+test=limit_record"
     ],
     "timescale": "1ns/1ps"
   },

@@ -580,15 +580,31 @@ module rsr_channel_tb;
     return {3'd0, flit};
   endfunction
 
-  function automatic bit req_queued(bit [11:0] txnid);
+  // A txnid is offered again only after the credit for the second DAT flit
+  // of its previous transaction
+  function automatic void check_req_offer(bit [79:0] flit);
+    bit [11:0] txnid;
+    txnid = flit[75:64];
     foreach (req_lane[i])
-      if (req_lane[i].req[75:64] == txnid)
-        return 1'b1;
-    return 1'b0;
+      if (req_lane[i].req[75:64] == txnid) begin
+        if (req_lane[i].req == flit)
+          scoreboard.fail($sformatf("cycle %0d: REQ of txnid 0x%03h for line frame 0x%08h offered a second time, %0d cycles after the first, with no DAT flit between",
+                                    cycle, txnid, flit[37:6], cycle - req_lane[i].pushed));
+        else
+          scoreboard.fail($sformatf("cycle %0d: txnid 0x%03h offered again before the credit for its last DAT flit",
+                                    cycle, txnid));
+        return;
+      end
+    if (scoreboard.open_txn.exists(txnid))
+      scoreboard.fail($sformatf("cycle %0d: REQ of txnid 0x%03h for line frame 0x%08h offered while the transaction whose REQ left at cycle %0d has sent %0d of its two DAT flits",
+                                cycle, txnid, flit[37:6], scoreboard.open_txn[txnid].req_cycle,
+                                scoreboard.open_txn[txnid].halves));
   endfunction
 
   // A completion leaves only after the last DAT flit of its job has left the
-  // crossbar queue, which the partition learns from the credit.
+  // crossbar queue, which the partition learns from the credit. A job without
+  // lines, one discarded for the limit among them, is complete only at its
+  // tlast, so no record may be written before that beat is accepted.
   function automatic void check_completion_offer(bit [11:0] txnid);
     int ring;
     ring = int'(txnid[7:5]);
@@ -600,6 +616,9 @@ module rsr_channel_tb;
           scoreboard.fail($sformatf("cycle %0d: completion of %s offered with %0d lines still in the crossbar or unsent",
                                cycle, scoreboard.jobs[job_id].describe(),
                                scoreboard.job_started[job_id] ? scoreboard.lines_left[job_id] : -1));
+        else if (!last_beat_done.exists(job_id))
+          scoreboard.fail($sformatf("cycle %0d: completion of %s (status %0d) offered before its tlast beat was accepted",
+                               cycle, scoreboard.jobs[job_id].describe(), scoreboard.jobs[job_id].status));
         return;
       end
     end
@@ -615,9 +634,7 @@ module rsr_channel_tb;
         entry.pushed = cycle;
         if (req_lane.size() >= 4)
           scoreboard.fail($sformatf("cycle %0d: REQ flit offered with no credit left", cycle));
-        if (scoreboard.open_txn.exists(entry.req[75:64]) || req_queued(entry.req[75:64]))
-          scoreboard.fail($sformatf("cycle %0d: txnid 0x%03h offered again before the credit for its last DAT flit",
-                               cycle, entry.req[75:64]));
+        check_req_offer(entry.req);
         if (entry.req[79:76] == OPCODE_COMPLETION)
           check_completion_offer(entry.req[75:64]);
         req_lane.push_back(entry);
@@ -1927,6 +1944,149 @@ module rsr_channel_tb;
   endtask
 
   // ==========================================================================
+  // Run: REQ credits withheld under one-beat jobs
+  // ==========================================================================
+
+  // One-beat jobs with full keep, all opened ahead and all on port 0, come in
+  // every cycle while the crossbar returns no REQ credit for a stretch. The
+  // REQs of the lines taken meanwhile wait in the partition, and every one
+  // must leave once, ahead of its two DAT flits, when credits return.
+  task automatic test_req_stall();
+    rsr_job jobs[$];
+    int     stretches[4] = '{40, 100, 400, 100};
+    int     lead[4]      = '{0, 0, 0, 12};
+
+    for (int index = 0; index < 4; index++)
+      set_port_map(index, 32'h0000_0000);
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0C00_0000 + 32'(queue) * 32'h1000, 4'd8);
+
+    foreach (stretches[round]) begin
+      for (int index = 0; index < 48; index++) begin
+        jobs.push_back(make_job(0, index % 8, below(64), 1, KEEP_FULL));
+        open_job(jobs[index], 0, 0);
+      end
+      while (open_queue.size() != 0 || dsp_valid)
+        @(posedge clk);
+      wait_cycles(8);
+      foreach (jobs[index])
+        queue_beats(jobs[index], 1, 0);
+      wait_cycles(lead[round]);
+      req_hold = 1'b1;
+      wait_cycles(stretches[round]);
+      $display("cycle %0d: REQ credits return after %0d cycles, %0d of %0d beats taken", cycle,
+               stretches[round], 48 - beat_queue[0].size(), 48);
+      req_hold = 1'b0;
+      wait_idle(3000, $sformatf("one-beat jobs after %0d cycles without REQ credits", stretches[round]));
+      jobs.delete();
+    end
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: record of a job discarded for the limit
+  // ==========================================================================
+
+  // Every context is held by a long job when the first beat of a long job T
+  // comes, which is discarded for the limit. The dispatcher opens T's tag
+  // again as soon as T's record is written, and then a new tag U. U's first
+  // beat follows the end of the first long job. T's record may only be
+  // written once T's tlast is taken, and U's job must run.
+  task automatic test_limit_record();
+    rsr_job     busy[$];
+    rsr_job     limited;
+    rsr_job     reopened;
+    rsr_job     late;
+    beat_slot_t stream[$];
+    beat_slot_t slot;
+    bit         first_ended;
+    bit         late_queued;
+    int         waited;
+
+    for (int queue = 0; queue < 3; queue++)
+      set_queue(0, queue, 32'h0D00_0000 + 32'(queue) * 32'h1000, 4'd6);
+
+    for (int index = 0; index < stream_contexts; index++) begin
+      busy.push_back(make_job(0, 0, below(64), 200, KEEP_FULL));
+      open_job(busy[index], 0, 0);
+      first_delay[busy[index].id] = 1;
+    end
+    limited = make_job(0, 1, below(64), 300, KEEP_FULL);
+    open_job(limited, 0, 0);
+    first_delay[limited.id] = 1;
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(100);
+
+    // the bench's dispatcher holds these until the record of T is written
+    reopened = make_job(0, 1, below(64), 2, KEEP_FULL);
+    reopened.tag = limited.tag;
+    late = make_job(0, 2, below(64), 6, KEEP_FULL);
+    open_job(reopened, 0, 0);
+    open_job(late, 0, 0);
+    first_delay[reopened.id] = 1;
+    first_delay[late.id]     = 1;
+
+    // beat by beat, T's first beat after four rounds of the others
+    slot.gap = 0;
+    for (int beat = 0; beat < 300; beat++) begin
+      foreach (busy[index])
+        if (beat < busy[index].beats()) begin
+          slot.job   = busy[index].id;
+          slot.index = beat;
+          stream.push_back(slot);
+        end
+      if (beat >= 4) begin
+        slot.job   = limited.id;
+        slot.index = beat - 4;
+        stream.push_back(slot);
+      end
+    end
+    for (int beat = 296; beat < 300; beat++) begin
+      slot.job   = limited.id;
+      slot.index = beat;
+      stream.push_back(slot);
+    end
+
+    // U's beats go in every second place once the first long job has ended
+    // and U is opened
+    first_ended = 1'b0;
+    late_queued = 1'b0;
+    waited      = 0;
+    while (stream.size() != 0 || !late_queued) begin
+      if (!late_queued && first_ended && open_cycle.exists(late.id)) begin
+        for (int beat = 0; beat < late.beats(); beat++) begin
+          slot.job   = late.id;
+          slot.index = beat;
+          stream.insert((2 * beat < stream.size()) ? 2 * beat : stream.size(), slot);
+        end
+        $display("cycle %0d: first beat of %s queued, its open taken at cycle %0d",
+                 cycle, late.describe(), open_cycle[late.id]);
+        late_queued = 1'b1;
+      end
+      while (beat_queue[0].size() < 2 && stream.size() != 0) begin
+        slot = stream.pop_front();
+        beat_queue[0].push_back(slot);
+        if (slot.job == busy[0].id && slot.index == busy[0].beats() - 1)
+          first_ended = 1'b1;
+      end
+      @(posedge clk);
+      waited++;
+      if (waited > 6000) begin
+        scoreboard.fail($sformatf("bench: U (%s) was never opened", late.describe()));
+        break;
+      end
+    end
+    for (int beat = 0; beat < reopened.beats(); beat++)
+      push_beat(reopened, beat, 0);
+    wait_idle(3000, "job after the reopen of a tag discarded for the limit");
+    if (!scoreboard.record_done.exists(late.id))
+      scoreboard.fail($sformatf("%s lost: its first beat came after its open, but no record was written",
+                                late.describe()));
+    check_channels();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1973,6 +2133,8 @@ module rsr_channel_tb;
       "ecc":         test_ecc();
       "reset":       test_reset();
       "feedthrough": test_feedthrough();
+      "req_stall":   test_req_stall();
+      "limit_record": test_limit_record();
       default:       scoreboard.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle(2000, "end of run");

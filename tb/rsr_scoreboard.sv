@@ -36,6 +36,8 @@ package rsr_scoreboard;
 
     int           line_job[bit [31:0]];
     int           line_number[bit [31:0]];
+    longint       sent_line_cycle[bit [31:0]];
+    int           sent_line_job[bit [31:0]];
     transaction_t open_txn[bit [11:0]];
 
     // rings by chan * 8 + queue
@@ -112,6 +114,8 @@ package rsr_scoreboard;
       record_done.delete();
       line_job.delete();
       line_number.delete();
+      sent_line_cycle.delete();
+      sent_line_job.delete();
       open_txn.delete();
       for (int ring = 0; ring < 64; ring++) begin
         record_order[ring].delete();
@@ -187,6 +191,8 @@ package rsr_scoreboard;
           fail($sformatf("bench: line frame 0x%08h given to two jobs", frame));
         line_job[frame]    = job.id;
         line_number[frame] = line;
+        sent_line_cycle.delete(frame);
+        sent_line_job.delete(frame);
       end
     endfunction
 
@@ -243,6 +249,11 @@ package rsr_scoreboard;
         rsr_job job;
         int line;
         frame = address[37:6];
+        if (!line_job.exists(frame) && sent_line_job.exists(frame)) begin
+          fail($sformatf("cycle %0d port %0d: second REQ for line frame 0x%08h of %s (txnid 0x%03h), the first left at cycle %0d",
+                         cycle, port, frame, jobs[sent_line_job[frame]].describe(), txnid, sent_line_cycle[frame]));
+          return;
+        end
         if (!line_job.exists(frame)) begin
           fail($sformatf("cycle %0d port %0d: REQ for line frame 0x%08h that no job expects (txnid 0x%03h)",
                          cycle, port, frame, txnid));
@@ -252,6 +263,8 @@ package rsr_scoreboard;
         line = line_number[frame];
         line_job.delete(frame);
         line_number.delete(frame);
+        sent_line_job[frame]   = job.id;
+        sent_line_cycle[frame] = cycle;
         if (txnid[8] != 1'b0 || int'(txnid[11:9]) != job.chan)
           fail($sformatf("cycle %0d port %0d: line %0d of %s has txnid 0x%03h",
                          cycle, port, line, job.describe(), txnid));
