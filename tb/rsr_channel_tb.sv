@@ -547,6 +547,10 @@ module rsr_channel_tb;
   // Crossbar side
   // ==========================================================================
 
+  // A flit offered at one edge is captured in the lane queue at the next and
+  // popped, with its credit, two edges after that, so a credit taken at edge 0
+  // can be taken again at edge 6 as in the crossbar's own loop.
+
   typedef struct {
     bit [79:0]  req;
     bit [299:0] dat;
@@ -963,21 +967,24 @@ module rsr_channel_tb;
 
   // Jobs opened ahead on all eight queues, then their beats in groups of
   // the given interleave with the engine offering a beat in every cycle.
-  // The bench's crossbar drains one flit of each lane per cycle, as a port
-  // that carries this channel alone.
+  // The bench's crossbar drains each lane as a port that carries this
+  // channel alone. Each job counts a slot for each of its lines and one for
+  // its record, and jobs are added while the burst fits the given slots.
   task automatic accept_burst(string name, int interleave, int min_beats, int spread, int style,
-                              int line_budget, int job_budget, output int figure);
+                              int slot_budget, output int figure);
     rsr_job jobs[$];
     rsr_job job;
-    int     lines;
+    int     slots;
     longint offered_start;
     longint accepted_start;
 
-    lines = 0;
-    while (lines < line_budget && jobs.size() < job_budget) begin
+    slots = 0;
+    forever begin
       job = make_job(0, jobs.size() % 8, below(64), min_beats + below(spread), style);
+      if (slots + job.line_count() + 1 > slot_budget)
+        break;
       jobs.push_back(job);
-      lines += job.line_count();
+      slots += job.line_count() + 1;
     end
     foreach (jobs[index])
       open_job(jobs[index], 0, 0);
@@ -997,41 +1004,54 @@ module rsr_channel_tb;
       @(posedge clk);
     @(posedge clk);
     figure = int'((accepted[0] - accepted_start) * 1000 / (offered[0] - offered_start));
-    $display("burst %s: %0d jobs, %0d lines, %0d beats accepted in %0d cycles offered, %0d per 1,000",
-             name, jobs.size(), lines, accepted[0] - accepted_start, offered[0] - offered_start, figure);
-    // The rate is a goal that sign-off judges from the figure, so a low rate
-    // is reported here without failing the run, which mutants and gate runs
-    // repeat.
-    if (figure < 990)
-      $display("ACCEPTANCE BELOW GOAL burst %s: %0d beats accepted in 1,000 cycles offered, at least 990 expected",
-               name, figure);
+    $display("burst %s: %0d jobs, %0d slots, %0d beats accepted in %0d cycles offered, %0d per 1,000",
+             name, jobs.size(), slots, accepted[0] - accepted_start, offered[0] - offered_start, figure);
     wait_idle(6000, name);
   endtask
 
-  // Each job of one or two beats holds a line slot and a record slot, so 110
-  // of them take 220 of the 256 slots even if none drains, and stay clear of
-  // the 16-slot reserve.
+  // Mixed jobs first, then jobs of one beat, two beats, and one or two
+  // beats, each with full and mixed keep, in two rounds of bursts of up to
+  // 240 slots. The rate is a goal that sign-off judges from the figure, so a
+  // low rate is reported here without failing the run, which mutants and
+  // gate runs repeat.
   task automatic test_burst();
     int    figure;
+    int    least;
     int    worst;
-    int    styles[2]      = '{KEEP_FULL, KEEP_MIXED};
-    string style_names[2] = '{"full", "mixed"};
+    int    styles[2]       = '{KEEP_FULL, KEEP_MIXED};
+    string style_names[2]  = '{"full", "mixed"};
     int    shortest[3]     = '{1, 2, 1};
     int    spread[3]       = '{1, 1, 2};
     string length_names[3] = '{"1-beat", "2-beat", "1- or 2-beat"};
+    int    budgets[5]      = '{240, 212, 184, 152, 124};
+    string name;
 
     for (int queue = 0; queue < 8; queue++)
-      set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h1000, 4'd10);
+      set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h2000, 4'd15);
 
-    accept_burst("two interleaved", (stream_contexts < 2) ? 1 : 2, 1, 16, KEEP_MIXED, 150, 150, figure);
-    worst = figure;
-    accept_burst("three interleaved", (stream_contexts < 3) ? stream_contexts : 3, 1, 16, KEEP_MIXED, 150, 150, figure);
-    worst = (figure < worst) ? figure : worst;
+    accept_burst("mixed jobs, two interleaved", (stream_contexts < 2) ? 1 : 2, 1, 16, KEEP_MIXED, 240, figure);
+    least = figure;
+    accept_burst("mixed jobs, three interleaved", (stream_contexts < 3) ? stream_contexts : 3, 1, 16, KEEP_MIXED,
+                 240, figure);
+    least = (figure < least) ? figure : least;
+    $display("alone on the port, mixed jobs: at least %0d beats accepted in 1,000 cycles offered", least);
+    worst = least;
+
     foreach (shortest[length])
       foreach (styles[index]) begin
-        accept_burst($sformatf("%s jobs, %s keep", length_names[length], style_names[index]),
-                     1, shortest[length], spread[length], styles[index], 256, 110, figure);
-        worst = (figure < worst) ? figure : worst;
+        name  = $sformatf("%s jobs, %s keep", length_names[length], style_names[index]);
+        least = 1000;
+        for (int round = 0; round < 2; round++)
+          foreach (budgets[size]) begin
+            accept_burst($sformatf("%s, %0d slots", name, budgets[size]), 1, shortest[length], spread[length],
+                         styles[index], budgets[size], figure);
+            least = (figure < least) ? figure : least;
+          end
+        $display("alone on the port, %s: at least %0d beats accepted in 1,000 cycles offered", name, least);
+        if (least < 990)
+          $display("ACCEPTANCE BELOW GOAL alone on the port, %s: %0d beats accepted in 1,000 cycles offered, at least 990 expected",
+                   name, least);
+        worst = (least < worst) ? least : worst;
       end
     $display("FIGURE accept_beats_per_kcycle %0d", worst);
     $display("FIGURE cycles %0d", cycle);
@@ -2110,7 +2130,7 @@ module rsr_channel_tb;
     thru_fwd_in = '0;
     thru_bwd_in = '0;
     cycle       = 0;
-    xbar_delay  = 1;
+    xbar_delay  = 2;
     next_frame  = 32'h0001_0000;
     outstanding_limit = 32;
     scoreboard       = new();
@@ -2151,10 +2171,14 @@ module rsr_channel_tb;
   // Watchdog
   // ==========================================================================
 
+  // The acceptance bursts take about 56,000 cycles
   initial begin
-    #8000;
-    $display("BENCH FAIL watchdog: run %s still going after 8 us (%0d cycles): %s",
-             test_name, cycle, scoreboard.summary());
+    int limit_ns;
+    #1;
+    limit_ns = (test_name == "burst" || test_name == "workload") ? 80000 : 8000;
+    #(limit_ns - 1);
+    $display("BENCH FAIL watchdog: run %s still going after %0d us (%0d cycles): %s",
+             test_name, limit_ns / 1000, cycle, scoreboard.summary());
     $finish;
   end
 
