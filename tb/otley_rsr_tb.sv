@@ -1853,70 +1853,178 @@ module otley_rsr_tb;
   // ==========================================================================
 
   // Channels 2r and 2r+1 send to the cores of port r, with every job opened
-  // ahead, then every engine offers a beat in every cycle. Each job of one
-  // or two beats holds a line slot and a record slot, so 110 of them take
-  // 220 of a channel's 256 slots even if none drains. Four queues keep the
-  // 28 jobs of each within the 32 that may be outstanding.
-  task automatic accept_pairs(string name, int min_beats, int spread, int style, output int figure);
-    rsr_job jobs[8][$];
+  // ahead, then every engine offers a beat in every cycle. Each job counts a
+  // slot for each of its lines and one for its record, and a channel's jobs
+  // are added while its burst fits the given slots. Four queues keep a burst
+  // of up to 128 jobs within the 32 that each may have outstanding.
+  //
+  // Bursts take ports 0 and 1 (channels 0 to 3) and ports 2 and 3 (channels
+  // 4 to 7) in turn. A burst starts once the burst before it on the same
+  // channels has written its last record, and the opens of the next burst
+  // go out as the dispatcher's limits allow while the burst runs, so one
+  // half of the block drains while the other is measured.
+  rsr_job accept_jobs[4][8][$];
+  int     accept_last_open[4];
+
+  task automatic accept_open(int burst, int min_beats, int spread, int style, int slot_budget);
+    rsr_job job;
+    int     slot;
+    int     half;
+    int     slots;
+    int     longest;
+
+    slot    = burst % 4;
+    half    = burst % 2;
+    longest = 0;
+    for (int chan = 0; chan < 8; chan++) begin
+      accept_jobs[slot][chan].delete();
+      if (chan / 4 != half)
+        continue;
+      slots = 0;
+      while (accept_jobs[slot][chan].size() < 128) begin
+        job = make_job(chan, accept_jobs[slot][chan].size() % 4, core_on_port(chan / 2),
+                       min_beats + below(spread), style);
+        if (slots + job.line_count() + 1 > slot_budget)
+          break;
+        accept_jobs[slot][chan].push_back(job);
+        slots += job.line_count() + 1;
+      end
+      if (accept_jobs[slot][chan].size() > longest)
+        longest = accept_jobs[slot][chan].size();
+    end
+    for (int index = 0; index < longest; index++)
+      for (int chan = 4 * half; chan < 4 * half + 4; chan++)
+        if (index < accept_jobs[slot][chan].size()) begin
+          open_job(accept_jobs[slot][chan][index], 0, 0);
+          accept_last_open[slot] = accept_jobs[slot][chan][index].id;
+        end
+  endtask
+
+  // A burst's records are written once every line has left. Each channel's
+  // jobs are checked from the oldest one not yet seen done.
+  task automatic accept_drain(string name, int burst);
+    int slot;
+    int done[8];
+    int waited;
+    bit busy;
+
+    slot   = burst % 4;
+    done   = '{default: 0};
+    waited = 0;
+    forever begin
+      busy = 1'b0;
+      for (int chan = 0; chan < 8; chan++) begin
+        while (done[chan] < accept_jobs[slot][chan].size() &&
+               scoreboard.record_done.exists(accept_jobs[slot][chan][done[chan]].id))
+          done[chan]++;
+        if (done[chan] < accept_jobs[slot][chan].size())
+          busy = 1'b1;
+      end
+      if (!busy || waited > 6000)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    if (busy)
+      scoreboard.fail($sformatf("%s did not drain in 6000 cycles: %s", name, scoreboard.summary()));
+  endtask
+
+  task automatic accept_burst(string name, int burst, output int figure);
     longint offered_start[8];
     longint accepted_start[8];
+    int     slot;
     int     rate;
+    bit     busy;
 
-    for (int chan = 0; chan < 8; chan++)
-      for (int index = 0; index < 110; index++)
-        jobs[chan].push_back(make_job(chan, index % 4, core_on_port(chan / 2), min_beats + below(spread), style));
-    for (int index = 0; index < 110; index++)
-      for (int chan = 0; chan < 8; chan++)
-        open_job(jobs[chan][index], 0, 0);
-    while (open_queue.size() != 0 || dsp_valid)
+    slot = burst % 4;
+    while (!open_cycle.exists(accept_last_open[slot]))
       @(posedge clk);
     wait_cycles(20);
 
     for (int chan = 0; chan < 8; chan++) begin
       offered_start[chan]  = offered[chan];
       accepted_start[chan] = accepted[chan];
-      foreach (jobs[chan][index])
-        queue_beats(jobs[chan][index], 1, 0);
+      foreach (accept_jobs[slot][chan][index])
+        queue_beats(accept_jobs[slot][chan][index], 1, 0);
     end
-    while (!drivers_idle())
+    do begin
       @(posedge clk);
+      busy = 1'b0;
+      for (int chan = 0; chan < 8; chan++)
+        if (accept_jobs[slot][chan].size() != 0 && (beat_queue[chan].size() != 0 || eng_tvalid[chan]))
+          busy = 1'b1;
+    end while (busy);
 
     figure = 1000;
-    for (int chan = 0; chan < 8; chan++) begin
-      rate = int'((accepted[chan] - accepted_start[chan]) * 1000 / (offered[chan] - offered_start[chan]));
-      $display("%s, chan %0d on port %0d: %0d beats accepted in %0d cycles offered, %0d per 1,000", name, chan,
-               chan / 2, accepted[chan] - accepted_start[chan], offered[chan] - offered_start[chan], rate);
-      if (rate < 990)
-        $display("ACCEPTANCE BELOW GOAL %s, chan %0d sharing port %0d: %0d beats accepted in 1,000 cycles offered, at least 990 expected",
-                 name, chan, chan / 2, rate);
-      if (rate < figure)
-        figure = rate;
-    end
-    wait_idle(6000, name);
+    for (int chan = 0; chan < 8; chan++)
+      if (accept_jobs[slot][chan].size() != 0) begin
+        rate = int'((accepted[chan] - accepted_start[chan]) * 1000 / (offered[chan] - offered_start[chan]));
+        $display("%s, chan %0d on port %0d: %0d jobs, %0d beats accepted in %0d cycles offered, %0d per 1,000",
+                 name, chan, chan / 2, accept_jobs[slot][chan].size(), accepted[chan] - accepted_start[chan],
+                 offered[chan] - offered_start[chan], rate);
+        if (rate < figure)
+          figure = rate;
+      end
   endtask
 
+  // Jobs of one beat, two beats, and one or two beats, each with full and
+  // mixed keep, in bursts of 240, 210 and 180 slots. The rate is a goal that
+  // sign-off judges from the figure, so a low rate is reported without
+  // failing the run.
   task automatic test_accept();
     int    figure;
+    int    least[6];
     int    worst;
-    int    styles[2]      = '{KEEP_FULL, KEEP_MIXED};
-    string style_names[2] = '{"full", "mixed"};
+    int    styles[2]       = '{KEEP_FULL, KEEP_MIXED};
+    string style_names[2]  = '{"full", "mixed"};
     int    shortest[3]     = '{1, 2, 1};
     int    spread[3]       = '{1, 1, 2};
     string length_names[3] = '{"1-beat", "2-beat", "1- or 2-beat"};
+    int    budgets[3]      = '{240, 210, 180};
+    string names[$];
+    int    cases[$];
+    int    sizes[$];
 
+    foreach (shortest[length])
+      foreach (styles[index])
+        foreach (budgets[size]) begin
+          names.push_back($sformatf("%s jobs, %s keep, %0d slots", length_names[length], style_names[index],
+                                    budgets[size]));
+          cases.push_back(2 * length + index);
+          sizes.push_back(budgets[size]);
+        end
+    foreach (least[index])
+      least[index] = 1000;
+
+    // the first opens go out while the rings are set up
+    accept_open(0, shortest[cases[0] / 2], spread[cases[0] / 2], styles[cases[0] % 2], sizes[0]);
     for (int chan = 0; chan < 8; chan++)
       for (int queue = 0; queue < 4; queue++)
         set_queue(chan, queue, 32'h0A00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd10);
 
+    foreach (names[burst]) begin
+      if (burst >= 2)
+        accept_drain(names[burst - 2], burst - 2);
+      while (!open_cycle.exists(accept_last_open[burst % 4]))
+        @(posedge clk);
+      if (burst + 1 < names.size())
+        accept_open(burst + 1, shortest[cases[burst + 1] / 2], spread[cases[burst + 1] / 2],
+                    styles[cases[burst + 1] % 2], sizes[burst + 1]);
+      accept_burst(names[burst], burst, figure);
+      if (figure < least[cases[burst]])
+        least[cases[burst]] = figure;
+    end
+    wait_idle(6000, "acceptance bursts");
+
     worst = 1000;
-    foreach (shortest[length])
-      foreach (styles[index]) begin
-        accept_pairs($sformatf("%s jobs, %s keep", length_names[length], style_names[index]),
-                     shortest[length], spread[length], styles[index], figure);
-        worst = (figure < worst) ? figure : worst;
-      end
-    $display("two channels on each port: at least %0d beats accepted in 1,000 cycles offered", worst);
+    foreach (least[index]) begin
+      $display("two channels on each port, %s jobs, %s keep: at least %0d beats accepted in 1,000 cycles offered",
+               length_names[index / 2], style_names[index % 2], least[index]);
+      if (least[index] < 990)
+        $display("ACCEPTANCE BELOW GOAL two channels on each port, %s jobs, %s keep: %0d beats accepted in 1,000 cycles offered, at least 990 expected",
+                 length_names[index / 2], style_names[index % 2], least[index]);
+      worst = (least[index] < worst) ? least[index] : worst;
+    end
     $display("FIGURE accept_beats_per_kcycle %0d", worst);
     check_channels();
   endtask
