@@ -141,19 +141,25 @@ module rsr_config_master (
     wire [7:0] channel_bit = 8'h01 << address_q[8:6];
     wire [7:0] outstanding = pending & ~channel_ack;
 
+    // A reset leaves a standing answer alone until the fabric side drops
+    // its request, because the fabric side may be taking it at any edge.
+    wire answer_standing = (state == DONE) && request_sync;
+
     always @(posedge clk) begin
         if (!reset_n) begin
-            state       <= IDLE;
             armed       <= 1'b0;
-            ack_q       <= 1'b0;
-            error_q     <= 1'b0;
-            rdata_q     <= 32'd0;
             port_map    <= 128'd0;
             pending     <= 8'h00;
             valid_q     <= 8'h00;
             cfg_write_q <= 1'b0;
             cfg_addr_q  <= 8'h00;
             cfg_wdata_q <= 32'd0;
+            if (!answer_standing) begin
+                state   <= IDLE;
+                ack_q   <= 1'b0;
+                error_q <= 1'b0;
+                rdata_q <= 32'd0;
+            end
         end else begin
             valid_q <= 8'h00;
             case (state)

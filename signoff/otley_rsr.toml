@@ -164,12 +164,12 @@ reason = "held from the request toggle until its acknowledge returns, and read a
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.u_config.ack_q"]
-reason = "acknowledge toggle of a register access, main to fabric"
+reason = "four-phase acknowledge of a register access, main to fabric, held through a main reset until the request falls"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_config.error_q", "u_regs.u_config.rdata_q"]
-reason = "held from the acknowledge toggle until the next request, and read after the synchronized toggle"
+reason = "set no later than the acknowledge and held until the request falls, through a main reset too, and read after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
