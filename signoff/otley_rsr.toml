@@ -154,12 +154,12 @@ reason = "rst_n is asserted asynchronously and enters the reset synchronizer as 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.u_subordinate.request_q"]
-reason = "request toggle of a main-domain register access, fabric to main"
+reason = "four-phase request of a main-domain register access, fabric to main, dropped without its acknowledge only in a fabric reset with the main domain seen in reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_subordinate.address_q", "u_regs.u_subordinate.write_q", "u_regs.u_subordinate.wdata_q"]
-reason = "held from the request toggle until its acknowledge returns, and read after the synchronized toggle"
+reason = "held from the request until the acknowledge has fallen, and read after the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
