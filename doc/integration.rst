@@ -243,16 +243,16 @@ what the block does in the cycles after its release, are listed below.
 +--------------------+-----------------------------------------+-----------------------------------------+
 | event              | main domain (``clk``)                   | fabric domain (``fab_clk``)             |
 +====================+=========================================+=========================================+
-| ``rst_n`` low      | within 6 cycles every channel, slice,   | once the reset acts, every access to a  |
-|                    | the crossbar and the main-domain        | main-domain register, in flight or new, |
-|                    | registers are cleared. ``engN_tready``, | ends with an AHB ERROR response, and    |
-|                    | ``dsp_ready``, the mesh valids and      | ``STATUS[0]`` reads 1                   |
+| ``rst_n`` low      | within 6 cycles every channel, slice,   | main-domain accesses end as the         |
+|                    | the crossbar and the main-domain        | interface specification, section 7.1,   |
+|                    | registers are cleared. ``engN_tready``, | gives, and ``STATUS[0]`` reads 1        |
+|                    | ``dsp_ready``, the mesh valids and      |                                         |
 |                    | ``link_up`` are 0 and the credits are 0 |                                         |
 +--------------------+-----------------------------------------+-----------------------------------------+
 | ``rst_n`` rises    | ``link_up`` rises within 10 cycles, and | main-domain accesses end with ERROR     |
 |                    | ``engN_tready`` and ``dsp_ready``       | until the main domain is seen out of    |
-|                    | within 16                               | reset, about 2 ``clk`` and 3            |
-|                    |                                         | ``fab_clk`` cycles after the release    |
+|                    | within 16                               | reset (interface specification,         |
+|                    |                                         | section 7.1)                            |
 +--------------------+-----------------------------------------+-----------------------------------------+
 | ``fab_rst_n`` low  | traffic goes on, status bits stay set,  | the AHB subordinate and ``fab_irq`` are |
 |                    | and a register access in flight is      | cleared, and ``hreadyout`` is 1         |
@@ -265,9 +265,9 @@ what the block does in the cycles after its release, are listed below.
 ``rst_n`` is asynchronous to ``clk`` and must stay low for at least 4 cycles of
 ``clk``. It passes a synchronizer that takes both edges as data, so every
 main-domain flip-flop enters and leaves reset on the same edge. ``fab_rst_n``
-may be asserted at any time but must be released synchronously to ``fab_clk``,
-because the AHB subordinate uses it without a synchronizer. At power-up both
-resets must be asserted together for at least 3 ``fab_clk`` cycles.
+must be asserted and released synchronously to ``fab_clk``, because the AHB
+subordinate uses it without a synchronizer. At power-up both resets must be
+asserted together for at least 3 ``fab_clk`` cycles.
 
 4.3 Mesh link state
 -------------------

@@ -520,18 +520,22 @@ credit and drops any transaction that has not sent both DAT flits.
 Only 32-bit accesses (``hsize`` = 2) to word-aligned addresses are defined. Any
 other size gets an ERROR response and changes nothing. Bursts are taken as
 single accesses. A read of an unmapped address returns 0, and a write to it is
-ignored, both with OKAY. Registers of the main domain take several wait states
+ignored, both with OKAY. A read of a channel offset that the register map does
+not list returns 0. Registers of the main domain take several wait states
 (``hreadyout`` low) for the crossing to ``clk``.
 
 While the main domain is in reset, every access to a main-domain register ends
 with an ERROR response, and so does one that was in flight when that reset was
 asserted and had not reached the main domain's registers. An access that
 reaches them in the first 6 ``clk`` cycles after ``rst_n`` falls, before the
-reset acts, can end with OKAY, and its effect is then cleared by the reset. Fabric-domain registers answer normally. The fabric side sees the main domain out
-of reset about 2 ``clk`` and 3 ``fab_clk`` cycles after ``rst_n`` rises, and
-until then main-domain accesses still end with ERROR. At power-up both resets
-must be asserted together for at least 3 ``fab_clk`` cycles. A read of a
-channel offset that the register map does not list returns 0.
+reset acts, ends with either OKAY or ERROR. With OKAY a read returns the
+register's value from before the reset, and the effect of a write is then
+cleared by the reset. Fabric-domain registers answer normally.
+
+The fabric side sees the main domain out of reset within 6 ``clk`` and 4
+``fab_clk`` cycles after ``rst_n`` rises, and until then main-domain accesses
+still end with ERROR. At power-up both resets must be asserted together for at
+least 3 ``fab_clk`` cycles.
 
 7.2 Register map
 ----------------
@@ -698,9 +702,9 @@ logic behind it is in reset.
 +--------------------+-----------------------------------------------+-----------------------------------------+
 | event              | main domain                                   | fabric domain                           |
 +====================+===============================================+=========================================+
-| ``rst_n`` low      | within 6 cycles: every channel, the crossbar  | an access to a main-domain register,    |
-|                    | and the main-domain registers are cleared;    | in flight or new, ends with ERROR.      |
-|                    | ``tready``, ``dsp_ready``, mesh valids and    | ``STATUS[0]`` reads 1.                  |
+| ``rst_n`` low      | within 6 cycles: every channel, the crossbar  | main-domain accesses end as section 7.1 |
+|                    | and the main-domain registers are cleared;    | gives. ``STATUS[0]`` reads 1.           |
+|                    | ``tready``, ``dsp_ready``, mesh valids and    |                                         |
 |                    | ``link_up`` are 0; credits are 0              |                                         |
 +--------------------+-----------------------------------------------+-----------------------------------------+
 | ``rst_n`` rises    | ``rst_n`` is sampled through a synchronizer;  | ``STATUS[0]`` returns to 0              |

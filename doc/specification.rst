@@ -208,11 +208,22 @@ a row and a half in each of the two cycles after its queue.
 -------------
 
 ``rsr_regs`` is the only logic on ``fab_clk``. An access to a main-domain
-register crosses to ``clk`` through a request and acknowledge handshake with
-``rsr_sync`` stages, and ends with an ERROR response when the main domain is in
-reset. Channel registers are reached over the configuration bus (``cfg_``),
-which carries one request at a time. A write to ``PORT_MAP0`` to 3 is broadcast
-to all partitions, and each keeps a copy of the core-to-port map.
+register crosses to ``clk`` through a four-phase request and acknowledge
+handshake with ``rsr_sync`` stages. The fabric side holds the address and write
+data from its request until the acknowledge has fallen. The main side sets the
+error flag and read data no later than the acknowledge and holds all three
+until the request falls, through a main reset too, so the fabric side never
+takes an answer while it changes. The fabric side drops a request without its
+acknowledge only in its own reset while it sees the main domain in reset. The
+main side can still refuse such a request with ERROR at its release, but it
+raises that answer at the same edge as ``main_running``, and the crossing's
+maximum delay of one ``clk`` period brings the two to their synchronizers less
+than one ``fab_clk`` cycle apart. The answer has therefore reached the fabric
+side before a new access can start. The outcome of an access at a reset is
+given in the interface specification, section 7.1. Channel registers are
+reached over the configuration bus (``cfg_``), which carries one request at a
+time. A write to ``PORT_MAP0`` to 3 is broadcast to all partitions, and each
+keeps a copy of the core-to-port map.
 
 3.5 Engine input slices
 -----------------------
@@ -974,11 +985,11 @@ SLVT cells are kept to 25% of the cells at each level.
 which takes both of its edges as data through two stages. The partitions and the
 top units receive the synchronized reset and register it once more before use.
 All main-domain flip-flops therefore enter and leave reset on the same edge.
-``fab_rst_n`` is released synchronously to ``fab_clk`` and is used without a
-synchronizer, which lets the AHB subordinate take an address phase in the first
-cycle after release. All flip-flops use their reset synchronously, because no
-ASAP7 scan flip-flop has an asynchronous reset. The clocks must run while a
-reset is asserted.
+``fab_rst_n`` is asserted and released synchronously to ``fab_clk`` and is used
+without a synchronizer, which lets the AHB subordinate take an address phase in
+the first cycle after release. All flip-flops use their reset synchronously,
+because no ASAP7 scan flip-flop has an asynchronous reset. The clocks must run
+while a reset is asserted.
 
 Each reset acts on its own domain only. The behaviour of each domain while the
 other is in reset, and the cycles to ``link_up``, are given in the Otley-RSR
