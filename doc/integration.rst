@@ -245,16 +245,16 @@ what the block does in the cycles after its release, are listed below.
 +--------------------+-----------------------------------------+-----------------------------------------+
 | event              | main domain (``clk``)                   | fabric domain (``fab_clk``)             |
 +====================+=========================================+=========================================+
-| ``rst_n`` low      | within 6 cycles every channel, slice,   | once the reset acts, every access to a  |
-|                    | the crossbar and the main-domain        | main-domain register, in flight or new, |
-|                    | registers are cleared. ``engN_tready``, | ends with an AHB ERROR response, and    |
-|                    | ``dsp_ready``, the mesh valids and      | ``STATUS[0]`` reads 1                   |
+| ``rst_n`` low      | within 6 cycles every channel, slice,   | main-domain accesses end as the         |
+|                    | the crossbar and the main-domain        | interface specification, section 7.1,   |
+|                    | registers are cleared. ``engN_tready``, | gives, and ``STATUS[0]`` reads 1        |
+|                    | ``dsp_ready``, the mesh valids and      |                                         |
 |                    | ``link_up`` are 0 and the credits are 0 |                                         |
 +--------------------+-----------------------------------------+-----------------------------------------+
 | ``rst_n`` rises    | ``link_up`` rises within 10 cycles, and | main-domain accesses end with ERROR     |
 |                    | ``engN_tready`` and ``dsp_ready``       | until the main domain is seen out of    |
-|                    | within 16                               | reset, about 2 ``clk`` and 3            |
-|                    |                                         | ``fab_clk`` cycles after the release    |
+|                    | within 16                               | reset (interface specification,         |
+|                    |                                         | section 7.1)                            |
 +--------------------+-----------------------------------------+-----------------------------------------+
 | ``fab_rst_n`` low  | traffic goes on, status bits stay set,  | the AHB subordinate and ``fab_irq`` are |
 |                    | and a register access in flight is      | cleared, and ``hreadyout`` is 1         |

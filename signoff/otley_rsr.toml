@@ -154,22 +154,22 @@ reason = "rst_n is asserted asynchronously and enters the reset synchronizer as 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.u_subordinate.request_q"]
-reason = "request toggle of a main-domain register access, fabric to main"
+reason = "four-phase request of a main-domain register access, fabric to main, dropped without its acknowledge only in a fabric reset with the main domain seen in reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_subordinate.address_q", "u_regs.u_subordinate.write_q", "u_regs.u_subordinate.wdata_q"]
-reason = "held from the request toggle until its acknowledge returns, and read after the synchronized toggle"
+reason = "held from the request until the acknowledge has fallen, and read after the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.u_config.ack_q"]
-reason = "acknowledge toggle of a register access, main to fabric"
+reason = "four-phase acknowledge of a register access, main to fabric, held through a main reset until the request falls"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_config.error_q", "u_regs.u_config.rdata_q"]
-reason = "held from the acknowledge toggle until the next request, and read after the synchronized toggle"
+reason = "set no later than the acknowledge and held until the request falls, through a main reset too, and read after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
