@@ -32,8 +32,11 @@ module rsr_dispatch_queue (
     reg       output_valid;
     reg       taken_q;
 
+    // A word pushed into an empty queue goes on to the output register in
+    // the same cycle. It is written into storage as well, and both pointers
+    // pass it.
     wire take      = output_valid && job_ready;
-    wire load_out  = (count != 3'd0) && (!output_valid || job_ready);
+    wire load_out  = ((count != 3'd0) || push) && (!output_valid || job_ready);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -99,7 +102,7 @@ module rsr_dispatch_queue (
         .gated_clk (output_clk)
     );
 
-    wire [64:0] head_word = stored_word[read_pointer];
+    wire [64:0] head_word = (count != 3'd0) ? stored_word[read_pointer] : push_word;
 
     always @(posedge output_clk) begin
         output_word <= head_word;

@@ -175,27 +175,10 @@ module rsr_ingress #(
     end
 
     // ------------------------------------------------------------------------
-    // Open capture and open queue
+    // Open queue
     // ------------------------------------------------------------------------
 
-    reg         open_captured;
     reg         ready_q;
-    reg  [7:0]  open_tag;
-    reg  [56:0] open_entry;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            open_captured <= 1'b0;
-        end else begin
-            open_captured <= job_valid & ready_q;
-        end
-    end
-
-    always @(posedge clk) begin
-        open_tag   <= job_tag;
-        open_entry <= job_entry;
-    end
-
     reg  [7:0]  open_queue_tag   [0:3];
     reg  [56:0] open_queue_entry [0:3];
     reg  [1:0]  open_read;
@@ -209,12 +192,14 @@ module rsr_ingress #(
     wire        open_full   = (open_count == 3'd4);
     wire        table_write;
 
-    wire [2:0] open_count_next = open_count + {2'b00, open_captured} - {2'b00, table_write};
+    // job_valid is the last select of the count, the write pointer and
+    // ready, because it arrives late from the dispatcher. Ready promises
+    // room for an open taken in the next cycle.
+    wire [2:0] open_count_idle  = open_count - {2'b00, table_write};
+    wire [2:0] open_count_taken = open_count + {2'b00, ready_q} - {2'b00, table_write};
 
-    // job_ready has a register of its own at the pin, and ready_q, which
-    // holds the same value, serves the open capture
-    wire open_ready_valid   = rst_n & ((open_count_next + {2'b00, ready_q}) <= 3'd3);
-    wire open_ready_invalid = rst_n & (open_count_next <= 3'd3);
+    wire open_ready_valid   = rst_n & (open_count_taken <= 3'd3);
+    wire open_ready_invalid = rst_n & (open_count_idle <= 3'd3);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -222,42 +207,46 @@ module rsr_ingress #(
             open_write <= 2'd0;
             open_count <= 3'd0;
         end else begin
-            if (open_captured) begin
-                open_write <= open_write + 2'd1;
-            end
             if (table_write) begin
                 open_read <= open_read + 2'd1;
             end
-            open_count <= open_count_next;
+            open_write <= open_write + {1'b0, job_valid & ready_q};
+            open_count <= job_valid ? open_count_taken : open_count_idle;
         end
     end
 
+    // job_ready has a register of its own at the pin, and ready_q, which
+    // holds the same value, serves the open queue
     always @(posedge clk) begin
         ready_q   <= job_valid ? open_ready_valid : open_ready_invalid;
         job_ready <= job_valid ? open_ready_valid : open_ready_invalid;
     end
 
+    // The free entry is loaded from the pins in every cycle in which ready
+    // is high, with or without an open, which keeps job_valid off the enables
     always @(posedge clk) begin
-        if (open_captured) begin
-            open_queue_tag[open_write]   <= open_tag;
-            open_queue_entry[open_write] <= open_entry;
+        if (ready_q) begin
+            open_queue_tag[open_write]   <= job_tag;
+            open_queue_entry[open_write] <= job_entry;
         end
     end
 
     // Tag and reorder entry of the oldest open in registers of their own,
-    // which keeps the queue's select off the eligibility lookups
+    // which keeps the queue's select off the eligibility lookups. An open
+    // that finds the queue empty, or only the open being written, is taken
+    // from the pins.
     wire [1:0]  open_second    = open_read + 2'd1;
-    wire [7:0]  open_reorder   = {open_entry[10:8], open_entry[15:11]};
+    wire [7:0]  pins_reorder   = {job_entry[10:8], job_entry[15:11]};
     wire [7:0]  second_reorder = {open_queue_entry[open_second][10:8],
                                   open_queue_entry[open_second][15:11]};
 
     always @(posedge clk) begin
         if (table_write) begin
-            first_tag     <= (open_count >= 3'd2) ? open_queue_tag[open_second] : open_tag;
-            first_reorder <= (open_count >= 3'd2) ? second_reorder : open_reorder;
+            first_tag     <= (open_count >= 3'd2) ? open_queue_tag[open_second] : job_tag;
+            first_reorder <= (open_count >= 3'd2) ? second_reorder : pins_reorder;
         end else if (open_count == 3'd0) begin
-            first_tag     <= open_tag;
-            first_reorder <= open_reorder;
+            first_tag     <= job_tag;
+            first_reorder <= pins_reorder;
         end
     end
 
@@ -332,14 +321,15 @@ module rsr_ingress #(
     // The open queue writes the table in a cycle without a first-beat read,
     // or at once when it is full or a beat is waiting for its open. Only a
     // beat that matches a context counts as one without a read, which keeps
-    // the tag lookups off the table address.
+    // the tag lookups off the table address. A head whose tag is the oldest
+    // open's lets that open go, and reads it in the next cycle.
     wire head_in_context = |head_match;
+    wire head_is_first   = (head_tid == first_tag);
 
     assign table_write = open_eligible &
-                         (open_full | ~head_valid | head_waiting | head_in_context);
+                         (open_full | ~head_valid | head_waiting | head_in_context | head_is_first);
 
-    wire timeout = case_unopened & (wait_cycles == 4'd15) &
-                   ~(table_write & (first_tag == head_tid));
+    wire timeout = case_unopened & (wait_cycles == 4'd15) & ~(table_write & head_is_first);
 
     wire take_first = case_first & ~table_write;
     assign pop = case_running | take_first | timeout;
@@ -470,7 +460,7 @@ module rsr_ingress #(
             open_eligible <= (open_count != 3'd0) & ~table_write &
                              ~first_opened & ~first_started &
                              ~first_reserved &
-                             ~(head_valid & (wait_cycles == 4'd15) & (head_tid == first_tag));
+                             ~(head_valid & (wait_cycles == 4'd15) & head_is_first);
         end
     end
 
