@@ -94,6 +94,19 @@ module rsr_engine_slice (
     wire beat_held   = spare_valid | (eng_tvalid & accept_q);
     wire spare_after = chan_tvalid & beat_held;
 
+    // Refusals of the beat offered, counted to three
+    reg  [1:0] refusals;
+    wire       refused_long = (refusals == 2'd3);
+    wire [1:0] refusals_up  = refusals + {1'b0, ~refused_long};
+
+    // tready falls after every refusal, so the spare register is loaded only
+    // in the cycle after the first one, and the partition can tell the age
+    // of every beat from its own ready. After a refusal of three cycles or
+    // more, no beat is taken while the spare register's beat is offered, so
+    // that an old beat never stands in front of a new one.
+    wire ready_accepted = ~(spare_valid & refused_long);
+    wire ready_refused  = ~chan_tvalid;
+
     // eng_tready has a register of its own at the pin, and accept_q, which
     // holds the same value, serves the slice
     always @(posedge clk) begin
@@ -102,11 +115,13 @@ module rsr_engine_slice (
             spare_valid <= 1'b0;
             accept_q    <= 1'b0;
             eng_tready  <= 1'b0;
+            refusals    <= 2'd0;
         end else begin
             chan_tvalid <= chan_tready ? beat_held : (chan_tvalid | beat_held);
             spare_valid <= chan_tready ? 1'b0 : spare_after;
-            accept_q    <= chan_tready ? 1'b1 : ~spare_after;
-            eng_tready  <= chan_tready ? 1'b1 : ~spare_after;
+            accept_q    <= chan_tready ? ready_accepted : ready_refused;
+            eng_tready  <= chan_tready ? ready_accepted : ready_refused;
+            refusals    <= chan_tready ? 2'd0 : (chan_tvalid ? refusals_up : 2'd0);
         end
     end
 

@@ -160,6 +160,60 @@ module rsr_ingress #(
         eng_tready <= eng_tvalid ? ready_valid : ready_invalid;
     end
 
+    // ------------------------------------------------------------------------
+    // Pin ages
+    // ------------------------------------------------------------------------
+
+    // A beat's age counts the cycles since the engine slice took it at the
+    // pins, saturated at 16. The slice takes a beat into its spare register
+    // only in the cycle after the first refusal of the beat that it offers,
+    // so the beat that follows a refused beat was taken then, and its age is
+    // the count of those refusals. eng_tvalid is the last select.
+    reg  [4:0] input_age;
+    reg  [4:0] input_refusals;
+    reg  [4:0] entry_age  [0:1];
+    reg        entry_late [0:1];
+    reg        entry_stale[0:1];
+
+    wire [4:0] input_age_up      = input_age + {4'd0, input_age != 5'd16};
+    wire [4:0] input_refusals_up = input_refusals + {4'd0, input_refusals != 5'd16};
+    wire [4:0] age_offered       = tready_q ? input_refusals : input_age_up;
+    wire [4:0] refusals_offered  = tready_q ? 5'd0 : input_refusals_up;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            input_age      <= 5'd0;
+            input_refusals <= 5'd0;
+        end else begin
+            input_age      <= eng_tvalid ? age_offered : 5'd0;
+            input_refusals <= eng_tvalid ? refusals_offered : 5'd0;
+        end
+    end
+
+    // Each entry's age follows its beat, loaded with the entry itself.
+    // late: 16 cycles or more next cycle, so the head's wait is over
+    // stale: already 16 cycles old when it entered the queue
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_age
+            wire load = tready_q & (queue_write == e);
+
+            always @(posedge clk) begin
+                if (load) begin
+                    entry_age[e]   <= input_age_up;
+                    entry_late[e]  <= (input_age >= 5'd15);
+                    entry_stale[e] <= (input_age >= 5'd15);
+                end else begin
+                    entry_age[e]   <= entry_age[e] + {4'd0, entry_age[e] != 5'd16};
+                    entry_late[e]  <= (entry_age[e] >= 5'd15);
+                end
+            end
+        end
+    endgenerate
+
+    wire head_overdue = entry_late[queue_read];
+    wire stale_queued = (head_valid & entry_stale[queue_read]) |
+                        ((queue_count == 2'd2) & entry_stale[~queue_read]);
+
     // Tag of the next head, kept in a register of its own so that the tag
     // lookups start from a flip-flop and not from the queue's select. After
     // a pop the head is the other entry or the beat at the pins, and an
@@ -311,7 +365,6 @@ module rsr_ingress #(
     // Lookup decision
     // ------------------------------------------------------------------------
 
-    reg  [3:0] wait_cycles;
     reg        head_waiting;
 
     wire case_running  = head_valid & head_started;
@@ -329,7 +382,8 @@ module rsr_ingress #(
     assign table_write = open_eligible &
                          (open_full | ~head_valid | head_waiting | head_in_context | head_is_first);
 
-    wire timeout = case_unopened & (wait_cycles == 4'd15) & ~(table_write & head_is_first);
+    // A head waits for its open until it is 16 cycles old
+    wire timeout = case_unopened & head_overdue & ~(table_write & head_is_first);
 
     wire take_first = case_first & ~table_write;
     assign pop = case_running | take_first | timeout;
@@ -339,14 +393,9 @@ module rsr_ingress #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            wait_cycles  <= 4'd0;
             head_waiting <= 1'b0;
-        end else if (case_unopened && !timeout) begin
-            wait_cycles  <= wait_cycles + 4'd1;
-            head_waiting <= 1'b1;
         end else begin
-            wait_cycles  <= 4'd0;
-            head_waiting <= 1'b0;
+            head_waiting <= case_unopened & ~timeout;
         end
     end
 
@@ -452,7 +501,17 @@ module rsr_ingress #(
         end
     end
 
-    // Eligibility of the oldest open, one cycle ahead of its write
+    // No open is written while a beat that waited 16 cycles or more in the
+    // engine slice has not been looked up, so that it never finds an open
+    // taken at the pins after its wait was over. The beat that the slice
+    // offers after a refused one is counted as present.
+    wire defer_writes = (eng_tvalid & (input_age >= 5'd15)) |
+                        (eng_tvalid & tready_q & (input_refusals >= 5'd15)) |
+                        stale_queued;
+
+    // Eligibility of the oldest open, one cycle ahead of its write. A head
+    // that gives up waiting keeps its tag's open from the next cycle's write,
+    // which would otherwise race the tag state of the discarded job.
     always @(posedge clk) begin
         if (!rst_n) begin
             open_eligible <= 1'b0;
@@ -460,7 +519,8 @@ module rsr_ingress #(
             open_eligible <= (open_count != 3'd0) & ~table_write &
                              ~first_opened & ~first_started &
                              ~first_reserved &
-                             ~(head_valid & (wait_cycles == 4'd15) & head_is_first);
+                             ~(head_valid & head_overdue & head_is_first) &
+                             ~defer_writes;
         end
     end
 
