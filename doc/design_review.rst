@@ -78,7 +78,8 @@ The thirteen findings of the first review are listed below.
        previous job's frame and core. Back-to-back one-beat jobs never let
        the write in.
      - critical
-     - Per-tag open vector, four-entry open queue searched by every lookup,
+     - Per-tag open vector, four-entry open queue whose oldest open a first
+       beat of its tag lets through to the table,
        a forced write when the queue is full, and a first beat of an
        unopened tag held and then discarded.
      - bench, model

@@ -164,14 +164,18 @@ ahead of the channel's ingress, and ``tready`` is driven from a register of
 that slice. A beat is taken in every cycle in which ``tvalid`` and ``tready``
 are both high, and beats taken are passed to the ingress in order, without
 loss, and in every cycle in which the ingress can take one. When the ingress
-refuses the beat that the slice offers, a beat taken at the pins in that cycle
-waits in the slice and ``tready`` falls in the next cycle. ``tready`` rises in
-the cycle after the ingress takes the beat offered. A first beat reaches the
-ingress one cycle after it is taken at the pins.
+refuses the beat that the slice offers, ``tready`` falls in the next cycle,
+and a beat taken at the pins in the cycle of the refusal waits in the slice.
+``tready`` rises in the cycle after the ingress takes the beat offered. When
+the ingress has refused that beat for three cycles or more and a second beat
+waits, ``tready`` rises only in the cycle after the ingress takes the second
+beat. A first beat reaches the ingress one cycle after it is taken at the
+pins.
 
 After ``rst_n`` rises, ``tready`` rises one cycle before ``dsp_ready`` and
-before the ingress is ready (section 8). The slice then takes two beats and
-holds ``tready`` low until the ingress takes them. Beats held in the slice
+before the ingress is ready (section 8). The slice then takes a beat, and a
+second one if it is offered in the next cycle, and holds ``tready`` low until
+the ingress takes them. Beats held in the slice
 when ``rst_n`` falls are discarded with the rest of the channel's state.
 
 3.2 Holds and discards
@@ -186,8 +190,11 @@ oldest open takes the job table.
 | case                         | outcome                                            |
 +==============================+====================================================+
 | first beat, tag not opened   | ``tready`` is low for up to 16 cycles while the    |
-|                              | block waits for the open. An open accepted at the  |
-|                              | ``dsp_`` pins no later than the beat is always     |
+|                              | block waits for the open. The 16 cycles count from |
+|                              | the cycle in which the beat was taken at the pins, |
+|                              | and a beat never takes an open accepted at the     |
+|                              | ``dsp_`` pins more than 16 cycles after it. An     |
+|                              | open accepted no later than the beat is always     |
 |                              | found, unless opens ahead of it on that channel    |
 |                              | are held (section 5.2). Without an open the job is |
 |                              | discarded up to its ``tlast``, no record is        |
@@ -442,6 +449,11 @@ job's ``tlast`` beat is accepted.
 | without a first beat             | wait behind it. A second open of a tag that  |
 |                                  | has seen no first beat replaces nothing: it  |
 |                                  | waits for the first job to end.              |
++----------------------------------+----------------------------------------------+
+| any open, while a beat of the    | the open is held until that beat has been    |
+| channel that was taken at the    | looked up; later opens of the channel wait   |
+| pins 16 or more cycles earlier   | behind it                                    |
+| has not reached its lookup       |                                              |
 +----------------------------------+----------------------------------------------+
 | open whose reorder entry         | the open is held until the job that holds    |
 | ``{queue, seq[4:0]}`` is still   | the entry has had its record released.       |

@@ -444,8 +444,10 @@ D-5 First-beat wait
   credit loop (about 4 cycles). A first beat was to be discarded only when
   its open waited for an engine beat, a mesh credit or software.
 
-  The RTL discards a first beat after exactly 16 cycles without a written
-  open, whatever holds the open. With the entry freed at release (D-3) the
+  The RTL discards a first beat once it is 16 cycles old without a written
+  open, whatever holds the open, and counts the age from the cycle in which
+  the engine slice took the beat at the pins. While a beat that is 15 cycles
+  old waits ahead of its lookup, no open is written. With the entry freed at release (D-3) the
   credit-loop hold is gone, and under the dispatcher rule no open is held
   (D-4), so a beat is discarded only when its open is missing or comes more
   than about 16 cycles after it. An open at the head of the open queue that

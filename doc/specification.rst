@@ -121,9 +121,12 @@ apart.
 Job table
    A per-tag open vector of 256 flip-flops is set when the partition accepts
    an open and cleared at the last beat of the job. Accepted opens wait in a
-   four-entry open queue, which lookups search, and are written in a cycle
-   without a lookup. When the queue is full the oldest open is written, and
-   ``eng_tready`` is low for that cycle.
+   four-entry open queue and are written in a cycle without a lookup. A first
+   beat whose tag is that of the oldest open does not hold that open back, so
+   the open is written in the beat's cycle and the beat reads it in the next.
+   When the queue is full the oldest open is written, and ``eng_tready`` is low
+   for that cycle. No open is written while a beat that was taken at the pins
+   16 or more cycles earlier has not been looked up (section 4).
 
 Reorder table
    An open reserves its entry and stays in the open queue while that entry is
@@ -176,8 +179,11 @@ The top holds four units, and the test controls are spread among them.
 3.2 Dispatcher
 --------------
 
-An open accepted at the ``dsp_`` pins is captured in an input register and
-enters the queue of its channel in the next cycle. ``dsp_ready`` is registered,
+An open accepted at the ``dsp_`` pins is captured in an input register, passes
+the pair register of its two rows in the next cycle, and enters the queue of
+its channel in the cycle after. An open that finds its queue empty is loaded
+into the queue's output register in that cycle, which drives the partition's
+``job_`` pins. ``dsp_ready`` is registered,
 so it cannot depend on the channel of the word that it accepts. It falls while
 any channel queue has fewer than two free entries, which stalls the link for
 all channels. The queue size follows in section 5.5.
@@ -234,6 +240,14 @@ beat per cycle through back-pressure, with no bubble when the partition's ready
 rises again. A single register would do only if the partition's ready fell one
 beat before its ingress was full, which it does not.
 
+``engN_tready`` falls in the cycle after every refusal, whether or not a beat
+was taken, so the spare register is loaded only at the first refusal of the
+beat that the slice offers. The partition counts the age of every beat from its
+own ready on that rule (section 4). After a refusal of three cycles or more,
+``engN_tready`` stays low while the spare register's beat is offered, which
+costs one cycle at the end of such a refusal. An old beat in the spare
+register is thus never followed by a new one that waits with it.
+
 The partition's ready reaches the slice late in the cycle, through the column-A
 feedthrough for column B. It is the last select of the four control registers
 and the enable of the output register's clock gate, and no data multiplexer
@@ -256,10 +270,11 @@ register               bits  function
 ``spare_valid``        1     the spare register holds a beat
 ``eng_tready``         1     ``engN_tready`` at the pin
 ``accept_q``           1     the same value, for the slice's own logic
+``refusals``           2     refusals of the beat offered, counted to three
 ``reset_q``            1     row reset, registered once more
 =====================  ====  ==========================================================
 
-The eight slices hold 4,792 flip-flops and 16 clock gates.
+The eight slices hold 4,808 flip-flops and 16 clock gates.
 
 4 Pipeline and header bound
 ===========================
@@ -299,6 +314,40 @@ together need about 810 ps in RVT. The check runs in cycle 4. When it
 corrects a bit that the REQ uses (core, level or frame), the REQ is dropped
 and built again one cycle later, and reaches the pin in cycle 10, within the
 bound. The top bench measures that case on every channel.
+
+The open takes the path below, counted from the cycle in which it is
+accepted at the ``dsp_`` pins.
+
+=====  ====================================================================
+cycle  step
+=====  ====================================================================
+0      open captured in the dispatcher's input register (section 3.2)
+1      pair register
+2      output register of the channel's open queue, ``job_`` pins of the
+       partition
+3      partition open queue, tag and reorder entry of the oldest open
+4      eligibility register, job-table write
+5      first-beat lookup finds the tag in the open vector's update register
+=====  ====================================================================
+
+The lookup of a first beat is in cycle 1 of the header path, so an open
+accepted 4 cycles or more before the beat is found in the beat's first lookup,
+and the REQ reaches the pin in cycle 9, or 10 with a corrected bit. An open
+accepted d cycles before the beat, with d below 4, delays the lookup and the
+REQ by 4 - d cycles. An open accepted after the beat delays them likewise.
+
+A first beat waits for its open until it is 16 cycles old, counted from the
+cycle in which the slice took it at the pins. The partition counts that age
+from its own ready: a beat offered after a refused one was taken at the first
+refusal (section 3.5), each queue entry keeps the age of its beat, and a head
+that is 16 cycles old without an open is discarded. The latest open that a
+first beat can take was thus accepted 12 cycles after it. A beat can wait
+longer than that in the slice while the partition holds ``eng_tready``. From
+the cycle in which such a beat is 15 cycles old until it has been looked up,
+the partition writes no open, so that the beat never finds an open accepted
+after its wait. The opens wait in the partition's open queue and then in the
+dispatcher's, and a full dispatcher queue stalls ``dsp_ready`` for every
+channel.
 
 5 Throughput and buffer sizes
 =============================
@@ -430,8 +479,8 @@ queue.
 5.5 Open queues
 ---------------
 
-A word accepted by the dispatcher in cycle t sits in the input register and
-enters its queue in cycle t+1, where the ready registered at the end of cycle t
+A word accepted by the dispatcher in cycle t sits in the input register and is
+counted from cycle t+1, where the ready registered at the end of cycle t
 cannot see it. A queue must therefore keep one entry for that word and one for
 the word that the ready still lets in, which is why ``dsp_ready`` falls below
 two free entries. Four entries leave two for opens that wait, and the link keeps
@@ -631,7 +680,7 @@ that to about 50 um. The strip is 92 um wide.
 
 The west strip holds the dispatcher, whose eight queues of four 65-bit entries
 take about 2,100 flip-flops, and a buffer for each west pin. These fill about
-40% of its 3,200 um2. The engine slices of section 3.5 add 4,792 flip-flops,
+40% of its 3,200 um2. The engine slices of section 3.5 add 4,808 flip-flops,
 which take about 1,920 um2 of cells in synthesis. At the same fill the strip then
 needs about 8,000 um2, about 20 um of width over the 400 um height above,
 so the 8 um of the outline above no longer hold the strip.
