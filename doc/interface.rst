@@ -192,13 +192,15 @@ oldest open takes the job table.
 | first beat, tag not opened   | ``tready`` is low for up to 16 cycles while the    |
 |                              | block waits for the open. The 16 cycles count from |
 |                              | the cycle in which the beat was taken at the pins, |
-|                              | and a beat never takes an open accepted at the     |
-|                              | ``dsp_`` pins more than 16 cycles after it. An     |
-|                              | open accepted no later than the beat is always     |
-|                              | found, unless opens ahead of it on that channel    |
-|                              | are held (section 5.2). Without an open the job is |
-|                              | discarded up to its ``tlast``, no record is        |
-|                              | written, and ``CH_STATUS.UNOPENED`` is set.        |
+|                              | and a beat takes no open accepted at the ``dsp_``  |
+|                              | pins more than 16 cycles after it, unless five or  |
+|                              | more opens of the channel were accepted while it   |
+|                              | waited (section 5.2). An open accepted no later    |
+|                              | than the beat is always found, unless opens ahead  |
+|                              | of it on that channel are held (section 5.2).      |
+|                              | Without an open the job is discarded up to its     |
+|                              | ``tlast``, no record is written, and               |
+|                              | ``CH_STATUS.UNOPENED`` is set.                     |
 +------------------------------+----------------------------------------------------+
 | first beat while             | the beat is accepted, its job is discarded up to   |
 | ``STREAM_CONTEXTS`` jobs are | its ``tlast``, and its record carries status       |
@@ -451,9 +453,9 @@ job's ``tlast`` beat is accepted.
 |                                  | waits for the first job to end.              |
 +----------------------------------+----------------------------------------------+
 | any open, while a beat of the    | the open is held until that beat has been    |
-| channel that was taken at the    | looked up; later opens of the channel wait   |
-| pins 16 or more cycles earlier   | behind it                                    |
-| has not reached its lookup       |                                              |
+| channel that was taken at the    | looked up, or until four opens of the        |
+| pins 16 or more cycles earlier   | channel wait in the partition; later opens   |
+| has not reached its lookup       | wait behind it                               |
 +----------------------------------+----------------------------------------------+
 | open whose reorder entry         | the open is held until the job that holds    |
 | ``{queue, seq[4:0]}`` is still   | the entry has had its record released.       |

@@ -125,8 +125,9 @@ Job table
    beat whose tag is that of the oldest open does not hold that open back, so
    the open is written in the beat's cycle and the beat reads it in the next.
    When the queue is full the oldest open is written, and ``eng_tready`` is low
-   for that cycle. No open is written while a beat that was taken at the pins
-   16 or more cycles earlier has not been looked up (section 4).
+   for that cycle. While a beat that was taken at the pins 16 or more cycles
+   earlier has not been looked up, an open is written only when the queue is
+   full (section 4).
 
 Reorder table
    An open reserves its entry and stays in the open queue while that entry is
@@ -344,10 +345,12 @@ that is 16 cycles old without an open is discarded. The latest open that a
 first beat can take was thus accepted 12 cycles after it. A beat can wait
 longer than that in the slice while the partition holds ``eng_tready``. From
 the cycle in which such a beat is 15 cycles old until it has been looked up,
-the partition writes no open, so that the beat never finds an open accepted
-after its wait. The opens wait in the partition's open queue and then in the
-dispatcher's, and a full dispatcher queue stalls ``dsp_ready`` for every
-channel.
+the partition writes an open only when its open queue is full, so that the
+beat does not find an open accepted after its wait. Up to four such opens
+wait in the open queue. A fifth forces the oldest into the table, because
+holding a full queue as well would stop ``dsp_ready`` for every channel for
+as long as the hold lasts. A beat whose tag is that of one of the forced
+opens can still take it.
 
 5 Throughput and buffer sizes
 =============================

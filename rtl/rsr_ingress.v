@@ -379,8 +379,11 @@ module rsr_ingress #(
     wire head_in_context = |head_match;
     wire head_is_first   = (head_tid == first_tag);
 
+    reg  defer_q;
+
     assign table_write = open_eligible &
-                         (open_full | ~head_valid | head_waiting | head_in_context | head_is_first);
+                         (open_full |
+                          (~defer_q & (~head_valid | head_waiting | head_in_context | head_is_first)));
 
     // A head waits for its open until it is 16 cycles old
     wire timeout = case_unopened & head_overdue & ~(table_write & head_is_first);
@@ -501,13 +504,23 @@ module rsr_ingress #(
         end
     end
 
-    // No open is written while a beat that waited 16 cycles or more in the
-    // engine slice has not been looked up, so that it never finds an open
-    // taken at the pins after its wait was over. The beat that the slice
-    // offers after a refused one is counted as present.
+    // While a beat that waited 16 cycles or more in the engine slice has not
+    // been looked up, opens are written only when the open queue is full, so
+    // that the beat does not find an open taken at the pins after its wait
+    // was over. The beat that the slice offers after a refused one is counted
+    // as present. Holding a full queue as well would stop dsp_ready for every
+    // channel for as long as this channel's hold lasts.
     wire defer_writes = (eng_tvalid & (input_age >= 5'd15)) |
                         (eng_tvalid & tready_q & (input_refusals >= 5'd15)) |
                         stale_queued;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            defer_q <= 1'b0;
+        end else begin
+            defer_q <= defer_writes;
+        end
+    end
 
     // Eligibility of the oldest open, one cycle ahead of its write. A head
     // that gives up waiting keeps its tag's open from the next cycle's write,
@@ -519,8 +532,7 @@ module rsr_ingress #(
             open_eligible <= (open_count != 3'd0) & ~table_write &
                              ~first_opened & ~first_started &
                              ~first_reserved &
-                             ~(head_valid & head_overdue & head_is_first) &
-                             ~defer_writes;
+                             ~(head_valid & head_overdue & head_is_first);
         end
     end
 
