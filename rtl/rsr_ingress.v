@@ -160,6 +160,60 @@ module rsr_ingress #(
         eng_tready <= eng_tvalid ? ready_valid : ready_invalid;
     end
 
+    // ------------------------------------------------------------------------
+    // Pin ages
+    // ------------------------------------------------------------------------
+
+    // A beat's age counts the cycles since the engine slice took it at the
+    // pins, saturated at 16. The slice takes a beat into its spare register
+    // only in the cycle after the first refusal of the beat that it offers,
+    // so the beat that follows a refused beat was taken then, and its age is
+    // the count of those refusals. eng_tvalid is the last select.
+    reg  [4:0] input_age;
+    reg  [4:0] input_refusals;
+    reg  [4:0] entry_age  [0:1];
+    reg        entry_late [0:1];
+    reg        entry_stale[0:1];
+
+    wire [4:0] input_age_up      = input_age + {4'd0, input_age != 5'd16};
+    wire [4:0] input_refusals_up = input_refusals + {4'd0, input_refusals != 5'd16};
+    wire [4:0] age_offered       = tready_q ? input_refusals : input_age_up;
+    wire [4:0] refusals_offered  = tready_q ? 5'd0 : input_refusals_up;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            input_age      <= 5'd0;
+            input_refusals <= 5'd0;
+        end else begin
+            input_age      <= eng_tvalid ? age_offered : 5'd0;
+            input_refusals <= eng_tvalid ? refusals_offered : 5'd0;
+        end
+    end
+
+    // Each entry's age follows its beat, loaded with the entry itself.
+    // late: 16 cycles or more next cycle, so the head's wait is over
+    // stale: already 16 cycles old when it entered the queue
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_age
+            wire load = tready_q & (queue_write == e);
+
+            always @(posedge clk) begin
+                if (load) begin
+                    entry_age[e]   <= input_age_up;
+                    entry_late[e]  <= (input_age >= 5'd15);
+                    entry_stale[e] <= (input_age >= 5'd15);
+                end else begin
+                    entry_age[e]   <= entry_age[e] + {4'd0, entry_age[e] != 5'd16};
+                    entry_late[e]  <= (entry_age[e] >= 5'd15);
+                end
+            end
+        end
+    endgenerate
+
+    wire head_overdue = entry_late[queue_read];
+    wire stale_queued = (head_valid & entry_stale[queue_read]) |
+                        ((queue_count == 2'd2) & entry_stale[~queue_read]);
+
     // Tag of the next head, kept in a register of its own so that the tag
     // lookups start from a flip-flop and not from the queue's select. After
     // a pop the head is the other entry or the beat at the pins, and an
@@ -175,27 +229,10 @@ module rsr_ingress #(
     end
 
     // ------------------------------------------------------------------------
-    // Open capture and open queue
+    // Open queue
     // ------------------------------------------------------------------------
 
-    reg         open_captured;
     reg         ready_q;
-    reg  [7:0]  open_tag;
-    reg  [56:0] open_entry;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            open_captured <= 1'b0;
-        end else begin
-            open_captured <= job_valid & ready_q;
-        end
-    end
-
-    always @(posedge clk) begin
-        open_tag   <= job_tag;
-        open_entry <= job_entry;
-    end
-
     reg  [7:0]  open_queue_tag   [0:3];
     reg  [56:0] open_queue_entry [0:3];
     reg  [1:0]  open_read;
@@ -209,12 +246,14 @@ module rsr_ingress #(
     wire        open_full   = (open_count == 3'd4);
     wire        table_write;
 
-    wire [2:0] open_count_next = open_count + {2'b00, open_captured} - {2'b00, table_write};
+    // job_valid is the last select of the count, the write pointer and
+    // ready, because it arrives late from the dispatcher. Ready promises
+    // room for an open taken in the next cycle.
+    wire [2:0] open_count_idle  = open_count - {2'b00, table_write};
+    wire [2:0] open_count_taken = open_count + {2'b00, ready_q} - {2'b00, table_write};
 
-    // job_ready has a register of its own at the pin, and ready_q, which
-    // holds the same value, serves the open capture
-    wire open_ready_valid   = rst_n & ((open_count_next + {2'b00, ready_q}) <= 3'd3);
-    wire open_ready_invalid = rst_n & (open_count_next <= 3'd3);
+    wire open_ready_valid   = rst_n & (open_count_taken <= 3'd3);
+    wire open_ready_invalid = rst_n & (open_count_idle <= 3'd3);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -222,42 +261,46 @@ module rsr_ingress #(
             open_write <= 2'd0;
             open_count <= 3'd0;
         end else begin
-            if (open_captured) begin
-                open_write <= open_write + 2'd1;
-            end
             if (table_write) begin
                 open_read <= open_read + 2'd1;
             end
-            open_count <= open_count_next;
+            open_write <= open_write + {1'b0, job_valid & ready_q};
+            open_count <= job_valid ? open_count_taken : open_count_idle;
         end
     end
 
+    // job_ready has a register of its own at the pin, and ready_q, which
+    // holds the same value, serves the open queue
     always @(posedge clk) begin
         ready_q   <= job_valid ? open_ready_valid : open_ready_invalid;
         job_ready <= job_valid ? open_ready_valid : open_ready_invalid;
     end
 
+    // The free entry is loaded from the pins in every cycle in which ready
+    // is high, with or without an open, which keeps job_valid off the enables
     always @(posedge clk) begin
-        if (open_captured) begin
-            open_queue_tag[open_write]   <= open_tag;
-            open_queue_entry[open_write] <= open_entry;
+        if (ready_q) begin
+            open_queue_tag[open_write]   <= job_tag;
+            open_queue_entry[open_write] <= job_entry;
         end
     end
 
     // Tag and reorder entry of the oldest open in registers of their own,
-    // which keeps the queue's select off the eligibility lookups
+    // which keeps the queue's select off the eligibility lookups. An open
+    // that finds the queue empty, or only the open being written, is taken
+    // from the pins.
     wire [1:0]  open_second    = open_read + 2'd1;
-    wire [7:0]  open_reorder   = {open_entry[10:8], open_entry[15:11]};
+    wire [7:0]  pins_reorder   = {job_entry[10:8], job_entry[15:11]};
     wire [7:0]  second_reorder = {open_queue_entry[open_second][10:8],
                                   open_queue_entry[open_second][15:11]};
 
     always @(posedge clk) begin
         if (table_write) begin
-            first_tag     <= (open_count >= 3'd2) ? open_queue_tag[open_second] : open_tag;
-            first_reorder <= (open_count >= 3'd2) ? second_reorder : open_reorder;
+            first_tag     <= (open_count >= 3'd2) ? open_queue_tag[open_second] : job_tag;
+            first_reorder <= (open_count >= 3'd2) ? second_reorder : pins_reorder;
         end else if (open_count == 3'd0) begin
-            first_tag     <= open_tag;
-            first_reorder <= open_reorder;
+            first_tag     <= job_tag;
+            first_reorder <= pins_reorder;
         end
     end
 
@@ -322,7 +365,6 @@ module rsr_ingress #(
     // Lookup decision
     // ------------------------------------------------------------------------
 
-    reg  [3:0] wait_cycles;
     reg        head_waiting;
 
     wire case_running  = head_valid & head_started;
@@ -332,14 +374,19 @@ module rsr_ingress #(
     // The open queue writes the table in a cycle without a first-beat read,
     // or at once when it is full or a beat is waiting for its open. Only a
     // beat that matches a context counts as one without a read, which keeps
-    // the tag lookups off the table address.
+    // the tag lookups off the table address. A head whose tag is the oldest
+    // open's lets that open go, and reads it in the next cycle.
     wire head_in_context = |head_match;
+    wire head_is_first   = (head_tid == first_tag);
+
+    reg  defer_q;
 
     assign table_write = open_eligible &
-                         (open_full | ~head_valid | head_waiting | head_in_context);
+                         (open_full |
+                          (~defer_q & (~head_valid | head_waiting | head_in_context | head_is_first)));
 
-    wire timeout = case_unopened & (wait_cycles == 4'd15) &
-                   ~(table_write & (first_tag == head_tid));
+    // A head waits for its open until it is 16 cycles old
+    wire timeout = case_unopened & head_overdue & ~(table_write & head_is_first);
 
     // A job over the interleave limit holds no context, and its tag stays
     // opened up to its last beat. That beat reads the job table for the
@@ -360,14 +407,9 @@ module rsr_ingress #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            wait_cycles  <= 4'd0;
             head_waiting <= 1'b0;
-        end else if (case_unopened && !timeout) begin
-            wait_cycles  <= wait_cycles + 4'd1;
-            head_waiting <= 1'b1;
         end else begin
-            wait_cycles  <= 4'd0;
-            head_waiting <= 1'b0;
+            head_waiting <= case_unopened & ~timeout;
         end
     end
 
@@ -473,7 +515,27 @@ module rsr_ingress #(
         end
     end
 
-    // Eligibility of the oldest open, one cycle ahead of its write
+    // While a beat that waited 16 cycles or more in the engine slice has not
+    // been looked up, opens are written only when the open queue is full, so
+    // that the beat does not find an open taken at the pins after its wait
+    // was over. The beat that the slice offers after a refused one is counted
+    // as present. Holding a full queue as well would stop dsp_ready for every
+    // channel for as long as this channel's hold lasts.
+    wire defer_writes = (eng_tvalid & (input_age >= 5'd15)) |
+                        (eng_tvalid & tready_q & (input_refusals >= 5'd15)) |
+                        stale_queued;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            defer_q <= 1'b0;
+        end else begin
+            defer_q <= defer_writes;
+        end
+    end
+
+    // Eligibility of the oldest open, one cycle ahead of its write. A head
+    // that gives up waiting keeps its tag's open from the next cycle's write,
+    // which would otherwise race the tag state of the discarded job.
     always @(posedge clk) begin
         if (!rst_n) begin
             open_eligible <= 1'b0;
@@ -481,7 +543,7 @@ module rsr_ingress #(
             open_eligible <= (open_count != 3'd0) & ~table_write &
                              ~first_opened & ~first_started &
                              ~first_reserved &
-                             ~(head_valid & (wait_cycles == 4'd15) & (head_tid == first_tag));
+                             ~(head_valid & head_overdue & head_is_first);
         end
     end
 
