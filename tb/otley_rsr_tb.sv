@@ -2283,11 +2283,11 @@ module otley_rsr_tb;
   // Run: main reset alone in mid-traffic
   // ==========================================================================
 
-  task automatic start_traffic(int jobs_per_channel, int queue, int max_beats);
+  task automatic start_traffic(int jobs_per_channel, int queue, int min_beats, int spread);
     rsr_job job;
     for (int chan = 0; chan < 8; chan++)
       for (int index = 0; index < jobs_per_channel; index++) begin
-        job = make_job(chan, queue, core_on_port(chan / 2), 4 + below(max_beats), KEEP_MIXED);
+        job = make_job(chan, queue, core_on_port(chan / 2), min_beats + below(spread), KEEP_MIXED);
         send_job(job, 1, 1);
       end
   endtask
@@ -2304,7 +2304,7 @@ module otley_rsr_tb;
     rsr_job    first_unopened[8];
     longint    release_cycle;
 
-    start_traffic(4, 0, 24);
+    start_traffic(4, 0, 4, 24);
     wait_cycles(150);
 
     // rst_n falls while a main-domain read is in flight
@@ -2411,21 +2411,23 @@ module otley_rsr_tb;
 
     // normal traffic again
     standard_port_map();
-    start_traffic(2, 1, 8);
+    start_traffic(2, 1, 4, 8);
     wait_idle(4000, "traffic after rst_n");
     check_channels();
 
     // rst_n alone again, with beats held in every engine slice: no credits
     // are granted until every engN_tready has been low for four cycles with
     // a beat offered. The beats that the block took are lost with its state,
-    // and none of them may reach a mesh port after the release.
+    // and none of them may reach a mesh port after the release. Each channel
+    // is offered at least 160 beats, more than the credits already granted
+    // and its queues can take, so its tready must fall.
     for (int port = 0; port < 4; port++) begin
       req_hold[port] = 1'b1;
       dat_hold[port] = 1'b1;
     end
     for (int chan = 0; chan < 8; chan++)
       tready_fell[chan] = 1'b0;
-    start_traffic(4, 2, 40);
+    start_traffic(4, 2, 40, 8);
     polls = 0;
     while (!(tready_fell[0] && tready_fell[1] && tready_fell[2] && tready_fell[3] &&
              tready_fell[4] && tready_fell[5] && tready_fell[6] && tready_fell[7]) && polls < 2000) begin
@@ -2867,7 +2869,7 @@ module otley_rsr_tb;
     $display("reads cut by rst_n: %0d OKAY with CH_ID, %0d ERROR", okay_reads, error_reads);
 
     standard_port_map();
-    start_traffic(2, 1, 8);
+    start_traffic(2, 1, 4, 8);
     wait_idle(4000, "traffic after the reads cut by rst_n");
     check_channels();
   endtask
