@@ -231,9 +231,9 @@ clock          ``func``     ``shift``    uncertainty       tree
 
 The SoC tree balances to the insertion delay that the block's timing view gives
 its clock pins (``max_clock_tree_path``). Sign-off's clocks check of run R22
-gave a latency of 567.6 ps for ``clk``; in run R30 the top's registers are
-clocked 484.3 to 587.6 ps after the pin and the partitions' clock pins 285.0
-to 290.4 ps, in the flow's extraction.
+gave a latency of 567.6 ps for ``clk``. In run R31 the top's registers are
+clocked 493.4 to 575.3 ps after the pin and the partitions' clock pins 283.6
+to 290.8 ps, in the flow's extraction.
 
 4.2 Resets
 ----------
@@ -391,8 +391,10 @@ it. The top's whole sign-off has not run on the layouts of run R30.
 | ``rsr_channel:electrical``   | 1,491 pins over the 60 ps transition limit at the     | R30        |
 |                              | slow corner; job_valid without a port buffer          |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:goals``        | burst acceptance 635 beats per 1,000 cycles on one-   | R30        |
-|                              | beat jobs, against 990                                |            |
+| ``rsr_channel:goals``        | burst acceptance alone on a port, against 990: one-   | R31        |
+|                              | beat jobs 600 and 610, jobs of one or two beats 834   |            |
+|                              | and 863, two-beat jobs with mixed keep 978; two-beat  |            |
+|                              | jobs with full keep and mixed jobs 1,000              |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:slack``          | setup -150.4 ps at the slow corner on 5,319           | R30        |
 |                              | endpoints, the ports' paths into their first          |            |
@@ -403,8 +405,9 @@ it. The top's whole sign-off has not run on the layouts of run R30.
 | ``otley_rsr:electrical``     | 2,630 pins over the transition limit at the slow      | R30        |
 |                              | corner; ahb_haddr[11] without a port buffer           |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:goals``          | burst acceptance 484 beats per 1,000 cycles on one-   | R27        |
-|                              | beat jobs two to a port                               |            |
+| ``otley_rsr:goals``          | burst acceptance two to a port, against 990: one-beat | R31        |
+|                              | jobs 483 and 497, jobs of one or two beats 678 and    |            |
+|                              | 718; two-beat jobs 1,000                              |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:levels``         | the partition's sign-off is open                      | R30        |
 +------------------------------+-------------------------------------------------------+------------+

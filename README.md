@@ -165,9 +165,9 @@ layout. The run records in runs/ give the report lines.
 | SLVT share | at most 25% of cells | 21.9% (R30) | 22.1% (R30) | met |
 | outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R30) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,029 | 70,591 | bars met; a departure from the estimates (see Size) |
-| burst acceptance | at least 990 beats per 1,000 cycles | 635 at the least, on one-beat jobs alone on a port; two-beat and mixed jobs 1,000 (R30, whole run) | 484 at the least, on one-beat jobs two to a port (R27 bench) | missed for jobs of one beat |
+| burst acceptance | at least 990 beats per 1,000 cycles | alone on a port: one-beat jobs 600 (full keep) and 610 (mixed keep), jobs of one or two beats 834 and 863, two-beat jobs 1,000 with full keep and 978 with mixed keep, interleaved mixed jobs 1,000 (R31) | two to a port: one-beat jobs 483 and 497, jobs of one or two beats 678 and 718, two-beat jobs 1,000 (R31) | missed for one-beat jobs, jobs of one or two beats, and two-beat jobs with mixed keep alone on a port |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
-| header bound | at most 10 cycles | 5 (partition share) | 10, with a corrected job-table bit; 9 without | met |
+| header bound | at most 10 cycles with the open 4 cycles ahead, and the shortfall more with a later open | 5 (partition share) | 10 at every lead from 4 to 8 cycles with a corrected job-table bit, 9 without; every lead from 0 to 3 and opens up to 8 cycles late within the bound plus the shortfall (R31) | met |
 | benches | every run passes | 10 of 10 items (R30, whole run) | 13 of 13 items (bench of commit 105657f, and in CI) | met |
 | gate-level simulation | every run passes | 14 of 14 (R30, whole run) | 14 of 14 (R22) | met in the partition |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (R30, whole run) | 27 of 30 and 18 of 20 (commit 105657f, and in CI) | met |
@@ -190,12 +190,19 @@ gives (run R28, section 5).
 ## Verification
 
 - Both benches are self-checking against a reference model and a scoreboard
-  of the ordering rules, with seven runs in the partition and nine at the
-  top. The top's error, open, interleave, acceptance and back-pressure runs
-  reach all eight channels. The header figure is the largest over all
-  eight channels, with and without a corrected job-table bit, and the
-  acceptance figure the least over bursts of one- and two-beat jobs; both
-  are judged as sign-off goals.
+  of the ordering rules, with nine runs in the partition and twelve at the
+  top. The top's error, open, header, interleave, acceptance and
+  back-pressure runs reach all eight channels. The header figure is the
+  largest over all eight channels at every open lead of 4 cycles or more,
+  with and without a corrected job-table bit; leads from 0 to 3 and opens
+  up to 8 cycles after the beat are checked against the bound plus the
+  shortfall. The acceptance figure is the least over bursts of up to 240
+  slots of one-beat, two-beat and one- or two-beat jobs, alone on a port
+  in the partition bench, whose crossbar model returns a credit six cycles
+  after the flit as the crossbar does, and two to a port in the top bench.
+  Both figures are judged as sign-off goals. The bursts are sampled at
+  five sizes in the partition and three at the top, so a burst of another
+  size can fall lower (see Closed and open).
 - Both levels' mutants checks run in CI and in the whole sign-off runs.
   On the present RTL the partition caught 26 of 30 and 19 of 20 and the
   top 27 of 30 and 18 of 20, against bars of 26 and 14. The partition's
@@ -256,7 +263,7 @@ measured sizes at 62% utilization and stay within the goals of 39,500 and
 
 The RTL was frozen at commit 38aa6e7, and a change under rtl/ needs a
 reason from a report, a review finding or a failing test, given in its
-commit message. Four changes followed:
+commit message. The changes below followed:
 
 - commit d253543 judges three queue bounds only once reset has acted,
   after the top's gate-level simulation failed on them (run R20). It is
@@ -271,9 +278,27 @@ commit message. Four changes followed:
   the staging banks' budget, place bodies in both banks and move two
   entries a cycle into the injector's ready queue (DR-32, run R23).
 
+- commit 9ad91a0 deepens the injector's REQ queue from eight entries to
+  ten, held at three, since up to seven line requests are still in flight
+  when the registered hold acts; nine overwrote an unsent REQ after a REQ
+  credit stall.
+- commit 9bec24f writes the record of a job over the interleave limit at
+  its `tlast` beat, no longer at its first beat.
+- commits a23ea28, a8278e6 and b78d5d8 take an open from the `dsp_` pins to
+  the job table in four cycles, so that the header bound holds from a lead
+  of 4 cycles, and count a first beat's 16-cycle open wait from the cycle
+  in which it was taken at the pins, through any hold in the engine slice.
+- commit 0ac5ed2 holds the register crossing's answer through a main reset
+  until the fabric side has taken it, so that a read ending with OKAY
+  returns the register's value.
+
 Each change came with the tests that show its fault: the header figure
 over all eight channels with a corrected bit, the back-pressure and reset
-runs through the slices, and the acceptance bursts of short jobs.
+runs through the slices, and the acceptance bursts of short jobs. The last
+five came with the partition runs `req_stall` and `limit_record` and the
+top runs `unopened_hold`, `header` (every lead from 0 to 8 cycles and
+opens up to 8 cycles after the beat) and `reset_read`, each seen to fail
+on the RTL before its change.
 
 ## Closed and open
 
@@ -338,10 +363,18 @@ Open (every item is listed in signoff/pending):
   and its IR in run R24 took the partitions at 0 W. The whole run takes
   over three hours and up to 41 GB, so it cannot run beside other work on
   this machine.
-- Burst acceptance of one-beat jobs: 635 beats per 1,000 cycles alone on a
-  port and 484 two to a port, against 990. Each one-beat job needs two REQ
+- Burst acceptance, against 990 beats per 1,000 cycles (run R31, bursts of
+  up to 240 slots). Alone on a port, with the crossbar's six-cycle credit
+  loop, one-beat jobs reach 600 (full keep) and 610 (mixed keep), jobs of
+  one or two beats 834 and 863, and two-beat jobs with mixed keep 978. Two
+  to a port, one-beat jobs reach 483 and 497, and jobs of one or two beats
+  678 and 718. Two-beat jobs with full keep, two-beat jobs two to a port
+  and interleaved mixed jobs reach 1,000. Each one-beat job needs two REQ
   flits where the lane sends one a cycle, so the REQ and record queues fill
-  within the burst. Two-beat and mixed jobs reach 1,000.
+  within the burst. The benches sample a few burst sizes, and a sweep of
+  every size from 8 to 240 slots on the RTL before run R31 found jobs of
+  one or two beats at 806 and two-beat jobs with mixed keep at 970 alone
+  on a port, below the benches' figures.
 - Review finding DR-22 (parked records take staging slots) stays a
   weakness.
 - A channel alone on its port drains two thirds of a DAT flit per cycle,
