@@ -643,22 +643,22 @@ netlists.
 ==============  ===================  =========  ==========  ===========  ======
 level           unit                 cells      flip-flops  clock gates  SRAMs
 ==============  ===================  =========  ==========  ===========  ======
-partition       ``u_assembly``       31,338     8,412       43           0
-partition       ``u_injector``       28,424     10,880      262          0
-partition       ``u_staging``        8,392      1,872       4            6
-partition       ``u_ingress``        8,226      2,314       2            1
-partition       ``u_publisher``      6,463      1,210       0            1
-partition       ``u_regs``           2,480      668         0            0
-partition       output logic         2,705      1           0            0
-partition       total                88,029     25,357      311          8
-top             ``u_xbar``           48,711     17,307      64           0
-top             engine slices        9,776      4,792       16           0
-top             ``u_dispatch``       5,295      2,948       40           0
-top             ``u_regs``           1,449      416         0            0
-top             partition inputs     3,035      0           0            0
-top             other logic          2,325      362         0            0
-top             total                70,591     25,825      120          0
-block           eight partitions     774,823    228,681     2,608        64
+partition       ``u_assembly``       31,664     8,412       43           0
+partition       ``u_injector``       27,982     11,040      272          0
+partition       ``u_staging``        8,633      1,872       4            6
+partition       ``u_ingress``        8,421      2,270       2            1
+partition       ``u_publisher``      6,780      1,210       0            1
+partition       ``u_regs``           2,476      668         0            0
+partition       output logic         2,700      1           0            0
+partition       total                88,656     25,473      321          8
+top             ``u_xbar``           48,742     17,307      64           0
+top             engine slices        9,789      4,808       16           0
+top             ``u_dispatch``       5,381      2,948       40           0
+top             ``u_regs``           1,461      416         0            0
+top             partition inputs     3,033      0           0            0
+top             other logic          2,318      362         0            0
+top             total                70,723     25,841      120          0
+block           eight partitions     779,971    229,625     2,688        64
                 and the top
 ==============  ===================  =========  ==========  ===========  ======
 
@@ -791,10 +791,10 @@ the sizes of section 6.2 are listed below.
 ==========================  =====================================  ============================================
 item                        first estimate                         from the synthesized sizes
 ==========================  =====================================  ============================================
-partition standard cells    37,000 cells, about 5,900 um2          88,029 cells, about 16,100 um2 after scan
+partition standard cells    37,000 cells, about 5,900 um2          88,656 cells, about 16,100 um2 after scan
 partition macros            2 x 702 + 4 x 1,405 + 2 x 375 um2      the same, 7,772 um2
 partition core at 62%       22,050 um2, 245 x 90 um                about 38,600 um2, about 328 x 119 um
-top standard cells          30,000 cells, about 4,800 um2          70,591 cells, about 13,500 um2 after scan
+top standard cells          30,000 cells, about 4,800 um2          70,723 cells, about 13,500 um2 after scan
 block                       600 x 400 um                           793.8 x 529.2 um
 ==========================  =====================================  ============================================
 
