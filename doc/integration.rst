@@ -19,7 +19,7 @@ specification. The floorplan, clocking and budgets are derived in the
 Otley-RSR specification.
 
 The physical data of the block are listed below, from the layouts of run
-R30. The block's outline follows from the partitions at 62% utilization,
+R31. The block's outline follows from the partitions at 62% utilization,
 so it changes with each build.
 
 ===========================  ======================================================
@@ -124,8 +124,10 @@ off its layers stops the hand-off unless ``signoff/pending`` lists its key
 2.3 Hand-off run
 ----------------
 
-``make handoff`` was run again with 2 threads on the final layouts of run R30,
-from commit 671b1a8 into the build folder of that run. It wrote 26 views of
+``make handoff`` has not been run on the layouts of run R31, whose RTL
+differs from run R30's, so the views below are those of run R30 and do not
+match the present RTL. It was run with 2 threads on the final layouts of run
+R30, from commit 671b1a8 into the build folder of that run. It wrote 26 views of
 2,125,557,927 bytes in all, and the folder check passed. Both trunk reports
 failed and are listed (section 8): 65.62 um of the partition's trunk lies off
 M5 and M6, in 201 of 1,132 nets, and 0.37 um of the top's off M6 and M7, in 2
@@ -327,8 +329,8 @@ figure                                    limit or estimate    sign-off
 ========================================  ===================  ================================
 power, block                              0.47 to 0.56 W       817.6 mW (run R22)
 power, in the eight partitions            --                   745.2 mW (run R22)
-power, one partition alone                56 to 66 mW          95.7 mW (run R30)
-IR drop, partition                        0.6%                 0.53%, 3.7 mV (run R30)
+power, one partition alone                56 to 66 mW          91.7 mW (run R31)
+IR drop, partition                        0.6%                 0.62%, 4.35 mV (run R31)
 IR drop, top                              2.4%                 1.04% on the top's cells, the
                                                                partitions taken at 0 W (run R24)
 ========================================  ===================  ================================
@@ -379,17 +381,20 @@ test patterns are handed over.
 
 The block is not signed off. The items below are open at the hand-off, each
 as ``signoff/pending`` lists it with its full figure, with the run that gave
-it. The top's whole sign-off has not run on the layouts of run R30.
+it. The top's whole sign-off has not run on the layouts of run R31.
 
 +------------------------------+-------------------------------------------------------+------------+
 | item                         | figure                                                | run        |
 +==============================+=======================================================+============+
-| ``rsr_channel:slack``        | feedthrough bound -14.3 ps on 12 of 802 against       | R30        |
-|                              | 250 ps; clock paths -0.36 ps on 3 endpoints; hold     |            |
-|                              | met                                                   |            |
+| ``rsr_channel:slack``        | setup -134.4 ps on 720 endpoints; feedthrough bound   | R31        |
+|                              | -45.8 ps on 66 of 802 against 250 ps; hold met        |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:electrical``   | 1,491 pins over the 60 ps transition limit at the     | R30        |
-|                              | slow corner; job_valid without a port buffer          |            |
+| ``rsr_channel:electrical``   | 1,690 pins over the 60 ps transition limit at the     | R31        |
+|                              | slow corner                                           |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``rsr_channel:ir``           | 0.613% on VDD and 0.621% on VSS, against 0.6%         | R31        |
++------------------------------+-------------------------------------------------------+------------+
+| ``rsr_channel:mutants``      | 25 of 30 mutants caught, against 26                   | R31        |
 +------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:goals``        | burst acceptance alone on a port, against 990: one-   | R31        |
 |                              | beat jobs 600 and 610, jobs of one or two beats 834   |            |
@@ -398,35 +403,33 @@ it. The top's whole sign-off has not run on the layouts of run R30.
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:slack``          | setup -150.4 ps at the slow corner on 5,319           | R30        |
 |                              | endpoints, the ports' paths into their first          |            |
-|                              | registers; minimum period -1.3 ps at the              |            |
-|                              | partitions' clock pins; hold -15.2 ps on 1,928        |            |
-|                              | endpoints                                             |            |
+|                              | registers; hold -15.2 ps on 1,928 endpoints; in the   |            |
+|                              | flow of run R31 -186.3 ps and hold -10.2 ps           |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:electrical``     | 2,630 pins over the transition limit at the slow      | R30        |
-|                              | corner; ahb_haddr[11] without a port buffer           |            |
+|                              | corner; ahb_haddr[11] without a port buffer; 77 pins  |            |
+|                              | over in the flow of run R31                           |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:goals``          | burst acceptance two to a port, against 990: one-beat | R31        |
 |                              | jobs 483 and 497, jobs of one or two beats 678 and    |            |
 |                              | 718; two-beat jobs 1,000                              |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:levels``         | the partition's sign-off is open                      | R30        |
+| ``otley_rsr:levels``         | the partition's sign-off is not passed                | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``skew-rsr_channel``         | 64.0 ps in the partition's design report, against     | R30        |
-|                              | 60 ps (56.3 ps in sign-off, which passes)             |            |
-+------------------------------+-------------------------------------------------------+------------+
-| ``skew-otley_rsr``           | 156.6 ps across the block over every register,        | R30        |
+| ``skew-otley_rsr``           | 149.0 ps across the block over every register,        | R31        |
 |                              | against 120 ps                                        |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``trunk-layers-rsr_channel`` | 65.62 um of trunk wire off M5 and M6                  | R30        |
+| ``trunk-layers-rsr_channel`` | 183.73 um of trunk wire off M5 and M6                 | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``trunk-layers-otley_rsr``   | 0.37 um of trunk wire off M6 and M7                   | R30        |
+| ``trunk-layers-otley_rsr``   | 1.23 um of trunk wire off M6 and M7                   | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``route-slack-rsr_channel``  | -6.9 ps in the flow, on the feedthrough bound         | R30        |
+| ``route-slack-rsr_channel``  | -142.2 ps in the flow                                 | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``route-slack-otley_rsr``    | -148.4 ps in the flow; hold -11.7 ps                  | R30        |
+| ``route-slack-otley_rsr``    | -186.3 ps in the flow; hold -10.2 ps                  | R31        |
 +------------------------------+-------------------------------------------------------+------------+
 | ``flat-*``                   | setup -180.3 ps slow; hold -15.5 ps slow and          | R30        |
-|                              | -19.5 ps fast on the mesh flit outputs                |            |
+|                              | -19.5 ps fast on the mesh flit outputs; not run on    |            |
+|                              | run R31's layouts                                     |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels on | --         |
 |                              | one port                                              |            |

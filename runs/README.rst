@@ -139,3 +139,12 @@ folder that gives its cause, fix and report lines.
 | R30 | 5f7094d    | ``otley_rsr``  | ECO and   | -148.4   | -288      | -11.7  | 89       | 0   | 420,079 die |
 |     |            |                | GDS       |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R31 | 23e4421    | ``rsr_channel``| ECO and   | -142.2   | -30.4     | +5.4   | 24       | 0   | 39,056 die  |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R31 | 23e4421    | ``rsr_channel``| whole     | -134.4   | -24.85    | met    | 24       | 0   | 39,056 die  |
+|     |            |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R31 | 23e4421    | ``otley_rsr``  | ECO and   | -186.3   | -386      | -10.2  | 61       | 0   | 420,079 die |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -15,18 +15,18 @@ otley_rsr,setup_slack_ns,-0.234523
 otley_rsr,synth_cells,56721
 otley_rsr,timed_endpoints,106544
 otley_rsr,wire_length_um,1.88455e+06
-rsr_channel,bench_accept_beats_per_kcycle,635
-rsr_channel,bench_cycles,7829
-rsr_channel,cell_area_um2,23328.5
-rsr_channel,core_area_um2,38599
-rsr_channel,die_area_um2,39055.7
+rsr_channel,bench_accept_beats_per_kcycle,600
+rsr_channel,bench_cycles,55577
+rsr_channel,cell_area_um2,23424.5
+rsr_channel,core_area_um2,38649.8
+rsr_channel,die_area_um2,39107.1
 rsr_channel,excepted_endpoints,764
 rsr_channel,exceptions,6
-rsr_channel,hold_slack_ns,0.004913
+rsr_channel,hold_slack_ns,0.003301
 rsr_channel,max_delays_ns,0.25
 rsr_channel,period_ns,0.68966
-rsr_channel,power_mw,95.7072
-rsr_channel,setup_slack_ns,-0.014329
-rsr_channel,synth_cells,88198
-rsr_channel,timed_endpoints,105284
-rsr_channel,wire_length_um,1.22768e+06
+rsr_channel,power_mw,91.7022
+rsr_channel,setup_slack_ns,-0.134425
+rsr_channel,synth_cells,88656
+rsr_channel,timed_endpoints,105788
+rsr_channel,wire_length_um,1.18669e+06
