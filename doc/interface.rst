@@ -438,12 +438,13 @@ Every bit of the word is covered by the code, the reserved bits included.
 --------------------
 
 The dispatcher opens a job by a transfer on ``dsp_``. The block queues up to
-nine opens per channel, five at the top and four in the partition. ``dsp_ready`` is registered: it falls in the cycle
-after any channel's queue is left with fewer than two free entries, so one full
-channel stalls opens for every channel. An open holds its entry from the cycle
-after its transfer until two cycles after the channel takes it. An open makes its tag usable on its channel for one
-job. The job's first beat reads the entry, and the tag is free again once the
-job's ``tlast`` beat is accepted.
+nine opens per channel, five at the top and four in the partition.
+``dsp_ready`` is registered: it falls in the cycle after any channel's queue is
+left with fewer than two free entries, so one full channel stalls opens for
+every channel. An open holds its entry from the cycle after its transfer until
+two cycles after the channel takes it. An open makes its tag usable on its
+channel for one job. The job's first beat reads the entry, and the tag is free
+again once the job's ``tlast`` beat is accepted.
 
 5.2 Holds
 ---------
@@ -472,14 +473,15 @@ job's ``tlast`` beat is accepted.
 5.3 Outstanding jobs
 --------------------
 
-A job is outstanding from its open until its record is written. The
-dispatcher keeps at most 32 jobs outstanding per channel queue and at most
-192 per channel, and opens a tag again only once the record of the tag's
-previous job has been written. An open held under section 5.2 holds the opens
-behind it, so a reopen of a tag whose job is still in progress could make
-another tag's first beat wait past its 16 cycles and be discarded. Each finished job parks its record in a line slot until its
-turn, so with more outstanding jobs the parked records can take the slots
-that the oldest job still needs, and the channel stops.
+A job is outstanding from its open until its record is written. The dispatcher
+keeps at most 32 jobs outstanding per channel queue and at most 192 per
+channel, and opens a tag again only once the record of the tag's previous job
+has been written. An open held under section 5.2 holds the opens behind it, so
+a reopen of a tag whose job is still in progress could make another tag's first
+beat wait past its 16 cycles and be discarded. Each finished job parks its
+record in a line slot until its turn, so with more outstanding jobs the parked
+records can take the slots that the oldest job still needs, and the channel
+stops.
 
 6 Mesh ports
 ============
@@ -530,8 +532,8 @@ the difference.
 ``mshP_link_up`` is 0 while the main domain is in reset and rises 4 cycles
 after the crossbar leaves reset. Credit counters are 0 while ``link_up`` is 0
 at the pins, and credit pulses are ignored then. A pulse in a cycle in which
-``link_up`` is 1 at the pins is counted. When ``link_up`` falls the mesh takes back every
-credit and drops any transaction that has not sent both DAT flits.
+``link_up`` is 1 at the pins is counted. When ``link_up`` falls the mesh takes
+back every credit and drops any transaction that has not sent both DAT flits.
 
 7 Registers
 ===========
