@@ -18,11 +18,12 @@ The block is built for ASAP7 at 1.45 GHz (689.66 ps) and closed for a
 ten-year life at the slow corner. It has two levels: the hardened partition
 `rsr_channel`, placed eight times, and the top `otley_rsr` with the engine
 input slices, the dispatcher, the crossbar and the registers. Neither level
-is signed off. Both route without a router marker. In run R30 the
-partition misses its feedthrough bound by 14.3 ps, its transition limit and
-one port buffer, and the top misses setup by 150.4 ps, hold by 15.2 ps and
-its transition limit. The open items are listed in signoff/pending and
-below.
+is signed off. Both route without a router marker. In run R31, built
+after five RTL changes at the ports, the partition misses setup by
+134.4 ps, its feedthrough bound by 45.8 ps, its transition limit, its IR
+drop limit and its mutant bar, and the top misses setup by 186.3 ps and
+hold by 10.2 ps in the flow. The open items are listed in signoff/pending
+and below.
 
 | document | content |
 |---|---|
@@ -34,7 +35,7 @@ below.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-The top routed in run R30 (layouts of commit 5f7094d) is shown below, with its two
+The top routed in run R31 (layouts of commit 23e4421) is shown below, with its two
 columns of four partitions, the west strip with the engine slices on the
 left and the crossbar strip on the right. The partition's routed layout
 of the same run is doc/images/rsr_channel_route.png, and the placements of
@@ -69,12 +70,13 @@ wait for the partition's route; its routed timing in CI therefore differs
 from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI took 33 minutes with 4 threads on a clean clone of commit 671b1a8,
-with all 45 steps passing, beside sign-off runs on the same machine. After
-671b1a8 only documents and signoff/pending changed, by one row of the
-project's own (equiv-route-rsr_channel) that CI does not read. The top's
-mutants check (about 19 minutes) and the top's stream, which waits for the
-partition's clock tree views, set it.
+CI took 97 minutes with 4 threads on a clean clone of commit b595b59,
+with all 45 steps passing, while the partition's whole sign-off ran on
+the same machine for its first 20 minutes. After b595b59 only documents,
+records, pictures and the text of signoff/pending rows changed, and the
+row equiv-route-rsr_channel, which CI does not read, was removed. The
+partition's detailed routing, slowed by the congestion of run R31's
+placement, and the top's mutants check (about 38 minutes here) set it.
 
 | step | what it does |
 |---|---|
@@ -139,40 +141,39 @@ partition takes about 25 minutes from synthesis to GDS and the top about
 
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
-hold at the fast corner. The layouts are those of run R30 (commit 5f7094d:
-the partition of run R29 and the top with the changes of run R28); the
-commits after it change documents, records and signoff/pending, and hold
-the partition's SLVT share after its setup repair on the global routes
-(commit 7894a3b), which R30's layout met without it (21.9%). The
-partition's figures come from its whole sign-off of run R30 and the top's
-from the flow, the design report and sign-off's parasitics, slack and
-electrical checks of run R30; the top's whole sign-off has not run on this
-layout. The run records in runs/ give the report lines.
+hold at the fast corner. The layouts are those of run R31 (commit
+23e4421), built after the RTL changes of that run. The partition's
+figures come from its whole sign-off of run R31. The top's come from the
+flow, the design report and the trunk report of run R31; its sign-off ran
+with --only as far as the grid check and was stopped before its timing
+checks, and flat timing, which reads both levels' sign-off outputs, was
+not run on these layouts. Figures of earlier runs are marked with their
+run. The run records in runs/ give the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, routed | WNS 0 at every corner in sign-off | feedthrough bound -14.3 ps on 12 of 802 against 250 ps; clock paths -0.36 ps on 3 endpoints; hold met, +4.9 ps (R30, whole run) | setup -150.4 ps slow on 5,319 endpoints (the mesh credit inputs and the engine, dispatcher and scan inputs into their first registers), -6.0 ps typical, fast met; minimum period -1.3 ps at the partitions' clock pins; hold -15.2 ps on 1,928 endpoints (R30, sign-off's slack check); -148.4 ps and hold -11.7 ps in the flow | open |
-| flat timing | WNS 0 across the hierarchy | -- | setup -180.3 ps slow, met fast; hold -15.5 ps slow, -19.5 ps fast on the mesh flit outputs (R30) | open |
-| global-route overflow | 0 | 11, left to detailed routing (R30) | 89, left to detailed routing (R30) | open |
-| router DRC | 0 | 0 (R30) | 0 (R30) | met |
-| DRC and LVS | clean | DRC and LVS pass (R30, whole run) | DRC passes on run R28's layout (848 of 4,240 windows, the grid of R30); LVS passed in R22 | DRC not run on R30's top |
-| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.53% (R30, whole run) | 1.04% on the top's cells in sign-off (R24, the partitions taken at 0 W); 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R24) | met in the partition; the top's share rests on an analysis |
-| clock skew | 60 ps in a partition, 120 ps across the block | 56.3 ps in sign-off; 64.0 ps in the design report (R30) | 156.6 ps over every register of the block in the design report (R30) | open |
-| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | 279.4 ps in sign-off (R30) | partition pins 285.0 to 290.4 ps, top registers 484.3 to 587.6 ps (R30) | missed |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 65.62 um off beyond the via landings (R30) | 0.37 um off (R30) | open |
-| clock slew | 40 ps | 34.8 ps in sign-off (R30) | 20.6 ps in sign-off (R22); every trunk input under 40 ps on the estimates (R28) | met |
-| transition | 60 ps | 1,491 pins over in sign-off, 1,099 of them feedthrough repeater inputs; job_valid without a port buffer (R30) | 2,630 pins over in sign-off; ahb_haddr[11] without a port buffer (R30); 12,674 in R27 | open |
-| SLVT share | at most 25% of cells | 21.9% (R30) | 22.1% (R30) | met |
-| outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R30) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
-| cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,029 | 70,591 | bars met; a departure from the estimates (see Size) |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -134.4 ps slow on 720 of 52,092 endpoints (ingress keep count into the injector's offer queue, staging check macro into its syndrome registers); feedthrough bound -45.8 ps on 66 of 802 against 250 ps, -9.2 ps typical; hold met, +3.3 ps (R31, whole run) | setup -186.3 ps slow (partition outputs through a neighbour's feedthrough into the crossbar's clock gates, and the port paths), hold -10.2 ps fast, in the flow (R31); -150.4 ps and hold -15.2 ps in sign-off's slack check on R30 | open |
+| flat timing | WNS 0 across the hierarchy | -- | not run on R31; setup -180.3 ps slow, hold -19.5 ps fast on the mesh flit outputs (R30) | open |
+| global-route overflow | 0 | 24, left to detailed routing (R31) | 61, left to detailed routing (R31) | open |
+| router DRC | 0 | 0 (R31) | 0 (R31) | met |
+| DRC and LVS | clean | DRC and LVS pass (R31, whole run) | DRC passes on run R28's layout (848 of 4,240 windows, the grid of R31); LVS passed in R22 | DRC not run on R31's top |
+| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.613% VDD, 0.621% VSS (R31, whole run); 0.53% in R30 | 1.04% on the top's cells in sign-off (R24, the partitions taken at 0 W); 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R24) | missed in the partition; the top's share rests on an analysis |
+| clock skew | 60 ps in a partition, 120 ps across the block | 49.2 ps in sign-off, 55.4 ps in the design report (R31) | 149.0 ps over every register of the block in the design report (R31) | met in the partition, open across the block |
+| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | 289.3 ps in sign-off; registers 296.1 to 351.6 ps after the pin in the design report (R31) | partition pins 283.6 to 290.8 ps, top registers 493.4 to 575.3 ps (R31) | missed |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 183.73 um off beyond the via landings (R31) | 1.23 um off (R31) | open |
+| clock slew | 40 ps | 36.8 ps in sign-off (R31) | 20.6 ps in sign-off (R22); every trunk input under 40 ps on the estimates (R28) | met |
+| transition | 60 ps | 1,690 pins over in sign-off, most of them feedthrough repeater inputs and detoured nets (R31) | 77 pins over in the flow after the ECO round (R31); 2,630 in sign-off on R30 | open |
+| SLVT share | at most 25% of cells | 22.4% (R31) | 18.3% (R31) | met |
+| outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R31) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
+| cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,656 (R31) | 70,723 (R31) | bars met; a departure from the estimates (see Size) |
 | burst acceptance | at least 990 beats per 1,000 cycles | alone on a port: one-beat jobs 600 (full keep) and 610 (mixed keep), jobs of one or two beats 834 and 863, two-beat jobs 1,000 with full keep and 978 with mixed keep, interleaved mixed jobs 1,000 (R31) | two to a port: one-beat jobs 483 and 497, jobs of one or two beats 678 and 718, two-beat jobs 1,000 (R31) | missed for one-beat jobs, jobs of one or two beats, and two-beat jobs with mixed keep alone on a port |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles with the open 4 cycles ahead, and the shortfall more with a later open | 5 (partition share) | 10 at every lead from 4 to 8 cycles with a corrected job-table bit, 9 without; every lead from 0 to 3 and opens up to 8 cycles late within the bound plus the shortfall (R31) | met |
-| benches | every run passes | 10 of 10 items (R30, whole run) | 13 of 13 items (bench of commit 105657f, and in CI) | met |
-| gate-level simulation | every run passes | 14 of 14 (R30, whole run) | 14 of 14 (R22) | met in the partition |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (R30, whole run) | 27 of 30 and 18 of 20 (commit 105657f, and in CI) | met |
-| coverage | 90% of lines and branches | 100% and 99.6% (R30, whole run) | passes in CI | met |
-| power | -- | 95.7 mW (R30) | 817.6 mW (R22) | -- |
+| benches | every run passes | 12 of 12 items (R31, whole run) | 16 of 16 items (R31) | met |
+| gate-level simulation | every run passes | 18 of 18 (R31, whole run) | 14 of 14 (R22) | met in the partition |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 (R31, whole run) | passes, in CI on R31's RTL | missed in the partition |
+| coverage | 90% of lines and branches | passes (R31, whole run) | passes on R31's RTL | met |
+| power | -- | 91.7 mW (R31) | 817.6 mW (R22) | -- |
 
 The top's setup misses have one main cause. Port budgets count from the
 register nearest the mean clock arrival, and that register shares no
@@ -204,17 +205,19 @@ gives (run R28, section 5).
   five sizes in the partition and three at the top, so a burst of another
   size can fall lower (see Closed and open).
 - Both levels' mutants checks run in CI and in the whole sign-off runs.
-  On the present RTL the partition caught 26 of 30 and 19 of 20 and the
-  top 27 of 30 and 18 of 20, against bars of 26 and 14. The partition's
-  survivors are the second staging bank's write-queue forwarding, which no
-  run reaches, its flags' double-error detect, which the error injection
-  cannot reach, the record bodies' bank turn, which only the missed
-  acceptance goal would show, the assembly's record-queue hold, and the
-  offer queue's empty flag, which the 16-slot reserve keeps from falling.
-  They stand as weaknesses of the benches.
-- Coverage runs in CI with each RTL file's figures. At commit 9551592 the
-  partition reached 100% of lines and 99.6% of branches and the top 99.5%
-  and 99.0%, with no exclusion.
+  On the RTL of run R31 the partition caught 25 of 30 and 18 of 20, one
+  short of its bar of 26, and the top 27 of 30 (one hung) and 18 of 20,
+  against bars of 26 and 14. The partition's survivors are a REQ rebuilt
+  after a corrected job-table bit while five or more REQs wait, the second
+  staging bank's write-queue forwarding, which no run reaches, its flags'
+  double-error detect, which the error injection cannot reach, the record
+  bodies' bank turn, which only the missed acceptance goal would show, the
+  assembly's hold into the ingress, and in control logic the offer queue's
+  empty flag, which the 16-slot reserve keeps from falling, and the load of
+  one beat-age register. They stand as weaknesses of the benches.
+- Coverage runs in CI with each RTL file's figures, at least 90% of lines
+  and branches in every file, with no exclusion; both levels pass on the
+  RTL of run R31.
 - Gate-level simulation (sign-off's gatesim) passes on the partition's
   synthesized and final netlists (run R20) and on the top's (run R21),
   where the partitions run as RTL. Three queue bounds in the partition's
@@ -247,8 +250,8 @@ R22, in about a minute a session. Its misses are in signoff/pending.
 
 `STREAM_CONTEXTS` is 3. The first estimates were 37,000 cells a partition
 and 30,000 at the top, about 325,000 for the block. Synthesis of the
-present RTL gives 88,029 cells in the partition and 70,591 at the top,
-774,823 for the block, and the specification takes these as the planned
+present RTL gives 88,656 cells in the partition and 70,723 at the top,
+779,971 for the block, and the specification takes these as the planned
 size (Otley-RSR specification, section 6.2, with the counts by unit and
 the largest register tables). This is a departure from the estimate: most
 of the cells are register tables of 256 entries in the partition (the
@@ -302,12 +305,13 @@ on the RTL before its change.
 
 ## Closed and open
 
-This state is that of the README's commit. Its figures come from run R30
-(the layouts of commit 5f7094d, the partition's whole sign-off, the top's
-parasitics, slack and electrical checks, the design reports, the trunk
-reports and flat timing), from run R28's top DRC and from the runs named
-in the tables. CI passed on a clean clone of commit 671b1a8 (45 of 45
-steps, 33 minutes).
+This state is that of the README's commit. Its figures come from run R31
+(the layouts of commit 23e4421, the partition's whole sign-off, the top's
+flow, the design reports, the trunk reports, the scan shift and the
+routed proofs), from run R30's top sign-off checks and flat timing, from
+run R28's top DRC and from the runs named in the tables. CI passed on a
+clean clone of commit b595b59 (45 of 45 steps, 97
+minutes).
 
 Closed:
 
@@ -316,11 +320,13 @@ Closed:
   DR-20 closed by the fabric reset's budget in the limits, DR-28 closed as
   the plan's reading (the reorder table holds each record's entry, the
   body is parked in a staging slot).
-- The RTL changes after the freeze, each with its test seen to fail first:
-  the engine input slices, the three-cycle crossbar (header bound 9, and 10
-  with a corrected job-table bit, on all eight channels) and the staging
-  bank arbitration (two-beat jobs at 1,000 beats per 1,000 cycles alone and
-  two to a port).
+- The RTL changes after the freeze, each with its test seen to fail first
+  (see RTL changes after the freeze): among them the REQ queue's room after
+  a credit stall, the record of a job over the interleave limit written at
+  its `tlast`, the first beat's open wait counted from the pins, the header
+  bound at every open lead from 4 cycles (10 with a corrected job-table
+  bit), and a register read at a main reset that ends with OKAY and the
+  register's value, or with ERROR.
 - The partition boundary's budgets derived within one cycle with the clock
   term, the partition's output loads from the routed top with the slices
   (run R27's), the top grid's via stacks sized to the width rules, the ECO
@@ -328,41 +334,52 @@ Closed:
   laid by script, the design report's skew over every register, the trunk
   report and the hand-off views with their check, each check with a case
   that fails.
-- The partition's clock-path setup: from -80.4 ps on 812 endpoints to
-  -0.36 ps on 3, by setup repair on the global routes (run R29).
+- The partition's clock skew: 55.4 ps in the design report of run R31,
+  within 60 ps.
 - The top's leaf trees balanced over their clock gates, its test enable
-  trees built again after repair (sign-off's transition misses from 12,674
-  to 2,630), its trunk on wide wires, and its setup from -336.6 to
-  -150.4 ps in sign-off (run R28, run R30).
+  trees built again after repair, its trunk on wide wires (run R28), and
+  its ECO round, which routed in run R31 and left 77 pins over the
+  transition limit in the flow.
 - The top's DRC on the sized via stacks: sign-off's drc passes on run
-  R28's layout, whose grid run R30 keeps.
-- The partition's whole sign-off (run R30): SIGNOFF OPEN, 25 checks pass,
-  DRC, LVS, clocks, IR (0.53%), power, gate-level simulation, mutants and
-  coverage among them.
+  R28's layout, whose grid run R31 keeps.
+- Both final netlists of run R31 proved equal to their placed ones, and
+  the scan shift through every chain of both (4 and 33).
 
 Open (every item is listed in signoff/pending):
 
-- The partition's feedthrough bound, 14.3 ps short of 250 ps on 12 of 802
-  bits, and its 1,491 pins over the transition limit, most of them the
-  feedthrough's repeater inputs. The two pull against each other at the
-  coupling of the dense M6 bus, and every remedy tried overflowed global
-  routing beside the first staging pair (run R29). The port job_valid has
-  no port buffer, which the clock tree stage's repair takes out.
-- The top's setup (-150.4 ps) and hold (-15.2 ps) on the paths between its
-  ports and their first registers, and 2,630 pins over the transition
-  limit, which the ECO round was to repair but undid, since most of its
-  cells did not route. Flat timing misses setup by 180.3 ps and hold by
-  19.5 ps at the fast corner on the mesh flit outputs.
-- Clock latency and skew: the partition's registers at about 280 ps
-  against about 220 ps planned (64.0 ps of skew in the design report,
-  56.3 ps in sign-off), the partition pins at about 288 ps against about
-  180 ps, and the block spread by 156.6 ps against 120 ps.
-- The clock trunks leave 65.62 um of wire off their layers in the
-  partition and 0.37 um at the top.
-- The top's whole sign-off has not run on run R30's layout, nor its DRC,
-  and its IR in run R24 took the partitions at 0 W. The whole run takes
-  over three hours and up to 41 GB, so it cannot run beside other work on
-  this machine.
+- The partition's setup in run R31: -134.4 ps on 720 endpoints in its
+  whole sign-off, against -0.36 ps on 3 in run R30. The worst paths run
+  from the ingress's keep count through the assembly's slot logic into the
+  injector's offer queue, whose clock comes about 60 ps early, and from
+  the first staging bank's check macro into its syndrome registers. Global
+  routing asked for more tracks than exist over 18% of the die near the
+  first staging pair, detailed routing detoured nets there, and the ECO
+  round's cells did not route. The same flow on the RTL before run R31
+  finished at -12.6 ps, so the RTL changes moved the placement into this
+  state; no further layout run was made (run R31, section 2).
+- The partition's feedthrough bound, 45.8 ps short of 250 ps on 66 of 802
+  bits, and its 1,690 pins over the transition limit, most of them the
+  feedthrough's repeater inputs and detoured nets.
+- The partition's IR drop: 0.613% on VDD and 0.621% on VSS against 0.6%
+  (0.53% in run R30).
+- The partition's mutants: 25 of 30 caught against 26. The new survivor
+  is a REQ rebuilt after a corrected job-table bit while five or more REQs
+  wait, which no run reaches; a run that corrects a job-table bit during a
+  REQ credit stall is the test it needs.
+- The top's setup (-186.3 ps in the flow) and hold (-10.2 ps) on partition
+  outputs through a neighbour's feedthrough into the crossbar's clock
+  gates and on the paths between its ports and their first registers.
+  The top's sign-off ran with --only as far as the grid check on run R31
+  and was stopped, so that CI could run, before its timing checks.
+- Clock latency and skew: the partition's registers at about 320 ps
+  against about 220 ps planned, the partition pins at about 287 ps against
+  about 180 ps, and the block spread by 149.0 ps against 120 ps.
+- The clock trunks leave 183.73 um of wire off their layers in the
+  partition and 1.23 um at the top.
+- The top's whole sign-off, its DRC and flat timing have not run on run
+  R31's layout, and its IR in run R24 took the partitions at 0 W. The
+  whole run takes over three hours and up to 41 GB, so it cannot run
+  beside other work on this machine.
 - Burst acceptance, against 990 beats per 1,000 cycles (run R31, bursts of
   up to 240 slots). Alone on a port, with the crossbar's six-cycle credit
   loop, one-beat jobs reach 600 (full keep) and 610 (mixed keep), jobs of
@@ -381,10 +398,18 @@ Open (every item is listed in signoff/pending):
   because the lane's credit loop is six cycles against four credits
   (specification, section 5.4); the drain target, with every port shared,
   is met.
-- The proof of run R30's final partition netlist against its placed one
-  ended undecided (177 clock gate copies without a partner), where CI's
-  proof of its routed partition passed; the cause was not found. The
-  top's final netlist was proved equal to its placed one, and the scan
-  shift passed through every chain of both final netlists (33 and 4).
+- Weaknesses found while the port faults were mended, with no run that
+  fails on them yet. A register write that starts 4 to 6 clk cycles after
+  a short main reset begins can end with ERROR and still be applied, once
+  the main domain is out of reset; the interface specification does not
+  yet say which is meant. A first beat that waits through a hold can
+  still take an open accepted later than its 16 cycles when five or more
+  opens of its channel arrive meanwhile, as the interface specification
+  (sections 3.2 and 5.2) states. The injector's slot-offer queue holds
+  only when the picker refills a slot within three cycles, which no run
+  drives to its edge.
+- The top bench's twelve runs take about 41 s in all, over the 40 s that
+  keeps gate-level simulation and mutants quick, and twelve is the most
+  that the bench configuration holds.
 - Release 1.0 has not been made: neither level is signed off, and
   `make signoff` has not run whole from a clean checkout.
