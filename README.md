@@ -73,8 +73,9 @@ before it, each log is kept in build/ci/, and CI fails if any step fails.
 CI took 97 minutes with 4 threads on a clean clone of commit b595b59,
 with all 45 steps passing, while the partition's whole sign-off ran on
 the same machine for its first 20 minutes. After b595b59 only documents,
-records, pictures and the text of signoff/pending rows changed, and the
-row equiv-route-rsr_channel, which CI does not read, was removed. The
+records, pictures and the text of signoff/pending rows changed. Two rows
+were removed: equiv-route-rsr_channel, which CI does not read, and
+skew-rsr_channel, whose check passed in that CI run without it. The
 partition's detailed routing, slowed by the congestion of run R31's
 placement, and the top's mutants check (about 38 minutes here) set it.
 
