@@ -60,7 +60,9 @@
       "+test=reset",
       "+test=feedthrough",
       "+test=req_stall",
-      "+test=limit_record"
+      "+test=limit_record",
+      "+test=fix_stall",
+      "+test=empty_jobs"
     ],
     "timescale": "1ns/1ps"
   },

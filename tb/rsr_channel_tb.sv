@@ -2107,6 +2107,73 @@ module rsr_channel_tb;
   endtask
 
   // ==========================================================================
+  // Run: a stream of jobs without bytes
+  // ==========================================================================
+
+  // 96 one-beat jobs on eight queues come one beat a cycle, three of every
+  // four without a byte. A job without lines is complete at its tlast, so
+  // records arrive at up to one a cycle, faster than they are written. The
+  // block must hold the engine stream and write every record once, in
+  // order on each queue.
+  task automatic test_empty_jobs();
+    rsr_job jobs[$];
+
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0F00_0000 + 32'(queue) * 32'h1000, 4'd6);
+    for (int index = 0; index < 96; index++) begin
+      jobs.push_back(make_job(0, index % 8, below(64), 1, index % 4 == 3 ? KEEP_FULL : KEEP_NONE));
+      open_job(jobs[index], 0, 0);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(8);
+    foreach (jobs[index])
+      queue_beats(jobs[index], 1, 0);
+    wait_idle(3000, "one-beat jobs without bytes");
+    check_channels();
+  endtask
+
+  // ==========================================================================
+  // Run: rebuilt REQs behind withheld REQ credits
+  // ==========================================================================
+
+  // REQ credits are withheld while a job whose job-table word carries a
+  // corrected bit in a field of its REQ (core, level or frame) follows an
+  // earlier job of 4 to 6 lines, so that its rebuilt REQ waits in the REQ
+  // queue behind 0 to 2 line REQs and is sent after them once credits
+  // return. The number of REQs ahead changes from round to round, so that
+  // over the 12 rounds the rebuilt REQs take every place of the queue. Each
+  // REQ must leave once, with the corrected fields and its own opcode.
+  task automatic test_fix_stall();
+    rsr_job clean;
+    rsr_job job;
+    int     bits[6] = '{0, 3, 6, 7, 20, 49};
+
+    set_queue(0, 0, 32'h0E00_0000, 4'd6);
+    for (int round = 0; round < 12; round++) begin
+      req_hold = 1'b1;
+      clean = make_job(0, 0, below(64), 2 * (4 + round % 3), KEEP_FULL);
+      send_job(clean, 1, 0);
+      while (!open_cycle.exists(clean.id))
+        @(posedge clk);
+      wait_cycles(20);
+      job = make_job(0, 0, below(64), 4, KEEP_FULL);
+      reg_write(chan_reg(0, 'h0C), 32'h0000_0100 | 32'(bits[round % 6]));
+      open_job(job, 0, 0);
+      while (!open_cycle.exists(job.id))
+        @(posedge clk);
+      wait_cycles(20);
+      queue_beats(job, 1, 0);
+      wait_cycles(60);
+      req_hold = 1'b0;
+      wait_idle(2000, $sformatf("rebuilt REQ behind %0d line REQs, job-table bit %0d",
+                                round % 3, bits[round % 6]));
+      expected_status[0][ST_JT_CORR] = 1'b1;
+    end
+    check_channels();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2155,6 +2222,8 @@ module rsr_channel_tb;
       "feedthrough": test_feedthrough();
       "req_stall":   test_req_stall();
       "limit_record": test_limit_record();
+      "fix_stall":   test_fix_stall();
+      "empty_jobs":  test_empty_jobs();
       default:       scoreboard.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle(2000, "end of run");
