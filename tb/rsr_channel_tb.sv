@@ -1429,6 +1429,20 @@ module rsr_channel_tb;
     send_job(job, 1, 0);
     wait_idle(2000, "job after the unopened tag");
 
+    // one-beat jobs never opened, with no beat behind them, each after an
+    // odd or even number of beats
+    for (int round = 0; round < 4; round++) begin
+      job = make_job(0, 3, below(64), 1, KEEP_MIXED);
+      queue_beats(job, -1, 0);
+      wait_idle(2000, "unopened one-beat job alone");
+      if (first_beat_stall[job.id] > 16)
+        scoreboard.fail($sformatf("tready held low %0d cycles for an unopened one-beat job, at most 16 allowed",
+                             first_beat_stall[job.id]));
+      job = make_job(0, 3, below(64), 1 + round % 2, KEEP_MIXED);
+      send_job(job, 1, 0);
+      wait_idle(2000, "job after the unopened one-beat job");
+    end
+
     // zero kept bytes
     job = make_job(0, 3, below(64), 1, KEEP_NONE);
     send_job(job, 1, 0);
