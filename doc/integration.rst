@@ -327,17 +327,16 @@ named.
 ========================================  ===================  ================================
 figure                                    limit or estimate    sign-off
 ========================================  ===================  ================================
-power, block                              0.47 to 0.56 W       817.6 mW (run R22)
-power, in the eight partitions            --                   745.2 mW (run R22)
+power, block                              0.47 to 0.56 W       866.3 mW (run R32)  
+power, in the eight partitions            --                   733.6 mW (run R32)
 power, one partition alone                56 to 66 mW          91.7 mW (run R31)
 IR drop, partition                        0.6%                 0.62%, 4.35 mV (run R31)
-IR drop, top                              2.4%                 1.04% on the top's cells, the
-                                                               partitions taken at 0 W (run R24)
+IR drop, top                              2.4%                 1.06% on VDD, 0.78% on VSS,
+                                                               7.42 mV (run R32)
 ========================================  ===================  ================================
 
-The top's drop at the partitions' straps, which that sign-off run did not
-load, was 0.70% on VDD and 0.78% on VSS in OpenROAD's analysis with 93.1 mW
-in each partition (run R24), so the two levels sum to about 1.4%, within 3%.
+The top's sign-off loads each partition with the power of the partition's
+own run, so the two levels sum to about 1.7%, within 3%.
 
 The limit of 3% per rail is split between the levels, because their drops
 add: 0.6% inside a partition and 2.4% at the top. The SoC's own drop up to the
@@ -381,7 +380,8 @@ test patterns are handed over.
 
 The block is not signed off. The items below are open at the hand-off, each
 as ``signoff/pending`` lists it with its full figure, with the run that gave
-it. The top's whole sign-off has not run on the layouts of run R31.
+it. Both levels' whole sign-off runs are of the layouts of run R31, the
+top's in run R32.
 
 +------------------------------+-------------------------------------------------------+------------+
 | item                         | figure                                                | run        |
@@ -394,21 +394,19 @@ it. The top's whole sign-off has not run on the layouts of run R31.
 +------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:ir``           | 0.613% on VDD and 0.621% on VSS, against 0.6%         | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:mutants``      | 25 of 30 mutants caught, against 26                   | R31        |
-+------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:goals``        | burst acceptance alone on a port, against 990: one-   | R31        |
 |                              | beat jobs 600 and 610, jobs of one or two beats 834   |            |
 |                              | and 863, two-beat jobs with mixed keep 978; two-beat  |            |
 |                              | jobs with full keep and mixed jobs 1,000              |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:slack``          | setup -150.4 ps at the slow corner on 5,319           | R30        |
-|                              | endpoints, the ports' paths into their first          |            |
-|                              | registers; hold -15.2 ps on 1,928 endpoints; in the   |            |
-|                              | flow of run R31 -186.3 ps and hold -10.2 ps           |            |
+| ``otley_rsr:slack``          | setup -176.8 ps at the slow corner on 5,781           | R32        |
+|                              | endpoints, partition outputs through a neighbour's    |            |
+|                              | feedthrough and the ports' paths into their first     |            |
+|                              | registers; minimum period -142.2 ps at the partition  |            |
+|                              | clock pins; hold -9.5 ps on 537 endpoints             |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:electrical``     | 2,630 pins over the transition limit at the slow      | R30        |
-|                              | corner; ahb_haddr[11] without a port buffer; 77 pins  |            |
-|                              | over in the flow of run R31                           |            |
+| ``otley_rsr:electrical``     | 18 pins over the transition limit at the slow corner; | R32        |
+|                              | five AHB inputs without a port buffer                 |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:goals``          | burst acceptance two to a port, against 990: one-beat | R31        |
 |                              | jobs 483 and 497, jobs of one or two beats 678 and    |            |
@@ -427,9 +425,9 @@ it. The top's whole sign-off has not run on the layouts of run R31.
 +------------------------------+-------------------------------------------------------+------------+
 | ``route-slack-otley_rsr``    | -186.3 ps in the flow; hold -10.2 ps                  | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``flat-*``                   | setup -180.3 ps slow; hold -15.5 ps slow and          | R30        |
-|                              | -19.5 ps fast on the mesh flit outputs; not run on    |            |
-|                              | run R31's layouts                                     |            |
+| ``flat-*``                   | setup -214.2 ps slow on the port paths; hold -3.1 ps  | R32        |
+|                              | slow on the mesh flit outputs and -29.3 ps fast on    |            |
+|                              | the scan outputs                                      |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels on | --         |
 |                              | one port                                              |            |

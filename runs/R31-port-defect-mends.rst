@@ -93,10 +93,10 @@ router DRC, both levels                 0                      0
 
 The partition lost most of its slack. Its setup repair on the global
 routes ended at -86.4 ps on 552 endpoints (-37.6 ps before its hold
-rounds), and detailed routing, with 18% of the die asking for more tracks
-than it can fill near the first staging pair, took it to -136.6 ps. The
-ECO stage then undid its third round, whose cells did not route, and
-kept -142.2 ps. The worst paths run from the ingress's keep count
+rounds), and the incremental global route after it, with 18% of the die
+asking for more tracks than it can fill near the first staging pair, took
+it to -136.6 ps before detailed routing. The ECO stage then undid its
+third round, whose cells did not route, and kept -142.2 ps. The worst paths run from the ingress's keep count
 (``u_ingress.beat_count``) through the assembly's slot logic into the
 injector's offer queue (``u_injector.u_offer.read_pointer``), whose clock
 arrives 60 ps before the launching register's, and from the first staging

@@ -148,3 +148,9 @@ folder that gives its cause, fix and report lines.
 | R31 | 23e4421    | ``otley_rsr``  | ECO and   | -186.3   | -386      | -10.2  | 61       | 0   | 420,079 die |
 |     |            |                | GDS       |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R32 | 23e4421    | ``otley_rsr``  | whole     | -176.8   | -409.4    | -9.5   | 61       | 0   | 420,079 die |
+|     | (R31)      |                | sign-off  |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R32 | 4f70182    | ``rsr_channel``| ECO       | -21.1    | -1.36     | +6.8   | 5        | 1   | 39,056 die  |
+|     | (trial C)  |                | (trial)   |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

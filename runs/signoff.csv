@@ -1,20 +1,21 @@
 name,figure,value
-otley_rsr,bench_cycles,3606
+otley_rsr,bench_accept_beats_per_kcycle,483
+otley_rsr,bench_cycles,3603
 otley_rsr,bench_dat_flits_per_kcycle,4000
-otley_rsr,bench_header_cycles,9
-otley_rsr,cell_area_um2,23629.2
+otley_rsr,bench_header_cycles,10
+otley_rsr,cell_area_um2,27157.2
 otley_rsr,core_area_um2,414382
 otley_rsr,die_area_um2,420079
 otley_rsr,excepted_endpoints,336
 otley_rsr,exceptions,10
-otley_rsr,hold_slack_ns,0.005245
+otley_rsr,hold_slack_ns,-0.009505
 otley_rsr,max_delays_ns,0.68966
 otley_rsr,period_ns,0.68966
-otley_rsr,power_mw,817.633
-otley_rsr,setup_slack_ns,-0.234523
-otley_rsr,synth_cells,56721
-otley_rsr,timed_endpoints,106544
-otley_rsr,wire_length_um,1.88455e+06
+otley_rsr,power_mw,866.34
+otley_rsr,setup_slack_ns,-0.176836
+otley_rsr,synth_cells,70723
+otley_rsr,timed_endpoints,117232
+otley_rsr,wire_length_um,2.22807e+06
 rsr_channel,bench_accept_beats_per_kcycle,600
 rsr_channel,bench_cycles,55577
 rsr_channel,cell_area_um2,23424.5

@@ -18,12 +18,13 @@ The block is built for ASAP7 at 1.45 GHz (689.66 ps) and closed for a
 ten-year life at the slow corner. It has two levels: the hardened partition
 `rsr_channel`, placed eight times, and the top `otley_rsr` with the engine
 input slices, the dispatcher, the crossbar and the registers. Neither level
-is signed off. Both route without a router marker. In run R31, built
-after five RTL changes at the ports, the partition misses setup by
-134.4 ps, its feedthrough bound by 45.8 ps, its transition limit, its IR
-drop limit and its mutant bar, and the top misses setup by 186.3 ps and
-hold by 10.2 ps in the flow. The open items are listed in signoff/pending
-and below.
+is signed off. Both route without a router marker. On the layouts of
+run R31, built after five RTL changes at the ports, the partition's whole
+sign-off misses setup by 134.4 ps, its feedthrough bound by 45.8 ps, its
+transition limit and its IR drop limit, and the top's whole sign-off
+(run R32) misses setup by 176.8 ps, hold by 9.5 ps, the transition
+limit on 18 pins and the port clock skew by 8.6 ps. The open items are listed in signoff/pending and
+below.
 
 | document | content |
 |---|---|
@@ -70,14 +71,15 @@ wait for the partition's route; its routed timing in CI therefore differs
 from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI took 97 minutes with 4 threads on a clean clone of commit b595b59,
-with all 45 steps passing, while the partition's whole sign-off ran on
-the same machine for its first 20 minutes. After b595b59 only documents,
-records, pictures and the text of signoff/pending rows changed. Two rows
-were removed: equiv-route-rsr_channel, which CI does not read, and
-skew-rsr_channel, whose check passed in that CI run without it. The
-partition's detailed routing, slowed by the congestion of run R31's
-placement, and the top's mutants check (about 38 minutes here) set it.
+CI passed all 45 steps in 97 minutes with 4 threads on a clean clone of
+commit b595b59. On a clean clone of commit ce256fe, which adds the
+partition's new runs and signoff/pending rows, 41 of 45 steps passed; the
+other four (both levels' routing, the partition's route check and the
+top's ECO stage) were killed when memory ran short beside the top's whole
+sign-off, and CI was not run again whole (run R32, section 5). The
+layout steps and flow are those that passed at b595b59. After ce256fe
+only documents, records and signoff/pending rows that CI does not read
+changed.
 
 | step | what it does |
 |---|---|
@@ -153,28 +155,28 @@ run. The run records in runs/ give the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, routed | WNS 0 at every corner in sign-off | setup -134.4 ps slow on 720 of 52,092 endpoints (ingress keep count into the injector's offer queue, staging check macro into its syndrome registers); feedthrough bound -45.8 ps on 66 of 802 against 250 ps, -9.2 ps typical; hold met, +3.3 ps (R31, whole run) | setup -186.3 ps slow (partition outputs through a neighbour's feedthrough into the crossbar's clock gates, and the port paths), hold -10.2 ps fast, in the flow (R31); -150.4 ps and hold -15.2 ps in sign-off's slack check on R30 | open |
-| flat timing | WNS 0 across the hierarchy | -- | not run on R31; setup -180.3 ps slow, hold -19.5 ps fast on the mesh flit outputs (R30) | open |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -134.4 ps slow on 720 of 52,092 endpoints (ingress keep count into the injector's offer queue, staging check macro into its syndrome registers); feedthrough bound -45.8 ps on 66 of 802 against 250 ps, -9.2 ps typical; hold met, +3.3 ps (R31, whole run) | setup -176.8 ps slow on 5,781 of 57,010 endpoints (partition outputs through a neighbour's feedthrough into the crossbar's clock gates, and the port paths), -12.0 ps typical, fast met; minimum period -142.2 ps at the partitions' clock pins, from the partition's own miss; hold -9.5 ps fast on 537 (R32, whole run on R31's layouts); -186.3 ps and hold -10.2 ps in the flow (R31) | open |
+| flat timing | WNS 0 across the hierarchy | -- | setup -214.2 ps slow on the port paths, hold -3.1 ps slow on the mesh flit outputs and -29.3 ps fast on the scan outputs (R32, on R31's layouts) | open |
 | global-route overflow | 0 | 24, left to detailed routing (R31) | 61, left to detailed routing (R31) | open |
 | router DRC | 0 | 0 (R31) | 0 (R31) | met |
-| DRC and LVS | clean | DRC and LVS pass (R31, whole run) | DRC passes on run R28's layout (848 of 4,240 windows, the grid of R31); LVS passed in R22 | DRC not run on R31's top |
-| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.613% VDD, 0.621% VSS (R31, whole run); 0.53% in R30 | 1.04% on the top's cells in sign-off (R24, the partitions taken at 0 W); 0.70% VDD and 0.78% VSS at the partitions in OpenROAD's analysis (R24) | missed in the partition; the top's share rests on an analysis |
+| DRC and LVS | clean | DRC and LVS pass (R31, whole run) | DRC (848 of 4,240 windows) and LVS pass (R32, whole run on R31's layouts) | met |
+| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.613% VDD, 0.621% VSS (R31, whole run); 0.53% in R30 | 1.06% VDD, 0.78% VSS in sign-off, with the partitions at the power of their own run (R32, whole run) | missed in the partition, met at the top |
 | clock skew | 60 ps in a partition, 120 ps across the block | 49.2 ps in sign-off, 55.4 ps in the design report (R31) | 149.0 ps over every register of the block in the design report (R31) | met in the partition, open across the block |
 | clock latency | about 220 ps in the partition, about 180 ps to the partition pins | 289.3 ps in sign-off; registers 296.1 to 351.6 ps after the pin in the design report (R31) | partition pins 283.6 to 290.8 ps, top registers 493.4 to 575.3 ps (R31) | missed |
 | clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 183.73 um off beyond the via landings (R31) | 1.23 um off (R31) | open |
 | clock slew | 40 ps | 36.8 ps in sign-off (R31) | 20.6 ps in sign-off (R22); every trunk input under 40 ps on the estimates (R28) | met |
-| transition | 60 ps | 1,690 pins over in sign-off, most of them feedthrough repeater inputs and detoured nets (R31) | 77 pins over in the flow after the ECO round (R31); 2,630 in sign-off on R30 | open |
+| transition | 60 ps | 1,690 pins over in sign-off, most of them feedthrough repeater inputs and detoured nets (R31) | 18 pins over in sign-off, worst 65.3 ps; five AHB inputs with no port buffer (R32, whole run) | open |
 | SLVT share | at most 25% of cells | 22.4% (R31) | 18.3% (R31) | met |
 | outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R31) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,656 (R31) | 70,723 (R31) | bars met; a departure from the estimates (see Size) |
 | burst acceptance | at least 990 beats per 1,000 cycles | alone on a port: one-beat jobs 600 (full keep) and 610 (mixed keep), jobs of one or two beats 834 and 863, two-beat jobs 1,000 with full keep and 978 with mixed keep, interleaved mixed jobs 1,000 (R31) | two to a port: one-beat jobs 483 and 497, jobs of one or two beats 678 and 718, two-beat jobs 1,000 (R31) | missed for one-beat jobs, jobs of one or two beats, and two-beat jobs with mixed keep alone on a port |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles with the open 4 cycles ahead, and the shortfall more with a later open | 5 (partition share) | 10 at every lead from 4 to 8 cycles with a corrected job-table bit, 9 without; every lead from 0 to 3 and opens up to 8 cycles late within the bound plus the shortfall (R31) | met |
-| benches | every run passes | 12 of 12 items (R31, whole run) | 16 of 16 items (R31) | met |
-| gate-level simulation | every run passes | 18 of 18 (R31, whole run) | 14 of 14 (R22) | met in the partition |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 (R31, whole run) | passes, in CI on R31's RTL | missed in the partition |
-| coverage | 90% of lines and branches | passes (R31, whole run) | passes on R31's RTL | met |
-| power | -- | 91.7 mW (R31) | 817.6 mW (R22) | -- |
+| benches | every run passes | 14 of 14 items with eleven runs (R32) | 16 of 16 items with twelve runs (R32, whole run) | met |
+| gate-level simulation | every run passes | 22 of 22 on the synthesized and R31's final netlists (R32) | 24 of 24 (R32, whole run) | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (R32) | 27 of 30 and 18 of 20 (R32, whole run) | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (R32) | passes (R32, whole run) | met |
+| power | -- | 91.7 mW (R31) | 866 mW for the block, each partition at the 91.7 mW of its own run (R32) | -- |
 
 The top's setup misses have one main cause. Port budgets count from the
 register nearest the mean clock arrival, and that register shares no
@@ -192,8 +194,8 @@ gives (run R28, section 5).
 ## Verification
 
 - Both benches are self-checking against a reference model and a scoreboard
-  of the ordering rules, with nine runs in the partition and twelve at the
-  top. The top's error, open, header, interleave, acceptance and
+  of the ordering rules, with eleven runs in the partition and twelve at
+  the top. The top's error, open, header, interleave, acceptance and
   back-pressure runs reach all eight channels. The header figure is the
   largest over all eight channels at every open lead of 4 cycles or more,
   with and without a corrected job-table bit; leads from 0 to 3 and opens
@@ -206,22 +208,26 @@ gives (run R28, section 5).
   five sizes in the partition and three at the top, so a burst of another
   size can fall lower (see Closed and open).
 - Both levels' mutants checks run in CI and in the whole sign-off runs.
-  On the RTL of run R31 the partition caught 25 of 30 and 18 of 20, one
-  short of its bar of 26, and the top 27 of 30 (one hung) and 18 of 20,
-  against bars of 26 and 14. The partition's survivors are a REQ rebuilt
-  after a corrected job-table bit while five or more REQs wait, the second
-  staging bank's write-queue forwarding, which no run reaches, its flags'
-  double-error detect, which the error injection cannot reach, the record
-  bodies' bank turn, which only the missed acceptance goal would show, the
-  assembly's hold into the ingress, and in control logic the offer queue's
-  empty flag, which the 16-slot reserve keeps from falling, and the load of
-  one beat-age register. They stand as weaknesses of the benches.
+  On the RTL of run R31 with the benches of run R32 the partition catches
+  27 of 30 and 19 of 20, and the top 27 of 30 and 18 of 20, against bars
+  of 26 and 14. The partition runs `fix_stall` and `empty_jobs` and the
+  one-beat unopened jobs of the interleave run were added for three
+  survivors of run R31: a REQ rebuilt in one place of the REQ queue, the
+  record queue's hold into the ingress, and the age load of one ingress
+  queue entry. The partition's survivors are the second staging bank's
+  write-queue forwarding, which no run reaches (its two branches are the
+  only ones that coverage misses), its flags' double-error detect, which
+  the error injection cannot reach, the record bodies' bank turn, which
+  costs a few cycles in a run and only the missed acceptance goal would
+  show, and in control logic the offer queue's empty flag, which the
+  16-slot reserve keeps from falling. They stand as weaknesses of the
+  benches.
 - Coverage runs in CI with each RTL file's figures, at least 90% of lines
   and branches in every file, with no exclusion; both levels pass on the
   RTL of run R31.
 - Gate-level simulation (sign-off's gatesim) passes on the partition's
-  synthesized and final netlists (run R20) and on the top's (run R21),
-  where the partitions run as RTL. Three queue bounds in the partition's
+  synthesized netlist and run R31's final netlist with the eleven runs,
+  and on the top's (run R32), where the partitions run as RTL. Three queue bounds in the partition's
   RTL are judged only once reset has acted, by a simulation-only flag
   (commit d253543).
 - A four-state reset check at each level keeps every control output known
@@ -242,7 +248,7 @@ gives (run R28, section 5).
 - Flat timing (`make flat-timing`) reads the top's netlist with each
   partition's netlist and parasitics from the sign-off runs, at both
   corners in both modes, on the outputs of the whole sign-off runs of run
-R22, in about a minute a session. Its misses are in signoff/pending.
+  R31's layouts (run R32), in about a minute a session. Its misses are in signoff/pending.
   Its case, one register path slowed by 20 ns in shift mode, is seen to
   fail. The budgets of the top's ports count there from the mean over
   every register of the block, the partitions' included.
@@ -309,8 +315,9 @@ on the RTL before its change.
 This state is that of the README's commit. Its figures come from run R31
 (the layouts of commit 23e4421, the partition's whole sign-off, the top's
 flow, the design reports, the trunk reports, the scan shift and the
-routed proofs), from run R30's top sign-off checks and flat timing, from
-run R28's top DRC and from the runs named in the tables. CI passed on a
+routed proofs), from run R32 (the top's whole sign-off on those layouts,
+and the partition's bench, coverage, mutants and gate-level checks at
+commit 043741c), and from the runs named in the tables. CI passed on a
 clean clone of commit b595b59 (45 of 45 steps, 97
 minutes).
 
@@ -341,10 +348,15 @@ Closed:
   trees built again after repair, its trunk on wide wires (run R28), and
   its ECO round, which routed in run R31 and left 77 pins over the
   transition limit in the flow.
-- The top's DRC on the sized via stacks: sign-off's drc passes on run
-  R28's layout, whose grid run R31 keeps.
+- The top's DRC, LVS and IR drop: sign-off's drc, lvs and ir pass on run
+  R31's layouts (run R32), the IR check with each partition at the power
+  of its own run.
 - Both final netlists of run R31 proved equal to their placed ones, and
   the scan shift through every chain of both (4 and 33).
+- The partition's mutant bar: 27 of 30 and 19 of 20 with the runs
+  `fix_stall` and `empty_jobs` and the one-beat unopened jobs of the
+  interleave run, each seen to fail on a copy of the RTL with its
+  survivor's change (run R32).
 
 Open (every item is listed in signoff/pending):
 
@@ -356,31 +368,38 @@ Open (every item is listed in signoff/pending):
   routing asked for more tracks than exist over 18% of the die near the
   first staging pair, detailed routing detoured nets there, and the ECO
   round's cells did not route. The same flow on the RTL before run R31
-  finished at -12.6 ps, so the RTL changes moved the placement into this
-  state; no further layout run was made (run R31, section 2).
+  finished at -12.6 ps. Trials of run R32 traced it to the scan chains,
+  which were stitched on an untimed first placement and held each
+  flip-flop near that placement's place, and to the setup repair on
+  global routes, which sized about 50,000 cells and sent the incremental
+  route round the congestion. With the chains stitched after the timed
+  placement and the repair kept to failing paths, a trial partition ended
+  its ECO stage at -21.1 ps with hold met and the feedthrough bound at
+  -0.7 ps, but with one router DRC marker (a V5 cut spacing on a
+  feedthrough repeater net). Those changes are kept as patches
+  (runs/R32-partition-flow-trial.patch and its router hook in tools/) and
+  are not in the flow, since neither level has been built and signed off
+  with them (run R32, section 4).
 - The partition's feedthrough bound, 45.8 ps short of 250 ps on 66 of 802
   bits, and its 1,690 pins over the transition limit, most of them the
   feedthrough's repeater inputs and detoured nets.
 - The partition's IR drop: 0.613% on VDD and 0.621% on VSS against 0.6%
   (0.53% in run R30).
-- The partition's mutants: 25 of 30 caught against 26. The new survivor
-  is a REQ rebuilt after a corrected job-table bit while five or more REQs
-  wait, which no run reaches; a run that corrects a job-table bit during a
-  REQ credit stall is the test it needs.
-- The top's setup (-186.3 ps in the flow) and hold (-10.2 ps) on partition
-  outputs through a neighbour's feedthrough into the crossbar's clock
-  gates and on the paths between its ports and their first registers.
-  The top's sign-off ran with --only as far as the grid check on run R31
-  and was stopped, so that CI could run, before its timing checks.
+- The top's setup and hold in its whole sign-off on run R31's layouts
+  (run R32): -176.8 ps on 5,781 endpoints and hold -9.5 ps on 537, on
+  partition outputs through a neighbour's feedthrough into the crossbar's
+  clock gates and on the paths between its ports and their first
+  registers. The minimum period at the partitions' clock pins misses by
+  142.2 ps, which the partition's timing view takes from the partition's
+  own setup miss. Eighteen pins are over the transition limit (worst
+  65.3 ps), and five AHB inputs meet logic with no port buffer. The clocks
+  check fails on the port registers' clock spread: 43.1 ps against
+  34.5 ps, the engine slices' registers arriving early.
 - Clock latency and skew: the partition's registers at about 320 ps
   against about 220 ps planned, the partition pins at about 287 ps against
   about 180 ps, and the block spread by 149.0 ps against 120 ps.
 - The clock trunks leave 183.73 um of wire off their layers in the
   partition and 1.23 um at the top.
-- The top's whole sign-off, its DRC and flat timing have not run on run
-  R31's layout, and its IR in run R24 took the partitions at 0 W. The
-  whole run takes over three hours and up to 41 GB, so it cannot run
-  beside other work on this machine.
 - Burst acceptance, against 990 beats per 1,000 cycles (run R31, bursts of
   up to 240 slots). Alone on a port, with the crossbar's six-cycle credit
   loop, one-beat jobs reach 600 (full keep) and 610 (mixed keep), jobs of
