@@ -327,7 +327,7 @@ named.
 ========================================  ===================  ================================
 figure                                    limit or estimate    sign-off
 ========================================  ===================  ================================
-power, block                              0.47 to 0.56 W       866.3 mW (run R32)  
+power, block                              0.47 to 0.56 W       866.3 mW (run R32)
 power, in the eight partitions            --                   733.6 mW (run R32)
 power, one partition alone                56 to 66 mW          91.7 mW (run R31)
 IR drop, partition                        0.6%                 0.62%, 4.35 mV (run R31)
