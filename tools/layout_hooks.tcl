@@ -45,6 +45,13 @@ proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
+# Setup repair that changes only the cells of failing paths, without the
+# sizing of every cell for slack and area that the repair does by default
+# before detailed routing
+proc repair_failing_paths {} {
+    repair_timing -setup -few_cells
+}
+
 # Opens, dead ends and rings in the routed metal
 proc count_wiring_faults {} {
     return [check_wiring]
