@@ -661,6 +661,51 @@ proc drc_count {path} {
     return $count
 }
 
+# Nets named by the router's markers lose their wires and are routed
+# again, from the guides that global routing left. A marker that survives
+# the rounds stays in the report for the route check.
+proc marker_nets {path} {
+    set names {}
+    if {![file exists $path]} {
+        return $names
+    }
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[string match "net:*" $source]} {
+                    lappend names [string range $source 4 end]
+                }
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $names]
+}
+
+proc route_marker_nets_again {report rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds && [drc_count $report] > 0} {incr round} {
+        set destroyed 0
+        foreach name [marker_nets $report] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        puts "route: round $round, [drc_count $report] markers, wires of $destroyed nets destroyed"
+        if {$destroyed == 0} {
+            break
+        }
+        detailed_route -output_drc $report -verbose 1
+    }
+}
+
 proc report_route_figures {path drc_report} {
     set channel [open $path a]
     if {$drc_report ne ""} {

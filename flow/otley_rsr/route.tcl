@@ -74,6 +74,7 @@ puts "antennas: $antenna_nets nets in violation"
 
 set drc_report [file join $layout_dir 4_route.drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
+route_marker_nets_again $drc_report 2
 
 save_stage 4_route
 report_stage 4_route

@@ -37,6 +37,12 @@ repair_extracted_timing $extraction_rules 0.0 $hold_margin $eco_rounds
 set_flow_dont_use
 global_connect
 
+# Nets that the repair routed again and that the router left with a marker
+# are routed once more on their own
+set eco_drc [file join $layout_dir 4_eco.drc.rpt]
+check_routed_rules $eco_drc
+route_marker_nets_again $eco_drc 2
+
 # The database is written, and the wiring checked, before extraction,
 # which drops the router's patches.
 save_stage 4_eco

@@ -107,6 +107,11 @@ puts "antennas: $antenna_nets nets in violation"
 set drc_report [file join $layout_dir 4_route.drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 
+# A few vias on the feedthrough repeaters beside the first staging pair can
+# keep a cut spacing marker after the router's own rounds. Those nets are
+# routed again on their own.
+route_marker_nets_again $drc_report 2
+
 save_stage 4_route
 report_stage 4_route
 report_route_figures [file join $layout_dir 4_route.rpt] $drc_report
