@@ -228,6 +228,7 @@ module otley_rsr (
     wire [63:0]   slice_tid;
     wire [255:0]  slice_tkeep;
     wire [2047:0] slice_tdata;
+    wire [111:0]  slice_tuser;
     wire [7:0]    chan_tready;
 
     genvar s;
@@ -248,7 +249,8 @@ module otley_rsr (
                 .chan_tdata  (slice_tdata[256*s +: 256]),
                 .chan_tkeep  (slice_tkeep[32*s +: 32]),
                 .chan_tid    (slice_tid[8*s +: 8]),
-                .chan_tlast  (slice_tlast[s])
+                .chan_tlast  (slice_tlast[s]),
+                .chan_tuser  (slice_tuser[14*s +: 14])
             );
         end
     endgenerate
@@ -303,6 +305,7 @@ module otley_rsr (
         .eng_tkeep     (slice_tkeep[31:0]),
         .eng_tid       (slice_tid[7:0]),
         .eng_tlast     (slice_tlast[0]),
+        .eng_tuser     (slice_tuser[13:0]),
         .job_valid     (job_valid[0]),
         .job_tag       (job_tag[7:0]),
         .job_entry     (job_entry[56:0]),
@@ -315,7 +318,7 @@ module otley_rsr (
         .out_dat_port  (row0_a_dat_port),
         .out_dat_flit  (row0_a_dat_flit),
         .out_dat_crd   (row0_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[113:57], job_tag[15:8], job_valid[1], slice_tlast[1], slice_tid[15:8], slice_tkeep[63:32], slice_tdata[511:256], slice_tvalid[1]}),
+        .thru_fwd_in   ({2'd0, slice_tuser[27:14], job_entry[113:57], job_tag[15:8], job_valid[1], slice_tlast[1], slice_tid[15:8], slice_tkeep[63:32], slice_tdata[511:256], slice_tvalid[1]}),
         .thru_fwd_out  (row0_a_thru_fwd),
         .thru_bwd_in   ({row0_b_job_ready, row0_b_eng_tready}),
         .thru_bwd_out  (row0_a_thru_bwd),
@@ -341,6 +344,7 @@ module otley_rsr (
         .eng_tkeep     (row0_a_thru_fwd[288:257]),
         .eng_tid       (row0_a_thru_fwd[296:289]),
         .eng_tlast     (row0_a_thru_fwd[297]),
+        .eng_tuser     (row0_a_thru_fwd[377:364]),
         .job_valid     (row0_a_thru_fwd[298]),
         .job_tag       (row0_a_thru_fwd[306:299]),
         .job_entry     (row0_a_thru_fwd[363:307]),
@@ -407,6 +411,7 @@ module otley_rsr (
         .eng_tkeep     (slice_tkeep[95:64]),
         .eng_tid       (slice_tid[23:16]),
         .eng_tlast     (slice_tlast[2]),
+        .eng_tuser     (slice_tuser[41:28]),
         .job_valid     (job_valid[2]),
         .job_tag       (job_tag[23:16]),
         .job_entry     (job_entry[170:114]),
@@ -419,7 +424,7 @@ module otley_rsr (
         .out_dat_port  (row1_a_dat_port),
         .out_dat_flit  (row1_a_dat_flit),
         .out_dat_crd   (row1_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[227:171], job_tag[31:24], job_valid[3], slice_tlast[3], slice_tid[31:24], slice_tkeep[127:96], slice_tdata[1023:768], slice_tvalid[3]}),
+        .thru_fwd_in   ({2'd0, slice_tuser[55:42], job_entry[227:171], job_tag[31:24], job_valid[3], slice_tlast[3], slice_tid[31:24], slice_tkeep[127:96], slice_tdata[1023:768], slice_tvalid[3]}),
         .thru_fwd_out  (row1_a_thru_fwd),
         .thru_bwd_in   ({row1_b_job_ready, row1_b_eng_tready}),
         .thru_bwd_out  (row1_a_thru_bwd),
@@ -445,6 +450,7 @@ module otley_rsr (
         .eng_tkeep     (row1_a_thru_fwd[288:257]),
         .eng_tid       (row1_a_thru_fwd[296:289]),
         .eng_tlast     (row1_a_thru_fwd[297]),
+        .eng_tuser     (row1_a_thru_fwd[377:364]),
         .job_valid     (row1_a_thru_fwd[298]),
         .job_tag       (row1_a_thru_fwd[306:299]),
         .job_entry     (row1_a_thru_fwd[363:307]),
@@ -511,6 +517,7 @@ module otley_rsr (
         .eng_tkeep     (slice_tkeep[159:128]),
         .eng_tid       (slice_tid[39:32]),
         .eng_tlast     (slice_tlast[4]),
+        .eng_tuser     (slice_tuser[69:56]),
         .job_valid     (job_valid[4]),
         .job_tag       (job_tag[39:32]),
         .job_entry     (job_entry[284:228]),
@@ -523,7 +530,7 @@ module otley_rsr (
         .out_dat_port  (row2_a_dat_port),
         .out_dat_flit  (row2_a_dat_flit),
         .out_dat_crd   (row2_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[341:285], job_tag[47:40], job_valid[5], slice_tlast[5], slice_tid[47:40], slice_tkeep[191:160], slice_tdata[1535:1280], slice_tvalid[5]}),
+        .thru_fwd_in   ({2'd0, slice_tuser[83:70], job_entry[341:285], job_tag[47:40], job_valid[5], slice_tlast[5], slice_tid[47:40], slice_tkeep[191:160], slice_tdata[1535:1280], slice_tvalid[5]}),
         .thru_fwd_out  (row2_a_thru_fwd),
         .thru_bwd_in   ({row2_b_job_ready, row2_b_eng_tready}),
         .thru_bwd_out  (row2_a_thru_bwd),
@@ -549,6 +556,7 @@ module otley_rsr (
         .eng_tkeep     (row2_a_thru_fwd[288:257]),
         .eng_tid       (row2_a_thru_fwd[296:289]),
         .eng_tlast     (row2_a_thru_fwd[297]),
+        .eng_tuser     (row2_a_thru_fwd[377:364]),
         .job_valid     (row2_a_thru_fwd[298]),
         .job_tag       (row2_a_thru_fwd[306:299]),
         .job_entry     (row2_a_thru_fwd[363:307]),
@@ -615,6 +623,7 @@ module otley_rsr (
         .eng_tkeep     (slice_tkeep[223:192]),
         .eng_tid       (slice_tid[55:48]),
         .eng_tlast     (slice_tlast[6]),
+        .eng_tuser     (slice_tuser[97:84]),
         .job_valid     (job_valid[6]),
         .job_tag       (job_tag[55:48]),
         .job_entry     (job_entry[398:342]),
@@ -627,7 +636,7 @@ module otley_rsr (
         .out_dat_port  (row3_a_dat_port),
         .out_dat_flit  (row3_a_dat_flit),
         .out_dat_crd   (row3_b_thru_bwd[1]),
-        .thru_fwd_in   ({16'd0, job_entry[455:399], job_tag[63:56], job_valid[7], slice_tlast[7], slice_tid[63:56], slice_tkeep[255:224], slice_tdata[2047:1792], slice_tvalid[7]}),
+        .thru_fwd_in   ({2'd0, slice_tuser[111:98], job_entry[455:399], job_tag[63:56], job_valid[7], slice_tlast[7], slice_tid[63:56], slice_tkeep[255:224], slice_tdata[2047:1792], slice_tvalid[7]}),
         .thru_fwd_out  (row3_a_thru_fwd),
         .thru_bwd_in   ({row3_b_job_ready, row3_b_eng_tready}),
         .thru_bwd_out  (row3_a_thru_bwd),
@@ -653,6 +662,7 @@ module otley_rsr (
         .eng_tkeep     (row3_a_thru_fwd[288:257]),
         .eng_tid       (row3_a_thru_fwd[296:289]),
         .eng_tlast     (row3_a_thru_fwd[297]),
+        .eng_tuser     (row3_a_thru_fwd[377:364]),
         .job_valid     (row3_a_thru_fwd[298]),
         .job_tag       (row3_a_thru_fwd[306:299]),
         .job_entry     (row3_a_thru_fwd[363:307]),

@@ -20,6 +20,7 @@ module rsr_channel #(
     input  wire [31:0]   eng_tkeep,
     input  wire [7:0]    eng_tid,
     input  wire          eng_tlast,
+    input  wire [13:0]   eng_tuser,
 
     // Job opens
     input  wire          job_valid,
@@ -143,6 +144,7 @@ module rsr_channel #(
         .eng_tkeep         (eng_tkeep),
         .eng_tid           (eng_tid),
         .eng_tlast         (eng_tlast),
+        .eng_tuser         (eng_tuser),
         .job_valid         (job_valid),
         .job_tag           (job_tag),
         .job_entry         (job_entry),

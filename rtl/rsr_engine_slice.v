@@ -22,7 +22,8 @@ module rsr_engine_slice (
     output wire [255:0]  chan_tdata,
     output wire [31:0]   chan_tkeep,
     output wire [7:0]    chan_tid,
-    output wire          chan_tlast
+    output wire          chan_tlast,
+    output wire [13:0]   chan_tuser
 );
 
     // ------------------------------------------------------------------------
@@ -94,19 +95,6 @@ module rsr_engine_slice (
     wire beat_held   = spare_valid | (eng_tvalid & accept_q);
     wire spare_after = chan_tvalid & beat_held;
 
-    // Refusals of the beat offered, counted to three
-    reg  [1:0] refusals;
-    wire       refused_long = (refusals == 2'd3);
-    wire [1:0] refusals_up  = refusals + {1'b0, ~refused_long};
-
-    // tready falls after every refusal, so the spare register is loaded only
-    // in the cycle after the first one, and the partition can tell the age
-    // of every beat from its own ready. After a refusal of three cycles or
-    // more, no beat is taken while the spare register's beat is offered, so
-    // that an old beat never stands in front of a new one.
-    wire ready_accepted = ~(spare_valid & refused_long);
-    wire ready_refused  = ~chan_tvalid;
-
     // eng_tready has a register of its own at the pin, and accept_q, which
     // holds the same value, serves the slice
     always @(posedge clk) begin
@@ -115,15 +103,45 @@ module rsr_engine_slice (
             spare_valid <= 1'b0;
             accept_q    <= 1'b0;
             eng_tready  <= 1'b0;
-            refusals    <= 2'd0;
         end else begin
             chan_tvalid <= chan_tready ? beat_held : (chan_tvalid | beat_held);
             spare_valid <= chan_tready ? 1'b0 : spare_after;
-            accept_q    <= chan_tready ? ready_accepted : ready_refused;
-            eng_tready  <= chan_tready ? ready_accepted : ready_refused;
-            refusals    <= chan_tready ? 2'd0 : (chan_tvalid ? refusals_up : 2'd0);
+            accept_q    <= chan_tready ? 1'b1 : ~spare_after;
+            eng_tready  <= chan_tready ? 1'b1 : ~spare_after;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Waits at the pins
+    // ------------------------------------------------------------------------
+
+    // Each beat's wait counts the cycles since it could first have been
+    // offered, that is from the cycle after it was taken at the pins, and
+    // saturates at 16. The partition starts the age of a beat that it takes
+    // from the wait of the offered beat, and it cannot see the spare beat,
+    // so it gets that beat's tag and a flag once it is 16 cycles old.
+    reg  [4:0] offered_wait;
+    reg  [4:0] spare_wait;
+    reg        spare_late;
+
+    wire [4:0] offered_wait_up = offered_wait + {4'd0, offered_wait != 5'd16};
+    wire [4:0] spare_wait_up   = spare_wait + {4'd0, spare_wait != 5'd16};
+    wire [4:0] wait_loaded     = spare_valid ? spare_wait_up : 5'd0;
+    wire       spare_late_up   = spare_valid & (spare_wait >= 5'd15);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            offered_wait <= 5'd0;
+            spare_wait   <= 5'd0;
+            spare_late   <= 1'b0;
+        end else begin
+            offered_wait <= chan_tready ? wait_loaded : (chan_tvalid ? offered_wait_up : wait_loaded);
+            spare_wait   <= wait_loaded;
+            spare_late   <= chan_tready ? 1'b0 : spare_late_up;
+        end
+    end
+
+    assign chan_tuser = {spare_beat[295:288], spare_late, offered_wait};
 
 `ifndef SYNTHESIS
     // Simulation only: judged once reset has acted, so that a run from a

@@ -18,6 +18,7 @@ module rsr_ingress #(
     input  wire [31:0]              eng_tkeep,
     input  wire [7:0]               eng_tid,
     input  wire                     eng_tlast,
+    input  wire [13:0]              eng_tuser,
 
     // Job opens
     input  wire                     job_valid,
@@ -161,58 +162,39 @@ module rsr_ingress #(
     end
 
     // ------------------------------------------------------------------------
-    // Pin ages
+    // Beat ages
     // ------------------------------------------------------------------------
 
-    // A beat's age counts the cycles since the engine slice took it at the
-    // pins, saturated at 16. The slice takes a beat into its spare register
-    // only in the cycle after the first refusal of the beat that it offers,
-    // so the beat that follows a refused beat was taken then, and its age is
-    // the count of those refusals. eng_tvalid is the last select.
-    reg  [4:0] input_age;
-    reg  [4:0] input_refusals;
+    // A beat's age counts the cycles since it was taken at the pins of the
+    // block, saturated at 16. Behind the top's engine slice the beat arrives
+    // with the wait that it spent there in eng_tuser, and an engine on the
+    // partition's own pins drives 0, so the age then counts from these pins.
+    // late: 16 cycles or more next cycle, so the head's wait is over
+    wire [4:0] pin_wait    = eng_tuser[4:0];
+    wire       spare_late  = eng_tuser[5];
+    wire [7:0] spare_tid   = eng_tuser[13:6];
+    wire [4:0] pin_wait_up = pin_wait + {4'd0, pin_wait != 5'd16};
+
     reg  [4:0] entry_age  [0:1];
     reg        entry_late [0:1];
-    reg        entry_stale[0:1];
 
-    wire [4:0] input_age_up      = input_age + {4'd0, input_age != 5'd16};
-    wire [4:0] input_refusals_up = input_refusals + {4'd0, input_refusals != 5'd16};
-    wire [4:0] age_offered       = tready_q ? input_refusals : input_age_up;
-    wire [4:0] refusals_offered  = tready_q ? 5'd0 : input_refusals_up;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            input_age      <= 5'd0;
-            input_refusals <= 5'd0;
-        end else begin
-            input_age      <= eng_tvalid ? age_offered : 5'd0;
-            input_refusals <= eng_tvalid ? refusals_offered : 5'd0;
-        end
-    end
-
-    // Each entry's age follows its beat, loaded with the entry itself.
-    // late: 16 cycles or more next cycle, so the head's wait is over
-    // stale: already 16 cycles old when it entered the queue
     generate
         for (e = 0; e < 2; e = e + 1) begin : g_age
             wire load = tready_q & (queue_write == e);
 
             always @(posedge clk) begin
                 if (load) begin
-                    entry_age[e]   <= input_age_up;
-                    entry_late[e]  <= (input_age >= 5'd15);
-                    entry_stale[e] <= (input_age >= 5'd15);
+                    entry_age[e]  <= pin_wait_up;
+                    entry_late[e] <= (pin_wait >= 5'd15);
                 end else begin
-                    entry_age[e]   <= entry_age[e] + {4'd0, entry_age[e] != 5'd16};
-                    entry_late[e]  <= (entry_age[e] >= 5'd15);
+                    entry_age[e]  <= entry_age[e] + {4'd0, entry_age[e] != 5'd16};
+                    entry_late[e] <= (entry_age[e] >= 5'd15);
                 end
             end
         end
     endgenerate
 
     wire head_overdue = entry_late[queue_read];
-    wire stale_queued = (head_valid & entry_stale[queue_read]) |
-                        ((queue_count == 2'd2) & entry_stale[~queue_read]);
 
     // Tag of the next head, kept in a register of its own so that the tag
     // lookups start from a flip-flop and not from the queue's select. After
@@ -379,14 +361,17 @@ module rsr_ingress #(
     wire head_in_context = |head_match;
     wire head_is_first   = (head_tid == first_tag);
 
-    reg  defer_q;
-
     assign table_write = open_eligible &
-                         (open_full |
-                          (~defer_q & (~head_valid | head_waiting | head_in_context | head_is_first)));
+                         (open_full | ~head_valid | head_waiting | head_in_context | head_is_first);
 
-    // A head waits for its open until it is 16 cycles old
-    wire timeout = case_unopened & head_overdue & ~(table_write & head_is_first);
+    // A head waits for its open until it is 16 cycles old, but not while its
+    // tag's open is the oldest and will be written in the next cycle. That
+    // open was accepted before the head grew old, and the head reads it two
+    // cycles later. No open is made eligible while a head that gives up
+    // holds its tag, so the discarded job's tag state never races a write.
+    wire eligible_held;
+    wire timeout = case_unopened & head_overdue &
+                   ~(head_is_first & (table_write | eligible_held));
 
     // A job over the interleave limit holds no context, and its tag stays
     // opened up to its last beat. That beat reads the job table for the
@@ -515,35 +500,82 @@ module rsr_ingress #(
         end
     end
 
-    // While a beat that waited 16 cycles or more in the engine slice has not
-    // been looked up, opens are written only when the open queue is full, so
-    // that the beat does not find an open taken at the pins after its wait
-    // was over. The beat that the slice offers after a refused one is counted
-    // as present. Holding a full queue as well would stop dsp_ready for every
-    // channel for as long as this channel's hold lasts.
-    wire defer_writes = (eng_tvalid & (input_age >= 5'd15)) |
-                        (eng_tvalid & tready_q & (input_refusals >= 5'd15)) |
-                        stale_queued;
+    // A beat 16 cycles old that has not been looked up when an open of its
+    // tag enters the open queue keeps that open out of the table until the
+    // beat has passed its lookup, so that it never finds an open accepted
+    // after its wait was over. Such a beat can be in the queue, at the pins
+    // or in the slice's spare register, and the open counts the lookups
+    // still ahead of it, up to the last such beat. A beat that grows old
+    // after the open entered does not hold it, because that open was
+    // accepted no later than 13 cycles after the beat. Opens of other tags
+    // still flow, which keeps dsp_ready going for the other channels during
+    // a long hold.
+    reg        fresh_q;
+    reg  [1:0] fresh_index;
+    reg  [7:0] fresh_tag;
+    reg  [2:0] open_queue_wait [0:3];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            defer_q <= 1'b0;
+            fresh_q <= 1'b0;
         end else begin
-            defer_q <= defer_writes;
+            fresh_q <= job_valid & ready_q;
         end
     end
 
-    // Eligibility of the oldest open, one cycle ahead of its write. A head
-    // that gives up waiting keeps its tag's open from the next cycle's write,
-    // which would otherwise race the tag state of the discarded job.
+    always @(posedge clk) begin
+        fresh_index <= open_write;
+        if (ready_q) begin
+            fresh_tag <= job_tag;
+        end
+    end
+
+    wire head_old   = head_valid & entry_late[queue_read] & (entry_tid[queue_read] == fresh_tag);
+    wire second_old = (queue_count == 2'd2) & entry_late[~queue_read] & (entry_tid[~queue_read] == fresh_tag);
+    wire pin_old    = (pin_wait == 5'd16) & (eng_tid == fresh_tag);
+    wire spare_old  = spare_late & (spare_tid == fresh_tag);
+
+    // Lookups ahead of the open, with and without the beats at the pins.
+    // eng_tvalid and pop are the last selects.
+    wire [2:0] ahead_idle = second_old ? 3'd2 : {2'b00, head_old};
+    wire [2:0] ahead_beat = spare_old ? {1'b0, queue_count} + 3'd2 :
+                            (pin_old ? {1'b0, queue_count} + 3'd1 : ahead_idle);
+    wire [2:0] ahead      = eng_tvalid ? ahead_beat : ahead_idle;
+    wire [2:0] ahead_down = (ahead == 3'd0) ? 3'd0 : ahead - 3'd1;
+
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_wait
+            wire [2:0] wait_down = (open_queue_wait[e] == 3'd0) ? 3'd0 : open_queue_wait[e] - 3'd1;
+            wire       entered   = fresh_q & (fresh_index == e);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    open_queue_wait[e] <= 3'd0;
+                end else if (entered) begin
+                    open_queue_wait[e] <= pop ? ahead_down : ahead;
+                end else begin
+                    open_queue_wait[e] <= pop ? wait_down : open_queue_wait[e];
+                end
+            end
+        end
+    endgenerate
+
+    // Eligibility of the oldest open, one cycle ahead of its write. An open
+    // that entered in the last cycle has no count yet and is judged from the
+    // beats directly. eng_tvalid is the last select.
+    wire first_entered = fresh_q & (fresh_index == open_read);
+    wire eligible_base = (open_count != 3'd0) & ~table_write &
+                         ~first_opened & ~first_started & ~first_reserved;
+    wire entered_idle  = eligible_base & first_entered & (ahead_idle == 3'd0);
+    wire entered_beat  = eligible_base & first_entered & (ahead_beat == 3'd0);
+
+    assign eligible_held = eligible_base & ~first_entered & (open_queue_wait[open_read] == 3'd0);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             open_eligible <= 1'b0;
         end else begin
-            open_eligible <= (open_count != 3'd0) & ~table_write &
-                             ~first_opened & ~first_started &
-                             ~first_reserved &
-                             ~(head_valid & head_overdue & head_is_first);
+            open_eligible <= eng_tvalid ? (eligible_held | entered_beat) : (eligible_held | entered_idle);
         end
     end
 

@@ -41,6 +41,7 @@ module reset_state_channel_tb;
       .eng_tkeep     (32'bx),
       .eng_tid       (8'bx),
       .eng_tlast     (1'bx),
+      .eng_tuser     (14'd0),
       .job_valid     (1'b0),
       .job_tag       (8'bx),
       .job_entry     (57'bx),

@@ -126,6 +126,7 @@ module rsr_channel_tb;
         .eng_tkeep     (eng_tkeep_pin),
         .eng_tid       (eng_tid_pin),
         .eng_tlast     (eng_tlast_pin),
+        .eng_tuser     (14'd0),
         .job_valid     (job_valid_pin),
         .job_tag       (job_tag_pin),
         .job_entry     (job_entry_pin),
