@@ -78,7 +78,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set own_inputs  [get_ports {eng_tvalid eng_tdata eng_tkeep eng_tid eng_tlast
-                            job_valid job_tag job_entry}]
+                            job_valid job_tag job_entry eng_tuser}]
 set own_ready   [get_ports {eng_tready job_ready}]
 set lane_outputs [get_ports {out_req_valid out_req_port out_req_flit
                              out_dat_valid out_dat_port out_dat_flit}]

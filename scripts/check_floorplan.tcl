@@ -281,7 +281,7 @@ set centre [expr {($die_x0 + $die_x1) / 2.0}]
 
 if {$level eq "rsr_channel"} {
     set own_in {}
-    foreach name {eng_tvalid eng_tdata eng_tkeep eng_tid eng_tlast job_valid job_tag job_entry} {
+    foreach name {eng_tvalid eng_tdata eng_tkeep eng_tid eng_tlast job_valid job_tag job_entry eng_tuser} {
         set own_in [concat $own_in [bus_bits $name]]
     }
     set own_out {}

@@ -144,7 +144,7 @@ foreach item $row {
 # of the bundles on both edges, so a feedthrough bit leaves at the height
 # where the matching own port enters the neighbour.
 set own_inputs {}
-foreach name {eng_tvalid eng_tdata eng_tkeep eng_tid eng_tlast job_valid job_tag job_entry} {
+foreach name {eng_tvalid eng_tdata eng_tkeep eng_tid eng_tlast job_valid job_tag job_entry eng_tuser} {
     set own_inputs [concat $own_inputs [port_bits $name]]
 }
 set own_outputs {}
