@@ -164,13 +164,11 @@ ahead of the channel's ingress, and ``tready`` is driven from a register of
 that slice. A beat is taken in every cycle in which ``tvalid`` and ``tready``
 are both high, and beats taken are passed to the ingress in order, without
 loss, and in every cycle in which the ingress can take one. When the ingress
-refuses the beat that the slice offers, ``tready`` falls in the next cycle,
-and a beat taken at the pins in the cycle of the refusal waits in the slice.
-``tready`` rises in the cycle after the ingress takes the beat offered. When
-the ingress has refused that beat for three cycles or more and a second beat
-waits, ``tready`` rises only in the cycle after the ingress takes the second
-beat. A first beat reaches the ingress one cycle after it is taken at the
-pins.
+refuses the beat that the slice offers, a beat taken at the pins in that cycle
+waits in the slice, and ``tready`` falls in the next cycle. ``tready`` stays
+high through a refusal while no second beat waits. It rises in the cycle after
+the ingress takes the beat offered. A first beat reaches the ingress one cycle
+after it is taken at the pins.
 
 After ``rst_n`` rises, ``tready`` rises one cycle before ``dsp_ready`` and
 before the ingress is ready (section 8). The slice then takes a beat, and a
@@ -192,12 +190,11 @@ oldest open takes the job table.
 | first beat, tag not opened   | ``tready`` is low for up to 16 cycles while the    |
 |                              | block waits for the open. The 16 cycles count from |
 |                              | the cycle in which the beat was taken at the pins, |
-|                              | and a beat takes no open accepted at the ``dsp_``  |
-|                              | pins more than 16 cycles after it, unless five or  |
-|                              | more opens of the channel were accepted while it   |
-|                              | waited (section 5.2). An open accepted no later    |
-|                              | than the beat is always found, unless opens ahead  |
-|                              | of it on that channel are held (section 5.2).      |
+|                              | and a beat never takes an open accepted at the     |
+|                              | ``dsp_`` pins more than 16 cycles after it. An     |
+|                              | open accepted no later than the beat is always     |
+|                              | found, unless opens ahead of it on that channel    |
+|                              | are held (section 5.2).                            |
 |                              | Without an open the job is discarded up to its     |
 |                              | ``tlast``, no record is written, and               |
 |                              | ``CH_STATUS.UNOPENED`` is set.                     |
@@ -458,10 +455,13 @@ again once the job's ``tlast`` beat is accepted.
 |                                  | has seen no first beat replaces nothing: it  |
 |                                  | waits for the first job to end.              |
 +----------------------------------+----------------------------------------------+
-| any open, while a beat of the    | the open is held until that beat has been    |
-| channel that was taken at the    | looked up, or until four opens of the        |
-| pins 16 or more cycles earlier   | channel wait in the partition; later opens   |
-| has not reached its lookup       | wait behind it                               |
+| open whose tag is the ``tid`` of | the open is held until that beat has been    |
+| a beat of the channel that was   | looked up, and the beat is discarded         |
+| taken at the pins 14 or more     | (section 3.2). Later opens of the channel    |
+| cycles before the open's         | wait behind it, and once the channel's nine  |
+| transfer and that has not been   | queue entries are taken ``dsp_ready`` falls  |
+| looked up 3 cycles after that    | for every channel until the beat's lookup.   |
+| transfer                         | Opens of other tags are not held.            |
 +----------------------------------+----------------------------------------------+
 | open whose reorder entry         | the open is held until the job that holds    |
 | ``{queue, seq[4:0]}`` is still   | the entry has had its record released.       |
@@ -775,6 +775,9 @@ here for integration and for the partition's own bench.
 +------------------------+-----+-----+--------------------------------------------------+
 | ``eng_tvalid`` etc.    |     |     | engine channel, as the top's ``engN_``           |
 +------------------------+-----+-----+--------------------------------------------------+
+| ``eng_tuser``          | in  | 14  | side band of the top's engine slice, 0 when an   |
+|                        |     |     | engine drives the partition                      |
++------------------------+-----+-----+--------------------------------------------------+
 | ``job_valid``          | in  | 1   | open from the dispatcher                         |
 +------------------------+-----+-----+--------------------------------------------------+
 | ``job_tag``            | in  | 8   |                                                  |
@@ -837,6 +840,25 @@ writes ``PORT_MAP0`` to 3. Only one ``cfg_`` request is outstanding at a time. `
 while ``rst_n`` is low and must be low in the first two cycles after it rises,
 because the port has no ready.
 
+``eng_tuser`` travels with the offered beat and is driven from registers of
+the top's engine slice. A beat's 16 cycles of section 3.2 count from the cycle
+in which it was taken at the pins of the level in question, so a beat taken at
+the partition's own pins starts its count there when ``eng_tuser`` is 0. At
+those pins the hold of section 5.2 applies to a beat taken 15 or more cycles
+before the open's transfer at ``job_`` that has not been looked up 1 cycle
+after that transfer. The fields of ``eng_tuser`` are listed below.
+
++-----------+----------------------------------------------------------------+
+| bits      | meaning                                                        |
++===========+================================================================+
+| [4:0]     | cycles that the offered beat waited in the slice, from the    |
+|           | cycle after it was taken at the top's pins, saturated at 16    |
++-----------+----------------------------------------------------------------+
+| [5]       | the slice holds a second beat that has waited 16 cycles        |
++-----------+----------------------------------------------------------------+
+| [13:6]    | ``tid`` of the slice's second beat, valid with bit 5           |
++-----------+----------------------------------------------------------------+
+
 The feedthrough carries the neighbour's bundles in the bit order below, so that
 each feedthrough bit stands at the height of the matching own port.
 
@@ -870,7 +892,9 @@ each feedthrough bit stands at the height of the matching own port.
 +---------------+--------------------------------+-------------------------------------+
 | [363:307]     | ``job_entry``                  |                                     |
 +---------------+--------------------------------+-------------------------------------+
-| [379:364]     | 0                              |                                     |
+| [377:364]     | ``eng_tuser``                  |                                     |
++---------------+--------------------------------+-------------------------------------+
+| [379:378]     | 0                              |                                     |
 +---------------+--------------------------------+-------------------------------------+
 | backward [0]  | ``eng_tready``                 | ``out_req_crd``                     |
 +---------------+--------------------------------+-------------------------------------+

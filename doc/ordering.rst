@@ -446,9 +446,9 @@ D-5 First-beat wait
 
   The RTL discards a first beat once it is 16 cycles old without a written
   open, whatever holds the open, and counts the age from the cycle in which
-  the engine slice took the beat at the pins. While a beat that is 15 cycles
-  old waits ahead of its lookup, an open is written only when the open queue
-  is full. With the entry freed at release (D-3) the
+  the engine slice took the beat at the pins. An open of the tag of a beat
+  that was already 16 cycles old when the open entered the partition waits
+  until that beat has been looked up. With the entry freed at release (D-3) the
   credit-loop hold is gone, and under the dispatcher rule no open is held
   (D-4), so a beat is discarded only when its open is missing or comes more
   than about 16 cycles after it. An open at the head of the open queue that

@@ -126,9 +126,9 @@ Job table
    beat whose tag is that of the oldest open does not hold that open back, so
    the open is written in the beat's cycle and the beat reads it in the next.
    When the queue is full the oldest open is written, and ``eng_tready`` is low
-   for that cycle. While a beat that was taken at the pins 16 or more cycles
-   earlier has not been looked up, an open is written only when the queue is
-   full (section 4).
+   for that cycle. An open of the tag of a beat that was already 16 cycles old
+   when the open entered the queue waits until that beat has been looked up
+   (section 4).
 
 Reorder table
    An open reserves its entry and stays in the open queue while that entry is
@@ -253,13 +253,14 @@ beat per cycle through back-pressure, with no bubble when the partition's ready
 rises again. A single register would do only if the partition's ready fell one
 beat before its ingress was full, which it does not.
 
-``engN_tready`` falls in the cycle after every refusal, whether or not a beat
-was taken, so the spare register is loaded only at the first refusal of the
-beat that the slice offers. The partition counts the age of every beat from its
-own ready on that rule (section 4). After a refusal of three cycles or more,
-``engN_tready`` stays low while the spare register's beat is offered, which
-costs one cycle at the end of such a refusal. An old beat in the spare
-register is thus never followed by a new one that waits with it.
+The slice counts how long each of its two beats has waited, from the cycle
+after the beat was taken at the pins, up to 16. It sends the partition the
+offered beat's wait with the beat, and the spare beat's ``tid`` with a flag
+once that beat has waited 16 cycles, as the 14-bit side band ``eng_tuser``
+(Otley-RSR interface specification, section 9). Column B's side band crosses
+column A in spare bits of the feedthrough. The partition starts each beat's age
+from that wait, so the top's pins set the 16 cycles of a first beat (section
+4), and a partition driven by an engine directly counts from its own pins.
 
 The partition's ready reaches the slice late in the cycle, through the column-A
 feedthrough for column B. It is the last select of the four control registers
@@ -283,11 +284,13 @@ register               bits  function
 ``spare_valid``        1     the spare register holds a beat
 ``eng_tready``         1     ``engN_tready`` at the pin
 ``accept_q``           1     the same value, for the slice's own logic
-``refusals``           2     refusals of the beat offered, counted to three
+``offered_wait``       5     wait of the beat offered, ``eng_tuser[4:0]``
+``spare_wait``         5     wait of the spare beat
+``spare_late``         1     the spare beat has waited 16 cycles, ``eng_tuser[5]``
 ``reset_q``            1     row reset, registered once more
 =====================  ====  ==========================================================
 
-The eight slices hold 4,808 flip-flops and 16 clock gates.
+The eight slices hold 4,880 flip-flops and 16 clock gates.
 
 4 Pipeline and header bound
 ===========================
@@ -350,19 +353,27 @@ accepted d cycles before the beat, with d below 4, delays the lookup and the
 REQ by 4 - d cycles. An open accepted after the beat delays them likewise.
 
 A first beat waits for its open until it is 16 cycles old, counted from the
-cycle in which the slice took it at the pins. The partition counts that age
-from its own ready: a beat offered after a refused one was taken at the first
-refusal (section 3.5), each queue entry keeps the age of its beat, and a head
-that is 16 cycles old without an open is discarded. The latest open that a
-first beat can take was thus accepted 12 cycles after it. A beat can wait
-longer than that in the slice while the partition holds ``eng_tready``. From
-the cycle in which such a beat is 15 cycles old until it has been looked up,
-the partition writes an open only when its open queue is full, so that the
-beat does not find an open accepted after its wait. Up to four such opens
-wait in the open queue. A fifth forces the oldest into the table, because
-holding a full queue as well would stop ``dsp_ready`` for every channel for
-as long as the hold lasts. A beat whose tag is that of one of the forced
-opens can still take it.
+cycle in which the slice took it at the pins. The partition loads each queue
+entry's age from the wait that ``eng_tuser`` gives with the beat (section
+3.5), and a head that is 16 cycles old without an open is discarded. The
+latest open that a first beat at the head can take was thus accepted 12
+cycles after it.
+
+A beat can wait far longer in the slice while the partition holds
+``eng_tready``, and it must not find an open of its tag accepted after its
+wait was over. When an open enters the partition's open queue, the ingress
+therefore counts the lookups ahead of it up to the last beat of its tag that
+is already 16 cycles old, whether that beat is in the ingress queue, at the
+partition's pins or in the slice's spare register, and holds the open until
+these lookups have passed. Such a beat was taken 14 cycles or more before the
+open was accepted at the ``dsp_`` pins. A beat that grows old only after the
+open entered does not hold it, and a head that is 16 cycles old does not give
+up while its own open is the oldest and is eligible, so an open accepted
+before its beat is still found after a long hold. Opens of other tags are
+written as before, which keeps ``dsp_ready`` going for the other channels.
+Only the open of such a beat's tag and the opens behind it wait, and once
+they fill the channel's nine queue entries ``dsp_ready`` falls until the old
+beat has been looked up and discarded.
 
 5 Throughput and buffer sizes
 =============================
@@ -756,7 +767,7 @@ The bundle widths below set the feedthrough width.
 +--------------------------------------------+----------------+---------------+
 | bundle                                     | forward bits   | backward bits |
 +============================================+================+===============+
-| own inputs (``eng_``, ``job_``)            | 298 + 66 = 364 | 2             |
+| own inputs (``eng_``, ``job_``)            | 312 + 66 = 378 | 2             |
 +--------------------------------------------+----------------+---------------+
 | own outputs (``out_req_``, ``out_dat_``)   | 80 + 300 = 380 | 2             |
 +--------------------------------------------+----------------+---------------+
@@ -765,8 +776,8 @@ The bundle widths below set the feedthrough width.
 
 Each output lane carries its 2-bit port number beside the flit, which widens
 the output bundle and the feedthrough from 376 bits, as first planned, to 380.
-When a column-A partition carries inputs, bits 379 to 364 of its feedthrough
-are tied to zero.
+When a column-A partition carries inputs, bits 377 to 364 carry the engine
+slice's side band ``eng_tuser`` and bits 379 and 378 are tied to zero.
 
 7.4 Pins
 --------
