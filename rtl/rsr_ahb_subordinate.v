@@ -144,7 +144,9 @@ module rsr_ahb_subordinate (
                     end
                 end
                 BUSY: begin
-                    if (main_reset || (ack_sync && cross_error)) begin
+                    // The main side answers every request, in its reset too,
+                    // so an access sent to it ends with that answer alone.
+                    if (ack_sync && cross_error) begin
                         resp_q <= 1'b1;
                         state  <= ERROR;
                     end else if (ack_sync) begin

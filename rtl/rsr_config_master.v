@@ -47,13 +47,31 @@ module rsr_config_master (
     wire reset_n = reset_q | test_mode;
 
     // ------------------------------------------------------------------------
-    // Reset state for the fabric side
+    // Crossing closed after reset
     // ------------------------------------------------------------------------
+
+    // The crossing stays closed for 6 cycles after the reset ends. A request
+    // that the fabric side raised before it saw the reset arrives within 9
+    // cycles of the reset edge, so it is always refused and never applied,
+    // and its answer rises before main_running does.
+    localparam SETTLE_CYCLES = 3'd6;
+
+    reg [2:0] settle_count;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            settle_count <= SETTLE_CYCLES;
+        end else if (settle_count != 3'd0) begin
+            settle_count <= settle_count - 3'd1;
+        end
+    end
+
+    wire crossing_open = reset_n && (settle_count == 3'd0);
 
     reg running_q;
 
     always @(posedge clk) begin
-        running_q <= reset_n;
+        running_q <= crossing_open;
     end
 
     assign main_running = running_q;
@@ -120,10 +138,7 @@ module rsr_config_master (
     // Access state
     // ------------------------------------------------------------------------
 
-    // A request seen before the first idle level after reset was in flight
-    // when the reset came. It is answered with ERROR and not applied.
     reg [1:0]   state;
-    reg         armed;
     reg         ack_q;
     reg         error_q;
     reg [31:0]  rdata_q;
@@ -141,36 +156,41 @@ module rsr_config_master (
     wire [7:0] channel_bit = 8'h01 << address_q[8:6];
     wire [7:0] outstanding = pending & ~channel_ack;
 
-    // A reset leaves a standing answer alone until the fabric side drops
-    // its request, because the fabric side may be taking it at any edge.
-    wire answer_standing = (state == DONE) && request_sync;
+    // The fabric side ends every access that it sent with this answer, so
+    // the reset answers an access in flight instead of dropping it. A write
+    // already sent to the registers gets OKAY, because its effect may have
+    // been seen before the reset cleared it. A standing answer is left alone
+    // until the request falls, because the fabric side may be taking it at
+    // any edge.
+    wire write_sent = (state == WAIT) && write_q;
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            armed       <= 1'b0;
             port_map    <= 128'd0;
             pending     <= 8'h00;
             valid_q     <= 8'h00;
             cfg_write_q <= 1'b0;
             cfg_addr_q  <= 8'h00;
             cfg_wdata_q <= 32'd0;
-            if (!answer_standing) begin
+            if (!request_sync) begin
                 state   <= IDLE;
                 ack_q   <= 1'b0;
                 error_q <= 1'b0;
                 rdata_q <= 32'd0;
+            end else if (state != DONE) begin
+                ack_q   <= 1'b1;
+                error_q <= !write_sent;
+                state   <= DONE;
             end
         end else begin
             valid_q <= 8'h00;
             case (state)
                 IDLE: begin
-                    if (!request_sync) begin
-                        armed <= 1'b1;
-                    end else if (!armed) begin
+                    if (request_sync && !crossing_open) begin
                         ack_q   <= 1'b1;
                         error_q <= 1'b1;
                         state   <= DONE;
-                    end else begin
+                    end else if (request_sync) begin
                         state <= CAPTURE;
                     end
                 end
@@ -229,7 +249,7 @@ module rsr_config_master (
     // The fabric side holds these stable from its request until the
     // acknowledge has fallen again.
     always @(posedge clk) begin
-        if ((state == IDLE) && request_sync && armed) begin
+        if ((state == IDLE) && request_sync && crossing_open) begin
             address_q <= cross_address;
             write_q   <= cross_write;
             wdata_q   <= cross_wdata;
