@@ -550,14 +550,15 @@ Registers of the main domain take several wait states (``hreadyout`` low) for
 the crossing to ``clk``.
 
 While the main domain is in reset, every access to a main-domain register ends
-with an ERROR response, and so does one that was in flight when that reset was
-asserted and had not reached the main domain's registers. An access that
-reaches them in the first 6 ``clk`` cycles after ``rst_n`` falls, before the
-reset acts, ends with either OKAY or ERROR. With OKAY a read returns the
-register's value from before the reset, and the effect of a write is then
-cleared by the reset. Fabric-domain registers answer normally.
+with an ERROR response and changes nothing. The outcome of an access in flight
+when ``rst_n`` falls is decided once, by the main domain, and the response
+gives it. A write that the main domain had sent to its register before the
+reset acted ends with OKAY, and the reset clears whatever effect it had. A read
+that had taken the register's value before the reset acted ends with OKAY and
+returns that value. Every other access in flight ends with ERROR and changes
+nothing. Fabric-domain registers answer normally.
 
-The fabric side sees the main domain out of reset within 6 ``clk`` and 4
+The fabric side sees the main domain out of reset within 12 ``clk`` and 4
 ``fab_clk`` cycles after ``rst_n`` rises, and until then main-domain accesses
 still end with ERROR. At power-up both resets must be asserted together for at
 least 3 ``fab_clk`` cycles.

@@ -221,17 +221,37 @@ handshake with ``rsr_sync`` stages. The fabric side holds the address and write
 data from its request until the acknowledge has fallen. The main side sets the
 error flag and read data no later than the acknowledge and holds all three
 until the request falls, through a main reset too, so the fabric side never
-takes an answer while it changes. The fabric side drops a request without its
-acknowledge only in its own reset while it sees the main domain in reset. The
-main side can still refuse such a request with ERROR at its release, but it
-raises that answer at the same edge as ``main_running``, and the crossing's
-maximum delay of one ``clk`` period brings the two to their synchronizers less
-than one ``fab_clk`` cycle apart. The answer has therefore reached the fabric
-side before a new access can start. The outcome of an access at a reset is
-given in the interface specification, section 7.1. Channel registers are
-reached over the configuration bus (``cfg_``), which carries one request at a
-time. A write to ``PORT_MAP0`` to 3 is broadcast to all partitions, and each
-keeps a copy of the core-to-port map.
+takes an answer while it changes.
+
+The main side answers every request, in its reset too, and the fabric side
+ends an access that it sent only with that answer. The outcome of an access at
+a main reset is therefore decided once, in the main domain. The reset answers
+a standing request at once, with OKAY for a write already sent to its register
+and with ERROR otherwise. After the reset the crossing stays closed for 6
+cycles (``SETTLE_CYCLES``), a request seen while it is closed gets ERROR, and
+``running_q``, which drives ``main_running``, rises only when it opens.
+
+A request that the fabric side raised before it saw the reset is decided no
+later than the eighth ``clk`` edge after ``running_q`` fell. The bound allows
+one ``clk`` period of crossing delay each way and a full cycle in every
+synchronizer stage. The fabric side can start a request until 4.62 ``clk``
+cycles after the fall (one ``clk`` and two ``fab_clk`` periods), and the
+request synchronizer's output rises at most 3 cycles later, at the seventh
+edge. With ``rst_n`` low for its minimum of 4 cycles the crossing opens at the
+tenth edge, so such a request is always refused, with a cycle of margin at
+800 MHz.
+
+The fabric side drops a request without its acknowledge only in its own reset
+while it sees the main domain in reset. The answer to such a request rises no
+later than ``running_q``, and the crossing's maximum delay of one ``clk``
+period brings the two to their synchronizers less than one ``fab_clk`` cycle
+apart. The answer has therefore reached the fabric side before a new access
+can start. The outcome of an access at a reset is given in the interface
+specification, section 7.1.
+
+Channel registers are reached over the configuration bus (``cfg_``), which
+carries one request at a time. A write to ``PORT_MAP0`` to 3 is broadcast to
+all partitions, and each keeps a copy of the core-to-port map.
 
 3.5 Engine input slices
 -----------------------
