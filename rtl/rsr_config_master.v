@@ -51,9 +51,9 @@ module rsr_config_master (
     // ------------------------------------------------------------------------
 
     // The crossing stays closed for 6 cycles after the reset ends. A request
-    // that the fabric side raised before it saw the reset arrives within 9
-    // cycles of the reset edge, so it is always refused and never applied,
-    // and its answer rises before main_running does.
+    // that the fabric side raised before it saw the reset is decided within
+    // 8 cycles of the fall of running_q, so it is refused and never applied,
+    // and its answer rises before running_q does.
     localparam SETTLE_CYCLES = 3'd6;
 
     reg [2:0] settle_count;
