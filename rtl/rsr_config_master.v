@@ -80,8 +80,8 @@ module rsr_config_master (
     // Request synchronizer
     // ------------------------------------------------------------------------
 
-    // Kept out of reset so that a request left standing across a main
-    // reset is seen at once after release.
+    // Kept out of reset so that a request standing in a main reset is
+    // answered in it.
     wire request_sync;
 
     rsr_sync #(
