@@ -2680,6 +2680,161 @@ module otley_rsr_tb;
       queue_beats(jobs[index], 1, 0);
   endtask
 
+  // Beats of one-beat jobs taken in consecutive cycles from the first one
+  function automatic int consecutive_beats(rsr_job order[$]);
+    int run;
+    run = 0;
+    foreach (order[index])
+      if (first_beat_cycle.exists(order[index].id) && first_beat_cycle.exists(order[0].id) &&
+          first_beat_cycle[order[index].id] == first_beat_cycle[order[0].id] + longint'(index) && run == index)
+        run++;
+    return run;
+  endfunction
+
+  // Eighteen opened one-beat jobs go in at one beat per cycle while port 0
+  // grants no REQ credit, with a one-beat job of tid 20 that was never
+  // opened at the given place among them. The dispatcher opens tag 20 for a
+  // new job of one byte the given number of cycles after that beat is taken,
+  // then further one-beat jobs, and port 0 grants REQ credits once every
+  // open is taken. Position 0 sends nineteen opened jobs instead and gives the
+  // number of beats that the pins took before eng4_tready first fell.
+  task automatic late_open_case(int position, int delay, int further, output int run);
+    localparam int CHAN = 4;
+    rsr_job jobs[$];
+    rsr_job order[$];
+    rsr_job later[$];
+    rsr_job stray;
+    rsr_job fresh;
+    rsr_job job;
+    string  name;
+    int     waited;
+    int     opened_jobs;
+    longint open_delay;
+    bit [31:0] value;
+
+    if (position == 0)
+      name = "nineteen opened beats";
+    else
+      name = $sformatf("tid 20 as beat %0d, tag 20 opened %0d cycles after it and %0d more opens",
+                       position, delay, further);
+    req_hold[0] = 1'b1;
+    restart_main();
+    next_tag[CHAN] = 8'h40;
+    flit_log_on    = 1'b1;
+
+    // opens first, then the beats in one stream
+    opened_jobs = (position == 0) ? 19 : 18;
+    for (int index = 0; index < opened_jobs; index++) begin
+      job = make_job(CHAN, index % 4, below(64), 1, KEEP_FULL);
+      open_job(job, 0, 0);
+      jobs.push_back(job);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(24);
+    stray = make_job(CHAN, 4, below(64), 1, KEEP_FULL);
+    stray.tag = 8'd20;
+    foreach (jobs[index]) begin
+      if (index == position - 1)
+        order.push_back(stray);
+      order.push_back(jobs[index]);
+    end
+    if (position - 1 == jobs.size())
+      order.push_back(stray);
+    foreach (order[index])
+      queue_beats(order[index], (order[index] == stray) ? -1 : 1, 0);
+
+    // position 0 measures where the REQ hold stops the stream
+    if (position == 0) begin
+      wait_cycles(60);
+      run = consecutive_beats(order);
+      $display("case %s: %0d beats taken at one per cycle before eng%0d_tready fell", name, run, CHAN);
+      if (run == 0 || run == order.size())
+        scoreboard.fail($sformatf("bench: eng%0d_tready did not fall in the REQ hold of port 0", CHAN));
+      req_hold[0] = 1'b0;
+      wait_idle(2000, $sformatf("case %s", name));
+      return;
+    end
+    waited = 0;
+    while (!first_beat_cycle.exists(stray.id) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!first_beat_cycle.exists(stray.id)) begin
+      scoreboard.fail($sformatf("bench: the pins did not take the unopened tid 20 beat (case %s)", name));
+      req_hold[0] = 1'b0;
+      return;
+    end
+
+    // the late open of tag 20, then the further opens
+    while (cycle < first_beat_cycle[stray.id] + longint'(delay) - 1)
+      @(posedge clk);
+    fresh = new_job(CHAN, 6, below(64));
+    fresh.tag = 8'd20;
+    fresh.add_beat(random_data(), 32'h0000_0001);
+    place(fresh);
+    open_job(fresh, 0, 0);
+    for (int index = 0; index < further; index++) begin
+      job = make_job(CHAN, index % 4, below(64), 1, KEEP_FULL);
+      open_job(job, 0, 0);
+      later.push_back(job);
+    end
+    waited = 0;
+    while ((open_queue.size() != 0 || dsp_valid) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (open_queue.size() != 0 || dsp_valid) begin
+      scoreboard.fail($sformatf("dsp_ready stayed low for %0d cycles with %0d opens of chan %0d in the block (case %s)",
+                                waited, further + 1, CHAN, name));
+      req_hold[0] = 1'b0;
+      return;
+    end
+    wait_cycles(20);
+    run = consecutive_beats(order);
+    $display("case %s: %0d beats taken at one per cycle before eng%0d_tready fell", name, run, CHAN);
+    if (position == run)
+      $display("the unopened beat, taken in cycle %0d as the refusal began, waits in the slice behind a refused beat",
+               first_beat_cycle[stray.id]);
+    open_delay = open_cycle[fresh.id] - first_beat_cycle[stray.id];
+    $display("tag 20 opened in cycle %0d, %0d cycles after the unopened beat was taken in cycle %0d",
+             open_cycle[fresh.id], open_delay, first_beat_cycle[stray.id]);
+    if (open_delay <= 16)
+      scoreboard.fail($sformatf("bench: the open of tag 20 was taken %0d cycles after the unopened beat, 17 or more intended",
+                                open_delay));
+    queue_beats(fresh, 1, 0);
+    foreach (later[index])
+      queue_beats(later[index], 1, 0);
+    wait_cycles(4);
+    req_hold[0] = 1'b0;
+    wait_idle(600, $sformatf("case %s", name));
+
+    // The unopened beat sends nothing, and the tag 20 job sends its byte
+    if (first_enables.exists(fresh.frame) && first_enables[fresh.frame] != 32'h0000_0001)
+      scoreboard.note($sformatf("late open %0d %0d %0d", position, delay, further),
+                      $sformatf("cycle %0d: case %s: the tag 20 job's line left with byte enables 0x%08h, 0x00000001 expected: the unopened beat taken at the pins in cycle %0d took the open of tag 20 accepted in cycle %0d",
+                                req_first_cycle[fresh.frame], name, first_enables[fresh.frame],
+                                first_beat_cycle[stray.id], open_cycle[fresh.id]));
+    else if (!scoreboard.record_done.exists(fresh.id))
+      scoreboard.note($sformatf("late open %0d %0d %0d", position, delay, further),
+                      $sformatf("cycle %0d: case %s: no record of the tag 20 job opened in cycle %0d",
+                                cycle, name, open_cycle[fresh.id]));
+    foreach (jobs[index])
+      if (!scoreboard.record_done.exists(jobs[index].id))
+        scoreboard.note($sformatf("late open record %0d %0d %0d", position, delay, further),
+                        $sformatf("cycle %0d: case %s: no record of %s", cycle, name, jobs[index].describe()));
+    foreach (later[index])
+      if (!scoreboard.record_done.exists(later[index].id))
+        scoreboard.note($sformatf("late open record %0d %0d %0d", position, delay, further),
+                        $sformatf("cycle %0d: case %s: no record of %s", cycle, name, later[index].describe()));
+    reg_check(chan_reg(CHAN, 'h08), 32'(scoreboard.records[CHAN]), $sformatf("CH_JOBS of chan %0d", CHAN));
+    reg_read(chan_reg(CHAN, 'h00), value);
+    if (value !== expected_status[CHAN])
+      scoreboard.note($sformatf("late open status %0d %0d %0d", position, delay, further),
+                      $sformatf("cycle %0d: case %s: CH_STATUS of chan %0d reads 0x%08h, expected 0x%08h",
+                                cycle, name, CHAN, value, expected_status[CHAN]));
+  endtask
+
   // Port 0 grants no REQ credit from the release on, and PORT_MAP keeps its
   // reset value, which puts every core on port 0. Twelve one-beat jobs then
   // fill the crossbar lane and the injector's REQ queue up to its hold, and
@@ -2693,6 +2848,10 @@ module otley_rsr_tb;
     int     waited;
     int     count;
     bit     queue_fault;
+    int     delays[3]   = '{17, 40, 152};
+    int     furthers[3] = '{1, 4, 5};
+    int     spare_position;
+    int     run;
 
     // Both faults are reported, so the run goes on past the first failure
     scoreboard.max_failures = 40;
@@ -2784,6 +2943,20 @@ module otley_rsr_tb;
                       $sformatf("first-beat wait: the job of tag 7 opened in cycle %0d sent no line%s",
                                 open_cycle[fresh.id], queue_fault ? ", which the REQ-queue fault above can also explain" : ""));
     check_channels();
+
+    // Late opens against a beat held behind the REQ hold: the case of the
+    // defect input, the reopen at three delays with one, four and five
+    // further opens, and the unopened beat in the slice's spare register
+    // behind the refused beat
+    scoreboard.max_failures = 400;
+    late_open_case(0, 0, 0, spare_position);
+    foreach (delays[step])
+      foreach (furthers[count])
+        late_open_case(14, delays[step], furthers[count], run);
+    late_open_case(spare_position, 40, 5, run);
+    if (run != spare_position)
+      scoreboard.fail($sformatf("bench: the unopened beat as beat %0d was not the last one taken before eng4_tready fell",
+                                spare_position));
 
     // a stuck channel is cleared for the end of the run
     restart_main();
