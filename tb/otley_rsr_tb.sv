@@ -2968,8 +2968,83 @@ module otley_rsr_tb;
 
   realtime clk_rise_time = 0;
 
-  always @(posedge clk)
+  realtime clk_step = 0;
+
+  always @(posedge clk) begin
+    if (clk_rise_time > 0)
+      clk_step = $realtime - clk_rise_time;
     clk_rise_time = $realtime;
+  end
+
+  // A write or read of PORT_MAP0 whose address phase is sampled the given
+  // number of clk cycles after rst_n falls, with rst_n low for 4 or 5 clk
+  // cycles. The sampling edge is the fourth fabric edge after the call, so
+  // its phase against clk drifts from case to case. Whatever the response,
+  // PORT_MAP0 must read 0 after the reset, and a read that ends with OKAY
+  // returns the value from before the reset.
+  task automatic short_reset_access(bit write, real lead, int low, bit [31:0] previous);
+    localparam bit [31:0] WRITTEN = 32'hA501_0402;
+    real       sample_time;
+    real       fall_time;
+    real       rise_time;
+    real       offset;
+    real       phase;
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    bit        read_error;
+    bit        read_aborted;
+    string     name;
+
+    @(posedge fab_clk);
+    sample_time = $realtime + 5.0;
+    phase = (sample_time - clk_rise_time) / clk_step;
+    phase = phase - $floor(phase);
+    fall_time = sample_time - lead * clk_step;
+
+    // keep rst_n off the clk edge, where the order of events decides
+    offset = (fall_time - clk_rise_time) / clk_step;
+    offset = offset - $floor(offset);
+    if (offset < 0.02 || offset > 0.98)
+      fall_time = fall_time + 0.03 * clk_step;
+    rise_time = fall_time + low * clk_step;
+
+    fork
+      begin
+        repeat (3) @(posedge fab_clk);
+        ahb_transfer(write, 16'h0100, WRITTEN, 3'd2, 1'b1, value, error, aborted);
+      end
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #(rise_time - $realtime);
+        rst_n = 1'b1;
+      end
+    join
+    name = $sformatf("%s of PORT_MAP0 sampled %.2f clk cycles after rst_n fell (clk phase %.2f, rst_n low %0d cycles)",
+                     write ? "write" : "read", (sample_time - fall_time) / clk_step, phase, low);
+    $display("cycle %0d: %s: %s", cycle, name, aborted ? "aborted" : (error ? "ERROR" : "OKAY"));
+    if (aborted)
+      scoreboard.fail($sformatf("%s got no response", name));
+    if (!write && !error && value !== previous)
+      scoreboard.note($sformatf("short reset read %.2f %0d", lead, low),
+                      $sformatf("cycle %0d: %s ended with OKAY and 0x%08h, 0x%08h (the value before the reset) or ERROR expected",
+                                cycle, name, value, previous));
+
+    // the fabric side sees the main domain running again
+    while ($realtime < rise_time + 6 * clk_step + 5.0)
+      @(posedge fab_clk);
+    ahb_transfer(1'b0, 16'h0100, 32'd0, 3'd2, 1'b1, value, read_error, read_aborted);
+    if (read_error || read_aborted) begin
+      scoreboard.fail($sformatf("cycle %0d: read of PORT_MAP0 6 clk and 4 fab_clk cycles after rst_n rose ended with %s",
+                                cycle, read_aborted ? "no response" : "ERROR"));
+    end else if (value !== 32'd0) begin
+      scoreboard.note($sformatf("short reset %0d %.2f %0d", write, lead, low),
+                      $sformatf("cycle %0d: PORT_MAP0 reads 0x%08h after the reset, 0 expected, after a %s that ended with %s",
+                                cycle, value, name, error ? "ERROR" : "OKAY"));
+      reg_write(16'h0100, 32'd0);
+    end
+  endtask
 
   // A read of CH_ID with rst_n falling a given number of clk cycles after its
   // data phase starts, for data phases at four phases of clk. The block is
@@ -3040,6 +3115,17 @@ module otley_rsr_tb;
         reg_check(chan_reg(chan, 'h10), expected, "CH_ID after rst_n");
       end
     $display("reads cut by rst_n: %0d OKAY with CH_ID, %0d ERROR", okay_reads, error_reads);
+
+    // Short resets against a PORT_MAP0 write, and a read, in the window
+    // where the two sides can decide the outcome apart
+    scoreboard.max_failures = 200;
+    for (int step = 0; step <= 18; step++)
+      for (int low = 4; low <= 5; low++)
+        short_reset_access(1'b1, 5.0 + 0.1 * step, low, 32'd0);
+    for (int step = 0; step <= 6; step++) begin
+      reg_write(16'h0100, 32'h3C96_A50F);
+      short_reset_access(1'b0, 5.0 + 0.3 * step, 4 + step % 2, 32'h3C96_A50F);
+    end
 
     standard_port_map();
     start_traffic(2, 1, 4, 8);
