@@ -62,7 +62,8 @@
       "+test=req_stall",
       "+test=limit_record",
       "+test=fix_stall",
-      "+test=empty_jobs"
+      "+test=empty_jobs",
+      "+test=held_beats"
     ],
     "timescale": "1ns/1ps"
   },

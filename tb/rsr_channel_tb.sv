@@ -787,7 +787,7 @@ module rsr_channel_tb;
     if (cfg_acks < cfg_requests) begin
       string kind;
       kind = write ? "write" : "read";
-      scoreboard.note("cfg_no_ack", $sformatf("no cfg_ack for the %s of 0x%02h", kind, address[7:0]));
+      scoreboard.note("cfg_no_ack", $sformatf("no cfg_ack for the %s of 0x%02h at cycle %0d", kind, address[7:0], cycle));
       cfg_acks = cfg_requests;
     end else if (cfg_ack_cycle - request_cycle < 2 || cfg_ack_cycle - request_cycle > 8) begin
       scoreboard.note("cfg_latency", $sformatf("cfg_ack for 0x%02h came %0d cycles after the request, 2 to 8 expected",
@@ -2188,6 +2188,238 @@ module rsr_channel_tb;
   endtask
 
   // ==========================================================================
+  // Run: first beats behind a beat held at the pins
+  // ==========================================================================
+
+  // Reset in the middle of a run, after a fault that stops a queue
+  task automatic restart_partition();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    flush_drivers = 1'b1;
+    req_hold = 1'b0;
+    wait_cycles(8);
+    reset_shadow();
+    @(negedge clk);
+    flush_drivers = 1'b0;
+    rst_n <= 1'b1;
+    wait_cycles(16);
+    standard_port_map();
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0900_0000 + 32'(queue) * 32'h1_0000, 4'd12);
+  endtask
+
+  // The oldest job that still waits for a line, with the beat taken ahead
+  // of it
+  function automatic string oldest_missing(rsr_job jobs[$]);
+    foreach (jobs[index])
+      if (first_beat_cycle.exists(jobs[index].id) && scoreboard.lines_left.exists(jobs[index].id) &&
+          scoreboard.lines_left[jobs[index].id] != 0) begin
+        string  text;
+        int     ahead;
+        longint taken;
+        taken = first_beat_cycle[jobs[index].id];
+        text  = $sformatf("%s, opened in cycle %0d, beat taken in cycle %0d",
+                          jobs[index].describe(), open_cycle[jobs[index].id], taken);
+        ahead = -1;
+        foreach (jobs[other])
+          if (first_beat_cycle.exists(jobs[other].id) && first_beat_cycle[jobs[other].id] < taken &&
+              (ahead < 0 || first_beat_cycle[jobs[other].id] > first_beat_cycle[jobs[ahead].id]))
+            ahead = other;
+        if (ahead >= 0)
+          text = {text, $sformatf(", behind tag 0x%02h taken in cycle %0d after %0d cycles offered with eng_tready low",
+                                  jobs[ahead].tag, first_beat_cycle[jobs[ahead].id],
+                                  first_beat_stall.exists(jobs[ahead].id) ? first_beat_stall[jobs[ahead].id] : 0)};
+        return text;
+      end
+    return "none found";
+  endfunction
+
+  // Opened one-beat jobs go in at one beat per cycle while the crossbar
+  // returns no REQ credit. The beat of tag 141 that the pins refuse stays
+  // offered, and once it has been refused for 20 cycles the beats behind it
+  // are taken out and the job of tag 46 goes next. Credits return, and the
+  // open of tag 46 is sent the given number of cycles later. Its beat
+  // follows tag 141's as soon as both are allowed. The round tells whether
+  // the open came one cycle before tag 141's beat was taken, with tag 46's
+  // beat in the next cycle, and how far it was from that.
+  task automatic held_beat_round(int open_after, inout int position, output longint open_to_beat,
+                                 output bit reached);
+    rsr_job     fill[$];
+    rsr_job     order[$];
+    rsr_job     held;
+    rsr_job     next;
+    beat_slot_t behind[$];
+    longint     release_cycle;
+    longint     beat_gap;
+    int         waited;
+    bit [31:0]  value;
+
+    next_tag[0] = 8'd150;
+    for (int index = 0; index < 24; index++) begin
+      fill.push_back(make_job(0, 1 + index % 7, below(64), 1, KEEP_FULL));
+      open_job(fill[index], 0, 0);
+    end
+    held = make_job(0, 1, below(64), 1, KEEP_FULL);
+    held.tag = 8'd141;
+    open_job(held, 0, 0);
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(8);
+
+    // beats until the pins refuse one for 20 cycles
+    req_hold = 1'b1;
+    foreach (fill[index]) begin
+      if (index == position)
+        order.push_back(held);
+      order.push_back(fill[index]);
+    end
+    foreach (order[index])
+      queue_beats(order[index], 1, 0);
+    waited = 0;
+    while (!(eng_tvalid[0] && beat_queue[0].size() != 0 && first_beat_stall.exists(beat_queue[0][0].job) &&
+             first_beat_stall[beat_queue[0][0].job] >= 20) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400) begin
+      scoreboard.fail("bench: no beat was refused at the pins for 20 cycles with REQ credits held back");
+      req_hold = 1'b0;
+      return;
+    end
+    if (beat_queue[0][0].job != held.id) begin
+      foreach (order[index])
+        if (order[index].id == beat_queue[0][0].job)
+          position = index;
+      $display("cycle %0d: the pins refused beat %0d, so tag 141 moves there", cycle, position);
+      req_hold = 1'b0;
+      wait_idle(1500, "beats ahead of tag 141");
+      return;
+    end
+    while (beat_queue[0].size() > 1)
+      behind.push_back(beat_queue[0].pop_back());
+
+    // credits back, then the open of tag 46 and its beat
+    next = make_job(0, 0, below(64), 1, KEEP_FULL);
+    next.tag = 8'd46;
+    @(negedge clk);
+    req_hold = 1'b0;
+    release_cycle = cycle;
+    wait_cycles(open_after);
+    @(negedge clk);
+    open_job(next, 0, 0);
+    queue_beats(next, 1, 0);
+    while (behind.size() != 0)
+      beat_queue[0].push_back(behind.pop_back());
+    order.push_back(next);
+    waited = 0;
+    while (!(drivers_idle() && scoreboard.idle()) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    if (!first_beat_cycle.exists(held.id) || !first_beat_cycle.exists(next.id) || !open_cycle.exists(next.id)) begin
+      scoreboard.fail("bench: the beat of tag 141, the open of tag 46 or its beat was not taken");
+      return;
+    end
+    open_to_beat = first_beat_cycle[held.id] - open_cycle[next.id];
+    beat_gap     = first_beat_cycle[next.id] - first_beat_cycle[held.id];
+    reached      = (open_to_beat == 1 && beat_gap == 1 && first_beat_stall[held.id] >= 16);
+    $display("cycle %0d: tag 141 taken %0d cycles after the release and after %0d cycles refused; tag 46 opened %0d cycles before it and taken %0d cycles after it",
+             cycle, first_beat_cycle[held.id] - release_cycle, first_beat_stall[held.id], open_to_beat, beat_gap);
+    reg_read(chan_reg(0, 'h00), value);
+    if (!scoreboard.record_done.exists(next.id) || value[ST_UNOPENED]) begin
+      scoreboard.note($sformatf("held beat %0d", open_after),
+                      $sformatf("cycle %0d: CH_STATUS 0x%08h, the job of tag 46 discarded although its open came first: %s",
+                                cycle, value, oldest_missing(order)));
+      restart_partition();
+    end else if (value != expected_status[0]) begin
+      scoreboard.note($sformatf("held beat status %0d", open_after),
+                      $sformatf("cycle %0d: CH_STATUS reads 0x%08h, expected 0x%08h", cycle, value, expected_status[0]));
+    end
+  endtask
+
+  // One-beat jobs with full keep while the crossbar keeps back REQ credits
+  // for 40 to 400 cycles at a time. A job's open is sent when at most one
+  // beat waits. Half of the opens go at once, so that a beat is offered in
+  // every cycle, and the rest wait until the beat offered has been refused
+  // for 8 to 40 cycles, or has been taken, so that opens come at every
+  // point of a refusal.
+  task automatic held_beat_traffic(int span);
+    rsr_job    order[$];
+    rsr_job    job;
+    longint    stop;
+    longint    switch_cycle;
+    int        patience;
+    int        refused;
+    bit [31:0] value;
+
+    stop         = cycle + span;
+    patience     = 0;
+    switch_cycle = cycle + 20;
+    while (cycle < stop) begin
+      @(negedge clk);
+      if (cycle >= switch_cycle) begin
+        req_hold     = !req_hold;
+        switch_cycle = cycle + (req_hold ? 40 + below(361) : 20 + below(181));
+      end
+      refused = 0;
+      if (eng_tvalid[0] && beat_queue[0].size() != 0 && first_beat_stall.exists(beat_queue[0][0].job))
+        refused = first_beat_stall[beat_queue[0][0].job];
+      if (open_queue.size() == 0 && !dsp_valid &&
+          (beat_queue[0].size() == 0 || (beat_queue[0].size() == 1 && (patience == 0 || refused >= patience)))) begin
+        job = make_job(0, below(8), below(64), 1, KEEP_FULL);
+        send_job(job, 1, 0);
+        order.push_back(job);
+        patience = below(2) ? 0 : 8 + below(33);
+      end
+      if (!req_hold && below(64) == 0) begin
+        @(posedge clk);
+        reg_read(chan_reg(0, 'h00), value);
+        if (value[ST_UNOPENED]) begin
+          scoreboard.note("held beat traffic",
+                          $sformatf("cycle %0d: CH_STATUS.UNOPENED set, every job was opened no later than its beat: %s",
+                                    cycle, oldest_missing(order)));
+          restart_partition();
+          return;
+        end
+      end
+    end
+    req_hold = 1'b0;
+    wait_idle(2000, "one-beat jobs with REQ credits held back");
+    $display("%0d one-beat jobs in %0d cycles", order.size(), span);
+  endtask
+
+  task automatic test_held_beats();
+    longint open_to_beat;
+    int     open_after;
+    int     position;
+    bit     reached;
+
+    scoreboard.max_failures = 50;
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0900_0000 + 32'(queue) * 32'h1_0000, 4'd12);
+
+    // The first round finds how long tag 141 waits after the release, and
+    // the next ones move the open of tag 46 to one cycle before that beat
+    open_after = 0;
+    position   = 12;
+    reached    = 1'b0;
+    for (int round = 0; round < 8 && !reached; round++) begin
+      open_to_beat = 0;
+      held_beat_round(open_after, position, open_to_beat, reached);
+      if (open_to_beat == 0)
+        continue;
+      open_after = open_after + int'(open_to_beat) - 1;
+      if (open_after < 0)
+        open_after = 0;
+    end
+    if (!reached)
+      scoreboard.fail("bench: the open of tag 46 never came one cycle before the beat of tag 141");
+    held_beat_traffic(3000);
+    check_channels();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2238,6 +2470,7 @@ module rsr_channel_tb;
       "limit_record": test_limit_record();
       "fix_stall":   test_fix_stall();
       "empty_jobs":  test_empty_jobs();
+      "held_beats":  test_held_beats();
       default:       scoreboard.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle(2000, "end of run");
