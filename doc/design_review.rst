@@ -85,7 +85,11 @@ The thirteen findings of the first review are listed below.
      - bench, model
      - ``opens`` at both levels (first beat in the cycle after its open and
        in the same cycle, back-to-back one-beat jobs with their opens in
-       between), and the message model's check that a job reads its own open
+       between), ``otley_rsr`` ``unopened_hold`` (an unopened beat held
+       behind the REQ hold while its tag is opened 17 to 152 cycles later
+       with up to five further opens), ``rsr_channel`` ``held_beats`` (an
+       open one cycle before a beat held at the pins, and its own beat
+       next), and the message model's check that a job reads its own open
    * - DR-03
      - Queue 2 has sequence 40 on channel 0 and 41 on channel 1. Channel 1
        waits for 40 forever or releases 41 first.
@@ -400,7 +404,9 @@ the staging flags. The findings and their present state are listed below.
      - The window of 6 ``clk`` cycles is stated, and the effect is cleared
        by the reset.
      - bench
-     - ``+test=main_reset``
+     - ``+test=main_reset``, and ``+test=reset_read`` with ``rst_n`` low
+       for 4 or 5 cycles against a ``PORT_MAP0`` write or read sampled 5.0
+       to 6.8 cycles after it falls
    * - DR-28
      - The requirements park completion records in the 256x64 reorder table,
        but a 16-byte record does not fit its word and the design parks it in
