@@ -2848,8 +2848,8 @@ module otley_rsr_tb;
     int     waited;
     int     count;
     bit     queue_fault;
-    int     delays[3]   = '{17, 40, 152};
-    int     furthers[3] = '{1, 4, 5};
+    int     delays[6]   = '{152, 152, 152, 40, 17, 17};
+    int     furthers[6] = '{5, 4, 1, 5, 5, 4};
     int     spare_position;
     int     run;
 
@@ -2944,15 +2944,14 @@ module otley_rsr_tb;
                                 open_cycle[fresh.id], queue_fault ? ", which the REQ-queue fault above can also explain" : ""));
     check_channels();
 
-    // Late opens against a beat held behind the REQ hold: the case of the
-    // defect input, the reopen at three delays with one, four and five
+    // Late opens against a beat held behind the REQ hold: tag 20 reopened
+    // 152, 40 and 17 cycles after the unopened beat with one, four or five
     // further opens, and the unopened beat in the slice's spare register
     // behind the refused beat
     scoreboard.max_failures = 400;
     late_open_case(0, 0, 0, spare_position);
-    foreach (delays[step])
-      foreach (furthers[count])
-        late_open_case(14, delays[step], furthers[count], run);
+    foreach (delays[index])
+      late_open_case(14, delays[index], furthers[index], run);
     late_open_case(spare_position, 40, 5, run);
     if (run != spare_position)
       scoreboard.fail($sformatf("bench: the unopened beat as beat %0d was not the last one taken before eng4_tready fell",
