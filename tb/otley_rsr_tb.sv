@@ -2680,6 +2680,161 @@ module otley_rsr_tb;
       queue_beats(jobs[index], 1, 0);
   endtask
 
+  // Beats of one-beat jobs taken in consecutive cycles from the first one
+  function automatic int consecutive_beats(rsr_job order[$]);
+    int run;
+    run = 0;
+    foreach (order[index])
+      if (first_beat_cycle.exists(order[index].id) && first_beat_cycle.exists(order[0].id) &&
+          first_beat_cycle[order[index].id] == first_beat_cycle[order[0].id] + longint'(index) && run == index)
+        run++;
+    return run;
+  endfunction
+
+  // Eighteen opened one-beat jobs go in at one beat per cycle while port 0
+  // grants no REQ credit, with a one-beat job of tid 20 that was never
+  // opened at the given place among them. The dispatcher opens tag 20 for a
+  // new job of one byte the given number of cycles after that beat is taken,
+  // then further one-beat jobs, and port 0 grants REQ credits once every
+  // open is taken. Position 0 sends nineteen opened jobs instead and gives the
+  // number of beats that the pins took before eng4_tready first fell.
+  task automatic late_open_case(int position, int delay, int further, output int run);
+    localparam int CHAN = 4;
+    rsr_job jobs[$];
+    rsr_job order[$];
+    rsr_job later[$];
+    rsr_job stray;
+    rsr_job fresh;
+    rsr_job job;
+    string  name;
+    int     waited;
+    int     opened_jobs;
+    longint open_delay;
+    bit [31:0] value;
+
+    if (position == 0)
+      name = "nineteen opened beats";
+    else
+      name = $sformatf("tid 20 as beat %0d, tag 20 opened %0d cycles after it and %0d more opens",
+                       position, delay, further);
+    req_hold[0] = 1'b1;
+    restart_main();
+    next_tag[CHAN] = 8'h40;
+    flit_log_on    = 1'b1;
+
+    // opens first, then the beats in one stream
+    opened_jobs = (position == 0) ? 19 : 18;
+    for (int index = 0; index < opened_jobs; index++) begin
+      job = make_job(CHAN, index % 4, below(64), 1, KEEP_FULL);
+      open_job(job, 0, 0);
+      jobs.push_back(job);
+    end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(24);
+    stray = make_job(CHAN, 4, below(64), 1, KEEP_FULL);
+    stray.tag = 8'd20;
+    foreach (jobs[index]) begin
+      if (index == position - 1)
+        order.push_back(stray);
+      order.push_back(jobs[index]);
+    end
+    if (position - 1 == jobs.size())
+      order.push_back(stray);
+    foreach (order[index])
+      queue_beats(order[index], (order[index] == stray) ? -1 : 1, 0);
+
+    // position 0 measures where the REQ hold stops the stream
+    if (position == 0) begin
+      wait_cycles(60);
+      run = consecutive_beats(order);
+      $display("case %s: %0d beats taken at one per cycle before eng%0d_tready fell", name, run, CHAN);
+      if (run == 0 || run == order.size())
+        scoreboard.fail($sformatf("bench: eng%0d_tready did not fall in the REQ hold of port 0", CHAN));
+      req_hold[0] = 1'b0;
+      wait_idle(2000, $sformatf("case %s", name));
+      return;
+    end
+    waited = 0;
+    while (!first_beat_cycle.exists(stray.id) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!first_beat_cycle.exists(stray.id)) begin
+      scoreboard.fail($sformatf("bench: the pins did not take the unopened tid 20 beat (case %s)", name));
+      req_hold[0] = 1'b0;
+      return;
+    end
+
+    // the late open of tag 20, then the further opens
+    while (cycle < first_beat_cycle[stray.id] + longint'(delay) - 1)
+      @(posedge clk);
+    fresh = new_job(CHAN, 6, below(64));
+    fresh.tag = 8'd20;
+    fresh.add_beat(random_data(), 32'h0000_0001);
+    place(fresh);
+    open_job(fresh, 0, 0);
+    for (int index = 0; index < further; index++) begin
+      job = make_job(CHAN, index % 4, below(64), 1, KEEP_FULL);
+      open_job(job, 0, 0);
+      later.push_back(job);
+    end
+    waited = 0;
+    while ((open_queue.size() != 0 || dsp_valid) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (open_queue.size() != 0 || dsp_valid) begin
+      scoreboard.fail($sformatf("dsp_ready stayed low for %0d cycles with %0d opens of chan %0d in the block (case %s)",
+                                waited, further + 1, CHAN, name));
+      req_hold[0] = 1'b0;
+      return;
+    end
+    wait_cycles(20);
+    run = consecutive_beats(order);
+    $display("case %s: %0d beats taken at one per cycle before eng%0d_tready fell", name, run, CHAN);
+    if (position == run)
+      $display("the unopened beat, taken in cycle %0d as the refusal began, waits in the slice behind a refused beat",
+               first_beat_cycle[stray.id]);
+    open_delay = open_cycle[fresh.id] - first_beat_cycle[stray.id];
+    $display("tag 20 opened in cycle %0d, %0d cycles after the unopened beat was taken in cycle %0d",
+             open_cycle[fresh.id], open_delay, first_beat_cycle[stray.id]);
+    if (open_delay <= 16)
+      scoreboard.fail($sformatf("bench: the open of tag 20 was taken %0d cycles after the unopened beat, 17 or more intended",
+                                open_delay));
+    queue_beats(fresh, 1, 0);
+    foreach (later[index])
+      queue_beats(later[index], 1, 0);
+    wait_cycles(4);
+    req_hold[0] = 1'b0;
+    wait_idle(600, $sformatf("case %s", name));
+
+    // The unopened beat sends nothing, and the tag 20 job sends its byte
+    if (first_enables.exists(fresh.frame) && first_enables[fresh.frame] != 32'h0000_0001)
+      scoreboard.note($sformatf("late open %0d %0d %0d", position, delay, further),
+                      $sformatf("cycle %0d: case %s: the tag 20 job's line left with byte enables 0x%08h, 0x00000001 expected: the unopened beat taken at the pins in cycle %0d took the open of tag 20 accepted in cycle %0d",
+                                req_first_cycle[fresh.frame], name, first_enables[fresh.frame],
+                                first_beat_cycle[stray.id], open_cycle[fresh.id]));
+    else if (!scoreboard.record_done.exists(fresh.id))
+      scoreboard.note($sformatf("late open %0d %0d %0d", position, delay, further),
+                      $sformatf("cycle %0d: case %s: no record of the tag 20 job opened in cycle %0d",
+                                cycle, name, open_cycle[fresh.id]));
+    foreach (jobs[index])
+      if (!scoreboard.record_done.exists(jobs[index].id))
+        scoreboard.note($sformatf("late open record %0d %0d %0d", position, delay, further),
+                        $sformatf("cycle %0d: case %s: no record of %s", cycle, name, jobs[index].describe()));
+    foreach (later[index])
+      if (!scoreboard.record_done.exists(later[index].id))
+        scoreboard.note($sformatf("late open record %0d %0d %0d", position, delay, further),
+                        $sformatf("cycle %0d: case %s: no record of %s", cycle, name, later[index].describe()));
+    reg_check(chan_reg(CHAN, 'h08), 32'(scoreboard.records[CHAN]), $sformatf("CH_JOBS of chan %0d", CHAN));
+    reg_read(chan_reg(CHAN, 'h00), value);
+    if (value !== expected_status[CHAN])
+      scoreboard.note($sformatf("late open status %0d %0d %0d", position, delay, further),
+                      $sformatf("cycle %0d: case %s: CH_STATUS of chan %0d reads 0x%08h, expected 0x%08h",
+                                cycle, name, CHAN, value, expected_status[CHAN]));
+  endtask
+
   // Port 0 grants no REQ credit from the release on, and PORT_MAP keeps its
   // reset value, which puts every core on port 0. Twelve one-beat jobs then
   // fill the crossbar lane and the injector's REQ queue up to its hold, and
@@ -2693,6 +2848,10 @@ module otley_rsr_tb;
     int     waited;
     int     count;
     bit     queue_fault;
+    int     delays[6]   = '{152, 152, 152, 40, 17, 17};
+    int     furthers[6] = '{5, 4, 1, 5, 5, 4};
+    int     spare_position;
+    int     run;
 
     // Both faults are reported, so the run goes on past the first failure
     scoreboard.max_failures = 40;
@@ -2785,6 +2944,19 @@ module otley_rsr_tb;
                                 open_cycle[fresh.id], queue_fault ? ", which the REQ-queue fault above can also explain" : ""));
     check_channels();
 
+    // Late opens against a beat held behind the REQ hold: tag 20 reopened
+    // 152, 40 and 17 cycles after the unopened beat with one, four or five
+    // further opens, and the unopened beat in the slice's spare register
+    // behind the refused beat
+    scoreboard.max_failures = 400;
+    late_open_case(0, 0, 0, spare_position);
+    foreach (delays[index])
+      late_open_case(14, delays[index], furthers[index], run);
+    late_open_case(spare_position, 40, 5, run);
+    if (run != spare_position)
+      scoreboard.fail($sformatf("bench: the unopened beat as beat %0d was not the last one taken before eng4_tready fell",
+                                spare_position));
+
     // a stuck channel is cleared for the end of the run
     restart_main();
   endtask
@@ -2795,8 +2967,83 @@ module otley_rsr_tb;
 
   realtime clk_rise_time = 0;
 
-  always @(posedge clk)
+  realtime clk_step = 0;
+
+  always @(posedge clk) begin
+    if (clk_rise_time > 0)
+      clk_step = $realtime - clk_rise_time;
     clk_rise_time = $realtime;
+  end
+
+  // A write or read of PORT_MAP0 whose address phase is sampled the given
+  // number of clk cycles after rst_n falls, with rst_n low for 4 or 5 clk
+  // cycles. The sampling edge is the fourth fabric edge after the call, so
+  // its phase against clk drifts from case to case. Whatever the response,
+  // PORT_MAP0 must read 0 after the reset, and a read that ends with OKAY
+  // returns the value from before the reset.
+  task automatic short_reset_access(bit write, real lead, int low, bit [31:0] previous);
+    localparam bit [31:0] WRITTEN = 32'hA501_0402;
+    real       sample_time;
+    real       fall_time;
+    real       rise_time;
+    real       offset;
+    real       phase;
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    bit        read_error;
+    bit        read_aborted;
+    string     name;
+
+    @(posedge fab_clk);
+    sample_time = $realtime + 5.0;
+    phase = (sample_time - clk_rise_time) / clk_step;
+    phase = phase - $floor(phase);
+    fall_time = sample_time - lead * clk_step;
+
+    // keep rst_n off the clk edge, where the order of events decides
+    offset = (fall_time - clk_rise_time) / clk_step;
+    offset = offset - $floor(offset);
+    if (offset < 0.02 || offset > 0.98)
+      fall_time = fall_time + 0.03 * clk_step;
+    rise_time = fall_time + low * clk_step;
+
+    fork
+      begin
+        repeat (3) @(posedge fab_clk);
+        ahb_transfer(write, 16'h0100, WRITTEN, 3'd2, 1'b1, value, error, aborted);
+      end
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #(rise_time - $realtime);
+        rst_n = 1'b1;
+      end
+    join
+    name = $sformatf("%s of PORT_MAP0 sampled %.2f clk cycles after rst_n fell (clk phase %.2f, rst_n low %0d cycles)",
+                     write ? "write" : "read", (sample_time - fall_time) / clk_step, phase, low);
+    $display("cycle %0d: %s: %s", cycle, name, aborted ? "aborted" : (error ? "ERROR" : "OKAY"));
+    if (aborted)
+      scoreboard.fail($sformatf("%s got no response", name));
+    if (!write && !error && value !== previous)
+      scoreboard.note($sformatf("short reset read %.2f %0d", lead, low),
+                      $sformatf("cycle %0d: %s ended with OKAY and 0x%08h, 0x%08h (the value before the reset) or ERROR expected",
+                                cycle, name, value, previous));
+
+    // the fabric side sees the main domain running again
+    while ($realtime < rise_time + 6 * clk_step + 5.0)
+      @(posedge fab_clk);
+    ahb_transfer(1'b0, 16'h0100, 32'd0, 3'd2, 1'b1, value, read_error, read_aborted);
+    if (read_error || read_aborted) begin
+      scoreboard.fail($sformatf("cycle %0d: read of PORT_MAP0 6 clk and 4 fab_clk cycles after rst_n rose ended with %s",
+                                cycle, read_aborted ? "no response" : "ERROR"));
+    end else if (value !== 32'd0) begin
+      scoreboard.note($sformatf("short reset %0d %.2f %0d", write, lead, low),
+                      $sformatf("cycle %0d: PORT_MAP0 reads 0x%08h after the reset, 0 expected, after a %s that ended with %s",
+                                cycle, value, name, error ? "ERROR" : "OKAY"));
+      reg_write(16'h0100, 32'd0);
+    end
+  endtask
 
   // A read of CH_ID with rst_n falling a given number of clk cycles after its
   // data phase starts, for data phases at four phases of clk. The block is
@@ -2867,6 +3114,17 @@ module otley_rsr_tb;
         reg_check(chan_reg(chan, 'h10), expected, "CH_ID after rst_n");
       end
     $display("reads cut by rst_n: %0d OKAY with CH_ID, %0d ERROR", okay_reads, error_reads);
+
+    // Short resets against a PORT_MAP0 write, and a read, in the window
+    // where the two sides can decide the outcome apart
+    scoreboard.max_failures = 200;
+    for (int step = 0; step <= 18; step++)
+      for (int low = 4; low <= 5; low++)
+        short_reset_access(1'b1, 5.0 + 0.1 * step, low, 32'd0);
+    for (int step = 0; step <= 6; step++) begin
+      reg_write(16'h0100, 32'h3C96_A50F);
+      short_reset_access(1'b0, 5.0 + 0.3 * step, 4 + step % 2, 32'h3C96_A50F);
+    end
 
     standard_port_map();
     start_traffic(2, 1, 4, 8);
