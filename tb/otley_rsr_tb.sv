@@ -2044,7 +2044,7 @@ module otley_rsr_tb;
       scoreboard.fail($sformatf("%s did not drain in 6000 cycles: %s", name, scoreboard.summary()));
   endtask
 
-  task automatic accept_burst(string name, int burst, output int figure);
+  task automatic accept_burst(string name, int burst, output int figure, output int port_figure[4]);
     longint offered_start[8];
     longint accepted_start[8];
     int     slot;
@@ -2070,7 +2070,8 @@ module otley_rsr_tb;
           busy = 1'b1;
     end while (busy);
 
-    figure = 1000;
+    figure      = 1000;
+    port_figure = '{default: 1000};
     for (int chan = 0; chan < 8; chan++)
       if (accept_jobs[slot][chan].size() != 0) begin
         rate = int'((accepted[chan] - accepted_start[chan]) * 1000 / (offered[chan] - offered_start[chan]));
@@ -2079,6 +2080,8 @@ module otley_rsr_tb;
                  offered[chan] - offered_start[chan], rate);
         if (rate < figure)
           figure = rate;
+        if (rate < port_figure[chan / 2])
+          port_figure[chan / 2] = rate;
       end
   endtask
 
@@ -2088,6 +2091,7 @@ module otley_rsr_tb;
   // failing the run.
   task automatic test_accept();
     int    figure;
+    int    port_figure[4];
     int    least[6];
     int    worst;
     int    styles[2]       = '{KEEP_FULL, KEEP_MIXED};
@@ -2125,7 +2129,7 @@ module otley_rsr_tb;
       if (burst + 1 < names.size())
         accept_open(burst + 1, shortest[cases[burst + 1] / 2], spread[cases[burst + 1] / 2],
                     styles[cases[burst + 1] % 2], sizes[burst + 1]);
-      accept_burst(names[burst], burst, figure);
+      accept_burst(names[burst], burst, figure, port_figure);
       if (figure < least[cases[burst]])
         least[cases[burst]] = figure;
     end
@@ -2141,7 +2145,60 @@ module otley_rsr_tb;
       worst = (least[index] < worst) ? least[index] : worst;
     end
     $display("FIGURE accept_beats_per_kcycle %0d", worst);
+
+    accept_floor(1, 186);
+    accept_floor(2, 233);
     check_channels();
+  endtask
+
+  // One-beat floor
+  // Channel 0 sends 116 one-beat jobs with full keep (232 slots) to port 0,
+  // alone and then beside channel 1 with the same burst, every job opened
+  // ahead. The burst may take at most 186 cycles offered alone and 233 beside
+  // channel 1 (623 and 497 beats per 1,000 cycles), the cycles that it took
+  // before the engine slice held tready after a long refusal. Unlike the 990
+  // goal, a miss of this floor fails the run.
+  task automatic accept_floor(int channels, int limit);
+    rsr_job jobs[2][$];
+    rsr_job job;
+    longint offered_start[2];
+    int     cycles;
+    bit     busy;
+    string  name;
+
+    name = (channels == 1) ? "one-beat floor, chan 0 alone on port 0" : "one-beat floor, chans 0 and 1 on port 0";
+    for (int index = 0; index < 116; index++)
+      for (int chan = 0; chan < channels; chan++) begin
+        job = make_job(chan, index % 4, core_on_port(0), 1, KEEP_FULL);
+        jobs[chan].push_back(job);
+        open_job(job, 0, 0);
+      end
+    while (open_queue.size() != 0 || dsp_valid)
+      @(posedge clk);
+    wait_cycles(20);
+
+    for (int chan = 0; chan < channels; chan++) begin
+      offered_start[chan] = offered[chan];
+      foreach (jobs[chan][index])
+        queue_beats(jobs[chan][index], 1, 0);
+    end
+    do begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int chan = 0; chan < channels; chan++)
+        if (beat_queue[chan].size() != 0 || eng_tvalid[chan])
+          busy = 1'b1;
+    end while (busy);
+
+    for (int chan = 0; chan < channels; chan++) begin
+      cycles = int'(offered[chan] - offered_start[chan]);
+      $display("%s, chan %0d: 116 beats accepted in %0d cycles offered, %0d per 1,000, at most %0d cycles allowed",
+               name, chan, cycles, 116000 / cycles, limit);
+      if (cycles > limit)
+        scoreboard.note(name, $sformatf("%s, chan %0d: 116 beats accepted in %0d cycles offered (%0d per 1,000), at most %0d allowed (%0d per 1,000)",
+                                        name, chan, cycles, 116000 / cycles, limit, 116000 / limit));
+    end
+    wait_idle(6000, name);
   endtask
 
   // ==========================================================================
