@@ -2151,6 +2151,134 @@ module otley_rsr_tb;
     check_channels();
   endtask
 
+  // ==========================================================================
+  // Run: acceptance over every burst size
+  // ==========================================================================
+
+  // A burst of exactly the given slots on one channel. Jobs are drawn while
+  // they fit, and a last job makes up the rest: one without kept bytes for
+  // one slot, or of full beats for more. Mixed keep draws both kinds itself,
+  // and with full keep every job of one or two beats takes two slots.
+  function automatic void fill_burst(int slot, int chan, int port, int min_beats, int spread, int style, int size);
+    rsr_job job;
+    int     slots;
+    int     rest;
+    int     beats;
+
+    accept_jobs[slot][chan].delete();
+    slots = 0;
+    while (slots < size) begin
+      job = make_job(chan, accept_jobs[slot][chan].size() % 4, core_on_port(port), min_beats + below(spread), style);
+      if (slots + job.line_count() + 1 > size) begin
+        rest  = size - slots;
+        beats = (rest == 1) ? min_beats : 2 * (rest - 1);
+        if (style != KEEP_MIXED || beats >= min_beats + spread)
+          break;
+        job = make_job(chan, accept_jobs[slot][chan].size() % 4, core_on_port(port), beats,
+                       (rest == 1) ? KEEP_NONE : KEEP_FULL);
+      end
+      accept_jobs[slot][chan].push_back(job);
+      slots += job.line_count() + 1;
+    end
+    if (slots != size || accept_jobs[slot][chan].size() > 128)
+      scoreboard.fail($sformatf("chan %0d: a burst of %0d slots came to %0d slots in %0d jobs",
+                                chan, size, slots, accept_jobs[slot][chan].size()));
+  endfunction
+
+  // Each port of the burst's half takes its own size, 0 for none
+  task automatic sweep_open(int burst, int min_beats, int spread, int style, int size_even, int size_odd);
+    int slot;
+    int half;
+    int size;
+    int longest;
+
+    slot    = burst % 4;
+    half    = burst % 2;
+    longest = 0;
+    for (int chan = 0; chan < 8; chan++) begin
+      accept_jobs[slot][chan].delete();
+      size = ((chan / 2) % 2 == 0) ? size_even : size_odd;
+      if (chan / 4 != half || size == 0)
+        continue;
+      fill_burst(slot, chan, chan / 2, min_beats, spread, style, size);
+      if (accept_jobs[slot][chan].size() > longest)
+        longest = accept_jobs[slot][chan].size();
+    end
+    for (int index = 0; index < longest; index++)
+      for (int chan = 4 * half; chan < 4 * half + 4; chan++)
+        if (index < accept_jobs[slot][chan].size()) begin
+          open_job(accept_jobs[slot][chan][index], 0, 0);
+          accept_last_open[slot] = accept_jobs[slot][chan][index].id;
+        end
+  endtask
+
+  // One case of the accept run, named by +sweep=CASE, at every burst size
+  // from the smallest to 240 slots, two channels to a port. Bursts alternate
+  // between the halves as in the accept run, and each burst measures two
+  // sizes, one on each port of its half. A line "sweep CASE SIZE slots: RATE
+  // per 1,000" gives the least rate of the port's two channels.
+  task automatic test_accept_sweep();
+    string case_name;
+    string names[6];
+    int    styles[2]       = '{KEEP_FULL, KEEP_MIXED};
+    string style_names[2]  = '{"full", "mixed"};
+    int    shortest[3]     = '{1, 2, 1};
+    int    spread[3]       = '{1, 1, 2};
+    string length_names[3] = '{"one-beat", "two-beat", "one-or-two-beat"};
+    int    chosen;
+    int    length;
+    int    style;
+    int    sizes[$];
+    int    bursts;
+    int    figure;
+    int    port_figure[4];
+    int    least;
+
+    foreach (names[index])
+      names[index] = $sformatf("shared-%s-%s", length_names[index / 2], style_names[index % 2]);
+    if (!$value$plusargs("sweep=%s", case_name))
+      case_name = "";
+    chosen = -1;
+    foreach (names[index])
+      if (names[index] == case_name)
+        chosen = index;
+    if (chosen < 0) begin
+      scoreboard.fail($sformatf("accept_sweep: unknown case '%s'", case_name));
+      return;
+    end
+    length = chosen / 2;
+    style  = styles[chosen % 2];
+    for (int size = (style == KEEP_FULL) ? 2 : 1; size <= 240; size += (style == KEEP_FULL) ? 2 : 1)
+      sizes.push_back(size);
+    while (sizes.size() % 4 != 0)
+      sizes.push_back(0);
+    bursts = sizes.size() / 2;
+
+    sweep_open(0, shortest[length], spread[length], style, sizes[0], sizes[1]);
+    for (int chan = 0; chan < 8; chan++)
+      for (int queue = 0; queue < 4; queue++)
+        set_queue(chan, queue, 32'h0A00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd10);
+
+    least = 1000;
+    for (int burst = 0; burst < bursts; burst++) begin
+      if (burst >= 2)
+        accept_drain($sformatf("%s burst %0d", case_name, burst - 2), burst - 2);
+      while (!open_cycle.exists(accept_last_open[burst % 4]))
+        @(posedge clk);
+      if (burst + 1 < bursts)
+        sweep_open(burst + 1, shortest[length], spread[length], style, sizes[2 * burst + 2], sizes[2 * burst + 3]);
+      accept_burst($sformatf("%s burst %0d", case_name, burst), burst, figure, port_figure);
+      for (int port = 2 * (burst % 2); port < 2 * (burst % 2) + 2; port++)
+        if (sizes[2 * burst + port % 2] != 0) begin
+          $display("sweep %s %0d slots: %0d per 1,000", case_name, sizes[2 * burst + port % 2], port_figure[port]);
+          least = (port_figure[port] < least) ? port_figure[port] : least;
+        end
+    end
+    wait_idle(6000, "acceptance sweep");
+    $display("sweep %s: at least %0d beats accepted in 1,000 cycles offered", case_name, least);
+    check_channels();
+  endtask
+
   // One-beat floor
   // Channel 0 sends 116 one-beat jobs with full keep (232 slots) to port 0,
   // alone and then beside channel 1 with the same burst, every job opened
@@ -3006,6 +3134,7 @@ module otley_rsr_tb;
       "header":       test_header();
       "ecc":          test_ecc();
       "accept":       test_accept();
+      "accept_sweep": test_accept_sweep();
       "backpressure": test_backpressure();
       "main_reset":   test_main_reset();
       "fabric_reset": test_fabric_reset();
@@ -3027,10 +3156,14 @@ module otley_rsr_tb;
   // Watchdog
   // ==========================================================================
 
+  // A sweep of one case takes up to about 100,000 cycles
   initial begin
-    #16000;
-    $display("BENCH FAIL watchdog: run %s still going after 16 us (%0d cycles): %s",
-             test_name, cycle, scoreboard.summary());
+    int limit_ns;
+    #1;
+    limit_ns = (test_name == "accept_sweep") ? 160000 : 16000;
+    #(limit_ns - 1);
+    $display("BENCH FAIL watchdog: run %s still going after %0d us (%0d cycles): %s",
+             test_name, limit_ns / 1000, cycle, scoreboard.summary());
     $finish;
   end
 
