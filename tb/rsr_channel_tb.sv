@@ -970,11 +970,17 @@ module rsr_channel_tb;
   // The bench's crossbar drains each lane as a port that carries this
   // channel alone. Each job counts a slot for each of its lines and one for
   // its record, and jobs are added while the burst fits the given slots.
+  // An exact burst then gets a last job that makes up the rest: one without
+  // kept bytes for one slot, or of full beats for more. Mixed keep draws
+  // both kinds itself, and with full keep every job of one or two beats
+  // takes two slots.
   task automatic accept_burst(string name, int interleave, int min_beats, int spread, int style,
-                              int slot_budget, output int figure);
+                              int slot_budget, bit exact, output int figure);
     rsr_job jobs[$];
     rsr_job job;
     int     slots;
+    int     rest;
+    int     beats;
     longint offered_start;
     longint accepted_start;
 
@@ -986,6 +992,15 @@ module rsr_channel_tb;
       jobs.push_back(job);
       slots += job.line_count() + 1;
     end
+    rest  = slot_budget - slots;
+    beats = (rest == 1) ? min_beats : 2 * (rest - 1);
+    if (exact && rest != 0 && style == KEEP_MIXED && beats < min_beats + spread) begin
+      job = make_job(0, jobs.size() % 8, below(64), beats, (rest == 1) ? KEEP_NONE : KEEP_FULL);
+      jobs.push_back(job);
+      slots += job.line_count() + 1;
+    end
+    if (exact && slots != slot_budget)
+      scoreboard.fail($sformatf("%s: a burst of %0d slots came to %0d slots", name, slot_budget, slots));
     foreach (jobs[index])
       open_job(jobs[index], 0, 0);
     while (open_queue.size() != 0 || dsp_valid)
@@ -1029,10 +1044,10 @@ module rsr_channel_tb;
     for (int queue = 0; queue < 8; queue++)
       set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h2000, 4'd15);
 
-    accept_burst("mixed jobs, two interleaved", (stream_contexts < 2) ? 1 : 2, 1, 16, KEEP_MIXED, 240, figure);
+    accept_burst("mixed jobs, two interleaved", (stream_contexts < 2) ? 1 : 2, 1, 16, KEEP_MIXED, 240, 1'b0, figure);
     least = figure;
     accept_burst("mixed jobs, three interleaved", (stream_contexts < 3) ? stream_contexts : 3, 1, 16, KEEP_MIXED,
-                 240, figure);
+                 240, 1'b0, figure);
     least = (figure < least) ? figure : least;
     $display("alone on the port, mixed jobs: at least %0d beats accepted in 1,000 cycles offered", least);
     worst = least;
@@ -1044,7 +1059,7 @@ module rsr_channel_tb;
         for (int round = 0; round < 2; round++)
           foreach (budgets[size]) begin
             accept_burst($sformatf("%s, %0d slots", name, budgets[size]), 1, shortest[length], spread[length],
-                         styles[index], budgets[size], figure);
+                         styles[index], budgets[size], 1'b0, figure);
             least = (figure < least) ? figure : least;
           end
         $display("alone on the port, %s: at least %0d beats accepted in 1,000 cycles offered", name, least);
@@ -1055,6 +1070,69 @@ module rsr_channel_tb;
       end
     $display("FIGURE accept_beats_per_kcycle %0d", worst);
     $display("FIGURE cycles %0d", cycle);
+    check_channels();
+  endtask
+
+  // One case of the burst run, named by +sweep=CASE, at every burst size
+  // from the smallest to 240 slots, each burst filled to exactly its size.
+  // Mixed jobs are run two and three interleaved at every size. A line
+  // "sweep CASE SIZE slots: RATE per 1,000" gives each burst's rate.
+  task automatic test_accept_sweep();
+    string case_name;
+    string names[7];
+    int    styles[2]       = '{KEEP_FULL, KEEP_MIXED};
+    string style_names[2]  = '{"full", "mixed"};
+    int    shortest[3]     = '{1, 2, 1};
+    int    spread[3]       = '{1, 1, 2};
+    string length_names[3] = '{"one-beat", "two-beat", "one-or-two-beat"};
+    int    interleaves[2];
+    int    chosen;
+    int    length;
+    int    style;
+    int    step;
+    int    figure;
+    int    least;
+
+    names[0] = "alone-mixed-jobs";
+    for (int index = 0; index < 6; index++)
+      names[index + 1] = $sformatf("alone-%s-%s", length_names[index / 2], style_names[index % 2]);
+    if (!$value$plusargs("sweep=%s", case_name))
+      case_name = "";
+    chosen = -1;
+    foreach (names[index])
+      if (names[index] == case_name)
+        chosen = index;
+    if (chosen < 0) begin
+      scoreboard.fail($sformatf("accept_sweep: unknown case '%s'", case_name));
+      return;
+    end
+
+    for (int queue = 0; queue < 8; queue++)
+      set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h2000, 4'd15);
+
+    least = 1000;
+    if (chosen == 0) begin
+      interleaves[0] = (stream_contexts < 2) ? 1 : 2;
+      interleaves[1] = (stream_contexts < 3) ? stream_contexts : 3;
+      for (int size = 1; size <= 240; size++)
+        foreach (interleaves[index]) begin
+          accept_burst($sformatf("%s, %0d slots, %0d interleaved", case_name, size, interleaves[index]),
+                       interleaves[index], 1, 16, KEEP_MIXED, size, 1'b1, figure);
+          $display("sweep %s %0d slots, %0d interleaved: %0d per 1,000", case_name, size, interleaves[index], figure);
+          least = (figure < least) ? figure : least;
+        end
+    end else begin
+      length = (chosen - 1) / 2;
+      style  = styles[(chosen - 1) % 2];
+      step   = (style == KEEP_FULL) ? 2 : 1;
+      for (int size = step; size <= 240; size += step) begin
+        accept_burst($sformatf("%s, %0d slots", case_name, size), 1, shortest[length], spread[length], style,
+                     size, 1'b1, figure);
+        $display("sweep %s %0d slots: %0d per 1,000", case_name, size, figure);
+        least = (figure < least) ? figure : least;
+      end
+    end
+    $display("sweep %s: at least %0d beats accepted in 1,000 cycles offered", case_name, least);
     check_channels();
   endtask
 
@@ -2227,6 +2305,7 @@ module rsr_channel_tb;
     start_up();
     case (test_name)
       "burst":       test_burst();
+      "accept_sweep": test_accept_sweep();
       "workload":    test_burst();
       "order":       test_order();
       "interleave":  test_interleave();
@@ -2254,11 +2333,13 @@ module rsr_channel_tb;
   // Watchdog
   // ==========================================================================
 
-  // The acceptance bursts take about 56,000 cycles
+  // The acceptance bursts take about 56,000 cycles, and a sweep of one case
+  // up to about 300,000
   initial begin
     int limit_ns;
     #1;
-    limit_ns = (test_name == "burst" || test_name == "workload") ? 80000 : 8000;
+    limit_ns = (test_name == "burst" || test_name == "workload") ? 80000 :
+               (test_name == "accept_sweep") ? 400000 : 8000;
     #(limit_ns - 1);
     $display("BENCH FAIL watchdog: run %s still going after %0d us (%0d cycles): %s",
              test_name, limit_ns / 1000, cycle, scoreboard.summary());
