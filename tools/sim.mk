@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Gate-level simulation rules for poppy and laypnr
+# Simulation rules for poppy and laypnr
 # ============================================================================
 
 # $(call gate_sim,FILES,TOP,INCLUDE_DIR,LOG)
@@ -17,3 +17,10 @@ build/$(1)/scan/netlist.v: $$($(1)_LAST_DEF) tools/stage_netlist.tcl
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call stage_netlist_level,$(level))))
+
+# $(call bench_sim,FILES,TOP,PLUSARGS,LOG)
+# A bench run from the RTL on one thread. The exit status is written at the
+# end of the log, where the acceptance sweep reads it, so the rule itself
+# never fails on a run.
+bench_sim = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1; \
+    echo "exit $$?" >> $(4)
