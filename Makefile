@@ -166,8 +166,9 @@ signoff: longlife rsr_channel-gds otley_rsr-gds
 # routed and their routed databases checked, the top's after its ECO stage.
 # The partition's early sign-off ends the partition's stream.
 CI_FIRST     := longlife
-CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-reset-state \
-                otley_rsr-reset-state reset-state-case handoff-check-case rsr_channel-mutants otley_rsr-mutants
+CI_VERIFY    := rsr_channel-bench otley_rsr-bench rsr_channel-accept-sweep accept-sweep-case \
+                otley_rsr-accept-sweep rsr_channel-reset-state otley_rsr-reset-state reset-state-case \
+                handoff-check-case rsr_channel-mutants otley_rsr-mutants
 CI_HANDOFF   := rsr_channel-synth rsr_channel-floorplan rsr_channel-place rsr_channel-cts \
                 rsr_channel-views rsr_channel-scan-netlist
 CI_PARTITION := rsr_channel-check check-floorplan-case rsr_channel-route \

@@ -354,3 +354,81 @@ handoff-check-case: scripts/handoff_manifest.py
 	grep -q "^FAIL handoff extra file: otley_rsr/notes.txt" $(HANDOFF_CASE)/extra.log
 
 .PHONY: handoff-check-case
+
+# ----------------------------------------------------------------------------
+# Acceptance sweep
+# ----------------------------------------------------------------------------
+
+# Every case of the acceptance rate at every burst size from the smallest to
+# 240 slots: a channel alone on its port in the partition bench, whose
+# crossbar model has the crossbar's six-cycle credit loop, and two to a port
+# in the top bench. The sign-off benches sample a few sizes, because the
+# sweep takes minutes. A case under 990 fails unless signoff/pending lists
+# its key, accept-CASE. The cases of mixed keep, which have twice the sizes,
+# start first.
+SWEEP_LENGTHS := one-beat two-beat one-or-two-beat
+SWEEP_MODELS  := $(sort $(wildcard tb/models/*.v))
+
+rsr_channel_SWEEP_CASES := alone-mixed-jobs \
+    $(foreach length,$(SWEEP_LENGTHS),$(foreach keep,full mixed,alone-$(length)-$(keep)))
+otley_rsr_SWEEP_CASES   := $(foreach keep,mixed full,$(foreach length,$(SWEEP_LENGTHS),shared-$(length)-$(keep)))
+
+bench_field = $(shell python3 -c 'import json, sys; field = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(field) if isinstance(field, list) else field)' $(1) $(2))
+
+# $(call sweep_judge,PENDING,REPORT,LOG_DIR,CASES)
+sweep_judge = tclsh scripts/accept_sweep.tcl $(1) $(2) $(foreach case,$(4),$(case) $(3)/$(case).log)
+
+define accept_sweep_level
+$(1)_SWEEP_TOP   := $$(call bench_field,designs/$(1).json,top)
+$(1)_SWEEP_FILES := $$(call bench_field,designs/$(1).json,files) $$($(1)_RTL) $$(SWEEP_MODELS)
+$(1)_SWEEP_LOGS  := $$(foreach case,$$($(1)_SWEEP_CASES),build/accept_sweep/$(1)/$$(case).log)
+
+$$($(1)_SWEEP_LOGS): build/accept_sweep/$(1)/%.log: FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	$$(call bench_sim,$$($(1)_SWEEP_FILES),$$($(1)_SWEEP_TOP),+test=accept_sweep +sweep=$$*,$$@)
+
+$(1)-accept-sweep:
+	@start=$$$$(date +%s); \
+	$$(MAKE) --no-print-directory -j $$(THREADS) $$($(1)_SWEEP_LOGS) > /dev/null; \
+	echo "simulation $$$$(( $$$$(date +%s) - start )) s"; \
+	$$(call sweep_judge,signoff/pending,build/accept_sweep/$(1).txt,build/accept_sweep/$(1),$$($(1)_SWEEP_CASES)); \
+	status=$$$$?; cat build/accept_sweep/$(1).txt; exit $$$$status
+
+.PHONY: $(1)-accept-sweep
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call accept_sweep_level,$(level))))
+
+accept-sweep: rsr_channel-accept-sweep otley_rsr-accept-sweep
+
+.PHONY: accept-sweep
+
+# The judge must fail copies of the partition's last sweep logs with one
+# size of mixed jobs planted at 900, one size of two-beat jobs missing, and
+# a failed run of one-beat jobs. It reads no open items, so that a listed
+# case cannot hide the planted rate.
+SWEEP_CASE := build/accept_sweep/case
+
+accept-sweep-case: scripts/accept_sweep.tcl
+	test -f build/accept_sweep/rsr_channel/alone-mixed-jobs.log \
+	    || { echo "no sweep logs: run make rsr_channel-accept-sweep"; exit 1; }
+	rm -rf $(SWEEP_CASE)
+	mkdir -p $(SWEEP_CASE)
+	sed -E 's/^(sweep alone-mixed-jobs 120 slots, [0-9]+ interleaved:) [0-9]+ /\1 900 /' \
+	    build/accept_sweep/rsr_channel/alone-mixed-jobs.log > $(SWEEP_CASE)/alone-mixed-jobs.log
+	grep -q "^sweep alone-mixed-jobs 120 slots, [0-9]* interleaved: 900 per" $(SWEEP_CASE)/alone-mixed-jobs.log \
+	    || { echo "accept-sweep-case: the slow size was not planted"; exit 1; }
+	grep -v "^sweep alone-two-beat-full 100 slots:" \
+	    build/accept_sweep/rsr_channel/alone-two-beat-full.log > $(SWEEP_CASE)/alone-two-beat-full.log
+	sed -e 's/^BENCH PASS$$/BENCH FAIL watchdog/' -e 's/^exit 0$$/exit 1/' \
+	    build/accept_sweep/rsr_channel/alone-one-beat-full.log > $(SWEEP_CASE)/alone-one-beat-full.log
+	if $(call sweep_judge,/dev/null,$(SWEEP_CASE)/report.txt,$(SWEEP_CASE),alone-mixed-jobs alone-two-beat-full alone-one-beat-full) \
+	    > $(SWEEP_CASE)/case.log; \
+	then cat $(SWEEP_CASE)/case.log; echo "acceptance sweep passed a planted fault"; exit 1; fi
+	grep "^FAIL" $(SWEEP_CASE)/case.log
+	grep -q "^FAIL accept-alone-mixed-jobs: 900 per 1,000 at 120 slots" $(SWEEP_CASE)/case.log
+	grep -q "^FAIL accept-alone-two-beat-full: 1 sizes not measured, first 100" $(SWEEP_CASE)/case.log
+	grep -q "^FAIL accept-alone-one-beat-full: the simulation did not pass" $(SWEEP_CASE)/case.log
+
+.PHONY: accept-sweep-case
