@@ -361,17 +361,19 @@ handoff-check-case: scripts/handoff_manifest.py
 
 # Every case of the acceptance rate at every burst size from the smallest to
 # 240 slots: a channel alone on its port in the partition bench, whose
-# crossbar model has the crossbar's six-cycle credit loop, and two to a port
-# in the top bench. The sign-off benches sample a few sizes, because the
-# sweep takes minutes. A case under 990 fails unless signoff/pending lists
-# its key, accept-CASE. The cases of mixed keep, which have twice the sizes,
-# start first.
+# crossbar model has the crossbar's six-cycle credit loop, and in the top
+# bench two to a port and, for the jobs of one or two beats, alone on it
+# behind the engine slice, which the partition does not hold. The sign-off
+# benches sample a few sizes, because the sweep takes minutes. A case under
+# 990 fails unless signoff/pending lists its key, accept-CASE. The cases of
+# mixed keep, which have twice the sizes, start first.
 SWEEP_LENGTHS := one-beat two-beat one-or-two-beat
 SWEEP_MODELS  := $(sort $(wildcard tb/models/*.v))
 
 rsr_channel_SWEEP_CASES := alone-mixed-jobs \
     $(foreach length,$(SWEEP_LENGTHS),$(foreach keep,full mixed,alone-$(length)-$(keep)))
-otley_rsr_SWEEP_CASES   := $(foreach keep,mixed full,$(foreach length,$(SWEEP_LENGTHS),shared-$(length)-$(keep)))
+otley_rsr_SWEEP_CASES   := $(foreach keep,mixed full,$(foreach length,$(SWEEP_LENGTHS),shared-$(length)-$(keep))) \
+    $(foreach keep,mixed full,$(foreach length,$(SWEEP_LENGTHS),top-alone-$(length)-$(keep)))
 
 bench_field = $(shell python3 -c 'import json, sys; field = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(field) if isinstance(field, list) else field)' $(1) $(2))
 

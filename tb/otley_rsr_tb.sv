@@ -2185,8 +2185,10 @@ module otley_rsr_tb;
                                 chan, size, slots, accept_jobs[slot][chan].size()));
   endfunction
 
-  // Each port of the burst's half takes its own size, 0 for none
-  task automatic sweep_open(int burst, int min_beats, int spread, int style, int size_even, int size_odd);
+  // Each port of the burst's half takes its own size, 0 for none. Alone on
+  // its port, only the even channel of the port sends.
+  task automatic sweep_open(int burst, int min_beats, int spread, int style, bit alone, int size_even,
+                            int size_odd);
     int slot;
     int half;
     int size;
@@ -2198,7 +2200,7 @@ module otley_rsr_tb;
     for (int chan = 0; chan < 8; chan++) begin
       accept_jobs[slot][chan].delete();
       size = ((chan / 2) % 2 == 0) ? size_even : size_odd;
-      if (chan / 4 != half || size == 0)
+      if (chan / 4 != half || size == 0 || (alone && chan % 2 != 0))
         continue;
       fill_burst(slot, chan, chan / 2, min_beats, spread, style, size);
       if (accept_jobs[slot][chan].size() > longest)
@@ -2213,19 +2215,21 @@ module otley_rsr_tb;
   endtask
 
   // One case of the accept run, named by +sweep=CASE, at every burst size
-  // from the smallest to 240 slots, two channels to a port. Bursts alternate
-  // between the halves as in the accept run, and each burst measures two
-  // sizes, one on each port of its half. A line "sweep CASE SIZE slots: RATE
-  // per 1,000" gives the least rate of the port's two channels.
+  // from the smallest to 240 slots, two channels to a port or one alone on
+  // it. Bursts alternate between the halves as in the accept run, and each
+  // burst measures two sizes, one on each port of its half. A line "sweep
+  // CASE SIZE slots: RATE per 1,000" gives the least rate of the port's
+  // channels.
   task automatic test_accept_sweep();
     string case_name;
-    string names[6];
+    string names[12];
     int    styles[2]       = '{KEEP_FULL, KEEP_MIXED};
     string style_names[2]  = '{"full", "mixed"};
     int    shortest[3]     = '{1, 2, 1};
     int    spread[3]       = '{1, 1, 2};
     string length_names[3] = '{"one-beat", "two-beat", "one-or-two-beat"};
     int    chosen;
+    bit    alone;
     int    length;
     int    style;
     int    sizes[$];
@@ -2234,8 +2238,10 @@ module otley_rsr_tb;
     int    port_figure[4];
     int    least;
 
-    foreach (names[index])
-      names[index] = $sformatf("shared-%s-%s", length_names[index / 2], style_names[index % 2]);
+    for (int index = 0; index < 6; index++) begin
+      names[index]     = $sformatf("shared-%s-%s", length_names[index / 2], style_names[index % 2]);
+      names[index + 6] = $sformatf("top-alone-%s-%s", length_names[index / 2], style_names[index % 2]);
+    end
     if (!$value$plusargs("sweep=%s", case_name))
       case_name = "";
     chosen = -1;
@@ -2246,7 +2252,8 @@ module otley_rsr_tb;
       scoreboard.fail($sformatf("accept_sweep: unknown case '%s'", case_name));
       return;
     end
-    length = chosen / 2;
+    alone  = (chosen >= 6);
+    length = (chosen % 6) / 2;
     style  = styles[chosen % 2];
     for (int size = (style == KEEP_FULL) ? 2 : 1; size <= 240; size += (style == KEEP_FULL) ? 2 : 1)
       sizes.push_back(size);
@@ -2254,7 +2261,7 @@ module otley_rsr_tb;
       sizes.push_back(0);
     bursts = sizes.size() / 2;
 
-    sweep_open(0, shortest[length], spread[length], style, sizes[0], sizes[1]);
+    sweep_open(0, shortest[length], spread[length], style, alone, sizes[0], sizes[1]);
     for (int chan = 0; chan < 8; chan++)
       for (int queue = 0; queue < 4; queue++)
         set_queue(chan, queue, 32'h0A00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd10);
@@ -2266,7 +2273,8 @@ module otley_rsr_tb;
       while (!open_cycle.exists(accept_last_open[burst % 4]))
         @(posedge clk);
       if (burst + 1 < bursts)
-        sweep_open(burst + 1, shortest[length], spread[length], style, sizes[2 * burst + 2], sizes[2 * burst + 3]);
+        sweep_open(burst + 1, shortest[length], spread[length], style, alone, sizes[2 * burst + 2],
+                   sizes[2 * burst + 3]);
       accept_burst($sformatf("%s burst %0d", case_name, burst), burst, figure, port_figure);
       for (int port = 2 * (burst % 2); port < 2 * (burst % 2) + 2; port++)
         if (sizes[2 * burst + port % 2] != 0) begin
