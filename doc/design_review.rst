@@ -140,8 +140,8 @@ The thirteen findings of the first review are listed below.
        before ``rst_n`` fell waits forever.
      - critical
      - ``fab_rst_n`` is released synchronously to ``fab_clk`` and used
-       without a synchronizer. An access in flight ends with ERROR when the
-       main reset is seen.
+       without a synchronizer. An access in flight at a main reset ends as
+       the main domain answers it, with OKAY or ERROR.
      - bench
      - ``otley_rsr`` ``fabric_reset`` (an address phase in the first cycle
        after each release) and ``main_reset`` (a read in flight as ``rst_n``
@@ -401,8 +401,10 @@ the staging flags. The findings and their present state are listed below.
        and ends OKAY before the reset acts, against a rule that allowed no
        window.
      - minor
-     - The window of 6 ``clk`` cycles is stated, and the effect is cleared
-       by the reset.
+     - The main domain decides the outcome of every access in flight at
+       its reset, once for both sides. A write that ends with OKAY has its
+       effect cleared by the reset, and one that ends with ERROR changes
+       nothing.
      - bench
      - ``+test=main_reset``, and ``+test=reset_read`` with ``rst_n`` low
        for 4 or 5 cycles against a ``PORT_MAP0`` write or read sampled 5.0
