@@ -855,7 +855,7 @@ after that transfer. The fields of ``eng_tuser`` are listed below.
 | [4:0]     | cycles that the offered beat waited in the slice, from the    |
 |           | cycle after it was taken at the top's pins, saturated at 16    |
 +-----------+----------------------------------------------------------------+
-| [5]       | the slice holds a second beat that has waited 16 cycles        |
+| [5]       | the slice holds a second beat that has waited 15 cycles        |
 +-----------+----------------------------------------------------------------+
 | [13:6]    | ``tid`` of the slice's second beat, valid with bit 5           |
 +-----------+----------------------------------------------------------------+

@@ -306,7 +306,7 @@ register               bits  function
 ``accept_q``           1     the same value, for the slice's own logic
 ``offered_wait``       5     wait of the beat offered, ``eng_tuser[4:0]``
 ``spare_wait``         5     wait of the spare beat
-``spare_late``         1     the spare beat has waited 16 cycles, ``eng_tuser[5]``
+``spare_late``         1     the spare beat has waited 15 cycles, ``eng_tuser[5]``
 ``reset_q``            1     row reset, registered once more
 =====================  ====  ==========================================================
 

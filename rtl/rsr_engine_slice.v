@@ -119,7 +119,8 @@ module rsr_engine_slice (
     // offered, that is from the cycle after it was taken at the pins, and
     // saturates at 16. The partition starts the age of a beat that it takes
     // from the wait of the offered beat, and it cannot see the spare beat,
-    // so it gets that beat's tag and a flag once it is 16 cycles old.
+    // so it gets that beat's tag and a flag once it is 15 cycles old. The
+    // partition registers the flag before use, so it acts at 16.
     reg  [4:0] offered_wait;
     reg  [4:0] spare_wait;
     reg        spare_late;
@@ -127,7 +128,7 @@ module rsr_engine_slice (
     wire [4:0] offered_wait_up = offered_wait + {4'd0, offered_wait != 5'd16};
     wire [4:0] spare_wait_up   = spare_wait + {4'd0, spare_wait != 5'd16};
     wire [4:0] wait_loaded     = spare_valid ? spare_wait_up : 5'd0;
-    wire       spare_late_up   = spare_valid & (spare_wait >= 5'd15);
+    wire       spare_late_up   = spare_valid & (spare_wait >= 5'd14);
 
     always @(posedge clk) begin
         if (!reset_n) begin

@@ -510,16 +510,32 @@ module rsr_ingress #(
     // accepted no later than 13 cycles after the beat. Opens of other tags
     // still flow, which keeps dsp_ready going for the other channels during
     // a long hold.
+
+    // The beats at the pins are compared with the open that the pins take,
+    // and the results registered, because the pins arrive too late in the
+    // cycle for the compare and the count behind it. A beat at the pins that
+    // was not taken is still there in the next cycle, and the spare beat is
+    // then still in the spare register or, if the offered beat was taken,
+    // at the pins. The slice raises the spare flag a cycle early for this.
     reg        fresh_q;
     reg  [1:0] fresh_index;
     reg  [7:0] fresh_tag;
+    reg        pin_match_q;
+    reg        spare_match_q;
+    reg        taken_q;
     reg  [2:0] open_queue_wait [0:3];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fresh_q <= 1'b0;
+            fresh_q       <= 1'b0;
+            pin_match_q   <= 1'b0;
+            spare_match_q <= 1'b0;
+            taken_q       <= 1'b0;
         end else begin
-            fresh_q <= job_valid & ready_q;
+            fresh_q       <= job_valid & ready_q;
+            pin_match_q   <= eng_tvalid & ~tready_q & (pin_wait >= 5'd15) & (eng_tid == job_tag);
+            spare_match_q <= spare_late & (spare_tid == job_tag);
+            taken_q       <= eng_tvalid & tready_q;
         end
     end
 
@@ -532,15 +548,13 @@ module rsr_ingress #(
 
     wire head_old   = head_valid & entry_late[queue_read] & (entry_tid[queue_read] == fresh_tag);
     wire second_old = (queue_count == 2'd2) & entry_late[~queue_read] & (entry_tid[~queue_read] == fresh_tag);
-    wire pin_old    = (pin_wait == 5'd16) & (eng_tid == fresh_tag);
-    wire spare_old  = spare_late & (spare_tid == fresh_tag);
+    wire spare_old  = spare_match_q & ~taken_q;
+    wire pin_old    = pin_match_q | (spare_match_q & taken_q);
 
-    // Lookups ahead of the open, with and without the beats at the pins.
-    // eng_tvalid and pop are the last selects.
+    // Lookups ahead of the open, up to the last old beat of its tag
     wire [2:0] ahead_idle = second_old ? 3'd2 : {2'b00, head_old};
-    wire [2:0] ahead_beat = spare_old ? {1'b0, queue_count} + 3'd2 :
+    wire [2:0] ahead      = spare_old ? {1'b0, queue_count} + 3'd2 :
                             (pin_old ? {1'b0, queue_count} + 3'd1 : ahead_idle);
-    wire [2:0] ahead      = eng_tvalid ? ahead_beat : ahead_idle;
     wire [2:0] ahead_down = (ahead == 3'd0) ? 3'd0 : ahead - 3'd1;
 
     generate
@@ -562,12 +576,11 @@ module rsr_ingress #(
 
     // Eligibility of the oldest open, one cycle ahead of its write. An open
     // that entered in the last cycle has no count yet and is judged from the
-    // beats directly. eng_tvalid is the last select.
+    // beats directly.
     wire first_entered = fresh_q & (fresh_index == open_read);
     wire eligible_base = (open_count != 3'd0) & ~table_write &
                          ~first_opened & ~first_started & ~first_reserved;
-    wire entered_idle  = eligible_base & first_entered & (ahead_idle == 3'd0);
-    wire entered_beat  = eligible_base & first_entered & (ahead_beat == 3'd0);
+    wire entered_free  = eligible_base & first_entered & (ahead == 3'd0);
 
     assign eligible_held = eligible_base & ~first_entered & (open_queue_wait[open_read] == 3'd0);
 
@@ -575,7 +588,7 @@ module rsr_ingress #(
         if (!rst_n) begin
             open_eligible <= 1'b0;
         end else begin
-            open_eligible <= eng_tvalid ? (eligible_held | entered_beat) : (eligible_held | entered_idle);
+            open_eligible <= eligible_held | entered_free;
         end
     end
 

@@ -293,7 +293,7 @@ set lane_x0 [expr {max($macro_east + $halo, [$core xMax] - round($lane_strip * $
 port_region lane_outputs $lane_x0 [$core yMin] [$core xMax] $middle {^u_injector\.out_(req|dat)_}
 
 foreach {name pin pattern} {
-    engine_valid eng_tvalid {^u_ingress\.(queue_count|queue_write|tready_q|eng_tready|open_eligible|open_queue_wait)}
+    engine_valid eng_tvalid {^u_ingress\.(queue_count|queue_write|tready_q|eng_tready|pin_match_q|spare_match_q|taken_q)}
     job_valid    job_valid  {^u_ingress\.(ready_q|job_ready|open_write|open_count|fresh_q)}
 } {
     set pin_y [lindex [port_centre [$block findBTerm $pin]] 1]
