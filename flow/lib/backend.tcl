@@ -41,11 +41,6 @@ proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin
 }
 
-proc repair_failing_paths {} {
-    puts "hooks: no setup repair of failing paths alone, every path is repaired"
-    repair_timing -setup
-}
-
 if {[file exists $hook_file]} {
     source $hook_file
 }

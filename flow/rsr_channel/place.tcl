@@ -15,24 +15,21 @@ read_constraints
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Each chain takes a quarter of the flops by x and snakes up and back down
-# it, so that both of its ends lie near its pins on the south edge. The
-# chains are stitched once the timed global placement has placed the
-# flops, so that no scan net holds a flop to the place that an untimed
-# placement gave it.
-proc stitch_chains {} {
-    global scan_chains scan_band sync_first_stage
-    set groups [split_by_x [scan_flops] $scan_chains]
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        set flops [serpentine [lindex $groups $chain] $scan_band 1]
-        set flops [keep_sync_off_end $flops $sync_first_stage]
-        set elements {}
-        foreach flop $flops {
-            lappend elements [list flop $flop]
-        }
-        stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
-        puts "scan: chain $chain has [llength $flops] flops"
+# A first placement gives the flops their places. Each chain takes a quarter
+# of the flops by x and snakes up and back down it, so that both of its ends
+# lie near its pins on the south edge.
+global_placement -skip_io -density $place_density
+
+set groups [split_by_x [scan_flops] $scan_chains]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops [serpentine [lindex $groups $chain] $scan_band 1]
+    set flops [keep_sync_off_end $flops $sync_first_stage]
+    set elements {}
+    foreach flop $flops {
+        lappend elements [list flop $flop]
     }
+    stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
+    puts "scan: chain $chain has [llength $flops] flops"
 }
 
 # ----------------------------------------------------------------------------
@@ -312,7 +309,6 @@ foreach {name pin pattern} {
 # set once the repeaters are planned, because the timed global placement at
 # this price rebuilt the feedthrough nets.
 place_and_repair $place_density {
-    stitch_chains
     plan_feedthrough thru_fwd_in thru_fwd_out $thru_repeater
     plan_feedthrough thru_bwd_in thru_bwd_out $thru_repeater
     set_repair_price $area_price 1

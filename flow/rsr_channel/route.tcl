@@ -60,13 +60,9 @@ read_clocked_constraints
 # The clock tree stage meets setup on the placement estimates within a few
 # ps, and the global routes missed it by 120 ps on the drains and reads of
 # the staging macros, whose wires go round the macros. Setup is repaired
-# on the routes too, ahead of the hold repair. Only the cells of failing
-# paths are changed. The repair by default also sized some 50,000 cells of
-# paths that met, and the incremental route after it then started from an
-# overflow of 5,679 and rerouted round the congestion, which took the
-# worst path from -3.6 to -148.3 ps.
+# on the routes too, ahead of the hold repair.
 estimate_parasitics -global_routing
-repair_failing_paths
+repair_timing -setup
 
 # That repair takes SLVT freely, and one build with 4 threads came out at
 # 25.8% of the cells against the 25% share, so the share is held again.
