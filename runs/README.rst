@@ -154,3 +154,12 @@ folder that gives its cause, fix and report lines.
 | R32 | 4f70182    | ``rsr_channel``| ECO       | -21.1    | -1.36     | +6.8   | 5        | 1   | 39,056 die  |
 |     | (trial C)  |                | (trial)   |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R33 | 8cd9294    | ``rsr_channel``| ECO and   | -228.0   | -23.73    | +3.6   | 17       | 0   | 39,107 die  |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R33 | 8cd9294    | ``rsr_channel``| sign-off  | -213.1   | -20.29    | met    | 17       | 0   | 39,107 die  |
+|     |            |                | --only    |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R33 | 8cd9294    | ``otley_rsr``  | ECO and   | -277.7   | -313.5    | -13.7  | 352      | 0   | 420,079 die |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
