@@ -124,8 +124,8 @@ off its layers stops the hand-off unless ``signoff/pending`` lists its key
 2.3 Hand-off run
 ----------------
 
-``make handoff`` has not been run on the layouts of run R31, whose RTL
-differs from run R30's, so the views below are those of run R30 and do not
+``make handoff`` has not been run on the layouts of runs R31 and R33,
+whose RTL differs from run R30's, so the views below are those of run R30 and do not
 match the present RTL. It was run with 2 threads on the final layouts of run
 R30, from commit 671b1a8 into the build folder of that run. It wrote 26 views of
 2,125,557,927 bytes in all, and the folder check passed. Both trunk reports
@@ -380,24 +380,25 @@ test patterns are handed over.
 
 The block is not signed off. The items below are open at the hand-off, each
 as ``signoff/pending`` lists it with its full figure, with the run that gave
-it. Both levels' whole sign-off runs are of the layouts of run R31, the
-top's in run R32.
+it. The layouts are those of run R33. The partition's sign-off ran on them
+with ``--only``; both levels' whole sign-off runs are of the layouts of
+run R31 and its RTL, the top's in run R32.
 
 +------------------------------+-------------------------------------------------------+------------+
 | item                         | figure                                                | run        |
 +==============================+=======================================================+============+
-| ``rsr_channel:slack``        | setup -134.4 ps on 720 endpoints; feedthrough bound   | R31        |
-|                              | -45.8 ps on 66 of 802 against 250 ps; hold met        |            |
+| ``rsr_channel:slack``        | setup -213.1 ps on 550 endpoints; feedthrough bound   | R33        |
+|                              | -70.6 ps on 47 of 802 against 250 ps; hold met        |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:electrical``   | 1,690 pins over the 60 ps transition limit at the     | R31        |
-|                              | slow corner                                           |            |
+| ``rsr_channel:electrical``   | 1,831 pins over the 60 ps transition limit at the     | R33        |
+|                              | slow corner; four pins of the open hold's compares    |            |
+|                              | with no port buffer                                   |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:ir``           | 0.613% on VDD and 0.621% on VSS, against 0.6%         | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:goals``        | burst acceptance alone on a port, against 990: one-   | R31        |
-|                              | beat jobs 600 and 610, jobs of one or two beats 834   |            |
-|                              | and 863, two-beat jobs with mixed keep 978; two-beat  |            |
-|                              | jobs with full keep and mixed jobs 1,000              |            |
+| ``rsr_channel:goals``        | the partition bench's accept run, alone on a port:    | R33        |
+|                              | 600 against 990; every burst size in the accept-      |            |
+|                              | rows                                                  |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:slack``          | setup -176.8 ps at the slow corner on 5,781           | R32        |
 |                              | endpoints, partition outputs through a neighbour's    |            |
@@ -408,26 +409,34 @@ top's in run R32.
 | ``otley_rsr:electrical``     | 18 pins over the transition limit at the slow corner; | R32        |
 |                              | five AHB inputs without a port buffer                 |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``otley_rsr:goals``          | burst acceptance two to a port, against 990: one-beat | R31        |
-|                              | jobs 483 and 497, jobs of one or two beats 678 and    |            |
-|                              | 718; two-beat jobs 1,000                              |            |
+| ``otley_rsr:goals``          | the top bench's accept run, two to a port: 480        | R33        |
+|                              | against 990; every burst size in the accept- rows     |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``otley_rsr:levels``         | the partition's sign-off is not passed                | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``skew-otley_rsr``           | 149.0 ps across the block over every register,        | R31        |
+| ``skew-otley_rsr``           | 159.3 ps across the block over every register,        | R33        |
 |                              | against 120 ps                                        |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``trunk-layers-rsr_channel`` | 183.73 um of trunk wire off M5 and M6                 | R31        |
+| ``trunk-layers-rsr_channel`` | 86.22 um of trunk wire off M5 and M6                  | R33        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``trunk-layers-otley_rsr``   | 1.23 um of trunk wire off M6 and M7                   | R31        |
+| ``trunk-layers-otley_rsr``   | 0.86 um of trunk wire off M6 and M7                   | R33        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``route-slack-rsr_channel``  | -142.2 ps in the flow                                 | R31        |
+| ``route-slack-rsr_channel``  | -228.0 ps in the flow                                 | R33        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``route-slack-otley_rsr``    | -186.3 ps in the flow; hold -10.2 ps                  | R31        |
+| ``route-slack-otley_rsr``    | -277.7 ps in the flow; hold -13.7 ps                  | R33        |
 +------------------------------+-------------------------------------------------------+------------+
 | ``flat-*``                   | setup -214.2 ps slow on the port paths; hold -3.1 ps  | R32        |
 |                              | slow on the mesh flit outputs and -29.3 ps fast on    |            |
 |                              | the scan outputs                                      |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``otley_rsr:mutants``        | 25 of 30 caught against 26, two survivors in the      | R33        |
+|                              | new open hold                                         |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``skew-rsr_channel``         | 65.4 ps at the clock tree stage against 60 ps;        | R33        |
+|                              | 58.2 ps once routed                                   |            |
++------------------------------+-------------------------------------------------------+------------+
+| ``accept-*``                 | fourteen acceptance cases under 990 as the least of   | R33        |
+|                              | every burst size up to 240 slots: 477 to 974          |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels on | --         |
 |                              | one port                                              |            |

@@ -18,13 +18,15 @@ The block is built for ASAP7 at 1.45 GHz (689.66 ps) and closed for a
 ten-year life at the slow corner. It has two levels: the hardened partition
 `rsr_channel`, placed eight times, and the top `otley_rsr` with the engine
 input slices, the dispatcher, the crossbar and the registers. Neither level
-is signed off. Both route without a router marker. On the layouts of
-run R31, built after five RTL changes at the ports, the partition's whole
-sign-off misses setup by 134.4 ps, its feedthrough bound by 45.8 ps, its
-transition limit and its IR drop limit, and the top's whole sign-off
-(run R32) misses setup by 176.8 ps, hold by 9.5 ps, the transition
-limit on 18 pins and the port clock skew by 8.6 ps. The open items are listed in signoff/pending and
-below.
+is signed off. Both route without a router marker. The layouts of run R33
+(commit 8cd9294) carry the second set of RTL changes at the ports. On
+them the partition's ECO stage ends at -228.0 ps of setup and the top's
+at -277.7 ps with hold -13.7 ps, against -142.2 and -186.3 ps on the
+layouts of run R31. Neither level's whole sign-off has run on these
+layouts; the partition's sign-off ran with `--only` (run R33, section 5).
+The whole sign-off runs of run R31 (partition) and run R32 (top) are of
+the RTL before these changes. The open items are listed in
+signoff/pending and below.
 
 | document | content |
 |---|---|
@@ -36,7 +38,7 @@ below.
 | run records (runs/) | the table of layout runs and a record of each run that decided something |
 | tools (tools/) | the tool-specific scripts, their versions and which tool runs each step |
 
-The top routed in run R31 (layouts of commit 23e4421) is shown below, with its two
+The top routed in run R33 (layouts of commit 8cd9294) is shown below, with its two
 columns of four partitions, the west strip with the engine slices on the
 left and the crossbar strip on the right. The partition's routed layout
 of the same run is doc/images/rsr_channel_route.png, and the placements of
@@ -101,6 +103,7 @@ changed.
 | `trunk-report-case` | the clock trunk report's failure on a routed partition with 10 um of one trunk net moved to M3 |
 | `handoff-check-case` | the hand-off folder check's failure on a missing view, a wrong checksum and a stray file |
 | `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
+| `LEVEL-accept-sweep`, `accept-sweep-case` | the acceptance rate of every case of the interface specification at every burst size up to 240 slots, with each case under 990 listed in signoff/pending, and the judge's failure on a planted slow size, a missing size and a failed run |
 
 The route check fails on a router DRC marker or a negative slack unless
 signoff/pending lists it under `route-drc-LEVEL` or `route-slack-LEVEL`.
@@ -144,38 +147,40 @@ partition takes about 25 minutes from synthesis to GDS and the top about
 
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
-hold at the fast corner. The layouts are those of run R31 (commit
-23e4421), built after the RTL changes of that run. The partition's
-figures come from its whole sign-off of run R31. The top's come from the
-flow, the design report and the trunk report of run R31; its sign-off ran
-with --only as far as the grid check and was stopped before its timing
-checks, and flat timing, which reads both levels' sign-off outputs, was
-not run on these layouts. Figures of earlier runs are marked with their
-run. The run records in runs/ give the report lines.
+hold at the fast corner. The layouts are those of run R33 (commit
+8cd9294), built after the RTL changes of that run. The partition's timing,
+transition and clock figures come from its sign-off with `--only` on
+those layouts; DRC, LVS, IR drop and power were not run on them, and
+their figures are of run R31's layouts, whose RTL came before. The top's
+figures come from the flow and the design report of run R33; its
+sign-off and flat timing were not run on these layouts, and the figures
+of its whole sign-off are of run R32 on run R31's layouts. Figures of
+earlier runs are marked with their run. The run records in runs/ give
+the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, routed | WNS 0 at every corner in sign-off | setup -134.4 ps slow on 720 of 52,092 endpoints (ingress keep count into the injector's offer queue, staging check macro into its syndrome registers); feedthrough bound -45.8 ps on 66 of 802 against 250 ps, -9.2 ps typical; hold met, +3.3 ps (R31, whole run) | setup -176.8 ps slow on 5,781 of 57,010 endpoints (partition outputs through a neighbour's feedthrough into the crossbar's clock gates, and the port paths), -12.0 ps typical, fast met; minimum period -142.2 ps at the partitions' clock pins, from the partition's own miss; hold -9.5 ps fast on 537 (R32, whole run on R31's layouts); -186.3 ps and hold -10.2 ps in the flow (R31) | open |
-| flat timing | WNS 0 across the hierarchy | -- | setup -214.2 ps slow on the port paths, hold -3.1 ps slow on the mesh flit outputs and -29.3 ps fast on the scan outputs (R32, on R31's layouts) | open |
-| global-route overflow | 0 | 24, left to detailed routing (R31) | 61, left to detailed routing (R31) | open |
-| router DRC | 0 | 0 (R31) | 0 (R31) | met |
-| DRC and LVS | clean | DRC and LVS pass (R31, whole run) | DRC (848 of 4,240 windows) and LVS pass (R32, whole run on R31's layouts) | met |
-| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | 0.613% VDD, 0.621% VSS (R31, whole run); 0.53% in R30 | 1.06% VDD, 0.78% VSS in sign-off, with the partitions at the power of their own run (R32, whole run) | missed in the partition, met at the top |
-| clock skew | 60 ps in a partition, 120 ps across the block | 49.2 ps in sign-off, 55.4 ps in the design report (R31) | 149.0 ps over every register of the block in the design report (R31) | met in the partition, open across the block |
-| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | 289.3 ps in sign-off; registers 296.1 to 351.6 ps after the pin in the design report (R31) | partition pins 283.6 to 290.8 ps, top registers 493.4 to 575.3 ps (R31) | missed |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 183.73 um off beyond the via landings (R31) | 1.23 um off (R31) | open |
-| clock slew | 40 ps | 36.8 ps in sign-off (R31) | 20.6 ps in sign-off (R22); every trunk input under 40 ps on the estimates (R28) | met |
-| transition | 60 ps | 1,690 pins over in sign-off, most of them feedthrough repeater inputs and detoured nets (R31) | 18 pins over in sign-off, worst 65.3 ps; five AHB inputs with no port buffer (R32, whole run) | open |
-| SLVT share | at most 25% of cells | 22.4% (R31) | 18.3% (R31) | met |
-| outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 328.8 x 118.8 um, 39,056 um2 (R31) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
-| cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,656 (R31) | 70,723 (R31) | bars met; a departure from the estimates (see Size) |
-| burst acceptance | at least 990 beats per 1,000 cycles | alone on a port: one-beat jobs 600 (full keep) and 610 (mixed keep), jobs of one or two beats 834 and 863, two-beat jobs 1,000 with full keep and 978 with mixed keep, interleaved mixed jobs 1,000 (R31) | two to a port: one-beat jobs 483 and 497, jobs of one or two beats 678 and 718, two-beat jobs 1,000 (R31) | missed for one-beat jobs, jobs of one or two beats, and two-beat jobs with mixed keep alone on a port |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -213.1 ps slow on 550 of 52,118 endpoints (staging record bank flags into the assembly's record information table), -33.0 ps typical on 4; feedthrough bound -70.6 ps on 47 of 802 against 250 ps; hold met (R33, sign-off with `--only`); -134.4 ps in the whole sign-off of R31 | setup -277.7 ps and hold -13.7 ps in the flow on extracted wires (R33); -176.8 ps and hold -9.5 ps in the whole sign-off of R32 on R31's layouts | open |
+| flat timing | WNS 0 across the hierarchy | -- | not run on R33's layouts; setup -214.2 ps, hold -3.1 ps slow and -29.3 ps fast (R32, on R31's layouts) | open |
+| global-route overflow | 0 | 17, left to detailed routing (R33) | 352, left to detailed routing (R33) | open |
+| router DRC | 0 | 0 (R33) | 0 (R33) | met |
+| DRC and LVS | clean | not run on R33's layouts; DRC and LVS pass (R31, whole run) | not run on R33's layouts; DRC and LVS pass (R32, whole run on R31's layouts) | open |
+| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | not run on R33's layouts; 0.613% VDD, 0.621% VSS (R31, whole run) | not run on R33's layouts; 1.06% VDD, 0.78% VSS (R32) | open |
+| clock skew | 60 ps in a partition, 120 ps across the block | 58.2 ps on the routed layout and 65.4 ps at the tree stage in the design report (R33) | 159.3 ps over every register of the block in the design report (R33) | open |
+| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | registers 292.4 to 350.6 ps after the pin in the design report (R33) | top registers 482.7 to 577.5 ps (R33) | missed |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 86.22 um off beyond the via landings (R33) | 0.86 um off (R33) | open |
+| clock slew | 40 ps | 36.8 ps in sign-off (R31) | 20.6 ps in sign-off (R22) | met |
+| transition | 60 ps | 1,831 pins over in sign-off, worst a scan enable in the assembly's record table (568.4 ps); four pins of the open hold's compares with no port buffer (R33, `--only`) | 122 pins over in the flow after the ECO stage (R33); 18 in the whole sign-off of R32 | open |
+| SLVT share | at most 25% of cells | 22.6% (R33) | 17.8% (R33) | met |
+| outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 329.2 x 118.8 um, 39,107 um2 (R33) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
+| cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,258 (R33) | 71,074 (R33) | bars met; a departure from the estimates (see Size) |
+| burst acceptance | at least 990 beats per 1,000 cycles | least over every burst size up to 240 slots, alone on a port: one-beat jobs 597 (full keep) and 601 (mixed keep), jobs of one or two beats 851 and 784; two-beat jobs with mixed keep 995, two-beat jobs with full keep and mixed jobs 1,000 (R33 sweep) | behind the slice alone on a port: one-beat jobs 604 and 606, jobs of one or two beats 875 and 813, two-beat jobs with mixed keep 974; two to a port: one-beat jobs 477 and 486, jobs of one or two beats 607 and 679, two-beat jobs with mixed keep 926; two-beat jobs with full keep 1,000 (R33 sweep) | missed except for mixed jobs and two-beat jobs with full keep, and two-beat jobs with mixed keep in the partition |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
-| header bound | at most 10 cycles with the open 4 cycles ahead, and the shortfall more with a later open | 5 (partition share) | 10 at every lead from 4 to 8 cycles with a corrected job-table bit, 9 without; every lead from 0 to 3 and opens up to 8 cycles late within the bound plus the shortfall (R31) | met |
-| benches | every run passes | 14 of 14 items with eleven runs (R32) | 16 of 16 items with twelve runs (R32, whole run) | met |
-| gate-level simulation | every run passes | 22 of 22 on the synthesized and R31's final netlists (R32) | 24 of 24 (R32, whole run) | met |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (R32) | 27 of 30 and 18 of 20 (R32, whole run) | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (R32) | passes (R32, whole run) | met |
+| header bound | at most 10 cycles with the open 4 cycles ahead, and the shortfall more with a later open | 5 (partition share) | 10 at every lead from 4 to 8 cycles with a corrected job-table bit, 9 without; every lead from 0 to 3 and opens up to 8 cycles late within the bound plus the shortfall (R33) | met |
+| benches | every run passes | 15 of 15 items with twelve runs (R33) | 16 of 16 items with twelve runs (R33) | met |
+| gate-level simulation | every run passes | not run on R33's netlists; 22 of 22 (R32) | not run on R33's netlists; 24 of 24 (R32) | open |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (R33) | 25 of 30 and 18 of 20 (R33, CI) | missed at the top |
+| coverage | 90% of lines and branches | CI on R33's RTL (see Building and testing) | CI on R33's RTL | -- |
 | power | -- | 91.7 mW (R31) | 866 mW for the block, each partition at the 91.7 mW of its own run (R32) | -- |
 
 The top's setup misses have one main cause. Port budgets count from the
@@ -194,8 +199,7 @@ gives (run R28, section 5).
 ## Verification
 
 - Both benches are self-checking against a reference model and a scoreboard
-  of the ordering rules, with eleven runs in the partition and twelve at
-  the top. The top's error, open, header, interleave, acceptance and
+  of the ordering rules, with twelve runs in each. The top's error, open, header, interleave, acceptance and
   back-pressure runs reach all eight channels. The header figure is the
   largest over all eight channels at every open lead of 4 cycles or more,
   with and without a corrected job-table bit; leads from 0 to 3 and opens
@@ -204,13 +208,26 @@ gives (run R28, section 5).
   slots of one-beat, two-beat and one- or two-beat jobs, alone on a port
   in the partition bench, whose crossbar model returns a credit six cycles
   after the flit as the crossbar does, and two to a port in the top bench.
-  Both figures are judged as sign-off goals. The bursts are sampled at
-  five sizes in the partition and three at the top, so a burst of another
-  size can fall lower (see Closed and open).
+  Both figures are judged as sign-off goals. The accept runs sample five
+  burst sizes in the partition and three at the top. `make accept-sweep`,
+  which CI runs, measures every case at every burst size from the smallest
+  to 240 slots, one draw of jobs a size, and gives the least per case; a
+  case under 990 fails unless signoff/pending lists it. The top's accept
+  run also holds bursts of 116 one-beat jobs (232 slots) on port 0 to at
+  most 186 cycles offered alone and 233 two to a port.
 - Both levels' mutants checks run in CI and in the whole sign-off runs.
-  On the RTL of run R31 with the benches of run R32 the partition catches
-  27 of 30 and 19 of 20, and the top 27 of 30 and 18 of 20, against bars
-  of 26 and 14. The partition runs `fix_stall` and `empty_jobs` and the
+  On the RTL of run R33 the partition catches 27 of 30 and 19 of 20, and
+  the top 25 of 30 and 18 of 20, against bars of 26 and 14, so the top's
+  mutants check is a listed miss. Two of the top's survivors are in the
+  new open hold: bit 1 of the ingress queue count inverted in the count of
+  lookups ahead of an open whose old beat is in the slice's spare
+  register, and the slice's spare flag raised without a spare beat. No
+  run yet reopens an old spare beat's tag with the ingress queue empty or
+  full, or checks the flag without a spare beat. The others are an
+  assembly's `line_first` stuck at 0, the second staging check's
+  `double_any`, row 1's stage reset of `cfg_ack`, and in control logic the
+  ingress's `reserve_valid` reset value and the reorder table's enable.
+  On the RTL of run R31 the top caught 27 of 30. The partition runs `fix_stall` and `empty_jobs` and the
   one-beat unopened jobs of the interleave run were added for three
   survivors of run R31: a REQ rebuilt in one place of the REQ queue, the
   record queue's hold into the ingress, and the age load of one ingress
@@ -223,8 +240,8 @@ gives (run R28, section 5).
   16-slot reserve keeps from falling. They stand as weaknesses of the
   benches.
 - Coverage runs in CI with each RTL file's figures, at least 90% of lines
-  and branches in every file, with no exclusion; both levels pass on the
-  RTL of run R31.
+  and branches in every file, with no exclusion; both levels passed on the
+  RTL of run R31, and CI runs it on the present RTL.
 - Gate-level simulation (sign-off's gatesim) passes on the partition's
   synthesized netlist and run R31's final netlist with the eleven runs,
   and on the top's (run R32), where the partitions run as RTL. Three queue bounds in the partition's
@@ -301,25 +318,42 @@ commit message. The changes below followed:
 - commit 0ac5ed2 holds the register crossing's answer through a main reset
   until the fabric side has taken it, so that a read ending with OKAY
   returns the register's value.
+- commits d345805 and 4016add carry each beat's wait in the engine slice to
+  the partition in `eng_tuser`, which the partition's own pins take as 0,
+  so that the 16-cycle open wait counts from the pins of either level. An
+  open is held only while a beat of its tag that is already 16 cycles old
+  waits for its lookup, in place of holding every open and then letting the
+  oldest go once four waited, which let an old beat take an open accepted
+  long after its wait. The slice's `tready` again rises in the cycle after
+  the ingress takes the beat offered.
+- commit 1a3ed9f lets the main side decide every register access in
+  flight at a main reset, so that a write that ends with ERROR changes
+  nothing.
 
 Each change came with the tests that show its fault: the header figure
 over all eight channels with a corrected bit, the back-pressure and reset
-runs through the slices, and the acceptance bursts of short jobs. The last
-five came with the partition runs `req_stall` and `limit_record` and the
-top runs `unopened_hold`, `header` (every lead from 0 to 8 cycles and
-opens up to 8 cycles after the beat) and `reset_read`, each seen to fail
-on the RTL before its change.
+runs through the slices, and the acceptance bursts of short jobs. The
+port changes came with the partition runs `req_stall` and `limit_record`
+and the top runs `unopened_hold`, `header` (every lead from 0 to 8 cycles
+and opens up to 8 cycles after the beat) and `reset_read`. The last two
+came with the partition run `held_beats` (first beats behind a beat held
+at the partition's own pins), the late opens of `unopened_hold` (an
+unopened beat's tag opened again 17 to 152 cycles later with one to five
+further opens, the beat at the pins or in the slice's spare register),
+the short main resets of `reset_read` (a `PORT_MAP0` write sampled 5.0 to
+6.8 cycles after `rst_n` falls) and the one-beat floor of the top's
+`accept` run. Each was seen to fail on the RTL before its change.
 
 ## Closed and open
 
-This state is that of the README's commit. Its figures come from run R31
-(the layouts of commit 23e4421, the partition's whole sign-off, the top's
-flow, the design reports, the trunk reports, the scan shift and the
-routed proofs), from run R32 (the top's whole sign-off on those layouts,
-and the partition's bench, coverage, mutants and gate-level checks at
-commit 043741c), and from the runs named in the tables. CI passed on a
-clean clone of commit b595b59 (45 of 45 steps, 97
-minutes).
+This state is that of the README's commit. Its figures come from run R33
+(the layouts of commit 8cd9294: both levels' flow, ECO summaries, design
+and trunk reports, and the partition's sign-off with `--only`; the
+benches, mutants and acceptance sweep on the RTL of commit 4016add), from
+run R32 (the top's whole sign-off on run R31's layouts), from run R31 (the
+partition's whole sign-off on its layouts), and from the runs named in
+the tables. CI on a clean clone of commit 8cd9294 is given in Building
+and testing.
 
 Closed:
 
@@ -331,105 +365,109 @@ Closed:
 - The RTL changes after the freeze, each with its test seen to fail first
   (see RTL changes after the freeze): among them the REQ queue's room after
   a credit stall, the record of a job over the interleave limit written at
-  its `tlast`, the first beat's open wait counted from the pins, the header
-  bound at every open lead from 4 cycles (10 with a corrected job-table
-  bit), and a register read at a main reset that ends with OKAY and the
-  register's value, or with ERROR.
+  its `tlast`, the first beat's open wait counted from the pins of either
+  level through the slice's side band, an open never taken by a beat more
+  than 16 cycles older than it, the header bound at every open lead from 4
+  cycles (10 with a corrected job-table bit), a register read at a main
+  reset that ends with OKAY and the register's value, or with ERROR, and a
+  register write that ends with ERROR changing nothing.
+- The acceptance figures as the least of every burst size up to 240
+  slots for each case of the interface specification, in CI.
 - The partition boundary's budgets derived within one cycle with the clock
   term, the partition's output loads from the routed top with the slices
   (run R27's), the top grid's via stacks sized to the width rules, the ECO
   stage at both levels, layout stages redone by content, the top's trunk
   laid by script, the design report's skew over every register, the trunk
   report and the hand-off views with their check, each check with a case
-  that fails.
-- The partition's clock skew: 55.4 ps in the design report of run R31,
-  within 60 ps.
+  that fails, and the nets of a surviving router marker routed again.
 - The top's leaf trees balanced over their clock gates, its test enable
-  trees built again after repair, its trunk on wide wires (run R28), and
-  its ECO round, which routed in run R31 and left 77 pins over the
-  transition limit in the flow.
-- The top's DRC, LVS and IR drop: sign-off's drc, lvs and ir pass on run
-  R31's layouts (run R32), the IR check with each partition at the power
-  of its own run.
-- Both final netlists of run R31 proved equal to their placed ones, and
-  the scan shift through every chain of both (4 and 33).
-- The partition's mutant bar: 27 of 30 and 19 of 20 with the runs
-  `fix_stall` and `empty_jobs` and the one-beat unopened jobs of the
-  interleave run, each seen to fail on a copy of the RTL with its
-  survivor's change (run R32).
+  trees built again after repair, its trunk on wide wires (run R28).
+- Both levels route without a router marker on the layouts of run R33.
+- The partition's mutant bar: 27 of 30 and 19 of 20 (run R33).
 
 Open (every item is listed in signoff/pending):
 
-- The partition's setup in run R31: -134.4 ps on 720 endpoints in its
-  whole sign-off, against -0.36 ps on 3 in run R30. The worst paths run
-  from the ingress's keep count through the assembly's slot logic into the
-  injector's offer queue, whose clock comes about 60 ps early, and from
-  the first staging bank's check macro into its syndrome registers. Global
-  routing asked for more tracks than exist over 18% of the die near the
-  first staging pair, detailed routing detoured nets there, and the ECO
-  round's cells did not route. The same flow on the RTL before run R31
-  finished at -12.6 ps. Trials of run R32 traced it to the scan chains,
-  which were stitched on an untimed first placement and held each
-  flip-flop near that placement's place, and to the setup repair on
-  global routes, which sized about 50,000 cells and sent the incremental
-  route round the congestion. With the chains stitched after the timed
-  placement and the repair kept to failing paths, a trial partition ended
-  its ECO stage at -21.1 ps with hold met and the feedthrough bound at
-  -0.7 ps, but with one router DRC marker (a V5 cut spacing on a
-  feedthrough repeater net). Those changes are kept as patches
-  (runs/R32-partition-flow-trial.patch and its router hook in tools/) and
-  are not in the flow, since neither level has been built and signed off
-  with them (run R32, section 4).
-- The partition's feedthrough bound, 45.8 ps short of 250 ps on 66 of 802
-  bits, and its 1,690 pins over the transition limit, most of them the
-  feedthrough's repeater inputs and detoured nets.
-- The partition's IR drop: 0.613% on VDD and 0.621% on VSS against 0.6%
-  (0.53% in run R30).
-- The top's setup and hold in its whole sign-off on run R31's layouts
-  (run R32): -176.8 ps on 5,781 endpoints and hold -9.5 ps on 537, on
-  partition outputs through a neighbour's feedthrough into the crossbar's
-  clock gates and on the paths between its ports and their first
-  registers. The minimum period at the partitions' clock pins misses by
-  142.2 ps, which the partition's timing view takes from the partition's
-  own setup miss. Eighteen pins are over the transition limit (worst
-  65.3 ps), and five AHB inputs meet logic with no port buffer. The clocks
-  check fails on the port registers' clock spread: 43.1 ps against
-  34.5 ps, the engine slices' registers arriving early.
-- Clock latency and skew: the partition's registers at about 320 ps
-  against about 220 ps planned, the partition pins at about 287 ps against
-  about 180 ps, and the block spread by 149.0 ps against 120 ps.
-- The clock trunks leave 183.73 um of wire off their layers in the
-  partition and 1.23 um at the top.
-- Burst acceptance, against 990 beats per 1,000 cycles (run R31, bursts of
-  up to 240 slots). Alone on a port, with the crossbar's six-cycle credit
-  loop, one-beat jobs reach 600 (full keep) and 610 (mixed keep), jobs of
-  one or two beats 834 and 863, and two-beat jobs with mixed keep 978. Two
-  to a port, one-beat jobs reach 483 and 497, and jobs of one or two beats
-  678 and 718. Two-beat jobs with full keep, two-beat jobs two to a port
-  and interleaved mixed jobs reach 1,000. Each one-beat job needs two REQ
-  flits where the lane sends one a cycle, so the REQ and record queues fill
-  within the burst. The benches sample a few burst sizes, and a sweep of
-  every size from 8 to 240 slots on the RTL before run R31 found jobs of
-  one or two beats at 806 and two-beat jobs with mixed keep at 970 alone
-  on a port, below the benches' figures.
+- The partition's setup on the layouts of run R33: -213.1 ps on 550
+  endpoints in its sign-off with `--only`, -228.0 ps in the flow, against
+  -134.4 ps and -142.2 ps on run R31's layouts. The mended RTL placed to a
+  global route 12.5% over capacity beside the second staging pair, and the
+  incremental route after the setup repair detoured the assembly's nets
+  into its record information table round it. The placement trials of
+  run R32 (scan chains stitched after the timed placement, setup repair
+  of failing paths alone) reached -21.8 ps on run R31's RTL, but on the
+  mended RTL their global routes missed by 349.6 ps and the incremental
+  route stopped on congestion (run R33, section 3), so the flow of run
+  R31 builds these layouts. The trial's flow part stays in
+  runs/R32-partition-flow-trial.patch, which applies to commit 4f70182,
+  and its repair hook stays in tools/ unused by the flow.
+- The partition's feedthrough bound, 70.6 ps short of 250 ps on 47 of 802
+  bits, and its 1,831 pins over the transition limit, most of them the
+  feedthrough's repeater inputs, nets detoured round the staging channels
+  and the scan enables of the assembly's record table; four pins of the
+  open hold's registered compares (`eng_tuser[2]`, `job_tag[0]`, `[1]`
+  and `[3]`) meet logic with no port buffer.
+- The partition's IR drop, DRC, LVS, power, clocks and gate-level checks
+  were not run on the layouts of run R33. On run R31's layouts the IR
+  drop was 0.613% on VDD and 0.621% on VSS against 0.6%.
+- The top's setup and hold on the layouts of run R33: -277.7 ps and hold
+  -13.7 ps in the flow, against -186.3 ps and -10.2 ps on run R31's, with
+  the partition's views of the same run. The top's whole sign-off and
+  flat timing were not run on these layouts; on run R31's layouts (run
+  R32) sign-off gave setup -176.8 ps, hold -9.5 ps, 18 pins over the
+  transition limit, five AHB inputs with no port buffer and the port
+  registers' clock spread 43.1 ps against 34.5 ps.
+- The top's mutants check on the RTL of run R33: 25 of 30 against 26, with
+  two survivors in the new open hold (see Verification).
+- Clock latency and skew: the partition's registers at 292 to 351 ps after
+  the pin against about 220 ps planned, its skew 65.4 ps at the tree stage
+  and 58.2 ps once routed, the top's registers at 483 to 578 ps, and the
+  block spread by 159.3 ps against 120 ps (run R33).
+- The clock trunks leave 86.22 um of wire off their layers in the
+  partition and 0.86 um at the top (run R33).
+- Burst acceptance, against 990 beats per 1,000 cycles, as the least of
+  every burst size up to 240 slots (acceptance sweep, run R33). Alone on a
+  port in the partition bench, with the crossbar's six-cycle credit loop,
+  one-beat jobs reach 597 (full keep) and 601 (mixed keep), and jobs of
+  one or two beats 851 and 784. Behind the engine slice at the top, alone
+  on a port, one-beat jobs reach 604 and 606, jobs of one or two beats 875
+  and 813, and two-beat jobs with mixed keep 974. Two to a port, one-beat
+  jobs reach 477 and 486, jobs of one or two beats 607 and 679, and
+  two-beat jobs with mixed keep 926. Mixed jobs, two-beat jobs with full
+  keep at both levels and two-beat jobs with mixed keep in the partition
+  bench (995) meet 990. Each one-beat job needs a line REQ and a completion
+  REQ where the lane sends one REQ a cycle, and the REQ queue's hold at
+  three entries costs a line slot after each hold, so the REQ and record
+  queues fill within the burst. The figures follow a sawtooth with the
+  burst size, set by whether a burst's last beats arrive just before or
+  after a hold. The engine slice now takes beats as it did before run
+  R31's port changes, which restored the 116-job one-beat bursts (186
+  cycles alone, 233 two to a port, against 193 and 243 with the slice of
+  run R31) and raised most sweep figures, but left two of them below
+  those of run R31's RTL: one-beat jobs two to a port 477 against 479
+  (full keep) and 486 against 491 (mixed keep). The top's accept run gives
+  480 on both the present RTL and the RTL before run R31; the figure of
+  484 given before run R31 came from an earlier accept run of bursts of
+  110 jobs, on which both give 484.
 - Review finding DR-22 (parked records take staging slots) stays a
   weakness.
 - A channel alone on its port drains two thirds of a DAT flit per cycle,
   because the lane's credit loop is six cycles against four credits
   (specification, section 5.4); the drain target, with every port shared,
   is met.
-- Weaknesses found while the port faults were mended, with no run that
-  fails on them yet. A register write that starts 4 to 6 clk cycles after
-  a short main reset begins can end with ERROR and still be applied, once
-  the main domain is out of reset; the interface specification does not
-  yet say which is meant. A first beat that waits through a hold can
-  still take an open accepted later than its 16 cycles when five or more
-  opens of its channel arrive meanwhile, as the interface specification
-  (sections 3.2 and 5.2) states. The injector's slot-offer queue holds
-  only when the picker refills a slot within three cycles, which no run
-  drives to its edge.
-- The top bench's twelve runs take about 41 s in all, over the 40 s that
-  keeps gate-level simulation and mutants quick, and twelve is the most
-  that the bench configuration holds.
+- The injector's slot-offer queue holds only when the picker refills a
+  slot within three cycles, which no run drives to its edge.
+- An open whose tag is that of a first beat already 16 cycles old and not
+  yet looked up is held until that beat's lookup (interface
+  specification, section 5.2), with the opens behind it, and once the
+  channel's nine queue entries fill `dsp_ready` falls for every channel
+  until then. Opens of other tags keep flowing. After a main reset,
+  main-domain register accesses end with ERROR for up to 12 clk cycles,
+  against 6 before, while the register crossing settles.
+- The top bench's twelve runs take about 58 s in all (sign-off's bench
+  check, run R33), over the 40 s that keeps gate-level simulation and
+  mutants quick, and twelve is the most that each bench configuration
+  holds. The partition's twelve runs take about 5 s.
+- The hand-off views were not written from the layouts of run R33 or
+  R31, so those of run R30 do not match the present RTL.
 - Release 1.0 has not been made: neither level is signed off, and
   `make signoff` has not run whole from a clean checkout.
