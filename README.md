@@ -73,15 +73,16 @@ wait for the partition's route; its routed timing in CI therefore differs
 from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-CI passed all 45 steps in 97 minutes with 4 threads on a clean clone of
-commit b595b59. On a clean clone of commit ce256fe, which adds the
-partition's new runs and signoff/pending rows, 41 of 45 steps passed; the
-other four (both levels' routing, the partition's route check and the
-top's ECO stage) were killed when memory ran short beside the top's whole
-sign-off, and CI was not run again whole (run R32, section 5). The
-layout steps and flow are those that passed at b595b59. After ce256fe
-only documents, records and signoff/pending rows that CI does not read
-changed.
+On a clean clone of commit 8cd9294, with 4 threads and beside the
+layouts and sign-off of run R33, CI ran its 48 steps in 2 hours 13
+minutes, and 46 passed. The two that failed are misses that the
+rows added after that commit now list: the top's mutants check (25 of 30
+against 26, row `otley_rsr:mutants`) and the partition's design report
+(65.4 ps of clock skew at the clock tree stage, row `skew-rsr_channel`).
+The design report passes on that clone's build with the present
+signoff/pending, and the top's mutants step, run again on a clean clone
+of commit 8e3801e, gives the same 25 of 30 as open and passes. After
+commit 8cd9294 only documents, records and signoff/pending rows changed.
 
 | step | what it does |
 |---|---|
@@ -148,10 +149,11 @@ partition takes about 25 minutes from synthesis to GDS and the top about
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
 hold at the fast corner. The layouts are those of run R33 (commit
-8cd9294), built after the RTL changes of that run. The partition's timing,
-transition and clock figures come from its sign-off with `--only` on
-those layouts; DRC, LVS, IR drop and power were not run on them, and
-their figures are of run R31's layouts, whose RTL came before. The top's
+8cd9294), built after the RTL changes of that run. The partition's timing
+and transition figures come from its sign-off with `--only` on those
+layouts, and its clock figures from the design report. DRC, LVS, IR
+drop, power and sign-off's clocks check were not run to the end on them,
+and their figures are of run R31's layouts, whose RTL came before. The top's
 figures come from the flow and the design report of run R33; its
 sign-off and flat timing were not run on these layouts, and the figures
 of its whole sign-off are of run R32 on run R31's layouts. Figures of
@@ -180,7 +182,7 @@ the report lines.
 | benches | every run passes | 15 of 15 items with twelve runs (R33) | 16 of 16 items with twelve runs (R33) | met |
 | gate-level simulation | every run passes | not run on R33's netlists; 22 of 22 (R32) | not run on R33's netlists; 24 of 24 (R32) | open |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (R33) | 25 of 30 and 18 of 20 (R33, CI) | missed at the top |
-| coverage | 90% of lines and branches | CI on R33's RTL (see Building and testing) | CI on R33's RTL | -- |
+| coverage | 90% of lines and branches | 100% of lines, 98.5% of branches (CI on commit 8cd9294) | 99.9% of lines, 99.5% of branches (CI on commit 8cd9294) | met |
 | power | -- | 91.7 mW (R31) | 866 mW for the block, each partition at the 91.7 mW of its own run (R32) | -- |
 
 The top's setup misses have one main cause. Port budgets count from the
@@ -232,16 +234,16 @@ gives (run R28, section 5).
   survivors of run R31: a REQ rebuilt in one place of the REQ queue, the
   record queue's hold into the ingress, and the age load of one ingress
   queue entry. The partition's survivors are the second staging bank's
-  write-queue forwarding, which no run reaches (its two branches are the
-  only ones that coverage misses), its flags' double-error detect, which
+  write-queue forwarding, which no run reaches (coverage misses its two
+  branches, among seven missed on the RTL of run R33), its flags' double-error detect, which
   the error injection cannot reach, the record bodies' bank turn, which
   costs a few cycles in a run and only the missed acceptance goal would
   show, and in control logic the offer queue's empty flag, which the
   16-slot reserve keeps from falling. They stand as weaknesses of the
   benches.
 - Coverage runs in CI with each RTL file's figures, at least 90% of lines
-  and branches in every file, with no exclusion; both levels passed on the
-  RTL of run R31, and CI runs it on the present RTL.
+  and branches in every file, with no exclusion; both levels pass on the
+  RTL of run R33 (CI on commit 8cd9294).
 - Gate-level simulation (sign-off's gatesim) passes on the partition's
   synthesized netlist and run R31's final netlist with the eleven runs,
   and on the top's (run R32), where the partitions run as RTL. Three queue bounds in the partition's
@@ -406,8 +408,9 @@ Open (every item is listed in signoff/pending):
   and the scan enables of the assembly's record table; four pins of the
   open hold's registered compares (`eng_tuser[2]`, `job_tag[0]`, `[1]`
   and `[3]`) meet logic with no port buffer.
-- The partition's IR drop, DRC, LVS, power, clocks and gate-level checks
-  were not run on the layouts of run R33. On run R31's layouts the IR
+- The partition's IR drop, DRC, LVS, power and gate-level checks were not
+  run on the layouts of run R33, and its clocks check, started with the
+  others, had not finished at this commit. On run R31's layouts the IR
   drop was 0.613% on VDD and 0.621% on VSS against 0.6%.
 - The top's setup and hold on the layouts of run R33: -277.7 ps and hold
   -13.7 ps in the flow, against -186.3 ps and -10.2 ps on run R31's, with
