@@ -1,19 +1,31 @@
 # ============================================================================
 # accept_sweep.tcl
-# Least acceptance rate per case over every burst size
+# Least acceptance rate per case over every burst size and draw
 # ============================================================================
 #
-# Usage: tclsh scripts/accept_sweep.tcl PENDING REPORT CASE LOG [CASE LOG ...]
+# Usage: tclsh scripts/accept_sweep.tcl PENDING REPORT DRAWS CASE LOG [CASE LOG ...]
+#
+# A case may be given with several logs, each of some of its draws. Its logs
+# hold together one line "sweep CASE SIZE slots, draw D: RATE per 1,000" for
+# every burst size of the case and every draw D from 1 to DRAWS, and for
+# mixed jobs one such line for each of their two interleaves. A line missing,
+# repeated or unread fails the case, as does a log of a run that did not
+# pass. The report gives each case's least rate over all draws and the sizes
+# where it falls, and the least over the first draw, the first quarter and
+# the first half of the draws, which show how far more draws moved it.
 
 set goal     990
 set largest  240
 
-lassign $argv pending_file report_file
-set pairs [lrange $argv 2 end]
-if {$pending_file eq "" || $report_file eq "" || [llength $pairs] == 0 || [llength $pairs] % 2 != 0} {
-    puts "FAIL usage: accept_sweep.tcl PENDING REPORT CASE LOG \[CASE LOG ...\]"
+lassign $argv pending_file report_file draws
+set pairs [lrange $argv 3 end]
+if {$pending_file eq "" || $report_file eq "" || ![string is integer -strict $draws] || $draws < 1
+        || [llength $pairs] == 0 || [llength $pairs] % 2 != 0} {
+    puts "FAIL usage: accept_sweep.tcl PENDING REPORT DRAWS CASE LOG \[CASE LOG ...\]"
     exit 1
 }
+set half    [expr {($draws + 1) / 2}]
+set quarter [expr {($draws + 3) / 4}]
 
 # Keys listed as open
 set listed [dict create]
@@ -43,49 +55,88 @@ proc expected_sizes {case_name} {
 set status 0
 set rows {}
 
+# Logs by case, in the order given. A case may have several logs, each of
+# some of its draws.
+set cases {}
 foreach {case_name log} $pairs {
+    dict lappend cases $case_name $log
+}
+
+dict for {case_name logs} $cases {
     set key accept-$case_name
 
-    # Run outcome
-    if {[catch {open $log} channel]} {
-        puts "FAIL $key: no log $log"
-        set status 1
-        continue
-    }
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set passed [expr {[lsearch -regexp $lines {^BENCH PASS$}] >= 0}]
-    set failed [expr {[lsearch -regexp $lines {^BENCH FAIL}] >= 0}]
-    set exited [expr {[lsearch -exact $lines "exit 0"] >= 0}]
-    if {!$passed || $failed || !$exited} {
-        puts "FAIL $key: the simulation did not pass ($log)"
-        foreach line [lsearch -all -inline -regexp $lines {^BENCH FAIL|^exit }] {
-            puts "  $line"
+    # Run outcomes
+    set lines {}
+    set broken 0
+    foreach log $logs {
+        if {[catch {open $log} channel]} {
+            puts "FAIL $key: no log $log"
+            set broken 1
+            continue
         }
+        set log_lines [split [read $channel] "\n"]
+        close $channel
+        set passed [expr {[lsearch -regexp $log_lines {^BENCH PASS$}] >= 0}]
+        set failed [expr {[lsearch -regexp $log_lines {^BENCH FAIL}] >= 0}]
+        set exited [expr {[lsearch -exact $log_lines "exit 0"] >= 0}]
+        if {!$passed || $failed || !$exited} {
+            puts "FAIL $key: the simulation did not pass ($log)"
+            foreach line [lsearch -all -inline -regexp $log_lines {^BENCH FAIL|^exit }] {
+                puts "  $line"
+            }
+            set broken 1
+            continue
+        }
+        lappend lines {*}$log_lines
+    }
+    if {$broken} {
         set status 1
         continue
     }
 
-    # Rates by size
+    # Rates by size, interleave and draw
     set rates [dict create]
     set unread 0
+    set repeated {}
     foreach line $lines {
         if {![string match "sweep *" $line] || [string match "sweep *: at least *" $line]} {
             continue
         }
-        if {![regexp {^sweep (\S+) (\d+) slots(?:, \d+ interleaved)?: (\d+) per 1,000$} $line -> name size rate]
+        if {![regexp {^sweep (\S+) (\d+) slots(?:, (\d+) interleaved)?, draw (\d+): (\d+) per 1,000$} $line \
+                  -> name size interleave draw rate]
                 || $name ne $case_name} {
             puts "FAIL $key: unread line '$line'"
             set unread 1
             continue
         }
-        dict lappend rates $size $rate
+        set way [expr {$interleave eq "" ? 1 : $interleave}]
+        if {[dict exists $rates $size $way/$draw]} {
+            lappend repeated "$size slots, draw $draw"
+        }
+        dict set rates $size $way/$draw [list $draw $rate]
     }
+    # Mixed jobs run two interleaves at every size
+    set ways [expr {[string match *mixed-jobs $case_name] ? 2 : 1}]
     set expected [expected_sizes $case_name]
     set missing {}
+    set short {}
     foreach size $expected {
         if {![dict exists $rates $size]} {
             lappend missing $size
+            continue
+        }
+        set seen [dict get $rates $size]
+        set kinds [lsort -unique [lmap entry [dict keys $seen] {lindex [split $entry /] 0}]]
+        set complete [expr {[llength $kinds] == $ways}]
+        foreach way $kinds {
+            for {set draw 1} {$draw <= $draws} {incr draw} {
+                if {![dict exists $seen $way/$draw]} {
+                    set complete 0
+                }
+            }
+        }
+        if {!$complete || [dict size $seen] != $ways * $draws} {
+            lappend short $size
         }
     }
     set extra {}
@@ -94,9 +145,16 @@ foreach {case_name log} $pairs {
             lappend extra $size
         }
     }
-    if {$unread || [llength $missing] != 0 || [llength $extra] != 0} {
+    if {$unread || [llength $missing] != 0 || [llength $extra] != 0 || [llength $short] != 0
+            || [llength $repeated] != 0} {
         if {[llength $missing] != 0} {
             puts "FAIL $key: [llength $missing] sizes not measured, first [lrange $missing 0 4]"
+        }
+        if {[llength $short] != 0} {
+            puts "FAIL $key: [llength $short] sizes without $draws draws of each interleave, first [lrange $short 0 4]"
+        }
+        if {[llength $repeated] != 0} {
+            puts "FAIL $key: bursts measured twice, first [join [lrange $repeated 0 2] {; }]"
         }
         if {[llength $extra] != 0} {
             puts "FAIL $key: sizes outside the sweep [lrange [lsort -integer $extra] 0 4]"
@@ -105,11 +163,25 @@ foreach {case_name log} $pairs {
         continue
     }
 
-    # Least rate and where it occurs
+    # Least rate and where it occurs, over all draws, the first draw and the
+    # first half of the draws
     set least 1000
+    set first 1000
+    set early 1000
+    set middle 1000
     set at {}
-    dict for {size values} $rates {
-        foreach rate $values {
+    dict for {size seen} $rates {
+        dict for {entry pair} $seen {
+            lassign $pair draw rate
+            if {$draw == 1 && $rate < $first} {
+                set first $rate
+            }
+            if {$draw <= $quarter && $rate < $early} {
+                set early $rate
+            }
+            if {$draw <= $half && $rate < $middle} {
+                set middle $rate
+            }
             if {$rate < $least} {
                 set least $rate
                 set at {}
@@ -125,19 +197,19 @@ foreach {case_name log} $pairs {
         append where " and [expr {[llength $at] - 6}] more"
     }
     set bursts 0
-    dict for {size values} $rates {
-        incr bursts [llength $values]
+    dict for {size seen} $rates {
+        incr bursts [dict size $seen]
     }
-    lappend rows [list $case_name [llength $expected] $bursts $least $where]
+    lappend rows [list $case_name [llength $expected] $bursts $least $first $early $middle $where]
 
     if {$least >= $goal} {
-        puts "PASS $key: at least $least per 1,000 over [llength $expected] sizes ($bursts bursts)"
+        puts "PASS $key: at least $least per 1,000 over [llength $expected] sizes and $draws draws ($bursts bursts)"
         if {[dict exists $listed $key]} {
             puts "FAIL $key meets $goal but is listed in $pending_file"
             set status 1
         }
     } else {
-        puts "FAIL $key: $least per 1,000 at $where slots, at least $goal expected"
+        puts "FAIL $key: $least per 1,000 at $where slots over $draws draws, at least $goal expected"
         if {![dict exists $listed $key]} {
             puts "FAIL $key is not in $pending_file"
             set status 1
@@ -147,10 +219,12 @@ foreach {case_name log} $pairs {
 
 # Report
 set channel [open $report_file w]
-puts $channel [format "%-32s %6s %7s %6s  %s" case sizes bursts least "at slots"]
+puts $channel "$draws draws a size: the least rate over all draws, and over the first 1, $quarter and $half draws"
+puts $channel [format "%-32s %5s %7s %5s %5s %5s %5s  %s" case sizes bursts least 1 $quarter $half "at slots"]
 foreach row $rows {
-    lassign $row case_name sizes bursts least where
-    puts $channel [format "%-32s %6d %7d %6d  %s" $case_name $sizes $bursts $least $where]
+    lassign $row case_name sizes bursts least first early middle where
+    puts $channel [format "%-32s %5d %7d %5d %5d %5d %5d  %s" $case_name $sizes $bursts $least $first $early $middle \
+                       $where]
 }
 close $channel
 

@@ -364,9 +364,16 @@ handoff-check-case: scripts/handoff_manifest.py
 # crossbar model has the crossbar's six-cycle credit loop, and in the top
 # bench two to a port and, for the jobs of one or two beats, alone on it
 # behind the engine slice, which the partition does not hold. The sign-off
-# benches sample a few sizes, because the sweep takes minutes. A case under
-# 990 fails unless signoff/pending lists its key, accept-CASE. The cases of
-# mixed keep, which have twice the sizes, start first.
+# benches sample a few sizes, because the sweep takes minutes. Each case
+# sweeps every size SWEEP_DRAWS times with new jobs, in runs of SWEEP_CHUNK
+# draws side by side; run N starts the bench's generator from seed N, and
+# run 0 from the bench's own start, so its first draw is the sweep of one
+# draw a size. A case under 990 at any draw fails unless signoff/pending
+# lists its key, accept-CASE. The cases of mixed keep, which have twice the
+# sizes, start first.
+SWEEP_DRAWS   ?= 64
+SWEEP_CHUNK   ?= 16
+SWEEP_CHUNKS  := $(shell seq 0 $$(( $(SWEEP_DRAWS) / $(SWEEP_CHUNK) - 1 )))
 SWEEP_LENGTHS := one-beat two-beat one-or-two-beat
 SWEEP_MODELS  := $(sort $(wildcard tb/models/*.v))
 
@@ -378,17 +385,19 @@ otley_rsr_SWEEP_CASES   := $(foreach keep,mixed full,$(foreach length,$(SWEEP_LE
 bench_field = $(shell python3 -c 'import json, sys; field = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(field) if isinstance(field, list) else field)' $(1) $(2))
 
 # $(call sweep_judge,PENDING,REPORT,LOG_DIR,CASES)
-sweep_judge = tclsh scripts/accept_sweep.tcl $(1) $(2) $(foreach case,$(4),$(case) $(3)/$(case).log)
+sweep_judge = tclsh scripts/accept_sweep.tcl $(1) $(2) $(SWEEP_DRAWS) \
+    $(foreach case,$(4),$(foreach chunk,$(SWEEP_CHUNKS),$(case) $(3)/$(case)/$(chunk).log))
 
 define accept_sweep_level
 $(1)_SWEEP_TOP   := $$(call bench_field,designs/$(1).json,top)
 $(1)_SWEEP_FILES := $$(call bench_field,designs/$(1).json,files) $$($(1)_RTL) $$(SWEEP_MODELS)
-$(1)_SWEEP_LOGS  := $$(foreach case,$$($(1)_SWEEP_CASES),build/accept_sweep/$(1)/$$(case).log)
+$(1)_SWEEP_LOGS  := $$(foreach case,$$($(1)_SWEEP_CASES),$$(foreach chunk,$$(SWEEP_CHUNKS),build/accept_sweep/$(1)/$$(case)/$$(chunk).log))
 
 $$($(1)_SWEEP_LOGS): build/accept_sweep/$(1)/%.log: FORCE
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	$$(call bench_sim,$$($(1)_SWEEP_FILES),$$($(1)_SWEEP_TOP),+test=accept_sweep +sweep=$$*,$$@)
+	$$(call bench_sim,$$($(1)_SWEEP_FILES),$$($(1)_SWEEP_TOP),+test=accept_sweep +sweep=$$(patsubst %/,%,$$(dir $$*)) \
+	    +seed=$$(notdir $$*) +first_draw=$$$$(( $$(notdir $$*) * $$(SWEEP_CHUNK) + 1 )) +draws=$$(SWEEP_CHUNK),$$@)
 
 $(1)-accept-sweep:
 	@start=$$$$(date +%s); \
@@ -407,30 +416,45 @@ accept-sweep: rsr_channel-accept-sweep otley_rsr-accept-sweep
 .PHONY: accept-sweep
 
 # The judge must fail copies of the partition's last sweep logs with one
-# size of mixed jobs planted at 900, one size of two-beat jobs missing, and
-# a failed run of one-beat jobs. It reads no open items, so that a listed
-# case cannot hide the planted rate.
-SWEEP_CASE := build/accept_sweep/case
+# burst of mixed jobs planted at 900, every draw of one size of two-beat
+# jobs with full keep missing, one draw of one size of two-beat jobs with
+# mixed keep missing, one burst of jobs of one or two beats given twice, and
+# a failed run of some draws of one-beat jobs. It reads no open items, so
+# that a listed case cannot hide the planted rate.
+SWEEP_CASE      := build/accept_sweep/case
+SWEEP_LAST      := $(lastword $(SWEEP_CHUNKS))
+SWEEP_CASE_LIST := alone-mixed-jobs alone-two-beat-full alone-two-beat-mixed alone-one-or-two-beat-full \
+                   alone-one-beat-full
 
 accept-sweep-case: scripts/accept_sweep.tcl
-	test -f build/accept_sweep/rsr_channel/alone-mixed-jobs.log \
-	    || { echo "no sweep logs: run make rsr_channel-accept-sweep"; exit 1; }
+	for case in $(SWEEP_CASE_LIST); do for chunk in $(SWEEP_CHUNKS); do \
+	    test -f build/accept_sweep/rsr_channel/$$case/$$chunk.log \
+	        || { echo "no sweep log of $$case, part $$chunk: run make rsr_channel-accept-sweep"; exit 1; }; \
+	done; done
 	rm -rf $(SWEEP_CASE)
-	mkdir -p $(SWEEP_CASE)
-	sed -E 's/^(sweep alone-mixed-jobs 120 slots, [0-9]+ interleaved:) [0-9]+ /\1 900 /' \
-	    build/accept_sweep/rsr_channel/alone-mixed-jobs.log > $(SWEEP_CASE)/alone-mixed-jobs.log
-	grep -q "^sweep alone-mixed-jobs 120 slots, [0-9]* interleaved: 900 per" $(SWEEP_CASE)/alone-mixed-jobs.log \
-	    || { echo "accept-sweep-case: the slow size was not planted"; exit 1; }
-	grep -v "^sweep alone-two-beat-full 100 slots:" \
-	    build/accept_sweep/rsr_channel/alone-two-beat-full.log > $(SWEEP_CASE)/alone-two-beat-full.log
-	sed -e 's/^BENCH PASS$$/BENCH FAIL watchdog/' -e 's/^exit 0$$/exit 1/' \
-	    build/accept_sweep/rsr_channel/alone-one-beat-full.log > $(SWEEP_CASE)/alone-one-beat-full.log
-	if $(call sweep_judge,/dev/null,$(SWEEP_CASE)/report.txt,$(SWEEP_CASE),alone-mixed-jobs alone-two-beat-full alone-one-beat-full) \
+	for case in $(SWEEP_CASE_LIST); do mkdir -p $(SWEEP_CASE)/$$case; \
+	    cp build/accept_sweep/rsr_channel/$$case/*.log $(SWEEP_CASE)/$$case/; done
+	sed -i -E 's/^(sweep alone-mixed-jobs 120 slots, [0-9]+ interleaved, draw 1:) [0-9]+ /\1 900 /' \
+	    $(SWEEP_CASE)/alone-mixed-jobs/0.log
+	grep -q "^sweep alone-mixed-jobs 120 slots, [0-9]* interleaved, draw 1: 900 per" $(SWEEP_CASE)/alone-mixed-jobs/0.log \
+	    || { echo "accept-sweep-case: the slow burst was not planted"; exit 1; }
+	sed -i "/^sweep alone-two-beat-full 100 slots, draw /d" $(SWEEP_CASE)/alone-two-beat-full/*.log
+	sed -i "/^sweep alone-two-beat-mixed 57 slots, draw 2:/d" $(SWEEP_CASE)/alone-two-beat-mixed/0.log
+	sed -i -E 's/^(sweep alone-one-or-two-beat-full 40 slots, draw 1: .*)$$/\1\n\1/' \
+	    $(SWEEP_CASE)/alone-one-or-two-beat-full/0.log
+	test "$$(grep -c '^sweep alone-one-or-two-beat-full 40 slots, draw 1:' $(SWEEP_CASE)/alone-one-or-two-beat-full/0.log)" = 2 \
+	    || { echo "accept-sweep-case: the repeated burst was not planted"; exit 1; }
+	sed -i -e 's/^BENCH PASS$$/BENCH FAIL watchdog/' -e 's/^exit 0$$/exit 1/' \
+	    $(SWEEP_CASE)/alone-one-beat-full/$(SWEEP_LAST).log
+	if $(call sweep_judge,/dev/null,$(SWEEP_CASE)/report.txt,$(SWEEP_CASE),$(SWEEP_CASE_LIST)) \
 	    > $(SWEEP_CASE)/case.log; \
 	then cat $(SWEEP_CASE)/case.log; echo "acceptance sweep passed a planted fault"; exit 1; fi
 	grep "^FAIL" $(SWEEP_CASE)/case.log
-	grep -q "^FAIL accept-alone-mixed-jobs: 900 per 1,000 at 120 slots" $(SWEEP_CASE)/case.log
+	grep -q "^FAIL accept-alone-mixed-jobs: 900 per 1,000 at 120 slots over $(SWEEP_DRAWS) draws" $(SWEEP_CASE)/case.log
 	grep -q "^FAIL accept-alone-two-beat-full: 1 sizes not measured, first 100" $(SWEEP_CASE)/case.log
-	grep -q "^FAIL accept-alone-one-beat-full: the simulation did not pass" $(SWEEP_CASE)/case.log
+	grep -q "^FAIL accept-alone-two-beat-mixed: 1 sizes without $(SWEEP_DRAWS) draws of each interleave, first 57" \
+	    $(SWEEP_CASE)/case.log
+	grep -q "^FAIL accept-alone-one-or-two-beat-full: bursts measured twice, first 40 slots, draw 1" $(SWEEP_CASE)/case.log
+	grep -q "^FAIL accept-alone-one-beat-full: the simulation did not pass .*/$(SWEEP_LAST).log" $(SWEEP_CASE)/case.log
 
 .PHONY: accept-sweep-case

@@ -2158,27 +2158,35 @@ module otley_rsr_tb;
   // A burst of exactly the given slots on one channel. Jobs are drawn while
   // they fit, and a last job makes up the rest: one without kept bytes for
   // one slot, or of full beats for more. Mixed keep draws both kinds itself,
-  // and with full keep every job of one or two beats takes two slots.
+  // and with full keep every job of one or two beats takes two slots. A
+  // channel has two bursts in flight, so a burst holds at most 128 jobs for
+  // the 256 tags, and a draw of more jobs, which only many one-slot jobs of
+  // mixed keep give, is drawn again.
   function automatic void fill_burst(int slot, int chan, int port, int min_beats, int spread, int style, int size);
     rsr_job job;
     int     slots;
     int     rest;
     int     beats;
 
-    accept_jobs[slot][chan].delete();
-    slots = 0;
-    while (slots < size) begin
-      job = make_job(chan, accept_jobs[slot][chan].size() % 4, core_on_port(port), min_beats + below(spread), style);
-      if (slots + job.line_count() + 1 > size) begin
-        rest  = size - slots;
-        beats = (rest == 1) ? min_beats : 2 * (rest - 1);
-        if (style != KEEP_MIXED || beats >= min_beats + spread)
-          break;
-        job = make_job(chan, accept_jobs[slot][chan].size() % 4, core_on_port(port), beats,
-                       (rest == 1) ? KEEP_NONE : KEEP_FULL);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      accept_jobs[slot][chan].delete();
+      slots = 0;
+      while (slots < size) begin
+        job = make_job(chan, accept_jobs[slot][chan].size() % 4, core_on_port(port), min_beats + below(spread),
+                       style);
+        if (slots + job.line_count() + 1 > size) begin
+          rest  = size - slots;
+          beats = (rest == 1) ? min_beats : 2 * (rest - 1);
+          if (style != KEEP_MIXED || beats >= min_beats + spread)
+            break;
+          job = make_job(chan, accept_jobs[slot][chan].size() % 4, core_on_port(port), beats,
+                         (rest == 1) ? KEEP_NONE : KEEP_FULL);
+        end
+        accept_jobs[slot][chan].push_back(job);
+        slots += job.line_count() + 1;
       end
-      accept_jobs[slot][chan].push_back(job);
-      slots += job.line_count() + 1;
+      if (accept_jobs[slot][chan].size() <= 128)
+        break;
     end
     if (slots != size || accept_jobs[slot][chan].size() > 128)
       scoreboard.fail($sformatf("chan %0d: a burst of %0d slots came to %0d slots in %0d jobs",
@@ -2214,12 +2222,39 @@ module otley_rsr_tb;
         end
   endtask
 
+  // Frees the ring entries of a half's channels once a burst of that half
+  // has drained and before its next burst's beats, as software reads them,
+  // so that a sweep of many draws never fills a ring. The records are
+  // written, and a few cycles later Q_TAIL has passed them. Rings under the
+  // given use are left alone, so that a sweep's first draw runs as before.
+  task automatic sweep_free_rings(int half, int used_limit);
+    int  ring;
+    int  used;
+    bit  waited;
+
+    waited = 1'b0;
+    for (int chan = 4 * half; chan < 4 * half + 4; chan++)
+      for (int queue = 0; queue < 4; queue++) begin
+        ring = chan * 8 + queue;
+        used = int'(16'(16'(scoreboard.ring_written[ring]) - scoreboard.head[ring]));
+        if (used < used_limit)
+          continue;
+        if (!waited)
+          wait_cycles(16);
+        waited = 1'b1;
+        move_head(chan, queue, 16'(scoreboard.ring_written[ring]));
+      end
+  endtask
+
   // One case of the accept run, named by +sweep=CASE, at every burst size
   // from the smallest to 240 slots, two channels to a port or one alone on
-  // it. Bursts alternate between the halves as in the accept run, and each
-  // burst measures two sizes, one on each port of its half. A line "sweep
-  // CASE SIZE slots: RATE per 1,000" gives the least rate of the port's
-  // channels.
+  // it, in +draws=N rounds (1 by default) numbered from +first_draw=K (1 by
+  // default). Each round sweeps every size again with new jobs from the
+  // bench's generator, and the first round of a run without +seed is the
+  // sweep of one draw a size. Bursts alternate between the halves as in the
+  // accept run, and each burst measures two sizes, one on each port of its
+  // half. A line "sweep CASE SIZE slots, draw D: RATE per 1,000" gives the
+  // least rate of the port's channels.
   task automatic test_accept_sweep();
     string case_name;
     string names[12];
@@ -2233,6 +2268,9 @@ module otley_rsr_tb;
     int    length;
     int    style;
     int    sizes[$];
+    int    size_draws[$];
+    int    draws;
+    int    first_draw;
     int    bursts;
     int    figure;
     int    port_figure[4];
@@ -2252,24 +2290,41 @@ module otley_rsr_tb;
       scoreboard.fail($sformatf("accept_sweep: unknown case '%s'", case_name));
       return;
     end
+    if (!$value$plusargs("draws=%d", draws))
+      draws = 1;
+    if (!$value$plusargs("first_draw=%d", first_draw))
+      first_draw = 1;
+    if (draws < 1 || first_draw < 1) begin
+      scoreboard.fail($sformatf("accept_sweep: %0d draws from draw %0d", draws, first_draw));
+      return;
+    end
     alone  = (chosen >= 6);
     length = (chosen % 6) / 2;
     style  = styles[chosen % 2];
-    for (int size = (style == KEEP_FULL) ? 2 : 1; size <= 240; size += (style == KEEP_FULL) ? 2 : 1)
-      sizes.push_back(size);
-    while (sizes.size() % 4 != 0)
-      sizes.push_back(0);
+    for (int draw = first_draw; draw < first_draw + draws; draw++) begin
+      for (int size = (style == KEEP_FULL) ? 2 : 1; size <= 240; size += (style == KEEP_FULL) ? 2 : 1) begin
+        sizes.push_back(size);
+        size_draws.push_back(draw);
+      end
+      while (sizes.size() % 4 != 0) begin
+        sizes.push_back(0);
+        size_draws.push_back(draw);
+      end
+    end
     bursts = sizes.size() / 2;
 
+    // Rings of 2^14 entries fit the 0x1000 lines between their bases
     sweep_open(0, shortest[length], spread[length], style, alone, sizes[0], sizes[1]);
     for (int chan = 0; chan < 8; chan++)
       for (int queue = 0; queue < 4; queue++)
-        set_queue(chan, queue, 32'h0A00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd10);
+        set_queue(chan, queue, 32'h0A00_0000 + 32'(chan * 4 + queue) * 32'h1000, 4'd14);
 
     least = 1000;
     for (int burst = 0; burst < bursts; burst++) begin
-      if (burst >= 2)
+      if (burst >= 2) begin
         accept_drain($sformatf("%s burst %0d", case_name, burst - 2), burst - 2);
+        sweep_free_rings(burst % 2, 8192);
+      end
       while (!open_cycle.exists(accept_last_open[burst % 4]))
         @(posedge clk);
       if (burst + 1 < bursts)
@@ -2278,12 +2333,14 @@ module otley_rsr_tb;
       accept_burst($sformatf("%s burst %0d", case_name, burst), burst, figure, port_figure);
       for (int port = 2 * (burst % 2); port < 2 * (burst % 2) + 2; port++)
         if (sizes[2 * burst + port % 2] != 0) begin
-          $display("sweep %s %0d slots: %0d per 1,000", case_name, sizes[2 * burst + port % 2], port_figure[port]);
+          $display("sweep %s %0d slots, draw %0d: %0d per 1,000", case_name, sizes[2 * burst + port % 2],
+                   size_draws[2 * burst + port % 2], port_figure[port]);
           least = (port_figure[port] < least) ? port_figure[port] : least;
         end
     end
     wait_idle(6000, "acceptance sweep");
-    $display("sweep %s: at least %0d beats accepted in 1,000 cycles offered", case_name, least);
+    $display("sweep %s: at least %0d beats accepted in 1,000 cycles offered over %0d draws a size", case_name, least,
+             draws);
     check_channels();
   endtask
 
@@ -3422,11 +3479,14 @@ module otley_rsr_tb;
   // Watchdog
   // ==========================================================================
 
-  // A sweep of one case takes up to about 100,000 cycles
+  // Each draw of a sweep of one case takes up to about 100,000 cycles
   initial begin
     int limit_ns;
+    int draws;
     #1;
-    limit_ns = (test_name == "accept_sweep") ? 160000 : 16000;
+    if (!$value$plusargs("draws=%d", draws) || draws < 1)
+      draws = 1;
+    limit_ns = (test_name == "accept_sweep") ? 160000 * draws : 16000;
     #(limit_ns - 1);
     $display("BENCH FAIL watchdog: run %s still going after %0d us (%0d cycles): %s",
              test_name, limit_ns / 1000, cycle, scoreboard.summary());

@@ -1074,10 +1074,35 @@ module rsr_channel_tb;
     check_channels();
   endtask
 
+  // Frees the ring entries of channel 0's queues once a burst has drained,
+  // as software reads them, so that a sweep of many draws never fills a
+  // ring. Rings under the given use are left alone, so that a sweep's first
+  // draw runs as before.
+  task automatic sweep_free_rings(int used_limit);
+    int used;
+    bit waited;
+
+    waited = 1'b0;
+    for (int queue = 0; queue < 8; queue++) begin
+      used = int'(16'(16'(scoreboard.ring_written[queue]) - scoreboard.head[queue]));
+      if (used < used_limit)
+        continue;
+      // Q_TAIL passes a record a few cycles after its write
+      if (!waited)
+        wait_cycles(16);
+      waited = 1'b1;
+      move_head(0, queue, 16'(scoreboard.ring_written[queue]));
+    end
+  endtask
+
   // One case of the burst run, named by +sweep=CASE, at every burst size
-  // from the smallest to 240 slots, each burst filled to exactly its size.
-  // Mixed jobs are run two and three interleaved at every size. A line
-  // "sweep CASE SIZE slots: RATE per 1,000" gives each burst's rate.
+  // from the smallest to 240 slots, each burst filled to exactly its size,
+  // in +draws=N rounds (1 by default) numbered from +first_draw=K (1 by
+  // default). Each round sweeps every size again with new jobs from the
+  // bench's generator, and the first round of a run without +seed is the
+  // sweep of one draw a size. Mixed jobs are run two and three interleaved
+  // at every size. A line "sweep CASE SIZE slots, draw D: RATE per 1,000"
+  // gives each burst's rate.
   task automatic test_accept_sweep();
     string case_name;
     string names[7];
@@ -1093,6 +1118,8 @@ module rsr_channel_tb;
     int    step;
     int    figure;
     int    least;
+    int    draws;
+    int    first_draw;
 
     names[0] = "alone-mixed-jobs";
     for (int index = 0; index < 6; index++)
@@ -1108,32 +1135,46 @@ module rsr_channel_tb;
       return;
     end
 
+    if (!$value$plusargs("draws=%d", draws))
+      draws = 1;
+    if (!$value$plusargs("first_draw=%d", first_draw))
+      first_draw = 1;
+    if (draws < 1 || first_draw < 1) begin
+      scoreboard.fail($sformatf("accept_sweep: %0d draws from draw %0d", draws, first_draw));
+      return;
+    end
+
     for (int queue = 0; queue < 8; queue++)
       set_queue(0, queue, 32'h0100_0000 + 32'(queue) * 32'h2000, 4'd15);
 
     least = 1000;
-    if (chosen == 0) begin
-      interleaves[0] = (stream_contexts < 2) ? 1 : 2;
-      interleaves[1] = (stream_contexts < 3) ? stream_contexts : 3;
-      for (int size = 1; size <= 240; size++)
-        foreach (interleaves[index]) begin
-          accept_burst($sformatf("%s, %0d slots, %0d interleaved", case_name, size, interleaves[index]),
-                       interleaves[index], 1, 16, KEEP_MIXED, size, 1'b1, figure);
-          $display("sweep %s %0d slots, %0d interleaved: %0d per 1,000", case_name, size, interleaves[index], figure);
+    for (int draw = first_draw; draw < first_draw + draws; draw++)
+      if (chosen == 0) begin
+        interleaves[0] = (stream_contexts < 2) ? 1 : 2;
+        interleaves[1] = (stream_contexts < 3) ? stream_contexts : 3;
+        for (int size = 1; size <= 240; size++)
+          foreach (interleaves[index]) begin
+            accept_burst($sformatf("%s, %0d slots, %0d interleaved, draw %0d", case_name, size, interleaves[index],
+                                   draw), interleaves[index], 1, 16, KEEP_MIXED, size, 1'b1, figure);
+            sweep_free_rings(16384);
+            $display("sweep %s %0d slots, %0d interleaved, draw %0d: %0d per 1,000", case_name, size,
+                     interleaves[index], draw, figure);
+            least = (figure < least) ? figure : least;
+          end
+      end else begin
+        length = (chosen - 1) / 2;
+        style  = styles[(chosen - 1) % 2];
+        step   = (style == KEEP_FULL) ? 2 : 1;
+        for (int size = step; size <= 240; size += step) begin
+          accept_burst($sformatf("%s, %0d slots, draw %0d", case_name, size, draw), 1, shortest[length],
+                       spread[length], style, size, 1'b1, figure);
+          sweep_free_rings(16384);
+          $display("sweep %s %0d slots, draw %0d: %0d per 1,000", case_name, size, draw, figure);
           least = (figure < least) ? figure : least;
         end
-    end else begin
-      length = (chosen - 1) / 2;
-      style  = styles[(chosen - 1) % 2];
-      step   = (style == KEEP_FULL) ? 2 : 1;
-      for (int size = step; size <= 240; size += step) begin
-        accept_burst($sformatf("%s, %0d slots", case_name, size), 1, shortest[length], spread[length], style,
-                     size, 1'b1, figure);
-        $display("sweep %s %0d slots: %0d per 1,000", case_name, size, figure);
-        least = (figure < least) ? figure : least;
       end
-    end
-    $display("sweep %s: at least %0d beats accepted in 1,000 cycles offered", case_name, least);
+    $display("sweep %s: at least %0d beats accepted in 1,000 cycles offered over %0d draws a size", case_name, least,
+             draws);
     check_channels();
   endtask
 
@@ -2567,13 +2608,16 @@ module rsr_channel_tb;
   // Watchdog
   // ==========================================================================
 
-  // The acceptance bursts take about 56,000 cycles, and a sweep of one case
-  // up to about 300,000
+  // The acceptance bursts take about 56,000 cycles, and each draw of a
+  // sweep of one case up to about 300,000
   initial begin
     int limit_ns;
+    int draws;
     #1;
+    if (!$value$plusargs("draws=%d", draws) || draws < 1)
+      draws = 1;
     limit_ns = (test_name == "burst" || test_name == "workload") ? 80000 :
-               (test_name == "accept_sweep") ? 400000 : 8000;
+               (test_name == "accept_sweep") ? 400000 * draws : 8000;
     #(limit_ns - 1);
     $display("BENCH FAIL watchdog: run %s still going after %0d us (%0d cycles): %s",
              test_name, limit_ns / 1000, cycle, scoreboard.summary());
