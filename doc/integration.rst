@@ -435,8 +435,10 @@ run R31 and its RTL, the top's in run R32.
 | ``skew-rsr_channel``         | 65.4 ps at the clock tree stage against 60 ps;        | R33        |
 |                              | 58.2 ps once routed                                   |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``accept-*``                 | fourteen acceptance cases under 990 as the least of   | R33        |
-|                              | every burst size up to 240 slots: 477 to 974          |            |
+| ``accept-*``                 | fifteen acceptance cases under 990 as the least of    | R34        |
+|                              | every burst size up to 240 slots in 256 draws a size: |            |
+|                              | 477 to 914; jobs of one or two beats as low as        |            |
+|                              | one-beat jobs, since a burst may hold those only      |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``review-DR-22``             | about 980 beats per 1,000 cycles with two channels on | --         |
 |                              | one port                                              |            |

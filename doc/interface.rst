@@ -152,6 +152,20 @@ below.
   busy channel, so that the port takes the channel's DAT and REQ flits in
   every second cycle.
 
+Mixed jobs are a random mix: each job's length is drawn from 1 to 16 beats
+with equal chance, and each beat's ``tkeep`` as for mixed keep below. For them
+the rate applies to the bursts so drawn. In the other cases it holds for every
+burst, with any ``tkeep``. A burst of jobs of one or two beats may hold jobs of
+one beat only, so that case is met only where jobs of one beat are.
+
+Where a figure is the least over random draws of bursts, jobs of one or two
+beats are drawn one or two beats long with equal chance, and with mixed keep
+each beat keeps all 32 bytes with chance 0.6, its first 1 to 32 bytes with
+chance 0.2 (each count equally likely), each byte with a chance of one half
+with chance 0.15, and none with chance 0.05. Such a figure gives the number of
+draws of each burst size. It is the least of those draws, not a bound for
+every burst of the case.
+
 A job holds one line slot for each of its lines and one for its record from
 its last beat until its completion write has left (section 4.6). A burst
 fits the staging buffer when these slots, counted as if no job had left,

@@ -163,3 +163,7 @@ folder that gives its cause, fix and report lines.
 | R33 | 8cd9294    | ``otley_rsr``  | ECO and   | -277.7   | -313.5    | -13.7  | 352      | 0   | 420,079 die |
 |     |            |                | GDS       |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R34 | fcc175a    | both           | acceptance| --       | --        | --     | --       | --  | --          |
+|     | (RTL       |                | sweep     |          |           |        |          |     |             |
+|     | 4016add)   |                |           |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -104,7 +104,7 @@ commit 8cd9294 only documents, records and signoff/pending rows changed.
 | `trunk-report-case` | the clock trunk report's failure on a routed partition with 10 um of one trunk net moved to M3 |
 | `handoff-check-case` | the hand-off folder check's failure on a missing view, a wrong checksum and a stray file |
 | `LEVEL-coverage`, `coverage-files-case` | sign-off's coverage check with each RTL file's figures, and their failure on an unreached file |
-| `LEVEL-accept-sweep`, `accept-sweep-case` | the acceptance rate of every case of the interface specification at every burst size up to 240 slots, with each case under 990 listed in signoff/pending, and the judge's failure on a planted slow size, a missing size and a failed run |
+| `LEVEL-accept-sweep`, `accept-sweep-case` | the acceptance rate of every case of the interface specification at every burst size up to 240 slots in 64 draws a size, with each case under 990 listed in signoff/pending, and the judge's failure on a planted slow burst, a missing size, a missing draw, a burst given twice and a failed run |
 
 The route check fails on a router DRC marker or a negative slack unless
 signoff/pending lists it under `route-drc-LEVEL` or `route-slack-LEVEL`.
@@ -176,7 +176,7 @@ the report lines.
 | SLVT share | at most 25% of cells | 22.6% (R33) | 17.8% (R33) | met |
 | outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 329.2 x 118.8 um, 39,107 um2 (R33) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,258 (R33) | 71,074 (R33) | bars met; a departure from the estimates (see Size) |
-| burst acceptance | at least 990 beats per 1,000 cycles | least over every burst size up to 240 slots, alone on a port: one-beat jobs 597 (full keep) and 601 (mixed keep), jobs of one or two beats 851 and 784; two-beat jobs with mixed keep 995, two-beat jobs with full keep and mixed jobs 1,000 (R33 sweep) | behind the slice alone on a port: one-beat jobs 604 and 606, jobs of one or two beats 875 and 813, two-beat jobs with mixed keep 974; two to a port: one-beat jobs 477 and 486, jobs of one or two beats 607 and 679, two-beat jobs with mixed keep 926; two-beat jobs with full keep 1,000 (R33 sweep) | missed except for mixed jobs and two-beat jobs with full keep, and two-beat jobs with mixed keep in the partition |
+| burst acceptance | at least 990 beats per 1,000 cycles, for mixed jobs over bursts drawn at random and in the other cases over every burst | least over every burst size up to 240 slots in 256 draws a size, alone on a port: one-beat jobs 597 with full keep (the same in every draw) and 586 with mixed keep, two-beat jobs 1,000 and 914, jobs of one or two beats as low as one-beat jobs and at least 700 and 680 over random draws; mixed jobs 1,000 (R34 sweep) | behind the slice alone on a port: one-beat jobs 604 and 592, two-beat jobs 1,000 and 914, jobs of one or two beats as low as one-beat jobs and at least 733 and 720 over random draws; two to a port: one-beat jobs 477 with either keep, two-beat jobs 1,000 and 878, jobs of one or two beats as low as one-beat jobs and at least 580 and 593 over random draws (R34 sweep) | missed except for mixed jobs and two-beat jobs with full keep |
 | DAT throughput | at least 3,900 flits per 1,000 cycles | -- | 4,000 | met |
 | header bound | at most 10 cycles with the open 4 cycles ahead, and the shortfall more with a later open | 5 (partition share) | 10 at every lead from 4 to 8 cycles with a corrected job-table bit, 9 without; every lead from 0 to 3 and opens up to 8 cycles late within the bound plus the shortfall (R33) | met |
 | benches | every run passes | 15 of 15 items with twelve runs (R33) | 16 of 16 items with twelve runs (R33) | met |
@@ -213,8 +213,17 @@ gives (run R28, section 5).
   Both figures are judged as sign-off goals. The accept runs sample five
   burst sizes in the partition and three at the top. `make accept-sweep`,
   which CI runs, measures every case at every burst size from the smallest
-  to 240 slots, one draw of jobs a size, and gives the least per case; a
-  case under 990 fails unless signoff/pending lists it. The top's accept
+  to 240 slots, 64 draws of jobs a size in runs of 16 side by side
+  (`SWEEP_DRAWS`, `SWEEP_CHUNK`), and gives the least per case over all
+  draws and over the first 1, a quarter and half of them; a case under 990
+  at any draw fails unless signoff/pending lists it. Jobs are drawn as the
+  interface specification, section 3.1, gives, and a last job of one
+  slot without kept bytes, or of full beats, makes a burst up to its size.
+  At the top a burst of more than 128 jobs on a channel, which the
+  bench's tags cannot hold beside the burst before it, is drawn again.
+  With full keep, one-beat and two-beat jobs give the same figure at a
+  size in every draw. Run R34 ran 256 draws a size (`make accept-sweep
+  SWEEP_DRAWS=256`), whose first 64 are those of CI. The top's accept
   run also holds bursts of 116 one-beat jobs (232 slots) on port 0 to at
   most 186 cycles offered alone and 233 two to a port.
 - Both levels' mutants checks run in CI and in the whole sign-off runs.
@@ -351,8 +360,8 @@ the short main resets of `reset_read` (a `PORT_MAP0` write sampled 5.0 to
 This state is that of the README's commit. Its figures come from run R33
 (the layouts of commit 8cd9294: both levels' flow, ECO summaries, design
 and trunk reports, and the partition's sign-off with `--only`; the
-benches, mutants and acceptance sweep on the RTL of commit 4016add), from
-run R32 (the top's whole sign-off on run R31's layouts), from run R31 (the
+benches and mutants on the RTL of commit 4016add), from run R34 (the
+acceptance sweep of 256 draws a size on that RTL), from run R32 (the top's whole sign-off on run R31's layouts), from run R31 (the
 partition's whole sign-off on its layouts), and from the runs named in
 the tables. CI on a clean clone of commit 8cd9294 is given in Building
 and testing.
@@ -374,7 +383,9 @@ Closed:
   reset that ends with OKAY and the register's value, or with ERROR, and a
   register write that ends with ERROR changing nothing.
 - The acceptance figures as the least of every burst size up to 240
-  slots for each case of the interface specification, in CI.
+  slots and of 64 draws a size for each case of the interface
+  specification, in CI, with the mix of each drawn case stated in the
+  interface specification, section 3.1.
 - The partition boundary's budgets derived within one cycle with the clock
   term, the partition's output loads from the routed top with the slices
   (run R27's), the top grid's via stacks sized to the width rules, the ECO
@@ -428,29 +439,33 @@ Open (every item is listed in signoff/pending):
 - The clock trunks leave 86.22 um of wire off their layers in the
   partition and 0.86 um at the top (run R33).
 - Burst acceptance, against 990 beats per 1,000 cycles, as the least of
-  every burst size up to 240 slots (acceptance sweep, run R33). Alone on a
-  port in the partition bench, with the crossbar's six-cycle credit loop,
-  one-beat jobs reach 597 (full keep) and 601 (mixed keep), and jobs of
-  one or two beats 851 and 784. Behind the engine slice at the top, alone
-  on a port, one-beat jobs reach 604 and 606, jobs of one or two beats 875
-  and 813, and two-beat jobs with mixed keep 974. Two to a port, one-beat
-  jobs reach 477 and 486, jobs of one or two beats 607 and 679, and
-  two-beat jobs with mixed keep 926. Mixed jobs, two-beat jobs with full
-  keep at both levels and two-beat jobs with mixed keep in the partition
-  bench (995) meet 990. Each one-beat job needs a line REQ and a completion
-  REQ where the lane sends one REQ a cycle, and the REQ queue's hold at
-  three entries costs a line slot after each hold, so the REQ and record
-  queues fill within the burst. The figures follow a sawtooth with the
-  burst size, set by whether a burst's last beats arrive just before or
-  after a hold. The engine slice now takes beats as it did before run
-  R31's port changes, which restored the 116-job one-beat bursts (186
-  cycles alone, 233 two to a port, against 193 and 243 with the slice of
-  run R31) and raised most sweep figures, but left two of them below
-  those of run R31's RTL: one-beat jobs two to a port 477 against 479
-  (full keep) and 486 against 491 (mixed keep). The top's accept run gives
-  480 on both the present RTL and the RTL before run R31; the figure of
-  484 given before run R31 came from an earlier accept run of bursts of
-  110 jobs, on which both give 484.
+  every burst size up to 240 slots in 256 draws a size (acceptance sweep,
+  run R34). With full keep, one-beat and two-beat jobs give the same
+  figure at a size in every draw. The other cases are drawn at random
+  (interface specification, section 3.1), and their figures are the least
+  of the draws, which fell between 128 and 256 draws in five of the
+  thirteen drawn cases, so lower bursts may exist. Alone on a port in the
+  partition bench, with the crossbar's six-cycle credit loop, one-beat
+  jobs reach 597 with full keep and 586 with mixed keep, and two-beat jobs
+  with mixed keep 914. Behind the engine slice at the top, alone on a
+  port, one-beat jobs reach 604 and 592, and two-beat jobs with mixed keep
+  914. Two to a port, one-beat jobs reach 477 with either keep, and
+  two-beat jobs with mixed keep 878. Jobs of one or two beats go as low as
+  the one-beat figures, since a burst may hold one-beat jobs only; over
+  256 random draws a size of jobs one or two beats long with equal chance
+  they reach at least 700 (full keep) and 680 (mixed keep) in the
+  partition, 733 and 720 alone behind the slice, and 580 and 593 two to a
+  port. Mixed jobs, at 1,000 in every draw, and two-beat jobs with full
+  keep meet 990. Each one-beat job needs a line REQ and a completion REQ
+  where the lane sends one REQ a cycle, and the REQ queue's hold at three
+  entries costs a line slot after each hold, so the REQ and record queues
+  fill within the burst. The figures follow a sawtooth with the burst
+  size, set by whether a burst's last beats arrive just before or after a
+  hold. What holds two-beat jobs with mixed keep below 990 has not been
+  traced. One-beat jobs with full keep two to a port give 477 against 479
+  on the RTL of run R31. The top's accept run gives 480; the figure of 484
+  given before run R31 came from an accept run of bursts of 110 jobs, on
+  which the present RTL also gives 484.
 - Review finding DR-22 (parked records take staging slots) stays a
   weakness.
 - A channel alone on its port drains two thirds of a DAT flit per cycle,
