@@ -153,8 +153,9 @@ below.
   every second cycle.
 
 Mixed jobs are a random mix: each job's length is drawn from 1 to 16 beats
-with equal chance, and each beat's ``tkeep`` as for mixed keep below. For them
-the rate applies to the bursts so drawn. In the other cases it holds for every
+with equal chance, and each beat's ``tkeep`` as for mixed keep below, with two
+or three jobs interleaved beat by beat. For them the rate applies to the bursts
+so drawn. In the other cases it holds for every
 burst, with any ``tkeep``. A burst of jobs of one or two beats may hold jobs of
 one beat only, so that case is met only where jobs of one beat are.
 

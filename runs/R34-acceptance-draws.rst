@@ -139,6 +139,11 @@ records before the first burst (tools README, section 7). Its first draw
 gave run R33's 486, and its figures enter the table above. Of the 304
 simulations whose logs were kept, no other restarted.
 
+CI on a clean clone of commit bf8dac7 (4 threads, no other runs on the
+machine) passed all 48 steps in about 1 hour 48 minutes. Its sweep of 64
+draws a size took 172 s in the partition and 710 s at the top, and its
+reports give the same least figures as the first 64 draws of this run.
+
 5 Not run
 =========
 

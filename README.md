@@ -73,16 +73,14 @@ wait for the partition's route; its routed timing in CI therefore differs
 from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-On a clean clone of commit 8cd9294, with 4 threads and beside the
-layouts and sign-off of run R33, CI ran its 48 steps in 2 hours 13
-minutes, and 46 passed. The two that failed are misses that the
-rows added after that commit now list: the top's mutants check (25 of 30
-against 26, row `otley_rsr:mutants`) and the partition's design report
-(65.4 ps of clock skew at the clock tree stage, row `skew-rsr_channel`).
-The design report passes on that clone's build with the present
-signoff/pending, and the top's mutants step, run again on a clean clone
-of commit 8e3801e, gives the same 25 of 30 as open and passes. After
-commit 8cd9294 only documents, records and signoff/pending rows changed.
+On a clean clone of commit bf8dac7, with 4 threads and no other runs
+on the machine, CI ran its 48 steps in about 1 hour 48 minutes, and all
+48 passed. The acceptance sweep's 64 draws a size took 172 s in the
+partition and 710 s at the top and gave the figures of run R34's first
+64 draws. The top's mutants check (25 of 30 against 26) and the
+partition's skew at the clock tree stage (65.4 ps) pass as the listed
+rows `otley_rsr:mutants` and `skew-rsr_channel`. After commit bf8dac7
+only documents and records changed.
 
 | step | what it does |
 |---|---|
@@ -182,7 +180,7 @@ the report lines.
 | benches | every run passes | 15 of 15 items with twelve runs (R33) | 16 of 16 items with twelve runs (R33) | met |
 | gate-level simulation | every run passes | not run on R33's netlists; 22 of 22 (R32) | not run on R33's netlists; 24 of 24 (R32) | open |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (R33) | 25 of 30 and 18 of 20 (R33, CI) | missed at the top |
-| coverage | 90% of lines and branches | 100% of lines, 98.5% of branches (CI on commit 8cd9294) | 99.9% of lines, 99.5% of branches (CI on commit 8cd9294) | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.5% of branches (CI on commit bf8dac7) | 99.9% of lines, 99.5% of branches (CI on commit bf8dac7) | met |
 | power | -- | 91.7 mW (R31) | 866 mW for the block, each partition at the 91.7 mW of its own run (R32) | -- |
 
 The top's setup misses have one main cause. Port budgets count from the
@@ -252,7 +250,7 @@ gives (run R28, section 5).
   benches.
 - Coverage runs in CI with each RTL file's figures, at least 90% of lines
   and branches in every file, with no exclusion; both levels pass on the
-  RTL of run R33 (CI on commit 8cd9294).
+  RTL of run R33 (CI on commit bf8dac7).
 - Gate-level simulation (sign-off's gatesim) passes on the partition's
   synthesized netlist and run R31's final netlist with the eleven runs,
   and on the top's (run R32), where the partitions run as RTL. Three queue bounds in the partition's
@@ -363,7 +361,7 @@ and trunk reports, and the partition's sign-off with `--only`; the
 benches and mutants on the RTL of commit 4016add), from run R34 (the
 acceptance sweep of 256 draws a size on that RTL), from run R32 (the top's whole sign-off on run R31's layouts), from run R31 (the
 partition's whole sign-off on its layouts), and from the runs named in
-the tables. CI on a clean clone of commit 8cd9294 is given in Building
+the tables. CI on a clean clone of commit bf8dac7 is given in Building
 and testing.
 
 Closed:
