@@ -41,6 +41,26 @@ proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin
 }
 
+# Cell edits on a routed database: the session is opened before the edits,
+# each batch of edits is placed, routed and extracted, and the session is
+# closed at the end.
+proc open_cell_edits {} {
+    global_route -start_incremental
+}
+
+proc route_cell_edits {rules spef} {
+    puts "hooks: cell edits are legalized and routed in one incremental global and detailed route"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+    read_extracted_parasitics $rules $spef
+    global_route -start_incremental
+}
+
+proc close_cell_edits {} {
+    global_route -end_incremental
+}
+
 if {[file exists $hook_file]} {
     source $hook_file
 }
@@ -710,6 +730,183 @@ proc report_route_figures {path drc_report} {
     puts $channel [format "%-18s %s" wiring_faults [count_wiring_faults]]
     close $channel
     report_worst_slack -min -digits 1 >> $path
+}
+
+# ----------------------------------------------------------------------------
+# Clock pin slew on the routed database
+# ----------------------------------------------------------------------------
+
+# Wires extracted afresh, read back for both corners
+proc read_extracted_parasitics {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Clock pins of registers, clock gates and macros
+proc clock_sink_pins {} {
+    set pins [get_pins -quiet -hierarchical */CLK]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    return $pins
+}
+
+# Clock nets with a sink over the aim, each with the number of such sinks.
+# The slew is the session's worst, that of the slow corner.
+proc clock_nets_over {aim} {
+    set nets [dict create]
+    foreach pin [clock_sink_pins] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $aim} {
+            dict incr nets [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    return $nets
+}
+
+proc clock_pins_over {aim} {
+    set count 0
+    foreach count_of_net [dict values [clock_nets_over $aim]] {
+        incr count $count_of_net
+    }
+    return $count
+}
+
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# A leaf net whose far sinks slew over the aim is split: those sinks move to
+# a copy of the driving buffer, fed from the driver's own input net and
+# placed among them, so that they keep the number of stages of the rest.
+# A sink goes to the copy when it lies nearer the far sinks' centre than
+# the driver, and that centre is found again from the moved sinks a few
+# times. A net of one sink, or one not driven by a buffer, is left and
+# reported.
+proc split_clock_net {net_name aim} {
+    set block  [ord::get_db_block]
+    set net    [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "clock slew: $net_name has no driver and is not split"
+        return 0
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+        puts "clock slew: $net_name is driven by [$master getName], not a buffer, and is not split"
+        return 0
+    }
+    set home  [cell_centre $inst]
+    set sinks {}
+    set far   {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+        set term   [sta::sta_to_db_pin $pin]
+        set centre [cell_centre [$term getInst]]
+        lappend sinks [list $term $centre]
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $aim} {
+            lappend far $centre
+        }
+    }
+    if {[llength $sinks] < 2 || ![llength $far]} {
+        puts "clock slew: $net_name has [llength $sinks] sinks, [llength $far] over the aim, and is not split"
+        return 0
+    }
+    set spot [centre_of $far]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved {}
+        foreach sink $sinks {
+            if {[manhattan [lindex $sink 1] $spot] < [manhattan [lindex $sink 1] $home]} {
+                lappend moved $sink
+            }
+        }
+        if {![llength $moved]} {
+            break
+        }
+        set spot [centre_of [lmap sink $moved {lindex $sink 1}]]
+    }
+    # With every sink nearer the far centre than the driver, the farther
+    # half moves.
+    if {![llength $moved] || [llength $moved] == [llength $sinks]} {
+        set by_distance [lsort -real -decreasing -index 0 \
+            [lmap sink $sinks {list [manhattan [lindex $sink 1] $home] $sink}]]
+        set moved [lmap item [lrange $by_distance 0 [expr {[llength $sinks] / 2 - 1}]] {lindex $item 1}]
+        set spot  [centre_of [lmap sink $moved {lindex $sink 1}]]
+    }
+    set name [$inst getName]_split
+    for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+        set name [$inst getName]_split$index
+    }
+    set copy [odb::dbInst_create $block $master $name]
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach sink $moved {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $copy_net
+    }
+    $copy setLocation [expr {round([lindex $spot 0])}] [expr {round([lindex $spot 1])}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock slew: %s split, %d of %d sinks to %s at %.1f %.1f um" $net_name \
+        [llength $moved] [llength $sinks] $name [microns [lindex $spot 0]] [microns [lindex $spot 1]]]
+    return 1
+}
+
+# Rounds of splits, each placed, routed and extracted before the next
+# measure. Returns the clock pins over the aim before and after, and the
+# nets split.
+proc split_slow_clock_nets {aim rounds rules spef} {
+    read_extracted_parasitics $rules $spef
+    set before [clock_pins_over $aim]
+    set splits 0
+    open_cell_edits
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set nets [clock_nets_over $aim]
+        puts "clock slew: round $round, [dict size $nets] clock nets with pins over $aim ps"
+        set count 0
+        foreach name [dict keys $nets] {
+            incr count [split_clock_net $name $aim]
+        }
+        if {$count == 0} {
+            break
+        }
+        incr splits $count
+        route_cell_edits $rules $spef
+    }
+    close_cell_edits
+    set after [clock_pins_over $aim]
+    puts "clock slew: pins over $aim ps at the slow corner, $before before and $after after $splits splits"
+    return [list $before $after $splits]
 }
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,14 @@ set before       [measure_and_undo {extracted_figures $extraction_rules $hold_mo
 set before_cells [dict get [design_figures] cells]
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# Leaf nets whose far sinks slew over the aim at the slow corner are split
+# before the repair, so that the repair sees the clock arrivals that stay.
+set clock_slew [split_slow_clock_nets $clock_slew_aim $clock_split_rounds $extraction_rules $spef]
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
@@ -56,5 +64,11 @@ set after [extracted_figures $extraction_rules $hold_modes $spef]
 write_eco_summary [file join $layout_dir 4_eco.summary.rpt] \
     "rsr_channel ECO on the routed database, rounds of repair at most: $eco_rounds" \
     $before $after $before_cells [dict get [design_figures] cells]
+set channel [open [file join $layout_dir 4_eco.summary.rpt] a]
+lassign $clock_slew clock_before clock_split clock_splits
+puts $channel [format "%-6s %-24s %8d %8d" "" "clock pins over $clock_slew_aim ps" \
+    $clock_before [clock_pins_over $clock_slew_aim]]
+puts $channel [format "%-6s %-24s %8s %8d" "" "clock nets split" "" $clock_splits]
+close $channel
 report_stage 4_eco
 report_route_figures [file join $layout_dir 4_eco.rpt] [file join $layout_dir 4_eco.drc.rpt]

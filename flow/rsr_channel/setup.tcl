@@ -117,6 +117,16 @@ set gate_sinks        64
 # clock limit. ICGx3 met it and took about 20 ps off the tree.
 set clock_gate_master ICGx3_ASAP7_75t_R
 
+# Clock pins are held to the 40 ps clock slew limit at the slow corner,
+# where the flow times, so that they meet it with room at the typical
+# corner, where the limit is judged. On the routed database of run R35 the
+# slow corner's clock slews were 1.15 to 1.2 times the typical ones. Far
+# sinks of a leaf net are split off to a copy of its buffer: a larger
+# driver took the worst typical slew only from 43.4 to 42.0 ps, as the
+# wire to the far sinks sets it.
+set clock_slew_aim     40.0
+set clock_split_rounds 2
+
 set clock_wire_layer  M5
 set clock_max_skew    60.0
 set port_clock_window 30.0
