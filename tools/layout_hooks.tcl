@@ -71,3 +71,18 @@ proc measure_and_undo {script} {
 proc check_routed_rules {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Cell edits on a routed database: the router places the changed cells,
+# routes the changed nets, detailed routing included, and extracts them for
+# timing; the incremental session is closed once all edits are done
+proc open_cell_edits {} {
+    follow_edits
+}
+
+proc route_cell_edits {rules spef} {
+    follow_edits -detailed -extract_args [list -ext_model_file $rules]
+}
+
+proc close_cell_edits {} {
+    global_route -end_incremental
+}
