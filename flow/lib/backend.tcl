@@ -883,9 +883,11 @@ proc split_clock_net {net_name aim} {
 }
 
 # Rounds of splits, each placed, routed and extracted before the next
-# measure. Returns the clock pins over the aim before and after, and the
-# nets split.
-proc split_slow_clock_nets {aim rounds rules spef} {
+# measure. A split moves clock arrivals, and a clock gate that feeds a
+# copy as well as its buffer slows its whole subtree, so the hold misses
+# are then repaired in each mode and routed. Returns the clock pins over
+# the aim before and after, and the nets split.
+proc split_slow_clock_nets {aim rounds rules spef modes hold_margin hold_cells} {
     read_extracted_parasitics $rules $spef
     set before [clock_pins_over $aim]
     set splits 0
@@ -901,6 +903,15 @@ proc split_slow_clock_nets {aim rounds rules spef} {
             break
         }
         incr splits $count
+        route_cell_edits $rules $spef
+    }
+    if {$splits > 0} {
+        foreach mode $modes {
+            read_mode_constraints $mode
+            unset_dont_use $hold_cells
+            repair_hold_misses $hold_margin
+        }
+        read_mode_constraints [lindex $modes 0]
         route_cell_edits $rules $spef
     }
     close_cell_edits

@@ -30,7 +30,9 @@ set before_cells [dict get [design_figures] cells]
 
 # Leaf nets whose far sinks slew over the aim at the slow corner are split
 # before the repair, so that the repair sees the clock arrivals that stay.
-set clock_slew [split_slow_clock_nets $clock_slew_aim $clock_split_rounds $extraction_rules $spef]
+# The hold misses that the splits make are repaired with them.
+set clock_slew [split_slow_clock_nets $clock_slew_aim $clock_split_rounds $extraction_rules $spef \
+    $hold_modes $hold_margin $hold_cells]
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires

@@ -120,7 +120,7 @@ set clock_gate_master ICGx3_ASAP7_75t_R
 # Clock pins are held to the 40 ps clock slew limit at the slow corner,
 # where the flow times, so that they meet it with room at the typical
 # corner, where the limit is judged. On the routed database of run R35 the
-# slow corner's clock slews were 1.15 to 1.2 times the typical ones. Far
+# slow corner's clock slews were about 1.18 times the typical ones. Far
 # sinks of a leaf net are split off to a copy of its buffer: a larger
 # driver took the worst typical slew only from 43.4 to 42.0 ps, as the
 # wire to the far sinks sets it.
