@@ -797,12 +797,14 @@ proc centre_of {points} {
 }
 
 # A leaf net whose far sinks slew over the aim is split: those sinks move to
-# a copy of the driving buffer, fed from the driver's own input net and
-# placed among them, so that they keep the number of stages of the rest.
-# A sink goes to the copy when it lies nearer the far sinks' centre than
-# the driver, and that centre is found again from the moved sinks a few
-# times. A net of one sink, or one not driven by a buffer, is left and
-# reported.
+# a copy of the driving buffer placed among them. Where a buffer drives the
+# driver's input, the copy is fed from that net, so that the moved sinks
+# keep the number of stages of the rest. Where a clock gate drives it, the
+# copy is fed from the split net itself, one stage further: a copy on the
+# gate's output loads the gate and makes its whole subtree late. A sink
+# goes to the copy when it lies nearer the far sinks' centre than the
+# driver, and that centre is found again from the moved sinks a few times.
+# A net of one sink, or one not driven by a buffer, is left and reported.
 proc split_clock_net {net_name aim} {
     set block  [ord::get_db_block]
     set net    [$block findNet $net_name]
@@ -858,10 +860,21 @@ proc split_clock_net {net_name aim} {
     for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
         set name [$inst getName]_split$index
     }
+    set feed $net
+    set how  "behind its driver"
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            set input_driver [[$term getNet] getFirstOutput]
+            if {$input_driver ne "NULL" && [string match BUF* [[[$input_driver getInst] getMaster] getName]]} {
+                set feed [$term getNet]
+                set how  "beside its driver"
+            }
+        }
+    }
     set copy [odb::dbInst_create $block $master $name]
     foreach term [$inst getITerms] {
         if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-            [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            [$copy findITerm [[$term getMTerm] getName]] connect $feed
         }
     }
     set copy_net [odb::dbNet_create $block ${name}_net]
@@ -877,15 +890,14 @@ proc split_clock_net {net_name aim} {
     }
     $copy setLocation [expr {round([lindex $spot 0])}] [expr {round([lindex $spot 1])}]
     $copy setPlacementStatus PLACED
-    puts [format "clock slew: %s split, %d of %d sinks to %s at %.1f %.1f um" $net_name \
-        [llength $moved] [llength $sinks] $name [microns [lindex $spot 0]] [microns [lindex $spot 1]]]
+    puts [format "clock slew: %s split, %d of %d sinks to %s %s at %.1f %.1f um" $net_name \
+        [llength $moved] [llength $sinks] $name $how [microns [lindex $spot 0]] [microns [lindex $spot 1]]]
     return 1
 }
 
 # Rounds of splits, each placed, routed and extracted before the next
-# measure. A split moves clock arrivals, and a clock gate that feeds a
-# copy as well as its buffer slows its whole subtree, so the hold misses
-# are then repaired in each mode and routed. Returns the clock pins over
+# measure. A split moves clock arrivals, so the hold misses are then
+# repaired in each mode and routed. Returns the clock pins over
 # the aim before and after, and the nets split.
 proc split_slow_clock_nets {aim rounds rules spef modes hold_margin hold_cells} {
     read_extracted_parasitics $rules $spef
