@@ -123,9 +123,13 @@ set clock_gate_master ICGx3_ASAP7_75t_R
 # slow corner's clock slews were about 1.18 times the typical ones. Far
 # sinks of a leaf net are split off to a copy of its buffer: a larger
 # driver took the worst typical slew only from 43.4 to 42.0 ps, as the
-# wire to the far sinks sets it.
+# wire to the far sinks sets it. The splits are made in one round: a
+# second round on run R35's database split the net under a record
+# information table entry's CRC clock gate, whose sinks the first round had
+# brought just over the aim, and made those registers up to 47 ps later,
+# which took the partition's skew from 58.2 to 88.9 ps.
 set clock_slew_aim     40.0
-set clock_split_rounds 2
+set clock_split_rounds 1
 
 set clock_wire_layer  M5
 set clock_max_skew    60.0
