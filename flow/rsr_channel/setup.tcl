@@ -117,17 +117,18 @@ set gate_sinks        64
 # clock limit. ICGx3 met it and took about 20 ps off the tree.
 set clock_gate_master ICGx3_ASAP7_75t_R
 
-# Clock pins are held to the 40 ps clock slew limit at the slow corner,
-# where the flow times, so that they meet it with room at the typical
-# corner, where the limit is judged. On the routed database of run R35 the
-# slow corner's clock slews were about 1.18 times the typical ones. Far
-# sinks of a leaf net are split off to a copy of its buffer: a larger
-# driver took the worst typical slew only from 43.4 to 42.0 ps, as the
-# wire to the far sinks sets it. The splits are made in one round: a
-# second round on run R35's database split the net under a record
-# information table entry's CRC clock gate, whose sinks the first round had
-# brought just over the aim, and made those registers up to 47 ps later,
-# which took the partition's skew from 58.2 to 88.9 ps.
+# Clock leaf nets with a pin over the 40 ps clock slew limit at the slow
+# corner, where the flow times, are split; the limit is judged at the
+# typical corner, where the clock slews were about 1.18 times lower on the
+# routed database of run R35. Far sinks of a leaf net are split off to a
+# copy of its buffer: a larger driver took the worst typical slew only
+# from 43.4 to 42.0 ps, as the wire to the far sinks sets it. The splits
+# are made in one round. A second round on run R35's database split the
+# net under the CRC clock gate of record information table entry 5, whose
+# pins slew 41.3 ps at the typical corner after the first round (under
+# 40 ps before it), and made those registers up to 47 ps later, which
+# took the partition's skew from 58.2 to 88.9 ps against 60 ps; after one
+# round those 9 pins stay over the limit.
 set clock_slew_aim     40.0
 set clock_split_rounds 1
 
