@@ -124,7 +124,7 @@ off its layers stops the hand-off unless ``signoff/pending`` lists its key
 2.3 Hand-off run
 ----------------
 
-``make handoff`` has not been run on the layouts of runs R31 and R33,
+``make handoff`` has not been run on the layouts of runs R31, R33 and R35,
 whose RTL differs from run R30's, so the views below are those of run R30 and do not
 match the present RTL. It was run with 2 threads on the final layouts of run
 R30, from commit 671b1a8 into the build folder of that run. It wrote 26 views of
@@ -380,21 +380,26 @@ test patterns are handed over.
 
 The block is not signed off. The items below are open at the hand-off, each
 as ``signoff/pending`` lists it with its full figure, with the run that gave
-it. The layouts are those of run R33. The partition's sign-off ran on them
-with ``--only``; both levels' whole sign-off runs are of the layouts of
-run R31 and its RTL, the top's in run R32.
+it. The layouts are those of run R33, and the partition's that of run R35,
+which adds the ECO stage's clock net splits. The partition's sign-off ran
+on it with ``--only``; both levels' whole sign-off runs are of the layouts
+of run R31 and its RTL, the top's in run R32.
 
 +------------------------------+-------------------------------------------------------+------------+
 | item                         | figure                                                | run        |
 +==============================+=======================================================+============+
-| ``rsr_channel:slack``        | setup -213.1 ps on 550 endpoints; feedthrough bound   | R33        |
-|                              | -70.6 ps on 47 of 802 against 250 ps; hold met        |            |
+| ``rsr_channel:slack``        | setup -213.8 ps on 551 endpoints; feedthrough bound   | R35        |
+|                              | -74.0 ps on 50 of 802 against 250 ps; hold met        |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:electrical``   | 1,831 pins over the 60 ps transition limit at the     | R33        |
+| ``rsr_channel:electrical``   | 1,899 pins over the 60 ps transition limit at the     | R35        |
 |                              | slow corner; four pins of the open hold's compares    |            |
 |                              | with no port buffer                                   |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:ir``           | 0.613% on VDD and 0.621% on VSS, against 0.6%         | R31        |
++------------------------------+-------------------------------------------------------+------------+
+| ``rsr_channel:clocks``       | clock pin slew 41.3 ps at the typical corner on 9     | R35        |
+|                              | pins under one clock gate, against 40 ps, by the      |            |
+|                              | flow's extraction                                     |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:goals``        | the partition bench's accept run, alone on a port:    | R33        |
 |                              | 600 against 990; every burst size in the accept-      |            |
@@ -417,11 +422,11 @@ run R31 and its RTL, the top's in run R32.
 | ``skew-otley_rsr``           | 159.3 ps across the block over every register,        | R33        |
 |                              | against 120 ps                                        |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``trunk-layers-rsr_channel`` | 86.22 um of trunk wire off M5 and M6                  | R33        |
+| ``trunk-layers-rsr_channel`` | 50.63 um of trunk wire off M5 and M6                  | R35        |
 +------------------------------+-------------------------------------------------------+------------+
 | ``trunk-layers-otley_rsr``   | 0.86 um of trunk wire off M6 and M7                   | R33        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``route-slack-rsr_channel``  | -228.0 ps in the flow                                 | R33        |
+| ``route-slack-rsr_channel``  | -227.5 ps in the flow                                 | R35        |
 +------------------------------+-------------------------------------------------------+------------+
 | ``route-slack-otley_rsr``    | -277.7 ps in the flow; hold -13.7 ps                  | R33        |
 +------------------------------+-------------------------------------------------------+------------+
@@ -432,8 +437,8 @@ run R31 and its RTL, the top's in run R32.
 | ``otley_rsr:mutants``        | 25 of 30 caught against 26, two survivors in the      | R33        |
 |                              | new open hold                                         |            |
 +------------------------------+-------------------------------------------------------+------------+
-| ``skew-rsr_channel``         | 65.4 ps at the clock tree stage against 60 ps;        | R33        |
-|                              | 58.2 ps once routed                                   |            |
+| ``skew-rsr_channel``         | 65.4 ps at the clock tree stage against 60 ps;        | R35        |
+|                              | 58.2 ps once routed, 56.6 ps on the final layout      |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``accept-*``                 | fifteen acceptance cases under 990 as the least of    | R34        |
 |                              | every burst size up to 240 slots in 256 draws a size: |            |

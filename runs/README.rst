@@ -167,3 +167,9 @@ folder that gives its cause, fix and report lines.
 |     | (RTL       |                | sweep     |          |           |        |          |     |             |
 |     | 4016add)   |                |           |          |           |        |          |     |             |
 +-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R35 | 6fcd783    | ``rsr_channel``| ECO and   | -227.5   | -24.35    | +6.0   | 17       | 0   | 39,107 die  |
+|     |            |                | GDS       |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+
+| R35 | 6fcd783    | ``rsr_channel``| sign-off  | -213.8   | -20.63    | met    | 17       | 0   | 39,107 die  |
+|     |            |                | --only    |          |           |        |          |     |             |
++-----+------------+----------------+-----------+----------+-----------+--------+----------+-----+-------------+

@@ -23,11 +23,11 @@ rsr_channel,core_area_um2,38649.8
 rsr_channel,die_area_um2,39107.1
 rsr_channel,excepted_endpoints,764
 rsr_channel,exceptions,6
-rsr_channel,hold_slack_ns,0.003301
+rsr_channel,hold_slack_ns,0.004951
 rsr_channel,max_delays_ns,0.25
 rsr_channel,period_ns,0.68966
 rsr_channel,power_mw,91.7022
-rsr_channel,setup_slack_ns,-0.134425
+rsr_channel,setup_slack_ns,-0.213765
 rsr_channel,synth_cells,88656
 rsr_channel,timed_endpoints,105788
 rsr_channel,wire_length_um,1.18669e+06

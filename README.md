@@ -20,10 +20,14 @@ ten-year life at the slow corner. It has two levels: the hardened partition
 input slices, the dispatcher, the crossbar and the registers. Neither level
 is signed off. Both route without a router marker. The layouts of run R33
 (commit 8cd9294) carry the second set of RTL changes at the ports. On
-them the partition's ECO stage ends at -228.0 ps of setup and the top's
-at -277.7 ps with hold -13.7 ps, against -142.2 and -186.3 ps on the
-layouts of run R31. Neither level's whole sign-off has run on these
-layouts; the partition's sign-off ran with `--only` (run R33, section 5).
+them the top's ECO stage ends at -277.7 ps with hold -13.7 ps, against
+-186.3 ps on the layouts of run R31. The partition's layout of run R35
+(commit 6fcd783) is that of run R33 with the ECO stage's clock net splits,
+which take its clock pins over the 40 ps slew limit at the typical corner
+from 11 to 9, all under one clock gate; its ECO stage ends at -227.5 ps
+of setup against -142.2 ps on run R31's layouts. Neither
+level's whole sign-off has run on these layouts; the partition's sign-off
+ran with `--only` (run R35, section 5).
 The whole sign-off runs of run R31 (partition) and run R32 (top) are of
 the RTL before these changes. The open items are listed in
 signoff/pending and below.
@@ -73,14 +77,15 @@ wait for the partition's route; its routed timing in CI therefore differs
 from that on the routed partition's views. Every step runs whatever failed
 before it, each log is kept in build/ci/, and CI fails if any step fails.
 
-On a clean clone of commit bf8dac7, with 4 threads and no other runs
-on the machine, CI ran its 48 steps in about 1 hour 48 minutes, and all
-48 passed. The acceptance sweep's 64 draws a size took 172 s in the
-partition and 710 s at the top and gave the figures of run R34's first
-64 draws. The top's mutants check (25 of 30 against 26) and the
-partition's skew at the clock tree stage (65.4 ps) pass as the listed
-rows `otley_rsr:mutants` and `skew-rsr_channel`. After commit bf8dac7
-only documents and records changed.
+On a clean clone of commit 6fcd783, with 4 threads beside the
+partition's ECO stage and sign-off of run R35, CI ran its 48 steps in
+about 1 hour 14 minutes, and all 48 passed. The acceptance sweep's 64
+draws a size took 91 s in the partition and 404 s at the top. The top's
+mutants check (25 of 30 against 26) and the partition's skew at the clock
+tree stage (65.4 ps) pass as the listed rows `otley_rsr:mutants` and
+`skew-rsr_channel`. CI does not run the partition's ECO stage, which
+holds the clock net splits. After commit 6fcd783 only a comment of the
+partition's settings, documents and records changed.
 
 | step | what it does |
 |---|---|
@@ -147,12 +152,15 @@ partition takes about 25 minutes from synthesis to GDS and the top about
 The table below sets each target against the latest measured figure, at
 the slow corner with the long-life derates and the scan flip-flops in,
 hold at the fast corner. The layouts are those of run R33 (commit
-8cd9294), built after the RTL changes of that run. The partition's timing
-and transition figures come from its sign-off with `--only` on those
-layouts, and its clock figures from the design report. DRC, LVS, IR
-drop, power and sign-off's clocks check were not run to the end on them,
-and their figures are of run R31's layouts, whose RTL came before. The top's
-figures come from the flow and the design report of run R33; its
+8cd9294), built after the RTL changes of that run, and the partition's of
+run R35 (commit 6fcd783), which adds the ECO stage's clock net splits. The
+partition's timing and transition figures come from its sign-off with
+`--only` on those layouts, its clock slew from the flow's extraction read
+at the typical corner, and its other clock figures from the design
+report. DRC, LVS, IR drop and power were not run on them, and
+their figures are of run R31's layouts, whose RTL came before. The top's
+figures come from the flow and the design report of run R33, on the
+partition's views of that run; its
 sign-off and flat timing were not run on these layouts, and the figures
 of its whole sign-off are of run R32 on run R31's layouts. Figures of
 earlier runs are marked with their run. The run records in runs/ give
@@ -160,18 +168,18 @@ the report lines.
 
 | target | specification | `rsr_channel` | `otley_rsr` | state |
 |---|---|---|---|---|
-| main clock, routed | WNS 0 at every corner in sign-off | setup -213.1 ps slow on 550 of 52,118 endpoints (staging record bank flags into the assembly's record information table), -33.0 ps typical on 4; feedthrough bound -70.6 ps on 47 of 802 against 250 ps; hold met (R33, sign-off with `--only`); -134.4 ps in the whole sign-off of R31 | setup -277.7 ps and hold -13.7 ps in the flow on extracted wires (R33); -176.8 ps and hold -9.5 ps in the whole sign-off of R32 on R31's layouts | open |
+| main clock, routed | WNS 0 at every corner in sign-off | setup -213.8 ps slow on 551 of 52,118 endpoints (into the assembly's record information table), -37.6 ps typical on 4; feedthrough bound -74.0 ps on 50 of 802 against 250 ps; hold met (R35, sign-off with `--only`); -134.4 ps in the whole sign-off of R31 | setup -277.7 ps and hold -13.7 ps in the flow on extracted wires (R33); -176.8 ps and hold -9.5 ps in the whole sign-off of R32 on R31's layouts | open |
 | flat timing | WNS 0 across the hierarchy | -- | not run on R33's layouts; setup -214.2 ps, hold -3.1 ps slow and -29.3 ps fast (R32, on R31's layouts) | open |
-| global-route overflow | 0 | 17, left to detailed routing (R33) | 352, left to detailed routing (R33) | open |
-| router DRC | 0 | 0 (R33) | 0 (R33) | met |
-| DRC and LVS | clean | not run on R33's layouts; DRC and LVS pass (R31, whole run) | not run on R33's layouts; DRC and LVS pass (R32, whole run on R31's layouts) | open |
-| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | not run on R33's layouts; 0.613% VDD, 0.621% VSS (R31, whole run) | not run on R33's layouts; 1.06% VDD, 0.78% VSS (R32) | open |
-| clock skew | 60 ps in a partition, 120 ps across the block | 58.2 ps on the routed layout and 65.4 ps at the tree stage in the design report (R33) | 159.3 ps over every register of the block in the design report (R33) | open |
-| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | registers 292.4 to 350.6 ps after the pin in the design report (R33) | top registers 482.7 to 577.5 ps (R33) | missed |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 86.22 um off beyond the via landings (R33) | 0.86 um off (R33) | open |
-| clock slew | 40 ps | 36.8 ps in sign-off (R31) | 20.6 ps in sign-off (R22) | met |
-| transition | 60 ps | 1,831 pins over in sign-off, worst a scan enable in the assembly's record table (568.4 ps); four pins of the open hold's compares with no port buffer (R33, `--only`) | 122 pins over in the flow after the ECO stage (R33); 18 in the whole sign-off of R32 | open |
-| SLVT share | at most 25% of cells | 22.6% (R33) | 17.8% (R33) | met |
+| global-route overflow | 0 | 17, left to detailed routing (R33, the routing stage of R35) | 352, left to detailed routing (R33) | open |
+| router DRC | 0 | 0 (R35) | 0 (R33) | met |
+| DRC and LVS | clean | not run on R35's layouts; DRC and LVS pass (R31, whole run) | not run on R33's layouts; DRC and LVS pass (R32, whole run on R31's layouts) | open |
+| IR drop | 0.6% in the partition, 2.4% at the top, 3% in all | not run on R35's layouts; 0.613% VDD, 0.621% VSS (R31, whole run) | not run on R33's layouts; 1.06% VDD, 0.78% VSS (R32) | open |
+| clock skew | 60 ps in a partition, 120 ps across the block | 56.6 ps on the final layout, 58.2 ps on the routed one and 65.4 ps at the tree stage in the design report (R35) | 159.3 ps over every register of the block in the design report (R33) | open |
+| clock latency | about 220 ps in the partition, about 180 ps to the partition pins | registers 292.4 to 349.0 ps after the pin in the design report (R35) | top registers 482.7 to 577.5 ps (R33) | missed |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 50.63 um off beyond the via landings (R35) | 0.86 um off (R33) | open |
+| clock slew | 40 ps | 41.3 ps on 9 pins under one clock gate at the typical corner by the flow's extraction (R35); 43.0 ps on 11 pins in sign-off on R33's layout | 20.6 ps in sign-off (R22) | open |
+| transition | 60 ps | 1,899 pins over in sign-off, worst a scan enable in the assembly's record table (566.2 ps); four pins of the open hold's compares with no port buffer (R35, `--only`) | 122 pins over in the flow after the ECO stage (R33); 18 in the whole sign-off of R32 | open |
+| SLVT share | at most 25% of cells | 22.6% (R35) | 17.8% (R33) | met |
 | outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 329.2 x 118.8 um, 39,107 um2 (R33) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
 | cells, synthesis | estimates 37,000 and 30,000, replaced by the measured size; size bars 111,000 and 90,000 | 88,258 (R33) | 71,074 (R33) | bars met; a departure from the estimates (see Size) |
 | burst acceptance | at least 990 beats per 1,000 cycles, for mixed jobs over bursts drawn at random and in the other cases over every burst | least over every burst size up to 240 slots in 256 draws a size, alone on a port: one-beat jobs 597 with full keep (the same in every draw) and 586 with mixed keep, two-beat jobs 1,000 and 914, jobs of one or two beats as low as one-beat jobs and at least 700 and 680 over random draws; mixed jobs 1,000 (R34 sweep) | behind the slice alone on a port: one-beat jobs 604 and 592, two-beat jobs 1,000 and 914, jobs of one or two beats as low as one-beat jobs and at least 733 and 720 over random draws; two to a port: one-beat jobs 477 with either keep, two-beat jobs 1,000 and 878, jobs of one or two beats as low as one-beat jobs and at least 580 and 593 over random draws (R34 sweep) | missed except for mixed jobs and two-beat jobs with full keep |
@@ -180,7 +188,7 @@ the report lines.
 | benches | every run passes | 15 of 15 items with twelve runs (R33) | 16 of 16 items with twelve runs (R33) | met |
 | gate-level simulation | every run passes | not run on R33's netlists; 22 of 22 (R32) | not run on R33's netlists; 24 of 24 (R32) | open |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (R33) | 25 of 30 and 18 of 20 (R33, CI) | missed at the top |
-| coverage | 90% of lines and branches | 100% of lines, 98.5% of branches (CI on commit bf8dac7) | 99.9% of lines, 99.5% of branches (CI on commit bf8dac7) | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.5% of branches (CI on commit 6fcd783) | 99.9% of lines, 99.5% of branches (CI on commit 6fcd783) | met |
 | power | -- | 91.7 mW (R31) | 866 mW for the block, each partition at the 91.7 mW of its own run (R32) | -- |
 
 The top's setup misses have one main cause. Port budgets count from the
@@ -250,7 +258,7 @@ gives (run R28, section 5).
   benches.
 - Coverage runs in CI with each RTL file's figures, at least 90% of lines
   and branches in every file, with no exclusion; both levels pass on the
-  RTL of run R33 (CI on commit bf8dac7).
+  RTL of run R33 (CI on commit 6fcd783).
 - Gate-level simulation (sign-off's gatesim) passes on the partition's
   synthesized netlist and run R31's final netlist with the eleven runs,
   and on the top's (run R32), where the partitions run as RTL. Three queue bounds in the partition's
@@ -355,13 +363,15 @@ the short main resets of `reset_read` (a `PORT_MAP0` write sampled 5.0 to
 
 ## Closed and open
 
-This state is that of the README's commit. Its figures come from run R33
-(the layouts of commit 8cd9294: both levels' flow, ECO summaries, design
-and trunk reports, and the partition's sign-off with `--only`; the
-benches and mutants on the RTL of commit 4016add), from run R34 (the
+This state is that of the README's commit. Its figures come from run R35
+(the partition's layout of commit 6fcd783: its ECO summary, design and
+trunk reports, route proof, scan shift and sign-off with `--only`), from
+run R33 (the layouts of commit 8cd9294: the top's flow, ECO summary,
+design and trunk reports; the benches and mutants on the RTL of commit
+4016add), from run R34 (the
 acceptance sweep of 256 draws a size on that RTL), from run R32 (the top's whole sign-off on run R31's layouts), from run R31 (the
 partition's whole sign-off on its layouts), and from the runs named in
-the tables. CI on a clean clone of commit bf8dac7 is given in Building
+the tables. CI on a clean clone of commit 6fcd783 is given in Building
 and testing.
 
 Closed:
@@ -393,14 +403,16 @@ Closed:
   that fails, and the nets of a surviving router marker routed again.
 - The top's leaf trees balanced over their clock gates, its test enable
   trees built again after repair, its trunk on wide wires (run R28).
-- Both levels route without a router marker on the layouts of run R33.
+- Both levels route without a router marker on the layouts of run R33,
+  and the partition on that of run R35.
 - The partition's mutant bar: 27 of 30 and 19 of 20 (run R33).
 
 Open (every item is listed in signoff/pending):
 
-- The partition's setup on the layouts of run R33: -213.1 ps on 550
-  endpoints in its sign-off with `--only`, -228.0 ps in the flow, against
-  -134.4 ps and -142.2 ps on run R31's layouts. The mended RTL placed to a
+- The partition's setup on the layout of run R35: -213.8 ps on 551
+  endpoints in its sign-off with `--only`, -227.5 ps in the flow, against
+  -134.4 ps and -142.2 ps on run R31's layouts (run R33: -213.1 and
+  -228.0 ps). The mended RTL placed to a
   global route 12.5% over capacity beside the second staging pair, and the
   incremental route after the setup repair detoured the assembly's nets
   into its record information table round it. The placement trials of
@@ -411,16 +423,27 @@ Open (every item is listed in signoff/pending):
   R31 builds these layouts. The trial's flow part stays in
   runs/R32-partition-flow-trial.patch, which applies to commit 4f70182,
   and its repair hook stays in tools/ unused by the flow.
-- The partition's feedthrough bound, 70.6 ps short of 250 ps on 47 of 802
-  bits, and its 1,831 pins over the transition limit, most of them the
+- The partition's clock slew at the typical corner, where the 40 ps limit
+  is judged: 41.3 ps on 9 pins, all under the CRC clock gate of the
+  assembly's record information table entry 5, by the flow's extraction
+  on the ECO database of run R35; sign-off's clocks check on that layout
+  had not finished at this commit. The ECO stage splits each
+  clock leaf net with a pin over 40 ps at the slow corner, in one round,
+  which took the 11 pins over the limit on run R33's layout (43.0 ps in
+  sign-off) under it. A second round split the net under that gate too and
+  met the limit, but made the gate's registers up to 47 ps later and the
+  partition's skew 83.6 to 88.9 ps against 60 ps (run R35, section 3).
+- The partition's feedthrough bound, 74.0 ps short of 250 ps on 50 of 802
+  bits, and its 1,899 pins over the transition limit (run R35), most of them the
   feedthrough's repeater inputs, nets detoured round the staging channels
   and the scan enables of the assembly's record table; four pins of the
   open hold's registered compares (`eng_tuser[2]`, `job_tag[0]`, `[1]`
   and `[3]`) meet logic with no port buffer.
 - The partition's IR drop, DRC, LVS, power and gate-level checks were not
-  run on the layouts of run R33, and its clocks check, started with the
-  others, had not finished at this commit. On run R31's layouts the IR
-  drop was 0.613% on VDD and 0.621% on VSS against 0.6%.
+  run on the layouts of runs R33 and R35. On run R31's layouts the IR drop
+  was 0.613% on VDD and 0.621% on VSS against 0.6%. Its record in
+  runs/signoff.csv renews the figures of the checks that run R35 ran;
+  the others stay run R31's.
 - The top's setup and hold on the layouts of run R33: -277.7 ps and hold
   -13.7 ps in the flow, against -186.3 ps and -10.2 ps on run R31's, with
   the partition's views of the same run. The top's whole sign-off and
@@ -428,14 +451,19 @@ Open (every item is listed in signoff/pending):
   R32) sign-off gave setup -176.8 ps, hold -9.5 ps, 18 pins over the
   transition limit, five AHB inputs with no port buffer and the port
   registers' clock spread 43.1 ps against 34.5 ps.
+- The top was not built again on the partition's views of run R35. Its
+  figures are on those of run R33, and its record in runs/signoff.csv is
+  still that of run R32's whole sign-off on run R31's layouts (setup
+  -176.8 ps, against -277.7 ps in the flow of run R33). The top's whole
+  sign-off takes over eight hours and was not run on these layouts.
 - The top's mutants check on the RTL of run R33: 25 of 30 against 26, with
   two survivors in the new open hold (see Verification).
-- Clock latency and skew: the partition's registers at 292 to 351 ps after
-  the pin against about 220 ps planned, its skew 65.4 ps at the tree stage
-  and 58.2 ps once routed, the top's registers at 483 to 578 ps, and the
+- Clock latency and skew: the partition's registers at 292 to 349 ps after
+  the pin against about 220 ps planned, its skew 65.4 ps at the tree stage,
+  58.2 ps once routed and 56.6 ps on the final layout (run R35), the top's registers at 483 to 578 ps, and the
   block spread by 159.3 ps against 120 ps (run R33).
-- The clock trunks leave 86.22 um of wire off their layers in the
-  partition and 0.86 um at the top (run R33).
+- The clock trunks leave 50.63 um of wire off their layers in the
+  partition (run R35) and 0.86 um at the top (run R33).
 - Burst acceptance, against 990 beats per 1,000 cycles, as the least of
   every burst size up to 240 slots in 256 draws a size (acceptance sweep,
   run R34). With full keep, one-beat and two-beat jobs give the same
