@@ -128,7 +128,8 @@ set clock_gate_master ICGx3_ASAP7_75t_R
 # pins slew 41.3 ps at the typical corner after the first round (under
 # 40 ps before it), and made those registers up to 47 ps later, which
 # took the partition's skew from 58.2 to 88.9 ps against 60 ps; after one
-# round those 9 pins stay over the limit.
+# round those 9 pins stay over the limit by the flow's extraction (3 in
+# sign-off, at up to 40.226 ps).
 set clock_slew_aim     40.0
 set clock_split_rounds 1
 
