@@ -397,9 +397,8 @@ of run R31 and its RTL, the top's in run R32.
 +------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:ir``           | 0.613% on VDD and 0.621% on VSS, against 0.6%         | R31        |
 +------------------------------+-------------------------------------------------------+------------+
-| ``rsr_channel:clocks``       | clock pin slew 41.3 ps at the typical corner on 9     | R35        |
-|                              | pins under one clock gate, against 40 ps, by the      |            |
-|                              | flow's extraction                                     |            |
+| ``rsr_channel:clocks``       | clock pin slew 40.226 ps at the typical corner on 3   | R35        |
+|                              | pins under one clock gate, against 40 ps              |            |
 +------------------------------+-------------------------------------------------------+------------+
 | ``rsr_channel:goals``        | the partition bench's accept run, alone on a port:    | R33        |
 |                              | 600 against 990; every burst size in the accept-      |            |

@@ -116,7 +116,7 @@ a macro clock net of one sink was left. Its summary::
 Thirteen clock pins stay over 40 ps at the slow corner, among them those
 under the CRC clock gate of ``g_info_entry[5]`` and the macro clock pin.
 Read at the typical corner with the flow's extraction of the ECO
-database, 9 clock pins stay over the limit, all on that gate's net
+database, 9 clock pins stay over the limit (3 in sign-off, section 5), all on that gate's net
 ``clknet_0__026241_`` (32 registers behind one BUFx24), the worst
 ``crc_q[0]`` at 41.3 ps. Before the splits none of them was over 40 ps
 at the typical corner; what took them over in the first round's
@@ -152,17 +152,24 @@ macros, grid, routing, parasitics, slack, electrical, clocks`` and
                   u_assembly.g_info_entry[3].info_q[15]/SE 0.5662 ns
                   port_buffers: eng_tuser[2], job_tag[0], job_tag[1],
                   job_tag[3] meet logic with no buffer
+    FAIL  clocks  8 of 10 items passed, 3880 s
+                  slew/func/TT: 40.226 ps (at most 40),
+                  u_assembly.g_info_entry[5].crc_q[0]$_DFF_P_/CLK;
+                  3 of 25486 pins over; slew/shift/TT the same
+    figures: synth_cells=88258 die_area_um2=39107 core_area_um2=38650
+             cell_area_um2=23557 wire_length_um=1.1845e+06
+             period_ns=0.68966 setup_slack_ns=-0.21377
+             hold_slack_ns=0.004951
 
-Hold is met. The clocks check had not finished when this record was
-written, an hour after it started, so its figures and its record were
-not written by this run. A second run with ``--only parasitics, slack``
-and ``--record`` wrote the record's slack figures to runs/signoff.csv::
-
-    figures: period_ns=0.68966 setup_slack_ns=-0.21377 hold_slack_ns=0.004951
-
-The other figures of the partition's record (cell and core area, wire
-length, power, cells, endpoints and exceptions) stay those of run R31's
-whole sign-off.
+Hold is met. The clocks check gave clock latency 286.9 ps, skew 51.5 ps
+and port skew 23.3 ps, and failed only the clock slew, on 3 pins under
+the CRC clock gate of ``g_info_entry[5]``, which signoff/pending did not
+list when the run started; it now lists them as ``rsr_channel:clocks``.
+The 11 pins of run R33's layout are under 40 ps. The run wrote the eight
+figures above to runs/signoff.csv; a run with ``--only parasitics,slack``
+and ``--record`` beside it had written the same slack figures. Power,
+the bench figures, endpoints and exceptions in the record stay those of
+run R31's whole sign-off.
 
 6 CI
 ====
@@ -179,11 +186,8 @@ bf8dac7 (partition 100% of lines and 98.5% of branches, top 99.9% and
 
 The partition's whole sign-off was not run on this layout: DRC, LVS, IR
 drop, power, gate-level simulation, crossings, mutants and coverage have
-their figures of run R31 (whole run) or CI. Its clocks check did not
-finish in the time of this run, so the clock slew of this layout at the
-typical corner is known only from the flow's extraction (41.3 ps on 9
-pins), which gave 43.4 ps on run R33's routed database where sign-off
-gave 43.035 ps. The figures of the record that the runs above do not
-renew stay those of run R31; ``make signoff`` on commit 60d5631 flagged
-only the setup figure among them. The top was not built again on this
+their figures of run R31 (whole run) or CI. The figures of the record
+that the runs above do not renew stay those of run R31; ``make signoff``
+on commit 60d5631 flagged only the setup figure among them. The top was
+not built again on this
 partition's views, and its record stays that of run R32.

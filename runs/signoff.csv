@@ -18,7 +18,7 @@ otley_rsr,timed_endpoints,117232
 otley_rsr,wire_length_um,2.22807e+06
 rsr_channel,bench_accept_beats_per_kcycle,600
 rsr_channel,bench_cycles,55577
-rsr_channel,cell_area_um2,23424.5
+rsr_channel,cell_area_um2,23557.4
 rsr_channel,core_area_um2,38649.8
 rsr_channel,die_area_um2,39107.1
 rsr_channel,excepted_endpoints,764
@@ -28,6 +28,6 @@ rsr_channel,max_delays_ns,0.25
 rsr_channel,period_ns,0.68966
 rsr_channel,power_mw,91.7022
 rsr_channel,setup_slack_ns,-0.213765
-rsr_channel,synth_cells,88656
+rsr_channel,synth_cells,88258
 rsr_channel,timed_endpoints,105788
-rsr_channel,wire_length_um,1.18669e+06
+rsr_channel,wire_length_um,1.18445e+06

@@ -24,7 +24,7 @@ them the top's ECO stage ends at -277.7 ps with hold -13.7 ps, against
 -186.3 ps on the layouts of run R31. The partition's layout of run R35
 (commit 6fcd783) is that of run R33 with the ECO stage's clock net splits,
 which take its clock pins over the 40 ps slew limit at the typical corner
-from 11 to 9, all under one clock gate; its ECO stage ends at -227.5 ps
+from 11 (43.035 ps) to 3 (40.226 ps), all under one clock gate; its ECO stage ends at -227.5 ps
 of setup against -142.2 ps on run R31's layouts. Neither
 level's whole sign-off has run on these layouts; the partition's sign-off
 ran with `--only` (run R35, section 5).
@@ -154,10 +154,9 @@ the slow corner with the long-life derates and the scan flip-flops in,
 hold at the fast corner. The layouts are those of run R33 (commit
 8cd9294), built after the RTL changes of that run, and the partition's of
 run R35 (commit 6fcd783), which adds the ECO stage's clock net splits. The
-partition's timing and transition figures come from its sign-off with
-`--only` on those layouts, its clock slew from the flow's extraction read
-at the typical corner, and its other clock figures from the design
-report. DRC, LVS, IR drop and power were not run on them, and
+partition's timing, transition and clock slew figures come from its
+sign-off with `--only` on those layouts, and its other clock figures from
+the design report. DRC, LVS, IR drop and power were not run on them, and
 their figures are of run R31's layouts, whose RTL came before. The top's
 figures come from the flow and the design report of run R33, on the
 partition's views of that run; its
@@ -177,7 +176,7 @@ the report lines.
 | clock skew | 60 ps in a partition, 120 ps across the block | 56.6 ps on the final layout, 58.2 ps on the routed one and 65.4 ps at the tree stage in the design report (R35) | 159.3 ps over every register of the block in the design report (R33) | open |
 | clock latency | about 220 ps in the partition, about 180 ps to the partition pins | registers 292.4 to 349.0 ps after the pin in the design report (R35) | top registers 482.7 to 577.5 ps (R33) | missed |
 | clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 50.63 um off beyond the via landings (R35) | 0.86 um off (R33) | open |
-| clock slew | 40 ps | 41.3 ps on 9 pins under one clock gate at the typical corner by the flow's extraction (R35); 43.0 ps on 11 pins in sign-off on R33's layout | 20.6 ps in sign-off (R22) | open |
+| clock slew | 40 ps | 40.226 ps on 3 pins under one clock gate at the typical corner in sign-off (R35, `--only`); 43.035 ps on 11 pins on R33's layout | 20.6 ps in sign-off (R22) | open |
 | transition | 60 ps | 1,899 pins over in sign-off, worst a scan enable in the assembly's record table (566.2 ps); four pins of the open hold's compares with no port buffer (R35, `--only`) | 122 pins over in the flow after the ECO stage (R33); 18 in the whole sign-off of R32 | open |
 | SLVT share | at most 25% of cells | 22.6% (R35) | 17.8% (R33) | met |
 | outline | goals of 39,500 and 433,000 um2, 1.5 : 1 | 329.2 x 118.8 um, 39,107 um2 (R33) | 793.8 x 529.2 um, 420,079 um2 (1.50) | met |
@@ -365,7 +364,8 @@ the short main resets of `reset_read` (a `PORT_MAP0` write sampled 5.0 to
 
 This state is that of the README's commit. Its figures come from run R35
 (the partition's layout of commit 6fcd783: its ECO summary, design and
-trunk reports, route proof, scan shift and sign-off with `--only`), from
+trunk reports, route proof, scan shift and sign-off with `--only`,
+clocks included), from
 run R33 (the layouts of commit 8cd9294: the top's flow, ECO summary,
 design and trunk reports; the benches and mutants on the RTL of commit
 4016add), from run R34 (the
@@ -424,10 +424,10 @@ Open (every item is listed in signoff/pending):
   runs/R32-partition-flow-trial.patch, which applies to commit 4f70182,
   and its repair hook stays in tools/ unused by the flow.
 - The partition's clock slew at the typical corner, where the 40 ps limit
-  is judged: 41.3 ps on 9 pins, all under the CRC clock gate of the
-  assembly's record information table entry 5, by the flow's extraction
-  on the ECO database of run R35; sign-off's clocks check on that layout
-  had not finished at this commit. The ECO stage splits each
+  is judged: 40.226 ps on 3 of 25,486 pins in sign-off with `--only`
+  (41.3 ps on 9 pins by the flow's extraction), all under the CRC clock
+  gate of the assembly's record information table entry 5, on the layout
+  of run R35. The ECO stage splits each
   clock leaf net with a pin over 40 ps at the slow corner, in one round,
   which took the 11 pins over the limit on run R33's layout (43.0 ps in
   sign-off) under it. A second round split the net under that gate too and
@@ -442,8 +442,9 @@ Open (every item is listed in signoff/pending):
 - The partition's IR drop, DRC, LVS, power and gate-level checks were not
   run on the layouts of runs R33 and R35. On run R31's layouts the IR drop
   was 0.613% on VDD and 0.621% on VSS against 0.6%. Its record in
-  runs/signoff.csv renews the figures of the checks that run R35 ran;
-  the others stay run R31's.
+  runs/signoff.csv renews the figures of the checks that run R35 ran
+  (slack, sizes, areas and wire length); power and the bench figures
+  stay run R31's.
 - The top's setup and hold on the layouts of run R33: -277.7 ps and hold
   -13.7 ps in the flow, against -186.3 ps and -10.2 ps on run R31's, with
   the partition's views of the same run. The top's whole sign-off and
