@@ -84,7 +84,7 @@ draws a size took 91 s in the partition and 404 s at the top. The top's
 mutants check (25 of 30 against 26) and the partition's skew at the clock
 tree stage (65.4 ps) pass as the listed rows `otley_rsr:mutants` and
 `skew-rsr_channel`. CI does not run the partition's ECO stage, which
-holds the clock net splits. After commit 6fcd783 only a comment of the
+holds the clock net splits. After commit 6fcd783 only comments in the
 partition's settings, documents and records changed.
 
 | step | what it does |
